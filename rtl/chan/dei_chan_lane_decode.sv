@@ -1,0 +1,189 @@
+// Timing reference decode and pixel selection of one lane.
+module dei_chan_lane_decode (
+  input  logic        lane_clk,
+  input  logic        rst_n,
+  input  logic [19:0] word,
+  input  logic        enable,      // synchronized channel enable
+  input  logic [6:0]  width,       // W, static while enabled
+  input  logic [6:0]  height,      // H, static while enabled
+  input  logic        fifo_full,
+  output logic        fifo_write,
+  output logic [20:0] fifo_data
+);
+
+  // FIFO entry: bit 20 clear for a pixel, set for an event with these flags
+  localparam int EV_ABORT = 0;
+  localparam int EV_LINE_END = 1;
+  localparam int EV_FIELD_END = 2;
+  localparam int EV_FIELD_START = 3;
+  localparam int EV_PARITY = 4;
+  localparam int EV_BAD_TRS = 5;
+
+  // DELAY LINE
+  // A word is held three cycles so that the first three words of a timing
+  // reference can be taken back out of the pixel stream once its fourth
+  // word is seen.
+  logic [19:0] delay_word [3];
+  logic [2:0]  delay_pixel;
+
+  // STATE
+  logic        field_active;
+  logic        vblank_seen;
+  logic        current_f;
+  logic        line_active;
+  logic [9:0]  line_count;
+  logic [10:0] pixel_count;
+  logic        dropping;
+  logic        abort_pending;
+
+  // TIMING REFERENCE
+  logic       trs;
+  logic       xyz_f;
+  logic       xyz_v;
+  logic       xyz_h;
+  logic       xyz_good;
+  logic       good_trs;
+  logic       bad_trs;
+  logic       sav_active;
+  logic       field_start;
+  logic       field_end;
+  logic       line_end;
+  logic       line_accepted;
+
+  assign trs = (delay_word[2][9:0] == 10'h3FF) && (delay_word[1][9:0] == 10'h000) && (delay_word[0][9:0] == 10'h000);
+  assign xyz_f = word[8];
+  assign xyz_v = word[7];
+  assign xyz_h = word[6];
+  assign xyz_good = word[9] && (word[1:0] == 2'b00) && (word[5] == (xyz_v ^ xyz_h)) && (word[4] == (xyz_f ^ xyz_h)) && (word[3] == (xyz_f ^ xyz_v)) && (word[2] == (xyz_f ^ xyz_v ^ xyz_h));
+  assign good_trs = enable && trs && xyz_good;
+  assign bad_trs = enable && trs && !xyz_good;
+  assign sav_active = good_trs && !xyz_h && !xyz_v;
+  assign field_start = sav_active && (vblank_seen || (field_active && (xyz_f != current_f)));
+  assign field_end = field_active && ((good_trs && xyz_v) || field_start);
+  assign line_end = good_trs && line_active;
+  assign line_accepted = line_count < {height, 3'b000};
+
+  // PIXEL AND EVENT SELECTION
+  logic        pixel_valid;
+  logic        event_valid;
+  logic [5:0]  event_flags;
+  logic        want_write;
+
+  assign pixel_valid = !trs && delay_pixel[2] && (pixel_count < {width, 4'b0000});
+  assign event_valid = bad_trs || line_end || field_end || field_start;
+
+  always_comb begin
+    event_flags = '0;
+    event_flags[EV_ABORT] = abort_pending;
+    event_flags[EV_LINE_END] = line_end;
+    event_flags[EV_FIELD_END] = field_end;
+    event_flags[EV_FIELD_START] = field_start;
+    event_flags[EV_PARITY] = xyz_f;
+    event_flags[EV_BAD_TRS] = bad_trs;
+  end
+
+  // After an overflow only the abort mark and the next field start are
+  // written. A field start that finds the FIFO full is lost, and the lane
+  // then waits for the one after it.
+  always_comb begin
+    want_write = 1'b0;
+    if (dropping) begin
+      want_write = abort_pending || field_start;
+    end else begin
+      want_write = pixel_valid || event_valid;
+    end
+  end
+
+  assign fifo_write = want_write && !fifo_full;
+
+  always_comb begin
+    if (event_valid || dropping) begin
+      fifo_data = {1'b1, 14'd0, event_flags};
+    end else begin
+      fifo_data = {1'b0, delay_word[2]};
+    end
+  end
+
+  // DELAY LINE UPDATE
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_pixel <= '0;
+    end else begin
+      delay_pixel[0] <= line_active && !trs;
+      delay_pixel[1] <= delay_pixel[0] && !trs;
+      delay_pixel[2] <= delay_pixel[1] && !trs;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    delay_word[0] <= word;
+    delay_word[1] <= delay_word[0];
+    delay_word[2] <= delay_word[1];
+  end
+
+  // FIELD AND LINE STATE
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_active <= 1'b0;
+      vblank_seen <= 1'b0;
+      current_f <= 1'b0;
+      line_active <= 1'b0;
+      line_count <= '0;
+    end else if (!enable) begin
+      field_active <= 1'b0;
+      vblank_seen <= 1'b0;
+      line_active <= 1'b0;
+    end else if (good_trs) begin
+      if (xyz_v) begin
+        vblank_seen <= 1'b1;
+        field_active <= 1'b0;
+        line_active <= 1'b0;
+      end else if (field_start) begin
+        vblank_seen <= 1'b0;
+        field_active <= 1'b1;
+        current_f <= xyz_f;
+        line_active <= 1'b1;
+        line_count <= 10'd1;
+      end else if (sav_active && field_active) begin
+        line_active <= line_accepted;
+        if (line_accepted) begin
+          line_count <= line_count + 10'd1;
+        end
+      end else begin
+        line_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_count <= '0;
+    end else if (good_trs) begin
+      pixel_count <= '0;
+    end else if (pixel_valid) begin
+      pixel_count <= pixel_count + 11'd1;
+    end
+  end
+
+  // OVERFLOW
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+      abort_pending <= 1'b0;
+    end else if (!enable) begin
+      dropping <= 1'b0;
+      abort_pending <= 1'b0;
+    end else if (dropping) begin
+      if (fifo_write) begin
+        abort_pending <= 1'b0;
+      end
+      if (fifo_write && field_start) begin
+        dropping <= 1'b0;
+      end
+    end else if (want_write && fifo_full) begin
+      dropping <= 1'b1;
+      abort_pending <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,326 @@
+// Field sequencing of the engine: field start and end messages, row fences and field statistics.
+module dei_field_control (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // PARAMETERS
+  input  logic         p_enable,
+  input  logic [6:0]   p_width,
+  input  logic [6:0]   p_height,
+
+  // INPUT PROGRESS
+  input  logic         in_field_start,
+  input  logic [15:0]  in_field_number,
+  input  logic         in_parity,
+  input  logic [9:0]   in_lines_done,
+  input  logic         in_field_done,
+  input  logic         in_abort,
+  input  logic [3:0]   in_lane_status,
+  input  logic [15:0]  in_bad_trs_count,
+
+  // FIELD CONTEXT
+  output logic         field_start,
+  output logic         field_run,
+  output logic         stop,
+  output logic [6:0]   width,
+  output logic [6:0]   height,
+  output logic         parity,
+  output logic [12:0]  block_total,
+  output logic         temporal_zero,
+  output logic [1:0]   buffer_cur,
+  output logic [1:0]   buffer_prev,
+  output logic [1:0]   buffer_back,
+  output logic         frame_buffer,
+  output logic [6:0]   fenced_rows,
+
+  // ENGINE PROGRESS
+  input  logic [12:0]  blocks_written,
+  input  logic         engine_idle,
+  input  logic [31:0]  weave_count,
+  input  logic [31:0]  paired_count,
+  input  logic [31:0]  cost_sum,
+  input  logic [15:0]  slot_longest,
+
+  // SIDE MESSAGES
+  output logic         side_valid,
+  output logic [2:0]   side_kind,
+  output logic [47:0]  side_data,
+  input  logic         side_ready,
+  input  logic         fence_done
+);
+
+  localparam logic [2:0] KIND_STAT        = 3'd4;
+  localparam logic [2:0] KIND_FIELD_END   = 3'd5;
+  localparam logic [2:0] KIND_FIELD_START = 3'd6;
+  localparam logic [2:0] KIND_FENCE       = 3'd7;
+
+  // LIVE INPUT FIELD
+  // Status of a field is taken from the cycle before the next field's
+  // start, because the transport clears it with that start.
+  logic [15:0] live_number;
+  logic        live_seen;
+  logic        held_abort;
+  logic [3:0]  held_status;
+  logic [15:0] held_bad;
+  logic        closed_valid [4];
+  logic [15:0] closed_number [4];
+  logic        closed_abort [4];
+  logic [3:0]  closed_status [4];
+  logic [15:0] closed_bad [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_number <= '0;
+      live_seen   <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        closed_valid[i] <= 1'b0;
+      end
+    end else if (in_field_start) begin
+      live_number <= in_field_number;
+      live_seen   <= 1'b1;
+      if (live_seen) begin
+        closed_valid[live_number[1:0]] <= 1'b1;
+      end
+      closed_valid[in_field_number[1:0]] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_abort  <= in_abort;
+    held_status <= in_lane_status;
+    held_bad    <= in_bad_trs_count;
+    if (in_field_start && live_seen) begin
+      closed_number[live_number[1:0]] <= live_number;
+      closed_abort[live_number[1:0]]  <= held_abort;
+      closed_status[live_number[1:0]] <= held_status;
+      closed_bad[live_number[1:0]]    <= held_bad;
+    end
+  end
+
+  // PENDING FIELDS
+  logic [15:0] queue_number [2];
+  logic        queue_parity [2];
+  logic [1:0]  queue_count;
+  logic        queue_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      if (in_field_start && queue_pop) begin
+        queue_count <= queue_count;
+      end else if (in_field_start && queue_count != 2'd2) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (queue_pop) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_number[0] <= queue_number[1];
+      queue_parity[0] <= queue_parity[1];
+    end
+    if (in_field_start) begin
+      queue_number[1'(queue_count - 2'(queue_pop))] <= in_field_number;
+      queue_parity[1'(queue_count - 2'(queue_pop))] <= in_parity;
+    end
+  end
+
+  // A field two or more behind the input has lost its two-back buffer.
+  always_ff @(posedge clk) begin
+    if (rst_n && in_field_start) begin
+      assert (queue_count != 2'd2 || queue_pop)
+        else $error("field start with two fields already pending");
+    end
+  end
+
+  // FIELD STATE
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    RUN,
+    WAIT_END,
+    STATS,
+    END
+  } state_t;
+
+  state_t      state;
+  logic [15:0] number;
+  logic        processed;
+  logic        aborted;
+  logic [2:0]  stat_index;
+  logic        is_live;
+  logic        ended;
+  logic        lost;
+  logic        closed_here;
+  logic [3:0]  report_status;
+  logic [15:0] report_bad;
+  logic        report_abort;
+
+  assign is_live     = live_seen && live_number == number;
+  assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number;
+  assign ended       = !is_live || in_field_done;
+  assign lost        = 16'(live_number - number) >= 16'd2;
+  assign report_status = is_live ? in_lane_status : (closed_here ? closed_status[number[1:0]] : 4'd0);
+  assign report_bad    = is_live ? in_bad_trs_count : (closed_here ? closed_bad[number[1:0]] : 16'd0);
+  assign report_abort  = is_live ? in_abort : (closed_here ? closed_abort[number[1:0]] : 1'b1);
+
+  logic        head_live;
+  logic        head_ok;
+
+  assign head_live = live_seen && live_number == queue_number[0] && !in_field_start;
+  assign head_ok   = head_live && queue_number[0] >= 16'd2 && !in_abort && p_enable;
+  assign queue_pop = state == IDLE && queue_count != 2'd0;
+
+  // ROW FENCES
+  logic        fence_wait;
+  logic        fence_ask;
+  logic [9:0]  fence_line;
+
+  assign fence_line = {fenced_rows, 3'd0} + 10'd17;
+  assign fence_ask  = state == RUN && !stop && !fence_wait && fenced_rows < height
+                   && (!is_live || in_field_done || in_lines_done >= fence_line);
+
+  // MESSAGES
+  logic [31:0] stat_value;
+
+  always_comb begin
+    case (stat_index)
+      3'd0: stat_value = {1'b1, 12'd0, processed, aborted, parity, number};
+      3'd1: stat_value = processed ? weave_count : 32'd0;
+      3'd2: stat_value = processed ? paired_count : 32'd0;
+      3'd3: stat_value = processed ? cost_sum : 32'd0;
+      3'd4: stat_value = processed ? {slot_longest, 8'd0, (weave_count != 0 || paired_count != 0) ? 8'd8 : 8'd0} : 32'd0;
+      3'd5: stat_value = {28'd0, report_status};
+      default: stat_value = {16'd0, report_bad};
+    endcase
+  end
+
+  always_comb begin
+    side_valid = 1'b0;
+    side_kind  = KIND_FENCE;
+    side_data  = '0;
+    case (state)
+      START: begin
+        side_valid = 1'b1;
+        side_kind  = KIND_FIELD_START;
+        side_data  = {30'd0, processed, parity, number};
+      end
+      STATS: begin
+        side_valid = 1'b1;
+        side_kind  = KIND_STAT;
+        side_data  = {13'd0, stat_value, stat_index};
+      end
+      END: begin
+        side_valid = 1'b1;
+        side_kind  = KIND_FIELD_END;
+        side_data  = {32'd0, number};
+      end
+      default: begin
+        side_valid = fence_ask;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      field_start <= 1'b0;
+      field_run   <= 1'b0;
+      stop        <= 1'b0;
+      fence_wait  <= 1'b0;
+      fenced_rows <= '0;
+      stat_index  <= '0;
+      number      <= '0;
+      processed   <= 1'b0;
+      aborted     <= 1'b0;
+      parity      <= 1'b0;
+    end else begin
+      field_start <= 1'b0;
+      if (fence_done) begin
+        fence_wait  <= 1'b0;
+        fenced_rows <= fenced_rows + 7'd1;
+      end
+      if (fence_ask && side_ready) begin
+        fence_wait <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          if (queue_pop) begin
+            state       <= START;
+            number      <= queue_number[0];
+            parity      <= queue_parity[0];
+            processed   <= head_ok;
+            aborted     <= !head_ok && queue_number[0] >= 16'd2;
+            fenced_rows <= '0;
+            stop        <= 1'b0;
+          end
+        end
+        START: begin
+          if (side_ready) begin
+            if (processed) begin
+              state       <= RUN;
+              field_start <= 1'b1;
+            end else begin
+              state <= WAIT_END;
+            end
+          end
+        end
+        RUN: begin
+          field_run <= !field_start;
+          if (!stop && (lost || (is_live && in_abort) || (!is_live && report_abort) || !p_enable)) begin
+            stop    <= 1'b1;
+            aborted <= 1'b1;
+          end
+          if (stop && engine_idle && !fence_wait) begin
+            state     <= WAIT_END;
+            field_run <= 1'b0;
+          end else if (field_run && !stop && blocks_written == block_total && engine_idle) begin
+            state     <= WAIT_END;
+            field_run <= 1'b0;
+          end
+        end
+        WAIT_END: begin
+          if (ended) begin
+            state      <= STATS;
+            stat_index <= '0;
+            if (report_abort) begin
+              aborted <= 1'b1;
+            end
+          end
+        end
+        STATS: begin
+          if (side_ready) begin
+            stat_index <= stat_index + 3'd1;
+            if (stat_index == 3'd6) begin
+              state <= END;
+            end
+          end
+        end
+        END: begin
+          if (side_ready) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Geometry and buffers are fixed for the whole field
+  always_ff @(posedge clk) begin
+    if (state == IDLE && queue_pop) begin
+      width         <= p_width;
+      height        <= p_height;
+      block_total   <= 13'(p_width) * 13'(p_height);
+      temporal_zero <= queue_number[0] == 16'd2;
+      buffer_cur    <= queue_number[0][1:0];
+      buffer_prev   <= queue_number[0][1:0] - 2'd1;
+      buffer_back   <= queue_number[0][1:0] - 2'd2;
+      frame_buffer  <= queue_number[0][0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,185 @@
+// Block SAD of 16x8 luma at N horizontally adjacent positions, one window word a step.
+module dei_sad_array #(
+  parameter int N = 8
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            in_valid,
+  input  logic [1:0]      in_step,    // word 0, 1 or 2 of a pass line
+  input  logic            in_first,   // line 0, word 0
+  input  logic            in_last,    // line 7, word 2
+  input  logic [2:0]      in_shift,   // offset of position 0 in the line group
+  input  logic [63:0]     in_ref,
+  input  logic [63:0]     in_cur,
+  output logic            out_valid,
+  output logic [N*15-1:0] out_sad
+);
+
+  localparam int SPAN = N + 7;
+
+  // CONTROL PIPELINE
+  logic launch;
+  logic launch_clear;
+  logic launch_done;
+  logic clear_pending;
+  logic s1_valid;
+  logic s1_clear;
+  logic s1_done;
+  logic s2_valid;
+  logic s2_clear;
+  logic s2_done;
+  logic s3_valid;
+  logic s3_clear;
+  logic s3_done;
+
+  assign launch       = in_valid && (in_step != 2'd0);
+  assign launch_clear = in_step == 2'd1 && clear_pending;
+  assign launch_done  = in_step == 2'd2 && in_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      s1_valid      <= 1'b0;
+      s1_clear      <= 1'b0;
+      s1_done       <= 1'b0;
+      s2_valid      <= 1'b0;
+      s2_clear      <= 1'b0;
+      s2_done       <= 1'b0;
+      s3_valid      <= 1'b0;
+      s3_clear      <= 1'b0;
+      s3_done       <= 1'b0;
+      out_valid     <= 1'b0;
+    end else begin
+      if (in_valid && in_step == 2'd0) begin
+        clear_pending <= in_first;
+      end else if (launch) begin
+        clear_pending <= 1'b0;
+      end
+      s1_valid  <= launch;
+      s1_clear  <= launch && launch_clear;
+      s1_done   <= launch && launch_done;
+      s2_valid  <= s1_valid;
+      s2_clear  <= s1_clear;
+      s2_done   <= s1_done;
+      s3_valid  <= s2_valid;
+      s3_clear  <= s2_clear;
+      s3_done   <= s2_done;
+      out_valid <= s3_valid && s3_done;
+    end
+  end
+
+  // CLOCK GATE
+  // The datapath clock runs only while a step is in flight.
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = in_valid || s1_valid || s2_valid || s3_valid;
+
+  dei_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // HELD WORDS
+  logic [63:0] ref_a;
+  logic [63:0] ref_b;
+  logic [63:0] cur_a;
+  logic [63:0] cur_b;
+
+  always_ff @(posedge datapath_clk) begin
+    if (in_valid && in_step == 2'd0) begin
+      ref_a <= in_ref;
+      cur_a <= in_cur;
+    end
+    if (in_valid && in_step == 2'd1) begin
+      ref_b <= in_ref;
+      cur_b <= in_cur;
+    end
+  end
+
+  // STAGE 1: ALIGN THE REFERENCE PAIR
+  // Step 1 compares current pixels 0..7 with words 0 and 1, step 2 pixels
+  // 8..15 with words 1 and 2.
+  logic [127:0] pair;
+  logic [63:0]  pair_cur;
+  logic [7:0]   aligned [SPAN];
+  logic [7:0]   s1_ref [SPAN];
+  logic [7:0]   s1_cur [8];
+
+  assign pair     = (in_step == 2'd1) ? {in_ref, ref_a} : {in_ref, ref_b};
+  assign pair_cur = (in_step == 2'd1) ? cur_a : cur_b;
+
+  always_comb begin
+    for (int i = 0; i < SPAN; i++) begin
+      aligned[i] = pair[8*(i + int'(in_shift)) +: 8];
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (launch) begin
+      for (int i = 0; i < SPAN; i++) begin
+        s1_ref[i] <= aligned[i];
+      end
+      for (int t = 0; t < 8; t++) begin
+        s1_cur[t] <= pair_cur[8*t +: 8];
+      end
+    end
+  end
+
+  // STAGE 2: ABSOLUTE DIFFERENCES
+  logic [7:0] s2_diff [N][8];
+
+  always_ff @(posedge datapath_clk) begin
+    if (s1_valid) begin
+      for (int q = 0; q < N; q++) begin
+        for (int t = 0; t < 8; t++) begin
+          if (s1_cur[t] >= s1_ref[q + t]) begin
+            s2_diff[q][t] <= s1_cur[t] - s1_ref[q + t];
+          end else begin
+            s2_diff[q][t] <= s1_ref[q + t] - s1_cur[t];
+          end
+        end
+      end
+    end
+  end
+
+  // STAGE 3: PARTIAL SUMS
+  logic [9:0] s3_low [N];
+  logic [9:0] s3_high [N];
+
+  always_ff @(posedge datapath_clk) begin
+    if (s2_valid) begin
+      for (int q = 0; q < N; q++) begin
+        s3_low[q]  <= 10'(s2_diff[q][0]) + 10'(s2_diff[q][1]) + 10'(s2_diff[q][2]) + 10'(s2_diff[q][3]);
+        s3_high[q] <= 10'(s2_diff[q][4]) + 10'(s2_diff[q][5]) + 10'(s2_diff[q][6]) + 10'(s2_diff[q][7]);
+      end
+    end
+  end
+
+  // STAGE 4: ACCUMULATE
+  logic [14:0] accumulator [N];
+  logic [14:0] accumulator_next [N];
+
+  always_comb begin
+    for (int q = 0; q < N; q++) begin
+      accumulator_next[q] = (s3_clear ? 15'd0 : accumulator[q]) + 15'(s3_low[q]) + 15'(s3_high[q]);
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (s3_valid) begin
+      for (int q = 0; q < N; q++) begin
+        accumulator[q] <= accumulator_next[q];
+      end
+    end
+    if (s3_valid && s3_done) begin
+      for (int q = 0; q < N; q++) begin
+        out_sad[15*q +: 15] <= accumulator_next[q];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,719 @@
+// Strip and current-block reads, parked-beat pulls and the beat drains into the window and block SRAMs.
+module dei_window_fetch (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // FIELD
+  input  logic         field_start,
+  input  logic         field_run,
+  input  logic         stop,
+  input  logic [6:0]   width,
+  input  logic [6:0]   height,
+  input  logic         parity,
+  input  logic [12:0]  block_total,
+  input  logic [1:0]   buffer_cur,
+  input  logic [1:0]   buffer_prev,
+  input  logic [1:0]   buffer_back,
+  input  logic [6:0]   fenced_rows,
+
+  // PASS AND INTERPOLATION PROGRESS
+  input  logic [12:0]  pass_block,
+  input  logic [2:0]   pass_number,
+  input  logic         pass_active,
+  input  logic [4:0]   pass_words,
+  input  logic [12:0]  blocks_done,
+  input  logic [12:0]  prev_released,
+  input  logic [12:0]  yc_read_blocks,
+  input  logic [12:0]  yc_read_block,
+  input  logic         yc_read_busy,
+  input  logic [5:0]   yc_read_next,
+
+  // FETCH PROGRESS
+  output logic [13:0]  strips_ready,
+  output logic [12:0]  luma_block,
+  output logic [4:0]   luma_count,
+  output logic [12:0]  yc_blocks,
+  output logic         idle,
+
+  // SIDE MESSAGES
+  output logic         side_valid,
+  output logic [2:0]   side_kind,
+  output logic [27:0]  side_data,
+  input  logic         side_ready,
+
+  // BEATS
+  input  logic         pv_valid,
+  input  logic [255:0] pv_data,
+  output logic         pv_ready,
+  input  logic [3:0]   pv_free,
+  input  logic         pk_valid,
+  input  logic [1:0]   pk_stream,
+  input  logic [255:0] pk_data,
+  output logic         pk_ready,
+
+  // WINDOW BANK FILL
+  output logic [3:0]   prev_write,
+  output logic [31:0]  prev_addr,
+  output logic [191:0] prev_wdata,
+  output logic [191:0] prev_wmask,
+
+  // TWO-BACK FILL
+  output logic         back_write,
+  output logic [7:0]   back_addr,
+  output logic [63:0]  back_wdata,
+  input  logic         back_grant,
+
+  // CURRENT BLOCK FILL
+  output logic         cur_write,
+  output logic [5:0]   cur_addr,
+  output logic [63:0]  cur_wdata,
+  input  logic         cur_grant
+);
+
+  localparam logic [1:0] STREAM_LUMA = 2'd0;
+  localparam logic [1:0] STREAM_YC   = 2'd1;
+  localparam logic [1:0] STREAM_PREV = 2'd2;
+  localparam logic [1:0] STREAM_BACK = 2'd3;
+
+  logic [9:0] last_line;
+
+  assign last_line = {height, 3'd0} - 10'd1;
+
+  // PREVIOUS STRIP READS
+  logic [13:0] prev_next;
+  logic [6:0]  prev_row;
+  logic [6:0]  prev_col;
+  logic [3:0]  prev_slot;
+  logic [9:0]  prev_first;
+  logic [9:0]  prev_last;
+  logic [4:0]  prev_lines;
+  logic [4:0]  prev_beats;
+  logic        prev_issue_ok;
+  logic [27:0] prev_read;
+
+  assign prev_first = (prev_row == 7'd0) ? 10'd0 : {prev_row, 3'd0} - 10'd1;
+  assign prev_last  = ({prev_row, 3'd0} + 10'd9 > last_line) ? last_line : {prev_row, 3'd0} + 10'd9;
+  assign prev_lines = 5'(prev_last - prev_first + 10'd1);
+  assign prev_beats = 5'((7'(prev_first[1:0]) + 7'(prev_lines) * 7'd5 + 7'd3) >> 2);
+  assign prev_read  = {prev_lines, prev_first, prev_col, buffer_prev, 2'd0, STREAM_PREV};
+
+  // The strip m overwrites the ring slot of strip m - 12, which the
+  // interpolation of block m - 7 may still read.
+  logic        prev_busy;
+  logic [4:0]  prev_beats_due;
+
+  assign prev_issue_ok = field_run && !stop && !prev_busy && prev_next < 14'(block_total)
+                      && prev_next <= 14'(pass_block) + 14'd6
+                      && (prev_next < 14'd7 || 14'(prev_released) + 14'd7 > prev_next)
+                      && pv_free == 4'd8;
+
+  // PARKED READS
+  // Order per block f: two-back strip f + 6, Y/C of f, luma of f + 1. This
+  // is the order in which their beats can be written, so a parked beat
+  // rarely waits at the head and the two pulls in flight keep moving.
+  typedef enum logic [2:0] {
+    ITEM_INIT_BACK,
+    ITEM_INIT_LUMA,
+    ITEM_BACK,
+    ITEM_YC,
+    ITEM_LUMA,
+    ITEM_END
+  } item_t;
+
+  item_t       item;
+  logic [13:0] back_next;
+  logic [6:0]  back_row;
+  logic [6:0]  back_col;
+  logic [12:0] item_block;
+  logic [6:0]  item_row;
+  logic [6:0]  item_col;
+  logic [6:0]  item_row_next;
+  logic [6:0]  item_col_next;
+  logic [6:0]  budget;
+
+  assign item_col_next = (item_col == width - 7'd1) ? 7'd0 : item_col + 7'd1;
+  assign item_row_next = (item_col == width - 7'd1) ? item_row + 7'd1 : item_row;
+
+  logic [9:0]  park_first;
+  logic [4:0]  park_lines;
+  logic [1:0]  park_stream;
+  logic [6:0]  park_col;
+  logic [1:0]  park_plane;
+  logic [1:0]  park_buffer;
+  logic [1:0]  park_skip;
+  logic [5:0]  park_qwords;
+  logic [3:0]  park_rows_down;
+  logic [4:0]  park_beats;
+  logic        park_want;
+  logic        park_ok;
+  logic [12:0] park_block;
+  logic [9:0]  back_last;
+  logic [9:0]  yc_first;
+  logic [9:0]  yc_last;
+
+  assign back_last = ({back_row, 3'd0} + 10'd8 > last_line) ? last_line : {back_row, 3'd0} + 10'd8;
+  assign yc_first  = (parity && item_row != 7'd0) ? {item_row, 3'd0} - 10'd1 : {item_row, 3'd0};
+  assign yc_last   = parity ? {item_row, 3'd0} + 10'd7 : (({item_row, 3'd0} + 10'd8 > last_line) ? last_line : {item_row, 3'd0} + 10'd8);
+
+  always_comb begin
+    park_want      = 1'b0;
+    park_ok        = 1'b0;
+    park_stream    = STREAM_BACK;
+    park_plane     = 2'd1;
+    park_buffer    = buffer_back;
+    park_col       = back_col;
+    park_first     = (back_row == 7'd0) ? 10'd0 : {back_row, 3'd0} - 10'd1;
+    park_lines     = 5'(back_last - park_first + 10'd1);
+    park_rows_down = (back_row == 7'd0) ? 4'd1 : 4'd0;
+    park_block     = 13'(back_next);
+    case (item)
+      ITEM_INIT_BACK, ITEM_BACK: begin
+        park_want = back_next < 14'(block_total);
+        park_ok   = 1'b1;
+      end
+      ITEM_INIT_LUMA, ITEM_LUMA: begin
+        park_stream    = STREAM_LUMA;
+        park_buffer    = buffer_cur;
+        park_col       = (item == ITEM_LUMA) ? item_col_next : item_col;
+        park_first     = {((item == ITEM_LUMA) ? item_row_next : item_row), 3'd0};
+        park_lines     = 5'd8;
+        park_rows_down = 4'd0;
+        park_block     = (item == ITEM_LUMA) ? item_block + 13'd1 : item_block;
+        park_want      = park_block < block_total;
+        park_ok        = ((item == ITEM_LUMA) ? item_row_next : item_row) < fenced_rows;
+      end
+      ITEM_YC: begin
+        park_stream    = STREAM_YC;
+        park_plane     = 2'd0;
+        park_buffer    = buffer_cur;
+        park_col       = item_col;
+        park_first     = yc_first;
+        park_lines     = 5'(yc_last - yc_first + 10'd1);
+        park_rows_down = (parity && item_row == 7'd0) ? 4'd1 : 4'd0;
+        park_block     = item_block;
+        park_want      = 1'b1;
+        park_ok        = item_row < fenced_rows;
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    case (park_stream)
+      STREAM_YC: begin
+        park_skip   = park_first[1:0];
+        park_qwords = 6'(park_lines * 5'd5);
+      end
+      STREAM_BACK: begin
+        park_skip   = {park_first[0], 1'b0};
+        park_qwords = {park_lines, 1'b0};
+      end
+      default: begin
+        park_skip   = 2'd0;
+        park_qwords = {park_lines, 1'b0};
+      end
+    endcase
+  end
+
+  assign park_beats = 5'((6'(park_skip) + park_qwords + 6'd3) >> 2);
+
+  // Descriptors of parked reads, in issue order
+  localparam int DEPTH = 4;
+
+  logic [1:0]  desc_stream    [DEPTH];
+  logic [4:0]  desc_beats     [DEPTH];
+  logic [1:0]  desc_skip      [DEPTH];
+  logic [5:0]  desc_qwords    [DEPTH];
+  logic [3:0]  desc_rows_down [DEPTH];
+  logic [3:0]  desc_slot      [DEPTH];
+  logic [12:0] desc_block     [DEPTH];
+  logic [2:0]  desc_count;
+  logic [1:0]  desc_write;
+  logic [1:0]  desc_pull;
+  logic [1:0]  desc_take;
+  logic [2:0]  desc_unpulled;
+  logic [4:0]  pulled_beats;
+  logic [4:0]  taken_beats;
+  logic [1:0]  pulls_open;
+
+  logic        park_issue_ok;
+  logic        pull_ok;
+  logic        side_is_prev;
+  logic        side_is_pull;
+  logic        side_is_park;
+
+  assign park_issue_ok = field_run && !stop && park_want && park_ok && desc_count < 3'(DEPTH)
+                      && 7'(park_beats) + budget <= 7'd64;
+  assign pull_ok       = desc_unpulled != 3'd0 && pulls_open != 2'd2;
+
+  always_comb begin
+    side_is_prev = 1'b0;
+    side_is_pull = 1'b0;
+    side_is_park = 1'b0;
+    if (prev_issue_ok) begin
+      side_is_prev = 1'b1;
+    end else if (pull_ok) begin
+      side_is_pull = 1'b1;
+    end else if (park_issue_ok) begin
+      side_is_park = 1'b1;
+    end
+  end
+
+  assign side_valid = side_is_prev || side_is_pull || side_is_park;
+  assign side_kind  = side_is_pull ? 3'd1 : 3'd0;
+  assign side_data  = side_is_prev ? prev_read
+                    : side_is_pull ? 28'd0
+                    : {park_lines, park_first, park_col, park_buffer, park_plane, park_stream};
+
+  logic park_sent;
+  logic pull_sent;
+  logic pk_take;
+  logic pk_last_of_desc;
+
+  assign park_sent = side_valid && side_ready && side_is_park;
+  assign pull_sent = side_valid && side_ready && side_is_pull;
+
+  // Item sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item       <= ITEM_INIT_BACK;
+      back_next  <= '0;
+      back_row   <= '0;
+      back_col   <= '0;
+      item_block <= '0;
+      item_row   <= '0;
+      item_col   <= '0;
+    end else if (field_start) begin
+      item       <= ITEM_INIT_BACK;
+      back_next  <= '0;
+      back_row   <= '0;
+      back_col   <= '0;
+      item_block <= '0;
+      item_row   <= '0;
+      item_col   <= '0;
+    end else if (field_run && !stop && (park_sent || !park_want)) begin
+      if (item == ITEM_INIT_BACK || item == ITEM_BACK) begin
+        if (park_want) begin
+          back_next <= back_next + 14'd1;
+          if (back_col == width - 7'd1) begin
+            back_col <= '0;
+            back_row <= back_row + 7'd1;
+          end else begin
+            back_col <= back_col + 7'd1;
+          end
+        end
+      end
+      case (item)
+        ITEM_INIT_BACK: begin
+          if (!park_want || back_next == 14'd5) begin
+            item <= ITEM_INIT_LUMA;
+          end
+        end
+        ITEM_INIT_LUMA: item <= ITEM_BACK;
+        ITEM_BACK: item <= ITEM_YC;
+        ITEM_YC: item <= ITEM_LUMA;
+        ITEM_LUMA: begin
+          if (item_block + 13'd1 >= block_total) begin
+            item <= ITEM_END;
+          end else begin
+            item       <= ITEM_BACK;
+            item_block <= item_block + 13'd1;
+            item_row   <= item_row_next;
+            item_col   <= item_col_next;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Descriptor queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_count    <= '0;
+      desc_write    <= '0;
+      desc_pull     <= '0;
+      desc_take     <= '0;
+      desc_unpulled <= '0;
+      pulled_beats  <= '0;
+      taken_beats   <= '0;
+      pulls_open    <= '0;
+      budget        <= '0;
+    end else begin
+      if (park_sent) begin
+        desc_write <= desc_write + 2'd1;
+      end
+      if (pull_sent) begin
+        if (pulled_beats + 5'd1 == desc_beats[desc_pull]) begin
+          pulled_beats <= '0;
+          desc_pull    <= desc_pull + 2'd1;
+        end else begin
+          pulled_beats <= pulled_beats + 5'd1;
+        end
+      end
+      if (pk_take) begin
+        if (pk_last_of_desc) begin
+          taken_beats <= '0;
+          desc_take   <= desc_take + 2'd1;
+        end else begin
+          taken_beats <= taken_beats + 5'd1;
+        end
+      end
+      desc_count    <= desc_count + 3'(park_sent) - 3'(pk_take && pk_last_of_desc);
+      desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == desc_beats[desc_pull]);
+      pulls_open    <= pulls_open + 2'(pull_sent) - 2'(pk_take);
+      budget        <= budget + (park_sent ? 7'(park_beats) : 7'd0) - 7'(pk_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_sent) begin
+      desc_stream[desc_write]    <= park_stream;
+      desc_beats[desc_write]     <= park_beats;
+      desc_skip[desc_write]      <= park_skip;
+      desc_qwords[desc_write]    <= park_qwords;
+      desc_rows_down[desc_write] <= park_rows_down;
+      desc_slot[desc_write]      <= 4'(32'(park_block) % 12);
+      desc_block[desc_write]     <= park_block;
+    end
+  end
+
+  // PARKED BEAT STAGING
+  // One beat for the current-block SRAM and one for the two-back SRAM.
+  logic        cur_full;
+  logic [63:0] cur_stage [4];
+  logic [2:0]  cur_left;
+  logic [1:0]  cur_at;
+  logic [5:0]  cur_index;
+  logic [5:0]  cur_total;
+  logic        cur_luma;
+  logic [3:0]  cur_rows_down;
+  logic [12:0] cur_block;
+  logic        back_full;
+  logic [63:0] back_stage [4];
+  logic [2:0]  back_left;
+  logic [1:0]  back_at;
+  logic [5:0]  back_index;
+  logic [5:0]  back_total;
+  logic [3:0]  back_rows_down;
+  logic [3:0]  back_slot;
+  logic [12:0] back_block;
+  logic        head_back;
+  logic        head_first;
+  logic [1:0]  head_skip;
+  logic [5:0]  head_done;
+  logic [2:0]  head_count;
+  logic [5:0]  cur_next_index;
+  logic [5:0]  back_next_index;
+
+  assign head_back  = desc_stream[desc_take] == STREAM_BACK;
+  assign head_first = taken_beats == 5'd0;
+  assign head_skip  = head_first ? desc_skip[desc_take] : 2'd0;
+  assign head_done  = head_back ? back_next_index : cur_next_index;
+  assign head_count = (desc_qwords[desc_take] - head_done < 6'(3'd4 - 3'(head_skip)))
+                    ? 3'(desc_qwords[desc_take] - head_done)
+                    : 3'd4 - 3'(head_skip);
+  assign pk_take         = pk_valid && desc_count != 3'd0 && (head_back ? !back_full : !cur_full);
+  assign pk_ready        = pk_take;
+  assign pk_last_of_desc = taken_beats + 5'd1 == desc_beats[desc_take];
+
+  // Hazards of the current-block SRAM
+  logic        luma_allowed;
+  logic        yc_allowed;
+  logic [5:0]  yc_word;
+
+  assign yc_word      = 6'(cur_rows_down * 4'd5) + cur_index;
+  assign luma_allowed = cur_block == 13'd0 || blocks_done >= cur_block
+                     || (pass_block + 13'd1 == cur_block && pass_active && pass_number == 3'd7 && 5'(cur_index) < pass_words);
+  assign yc_allowed   = yc_read_blocks >= cur_block
+                     || (yc_read_busy && yc_read_block + 13'd1 == cur_block && yc_word < yc_read_next);
+
+  // After an abort the staged qwords are dropped unwritten.
+  logic cur_advance;
+  logic back_advance;
+
+  assign cur_write    = cur_full && !stop && (cur_luma ? luma_allowed : yc_allowed);
+  assign cur_advance  = (cur_write && cur_grant) || (cur_full && stop);
+  assign back_advance = (back_write && back_grant) || (back_full && stop);
+  assign cur_addr  = cur_luma ? cur_index : 6'd16 + yc_word;
+  assign cur_wdata = cur_stage[cur_at];
+
+  // Two-back strip m replaces strip m - 12, which block m - 7 still reads.
+  assign back_write = back_full && !stop && (back_block < 13'd12 || blocks_done + 13'd6 >= back_block);
+  assign back_addr  = 8'(8'(back_rows_down + 4'(back_index >> 1)) * 8'd24) + 8'({back_slot, back_index[0]});
+  assign back_wdata = back_stage[back_at];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_full        <= 1'b0;
+      cur_left        <= '0;
+      cur_at          <= '0;
+      cur_next_index  <= '0;
+      back_full       <= 1'b0;
+      back_left       <= '0;
+      back_at         <= '0;
+      back_next_index <= '0;
+      luma_block      <= '0;
+      luma_count      <= '0;
+      yc_blocks       <= '0;
+    end else if (field_start) begin
+      cur_full        <= 1'b0;
+      back_full       <= 1'b0;
+      cur_next_index  <= '0;
+      back_next_index <= '0;
+      luma_block      <= '0;
+      luma_count      <= '0;
+      yc_blocks       <= '0;
+    end else begin
+      if (cur_advance) begin
+        cur_at <= cur_at + 2'd1;
+        if (cur_left == 3'd1) begin
+          cur_full <= 1'b0;
+        end
+        cur_left <= cur_left - 3'd1;
+        if (cur_luma) begin
+          luma_count <= 5'(cur_index) + 5'd1;
+        end else if (cur_index + 6'd1 == cur_total) begin
+          yc_blocks <= yc_blocks + 13'd1;
+        end
+      end
+      if (back_advance) begin
+        back_at <= back_at + 2'd1;
+        if (back_left == 3'd1) begin
+          back_full <= 1'b0;
+        end
+        back_left <= back_left - 3'd1;
+      end
+      if (pk_take && !head_back) begin
+        cur_full <= head_count != 3'd0;
+        cur_left <= head_count;
+        cur_at   <= head_skip;
+        if (pk_last_of_desc) begin
+          cur_next_index <= '0;
+        end else begin
+          cur_next_index <= cur_next_index + 6'(head_count);
+        end
+        if (desc_stream[desc_take] == STREAM_LUMA && head_first) begin
+          luma_block <= desc_block[desc_take];
+          luma_count <= '0;
+        end
+      end
+      if (pk_take && head_back) begin
+        back_full <= head_count != 3'd0;
+        back_left <= head_count;
+        back_at   <= head_skip;
+        if (pk_last_of_desc) begin
+          back_next_index <= '0;
+        end else begin
+          back_next_index <= back_next_index + 6'(head_count);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cur_advance) begin
+      cur_index <= cur_index + 6'd1;
+    end
+    if (back_advance) begin
+      back_index <= back_index + 6'd1;
+    end
+    if (pk_take && !head_back) begin
+      for (int i = 0; i < 4; i++) begin
+        cur_stage[i] <= pk_data[64*i +: 64];
+      end
+      cur_index     <= cur_next_index;
+      cur_total     <= desc_qwords[desc_take];
+      cur_luma      <= desc_stream[desc_take] == STREAM_LUMA;
+      cur_rows_down <= desc_rows_down[desc_take];
+      cur_block     <= desc_block[desc_take];
+    end
+    if (pk_take && head_back) begin
+      for (int i = 0; i < 4; i++) begin
+        back_stage[i] <= pk_data[64*i +: 64];
+      end
+      back_index     <= back_next_index;
+      back_total     <= desc_qwords[desc_take];
+      back_rows_down <= desc_rows_down[desc_take];
+      back_slot      <= desc_slot[desc_take];
+      back_block     <= desc_block[desc_take];
+    end
+  end
+
+  // Two-back strips are complete when their last qword is written
+  logic [13:0] back_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_done <= '0;
+    end else if (field_start) begin
+      back_done <= '0;
+    end else if (back_advance && back_index + 6'd1 == back_total) begin
+      back_done <= back_done + 14'd1;
+    end
+  end
+
+  // PREVIOUS STRIP DRAIN
+  // Beats are cut into 64-bit qwords, five to a line, and each line is
+  // written to its ring slot in two cycles of four bank words.
+  logic [63:0] queue [8];
+  logic [3:0]  queue_count;
+  logic [5:0]  prev_qwords_left;
+  logic        prev_first_beat;
+  logic [1:0]  prev_skip;
+  logic [3:0]  prev_fill_slot;
+  logic [3:0]  prev_fill_row;
+  logic [4:0]  prev_lines_left;
+  logic [13:0] prev_done;
+  logic        pv_take;
+  logic [2:0]  pv_count;
+  logic [1:0]  pv_skip;
+  logic        line_emit;
+  logic        line_busy;
+  logic        line_half;
+  logic [319:0] line_data;
+  logic [3:0]  line_slot;
+  logic [3:0]  line_row;
+
+  assign pv_skip   = prev_first_beat ? prev_skip : 2'd0;
+  assign pv_count  = (prev_qwords_left < 6'(3'd4 - 3'(pv_skip))) ? 3'(prev_qwords_left) : 3'd4 - 3'(pv_skip);
+  assign pv_take   = pv_valid && queue_count <= 4'd4 && (prev_beats_due != 5'd0);
+  assign pv_ready  = pv_take;
+  assign line_emit = queue_count >= 4'd5 && (!line_busy || line_half);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_next        <= '0;
+      prev_row         <= '0;
+      prev_col         <= '0;
+      prev_slot        <= '0;
+      prev_busy        <= 1'b0;
+      prev_beats_due   <= '0;
+      prev_qwords_left <= '0;
+      prev_first_beat  <= 1'b0;
+      prev_lines_left  <= '0;
+      prev_done        <= '0;
+      queue_count      <= '0;
+      line_busy        <= 1'b0;
+      line_half        <= 1'b0;
+    end else if (field_start) begin
+      prev_next        <= '0;
+      prev_row         <= '0;
+      prev_col         <= '0;
+      prev_slot        <= '0;
+      prev_busy        <= 1'b0;
+      prev_beats_due   <= '0;
+      prev_qwords_left <= '0;
+      prev_lines_left  <= '0;
+      prev_done        <= '0;
+      queue_count      <= '0;
+      line_busy        <= 1'b0;
+      line_half        <= 1'b0;
+    end else begin
+      if (side_valid && side_ready && side_is_prev) begin
+        prev_busy        <= 1'b1;
+        prev_beats_due   <= prev_beats;
+        prev_qwords_left <= 6'(prev_lines * 5'd5);
+        prev_first_beat  <= 1'b1;
+        prev_skip        <= prev_first[1:0];
+        prev_lines_left  <= prev_lines;
+        prev_fill_slot   <= prev_slot;
+        prev_fill_row    <= (prev_row == 7'd0) ? 4'd1 : 4'd0;
+        prev_next        <= prev_next + 14'd1;
+        prev_slot        <= (prev_slot == 4'd11) ? 4'd0 : prev_slot + 4'd1;
+        if (prev_col == width - 7'd1) begin
+          prev_col <= '0;
+          prev_row <= prev_row + 7'd1;
+        end else begin
+          prev_col <= prev_col + 7'd1;
+        end
+      end
+      if (pv_take) begin
+        prev_beats_due   <= prev_beats_due - 5'd1;
+        prev_qwords_left <= prev_qwords_left - 6'(pv_count);
+        prev_first_beat  <= 1'b0;
+      end
+      queue_count <= queue_count - (line_emit ? 4'd5 : 4'd0) + (pv_take ? 4'(pv_count) : 4'd0);
+      if (line_emit) begin
+        line_busy       <= 1'b1;
+        line_half       <= 1'b0;
+        line_slot       <= prev_fill_slot;
+        line_row        <= prev_fill_row;
+        prev_fill_row   <= prev_fill_row + 4'd1;
+        prev_lines_left <= prev_lines_left - 5'd1;
+      end else if (line_busy) begin
+        line_half <= !line_half;
+        if (line_half) begin
+          line_busy <= 1'b0;
+          if (prev_lines_left == 5'd0) begin
+            prev_busy <= 1'b0;
+            prev_done <= prev_done + 14'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (line_emit) begin
+        queue[i] <= (i < 3) ? queue[i + 5] : queue[i];
+      end
+    end
+    if (pv_take) begin
+      for (int t = 0; t < 4; t++) begin
+        if (t >= int'(pv_skip) && t < int'(pv_skip) + int'(pv_count)) begin
+          queue[3'(int'(queue_count) - (line_emit ? 5 : 0) + t - int'(pv_skip))] <= pv_data[64*t +: 64];
+        end
+      end
+    end
+    if (line_emit) begin
+      for (int q = 0; q < 5; q++) begin
+        line_data[64*q +: 64] <= queue[q];
+      end
+    end
+  end
+
+  // Line placement: slot s starts at bit 320s of the ring line
+  logic [6:0]   line_word;
+  logic [5:0]   line_shift;
+  logic [383:0] line_placed;
+  logic [383:0] line_mask;
+  logic [191:0] half_data;
+  logic [191:0] half_mask;
+  logic [6:0]   half_word;
+
+  assign line_word   = 7'((320 * 32'(line_slot)) / 48);
+  assign line_shift  = 6'((320 * 32'(line_slot)) % 48);
+  assign line_placed = {64'd0, line_data} << line_shift;
+  assign line_mask   = {64'd0, {320{1'b1}}} << line_shift;
+  assign half_data   = line_half ? line_placed[383:192] : line_placed[191:0];
+  assign half_mask   = line_half ? line_mask[383:192] : line_mask[191:0];
+  assign half_word   = line_word + (line_half ? 7'd4 : 7'd0);
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] position;
+      logic [6:0] word;
+      position = 2'(2'(bank) - half_word[1:0]);
+      word     = half_word + 7'(position);
+      prev_addr[8*bank +: 8]    = 8'(line_row * 5'd20) + 8'(word >> 2);
+      prev_wdata[48*bank +: 48] = half_data[48*position +: 48];
+      prev_wmask[48*bank +: 48] = half_mask[48*position +: 48];
+      prev_write[bank]          = line_busy && half_mask[48*position +: 48] != '0 && word < 7'd80;
+    end
+  end
+
+  // PROGRESS
+  assign strips_ready = (prev_done < back_done) ? prev_done : back_done;
+  assign idle         = !prev_busy && queue_count == 4'd0 && desc_count == 3'd0 && !cur_full && !back_full;
+
+  // An in-order FIFO of the transport never sees a beat it cannot take.
+  always_ff @(posedge clk) begin
+    if (rst_n && pk_valid && pk_take) begin
+      assert (pk_stream == desc_stream[desc_take])
+        else $error("parked beat of stream %0d, expected %0d", pk_stream, desc_stream[desc_take]);
+    end
+  end
+
+endmodule
