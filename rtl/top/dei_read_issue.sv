@@ -1,0 +1,394 @@
+// AXI read address side: READ messages and vector row loads into INCR bursts.
+module dei_read_issue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // up-chain side messages
+  input  logic             side_valid,
+  input  logic [1:0]       side_chan,
+  input  logic [2:0]       side_kind,
+  input  logic [47:0]      side_data,
+
+  // plane bases in 4 KB units
+  input  logic [3:0][19:0] field_base,
+  input  logic [3:0][19:0] luma_base,
+
+  // single-beat vector row loads
+  input  logic             vector_valid,
+  input  logic [1:0]       vector_chan,
+  input  logic [31:0]      vector_addr,
+  output logic             vector_grant,
+
+  // read-return buffer state
+  input  logic [3:0][6:0]  reserved,
+  input  logic [3:0][3:0]  tag_free,
+  output logic             reserve_valid,
+  output logic [1:0]       reserve_chan,
+  output logic [4:0]       reserve_beats,
+  output logic             tag_push,
+  output logic [1:0]       tag_chan,
+  output logic             tag_vector,
+  output logic [1:0]       tag_stream,
+  output logic [3:0]       tag_len,
+
+  // AXI4 read address channel
+  output logic [1:0]       axi_arid,
+  output logic [31:0]      axi_araddr,
+  output logic [7:0]       axi_arlen,
+  output logic [2:0]       axi_arsize,
+  output logic [1:0]       axi_arburst,
+  output logic             axi_arvalid,
+  input  logic             axi_arready
+);
+
+  localparam int QUEUE_DEPTH = 8;        // READ messages waiting per channel
+  localparam logic [2:0] KIND_READ = 3'd0;
+  localparam logic [1:0] STREAM_PREVIOUS = 2'd2;
+  localparam logic [6:0] SHARE_BEATS = 7'd64;
+
+  // READ QUEUES
+  logic [27:0] queue [4][QUEUE_DEPTH];
+  logic [3:0][2:0] queue_write_ptr;
+  logic [3:0][2:0] queue_read_ptr;
+  logic [3:0][3:0] queue_count;
+  logic [3:0]      queue_push;
+  logic [3:0]      queue_pop;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      queue_push[c] = side_valid && side_kind == KIND_READ && side_chan == 2'(c);
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_queue
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
+      logic entry_clk;
+
+      dei_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (queue_push[c] && queue_write_ptr[c] == 3'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue[c][e] <= side_data[27:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (queue_push[c]) begin
+          queue_write_ptr[c] <= queue_write_ptr[c] + 3'd1;
+        end
+        if (queue_pop[c]) begin
+          queue_read_ptr[c] <= queue_read_ptr[c] + 3'd1;
+        end
+        queue_count[c] <= queue_count[c] + 4'(queue_push[c]) - 4'(queue_pop[c]);
+      end
+    end
+  end
+
+  // CHANNEL PICK
+  logic [1:0] round_robin;
+  logic       pick_valid;
+  logic [1:0] pick_chan;
+  logic [1:0] candidate;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_chan = round_robin;
+    candidate = round_robin;
+    for (int i = 3; i >= 0; i--) begin
+      candidate = round_robin + 2'(i);
+      if (queue_count[candidate] != 4'd0) begin
+        pick_valid = 1'b1;
+        pick_chan = candidate;
+      end
+    end
+  end
+
+  // BURST GENERATOR
+  // Each burst takes a cycle to size and one to issue.
+  localparam logic [3:0] STATE_IDLE = 4'd0;
+  localparam logic [3:0] STATE_VECTOR = 4'd1;
+  localparam logic [3:0] STATE_LINE = 4'd2;
+  localparam logic [3:0] STATE_START = 4'd3;
+  localparam logic [3:0] STATE_END = 4'd4;
+  localparam logic [3:0] STATE_CHECK = 4'd5;
+  localparam logic [3:0] STATE_BURST = 4'd6;
+  localparam logic [3:0] STATE_FETCH = 4'd7;
+  localparam logic [3:0] STATE_SIZE = 4'd8;
+
+  logic [3:0]  state;
+  logic [1:0]  request_chan;
+  logic [1:0]  request_stream;
+  logic        request_luma;
+  logic [1:0]  request_buffer;
+  logic [6:0]  request_column;
+  logic [9:0]  request_first;
+  logic [4:0]  request_lines;
+  logic [27:0] head_entry;
+
+  logic [16:0] line_index;
+  logic [9:0]  byte_count;
+  logic [19:0] plane_base;
+  logic [19:0] page;
+  logic [19:0] buffer_offset;
+  logic [22:0] start_byte;
+  logic [17:0] first_beat;
+  logic [17:0] end_beat;
+  logic [4:0]  beat_count;
+  logic        room;
+
+  logic [19:0] burst_page;
+  logic [6:0]  burst_offset;
+  logic [7:0]  burst_end;
+  logic [4:0]  remaining;
+  logic [7:0]  to_page_end;
+  logic [4:0]  burst_len;
+  logic [4:0]  burst_size;
+  logic        ar_free;
+  logic        ar_load;
+
+  assign head_entry = queue[request_chan][queue_read_ptr[request_chan]];
+  assign ar_free = ~axi_arvalid | axi_arready;
+
+  always_comb begin
+    case ({request_luma, request_buffer})
+      3'b001: buffer_offset = 20'h0027E;
+      3'b010: buffer_offset = 20'h004FC;
+      3'b011: buffer_offset = 20'h0077A;
+      3'b101: buffer_offset = 20'h000FF;
+      3'b110: buffer_offset = 20'h001FE;
+      3'b111: buffer_offset = 20'h002FD;
+      default: buffer_offset = 20'd0;
+    endcase
+  end
+
+  // At most 21 beats, so five bits of the difference are enough.
+  assign beat_count = end_beat[4:0] - first_beat[4:0] + 5'd1;
+
+  // A parked READ needs room for all its beats in the channel's share.
+  always_comb begin
+    room = (tag_free[request_chan] >= 4'd3);
+    if (request_stream != STREAM_PREVIOUS) begin
+      room = room && (7'(reserved[request_chan] + 7'(beat_count)) <= SHARE_BEATS);
+    end
+  end
+
+  // 4 KB split
+  always_comb begin
+    to_page_end = 8'd128 - {1'b0, burst_offset};
+    burst_len = remaining;
+    if (burst_len > 5'd16) begin
+      burst_len = 5'd16;
+    end
+    if ({3'd0, burst_len} > to_page_end) begin
+      burst_len = to_page_end[4:0];
+    end
+  end
+
+  assign burst_end = {1'b0, burst_offset} + {3'd0, burst_size};
+
+  always_comb begin
+    queue_pop = '0;
+    if (state == STATE_CHECK && room) begin
+      queue_pop[request_chan] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      round_robin <= '0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (vector_valid) begin
+            state <= STATE_VECTOR;
+          end else if (pick_valid) begin
+            state <= STATE_FETCH;
+            round_robin <= pick_chan + 2'd1;
+          end
+        end
+        STATE_VECTOR: begin
+          if (ar_free && tag_free[vector_chan] != 4'd0) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_FETCH: begin
+          state <= STATE_LINE;
+        end
+        STATE_LINE: begin
+          state <= STATE_START;
+        end
+        STATE_START: begin
+          state <= STATE_END;
+        end
+        STATE_END: begin
+          state <= STATE_CHECK;
+        end
+        STATE_CHECK: begin
+          state <= room ? STATE_SIZE : STATE_IDLE;
+        end
+        STATE_SIZE: begin
+          state <= STATE_BURST;
+        end
+        STATE_BURST: begin
+          if (ar_free) begin
+            state <= (remaining == burst_size) ? STATE_IDLE : STATE_SIZE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ADDRESS ARITHMETIC
+  // One step a cycle: queue entry, base select and line index, page and
+  // start byte, beats, then the page and offset of the first burst. The
+  // base select and the page add sit in separate cycles for timing.
+  logic fetch_clk;
+  logic line_clk;
+  logic start_clk;
+  logic end_clk;
+
+  dei_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (state == STATE_IDLE || state == STATE_FETCH),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  dei_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (state == STATE_LINE),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  dei_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (state == STATE_START),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  dei_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (state == STATE_END),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (state == STATE_IDLE) begin
+      request_chan <= pick_chan;
+    end else begin
+      request_stream <= head_entry[1:0];
+      request_luma <= head_entry[2];
+      request_buffer <= head_entry[5:4];
+      request_column <= head_entry[12:6];
+      request_first <= head_entry[22:13];
+      request_lines <= head_entry[27:23];
+    end
+  end
+
+  always_ff @(posedge line_clk) begin
+    line_index <= {1'b0, request_column, 9'd0} + {5'd0, request_column, 5'd0} + {7'd0, request_first};
+    byte_count <= request_luma ? {1'b0, request_lines, 4'd0} : {request_lines, 5'd0} + {2'd0, request_lines, 3'd0};
+    plane_base <= request_luma ? luma_base[request_chan] : field_base[request_chan];
+  end
+
+  always_ff @(posedge start_clk) begin
+    page <= plane_base + buffer_offset;
+    start_byte <= request_luma ? {2'd0, line_index, 4'd0} : {1'b0, line_index, 5'd0} + {3'd0, line_index, 3'd0};
+  end
+
+  always_ff @(posedge end_clk) begin
+    first_beat <= start_byte[22:5];
+    end_beat <= 18'((start_byte + {13'd0, byte_count} - 23'd1) >> 5);
+  end
+
+  // A burst ends at or before the 4 KB boundary, so the offset carries
+  // into the page exactly when a burst ends on it.
+  always_ff @(posedge clk) begin
+    if (state == STATE_CHECK) begin
+      burst_page <= page + {9'd0, first_beat[17:7]};
+      burst_offset <= first_beat[6:0];
+      remaining <= beat_count;
+    end
+    if (state == STATE_SIZE) begin
+      burst_size <= burst_len;
+    end
+    if (state == STATE_BURST && ar_free) begin
+      burst_page <= burst_page + {19'd0, burst_end[7]};
+      burst_offset <= burst_end[6:0];
+      remaining <= remaining - burst_size;
+    end
+  end
+
+  // AR REGISTER
+  logic ar_clk;
+
+  assign ar_load = ar_free && ((state == STATE_VECTOR && tag_free[vector_chan] != 4'd0) || state == STATE_BURST);
+  assign vector_grant = ar_free && state == STATE_VECTOR && tag_free[vector_chan] != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_arvalid <= 1'b0;
+    end else if (ar_load) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  dei_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    if (state == STATE_VECTOR) begin
+      axi_arid <= vector_chan;
+      axi_araddr <= vector_addr;
+      axi_arlen <= 8'd0;
+    end else begin
+      axi_arid <= request_chan;
+      axi_araddr <= {burst_page, burst_offset, 5'd0};
+      axi_arlen <= {3'd0, burst_size - 5'd1};
+    end
+  end
+
+  assign axi_arsize = 3'b101;
+  assign axi_arburst = 2'b01;
+
+  // BUFFER BOOKKEEPING
+  assign reserve_valid = state == STATE_CHECK && room && request_stream != STREAM_PREVIOUS;
+  assign reserve_chan = request_chan;
+  assign reserve_beats = beat_count;
+  assign tag_push = ar_load;
+  assign tag_chan = (state == STATE_VECTOR) ? vector_chan : request_chan;
+  assign tag_vector = (state == STATE_VECTOR);
+  assign tag_stream = request_stream;
+  assign tag_len = (state == STATE_VECTOR) ? 4'd0 : 4'(burst_size - 5'd1);
+
+  // QUEUE CHECK
+  for (genvar c = 0; c < 4; c++) begin : gen_queue_check
+    assert property (@(posedge clk) disable iff (!rst_n) queue_push[c] |-> queue_count[c] < 4'(QUEUE_DEPTH) || queue_pop[c]);
+  end
+
+endmodule

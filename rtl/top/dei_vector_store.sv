@@ -1,0 +1,662 @@
+// Vector store: candidate reads and vector writes of all channels, and row traffic to memory.
+module dei_vector_store (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // up-chain side messages
+  input  logic             side_valid,
+  input  logic [1:0]       side_chan,
+  input  logic [2:0]       side_kind,
+  input  logic [47:0]      side_data,
+
+  // registers
+  input  logic [6:0]       width_blocks,
+  input  logic [6:0]       height_rows,
+  input  logic [3:0][19:0] vector_base,
+
+  // row loads
+  output logic             load_valid,
+  output logic [1:0]       load_chan,
+  output logic [31:0]      load_addr,
+  input  logic             load_grant,
+  input  logic             beat_valid,
+  input  logic [255:0]     beat_data,
+
+  // row stores
+  output logic             store_valid,
+  output logic [1:0]       store_chan,
+  output logic [31:0]      store_addr,
+  output logic [31:0]      store_strb,
+  output logic [255:0]     store_data,
+  input  logic             store_aw_grant,
+  input  logic             store_w_grant,
+  output logic [3:0]       store_busy,
+
+  // replies
+  output logic             vreply_valid,
+  output logic [1:0]       vreply_chan,
+  output logic [1:0]       vreply_tag,
+  output logic [15:0]      vreply_data
+);
+
+  localparam int QUEUE_DEPTH = 4;        // VREADs waiting per channel, one per tag
+  localparam logic [2:0] KIND_VREAD = 3'd2;
+  localparam logic [2:0] KIND_VWRITE = 3'd3;
+  localparam logic [2:0] KIND_FIELD_END = 3'd5;
+  localparam logic [2:0] KIND_FIELD_START = 3'd6;
+
+  // MESSAGE DECODE
+  logic [3:0] vread_in;
+  logic [3:0] vwrite_in;
+  logic [3:0] field_end_in;
+  logic [3:0] field_start_in;
+  logic [6:0] write_row;
+  logic [6:0] write_block;
+  logic [15:0] write_vector;
+  logic       start_processed;
+  logic [15:0] start_field;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      vread_in[c] = side_valid && side_chan == 2'(c) && side_kind == KIND_VREAD;
+      vwrite_in[c] = side_valid && side_chan == 2'(c) && side_kind == KIND_VWRITE;
+      field_end_in[c] = side_valid && side_chan == 2'(c) && side_kind == KIND_FIELD_END;
+      field_start_in[c] = side_valid && side_chan == 2'(c) && side_kind == KIND_FIELD_START;
+    end
+  end
+
+  assign write_row = side_data[6:0];
+  assign write_block = side_data[13:7];
+  assign write_vector = side_data[29:14];
+  assign start_field = side_data[15:0];
+  assign start_processed = side_data[17];
+
+  // Beats of a row that hold blocks below the width.
+  logic [3:0] row_beats;
+  logic [7:0] row_mask;
+
+  assign row_beats = {1'b0, width_blocks[6:4]} + 4'(width_blocks[3:0] != 4'd0);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      row_mask[j] = (4'(j) < row_beats);
+    end
+  end
+
+  // VREAD QUEUES
+  logic [16:0]     queue [4][QUEUE_DEPTH];
+  logic [3:0][1:0] queue_write_ptr;
+  logic [3:0][1:0] queue_read_ptr;
+  logic [3:0][2:0] queue_count;
+  logic [3:0]      queue_pop;
+  logic [16:0]     head [4];
+
+  for (genvar c = 0; c < 4; c++) begin : gen_queue
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
+      logic entry_clk;
+
+      dei_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (vread_in[c] && queue_write_ptr[c] == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue[c][e] <= side_data[16:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (vread_in[c]) begin
+          queue_write_ptr[c] <= queue_write_ptr[c] + 2'd1;
+        end
+        if (queue_pop[c]) begin
+          queue_read_ptr[c] <= queue_read_ptr[c] + 2'd1;
+        end
+        queue_count[c] <= queue_count[c] + 3'(vread_in[c]) - 3'(queue_pop[c]);
+      end
+    end
+  end
+
+  // CHANNEL STATE
+  // Slots 0 and 1 hold rows of the current field, slots 2 and 3 rows of the
+  // previous one, each row in the slot of its parity. The previous-field
+  // window holds rows window and window + 1. It moves on when a VREAD asks
+  // for the row below it, or early, once the last block of the window's
+  // top row has been written and no VREAD is waiting.
+  logic [3:0]      current_buffer;
+  logic [3:0]      previous_valid;
+  logic [3:0][6:0] current_row;
+  logic [3:0]      current_row_valid;
+  logic [3:0][6:0] window;
+  logic [3:0][1:0][7:0] loaded;
+  logic [3:0][1:0][7:0] load_mask;
+  logic [3:0][1:0][7:0] store_mask;
+  logic [3:0][1:0][6:0] store_row;
+  logic [3:0][1:0]      store_buffer;
+
+  logic [3:0]      head_zero;
+  logic [3:0]      head_ready;
+  logic [3:0]      advance;
+  logic [3:0]      row_finished;
+  logic [3:0]      advance_request;
+  logic [3:0]      store_request;
+  logic [3:0]      start_previous_valid;
+
+  logic [3:0]      head_field;
+  logic [3:0][6:0] head_row;
+  logic [3:0][6:0] head_block;
+  logic [3:0][7:0] window_next;
+  logic [3:0]      head_in_window;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      head[c] = queue[c][queue_read_ptr[c]];
+      head_field[c] = head[c][2];
+      head_row[c] = head[c][9:3];
+      head_block[c] = head[c][16:10];
+      window_next[c] = {1'b0, window[c]} + 8'd1;
+      head_in_window[c] = (head_row[c] == window[c]) || ({1'b0, head_row[c]} == window_next[c]);
+      head_zero[c] = head_field[c] && (!previous_valid[c] || head_row[c] >= height_rows || head_block[c] >= width_blocks);
+      head_ready[c] = (queue_count[c] != 3'd0) &&
+                      (!head_field[c] || head_zero[c] || (head_in_window[c] && loaded[c][head_row[c][0]][head_block[c][6:4]]));
+      row_finished[c] = vwrite_in[c] && write_row == window[c] && write_block == width_blocks - 7'd1;
+      advance[c] = previous_valid[c] && !field_start_in[c] &&
+                   ((queue_count[c] != 3'd0 && head_field[c] && !head_zero[c] && {1'b0, head_row[c]} > window_next[c]) ||
+                    (advance_request[c] && queue_count[c] == 3'd0));
+      store_request[c] = (vwrite_in[c] && current_row_valid[c] && write_row != current_row[c]) ||
+                         (field_end_in[c] && current_row_valid[c]);
+      start_previous_valid[c] = start_processed && start_field >= 16'd3;
+    end
+  end
+
+  // ENGINE DECLARATIONS
+  localparam logic [3:0] ENGINE_IDLE = 4'd0;
+  localparam logic [3:0] ENGINE_LOAD_REQUEST = 4'd1;
+  localparam logic [3:0] ENGINE_LOAD_WAIT = 4'd2;
+  localparam logic [3:0] ENGINE_LOAD_WRITE_LOW = 4'd3;
+  localparam logic [3:0] ENGINE_LOAD_WRITE_HIGH = 4'd4;
+  localparam logic [3:0] ENGINE_STORE_READ_LOW = 4'd5;
+  localparam logic [3:0] ENGINE_STORE_READ_HIGH = 4'd6;
+  localparam logic [3:0] ENGINE_STORE_WAIT = 4'd7;
+  localparam logic [3:0] ENGINE_STORE_SEND = 4'd8;
+  localparam logic [3:0] ENGINE_TAKE = 4'd9;
+
+  logic [3:0]   engine_state;
+  logic [1:0]   engine_chan;
+  logic         engine_slot;
+  logic [2:0]   engine_beat;
+  logic [6:0]   engine_row;
+  logic         engine_buffer;
+  logic         engine_discard;
+  logic         engine_aw_done;
+  logic [255:0] staging;
+  logic         engine_loading;
+  logic         engine_is_load;
+
+  assign engine_loading = (engine_state == ENGINE_TAKE && engine_is_load) || (engine_state == ENGINE_LOAD_REQUEST) || (engine_state == ENGINE_LOAD_WAIT) ||
+                          (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
+
+  // JOB PICK
+  logic       load_pick;
+  logic [1:0] load_pick_chan;
+  logic       load_pick_slot;
+  logic [2:0] load_pick_beat;
+  logic       store_pick;
+  logic [1:0] store_pick_chan;
+  logic       store_pick_slot;
+  logic [2:0] store_pick_beat;
+
+  always_comb begin
+    load_pick = 1'b0;
+    load_pick_chan = 2'd0;
+    load_pick_slot = 1'b0;
+    load_pick_beat = 3'd0;
+    store_pick = 1'b0;
+    store_pick_chan = 2'd0;
+    store_pick_slot = 1'b0;
+    store_pick_beat = 3'd0;
+    for (int c = 3; c >= 0; c--) begin
+      for (int s = 1; s >= 0; s--) begin
+        for (int j = 7; j >= 0; j--) begin
+          if (load_mask[c][s][j]) begin
+            load_pick = 1'b1;
+            load_pick_chan = 2'(c);
+            load_pick_slot = 1'(s);
+            load_pick_beat = 3'(j);
+          end
+          if (store_mask[c][s][j]) begin
+            store_pick = 1'b1;
+            store_pick_chan = 2'(c);
+            store_pick_slot = 1'(s);
+            store_pick_beat = 3'(j);
+          end
+        end
+      end
+    end
+  end
+
+  logic engine_take_load;
+  logic engine_take_store;
+
+  // The pick is registered and taken a cycle later if its bit is still set.
+  assign engine_take_load = (engine_state == ENGINE_TAKE) && engine_is_load && load_mask[engine_chan][engine_slot][engine_beat];
+  assign engine_take_store = (engine_state == ENGINE_TAKE) && !engine_is_load && store_mask[engine_chan][engine_slot][engine_beat];
+
+  // SRAM ARBITRATION
+  // A VWRITE is written in the cycle it arrives, then queued VREADs are
+  // served, and the row engine takes what is left.
+  logic        chain_write;
+  logic [1:0]  write_chan;
+  logic        serve;
+  logic [1:0]  serve_chan;
+  logic [1:0]  round_robin;
+  logic [1:0]  candidate;
+  logic        engine_wants;
+  logic        sram_engine_grant;
+  logic        sram_enable;
+  logic        sram_write;
+  logic [7:0]  sram_addr;
+  logic [127:0] sram_wdata;
+  logic [127:0] sram_wmask;
+  logic [127:0] sram_rdata;
+
+  always_comb begin
+    chain_write = |vwrite_in;
+    write_chan = side_chan;
+  end
+
+  // Readiness is registered to keep the queue state off the arbiter's
+  // path. A channel just served sits out one cycle, because its
+  // registered readiness still belongs to the entry that left.
+  logic [3:0] ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= '0;
+    end else begin
+      ready <= head_ready & ~queue_pop;
+    end
+  end
+
+  always_comb begin
+    serve = 1'b0;
+    serve_chan = round_robin;
+    candidate = round_robin;
+    for (int i = 3; i >= 0; i--) begin
+      candidate = round_robin + 2'(i);
+      if (ready[candidate]) begin
+        serve = ~chain_write;
+        serve_chan = candidate;
+      end
+    end
+    queue_pop = '0;
+    if (serve) begin
+      queue_pop[serve_chan] = 1'b1;
+    end
+  end
+
+  assign engine_wants = (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH) ||
+                        (engine_state == ENGINE_STORE_READ_LOW) || (engine_state == ENGINE_STORE_READ_HIGH);
+  assign sram_engine_grant = engine_wants & ~chain_write & ~serve;
+
+  logic [16:0] serve_entry;
+  logic        serve_zero;
+
+  assign serve_entry = head[serve_chan];
+  assign serve_zero = head_zero[serve_chan];
+
+  always_comb begin
+    sram_enable = 1'b0;
+    sram_write = 1'b0;
+    sram_addr = 8'd0;
+    sram_wdata = {8{write_vector}};
+    sram_wmask = '1;
+    if (chain_write) begin
+      sram_enable = 1'b1;
+      sram_write = 1'b1;
+      sram_addr = {write_chan, 1'b0, write_row[0], write_block[6:3]};
+      sram_wmask = 128'hFFFF << {write_block[2:0], 4'd0};
+    end else if (serve) begin
+      sram_enable = ~serve_zero;
+      sram_addr = {serve_chan, serve_entry[2], serve_entry[3], serve_entry[16:13]};
+    end else if (sram_engine_grant) begin
+      sram_enable = 1'b1;
+      sram_write = (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
+      sram_addr[7:5] = {engine_chan, engine_state != ENGINE_STORE_READ_LOW && engine_state != ENGINE_STORE_READ_HIGH};
+      sram_addr[4:0] = {engine_slot, engine_beat, (engine_state == ENGINE_LOAD_WRITE_HIGH) || (engine_state == ENGINE_STORE_READ_HIGH)};
+      sram_wdata = (engine_state == ENGINE_LOAD_WRITE_HIGH) ? staging[255:128] : staging[127:0];
+    end
+  end
+
+  // CHANNEL STATE UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_buffer <= '0;
+      previous_valid <= '0;
+      current_row <= '0;
+      current_row_valid <= '0;
+      window <= '0;
+      advance_request <= '0;
+      loaded <= '0;
+      load_mask <= '0;
+      store_mask <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (engine_take_load && engine_chan == 2'(c)) begin
+          load_mask[c][engine_slot][engine_beat] <= 1'b0;
+        end
+        if (engine_take_store && engine_chan == 2'(c)) begin
+          store_mask[c][engine_slot][engine_beat] <= 1'b0;
+        end
+        if (engine_state == ENGINE_LOAD_WRITE_HIGH && engine_chan == 2'(c) && !engine_discard && sram_engine_grant) begin
+          loaded[c][engine_slot][engine_beat] <= 1'b1;
+        end
+
+        if (store_request[c]) begin
+          store_mask[c][current_row[c][0]] <= row_mask;
+        end
+        if (vwrite_in[c]) begin
+          current_row[c] <= write_row;
+          current_row_valid[c] <= 1'b1;
+        end
+        if (field_end_in[c]) begin
+          current_row_valid[c] <= 1'b0;
+        end
+
+        if (row_finished[c]) begin
+          advance_request[c] <= 1'b1;
+        end
+        if (advance[c]) begin
+          advance_request[c] <= 1'b0;
+          window[c] <= window[c] + 7'd1;
+          loaded[c][window[c][0]] <= '0;
+          load_mask[c][window[c][0]] <= ({1'b0, window[c]} + 8'd2 < {1'b0, height_rows}) ? row_mask : 8'd0;
+        end
+
+        if (field_start_in[c]) begin
+          advance_request[c] <= 1'b0;
+          current_buffer[c] <= start_field[0];
+          previous_valid[c] <= start_previous_valid[c];
+          current_row_valid[c] <= 1'b0;
+          window[c] <= 7'd0;
+          loaded[c] <= '0;
+          load_mask[c][0] <= start_previous_valid[c] ? row_mask : 8'd0;
+          load_mask[c][1] <= (start_previous_valid[c] && height_rows > 7'd1) ? row_mask : 8'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (store_request[c]) begin
+        store_row[c][current_row[c][0]] <= current_row[c];
+        store_buffer[c][current_row[c][0]] <= current_buffer[c];
+      end
+    end
+  end
+
+  dei_sram_256x64 u_sram_low (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (sram_write),
+    .addr   (sram_addr),
+    .wdata  (sram_wdata[63:0]),
+    .wmask  (sram_wmask[63:0]),
+    .rdata  (sram_rdata[63:0])
+  );
+
+  dei_sram_256x64 u_sram_high (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (sram_write),
+    .addr   (sram_addr),
+    .wdata  (sram_wdata[127:64]),
+    .wmask  (sram_wmask[127:64]),
+    .rdata  (sram_rdata[127:64])
+  );
+
+  // READ PIPELINE
+  logic       p1_reply;
+  logic       p1_engine;
+  logic       p1_high;
+  logic [1:0] p1_chan;
+  logic [1:0] p1_tag;
+  logic [2:0] p1_select;
+  logic       p1_zero;
+  logic       p2_reply;
+  logic       p2_engine;
+  logic       p2_high;
+  logic [1:0] p2_chan;
+  logic [1:0] p2_tag;
+  logic [2:0] p2_select;
+  logic       p2_zero;
+  logic       engine_read;
+
+  assign engine_read = sram_engine_grant && !sram_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_reply <= 1'b0;
+      p1_engine <= 1'b0;
+      p2_reply <= 1'b0;
+      p2_engine <= 1'b0;
+      round_robin <= '0;
+    end else begin
+      p1_reply <= serve;
+      p1_engine <= engine_read;
+      p2_reply <= p1_reply;
+      p2_engine <= p1_engine;
+      if (serve) begin
+        round_robin <= serve_chan + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p1_high <= (engine_state == ENGINE_STORE_READ_HIGH);
+    p1_chan <= serve_chan;
+    p1_tag <= serve_entry[1:0];
+    p1_select <= serve_entry[12:10];
+    p1_zero <= serve_zero;
+    p2_high <= p1_high;
+    p2_chan <= p1_chan;
+    p2_tag <= p1_tag;
+    p2_select <= p1_select;
+    p2_zero <= p1_zero;
+  end
+
+  // REPLY REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vreply_valid <= 1'b0;
+    end else begin
+      vreply_valid <= p2_reply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vreply_chan <= p2_chan;
+    vreply_tag <= p2_tag;
+    vreply_data <= p2_zero ? 16'd0 : sram_rdata[{p2_select, 4'd0} +: 16];
+  end
+
+  // ROW ENGINE
+  // One beat at a time, so a loaded beat needs no more storage than the
+  // staging register while it waits for two free SRAM cycles.
+  logic [6:0] load_row;
+
+  assign load_row = (window[engine_chan][0] == engine_slot) ? window[engine_chan] : window[engine_chan] + 7'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_IDLE;
+      engine_discard <= 1'b0;
+      engine_aw_done <= 1'b0;
+    end else begin
+      case (engine_state)
+        ENGINE_IDLE: begin
+          engine_discard <= 1'b0;
+          engine_aw_done <= 1'b0;
+          if (load_pick || store_pick) begin
+            engine_state <= ENGINE_TAKE;
+          end
+        end
+        ENGINE_TAKE: begin
+          if (engine_take_load) begin
+            engine_state <= ENGINE_LOAD_REQUEST;
+          end else if (engine_take_store) begin
+            engine_state <= ENGINE_STORE_READ_LOW;
+          end else begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+        ENGINE_LOAD_REQUEST: begin
+          if (load_grant) begin
+            engine_state <= ENGINE_LOAD_WAIT;
+          end
+        end
+        ENGINE_LOAD_WAIT: begin
+          if (beat_valid) begin
+            engine_state <= ENGINE_LOAD_WRITE_LOW;
+          end
+        end
+        ENGINE_LOAD_WRITE_LOW: begin
+          if (sram_engine_grant) begin
+            engine_state <= ENGINE_LOAD_WRITE_HIGH;
+          end
+        end
+        ENGINE_LOAD_WRITE_HIGH: begin
+          if (sram_engine_grant) begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+        ENGINE_STORE_READ_LOW: begin
+          if (sram_engine_grant) begin
+            engine_state <= ENGINE_STORE_READ_HIGH;
+          end
+        end
+        ENGINE_STORE_READ_HIGH: begin
+          if (sram_engine_grant) begin
+            engine_state <= ENGINE_STORE_WAIT;
+          end
+        end
+        ENGINE_STORE_WAIT: begin
+          if (p2_engine && p2_high) begin
+            engine_state <= ENGINE_STORE_SEND;
+          end
+        end
+        ENGINE_STORE_SEND: begin
+          if (store_aw_grant) begin
+            engine_aw_done <= 1'b1;
+          end
+          if (store_w_grant) begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+        default: begin
+          engine_state <= ENGINE_IDLE;
+        end
+      endcase
+
+      // A slot taken for another row while its beat is on the way drops the beat.
+      if (engine_loading && ((advance[engine_chan] && window[engine_chan][0] == engine_slot) || field_start_in[engine_chan])) begin
+        engine_discard <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_IDLE) begin
+      engine_is_load <= load_pick;
+      engine_chan <= load_pick ? load_pick_chan : store_pick_chan;
+      engine_slot <= load_pick ? load_pick_slot : store_pick_slot;
+      engine_beat <= load_pick ? load_pick_beat : store_pick_beat;
+    end
+    if (engine_take_load) begin
+      engine_row <= load_row;
+      engine_buffer <= ~current_buffer[engine_chan];
+    end
+    if (engine_take_store) begin
+      engine_row <= store_row[engine_chan][engine_slot];
+      engine_buffer <= store_buffer[engine_chan][engine_slot];
+    end
+  end
+
+  // STAGING REGISTER
+  logic staging_load;
+  logic staging_low_clk;
+  logic staging_high_clk;
+
+  assign staging_load = (engine_state == ENGINE_LOAD_WAIT) && beat_valid;
+
+  dei_clock_gate u_staging_low_gate (
+    .clk         (clk),
+    .enable      (staging_load || (p2_engine && !p2_high)),
+    .test_enable (scan_en),
+    .gated_clk   (staging_low_clk)
+  );
+
+  dei_clock_gate u_staging_high_gate (
+    .clk         (clk),
+    .enable      (staging_load || (p2_engine && p2_high)),
+    .test_enable (scan_en),
+    .gated_clk   (staging_high_clk)
+  );
+
+  always_ff @(posedge staging_low_clk) begin
+    staging[127:0] <= staging_load ? beat_data[127:0] : sram_rdata;
+  end
+
+  always_ff @(posedge staging_high_clk) begin
+    staging[255:128] <= staging_load ? beat_data[255:128] : sram_rdata;
+  end
+
+  // ROW ADDRESS
+  // buffer stride 0x5000, row pitch 256 bytes, 32 bytes a beat
+  logic [31:0] engine_addr;
+
+  assign engine_addr = {vector_base[engine_chan] + (engine_buffer ? 20'd5 : 20'd0), 12'd0} + {17'd0, engine_row, engine_beat, 5'd0};
+
+  assign load_valid = (engine_state == ENGINE_LOAD_REQUEST);
+  assign load_chan = engine_chan;
+  assign load_addr = engine_addr;
+
+  assign store_valid = (engine_state == ENGINE_STORE_SEND);
+  assign store_chan = engine_chan;
+  assign store_addr = engine_addr;
+  assign store_data = staging;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      store_strb[2*i +: 2] = ({engine_beat, 4'(i)} < width_blocks) ? 2'b11 : 2'b00;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      store_busy[c] = (|store_mask[c]) ||
+                      (engine_chan == 2'(c) && !engine_aw_done &&
+                       (engine_state == ENGINE_STORE_READ_LOW || engine_state == ENGINE_STORE_READ_HIGH ||
+                        engine_state == ENGINE_STORE_WAIT || engine_state == ENGINE_STORE_SEND));
+    end
+  end
+
+  // QUEUE CHECKS
+  for (genvar c = 0; c < 4; c++) begin : gen_queue_check
+    assert property (@(posedge clk) disable iff (!rst_n) vread_in[c] |-> queue_count[c] < 3'(QUEUE_DEPTH) || queue_pop[c]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     queue_count[c] != 3'd0 && head_field[c] && !head_zero[c] |-> head_row[c] >= window[c]);
+  end
+
+endmodule
