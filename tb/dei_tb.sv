@@ -1,0 +1,1572 @@
+`timescale 1ns/1ps
+
+module dei_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_GEOMETRY = 12'h010;
+  localparam logic [11:0] REG_PENALTY_A = 12'h014;
+  localparam logic [11:0] REG_PENALTY_B = 12'h018;
+  localparam logic [11:0] REG_PERF_CYCLES = 12'h020;
+  localparam logic [11:0] REG_PERF_BUFFER_BUSY = 12'h024;
+  localparam logic [11:0] REG_PERF_BYPASS = 12'h028;
+  localparam logic [11:0] REG_PERF_PARKED = 12'h02C;
+  localparam logic [11:0] REG_PERF_CLEAR = 12'h030;
+  localparam logic [11:0] CH_FIELD_BASE = 12'h00;
+  localparam logic [11:0] CH_LUMA_BASE = 12'h04;
+  localparam logic [11:0] CH_FRAME_BASE = 12'h08;
+  localparam logic [11:0] CH_VECTOR_BASE = 12'h0C;
+  localparam logic [11:0] CH_STAT_FIELD = 12'h10;
+  localparam logic [11:0] CH_LANE_STATUS = 12'h24;
+  localparam logic [31:0] ID_VALUE = 32'h4445_4901;
+  localparam logic [31:0] GEOMETRY_RESET = 32'h0044_0078;
+  localparam logic [31:0] PENALTY_A_RESET = 32'h0010_0000;
+  localparam logic [31:0] PENALTY_B_RESET = 32'h0040_0020;
+
+  // PLANE LAYOUT
+  localparam logic [31:0] FIELD_STRIDE = 32'h0027_E000;
+  localparam logic [31:0] LUMA_STRIDE = 32'h000F_F000;
+  localparam logic [31:0] FRAME_STRIDE = 32'h004F_B000;
+  localparam logic [31:0] VECTOR_STRIDE = 32'h0000_5000;
+
+  localparam int MAX_FIELDS = 64;
+  localparam int MAX_SEGMENTS = 120 * 1088;
+  localparam int MAX_LUMA = 120 * 544;
+  localparam int MAX_VECTORS = 120 * 68;
+
+  // CLOCKS AND RESETS
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        lane_clk [0:3];
+  logic        lane_rst_n [0:3];
+  logic [19:0] lane_data [0:3];
+  logic        apb_clk;
+  logic        apb_rst_n;
+  real         core_half;
+  real         lane_half [0:3];
+  real         lane_phase [0:3];
+  bit          clocks_ready = 0;
+
+  // APB
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  // AXI
+  logic [1:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [1:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic [8:0]   scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_half)) core_half = 6.734;
+    core_half = core_half / 2.0;
+    core_clk = 0;
+    forever #(core_half) core_clk = ~core_clk;
+  end
+
+  initial begin
+    apb_clk = 0;
+    #3.1;
+    forever #10 apb_clk = ~apb_clk;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : lane_clock
+    initial begin
+      lane_clk[n] = 0;
+      wait (clocks_ready);
+      #(lane_phase[n]);
+      forever #(lane_half[n]) lane_clk[n] = ~lane_clk[n];
+    end
+  end
+
+  // CASE
+  string       test_name;
+  string       case_dir;
+  int          seed;
+  logic [32:0] params_file [0:32];
+  logic [31:0] params [0:31];
+  int          width;
+  int          height;
+  int          fields;
+  bit   [3:0]  enable_mask;
+  int          lane_period_ps;
+  int          lane_words [0:3];
+  logic [31:0] field_base [0:3];
+  logic [31:0] luma_base [0:3];
+  logic [31:0] frame_base [0:3];
+  logic [31:0] vector_base [0:3];
+  logic [31:0] case_flags;
+  logic [32:0] stats_file [0:5*MAX_FIELDS];
+  logic [31:0] stat_expect [0:3][0:5*MAX_FIELDS-1];
+  logic [320:0] expect_yc [0:MAX_SEGMENTS];
+  logic [128:0] expect_luma [0:MAX_LUMA];
+  logic [16:0]  expect_vector [0:MAX_VECTORS];
+
+  // DESIGN
+  dei_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .lane0_clk    (lane_clk[0]),
+    .lane1_clk    (lane_clk[1]),
+    .lane2_clk    (lane_clk[2]),
+    .lane3_clk    (lane_clk[3]),
+    .lane0_rst_n  (lane_rst_n[0]),
+    .lane1_rst_n  (lane_rst_n[1]),
+    .lane2_rst_n  (lane_rst_n[2]),
+    .lane3_rst_n  (lane_rst_n[3]),
+    .lane0_data   (lane_data[0]),
+    .lane1_data   (lane_data[1]),
+    .lane2_data   (lane_data[2]),
+    .lane3_data   (lane_data[3]),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_awsize   (axi_awsize),
+    .axi_awburst  (axi_awburst),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wlast    (axi_wlast),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_bid      (axi_bid),
+    .axi_bresp    (axi_bresp),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_pstrb    (apb_pstrb),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (9'd0),
+    .scan_out     (scan_out)
+  );
+
+  // MEMORY AND LANES
+  dei_tb_memory u_memory (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .axi_awid     (axi_awid),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awlen    (axi_awlen),
+    .axi_awsize   (axi_awsize),
+    .axi_awburst  (axi_awburst),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wlast    (axi_wlast),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_bid      (axi_bid),
+    .axi_bresp    (axi_bresp),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_arid     (axi_arid),
+    .axi_araddr   (axi_araddr),
+    .axi_arlen    (axi_arlen),
+    .axi_arsize   (axi_arsize),
+    .axi_arburst  (axi_arburst),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rid      (axi_rid),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rlast    (axi_rlast),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready)
+  );
+
+  dei_tb_lane u_lane0 (.clk(lane_clk[0]), .data(lane_data[0]));
+  dei_tb_lane u_lane1 (.clk(lane_clk[1]), .data(lane_data[1]));
+  dei_tb_lane u_lane2 (.clk(lane_clk[2]), .data(lane_data[2]));
+  dei_tb_lane u_lane3 (.clk(lane_clk[3]), .data(lane_data[3]));
+
+  function automatic void lane_start(input int n);
+    case (n)
+      0: u_lane0.start();
+      1: u_lane1.start();
+      2: u_lane2.start();
+      default: u_lane3.start();
+    endcase
+  endfunction
+
+  function automatic bit lane_load(input int n, input string file, input int count);
+    case (n)
+      0: return u_lane0.load(file, count, width, height);
+      1: return u_lane1.load(file, count, width, height);
+      2: return u_lane2.load(file, count, width, height);
+      default: return u_lane3.load(file, count, width, height);
+    endcase
+  endfunction
+
+  function automatic int lane_field(input int n);
+    case (n)
+      0: return u_lane0.play_field;
+      1: return u_lane1.play_field;
+      2: return u_lane2.play_field;
+      default: return u_lane3.play_field;
+    endcase
+  endfunction
+
+  function automatic int lane_line(input int n);
+    case (n)
+      0: return u_lane0.play_line;
+      1: return u_lane1.play_line;
+      2: return u_lane2.play_line;
+      default: return u_lane3.play_line;
+    endcase
+  endfunction
+
+  function automatic int lane_position(input int n);
+    case (n)
+      0: return u_lane0.position;
+      1: return u_lane1.position;
+      2: return u_lane2.position;
+      default: return u_lane3.position;
+    endcase
+  endfunction
+
+  function automatic int lane_line_start(input int n, input int field, input int line);
+    case (n)
+      0: return u_lane0.line_index(field, line);
+      1: return u_lane1.line_index(field, line);
+      2: return u_lane2.line_index(field, line);
+      default: return u_lane3.line_index(field, line);
+    endcase
+  endfunction
+
+  function automatic int lane_field_lines(input int n, input int field);
+    case (n)
+      0: return u_lane0.field_lines[field];
+      1: return u_lane1.field_lines[field];
+      2: return u_lane2.field_lines[field];
+      default: return u_lane3.field_lines[field];
+    endcase
+  endfunction
+
+  function automatic real lane_field_time(input int n, input int field);
+    case (n)
+      0: return u_lane0.field_time[field];
+      1: return u_lane1.field_time[field];
+      2: return u_lane2.field_time[field];
+      default: return u_lane3.field_time[field];
+    endcase
+  endfunction
+
+  // Scan results: 0 fields, 1 bad timing references, 2 short lines, 3 long gaps, 4 unclear gaps.
+  function automatic int lane_scan(input int n, input int item);
+    int values [0:4];
+    case (n)
+      0: values = '{u_lane0.field_count, u_lane0.bad_trs, u_lane0.short_lines, u_lane0.long_gaps, u_lane0.unclear_gaps};
+      1: values = '{u_lane1.field_count, u_lane1.bad_trs, u_lane1.short_lines, u_lane1.long_gaps, u_lane1.unclear_gaps};
+      2: values = '{u_lane2.field_count, u_lane2.bad_trs, u_lane2.short_lines, u_lane2.long_gaps, u_lane2.unclear_gaps};
+      default: values = '{u_lane3.field_count, u_lane3.bad_trs, u_lane3.short_lines, u_lane3.long_gaps,
+                          u_lane3.unclear_gaps};
+    endcase
+    return values[item];
+  endfunction
+
+  function automatic void lane_pause(input int n, input int count);
+    case (n)
+      0: u_lane0.pause(count);
+      1: u_lane1.pause(count);
+      2: u_lane2.pause(count);
+      default: u_lane3.pause(count);
+    endcase
+  endfunction
+
+  task automatic wait_lane_cycles(input int n, input int count);
+    repeat (count) @(posedge lane_clk[n]);
+  endtask
+
+  // EPISODE STATE
+  int          next_field [0:3];
+  int          fields_done [0:3];
+  int          taint_from [0:3];       // fields after this one are checked for stored data and flags only
+  int          abort_field [0:3];      // field that the testbench makes abort, or -1
+  int          good_lines [0:3];       // lines of that field that must still be right
+  int          quiet_line [0:3];       // first line of it that must not be written after quiet_time
+  real         quiet_time [0:3];
+  int          deferred [0:3][$];      // fields whose stores are checked at a later interrupt
+  bit   [3:0]  lane_bits_allowed [0:3];
+  bit   [3:0]  lane_bits_required [0:3];
+  bit   [3:0]  lane_bits_seen [0:3];
+  int          trs_expected [0:3];
+  int          trs_counted [0:3];
+  int          trs_clears [0:3];
+  int          axi_errors_expected [0:3];
+  int          axi_errors_seen [0:3];
+  int          frames_checked;
+  int          stores_checked;
+  int          block_cycles_max;
+  int          passes_min;
+  bit          service_on = 0;
+  bit          service_busy = 0;
+  bit          measure_slots = 0;
+  int          spurious_run = 0;
+
+  // WATCHDOG
+  longint      core_cycle = 0;
+  longint      deadline = 2_000_000;
+  longint      max_cycles = 40_000_000;
+
+  // ERRORS
+  int          errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 60) $display("ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_memory.errors;
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (u_memory.errors > 30) $display("(%0d AXI errors in all)", u_memory.errors);
+    if (errors > 60) $display("(%0d errors in all)", errors);
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", total_errors());
+    $finish;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      core_cycle++;
+      if (core_cycle > deadline || core_cycle > max_cycles) begin
+        for (int c = 0; c < 4; c++)
+          if (enable_mask[c])
+            $display("channel %0d: %0d fields finished, next expected %0d, lane at field %0d line %0d",
+                     c, fields_done[c], next_field[c], lane_field(c), lane_line(c));
+        $display("BENCH FAIL watchdog at core cycle %0d", core_cycle);
+        $finish;
+      end
+      if (total_errors() > 200) begin
+        $display("BENCH FAIL stopped after %0d errors", total_errors());
+        $finish;
+      end
+    end
+  end
+
+  function automatic void set_deadline(input longint cycles);
+    deadline = core_cycle + cycles;
+  endfunction
+
+  function automatic longint episode_budget();
+    int longest;
+    longest = 0;
+    for (int n = 0; n < 4; n++) if (lane_words[n] > longest) longest = lane_words[n];
+    return 4 * longint'(longest) + 400_000;
+  endfunction
+
+  // APB ACCESS
+  bit apb_lock = 0;
+
+  // One transfer. lost is set when apb_rst_n falls before it ends. Outputs are sampled at
+  // the clock edge and inputs change 1 ns after it, so that no simulator can order the
+  // testbench and the design differently. A single process drives the bus, and callers
+  // hand it their transfer, so that the protocol is compiled once.
+  bit          apb_request = 0;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_wdata;
+  logic [3:0]  apb_request_strobe;
+  logic [31:0] apb_answer_rdata;
+  bit          apb_answer_slverr;
+  int          apb_answer_waits;
+  bit          apb_answer_lost;
+
+  initial begin
+    forever begin
+      wait (apb_request);
+      apb_answer_rdata = '0;
+      apb_answer_slverr = 0;
+      apb_answer_waits = 0;
+      apb_answer_lost = 0;
+      @(posedge apb_clk);
+      #1;
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_wdata;
+      apb_pstrb = apb_request_write ? apb_request_strobe : 4'd0;
+      @(posedge apb_clk);
+      if (apb_rst_n !== 1'b1) apb_answer_lost = 1;
+      #1;
+      apb_penable = 1;
+      while (!apb_answer_lost) begin
+        @(posedge apb_clk);
+        if (apb_rst_n !== 1'b1) begin
+          apb_answer_lost = 1;
+        end else if (apb_pready === 1'b1) begin
+          break;
+        end else begin
+          if (apb_pready !== 1'b0) fail($sformatf("PREADY unknown in a transfer to %h", apb_request_address));
+          apb_answer_waits++;
+          if (apb_answer_waits > 400) begin
+            fail($sformatf("APB transfer to %h never completed", apb_request_address));
+            apb_answer_lost = 1;
+          end
+        end
+      end
+      if (!apb_answer_lost) begin
+        apb_answer_rdata = apb_prdata;
+        apb_answer_slverr = apb_pslverr;
+        if ($isunknown(apb_pslverr)) fail($sformatf("PSLVERR unknown at %h", apb_request_address));
+        if (!apb_request_write && $isunknown(apb_prdata) && apb_pslverr === 1'b0)
+          fail($sformatf("PRDATA unknown at %h", apb_request_address));
+      end
+      #1;
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_request = 0;
+    end
+  end
+
+  // MEMORY COMPARISON
+  // The file loads and memory comparisons are methods of a class, because class methods
+  // are compiled once while module functions are expanded at every call.
+  class store_checker;
+    function bit file_exists(input string file);
+      int handle;
+      handle = $fopen(file, "r");
+      if (handle == 0) return 0;
+      $fclose(handle);
+      return 1;
+    endfunction
+
+    function bit load_yc(input string file, input int count);
+      if (count < 1 || count > MAX_SEGMENTS || !file_exists(file)) return 0;
+      expect_yc[count - 1] = {1'b1, 320'd0};
+      expect_yc[count] = {1'b1, 320'd0};
+      $readmemh(file, expect_yc);
+      return expect_yc[count - 1][320] === 1'b0 && expect_yc[count][320] === 1'b1;
+    endfunction
+
+    function bit load_luma(input string file, input int count);
+      if (count < 1 || count > MAX_LUMA || !file_exists(file)) return 0;
+      expect_luma[count - 1] = {1'b1, 128'd0};
+      expect_luma[count] = {1'b1, 128'd0};
+      $readmemh(file, expect_luma);
+      return expect_luma[count - 1][128] === 1'b0 && expect_luma[count][128] === 1'b1;
+    endfunction
+
+    function bit load_vectors(input string file, input int count);
+      if (count < 1 || count > MAX_VECTORS || !file_exists(file)) return 0;
+      expect_vector[count - 1] = {1'b1, 16'd0};
+      expect_vector[count] = {1'b1, 16'd0};
+      $readmemh(file, expect_vector);
+      return expect_vector[count - 1][16] === 1'b0 && expect_vector[count][16] === 1'b1;
+    endfunction
+
+    function int compare_yc(input int c, input string what, input int k, input logic [31:0] start,
+                                      input int column_lines, input int lines, input int first_line,
+                                      input int last_line);
+      logic [319:0] got, want;
+      int mismatches;
+      mismatches = 0;
+      for (int col = 0; col < width; col++)
+        for (int line = first_line; line < last_line; line++) begin
+          got = u_memory.read_bytes(start + (col * column_lines + line) * 40, 40);
+          want = expect_yc[col * lines + line][319:0];
+          if (got !== want) begin
+            mismatches++;
+            if (mismatches <= 3)
+              for (int i = 0; i < 16; i++)
+                if (got[20*i +: 20] !== want[20*i +: 20]) begin
+                  fail($sformatf("channel %0d %s of field %0d column %0d line %0d pixel %0d: Y %h C %h, expected Y %h C %h",
+                                 c, what, k, col, line, i, got[20*i +: 10], got[20*i+10 +: 10], want[20*i +: 10],
+                                 want[20*i+10 +: 10]));
+                  break;
+                end
+          end
+        end
+      if (mismatches > 3) fail($sformatf("channel %0d %s of field %0d: %0d segments differ", c, what, k, mismatches));
+      return mismatches;
+    endfunction
+
+    function int compare_luma(input int c, input int k, input logic [31:0] start, input int lines,
+                                        input int first_line, input int last_line);
+      logic [127:0] got, want;
+      int mismatches;
+      mismatches = 0;
+      for (int col = 0; col < width; col++)
+        for (int line = first_line; line < last_line; line++) begin
+          got = u_memory.read_bytes(start + (col * 544 + line) * 16, 16);
+          want = expect_luma[col * lines + line][127:0];
+          if (got !== want) begin
+            mismatches++;
+            if (mismatches <= 3)
+              fail($sformatf("channel %0d luma of field %0d column %0d line %0d: %h, expected %h", c, k, col, line,
+                             got, want));
+          end
+        end
+      if (mismatches > 3) fail($sformatf("channel %0d luma of field %0d: %0d segments differ", c, k, mismatches));
+      return mismatches;
+    endfunction
+
+    function string case_file(input string kind, input int c, input int k);
+      return $sformatf("%s/%s_c%0d_f%0d.hex", case_dir, kind, c, k);
+    endfunction
+
+    // Field store and luma plane of field k, lines first to last - 1.
+    // A 1080i field brings 540 lines, so at 68 block rows the case files stop at line 539.
+    function void check_stores(input int c, input int k, input int first_line, input int last_line);
+      string file;
+      int lines;
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      if (last_line > lines) last_line = lines;
+      file = case_file("field", c, k);
+      if (!load_yc(file, width * lines)) fail($sformatf("case file %s missing or short", file));
+      else void'(compare_yc(c, "field store", k, field_base[c] + (k % 4) * FIELD_STRIDE, 544, lines,
+                            first_line, last_line));
+      file = case_file("luma", c, k);
+      if (!load_luma(file, width * lines)) fail($sformatf("case file %s missing or short", file));
+      else void'(compare_luma(c, k, luma_base[c] + (k % 4) * LUMA_STRIDE, lines, first_line, last_line));
+      stores_checked++;
+    endfunction
+
+    // Frame and vectors of field k, and that each of their beats had its write response
+    // before the interrupt was seen.
+    function void check_frame(input int c, input int k, input real moment);
+      string file;
+      logic [31:0] start;
+      logic [15:0] got;
+      int late, mismatches;
+      file = case_file("frame", c, k);
+      start = frame_base[c] + (k % 2) * FRAME_STRIDE;
+      if (!load_yc(file, width * 16 * height)) fail($sformatf("case file %s missing or short", file));
+      else void'(compare_yc(c, "frame", k, start, 1088, 16 * height, 0, 16 * height));
+      late = 0;
+      for (int col = 0; col < width; col++) late += u_memory.late_beats(start + col * 1088 * 40, 16 * height * 40, moment);
+      start = vector_base[c] + (k % 2) * VECTOR_STRIDE;
+      for (int r = 0; r < height; r++) late += u_memory.late_beats(start + r * 256, 2 * width, moment);
+      if (late > 0)
+        fail($sformatf("channel %0d field %0d: interrupt seen before %0d frame or vector beats had their write response",
+                       c, k, late));
+      file = case_file("vec", c, k);
+      if (!load_vectors(file, width * height)) begin
+        fail($sformatf("case file %s missing or short", file));
+      end else begin
+        mismatches = 0;
+        for (int r = 0; r < height; r++)
+          for (int b = 0; b < width; b++) begin
+            got = u_memory.read_bytes(start + r * 256 + b * 2, 2);
+            if (got !== expect_vector[r * width + b][15:0]) begin
+              mismatches++;
+              if (mismatches <= 3)
+                fail($sformatf("channel %0d vector of field %0d block (%0d, %0d): %h, expected %h", c, k, r, b, got,
+                               expect_vector[r * width + b][15:0]));
+            end
+          end
+        if (mismatches > 3) fail($sformatf("channel %0d field %0d: %0d vectors differ", c, k, mismatches));
+      end
+      frames_checked++;
+    endfunction
+
+    // The field cut short by the testbench: lines finished before the cut are right, and
+    // lines after it were never written once the cut was made.
+    function void check_cut_field(input int c);
+      int k, written;
+      logic [31:0] start;
+      k = abort_field[c];
+      if (good_lines[c] > 0) check_stores(c, k, 0, good_lines[c]);
+      written = 0;
+      if (quiet_line[c] < 8 * height)
+        for (int col = 0; col < width; col++) begin
+          start = field_base[c] + (k % 4) * FIELD_STRIDE + (col * 544 + quiet_line[c]) * 40;
+          written += u_memory.written_after(start, (8 * height - quiet_line[c]) * 40, quiet_time[c]);
+          start = luma_base[c] + (k % 4) * LUMA_STRIDE + (col * 544 + quiet_line[c]) * 16;
+          written += u_memory.written_after(start, (8 * height - quiet_line[c]) * 16, quiet_time[c]);
+        end
+      if (written > 0)
+        fail($sformatf("channel %0d field %0d: %0d beats of lines %0d on written after the field was cut", c, k,
+                       written, quiet_line[c]));
+    endfunction
+
+    function void run_deferred(input int c, input int limit);
+      while (deferred[c].size() > 0 && deferred[c][0] < limit) begin
+        if (deferred[c][0] == abort_field[c]) check_cut_field(c);
+        else check_stores(c, deferred[c][0], 0, 8 * height);
+        void'(deferred[c].pop_front());
+      end
+    endfunction
+  endclass
+
+  store_checker stores = new;
+
+  // CASE LOADING
+  function automatic bit load_case();
+    string file;
+    bit ok;
+    file = {case_dir, "/params.hex"};
+    if (!stores.file_exists(file)) begin
+      fail($sformatf("case file %s missing", file));
+      return 0;
+    end
+    for (int i = 0; i <= 32; i++) params_file[i] = {1'b1, 32'd0};
+    $readmemh(file, params_file);
+    if (params_file[31][32] !== 1'b0 || params_file[32][32] !== 1'b1) begin
+      fail($sformatf("%s does not hold 32 values", file));
+      return 0;
+    end
+    for (int i = 0; i < 32; i++) params[i] = params_file[i][31:0];
+    width = params[0];
+    height = params[1];
+    fields = params[4];
+    enable_mask = params[5][3:0];
+    lane_period_ps = params[7];
+    case_flags = params[28];
+    for (int c = 0; c < 4; c++) begin
+      lane_words[c] = params[8 + c];
+      field_base[c] = params[12 + c];
+      luma_base[c] = params[16 + c];
+      frame_base[c] = params[20 + c];
+      vector_base[c] = params[24 + c];
+    end
+    if (width < 1 || width > 120 || height < 1 || height > 68 || fields < 1 || fields > MAX_FIELDS
+        || enable_mask == 0 || lane_period_ps < 13000 || lane_period_ps > 14000) begin
+      fail($sformatf("%s out of range: W %0d H %0d fields %0d mask %b lane period %0d ps", file, width, height,
+                     fields, enable_mask, lane_period_ps));
+      return 0;
+    end
+    ok = 1;
+    for (int c = 0; c < 4; c++) begin
+      if (!enable_mask[c]) continue;
+      file = $sformatf("%s/lane%0d.hex", case_dir, c);
+      if (!lane_load(c, file, lane_words[c])) begin
+        fail($sformatf("lane file %s missing or shorter than %0d words", file, lane_words[c]));
+        ok = 0;
+        continue;
+      end
+      if (lane_scan(c, 0) < fields)
+        fail($sformatf("lane %0d file holds %0d field starts, the case says %0d", c, lane_scan(c, 0), fields));
+      file = $sformatf("%s/stats_c%0d.hex", case_dir, c);
+      for (int i = 0; i <= 5 * fields; i++) stats_file[i] = {1'b1, 32'd0};
+      if (stores.file_exists(file)) $readmemh(file, stats_file);
+      if (!stores.file_exists(file) || stats_file[5 * fields - 1][32] !== 1'b0 || stats_file[5 * fields][32] !== 1'b1) begin
+        fail($sformatf("statistics file %s missing or not %0d lines", file, 5 * fields));
+        ok = 0;
+        continue;
+      end
+      for (int i = 0; i < 5 * fields; i++) stat_expect[c][i] = stats_file[i][31:0];
+    end
+    return ok;
+  endfunction
+
+  // SEQUENCES
+  // Every task that a test calls is a method of one class, so that each is compiled once
+  // instead of being expanded at every call.
+  class bench_sequences;
+
+    task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr,
+                                output int waits, output bit lost);
+      while (apb_lock) @(posedge apb_clk);
+      apb_lock = 1;
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_wdata = wdata;
+      apb_request_strobe = strobe;
+      apb_request = 1;
+      wait (!apb_request);
+      rdata = apb_answer_rdata;
+      slverr = apb_answer_slverr;
+      waits = apb_answer_waits;
+      lost = apb_answer_lost;
+      apb_lock = 0;
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+      logic [31:0] unused;
+      bit slverr, lost;
+      int waits;
+      apb_transfer(1, address, data, strobe, unused, slverr, waits, lost);
+      if (lost) fail($sformatf("APB write to %h lost", address));
+      else if (slverr) fail($sformatf("PSLVERR on a write to %h", address));
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] data);
+      bit slverr, lost;
+      int waits;
+      apb_transfer(0, address, 0, 0, data, slverr, waits, lost);
+      if (lost) fail($sformatf("APB read of %h lost", address));
+      else if (slverr) fail($sformatf("PSLVERR on a read of %h", address));
+    endtask
+
+    task expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+      logic [31:0] data;
+      apb_read(address, data);
+      if (data !== value) fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, value));
+    endtask
+
+    function logic [11:0] channel_register(input int c, input logic [11:0] offset);
+      return 12'h100 + 12'(c) * 12'h40 + offset;
+    endfunction
+
+    // The first access after a reset may be refused while the core is still seen in reset;
+    // either answer must be consistent.
+    task access_after_reset(input string which);
+      logic [31:0] data;
+      bit slverr, lost;
+      int waits;
+      apb_transfer(0, REG_ID, 0, 0, data, slverr, waits, lost);
+      if (lost) fail($sformatf("first access after %s release lost", which));
+      else if (slverr && data !== 0) fail($sformatf("refused read after %s release returned %h", which, data));
+      else if (!slverr && data !== ID_VALUE) fail($sformatf("first read of ID after %s release gave %h", which, data));
+    endtask
+
+    // Polls ID until the core answers.
+    task wait_core_ready();
+      logic [31:0] data;
+      bit slverr, lost;
+      int waits;
+      for (int i = 0; i < 40; i++) begin
+        apb_transfer(0, REG_ID, 0, 0, data, slverr, waits, lost);
+        if (!lost && !slverr) begin
+          if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+          return;
+        end
+      end
+      fail("the core never answered after its reset");
+    endtask
+
+    // REGISTER CHECKS
+    task check_defaults(input bit lanes_clean);
+      logic [31:0] data;
+      expect_register(REG_ID, ID_VALUE, "ID");
+      expect_register(REG_CTRL, 0, "CTRL");
+      expect_register(REG_IRQ_STATUS, 0, "IRQ_STATUS");
+      expect_register(REG_IRQ_ENABLE, 0, "IRQ_ENABLE");
+      expect_register(REG_GEOMETRY, GEOMETRY_RESET, "GEOMETRY");
+      expect_register(REG_PENALTY_A, PENALTY_A_RESET, "PENALTY_A");
+      expect_register(REG_PENALTY_B, PENALTY_B_RESET, "PENALTY_B");
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 9; i++)
+          expect_register(channel_register(c, 12'(4 * i)), 0, $sformatf("channel %0d register %0d", c, i));
+        if (lanes_clean) expect_register(channel_register(c, CH_LANE_STATUS), 0, $sformatf("LANE_STATUS %0d", c));
+      end
+      apb_read(REG_PERF_CYCLES, data);
+      if (data > 100_000) fail($sformatf("PERF_CYCLES %0d soon after reset", data));
+      expect_register(REG_PERF_BUFFER_BUSY, 0, "PERF_BUFFER_BUSY");
+      expect_register(REG_PERF_BYPASS, 0, "PERF_BYPASS");
+      expect_register(REG_PERF_PARKED, 0, "PERF_PARKED");
+    endtask
+
+    task check_register_access();
+      logic [11:0] unlisted [0:7];
+      unlisted = '{12'h01C, 12'h034, 12'h0FC, 12'h128, 12'h16C, 12'h1FC, 12'h200, 12'hFFC};
+      apb_write(REG_GEOMETRY, 32'hFFFF_FFFF);
+      expect_register(REG_GEOMETRY, 32'h007F_007F, "GEOMETRY");
+      apb_write(REG_PENALTY_A, 32'hFFFF_FFFF);
+      expect_register(REG_PENALTY_A, 32'h0FFF_0FFF, "PENALTY_A");
+      apb_write(REG_PENALTY_B, 32'h5A5A_A5A5);
+      expect_register(REG_PENALTY_B, 32'h0A5A_05A5, "PENALTY_B");
+      apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_register(REG_IRQ_ENABLE, 32'h0000_0FFF, "IRQ_ENABLE");
+      apb_write(REG_PENALTY_A, 32'h0000_0000);
+      apb_write(REG_PENALTY_A, 32'hFFFF_FFFF, 4'b0010);
+      expect_register(REG_PENALTY_A, 32'h0000_0F00, "PENALTY_A after a strobed write");
+      apb_write(REG_PENALTY_A, 32'hFFFF_FFFF, 4'b0100);
+      expect_register(REG_PENALTY_A, 32'h00FF_0F00, "PENALTY_A after a strobed write");
+      for (int c = 0; c < 4; c++) begin
+        apb_write(channel_register(c, CH_FIELD_BASE), 32'hFFFF_FFFF);
+        apb_write(channel_register(c, CH_LUMA_BASE), 32'h1234_5678 + c);
+        apb_write(channel_register(c, CH_FRAME_BASE), 32'h8765_4321 << c);
+        apb_write(channel_register(c, CH_VECTOR_BASE), 32'h0F0F_0F0F + 32'h1000 * c);
+        apb_write(channel_register(c, CH_STAT_FIELD), 32'hFFFF_FFFF);
+      end
+      for (int c = 0; c < 4; c++) begin
+        expect_register(channel_register(c, CH_FIELD_BASE), 32'hFFFF_F000, "FIELD_BASE");
+        expect_register(channel_register(c, CH_LUMA_BASE), (32'h1234_5678 + c) & 32'hFFFF_F000, "LUMA_BASE");
+        expect_register(channel_register(c, CH_FRAME_BASE), (32'h8765_4321 << c) & 32'hFFFF_F000, "FRAME_BASE");
+        expect_register(channel_register(c, CH_VECTOR_BASE), (32'h0F0F_0F0F + 32'h1000 * c) & 32'hFFFF_F000,
+                        "VECTOR_BASE");
+        expect_register(channel_register(c, CH_STAT_FIELD), 0, "STAT_FIELD after a write");
+      end
+      apb_write(REG_ID, 0);
+      expect_register(REG_ID, ID_VALUE, "ID after a write");
+      foreach (unlisted[i]) begin
+        apb_write(unlisted[i], 32'hFFFF_FFFF);
+        expect_register(unlisted[i], 0, "unlisted address");
+      end
+      apb_write(REG_GEOMETRY, GEOMETRY_RESET);
+      apb_write(REG_PENALTY_A, PENALTY_A_RESET);
+      apb_write(REG_PENALTY_B, PENALTY_B_RESET);
+      apb_write(REG_IRQ_ENABLE, 0);
+    endtask
+
+    // INTERRUPT HANDLING
+    task field_done(input int c, input real moment);
+      logic [31:0] stat [0:4];
+      logic [31:0] want [0:4];
+      int k;
+      bit aborted, tainted, processed;
+      for (int i = 0; i < 5; i++) apb_read(channel_register(c, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
+      k = stat[0][15:0];
+      if (stat[0][31] !== 1'b1) fail($sformatf("channel %0d STAT_FIELD %h not valid at its interrupt", c, stat[0]));
+      if (k != next_field[c]) fail($sformatf("channel %0d finished field %0d, expected field %0d", c, k, next_field[c]));
+      if (k >= fields) begin
+        fail($sformatf("channel %0d finished field %0d; the case has %0d", c, k, fields));
+        next_field[c] = k + 1;
+        return;
+      end
+      stores.run_deferred(c, k);
+      for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * k + i];
+      aborted = abort_field[c] == k || want[0][17];
+      tainted = k > taint_from[c];
+      processed = want[0][18] && !aborted;
+
+      // STATISTICS
+      if (aborted) begin
+        if (stat[0][17] !== 1'b1 || stat[0][16] !== want[0][16] || stat[0][15:0] !== want[0][15:0]
+            || stat[0][30:19] !== 0)
+          fail($sformatf("channel %0d STAT_FIELD %h for an aborted field %0d (parity %b)", c, stat[0], k, want[0][16]));
+      end else begin
+        if (stat[0] !== want[0]) fail($sformatf("channel %0d STAT_FIELD %h, expected %h", c, stat[0], want[0]));
+        if (!tainted) begin
+          if (stat[1] !== want[1]) fail($sformatf("channel %0d field %0d STAT_WEAVE %0d, expected %0d", c, k, stat[1], want[1]));
+          if (stat[2] !== want[2]) fail($sformatf("channel %0d field %0d STAT_PAIRED %0d, expected %0d", c, k, stat[2], want[2]));
+          if (stat[3] !== want[3]) fail($sformatf("channel %0d field %0d STAT_COST %0d, expected %0d", c, k, stat[3], want[3]));
+          if (stat[4][15:0] !== want[4][15:0])
+            fail($sformatf("channel %0d field %0d STAT_PASSES[15:0] %h, expected %h", c, k, stat[4][15:0], want[4][15:0]));
+          if (processed && measure_slots) begin
+            if (stat[4][31:16] > block_cycles_max) block_cycles_max = stat[4][31:16];
+            if (stat[4][7:0] < passes_min) passes_min = stat[4][7:0];
+          end
+        end
+      end
+
+      // MEMORY
+      if (processed) begin
+        if (!tainted) stores.check_frame(c, k, moment);
+        stores.check_stores(c, k, 0, 8 * height);
+      end else if (!aborted || abort_field[c] == k) begin
+        deferred[c].push_back(k);
+      end
+      next_field[c] = k + 1;
+      fields_done[c]++;
+    endtask
+
+    task lane_error(input int c);
+      logic [31:0] status;
+      apb_read(channel_register(c, CH_LANE_STATUS), status);
+      if (status[15:4] !== 0) fail($sformatf("channel %0d LANE_STATUS reserved bits set: %h", c, status));
+      if ((status[3:0] & ~lane_bits_allowed[c]) != 0)
+        fail($sformatf("channel %0d LANE_STATUS %h, only bits %b may be set", c, status, lane_bits_allowed[c]));
+      if (!status[0] && status[31:16] != 0)
+        fail($sformatf("channel %0d LANE_STATUS counts %0d bad timing references without bit 0", c, status[31:16]));
+      lane_bits_seen[c] |= status[3:0];
+      trs_counted[c] += status[31:16];
+      if (status[0]) trs_clears[c]++;
+      if (status[3:0] != 0) apb_write(channel_register(c, CH_LANE_STATUS), {28'd0, status[3:0]});
+    endtask
+
+    task service_interrupts();
+      logic [31:0] status;
+      bit slverr, lost;
+      int waits;
+      real moment;
+      apb_transfer(0, REG_IRQ_STATUS, 0, 0, status, slverr, waits, lost);
+      moment = $realtime;
+      if (lost || slverr || !service_on) return;
+      if (status[31:12] !== 0) fail($sformatf("IRQ_STATUS reserved bits set: %h", status));
+      if (status[11:0] == 0) begin
+        spurious_run++;
+        if (spurious_run == 3) fail("apb_irq stays high with IRQ_STATUS clear");
+        return;
+      end
+      spurious_run = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (status[c]) begin
+          if (!enable_mask[c]) fail($sformatf("field interrupt from disabled channel %0d", c));
+          else field_done(c, moment);
+        end
+        if (status[4 + c]) begin
+          if (!enable_mask[c]) fail($sformatf("lane error interrupt from disabled channel %0d", c));
+          lane_error(c);
+        end
+        if (status[8 + c]) begin
+          axi_errors_seen[c]++;
+          if (axi_errors_expected[c] == 0) fail($sformatf("AXI error interrupt from channel %0d", c));
+        end
+      end
+      apb_write(REG_IRQ_STATUS, {20'd0, status[11:0]});
+    endtask
+
+    // EPISODES
+    task configure_memory();
+      u_memory.width = width;
+      u_memory.height = height;
+      u_memory.enabled = enable_mask;
+      for (int c = 0; c < 4; c++) begin
+        u_memory.field_base[c] = field_base[c];
+        u_memory.luma_base[c] = luma_base[c];
+        u_memory.frame_base[c] = frame_base[c];
+        u_memory.vector_base[c] = vector_base[c];
+      end
+    endtask
+
+    task program_registers();
+      apb_write(REG_GEOMETRY, {9'd0, height[6:0], 9'd0, width[6:0]});
+      apb_write(REG_PENALTY_A, params[2]);
+      apb_write(REG_PENALTY_B, params[3]);
+      for (int c = 0; c < 4; c++) begin
+        apb_write(channel_register(c, CH_FIELD_BASE), field_base[c]);
+        apb_write(channel_register(c, CH_LUMA_BASE), luma_base[c]);
+        apb_write(channel_register(c, CH_FRAME_BASE), frame_base[c]);
+        apb_write(channel_register(c, CH_VECTOR_BASE), vector_base[c]);
+        apb_write(channel_register(c, CH_LANE_STATUS), 32'hF);
+      end
+      apb_write(REG_IRQ_STATUS, 32'hFFF);
+      apb_write(REG_IRQ_ENABLE, 32'hFFF);
+      apb_write(REG_PERF_CLEAR, 0);
+      expect_register(REG_GEOMETRY, {9'd0, height[6:0], 9'd0, width[6:0]}, "GEOMETRY");
+      expect_register(REG_PENALTY_A, params[2] & 32'h0FFF_0FFF, "PENALTY_A");
+      expect_register(REG_PENALTY_B, params[3] & 32'h0FFF_0FFF, "PENALTY_B");
+      for (int c = 0; c < 4; c++)
+        expect_register(channel_register(c, CH_FRAME_BASE), frame_base[c] & 32'hFFFF_F000, "FRAME_BASE");
+    endtask
+
+    task start_episode();
+      u_memory.clear();
+      configure_memory();
+      for (int c = 0; c < 4; c++) begin
+        next_field[c] = 0;
+        fields_done[c] = 0;
+        taint_from[c] = 1 << 30;
+        abort_field[c] = -1;
+        good_lines[c] = 0;
+        quiet_line[c] = 0;
+        quiet_time[c] = 0.0;
+        deferred[c].delete();
+        lane_bits_allowed[c] = 0;
+        lane_bits_required[c] = 0;
+        lane_bits_seen[c] = 0;
+        trs_expected[c] = 0;
+        trs_counted[c] = 0;
+        trs_clears[c] = 0;
+        axi_errors_expected[c] = 0;
+        axi_errors_seen[c] = 0;
+        if (enable_mask[c]) begin
+          trs_expected[c] = lane_scan(c, 1);
+          if (lane_scan(c, 1) > 0) lane_bits_required[c][0] = 1;
+          if (lane_scan(c, 2) > 0) lane_bits_required[c][1] = 1;
+          if (lane_scan(c, 3) > 0) lane_bits_required[c][2] = 1;
+          lane_bits_allowed[c] = lane_bits_required[c];
+          if (lane_scan(c, 4) > 0) lane_bits_allowed[c][2] = 1;
+        end
+      end
+      program_registers();
+      u_memory.idle_required = 0;
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      for (int n = 0; n < 4; n++) if (enable_mask[n]) lane_start(n);
+      set_deadline(episode_budget());
+      service_on = 1;
+    endtask
+
+    function bit all_done(input int count);
+      for (int c = 0; c < 4; c++) if (enable_mask[c] && fields_done[c] < count) return 0;
+      return 1;
+    endfunction
+
+    task wait_fields(input int count);
+      while (!all_done(count)) @(posedge apb_clk);
+    endtask
+
+    // Stops interrupt service so that a test may own the APB bus.
+    task hold_service();
+      service_on = 0;
+      while (apb_lock || service_busy) @(posedge apb_clk);
+    endtask
+
+    function bit lanes_finished();
+      for (int n = 0; n < 4; n++) if (enable_mask[n] && lane_position(n) < lane_words[n]) return 0;
+      return 1;
+    endfunction
+
+    task finish_episode();
+      while (!lanes_finished()) @(posedge apb_clk);
+      set_deadline(200_000);
+      repeat (3000) @(posedge core_clk);
+      wait (apb_lock == 0);
+      for (int c = 0; c < 4; c++) begin
+        if (!enable_mask[c]) continue;
+        stores.run_deferred(c, 1 << 30);
+        if ((lane_bits_required[c] & ~lane_bits_seen[c]) != 0)
+          fail($sformatf("channel %0d LANE_STATUS bits %b never seen (seen %b)", c, lane_bits_required[c],
+                         lane_bits_seen[c]));
+        if (trs_counted[c] > trs_expected[c] || trs_counted[c] < trs_expected[c] - trs_clears[c])
+          fail($sformatf("channel %0d counted %0d bad timing references, the lane sent %0d", c, trs_counted[c],
+                         trs_expected[c]));
+        if (axi_errors_expected[c] > 0 && axi_errors_seen[c] == 0)
+          fail($sformatf("channel %0d AXI error response raised no interrupt", c));
+        if (fields_done[c] != fields)
+          fail($sformatf("channel %0d finished %0d fields of %0d", c, fields_done[c], fields));
+      end
+    endtask
+
+    // RESETS
+    // Asserts core_rst_n between clock edges for length ns, with an access in progress at the
+    // start, one during the reset and one in the first APB cycle after it.
+    task core_reset(input real length, input bit probe);
+      logic [31:0] data;
+      bit slverr, lost;
+      int waits;
+      hold_service();
+      @(posedge core_clk);
+      #(0.3 + $urandom_range(5, 0));
+      core_rst_n = 0;
+      u_memory.idle_required = 1;
+      if (probe && length >= 200.0) begin
+        repeat (5) @(posedge apb_clk);
+        apb_transfer(0, REG_GEOMETRY, 0, 0, data, slverr, waits, lost);
+        if (!slverr || data !== 0 || waits > 2)
+          fail($sformatf("read in core reset: PSLVERR %b data %h after %0d wait cycles", slverr, data, waits));
+        #(length - 160.0);
+      end else begin
+        #(length);
+      end
+      core_rst_n = 1;
+      if (probe) access_after_reset("core_rst_n");
+      wait_core_ready();
+    endtask
+
+    task apb_reset(input real length);
+      logic [31:0] data;
+      bit slverr, lost;
+      int waits;
+      hold_service();
+      fork
+        apb_transfer(0, REG_ID, 0, 0, data, slverr, waits, lost);
+        begin
+          repeat (2 + $urandom_range(3, 0)) @(posedge apb_clk);
+          #(1 + $urandom_range(17, 0));
+          apb_rst_n = 0;
+          #(length);
+          apb_rst_n = 1;
+        end
+      join
+      if (!lost && !slverr && data !== ID_VALUE) fail($sformatf("read cut by an APB reset returned %h", data));
+      access_after_reset("apb_rst_n");
+      wait_core_ready();
+      service_on = 1;
+    endtask
+
+    // Lane reset at a given line of a field, released a few words before that line's SAV.
+    task lane_reset_before_line(input int n, input int field, input int line);
+      int target;
+      target = lane_line_start(n, field, line) - 20;
+      while (lane_position(n) < target) @(posedge lane_clk[n]);
+      #1;
+      lane_rst_n[n] = 0;
+      quiet_time[n] = $realtime;
+      abort_field[n] = field;
+      taint_from[n] = field;
+      good_lines[n] = line - 1;
+      quiet_line[n] = line;
+      wait_lane_cycles(n, 15);
+      #1;
+      lane_rst_n[n] = 1;
+    endtask
+
+    // Lane reset of the minimum length at a random moment inside a field.
+    task lane_reset_random(input int n, input int field);
+      int line, lines;
+      lines = lane_field_lines(n, field);
+      if (lines > 8 * height) lines = 8 * height;
+      line = 1 + $urandom_range(lines - 3, 0);
+      while (lane_field(n) < field || (lane_field(n) == field && lane_line(n) < line)) @(posedge lane_clk[n]);
+      wait_lane_cycles(n, $urandom_range(40, 0));
+      #($urandom_range(12, 0) + 0.5);
+      line = lane_line(n);
+      lane_rst_n[n] = 0;
+      quiet_time[n] = $realtime;
+      abort_field[n] = field;
+      taint_from[n] = field;
+      good_lines[n] = line - 1;
+      quiet_line[n] = line + 1;
+      #200;
+      lane_rst_n[n] = 1;
+    endtask
+
+    task wait_lane_line(input int n, input int field, input int line);
+      while (lane_field(n) < field || (lane_field(n) == field && lane_line(n) < line)) @(posedge lane_clk[n]);
+    endtask
+
+    function int first_lane();
+      for (int n = 0; n < 4; n++) if (enable_mask[n]) return n;
+      return 0;
+    endfunction
+
+    // TESTS
+    task test_plain();
+      start_episode();
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    task test_workload();
+      logic [31:0] cycles, busy, bypass, parked;
+      longint reads_start, cycles_start;
+      real busy_share, bypass_share;
+      u_memory.read_latency_min = 12;
+      u_memory.read_latency_max = 24;
+      u_memory.b_latency_min = 4;
+      u_memory.b_latency_max = 12;
+      u_memory.interleave = 1;
+      measure_slots = 1;
+      start_episode();
+      wait_fields(2);
+      hold_service();
+      apb_write(REG_PERF_CLEAR, 0);
+      reads_start = u_memory.plane_read_beats;
+      cycles_start = core_cycle;
+      service_on = 1;
+      wait_fields(fields);
+      hold_service();
+      repeat (200) @(posedge core_clk);
+      apb_read(REG_PERF_CYCLES, cycles);
+      apb_read(REG_PERF_BUFFER_BUSY, busy);
+      apb_read(REG_PERF_BYPASS, bypass);
+      apb_read(REG_PERF_PARKED, parked);
+      service_on = 1;
+      if (fields < 3) fail("the workload case has no processed field");
+      if (cycles < core_cycle - cycles_start - 200 || cycles > core_cycle - cycles_start + 200)
+        fail($sformatf("PERF_CYCLES %0d over %0d core cycles", cycles, core_cycle - cycles_start));
+      if (busy > cycles) fail($sformatf("PERF_BUFFER_BUSY %0d above PERF_CYCLES %0d", busy, cycles));
+      if (busy != 2 * parked)
+        fail($sformatf("PERF_BUFFER_BUSY %0d is not two cycles for each of %0d parked beats", busy, parked));
+      if (bypass + parked != u_memory.plane_read_beats - reads_start)
+        fail($sformatf("PERF_BYPASS %0d and PERF_PARKED %0d do not add up to the %0d read beats", bypass, parked,
+                       u_memory.plane_read_beats - reads_start));
+      busy_share = cycles > 0 ? 100.0 * busy / cycles : 0.0;
+      bypass_share = bypass + parked > 0 ? 100.0 * bypass / (bypass + parked) : 0.0;
+      $display("read-return buffer busy in %0d of %0d cycles (%0.1f%%), %0d of %0d beats bypassed (%0.1f%%)", busy,
+               cycles, busy_share, bypass, bypass + parked, bypass_share);
+      $display("FIGURE buffer_busy_pct %0d", int'(busy_share));
+      $display("FIGURE bypass_pct %0d", int'(bypass_share));
+      $display("FIGURE block_cycles %0d", block_cycles_max);
+      $display("FIGURE passes %0d", passes_min);
+      if (block_cycles_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", block_cycles_max));
+      if (block_cycles_max == 0) fail("no block slot was measured");
+      if (passes_min < 8) fail($sformatf("a block ran %0d passes in a reference field, at least 8 are needed", passes_min));
+      finish_episode();
+    endtask
+
+    task test_stalls();
+      u_memory.aw_low_percent = 20;
+      u_memory.ar_low_percent = 30;
+      u_memory.ar_hold_percent = 2;
+      u_memory.write_stalls = 1;
+      u_memory.r_gap_percent = 25;
+      u_memory.read_latency_min = 8;
+      u_memory.read_latency_max = 40;
+      u_memory.long_latency_percent = 3;
+      u_memory.b_latency_min = 2;
+      u_memory.b_latency_max = 60;
+      u_memory.interleave = 1;
+      test_plain();
+      $display("longest WREADY-low run %0d cycles", u_memory.longest_wready_low);
+      if (u_memory.longest_wready_low < 80) fail("no long write stall was made");
+    endtask
+
+    task test_overflow();
+      int field, line, stall, start_line [0:3];
+      real started;
+      field = fields >= 4 ? fields - 2 : fields - 1;
+      if (field < 1 || fields < 2) begin
+        fail("the overflow case needs at least two fields");
+        return;
+      end
+      start_episode();
+      line = lane_field_lines(first_lane(), field);
+      if (line > 8 * height) line = 8 * height;
+      stall = (lane_line_start(first_lane(), field, line - 2) - lane_line_start(first_lane(), field, line / 4)) * 9 / 5;
+      if (stall > 3000) stall = 3000;
+      if (stall < 600) fail($sformatf("field %0d leaves only %0d cycles for the stall", field, stall));
+      wait_lane_line(first_lane(), field, line / 4);
+      for (int c = 0; c < 4; c++) start_line[c] = lane_line(c);
+      started = $realtime;
+      u_memory.hold_wready_low = 1;
+      repeat (stall) @(posedge core_clk);
+      u_memory.hold_wready_low = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (!enable_mask[c]) continue;
+        if (lane_field(c) != field) fail($sformatf("lane %0d left field %0d during the stall", c, field));
+        abort_field[c] = field;
+        taint_from[c] = field;
+        good_lines[c] = start_line[c] - 1;
+        quiet_line[c] = lane_line(c) + 1;
+        quiet_time[c] = lane_field_time(c, field);
+        lane_bits_allowed[c][3] = 1;
+        lane_bits_required[c][3] = 1;
+      end
+      $display("WREADY held low for %0d cycles from %0.1f ns in field %0d", stall, started, field);
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    task test_resets_alone();
+      int cut, lines;
+      cut = fields >= 5 ? fields - 3 : 1;
+      if (fields < 4) begin
+        fail("the reset case needs at least four fields");
+        return;
+      end
+      lines = lane_field_lines(first_lane(), cut);
+      if (lines > 8 * height) lines = 8 * height;
+      start_episode();
+
+      // APB reset alone
+      wait_lane_line(first_lane(), cut - 1, lines / 2);
+      apb_reset(400.0);
+
+      // each lane alone
+      fork
+        if (enable_mask[0]) lane_reset_before_line(0, cut, lines / 2);
+        if (enable_mask[1]) lane_reset_before_line(1, cut, lines / 2 - 1);
+        if (enable_mask[2]) lane_reset_before_line(2, cut, lines / 2 - 2);
+        if (enable_mask[3]) lane_reset_before_line(3, cut, lines / 2 - 3);
+      join
+      wait_fields(cut + 2);
+
+      // core alone, in the last field
+      wait_lane_line(first_lane(), fields - 1, lines / 2);
+      core_reset(1000.0, 1);
+      for (int c = 0; c < 4; c++) deferred[c].delete();
+      check_defaults(!case_flags[0]);
+      start_episode();
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    // An APB transfer with a reset asserted in a given APB cycle of it.
+    task crossing_reset(input bit core, input bit apb, input bit write, input int offset);
+      logic [31:0] data, previous;
+      bit slverr, lost;
+      int waits;
+      previous = 32'h0023_0011 + offset;
+      apb_write(REG_GEOMETRY, previous);
+      fork
+        apb_transfer(write, REG_GEOMETRY, 32'h0005_0007, 4'hF, data, slverr, waits, lost);
+        begin
+          repeat (offset + 1) @(posedge apb_clk);
+          #(0.5 + $urandom_range(18, 0));
+          if (core) begin
+            core_rst_n = 0;
+            u_memory.idle_required = 1;
+          end
+          if (apb) apb_rst_n = 0;
+          #200;
+          core_rst_n = 1;
+          apb_rst_n = 1;
+        end
+      join
+      if (!apb && lost) fail($sformatf("transfer lost by a core reset in its cycle %0d", offset));
+      if (!lost && !write && !slverr && data !== previous)
+        fail($sformatf("read cut by a reset in cycle %0d returned %h, expected %h", offset, data, previous));
+      if (!lost && slverr && data !== 0)
+        fail($sformatf("refused read cut by a reset in cycle %0d returned %h", offset, data));
+      access_after_reset(core ? "core_rst_n" : "apb_rst_n");
+      wait_core_ready();
+      apb_read(REG_GEOMETRY, data);
+      if (core && data !== GEOMETRY_RESET)
+        fail($sformatf("GEOMETRY %h after a core reset in transfer cycle %0d", data, offset));
+      if (!core && data !== previous && !(write && data === 32'h0005_0007))
+        fail($sformatf("GEOMETRY %h after an APB reset in transfer cycle %0d (was %h)", data, offset, previous));
+      apb_write(REG_PENALTY_B, 32'h0123_0456 + offset);
+      expect_register(REG_PENALTY_B, 32'h0123_0456 + offset, "PENALTY_B after a reset in a transfer");
+      expect_register(REG_GEOMETRY, data, "GEOMETRY read twice");
+    endtask
+
+    task test_resets_min();
+      int cut, transfer_cycles;
+      logic [31:0] data;
+      bit slverr, lost;
+      if (fields < 4) begin
+        fail("the reset case needs at least four fields");
+        return;
+      end
+      cut = fields - 2;
+      start_episode();
+
+      // each alone at the minimum length
+      wait_lane_line(first_lane(), 1, 1 + $urandom_range(4 * height, 0));
+      apb_reset(200.0);
+      fork
+        if (enable_mask[0]) lane_reset_random(0, cut);
+        if (enable_mask[1]) lane_reset_random(1, cut);
+        if (enable_mask[2]) lane_reset_random(2, cut);
+        if (enable_mask[3]) lane_reset_random(3, cut);
+      join
+      wait_fields(cut + 2);
+      finish_episode();
+      start_episode();
+      wait_lane_line(first_lane(), 1, $urandom_range(8 * height - 1, 0));
+      repeat ($urandom_range(500, 0)) @(posedge core_clk);
+      core_reset(200.0, 1);
+      check_defaults(!case_flags[0]);
+
+      // all together at the minimum length
+      start_episode();
+      wait_lane_line(first_lane(), 0, $urandom_range(8 * height - 1, 0));
+      repeat ($urandom_range(500, 0)) @(posedge core_clk);
+      hold_service();
+      #($urandom_range(19, 0) + 0.25);
+      core_rst_n = 0;
+      apb_rst_n = 0;
+      for (int n = 0; n < 4; n++) lane_rst_n[n] = 0;
+      u_memory.idle_required = 1;
+      #200;
+      core_rst_n = 1;
+      apb_rst_n = 1;
+      for (int n = 0; n < 4; n++) lane_rst_n[n] = 1;
+      access_after_reset("every reset");
+      wait_core_ready();
+      check_defaults(!case_flags[0]);
+
+      // in each cycle of a transfer crossing to the core
+      apb_transfer(0, REG_GEOMETRY, 0, 0, data, slverr, transfer_cycles, lost);
+      transfer_cycles += 3;
+      for (int offset = 0; offset <= transfer_cycles; offset++) begin
+        crossing_reset(1, 0, offset % 2, offset);
+        crossing_reset(0, 1, offset % 2, offset);
+        crossing_reset(1, 1, (offset + 1) % 2, offset);
+      end
+
+      start_episode();
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    // core_rst_n in each cycle of a write burst and of a read burst.
+    task test_core_reset_axi();
+      int points, offset;
+      longint target;
+      points = 6;
+      void'($value$plusargs("points=%d", points));
+      u_memory.b_latency_min = 2;
+      u_memory.b_latency_max = 2;
+      for (int read = 0; read < 2; read++) begin
+        offset = 0;
+        while (offset < points) begin
+          start_episode();
+          target = (read ? u_memory.ar_count : u_memory.aw_count) + 1 + $urandom_range(6, 0);
+          while ((read ? u_memory.ar_count : u_memory.aw_count) < target) @(posedge core_clk);
+          if (read && offset == 0) begin
+            points = u_memory.last_ar_len + 8;
+            $display("read burst of %0d beats, %0d reset points", u_memory.last_ar_len, points);
+          end
+          repeat (offset) @(posedge core_clk);
+          core_reset(210.0, offset == 0);
+          check_defaults(!case_flags[0]);
+          offset++;
+        end
+        points = 6;
+      end
+      start_episode();
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    // The case brings bad timing references and short lines; the testbench stops one lane
+    // in horizontal blanking for longer than 8192 core cycles.
+    task test_lane_errors();
+      int n, field, line, target;
+      n = first_lane();
+      field = fields - 2;
+      line = lane_field_lines(n, field) / 2;
+      if (line > 4 * height) line = 4 * height;
+      start_episode();
+      target = lane_line_start(n, field, line) - 2;
+      while (lane_position(n) < target) @(posedge lane_clk[n]);
+      lane_pause(n, 5000);
+      abort_field[n] = field;
+      taint_from[n] = field;
+      good_lines[n] = line - 1;
+      quiet_line[n] = line;
+      lane_bits_allowed[n][2] = 1;
+      lane_bits_required[n][2] = 1;
+      wait_lane_cycles(n, 5001);
+      quiet_time[n] = $realtime;
+      $display("lane %0d stopped for 5000 words before line %0d of field %0d", n, line, field);
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    task test_axi_errors();
+      int c;
+      start_episode();
+      c = first_lane();
+      wait_fields(2);
+      u_memory.bresp_errors[c] = 1;
+      u_memory.rresp_errors[c] = 1;
+      axi_errors_expected[c] = 1;
+      wait_fields(fields);
+      finish_episode();
+    endtask
+  endclass
+
+  bench_sequences sequences = new;
+
+  initial begin
+    forever begin
+      @(posedge apb_clk);
+      if (service_on && apb_rst_n === 1'b1 && apb_irq === 1'b1) begin
+        service_busy = 1;
+        sequences.service_interrupts();
+        service_busy = 0;
+      end
+    end
+  end
+
+  // MAIN
+  initial begin
+    errors = 0;
+    frames_checked = 0;
+    stores_checked = 0;
+    block_cycles_max = 0;
+    passes_min = 1 << 30;
+    measure_slots = 0;
+    apb_lock = 0;
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    for (int n = 0; n < 4; n++) lane_rst_n[n] = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    apb_pstrb = 0;
+    clocks_ready = 0;
+    for (int c = 0; c < 4; c++) begin
+      next_field[c] = 0;
+      fields_done[c] = 0;
+      deferred[c].delete();
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    // Runs without a case of their own take one of the generated ones.
+    if (!$value$plusargs("case=%s", case_dir))
+      case (test_name)
+        "stalls", "resets_alone": case_dir = "workload";
+        "overflow":               case_dir = "penalties";
+        "resets_min":             case_dir = "psf_mixed";
+        "core_reset_axi":         case_dir = "edges";
+        default:                  case_dir = test_name;
+      endcase
+    case_dir = {"tests/cases/", case_dir};
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    $display("test %s, case %s, seed %0d", test_name, case_dir, seed);
+
+    if (!load_case()) begin
+      $display("BENCH FAIL case %s could not be read", case_dir);
+      $finish;
+    end
+    for (int n = 0; n < 4; n++)
+      if (enable_mask[n]) begin
+        $display("lane %0d: %0d words, %0d fields, %0d bad timing references, %0d short lines, %0d stops", n,
+                 lane_words[n], lane_scan(n, 0), lane_scan(n, 1), lane_scan(n, 2), lane_scan(n, 3));
+        if (case_flags[0] == 0 && lane_scan(n, 1) + lane_scan(n, 2) > 0)
+          fail($sformatf("lane %0d file holds lane errors that the case flags do not announce", n));
+      end
+    for (int n = 0; n < 4; n++) begin
+      lane_half[n] = lane_period_ps / 2000.0;
+      lane_phase[n] = 0.7 + 2.9 * n + $urandom_range(900, 0) / 1000.0;
+    end
+    clocks_ready = 1;
+
+    // All resets together at their minimum length in the resets_min run.
+    #(test_name == "resets_min" ? 200.0 : 400.0);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    for (int n = 0; n < 4; n++) lane_rst_n[n] = 1;
+    sequences.wait_core_ready();
+    sequences.check_defaults(!case_flags[0]);
+    sequences.check_register_access();
+
+    case (test_name)
+      "workload":       sequences.test_workload();
+      "stalls":         sequences.test_stalls();
+      "overflow":       sequences.test_overflow();
+      "resets_alone":   sequences.test_resets_alone();
+      "resets_min":     sequences.test_resets_min();
+      "core_reset_axi": sequences.test_core_reset_axi();
+      "penalties":      sequences.test_axi_errors();
+      "lane_errors":    sequences.test_lane_errors();
+      "psf_mixed", "full_height", "residues", "edges": sequences.test_plain();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%0d frames and %0d field stores compared", frames_checked, stores_checked);
+    finish_run();
+  end
+
+endmodule
