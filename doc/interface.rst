@@ -6,8 +6,8 @@ progressive frame into external memory over a 256-bit AXI4 manager port.
 A control processor sets it up and reads its statistics over APB. This
 note gives everything that is seen at the ports, in the registers and in
 external memory, fully enough to build a reference model and a testbench
-from it. The floorplan, clocking and budgets are in the plan
-(doc/plan.rst).
+from it. The floorplan, clocking and budgets are in the ChathamRise-DEI
+plan.
 
 We use these terms throughout:
 
@@ -146,8 +146,8 @@ AXI4 manager
 * ``axi_bready`` is always high outside reset. ``axi_rready`` is high
   outside reset; a read is issued only when there is room for all its
   beats, so RREADY never falls for lack of room.
-* An error response (RRESP or BRESP not OKAY) sets ERROR_STATUS bit c of
-  its channel. The data is used as returned.
+* An error response (RRESP or BRESP not OKAY) sets IRQ_STATUS bit 8 + c
+  of its channel. The data is used as returned.
 * ``core_rst_n`` is also the reset of the fabric's port, so both ends of
   the interface are reset together. Nothing issued before a core reset
   is completed or used after it.
@@ -240,7 +240,8 @@ Global registers
      - PERF_CLEAR
      - WO
      - 
-     - writing any value clears the four PERF counters
+     - writing any value clears the four PERF counters, which otherwise
+       wrap at 2^32
 
 apb_irq is high while (IRQ_STATUS & IRQ_ENABLE) is not zero. The level
 is formed in the core domain and reaches the pin through a synchronizer
@@ -407,22 +408,29 @@ LANE_STATUS bit 0 and counts. H = 1 marks EAV and H = 0 marks SAV.
   with V = 1 has been seen.
 * A field ends at the first good TRS with V = 1 after its start, or at
   the next field start.
-* The four words of a bad TRS are taken as ordinary words.
+* The four words of a bad TRS are dropped from the pixel stream, and the
+  line goes on after them. Any good TRS, an SAV included, ends an active
+  line.
 * Pixels from 16W on are dropped. A line that ends (at its EAV) with
   fewer than 16W pixels is a short line: its missing pixels are written
   as black (Y = 0x040, C = 0x200), and LANE_STATUS bit 1 is set.
 * Lines from Lf on are dropped. A field that ends with fewer than Lf
   lines is aborted (see below).
 * Data is taken only while the channel is enabled (CTRL bit c). The
-  first field that starts after the enable is field 0.
+  first field that starts after the enable is field 0. The enable is
+  looked at only when a field starts: a channel that is disabled during a
+  field receives and processes that field to its end and then takes no
+  new field. Enabling it again starts the field numbering at 0.
 
 Each field line l is written to the field store (buffer k mod 4) and to
 the luma plane as it arrives, 16 pixels at a time. Lines Lf to 8H - 1
 (lines 540 to 543 when H = 68) are never written; the block logic reads
 them as copies of line Lf - 1.
 
-The lane FIFO between the lane clock and the core clock holds 32 pixels,
-and each partition stages two segments of a line. A write stall (AXI
+The lane FIFO between the lane clock and the core clock holds 32 pixels.
+Behind it each partition holds the segment being assembled and two
+finished segments waiting for the up chain, and it inserts lane-side
+bursts ahead of frame bursts. A write stall (AXI
 WREADY low) of up to 96 core cycles in active video, with at least 200
 cycles between stalls, loses no pixel. If a lane's storage overflows, the
 partition drops that lane's pixels until the next field start, sets
@@ -436,7 +444,9 @@ Frame processing
 
 Fields 0 and 1 are only stored. From field k = 2 on, the channel
 processes field k against field k-1 (the previous field, opposite parity)
-and field k-2 (the two-back field, same parity), block by block, in
+and field k-2 (the two-back field, same parity), provided that neither
+k-1 nor k-2 was aborted; otherwise field k is only stored, like fields 0
+and 1. It processes field k block by block, in
 raster order, and writes frame k into frame buffer k mod 2. The processing
 of block row r waits until field line 8r + 16 has been written (or the
 field has ended). A processed field is finished when all its frame writes
@@ -468,8 +478,8 @@ this order, against each reference field:
 8. upper update: the upper candidate plus (0, +1) if r + b is even, else
    plus (0, -1)
 
-For field 2 the temporal candidates are zero, because field 1 has no
-vectors. After an addition, vx is clamped to -80 .. +80 and vy to
+The temporal candidates are zero when field k-1 was not processed
+(always so for field 2), because it has no vectors. After an addition, vx is clamped to -80 .. +80 and vy to
 -1 .. +1. The penalties are, in candidate order: zero penalty; spatial
 (2, 3); temporal (4, 5, 6); update (7, 8).
 
@@ -647,8 +657,10 @@ Side message kinds (down):
      - 0
      - 0
 
-Parameters: 0 CHAN_INDEX (c, sent once after each core reset, before any
-other message to that partition); 1 ENABLE (bit 0); 2 GEOMETRY; 3
+Parameters: 0 CHAN_INDEX (c in bits 1:0 and, in bits 4:2, the top's
+up-chain slot counter in the cycle in which the message is on chan0's
+dn_in; sent once after each core reset, before any other message to that
+partition); 1 ENABLE (bit 0); 2 GEOMETRY; 3
 PENALTY_A; 4 PENALTY_B. The top sends every parameter to every partition
 after a core reset and again on each write of the register.
 
@@ -718,15 +730,34 @@ only with room in that channel's 64-beat share. The partition sends a
 previous-strip READ only when its eight-beat input FIFO can take the
 whole strip at one beat a cycle while it drains into the window banks.
 VREAD returns one VREPLY; the top may delay it until the entry has been
-loaded from memory.
+loaded from memory. A partition has at most four READs waiting at the
+top and at most four VREADs without reply. FIELD_START of a field is sent
+only after FIELD_END of the field before it.
 
-Slot sharing: each partition counts, with a free-running three-bit
-counter that holds while up_stall is high, the cycles of the up chain.
-Counting from CHAN_INDEX, all counters agree, and cycle pair q (counter
-bits 2:1) belongs to channel q, as seen at the top. A partition inserts a
-write burst or side message only into a cycle pair that is empty where it
-stands and that belongs to itself or to a channel east of it. This gives
-every channel at least a quarter of the cycles.
+The vector store keeps, for each channel, the current field's rows r-1
+and r and the previous field's rows r and r+1. At FIELD_START of a
+processed field whose previous field was processed, the top loads rows 0
+and 1 of vector buffer (k-1) mod 2. The previous-field window moves on
+by a row when a VREAD asks for row r+2, or when the VWRITE of (r, W-1)
+has arrived and no VREAD of the channel waits; the freed row is loaded
+with row r+2 if r+2 < H. A current-field row is written out when the
+first VWRITE of a later row arrives, or at FIELD_END. A previous-field
+VREAD is answered with 0 when the previous field was not processed, or
+the row or block lies outside the field.
+
+Slot sharing: the top counts, with a three-bit counter that advances in
+every cycle without up_stall, the slot of the beat on chan0's up_out.
+Each partition keeps a counter of its own that runs exactly 1 + c
+cycles ahead of the top's; it loads it from CHAN_INDEX, allowing for the
+stalls during the message's flight. Cycle pair q (counter bits 2:1)
+belongs to channel q. The beat lane and the side-message lane of the up
+chain are shared separately. A write burst starts only in the first
+cycle of a pair whose beat lane is empty where the partition stands, and
+takes the whole pair; a side message takes any empty side cycle. Either
+only in a pair that belongs to the partition itself or to a channel east
+of it. This gives every channel at least a quarter of each lane. A
+partition never sends a burst across a 4 KB boundary: such a two-beat
+burst is split into two one-beat bursts in the same pair.
 
 Memory wrappers and cells
 -------------------------

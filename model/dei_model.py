@@ -9,8 +9,8 @@ import operator
 # A field ends at the first good TRS with V = 1 after its start, or at the
 #   next field start. A stream that stops inside a field leaves it open,
 #   and the model refuses to use it.
-# The four words of a bad TRS are treated as ordinary words (pixels when
-#   inside an active line, dropped beyond pixel 16W-1).
+# The four words of a bad TRS are dropped, and an active line goes on
+#   after them.
 # An SAV with V = 0 before any field has started after the enable starts
 #   no field unless a TRS with V = 1 came first.
 # A short line is flagged only when it falls below line 8H.
@@ -96,6 +96,8 @@ class LaneReceiver:
                 decoded = decode_xyz(luma[3])
                 if decoded is None:
                     self.bad_trs += 1
+                    index += 4
+                    continue
                 else:
                     self.timing_reference(*decoded)
                     index += 4
@@ -116,7 +118,7 @@ class LaneReceiver:
         self.current = None
 
     def timing_reference(self, f, v, h):
-        if h and self.line_open:
+        if self.line_open:
             self.end_line()
         self.line_open = False
         self.line = None
