@@ -1,0 +1,43 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# SYNTHESIS
+# $(1) top module, $(2) output folder, $(3) constraints, $(4) libraries,
+# $(5) LEF files, $(6) RTL files
+define run_synthesis
+DESIGN=$(1) OUT_DIR=$(2) SDC_FILE=$(3) LIB_FILES="$(4)" LEF_FILES="$(5)" RTL_FILES="$(6)" \
+  DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+  $(GATESYN) tools/synth.tcl > $(2)/logs/synth.log 2>&1 \
+  || { tail -20 $(2)/logs/synth.log; exit 1; }
+endef
+
+# LAYOUT
+# $(1) OpenROAD script, $(2) log file; the script reads its inputs from the
+# environment.
+define run_layout
+$(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }
+endef
+
+# CHECKS
+# $(1) OpenROAD script of a check; its report goes to standard output.
+define run_check
+$(LAYPNR) -threads 1 -no_splash -exit $(1)
+endef
+
+# SIMULATION
+# $(1) file list, $(2) testbench top, $(3) seed
+define run_simulation
+$(POPPY) sim -f $(1) --top $(2) --seed $(3)
+endef
+
+# EQUIVALENCE
+# $(1) job file
+define run_equivalence
+$(EQCHECK) --config $(1)
+endef
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
