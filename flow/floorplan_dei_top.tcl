@@ -1,0 +1,161 @@
+source flow/load.tcl
+suppress_message PPL 70
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo $::env(HALO_UM)
+set channel $::env(CHANNEL_UM)
+set region $::env(TOP_REGION_UM)
+set gap $::env(TOP_CHANNEL_UM)
+set band $::env(SOUTH_BAND_UM)
+
+proc names_of {objects} {
+    return [lsort -dictionary [lmap object $objects {get_full_name $object}]]
+}
+
+proc macros_of {master} {
+    return [names_of [get_cells -hierarchical -filter "ref_name == $master"]]
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# PARTITIONS
+set partitions [macros_of dei_chan]
+if {[llength $partitions] != 4} {
+    error "floorplan: expected four dei_chan instances, found $partitions"
+}
+set chan_master [[$block findInst [lindex $partitions 0]] getMaster]
+set chan_width [um [$chan_master getWidth]]
+set chan_height [um [$chan_master getHeight]]
+
+# DIE AND ROWS
+# The top region at the west end, then the four partitions from west to
+# east with a channel before each, over the south band. The rows reach
+# past the partitions' north and east edges, and a margin of one row and
+# two sites keeps the rails of the outer rows inside the die.
+set site 0.48
+set row 3.78
+set core_right [expr {$site * 2 + ceil(($region + 4 * ($gap + $chan_width) - $site * 2) / $site) * $site}]
+set core_top [expr {ceil(($band + $chan_height) / $row) * $row}]
+set width [expr {$core_right + $site * 2}]
+set height [expr {$core_top + $row}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
+    -core_area [list [expr {$site * 2}] $row $core_right $core_top]
+source flow/tracks.tcl
+
+# Partitions in name order (u_chan0 to u_chan3) from west to east, all in
+# the same orientation, so that the chain pins of neighbours face each
+# other at the same height.
+set x [expr {$region + $gap}]
+foreach name $partitions {
+    place_macro -macro_name $name -location [list $x $band] -orientation R0 -exact
+    set x [expr {$x + $chan_width + $gap}]
+}
+
+# SRAMS
+# Six SRAMs in facing pairs along the west edge of the top region, from
+# the north edge down, in name order so that the read-return buffer and the
+# vector store each keep their own pairs. The AXI datapath takes the
+# south-west corner under them and the chain head the open east side.
+set srams [concat \
+    [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] \
+    [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist] \
+    [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]]
+if {[llength $srams] % 2} {
+    error "floorplan: an odd number of SRAMs cannot stand in facing pairs: $srams"
+}
+set sram_left [expr {[um [[$block getCoreArea] xMin]] + $halo}]
+set y [expr {[um [[$block getCoreArea] yMax]]}]
+foreach {upper lower} $srams {
+    set upper_height [um [[[$block findInst $upper] getMaster] getHeight]]
+    set lower_height [um [[[$block findInst $lower] getMaster] getHeight]]
+    set y [expr {$y - $upper_height}]
+    place_macro -macro_name $upper -location [list $sram_left $y] -orientation R0 -exact
+    set y [expr {$y - $channel - $lower_height}]
+    place_macro -macro_name $lower -location [list $sram_left $y] -orientation MX -exact
+    set y [expr {$y - $halo}]
+}
+if {$y < $band + 100} {
+    error "floorplan: the SRAMs leave [expr {$y - $band}] um for the AXI datapath"
+}
+
+# KEEP-OUTS
+# As in the partition: rows cut and a blockage over each SRAM with its
+# halo. The partitions keep the halo as well, so the channels and the
+# south band keep rows for repeaters and the clock trunk.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    set keepout [list \
+        [expr {max([um [$box xMin]] - $halo, [um [$core xMin]])}] \
+        [expr {max([um [$box yMin]] - $halo, [um [$core yMin]])}] \
+        [expr {min([um [$box xMax]] + $halo, [um [$core xMax]])}] \
+        [expr {min([um [$box yMax]] + $halo, [um [$core yMax]])}]]
+    create_blockage -region $keepout
+}
+
+# The channels between the partitions carry only the chain's straight
+# wires, so they take no cells.
+set x $region
+foreach name $partitions {
+    create_blockage -region [list $x $band [expr {$x + $gap}] [um [[$block getCoreArea] yMax]]]
+    set x [expr {$x + $gap + $chan_width}]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# LANE PINS
+# Each lane's pins stand on the north edge right above the matching pins
+# of its partition.
+set lane 0
+foreach name $partitions {
+    set inst [$block findInst $name]
+    set origin_x [um [lindex [$inst getOrigin] 0]]
+    foreach mterm [$chan_master getMTerms] {
+        set pin_name [$mterm getName]
+        if {![string match lane_* $pin_name]} continue
+        set top_name [string map [list lane_ lane${lane}_] $pin_name]
+        if {[get_ports -quiet $top_name] eq ""} {
+            error "floorplan: no port $top_name for $name/$pin_name"
+        }
+        set box [$mterm getBBox]
+        set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set layer [[$shape getTechLayer] getName]
+        set x [expr {$origin_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        place_pin -pin_name $top_name -layer $layer -location [list $x $height] -force_to_die_boundary
+    }
+    incr lane
+}
+
+# SOUTH PINS
+# AXI4 and APB at the west end of the south edge, then the core clock,
+# resets and test pins. The pins alternate between Metal2 and Metal4 one
+# track apart.
+set south [concat \
+    [names_of [get_ports axi_*]] \
+    [names_of [get_ports apb_*]] \
+    core_clk core_rst_n scan_en scan_mode \
+    [names_of [get_ports {scan_in* scan_out*}]]]
+set x 10.08
+set slot 0
+foreach name $south {
+    set layer [expr {$slot % 2 ? "Metal4" : "Metal2"}]
+    place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + 0.48}]
+    incr slot
+}
+if {$x > $region} {
+    error "floorplan: the south pins run to $x um, past the top region"
+}
+
+set unplaced [lmap bterm [$block getBTerms] {
+    expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}
+}]
+if {[llength $unplaced]} {
+    error "floorplan: pins left unplaced: [lrange $unplaced 0 9]"
+}
+
+write_db $::env(DB_OUT)

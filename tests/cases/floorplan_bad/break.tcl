@@ -1,0 +1,37 @@
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FAULTS
+# Each fault below must make the floorplan check fail (expected.txt).
+set srams [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams]
+
+# An SRAM moved into the middle of the die, across the chain band.
+set middle [lindex $srams 3]
+$middle setPlacementStatus PLACED
+set height [[$block getDieArea] dy]
+$middle setLocation [[$middle getBBox] xMin] [expr {($height - [[$middle getBBox] dy]) / 2}]
+
+# An SRAM turned upright.
+set turned [lindex $srams 0]
+$turned setPlacementStatus PLACED
+$turned setOrient R90
+
+# The lane clock pin moved to the south edge.
+place_pin -pin_name lane_clk -layer Metal4 -location {1100.16 0} -force_to_die_boundary
+
+# A cell dropped next to an SRAM, inside its halo.
+set cell [lindex [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isCore] ? $inst : [continue]}
+}] 0]
+$cell setPlacementStatus PLACED
+set box [[lindex $srams 5] getBBox]
+$cell setLocation [expr {[$box xMax] + 2 * $dbu}] [$box yMin]
+
+write_def $::env(DEF_OUT)
