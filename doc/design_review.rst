@@ -1,0 +1,243 @@
+ChathamRise-DEI design review
+=============================
+
+The architecture plan was reviewed before any design work, in three
+independent passes that read only the requirements and the plan and worked
+concrete cases through it. Their findings are R1 to R11. The rows after
+them come from our own review of the interface specification, held to the
+same rule: a fault is listed only with a case that fails. Each row gives
+the fix in the design, or the change it needs in the specification, and
+the test or run that covers it. A cover marked "not yet run" belongs to a
+later stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R1
+     - At the first pass of block b+1 the current SRAM must hold its luma
+       (16 words) and block b's Y/C (45 words) for the interpolation, while
+       block b+1's Y/C (45 words) has arrived too: 106 words in 64.
+     - high
+     - The lane side also writes a luma plane. A block's luma (4 beats) is
+       fetched early and its Y/C (12 beats) late, and each Y/C word is
+       written only after the word it replaces has been read. The SRAM
+       holds 61 words and is busy 234 cycles of a 257-cycle slot.
+     - RTL assertion in the engine that no current-SRAM word is
+       overwritten before its last read, and the workload's block_cycles
+   * - R2
+     - A 23-pixel line segment spans four 64-bit words of the two-back
+       window unless it starts on pixel 0 or 1 of a word, so a centred
+       group needs 32 reads a pass, 8 x (32 + 9) = 328 cycles. The prev
+       banks cannot read any 192 bits in one cycle either.
+     - high
+     - Each pass tests the N positions s = g + min(m, 9 - N) onward, which
+       hold vx and span three words, so a pass is 24 reads. The arrays
+       keep separate minima, and N is at most 9. The prev banks read four
+       consecutive words, three reads a line.
+     - Run "residues" (candidates at every residue mod 8 in both windows,
+       against the model), and block_cycles
+   * - R3
+     - WREADY low for one cycle while the up chain runs at 0.6 beats a
+       cycle: the next burst arrives with nowhere to go, and a stop that
+       hops one partition a cycle lets about five more beats in (28 for a
+       50-cycle refresh stall).
+     - high
+     - The top registers a stall that reaches every partition in the same
+       cycle over the south band. The whole up chain holds, and a two-beat
+       skid store at the top takes the beats in flight.
+     - Run "stalls" (random and long WREADY stalls, every written byte
+       against the model)
+   * - R4
+     - Block row 67 writes frame lines 1072 to 1087, which with 1080-line
+       columns land in the next column and past the plane at column 119.
+       Row 0 of a bottom field reads line -1.
+     - high
+     - Every column is sized for 68 block rows (1088 frame lines, 544
+       field lines). Reads outside the field are never issued, and the
+       edge line or pixel is repeated.
+     - Runs "edges" and "full_height", and the bench's check that no AXI
+       address leaves its plane
+   * - R5
+     - The last parked beat P of a channel is being read from the buffer
+       (two cycles) when beat Q of the same channel and stream arrives. If
+       "no parked beat" means occupancy, Q overtakes P at the chain head.
+     - medium
+     - Order holds per channel and stream, and a beat counts as parked
+       until it has entered the chain. No stream both parks and bypasses:
+       previous strips never park, the other streams always do.
+     - RTL assertion at the chain head on per-channel, per-stream beat
+       order, exercised by run "stalls"
+   * - R6
+     - lane0_rst_n alone resets the FIFO write pointer from 7 to 0 with the
+       read pointer at 5, so the core side sees 11 entries. core_rst_n
+       alone holds an APB access with PREADY low, and apb_rst_n alone
+       leaves an acknowledge that ends the next transfer with old data.
+     - high
+     - Each reset reaches the other side of every crossing it touches. A
+       lane reset flushes the core side until the next field start, the
+       APB side answers PSLVERR while the core is in reset, the handshake
+       is idle in reset, and the minimum reset length covers both sides.
+     - Runs "resets_alone" and "resets_min"
+   * - R7
+     - core_rst_n alone leaves the fabric with a W burst cut after beat 0,
+       which the next burst's first beat completes, and 40 read beats that
+       return against an emptied share.
+     - high
+     - core_rst_n is the AXI interface reset, shared with the fabric's
+       port. The bench's fabric model resets with it.
+     - Run "core_reset_axi"
+   * - R8
+     - A top region of 900 x 1,140 um with six 784 x 119 um macros and
+       their halos leaves 0.373 mm2, and 17,000 cells with tree and repair
+       need 0.336 mm2 of it (90%).
+     - high
+     - The top region is 1,050 um wide for 62%, and the die is about
+       5,930 x 1,140 um (6.74 mm2).
+     - The floorplan check script's utilization of the placed top, and
+       global route without overflow (global route not yet run)
+   * - R9
+     - Balancing the top's registers to the partition pins puts partition
+       registers 1.0 to 1.4 ns later, and the down-chain hop into chan0
+       fails hold by about 0.4 ns at the fast corner. A_DIN and A_BM need
+       1.05 ns of hold against a 0.39 ns launch.
+     - high
+     - The top's registers are balanced to the partitions' register
+       arrival. The 0.8 ns skew is shared as 0.2 ns between partition
+       pins and 0.4 ns inside a partition. Macros are clocked 0.6 ns early,
+       and one delay cell per data and mask bit covers the last 0.08 ns.
+     - Flat timing across the hierarchy at both corners, and the clock
+       script over all core flip-flops (not yet run)
+   * - R10
+     - A single-port buffer costs two cycles a parked beat. With 27 of 33
+       beats a block parked it runs 216 of 290 cycles, 264 if all park.
+     - medium
+     - Previous strips go straight onto the chain into an eight-beat
+       partition FIFO. Only 22 beats a block park, 176 of 290 cycles
+       (61%).
+     - The workload's buffer busy share
+   * - R11
+     - The partition SRAMs are 596 and 784 um long with pins on one long
+       edge. Two end to end need 1,193 um against edges of 1,100 and
+       1,180 um, and the chain pins need a clear band across.
+     - medium
+     - The six macros are stacked along the west edge, one to a row, in
+       facing pairs and in the kit's orientations (R0, MX). A 296 um
+       macro-free chain band crosses the partition.
+     - The floorplan check in CI (keep-outs, macro orientation, pin
+       sides), and global route of dei_chan (not yet run)
+   * - S1
+     - With a two-beat credit FIFO, the third beat of a 15-beat previous
+       strip arrives before the banks (160 bits a cycle) have freed an
+       entry. It parks, every later beat of the strip must park to stay in
+       order, and 13 of 15 park: (22 + 13) x 2 x 4 = 280 of 290 buffer
+       cycles (97%).
+     - high
+     - Strip reservation (a previous READ only into an empty FIFO), fill
+       priority over every read of the banks, and an eight-beat FIFO. The
+       backlog peaks at 7 beats for every start offset.
+     - The workload's buffer busy share
+   * - S2
+     - With N below 8 a group that starts on the 8-pixel grid misses
+       offsets. At N = 6 it holds m = 0 to 5, so a candidate with
+       vx = 14 is never tested at its own offset.
+     - high
+     - s = g + min(m, 9 - N), which holds vx within three words for every
+       N from 2 to 9.
+     - Run "residues" and the model
+   * - S3
+     - A long WREADY stall overflows the lane storage. With the FIFO and
+       two segment buffers in all (64 pixels), chan3, which inserts one
+       burst in eight cycles, absorbs only 80 cycles of chain hold (77 of
+       WREADY), short of the 96 specified.
+     - high
+     - The tolerated stall is specified (96 cycles, at least 200 apart).
+       The storage is the 32-pixel FIFO, the segment being assembled and
+       two staged segments (112 cycles of hold), and lane bursts go ahead
+       of frame bursts. An overflow drops the lane until the next field
+       start, sets LANE_STATUS bit 3 and aborts the field.
+     - Runs "stalls" and "overflow"
+   * - S4
+     - FIELD_END follows the field's last write beat on the up chain, but
+       the fabric answers writes later. An interrupt raised at FIELD_END
+       lets software read a frame whose last bursts are still in flight.
+     - high
+     - The top counts write responses per channel and raises the
+       field-done interrupt only after the FIELD_END and every earlier
+       write of that channel are answered.
+     - The bench's check at the interrupt that the whole frame is in
+       memory
+   * - S5
+     - The architecture plan counted the interpolation's 24 prev reads as
+       overlapping the passes, but every pass cycle reads the prev banks.
+       The slot is 257 cycles (11% free), not 235 (19%).
+     - low
+     - The schedule counts the interpolation and fill stalls, and the
+       two-back fill uses those stall cycles. 10% stays free up to N = 9.
+     - The workload's block_cycles
+   * - S6
+     - The previous strip for block b+1 overwrites the window slot of
+       column b-6, which the interpolation of block b-1 reads when its vx
+       is -65 or less. A strip that arrives early writes over pixels the
+       frame still needs.
+     - medium
+     - The engine sends the previous READ only after the interpolation's
+       prev reads of the slot are done.
+     - The engine's overwrite assertion, extended to the prev banks, in
+       every run
+   * - S7
+     - At H = 68 a 1080i field has 540 = 8H - 4 lines and is not aborted,
+       so lines 540 to 543 are never written. The clamp at 8H - 1 reads
+       them for row 67, whose costs, decision and frame lines 1072 to 1079
+       then depend on memory the block never wrote.
+     - high
+     - Specification change: a line beyond the last line that the field
+       stored reads that line. The engine keeps the stored line count of
+       each of its three fields.
+     - Run "full_height" with a 540-line source and memory filled with a
+       pattern beforehand, against the model
+   * - S8
+     - Field 3 is aborted at line 100 after the enable. Field 4 is then
+       processed against it and reads lines 100 to 539 of field-store
+       buffer 3, never written since the enable, and takes temporal
+       candidates from field 3's incomplete vector plane.
+     - medium
+     - Specification change: field k is processed only when fields k-1
+       and k-2 ended whole, else it is only stored. The temporal
+       candidates are zero when field k-1 was not processed.
+     - Runs "overflow" and "resets_alone", against the model
+   * - S9
+     - The slot counters agree only if each partition presets its counter
+       correctly at CHAN_INDEX, which the specification does not give.
+       With chan0 one cycle off, it sees the empty cycle before chan1's
+       burst as the start of a pair and inserts into the cycle that
+       chan1's first beat occupies.
+     - high
+     - Specification change: CHAN_INDEX carries the top's counter value
+       when sent, it is sent while no write is pending, and the partition
+       adds its round trip to the top.
+     - Transport assertion that a local insert never meets an occupied
+       cycle, in every run and in run "stalls"
+   * - S10
+     - If one cycle pair of the up chain carries either a burst or a side
+       message, chan3 needs 26 bursts and 31 side messages (57 pairs) per
+       block against the 36 pairs it is guaranteed, and its slot grows
+       past 290.
+     - high
+     - The beat field and the side field are shared separately, each with
+       the pair ownership rule (72% and 43% load).
+     - The workload's block_cycles with all four channels running
+   * - S11
+     - CTRL bit c is cleared at line 300 of field 7. The specification
+       does not say whether field 7 is aborted and reported, whether the
+       processing of field 6 completes, or what becomes of its writes.
+     - medium
+     - Specification change: clearing the enable acts on the lane side as
+       a lane reset does, so the field in progress is aborted and still
+       ends, and fields already being processed complete.
+     - Run "resets_alone", which also clears enables mid-field

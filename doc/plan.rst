@@ -1,0 +1,684 @@
+ChathamRise-DEI plan
+====================
+
+ChathamRise-DEI is one channel partition, ``dei_chan``, hardened once and
+placed four times in a row along a strip of about 5:1 under the north pad
+row. The top, ``dei_top``, sits at the west end of the strip and holds the
+256-bit AXI4 manager, the read-return buffer, the vector store and the APB
+registers. Each lane enters on the north edge straight into its own
+partition, and the memory fabric abuts the south edge.
+
+No east-west route passes over a partition, so the memory traffic of a
+channel travels through the partitions west of it on two chains, each
+registered once per partition. The down chain carries read beats and
+replies east from the top, and the up chain carries write bursts and
+requests west to it. The ports, registers, memory formats, the chain
+protocol and the processing rules are fixed in the *ChathamRise-DEI
+interface specification*. This note derives the sizes and margins behind
+them and gives the floorplan and clocking.
+
+The core clock is 148.5 MHz (6.734 ns) at the slow corner (1.08 V,
+125 C). A channel works on blocks of 16 pixels by 8 field lines, 120 blocks
+across and 68 block rows down a 1920 x 540 field.
+
+Block slot
+----------
+
+A 1080i line lasts 2200 lane clocks. The core clock is exactly twice the
+lane clock, so a line is 4400 core cycles, and the eight lines of a block
+row bring 120 blocks:
+
+  8 x 4400 / 120 = 293.3 core cycles a block
+
+The requirement asks for one block per 290 cycles, which we keep as the
+limit. At the 1/1.001 lane rate the lines are longer and the margin grows.
+A block row of 120 blocks at the slot derived below takes 30,840 cycles
+against the 35,200 of its eight lines, so the processing keeps pace with
+the input and stays two block rows behind it.
+
+Every pass reads three words per block line in each window. With
+m = vx mod 8, g = vx - m and s = g + min(m, 9 - N), the positions
+s .. s+N-1 hold vx, and a block line of the pass needs pixels
+s .. s+N+14. Because s - g is at most 9 - N, these lie in g .. g+23, which
+is three 8-pixel words of the two-back window. In the prev banks the same
+pixels are at most (N + 15) x 20 = 480 bits starting anywhere in a 48-bit
+word, so 47 + 480 = 527 bits, which three reads of four words (576 bits)
+always cover. A pass is therefore 8 lines x 3 = 24 reads in both windows,
+and the two arrays run their passes in step.
+
+The slot of block b at N = 8 is made up as follows. The prev banks are
+read in every cycle of a pass, so every other use of the banks stalls the
+passes.
+
+===============================================  =======  =====================
+Step                                             Cycles   Resource
+===============================================  =======  =====================
+prev reads of the interpolation of block b-1     24       prev banks, passes
+                                                          stall
+eight passes per reference field (8 x 24)        192      prev banks, two-back
+                                                          SRAM, current SRAM
+previous strip fill for block b+1 (11 x 2)       22       prev banks, passes
+                                                          stall
+drain of the last pass                           9        SAD pipeline and
+                                                          minimum tree
+decision                                         10       decision unit
+**slot, worst case**                             **257**
+two-back strip fill (20 words)                   0        two-back SRAM, in
+                                                          the 46 stall cycles
+===============================================  =======  =====================
+
+The slot closes at 257 cycles, which leaves 33 of 290 cycles (11.4%) free.
+If the previous strip lands during the drain and decision, the slot is
+shorter. The interpolation of block b-1 is interleaved with the passes of
+block b, three prev reads per missing line, so its prev data is held for
+one line at a time.
+
+The memories are busy as follows in a 257-cycle slot.
+
+==================  ==================================================  =======
+Memory              Accesses per block                                  Cycles
+==================  ==================================================  =======
+prev banks          192 pass reads, 24 interpolation reads, 22 fills    238
+two-back SRAM       192 pass reads, 20 fill writes                      212
+current SRAM        128 luma reads, 45 Y/C reads, 45 Y/C writes,        234
+                    16 luma writes
+==================  ==================================================  =======
+
+The current SRAM is the tightest. A pass reads two luma words of the
+current block for each block line (three cycles), so 64 of the 192 pass
+cycles are free, and the 46 stall cycles are free as well. That gives 110
+cycles for the 90 Y/C accesses of the interpolation and of the next
+block's data. The 16 luma words of block b+1 are written in the 19 cycles
+of drain and decision, after the last pass has read the words they
+replace.
+
+For N from 2 to 9 the pass stays three words a line and 24 reads long, so
+the schedule does not change. Only the minimum tree grows, by one stage
+for each doubling of N. N = 10 would need s = g - 1 and a fourth word,
+which is why N stops at 9. The cell figures below take about 1,000 cells
+per position in each array, which is what separates the estimated 137,000
+cells at N = 8 from 89,000 at N = 2.
+
+===  ==============  =====  ========  ============  ============
+N    s - g           Drain  Slot      Partition     Total
+                                      (estimate)    (estimate)
+===  ==============  =====  ========  ============  ============
+2    m               7      255       18,000        89,000
+3    min(m, 6)       8      256       20,000        97,000
+4    min(m, 5)       8      256       22,000        105,000
+5    min(m, 4)       9      257       24,000        113,000
+6    min(m, 3)       9      257       26,000        121,000
+7    min(m, 2)       9      257       28,000        129,000
+8    min(m, 1)       9      257       30,000        137,000
+9    0               10     258       32,000        145,000
+===  ==============  =====  ========  ============  ============
+
+Below N = 8 the group must not simply start on the word grid. At N = 6,
+a group at s = g holds offsets 0 to 5 and misses a candidate with m = 6 or
+7. The min(m, 9 - N) term moves the group right just far enough to hold
+vx and no further than the three words allow.
+
+Windows and the current block
+-----------------------------
+
+The windows are circular over 12 columns of 16 pixels. For block b the
+columns b-5 to b+5 are in use (pixels 16b-80 to 16b+95 for offsets of
++/-80), and column b+6 is filled for block b+1 into the slot that column
+b-6 held.
+
+==================  ==========  ======  ====  ===========  ==========  ========
+Window              Lines       Pixels  Bits  Bits in use  Macros      Words
+==================  ==========  ======  ====  ===========  ==========  ========
+previous (Y/C)      11          192     20    42,240 of    4 x 256x48  880, 220
+                                              49,152                   a bank
+two-back (luma)     10          192     8     15,360 of    1 x 256x64  240
+                                              16,384
+current block       9 Y/C, 8 Y  16      20/8  3,904 of     1 x 64x64   61 of 64
+                                              4,096
+==================  ==========  ======  ====  ===========  ==========  ========
+
+* The previous window needs lines 8r-1 to 8r+9 (vy of -1 to +1 and the
+  parity offset p). A window line is 80 words of 48 bits, and word j of
+  line i sits in bank j mod 4 at address 20i + j div 4. Four consecutive
+  words, wrapping at the end of the line, are then always in four
+  different banks.
+* A 16-pixel column is 320 bits and starts anywhere in a 48-bit word, so
+  a fill line touches seven or eight words. That is two cycles of four
+  banks, with the bit masks (A_BM) protecting the neighbouring columns.
+* The two-back window needs lines 8r-1 to 8r+8. Word j of line i is at
+  address 24i + j, and a column is two whole words.
+* The current-block SRAM holds the block's nine Y/C lines (the block and
+  the bounding line its parity needs), five words a line at addresses 0 to
+  44, and its luma, two words a line at addresses 45 to 60. Three words
+  are spare.
+
+Two overwrite rules keep the overlap safe, and both are checked by
+assertions in the engine. A Y/C word of block b is written only after the
+interpolation of block b-1 has read the word it replaces. The previous
+strip for block b+1 overwrites the slot of column b-6, which the
+interpolation of block b-1 reads when its vx is -65 or less, so the engine
+sends that READ only after the interpolation's prev reads are done.
+
+Traffic and chain loads
+-----------------------
+
+The memory formats give the beats per block for one channel. A Y/C line
+segment is 40 bytes and a luma segment 16 bytes. Columns start on 32-byte
+boundaries, so a Y/C strip starts 0, 8, 16 or 24 bytes into a beat and a
+luma strip 0 or 16 bytes into it.
+
+=================  ====  ========  =======  ===============  ==================
+Stream             Dir   Bytes     Beats    Bursts           Path at the top
+=================  ====  ========  =======  ===============  ==================
+current luma       R     8 x 16    4        1                parked
+current Y/C        R     9 x 40    12       1                parked
+previous strip     R     11 x 40   15 (14)  1                onto the chain
+two-back strip     R     10 x 16   6 (5)    1                parked
+field store        W     8 x 40    16       8 of two beats
+luma plane         W     8 x 16    8        8 of one beat
+frame block        W     16 x 40   20       10 of two beats
+=================  ====  ========  =======  ===============  ==================
+
+The figures in parentheses are for a strip that starts on a beat. A
+40-byte segment always spans two beats with partial strobes, and a luma
+segment one. A two-beat segment burst that straddles a 4 KB boundary is
+split by the top into two one-beat bursts, which changes no beat count.
+The vector rows add 8 beats each way per block row of 120 blocks, which we
+neglect.
+
+Four channels in 290 cycles give these loads, against one beat a cycle on
+each path:
+
+==================================  ===================  ==============
+Path                                Per block, channel   Load
+==================================  ===================  ==============
+AXI R, down chain                   37 beats             4 x 37 / 290
+                                                         = 0.51
+AXI W, up-chain beats               44 beats             4 x 44 / 290
+                                                         = 0.61
+AXI W in active video               24 x 2200/1920       0.65
+                                    + 20 = 47.5 beats
+up-chain beat pairs                 26 bursts            4 x 52 / 290
+                                                         = 0.72
+up-chain side messages              4 READ, 22 PULL,     4 x 31 / 290
+                                    4 VREAD, 1 VWRITE    = 0.43
+==================================  ===================  ==============
+
+A one-beat luma burst still takes a whole cycle pair, so the beat field of
+the up chain is held for 52 cycles per block. The slot sharing guarantees
+chan3 only its own pair in every eight cycles, 36 pairs in 290 cycles.
+Its 26 bursts use 72% of them (78% in active video). The beat field and
+the side field of the up chain are shared separately. If one cycle pair
+carried either a burst or a side message, chan3 would need 57 pairs
+against its 36.
+
+Read-return buffer
+------------------
+
+The buffer is single-port, so every beat parked in it costs a write cycle
+and a read cycle. Only the current-block and two-back streams park:
+
+  22 beats x 2 cycles x 4 channels = 176 of 290 cycles (61%)
+
+Parking all 37 beats would need 296 cycles, more than the slot. The
+previous strip therefore goes straight from AXI R onto the down chain,
+and the partition takes it into an eight-beat input FIFO that drains into
+the prev banks. The top never parks a previous-strip beat, and nothing
+stalls the bypass because the partition reserves room for the whole strip
+before it sends the READ.
+
+The FIFO drains one 320-bit line every two cycles (four banks of 48 bits,
+seven or eight words a line) while the strip arrives at up to one beat a
+cycle. A line is written once its last beat has arrived, and a beat leaves
+the FIFO when the last line using it is written. For a 15-beat strip that
+starts 16 bytes into a beat:
+
+=====  ==============  =============  ==========
+Cycle  Beats arrived   Lines written  Beats held
+=====  ==============  =============  ==========
+3      3               0              3
+6      6               2              3
+9      9               3              5
+12     12              5              6
+13     13              5              7
+15     15              6              7
+18     15              8              5
+21     15              9              4
+24     15              11             0
+=====  ==============  =============  ==========
+
+The FIFO holds at most 7 beats for every starting offset, so one strip in
+flight fits the eight beats with one to spare. The engine sends a previous
+READ only when the FIFO is empty (``pv_free`` of 8, no strip in flight)
+and the interpolation's prev reads are done. The fill has priority over
+every read of the banks, so the drain never waits. From the READ (about
+cycle 24 of the slot) to the end of the fill before the next slot, a strip
+tolerates about 200 cycles (1.3 us) of read latency before it lengthens
+the slot.
+
+With a credit FIFO of only two beats in the partition, the third beat of
+every strip would find no credit and park. Every later beat of the strip
+would then have to park too, to keep the stream in order, so 13 of 15
+beats park:
+
+  (22 + 13) x 2 x 4 = 280 of 290 cycles (97%)
+
+That leaves no room for AXI latency or burstiness. The workload reports
+the buffer's busy share (PERF_BUFFER_BUSY over PERF_CYCLES), which should
+be near 0.60 at the input rate, with 22 of 37 read beats parked.
+
+Each channel has 64 beats of the buffer. The partition counts its share
+itself, as 64 less the parked-stream beats it has requested and not yet
+pulled, and sends a parked-stream READ only when the beats fit. The top
+then never holds a READ for long, and a previous READ never waits behind
+one. The share is about three blocks ahead of the engine.
+
+Lane storage and write stalls
+-----------------------------
+
+The lane side writes a field line as it arrives, one 16-pixel segment
+every 32 core cycles, each as a two-beat Y/C burst and a one-beat luma
+burst. During a write stall the whole up chain holds, and the lane's
+pixels collect in its storage:
+
+* the lane FIFO of 32 pixels
+* the segment being assembled
+* two staged segments waiting for their bursts
+
+That is 80 pixels. The pixels arrive at one per two cycles, so the storage
+is worked out in cycles of chain hold. The worst partition is chan3,
+which may insert only into its own pair, one burst in eight cycles, so a
+staged segment waits up to 16 cycles for its two bursts. At the start of
+a hold up to 24 pixels are already stored (a staged segment and 8 more),
+and the remaining 56 take 112 cycles. The top holds the chain for the
+cycles that WREADY is low plus up to three more while its skid store
+empties, so a WREADY stall of 96 cycles holds the chain for at most 99.
+
+===========================================  =============  ===============
+Storage                                      Chain hold     WREADY stall
+===========================================  =============  ===============
+FIFO, assembly and two staged segments (80)  112 cycles     109 cycles
+FIFO and two segment buffers in all (64)     80 cycles      77 cycles
+===========================================  =============  ===============
+
+The 96 cycles that the interface specification allows therefore need
+the third segment buffer, which costs 320 flip-flops a partition. Lane
+bursts go ahead of frame bursts in the partition's insertion. Worked
+cycle by cycle, a second 99-cycle hold is absorbed once 100 cycles have
+passed since the first, so the specified 200 cycles between stalls leave
+room for the frame bursts as well.
+
+If the storage overflows all the same, the partition drops that lane's
+pixels until the next field start, sets LANE_STATUS bit 3 and aborts the
+field, as the interface specification states under Lane interface.
+
+The top's skid store takes the beats already in flight when it raises the
+stall: the beat at the chain head and the one that arrives in the cycle in
+which WREADY is seen low. The stall is registered once at the top and
+reaches every partition in the same cycle over the south band. The band
+has 3.5 ns for the wire from the top to chan3 and the partition 3.0 ns for
+the fan-out to its up-chain registers.
+
+Inside the partition
+--------------------
+
+``dei_chan`` holds two halves, all in the core domain except the lane
+capture:
+
+=========================  ==================================================
+Half                       Contents
+=========================  ==================================================
+``dei_chan_transport``     lane capture and timing-reference decode (lane
+                           domain), the Gray-coded lane FIFO, line assembly
+                           into field store and luma bursts, the down-chain
+                           and up-chain stages, the eight-beat previous-strip
+                           FIFO, the two-beat parked-beat buffer, slot
+                           sharing and insertion, parameters from PARAM
+                           messages, reset synchronizers and scan ports
+``dei_chan_engine``        block sequencing per field, window fetch with the
+                           prev banks, two-back SRAM and current-block SRAM,
+                           the two SAD arrays of N positions with their
+                           running minima, the decision unit with candidates,
+                           penalties and statistics, the interpolator with
+                           the vertical median, frame write beats, vector
+                           reads and writes, FENCE, FIELD_START, FIELD_END
+                           and STAT messages
+=========================  ==================================================
+
+The signals between them are synchronous to ``core_clk`` and active high,
+reset by ``core_rst_n_sync`` from the transport:
+
+* parameters ``p_*`` from the PARAM messages
+* input progress (``in_field_start``, ``in_field_number``, ``in_parity``,
+  ``in_lines_done``, ``in_field_done``, ``in_abort``, ``in_lane_status``,
+  ``in_bad_trs_count``), which the engine latches at ``in_field_start``
+  because the next field may start while it still processes the last
+* previous-strip beats ``pv_*`` from the eight-beat FIFO, with ``pv_free``
+* parked beats ``pk_*``, at most two pulled and unconsumed
+* side messages ``es_*`` to the up chain, and ``vreply_*`` and
+  ``fence_done`` back
+* frame write beats ``ew_*``, one or two beats a burst, inserted in
+  consecutive up-chain cycles
+
+A field line's writes are on the up chain before ``in_lines_done`` counts
+it. The engine measures its own slots and passes for STAT_PASSES.
+
+SRAM timing
+-----------
+
+Every SRAM sits behind a wrapper whose read data is registered by a
+flip-flop placed at the macro's pins, with no logic between. The figures
+below are from the kit's Liberty tables for the three macros at a clock
+slew of 0.11 ns, a data slew of 0.06 ns and 10 fF on the read data. The
+flip-flop is the scan flip-flop sg13g2_sdfrbpq_1.
+
+================================  ===============  ===============
+Figure (ns)                       Slow 1.08 V      Fast 1.32 V
+                                  125 C            -55 C
+================================  ===============  ===============
+clock to A_DOUT, 256x48           5.33             1.95
+clock to A_DOUT, 256x64, 64x64    5.22             1.91
+A_DIN, A_BM hold                  1.06 (1.03)      0.41 (0.40)
+A_DIN, A_BM setup                 -0.89            -0.28
+A_ADDR hold                       0.89             0.36
+A_ADDR setup                      -0.64            -0.21
+A_MEN, A_WEN hold                 0.42             0.20
+A_MEN, A_WEN setup                +0.41            +0.18
+flip-flop clock to Q              0.44             0.20
+flip-flop setup / hold            0.39 / -0.25     0.18 / -0.11
+================================  ===============  ===============
+
+Figures in parentheses are for the 256x64 and 64x64 macros. The read
+path binds. At the slow corner the read data reaches its register with
+
+  6.734 - 0.202 - 0.39 - 5.33 = 0.81 ns
+
+to spare, or 0.54 ns after the 5% late derate on the macro's 5.33 ns. The
+inputs have the opposite problem, because A_DIN and A_BM need more hold
+than a flip-flop's clock to Q provides, and A_MEN and A_WEN need positive
+setup.
+
+We clock every macro early by 0.6 ns against the flip-flops around it.
+That moves 0.6 ns from the input side to the read side:
+
+=================================  ============  ============
+Check with a 0.6 ns offset         Slow          Fast
+=================================  ============  ============
+read data setup (with derate)      +1.14         +4.9
+A_DIN, A_BM hold                   -0.08         +0.35
+A_ADDR hold                        +0.09         +0.39
+A_MEN, A_WEN hold                  +0.56         +0.55
+A_MEN, A_WEN setup, logic budget   5.09          5.55
+A_DIN setup, logic budget          6.39          6.01
+=================================  ============  ============
+
+The hold figures take the launch as 0.95 x clock to Q plus 0.02 ns of
+wire, and add the 0.05 ns hold uncertainty. The logic budget is the time
+left after the launching flip-flop for logic and wire in front of the
+macro pin. A_DIN and A_BM
+remain 0.08 ns short at the slow corner. One sg13g2_dlygate4sd1_1 per bit
+(0.34 ns slow, 0.16 ns fast) fixes that with 0.24 ns to spare and costs
+nothing that matters at the fast corner. There are 640 data and mask bits
+in a partition and 768 at the top, so up to 3,328 delay cells (0.048 mm2)
+are counted in the area. A_ADDR passes by 0.09 ns and gets the same
+repair where the derate takes it below zero.
+
+A larger offset would remove the delay cells but cut into the enable
+paths and needs more delay difference built into the tree. The clock
+report lists each macro's offset, which must stay within 0.6 +/- 0.15 ns.
+
+Area and outlines
+-----------------
+
+The macro areas are from the kit's LEF views. The cell counts are
+estimates at N = 8 and will be replaced by the trial synthesis.
+
+================================  ===================  ===================
+Item                              Partition            Top region
+================================  ===================  ===================
+outline (um)                      1,180.3 x 1,096.2    about 1,050 x 1,136
+outline area                      1.294 mm2            1.19 mm2
+macros                            0.427 mm2            0.559 mm2
+macros and halos (rows cut)       0.501 mm2            0.645 mm2
+free core area                    0.787 mm2            about 0.55 mm2
+cells at 62%                      0.488 mm2            about 0.34 mm2
+cells (estimate)                  30,000               17,000
+mean cell area allowed            16 um2               20 um2
+================================  ===================  ===================
+
+The partition's outline is 289 rows of 3.78 um. Its macros are four
+256x48 (596.5 x 118.8 um), one 256x64 (784.5 x 118.8 um) and one 64x64
+(784.5 x 64.4 um), and the top's are six 256x64.
+
+The die is the top region, the four partitions and their channels:
+
+  1,050 + 40 + 4 x 1,180.3 + 3 x 40 = 5,931 um wide
+
+  1,096.2 + 40 (south band) = 1,136 um high
+
+which is about 5,930 x 1,140 um, or 6.74 mm2 against the estimated
+6.5 mm2 of the requirements. In a top region 900 um wide, the six 784 um
+macros and their halos would leave 0.37 mm2, and the top's cells with
+their tree and repair would fill 90% of it. At 1,050 um the top region
+meets 62%.
+
+Storage in flip-flops is a risk to the partition's figure. The eight-beat
+FIFO (2,048 bits), the parked-beat buffer (512), the chain registers
+(683), the lane FIFO (640) and three segment buffers (960) come to about
+4,800 bits, or 0.31 mm2 as scan flip-flops. That is most of the 0.488 mm2.
+At RTL freeze the partition outline is set from the trial synthesis at
+62% utilization, and the die follows from it.
+
+Floorplan
+---------
+
+All figures are in um, with x from west to east and y from south to north.
+
+==============  =================  ==========================================
+Region          x                  Contents
+==============  =================  ==========================================
+top region      0 to 1,050         AXI and APB at the south-west, six SRAMs,
+                                   chain head at the east edge
+channel         1,050 to 1,090     chain wires, straight
+chan0           1,090 to 2,270     partition
+chan1           2,310 to 3,491     partition, after a 40 um channel
+chan2           3,531 to 4,711     partition, after a 40 um channel
+chan3           4,751 to 5,931     partition, after a 40 um channel
+south band      1,050 to 5,931,    core clock trunk, core_rst_n, up_stall,
+                y 0 to 40          scan_en, scan_mode, partition scan chains
+==============  =================  ==========================================
+
+The partitions stand on the south band and reach the north edge, so each
+lane's die pins sit directly above its partition's lane pins. chan3's
+down-chain outputs are left open, and its up-chain inputs are tied to 0.
+
+Inside a partition the SRAMs are 596.5 um and 784.5 um long with all
+signal pins on one long edge, and no edge takes two of them end to end
+(1,193 um against 1,180 um). The six macros are stacked along the west
+edge, one to a row, with the pins of each pair facing a shared channel of
+36 um. The logic fills the open east side and the channels.
+
+========================  ==============  ===========  =======================
+Macro (from the south)    y               Orientation  Faces
+========================  ==============  ===========  =======================
+current block, 64x64      2 to 66         MX           two-back, across 36 um
+two-back window, 256x64   102 to 221      R0           current block
+prev bank 0, 256x48       231 to 350      MX           bank 1, across 36 um
+prev bank 1, 256x48       386 to 505      R0           bank 0
+chain band                515 to 811      none         290 um of chain pins
+prev bank 2, 256x48       821 to 940      MX           bank 3, across 36 um
+prev bank 3, 256x48       976 to 1,095    R0           bank 2
+========================  ==============  ===========  =======================
+
+* Every macro keeps the kit's orientation family (R0 and MX), so its
+  Metal4 supply pins stay upright and the partition's Metal5 straps cross
+  them.
+* The chain band is free of macros and crosses the whole partition. Each
+  west chain port has its partner at the same height on the east edge.
+  The 683 ports of each edge alternate between Metal3 and Metal5 on
+  0.42 um tracks, which takes (683 + 8) x 0.42 = 290 um. The chain
+  registers sit by the two edges.
+* The SAD arrays, the decision unit and the interpolator sit east of the
+  macros, between the window banks and the current-block SRAM.
+* The lane pins (Metal4, 4.8 um apart) are on the north edge over the
+  open east side. The capture registers sit within 50 um of them.
+* Clock, reset, stall and test pins come up from the south band east of
+  the current-block SRAM.
+
+In the top region the six 256x64 macros stand in three facing pairs along
+the west edge, from the south: read-return buffer 0 and 1, buffer 2 and
+3, and the vector store. The pairs take y 293 to 1,134. The AXI datapath,
+its skid store and the APB crossing sit below them at the south-west,
+next to the AXI and APB pins at the west end of the south edge. A column
+about 245 um wide along the east edge holds the chain head, at the
+partitions' chain-band height (y 555 to 851 in the die), with the buffer
+control and the register file.
+
+Partitions route Metal1 to Metal5, and the top routes up to TopMetal1.
+TopMetal2 belongs to the chip.
+
+Clocks
+------
+
+==========  ========================  ======  =======  =======  ==============
+Clock       Ports (top / partition)   Period  Setup    Hold     Source
+                                      (ns)    uncert.  uncert.
+==========  ========================  ======  =======  =======  ==============
+core        core_clk / core_clk       6.734   0.202    0.05     chip clock pad
+lane 0..3   laneN_clk / lane_clk      13.468  0.404    0.05     own receiver
+APB         apb_clk / none            20.000  0.600    0.05     control
+                                                                processor
+shift       every clock               40.000  1.200    0.05     mode shift
+==========  ========================  ======  =======  =======  ==============
+
+The lanes run at 74.25 MHz or 74.25/1.001 MHz, and we constrain the
+faster. The core, the four lanes and APB are asynchronous to each other.
+Timing uses 5% OCV at both corners.
+
+Core tree
+~~~~~~~~~
+
+The core clock enters at the south edge of the top region. The root
+driver there feeds a trunk along the south band to the middle of the
+partition row, between chan1 and chan2, where it splits twice. Each
+partition's clock pin then sees the same 4.7 mm of route and the same
+buffers. The top's own registers hang from the root on a padded branch
+that brings them to the partitions' register arrival at each corner, not
+to their pins.
+
+========================================  ================================
+Segment                                   Slow corner (estimate, ns)
+========================================  ================================
+pin to root driver                        0.4
+trunk and splits to the partition pins    2.5 (4.7 mm each)
+partition tree, pin to registers          1.0 to 1.4
+partition register arrival                3.9 to 4.3
+top registers                             balanced into the same window
+target                                    5.1 insertion, 0.8 skew
+========================================  ================================
+
+The 0.8 ns skew covers every core flip-flop of the block. We share it as
+0.2 ns between the four partition pins and 0.4 ns inside a partition's
+tree, and the top's registers land inside that 0.6 ns window. The
+remaining 0.2 ns covers derate and extraction. The chain hops, which go
+from one partition's edge registers to the next across 40 um, are checked
+in flat timing at both corners, and hold repair on them is counted in the
+area. The AXI input and output delays (2.7 ns) are taken against the
+fabric's clock, which the chip balances to our insertion.
+
+The macro clock pins are not flip-flops and keep their offset of 0.6 ns
+ahead of the registers around them. The tree builds it by tapping each
+macro one buffer stage early.
+
+Lane capture
+~~~~~~~~~~~~
+
+At the block pins a lane's data is valid from 2.2 ns before to 1.6 ns
+after each rising lane-clock edge. The capture flip-flops sit within 50 um
+of the pins on a short branch of the lane clock of their own, and the
+rest of the lane domain (decode and the FIFO write side) hangs from a
+second branch. With Ti the clock insertion to a capture flip-flop and Td
+the data path from the pin to its D input:
+
+  setup slack = Ti + 2.2 - Td - setup - 0.404
+
+  hold slack = 1.6 + Td - Ti - hold - 0.05
+
+=============================  ==================  ==================
+Figure (ns)                    Slow                Fast
+=============================  ==================  ==================
+Ti (target 1.5, spread 0.3)    1.2 to 1.5          about 0.55 to 0.7
+Td (input buffer, <= 50 um)    0.15 to 0.35        0.07 to 0.16
+setup slack, worst             2.26                2.01
+hold slack, worst              0.45                1.03
+=============================  ==================  ==================
+
+These figures are before the 5% derate, which takes about 0.08 ns from
+the hold slack. Hold binds at the slow corner, where the tree is slowest
+while the data path stays short. A tree of 1.95 ns would use up the hold
+margin, which is why insertion is held to 1.5 ns and the spread to
+0.3 ns. The lane
+timing table of the sign-off database reports both slacks and the spread
+for each lane at both corners.
+
+Resets and modes
+----------------
+
+Each domain (core, lane0 to lane3, APB) has its own active-low reset,
+asserted asynchronously and released through a two-stage reset
+synchronizer (``dei_reset_sync``) in that domain. What each reset clears
+alone, and its minimum length, are given in the interface specification
+under Resets. The length covers four cycles of the slowest clock (APB,
+20 ns) on both sides of every crossing, 160 ns in all.
+
+* A reset alone reaches the other side of every crossing it touches. The
+  lane reset clears the FIFO read side and line assembly in the core
+  domain, which then drop pixels until the next field start. The core
+  reset clears every lane FIFO's write side and the APB handshake, and the
+  APB reset clears the pending request in the core domain.
+* The registers that hold a crossing's address and data have no reset.
+* ``core_rst_n`` is also the AXI interface reset, shared with the fabric's
+  port, so both ends of the interface are reset together.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at
+25 MHz and ``scan_en`` is high. ``scan_mode`` bypasses the reset
+synchronizers. Each clock domain has its own chains, so no chain changes
+clock. The top has nine chains (0 to 3 core, with the top's core
+registers in front of chan0 to chan3, 4 to 7 lane, 8 APB), and a
+partition has two (core and lane). Clock gates are sg13g2_slgcp_1 behind
+``dei_clock_gate``, with ``scan_en`` as their test enable. No chain ends
+on the first stage of a synchronizer.
+
+Power grid and IR drop
+----------------------
+
+The static IR-drop limit of 3% per rail (36 mV of 1.2 V) is shared out
+because the drops of the two levels add:
+
+============  ======  =====  ============================================
+Level         Share   mV     Grid
+============  ======  =====  ============================================
+partition     2%      24     Metal1 rails to TopMetal1 straps (north to
+                             south, the partition's supply pins), Metal5
+                             straps over the SRAMs crossing their Metal4
+                             supply pins
+top           1%      12     the same in the top region, and the path from
+                             the chip's TopMetal2 to the partitions'
+                             TopMetal1 pins
+============  ======  =====  ============================================
+
+The partition gets the larger share because most of the drop arises on
+the Metal1 rails between TopMetal1 straps 50 um apart. The chip's
+TopMetal2 lands directly on the partitions' TopMetal1 pins, so the top's
+own path is short.
+
+Status of these figures
+-----------------------
+
+The slot, traffic, FIFO and stall figures are worked by hand from the
+interface specification, cycle by cycle where a backlog is involved. The
+SRAM and flip-flop figures are read from the kit's slow and fast Liberty
+tables, not from a typical-only model. The clock tree, lane insertion and
+wire delays are estimates. No synthesis, placement or timing run stands
+behind this note yet, so every cell count and utilization figure is an
+estimate until the trial synthesis and the floorplan check replace it.
