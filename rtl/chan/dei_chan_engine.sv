@@ -373,6 +373,8 @@ module dei_chan_engine #(
         else $error("pass tag queue overflow");
       assert (prev_sums_valid == back_sums_valid)
         else $error("SAD arrays out of step");
+      assert (prev_final == back_final)
+        else $error("running minima out of step");
     end
   end
 

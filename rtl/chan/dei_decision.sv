@@ -303,7 +303,8 @@ module dei_decision #(
   end
 
   // CHOICE
-  // The previous field wins ties.
+  // The previous field wins ties. Weave follows the previous field's best
+  // match alone: zero motion, half a line below or above.
   logic              prev_wins;
   logic signed [7:0] chosen_h;
   logic signed [1:0] chosen_vy;
@@ -315,7 +316,7 @@ module dei_decision #(
   assign chosen_h      = prev_wins ? prev_h : back_h;
   assign chosen_vy     = prev_wins ? prev_vy : back_vy;
   assign chosen_cost   = prev_wins ? prev_cost : back_cost;
-  assign chosen_paired = !prev_wins || prev_h != 8'sd0 || prev_vy != 2'sd0;
+  assign chosen_paired = prev_h != 8'sd0 || prev_vy == 2'sd1;
   assign cost_total    = cost_sum + 32'(chosen_cost);
 
   logic [6:0] write_row;
