@@ -1,6 +1,6 @@
 // Channel partition: transport and block engine.
 module dei_chan #(
-  parameter int N = 8
+  parameter int N = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
