@@ -525,8 +525,8 @@ module dei_tb;
     endfunction
 
     function int compare_yc(input int c, input string what, input int k, input logic [31:0] start,
-                                      input int column_lines, input int lines, input int first_line,
-                                      input int last_line);
+                            input int column_lines, input int lines, input int first_line,
+                            input int last_line);
       logic [319:0] got, want;
       int mismatches;
       mismatches = 0;
@@ -551,7 +551,7 @@ module dei_tb;
     endfunction
 
     function int compare_luma(input int c, input int k, input logic [31:0] start, input int lines,
-                                        input int first_line, input int last_line);
+                              input int first_line, input int last_line);
       logic [127:0] got, want;
       int mismatches;
       mismatches = 0;
@@ -725,8 +725,8 @@ module dei_tb;
   class bench_sequences;
 
     task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                                input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr,
-                                output int waits, output bit lost);
+                      input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr,
+                      output int waits, output bit lost);
       while (apb_lock) @(posedge apb_clk);
       apb_lock = 1;
       apb_request_write = write;
@@ -870,7 +870,12 @@ module dei_tb;
       for (int i = 0; i < 5; i++) apb_read(channel_register(c, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
       k = stat[0][15:0];
       if (stat[0][31] !== 1'b1) fail($sformatf("channel %0d STAT_FIELD %h not valid at its interrupt", c, stat[0]));
-      if (k != next_field[c]) fail($sformatf("channel %0d finished field %0d, expected field %0d", c, k, next_field[c]));
+      // A skipped field is counted as finished, after its error, so that the run ends
+      // instead of waiting for the watchdog.
+      if (k != next_field[c]) begin
+        fail($sformatf("channel %0d finished field %0d, expected field %0d", c, k, next_field[c]));
+        if (k > next_field[c] && k < fields) fields_done[c] += k - next_field[c];
+      end
       if (k >= fields) begin
         fail($sformatf("channel %0d finished field %0d; the case has %0d", c, k, fields));
         next_field[c] = k + 1;
