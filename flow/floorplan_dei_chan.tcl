@@ -1,11 +1,11 @@
 source flow/load.tcl
 
 # DIE AND ROWS
-# 2455 sites of 0.48 um by 289 rows of 3.78 um in a die of 1,180.32 x
+# 5926 sites of 0.48 um by 289 rows of 3.78 um in a die of 2,846.4 x
 # 1,096.2 um. The partition has no ring: the small margin only keeps the
 # rails of the outer rows inside the die, and the rows start on a Metal1
 # track (a multiple of 0.42 um).
-initialize_floorplan -site CoreSite -die_area {0 0 1180.32 1096.2} -core_area {0.96 2.1 1179.36 1094.52}
+initialize_floorplan -site CoreSite -die_area {0 0 2846.4 1096.2} -core_area {0.96 2.1 2845.44 1094.52}
 source flow/tracks.tcl
 
 set block [ord::get_db_block]
