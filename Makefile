@@ -121,3 +121,8 @@ test-check-floorplan: build/dei_chan/4_place.def
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	@scripts/ci.sh

@@ -1,5 +1,8 @@
-stage,level,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,rtl
-synth,dei_chan,0.17,0.00,,,,796050,20478,uncommitted,stub
-place,dei_chan,-0.30,-1.94,-0.69,,,886582,26491,uncommitted,stub
-synth,dei_top,0.84,0.00,,,,4273016,6497,uncommitted,stub
-place,dei_top,-0.01,-0.01,-0.22,,,5954020,12202,uncommitted,stub
+stage,level,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,note
+synth,dei_chan,,,,,,,94735,a5f9321,N = 8; over the 90,000 of the size check
+synth,dei_chan,,,,,,,79739,d6b9b3f,N = 2 (sizing rule)
+synth,dei_top,,,,,,,23405,d6b9b3f,partitions as placed views
+place,dei_chan,-0.74,-190.97,,,,2038852,,d6b9b3f,outline 2,608.8 x 1,096.2 um; 69.0% utilization
+place,dei_chan,-0.45,,,,,2047657,,d6b9b3f,outline 2,846.4 x 1,096.2 um; 62.4% utilization
+place,dei_top,-14.25,,,,,,,d6b9b3f,top region 1,050 um; 81.6% utilization
+place,dei_top,-2.16,-413.08,,,,13866983,,d6b9b3f,top region 1,350 um; 64.3% utilization

@@ -1,0 +1,43 @@
+#!/bin/bash
+# Every check of a landing, in order; each one's log goes to build/ci/.
+# The last line counts the checks that passed and failed.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    if "$@" > build/ci/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($(( $(date +%s) - start )) s)"
+        tail -30 build/ci/$name.log
+    fi
+}
+
+# MODEL AND CASES
+step model_selftest python3 model/selftest.py
+step cases_rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases --n 2 > /dev/null && diff -r -x README.txt -x floorplan_bad build/ci/cases tests/cases'
+
+# SIGN-OFF OF THE SOURCES
+step signoff_lock signoff lock
+step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_top
+step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_chan
+
+# FLOW AT FULL SIZE
+step place_dei_chan make place-dei_chan
+step views_dei_chan make views-dei_chan
+step place_dei_top make place-dei_top
+step check_floorplan make check-floorplan
+
+# EARLY SIGN-OFF ON THE PLACED DESIGNS
+step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_place.def -j 8 --out build/signoff/ci_early_dei_chan
+step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_place.def -j 8 --out build/signoff/ci_early_dei_top
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,7 @@
+# Writes a picture of a placed or routed level for the README.
+# Environment: LEF_FILES, DEF_FILE, IMAGE
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+save_image -resolution 4 $::env(IMAGE)
