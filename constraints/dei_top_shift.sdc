@@ -26,7 +26,6 @@ set_case_analysis 1 [get_ports scan_mode]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_load 0.010 [get_ports -filter "direction == output" axi_*]
 
 source /opt/signoff/sdc.tcl
 set core_io [at_mean_arrival core_clk]

@@ -29,3 +29,12 @@ reason = "scan flops are swapped and stitched after the floorplan"
 
 [decks]
 extra_rules = false
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# Scan inputs and outputs stay constrained in func, so that no endpoint is
+# left without a budget; half a core period is given to the outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.367]
+output_ns = [0.0, 3.367]
