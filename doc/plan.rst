@@ -469,6 +469,12 @@ FIFO (2,048 bits), the parked-beat buffer (512), the chain registers
 At RTL freeze the partition outline is set from the trial synthesis at
 62% utilization, and the die follows from it.
 
+The trial netlist has not held these estimates. At N = 2 the partition
+synthesizes to 79,739 cells and places at 62.4% only in an outline of
+2,846.4 x 1,096.2 um, and the top region needs 1,350 um. The strip then
+grows to about 12,900 um. The figures above stay as the plan's targets,
+and the trial's record (runs, trial netlist) gives the measured ones.
+
 Floorplan
 ---------
 
