@@ -13,12 +13,12 @@ help:
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 
 export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
-	TOP_REGION_UM TOP_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX
+	TOP_REGION_UM TOP_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET
 
 # Every setting goes into the content key of every stage.
 SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(HALO_UM) $(CHANNEL_UM) $(UTIL_TARGET) \
 	$(UTIL_MAX) $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(SOUTH_BAND_UM) | $(MIN_LAYER) $(MAX_LAYER_dei_chan) \
-	$(MAX_LAYER_dei_top) | $(PLACE_DENSITY) $(SETUP_MARGIN)
+	$(MAX_LAYER_dei_top) | $(PLACE_DENSITY) $(SETUP_MARGIN) $(MACRO_CLOCK_OFFSET)
 
 # LEVEL INPUTS
 VIEWS := build/dei_chan/views

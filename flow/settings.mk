@@ -42,3 +42,5 @@ MAX_LAYER_dei_top := TopMetal1
 PLACE_DONT_USE := sg13g2_df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 PLACE_DENSITY := 0.68
 SETUP_MARGIN := 0.05
+# Offset of every SRAM's clock ahead of the flip-flops (the plan, SRAM timing).
+MACRO_CLOCK_OFFSET := 0.6
