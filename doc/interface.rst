@@ -612,7 +612,8 @@ and its up-chain inputs are tied to 0.
    * - up_stall
      - in
      - 1
-     - the top's registered write stall, from the south band
+     - the write stall, in the same cycle at every partition and at the
+       chain head
    * - scan_en, scan_mode
      - in
      - 1
@@ -672,6 +673,13 @@ side message from the east and inserts its own into cycles that arrive
 empty. The whole up chain, in every partition and at the top, holds its
 state in each cycle in which up_stall is high, and no partition inserts
 then.
+
+The write path raises the stall when its skid store holds 5 beats or
+more, and it reaches the chain head and every partition 4 cycles later,
+through one register stage near each partition along the south band. The
+skid store therefore holds 10 beats. The partitions take core_rst_n from
+the pin, not from the top's synchronizer, and each releases it through its
+own.
 
 Write beats: ``first`` marks a burst's first beat, which carries the
 burst's byte address in ``addr`` (32-byte aligned); ``last`` marks its

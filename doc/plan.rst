@@ -471,9 +471,18 @@ At RTL freeze the partition outline is set from the trial synthesis at
 
 The trial netlist has not held these estimates. At N = 2 the partition
 synthesizes to 79,739 cells and places at 62.4% only in an outline of
-2,846.4 x 1,096.2 um, and the top region needs 1,350 um. The strip then
-grows to about 12,900 um. The figures above stay as the plan's targets,
-and the trial's record (runs, trial netlist) gives the measured ones.
+2,846.4 x 1,096.2 um, and the top region needs 1,800 um once its skid
+store has grown for the stall stages (below). The strip then grows to
+about 13,350 um. The figures above stay as the plan's targets, and the
+trial's record (runs, trial netlist) gives the measured ones.
+
+On a strip that long the stall and the core reset no longer reach chan3
+within a cycle (11.9 mm from the write path, -2.9 ns at placement). The
+stall therefore runs east through one register near each partition, and
+every partition and the chain head see it 4 cycles after the write path
+raises it, so that the skid store needs 4 more beats. Each partition
+takes core_rst_n from a pin halfway along the south edge and synchronizes
+it itself, which keeps every reset wire under 6.7 mm.
 
 Floorplan
 ---------

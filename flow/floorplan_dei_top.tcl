@@ -131,13 +131,12 @@ foreach name $partitions {
 }
 
 # SOUTH PINS
-# AXI4 and APB at the west end of the south edge, then the core clock,
-# resets and test pins. The pins alternate between Metal2 and Metal4 one
-# track apart.
+# AXI4 and APB at the west end of the south edge, then the core clock and
+# test pins. The pins alternate between Metal2 and Metal4 one track apart.
 set south [concat \
     [names_of [get_ports axi_*]] \
     [names_of [get_ports apb_*]] \
-    core_clk core_rst_n scan_en scan_mode \
+    core_clk scan_en scan_mode \
     [names_of [get_ports {scan_in* scan_out*}]]]
 set x 10.08
 set slot 0
@@ -150,6 +149,11 @@ foreach name $south {
 if {$x > $region} {
     error "floorplan: the south pins run to $x um, past the top region"
 }
+
+# The core reset goes to the top's synchronizers and to every partition's
+# own, so its pin stands halfway along the south edge.
+place_pin -pin_name core_rst_n -layer Metal2 \
+    -location [list [expr {round($width / 2 / 0.48) * 0.48}] 0] -force_to_die_boundary
 
 set unplaced [lmap bterm [$block getBTerms] {
     expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}

@@ -42,7 +42,30 @@ set_clock_latency -[expr {$::env(MACRO_CLOCK_OFFSET)}] $macro_clock_pins
 puts "SRAM clock pins at -$::env(MACRO_CLOCK_OFFSET) ns: [llength $macro_clock_pins]"
 
 # GLOBAL PLACEMENT
+# The clock and scan enable nets reach every partition, and with the
+# partitions' pins on them they drew the top's registers kilometres east.
+# Those pins are taken off the wide nets while the cells are spread and put
+# back before repair.
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] <= 64} continue
+        lappend detached $iterm $net
+    }
+}
+foreach {iterm net} $detached {
+    $iterm disconnect
+}
+puts "block pins off wide nets during global placement: [expr {[llength $detached] / 2}]"
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+foreach {iterm net} $detached {
+    $iterm connect $net
+}
 
 # REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits

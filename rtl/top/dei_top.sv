@@ -67,7 +67,10 @@ module dei_top (
 
   // RESETS
   // The handshake's core side also clears on an APB reset, so that no
-  // request of a lost transfer is left pending in the core domain.
+  // request of a lost transfer is left pending in the core domain. Each
+  // partition synchronizes core_rst_n itself, from the pin in the middle of
+  // the south edge, because the top's released reset could not reach the
+  // far partition within a cycle.
   logic core_rst_sync_n;
   logic handshake_rst_n;
   logic apb_rst_sync_n;
@@ -124,7 +127,9 @@ module dei_top (
   logic [1:0]   up_side_chan [5];
   logic [2:0]   up_side_kind [5];
   logic [47:0]  up_side_data [5];
-  logic         up_stall;
+  logic         write_stall;     // from the write path
+  logic [3:0]   chan_stall;      // to each partition
+  logic         head_stall;      // to the chain head
 
   assign up_valid[4] = 1'b0;
   assign up_chan[4] = 2'd0;
@@ -141,7 +146,7 @@ module dei_top (
   // PARTITIONS
   dei_chan u_chan0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (core_rst_n),
     .lane_clk          (lane0_clk),
     .lane_rst_n        (lane0_rst_n),
     .lane_data         (lane0_data),
@@ -185,7 +190,7 @@ module dei_top (
     .up_out_side_chan  (up_side_chan[0]),
     .up_out_side_kind  (up_side_kind[0]),
     .up_out_side_data  (up_side_data[0]),
-    .up_stall          (up_stall),
+    .up_stall          (chan_stall[0]),
     .scan_en           (scan_en),
     .scan_mode (scan_mode),
     .scan_in           ({scan_in[4], scan_in[0]}),
@@ -194,7 +199,7 @@ module dei_top (
 
   dei_chan u_chan1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (core_rst_n),
     .lane_clk          (lane1_clk),
     .lane_rst_n        (lane1_rst_n),
     .lane_data         (lane1_data),
@@ -238,7 +243,7 @@ module dei_top (
     .up_out_side_chan  (up_side_chan[1]),
     .up_out_side_kind  (up_side_kind[1]),
     .up_out_side_data  (up_side_data[1]),
-    .up_stall          (up_stall),
+    .up_stall          (chan_stall[1]),
     .scan_en           (scan_en),
     .scan_mode (scan_mode),
     .scan_in           ({scan_in[5], scan_in[1]}),
@@ -247,7 +252,7 @@ module dei_top (
 
   dei_chan u_chan2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (core_rst_n),
     .lane_clk          (lane2_clk),
     .lane_rst_n        (lane2_rst_n),
     .lane_data         (lane2_data),
@@ -291,7 +296,7 @@ module dei_top (
     .up_out_side_chan  (up_side_chan[2]),
     .up_out_side_kind  (up_side_kind[2]),
     .up_out_side_data  (up_side_data[2]),
-    .up_stall          (up_stall),
+    .up_stall          (chan_stall[2]),
     .scan_en           (scan_en),
     .scan_mode (scan_mode),
     .scan_in           ({scan_in[6], scan_in[2]}),
@@ -300,7 +305,7 @@ module dei_top (
 
   dei_chan u_chan3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (core_rst_n),
     .lane_clk          (lane3_clk),
     .lane_rst_n        (lane3_rst_n),
     .lane_data         (lane3_data),
@@ -344,7 +349,7 @@ module dei_top (
     .up_out_side_chan  (up_side_chan[3]),
     .up_out_side_kind  (up_side_kind[3]),
     .up_out_side_data  (up_side_data[3]),
-    .up_stall          (up_stall),
+    .up_stall          (chan_stall[3]),
     .scan_en           (scan_en),
     .scan_mode (scan_mode),
     .scan_in           ({scan_in[7], scan_in[3]}),
@@ -353,6 +358,39 @@ module dei_top (
 
   // APB chain, inserted with the APB domain's flops
   assign scan_out[8] = 1'b0;
+
+  // WRITE STALL DISTRIBUTION
+  // The stall runs east along the south band through one register near
+  // each partition, so that no wire spans more than one partition. The
+  // nearer partitions and the chain head take extra registers, and every
+  // one of them sees the stall STALL_DELAY cycles after the write path.
+  localparam int STALL_DELAY = 4;
+
+  logic [3:0] stall_stage;         // stage k near u_chan<k>
+  logic [2:0] stall_extra [3];     // extra stages of the nearer partitions
+  logic [STALL_DELAY-1:0] stall_head_line;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      stall_stage <= '0;
+      stall_head_line <= '0;
+      for (int k = 0; k < 3; k++) begin
+        stall_extra[k] <= '0;
+      end
+    end else begin
+      stall_stage <= {stall_stage[2:0], write_stall};
+      stall_head_line <= {stall_head_line[STALL_DELAY-2:0], write_stall};
+      for (int k = 0; k < 3; k++) begin
+        stall_extra[k] <= {stall_extra[k][1:0], stall_stage[k]};
+      end
+    end
+  end
+
+  assign chan_stall[0] = stall_extra[0][2];
+  assign chan_stall[1] = stall_extra[1][1];
+  assign chan_stall[2] = stall_extra[2][0];
+  assign chan_stall[3] = stall_stage[3];
+  assign head_stall = stall_head_line[STALL_DELAY-1];
 
   // CHAIN HEAD
   logic         beat_valid;
@@ -382,7 +420,7 @@ module dei_top (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
-    .up_stall      (up_stall),
+    .up_stall      (head_stall),
     .up_valid      (up_valid[0]),
     .up_chan       (up_chan[0]),
     .up_first      (up_first[0]),
@@ -533,7 +571,7 @@ module dei_top (
   logic [3:0]   field_done;
   logic [3:0]   write_error;
 
-  dei_write_path u_write_path (
+  dei_write_path #(.STALL_DELAY(STALL_DELAY)) u_write_path (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -544,7 +582,7 @@ module dei_top (
     .beat_addr         (beat_addr),
     .beat_strb         (beat_strb),
     .beat_data         (beat_data),
-    .up_stall          (up_stall),
+    .up_stall          (write_stall),
     .side_valid        (side_valid),
     .side_chan         (side_chan),
     .side_kind         (side_kind),

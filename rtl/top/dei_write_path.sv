@@ -1,5 +1,7 @@
 // AXI write side: address translation, skid store, AW and W issue, write responses.
-module dei_write_path (
+module dei_write_path #(
+  parameter int STALL_DELAY = 4           // cycles from up_stall to the chain
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -59,7 +61,8 @@ module dei_write_path (
   output logic              axi_bready
 );
 
-  localparam int W_DEPTH = 6;            // skid store beats
+  localparam int W_DEPTH = 6 + STALL_DELAY;   // skid store beats
+  localparam int W_BITS = $clog2(W_DEPTH + 1);
   localparam int AW_AHEAD_MAX = 4;
   localparam logic [2:0] KIND_FIELD_END = 3'd5;
   localparam logic [2:0] KIND_FENCE = 3'd7;
@@ -163,9 +166,9 @@ module dei_write_path (
   logic [255:0] w_data [W_DEPTH];
   logic [31:0]  w_strb [W_DEPTH];
   logic         w_last [W_DEPTH];
-  logic [2:0]   w_write_ptr;
-  logic [2:0]   w_read_ptr;
-  logic [2:0]   w_count;
+  logic [W_BITS-1:0] w_write_ptr;
+  logic [W_BITS-1:0] w_read_ptr;
+  logic [W_BITS-1:0] w_count;
   logic         w_push;
   logic         w_pop;
   logic         w_push_last;
@@ -173,9 +176,9 @@ module dei_write_path (
   logic [31:0]  aq_addr [W_DEPTH];
   logic         aq_len [W_DEPTH];
   logic [1:0]   aq_chan [W_DEPTH];
-  logic [2:0]   aq_write_ptr;
-  logic [2:0]   aq_read_ptr;
-  logic [2:0]   aq_count;
+  logic [W_BITS-1:0] aq_write_ptr;
+  logic [W_BITS-1:0] aq_read_ptr;
+  logic [W_BITS-1:0] aq_count;
   logic         aq_push;
   logic         aq_pop;
 
@@ -189,14 +192,14 @@ module dei_write_path (
 
     dei_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (w_push && w_write_ptr == 3'(e)),
+      .enable      (w_push && w_write_ptr == W_BITS'(e)),
       .test_enable (scan_en),
       .gated_clk   (beat_clk)
     );
 
     dei_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (aq_push && aq_write_ptr == 3'(e)),
+      .enable      (aq_push && aq_write_ptr == W_BITS'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -224,30 +227,32 @@ module dei_write_path (
       aq_count <= '0;
     end else begin
       if (w_push) begin
-        w_write_ptr <= (w_write_ptr == 3'(W_DEPTH - 1)) ? 3'd0 : w_write_ptr + 3'd1;
+        w_write_ptr <= (w_write_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : w_write_ptr + 1'b1;
       end
       if (w_pop) begin
-        w_read_ptr <= (w_read_ptr == 3'(W_DEPTH - 1)) ? 3'd0 : w_read_ptr + 3'd1;
+        w_read_ptr <= (w_read_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : w_read_ptr + 1'b1;
       end
-      w_count <= w_count + 3'(w_push) - 3'(w_pop);
+      w_count <= w_count + W_BITS'(w_push) - W_BITS'(w_pop);
       if (aq_push) begin
-        aq_write_ptr <= (aq_write_ptr == 3'(W_DEPTH - 1)) ? 3'd0 : aq_write_ptr + 3'd1;
+        aq_write_ptr <= (aq_write_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : aq_write_ptr + 1'b1;
       end
       if (aq_pop) begin
-        aq_read_ptr <= (aq_read_ptr == 3'(W_DEPTH - 1)) ? 3'd0 : aq_read_ptr + 3'd1;
+        aq_read_ptr <= (aq_read_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : aq_read_ptr + 1'b1;
       end
-      aq_count <= aq_count + 3'(aq_push) - 3'(aq_pop);
+      aq_count <= aq_count + W_BITS'(aq_push) - W_BITS'(aq_pop);
     end
   end
 
   // WRITE STALL
-  // Raised one cycle ahead of need: a store with one free place can still
-  // take the beat that is already on its way in the cycle the stall starts.
+  // The chain head and the partitions see the stall STALL_DELAY cycles
+  // after this register, so it rises while the store still has room for
+  // the beat in the cycle it is computed and for every beat that the chain
+  // delivers until it stops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_stall <= 1'b0;
     end else begin
-      up_stall <= (w_count >= 3'(W_DEPTH - 1));
+      up_stall <= (w_count >= W_BITS'(W_DEPTH - 1 - STALL_DELAY));
     end
   end
 
@@ -287,7 +292,7 @@ module dei_write_path (
     if ((!axi_awvalid || axi_awready) && aw_ahead < 3'(AW_AHEAD_MAX)) begin
       if (aw_from_vector) begin
         aw_load = 1'b1;
-      end else if (aq_count != 3'd0 && !blocked[aq_chan[aq_read_ptr]]) begin
+      end else if (aq_count != '0 && !blocked[aq_chan[aq_read_ptr]]) begin
         aw_load = 1'b1;
       end
     end
@@ -377,7 +382,7 @@ module dei_write_path (
   always_comb begin
     axi_wvalid = 1'b0;
     if (order_count != 3'd0 && aw_sent_ahead != 3'd0) begin
-      axi_wvalid = head_is_vector ? vector_valid : (w_count != 3'd0);
+      axi_wvalid = head_is_vector ? vector_valid : (w_count != '0);
     end
     axi_wdata = head_is_vector ? vector_data : w_data[w_read_ptr];
     axi_wstrb = head_is_vector ? vector_strb : w_strb[w_read_ptr];
