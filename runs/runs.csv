@@ -8,6 +8,6 @@ place,dei_top,-14.25,,,,,,,d6b9b3f,top region 1,050 um; 81.6% utilization
 place,dei_top,-2.16,-413.08,,,,13866983,,d6b9b3f,top region 1,350 um; 64.3% utilization
 place,dei_chan,-0.12,-15.61,,,,,,943efc2,SRAM clocks modelled 0.6 ns early before the tree
 place,dei_top,-2.92,-280.62,,,,,,943efc2,up_stall to chan3 (11.9 mm) and the partition reset release bind
-place,dei_top,-2.26,-450.45,,,,,,work,stall stages and partition reset from the pin; wide partition nets off in global placement
-place,dei_top,0.14,0.00,,,,13930941,,work,top region 1,800 um; 61% of the region's free rows
-place,dei_chan,-0.12,-15.61,,,,2063622,,work,63.1% utilization (floorplan check)
+place,dei_top,-2.26,-450.45,,,,,,fcb6dd8,stall stages and partition reset from the pin; wide partition nets off in global placement
+place,dei_top,0.14,0.00,,,,13930941,,fcb6dd8,top region 1,800 um; 61% of the region's free rows
+place,dei_chan,-0.12,-15.61,,,,2063622,,fcb6dd8,63.1% utilization (floorplan check)
