@@ -552,7 +552,20 @@ Statistics and the finished field
 
 A field that is not processed (k < 2), or that is aborted, still ends:
 STAT_FIELD is updated with bit 18 or bit 17, the counters hold what was
-counted, and IRQ_STATUS bit c is set. STAT_PASSES gives the fewest
+counted, and IRQ_STATUS bit c is set.
+
+A finished field is reported (statistics, STAT_FIELD and IRQ_STATUS bit
+c) only while IRQ_STATUS bit c is clear or IRQ_ENABLE bit c is 0. At most
+one more finished field waits, and it is reported at once when the field
+after it ends, so that the statistics of two fields never mix. After the
+FIELD_END of a processed field the partition sends a FENCE and starts no
+new field until FENCE_DONE has returned, so that the next field never
+reads vector rows that are still on their way to memory.
+
+A field k that falls behind its input is lost: it is aborted (bit 17)
+when the lines written of field k+2, the line in progress included,
+reach line 8r - 1 for its lowest unfinished block row r, or when field
+k+3 starts. STAT_PASSES gives the fewest
 passes per reference field of any processed block (8 when every pass
 ran, 0 when the field has no processed block) and the longest block slot, which is the number of core cycles from
 the start of one block's first pass to the start of the next block's
@@ -728,7 +741,8 @@ Side message kinds (up), with ``data`` fields:
    * - 7
      - FENCE
      - none; FENCE_DONE returns when every write burst that the
-       partition inserted before the FENCE has its write response
+       partition inserted before the FENCE, and every vector row that its
+       VWRITEs filled, has its write response
 
 A READ returns the beats that cover bytes (c * S + first) * B to
 (c * S + first + lines) * B - 1 of the plane (S = 544, B = 40 or 16), in

@@ -110,40 +110,133 @@ module dei_decision #(
   logic [15:0] cur_vector   [4];
   logic [3:0]  cur_have;
   logic [3:0]  cur_pending;
+  logic [3:0]  cur_missing;
   logic [3:0]  zero_rule;
   logic [1:0]  issue_tag;
   logic        issue_any;
+  logic        issue_cur;
+  logic        upper_next_ok;
+  logic        upper_cur_ok;
 
   assign zero_rule[0] = prep_row == 7'd0;
   assign zero_rule[1] = temporal_zero;
   assign zero_rule[2] = temporal_zero || prep_row == height - 7'd1;
   assign zero_rule[3] = temporal_zero || prep_col == width - 7'd1;
 
+  // UPPER BLOCK DECIDED
+  // The upper candidate is read only after its block has been decided and
+  // its VWRITE has left, because the prepared block can be as close as one
+  // block behind it (W = 2), or be the block in passes (W = 1). Registered,
+  // and cleared while the block indices move on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_next_ok <= 1'b0;
+      upper_cur_ok  <= 1'b0;
+    end else if (field_start || block_start) begin
+      upper_next_ok <= 1'b0;
+      upper_cur_ok  <= 1'b0;
+    end else begin
+      upper_next_ok <= 14'(decided_count) + 14'(width) >= 14'(pass_index) + 14'd2;
+      upper_cur_ok  <= 14'(decided_count) + 14'(width) >= 14'(pass_index) + 14'd1;
+    end
+  end
+
+  // A read that was not issued for the prepared block is issued for the
+  // block in passes, ahead of any read for the next one.
   always_comb begin
     issue_any = 1'b0;
     issue_tag = 2'd0;
+    issue_cur = 1'b0;
     for (int t = 3; t >= 0; t--) begin
-      if (prep_live && !next_issued[t] && !zero_rule[t] && !cur_pending[t]) begin
+      if (prep_live && !next_issued[t] && !zero_rule[t] && !cur_pending[t] && !cur_missing[t]
+          && (t != 0 || (upper_next_ok && !vwrite_valid))) begin
         issue_any = 1'b1;
         issue_tag = 2'(t);
       end
     end
+    for (int t = 3; t >= 0; t--) begin
+      if (cur_missing[t] && (t != 0 || (upper_cur_ok && !vwrite_valid))) begin
+        issue_any = 1'b1;
+        issue_tag = 2'(t);
+        issue_cur = 1'b1;
+      end
+    end
   end
 
+  logic [6:0] read_row;
+  logic [6:0] read_col;
+
   assign vread_valid = issue_any;
+  assign read_row    = issue_cur ? pass_row : prep_row;
+  assign read_col    = issue_cur ? pass_col : prep_col;
 
   always_comb begin
-    vread_data       = '0;
-    vread_data[1:0]  = issue_tag;
-    vread_data[2]    = issue_tag != 2'd0;
-    vread_data[9:3]  = prep_row;
-    vread_data[16:10] = prep_col;
+    vread_data        = '0;
+    vread_data[1:0]   = issue_tag;
+    vread_data[2]     = issue_tag != 2'd0;
+    vread_data[9:3]   = read_row;
+    vread_data[16:10] = read_col;
     case (issue_tag)
-      2'd0: vread_data[9:3] = prep_row - 7'd1;
-      2'd2: vread_data[9:3] = prep_row + 7'd1;
-      2'd3: vread_data[16:10] = prep_col + 7'd1;
+      2'd0: vread_data[9:3] = read_row - 7'd1;
+      2'd2: vread_data[9:3] = read_row + 7'd1;
+      2'd3: vread_data[16:10] = read_col + 7'd1;
       default: ;
     endcase
+  end
+
+  // Reads, replies and zero candidates of this cycle are folded in before a
+  // block start hands the prepared set over, so that none of them is lost.
+  logic [3:0]  next_have_new;
+  logic [3:0]  next_pending_new;
+  logic [3:0]  next_issued_new;
+  logic [3:0]  cur_have_new;
+  logic [3:0]  cur_pending_new;
+  logic [3:0]  cur_missing_new;
+  logic [15:0] next_vector_new [4];
+  logic [15:0] cur_vector_new  [4];
+
+  always_comb begin
+    next_have_new    = next_have;
+    next_pending_new = next_pending;
+    next_issued_new  = next_issued;
+    cur_have_new     = cur_have;
+    cur_pending_new  = cur_pending;
+    cur_missing_new  = cur_missing;
+    for (int t = 0; t < 4; t++) begin
+      next_vector_new[t] = next_vector[t];
+      cur_vector_new[t]  = cur_vector[t];
+    end
+
+    // Zero candidates need no read
+    for (int t = 0; t < 4; t++) begin
+      if (prep_live && !next_issued[t] && zero_rule[t]) begin
+        next_issued_new[t] = 1'b1;
+        next_have_new[t]   = 1'b1;
+        next_vector_new[t] = '0;
+      end
+    end
+
+    if (vread_valid && vread_ready) begin
+      if (issue_cur) begin
+        cur_missing_new[issue_tag] = 1'b0;
+        cur_pending_new[issue_tag] = 1'b1;
+      end else begin
+        next_issued_new[issue_tag]  = 1'b1;
+        next_pending_new[issue_tag] = 1'b1;
+      end
+    end
+
+    if (vreply_valid) begin
+      if (next_pending[vreply_tag]) begin
+        next_pending_new[vreply_tag] = 1'b0;
+        next_have_new[vreply_tag]    = 1'b1;
+        next_vector_new[vreply_tag]  = vreply_data;
+      end else begin
+        cur_pending_new[vreply_tag] = 1'b0;
+        cur_have_new[vreply_tag]    = 1'b1;
+        cur_vector_new[vreply_tag]  = vreply_data;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,6 +249,7 @@ module dei_decision #(
       next_issued  <= '0;
       cur_have     <= '0;
       cur_pending  <= '0;
+      cur_missing  <= '0;
     end else if (field_start) begin
       prep_row     <= '0;
       prep_col     <= '0;
@@ -165,57 +259,31 @@ module dei_decision #(
       next_issued  <= '0;
       cur_have     <= '0;
       cur_pending  <= '0;
+      cur_missing  <= '0;
+    end else if (block_start) begin
+      cur_have     <= next_have_new;
+      cur_pending  <= next_pending_new;
+      cur_missing  <= prep_live ? ~next_issued_new : 4'd0;
+      next_have    <= '0;
+      next_pending <= '0;
+      next_issued  <= '0;
+      prep_live    <= prep_live && !prep_last;
+      prep_row     <= prep_row_next;
+      prep_col     <= prep_col_next;
     end else begin
-      // Zero candidates need no read
-      for (int t = 0; t < 4; t++) begin
-        if (prep_live && !next_issued[t] && zero_rule[t]) begin
-          next_issued[t] <= 1'b1;
-          next_have[t]   <= 1'b1;
-        end
-      end
-      if (vread_valid && vread_ready) begin
-        next_issued[issue_tag]  <= 1'b1;
-        next_pending[issue_tag] <= 1'b1;
-      end
-      if (vreply_valid) begin
-        if (next_pending[vreply_tag]) begin
-          next_pending[vreply_tag] <= 1'b0;
-          next_have[vreply_tag]    <= 1'b1;
-        end else begin
-          cur_pending[vreply_tag] <= 1'b0;
-          cur_have[vreply_tag]    <= 1'b1;
-        end
-      end
-      if (block_start) begin
-        cur_have     <= next_have;
-        cur_pending  <= next_pending;
-        next_have    <= '0;
-        next_pending <= '0;
-        next_issued  <= '0;
-        prep_live    <= prep_live && !prep_last;
-        prep_row     <= prep_row_next;
-        prep_col     <= prep_col_next;
-      end
+      next_have    <= next_have_new;
+      next_pending <= next_pending_new;
+      next_issued  <= next_issued_new;
+      cur_have     <= cur_have_new;
+      cur_pending  <= cur_pending_new;
+      cur_missing  <= cur_missing_new;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      if (prep_live && !next_issued[t] && zero_rule[t]) begin
-        next_vector[t] <= '0;
-      end
-    end
-    if (vreply_valid) begin
-      if (next_pending[vreply_tag]) begin
-        next_vector[vreply_tag] <= vreply_data;
-      end else begin
-        cur_vector[vreply_tag] <= vreply_data;
-      end
-    end
-    if (block_start) begin
-      for (int t = 0; t < 4; t++) begin
-        cur_vector[t] <= next_vector[t];
-      end
+      next_vector[t] <= next_vector_new[t];
+      cur_vector[t]  <= block_start ? next_vector_new[t] : cur_vector_new[t];
     end
   end
 

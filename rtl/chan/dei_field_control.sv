@@ -143,7 +143,9 @@ module dei_field_control (
     RUN,
     WAIT_END,
     STATS,
-    END
+    END,
+    FLUSH,
+    FLUSH_WAIT
   } state_t;
 
   state_t      state;
@@ -158,21 +160,49 @@ module dei_field_control (
   logic [3:0]  report_status;
   logic [15:0] report_bad;
   logic        report_abort;
+  logic [15:0] behind;
+  logic [6:0]  rows_written;
+  logic [12:0] row_end;
 
   assign is_live     = live_seen && live_number == number;
   assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number;
   assign ended       = !is_live || in_field_done;
-  assign lost        = 16'(live_number - number) >= 16'd2;
+  assign lost        = behind > 16'd2 || (behind == 16'd2 && 11'(in_lines_done) + 11'd2 >= {1'b0, rows_written, 3'd0});
   assign report_status = is_live ? in_lane_status : (closed_here ? closed_status[number[1:0]] : 4'd0);
   assign report_bad    = is_live ? in_bad_trs_count : (closed_here ? closed_bad[number[1:0]] : 16'd0);
   assign report_abort  = is_live ? in_abort : (closed_here ? closed_abort[number[1:0]] : 1'b1);
 
   logic        head_live;
+  logic        head_closed;
   logic        head_ok;
 
-  assign head_live = live_seen && live_number == queue_number[0] && !in_field_start;
-  assign head_ok   = head_live && queue_number[0] >= 16'd2 && !in_abort && p_enable;
-  assign queue_pop = state == IDLE && queue_count != 2'd0;
+  assign head_live   = live_seen && live_number == queue_number[0];
+  assign head_closed = closed_valid[queue_number[0][1:0]] && closed_number[queue_number[0][1:0]] == queue_number[0];
+  assign head_ok     = queue_number[0] >= 16'd2 && p_enable
+                    && (head_live ? !in_abort : head_closed && !closed_abort[queue_number[0][1:0]]);
+
+  // The live and closed records change with a field start, so the head
+  // waits a cycle rather than be judged on them then.
+  assign queue_pop = state == IDLE && queue_count != 2'd0 && !in_field_start;
+
+  // ROWS WRITTEN
+  // Field k + 2 overwrites the two-back field of field k from line 0 on.
+  // Field k is lost only once that reaches the lines its unfinished rows
+  // still read (from 8r - 1), counting the line that is being inserted.
+  assign behind = 16'(live_number - number);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_written <= '0;
+      row_end      <= '0;
+    end else if (field_start) begin
+      rows_written <= '0;
+      row_end      <= 13'(width);
+    end else if (blocks_written >= row_end && rows_written < height) begin
+      rows_written <= rows_written + 7'd1;
+      row_end      <= row_end + 13'(width);
+    end
+  end
 
   // ROW FENCES
   logic        fence_wait;
@@ -217,6 +247,10 @@ module dei_field_control (
         side_valid = 1'b1;
         side_kind  = KIND_FIELD_END;
         side_data  = {32'd0, number};
+      end
+      FLUSH: begin
+        side_valid = 1'b1;
+        side_kind  = KIND_FENCE;
       end
       default: begin
         side_valid = fence_ask;
@@ -301,6 +335,20 @@ module dei_field_control (
         end
         END: begin
           if (side_ready) begin
+            state <= processed ? FLUSH : IDLE;
+          end
+        end
+        // The next field's FIELD_START makes the top load vector rows that
+        // this field's FIELD_END has just sent to memory, so a processed
+        // field waits for its row writes to be answered first.
+        FLUSH: begin
+          if (side_ready) begin
+            state      <= FLUSH_WAIT;
+            fence_wait <= 1'b1;
+          end
+        end
+        FLUSH_WAIT: begin
+          if (fence_done) begin
             state <= IDLE;
           end
         end

@@ -48,6 +48,7 @@ module dei_regs (
 
   localparam logic [31:0] DESIGN_ID = 32'h4445_4901;
   localparam logic [2:0] KIND_STAT = 3'd4;
+  localparam logic [2:0] KIND_FIELD_END = 3'd5;
 
   // HANDSHAKE
   // Four-phase: the request is seen high, the access is made, the
@@ -235,15 +236,18 @@ module dei_regs (
   end
 
   // STATISTICS
-  // STAT values wait in a shadow set until the field is finished, then
-  // become visible together with the valid bit and the interrupt. Both
-  // sets load through their own clock gates, so the copy needs no
-  // multiplexer. Only the bits that a register shows are kept.
-  logic [3:0][18:0] shadow_field;
-  logic [3:0][31:0] shadow_weave;
-  logic [3:0][31:0] shadow_paired;
-  logic [3:0][31:0] shadow_cost;
-  logic [3:0][23:0] shadow_passes;
+  // Each channel has two shadow sets that take the STAT messages of
+  // consecutive fields in turn, because the next field's messages can
+  // arrive before this field's last write response. A finished field's set
+  // is copied to the visible registers when the field is reported. Only the
+  // bits that a register shows are kept.
+  logic [3:0][1:0][18:0] shadow_field;
+  logic [3:0][1:0][31:0] shadow_weave;
+  logic [3:0][1:0][31:0] shadow_paired;
+  logic [3:0][1:0][31:0] shadow_cost;
+  logic [3:0][1:0][23:0] shadow_passes;
+  logic [3:0]            shadow_write;   // set taking STAT messages
+  logic [3:0]            shadow_read;    // set of the oldest unreported field
   logic [3:0][18:0] stat_field;
   logic [3:0][31:0] stat_weave;
   logic [3:0][31:0] stat_paired;
@@ -253,15 +257,18 @@ module dei_regs (
   logic [3:0][3:0]       lane_flags;
   logic [3:0][15:0]      bad_reference_count;
   logic [3:0]            stat_in;
+  logic [3:0]            end_in;
   logic [2:0]            stat_index;
   logic [31:0]           stat_value;
   logic                  stat_large;
   logic [3:0]            lane_error_set;
   logic [16:0]           count_sum [4];
+  logic [3:0]            waiting;
+  logic [3:0]            report;
 
-  // STAT messages are taken a cycle late, to keep the side bus's fan-out
-  // off the saturating add. A field is finished at least two cycles after
-  // its FIELD_END, so its last STAT is in the shadow set by then.
+  // STAT and FIELD_END messages are taken a cycle late, to keep the side
+  // bus's fan-out off the saturating add. A field is finished at least two
+  // cycles after its FIELD_END, so its last STAT is in its set by then.
   logic stat_message;
   logic stat_clk;
 
@@ -270,9 +277,11 @@ module dei_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_in <= '0;
+      end_in <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         stat_in[c] <= stat_message && side_chan == 2'(c);
+        end_in[c] <= side_valid && side_kind == KIND_FIELD_END && side_chan == 2'(c);
       end
     end
   end
@@ -297,47 +306,79 @@ module dei_regs (
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : gen_statistics
-    logic [4:0] shadow_clk;
-    logic       finish_clk;
+  // REPORTING
+  // A finished field waits while the channel's field-done interrupt is
+  // pending and enabled, so that every field gets an interrupt and
+  // statistics of its own. The waiting field is reported at once when a
+  // later field ends, which frees its shadow set for that field's successor.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      report[c] = waiting[c] && (!(irq_status[c] && irq_enable[c]) || end_in[c] || field_done[c]);
+    end
+  end
 
-    for (genvar i = 0; i < 5; i++) begin : gen_shadow_gate
-      dei_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (stat_in[c] && stat_index == 3'(i)),
-        .test_enable (scan_en),
-        .gated_clk   (shadow_clk[i])
-      );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      shadow_write <= '0;
+      shadow_read <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        waiting[c] <= field_done[c] || (waiting[c] && !report[c]);
+        if (end_in[c]) begin
+          shadow_write[c] <= ~shadow_write[c];
+        end
+        if (report[c]) begin
+          shadow_read[c] <= ~shadow_read[c];
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : gen_statistics
+    logic report_clk;
+
+    for (genvar s = 0; s < 2; s++) begin : gen_set
+      logic [4:0] shadow_clk;
+
+      for (genvar i = 0; i < 5; i++) begin : gen_shadow_gate
+        dei_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (stat_in[c] && stat_index == 3'(i) && shadow_write[c] == 1'(s)),
+          .test_enable (scan_en),
+          .gated_clk   (shadow_clk[i])
+        );
+      end
+
+      always_ff @(posedge shadow_clk[0]) begin
+        shadow_field[c][s] <= stat_value[18:0];
+      end
+
+      always_ff @(posedge shadow_clk[1]) begin
+        shadow_weave[c][s] <= stat_value;
+      end
+
+      always_ff @(posedge shadow_clk[2]) begin
+        shadow_paired[c][s] <= stat_value;
+      end
+
+      always_ff @(posedge shadow_clk[3]) begin
+        shadow_cost[c][s] <= stat_value;
+      end
+
+      always_ff @(posedge shadow_clk[4]) begin
+        shadow_passes[c][s] <= {stat_value[31:16], stat_value[7:0]};
+      end
     end
 
-    dei_clock_gate u_finish_gate (
+    dei_clock_gate u_report_gate (
       .clk         (clk),
-      .enable      (field_done[c]),
+      .enable      (report[c]),
       .test_enable (scan_en),
-      .gated_clk   (finish_clk)
+      .gated_clk   (report_clk)
     );
 
-    always_ff @(posedge shadow_clk[0]) begin
-      shadow_field[c] <= stat_value[18:0];
-    end
-
-    always_ff @(posedge shadow_clk[1]) begin
-      shadow_weave[c] <= stat_value;
-    end
-
-    always_ff @(posedge shadow_clk[2]) begin
-      shadow_paired[c] <= stat_value;
-    end
-
-    always_ff @(posedge shadow_clk[3]) begin
-      shadow_cost[c] <= stat_value;
-    end
-
-    always_ff @(posedge shadow_clk[4]) begin
-      shadow_passes[c] <= {stat_value[31:16], stat_value[7:0]};
-    end
-
-    always_ff @(posedge finish_clk or negedge rst_n) begin
+    always_ff @(posedge report_clk or negedge rst_n) begin
       if (!rst_n) begin
         stat_valid[c] <= 1'b0;
         stat_field[c] <= '0;
@@ -347,11 +388,11 @@ module dei_regs (
         stat_passes[c] <= '0;
       end else begin
         stat_valid[c] <= 1'b1;
-        stat_field[c] <= shadow_field[c];
-        stat_weave[c] <= shadow_weave[c];
-        stat_paired[c] <= shadow_paired[c];
-        stat_cost[c] <= shadow_cost[c];
-        stat_passes[c] <= shadow_passes[c];
+        stat_field[c] <= shadow_field[c][shadow_read[c]];
+        stat_weave[c] <= shadow_weave[c][shadow_read[c]];
+        stat_paired[c] <= shadow_paired[c][shadow_read[c]];
+        stat_cost[c] <= shadow_cost[c][shadow_read[c]];
+        stat_passes[c] <= shadow_passes[c][shadow_read[c]];
       end
     end
   end
@@ -382,7 +423,7 @@ module dei_regs (
   logic [11:0] irq_set;
   logic [11:0] irq_clear;
 
-  assign irq_set = {read_error | write_error, lane_error_set, field_done};
+  assign irq_set = {read_error | write_error, lane_error_set, report};
   assign irq_clear = write_irq_status ? (apb_wdata[11:0] & write_mask[11:0]) : 12'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -472,9 +472,11 @@ module dei_write_path #(
   end
 
   // FENCE AND FIELD END TRACKING
-  // First every chain burst that arrived before the message must be issued
-  // (and, for a field end, the vector rows), then the responses must catch
-  // up with everything issued by then.
+  // First every chain burst that arrived before the message must be issued,
+  // and the channel's vector rows, then the responses must catch up with
+  // everything issued by then. The vector rows matter to a FENCE after a
+  // FIELD_END, which the partition sends before the next FIELD_START makes
+  // the vector store load them again.
   localparam logic [1:0] TRACK_IDLE = 2'd0;
   localparam logic [1:0] TRACK_ISSUE = 2'd1;
   localparam logic [1:0] TRACK_RESPONSE = 2'd2;
@@ -482,23 +484,26 @@ module dei_write_path #(
 
   logic [3:0][1:0] fence_state;
   logic [3:0][COUNT_BITS-1:0] fence_target;
-  logic [3:0][1:0] end_state;
-  logic [3:0][COUNT_BITS-1:0] end_target;
+  logic [3:0] fence_issued;
+  logic [3:0] fence_reached;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      fence_reached[c] = fence_issued[c] || chain_issued[c] == fence_target[c];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fence_state <= '0;
       fence_target <= '0;
-      end_state <= '0;
-      end_target <= '0;
-      field_done <= '0;
+      fence_issued <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        field_done[c] <= 1'b0;
-
         case (fence_state[c])
           TRACK_ISSUE: begin
-            if (chain_issued[c] == fence_target[c]) begin
+            fence_issued[c] <= fence_reached[c];
+            if (fence_reached[c] && !vector_store_busy[c]) begin
               fence_state[c] <= TRACK_RESPONSE;
               fence_target[c] <= all_issued[c];
             end
@@ -519,28 +524,77 @@ module dei_write_path #(
         if (side_valid && side_chan == 2'(c) && side_kind == KIND_FENCE) begin
           fence_state[c] <= TRACK_ISSUE;
           fence_target[c] <= chain_pushed_next[c];
+          fence_issued[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // FIELD ENDS
+  // Two field ends of a channel can be in flight: an unprocessed or aborted
+  // field ends a few cycles after a late processed one. Each entry watches
+  // for its issue count from the message on, because the count moves on
+  // with the next field's bursts while the head still waits for the vector
+  // store, and would otherwise pass the target unseen.
+  logic [3:0][1:0]                 end_count;
+  logic [3:0][1:0][COUNT_BITS-1:0] end_target;
+  logic [3:0][1:0]                 end_issued;
+  logic [3:0]                      end_responding;
+  logic [3:0][COUNT_BITS-1:0]      end_response_target;
+  logic [3:0]                      end_message;
+  logic [3:0][1:0]                 end_reached;
+  logic [3:0]                      end_pop;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      end_message[c] = side_valid && side_chan == 2'(c) && side_kind == KIND_FIELD_END;
+      for (int e = 0; e < 2; e++) begin
+        end_reached[c][e] = end_issued[c][e] || chain_issued[c] == end_target[c][e];
+      end
+      end_pop[c] = end_responding[c] && responses[c] == end_response_target[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_count <= '0;
+      end_target <= '0;
+      end_issued <= '0;
+      end_responding <= '0;
+      end_response_target <= '0;
+      field_done <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        field_done[c] <= end_pop[c];
+
+        if (end_count[c] != 2'd0 && !end_responding[c] && end_reached[c][0] && !vector_store_busy[c]) begin
+          end_responding[c] <= 1'b1;
+          end_response_target[c] <= all_issued[c];
         end
 
-        case (end_state[c])
-          TRACK_ISSUE: begin
-            if (chain_issued[c] == end_target[c] && !vector_store_busy[c]) begin
-              end_state[c] <= TRACK_RESPONSE;
-              end_target[c] <= all_issued[c];
-            end
-          end
-          TRACK_RESPONSE: begin
-            if (responses[c] == end_target[c]) begin
-              end_state[c] <= TRACK_IDLE;
-              field_done[c] <= 1'b1;
-            end
-          end
-          default: begin
-          end
-        endcase
-        if (side_valid && side_chan == 2'(c) && side_kind == KIND_FIELD_END) begin
-          end_state[c] <= TRACK_ISSUE;
-          end_target[c] <= chain_pushed_next[c];
+        if (end_pop[c]) begin
+          end_responding[c] <= 1'b0;
+          end_target[c][0] <= end_target[c][1];
+          end_issued[c][0] <= end_reached[c][1];
+          end_issued[c][1] <= 1'b0;
+        end else begin
+          end_issued[c] <= end_reached[c];
         end
+
+        if (end_message[c]) begin
+          end_target[c][1'(end_count[c] - 2'(end_pop[c]))] <= chain_pushed_next[c];
+          end_issued[c][1'(end_count[c] - 2'(end_pop[c]))] <= 1'b0;
+        end
+        end_count[c] <= end_count[c] + 2'(end_message[c]) - 2'(end_pop[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && end_message[c]) begin
+        assert (end_count[c] != 2'd2 || end_pop[c])
+          else $error("channel %0d: a third field end in flight", c);
       end
     end
   end
