@@ -75,8 +75,14 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # DETAILED PLACEMENT
+# Legalizing can move a driver that repair sized for its first place far
+# from its loads (an SRAM input lost 0.5 ns so), so repair runs once more
+# on the legal places.
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 # REPORTS

@@ -11,3 +11,6 @@ place,dei_top,-2.92,-280.62,,,,,,943efc2,up_stall to chan3 (11.9 mm) and the par
 place,dei_top,-2.26,-450.45,,,,,,fcb6dd8,stall stages and partition reset from the pin; wide partition nets off in global placement
 place,dei_top,0.14,0.00,,,,13930941,,fcb6dd8,top region 1,800 um; 61% of the region's free rows
 place,dei_chan,-0.12,-15.61,,,,2063622,,fcb6dd8,63.1% utilization (floorplan check)
+place,dei_chan,-0.66,-25.31,,,,,,3e7ecc7,legalization moved a driver of the two-back SRAM's inputs away from it
+place,dei_chan,-0.13,-12.11,,,,,,3e7ecc7+repair,second setup repair on the legal places
+place,dei_top,0.22,0.00,,,,,,3e7ecc7+repair,second setup repair on the legal places
