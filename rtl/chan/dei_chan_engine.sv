@@ -127,6 +127,15 @@ module dei_chan_engine #(
     .fence_done       (fence_done)
   );
 
+  // LAST FIELD LINE
+  // Lines from 540 on are never written, so with H = 68 every clamp stops
+  // at line 539 rather than 8H - 1.
+  logic [9:0] last_line;
+
+  always_ff @(posedge clk) begin
+    last_line <= (height >= 7'd68) ? 10'd539 : {height, 3'd0} - 10'd1;
+  end
+
   // WINDOW FETCH
   logic [13:0]  strips_ready;
   logic [12:0]  luma_block;
@@ -168,7 +177,7 @@ module dei_chan_engine #(
     .field_run      (field_run),
     .stop           (stop),
     .width          (width),
-    .height         (height),
+    .last_line      (last_line),
     .parity         (parity),
     .block_total    (block_total),
     .buffer_cur     (buffer_cur),
@@ -252,7 +261,7 @@ module dei_chan_engine #(
     .field_run     (field_run),
     .stop          (stop),
     .width         (width),
-    .height        (height),
+    .last_line     (last_line),
     .parity        (parity),
     .block_total   (block_total),
     .strips_ready  (strips_ready),
@@ -540,7 +549,7 @@ module dei_chan_engine #(
     .rst_n          (rst_n),
     .field_start    (field_start),
     .width          (width),
-    .height         (height),
+    .last_line      (last_line),
     .parity         (parity),
     .frame_buffer   (frame_buffer),
     .stop           (stop),

@@ -6,7 +6,7 @@ module dei_interpolator (
   // FIELD
   input  logic         field_start,
   input  logic [6:0]   width,
-  input  logic [6:0]   height,
+  input  logic [9:0]   last_line,
   input  logic         parity,
   input  logic         frame_buffer,
   input  logic         stop,
@@ -73,6 +73,7 @@ module dei_interpolator (
   logic               odd;
   logic signed [5:0]  gather_shift;
   logic [4:0]         gather_high;
+  logic [4:0]         gather_high_even;  // gather index of the last Cb pixel
   logic               edge_case;
   logic [6:0]         ring_word;
   logic [5:0]         bit_offset;
@@ -138,7 +139,6 @@ module dei_interpolator (
   // Line pair 0 first reads the current row above; every pair reads the
   // row below (five words) and the previous-field line (two reads).
   logic signed [10:0] y_origin;
-  logic [9:0]         last_line;
   logic [3:0]         cur_row;
   logic [3:0]         read_row;
   logic signed [10:0] prev_line;
@@ -147,7 +147,6 @@ module dei_interpolator (
   logic [2:0]         read_word;
   logic [3:0]         reads_needed;
 
-  assign last_line    = {height, 3'd0} - 10'd1;
   assign y_origin     = $signed({1'b0, row, 3'd0}) - $signed({10'd0, parity});
   assign reads_needed = (line == 4'd8) ? 4'd5 : 4'd7;
   assign read_is_prev = line != 4'd8 && read_count >= 4'd5;
@@ -246,7 +245,9 @@ module dei_interpolator (
 
   // ALIGN AND GATHER
   // Interior spans need only the bit shift. Spans that cross a field
-  // edge are gathered four pixels a cycle with clamped indices.
+  // edge are gathered four pixels a cycle with clamped indices. Chroma
+  // keeps its sample type at the edges, and because every span starts on
+  // an even pixel the type follows the gather position.
   logic [339:0] aligned;
   logic [19:0]  source [17];
   logic [19:0]  gathered [17];
@@ -264,16 +265,20 @@ module dei_interpolator (
       for (int t = 0; t < 4; t++) begin
         logic signed [6:0] index;
         logic [4:0]        pick;
+        logic [4:0]        chroma_pick;
         index = $signed({2'd0, gather_step, 2'(t)}) + 7'(gather_shift);
         if (index < 7'sd0) begin
-          pick = '0;
+          pick        = '0;
+          chroma_pick = 5'(t % 2);
         end else if (index > $signed({2'd0, gather_high})) begin
-          pick = gather_high;
+          pick        = gather_high;
+          chroma_pick = (t % 2 == 1) ? gather_high : gather_high_even;
         end else begin
-          pick = 5'(index);
+          pick        = 5'(index);
+          chroma_pick = 5'(index);
         end
         if (int'({gather_step, 2'(t)}) < 17) begin
-          gathered[{gather_step, 2'(t)}] <= source[pick];
+          gathered[{gather_step, 2'(t)}] <= {source[chroma_pick][19:10], source[pick][9:0]};
         end
       end
     end
@@ -507,6 +512,8 @@ module dei_interpolator (
                     : 6'(start_span - $signed({1'b0, start_read}));
       gather_high  <= ($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read}) < 12'sd16)
                     ? 5'($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read})) : 5'd16;
+      gather_high_even <= ($signed({1'b0, width, 4'd0}) - 12'sd2 - $signed({1'b0, start_read}) < 12'sd15)
+                        ? 5'($signed({1'b0, width, 4'd0}) - 12'sd2 - $signed({1'b0, start_read})) : 5'd15;
       edge_case    <= start_span != $signed({1'b0, start_read}) || start_high < 12'sd0;
       ring_word    <= 7'(start_ring_bit / 12'd48);
       bit_offset   <= 6'(start_ring_bit % 12'd48);

@@ -10,7 +10,7 @@ module dei_pass_control #(
   input  logic               field_run,
   input  logic               stop,
   input  logic [6:0]         width,
-  input  logic [6:0]         height,
+  input  logic [9:0]         last_line,
   input  logic               parity,
   input  logic [12:0]        block_total,
 
@@ -92,6 +92,9 @@ module dei_pass_control #(
   logic              gen_last;
   logic              req_free;
   logic              cur_ready;
+  logic [2:0]        cur_last_row;
+  logic [2:0]        cur_line;
+  logic              req_release;        // request holds the last read of a luma word
   logic              load;
 
   // Candidate to position group: m = vx mod 8, g = vx - m, s = g + min(m, 9 - N)
@@ -114,7 +117,7 @@ module dei_pass_control #(
 
   assign cand_index  = pass_loaded ? pass_number + 3'd1 : pass_number;
   assign req_free    = !req_valid || issue;
-  assign cur_ready   = step == 2'd2 || luma_block > pass_block || (luma_block == pass_block && 5'({line, step[0]}) < luma_count);
+  assign cur_ready   = step == 2'd2 || luma_block > pass_block || (luma_block == pass_block && 5'({cur_line, step[0]}) < luma_count);
   assign gen         = pass_loaded && req_free && cur_ready;
   assign gen_last    = gen && line == 3'd7 && step == 2'd2;
   assign load        = pass_active && cand_ready && (!pass_loaded || (gen_last && pass_number != 3'd7));
@@ -155,10 +158,13 @@ module dei_pass_control #(
         pass_active <= 1'b1;
         pass_number <= '0;
       end
+      // A word is released to the next block's fill only once its last read
+      // has left the request register, because a fill may take the SRAM
+      // while the pass request waits.
+      if (issue && req_release) begin
+        pass_words <= pass_words + 5'd1;
+      end
       if (gen) begin
-        if (step != 2'd2) begin
-          pass_words <= pass_words + 5'd1;
-        end
         if (step == 2'd2) begin
           step <= '0;
           line <= line + 3'd1;
@@ -204,6 +210,15 @@ module dei_pass_control #(
     end
   end
 
+  // CURRENT LUMA ROWS
+  // Only the lines of the block that lie in the field are fetched. Lines
+  // below read the last of them, so its words are released only with line 7.
+  always_ff @(posedge clk) begin
+    cur_last_row <= (last_line - {block_row, 3'd0} >= 10'd7) ? 3'd7 : 3'(last_line - {block_row, 3'd0});
+  end
+
+  assign cur_line = (line > cur_last_row) ? cur_last_row : line;
+
   // PASS TAG
   // Pushed with the first step, popped when the arrays give the pass's sums.
   assign info_push = gen && line == 3'd0 && step == 2'd0;
@@ -223,7 +238,6 @@ module dei_pass_control #(
   logic [1:0]         bank_select;
   logic signed [10:0] line_prev;
   logic signed [10:0] line_back;
-  logic [9:0]         last_line;
   logic [3:0]         row_prev;
   logic [3:0]         row_back;
   logic [10:0]        field_last_word;
@@ -262,7 +276,6 @@ module dei_pass_control #(
   assign bank_word   = 7'((10 * 32'(ring_word)) / 3);
   assign bank_select = 2'(32'(ring_word) % 3);
 
-  assign last_line = {height, 3'd0} - 10'd1;
   assign line_back = $signed({1'b0, block_row, 3'd0}) + $signed({8'd0, line}) + 11'(pass_vy);
   assign line_prev = line_back + $signed({10'd0, parity});
 
@@ -306,7 +319,7 @@ module dei_pass_control #(
       end
       req_back_addr <= 8'(row_back * 5'd24) + 8'(ring_word);
       req_cur       <= step != 2'd2;
-      req_cur_addr  <= {2'd0, line, step[0]};
+      req_cur_addr  <= {2'd0, cur_line, step[0]};
       req_step      <= step;
       req_first     <= line == 3'd0 && step == 2'd0;
       req_last      <= line == 3'd7 && step == 2'd2;
@@ -314,6 +327,7 @@ module dei_pass_control #(
       req_rotate    <= bank_word[1:0];
       req_select    <= bank_select;
       req_edge      <= word_edge;
+      req_release   <= step != 2'd2 && (line < cur_last_row || line == 3'd7);
     end
   end
 

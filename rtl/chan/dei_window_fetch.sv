@@ -8,7 +8,7 @@ module dei_window_fetch (
   input  logic         field_run,
   input  logic         stop,
   input  logic [6:0]   width,
-  input  logic [6:0]   height,
+  input  logic [9:0]   last_line,
   input  logic         parity,
   input  logic [12:0]  block_total,
   input  logic [1:0]   buffer_cur,
@@ -74,10 +74,6 @@ module dei_window_fetch (
   localparam logic [1:0] STREAM_YC   = 2'd1;
   localparam logic [1:0] STREAM_PREV = 2'd2;
   localparam logic [1:0] STREAM_BACK = 2'd3;
-
-  logic [9:0] last_line;
-
-  assign last_line = {height, 3'd0} - 10'd1;
 
   // PREVIOUS STRIP READS
   logic [13:0] prev_next;
@@ -149,11 +145,23 @@ module dei_window_fetch (
   logic [12:0] park_block;
   logic [9:0]  back_last;
   logic [9:0]  yc_first;
+  logic [9:0]  yc_bottom;
   logic [9:0]  yc_last;
+  logic [4:0]  yc_lines;
+  logic [3:0]  luma_lines;
 
   assign back_last = ({back_row, 3'd0} + 10'd8 > last_line) ? last_line : {back_row, 3'd0} + 10'd8;
   assign yc_first  = (parity && item_row != 7'd0) ? {item_row, 3'd0} - 10'd1 : {item_row, 3'd0};
-  assign yc_last   = parity ? {item_row, 3'd0} + 10'd7 : (({item_row, 3'd0} + 10'd8 > last_line) ? last_line : {item_row, 3'd0} + 10'd8);
+  assign yc_bottom = {item_row, 3'd0} + (parity ? 10'd7 : 10'd8);
+  assign yc_last   = (yc_bottom > last_line) ? last_line : yc_bottom;
+
+  // Line counts of the Y/C item and of the luma item behind it. The item
+  // row settles at least a cycle ahead of either read, so both counts are
+  // registered to keep the clamp off the read budget path.
+  always_ff @(posedge clk) begin
+    yc_lines   <= 5'(yc_last - yc_first + 10'd1);
+    luma_lines <= ({item_row_next, 3'd0} + 10'd7 > last_line) ? 4'(last_line - {item_row_next, 3'd0} + 10'd1) : 4'd8;
+  end
 
   always_comb begin
     park_want      = 1'b0;
@@ -176,7 +184,7 @@ module dei_window_fetch (
         park_buffer    = buffer_cur;
         park_col       = (item == ITEM_LUMA) ? item_col_next : item_col;
         park_first     = {((item == ITEM_LUMA) ? item_row_next : item_row), 3'd0};
-        park_lines     = 5'd8;
+        park_lines     = (item == ITEM_LUMA) ? 5'(luma_lines) : 5'd8;
         park_rows_down = 4'd0;
         park_block     = (item == ITEM_LUMA) ? item_block + 13'd1 : item_block;
         park_want      = park_block < block_total;
@@ -188,7 +196,7 @@ module dei_window_fetch (
         park_buffer    = buffer_cur;
         park_col       = item_col;
         park_first     = yc_first;
-        park_lines     = 5'(yc_last - yc_first + 10'd1);
+        park_lines     = yc_lines;
         park_rows_down = (parity && item_row == 7'd0) ? 4'd1 : 4'd0;
         park_block     = item_block;
         park_want      = 1'b1;
@@ -660,10 +668,15 @@ module dei_window_fetch (
         queue[i] <= (i < 3) ? queue[i + 5] : queue[i];
       end
     end
+    // A beat is taken only while fewer than five qwords wait, so it never
+    // meets a line emit. The entry is computed unsigned: a size cast of a
+    // signed sum stays signed, and entries 4 to 7 would be dropped.
     if (pv_take) begin
       for (int t = 0; t < 4; t++) begin
+        logic [2:0] entry;
+        entry = 3'(queue_count) + 3'(t) - 3'(pv_skip);
         if (t >= int'(pv_skip) && t < int'(pv_skip) + int'(pv_count)) begin
-          queue[3'(int'(queue_count) - (line_emit ? 5 : 0) + t - int'(pv_skip))] <= pv_data[64*t +: 64];
+          queue[entry] <= pv_data[64*t +: 64];
         end
       end
     end
