@@ -34,6 +34,15 @@ define run_simulation
 $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 endef
 
+# GATE-LEVEL SIMULATION
+# $(1) source list, $(2) file of plusargs, $(3) testbench top, $(4) seed.
+# The kit's cell models run without their timing, and its memories as
+# their functional models.
+define run_gate_simulation
+$(POPPY) sim -f $(1) $$(cat $(2)) --top $(3) --seed $(4) -nospecify +define+FUNCTIONAL \
+  --threads $(THREADS) --build-threads $(THREADS)
+endef
+
 # EQUIVALENCE
 # $(1) job file
 define run_equivalence
