@@ -100,6 +100,17 @@ set_max_delay -ignore_clock_latency $core_period -to [get_pins {u_chan*/core_rst
 # Asynchronous assertion into the partitions, see the bound above.
 set_false_path -hold -to [get_pins {u_chan*/core_rst_n u_chan*/lane_rst_n}]
 
+# SCAN CHAINS IN FUNCTIONAL MODE
+# False here: scan_en is 0 in this mode, and the scan stitch stage proves
+# that every scan flop's SCE pin is driven from scan_en through buffers and
+# inverters at its true polarity, so no scan input reaches a register. The
+# chain wires between the top region and the far partitions run up to
+# 12 mm; the shift mode times them.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+set_false_path -to [get_pins {u_chan*/scan_in[*]}]
+set_false_path -from [get_pins {u_chan*/scan_out[*]}]
+
 # CROSSINGS: APB HANDSHAKE, INTERRUPT AND RESET INDICATIONS
 # The APB request and its held address and data pass to the core domain by
 # a four-phase handshake. The request and acknowledge cross through

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/macro_clock.tcl
 set_dont_use $::env(PLACE_DONT_USE)
 set reports $::env(REPORT_DIR)
 
@@ -28,18 +29,6 @@ if {[llength $straight]} {
     remove_buffers {*}$straight
 }
 puts "port buffers left out before partitions: [llength $straight]"
-
-# MACRO CLOCK
-# The tree will clock every SRAM early by the plan's macro offset. Until it
-# is built, the ideal clock takes the same offset at the SRAM clock pins, so
-# that repair sees the read and input paths as they will be.
-set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-    -filter "direction == input && is_clock"]
-if {[llength $macro_clock_pins] == 0 && [llength [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]]} {
-    error "place: no SRAM clock pin found"
-}
-set_clock_latency -[expr {$::env(MACRO_CLOCK_OFFSET)}] $macro_clock_pins
-puts "SRAM clock pins at -$::env(MACRO_CLOCK_OFFSET) ns: [llength $macro_clock_pins]"
 
 # GLOBAL PLACEMENT
 # The clock and scan enable nets reach every partition, and with the

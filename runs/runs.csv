@@ -14,3 +14,5 @@ place,dei_chan,-0.12,-15.61,,,,2063622,,fcb6dd8,63.1% utilization (floorplan che
 place,dei_chan,-0.66,-25.31,,,,,,3e7ecc7,legalization moved a driver of the two-back SRAM's inputs away from it
 place,dei_chan,-0.13,-12.11,,,,,,3e7ecc7+repair,second setup repair on the legal places
 place,dei_top,0.22,0.00,,,,,,3e7ecc7+repair,second setup repair on the legal places
+stitch,dei_chan,-0.13,-8.10,,,,,,7547d8e+stitch,chains stitched by location; setup repaired after stitching
+stitch,dei_top,0.42,0.00,,,,,,7547d8e+stitch,scan paths false in func mode at the top

@@ -385,16 +385,17 @@ if {$free <= 0} {
 }
 
 # SCAN CHAINS
-# A chain is stitched once its scan input reaches a scan flop's SCD pin;
-# until then the rule does not apply. A stitched chain must run from
-# scan_in[i] through scan flops to scan_out[i].
+# A chain is stitched once its scan input reaches a scan flop's SCD pin or
+# a partition's scan input; until then the rule does not apply. A stitched
+# chain must run from scan_in[i] through scan flops and partitions to
+# scan_out[i].
 proc next_scan_pins {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
+        if {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
             lappend found $iterm
         } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dly* [[$inst getMaster] getName]]} {
             set out [[$inst findITerm X] getNet]
@@ -429,23 +430,30 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [llength [next_scan_pins $net]] == 0} continue
     incr stitched
     set length 0
+    set partitions 0
     set seen [dict create]
     while {1} {
         set next [next_scan_pins $net]
         if {[llength $next] != 1} {
             if {![reaches_port $net "scan_out\[$chain\]"]} {
-                lappend broken "chain $chain ends after $length flops"
+                lappend broken "chain $chain ends after $length flops and $partitions partitions"
             }
             break
         }
         set flop [[lindex $next 0] getInst]
-        if {[dict exists $seen [$flop getName]]} {
+        set pin [[[lindex $next 0] getMTerm] getName]
+        if {[dict exists $seen [$flop getName]/$pin]} {
             lappend broken "chain $chain loops at [$flop getName]"
             break
         }
-        dict set seen [$flop getName] 1
-        incr length
-        set net [[$flop findITerm Q] getNet]
+        dict set seen [$flop getName]/$pin 1
+        if {[[$flop getMaster] isBlock]} {
+            set net [[$flop findITerm [string map {scan_in scan_out} $pin]] getNet]
+            incr partitions
+        } else {
+            incr length
+            set net [[$flop findITerm Q] getNet]
+        }
         if {$net eq "NULL"} {
             lappend broken "chain $chain stops at [$flop getName]"
             break

@@ -30,14 +30,19 @@ step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,b
 step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_chan
 
 # FLOW AT FULL SIZE
-step place_dei_chan make place-dei_chan
+step stitch_dei_chan make stitch-dei_chan
 step views_dei_chan make views-dei_chan
-step place_dei_top make place-dei_top
+step stitch_dei_top make stitch-dei_top
 step check_floorplan make check-floorplan
 
+# SCAN SHIFT SIMULATION
+step scan_sim_dei_chan make scan-sim-dei_chan
+step scan_sim_dei_top make scan-sim-dei_top
+step scan_sim_fault make scan-sim-fault-dei_chan SCAN_FAULT=link SCAN_FAULT_CHAIN=0
+
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
-step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_place.def -j 8 --out build/signoff/ci_early_dei_chan
-step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_place.def -j 8 --out build/signoff/ci_early_dei_top
+step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_chan
+step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_top
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/dei_chan/synth.v"
-def = "build/dei_chan/4_place.def"
+def = "build/dei_chan/4_1_stitch.def"
 gds = "build/dei_chan/final/dei_chan.gds"
 
 [[mode]]

@@ -34,4 +34,16 @@ $cell setPlacementStatus PLACED
 set box [[lindex $srams 5] getBBox]
 $cell setLocation [expr {[$box xMax] + 2 * $dbu}] [$box yMin]
 
+# A scan flop whose scan input is taken from its own output, which breaks
+# chain 0.
+foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+    set input_net [$scan_input getNet]
+    if {$input_net eq "NULL" || [llength [$input_net getBTerms]]} continue
+    $scan_input disconnect
+    $scan_input connect [[$inst findITerm Q] getNet]
+    break
+}
+
 write_def $::env(DEF_OUT)
