@@ -45,6 +45,8 @@ module dei_chan_lane_decode (
   logic       good_trs;
   logic       bad_trs;
   logic       sav_active;
+  logic       listening;
+  logic       field_boundary;
   logic       field_start;
   logic       field_end;
   logic       line_end;
@@ -55,11 +57,15 @@ module dei_chan_lane_decode (
   assign xyz_v = word[7];
   assign xyz_h = word[6];
   assign xyz_good = word[9] && (word[1:0] == 2'b00) && (word[5] == (xyz_v ^ xyz_h)) && (word[4] == (xyz_f ^ xyz_h)) && (word[3] == (xyz_f ^ xyz_v)) && (word[2] == (xyz_f ^ xyz_v ^ xyz_h));
-  assign good_trs = enable && trs && xyz_good;
-  assign bad_trs = enable && trs && !xyz_good;
+  // The enable is looked at only when a field starts. A field that is
+  // active when the channel is disabled is received to its end.
+  assign listening = enable || field_active;
+  assign good_trs = listening && trs && xyz_good;
+  assign bad_trs = listening && trs && !xyz_good;
   assign sav_active = good_trs && !xyz_h && !xyz_v;
-  assign field_start = sav_active && (vblank_seen || (field_active && (xyz_f != current_f)));
-  assign field_end = field_active && ((good_trs && xyz_v) || field_start);
+  assign field_boundary = sav_active && (vblank_seen || (field_active && (xyz_f != current_f)));
+  assign field_start = field_boundary && enable;
+  assign field_end = field_active && ((good_trs && xyz_v) || field_boundary);
   assign line_end = good_trs && line_active;
   assign line_accepted = line_count < {height, 3'b000};
 
@@ -129,8 +135,7 @@ module dei_chan_lane_decode (
       current_f <= 1'b0;
       line_active <= 1'b0;
       line_count <= '0;
-    end else if (!enable) begin
-      field_active <= 1'b0;
+    end else if (!listening) begin
       vblank_seen <= 1'b0;
       line_active <= 1'b0;
     end else if (good_trs) begin
@@ -144,6 +149,10 @@ module dei_chan_lane_decode (
         current_f <= xyz_f;
         line_active <= 1'b1;
         line_count <= 10'd1;
+      end else if (field_boundary) begin
+        vblank_seen <= 1'b0;
+        field_active <= 1'b0;
+        line_active <= 1'b0;
       end else if (sav_active && field_active) begin
         line_active <= line_accepted;
         if (line_accepted) begin
@@ -170,9 +179,8 @@ module dei_chan_lane_decode (
     if (!rst_n) begin
       dropping <= 1'b0;
       abort_pending <= 1'b0;
-    end else if (!enable) begin
+    end else if (!listening && !abort_pending) begin
       dropping <= 1'b0;
-      abort_pending <= 1'b0;
     end else if (dropping) begin
       if (fifo_write) begin
         abort_pending <= 1'b0;

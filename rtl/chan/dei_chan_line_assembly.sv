@@ -106,8 +106,8 @@ module dei_chan_line_assembly (
   assign short_field = line < ({height, 3'b000} - 10'd4);
 
   // Pixels arriving outside an accepted line are dropped
-  assign pixel_take = head_valid && !head_is_event && !event_pending && (fill_free || !field_active || column_done || line_limit || !enable);
-  assign pixel_write = pixel_take && field_active && enable && !column_done && !line_limit && !lane_reset;
+  assign pixel_take = head_valid && !head_is_event && !event_pending && (fill_free || !field_active || column_done || line_limit);
+  assign pixel_write = pixel_take && field_active && !column_done && !line_limit && !lane_reset;
   assign event_take = head_valid && head_is_event && !event_pending;
   assign head_pop = pixel_take || event_take;
 
@@ -122,9 +122,11 @@ module dei_chan_line_assembly (
   assign field_start_now = !event_line_end && !event_field_end && event_field_start && buffers_empty;
 
   // Aborts
+  // Disabling the channel is no abort: the lane side ends the active field
+  // as usual and starts no new one.
   assign overflow_abort = event_take && head_data[EV_ABORT];
   assign watchdog_expired = field_active && (watchdog == 13'h1FFF);
-  assign abort = overflow_abort || watchdog_expired || lane_reset || !enable;
+  assign abort = overflow_abort || watchdog_expired || lane_reset;
   assign flush = abort || field_start_now || flush_after_reset;
 
   assign release_segment = beat_valid && beat_ready && (beat_phase == 2'd2);

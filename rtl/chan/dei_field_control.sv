@@ -4,7 +4,7 @@ module dei_field_control (
   input  logic         rst_n,
 
   // PARAMETERS
-  input  logic         p_enable,
+  input  logic         p_enable,        // unused: a field that has started runs to its end
   input  logic [6:0]   p_width,
   input  logic [6:0]   p_height,
 
@@ -163,6 +163,8 @@ module dei_field_control (
   logic [15:0] behind;
   logic [6:0]  rows_written;
   logic [12:0] row_end;
+  logic [1:0]  prior_aborted;            // fields k-1 and k-2
+  logic        prior_processed;          // field k-1
 
   assign is_live     = live_seen && live_number == number;
   assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number;
@@ -174,12 +176,13 @@ module dei_field_control (
 
   logic        head_live;
   logic        head_closed;
+  logic        head_abort;
   logic        head_ok;
 
   assign head_live   = live_seen && live_number == queue_number[0];
   assign head_closed = closed_valid[queue_number[0][1:0]] && closed_number[queue_number[0][1:0]] == queue_number[0];
-  assign head_ok     = queue_number[0] >= 16'd2 && p_enable
-                    && (head_live ? !in_abort : head_closed && !closed_abort[queue_number[0][1:0]]);
+  assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[queue_number[0][1:0]]);
+  assign head_ok     = queue_number[0] >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
   // waits a cycle rather than be judged on them then.
@@ -287,7 +290,7 @@ module dei_field_control (
             number      <= queue_number[0];
             parity      <= queue_parity[0];
             processed   <= head_ok;
-            aborted     <= !head_ok && queue_number[0] >= 16'd2;
+            aborted     <= head_abort;
             fenced_rows <= '0;
             stop        <= 1'b0;
           end
@@ -304,7 +307,7 @@ module dei_field_control (
         end
         RUN: begin
           field_run <= !field_start;
-          if (!stop && (lost || (is_live && in_abort) || (!is_live && report_abort) || !p_enable)) begin
+          if (!stop && (lost || (is_live && in_abort) || (!is_live && report_abort))) begin
             stop    <= 1'b1;
             aborted <= 1'b1;
           end
@@ -357,13 +360,26 @@ module dei_field_control (
     end
   end
 
+  // FIELD HISTORY
+  // Fields pass here strictly in order, so the last two fields that ended
+  // are k-1 and k-2 when field k is taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_aborted   <= '0;
+      prior_processed <= 1'b0;
+    end else if (state == END && side_ready) begin
+      prior_aborted   <= {prior_aborted[0], aborted};
+      prior_processed <= processed;
+    end
+  end
+
   // Geometry and buffers are fixed for the whole field
   always_ff @(posedge clk) begin
     if (state == IDLE && queue_pop) begin
       width         <= p_width;
       height        <= p_height;
       block_total   <= 13'(p_width) * 13'(p_height);
-      temporal_zero <= queue_number[0] == 16'd2;
+      temporal_zero <= !prior_processed;
       buffer_cur    <= queue_number[0][1:0];
       buffer_prev   <= queue_number[0][1:0] - 2'd1;
       buffer_back   <= queue_number[0][1:0] - 2'd2;

@@ -53,8 +53,9 @@ module dei_read_buffer (
   // BURST TAGS
   // One entry per issued burst and three pointers: issue, arrival on R and
   // departure from the buffer. Departure steps over bypassed and vector
-  // bursts once they have arrived.
-  logic [6:0]      tags [4][TAG_DEPTH];
+  // bursts once they have arrived. Whether a burst bypasses the buffer is
+  // decoded at issue and kept in the tag, so that R only looks it up.
+  logic [7:0]      tags [4][TAG_DEPTH];
   logic [3:0][3:0] tag_write_ptr;
   logic [3:0][3:0] tag_arrive_ptr;
   logic [3:0][3:0] tag_depart_ptr;
@@ -62,7 +63,7 @@ module dei_read_buffer (
 
   always_ff @(posedge clk) begin
     if (tag_push) begin
-      tags[tag_chan][tag_write_ptr[tag_chan][2:0]] <= {tag_vector, tag_stream, tag_len};
+      tags[tag_chan][tag_write_ptr[tag_chan][2:0]] <= {!tag_vector && tag_stream == STREAM_PREVIOUS, tag_vector, tag_stream, tag_len};
     end
   end
 
@@ -73,25 +74,35 @@ module dei_read_buffer (
   end
 
   // R INPUT REGISTER
-  logic [6:0]   arrive_tag;
+  logic [7:0]   arrive_head [4];
+  logic [7:0]   arrive_tag;
   logic         r_take;
   logic         r_valid;
+  logic [7:0]   r_bypass;
   logic [1:0]   r_chan;
   logic [1:0]   r_stream;
   logic         r_vector;
   logic         r_error;
   logic [255:0] r_data;
 
-  assign arrive_tag = tags[axi_rid][tag_arrive_ptr[axi_rid][2:0]];
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      arrive_head[c] = tags[c][tag_arrive_ptr[c][2:0]];
+    end
+  end
+
+  assign arrive_tag = arrive_head[axi_rid];
   assign r_take = axi_rvalid & axi_rready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
       r_valid <= 1'b0;
+      r_bypass <= '0;
     end else begin
       axi_rready <= 1'b1;
       r_valid <= r_take;
+      r_bypass <= {8{r_take && arrive_tag[7]}};
     end
   end
 
@@ -113,10 +124,12 @@ module dei_read_buffer (
   end
 
   // BEAT ROUTING
+  // The bypass decision is registered with the beat in eight copies, one
+  // for every 32 bits of the down-chain word that it selects.
   logic bypass;
   logic park;
 
-  assign bypass = r_valid & ~r_vector & (r_stream == STREAM_PREVIOUS);
+  assign bypass = r_bypass[0];
   assign park = r_valid & ~r_vector & (r_stream != STREAM_PREVIOUS);
   assign vector_beat_valid = r_valid & r_vector;
   assign vector_beat_data = r_data;
@@ -153,7 +166,7 @@ module dei_read_buffer (
   logic [1:0]      p2_stream;
   logic [1:0]      hold_count;
 
-  logic [6:0]      depart_tag [4];
+  logic [7:0]      depart_tag [4];
   logic [3:0]      served;
   logic [3:0]      parked_here;
 
@@ -291,7 +304,7 @@ module dei_read_buffer (
   logic [1:0]   hold_chan [2];
   logic [1:0]   hold_stream [2];
   logic         hold_write_ptr;
-  logic         hold_read_ptr;
+  logic [7:0]   hold_read_ptr;  // eight equal copies, one per 32 data bits
   logic         hold_pop;
 
   for (genvar e = 0; e < 2; e++) begin : gen_hold
@@ -314,7 +327,7 @@ module dei_read_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_write_ptr <= 1'b0;
-      hold_read_ptr <= 1'b0;
+      hold_read_ptr <= '0;
       hold_count <= '0;
     end else begin
       if (p2_valid) begin
@@ -337,9 +350,12 @@ module dei_read_buffer (
 
   assign hold_pop = ~bypass & (hold_count != 2'd0);
   assign dn_load = bypass | hold_pop;
-  assign dn_next_chan = bypass ? r_chan : hold_chan[hold_read_ptr];
-  assign dn_next_stream = bypass ? r_stream : hold_stream[hold_read_ptr];
-  assign dn_next_data = bypass ? r_data : hold_data[hold_read_ptr];
+  assign dn_next_chan = bypass ? r_chan : hold_chan[hold_read_ptr[0]];
+  assign dn_next_stream = bypass ? r_stream : hold_stream[hold_read_ptr[0]];
+
+  for (genvar b = 0; b < 8; b++) begin : gen_dn_next
+    assign dn_next_data[32*b +: 32] = r_bypass[b] ? r_data[32*b +: 32] : hold_data[hold_read_ptr[b]][32*b +: 32];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -371,7 +387,7 @@ module dei_read_buffer (
       reserved <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        reserved[c] <= reserved[c] + ((reserve_valid && reserve_chan == 2'(c)) ? 7'(reserve_beats) : 7'd0) - 7'(hold_pop && hold_chan[hold_read_ptr] == 2'(c));
+        reserved[c] <= reserved[c] + ((reserve_valid && reserve_chan == 2'(c)) ? 7'(reserve_beats) : 7'd0) - 7'(hold_pop && hold_chan[hold_read_ptr[0]] == 2'(c));
       end
     end
   end

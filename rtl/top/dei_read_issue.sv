@@ -47,6 +47,26 @@ module dei_read_issue (
   localparam logic [1:0] STREAM_PREVIOUS = 2'd2;
   localparam logic [6:0] SHARE_BEATS = 7'd64;
 
+  // READ MESSAGE REGISTER
+  // READ messages enter the queues a cycle late, so that neither the
+  // side bus's fan-out nor the write stall reaches the queue entries.
+  logic        read_valid;
+  logic [1:0]  read_chan;
+  logic [27:0] read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= side_valid && side_kind == KIND_READ;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_chan <= side_chan;
+    read_data <= side_data[27:0];
+  end
+
   // READ QUEUES
   logic [27:0] queue [4][QUEUE_DEPTH];
   logic [3:0][2:0] queue_write_ptr;
@@ -57,7 +77,7 @@ module dei_read_issue (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      queue_push[c] = side_valid && side_kind == KIND_READ && side_chan == 2'(c);
+      queue_push[c] = read_valid && read_chan == 2'(c);
     end
   end
 
@@ -73,7 +93,7 @@ module dei_read_issue (
       );
 
       always_ff @(posedge entry_clk) begin
-        queue[c][e] <= side_data[27:0];
+        queue[c][e] <= read_data;
       end
     end
   end
@@ -93,6 +113,19 @@ module dei_read_issue (
         end
         queue_count[c] <= queue_count[c] + 4'(queue_push[c]) - 4'(queue_pop[c]);
       end
+    end
+  end
+
+  // QUEUE HEADS
+  // Each head is copied every cycle, so the burst generator reads a
+  // four-way choice instead of the whole queue. A pushed entry is in its
+  // head register by the cycle in which the generator reads it, and a
+  // popped one is replaced before the generator is back in idle.
+  logic [27:0] head [4];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      head[c] <= queue[c][queue_read_ptr[c]];
     end
   end
 
@@ -136,6 +169,7 @@ module dei_read_issue (
   logic [9:0]  request_first;
   logic [4:0]  request_lines;
   logic [27:0] head_entry;
+  logic        room_next;
 
   logic [16:0] line_index;
   logic [9:0]  byte_count;
@@ -144,7 +178,7 @@ module dei_read_issue (
   logic [19:0] buffer_offset;
   logic [22:0] start_byte;
   logic [17:0] first_beat;
-  logic [17:0] end_beat;
+  logic [4:0]  start_offset;
   logic [4:0]  beat_count;
   logic        room;
 
@@ -155,10 +189,14 @@ module dei_read_issue (
   logic [7:0]  to_page_end;
   logic [4:0]  burst_len;
   logic [4:0]  burst_size;
+  logic [19:0] next_page;
+  logic [6:0]  next_offset;
+  logic [4:0]  next_remaining;
+  logic        last_burst;
   logic        ar_free;
   logic        ar_load;
 
-  assign head_entry = queue[request_chan][queue_read_ptr[request_chan]];
+  assign head_entry = head[request_chan];
   assign ar_free = ~axi_arvalid | axi_arready;
 
   always_comb begin
@@ -173,14 +211,18 @@ module dei_read_issue (
     endcase
   end
 
-  // At most 21 beats, so five bits of the difference are enough.
-  assign beat_count = end_beat[4:0] - first_beat[4:0] + 5'd1;
+  // The column adds a multiple of 544 lines, which is a multiple of 32, so
+  // the offset of the READ in its first beat depends only on the low bits
+  // of its first line.
+  assign start_offset = request_luma ? {request_first[0], 4'd0} : {request_first[1:0], 3'd0};
 
   // A parked READ needs room for all its beats in the channel's share.
+  // Room is judged a cycle ahead. That only errs on the safe side, because
+  // nothing else takes tags or share in that cycle.
   always_comb begin
-    room = (tag_free[request_chan] >= 4'd3);
+    room_next = (tag_free[request_chan] >= 4'd3);
     if (request_stream != STREAM_PREVIOUS) begin
-      room = room && (7'(reserved[request_chan] + 7'(beat_count)) <= SHARE_BEATS);
+      room_next = room_next && (7'(reserved[request_chan] + 7'(beat_count)) <= SHARE_BEATS);
     end
   end
 
@@ -196,7 +238,7 @@ module dei_read_issue (
     end
   end
 
-  assign burst_end = {1'b0, burst_offset} + {3'd0, burst_size};
+  assign burst_end = {1'b0, burst_offset} + {3'd0, burst_len};
 
   always_comb begin
     queue_pop = '0;
@@ -244,7 +286,7 @@ module dei_read_issue (
         end
         STATE_BURST: begin
           if (ar_free) begin
-            state <= (remaining == burst_size) ? STATE_IDLE : STATE_SIZE;
+            state <= last_burst ? STATE_IDLE : STATE_SIZE;
           end
         end
         default: begin
@@ -255,9 +297,10 @@ module dei_read_issue (
   end
 
   // ADDRESS ARITHMETIC
-  // One step a cycle: queue entry, base select and line index, page and
-  // start byte, beats, then the page and offset of the first burst. The
-  // base select and the page add sit in separate cycles for timing.
+  // One step a cycle: queue head, base select and line index, page, start
+  // byte and beat count, first beat and room, then the page and offset of
+  // the first burst. The base select and the page add sit in separate
+  // cycles for timing.
   logic fetch_clk;
   logic line_clk;
   logic start_clk;
@@ -310,18 +353,21 @@ module dei_read_issue (
     plane_base <= request_luma ? luma_base[request_chan] : field_base[request_chan];
   end
 
+  // At most 21 beats, so five bits of the beat count are enough.
   always_ff @(posedge start_clk) begin
     page <= plane_base + buffer_offset;
     start_byte <= request_luma ? {2'd0, line_index, 4'd0} : {1'b0, line_index, 5'd0} + {3'd0, line_index, 3'd0};
+    beat_count <= 5'((({6'd0, start_offset} + {1'b0, byte_count} - 11'd1) >> 5) + 11'd1);
   end
 
   always_ff @(posedge end_clk) begin
     first_beat <= start_byte[22:5];
-    end_beat <= 18'((start_byte + {13'd0, byte_count} - 23'd1) >> 5);
+    room <= room_next;
   end
 
   // A burst ends at or before the 4 KB boundary, so the offset carries
-  // into the page exactly when a burst ends on it.
+  // into the page exactly when a burst ends on it. The state after the
+  // burst is ready before AR is free, so that AXI ARREADY only selects it.
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
       burst_page <= page + {9'd0, first_beat[17:7]};
@@ -330,11 +376,15 @@ module dei_read_issue (
     end
     if (state == STATE_SIZE) begin
       burst_size <= burst_len;
+      next_page <= burst_page + {19'd0, burst_end[7]};
+      next_offset <= burst_end[6:0];
+      next_remaining <= remaining - burst_len;
+      last_burst <= (remaining == burst_len);
     end
     if (state == STATE_BURST && ar_free) begin
-      burst_page <= burst_page + {19'd0, burst_end[7]};
-      burst_offset <= burst_end[6:0];
-      remaining <= remaining - burst_size;
+      burst_page <= next_page;
+      burst_offset <= next_offset;
+      remaining <= next_remaining;
     end
   end
 

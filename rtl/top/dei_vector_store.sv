@@ -637,9 +637,19 @@ module dei_vector_store (
   assign store_addr = engine_addr;
   assign store_data = staging;
 
+  // The strobes follow the beat a cycle late, long before the store is
+  // sent, so that no compare sits in front of the W channel.
+  logic [15:0] block_strobe;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      block_strobe[i] <= ({engine_beat, 4'(i)} < width_blocks);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      store_strb[2*i +: 2] = ({engine_beat, 4'(i)} < width_blocks) ? 2'b11 : 2'b00;
+      store_strb[2*i +: 2] = {2{block_strobe[i]}};
     end
   end
 
