@@ -344,8 +344,11 @@ module dei_tb;
   // EPISODE STATE
   int          next_field [0:3];
   int          fields_done [0:3];
-  int          taint_from [0:3];       // fields after this one are checked for stored data and flags only
+  int          taint_from [0:3];       // first aborted field; the model's results do not hold after it
   int          abort_field [0:3];      // field that the testbench makes abort, or -1
+  bit          field_aborted [0:3][0:MAX_FIELDS-1];
+  real         report_moment [0:3][0:MAX_FIELDS-1];
+  real         episode_time;
   int          good_lines [0:3];       // lines of that field that must still be right
   int          quiet_line [0:3];       // first line of it that must not be written after quiet_time
   real         quiet_time [0:3];
@@ -371,6 +374,12 @@ module dei_tb;
   longint      core_cycle = 0;
   longint      deadline = 2_000_000;
   longint      max_cycles = 40_000_000;
+
+  // FIRST READ
+  longint      first_read_cycle = -1;
+
+  always @(posedge core_clk)
+    if (first_read_cycle < 0 && axi_arvalid === 1'b1 && axi_arready === 1'b1) first_read_cycle = core_cycle;
 
   // ERRORS
   int          errors = 0;
@@ -629,6 +638,102 @@ module dei_tb;
       frames_checked++;
     endfunction
 
+    // A field that is only stored writes no frame and no vector, so no beat of its buffers
+    // may change after the field before it was reported.
+    function void check_unwritten(input int c, input int k, input real after);
+      logic [31:0] start;
+      int written;
+      written = 0;
+      start = frame_base[c] + (k % 2) * FRAME_STRIDE;
+      for (int col = 0; col < width; col++)
+        written += u_memory.touched_after(start + col * 1088 * 40, 16 * height * 40, after);
+      start = vector_base[c] + (k % 2) * VECTOR_STRIDE;
+      for (int r = 0; r < height; r++) written += u_memory.touched_after(start + r * 256, 2 * width, after);
+      if (written > 0)
+        fail($sformatf("channel %0d field %0d was only stored, but %0d beats of frame or vector buffer %0d were written",
+                       c, k, written, k % 2));
+    endfunction
+
+    // Frame and vectors of a field processed after an aborted field. The model's vectors
+    // assume that every earlier field was processed, so the missing lines, the vectors and
+    // STAT_COST have no expectation and are not compared. What the specification fixes
+    // regardless of the vectors is checked: the field's own lines, that every frame and
+    // vector beat was written for this field and answered before the interrupt, the vector
+    // format and the mode rule, and the block counts.
+    function void check_frame_after_abort(input int c, input int k, input bit parity, input real after,
+                                          input real moment, input logic [31:0] weave, input logic [31:0] paired);
+      string file;
+      logic [31:0] start;
+      logic [319:0] got, want;
+      logic [15:0] vector;
+      logic signed [7:0] vx;
+      logic [1:0] vy;
+      int lines, line, stale, late, mismatches, bad, weave_count, paired_count;
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      start = frame_base[c] + (k % 2) * FRAME_STRIDE;
+      file = case_file("field", c, k);
+      if (!load_yc(file, width * lines)) begin
+        fail($sformatf("case file %s missing or short", file));
+      end else begin
+        mismatches = 0;
+        for (int col = 0; col < width; col++)
+          for (int frame_line = parity; frame_line < 16 * height; frame_line += 2) begin
+            line = frame_line / 2 < lines ? frame_line / 2 : lines - 1;
+            got = u_memory.read_bytes(start + (col * 1088 + frame_line) * 40, 40);
+            want = expect_yc[col * lines + line][319:0];
+            if (got !== want) begin
+              mismatches++;
+              if (mismatches <= 3)
+                fail($sformatf("channel %0d frame of field %0d column %0d line %0d: %h, expected field line %0d %h", c, k,
+                               col, frame_line, got, line, want));
+            end
+          end
+        if (mismatches > 3)
+          fail($sformatf("channel %0d frame of field %0d: %0d own-line segments differ", c, k, mismatches));
+      end
+
+      stale = 0;
+      late = 0;
+      for (int col = 0; col < width; col++) begin
+        stale += u_memory.stale_beats(start + col * 1088 * 40, 16 * height * 40, after);
+        late += u_memory.late_beats(start + col * 1088 * 40, 16 * height * 40, moment);
+      end
+      start = vector_base[c] + (k % 2) * VECTOR_STRIDE;
+      for (int r = 0; r < height; r++) begin
+        stale += u_memory.stale_beats(start + r * 256, 2 * width, after);
+        late += u_memory.late_beats(start + r * 256, 2 * width, moment);
+      end
+      if (stale > 0)
+        fail($sformatf("channel %0d field %0d: %0d frame or vector beats were not written for it", c, k, stale));
+      if (late > 0)
+        fail($sformatf("channel %0d field %0d: interrupt seen before %0d frame or vector beats had their write response",
+                       c, k, late));
+
+      bad = 0;
+      weave_count = 0;
+      paired_count = 0;
+      for (int r = 0; r < height; r++)
+        for (int b = 0; b < width; b++) begin
+          vector = u_memory.read_bytes(start + r * 256 + b * 2, 2);
+          vx = vector[7:0];
+          vy = vector[9:8];
+          if (vector[10]) paired_count++;
+          else weave_count++;
+          // the previous field won, so its result is the vector and decides the mode
+          if (vector[15:12] != 0 || vx < -80 || vx > 80 || vy == 2'b10
+              || (!vector[11] && vector[10] == (vx == 0 && vy != 2'b01))) begin
+            bad++;
+            if (bad <= 3)
+              fail($sformatf("channel %0d vector of field %0d block (%0d, %0d): %h breaks the vector rules", c, k, r, b,
+                             vector));
+          end
+        end
+      if (weave_count != weave || paired_count != paired)
+        fail($sformatf("channel %0d field %0d: %0d weave and %0d paired vectors, STAT_WEAVE %0d STAT_PAIRED %0d", c, k,
+                       weave_count, paired_count, weave, paired));
+      frames_checked++;
+    endfunction
+
     // The field cut short by the testbench: lines finished before the cut are right, and
     // lines after it were never written once the cut was made.
     function void check_cut_field(input int c);
@@ -866,7 +971,7 @@ module dei_tb;
       logic [31:0] stat [0:4];
       logic [31:0] want [0:4];
       int k;
-      bit aborted, tainted, processed;
+      bit aborted, processed, exact;
       for (int i = 0; i < 5; i++) apb_read(channel_register(c, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
       k = stat[0][15:0];
       if (stat[0][31] !== 1'b1) fail($sformatf("channel %0d STAT_FIELD %h not valid at its interrupt", c, stat[0]));
@@ -882,37 +987,76 @@ module dei_tb;
         return;
       end
       stores.run_deferred(c, k);
+      report_moment[c][k] = moment;
       for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * k + i];
-      aborted = abort_field[c] == k || want[0][17];
-      tainted = k > taint_from[c];
-      processed = want[0][18] && !aborted;
+
+      // ABORTS
+      // Only the fields that the testbench cuts may abort. Any other abort, a field lost by
+      // falling behind its input included, is an error; later fields then follow the rule.
+      aborted = abort_field[c] == k || stat[0][17] === 1'b1;
+      if (abort_field[c] != k && stat[0][17] === 1'b1)
+        fail($sformatf("channel %0d field %0d aborted (STAT_FIELD %h), but the testbench cut no field there", c, k,
+                       stat[0]));
+      field_aborted[c][k] = aborted;
+      if (aborted && k < taint_from[c]) taint_from[c] = k;
+
+      // Field k is processed only when neither k-1 nor k-2 was aborted. A field that is only
+      // stored reports like fields 0 and 1.
+      processed = k >= 2 && !field_aborted[c][k - 1] && !field_aborted[c][k - 2];
+      exact = processed && k < taint_from[c];
+      if (!processed && k >= 2) begin
+        want[0] = {1'b1, 12'd0, 2'b00, want[0][16:0]};
+        for (int i = 1; i < 5; i++) want[i] = stat_expect[c][i];
+      end
 
       // STATISTICS
+      // Whether bit 18 stays set for a field aborted while it was processed is not fixed, and
+      // its counters hold a partial count, so neither is compared.
       if (aborted) begin
         if (stat[0][17] !== 1'b1 || stat[0][16] !== want[0][16] || stat[0][15:0] !== want[0][15:0]
-            || stat[0][30:19] !== 0)
+            || stat[0][30:19] !== 0 || (!processed && stat[0][18] !== 1'b0))
           fail($sformatf("channel %0d STAT_FIELD %h for an aborted field %0d (parity %b)", c, stat[0], k, want[0][16]));
-      end else begin
-        if (stat[0] !== want[0]) fail($sformatf("channel %0d STAT_FIELD %h, expected %h", c, stat[0], want[0]));
-        if (!tainted) begin
-          if (stat[1] !== want[1]) fail($sformatf("channel %0d field %0d STAT_WEAVE %0d, expected %0d", c, k, stat[1], want[1]));
-          if (stat[2] !== want[2]) fail($sformatf("channel %0d field %0d STAT_PAIRED %0d, expected %0d", c, k, stat[2], want[2]));
-          if (stat[3] !== want[3]) fail($sformatf("channel %0d field %0d STAT_COST %0d, expected %0d", c, k, stat[3], want[3]));
-          if (stat[4][15:0] !== want[4][15:0])
-            fail($sformatf("channel %0d field %0d STAT_PASSES[15:0] %h, expected %h", c, k, stat[4][15:0], want[4][15:0]));
-          if (processed && measure_slots) begin
-            if (stat[4][31:16] > block_cycles_max) block_cycles_max = stat[4][31:16];
-            if (stat[4][7:0] < passes_min) passes_min = stat[4][7:0];
-          end
+      end else if (stat[0] !== want[0]) begin
+        fail($sformatf("channel %0d STAT_FIELD %h, expected %h", c, stat[0], want[0]));
+      end
+      if (!processed) begin
+        for (int i = 1; i < 5; i++)
+          if (stat[i] !== want[i])
+            fail($sformatf("channel %0d field %0d was not processed, but statistics register %0d reads %h, expected %h",
+                           c, k, i, stat[i], want[i]));
+      end else if (exact && !aborted) begin
+        if (stat[1] !== want[1]) fail($sformatf("channel %0d field %0d STAT_WEAVE %0d, expected %0d", c, k, stat[1], want[1]));
+        if (stat[2] !== want[2]) fail($sformatf("channel %0d field %0d STAT_PAIRED %0d, expected %0d", c, k, stat[2], want[2]));
+        if (stat[3] !== want[3]) fail($sformatf("channel %0d field %0d STAT_COST %0d, expected %0d", c, k, stat[3], want[3]));
+        if (stat[4][15:0] !== want[4][15:0])
+          fail($sformatf("channel %0d field %0d STAT_PASSES[15:0] %h, expected %h", c, k, stat[4][15:0], want[4][15:0]));
+        if (measure_slots) begin
+          if (stat[4][31:16] > block_cycles_max) block_cycles_max = stat[4][31:16];
+          if (stat[4][7:0] < passes_min) passes_min = stat[4][7:0];
         end
+      end else if (!aborted) begin
+        // STAT_COST depends on the vectors, and is not compared after an abort
+        $display("NOTE channel %0d field %0d follows aborted field %0d: %s not compared", c, k, taint_from[c],
+                 "missing lines, vectors and STAT_COST");
+        if (stat[1] + stat[2] !== width * height)
+          fail($sformatf("channel %0d field %0d STAT_WEAVE %0d and STAT_PAIRED %0d, expected %0d blocks in all", c, k,
+                         stat[1], stat[2], width * height));
+        if (stat[4][15:0] !== want[4][15:0])
+          fail($sformatf("channel %0d field %0d STAT_PASSES[15:0] %h, expected %h", c, k, stat[4][15:0], want[4][15:0]));
       end
 
       // MEMORY
-      if (processed) begin
-        if (!tainted) stores.check_frame(c, k, moment);
-        stores.check_stores(c, k, 0, 8 * height);
-      end else if (!aborted || abort_field[c] == k) begin
+      // Frame buffer k mod 2 last held field k-2, whose writes were all answered before it
+      // was reported.
+      if (aborted) begin
         deferred[c].push_back(k);
+      end else if (!processed) begin
+        stores.check_unwritten(c, k, k > 0 ? report_moment[c][k - 1] : episode_time);
+        deferred[c].push_back(k);
+      end else begin
+        if (exact) stores.check_frame(c, k, moment);
+        else stores.check_frame_after_abort(c, k, want[0][16], report_moment[c][k - 2], moment, stat[1], stat[2]);
+        stores.check_stores(c, k, 0, 8 * height);
       end
       next_field[c] = k + 1;
       fields_done[c]++;
@@ -947,6 +1091,11 @@ module dei_tb;
         return;
       end
       spurious_run = 0;
+
+      // Error bits are cleared before their status is read, so that an error raised in
+      // between interrupts again. A field bit is cleared only after the statistics are read,
+      // because clearing it lets the next finished field into them.
+      if (status[11:4] != 0) apb_write(REG_IRQ_STATUS, {20'd0, status[11:4], 4'd0});
       for (int c = 0; c < 4; c++) begin
         if (status[c]) begin
           if (!enable_mask[c]) fail($sformatf("field interrupt from disabled channel %0d", c));
@@ -961,7 +1110,7 @@ module dei_tb;
           if (axi_errors_expected[c] == 0) fail($sformatf("AXI error interrupt from channel %0d", c));
         end
       end
-      apb_write(REG_IRQ_STATUS, {20'd0, status[11:0]});
+      if (status[3:0] != 0) apb_write(REG_IRQ_STATUS, {28'd0, status[3:0]});
     endtask
 
     // EPISODES
@@ -1010,6 +1159,10 @@ module dei_tb;
         quiet_line[c] = 0;
         quiet_time[c] = 0.0;
         deferred[c].delete();
+        for (int k = 0; k < MAX_FIELDS; k++) begin
+          field_aborted[c][k] = 0;
+          report_moment[c][k] = 0.0;
+        end
         lane_bits_allowed[c] = 0;
         lane_bits_required[c] = 0;
         lane_bits_seen[c] = 0;
@@ -1028,6 +1181,7 @@ module dei_tb;
         end
       end
       program_registers();
+      episode_time = $realtime;
       u_memory.idle_required = 0;
       apb_write(REG_CTRL, {28'd0, enable_mask});
       for (int n = 0; n < 4; n++) if (enable_mask[n]) lane_start(n);
@@ -1178,7 +1332,7 @@ module dei_tb;
 
     task test_workload();
       logic [31:0] cycles, busy, bypass, parked;
-      longint reads_start, cycles_start;
+      longint reads_before, reads_start, cycles_start, read_cycles;
       real busy_share, bypass_share;
       u_memory.read_latency_min = 12;
       u_memory.read_latency_max = 24;
@@ -1186,22 +1340,40 @@ module dei_tb;
       u_memory.b_latency_max = 12;
       u_memory.interleave = 1;
       measure_slots = 1;
+      reads_before = u_memory.ar_count;
       start_episode();
-      wait_fields(2);
+
+      // PERF_CLEAR IN FIELD 1
+      // No channel processes field 1, so the clear finds no read issued, none in flight and
+      // the read-return buffer empty. Every parked beat is then stored and read back after
+      // it, and PERF_BUFFER_BUSY is exactly twice PERF_PARKED.
+      wait_fields(1);
       hold_service();
+      expect_register(REG_PERF_BUFFER_BUSY, 0, "PERF_BUFFER_BUSY before the first read");
+      expect_register(REG_PERF_BYPASS, 0, "PERF_BYPASS before the first read");
+      expect_register(REG_PERF_PARKED, 0, "PERF_PARKED before the first read");
       apb_write(REG_PERF_CLEAR, 0);
+      if (u_memory.ar_count != reads_before)
+        fail($sformatf("%0d reads issued before PERF_CLEAR took effect, so its counts cannot be checked exactly",
+                       u_memory.ar_count - reads_before));
       reads_start = u_memory.plane_read_beats;
       cycles_start = core_cycle;
+      first_read_cycle = -1;
       service_on = 1;
+
+      // The buffer is empty at the read-out, because every channel has finished its last
+      // field and so pulled every beat it parked.
       wait_fields(fields);
       hold_service();
       repeat (200) @(posedge core_clk);
       apb_read(REG_PERF_CYCLES, cycles);
       apb_read(REG_PERF_BUFFER_BUSY, busy);
+      read_cycles = core_cycle - first_read_cycle;
       apb_read(REG_PERF_BYPASS, bypass);
       apb_read(REG_PERF_PARKED, parked);
       service_on = 1;
       if (fields < 3) fail("the workload case has no processed field");
+      if (first_read_cycle < 0) fail("no read was issued after PERF_CLEAR");
       if (cycles < core_cycle - cycles_start - 200 || cycles > core_cycle - cycles_start + 200)
         fail($sformatf("PERF_CYCLES %0d over %0d core cycles", cycles, core_cycle - cycles_start));
       if (busy > cycles) fail($sformatf("PERF_BUFFER_BUSY %0d above PERF_CYCLES %0d", busy, cycles));
@@ -1210,10 +1382,13 @@ module dei_tb;
       if (bypass + parked != u_memory.plane_read_beats - reads_start)
         fail($sformatf("PERF_BYPASS %0d and PERF_PARKED %0d do not add up to the %0d read beats", bypass, parked,
                        u_memory.plane_read_beats - reads_start));
-      busy_share = cycles > 0 ? 100.0 * busy / cycles : 0.0;
+
+      // The share is taken from the first read, as the cycles of field 1 before it carry none.
+      busy_share = read_cycles > 0 ? 100.0 * busy / read_cycles : 0.0;
       bypass_share = bypass + parked > 0 ? 100.0 * bypass / (bypass + parked) : 0.0;
-      $display("read-return buffer busy in %0d of %0d cycles (%0.1f%%), %0d of %0d beats bypassed (%0.1f%%)", busy,
-               cycles, busy_share, bypass, bypass + parked, bypass_share);
+      $display("read-return buffer busy in %0d of %0d cycles from the first read (%0.1f%%), PERF_CYCLES %0d", busy,
+               read_cycles, busy_share, cycles);
+      $display("%0d of %0d read beats bypassed (%0.1f%%)", bypass, bypass + parked, bypass_share);
       $display("FIGURE buffer_busy_pct %0d", int'(busy_share));
       $display("FIGURE bypass_pct %0d", int'(bypass_share));
       $display("FIGURE block_cycles %0d", block_cycles_max);
@@ -1302,9 +1477,11 @@ module dei_tb;
       wait_fields(cut + 2);
 
       // core alone, in the last field
+      // The stores of the fields already reported are complete by now, and the reset
+      // ends the episode, so they are checked before it.
       wait_lane_line(first_lane(), fields - 1, lines / 2);
+      for (int c = 0; c < 4; c++) if (enable_mask[c]) stores.run_deferred(c, 1 << 30);
       core_reset(1000.0, 1);
-      for (int c = 0; c < 4; c++) deferred[c].delete();
       check_defaults(!case_flags[0]);
       start_episode();
       wait_fields(fields);
@@ -1446,6 +1623,7 @@ module dei_tb;
       int n, field, line, target;
       n = first_lane();
       field = fields - 2;
+      void'($value$plusargs("cut=%d", field));
       line = lane_field_lines(n, field) / 2;
       if (line > 4 * height) line = 4 * height;
       start_episode();

@@ -117,6 +117,24 @@ module dei_tb_memory (
       return found;
     endfunction
 
+    // Beats touching address .. address + count - 1 that were last written after moment.
+    function int touched_after(input logic [31:0] address, input int count, input real moment);
+      int found;
+      found = 0;
+      for (bit [26:0] beat_index = address[31:5]; beat_index <= (address + count - 1) >> 5; beat_index++)
+        if (write_time.exists(beat_index) && write_time[beat_index] > moment) found++;
+      return found;
+    endfunction
+
+    // Beats touching address .. address + count - 1 that were never written, or not since moment.
+    function int stale_beats(input logic [31:0] address, input int count, input real moment);
+      int found;
+      found = 0;
+      for (bit [26:0] beat_index = address[31:5]; beat_index <= (address + count - 1) >> 5; beat_index++)
+        if (!write_time.exists(beat_index) || write_time[beat_index] <= moment) found++;
+      return found;
+    endfunction
+
     function void write(input bit [26:0] beat_index, input logic [255:0] wdata, input logic [31:0] strobe);
       logic [255:0] merged;
       merged = peek(beat_index);
@@ -217,6 +235,14 @@ module dei_tb_memory (
 
   function automatic int written_after(input logic [31:0] address, input int count, input real moment);
     return store.written_after(address, count, moment);
+  endfunction
+
+  function automatic int touched_after(input logic [31:0] address, input int count, input real moment);
+    return store.touched_after(address, count, moment);
+  endfunction
+
+  function automatic int stale_beats(input logic [31:0] address, input int count, input real moment);
+    return store.stale_beats(address, count, moment);
   endfunction
 
   function automatic void clear();
