@@ -339,6 +339,42 @@ module dei_chan_line_assembly (
     status_set[3] = overflow_abort;
   end
 
+  // Lane events between two fields
+  // The engine reads an ended field's status and count in separate
+  // cycles, so both are frozen at in_field_done and later events go to
+  // the next field. Events before the first field after the enable are
+  // not reported.
+  logic        gap_open;
+  logic [3:0]  gap_status;
+  logic [15:0] gap_count;
+  logic [3:0]  gap_status_next;
+  logic [15:0] gap_count_next;
+
+  assign gap_status_next = gap_status | status_set;
+  assign gap_count_next = (bad_trs && (gap_count != 16'hFFFF)) ? gap_count + 16'd1 : gap_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_open <= 1'b0;
+      gap_status <= '0;
+      gap_count <= '0;
+    end else begin
+      if (field_active && (field_end_now || abort)) begin
+        gap_open <= enable;
+      end else if (in_field_start || !enable) begin
+        gap_open <= 1'b0;
+      end
+
+      if (in_field_start || !gap_open) begin
+        gap_status <= '0;
+        gap_count <= '0;
+      end else begin
+        gap_status <= gap_status_next;
+        gap_count <= gap_count_next;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_active <= 1'b0;
@@ -355,15 +391,17 @@ module dei_chan_line_assembly (
       in_field_start <= field_start_now && enable;
 
       if (in_field_start) begin
-        in_lane_status <= status_set;
-        in_bad_trs_count <= {15'd0, bad_trs};
+        in_lane_status <= gap_open ? gap_status_next : status_set;
+        in_bad_trs_count <= gap_open ? gap_count_next : {15'd0, bad_trs};
         in_lines_done <= '0;
         in_field_done <= 1'b0;
         in_abort <= 1'b0;
       end else begin
-        in_lane_status <= in_lane_status | status_set;
-        if (bad_trs && (in_bad_trs_count != 16'hFFFF)) begin
-          in_bad_trs_count <= in_bad_trs_count + 16'd1;
+        if (field_active) begin
+          in_lane_status <= in_lane_status | status_set;
+          if (bad_trs && (in_bad_trs_count != 16'hFFFF)) begin
+            in_bad_trs_count <= in_bad_trs_count + 16'd1;
+          end
         end
         if (release_segment && buffer_line_last[read_index]) begin
           in_lines_done <= in_lines_done + 10'd1;

@@ -263,6 +263,8 @@ module dei_regs (
   logic                  stat_large;
   logic [3:0]            lane_error_set;
   logic [16:0]           count_sum [4];
+  logic [3:0]            count_added;
+  logic [3:0]            count_cleared;
   logic [3:0]            waiting;
   logic [3:0]            report;
 
@@ -301,7 +303,9 @@ module dei_regs (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      lane_error_set[c] = stat_in[c] && stat_index == 3'd5 && stat_value[3:0] != 4'd0;
+      count_cleared[c] = write_lane_status[c] && apb_strb[0] && apb_wdata[0];
+      count_added[c] = stat_in[c] && stat_index == 3'd6 && (stat_large || stat_value[15:0] != 16'd0);
+      lane_error_set[c] = (stat_in[c] && stat_index == 3'd5 && stat_value[3:0] != 4'd0) || count_added[c];
       count_sum[c] = {1'b0, bad_reference_count[c]} + {1'b0, stat_value[15:0]};
     end
   end
@@ -412,8 +416,19 @@ module dei_regs (
         if (stat_in[c] && stat_index == 3'd5) begin
           lane_flags[c] <= ((write_lane_status[c] && apb_strb[0]) ? (lane_flags[c] & ~apb_wdata[3:0]) : lane_flags[c]) | stat_value[3:0];
         end
+
+        // Bit 0 is set again with every count added, and a clear in the
+        // same cycle drops only the old count. A W1C between the two STAT
+        // messages then leaves no count without bit 0.
+        if (count_added[c]) begin
+          lane_flags[c][0] <= 1'b1;
+        end
         if (stat_in[c] && stat_index == 3'd6) begin
-          bad_reference_count[c] <= (count_sum[c][16] || stat_large) ? 16'hFFFF : count_sum[c][15:0];
+          if (count_cleared[c]) begin
+            bad_reference_count[c] <= stat_large ? 16'hFFFF : stat_value[15:0];
+          end else begin
+            bad_reference_count[c] <= (count_sum[c][16] || stat_large) ? 16'hFFFF : count_sum[c][15:0];
+          end
         end
       end
     end
