@@ -228,14 +228,24 @@ module dei_interpolator (
 
   always_ff @(posedge clk) begin
     if (capture_valid[1]) begin
+      // Each word is written under a constant index: synthesis read an
+      // indexed part-select on the left as a write of word 0 alone.
       if (capture_index[1] < 4'd5) begin
-        if (line == 4'd8) begin
-          row_above[64*capture_index[1] +: 64] <= cur_rdata;
-        end else begin
-          row_below[64*capture_index[1] +: 64] <= cur_rdata;
+        for (int w = 0; w < 5; w++) begin
+          if (capture_index[1] == 4'(w)) begin
+            if (line == 4'd8) begin
+              row_above[64*w +: 64] <= cur_rdata;
+            end else begin
+              row_below[64*w +: 64] <= cur_rdata;
+            end
+          end
         end
       end else begin
-        prev_words[192*int'(capture_index[1] == 4'd6) +: 192] <= prev_ordered;
+        if (capture_index[1] == 4'd6) begin
+          prev_words[192 +: 192] <= prev_ordered;
+        end else begin
+          prev_words[0 +: 192] <= prev_ordered;
+        end
       end
     end
     if (pair_load) begin
