@@ -237,7 +237,38 @@ later stage of the flow.
        does not say whether field 7 is aborted and reported, whether the
        processing of field 6 completes, or what becomes of its writes.
      - medium
-     - Specification change: clearing the enable acts on the lane side as
-       a lane reset does, so the field in progress is aborted and still
-       ends, and fields already being processed complete.
-     - Run "resets_alone", which also clears enables mid-field
+     - Specification change: the enable is looked at only when a field
+       starts, so a channel disabled during a field receives and processes
+       that field to its end and then takes no new field; fields already
+       being processed complete.
+     - Not yet in the bench, which sets the enables once: a directed check
+       outside it disabled channel 0 in fields 2, 3 and 4 and passed
+   * - S12
+     - On the strip that the partitions' size gives (13.3 mm), the write
+       stall and the core reset from the top region reach chan3's pins
+       11.9 mm away 2.9 and 2.7 ns late at placement.
+     - high
+     - The stall passes a register near each partition and reaches every
+       partition and the chain head 4 cycles after the write path, whose
+       skid store grows from 6 to 10 beats. Each partition synchronizes
+       core_rst_n from a pin halfway along the south edge.
+     - Run "stalls" and the top's placed timing
+   * - S13
+     - Two fields of one channel finish within a few hundred nanoseconds
+       (a late processed field followed by an aborted one). One field-end
+       tracker and one statistics set per channel merge them, so
+       software reads the second field's statistics at the first one's
+       interrupt.
+     - high
+     - The write path keeps two field ends per channel, and the registers
+       two statistics sets, and a finished field is reported only while
+       its interrupt bit is clear.
+     - Runs "overflow", "resets_min" and "residues"
+   * - S14
+     - Synthesis reads an indexed part-select on the left of an assignment
+       (``row_above[64*index +: 64] <= ...``) as a write of word 0 alone,
+       so the netlist writes wrong frames where the RTL simulates right.
+     - high
+     - Such writes decode a constant index in a loop.
+     - The mutant check's run of every bench run on the RTL as synthesis
+       reads it
