@@ -439,6 +439,12 @@ for 8192 core cycles while a field is active sets bit 2 and aborts the
 field. Any of bits 1 to 3, and bit 0, raise the channel's lane-error bit
 in IRQ_STATUS.
 
+Lane events reach LANE_STATUS with the STAT messages of a field. An event
+between a field's end and the next field start goes with the next field.
+Until the first field starts after an enable or a reset the lane is only
+searched for a good TRS with V = 1, and nothing there is counted; after
+the last field of a disabled channel nothing is counted either.
+
 Frame processing
 ----------------
 
