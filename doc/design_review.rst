@@ -241,8 +241,8 @@ later stage of the flow.
        starts, so a channel disabled during a field receives and processes
        that field to its end and then takes no new field; fields already
        being processed complete.
-     - Not yet in the bench, which sets the enables once: a directed check
-       outside it disabled channel 0 in fields 2, 3 and 4 and passed
+     - Run "psf_mixed", which disables channel 1 in the middle of field 2
+       and enables it again in the next lane field
    * - S12
      - On the strip that the partitions' size gives (13.3 mm), the write
        stall and the core reset from the top region reach chan3's pins

@@ -349,6 +349,10 @@ module dei_tb;
   bit          field_aborted [0:3][0:MAX_FIELDS-1];
   real         report_moment [0:3][0:MAX_FIELDS-1];
   real         episode_time;
+  real         enable_moment [0:3];    // when the channel was last enabled
+  int          last_field [0:3];       // field after which the channel is disabled, or 1 << 30
+  int          lane_offset [0:3];      // lane field that became field 0 at the last enable
+  int          fields_expected [0:3];
   int          good_lines [0:3];       // lines of that field that must still be right
   int          quiet_line [0:3];       // first line of it that must not be written after quiet_time
   real         quiet_time [0:3];
@@ -580,7 +584,7 @@ module dei_tb;
     endfunction
 
     function string case_file(input string kind, input int c, input int k);
-      return $sformatf("%s/%s_c%0d_f%0d.hex", case_dir, kind, c, k);
+      return $sformatf("%s/%s_c%0d_f%0d.hex", case_dir, kind, c, k + lane_offset[c]);
     endfunction
 
     // Field store and luma plane of field k, lines first to last - 1.
@@ -652,6 +656,16 @@ module dei_tb;
       if (written > 0)
         fail($sformatf("channel %0d field %0d was only stored, but %0d beats of frame or vector buffer %0d were written",
                        c, k, written, k % 2));
+    endfunction
+
+    // Beats of one plane buffer of channel c last written after moment.
+    function int buffer_writes(input int c, input int plane, input int buffer, input real after);
+      case (plane)
+        0: return u_memory.touched_after(field_base[c] + buffer * FIELD_STRIDE, width * 544 * 40, after);
+        1: return u_memory.touched_after(luma_base[c] + buffer * LUMA_STRIDE, width * 544 * 16, after);
+        2: return u_memory.touched_after(frame_base[c] + buffer * FRAME_STRIDE, width * 1088 * 40, after);
+        default: return u_memory.touched_after(vector_base[c] + buffer * VECTOR_STRIDE, height * 256, after);
+      endcase
     endfunction
 
     // Frame and vectors of a field processed after an aborted field. The model's vectors
@@ -970,25 +984,32 @@ module dei_tb;
     task field_done(input int c, input real moment);
       logic [31:0] stat [0:4];
       logic [31:0] want [0:4];
-      int k;
+      int k, source;
       bit aborted, processed, exact;
       for (int i = 0; i < 5; i++) apb_read(channel_register(c, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
       k = stat[0][15:0];
       if (stat[0][31] !== 1'b1) fail($sformatf("channel %0d STAT_FIELD %h not valid at its interrupt", c, stat[0]));
+      if (next_field[c] > last_field[c]) begin
+        fail($sformatf("channel %0d reported field %0d (STAT_FIELD %h) after it was disabled in field %0d", c, k,
+                       stat[0], last_field[c]));
+        return;
+      end
       // A skipped field is counted as finished, after its error, so that the run ends
       // instead of waiting for the watchdog.
       if (k != next_field[c]) begin
         fail($sformatf("channel %0d finished field %0d, expected field %0d", c, k, next_field[c]));
         if (k > next_field[c] && k < fields) fields_done[c] += k - next_field[c];
       end
-      if (k >= fields) begin
-        fail($sformatf("channel %0d finished field %0d; the case has %0d", c, k, fields));
+      source = k + lane_offset[c];
+      if (source >= fields) begin
+        fail($sformatf("channel %0d finished field %0d; its lane brings %0d fields after the enable", c, k,
+                       fields - lane_offset[c]));
         next_field[c] = k + 1;
         return;
       end
       stores.run_deferred(c, k);
       report_moment[c][k] = moment;
-      for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * k + i];
+      for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * source + i];
 
       // ABORTS
       // Only the fields that the testbench cuts may abort. Any other abort, a field lost by
@@ -1004,8 +1025,8 @@ module dei_tb;
       // stored reports like fields 0 and 1.
       processed = k >= 2 && !field_aborted[c][k - 1] && !field_aborted[c][k - 2];
       exact = processed && k < taint_from[c];
-      if (!processed && k >= 2) begin
-        want[0] = {1'b1, 12'd0, 2'b00, want[0][16:0]};
+      if (!processed && source >= 2) begin
+        want[0] = {1'b1, 12'd0, 2'b00, want[0][16], 16'(k)};
         for (int i = 1; i < 5; i++) want[i] = stat_expect[c][i];
       end
 
@@ -1051,7 +1072,7 @@ module dei_tb;
       if (aborted) begin
         deferred[c].push_back(k);
       end else if (!processed) begin
-        stores.check_unwritten(c, k, k > 0 ? report_moment[c][k - 1] : episode_time);
+        stores.check_unwritten(c, k, k > 0 ? report_moment[c][k - 1] : enable_moment[c]);
         deferred[c].push_back(k);
       end else begin
         if (exact) stores.check_frame(c, k, moment);
@@ -1153,6 +1174,9 @@ module dei_tb;
       for (int c = 0; c < 4; c++) begin
         next_field[c] = 0;
         fields_done[c] = 0;
+        last_field[c] = 1 << 30;
+        lane_offset[c] = 0;
+        fields_expected[c] = fields;
         taint_from[c] = 1 << 30;
         abort_field[c] = -1;
         good_lines[c] = 0;
@@ -1182,6 +1206,7 @@ module dei_tb;
       end
       program_registers();
       episode_time = $realtime;
+      for (int c = 0; c < 4; c++) enable_moment[c] = episode_time;
       u_memory.idle_required = 0;
       apb_write(REG_CTRL, {28'd0, enable_mask});
       for (int n = 0; n < 4; n++) if (enable_mask[n]) lane_start(n);
@@ -1190,7 +1215,8 @@ module dei_tb;
     endtask
 
     function bit all_done(input int count);
-      for (int c = 0; c < 4; c++) if (enable_mask[c] && fields_done[c] < count) return 0;
+      for (int c = 0; c < 4; c++)
+        if (enable_mask[c] && fields_done[c] < (count < fields_expected[c] ? count : fields_expected[c])) return 0;
       return 1;
     endfunction
 
@@ -1225,8 +1251,8 @@ module dei_tb;
                          trs_expected[c]));
         if (axi_errors_expected[c] > 0 && axi_errors_seen[c] == 0)
           fail($sformatf("channel %0d AXI error response raised no interrupt", c));
-        if (fields_done[c] != fields)
-          fail($sformatf("channel %0d finished %0d fields of %0d", c, fields_done[c], fields));
+        if (fields_done[c] != fields_expected[c])
+          fail($sformatf("channel %0d finished %0d fields of %0d", c, fields_done[c], fields_expected[c]));
       end
     endtask
 
@@ -1654,6 +1680,99 @@ module dei_tb;
       wait_fields(fields);
       finish_episode();
     endtask
+
+    // Beats of channel c written since the disable in field k, in every plane buffer. The
+    // buffers of field k itself are allowed its writes up to its report, and the frame and
+    // vector buffer of field k - 1 those up to that field's report.
+    task check_disabled_writes(input int c, input int k, input real disabled, input real reported,
+                               input real previous, input bit skip_first, input string moment);
+      int written, planes;
+      real after;
+      for (int plane = 0; plane < 4; plane++) begin
+        planes = plane < 2 ? 4 : 2;
+        for (int b = 0; b < planes; b++) begin
+          if (skip_first && plane < 2 && b == 0) continue;
+          if (b == k % planes) after = reported;
+          else if (plane >= 2) after = disabled > previous ? disabled : previous;
+          else after = disabled;
+          written = stores.buffer_writes(c, plane, b, after);
+          if (written > 0)
+            fail($sformatf("channel %0d disabled in field %0d: %0d beats of %s buffer %0d written %s", c, k, written,
+                           u_memory.plane_name(plane), b, moment));
+        end
+      end
+    endtask
+
+    // The last enabled channel is disabled at a middle line of field k and enabled again at
+    // a middle line of field k + 1, while the other channels run on. Field k must finish and
+    // report in full, field k + 1 must leave no write and no interrupt, and lane field k + 2
+    // becomes field 0.
+    task test_disable();
+      int c, k, lines;
+      real disabled, reported, previous;
+      logic [31:0] stat;
+      c = -1;
+      for (int n = 0; n < 4; n++) if (enable_mask[n] && n != first_lane()) c = n;
+      k = fields - 3;
+      if (c < 0 || k < 2) begin
+        fail("the disable check needs two channels and five fields");
+        return;
+      end
+      lines = lane_field_lines(c, k);
+      if (lines > 8 * height) lines = 8 * height;
+      start_episode();
+
+      // DISABLE IN FIELD K
+      wait_lane_line(c, k, lines / 2);
+      last_field[c] = k;
+      fields_expected[c] = k + 1;
+      disabled = $realtime;
+      apb_write(REG_CTRL, {28'd0, enable_mask & ~(4'd1 << c)});
+      if (lane_field(c) != k || lane_line(c) >= lines - 1)
+        fail($sformatf("channel %0d disable landed at line %0d of lane field %0d, not inside field %0d", c,
+                       lane_line(c), lane_field(c), k));
+      expect_register(REG_CTRL, {28'd0, enable_mask & ~(4'd1 << c)}, "CTRL after the disable");
+      $display("channel %0d disabled at line %0d of field %0d", c, lane_line(c), k);
+
+      // FIELD K + 1 NOT TAKEN
+      // Field k must be reported before the lane reaches the last line of field k + 1, so
+      // that the enable lands before the V = 1 reference that lets field k + 2 start.
+      wait_lane_line(c, k + 1, lines / 2);
+      while (fields_done[c] < k + 1 && lane_field(c) == k + 1 && lane_line(c) < lines - 2) @(posedge apb_clk);
+      if (fields_done[c] < k + 1) begin
+        fail($sformatf("channel %0d field %0d not reported by line %0d of the next lane field", c, k, lane_line(c)));
+        wait_fields(fields);
+        finish_episode();
+        return;
+      end
+      reported = report_moment[c][k];
+      previous = report_moment[c][k - 1];
+      apb_read(channel_register(c, CH_STAT_FIELD), stat);
+      if (stat !== stat_expect[c][5 * k])
+        fail($sformatf("channel %0d STAT_FIELD %h in lane field %0d, expected field %0d's %h", c, stat, k + 1, k,
+                       stat_expect[c][5 * k]));
+      check_disabled_writes(c, k, disabled, reported, previous, 0, "before the enable");
+
+      // ENABLE AGAIN IN FIELD K + 1
+      stores.run_deferred(c, 1 << 30);
+      next_field[c] = 0;
+      last_field[c] = 1 << 30;
+      lane_offset[c] = k + 2;
+      fields_expected[c] = k + 1 + fields - lane_offset[c];
+      taint_from[c] = 1 << 30;
+      for (int j = 0; j < MAX_FIELDS; j++) field_aborted[c][j] = 0;
+      enable_moment[c] = $realtime;
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      if (lane_field(c) != k + 1 || lane_line(c) >= lines - 1)
+        fail($sformatf("channel %0d enable landed at line %0d of lane field %0d, not inside field %0d", c,
+                       lane_line(c), lane_field(c), k + 1));
+      $display("channel %0d field %0d reported at %0.1f ns, enabled again at line %0d of lane field %0d", c, k,
+               reported, lane_line(c), k + 1);
+
+      wait_fields(fields);
+      finish_episode();
+      check_disabled_writes(c, k, disabled, reported, previous, 1, "by the end");
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -1691,6 +1810,8 @@ module dei_tb;
     for (int c = 0; c < 4; c++) begin
       next_field[c] = 0;
       fields_done[c] = 0;
+      last_field[c] = 1 << 30;
+      lane_offset[c] = 0;
       deferred[c].delete();
     end
 
@@ -1745,7 +1866,8 @@ module dei_tb;
       "core_reset_axi": sequences.test_core_reset_axi();
       "penalties":      sequences.test_axi_errors();
       "lane_errors":    sequences.test_lane_errors();
-      "psf_mixed", "full_height", "residues", "edges": sequences.test_plain();
+      "psf_mixed":      sequences.test_disable();
+      "full_height", "residues", "edges": sequences.test_plain();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d frames and %0d field stores compared", frames_checked, stores_checked);
