@@ -160,15 +160,14 @@ module dei_chan_engine #(
   logic         cur_fill_grant;
 
   logic [12:0]  pass_block;
-  logic [2:0]   pass_number;
   logic         pass_active;
-  logic [4:0]   pass_words;
   logic [12:0]  blocks_done;
   logic [12:0]  prev_released;
   logic [12:0]  yc_read_blocks;
   logic [12:0]  yc_read_block;
   logic         yc_read_busy;
-  logic [5:0]   yc_read_next;
+  logic [3:0]   yc_read_row;
+  logic [3:0]   yc_fill_row;
 
   dei_window_fetch u_fetch (
     .clk            (clk),
@@ -185,19 +184,17 @@ module dei_chan_engine #(
     .buffer_back    (buffer_back),
     .fenced_rows    (fenced_rows),
     .pass_block     (pass_block),
-    .pass_number    (pass_number),
-    .pass_active    (pass_active),
-    .pass_words     (pass_words),
     .blocks_done    (blocks_done),
     .prev_released  (prev_released),
     .yc_read_blocks (yc_read_blocks),
     .yc_read_block  (yc_read_block),
     .yc_read_busy   (yc_read_busy),
-    .yc_read_next   (yc_read_next),
+    .yc_read_row    (yc_read_row),
     .strips_ready   (strips_ready),
     .luma_block     (luma_block),
     .luma_count     (luma_count),
     .yc_blocks      (yc_blocks),
+    .yc_fill_row    (yc_fill_row),
     .idle           (fetch_idle),
     .side_valid     (fetch_side_valid),
     .side_kind      (fetch_side_kind),
@@ -227,6 +224,7 @@ module dei_chan_engine #(
 
   // PASS CONTROL
   logic              block_start;
+  logic              decision_held;
   logic [2:0]        cand_index;
   logic              cand_ready;
   logic signed [7:0] cand_vx;
@@ -245,6 +243,7 @@ module dei_chan_engine #(
   logic [1:0]        array_step;
   logic              array_first;
   logic              array_last;
+  logic              array_second;
   logic [2:0]        array_shift;
   logic [63:0]       array_prev;
   logic [63:0]       array_back;
@@ -267,6 +266,7 @@ module dei_chan_engine #(
     .strips_ready  (strips_ready),
     .luma_block    (luma_block),
     .luma_count    (luma_count),
+    .decision_held (decision_held),
     .block_start   (block_start),
     .cand_index    (cand_index),
     .cand_ready    (cand_ready),
@@ -280,9 +280,7 @@ module dei_chan_engine #(
     .req_cur_addr  (pass_cur_addr),
     .issue         (pass_go),
     .pass_block    (pass_block),
-    .pass_number   (pass_number),
     .pass_active   (pass_active),
-    .pass_words    (pass_words),
     .blocks_done   (blocks_done),
     .slot_longest  (slot_longest),
     .prev_rdata    (prev_rdata),
@@ -292,6 +290,7 @@ module dei_chan_engine #(
     .array_step    (array_step),
     .array_first   (array_first),
     .array_last    (array_last),
+    .array_second  (array_second),
     .array_shift   (array_shift),
     .array_prev    (array_prev),
     .array_back    (array_back),
@@ -316,6 +315,7 @@ module dei_chan_engine #(
     .in_step   (array_step),
     .in_first  (array_first),
     .in_last   (array_last),
+    .in_second (array_second),
     .in_shift  (array_shift),
     .in_ref    (array_prev),
     .in_cur    (array_cur),
@@ -333,6 +333,7 @@ module dei_chan_engine #(
     .in_step   (array_step),
     .in_first  (array_first),
     .in_last   (array_last),
+    .in_second (array_second),
     .in_shift  (array_shift),
     .in_ref    (array_back),
     .in_cur    (array_cur),
@@ -543,6 +544,7 @@ module dei_chan_engine #(
   logic [5:0]   interp_cur_addr;
   logic         interp_cur_grant;
   logic         interp_idle;
+  logic         interp_held;
 
   dei_interpolator u_interp (
     .clk            (clk),
@@ -558,6 +560,7 @@ module dei_chan_engine #(
     .decided_row    (decided_row),
     .decided_col    (decided_col),
     .yc_blocks      (yc_blocks),
+    .yc_fill_row    (yc_fill_row),
     .prev_req       (interp_prev_req),
     .prev_addr      (interp_prev_addr),
     .prev_grant     (interp_prev_grant),
@@ -570,8 +573,9 @@ module dei_chan_engine #(
     .yc_read_blocks (yc_read_blocks),
     .yc_read_block  (yc_read_block),
     .yc_read_busy   (yc_read_busy),
-    .yc_read_next   (yc_read_next),
+    .yc_read_row    (yc_read_row),
     .blocks_written (blocks_written),
+    .held           (interp_held),
     .idle           (interp_idle),
     .ew_valid       (ew_valid),
     .ew_first       (ew_first),
@@ -582,14 +586,20 @@ module dei_chan_engine #(
     .ew_ready       (ew_ready)
   );
 
+  // The last pass group of a block waits while its decision would find no
+  // room, in the interpolator or for the vector write during a long stall.
+  assign decision_held = interp_held || vwrite_valid;
+
   // SRAM ARBITRATION
   // Window bank fills always go first and stall the passes. A two-back or
   // current-block access of another unit takes a free pass cycle, or any
-  // cycle once it has waited, so the passes cannot starve it.
+  // cycle once it has waited two, so the passes cannot starve it. Two cycles
+  // reach the free step of a pass line, and a two-back fill that waits
+  // longer holds up the parked beats behind it.
   logic       fill_active;
   logic       pass_prev_free;
   logic       cur_other;
-  logic [2:0] back_wait;
+  logic [1:0] back_wait;
   logic [1:0] cur_wait;
   logic       back_urgent;
   logic       cur_urgent;
@@ -598,8 +608,8 @@ module dei_chan_engine #(
   assign interp_prev_grant = interp_prev_req && !fill_active;
   assign pass_prev_free    = !fill_active && !interp_prev_req;
   assign cur_other         = cur_fill || interp_cur_req;
-  assign back_urgent       = back_wait == 3'd4;
-  assign cur_urgent        = cur_wait == 2'd1;
+  assign back_urgent       = back_wait == 2'd2;
+  assign cur_urgent        = cur_wait == 2'd2;
   assign pass_go           = pass_req && pass_prev_free
                           && !(back_fill && back_urgent)
                           && !(pass_cur && cur_other && cur_urgent);
@@ -615,7 +625,7 @@ module dei_chan_engine #(
       if (!back_fill || back_fill_grant) begin
         back_wait <= '0;
       end else if (!back_urgent) begin
-        back_wait <= back_wait + 3'd1;
+        back_wait <= back_wait + 2'd1;
       end
       if (!cur_other || cur_fill_grant || interp_cur_grant) begin
         cur_wait <= '0;
@@ -684,32 +694,35 @@ module dei_chan_engine #(
     .rdata  (cur_rdata)
   );
 
-  // Each Y/C word of a block is written only after the interpolation of the
-  // block before has made its last read of the word it replaces.
+  // Every read of the current-block SRAM finds the word of its own block.
+  // A Y/C word is tagged with block and row when it is written, a luma word
+  // with its block, and the tags are checked at each read.
 `ifndef SYNTHESIS
-  logic [44:0] yc_replaced;
-  logic        yc_busy_before;
+  logic [16:0] yc_holds [30];
+  logic [12:0] luma_holds [32];
+  logic [4:0]  check_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      yc_replaced    <= '0;
-      yc_busy_before <= 1'b0;
-    end else begin
-      yc_busy_before <= yc_read_busy;
-      if (yc_read_busy && !yc_busy_before) begin
-        yc_replaced <= '0;
-      end else if (cur_fill_grant && cur_fill_addr >= 6'd16) begin
-        yc_replaced[cur_fill_addr - 6'd16] <= 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (cur_fill_grant && cur_fill_addr >= 6'd32) begin
+      yc_holds[5'(cur_fill_addr - 6'd32)] <= {u_fetch.cur_block, u_fetch.yc_row};
+    end
+    if (cur_fill_grant && cur_fill_addr < 6'd32) begin
+      luma_holds[cur_fill_addr[4:0]] <= u_fetch.cur_block;
     end
   end
 
+  assign check_addr = 5'(interp_cur_addr - 6'd32);
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    interp_cur_grant && yc_busy_before |-> !yc_replaced[interp_cur_addr - 6'd16])
-    else $error("current Y/C word %0d replaced before its last read", interp_cur_addr - 6'd16);
+    interp_cur_grant |-> yc_holds[check_addr] == {u_interp.block, u_interp.cur_row})
+    else $error("current Y/C word %0d replaced before its last read", check_addr);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pass_go && pass_cur |-> luma_holds[pass_cur_addr[4:0]] == u_pass.pass_block)
+    else $error("current luma word %0d replaced before its last read", pass_cur_addr);
 
   cover property (@(posedge clk) disable iff (!rst_n)
-    cur_fill_grant && cur_fill_addr >= 6'd16 && yc_read_busy);
+    cur_fill_grant && cur_fill_addr >= 6'd32 && yc_read_busy);
 `endif
 
   // SIDE MESSAGES

@@ -287,7 +287,7 @@ module dei_chan_transport (
   );
 
   dei_chan_beat_fifo #(
-    .DEPTH (2),
+    .DEPTH (5),
     .WIDTH (258)
   ) u_parked_buffer (
     .clk        (core_clk),

@@ -17,6 +17,7 @@ module dei_interpolator (
   input  logic [6:0]   decided_row,
   input  logic [6:0]   decided_col,
   input  logic [12:0]  yc_blocks,
+  input  logic [3:0]   yc_fill_row,
 
   // WINDOW BANKS
   output logic         prev_req,
@@ -35,8 +36,9 @@ module dei_interpolator (
   output logic [12:0]  yc_read_blocks,
   output logic [12:0]  yc_read_block,
   output logic         yc_read_busy,
-  output logic [5:0]   yc_read_next,
+  output logic [3:0]   yc_read_row,
   output logic [12:0]  blocks_written,
+  output logic         held,
   output logic         idle,
 
   // FRAME WRITE BEATS
@@ -108,7 +110,7 @@ module dei_interpolator (
     end
   end
 
-  assign start_ok = state == IDLE && pending && !stop && yc_blocks > block_next && frames_empty && !push_busy;
+  assign start_ok = state == IDLE && pending && !stop && frames_empty && !push_busy;
 
   // Ring position of the first read pixel
   logic [12:0] block_next;
@@ -137,21 +139,20 @@ module dei_interpolator (
 
   // READ SEQUENCE
   // Line pair 0 first reads the current row above; every pair reads the
-  // row below (five words) and the previous-field line (two reads).
-  logic signed [10:0] y_origin;
+  // row below (five words) and the previous-field line (two reads). The
+  // row and its ring slot are registered, worked out a cycle ahead below.
   logic [3:0]         cur_row;
-  logic [3:0]         read_row;
+  logic [2:0]         ring_slot;
+  logic               row_ready;
   logic signed [10:0] prev_line;
   logic [3:0]         prev_row;
   logic               read_is_prev;
   logic [2:0]         read_word;
   logic [3:0]         reads_needed;
 
-  assign y_origin     = $signed({1'b0, row, 3'd0}) - $signed({10'd0, parity});
   assign reads_needed = (line == 4'd8) ? 4'd5 : 4'd7;
   assign read_is_prev = line != 4'd8 && read_count >= 4'd5;
   assign read_word    = 3'(read_count);
-  assign read_row     = (line == 4'd8) ? 4'd0 : line + 4'd1;
   assign prev_line    = $signed({1'b0, row, 3'd0}) + $signed({7'd0, line}) + 11'(use_vy);
 
   function automatic logic [9:0] clamp_line(input logic signed [10:0] field_line, input logic [9:0] bottom);
@@ -164,17 +165,14 @@ module dei_interpolator (
     end
   endfunction
 
-  assign cur_row  = 4'(clamp_line(y_origin + 11'(read_row), last_line) - 10'(y_origin));
   assign prev_row = 4'(clamp_line(prev_line, last_line) - {row, 3'd0} + 10'd1);
 
-  logic [5:0] yc_word;
   logic [6:0] prev_word_base;
 
-  assign yc_word        = 6'(cur_row * 4'd5) + 6'(read_word);
   assign prev_word_base = ring_word + ((read_count == 4'd6) ? 7'd4 : 7'd0);
 
-  assign cur_req  = state == READ && read_count < reads_needed && !read_is_prev;
-  assign cur_addr = 6'd16 + yc_word;
+  assign cur_req  = state == READ && read_count < reads_needed && !read_is_prev && row_ready;
+  assign cur_addr = 6'd32 + 6'(ring_slot * 3'd5) + 6'(read_word);
   assign prev_req = state == READ && read_count < reads_needed && read_is_prev;
 
   always_comb begin
@@ -318,6 +316,43 @@ module dei_interpolator (
 
   assign pair_load = state == MEDIAN && !push_busy;
 
+  // CURRENT ROW
+  // The row to read follows from the line, block row and block of the next
+  // cycle. Row r of block b sits in ring slot (3 (b mod 2) + r) mod 6, at
+  // word 32 + 5 slot. A row is read only once the fetch has written all of
+  // it. The flag is a cycle late, which is safe because a written row stays
+  // until the interpolator has read past it.
+  logic               line_to_zero;
+  logic [3:0]         line_next;
+  logic [6:0]         row_next;
+  logic [12:0]        block_use;
+  logic signed [10:0] origin_next;
+  logic [3:0]         read_row_next;
+  logic [3:0]         cur_row_next;
+  logic [3:0]         ring_sum;
+
+  assign line_to_zero  = state == READ && capture_valid[1] && captures + 3'd1 == 3'(reads_needed) && line == 4'd8;
+  assign line_next     = start_ok ? 4'd8 : line_to_zero ? 4'd0 : pair_load ? line + 4'd1 : line;
+  assign row_next      = start_ok ? pending_row : row;
+  assign block_use     = start_ok ? block_next : block;
+  assign origin_next   = $signed({1'b0, row_next, 3'd0}) - $signed({10'd0, parity});
+  assign read_row_next = (line_next == 4'd8) ? 4'd0 : line_next + 4'd1;
+  assign cur_row_next  = 4'(clamp_line(origin_next + 11'(read_row_next), last_line) - 10'(origin_next));
+  assign ring_sum      = (block_use[0] ? 4'd3 : 4'd0) + cur_row_next;
+
+  always_ff @(posedge clk) begin
+    cur_row   <= cur_row_next;
+    ring_slot <= 3'((ring_sum >= 4'd6) ? ring_sum - 4'd6 : ring_sum);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_ready <= 1'b0;
+    end else begin
+      row_ready <= yc_blocks > block_use || (yc_blocks == block_use && yc_fill_row > cur_row_next);
+    end
+  end
+
   always_comb begin
     for (int x = 0; x < 16; x++) begin
       logic [9:0] luma;
@@ -368,6 +403,7 @@ module dei_interpolator (
   assign frame_pop = ew_valid && ew_ready;
   assign frames_empty = frame_count == 5'd0 && !beat_second;
   assign idle         = state == IDLE && !pending && frames_empty && !push_busy;
+  assign held         = pending;
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -380,7 +416,7 @@ module dei_interpolator (
       yc_read_blocks <= '0;
       yc_read_block  <= '0;
       yc_read_busy   <= 1'b0;
-      yc_read_next   <= '0;
+      yc_read_row    <= '0;
       blocks_written <= '0;
       frame_write    <= '0;
       frame_read     <= '0;
@@ -399,7 +435,7 @@ module dei_interpolator (
       yc_read_blocks <= '0;
       yc_read_block  <= '0;
       yc_read_busy   <= 1'b0;
-      yc_read_next   <= '0;
+      yc_read_row    <= '0;
       blocks_written <= '0;
       frame_write    <= '0;
       frame_read     <= '0;
@@ -441,7 +477,7 @@ module dei_interpolator (
       if (read_issued) begin
         read_count <= read_count + 4'd1;
         if (cur_req) begin
-          yc_read_next <= 6'(cur_row * 4'd5);
+          yc_read_row <= cur_row;
           if (line == 4'd7 && read_count == 4'd4) begin
             yc_read_busy   <= 1'b0;
             yc_read_blocks <= yc_read_blocks + 13'd1;
@@ -458,7 +494,7 @@ module dei_interpolator (
             captures      <= '0;
             yc_read_block <= block_next;
             yc_read_busy  <= 1'b1;
-            yc_read_next  <= '0;
+            yc_read_row   <= '0;
             if ((start_vx & 8'shFE) >= -8'sd64) begin
               prev_released <= block_next + 13'd1;
             end
@@ -530,7 +566,7 @@ module dei_interpolator (
       line         <= 4'd8;
       burst_base   <= 28'(pending_col) * 28'd43520 + 28'(pending_row) * 28'd640;
     end
-    if (state == READ && capture_valid[1] && captures + 3'd1 == 3'(reads_needed) && line == 4'd8) begin
+    if (line_to_zero) begin
       line <= '0;
     end
     if (pair_load) begin

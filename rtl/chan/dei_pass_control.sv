@@ -18,6 +18,7 @@ module dei_pass_control #(
   input  logic [13:0]        strips_ready,
   input  logic [12:0]        luma_block,
   input  logic [4:0]         luma_count,
+  input  logic               decision_held,
 
   // CANDIDATES
   output logic               block_start,
@@ -37,9 +38,7 @@ module dei_pass_control #(
 
   // PROGRESS
   output logic [12:0]        pass_block,
-  output logic [2:0]         pass_number,
   output logic               pass_active,
-  output logic [4:0]         pass_words,
   output logic [12:0]        blocks_done,
   output logic [15:0]        slot_longest,
 
@@ -53,6 +52,7 @@ module dei_pass_control #(
   output logic [1:0]         array_step,
   output logic               array_first,
   output logic               array_last,
+  output logic               array_second,
   output logic [2:0]         array_shift,
   output logic [63:0]        array_prev,
   output logic [63:0]        array_back,
@@ -78,24 +78,62 @@ module dei_pass_control #(
   assign strips_needed = 14'(row_base) + 14'(col_reach) + 14'd1;
   assign block_go      = field_run && !stop && !pass_active && blocks_done < block_total && strips_ready >= strips_needed;
 
+  // PASS GROUPS
+  // The passes of a block run as the groups {0}, {1, 2}, {3, 4}, {5} and
+  // {6, 7}. A pair steps through each line twice, first pass then second,
+  // and the second pass compares the current words that the first one read,
+  // so a pair reads the current block only once. Pass 0 runs alone because
+  // the left candidate is decided only during it, which leaves one more
+  // pass to run alone.
+  logic [2:0]        group;
+  logic              group_pair;
+  logic              group_last;
+  logic [2:0]        group_next;
+
+  assign group_pair = group == 3'd1 || group == 3'd3 || group == 3'd6;
+  assign group_last = group == 3'd6;
+
+  always_comb begin
+    case (group)
+      3'd0:    group_next = 3'd1;
+      3'd1:    group_next = 3'd3;
+      3'd3:    group_next = 3'd5;
+      default: group_next = 3'd6;
+    endcase
+  end
+
   // PASS STATE
+  // The registers of the pass in step feed the addressing. Those of the
+  // other pass of a pair wait in a second set, and the two sets swap at the
+  // end of each half line.
   logic              pass_loaded;
+  logic              other_loaded;
+  logic              half;
   logic [2:0]        line;
   logic [1:0]        step;
+  logic [2:0]        pass_number;
   logic signed [1:0] pass_vy;
   logic [11:0]       pass_penalty;
   logic [2:0]        pass_shift;
   logic signed [7:0] pass_start;
   logic signed [11:0] pass_origin;
   logic [N-1:0]      pass_mask;
+  logic [2:0]        other_number;
+  logic signed [1:0] other_vy;
+  logic [11:0]       other_penalty;
+  logic [2:0]        other_shift;
+  logic signed [7:0] other_start;
+  logic signed [11:0] other_origin;
+  logic [N-1:0]      other_mask;
   logic              gen;
   logic              gen_last;
+  logic              swap;
   logic              req_free;
   logic              cur_ready;
   logic [2:0]        cur_last_row;
   logic [2:0]        cur_line;
-  logic              req_release;        // request holds the last read of a luma word
   logic              load;
+  logic              load_other;
 
   // Candidate to position group: m = vx mod 8, g = vx - m, s = g + min(m, 9 - N)
   logic [2:0]        cand_m;
@@ -115,68 +153,97 @@ module dei_pass_control #(
     end
   end
 
-  assign cand_index  = pass_loaded ? pass_number + 3'd1 : pass_number;
+  always_comb begin
+    if (!pass_loaded) begin
+      cand_index = group;
+    end else if (group_pair && !other_loaded) begin
+      cand_index = group + 3'd1;
+    end else begin
+      cand_index = group_next;
+    end
+  end
+
+  // The first block of a row starts once all its luma has been written.
+  // That strip is read only after the row's fence, so the passes would
+  // otherwise stall on each of its beats. Within a row a block starts on
+  // its first luma words, and the rest of them arrives behind its reads.
+  logic [4:0] luma_needed;
+
+  assign luma_needed = (block_col == 7'd0 && group == 3'd0 && line == 3'd0 && step == 2'd0) ? {4'(cur_last_row) + 4'd1, 1'b0}
+                                                                      : 5'({cur_line, step[0]}) + 5'd1;
+
+  // A pair waits for its second candidate before the first swap. The last
+  // group waits while the decision of the block could not be taken.
   assign req_free    = !req_valid || issue;
-  assign cur_ready   = step == 2'd2 || luma_block > pass_block || (luma_block == pass_block && 5'({cur_line, step[0]}) < luma_count);
-  assign gen         = pass_loaded && req_free && cur_ready;
-  assign gen_last    = gen && line == 3'd7 && step == 2'd2;
-  assign load        = pass_active && cand_ready && (!pass_loaded || (gen_last && pass_number != 3'd7));
+  assign cur_ready   = half || step == 2'd2 || luma_block > pass_block || (luma_block == pass_block && luma_needed <= luma_count);
+  assign gen         = pass_loaded && req_free && cur_ready && !(group_pair && !half && step == 2'd2 && !other_loaded);
+  assign swap        = gen && step == 2'd2 && group_pair;
+  assign gen_last    = gen && line == 3'd7 && step == 2'd2 && (!group_pair || half);
+  assign load        = pass_active && cand_ready && (!pass_loaded || (gen_last && !group_last))
+                    && !(cand_index == 3'd6 && decision_held);
+  assign load_other  = pass_active && pass_loaded && group_pair && !other_loaded && cand_ready;
   assign block_start = block_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_active <= 1'b0;
-      pass_loaded <= 1'b0;
-      pass_number <= '0;
-      pass_block  <= '0;
-      blocks_done <= '0;
-      block_row   <= '0;
-      block_col   <= '0;
-      block_slot  <= '0;
-      row_base    <= '0;
-      line        <= '0;
-      step        <= '0;
-      pass_words  <= '0;
+      pass_active  <= 1'b0;
+      pass_loaded  <= 1'b0;
+      other_loaded <= 1'b0;
+      group        <= '0;
+      half         <= 1'b0;
+      pass_block   <= '0;
+      blocks_done  <= '0;
+      block_row    <= '0;
+      block_col    <= '0;
+      block_slot   <= '0;
+      row_base     <= '0;
+      line         <= '0;
+      step         <= '0;
     end else if (field_start) begin
-      pass_active <= 1'b0;
-      pass_loaded <= 1'b0;
-      pass_number <= '0;
-      pass_block  <= '0;
-      blocks_done <= '0;
-      block_row   <= '0;
-      block_col   <= '0;
-      block_slot  <= '0;
-      row_base    <= '0;
-      line        <= '0;
-      step        <= '0;
-      pass_words  <= '0;
+      pass_active  <= 1'b0;
+      pass_loaded  <= 1'b0;
+      other_loaded <= 1'b0;
+      group        <= '0;
+      half         <= 1'b0;
+      pass_block   <= '0;
+      blocks_done  <= '0;
+      block_row    <= '0;
+      block_col    <= '0;
+      block_slot   <= '0;
+      row_base     <= '0;
+      line         <= '0;
+      step         <= '0;
     end else if (stop) begin
-      pass_active <= 1'b0;
-      pass_loaded <= 1'b0;
+      pass_active  <= 1'b0;
+      pass_loaded  <= 1'b0;
+      other_loaded <= 1'b0;
+      half         <= 1'b0;
     end else begin
       if (block_go) begin
         pass_active <= 1'b1;
-        pass_number <= '0;
+        group       <= '0;
       end
-      // A word is released to the next block's fill only once its last read
-      // has left the request register, because a fill may take the SRAM
-      // while the pass request waits.
-      if (issue && req_release) begin
-        pass_words <= pass_words + 5'd1;
+      if (load_other) begin
+        other_loaded <= 1'b1;
       end
       if (gen) begin
         if (step == 2'd2) begin
           step <= '0;
-          line <= line + 3'd1;
+          if (group_pair && !half) begin
+            half <= 1'b1;
+          end else begin
+            half <= 1'b0;
+            line <= line + 3'd1;
+          end
         end else begin
           step <= step + 2'd1;
         end
       end
       if (gen_last) begin
-        pass_loaded <= 1'b0;
-        pass_words  <= '0;
-        pass_number <= pass_number + 3'd1;
-        if (pass_number == 3'd7) begin
+        pass_loaded  <= 1'b0;
+        other_loaded <= 1'b0;
+        group        <= group_next;
+        if (group_last) begin
           pass_active <= 1'b0;
           blocks_done <= blocks_done + 13'd1;
           pass_block  <= pass_block + 13'd1;
@@ -192,21 +259,47 @@ module dei_pass_control #(
       end
       if (load) begin
         pass_loaded <= 1'b1;
+        half        <= 1'b0;
         line        <= '0;
         step        <= '0;
-        pass_words  <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
+      pass_number  <= cand_index;
       pass_vy      <= cand_vy;
       pass_penalty <= cand_penalty;
       pass_shift   <= cand_shift;
       pass_start   <= cand_start;
       pass_origin  <= $signed({1'b0, block_col, 4'd0}) + 12'(cand_group);
       pass_mask    <= cand_mask;
+    end else if (swap) begin
+      pass_number  <= other_number;
+      pass_vy      <= other_vy;
+      pass_penalty <= other_penalty;
+      pass_shift   <= other_shift;
+      pass_start   <= other_start;
+      pass_origin  <= other_origin;
+      pass_mask    <= other_mask;
+    end
+    if (load_other) begin
+      other_number  <= cand_index;
+      other_vy      <= cand_vy;
+      other_penalty <= cand_penalty;
+      other_shift   <= cand_shift;
+      other_start   <= cand_start;
+      other_origin  <= $signed({1'b0, block_col, 4'd0}) + 12'(cand_group);
+      other_mask    <= cand_mask;
+    end else if (swap) begin
+      other_number  <= pass_number;
+      other_vy      <= pass_vy;
+      other_penalty <= pass_penalty;
+      other_shift   <= pass_shift;
+      other_start   <= pass_start;
+      other_origin  <= pass_origin;
+      other_mask    <= pass_mask;
     end
   end
 
@@ -305,6 +398,7 @@ module dei_pass_control #(
   end
 
   logic [1:0] req_step;
+  logic       req_second;
   logic       req_first;
   logic       req_last;
   logic [2:0] req_shift;
@@ -318,8 +412,8 @@ module dei_pass_control #(
         req_prev_addr[8*bank +: 8] <= 8'(row_prev * 5'd20) + 8'((bank_word + 7'(2'(2'(bank) - bank_word[1:0]))) >> 2);
       end
       req_back_addr <= 8'(row_back * 5'd24) + 8'(ring_word);
-      req_cur       <= step != 2'd2;
-      req_cur_addr  <= {2'd0, cur_line, step[0]};
+      req_cur       <= !half && step != 2'd2;
+      req_cur_addr  <= {1'b0, pass_block[0], cur_line, step[0]};
       req_step      <= step;
       req_first     <= line == 3'd0 && step == 2'd0;
       req_last      <= line == 3'd7 && step == 2'd2;
@@ -327,13 +421,14 @@ module dei_pass_control #(
       req_rotate    <= bank_word[1:0];
       req_select    <= bank_select;
       req_edge      <= word_edge;
-      req_release   <= step != 2'd2 && (line < cur_last_row || line == 3'd7);
+      req_second    <= half;
     end
   end
 
   // READ LATENCY
   logic       read_valid [2];
   logic [1:0] read_step [2];
+  logic       read_second [2];
   logic       read_first [2];
   logic       read_last [2];
   logic [2:0] read_shift [2];
@@ -355,6 +450,7 @@ module dei_pass_control #(
 
   always_ff @(posedge clk) begin
     read_step[0]   <= req_step;
+    read_second[0] <= req_second;
     read_first[0]  <= req_first;
     read_last[0]   <= req_last;
     read_shift[0]  <= req_shift;
@@ -362,6 +458,7 @@ module dei_pass_control #(
     read_select[0] <= req_select;
     read_edge[0]   <= req_edge;
     read_step[1]   <= read_step[0];
+    read_second[1] <= read_second[0];
     read_first[1]  <= read_first[0];
     read_last[1]   <= read_last[0];
     read_shift[1]  <= read_shift[0];
@@ -403,13 +500,14 @@ module dei_pass_control #(
 
   always_ff @(posedge clk) begin
     if (read_valid[1]) begin
-      array_step  <= read_step[1];
-      array_first <= read_first[1];
-      array_last  <= read_last[1];
-      array_shift <= read_shift[1];
-      array_prev  <= prev_word;
-      array_back  <= back_word;
-      array_cur   <= cur_rdata;
+      array_step   <= read_step[1];
+      array_second <= read_second[1];
+      array_first  <= read_first[1];
+      array_last   <= read_last[1];
+      array_shift  <= read_shift[1];
+      array_prev   <= prev_word;
+      array_back   <= back_word;
+      array_cur    <= cur_rdata;
     end
   end
 

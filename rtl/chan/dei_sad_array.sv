@@ -10,6 +10,7 @@ module dei_sad_array #(
   input  logic            in_first,   // line 0, word 0
   input  logic            in_last,    // line 7, word 2
   input  logic [2:0]      in_shift,   // offset of position 0 in the line group
+  input  logic            in_second,  // second pass of a pair
   input  logic [63:0]     in_ref,
   input  logic [63:0]     in_cur,
   output logic            out_valid,
@@ -26,12 +27,15 @@ module dei_sad_array #(
   logic s1_valid;
   logic s1_clear;
   logic s1_done;
+  logic s1_bank;
   logic s2_valid;
   logic s2_clear;
   logic s2_done;
+  logic s2_bank;
   logic s3_valid;
   logic s3_clear;
   logic s3_done;
+  logic s3_bank;
 
   assign launch       = in_valid && (in_step != 2'd0);
   assign launch_clear = in_step == 2'd1 && clear_pending;
@@ -84,6 +88,8 @@ module dei_sad_array #(
   );
 
   // HELD WORDS
+  // The second pass of a pair compares the same current line, so it keeps
+  // the words that the first one read.
   logic [63:0] ref_a;
   logic [63:0] ref_b;
   logic [63:0] cur_a;
@@ -92,11 +98,15 @@ module dei_sad_array #(
   always_ff @(posedge datapath_clk) begin
     if (in_valid && in_step == 2'd0) begin
       ref_a <= in_ref;
-      cur_a <= in_cur;
+      if (!in_second) begin
+        cur_a <= in_cur;
+      end
     end
     if (in_valid && in_step == 2'd1) begin
       ref_b <= in_ref;
-      cur_b <= in_cur;
+      if (!in_second) begin
+        cur_b <= in_cur;
+      end
     end
   end
 
@@ -126,6 +136,7 @@ module dei_sad_array #(
       for (int t = 0; t < 8; t++) begin
         s1_cur[t] <= pair_cur[8*t +: 8];
       end
+      s1_bank <= in_second;
     end
   end
 
@@ -134,6 +145,7 @@ module dei_sad_array #(
 
   always_ff @(posedge datapath_clk) begin
     if (s1_valid) begin
+      s2_bank <= s1_bank;
       for (int q = 0; q < N; q++) begin
         for (int t = 0; t < 8; t++) begin
           if (s1_cur[t] >= s1_ref[q + t]) begin
@@ -152,6 +164,7 @@ module dei_sad_array #(
 
   always_ff @(posedge datapath_clk) begin
     if (s2_valid) begin
+      s3_bank <= s2_bank;
       for (int q = 0; q < N; q++) begin
         s3_low[q]  <= 10'(s2_diff[q][0]) + 10'(s2_diff[q][1]) + 10'(s2_diff[q][2]) + 10'(s2_diff[q][3]);
         s3_high[q] <= 10'(s2_diff[q][4]) + 10'(s2_diff[q][5]) + 10'(s2_diff[q][6]) + 10'(s2_diff[q][7]);
@@ -160,19 +173,20 @@ module dei_sad_array #(
   end
 
   // STAGE 4: ACCUMULATE
-  logic [14:0] accumulator [N];
+  // One accumulator set for each pass of a pair
+  logic [14:0] accumulator [2][N];
   logic [14:0] accumulator_next [N];
 
   always_comb begin
     for (int q = 0; q < N; q++) begin
-      accumulator_next[q] = (s3_clear ? 15'd0 : accumulator[q]) + 15'(s3_low[q]) + 15'(s3_high[q]);
+      accumulator_next[q] = (s3_clear ? 15'd0 : accumulator[s3_bank][q]) + 15'(s3_low[q]) + 15'(s3_high[q]);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     if (s3_valid) begin
       for (int q = 0; q < N; q++) begin
-        accumulator[q] <= accumulator_next[q];
+        accumulator[s3_bank][q] <= accumulator_next[q];
       end
     end
     if (s3_valid && s3_done) begin

@@ -18,21 +18,19 @@ module dei_window_fetch (
 
   // PASS AND INTERPOLATION PROGRESS
   input  logic [12:0]  pass_block,
-  input  logic [2:0]   pass_number,
-  input  logic         pass_active,
-  input  logic [4:0]   pass_words,
   input  logic [12:0]  blocks_done,
   input  logic [12:0]  prev_released,
   input  logic [12:0]  yc_read_blocks,
   input  logic [12:0]  yc_read_block,
   input  logic         yc_read_busy,
-  input  logic [5:0]   yc_read_next,
+  input  logic [3:0]   yc_read_row,
 
   // FETCH PROGRESS
   output logic [13:0]  strips_ready,
   output logic [12:0]  luma_block,
   output logic [4:0]   luma_count,
   output logic [12:0]  yc_blocks,
+  output logic [3:0]   yc_fill_row,
   output logic         idle,
 
   // SIDE MESSAGES
@@ -104,9 +102,10 @@ module dei_window_fetch (
                       && pv_free == 4'd8;
 
   // PARKED READS
-  // Order per block f: two-back strip f + 6, Y/C of f, luma of f + 1. This
-  // is the order in which their beats can be written, so a parked beat
-  // rarely waits at the head and the two pulls in flight keep moving.
+  // Order per block f: two-back strip f + 6, luma of f + 1, Y/C of f. The
+  // luma of the next block then never queues behind a Y/C strip that waits
+  // for the interpolation. At the end of a row the Y/C goes first, because
+  // the luma of the next row waits for its fence and would hold it back.
   typedef enum logic [2:0] {
     ITEM_INIT_BACK,
     ITEM_INIT_LUMA,
@@ -127,8 +126,11 @@ module dei_window_fetch (
   logic [6:0]  item_col_next;
   logic [6:0]  budget;
 
-  assign item_col_next = (item_col == width - 7'd1) ? 7'd0 : item_col + 7'd1;
-  assign item_row_next = (item_col == width - 7'd1) ? item_row + 7'd1 : item_row;
+  logic        row_end;
+
+  assign row_end       = item_col == width - 7'd1;
+  assign item_col_next = row_end ? 7'd0 : item_col + 7'd1;
+  assign item_row_next = row_end ? item_row + 7'd1 : item_row;
 
   logic [9:0]  park_first;
   logic [4:0]  park_lines;
@@ -155,9 +157,9 @@ module dei_window_fetch (
   assign yc_bottom = {item_row, 3'd0} + (parity ? 10'd7 : 10'd8);
   assign yc_last   = (yc_bottom > last_line) ? last_line : yc_bottom;
 
-  // Line counts of the Y/C item and of the luma item behind it. The item
-  // row settles at least a cycle ahead of either read, so both counts are
-  // registered to keep the clamp off the read budget path.
+  // Line counts of the Y/C and luma items. The item row settles at least a
+  // cycle ahead of either read, so both counts are registered to keep the
+  // clamp off the read budget path.
   always_ff @(posedge clk) begin
     yc_lines   <= 5'(yc_last - yc_first + 10'd1);
     luma_lines <= ({item_row_next, 3'd0} + 10'd7 > last_line) ? 4'(last_line - {item_row_next, 3'd0} + 10'd1) : 4'd8;
@@ -228,6 +230,11 @@ module dei_window_fetch (
   // Descriptors of parked reads, in issue order
   localparam int DEPTH = 4;
 
+  // Pulls in flight cover the round trip to the top, which is near 20 cycles
+  // for chan3 and longer while the top is busy. A beat holds its entry of
+  // the transport's buffer until its last qword is written.
+  localparam int PARKED_DEPTH = 5;
+
   logic [1:0]  desc_stream    [DEPTH];
   logic [4:0]  desc_beats     [DEPTH];
   logic [1:0]  desc_skip      [DEPTH];
@@ -242,7 +249,7 @@ module dei_window_fetch (
   logic [2:0]  desc_unpulled;
   logic [4:0]  pulled_beats;
   logic [4:0]  taken_beats;
-  logic [1:0]  pulls_open;
+  logic [2:0]  pulls_open;
 
   logic        park_issue_ok;
   logic        pull_ok;
@@ -252,7 +259,7 @@ module dei_window_fetch (
 
   assign park_issue_ok = field_run && !stop && park_want && park_ok && desc_count < 3'(DEPTH)
                       && 7'(park_beats) + budget <= 7'd64;
-  assign pull_ok       = desc_unpulled != 3'd0 && pulls_open != 2'd2;
+  assign pull_ok       = desc_unpulled != 3'd0 && pulls_open != 3'(PARKED_DEPTH);
 
   always_comb begin
     side_is_prev = 1'b0;
@@ -318,20 +325,20 @@ module dei_window_fetch (
           end
         end
         ITEM_INIT_LUMA: item <= ITEM_BACK;
-        ITEM_BACK: item <= ITEM_YC;
-        ITEM_YC: item <= ITEM_LUMA;
-        ITEM_LUMA: begin
-          if (item_block + 13'd1 >= block_total) begin
-            item <= ITEM_END;
-          end else begin
-            item       <= ITEM_BACK;
-            item_block <= item_block + 13'd1;
-            item_row   <= item_row_next;
-            item_col   <= item_col_next;
-          end
-        end
+        ITEM_BACK: item <= row_end ? ITEM_YC : ITEM_LUMA;
+        ITEM_LUMA: item <= row_end ? ITEM_BACK : ITEM_YC;
+        ITEM_YC: item <= row_end ? ITEM_LUMA : ITEM_BACK;
         default: ;
       endcase
+      if ((item == ITEM_LUMA && row_end) || (item == ITEM_YC && !row_end)) begin
+        if (item_block + 13'd1 >= block_total) begin
+          item <= ITEM_END;
+        end else begin
+          item_block <= item_block + 13'd1;
+          item_row   <= item_row_next;
+          item_col   <= item_col_next;
+        end
+      end
     end
   end
 
@@ -369,7 +376,7 @@ module dei_window_fetch (
       end
       desc_count    <= desc_count + 3'(park_sent) - 3'(pk_take && pk_last_of_desc);
       desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == desc_beats[desc_pull]);
-      pulls_open    <= pulls_open + 2'(pull_sent) - 2'(pk_take);
+      pulls_open    <= pulls_open + 3'(pull_sent) - 3'(pk_ready);
       budget        <= budget + (park_sent ? 7'(park_beats) : 7'd0) - 7'(pk_take);
     end
   end
@@ -386,19 +393,20 @@ module dei_window_fetch (
     end
   end
 
-  // PARKED BEAT STAGING
-  // One beat for the current-block SRAM and one for the two-back SRAM.
+  // PARKED BEAT WRITES
+  // The head beat of the transport's buffer is written from where it stands,
+  // into the current-block SRAM or the two-back SRAM, and is released with
+  // its last qword.
   logic        cur_full;
-  logic [63:0] cur_stage [4];
+  logic        cur_advance;
   logic [2:0]  cur_left;
   logic [1:0]  cur_at;
   logic [5:0]  cur_index;
   logic [5:0]  cur_total;
   logic        cur_luma;
-  logic [3:0]  cur_rows_down;
   logic [12:0] cur_block;
   logic        back_full;
-  logic [63:0] back_stage [4];
+  logic        back_advance;
   logic [2:0]  back_left;
   logic [1:0]  back_at;
   logic [5:0]  back_index;
@@ -421,35 +429,45 @@ module dei_window_fetch (
   assign head_count = (desc_qwords[desc_take] - head_done < 6'(3'd4 - 3'(head_skip)))
                     ? 3'(desc_qwords[desc_take] - head_done)
                     : 3'd4 - 3'(head_skip);
-  assign pk_take         = pk_valid && desc_count != 3'd0 && (head_back ? !back_full : !cur_full);
-  assign pk_ready        = pk_take;
+  assign pk_take         = pk_valid && desc_count != 3'd0 && !cur_full && !back_full;
+  assign pk_ready        = (pk_take && head_count == 3'd0) || (cur_advance && cur_left == 3'd1)
+                        || (back_advance && back_left == 3'd1);
   assign pk_last_of_desc = taken_beats + 5'd1 == desc_beats[desc_take];
 
-  // Hazards of the current-block SRAM
+  // CURRENT-BLOCK SRAM
+  // Luma of block b at 16 (b mod 2), so that the next block's luma can be
+  // written while the passes read this one. Y/C rows in a ring of six rows
+  // at 32 to 61: row r of block b in slot (3 (b mod 2) + r) mod 6, five words
+  // a row. Row r then replaces row r + 3 of block b - 1, or row r - 6 of
+  // block b, and is written only once the interpolator has read past that.
+  // Y/C strips arrive in block order, so the strip being written is that of
+  // block yc_blocks, and yc_row counts its rows written.
   logic        luma_allowed;
   logic        yc_allowed;
-  logic [5:0]  yc_word;
+  logic [3:0]  yc_row;
+  logic [2:0]  yc_col;
+  logic [5:0]  yc_addr;
+  logic        yc_read_same;
+  logic        yc_read_before;
 
-  assign yc_word      = 6'(cur_rows_down * 4'd5) + cur_index;
-  assign luma_allowed = cur_block == 13'd0 || blocks_done >= cur_block
-                     || (pass_block + 13'd1 == cur_block && pass_active && pass_number == 3'd7 && 5'(cur_index) < pass_words);
-  assign yc_allowed   = yc_read_blocks >= cur_block
-                     || (yc_read_busy && yc_read_block + 13'd1 == cur_block && yc_word < yc_read_next);
+  assign luma_allowed   = cur_block <= 13'd1 || blocks_done + 13'd1 >= cur_block;
+  assign yc_read_same   = yc_read_busy && yc_read_block == cur_block;
+  assign yc_read_before = yc_read_busy && yc_read_block + 13'd1 == cur_block;
+  assign yc_allowed     = (yc_row < 4'd6) ? yc_read_blocks >= cur_block || (yc_read_before && yc_read_row > yc_row + 4'd3)
+                                          : yc_read_blocks > cur_block || (yc_read_same && yc_read_row > yc_row - 4'd6);
+  assign yc_fill_row    = yc_row;
 
-  // After an abort the staged qwords are dropped unwritten.
-  logic cur_advance;
-  logic back_advance;
-
+  // After an abort the qwords of the head beat are dropped unwritten.
   assign cur_write    = cur_full && !stop && (cur_luma ? luma_allowed : yc_allowed);
   assign cur_advance  = (cur_write && cur_grant) || (cur_full && stop);
   assign back_advance = (back_write && back_grant) || (back_full && stop);
-  assign cur_addr  = cur_luma ? cur_index : 6'd16 + yc_word;
-  assign cur_wdata = cur_stage[cur_at];
+  assign cur_addr  = cur_luma ? {1'b0, cur_block[0], cur_index[3:0]} : yc_addr;
+  assign cur_wdata = pk_data[64*cur_at +: 64];
 
   // Two-back strip m replaces strip m - 12, which block m - 7 still reads.
   assign back_write = back_full && !stop && (back_block < 13'd12 || blocks_done + 13'd6 >= back_block);
   assign back_addr  = 8'(8'(back_rows_down + 4'(back_index >> 1)) * 8'd24) + 8'({back_slot, back_index[0]});
-  assign back_wdata = back_stage[back_at];
+  assign back_wdata = pk_data[64*back_at +: 64];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -464,6 +482,7 @@ module dei_window_fetch (
       luma_block      <= '0;
       luma_count      <= '0;
       yc_blocks       <= '0;
+      yc_row          <= '0;
     end else if (field_start) begin
       cur_full        <= 1'b0;
       back_full       <= 1'b0;
@@ -472,6 +491,7 @@ module dei_window_fetch (
       luma_block      <= '0;
       luma_count      <= '0;
       yc_blocks       <= '0;
+      yc_row          <= '0;
     end else begin
       if (cur_advance) begin
         cur_at <= cur_at + 2'd1;
@@ -481,8 +501,14 @@ module dei_window_fetch (
         cur_left <= cur_left - 3'd1;
         if (cur_luma) begin
           luma_count <= 5'(cur_index) + 5'd1;
-        end else if (cur_index + 6'd1 == cur_total) begin
-          yc_blocks <= yc_blocks + 13'd1;
+        end else begin
+          if (yc_col == 3'd4) begin
+            yc_row <= yc_row + 4'd1;
+          end
+          if (cur_index + 6'd1 == cur_total) begin
+            yc_blocks <= yc_blocks + 13'd1;
+            yc_row    <= '0;
+          end
         end
       end
       if (back_advance) begin
@@ -505,6 +531,9 @@ module dei_window_fetch (
           luma_block <= desc_block[desc_take];
           luma_count <= '0;
         end
+        if (desc_stream[desc_take] == STREAM_YC && head_first) begin
+          yc_row <= desc_rows_down[desc_take];
+        end
       end
       if (pk_take && head_back) begin
         back_full <= head_count != 3'd0;
@@ -523,23 +552,24 @@ module dei_window_fetch (
     if (cur_advance) begin
       cur_index <= cur_index + 6'd1;
     end
+    if (cur_advance && !cur_luma) begin
+      yc_col  <= (yc_col == 3'd4) ? 3'd0 : yc_col + 3'd1;
+      yc_addr <= (yc_addr == 6'd61) ? 6'd32 : yc_addr + 6'd1;
+    end
+    if (pk_take && !head_back && desc_stream[desc_take] == STREAM_YC && head_first) begin
+      yc_col  <= '0;
+      yc_addr <= 6'd32 + 6'(5 * (3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take][0])));
+    end
     if (back_advance) begin
       back_index <= back_index + 6'd1;
     end
     if (pk_take && !head_back) begin
-      for (int i = 0; i < 4; i++) begin
-        cur_stage[i] <= pk_data[64*i +: 64];
-      end
       cur_index     <= cur_next_index;
       cur_total     <= desc_qwords[desc_take];
       cur_luma      <= desc_stream[desc_take] == STREAM_LUMA;
-      cur_rows_down <= desc_rows_down[desc_take];
       cur_block     <= desc_block[desc_take];
     end
     if (pk_take && head_back) begin
-      for (int i = 0; i < 4; i++) begin
-        back_stage[i] <= pk_data[64*i +: 64];
-      end
       back_index     <= back_next_index;
       back_total     <= desc_qwords[desc_take];
       back_rows_down <= desc_rows_down[desc_take];
