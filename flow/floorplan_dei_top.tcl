@@ -4,7 +4,6 @@ suppress_message PPL 70
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(HALO_UM)
-set channel $::env(CHANNEL_UM)
 set region $::env(TOP_REGION_UM)
 set gap $::env(TOP_CHANNEL_UM)
 set band $::env(SOUTH_BAND_UM)
@@ -66,6 +65,10 @@ set srams [concat \
 if {[llength $srams] % 2} {
     error "floorplan: an odd number of SRAMs cannot stand in facing pairs: $srams"
 }
+# A pair's channel holds the read data registers of both macros, four rows
+# for each macro along its pins, so it is wider than the partition's.
+set row 3.78
+set channel [expr {max($::env(CHANNEL_UM), 2 * $halo + 8 * $row)}]
 set sram_left [expr {[um [[$block getCoreArea] xMin]] + $halo}]
 set y [expr {[um [[$block getCoreArea] yMax]]}]
 foreach {upper lower} $srams {
@@ -105,6 +108,13 @@ foreach name $partitions {
     create_blockage -region [list $x $band [expr {$x + $gap}] [um [[$block getCoreArea] yMax]]]
     set x [expr {$x + $gap + $chan_width}]
 }
+
+# The south band under the partitions is kept for the repeaters and stall
+# stages of the long nets to the partitions. A soft blockage keeps the
+# top's logic out of it in global placement, which would otherwise spread
+# registers over the whole strip, and still lets repair put buffers there.
+set core [$block getCoreArea]
+create_blockage -soft -region [list [expr {$region + $gap}] [um [$core yMin]] [um [$core xMax]] $band]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # LANE PINS

@@ -30,6 +30,82 @@ if {[llength $straight]} {
 }
 puts "port buffers left out before partitions: [llength $straight]"
 
+# RESET SYNCHRONIZERS OF THE TOP
+# The core reset pin stands halfway along the south edge for the
+# partitions' sake. The top's own synchronizers start at the east edge of
+# the top region, fixed, or the placer draws them, and the whole reset
+# tree behind them, out towards the pin.
+if {$::env(LEVEL) ne $::env(PARTITION)} {
+    set synchronizers [lmap inst [$block getInsts] {
+        expr {[string match {u_core_reset.*} [$inst getName]] || [string match {u_handshake_reset.*} [$inst getName]]
+            ? $inst : [continue]}
+    }]
+    if {[llength $synchronizers] == 0} {
+        error "place: no reset synchronizer flops found"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set site 0.48
+    set row 3.78
+    set x [expr {round((2 * $site + floor(($::env(TOP_REGION_UM) - 100) / $site) * $site) * $dbu)}]
+    set y [expr {round((floor($::env(SOUTH_BAND_UM) / $row) + 4) * $row * $dbu)}]
+    set orient ""
+    foreach site_row [$block getRows] {
+        if {[lindex [$site_row getOrigin] 1] == $y} {
+            set orient [$site_row getOrient]
+        }
+    }
+    if {$orient eq ""} {
+        error "place: no row at [expr {$y / double($dbu)}] um for the reset synchronizers"
+    }
+    foreach inst $synchronizers {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth] + int(2 * $site * $dbu)}]
+    }
+    puts "reset synchronizer flops held in the top region: [llength $synchronizers]"
+
+    # STALL STAGES
+    # Stage k of the write stall, and the extra stages of partition k, stand
+    # in the south band under that partition's up_stall pin.
+    set band_y [expr {round(2 * $row * $dbu)}]
+    set band_orient ""
+    foreach site_row [$block getRows] {
+        if {[lindex [$site_row getOrigin] 1] == $band_y} {
+            set band_orient [$site_row getOrient]
+        }
+    }
+    set stages 0
+    foreach partition [lsort [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $::env(PARTITION) ? [$inst getName] : [continue]}
+    }]] {
+        if {![regexp {(\d+)$} $partition -> k]} {
+            error "place: partition $partition has no index"
+        }
+        set pin [[$block findInst $partition] findITerm up_stall]
+        set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+        set x [expr {round((2 * $site + floor(($pin_x / double($dbu) - 60) / $site) * $site) * $dbu)}]
+        # Netlist names keep the RTL's escaped brackets (stall_stage\[0\]).
+        set stage_name "stall_stage\\\[$k\\\]"
+        set extra_name "stall_extra\\\[$k\\\]"
+        set flops [lmap inst [$block getInsts] {
+            expr {[string first $stage_name [$inst getName]] == 0
+                || [string first $extra_name [$inst getName]] == 0 ? $inst : [continue]}
+        }]
+        if {[llength $flops] == 0 || $band_orient eq ""} {
+            error "place: no stall stage or band row for $partition"
+        }
+        foreach inst $flops {
+            $inst setOrient $band_orient
+            $inst setLocation $x $band_y
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + [[$inst getMaster] getWidth] + int(2 * $site * $dbu)}]
+            incr stages
+        }
+    }
+    puts "stall stages held in the south band: $stages"
+}
+
 # GLOBAL PLACEMENT
 # The clock and scan enable nets reach every partition, and with the
 # partitions' pins on them they drew the top's registers kilometres east.

@@ -36,11 +36,17 @@ foreach inst [$block getInsts] {
     # The scan twin has two more pins, so the flop is built anew under its
     # own name rather than swapped in place.
     set inst_name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
     set pins [lmap iterm [$inst getITerms] {
         expr {[$iterm getNet] eq "NULL" ? [continue] : [list [[$iterm getMTerm] getName] [$iterm getNet]]}
     }]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $inst_name]
+    if {$status ni {NONE UNPLACED}} {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+    }
     foreach pin $pins {
         lassign $pin pin_name net
         [$inst findITerm $pin_name] connect $net

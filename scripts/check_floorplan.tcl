@@ -385,7 +385,8 @@ if {$free <= 0} {
 }
 
 # SCAN CHAINS
-# A chain is stitched once its scan input reaches a scan flop's SCD pin or
+# Buffers, delay cells and inverters may stand in a link; the shift
+# simulation checks the chain's polarity. A chain is stitched once its scan input reaches a scan flop's SCD pin or
 # a partition's scan input; until then the rule does not apply. A stitched
 # chain must run from scan_in[i] through scan flops and partitions to
 # scan_out[i].
@@ -397,8 +398,8 @@ proc next_scan_pins {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
             lappend found $iterm
-        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dly* [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_(buf|dly|inv)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
             if {$out ne "NULL"} {
                 lappend found {*}[next_scan_pins $out]
             }
@@ -414,8 +415,8 @@ proc reaches_port {net port} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm X] getNet]
+        if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
             if {$out ne "NULL" && [reaches_port $out $port]} { return 1 }
         }
     }
