@@ -48,9 +48,11 @@ set_input_delay {*}$core_io -max [expr {$core_period - 3.0}] [get_ports up_stall
 set_input_delay {*}$core_io -min 0.0 [get_ports up_stall]
 
 # CORE_CLK: SCAN CHAIN 0
-set_input_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports {scan_in[0]}]
+# The chain's ends keep the same share inside the partition as the chain
+# ports, 2.0 ns.
+set_input_delay {*}$core_io -max [expr {$core_period - $chain_inside}] [get_ports {scan_in[0]}]
 set_input_delay {*}$core_io -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$core_io -max [expr {$core_period - $chain_inside}] [get_ports {scan_out[0]}]
 set_output_delay {*}$core_io -min 0.0 [get_ports {scan_out[0]}]
 
 # LANE_CLK: LANE DATA

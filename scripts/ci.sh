@@ -28,6 +28,8 @@ step cases_rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases --n 
 step signoff_lock signoff lock
 step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_top
 step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_chan
+step signoff_mutants_dei_chan signoff run signoff/dei_chan.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_chan
+step signoff_mutants_dei_top signoff run signoff/dei_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_top
 
 # FLOW AT FULL SIZE
 step stitch_dei_chan make stitch-dei_chan
