@@ -12,7 +12,13 @@ place,dei_top,-2.26,-450.45,,,,,,fcb6dd8,stall stages and partition reset from t
 place,dei_top,0.14,0.00,,,,13930941,,fcb6dd8,top region 1,800 um; 61% of the region's free rows
 place,dei_chan,-0.12,-15.61,,,,2063622,,fcb6dd8,63.1% utilization (floorplan check)
 place,dei_chan,-0.66,-25.31,,,,,,3e7ecc7,legalization moved a driver of the two-back SRAM's inputs away from it
-place,dei_chan,-0.13,-12.11,,,,,,3e7ecc7+repair,second setup repair on the legal places
-place,dei_top,0.22,0.00,,,,,,3e7ecc7+repair,second setup repair on the legal places
-stitch,dei_chan,-0.13,-8.10,,,,,,7547d8e+stitch,chains stitched by location; setup repaired after stitching
-stitch,dei_top,0.42,0.00,,,,,,7547d8e+stitch,scan paths false in func mode at the top
+place,dei_chan,-0.13,-12.11,,,,,,54605de,second setup repair on the legal places
+place,dei_top,0.22,0.00,,,,,,54605de,second setup repair on the legal places
+stitch,dei_chan,-0.13,-8.10,,,,,,24af984,chains stitched by location; setup repaired after stitching
+stitch,dei_top,0.42,0.00,,,,,,24af984,scan paths false in func mode at the top
+synth,dei_chan,,,,,,,84168,9a7bd0e,paired passes and double-buffered luma; block slot 247 cycles
+synth,dei_top,,,,,,,28577,9a7bd0e,ten-beat skid store and two statistics sets per channel
+place,dei_chan,-0.12,-17.15,,,,,,9a7bd0e,66.6% utilization (floorplan check)
+stitch,dei_chan,-0.18,-12.21,,,,,,9a7bd0e,scan ends budgeted like the chain ports
+place,dei_top,0.42,0.00,,,,13997076,,9a7bd0e,reset synchronizers and stall stages fixed; soft blockage over the band
+stitch,dei_top,0.29,0.00,,,,,,9a7bd0e,
