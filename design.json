@@ -114,7 +114,7 @@
     "plusargs": [
       "+test=workload",
       "+test=psf_mixed",
-      "+test=stalls +seed=3",
+      "+test=stalls +seed=3 +rotate=3",
       "+test=overflow",
       "+test=resets_alone +seed=1",
       "+test=resets_min +seed=2",

@@ -134,6 +134,7 @@ module dei_tb;
   logic [31:0] frame_base [0:3];
   logic [31:0] vector_base [0:3];
   logic [31:0] case_flags;
+  int          rotate;                 // channel c plays the case's channel (c - rotate) mod 4
   logic [32:0] stats_file [0:5*MAX_FIELDS];
   logic [31:0] stat_expect [0:3][0:5*MAX_FIELDS-1];
   logic [320:0] expect_yc [0:MAX_SEGMENTS];
@@ -306,6 +307,15 @@ module dei_tb;
     endcase
   endfunction
 
+  function automatic int lane_field_end(input int n, input int field);
+    case (n)
+      0: return u_lane0.field_end[field];
+      1: return u_lane1.field_end[field];
+      2: return u_lane2.field_end[field];
+      default: return u_lane3.field_end[field];
+    endcase
+  endfunction
+
   function automatic real lane_field_time(input int n, input int field);
     case (n)
       0: return u_lane0.field_time[field];
@@ -357,6 +367,7 @@ module dei_tb;
   int          quiet_line [0:3];       // first line of it that must not be written after quiet_time
   real         quiet_time [0:3];
   int          deferred [0:3][$];      // fields whose stores are checked at a later interrupt
+  int          slot_floor [0:3][0:MAX_FIELDS-1];   // least longest block slot, or 0
   bit   [3:0]  lane_bits_allowed [0:3];
   bit   [3:0]  lane_bits_required [0:3];
   bit   [3:0]  lane_bits_seen [0:3];
@@ -584,7 +595,7 @@ module dei_tb;
     endfunction
 
     function string case_file(input string kind, input int c, input int k);
-      return $sformatf("%s/%s_c%0d_f%0d.hex", case_dir, kind, c, k + lane_offset[c]);
+      return $sformatf("%s/%s_c%0d_f%0d.hex", case_dir, kind, case_channel(c), k + lane_offset[c]);
     endfunction
 
     // Field store and luma plane of field k, lines first to last - 1.
@@ -780,6 +791,10 @@ module dei_tb;
   store_checker stores = new;
 
   // CASE LOADING
+  function automatic int case_channel(input int c);
+    return (c + 4 - rotate) % 4;
+  endfunction
+
   function automatic bit load_case();
     string file;
     bit ok;
@@ -798,15 +813,15 @@ module dei_tb;
     width = params[0];
     height = params[1];
     fields = params[4];
-    enable_mask = params[5][3:0];
     lane_period_ps = params[7];
     case_flags = params[28];
     for (int c = 0; c < 4; c++) begin
-      lane_words[c] = params[8 + c];
-      field_base[c] = params[12 + c];
-      luma_base[c] = params[16 + c];
-      frame_base[c] = params[20 + c];
-      vector_base[c] = params[24 + c];
+      enable_mask[c] = params[5][case_channel(c)];
+      lane_words[c] = params[8 + case_channel(c)];
+      field_base[c] = params[12 + case_channel(c)];
+      luma_base[c] = params[16 + case_channel(c)];
+      frame_base[c] = params[20 + case_channel(c)];
+      vector_base[c] = params[24 + case_channel(c)];
     end
     if (width < 1 || width > 120 || height < 1 || height > 68 || fields < 1 || fields > MAX_FIELDS
         || enable_mask == 0 || lane_period_ps < 13000 || lane_period_ps > 14000) begin
@@ -817,7 +832,7 @@ module dei_tb;
     ok = 1;
     for (int c = 0; c < 4; c++) begin
       if (!enable_mask[c]) continue;
-      file = $sformatf("%s/lane%0d.hex", case_dir, c);
+      file = $sformatf("%s/lane%0d.hex", case_dir, case_channel(c));
       if (!lane_load(c, file, lane_words[c])) begin
         fail($sformatf("lane file %s missing or shorter than %0d words", file, lane_words[c]));
         ok = 0;
@@ -825,7 +840,7 @@ module dei_tb;
       end
       if (lane_scan(c, 0) < fields)
         fail($sformatf("lane %0d file holds %0d field starts, the case says %0d", c, lane_scan(c, 0), fields));
-      file = $sformatf("%s/stats_c%0d.hex", case_dir, c);
+      file = $sformatf("%s/stats_c%0d.hex", case_dir, case_channel(c));
       for (int i = 0; i <= 5 * fields; i++) stats_file[i] = {1'b1, 32'd0};
       if (stores.file_exists(file)) $readmemh(file, stats_file);
       if (!stores.file_exists(file) || stats_file[5 * fields - 1][32] !== 1'b0 || stats_file[5 * fields][32] !== 1'b1) begin
@@ -1051,6 +1066,12 @@ module dei_tb;
         if (stat[3] !== want[3]) fail($sformatf("channel %0d field %0d STAT_COST %0d, expected %0d", c, k, stat[3], want[3]));
         if (stat[4][15:0] !== want[4][15:0])
           fail($sformatf("channel %0d field %0d STAT_PASSES[15:0] %h, expected %h", c, k, stat[4][15:0], want[4][15:0]));
+        if (slot_floor[c][k] > 0) begin
+          $display("channel %0d field %0d: longest block slot %0d core cycles", c, k, stat[4][31:16]);
+          if (stat[4][31:16] < slot_floor[c][k])
+            fail($sformatf("channel %0d field %0d STAT_PASSES %h: longest block slot below %0d cycles after a stall",
+                           c, k, stat[4], slot_floor[c][k]));
+        end
         if (measure_slots) begin
           if (stat[4][31:16] > block_cycles_max) block_cycles_max = stat[4][31:16];
           if (stat[4][7:0] < passes_min) passes_min = stat[4][7:0];
@@ -1186,6 +1207,7 @@ module dei_tb;
         for (int k = 0; k < MAX_FIELDS; k++) begin
           field_aborted[c][k] = 0;
           report_moment[c][k] = 0.0;
+          slot_floor[c][k] = 0;
         end
         lane_bits_allowed[c] = 0;
         lane_bits_required[c] = 0;
@@ -1344,6 +1366,18 @@ module dei_tb;
       while (lane_field(n) < field || (lane_field(n) == field && lane_line(n) < line)) @(posedge lane_clk[n]);
     endtask
 
+    function int enabled_channel(input int index);
+      int count;
+      count = 0;
+      for (int n = 0; n < 4; n++) if (enable_mask[n]) count++;
+      for (int n = 0; n < 4; n++)
+        if (enable_mask[n]) begin
+          if (index % count == 0) return n;
+          index--;
+        end
+      return 0;
+    endfunction
+
     function int first_lane();
       for (int n = 0; n < 4; n++) if (enable_mask[n]) return n;
       return 0;
@@ -1425,6 +1459,40 @@ module dei_tb;
       finish_episode();
     endtask
 
+    // LONG MEMORY STALL
+    // AXI reads and writes are refused for a long stretch from the first frame write of the
+    // last block row of field k on channel t, while every lane waits in vertical blanking
+    // after the field, so that no pixel is lost and no later field falls behind. The up chain
+    // holds with the write stall, so the row's next first pass waits for it, and the longest
+    // block slot of channel t must cover most of the stall. Other channels may be between
+    // rows then, so they are not checked.
+    task hold_in_blanking(input int n, input int k, input int words);
+      while (lane_position(n) < lane_field_end(n, k) + 4) @(posedge lane_clk[n]);
+      lane_pause(n, words);
+    endtask
+
+    task long_stall(input int k, input int t, input int stall);
+      logic [31:0] target;
+      target = frame_base[t] + (k % 2) * FRAME_STRIDE + 16 * (height - 1) * 40;
+      fork
+        if (enable_mask[0]) hold_in_blanking(0, k, stall / 2 + 1000);
+        if (enable_mask[1]) hold_in_blanking(1, k, stall / 2 + 1000);
+        if (enable_mask[2]) hold_in_blanking(2, k, stall / 2 + 1000);
+        if (enable_mask[3]) hold_in_blanking(3, k, stall / 2 + 1000);
+        begin
+          do @(posedge core_clk);
+          while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target));
+          $display("reads and writes refused for %0d cycles from %0.1f ns, in the last block row of field %0d", stall,
+                   $realtime, k);
+          u_memory.ar_hold_left = stall;
+          u_memory.hold_wready_low = 1;
+          repeat (stall) @(posedge core_clk);
+          u_memory.hold_wready_low = 0;
+        end
+      join
+      slot_floor[t][k] = stall * 3 / 4;
+    endtask
+
     task test_stalls();
       u_memory.aw_low_percent = 20;
       u_memory.ar_low_percent = 30;
@@ -1437,7 +1505,11 @@ module dei_tb;
       u_memory.b_latency_min = 2;
       u_memory.b_latency_max = 60;
       u_memory.interleave = 1;
-      test_plain();
+      start_episode();
+      // the channel that meets the stall is taken in turn
+      for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), 5000);
+      wait_fields(fields);
+      finish_episode();
       $display("longest WREADY-low run %0d cycles", u_memory.longest_wready_low);
       if (u_memory.longest_wready_low < 80) fail("no long write stall was made");
     endtask
@@ -1827,9 +1899,14 @@ module dei_tb;
       endcase
     case_dir = {"tests/cases/", case_dir};
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("rotate=%d", rotate)) rotate = 0;
+    if (rotate < 0 || rotate > 3) begin
+      $display("BENCH FAIL rotate must be 0 to 3");
+      $finish;
+    end
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
-    $display("test %s, case %s, seed %0d", test_name, case_dir, seed);
+    $display("test %s, case %s, seed %0d, channels rotated by %0d", test_name, case_dir, seed, rotate);
 
     if (!load_case()) begin
       $display("BENCH FAIL case %s could not be read", case_dir);
