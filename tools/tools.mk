@@ -43,6 +43,15 @@ $(POPPY) sim -f $(1) $$(cat $(2)) --top $(3) --seed $(4) -nospecify +define+FUNC
   --threads $(THREADS) --build-threads $(THREADS)
 endef
 
+# FOUR-STATE SIMULATION
+# $(1) file list, $(2) testbench top, $(3) seed, $(4) more sources and
+# plusargs. No start value is given, so registers start unknown. The kit's
+# memories run as their functional models.
+define run_xprop_simulation
+$(POPPY) sim -f $(1) $(4) --top $(2) --seed $(3) +define+FUNCTIONAL \
+  --threads $(THREADS) --build-threads $(THREADS)
+endef
+
 # EQUIVALENCE
 # $(1) job file
 define run_equivalence
