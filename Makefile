@@ -3,27 +3,52 @@ include tools/tools.mk
 
 LEVELS := dei_chan dei_top
 LAYOUT_STAGES := floorplan scan pdn place stitch
+LATE_STAGES := cts grt route finish eco
 
 # The last stage that the checks and the partition views read.
 PLACED := 4_1_stitch
 
-.PHONY: FORCE help $(foreach stage,synth $(LAYOUT_STAGES),$(LEVELS:%=$(stage)-%)) \
+.PHONY: FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
+	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
-	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%)
+	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
+	xprop-sim-gate-dei_chan test-xprop
 .DELETE_ON_ERROR:
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | scan-LEVEL | pdn-LEVEL | place-LEVEL | stitch-LEVEL (LEVEL: $(LEVELS))"
+	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | clock-report-LEVEL"
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
+	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
+	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
-export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
-	TOP_REGION_UM TOP_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET
+export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
+	TOP_REGION_UM TOP_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
+	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
+	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
+	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE \
+	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS
 
 # Every setting goes into the content key of every stage.
-SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(HALO_UM) $(CHANNEL_UM) $(UTIL_TARGET) \
+SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(HALO_UM) $(CHANNEL_UM) $(SOUTH_CHANNEL_UM) $(UTIL_TARGET) \
 	$(UTIL_MAX) $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(SOUTH_BAND_UM) | $(MIN_LAYER) $(MAX_LAYER_dei_chan) \
 	$(MAX_LAYER_dei_top) | $(PLACE_DENSITY) $(SETUP_MARGIN) $(MACRO_CLOCK_OFFSET)
+
+CLOCK_REPORT_STAGE ?= final
+
+# The stages from the clock tree on add their own settings, and reach
+# those of earlier stages through their input.
+LATE_SETTINGS = $(SETTINGS) | $(CORNERS) | $(ROUTE_MAX_LAYER_dei_chan) $(ROUTE_MAX_LAYER_dei_top)
+SETTINGS_5_cts = $(LATE_SETTINGS) | $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(EARLY_CLOCK_MASTERS) \
+	$(SRAM_CLOCK_OFFSET) $(SRAM_TAP_CELLS) $(SRAM_TAP_LEVELS) $(LANE_BRANCH_LEVELS) $(LANE_DATA_PORTS_dei_chan) \
+	$(LANE_ROOT_CELL) $(LANE_LEAF_CELL) $(CLOCK_PORT_REACH_UM) $(PORT_BUFFER_CELL) $(HOLD_MARGIN) \
+	$(TRUNK_CELL) $(TRUNK_STEP_UM) $(TRUNK_Y_UM) $(TRUNK_BRANCH_Y_UM) $(TRUNK_DELAY_CELLS)
+SETTINGS_6_grt = $(LATE_SETTINGS) | $(GRT_ADJUST_dei_chan) | $(GRT_ADJUST_dei_top) | $(ANTENNA_CELL) \
+	$(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(DIODE_REACH_UM)
+SETTINGS_7_route = $(LATE_SETTINGS) | $(DRT_END_ITER) $(DRT_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN)
+SETTINGS_7_eco = $(SETTINGS_7_route) | $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN)
+SETTINGS_8_finish = $(LATE_SETTINGS) | $(FILL_CELLS) | $(VIEW_CORNERS)
 
 # LEVEL INPUTS
 VIEWS := build/dei_chan/views
@@ -31,6 +56,12 @@ LIBS_dei_chan = $(KIT_LIBS)
 LEFS_dei_chan = $(KIT_LEFS)
 LIBS_dei_top = $(KIT_LIBS) $(VIEWS)/dei_chan_$(CORNER).lib
 LEFS_dei_top = $(KIT_LEFS) $(VIEWS)/dei_chan.lef
+
+GDS_dei_chan = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(PLATFORM_DIR)/gds/%.gds)
+GDS_dei_top = $(GDS_dei_chan) build/dei_chan/final/dei_chan.gds
+
+# Libraries of one corner: $(1) level, $(2) corner
+corner_libs = $(LIB_$(2):%=$(PLATFORM_DIR)/lib/%) $(if $(filter dei_top,$(1)),$(VIEWS)/dei_chan_$(2).lib)
 
 # STAGES
 # A stage's key file changes only when the content of its inputs or the
@@ -43,6 +74,11 @@ scan-$(1): build/$(1)/2_scan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.odb
 stitch-$(1): build/$(1)/4_1_stitch.odb
+cts-$(1): build/$(1)/5_cts.odb
+grt-$(1): build/$(1)/6_grt.odb
+route-$(1): build/$(1)/7_route.odb
+finish-$(1): build/$(1)/final/$(1).gds
+eco-$(1): build/$(1)/7_eco.odb
 
 build/$(1)/synth.key: FORCE $$(filter build/%,$$(LIBS_$(1)) $$(LEFS_$(1)))
 	@mkdir -p build/$(1)/logs build/$(1)/reports
@@ -63,6 +99,47 @@ $(call layout_stage,$(1),2_scan,flow/scan_replace.tcl,build/$(1)/1_floorplan.odb
 $(call layout_stage,$(1),3_pdn,flow/pdn.tcl,build/$(1)/2_scan.odb,DB_IN)
 $(call layout_stage,$(1),4_place,flow/place.tcl,build/$(1)/3_pdn.odb,DB_IN)
 $(call layout_stage,$(1),4_1_stitch,flow/scan_stitch.tcl,build/$(1)/4_place.odb,DB_IN)
+
+CORNER_ENV_$(1) = CORNERS="$$(CORNERS)" $$(foreach corner,$$(CORNERS),LIB_FILES_$$(corner)="$$(call corner_libs,$(1),$$(corner))") \
+	EARLY_CLOCK_MASTERS="$$(EARLY_CLOCK_MASTERS)" LANE_DATA_PORTS="$$(LANE_DATA_PORTS_$(1))" \
+	LANE_BRANCH_PORTS="$$(if $$(filter $(1),$$(LANE_BRANCH_LEVELS)),$$(LANE_DATA_PORTS_$(1)))" \
+	GRT_ADJUST="$$(GRT_ADJUST_$(1))" FINAL_DIR=build/$(1)/final MAX_LAYER=$$(ROUTE_MAX_LAYER_$(1))
+
+$(call late_stage,$(1),5_cts,flow/cts.tcl,build/$(1)/$$(CTS_INPUT).odb,)
+$(call late_stage,$(1),6_grt,flow/grt.tcl,build/$(1)/5_cts.odb,CLOCK_TREE_BUILT=1)
+$(call late_stage,$(1),7_route,flow/route.tcl,build/$(1)/6_grt.odb,CLOCK_TREE_BUILT=1)
+$(call late_stage,$(1),7_eco,flow/eco.tcl,build/$(1)/7_route.odb,CLOCK_TREE_BUILT=1 SPEF_FILE=build/$(1)/7_route.spef)
+$(call late_stage,$(1),8_finish,flow/finish.tcl,build/$(1)/$$(FINISH_INPUT).odb,CLOCK_TREE_BUILT=1)
+
+build/$(1)/final/$(1).def build/$(1)/final/$(1).odb: build/$(1)/8_finish.odb
+	@test -f $$@
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(filter build/%,$$(GDS_$(1)))
+	@$$(PYTHON_EXE) flow/merge_gds.py --def $$< --lef $$(LEFS_$(1)) --gds $$(GDS_$(1)) \
+		--map $$(PLATFORM_DIR)/sg13g2.map --allow-empty '$$(GDS_ALLOW_EMPTY)' --out $$@ \
+		> build/$(1)/logs/merge_gds.log 2>&1 || { cat build/$(1)/logs/merge_gds.log; exit 1; }
+	@tail -1 build/$(1)/logs/merge_gds.log
+
+# The clock report reads the finished layout with its extracted wires, or
+# the database of an earlier stage (CLOCK_REPORT_STAGE=5_cts) with
+# placement estimates.
+clock-report-$(1): $$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),build/$(1)/final/$(1).gds,build/$(1)/$$(CLOCK_REPORT_STAGE).odb)
+	@# The partition's figures count here whether or not they meet its targets;
+	@# a report that is missing or cut short fails the top's.
+	@-$$(if $$(filter dei_top,$(1)),$$(MAKE) --no-print-directory clock-report-dei_chan CLOCK_REPORT_STAGE=final > /dev/null)
+	@$$(LAYOUT_ENV_$(1)) $$(CORNER_ENV_$(1)) CLOCK_TREE_BUILT=1 \
+		$$(if $$(filter dei_top,$(1)),HARDENED_CLOCK_REPORTS=build/dei_chan/reports/clock_final.txt) \
+		$$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),DB_IN=build/$(1)/final/$(1).odb SPEF_DIR=build/$(1)/final, \
+		DB_IN=build/$(1)/$$(CLOCK_REPORT_STAGE).odb) \
+		$$(call run_check,scripts/clock_report.tcl) > build/$(1)/reports/clock_$$(CLOCK_REPORT_STAGE).txt 2>&1; \
+		status=$$$$?; grep -E '^(PASS|FAIL|INFO|clock report|slow|fast|typ|no clock|Error)' \
+		build/$(1)/reports/clock_$$(CLOCK_REPORT_STAGE).txt; exit $$$$status
+
+# A script of one's own on a stage's database, with the level's settings
+# and both corners: make inspect-LEVEL SCRIPT=FILE STAGE=6_grt
+inspect-$(1):
+	@$$(LAYOUT_ENV_$(1)) $$(CORNER_ENV_$(1)) CLOCK_TREE_BUILT=1 DB_IN=build/$(1)/$$(STAGE).odb \
+		$$(call run_check,$$(SCRIPT))
 
 build/$(1)/4_place.def: build/$(1)/4_place.odb
 	@test -f $$@
@@ -113,6 +190,61 @@ scan-sim-fault-$(1): $$(SCAN_SIM_$(1))
 	echo "scan shift failed the broken chain $$(SCAN_FAULT_CHAIN) as expected"
 endef
 
+# FOUR-STATE SIMULATION
+# Reset and a short idle run in which no control output may be unknown.
+# The top's run takes the partition's RTL too. The gate-level run takes the
+# stitched partition, and the fault run keeps core_rst_n high from the
+# start and must fail on outputs that pass with it.
+XPROP_SEED ?= 1
+XPROP_NETLIST ?= build/dei_chan/$(PLACED).v
+XPROP_RTL_dei_chan = $(RTL_dei_chan)
+XPROP_RTL_dei_top = $(RTL_dei_chan) $(filter-out $(RTL_COMMON),$(RTL_dei_top))
+XPROP_FAULT_SIGNALS := apb_irq axi_bready axi_rready
+
+# Exit status of the simulation and the log's verdict must both say pass.
+#   $(1) log, $(2) level
+define xprop_verdict
+grep -E '^(PASS|FAIL|bad|note|xprop)' $(1); \
+grep -q -E '^(PASS|FAIL) xprop' $(1) || tail -20 $(1); \
+if [ $$status -ne 0 ] || ! grep -q '^PASS xprop $(2)' $(1); then exit 1; fi
+endef
+
+xprop-sim: $(LEVELS:%=xprop-sim-%)
+
+#   $(1) level
+define xprop_rules
+xprop-sim-$(1):
+	@mkdir -p build/xprop
+	@start=$$$$(date +%s); \
+	$$(call run_xprop_simulation,tb/xprop/$(1).f,$(1)_xprop_tb,$$(XPROP_SEED),$$(XPROP_RTL_$(1))) \
+		> build/xprop/$(1).log 2>&1; status=$$$$?; \
+	echo "four-state run of $(1): $$$$(( $$$$(date +%s) - start )) s"; \
+	$$(call xprop_verdict,build/xprop/$(1).log,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call xprop_rules,$(level))))
+
+xprop-sim-gate-dei_chan: $(XPROP_NETLIST)
+	@mkdir -p build/xprop/gate_dei_chan
+	@{ cat tb/xprop/dei_chan_gate.f; echo $<; } > build/xprop/gate_dei_chan/sources.f
+	@: > build/xprop/gate_dei_chan/plusargs.txt
+	@start=$$(date +%s); \
+	$(call run_gate_simulation,build/xprop/gate_dei_chan/sources.f,build/xprop/gate_dei_chan/plusargs.txt,dei_chan_xprop_tb,$(XPROP_SEED)) \
+		> build/xprop/gate_dei_chan/sim.log 2>&1; status=$$?; \
+	echo "four-state gate-level run of dei_chan: $$(( $$(date +%s) - start )) s"; \
+	$(call xprop_verdict,build/xprop/gate_dei_chan/sim.log,dei_chan)
+
+test-xprop:
+	@mkdir -p build/xprop
+	@$(call run_xprop_simulation,tb/xprop/dei_top.f,dei_top_xprop_tb,$(XPROP_SEED),$(XPROP_RTL_dei_top) +skip_reset=core_rst_n) \
+		> build/xprop/fault.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|bad)' build/xprop/fault.log; \
+	if [ $$status -eq 0 ] || grep -q '^PASS' build/xprop/fault.log; then \
+		echo "four-state run passed without a core reset"; exit 1; fi; \
+	for signal in $(XPROP_FAULT_SIGNALS); do \
+		grep -q "^bad $$signal:" build/xprop/fault.log || { echo "four-state run missed $$signal"; exit 1; }; done; \
+	echo "four-state run failed without a core reset as expected"
+
 #   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) variable that names the input
 define layout_stage
 build/$(1)/$(2).key: $(4) FORCE
@@ -126,23 +258,48 @@ build/$(1)/$(2).odb: build/$(1)/$(2).key
 	echo "$(2) of $(1): $$$$(( $$$$(date +%s) - start )) s"
 endef
 
+#   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) more of the environment
+define late_stage
+build/$(1)/$(2).key: $(4) FORCE
+	@flow/stamp.sh $$@ "$$(SETTINGS_$(2))" $(3) flow/load.tcl flow/figures.tcl flow/ports.tcl flow/tracks.tcl flow/partition_clock.tcl \
+		constraints/$(1)_func.sdc $$(foreach corner,$$(CORNERS),$$(call corner_libs,$(1),$$(corner))) \
+		$$(LEFS_$(1)) $(4)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).key
+	@echo "$(2) of $(1)"
+	@mkdir -p build/$(1)/final
+	@start=$$$$(date +%s); \
+	$$(LAYOUT_ENV_$(1)) $$(CORNER_ENV_$(1)) $(5) DB_IN=$(4) DB_OUT=$$@ \
+		$$(call run_layout,$(3),build/$(1)/logs/$(2).log); \
+	echo "$(2) of $(1): $$$$(( $$$$(date +%s) - start )) s, peak $$$$(grep -o 'peak [0-9]* MB' \
+		build/$(1)/logs/$(2).log | sort -k2 -n | tail -1 | cut -d " " -f 2) MB"; \
+	grep '^figures:' build/$(1)/logs/$(2).log || true
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_sim_rules,$(level))))
 
 # PARTITION VIEWS
-# The top is placed with the partition's LEF and its timing views, written
-# from the placed and stitched partition one corner per session.
+# The top is built with the partition's LEF and its timing views, written
+# from the finished partition with its extracted wires and its clock tree,
+# one corner per session.
 views-dei_chan: $(VIEWS)/dei_chan.lef
 
-$(VIEWS)/views.key: build/dei_chan/$(PLACED).odb FORCE
+VIEW_SOURCE := build/dei_chan/final/dei_chan.odb $(VIEW_CORNERS:%=build/dei_chan/final/dei_chan_%.spef)
+
+$(VIEW_CORNERS:%=build/dei_chan/final/dei_chan_%.spef): build/dei_chan/8_finish.odb
+	@test -f $@
+
+$(VIEWS)/views.key: $(VIEW_SOURCE) FORCE
 	@mkdir -p $(VIEWS)
-	@flow/stamp.sh $@ "$(SETTINGS)" flow/abstract.tcl flow/load.tcl constraints/dei_chan_func.sdc \
-		build/dei_chan/$(PLACED).odb
+	@flow/stamp.sh $@ "$(LATE_SETTINGS)" flow/abstract.tcl flow/load.tcl constraints/dei_chan_func.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(call corner_libs,dei_chan,$(corner))) $(VIEW_SOURCE)
 
 $(VIEWS)/dei_chan.lef: $(VIEWS)/views.key
 	@echo "views of dei_chan"
-	@$(foreach corner,slow typ fast,$(LAYOUT_ENV_dei_chan) LIB_FILES="$(LIB_$(corner):%=$(PLATFORM_DIR)/lib/%)" \
-		CORNER=$(corner) DB_IN=build/dei_chan/$(PLACED).odb VIEW_LIB=$(VIEWS)/dei_chan_$(corner).lib \
+	@$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_ENV_dei_chan) LIB_FILES="$(call corner_libs,dei_chan,$(corner))" \
+		CORNER=$(corner) CLOCK_TREE_BUILT=1 DB_IN=build/dei_chan/final/dei_chan.odb \
+		SPEF_FILE=build/dei_chan/final/dei_chan_$(corner).spef VIEW_LIB=$(VIEWS)/dei_chan_$(corner).lib \
 		$(if $(filter slow,$(corner)),VIEW_LEF=$@) \
 		$(call run_layout,flow/abstract.tcl,build/dei_chan/logs/views_$(corner).log) &&) true
 
@@ -168,6 +325,175 @@ test-check-floorplan: build/dei_chan/$(PLACED).def
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# UTILIZATION
+# Standard cells of the partition over its core outside the macros and
+# their halos, from the stitched design, or from the finished one with
+# UTILIZATION_STAGE=final. The test must see the check fail on a limit of
+# 0 and on a database that is not there.
+.PHONY: utilization-dei_chan test-utilization
+UTILIZATION_STAGE ?= $(PLACED)
+UTILIZATION_DB = build/dei_chan/$(if $(filter final,$(UTILIZATION_STAGE)),final/dei_chan,$(UTILIZATION_STAGE)).odb
+
+utilization-dei_chan: $(UTILIZATION_DB)
+	@mkdir -p build/dei_chan/reports
+	@DB_IN=$< $(call run_check,scripts/utilization.tcl) > build/dei_chan/reports/utilization.txt 2>&1; \
+		status=$$?; sed -n '/^utilization of/,$$p' build/dei_chan/reports/utilization.txt; \
+		grep '^Error' build/dei_chan/reports/utilization.txt; exit $$status
+
+test-utilization: $(UTILIZATION_DB)
+	@mkdir -p build/tests
+	@if DB_IN=$< UTIL_MAX=0 $(call run_check,scripts/utilization.tcl) > build/tests/utilization_limit.log 2>&1; then \
+		cat build/tests/utilization_limit.log; echo "utilization check passed a limit of 0"; exit 1; fi
+	@grep '^FAIL utilization' build/tests/utilization_limit.log \
+		|| { cat build/tests/utilization_limit.log; echo "utilization check failed with no FAIL line"; exit 1; }
+	@if DB_IN=build/tests/missing.odb $(call run_check,scripts/utilization.tcl) > build/tests/utilization_missing.log 2>&1; then \
+		cat build/tests/utilization_missing.log; echo "utilization check passed without its database"; exit 1; fi
+	@grep '^Error' build/tests/utilization_missing.log
+	@echo "utilization check failed on a limit of 0 and on a missing database, as expected"
+
+# CHANNELS
+# Every channel of the top, between two partitions or between a partition
+# and the core edge, another macro or the top region, is held to the
+# requirement's 40 um. The test must see the check fail on a limit of 30 um
+# and on a database that is not there.
+.PHONY: channels-dei_top test-channels
+CHANNEL_LIMIT_UM := 40
+
+channels-dei_top: build/dei_top/$(PLACED).odb
+	@mkdir -p build/dei_top/reports
+	@DB_IN=$< CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(call run_check,scripts/channels.tcl) \
+		> build/dei_top/reports/channels.txt 2>&1; \
+		status=$$?; sed -n '/^channels of/,$$p' build/dei_top/reports/channels.txt; \
+		grep '^Error' build/dei_top/reports/channels.txt; exit $$status
+
+test-channels: build/dei_top/$(PLACED).odb
+	@mkdir -p build/tests
+	@if DB_IN=$< CHANNEL_LIMIT_UM=30 $(call run_check,scripts/channels.tcl) > build/tests/channels_limit.log 2>&1; then \
+		cat build/tests/channels_limit.log; echo "channel check passed a limit of 30 um"; exit 1; fi
+	@grep '^FAIL ' build/tests/channels_limit.log \
+		|| { cat build/tests/channels_limit.log; echo "channel check failed with no FAIL line"; exit 1; }
+	@if DB_IN=build/tests/missing.odb CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(call run_check,scripts/channels.tcl) \
+		> build/tests/channels_missing.log 2>&1; then \
+		cat build/tests/channels_missing.log; echo "channel check passed without its database"; exit 1; fi
+	@grep '^Error' build/tests/channels_missing.log
+	@echo "channel check failed on a limit of 30 um and on a missing database, as expected"
+
+# TIMING CORNERS
+# The lane and flat timing load one corner per session, because with
+# several corners loaded the clock latencies of one corner mix into the
+# figures of the other.
+TIMING_CORNERS := slow fast
+timing_libs = $(LIB_$(1):%=$(PLATFORM_DIR)/lib/%)
+
+# FLAT TIMING
+# The top's netlist with the partition's routed netlist and extracted wires
+# under each of its instances, in both modes at both corners. Until the top
+# is routed its own nets take estimates from its placed database;
+# FLAT_TOP_STAGE=final reads the routed top and its extracted wires.
+FLAT_MODES := func shift
+FLAT_TOP_STAGE ?= $(PLACED)
+FLAT_ESTIMATE = build/dei_top/flat/dei_top_$(FLAT_TOP_STAGE).spef
+flat_top_netlist = build/dei_top/$(if $(filter final,$(FLAT_TOP_STAGE)),final/dei_top,$(FLAT_TOP_STAGE)).v
+flat_top_spef = $(if $(filter final,$(FLAT_TOP_STAGE)),build/dei_top/final/dei_top_$(1).spef,$(FLAT_ESTIMATE))
+flat_inputs = build/dei_chan/final/dei_chan.v build/dei_chan/final/dei_chan_$(1).spef $(flat_top_netlist) \
+	$(call flat_top_spef,$(1))
+flat_env = PARTITION_NETLIST=build/dei_chan/final/dei_chan.v PARTITION_SPEF=build/dei_chan/final/dei_chan_$(1).spef \
+	TOP_NETLIST=$(flat_top_netlist) TOP_SPEF=$(call flat_top_spef,$(1)) TOP_STAGE=$(FLAT_TOP_STAGE)
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(TIMING_CORNERS:%=flat-timing-$(mode)-%))
+.PHONY: flat-timing $(FLAT_SESSIONS)
+
+build/dei_top/flat/dei_top_%.spef: build/dei_top/%.odb
+	@mkdir -p $(@D) build/dei_top/logs
+	@DB_IN=$< LIB_FILES="$(call timing_libs,slow)" SPEF_OUT=$@ $(call run_check,scripts/estimate_top.tcl) \
+		> build/dei_top/logs/flat_estimate.log 2>&1 || { tail -20 build/dei_top/logs/flat_estimate.log; exit 1; }
+
+#   $(1) mode, $(2) corner
+define flat_timing_rules
+flat-timing-$(1)-$(2): $$(call flat_inputs,$(2))
+	@mkdir -p build/dei_top/reports
+	@start=$$$$(date +%s); \
+	LEVEL=dei_top MODE=$(1) CORNER=$(2) LIB_FILES="$$(call timing_libs,$(2))" SDC_FILE=constraints/dei_top_$(1).sdc \
+		$$(call flat_env,$(2)) $$(call run_check,scripts/flat_timing.tcl) \
+		> build/dei_top/reports/flat_timing_$(1)_$(2).txt 2>&1; \
+	status=$$$$?; grep '^summary ' build/dei_top/reports/flat_timing_$(1)_$(2).txt; \
+	echo "flat timing, $(1) mode, $(2) corner: $$$$(( $$$$(date +%s) - start )) s"; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^flat timing of dei_top, $(1) mode, $(2) corner: done$$$$' \
+		build/dei_top/reports/flat_timing_$(1)_$(2).txt; then \
+		tail -20 build/dei_top/reports/flat_timing_$(1)_$(2).txt; exit 1; fi
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call flat_timing_rules,$(mode),$(corner)))))
+
+flat-timing: $(FLAT_SESSIONS)
+	@summary=build/dei_top/reports/flat_timing.txt; \
+	grep -E '^(top|clocks|unannotated) ' \
+		build/dei_top/reports/flat_timing_$(firstword $(FLAT_MODES))_$(firstword $(TIMING_CORNERS)).txt > $$summary \
+		|| exit 1; \
+	for session in $(subst flat-timing-,,$(FLAT_SESSIONS)); do \
+		grep '^summary ' build/dei_top/reports/flat_timing_$$(echo $$session | tr - _).txt >> $$summary || exit 1; \
+	done; \
+	cat $$summary
+
+# LANE TIMING
+# Slack and arrival spread at each lane's capture registers. The partition
+# is read from its routed database with its extracted wires, and the top
+# flat as above. The rows of the corners are joined into one table.
+LANE_INPUTS_dei_chan = build/dei_chan/final/dei_chan.odb build/dei_chan/final/dei_chan_$(1).spef
+LANE_ENV_dei_chan = DB_IN=build/dei_chan/final/dei_chan.odb SPEF_FILE=build/dei_chan/final/dei_chan_$(1).spef
+LANE_INPUTS_dei_top = $(call flat_inputs,$(1))
+LANE_ENV_dei_top = $(call flat_env,$(1))
+.PHONY: $(LEVELS:%=lane-timing-%) $(foreach level,$(LEVELS),$(TIMING_CORNERS:%=lane-timing-$(level)-%))
+
+#   $(1) level, $(2) corner
+define lane_timing_rules
+lane-timing-$(1)-$(2): $$(call LANE_INPUTS_$(1),$(2))
+	@mkdir -p build/$(1)/reports
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) CORNER=$(2) LIB_FILES="$$(call timing_libs,$(2))" SDC_FILE=constraints/$(1)_func.sdc \
+		$$(call LANE_ENV_$(1),$(2)) $$(call run_check,scripts/lane_timing.tcl) \
+		> build/$(1)/reports/lane_timing_$(2).txt 2>&1; \
+	status=$$$$?; echo "lane timing of $(1), $(2) corner: $$$$(( $$$$(date +%s) - start )) s"; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^lane timing of $(1) at $(2): ' build/$(1)/reports/lane_timing_$(2).txt; then \
+		tail -20 build/$(1)/reports/lane_timing_$(2).txt; exit 1; fi
+endef
+
+#   $(1) level
+define lane_table_rules
+lane-timing-$(1): $(TIMING_CORNERS:%=lane-timing-$(1)-%)
+	@table=build/$(1)/reports/lane_timing.txt; rm -f $$$$table; \
+	for corner in $(TIMING_CORNERS); do \
+		sources=$$$$(grep -E '^(design|top|partitions|clocks|unannotated) ' build/$(1)/reports/lane_timing_$$$$corner.txt) \
+			|| exit 1; \
+		echo "$$$$sources" | sed "s/^/$$$$corner: /" >> $$$$table; \
+	done; \
+	echo >> $$$$table; \
+	grep -A1 '^Lane ' build/$(1)/reports/lane_timing_$(firstword $(TIMING_CORNERS)).txt >> $$$$table || exit 1; \
+	for corner in $(TIMING_CORNERS); do \
+		grep -E "^lane[0-9]* +$$$$corner " build/$(1)/reports/lane_timing_$$$$corner.txt >> $$$$table || exit 1; \
+	done; \
+	cat $$$$table
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call lane_timing_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval $(call lane_table_rules,$(level))))
+
+# FULL SIGN-OFF
+# Every level to GDS, the sign-off command in full on each, then the
+# project's own checks of the layouts. It runs outside CI: the partition
+# alone takes about an hour.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-dei_chan
+	$(MAKE) views-dei_chan
+	$(MAKE) finish-dei_top
+	signoff run signoff/dei_chan.toml -j 8 --out build/signoff/dei_chan
+	signoff run signoff/dei_top.toml -j 8 --out build/signoff/dei_top
+	$(MAKE) clock-report-dei_chan clock-report-dei_top
+	$(MAKE) utilization-dei_chan UTILIZATION_STAGE=final
+	$(MAKE) channels-dei_top
+	$(MAKE) lane-timing-dei_chan lane-timing-dei_top FLAT_TOP_STAGE=final
+	$(MAKE) flat-timing FLAT_TOP_STAGE=final
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

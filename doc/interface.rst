@@ -107,6 +107,10 @@ and outputs launched on the rising edge.
      - chains 0-3 core (chan0 to chan3 with the top's core registers in
        front), 4-7 lane0 to lane3, 8 APB
 
+The scan outputs are defined only while ``scan_en`` is high; in
+functional mode they show the last flip-flop of each chain and may be
+unknown until it is written.
+
 AXI4 manager
 ~~~~~~~~~~~~
 
@@ -154,6 +158,10 @@ AXI4 manager
 * The AW channel never runs more than four bursts ahead of the W
   channel, and W data of a burst is sent only after its AW has been
   sent or in the same cycle.
+* Every VALID and READY output is low in reset and known from then on.
+  As AXI allows, the payload of a channel, with AxID, AxLEN and WLAST,
+  is defined only while its VALID is high, and may be unknown in
+  simulation before the first transfer.
 
 Registers
 ---------

@@ -19,9 +19,14 @@ source flow/load.tcl
 
 # TIMING VIEW
 # One corner per session: with several corners loaded the fast view takes
-# the slow clock-to-output and hides hold at the top.
+# the slow clock-to-output and hides hold at the top. A finished partition
+# is timed with its extracted wires and its clock tree.
 set_clock_latency -source 0 [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $::env(VIEW_LIB)
 
 # LEF VIEW

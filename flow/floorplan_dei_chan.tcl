@@ -1,11 +1,11 @@
 source flow/load.tcl
 
 # DIE AND ROWS
-# 5926 sites of 0.48 um by 289 rows of 3.78 um in a die of 2,846.4 x
-# 1,096.2 um. The partition has no ring: the small margin only keeps the
+# 5926 sites of 0.48 um by 296 rows of 3.78 um in a die of 2,846.4 x
+# 1,122.66 um. The partition has no ring: the small margin only keeps the
 # rails of the outer rows inside the die, and the rows start on a Metal1
 # track (a multiple of 0.42 um).
-initialize_floorplan -site CoreSite -die_area {0 0 2846.4 1096.2} -core_area {0.96 2.1 2845.44 1094.52}
+initialize_floorplan -site CoreSite -die_area {0 0 2846.4 1122.66} -core_area {0.96 2.1 2845.44 1120.98}
 source flow/tracks.tcl
 
 set block [ord::get_db_block]
@@ -49,7 +49,7 @@ if {[llength $prev] != 4 || [llength $twoback] != 1 || [llength $current] != 1} 
 # Each entry: instance, orientation, gap to the macro below it.
 set south_stack [list \
     [list $current MX 0] \
-    [list $twoback R0 $channel] \
+    [list $twoback R0 $::env(SOUTH_CHANNEL_UM)] \
     [list [lindex $prev 0] MX $halo] \
     [list [lindex $prev 1] R0 $channel]]
 set north_stack [list \

@@ -8,8 +8,19 @@ if {[info exists ::env(DB_IN)]} {
         read_lef $lef
     }
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# After placement every stage times the slow and the fast corner at once,
+# each from its own libraries.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env(LIB_FILES_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 if {![info exists ::env(DB_IN)]} {
     read_verilog $::env(NETLIST)
@@ -17,7 +28,15 @@ if {![info exists ::env(DB_IN)]} {
 }
 
 # CONSTRAINTS
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, which the constraints find once this is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(DB_IN)]} {
     set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)

@@ -26,6 +26,10 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 PARTITION := dei_chan
 HALO_UM := 10
 CHANNEL_UM := 36
+# The south pair's channel is wider: its nets can leave only eastwards or
+# over the two-back SRAM, and at 36 um global routing found 563 nets for
+# 472 tracks across its edge once TopMetal1 had its true pitch.
+SOUTH_CHANNEL_UM := 64
 UTIL_TARGET := 0.62
 UTIL_MAX := 0.68
 TOP_REGION_UM := 1800
@@ -44,3 +48,91 @@ PLACE_DENSITY := 0.68
 SETUP_MARGIN := 0.05
 # Offset of every SRAM's clock ahead of the flip-flops (the plan, SRAM timing).
 MACRO_CLOCK_OFFSET := 0.6
+
+# CORNERS
+# From the clock tree on, every stage repairs and reports the slow and the
+# fast corner in one session. The views of the partition take the typical
+# corner as well.
+CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
+
+# CLOCK TREE
+# The stage reads the placed design, or the stitched one once a stage runs
+# between the two.
+CTS_INPUT ?= 4_1_stitch
+# The plan leaves 0.4 ns of skew to a partition's tree; 0.1 of it is kept
+# for routing. Leaves take eight sinks, the Liberty fanout limit.
+CTS_MAX_SKEW := 0.3
+CTS_CLUSTER_SIZE := 8
+# SRAMs are clocked ahead of their registers by the plan's offset, through
+# a tap buffer whose size sets the last part of it.
+EARLY_CLOCK_MASTERS := RM_IHPSG13_*
+SRAM_CLOCK_OFFSET := 0.6
+SRAM_TAP_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+SRAM_TAP_LEVELS := 6
+LANE_DATA_PORTS_dei_chan := lane_data*
+LANE_DATA_PORTS_dei_top := lane0_data* lane1_data* lane2_data* lane3_data*
+# Only the partition holds capture registers; at the top the lane pins
+# run straight into the partitions.
+LANE_BRANCH_LEVELS := dei_chan
+LANE_ROOT_CELL := sg13g2_buf_8
+LANE_LEAF_CELL := sg13g2_buf_4
+CLOCK_PORT_REACH_UM := 20
+# The partitions' clock runs along the south band on repeaters a few
+# hundred um apart; delay cells, coarse then fine, even out the arrivals.
+TRUNK_CELL := sg13g2_buf_8
+TRUNK_STEP_UM := 400
+TRUNK_Y_UM := 15.12
+TRUNK_BRANCH_Y_UM := 30.24
+TRUNK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_buf_2
+PORT_BUFFER_CELL := sg13g2_buf_4
+# Hold into the SRAMs' inputs is repaired with this much in hand, the
+# margin that the kit's SRAMs have needed at sign-off.
+HOLD_MARGIN := 0.1
+
+# CLOCK REPORT
+# Targets of the plan's clocking: the core figures count every core
+# flip-flop of the level, those inside partitions included.
+CORE_CLOCK := core_clk
+CORE_INSERTION_NS := 5.1
+CORE_SKEW_NS := 0.8
+LANE_INSERTION_NS := 1.5
+LANE_SPREAD_NS := 0.3
+SRAM_OFFSET_TOLERANCE := 0.15
+
+# GLOBAL ROUTE
+# The partition's signals may use TopMetal1 between its straps from the
+# clock tree on. Each SRAM channel holds some 330 nets that leave it, and
+# on Metal1 to Metal5 only about 255 tracks cross its mouth (GRT-1285), so
+# the route could not finish. With TopMetal1 the nets leave over the
+# macros, and global routing overflowed on 10 edges where it had on 500.
+ROUTE_MAX_LAYER_dei_chan := TopMetal1
+ROUTE_MAX_LAYER_dei_top := TopMetal1
+# Metal2 loses the most capacity, where the cells' pins crowd it. Metal5
+# at 0.1 or more overflowed global routing at the mouth of the south-west
+# SRAM pair (595 nets over 462 tracks).
+GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
+GRT_ADJUST_dei_top := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
+GRT_SETUP_MARGIN := 0.03
+GRT_HOLD_MARGIN := 0.05
+ANTENNA_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+# A diode beside a partition pin must find a free row this close to it.
+DIODE_REACH_UM := 20
+
+# DETAILED ROUTE
+DRT_END_ITER := 64
+# Rounds of diodes and routing after the first, while markers or antenna
+# faults stay.
+DRT_ROUNDS := 2
+
+# ECO
+# One round of repair on the extracted wires runs between routing and the
+# finish; FINISH_INPUT=7_route leaves it out.
+FINISH_INPUT ?= 7_eco
+
+# FINISH
+# Fill cells only: decap cells placed after routing break a Metal1 rule.
+FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_EXE ?= python3

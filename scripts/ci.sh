@@ -24,6 +24,10 @@ step() {
 step model_selftest python3 model/selftest.py
 step cases_rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases --n 2 > /dev/null && diff -r -x README.txt -x floorplan_bad build/ci/cases tests/cases'
 
+# FOUR-STATE SIMULATION
+step xprop_sim make xprop-sim
+step xprop_fault make test-xprop
+
 # SIGN-OFF OF THE SOURCES
 step signoff_lock signoff lock
 step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_top
@@ -32,19 +36,36 @@ step signoff_mutants_dei_chan signoff run signoff/dei_chan.toml --only mutants -
 step signoff_mutants_dei_top signoff run signoff/dei_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_top
 
 # FLOW AT FULL SIZE
+# The partition goes to GDS first, since the top is built with the views
+# of the finished partition.
 step stitch_dei_chan make stitch-dei_chan
+step layout_dei_chan make finish-dei_chan
 step views_dei_chan make views-dei_chan
 step stitch_dei_top make stitch-dei_top
 step check_floorplan make check-floorplan
+step layout_dei_top make finish-dei_top
+
+# CHECKS OF THE PROJECT'S OWN ON THE LAYOUT
+step utilization make utilization-dei_chan UTILIZATION_STAGE=final
+step utilization_fault make test-utilization
+step channels make channels-dei_top
+step channels_fault make test-channels
 
 # SCAN SHIFT SIMULATION
 step scan_sim_dei_chan make scan-sim-dei_chan
 step scan_sim_dei_top make scan-sim-dei_top
 step scan_sim_fault make scan-sim-fault-dei_chan SCAN_FAULT=link SCAN_FAULT_CHAIN=0
+step xprop_gate_dei_chan make xprop-sim-gate-dei_chan
 
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
 step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_chan
 step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_top
+
+# SIGN-OFF OF THE ROUTED LAYOUTS
+# Macros, supplies, routing and slack of each level; a miss passes only
+# where signoff/pending lists it.
+step routed_dei_chan signoff run signoff/dei_chan.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_chan
+step routed_dei_top signoff run signoff/dei_top.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_top
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/dei_chan/synth.v"
-def = "build/dei_chan/4_1_stitch.def"
+def = "build/dei_chan/final/dei_chan.def"
 gds = "build/dei_chan/final/dei_chan.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ patience = 6
 
 [files]
 synth = "build/dei_top/synth.v"
-def = "build/dei_top/4_1_stitch.def"
+def = "build/dei_top/final/dei_top.def"
 gds = "build/dei_top/final/dei_top.gds"
 
 [[mode]]

@@ -1,0 +1,132 @@
+source flow/load.tcl
+source flow/figures.tcl
+source flow/ports.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CAPACITY
+foreach {layer adjustment} $::env(GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PARTITION PIN DIODES
+# A partition's abstract has no antenna figures, so no check sees the gate
+# area behind its pins. A diode stands by each partition input and by each
+# gate that a partition drives, where a row lies near enough; the rest are
+# counted.
+set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" ? $mterm : [continue]}
+}] 0]
+set placed_diodes 0
+set diodes {}
+set skipped_diodes 0
+set reach [expr {round($::env(DIODE_REACH_UM) * $dbu)}]
+set rows [$block getRows]
+set blocked [lmap blockage [$block getBlockages] {$blockage getBBox}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match $::env(EARLY_CLOCK_MASTERS) [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set spots [list $iterm]
+        } elseif {[$iterm isOutputSignal]} {
+            set spots [lmap load [$net getITerms] {
+                expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]}
+            }]
+        } else {
+            continue
+        }
+        foreach spot $spots {
+            lassign [$spot getAvgXY] found x y
+            # The nearest point of a row within reach that no placement
+            # blockage covers.
+            set spot_xy {}
+            foreach row $rows {
+                set box [$row getBBox]
+                set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+                set near_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+                if {abs($near_x - $x) > $reach || abs($near_y - $y) > $reach} continue
+                set free 1
+                foreach area $blocked {
+                    if {$near_x >= [$area xMin] && $near_x <= [$area xMax] &&
+                        $near_y >= [$area yMin] && $near_y <= [$area yMax]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set spot_xy [list $near_x $near_y]
+                    break
+                }
+            }
+            if {![llength $spot_xy]} {
+                incr skipped_diodes
+                continue
+            }
+            set diode [odb::dbInst_create $block $diode_master "partition_diode_$placed_diodes"]
+            [$diode findITerm [$diode_pin getName]] connect $net
+            $diode setLocation {*}$spot_xy
+            $diode setPlacementStatus PLACED
+            lappend diodes [list $diode {*}$spot_xy]
+            incr placed_diodes
+        }
+    }
+}
+if {$placed_diodes} {
+    global_connect
+    detailed_placement
+}
+set moved_far 0
+foreach entry $diodes {
+    lassign $entry diode x y
+    lassign [$diode getLocation] placed_x placed_y
+    if {abs($placed_x - $x) + abs($placed_y - $y) > 2 * $reach} {
+        incr moved_far
+    }
+}
+puts "partition pin diodes: $placed_diodes placed, $moved_far of them moved over\
+    [expr {2 * $::env(DIODE_REACH_UM)}] um by legalization, $skipped_diodes without a free row within\
+    $::env(DIODE_REACH_UM) um"
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# REPAIR
+# Estimates from the routes read worse than the extraction to come, and
+# repair here is slow, so it aims at a small margin only.
+estimate_parasitics -global_routing
+close [open $reports/grt_timing.txt w]
+report_figures grt_before_repair $reports/grt_timing.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
+restore_port_buffers
+repair_timing -setup -sequence size -setup_margin $::env(GRT_SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $reports/grt_antennas.txt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area > $reports/grt_area.txt
+report_cell_usage > $reports/grt_cells.txt
+set timing $reports/grt_timing.txt
+report_figures grt $timing
+report_tns -max >> $timing
+report_tns -min >> $timing
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay min -group_path_count 5 -format end >> $timing
+report_checks -path_delay max -digits 3 >> $timing
+report_checks -path_delay min -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+
+write_db $::env(DB_OUT)

@@ -1,0 +1,314 @@
+# Partition clock trunk, sourced by the clock tree stage of a level that
+# holds hardened partitions. The partitions' clock pins leave the tree
+# builder, which would otherwise spread them over a tree whose buffers
+# can only stand in the south band and the top region. A trunk of
+# repeaters runs along the south band instead, a branch drops to each
+# partition pin, and delay buffers even out the arrivals.
+
+proc partition_clock_iterms {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match $::env(EARLY_CLOCK_MASTERS) [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $::env(CORE_CLOCK)} continue
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Mean of the shortest and longest clock path inside a partition, from its
+# timing view at one corner.
+proc partition_insertion {master corner} {
+    set lib [lsearch -inline -glob $::env(LIB_FILES_$corner) "*/${master}_*.lib"]
+    if {$lib eq ""} {
+        error "partition clock: no timing view of $master at $corner"
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$::env(CORE_CLOCK)\")" $text]
+    if {$start < 0} {
+        error "partition clock: $lib has no pin $::env(CORE_CLOCK)"
+    }
+    set values {}
+    foreach kind {min max} {
+        if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
+                $text -> value]} {
+            error "partition clock: $lib gives no ${kind}_clock_tree_path for $::env(CORE_CLOCK)"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc place_cell {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    place_cell $inst $x $y
+    return $inst
+}
+
+proc buffer_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {$direction eq "input" && [$iterm isInputSignal]} {
+            return $iterm
+        }
+        if {$direction eq "output" && [$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "partition clock: [$inst getName] has no $direction"
+}
+
+# Puts a delay buffer in front of the loads of a net, beside the first
+# load; returns the buffer.
+set delay_count 0
+proc add_delay {loads x y} {
+    global delay_count
+    # A clock far off its target, as behind a partition view without its
+    # tree, would take delay cells without end.
+    if {$delay_count >= 120} {
+        error "partition clock: over 120 delay cells; the arrivals are far apart"
+    }
+    set block [ord::get_db_block]
+    set driver_net [[lindex $loads 0] getNet]
+    set inst [new_buffer partition_clock_delay_$delay_count $::env(TRUNK_DELAY_CELL) $x $y]
+    set net [odb::dbNet_create $block partition_clock_delay_$delay_count]
+    $net setSigType CLOCK
+    incr delay_count
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [buffer_pin $inst input] connect $driver_net
+    [buffer_pin $inst output] connect $net
+    return $inst
+}
+
+proc pin_arrival {iterm corner} {
+    return [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+}
+
+proc sample_mean_arrival {pins corner} {
+    set step [expr {max(1, [llength $pins] / 64)}]
+    set values {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend values [clock_arrival [lindex $pins $index] $corner]
+    }
+    return [mean $values]
+}
+
+# The partitions' clock pins, west to east, leave the core clock net.
+proc detach_partition_clocks {} {
+    set pins [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+    }}} [partition_clock_iterms]]
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    puts "partition clock pins taken off the tree: [llength $pins]"
+    return $pins
+}
+
+# The lane clocks run from their ports straight into the partitions, so
+# their pins leave the nets while the tree builder runs, and come back
+# after it with no tree.
+proc detach_lane_clocks {} {
+    set block [ord::get_db_block]
+    set detached {}
+    foreach clock [all_clocks] {
+        set source [get_full_name [lindex [get_property $clock sources] 0]]
+        set bterm [$block findBTerm $source]
+        if {$source eq $::env(CORE_CLOCK) || $bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend detached [list $iterm $net]
+            }
+        }
+    }
+    foreach entry $detached {
+        [lindex $entry 0] disconnect
+    }
+    puts "lane clock pins kept off the tree: [llength $detached]"
+    return $detached
+}
+
+# Registers that stand east of the top region, beside the partitions,
+# leave the tree as well and hang on the trunk at the nearest partition.
+proc detach_far_registers {} {
+    set block [ord::get_db_block]
+    set limit [expr {[[$block getCoreArea] xMin] + round($::env(TOP_REGION_UM) * [$block getDbUnitsPerMicron])}]
+    set net [$block findNet $::env(CORE_CLOCK)]
+    set far {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$iterm isInputSignal]} continue
+        if {[lindex [$iterm getAvgXY] 1] <= $limit} continue
+        lappend far $iterm
+    }
+    foreach iterm $far {
+        $iterm disconnect
+    }
+    puts "registers east of the top region taken off the tree: [llength $far]"
+    return $far
+}
+
+# TRUNK
+# Repeaters along the south band from the clock port to the easternmost
+# partition, one at each partition pin's x with a branch buffer above it.
+# The registers of the level keep the tree that the builder made from the
+# port; delay buffers then go in front of that tree or of a partition pin
+# until each partition's registers, by its timing view, and the level's
+# own registers arrive together at the slow corner.
+proc build_partition_trunk {partition_pins far_registers} {
+    global slow
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set step [expr {round($::env(TRUNK_STEP_UM) * $dbu)}]
+    set trunk_y [expr {[$core yMin] + round($::env(TRUNK_Y_UM) * $dbu)}]
+    set branch_y [expr {[$core yMin] + round($::env(TRUNK_BRANCH_Y_UM) * $dbu)}]
+
+    set port [$block findBTerm $::env(CORE_CLOCK)]
+    set port_net [$port getNet]
+    set top_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [port_center $port] port_x port_y
+
+    # Trunk nodes: evenly spaced up to each partition pin.
+    set nodes {}
+    set taps {}
+    set x $port_x
+    foreach pin $partition_pins {
+        set pin_x [lindex [$pin getAvgXY] 1]
+        set count [expr {max(1, int(ceil(($pin_x - $x) / double($step))))}]
+        for {set index 1} {$index < $count} {incr index} {
+            lappend nodes [list [expr {$x + ($pin_x - $x) * $index / double($count)}] {}]
+        }
+        lappend nodes [list $pin_x $pin]
+        set x $pin_x
+    }
+    set driver_net $port_net
+    set index 0
+    set branches {}
+    set first [new_buffer partition_clock_trunk_port $::env(TRUNK_CELL) $port_x $trunk_y]
+    [buffer_pin $first input] connect $port_net
+    set driver_net [odb::dbNet_create $block partition_clock_trunk_port]
+    $driver_net setSigType CLOCK
+    [buffer_pin $first output] connect $driver_net
+    foreach node $nodes {
+        lassign $node x pin
+        set buffer [new_buffer partition_clock_trunk_$index $::env(TRUNK_CELL) $x $trunk_y]
+        [buffer_pin $buffer input] connect $driver_net
+        set driver_net [odb::dbNet_create $block partition_clock_trunk_$index]
+        $driver_net setSigType CLOCK
+        [buffer_pin $buffer output] connect $driver_net
+        if {$pin ne ""} {
+            set branch [new_buffer partition_clock_branch_$index $::env(TRUNK_CELL) $x $branch_y]
+            [buffer_pin $branch input] connect $driver_net
+            set branch_net [odb::dbNet_create $block partition_clock_branch_$index]
+            $branch_net setSigType CLOCK
+            [buffer_pin $branch output] connect $branch_net
+            $pin connect $branch_net
+            lappend branches [list $pin $x $branch_y]
+            lappend taps [list $x $driver_net]
+        }
+        incr index
+    }
+
+    # Each register east of the region gets a leaf at the nearest tap.
+    set groups [dict create]
+    foreach iterm $far_registers {
+        set x [lindex [$iterm getAvgXY] 1]
+        set nearest [lindex [lsort -real -index 0 [lmap tap $taps {list [expr {abs([lindex $tap 0] - $x)}] $tap}]] 0 1]
+        dict lappend groups [lindex $nearest 1] $iterm
+    }
+    set leaves {}
+    set leaf_index 0
+    dict for {tap_net iterms} $groups {
+        set x [mean [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]]
+        set y [mean [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]]
+        set leaf [new_buffer partition_clock_leaf_$leaf_index $::env(LANE_LEAF_CELL) $x $y]
+        [buffer_pin $leaf input] connect $tap_net
+        set leaf_net [odb::dbNet_create $block partition_clock_leaf_$leaf_index]
+        $leaf_net setSigType CLOCK
+        [buffer_pin $leaf output] connect $leaf_net
+        foreach iterm $iterms {
+            $iterm connect $leaf_net
+        }
+        lappend leaves [list [buffer_pin $leaf input] $x $y \
+            [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+        incr leaf_index
+    }
+    puts "partition clock trunk: [expr {[llength $nodes] + 1}] repeaters, [llength $branches] branches"
+
+    # BALANCE
+    set registers [lmap pin [all_registers -clock [get_clocks $::env(CORE_CLOCK)] -clock_pins] {
+        set master [[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]]
+        expr {$master ne "NULL" && [$master isBlock] ? [continue] : $pin}
+    }]
+    estimate_parasitics -placement
+    set targets {}
+    foreach entry $branches {
+        lassign $entry pin x y
+        set master [[[$pin getInst] getMaster] getName]
+        lappend targets [expr {[pin_arrival $pin $slow] + [partition_insertion $master $slow]}]
+    }
+    set own [sample_mean_arrival $registers $slow]
+    set target $own
+    foreach value $targets {
+        set target [expr {max($target, $value)}]
+    }
+    lassign [[lindex $top_loads 0] getAvgXY] found own_x own_y
+    set added 0
+    foreach cell $::env(TRUNK_DELAY_CELLS) tolerance {0.15 0.04} {
+        set ::env(TRUNK_DELAY_CELL) $cell
+        while {$target - $own > $tolerance} {
+            set pad [add_delay $top_loads $own_x $own_y]
+            set top_loads [list [buffer_pin $pad input]]
+            incr added
+            estimate_parasitics -placement
+            set own [sample_mean_arrival $registers $slow]
+        }
+        foreach entry $leaves {
+            lassign $entry input x y pins
+            while {$target - [mean [lmap pin $pins {clock_arrival $pin $slow}]] > $tolerance} {
+                set pad [add_delay [list $input] $x $y]
+                set input [buffer_pin $pad input]
+                incr added
+                estimate_parasitics -placement
+            }
+        }
+        foreach entry $branches {
+            lassign $entry pin x y
+            set master [[[$pin getInst] getMaster] getName]
+            set insertion [partition_insertion $master $slow]
+            while {$target - ([pin_arrival $pin $slow] + $insertion) > $tolerance} {
+                add_delay [list $pin] $x $y
+                incr added
+                estimate_parasitics -placement
+            }
+        }
+    }
+    foreach entry $branches {
+        lassign $entry pin x y
+        set master [[[$pin getInst] getMaster] getName]
+        foreach corner $::env(CORNERS) {
+            puts [format "partition clock %s at %s: pin %.3f ns, registers %.3f ns" [[$pin getInst] getName] $corner \
+                [pin_arrival $pin $corner] [expr {[pin_arrival $pin $corner] + [partition_insertion $master $corner]}]]
+        }
+    }
+    foreach corner $::env(CORNERS) {
+        puts [format "partition clock: own registers at %s %.3f ns" $corner [sample_mean_arrival $registers $corner]]
+    }
+    puts "partition clock: $added delay buffers, target [format %.3f $target] ns at $slow"
+}
