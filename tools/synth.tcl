@@ -27,7 +27,7 @@ set_keep_registers
 read_rtl -top $design {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/synth.v

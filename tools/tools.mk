@@ -53,9 +53,17 @@ $(POPPY) sim -f $(1) $(4) --top $(2) --seed $(3) +define+FUNCTIONAL \
 endef
 
 # EQUIVALENCE
-# $(1) job file
+# $(1) step: rtl (RTL against the synthesized netlist) or netlist (the
+# synthesized netlist against a later one), $(2) level, $(3) folder of the
+# check, $(4) synthesized netlist, $(5) later netlist. The level's
+# libraries, RTL, clocks and tied pins come from LIBS_, RTL_, CLOCKS_ and
+# TIE_ of the level. The exit status is the checker's: 0 equivalent, 1 not
+# equivalent, any other no answer.
+EQ_BUDGET_S ?= 600
 define run_equivalence
-$(EQCHECK) --config $(1)
+LIB_FILES="$(LIBS_$(2))" RTL_FILES="$(RTL_$(2))" CLOCKS="$(CLOCKS_$(2))" TIE="$(TIE_$(2))" \
+  HOLD="$(EQ_HOLD)" CUT="$(EQ_CUT)" THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) \
+  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 endef
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
