@@ -92,7 +92,7 @@ def tall_scene(seed, width, lines):
 
 class Channel:
     def __init__(self, scene, first_parity=0, prefix=0, short=None, extra=None, extra_lines=None,
-                 bad_eav=(), bad_sav=()):
+                 bad_eav=(), bad_sav=(), vertical_blanking=None):
         self.scene = scene
         self.first_parity = first_parity
         self.prefix = prefix
@@ -101,6 +101,7 @@ class Channel:
         self.extra_lines = extra_lines or {}
         self.bad_eav = set(bad_eav)
         self.bad_sav = set(bad_sav)
+        self.vertical_blanking = vertical_blanking
 
 
 class Case:
@@ -131,7 +132,7 @@ def cases():
 
     result.append(Case("psf_mixed", 3, 2, 5, {
         0: Channel(psf_scene(201, 48, 32)),
-        1: Channel(mixed_scene(202, 48, 32), 0, prefix=9)}, period=LANE_PERIOD_SLOW))
+        1: Channel(mixed_scene(202, 48, 32), 0, prefix=9, vertical_blanking=(2, 0))}, period=LANE_PERIOD_SLOW))
 
     result.append(Case("residues", 4, 2, 5, {
         1: Channel(residue_scene(301, 4, 2, 0)),
@@ -207,7 +208,8 @@ def generate(case, n, out):
         parities = [(spec.first_parity + k) % 2 for k in range(case.fields)]
         fields = [spec.scene.field(k, parities[k], pixels + 16, lines + spec.extra_lines.get(k, 0))
                   for k in range(case.fields)]
-        lane = LaneFormat(width_blocks, vertical_blanking=case.vertical_blanking, prefix=spec.prefix)
+        lane = LaneFormat(width_blocks, vertical_blanking=spec.vertical_blanking or case.vertical_blanking,
+                          prefix=spec.prefix)
         seed = 7919 * channel + sum(map(ord, case.name))
         words = lane_stream(fields, parities, lane, seed, spec.short, spec.extra, spec.bad_eav, spec.bad_sav)
         lane_counts[channel] = len(words)

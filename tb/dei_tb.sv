@@ -338,6 +338,15 @@ module dei_tb;
     return values[item];
   endfunction
 
+  function automatic bit lane_cut(input int n, input int field, input int line);
+    case (n)
+      0: return u_lane0.cut(field, line);
+      1: return u_lane1.cut(field, line);
+      2: return u_lane2.cut(field, line);
+      default: return u_lane3.cut(field, line);
+    endcase
+  endfunction
+
   function automatic void lane_pause(input int n, input int count);
     case (n)
       0: u_lane0.pause(count);
@@ -366,6 +375,8 @@ module dei_tb;
   int          good_lines [0:3];       // lines of that field that must still be right
   int          quiet_line [0:3];       // first line of it that must not be written after quiet_time
   real         quiet_time [0:3];
+  int          short_field [0:3];      // field that the lane ends early, or -1
+  int          short_lines [0:3];      // lines that it brings
   int          deferred [0:3][$];      // fields whose stores are checked at a later interrupt
   int          slot_floor [0:3][0:MAX_FIELDS-1];   // least longest block slot, or 0
   bit   [3:0]  lane_bits_allowed [0:3];
@@ -759,30 +770,99 @@ module dei_tb;
       frames_checked++;
     endfunction
 
-    // The field cut short by the testbench: lines finished before the cut are right, and
-    // lines after it were never written once the cut was made.
-    function void check_cut_field(input int c);
-      int k, written;
+    // A field cut short: lines finished before the cut are right, and lines from quiet on
+    // were never written after moment.
+    function void check_cut(input int c, input int k, input int good, input int quiet, input real moment);
+      int written;
       logic [31:0] start;
-      k = abort_field[c];
-      if (good_lines[c] > 0) check_stores(c, k, 0, good_lines[c]);
+      if (good > 0) check_stores(c, k, 0, good);
       written = 0;
-      if (quiet_line[c] < 8 * height)
+      if (quiet < 8 * height)
         for (int col = 0; col < width; col++) begin
-          start = field_base[c] + (k % 4) * FIELD_STRIDE + (col * 544 + quiet_line[c]) * 40;
-          written += u_memory.written_after(start, (8 * height - quiet_line[c]) * 40, quiet_time[c]);
-          start = luma_base[c] + (k % 4) * LUMA_STRIDE + (col * 544 + quiet_line[c]) * 16;
-          written += u_memory.written_after(start, (8 * height - quiet_line[c]) * 16, quiet_time[c]);
+          start = field_base[c] + (k % 4) * FIELD_STRIDE + (col * 544 + quiet) * 40;
+          written += u_memory.written_after(start, (8 * height - quiet) * 40, moment);
+          start = luma_base[c] + (k % 4) * LUMA_STRIDE + (col * 544 + quiet) * 16;
+          written += u_memory.written_after(start, (8 * height - quiet) * 16, moment);
         end
       if (written > 0)
         fail($sformatf("channel %0d field %0d: %0d beats of lines %0d on written after the field was cut", c, k,
-                       written, quiet_line[c]));
+                       written, quiet));
+    endfunction
+
+    // Blocks of field k whose 20 frame beats have all been written, counted in raster order.
+    function int finished_blocks(input int c, input int k);
+      logic [31:0] start;
+      int count, beats;
+      bit gap;
+      count = 0;
+      gap = 0;
+      start = frame_base[c] + (k % 2) * FRAME_STRIDE;
+      for (int i = 0; i < width * height; i++) begin
+        beats = u_memory.touched_after(start + ((i % width) * 1088 + 16 * (i / width)) * 40, 640, episode_time);
+        if (beats == 20 && gap)
+          fail($sformatf("channel %0d field %0d: block (%0d, %0d) finished after an unfinished one", c, k, i / width,
+                         i % width));
+        if (beats == 20 && !gap) count++;
+        else gap = 1;
+      end
+      return count;
+    endfunction
+
+    // Frame of the first count blocks of field k, and the vectors of its rows that they fill.
+    function void check_finished(input int c, input int k, input int count);
+      string file;
+      logic [31:0] start;
+      logic [319:0] got, want;
+      logic [15:0] vector;
+      int r, b, mismatches;
+      mismatches = 0;
+      file = case_file("frame", c, k);
+      start = frame_base[c] + (k % 2) * FRAME_STRIDE;
+      if (!load_yc(file, width * 16 * height)) begin
+        fail($sformatf("case file %s missing or short", file));
+        return;
+      end
+      for (int i = 0; i < count; i++) begin
+        r = i / width;
+        b = i % width;
+        for (int line = 16 * r; line < 16 * r + 16; line++) begin
+          got = u_memory.read_bytes(start + (b * 1088 + line) * 40, 40);
+          want = expect_yc[b * 16 * height + line][319:0];
+          if (got !== want) begin
+            mismatches++;
+            if (mismatches <= 3)
+              fail($sformatf("channel %0d frame of field %0d block (%0d, %0d) line %0d: %h, expected %h", c, k, r, b,
+                             line, got, want));
+          end
+        end
+      end
+      file = case_file("vec", c, k);
+      start = vector_base[c] + (k % 2) * VECTOR_STRIDE;
+      if (!load_vectors(file, width * height)) begin
+        fail($sformatf("case file %s missing or short", file));
+        return;
+      end
+      for (int i = 0; i < count / width * width; i++) begin
+        vector = u_memory.read_bytes(start + (i / width) * 256 + (i % width) * 2, 2);
+        if (vector !== expect_vector[i][15:0]) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("channel %0d vector of field %0d block (%0d, %0d): %h, expected %h", c, k, i / width,
+                           i % width, vector, expect_vector[i][15:0]));
+        end
+      end
+      if (mismatches > 3)
+        fail($sformatf("channel %0d field %0d: %0d segments or vectors of its finished blocks differ", c, k,
+                       mismatches));
     endfunction
 
     function void run_deferred(input int c, input int limit);
+      int k;
       while (deferred[c].size() > 0 && deferred[c][0] < limit) begin
-        if (deferred[c][0] == abort_field[c]) check_cut_field(c);
-        else check_stores(c, deferred[c][0], 0, 8 * height);
+        k = deferred[c][0];
+        if (k == abort_field[c]) check_cut(c, k, good_lines[c], quiet_line[c], quiet_time[c]);
+        else if (k == short_field[c]) check_cut(c, k, short_lines[c], short_lines[c], lane_field_time(c, k));
+        else check_stores(c, k, 0, 8 * height);
         void'(deferred[c].pop_front());
       end
     endfunction
@@ -1027,10 +1107,11 @@ module dei_tb;
       for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * source + i];
 
       // ABORTS
-      // Only the fields that the testbench cuts may abort. Any other abort, a field lost by
-      // falling behind its input included, is an error; later fields then follow the rule.
-      aborted = abort_field[c] == k || stat[0][17] === 1'b1;
-      if (abort_field[c] != k && stat[0][17] === 1'b1)
+      // Only the fields that the testbench cuts or holds back may abort. Any other abort, a
+      // field lost by falling behind its input included, is an error; later fields then
+      // follow the rule.
+      aborted = abort_field[c] == k || short_field[c] == k || stat[0][17] === 1'b1;
+      if (abort_field[c] != k && short_field[c] != k && stat[0][17] === 1'b1)
         fail($sformatf("channel %0d field %0d aborted (STAT_FIELD %h), but the testbench cut no field there", c, k,
                        stat[0]));
       field_aborted[c][k] = aborted;
@@ -1200,6 +1281,8 @@ module dei_tb;
         fields_expected[c] = fields;
         taint_from[c] = 1 << 30;
         abort_field[c] = -1;
+        short_field[c] = -1;
+        short_lines[c] = 0;
         good_lines[c] = 0;
         quiet_line[c] = 0;
         quiet_time[c] = 0.0;
@@ -1386,6 +1469,76 @@ module dei_tb;
     // TESTS
     task test_plain();
       start_episode();
+      wait_fields(fields);
+      finish_episode();
+    endtask
+
+    // FALLING BEHIND
+    // Reads are held from the first read of current luma for the last block row of field k
+    // (+trap=yc: from the current Y/C read of its last block, which holds the interpolation
+    // instead of the passes), so field k stops in its last block row while the lane goes
+    // on. Only the first channel is enabled, because another one could be held in the
+    // middle of a block. Its finished blocks are counted once field k + 2 starts, and reads
+    // go on once field k + 2 has passed line 8r + 1 for the lowest unfinished row r. Field k
+    // must then be reported aborted, with its finished blocks and their full vector rows as
+    // the model gives them.
+    task fall_behind(input int k);
+      int t, release_line;
+      int finished [0:3];
+      string trap;
+      logic [31:0] plane;
+      if (fields < k + 3 || k < 2) begin
+        fail($sformatf("falling behind in field %0d needs %0d fields", k, k + 3));
+        return;
+      end
+      t = first_lane();
+      enable_mask = 4'd1 << t;
+      start_episode();
+      if (!$value$plusargs("trap=%s", trap)) trap = "luma";
+      u_memory.ar_trap_id = 2'(t);
+      if (trap == "yc") begin
+        plane = field_base[t] + (k % 4) * FIELD_STRIDE;
+        u_memory.ar_trap_low = plane + ((width - 1) * 544 + 8 * (height - 1) - 2) * 40;
+        u_memory.ar_trap_high = plane + ((width - 1) * 544 + 8 * height) * 40;
+      end else begin
+        plane = luma_base[t] + (k % 4) * LUMA_STRIDE;
+        u_memory.ar_trap_low = plane + 8 * (height - 1) * 16;
+        u_memory.ar_trap_high = plane + 8 * height * 16;
+      end
+      u_memory.ar_trapped = 0;
+      u_memory.ar_trap_armed = 1;
+      while (!u_memory.ar_trapped && lane_field(t) < k + 2) @(posedge core_clk);
+      if (!u_memory.ar_trapped) begin
+        u_memory.ar_trap_armed = 0;
+        fail($sformatf("no read of the last block of field %0d was seen before field %0d", k, k + 2));
+        wait_fields(fields);
+        finish_episode();
+        return;
+      end
+
+      wait_lane_line(t, k + 2, 0);
+      release_line = 1;
+      for (int c = 0; c < 4; c++) begin
+        if (!enable_mask[c]) continue;
+        finished[c] = stores.finished_blocks(c, k);
+        $display("channel %0d field %0d: %0d of %0d blocks finished when field %0d started", c, k, finished[c],
+                 width * height, k + 2);
+        if (finished[c] < width * height) begin
+          abort_field[c] = k;
+          taint_from[c] = k;
+          good_lines[c] = 8 * height;
+          quiet_line[c] = 8 * height;
+          if (8 * (finished[c] / width) + 1 > release_line) release_line = 8 * (finished[c] / width) + 1;
+        end
+      end
+      if (abort_field[t] != k) fail($sformatf("channel %0d finished field %0d while its reads were held", t, k));
+      for (int c = 0; c < 4; c++) if (enable_mask[c] && abort_field[c] == k) wait_lane_line(c, k + 2, release_line);
+      $display("reads held from core cycle %0d to line %0d of field %0d", u_memory.ar_trap_cycle, release_line, k + 2);
+      u_memory.ar_hold_left = 0;
+      u_memory.ar_trapped = 0;
+
+      wait_fields(k + 2);
+      for (int c = 0; c < 4; c++) if (enable_mask[c] && abort_field[c] == k) stores.check_finished(c, k, finished[c]);
       wait_fields(fields);
       finish_episode();
     endtask
@@ -1685,7 +1838,21 @@ module dei_tb;
       finish_episode();
     endtask
 
-    // core_rst_n in each cycle of a write burst and of a read burst.
+    // The registers that AXI traffic and field reports move, checked after each reset but the
+    // first of a kind, which checks them all.
+    task check_traffic_registers();
+      expect_register(REG_CTRL, 0, "CTRL");
+      expect_register(REG_IRQ_STATUS, 0, "IRQ_STATUS");
+      expect_register(REG_PERF_BUFFER_BUSY, 0, "PERF_BUFFER_BUSY");
+      expect_register(REG_PERF_BYPASS, 0, "PERF_BYPASS");
+      expect_register(REG_PERF_PARKED, 0, "PERF_PARKED");
+      for (int c = 0; c < 4; c++)
+        if (enable_mask[c]) expect_register(channel_register(c, CH_STAT_FIELD), 0, $sformatf("STAT_FIELD %0d", c));
+    endtask
+
+    // core_rst_n in each cycle of a write burst and of a read burst, then a field that
+    // falls behind its input. A read is taken as the reference only when it has at least
+    // 12 beats, so that the reset points cover a long burst whichever read comes first.
     task test_core_reset_axi();
       int points, offset;
       longint target;
@@ -1699,32 +1866,43 @@ module dei_tb;
           start_episode();
           target = (read ? u_memory.ar_count : u_memory.aw_count) + 1 + $urandom_range(6, 0);
           while ((read ? u_memory.ar_count : u_memory.aw_count) < target) @(posedge core_clk);
+          while (read && u_memory.last_ar_len < 12) @(posedge core_clk);
           if (read && offset == 0) begin
             points = u_memory.last_ar_len + 8;
             $display("read burst of %0d beats, %0d reset points", u_memory.last_ar_len, points);
           end
           repeat (offset) @(posedge core_clk);
           core_reset(210.0, offset == 0);
-          check_defaults(!case_flags[0]);
+          if (offset == 0) check_defaults(!case_flags[0]);
+          else check_traffic_registers();
           offset++;
         end
         points = 6;
       end
-      start_episode();
-      wait_fields(fields);
-      finish_episode();
+      fall_behind(2);
     endtask
 
     // The case brings bad timing references and short lines; the testbench stops one lane
-    // in horizontal blanking for longer than 8192 core cycles.
+    // in horizontal blanking for longer than 8192 core cycles, and ends the last field with
+    // a TRS with V = 1 before line short (half of Lf unless +short= is given), which makes
+    // it too short and so aborted.
     task test_lane_errors();
-      int n, field, line, target;
+      int n, field, line, target, lines;
       n = first_lane();
       field = fields - 2;
       void'($value$plusargs("cut=%d", field));
       line = lane_field_lines(n, field) / 2;
       if (line > 4 * height) line = 4 * height;
+      lines = 8 * height > 540 ? 540 : 8 * height;
       start_episode();
+
+      wait_lane_cycles(n, 2);
+      short_field[n] = fields - 1;
+      short_lines[n] = lines / 2;
+      void'($value$plusargs("short=%d", short_lines[n]));
+      if (short_field[n] <= field || short_lines[n] < 1 || short_lines[n] >= lines
+          || !lane_cut(n, short_field[n], short_lines[n]))
+        fail($sformatf("lane %0d field %0d cannot be cut at line %0d", n, short_field[n], short_lines[n]));
       target = lane_line_start(n, field, line) - 2;
       while (lane_position(n) < target) @(posedge lane_clk[n]);
       lane_pause(n, 5000);

@@ -32,6 +32,8 @@ module dei_tb_lane (
   int  play_field = -1;
   int  play_line = -1;
   int  pause_left = 0;                            // blanking words to insert before the next file word
+  int  cut_field = -1;                            // field that ends before its line cut_line
+  int  cut_line = 0;
   real field_time [0:MAX_FIELDS-1];               // when each field's first SAV was sent
 
   function automatic logic [9:0] xyz(input bit f, input bit v, input bit h);
@@ -158,6 +160,15 @@ module dei_tb_lane (
     pause_left = count;
   endfunction
 
+  // The field is left at the SAV of the given line for the TRS with V = 1 that ends it, so
+  // that it brings only the lines before.
+  function automatic bit cut(input int field, input int line);
+    if (line_index(field, line) < 0 || field_end[field] >= word_count) return 0;
+    cut_field = field;
+    cut_line = line;
+    return 1;
+  endfunction
+
   // DRIVE
   // After the file, and before it starts, blanking lines with V = 1 are sent, so the last
   // field ends and no stopped-lane condition arises.
@@ -186,11 +197,16 @@ module dei_tb_lane (
       position = 0;
       play_field = -1;
       play_line = -1;
+      cut_field = -1;
     end
     if (playing && pause_left > 0) begin
       data <= BLANK;
       pause_left--;
     end else if (playing && position < word_count) begin
+      if (cut_field >= 0 && position == line_index(cut_field, cut_line)) begin
+        position = field_end[cut_field];
+        cut_field = -1;
+      end
       data <= words[position][19:0];
       if (play_field + 1 < field_count && play_field + 1 < MAX_FIELDS && position == field_start[play_field + 1]) begin
         play_field++;

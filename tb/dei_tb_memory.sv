@@ -174,6 +174,10 @@ module dei_tb_memory (
   int          aw_low_percent;
   int          ar_low_percent;
   int          ar_hold_percent;   // chance of a long ARREADY-low run
+  bit          ar_trap_armed;     // ARREADY answers ARVALID, and the first AR inside the trap is held
+  logic [1:0]  ar_trap_id;
+  logic [31:0] ar_trap_low;
+  logic [31:0] ar_trap_high;
   bit          write_stalls;      // WREADY-low episodes of at most 96 cycles, 200 apart
   bit          hold_wready_low;
   int          r_gap_percent;
@@ -199,6 +203,8 @@ module dei_tb_memory (
   longint      last_ar_cycle;
   int          last_ar_len;
   int          longest_wready_low;
+  bit          ar_trapped;        // cleared by the testbench together with ar_hold_left
+  longint      ar_trap_cycle;
 
   // INTERNAL STATE
   burst_t      aw_queue [$];
@@ -253,6 +259,7 @@ module dei_tb_memory (
     aw_low_percent = 0;
     ar_low_percent = 0;
     ar_hold_percent = 0;
+    ar_trap_armed = 0;
     write_stalls = 0;
     hold_wready_low = 0;
     r_gap_percent = 0;
@@ -407,6 +414,11 @@ module dei_tb_memory (
     last_ar_cycle = -1;
     last_ar_len = 0;
     longest_wready_low = 0;
+    ar_trapped = 0;
+    ar_trap_cycle = 0;
+    ar_trap_id = 0;
+    ar_trap_low = 0;
+    ar_trap_high = 0;
     aw_held = '0;
     w_held = '0;
     ar_held = '0;
@@ -588,9 +600,22 @@ module dei_tb_memory (
       // NEXT OUTPUTS
       axi_awready <= ($urandom_range(99, 0) >= aw_low_percent);
 
+      // While the trap is armed, ARREADY rises only in the cycle after ARVALID, so that the
+      // trapped request is seen before it can be taken.
       if (ar_hold_left > 0) begin
         ar_hold_left--;
         axi_arready <= 0;
+      end else if (ar_trap_armed) begin
+        if (axi_arvalid && !ar_fire && axi_arid == ar_trap_id && axi_araddr >= ar_trap_low
+            && axi_araddr < ar_trap_high) begin
+          ar_trap_armed = 0;
+          ar_trapped = 1;
+          ar_trap_cycle = cycle;
+          ar_hold_left = 1 << 30;
+          axi_arready <= 0;
+        end else begin
+          axi_arready <= axi_arvalid && !ar_fire;
+        end
       end else if (ar_hold_percent > 0 && $urandom_range(999, 0) < ar_hold_percent) begin
         ar_hold_left = 10 + $urandom_range(30, 0);
         axi_arready <= 0;
