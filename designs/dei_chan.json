@@ -79,8 +79,8 @@
       "+test=overflow",
       "+test=resets_alone +seed=1",
       "+test=resets_min +seed=2",
-      "+test=core_reset_axi",
-      "+test=lane_errors",
+      "+test=core_reset_axi +trap=yc",
+      "+test=lane_errors +short=14",
       "+test=full_height",
       "+test=residues",
       "+test=edges",

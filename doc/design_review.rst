@@ -272,3 +272,21 @@ later stage of the flow.
      - Such writes decode a constant index in a loop.
      - The mutant check's run of every bench run on the RTL as synthesis
        reads it
+   * - S15
+     - A field that ends a few lines short (8H - 4 to 8H - 1 lines with
+       H below 68) was reported complete, because the line assembly
+       compared the line count with 8H - 4 instead of Lf = min(8H, 540).
+       Its last lines were never written.
+     - high
+     - The line assembly registers Lf by the engine's rule and aborts any
+       field shorter than Lf; lines from Lf on are dropped.
+     - Run "lane_errors" with a field cut at line 14 of 16
+   * - S16
+     - A falling-behind abort that arrives while the interpolator waits
+       for a block's current Y/C data let it read current-block words that
+       were never refilled (long ARREADY-low periods can cause this).
+     - high
+     - The interpolator leaves its block on the abort, drops the block's
+       queued frame beats and keeps a burst that has started whole.
+     - Run "core_reset_axi", whose reads are held from the current Y/C
+       read of a block row

@@ -58,6 +58,7 @@ module dei_chan_line_assembly (
   logic        field_active;
   logic [15:0] next_field_number;
   logic [9:0]  line;
+  logic [9:0]  field_lines;     // Lf = min(8H, 540)
   logic [6:0]  column;
   logic [3:0]  pixel_index;
   logic [14:0] line_yc_base;
@@ -102,8 +103,8 @@ module dei_chan_line_assembly (
   assign fill_free = !buffer_full[write_index];
   assign buffers_empty = buffer_full == 2'b00;
   assign column_done = column == width;
-  assign line_limit = line == {height, 3'b000};
-  assign short_field = line < ({height, 3'b000} - 10'd4);
+  assign line_limit = line == field_lines;
+  assign short_field = line < field_lines;
 
   // Pixels arriving outside an accepted line are dropped
   assign pixel_take = head_valid && !head_is_event && !event_pending && (fill_free || !field_active || column_done || line_limit);
@@ -157,6 +158,15 @@ module dei_chan_line_assembly (
       if (field_start_now) begin
         event_field_start <= 1'b0;
       end
+    end
+  end
+
+  // LINES IN USE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_lines <= '0;
+    end else begin
+      field_lines <= (height >= 7'd68) ? 10'd540 : {height, 3'b000};
     end
   end
 

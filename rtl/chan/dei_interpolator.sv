@@ -384,6 +384,8 @@ module dei_interpolator (
   logic         beat_second;
   logic [3:0]   burst;
   logic [27:0]  burst_base;
+  logic [3:0]   frame_read_next;
+  logic         burst_open;      // first beat taken, second still owed
 
   assign frame_room = frame_count <= 5'd14;
 
@@ -401,6 +403,8 @@ module dei_interpolator (
   assign ew_strb  = '1;
   assign ew_data  = {frame_queue[frame_read + 4'd3], frame_queue[frame_read + 4'd2], frame_queue[frame_read + 4'd1], frame_queue[frame_read]};
   assign frame_pop = ew_valid && ew_ready;
+  assign frame_read_next = frame_pop ? frame_read + 4'd4 : frame_read;
+  assign burst_open      = frame_pop ? !beat_second : beat_second;
   assign frames_empty = frame_count == 5'd0 && !beat_second;
   assign idle         = state == IDLE && !pending && frames_empty && !push_busy;
   assign held         = pending;
@@ -536,6 +540,16 @@ module dei_interpolator (
         end
         default: state <= IDLE;
       endcase
+
+      // On an abort the block in progress is dropped with its queued qwords,
+      // because its rows may never be refilled. Only the second beat of a
+      // burst already under way is still sent.
+      if (stop && state != IDLE) begin
+        state       <= IDLE;
+        push_busy   <= 1'b0;
+        frame_write <= frame_read_next + (burst_open ? 4'd4 : 4'd0);
+        frame_count <= burst_open ? 5'd4 : 5'd0;
+      end
     end
   end
 
