@@ -579,7 +579,8 @@ reads vector rows that are still on their way to memory.
 A field k that falls behind its input is lost: it is aborted (bit 17)
 when the lines written of field k+2, the line in progress included,
 reach line 8r - 1 for its lowest unfinished block row r, or when field
-k+3 starts. STAT_PASSES gives the fewest
+k+3 starts. Its finished blocks are written in full, and the block in
+progress may be partly written. STAT_PASSES gives the fewest
 passes per reference field of any processed block (8 when every pass
 ran, 0 when the field has no processed block) and the longest block slot, which is the number of core cycles from
 the start of one block's first pass to the start of the next block's
