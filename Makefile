@@ -12,7 +12,7 @@ PLACED := 4_1_stitch
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
-	xprop-sim-gate-dei_chan test-xprop
+	xprop-sim-gate-dei_chan test-xprop $(LEVELS:%=eqcheck-%) $(LEVELS:%=eqcheck-synth-%) test-eqcheck
 .DELETE_ON_ERROR:
 
 help:
@@ -20,20 +20,24 @@ help:
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | clock-report-LEVEL"
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
+	@echo "make eqcheck-LEVEL [EQ_NETLIST_LEVEL=FILE] | eqcheck-synth-LEVEL | test-eqcheck"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
 export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
-	TOP_REGION_UM TOP_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
+	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
 	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
 	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE \
 	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS
 
-# Every setting goes into the content key of every stage.
+# Every setting goes into the content key of every stage; those of the
+# top's floorplan only into the top's.
 SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(HALO_UM) $(CHANNEL_UM) $(SOUTH_CHANNEL_UM) $(UTIL_TARGET) \
-	$(UTIL_MAX) $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(SOUTH_BAND_UM) | $(MIN_LAYER) $(MAX_LAYER_dei_chan) \
+	$(UTIL_MAX) | $(MIN_LAYER) $(MAX_LAYER_dei_chan) \
 	$(MAX_LAYER_dei_top) | $(PLACE_DENSITY) $(SETUP_MARGIN) $(MACRO_CLOCK_OFFSET)
+LEVEL_SETTINGS_dei_top = $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(TOP_SRAM_CHANNEL_UM) $(TOP_VECTOR_CHANNEL_UM) \
+	$(SOUTH_BAND_UM)
 
 CLOCK_REPORT_STAGE ?= final
 
@@ -56,6 +60,12 @@ LIBS_dei_chan = $(KIT_LIBS)
 LEFS_dei_chan = $(KIT_LEFS)
 LIBS_dei_top = $(KIT_LIBS) $(VIEWS)/dei_chan_$(CORNER).lib
 LEFS_dei_top = $(KIT_LEFS) $(VIEWS)/dei_chan.lef
+
+# The top balances its clock against the partition's register arrival.
+PARTITION_CLOCK_dei_top := build/dei_chan/final/dei_chan_clock.txt
+
+build/dei_chan/final/dei_chan_clock.txt: build/dei_chan/8_finish.odb
+	@test -f $@
 
 GDS_dei_chan = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(PLATFORM_DIR)/gds/%.gds)
 GDS_dei_top = $(GDS_dei_chan) build/dei_chan/final/dei_chan.gds
@@ -82,7 +92,7 @@ eco-$(1): build/$(1)/7_eco.odb
 
 build/$(1)/synth.key: FORCE $$(filter build/%,$$(LIBS_$(1)) $$(LEFS_$(1)))
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@flow/stamp.sh $$@ "$$(SETTINGS)" tools/synth.tcl constraints/$(1)_func.sdc $$(LIBS_$(1)) $$(LEFS_$(1)) \
+	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))" tools/synth.tcl constraints/$(1)_func.sdc $$(LIBS_$(1)) $$(LEFS_$(1)) \
 		$$(RTL_$(1))
 
 build/$(1)/synth.v: build/$(1)/synth.key
@@ -103,7 +113,8 @@ $(call layout_stage,$(1),4_1_stitch,flow/scan_stitch.tcl,build/$(1)/4_place.odb,
 CORNER_ENV_$(1) = CORNERS="$$(CORNERS)" $$(foreach corner,$$(CORNERS),LIB_FILES_$$(corner)="$$(call corner_libs,$(1),$$(corner))") \
 	EARLY_CLOCK_MASTERS="$$(EARLY_CLOCK_MASTERS)" LANE_DATA_PORTS="$$(LANE_DATA_PORTS_$(1))" \
 	LANE_BRANCH_PORTS="$$(if $$(filter $(1),$$(LANE_BRANCH_LEVELS)),$$(LANE_DATA_PORTS_$(1)))" \
-	GRT_ADJUST="$$(GRT_ADJUST_$(1))" FINAL_DIR=build/$(1)/final MAX_LAYER=$$(ROUTE_MAX_LAYER_$(1))
+	GRT_ADJUST="$$(GRT_ADJUST_$(1))" FINAL_DIR=build/$(1)/final MAX_LAYER=$$(ROUTE_MAX_LAYER_$(1)) \
+	$$(if $$(PARTITION_CLOCK_$(1)),PARTITION_CLOCK_FILE=$$(PARTITION_CLOCK_$(1)))
 
 $(call late_stage,$(1),5_cts,flow/cts.tcl,build/$(1)/$$(CTS_INPUT).odb,)
 $(call late_stage,$(1),6_grt,flow/grt.tcl,build/$(1)/5_cts.odb,CLOCK_TREE_BUILT=1)
@@ -111,7 +122,7 @@ $(call late_stage,$(1),7_route,flow/route.tcl,build/$(1)/6_grt.odb,CLOCK_TREE_BU
 $(call late_stage,$(1),7_eco,flow/eco.tcl,build/$(1)/7_route.odb,CLOCK_TREE_BUILT=1 SPEF_FILE=build/$(1)/7_route.spef)
 $(call late_stage,$(1),8_finish,flow/finish.tcl,build/$(1)/$$(FINISH_INPUT).odb,CLOCK_TREE_BUILT=1)
 
-build/$(1)/final/$(1).def build/$(1)/final/$(1).odb: build/$(1)/8_finish.odb
+build/$(1)/final/$(1).def build/$(1)/final/$(1).odb build/$(1)/final/$(1).v: build/$(1)/8_finish.odb
 	@test -f $$@
 
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(filter build/%,$$(GDS_$(1)))
@@ -245,10 +256,25 @@ test-xprop:
 		grep -q "^bad $$signal:" build/xprop/fault.log || { echo "four-state run missed $$signal"; exit 1; }; done; \
 	echo "four-state run failed without a core reset as expected"
 
+# EQUIVALENCE
+# The RTL is proved equal to the synthesized netlist, and that netlist to
+# the last one of the layout, register by register. EQ_NETLIST_LEVEL names
+# the last netlist.
+#   $(1) level
+define equivalence_rules
+EQ_NETLIST_$(1) ?= build/$(1)/final/$(1).v
+
+eqcheck-synth-$(1): build/$(1)/synth.v
+	@$$(call run_equivalence,rtl,$(1),build/$(1),build/$(1)/synth.v)
+
+eqcheck-$(1): eqcheck-synth-$(1) $$(EQ_NETLIST_$(1))
+	@$$(call run_equivalence,netlist,$(1),build/$(1),build/$(1)/synth.v,$$(EQ_NETLIST_$(1)))
+endef
+
 #   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) variable that names the input
 define layout_stage
 build/$(1)/$(2).key: $(4) FORCE
-	@flow/stamp.sh $$@ "$$(SETTINGS)" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl constraints/$(1)_func.sdc \
+	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl constraints/$(1)_func.sdc \
 		$$(LIBS_$(1)) $$(LEFS_$(1)) $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
@@ -260,10 +286,11 @@ endef
 
 #   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) more of the environment
 define late_stage
-build/$(1)/$(2).key: $(4) FORCE
-	@flow/stamp.sh $$@ "$$(SETTINGS_$(2))" $(3) flow/load.tcl flow/figures.tcl flow/ports.tcl flow/tracks.tcl flow/partition_clock.tcl \
+build/$(1)/$(2).key: $(4) $$(PARTITION_CLOCK_$(1)) FORCE
+	@flow/stamp.sh $$@ "$$(SETTINGS_$(2)) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/figures.tcl flow/ports.tcl flow/tracks.tcl \
+		$(if $(filter 5_cts,$(2)),flow/partition_clock.tcl) \
 		constraints/$(1)_func.sdc $$(foreach corner,$$(CORNERS),$$(call corner_libs,$(1),$$(corner))) \
-		$$(LEFS_$(1)) $(4)
+		$$(LEFS_$(1)) $$(PARTITION_CLOCK_$(1)) $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
 	@echo "$(2) of $(1)"
@@ -278,6 +305,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_sim_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 # PARTITION VIEWS
 # The top is built with the partition's LEF and its timing views, written
@@ -322,6 +350,18 @@ test-check-floorplan: build/dei_chan/$(PLACED).def
 	@if [ $$(wc -l < build/tests/floorplan_bad_found.txt) -ne $$(wc -l < tests/cases/floorplan_bad/expected.txt) ]; then \
 		cat build/tests/floorplan_bad.log; echo "floorplan check missed a fault"; exit 1; fi
 	@echo "floorplan check failed the bad floorplan as expected:"; cat build/tests/floorplan_bad_found.txt
+
+# The check must fail on the partition's last netlist with one NAND gate
+# turned into a NOR.
+EQ_FAULT_GATE ?= 0
+test-eqcheck: build/dei_chan/synth.v $(EQ_NETLIST_dei_chan)
+	@mkdir -p build/tests/equivalence
+	@python3 scripts/netlist_edit.py $(EQ_NETLIST_dei_chan) build/tests/equivalence/faulty.v --top dei_chan \
+		--fault $(EQ_FAULT_GATE)
+	@$(call run_equivalence,netlist,dei_chan,build/tests/equivalence,build/dei_chan/synth.v,build/tests/equivalence/faulty.v); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence check did not fail the faulty netlist"; exit 1; fi; \
+	echo "equivalence check failed the faulty netlist as expected"
 
 tool-versions:
 	@$(TOOL_VERSIONS)

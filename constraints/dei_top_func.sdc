@@ -85,11 +85,14 @@ set_output_delay {*}$apb_io -min 0.0 [get_ports {scan_out[8]}]
 # each domain that it clears, at the top and in the partitions. The bound
 # of one core period keeps the assertion within a cycle of every
 # synchronizer; hold has no meaning here.
+# The resets count from the clock edge itself, not from the registers'
+# mean arrival: with a reference pin the tree's latency of 6.9 ns would
+# enter the bound, which ignores clock latency elsewhere.
 set resets [get_ports {core_rst_n lane*_rst_n apb_rst_n}]
-set_input_delay {*}$core_io 0.0 [get_ports core_rst_n]
-set_input_delay {*}$apb_io 0.0 [get_ports apb_rst_n]
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0.0 [get_ports apb_rst_n]
 foreach lane {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival lane${lane}_clk] 0.0 [get_ports lane${lane}_rst_n]
+    set_input_delay -clock lane${lane}_clk 0.0 [get_ports lane${lane}_rst_n]
 }
 set_max_delay -ignore_clock_latency $core_period -from $resets
 # Asynchronous assertion, see the bound above.

@@ -62,10 +62,11 @@ set_output_delay {*}$apb_io -min 0.0 $apb_outputs
 # With the synchronizers bypassed the reset pins reach the flops directly.
 # They are held steady while shifting, so only a bound of one period is kept.
 set resets [get_ports {core_rst_n lane*_rst_n apb_rst_n}]
-set_input_delay {*}$core_io 0.0 [get_ports core_rst_n]
-set_input_delay {*}$apb_io 0.0 [get_ports apb_rst_n]
+# As in func, the resets count from the clock edge itself.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0.0 [get_ports apb_rst_n]
 foreach lane {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival lane${lane}_clk] 0.0 [get_ports lane${lane}_rst_n]
+    set_input_delay -clock lane${lane}_clk 0.0 [get_ports lane${lane}_rst_n]
 }
 set_max_delay -ignore_clock_latency $shift_period -from $resets
 # Steady while shifting, see the bound above.

@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL"} continue
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$pin ne "" && [get_property $pin is_clock]} {
+        if {$pin ne "" && [llength [get_property $pin clocks]]} {
             lappend clock_iterms $iterm
             $iterm disconnect
         }
@@ -308,7 +308,9 @@ proc choose_tap {tap_inst pins candidates target} {
         foreach cell $::env(SRAM_TAP_CELLS) {
             $tap_inst swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
-            set arrival [mean [lmap pin $pins {clock_arrival $pin $slow}]]
+            # A net that carries no clock to the pin, as behind a gate
+            # that the mode holds, is passed over.
+            if {[catch {mean [lmap pin $pins {clock_arrival $pin $slow}]} arrival]} continue
             set error [expr {abs($arrival - $target)}]
             if {![llength $best] || $error < [lindex $best 0]} {
                 set best [list $error $net $cell $arrival]

@@ -35,6 +35,30 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $final/${level}_$corner.spef
 }
 
+# CLOCK ARRIVAL
+# Mean core clock arrival at a sample of the level's registers, at each
+# corner, for the level above to balance its tree against.
+set registers [lmap pin [all_registers -clock [get_clocks $::env(CORE_CLOCK)] -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]]
+    expr {$master ne "NULL" && [$master isBlock] ? [continue] : $pin}
+}]
+set step [expr {max(1, [llength $registers] / 256)}]
+set arrivals [open $final/${level}_clock.txt w]
+foreach corner $::env(CORNERS) {
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $registers]} {incr index $step} {
+        with_output_to_variable text {report_arrival -scene $corner -digits 4 [lindex $registers $index]}
+        if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            error "finish: no clock arrival at [get_full_name [lindex $registers $index]]"
+        }
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+    }
+    puts $arrivals [format "%s %.4f" $corner [expr {$sum / $count}]]
+}
+close $arrivals
+
 # REPORTS
 set timing $reports/finish_timing.txt
 close [open $timing w]

@@ -1,11 +1,11 @@
 source flow/load.tcl
 
 # DIE AND ROWS
-# 5926 sites of 0.48 um by 296 rows of 3.78 um in a die of 2,846.4 x
-# 1,122.66 um. The partition has no ring: the small margin only keeps the
+# 5926 sites of 0.48 um by 306 rows of 3.78 um in a die of 2,846.4 x
+# 1,160.46 um. The partition has no ring: the small margin only keeps the
 # rails of the outer rows inside the die, and the rows start on a Metal1
 # track (a multiple of 0.42 um).
-initialize_floorplan -site CoreSite -die_area {0 0 2846.4 1122.66} -core_area {0.96 2.1 2845.44 1120.98}
+initialize_floorplan -site CoreSite -die_area {0 0 2846.4 1160.46} -core_area {0.96 2.1 2845.44 1158.78}
 source flow/tracks.tcl
 
 set block [ord::get_db_block]
@@ -92,6 +92,25 @@ foreach inst [$block getInsts] {
     create_blockage -region $region
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The channels between facing SRAMs get soft blockages, so that global
+# placement leaves them to the SRAMs' own drivers and read registers.
+# Filled with other logic, a channel's mouth had 671 nets to pass over
+# 397 tracks.
+set macros [lsort -real -index 1 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [list $inst [[$inst getBBox] yMin]] : [continue]}
+}]]
+foreach lower $macros upper [lrange $macros 1 end] {
+    if {$upper eq ""} break
+    set low_box [[lindex $lower 0] getBBox]
+    set high_box [[lindex $upper 0] getBBox]
+    set gap [expr {([$high_box yMin] - [$low_box yMax]) / double($dbu)}]
+    if {$gap <= 2 * $halo || $gap > $::env(SOUTH_CHANNEL_UM)} continue
+    create_blockage -soft -region [list [expr {[$core xMin] / double($dbu)}] \
+        [expr {[$low_box yMax] / double($dbu) + $halo}] \
+        [expr {min([$low_box xMax], [$high_box xMax]) / double($dbu)}] \
+        [expr {[$high_box yMin] / double($dbu) - $halo}]]
+}
 
 # CHAIN PINS
 # Every chain port has its partner at the same height on the other edge,

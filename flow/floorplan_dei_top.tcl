@@ -36,7 +36,7 @@ set chan_height [um [$chan_master getHeight]]
 # two sites keeps the rails of the outer rows inside the die.
 set site 0.48
 set row 3.78
-set core_right [expr {$site * 2 + ceil(($region + 4 * ($gap + $chan_width) - $site * 2) / $site) * $site}]
+set core_right [expr {$site * 2 + ceil(($region + 4 * ($gap + $chan_width) + $gap - $site * 2) / $site) * $site}]
 set core_top [expr {ceil(($band + $chan_height) / $row) * $row}]
 set width [expr {$core_right + $site * 2}]
 set height [expr {$core_top + $row}]
@@ -65,13 +65,14 @@ set srams [concat \
 if {[llength $srams] % 2} {
     error "floorplan: an odd number of SRAMs cannot stand in facing pairs: $srams"
 }
-# A pair's channel holds the read data registers of both macros, four rows
-# for each macro along its pins, so it is wider than the partition's.
-set row 3.78
-set channel [expr {max($::env(CHANNEL_UM), 2 * $halo + 8 * $row)}]
+# A pair's channel holds the read data registers of both macros, so it is
+# wider than the partition's.
 set sram_left [expr {[um [[$block getCoreArea] xMin]] + $halo}]
 set y [expr {[um [[$block getCoreArea] yMax]]}]
+set pair 0
 foreach {upper lower} $srams {
+    # The vector store's pair, the last, has the write masks as well.
+    set channel [expr {[incr pair] * 2 == [llength $srams] ? $::env(TOP_VECTOR_CHANNEL_UM) : $::env(TOP_SRAM_CHANNEL_UM)}]
     set upper_height [um [[[$block findInst $upper] getMaster] getHeight]]
     set lower_height [um [[[$block findInst $lower] getMaster] getHeight]]
     set y [expr {$y - $upper_height}]
@@ -115,7 +116,27 @@ foreach name $partitions {
 # registers over the whole strip, and still lets repair put buffers there.
 set core [$block getCoreArea]
 create_blockage -soft -region [list [expr {$region + $gap}] [um [$core yMin]] [um [$core xMax]] $band]
+
+# East of the last partition a channel of the same width takes the tie
+# cells of its open chain pins, which otherwise had no row within reach
+# (548% of the routing capacity at the die's east edge).
+create_blockage -soft -region [list [expr {$region + 4 * ($gap + $chan_width)}] $band [um [$core xMax]] [um [$core yMax]]]
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The channels between facing SRAMs get soft blockages, as in the
+# partition, so that global placement leaves them to the SRAMs' own
+# drivers and read registers.
+set sram_boxes [lsort -real -index 0 [lmap name $srams {
+    set box [[$block findInst $name] getBBox]
+    list [um [$box yMin]] [um [$box yMax]] [um [$box xMax]]
+}]]
+foreach lower $sram_boxes upper [lrange $sram_boxes 1 end] {
+    if {$upper eq ""} break
+    set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+    if {$gap <= 2 * $halo} continue
+    create_blockage -soft -region [list [um [$core xMin]] [expr {[lindex $lower 1] + $halo}] \
+        [expr {min([lindex $lower 2], [lindex $upper 2])}] [expr {[lindex $upper 0] - $halo}]]
+}
 
 # LANE PINS
 # Each lane's pins stand on the north edge right above the matching pins
@@ -141,19 +162,22 @@ foreach name $partitions {
 }
 
 # SOUTH PINS
-# AXI4 and APB at the west end of the south edge, then the core clock and
-# test pins. The pins alternate between Metal2 and Metal4 one track apart.
+# AXI4 and APB along the south edge of the top region, then the core clock
+# and test pins, alternating between Metal2 and Metal4. They are spread
+# over the whole region: packed one track apart at its west end, their
+# 983 nets could not leave the corner under the SRAMs (848 tracks).
 set south [concat \
     [names_of [get_ports axi_*]] \
     [names_of [get_ports apb_*]] \
     core_clk scan_en scan_mode \
     [names_of [get_ports {scan_in* scan_out*}]]]
 set x 10.08
+set pitch [expr {max(0.48, floor(($region - 20.0) / [llength $south] / 0.48) * 0.48)}]
 set slot 0
 foreach name $south {
     set layer [expr {$slot % 2 ? "Metal4" : "Metal2"}]
     place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + 0.48}]
+    set x [expr {$x + $pitch}]
     incr slot
 }
 if {$x > $region} {

@@ -19,29 +19,16 @@ proc partition_clock_iterms {} {
     return $found
 }
 
-# Mean of the shortest and longest clock path inside a partition, from its
-# timing view at one corner.
+# Mean clock arrival at a partition's registers behind its pin, as the
+# partition's own finish stage measured it.
 proc partition_insertion {master corner} {
-    set lib [lsearch -inline -glob $::env(LIB_FILES_$corner) "*/${master}_*.lib"]
-    if {$lib eq ""} {
-        error "partition clock: no timing view of $master at $corner"
-    }
-    set channel [open $lib]
+    set channel [open $::env(PARTITION_CLOCK_FILE)]
     set text [read $channel]
     close $channel
-    set start [string first "pin(\"$::env(CORE_CLOCK)\")" $text]
-    if {$start < 0} {
-        error "partition clock: $lib has no pin $::env(CORE_CLOCK)"
+    if {![regexp -line "^$corner (\[-0-9.\]+)\$" $text -> value]} {
+        error "partition clock: $::env(PARTITION_CLOCK_FILE) has no arrival at $corner"
     }
-    set values {}
-    foreach kind {min max} {
-        if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-                $text -> value]} {
-            error "partition clock: $lib gives no ${kind}_clock_tree_path for $::env(CORE_CLOCK)"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    return $value
 }
 
 proc place_cell {inst x y} {

@@ -27,13 +27,19 @@ PARTITION := dei_chan
 HALO_UM := 10
 CHANNEL_UM := 36
 # The south pair's channel is wider: its nets can leave only eastwards or
-# over the two-back SRAM, and at 36 um global routing found 563 nets for
-# 472 tracks across its edge once TopMetal1 had its true pitch.
-SOUTH_CHANNEL_UM := 64
+# over the two-back SRAM. Global routing found 563 nets for 472 tracks
+# across its edge at 36 um once TopMetal1 had its true pitch, and 644 for
+# 504 at 64 um after a small change to the RTL.
+SOUTH_CHANNEL_UM := 100
 UTIL_TARGET := 0.62
 UTIL_MAX := 0.68
 TOP_REGION_UM := 1800
 TOP_CHANNEL_UM := 40
+# The top's SRAM pairs share channels with their read registers; at 50 um
+# global routing found 937 nets for 641 tracks across the vector store's,
+# and at 80 um still 879 for 765.
+TOP_SRAM_CHANNEL_UM := 80
+TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
 
 # ROUTING LAYERS
@@ -110,8 +116,10 @@ ROUTE_MAX_LAYER_dei_chan := TopMetal1
 ROUTE_MAX_LAYER_dei_top := TopMetal1
 # Metal2 loses the most capacity, where the cells' pins crowd it. Metal5
 # at 0.1 or more overflowed global routing at the mouth of the south-west
-# SRAM pair (595 nets over 462 tracks).
-GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
+# SRAM pair (595 nets over 462 tracks). TopMetal1 at 0.0 filled it over
+# the SRAMs beyond what the detailed router could place (188 markers, most
+# of them TopMetal1 shorts there); at 0.25 it routed clean.
+GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.25
 GRT_ADJUST_dei_top := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
 GRT_SETUP_MARGIN := 0.03
 GRT_HOLD_MARGIN := 0.05
@@ -136,3 +144,15 @@ FINISH_INPUT ?= 7_eco
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE ?= python3
+
+# EQUIVALENCE
+# The checks hold the scan shift off and leave out the scan outputs, which
+# the stitched chains drive. At the top the partitions' scan inputs are
+# tied off in both netlists, because the chains reach them through top
+# flip-flops there. The partition's own check proves that they are unread
+# while the shift is off.
+CLOCKS_dei_chan := core_clk lane_clk
+CLOCKS_dei_top := core_clk lane0_clk lane1_clk lane2_clk lane3_clk apb_clk
+EQ_HOLD := scan_en=0
+EQ_CUT := scan_out
+TIE_dei_top := dei_chan/scan_in

@@ -57,6 +57,11 @@ step scan_sim_dei_top make scan-sim-dei_top
 step scan_sim_fault make scan-sim-fault-dei_chan SCAN_FAULT=link SCAN_FAULT_CHAIN=0
 step xprop_gate_dei_chan make xprop-sim-gate-dei_chan
 
+# EQUIVALENCE
+step equivalence_dei_chan make eqcheck-dei_chan
+step equivalence_dei_top make eqcheck-dei_top
+step equivalence_fault make test-eqcheck
+
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
 step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_chan
 step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_top

@@ -54,3 +54,28 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# CLOCK-DOMAIN CROSSINGS
+# The lane FIFO's Gray pointers and the channel enable reach the lane
+# domain through two-stage synchronizers (the plan, Lane receiver).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_transport.u_down_stage.p_enable", "u_transport.u_lane_fifo.read_gray", "u_transport.u_lane_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and the channel enable, each through two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_transport.u_lane_fifo.entries"]
+to = ["u_transport.u_lane_fifo.head_data"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_transport.u_down_stage.p_width", "u_transport.u_down_stage.p_height"]
+reason = "field geometry, changed only while every channel is disabled (interface specification, Registers); the lane side starts with the synchronized enable"
