@@ -83,8 +83,10 @@ set_output_delay {*}$apb_io -min 0.0 [get_ports {scan_out[8]}]
 # RESETS
 # Every reset asserts asynchronously and is released by a synchronizer in
 # each domain that it clears, at the top and in the partitions. The bound
-# of one core period keeps the assertion within a cycle of every
-# synchronizer; hold has no meaning here.
+# of two core periods keeps the assertion within 13.5 ns of every
+# synchronizer, well inside the 200 ns minimum reset; the pin halfway
+# along the 13.3 mm strip is 5 mm from the top region's synchronizers.
+# Hold has no meaning here.
 # The resets count from the clock edge itself, not from the registers'
 # mean arrival: with a reference pin the tree's latency of 6.9 ns would
 # enter the bound, which ignores clock latency elsewhere.
@@ -94,12 +96,12 @@ set_input_delay -clock apb_clk 0.0 [get_ports apb_rst_n]
 foreach lane {0 1 2 3} {
     set_input_delay -clock lane${lane}_clk 0.0 [get_ports lane${lane}_rst_n]
 }
-set_max_delay -ignore_clock_latency $core_period -from $resets
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from $resets
 # Asynchronous assertion, see the bound above.
 set_false_path -hold -from $resets
 # The partitions' reset pins end inside their own synchronizers, which the
 # timing views do not show, so the same bound is set at the pins.
-set_max_delay -ignore_clock_latency $core_period -to [get_pins {u_chan*/core_rst_n u_chan*/lane_rst_n}]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -to [get_pins {u_chan*/core_rst_n u_chan*/lane_rst_n}]
 # Asynchronous assertion into the partitions, see the bound above.
 set_false_path -hold -to [get_pins {u_chan*/core_rst_n u_chan*/lane_rst_n}]
 

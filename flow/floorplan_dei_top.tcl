@@ -56,8 +56,8 @@ foreach name $partitions {
 # SRAMS
 # Six SRAMs in facing pairs along the west edge of the top region, from
 # the north edge down, in name order so that the read-return buffer and the
-# vector store each keep their own pairs. The AXI datapath takes the
-# south-west corner under them and the chain head the open east side.
+# vector store each keep their own pairs. The AXI datapath and the chain
+# head take the open east side.
 set srams [concat \
     [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] \
     [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist] \
@@ -82,7 +82,7 @@ foreach {upper lower} $srams {
     set y [expr {$y - $halo}]
 }
 if {$y < $band + 100} {
-    error "floorplan: the SRAMs leave [expr {$y - $band}] um for the AXI datapath"
+    error "floorplan: the SRAMs leave [expr {$y - $band}] um above the south band"
 }
 
 # KEEP-OUTS
@@ -137,6 +137,12 @@ foreach lower $sram_boxes upper [lrange $sram_boxes 1 end] {
     create_blockage -soft -region [list [um [$core xMin]] [expr {[lindex $lower 1] + $halo}] \
         [expr {min([lindex $lower 2], [lindex $upper 2])}] [expr {[lindex $upper 0] - $halo}]]
 }
+
+# The corner under the SRAM stack is kept free as well: with the AXI
+# datapath in it, 1,178 nets had to leave over 1,049 tracks.
+set lowest [lindex $sram_boxes 0]
+create_blockage -soft -region [list [um [$core xMin]] [um [$core yMin]] [lindex $lowest 2] \
+    [expr {[lindex $lowest 0] - $halo}]]
 
 # LANE PINS
 # Each lane's pins stand on the north edge right above the matching pins

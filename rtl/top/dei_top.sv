@@ -370,19 +370,23 @@ module dei_top (
   logic [2:0] stall_extra [3];     // extra stages of the nearer partitions
   logic [STALL_DELAY-1:0] stall_head_line;
 
+  // The stages beside the partitions have no reset: a synchronized reset
+  // released in the top region cannot reach chan3's stage, 11 mm away,
+  // within a cycle. The write stall is low throughout a core reset, which
+  // lasts at least 30 cycles, so they are flushed long before the
+  // partitions leave theirs.
+  always_ff @(posedge core_clk) begin
+    stall_stage <= {stall_stage[2:0], write_stall};
+    for (int k = 0; k < 3; k++) begin
+      stall_extra[k] <= {stall_extra[k][1:0], stall_stage[k]};
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      stall_stage <= '0;
       stall_head_line <= '0;
-      for (int k = 0; k < 3; k++) begin
-        stall_extra[k] <= '0;
-      end
     end else begin
-      stall_stage <= {stall_stage[2:0], write_stall};
       stall_head_line <= {stall_head_line[STALL_DELAY-2:0], write_stall};
-      for (int k = 0; k < 3; k++) begin
-        stall_extra[k] <= {stall_extra[k][1:0], stall_stage[k]};
-      end
     end
   end
 
