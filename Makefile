@@ -518,6 +518,17 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call lane_timing_rules,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(eval $(call lane_table_rules,$(level))))
 
+# LAYOUT PICTURES
+# Generated from the finished layouts; the README shows them.
+PICTURE_RESOLUTION_dei_chan := 4
+PICTURE_RESOLUTION_dei_top := 16
+.PHONY: $(LEVELS:%=picture-%)
+$(foreach level,$(LEVELS),$(eval picture-$(level): build/$(level)/final/$(level).def ; \
+	@LEF_FILES="$$(LEFS_$(level))" DEF_FILE=$$< IMAGE=doc/layout_$(level).png \
+	RESOLUTION=$$(PICTURE_RESOLUTION_$(level)) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit scripts/layout_picture.tcl > build/$(level)/logs/picture.log 2>&1 \
+	|| { tail -5 build/$(level)/logs/picture.log; exit 1; }))
+
 # FULL SIGN-OFF
 # Every level to GDS, the sign-off command in full on each, then the
 # project's own checks of the layouts. It runs outside CI: the partition

@@ -36,7 +36,7 @@ set chan_height [um [$chan_master getHeight]]
 # two sites keeps the rails of the outer rows inside the die.
 set site 0.48
 set row 3.78
-set core_right [expr {$site * 2 + ceil(($region + 4 * ($gap + $chan_width) + $gap - $site * 2) / $site) * $site}]
+set core_right [expr {$site * 2 + floor(($region + 4 * ($gap + $chan_width) + $gap - $site * 2) / $site) * $site}]
 set core_top [expr {ceil(($band + $chan_height) / $row) * $row}]
 set width [expr {$core_right + $site * 2}]
 set height [expr {$core_top + $row}]

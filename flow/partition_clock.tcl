@@ -36,6 +36,8 @@ proc place_cell {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Nets take names of their own: a netlist reader refuses a cell and a
+# net of one name.
 proc new_buffer {name master x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -69,7 +71,7 @@ proc add_delay {loads x y} {
     set block [ord::get_db_block]
     set driver_net [[lindex $loads 0] getNet]
     set inst [new_buffer partition_clock_delay_$delay_count $::env(TRUNK_DELAY_CELL) $x $y]
-    set net [odb::dbNet_create $block partition_clock_delay_$delay_count]
+    set net [odb::dbNet_create $block partition_clock_delay_net_$delay_count]
     $net setSigType CLOCK
     incr delay_count
     foreach load $loads {
@@ -189,20 +191,20 @@ proc build_partition_trunk {partition_pins far_registers} {
     set branches {}
     set first [new_buffer partition_clock_trunk_port $::env(TRUNK_CELL) $port_x $trunk_y]
     [buffer_pin $first input] connect $port_net
-    set driver_net [odb::dbNet_create $block partition_clock_trunk_port]
+    set driver_net [odb::dbNet_create $block partition_clock_trunk_net_port]
     $driver_net setSigType CLOCK
     [buffer_pin $first output] connect $driver_net
     foreach node $nodes {
         lassign $node x pin
         set buffer [new_buffer partition_clock_trunk_$index $::env(TRUNK_CELL) $x $trunk_y]
         [buffer_pin $buffer input] connect $driver_net
-        set driver_net [odb::dbNet_create $block partition_clock_trunk_$index]
+        set driver_net [odb::dbNet_create $block partition_clock_trunk_net_$index]
         $driver_net setSigType CLOCK
         [buffer_pin $buffer output] connect $driver_net
         if {$pin ne ""} {
             set branch [new_buffer partition_clock_branch_$index $::env(TRUNK_CELL) $x $branch_y]
             [buffer_pin $branch input] connect $driver_net
-            set branch_net [odb::dbNet_create $block partition_clock_branch_$index]
+            set branch_net [odb::dbNet_create $block partition_clock_branch_net_$index]
             $branch_net setSigType CLOCK
             [buffer_pin $branch output] connect $branch_net
             $pin connect $branch_net
@@ -226,7 +228,7 @@ proc build_partition_trunk {partition_pins far_registers} {
         set y [mean [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]]
         set leaf [new_buffer partition_clock_leaf_$leaf_index $::env(LANE_LEAF_CELL) $x $y]
         [buffer_pin $leaf input] connect $tap_net
-        set leaf_net [odb::dbNet_create $block partition_clock_leaf_$leaf_index]
+        set leaf_net [odb::dbNet_create $block partition_clock_leaf_net_$leaf_index]
         $leaf_net setSigType CLOCK
         [buffer_pin $leaf output] connect $leaf_net
         foreach iterm $iterms {
@@ -266,6 +268,9 @@ proc build_partition_trunk {partition_pins far_registers} {
             estimate_parasitics -placement
             set own [sample_mean_arrival $registers $slow]
         }
+        # A delay cell can overshoot; the partitions then follow the
+        # level's own registers.
+        set target [expr {max($target, $own)}]
         foreach entry $leaves {
             lassign $entry input x y pins
             while {$target - [mean [lmap pin $pins {clock_arrival $pin $slow}]] > $tolerance} {

@@ -245,6 +245,8 @@ foreach corner $::env(CORNERS) {
 set core_pins {}
 foreach pin [all_registers -clock $::env(CORE_CLOCK) -clock_pins] {
     if {[is_block $pin] && ![is_hardened $pin]} continue
+    # A partition shows all its clock pins here; only the core's counts.
+    if {$::env(CORE_CLOCK) ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
     lappend core_pins $pin
 }
 foreach inst [$block getInsts] {
@@ -281,7 +283,10 @@ foreach inst [$block getInsts] {
     if {![string match $::env(EARLY_CLOCK_MASTERS) [[$inst getMaster] getName]]} continue
     incr sram_count
     set cell [get_cells [$inst getName]]
-    set clock_pins [lmap pin [get_pins -of_objects $cell] {expr {[get_property $pin is_clock] ? $pin : [continue]}}]
+    # Clock pins that carry a clock: the BIST clock is tied off.
+    set clock_pins [lmap pin [get_pins -of_objects $cell] {
+        expr {[get_property $pin is_clock] && [llength [get_property $pin clocks]] ? $pin : [continue]}
+    }]
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
     set read_pins {}
     foreach pin [get_fanout -from $outputs -endpoints_only] {

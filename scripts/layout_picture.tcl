@@ -1,7 +1,7 @@
 # Writes a picture of a placed or routed level for the README.
-# Environment: LEF_FILES, DEF_FILE, IMAGE
+# Environment: LEF_FILES, DEF_FILE, IMAGE, RESOLUTION (um a pixel)
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 4 $::env(IMAGE)
+save_image -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -38,3 +38,35 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.367]
 output_ns = [0.0, 3.367]
+
+# CLOCK-DOMAIN CROSSINGS
+# APB accesses cross by a four-phase handshake; request and acknowledge,
+# and the interrupt level, pass two-stage synchronizers (the interface
+# specification, Registers).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_port.request", "u_regs.core_ack", "u_regs.irq_level"]
+reason = "four-phase APB handshake and the interrupt level, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_port.request_addr", "u_apb_port.request_strb", "u_apb_port.request_wdata", "u_apb_port.request_write", "u_regs.core_rdata"]
+reason = "request and read data held steady while the synchronized request or acknowledge selects them"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane*_rst_n"]
+to = ["u_chan*.core_rst_n", "u_chan*.lane_rst_n"]
+reason = "each partition synchronizes its resets in its own domains, which its own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n", "u_core_reset.release_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a synchronizer in each domain; the core reset indication reaches the APB side the same way"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+reason = "scan data, shifted only with scan_en high; held off in functional mode"
