@@ -209,9 +209,11 @@ module dei_regs (
     for (genvar r = 0; r < 4; r++) begin : gen_register
       logic base_clk;
 
+      // The gate is open in reset, so that a simulation whose reset
+      // never falls (it starts low) still clears the register.
       dei_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_base[c][r]),
+        .enable      (write_base[c][r] || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (base_clk)
       );
@@ -377,7 +379,7 @@ module dei_regs (
 
     dei_clock_gate u_report_gate (
       .clk         (clk),
-      .enable      (report[c]),
+      .enable      (report[c] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (report_clk)
     );
@@ -462,7 +464,7 @@ module dei_regs (
   for (genvar i = 0; i < 3; i++) begin : gen_perf_gate
     dei_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_perf_clear || (i == 0 ? busy_event : i == 1 ? bypass_event : parked_event)),
+      .enable      (write_perf_clear || !rst_n || (i == 0 ? busy_event : i == 1 ? bypass_event : parked_event)),
       .test_enable (scan_en),
       .gated_clk   (perf_clk[i])
     );
