@@ -476,6 +476,13 @@ store has grown for the stall stages (below). The strip then grows to
 about 13,350 um. The figures above stay as the plan's targets, and the
 trial's record (runs, trial netlist) gives the measured ones.
 
+The first layout (runs, first layout) made the partition 64 um taller,
+2,846.4 x 1,160.46 um, for a wider channel at its south SRAM pair, and
+its routed cells fill 63.4% of the core outside the macros and halos.
+At 62% and the same aspect ratio the outline would be 2,873.3 x
+1,171.8 um, which with the top region, five channels of 40 um and the
+south band gives a die of about 13,495 x 1,217 um.
+
 On a strip that long the stall and the core reset no longer reach chan3
 within a cycle (11.9 mm from the write path, -2.9 ns at placement). The
 stall therefore runs east through one register near each partition, and

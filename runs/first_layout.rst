@@ -71,15 +71,17 @@ dei_chan    tree     -0.441      -234.43     -0.029    -            -
 dei_chan    grt      -0.220      -25.14      0.041     275          -
 dei_chan    route    -0.762      -136.48     0.102     -            0
 dei_chan    finish   -0.239      -76.27      0.116     -            0
-dei_top     tree     0.163       0.00        -0.010    -            -
-dei_top     grt      0.457       0.00        0.064     -            -
-dei_top     route    0.481       0.00        -0.041    -            0
-dei_top     finish   0.471       0.00        0.105     -            0
+dei_top     tree     0.232       0.00        0.060     -            -
+dei_top     grt      0.609       0.00        0.057     -            -
+dei_top     route    0.575       0.00        -0.037    -            0
+dei_top     finish   0.573       0.00        0.103     -            0
 ==========  =======  ==========  ==========  ========  ===========  =======
 
-The partition's finish has no antenna fault. The top's has three: the
-nets into up_in_strb[31] of chan0 to chan2 (cumulative ratio 299 against
-200), where the 40 um channels have no rows for a diode.
+The partition's rows are from the layout of commit 63bfb6a and the top's
+from f81970d. The partition's finish has no antenna fault. The top's has
+three nets into partition inputs over the ratio in the flow's check, and
+one in sign-off's (dn_in_data[47] of chan0, 247 against 200), where the
+40 um channels have no rows for a diode.
 
 Not yet done or not met
 -----------------------
@@ -91,3 +93,7 @@ Not yet done or not met
   brings the partitions' registers to 5.8 to 5.9 ns, against the plan's
   5.1 ns; the top's own registers arrive 0.35 ns after them at the slow
   corner.
+- The partition's signals use TopMetal1, above the specification's top
+  layer (Metal5). A trial on Metal2 to Metal5 alone, with the channel
+  blockages in place, found 339 nets for 233 tracks across a window-bank
+  pair's 36 um channel at global route: the channels need about 56 um.

@@ -22,3 +22,8 @@ place,dei_chan,-0.12,-17.15,,,,,,9a7bd0e,66.6% utilization (floorplan check)
 stitch,dei_chan,-0.18,-12.21,,,,,,9a7bd0e,scan ends budgeted like the chain ports
 place,dei_top,0.42,0.00,,,,13997076,,9a7bd0e,reset synchronizers and stall stages fixed; soft blockage over the band
 stitch,dei_top,0.29,0.00,,,,,,9a7bd0e,
+route,dei_chan,-0.762,-136.48,0.102,,0,,,63bfb6a,channel soft blockages; TopMetal1 tracks 3.28 um; grt overflow 275 edges
+finish,dei_chan,-0.239,-76.27,0.116,275,0,2187623,,63bfb6a,after one ECO round; flow extraction; 63.4% utilization (own check)
+signoff,dei_chan,-0.870,-119.3,0.088,,0,,,63bfb6a,signoff slow corner (1.12 x C); setup inside -0.512 ns; power 119.3 mW
+route,dei_top,0.575,0.00,-0.037,,0,,,f81970d,partition clock trunk; SRAM channels 80/110 um; south pins spread
+finish,dei_top,0.573,0.00,0.103,,0,,,f81970d,3 partition-pin nets over the antenna ratio in the flow's check

@@ -70,3 +70,14 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_chan*.scan_in"]
 reason = "scan data, shifted only with scan_en high; held off in functional mode"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst"]
+reason = "every burst is INCR of 32-byte beats (interface specification, AXI4 manager)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are words; a transfer starts on PSEL, in its setup phase, so PENABLE is not needed to find it"
