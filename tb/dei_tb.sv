@@ -38,13 +38,16 @@ module dei_tb;
   localparam int MAX_VECTORS = 120 * 68;
 
   // CLOCKS AND RESETS
+  // The resets start high, so that asserting them at time 0 is a falling
+  // edge. From a random start there is no edge otherwise, and the reset
+  // synchronizers clear only at the first clock edge.
   logic        core_clk;
-  logic        core_rst_n;
+  logic        core_rst_n = 1'b1;
   logic        lane_clk [0:3];
-  logic        lane_rst_n [0:3];
+  logic        lane_rst_n [0:3] = '{default: 1'b1};
   logic [19:0] lane_data [0:3];
   logic        apb_clk;
-  logic        apb_rst_n;
+  logic        apb_rst_n = 1'b1;
   real         core_half;
   real         lane_half [0:3];
   real         lane_phase [0:3];
