@@ -308,7 +308,10 @@ module dei_read_buffer (
   logic         hold_pop;
 
   for (genvar e = 0; e < 2; e++) begin : gen_hold
-    logic hold_clk;
+    logic         hold_clk;
+    logic [255:0] data;
+    logic [1:0]   chan;
+    logic [1:0]   stream;
 
     dei_clock_gate u_gate (
       .clk         (clk),
@@ -318,10 +321,14 @@ module dei_read_buffer (
     );
 
     always_ff @(posedge hold_clk) begin
-      hold_data[e] <= sram_rdata;
-      hold_chan[e] <= p2_chan;
-      hold_stream[e] <= p2_stream;
+      data <= sram_rdata;
+      chan <= p2_chan;
+      stream <= p2_stream;
     end
+
+    assign hold_data[e] = data;
+    assign hold_chan[e] = chan;
+    assign hold_stream[e] = stream;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -83,7 +83,8 @@ module dei_read_issue (
 
   for (genvar c = 0; c < 4; c++) begin : gen_queue
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
-      logic entry_clk;
+      logic        entry_clk;
+      logic [27:0] data;
 
       dei_clock_gate u_gate (
         .clk         (clk),
@@ -93,8 +94,10 @@ module dei_read_issue (
       );
 
       always_ff @(posedge entry_clk) begin
-        queue[c][e] <= read_data;
+        data <= read_data;
       end
+
+      assign queue[c][e] = data;
     end
   end
 

@@ -94,7 +94,8 @@ module dei_vector_store (
 
   for (genvar c = 0; c < 4; c++) begin : gen_queue
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
-      logic entry_clk;
+      logic        entry_clk;
+      logic [16:0] data;
 
       dei_clock_gate u_gate (
         .clk         (clk),
@@ -104,8 +105,10 @@ module dei_vector_store (
       );
 
       always_ff @(posedge entry_clk) begin
-        queue[c][e] <= side_data[16:0];
+        data <= side_data[16:0];
       end
+
+      assign queue[c][e] = data;
     end
   end
 

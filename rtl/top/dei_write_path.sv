@@ -187,8 +187,14 @@ module dei_write_path #(
   assign aq_push = translate_valid;
 
   for (genvar e = 0; e < W_DEPTH; e++) begin : gen_store
-    logic beat_clk;
-    logic entry_clk;
+    logic         beat_clk;
+    logic         entry_clk;
+    logic [255:0] data;
+    logic [31:0]  strb;
+    logic         last;
+    logic [31:0]  addr;
+    logic         len;
+    logic [1:0]   chan;
 
     dei_clock_gate u_beat_gate (
       .clk         (clk),
@@ -205,16 +211,23 @@ module dei_write_path #(
     );
 
     always_ff @(posedge beat_clk) begin
-      w_data[e] <= beat_data;
-      w_strb[e] <= beat_strb;
-      w_last[e] <= w_push_last;
+      data <= beat_data;
+      strb <= beat_strb;
+      last <= w_push_last;
     end
 
     always_ff @(posedge entry_clk) begin
-      aq_addr[e] <= {phys_page, translate_split ? 12'd0 : translate_low};
-      aq_len[e] <= translate_len;
-      aq_chan[e] <= translate_chan;
+      addr <= {phys_page, translate_split ? 12'd0 : translate_low};
+      len <= translate_len;
+      chan <= translate_chan;
     end
+
+    assign w_data[e] = data;
+    assign w_strb[e] = strb;
+    assign w_last[e] = last;
+    assign aq_addr[e] = addr;
+    assign aq_len[e] = len;
+    assign aq_chan[e] = chan;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
