@@ -25,19 +25,19 @@ help:
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
 export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
-	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
+	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
 	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
 	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE \
-	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS
+	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS SCAN_IN_DELAY_CELL
 
 # Every setting goes into the content key of every stage; those of the
-# top's floorplan only into the top's.
+# top's floorplan and scan stitch only into the top's.
 SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(HALO_UM) $(CHANNEL_UM) $(SOUTH_CHANNEL_UM) $(UTIL_TARGET) \
 	$(UTIL_MAX) | $(MIN_LAYER) $(MAX_LAYER_dei_chan) \
 	$(MAX_LAYER_dei_top) | $(PLACE_DENSITY) $(SETUP_MARGIN) $(MACRO_CLOCK_OFFSET)
 LEVEL_SETTINGS_dei_top = $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(TOP_SRAM_CHANNEL_UM) $(TOP_VECTOR_CHANNEL_UM) \
-	$(SOUTH_BAND_UM)
+	$(SOUTH_BAND_UM) $(NORTH_BAND_UM) $(SCAN_IN_DELAY_CELL)
 
 CLOCK_REPORT_STAGE ?= final
 
@@ -274,7 +274,7 @@ endef
 #   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) variable that names the input
 define layout_stage
 build/$(1)/$(2).key: $(4) FORCE
-	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl constraints/$(1)_func.sdc \
+	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl flow/ports.tcl constraints/$(1)_func.sdc \
 		$$(LIBS_$(1)) $$(LEFS_$(1)) $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key

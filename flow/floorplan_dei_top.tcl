@@ -31,13 +31,13 @@ set chan_height [um [$chan_master getHeight]]
 
 # DIE AND ROWS
 # The top region at the west end, then the four partitions from west to
-# east with a channel before each, over the south band. The rows reach
-# past the partitions' north and east edges, and a margin of one row and
-# two sites keeps the rails of the outer rows inside the die.
+# east with a channel before each, over the south band. A north band above
+# the partitions holds the lane ports' buffers and diodes. A margin of one
+# row and two sites keeps the rails of the outer rows inside the die.
 set site 0.48
 set row 3.78
 set core_right [expr {$site * 2 + floor(($region + 4 * ($gap + $chan_width) + $gap - $site * 2) / $site) * $site}]
-set core_top [expr {ceil(($band + $chan_height) / $row) * $row}]
+set core_top [expr {ceil(($band + $chan_height + $::env(NORTH_BAND_UM)) / $row) * $row}]
 set width [expr {$core_right + $site * 2}]
 set height [expr {$core_top + $row}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \

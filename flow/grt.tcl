@@ -33,7 +33,13 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$iterm isInputSignal]} {
+            # Where no row lies by the pin, the diode stands by the net's
+            # driver, to which the wire joins the pin on its own layers.
             set spots [list $iterm]
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+                lappend spots $driver
+            }
         } elseif {[$iterm isOutputSignal]} {
             set spots [lmap load [$net getITerms] {
                 expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] ? $load : [continue]}
@@ -41,7 +47,9 @@ foreach inst [$block getInsts] {
         } else {
             continue
         }
+        set done 0
         foreach spot $spots {
+            if {$done && [$iterm isInputSignal]} break
             lassign [$spot getAvgXY] found x y
             # The nearest point of a row within reach that no placement
             # blockage covers.
@@ -65,9 +73,12 @@ foreach inst [$block getInsts] {
                 }
             }
             if {![llength $spot_xy]} {
-                incr skipped_diodes
+                if {![$iterm isInputSignal] || $spot eq [lindex $spots end]} {
+                    incr skipped_diodes
+                }
                 continue
             }
+            set done 1
             set diode [odb::dbInst_create $block $diode_master "partition_diode_$placed_diodes"]
             [$diode findITerm [$diode_pin getName]] connect $net
             $diode setLocation {*}$spot_xy

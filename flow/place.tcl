@@ -1,15 +1,18 @@
 source flow/load.tcl
 source flow/macro_clock.tcl
+source flow/ports.tcl
 set_dont_use $::env(PLACE_DONT_USE)
 set reports $::env(REPORT_DIR)
 
 # PORT BUFFERS
-# An input that runs straight into a partition keeps no buffer at the top:
-# the partition has its own at its pin, and no rows lie beside the top's
-# pin above the partition.
+# A port that runs straight into a partition has its buffer in the nearest
+# row to its pin, held while the cells are spread: the placer drew such
+# buffers towards the partition's middle, and the lane data lost 0.6 ns on
+# the wires back.
 buffer_ports
 set block [ord::get_db_block]
-set straight {}
+set dbu [$block getDbUnitsPerMicron]
+set held_buffers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
     set loads [[$bterm getNet] getITerms]
@@ -21,14 +24,14 @@ foreach bterm [$block getBTerms] {
     set into_blocks [lmap iterm [$output getITerms] {
         expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}
     }]
-    if {[llength $into_blocks] == [llength [$output getITerms]] - 1} {
-        lappend straight [$buffer getName]
-    }
+    if {[llength $into_blocks] == 0 || [llength $into_blocks] != [llength [$output getITerms]] - 1} continue
+    lassign [nearest_row_point {*}[port_center $bterm]] distance x y
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$x - $width / 2}] $y
+    $buffer setPlacementStatus FIRM
+    lappend held_buffers $buffer
 }
-if {[llength $straight]} {
-    remove_buffers {*}$straight
-}
-puts "port buffers left out before partitions: [llength $straight]"
+puts "port buffers held by their pins before partitions: [llength $held_buffers]"
 
 # RESET SYNCHRONIZERS OF THE TOP
 # The core reset pin stands halfway along the south edge for the
@@ -130,6 +133,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 foreach {iterm net} $detached {
     $iterm connect $net
+}
+foreach buffer $held_buffers {
+    $buffer setPlacementStatus PLACED
 }
 
 # REPAIR

@@ -438,6 +438,17 @@ foreach {index clock} $chains {
     insert_buffer -buffer_cell $port_buffer -net [[$scan_in getNet] getName] \
         -buffer_name scan_in${index}_buffer -net_name scan_in${index}_buffered
     incr port_buffers
+
+    # At the top a chain's first register stands by its pin and clocks up
+    # to 0.4 ns after the mean arrival that the shift mode's input hold
+    # counts from, so a delay cell follows the port buffer.
+    if {$::env(LEVEL) ne $::env(PARTITION)} {
+        set first [lindex [lindex $units 0] 0]
+        insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [[[$first findITerm SCD] getNet] getName] \
+            -buffer_name scan_in${index}_delay -net_name scan_in${index}_delayed
+        # Repair, which sees no shift mode, would size it down to a buffer.
+        [[[[$first findITerm SCD] getNet] getFirstOutput] getInst] setDoNotTouch 1
+    }
 }
 puts "scan: removed [sweep [lsort -unique $swept]] cells of the former scan wires, added $port_buffers input buffers"
 

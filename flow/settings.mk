@@ -41,11 +41,19 @@ TOP_CHANNEL_UM := 40
 TOP_SRAM_CHANNEL_UM := 80
 TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
+# Rows above the partitions' north halo for the buffers and diodes of the
+# lane ports, whose pins stand right above the partitions' lane pins.
+NORTH_BAND_UM := 20
 
 # ROUTING LAYERS
 MIN_LAYER := Metal2
 MAX_LAYER_dei_chan := Metal5
 MAX_LAYER_dei_top := TopMetal1
+
+# SCAN
+# Delay cell behind each scan input port of the top whose chain starts at
+# its own registers.
+SCAN_IN_DELAY_CELL := sg13g2_dlygate4sd3_1
 
 # PLACEMENT
 # Repair may size the scan flops but never turn them back into plain ones.
