@@ -27,9 +27,9 @@ help:
 export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
 	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
-	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
+	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN ECO_SETUP_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
 	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE \
-	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS SCAN_IN_DELAY_CELL
+	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS SCAN_IN_DELAY_CELL RC_RULES RC_SCALE
 
 # Every setting goes into the content key of every stage; those of the
 # top's floorplan and scan stitch only into the top's.
@@ -43,7 +43,7 @@ CLOCK_REPORT_STAGE ?= final
 
 # The stages from the clock tree on add their own settings, and reach
 # those of earlier stages through their input.
-LATE_SETTINGS = $(SETTINGS) | $(CORNERS) | $(ROUTE_MAX_LAYER_dei_chan) $(ROUTE_MAX_LAYER_dei_top)
+LATE_SETTINGS = $(SETTINGS) | $(CORNERS) | $(ROUTE_MAX_LAYER_dei_chan) $(ROUTE_MAX_LAYER_dei_top) | $(RC_RULES) $(RC_SCALE)
 SETTINGS_5_cts = $(LATE_SETTINGS) | $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(EARLY_CLOCK_MASTERS) \
 	$(SRAM_CLOCK_OFFSET) $(SRAM_TAP_CELLS) $(SRAM_TAP_LEVELS) $(LANE_BRANCH_LEVELS) $(LANE_DATA_PORTS_dei_chan) \
 	$(LANE_ROOT_CELL) $(LANE_LEAF_CELL) $(CLOCK_PORT_REACH_UM) $(PORT_BUFFER_CELL) $(HOLD_MARGIN) \
@@ -51,7 +51,7 @@ SETTINGS_5_cts = $(LATE_SETTINGS) | $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(EARLY_
 SETTINGS_6_grt = $(LATE_SETTINGS) | $(GRT_ADJUST_dei_chan) | $(GRT_ADJUST_dei_top) | $(ANTENNA_CELL) \
 	$(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(DIODE_REACH_UM)
 SETTINGS_7_route = $(LATE_SETTINGS) | $(DRT_END_ITER) $(DRT_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN)
-SETTINGS_7_eco = $(SETTINGS_7_route) | $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN)
+SETTINGS_7_eco = $(SETTINGS_7_route) | $(ECO_SETUP_MARGIN) $(GRT_HOLD_MARGIN)
 SETTINGS_8_finish = $(LATE_SETTINGS) | $(FILL_CELLS) | $(VIEW_CORNERS)
 
 # LEVEL INPUTS
@@ -119,7 +119,7 @@ CORNER_ENV_$(1) = CORNERS="$$(CORNERS)" $$(foreach corner,$$(CORNERS),LIB_FILES_
 $(call late_stage,$(1),5_cts,flow/cts.tcl,build/$(1)/$$(CTS_INPUT).odb,)
 $(call late_stage,$(1),6_grt,flow/grt.tcl,build/$(1)/5_cts.odb,CLOCK_TREE_BUILT=1)
 $(call late_stage,$(1),7_route,flow/route.tcl,build/$(1)/6_grt.odb,CLOCK_TREE_BUILT=1)
-$(call late_stage,$(1),7_eco,flow/eco.tcl,build/$(1)/7_route.odb,CLOCK_TREE_BUILT=1 SPEF_FILE=build/$(1)/7_route.spef)
+$(call late_stage,$(1),7_eco,flow/eco.tcl,build/$(1)/7_route.odb,CLOCK_TREE_BUILT=1 SPEF_BASE=build/$(1)/7_route)
 $(call late_stage,$(1),8_finish,flow/finish.tcl,build/$(1)/$$(FINISH_INPUT).odb,CLOCK_TREE_BUILT=1)
 
 build/$(1)/final/$(1).def build/$(1)/final/$(1).odb build/$(1)/final/$(1).v: build/$(1)/8_finish.odb
@@ -287,7 +287,7 @@ endef
 #   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) more of the environment
 define late_stage
 build/$(1)/$(2).key: $(4) $$(PARTITION_CLOCK_$(1)) FORCE
-	@flow/stamp.sh $$@ "$$(SETTINGS_$(2)) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/figures.tcl flow/ports.tcl flow/tracks.tcl \
+	@flow/stamp.sh $$@ "$$(SETTINGS_$(2)) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/figures.tcl flow/ports.tcl flow/tracks.tcl flow/parasitics.tcl \
 		$(if $(filter 5_cts,$(2)),flow/partition_clock.tcl) \
 		constraints/$(1)_func.sdc $$(foreach corner,$$(CORNERS),$$(call corner_libs,$(1),$$(corner))) \
 		$$(LEFS_$(1)) $$(PARTITION_CLOCK_$(1)) $(4)

@@ -30,10 +30,11 @@ set core_io [at_mean_arrival core_clk]
 set lane_io [at_mean_arrival lane_clk]
 
 # CORE_CLK: MEMORY CHAIN
-# Both ends of every hop are registered at the partition edge. Each side
-# gets 2.0 ns inside the partition, so the 40 um channel, the skew between
-# partitions and the uncertainty share the remaining 2.7 ns.
-set chain_inside 2.0
+# Each hop leaves a partition from its output registers and crosses the
+# next one to its output registers, 2.85 mm in all. The partition keeps
+# 3.0 ns on each side of those registers, so the 40 um channel, the skew
+# between partitions and the uncertainty share the remaining 0.7 ns.
+set chain_inside 3.0
 set chain_ports [get_ports {dn_in_* up_in_*}]
 set_input_delay {*}$core_io -max [expr {$core_period - $chain_inside}] $chain_ports
 set_input_delay {*}$core_io -min 0.0 $chain_ports
@@ -48,11 +49,11 @@ set_input_delay {*}$core_io -max [expr {$core_period - 3.0}] [get_ports up_stall
 set_input_delay {*}$core_io -min 0.0 [get_ports up_stall]
 
 # CORE_CLK: SCAN CHAIN 0
-# The chain's ends keep the same share inside the partition as the chain
-# ports, 2.0 ns.
-set_input_delay {*}$core_io -max [expr {$core_period - $chain_inside}] [get_ports {scan_in[0]}]
+# The chain's ends keep 2.0 ns inside the partition.
+set scan_inside 2.0
+set_input_delay {*}$core_io -max [expr {$core_period - $scan_inside}] [get_ports {scan_in[0]}]
 set_input_delay {*}$core_io -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core_io -max [expr {$core_period - $chain_inside}] [get_ports {scan_out[0]}]
+set_output_delay {*}$core_io -max [expr {$core_period - $scan_inside}] [get_ports {scan_out[0]}]
 set_output_delay {*}$core_io -min 0.0 [get_ports {scan_out[0]}]
 
 # LANE_CLK: LANE DATA

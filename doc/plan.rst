@@ -483,6 +483,12 @@ At 62% and the same aspect ratio the outline would be 2,873.3 x
 1,171.8 um, which with the top region, five channels of 40 um and the
 south band gives a die of about 13,495 x 1,217 um.
 
+That layout routed the partition's signals on TopMetal1 as well. With
+Metal5 as the top signal layer (runs, Metal5 partition) the window-bank
+pairs need channels of 56 um, and the partition grows to 2,846.4 x
+1,202.04 um. The top adds a north band of 20 um above the partitions for
+the lane ports' buffers, so the die is about 13,346 x 1,225 um.
+
 On a strip that long the stall and the core reset no longer reach chan3
 within a cycle (11.9 mm from the write path, -2.9 ns at placement). The
 stall therefore runs east through one register near each partition, and
@@ -517,19 +523,21 @@ down-chain outputs are left open, and its up-chain inputs are tied to 0.
 Inside a partition the SRAMs are 596.5 um and 784.5 um long with all
 signal pins on one long edge, and no edge takes two of them end to end
 (1,193 um against 1,180 um). The six macros are stacked along the west
-edge, one to a row, with the pins of each pair facing a shared channel of
-36 um. The logic fills the open east side and the channels.
+edge, one to a row, with the pins of each pair facing a shared channel.
+The window-bank pairs take 56 um, which their nets need on Metal5 and
+below, and the south pair 100 um. The logic fills the open east side and
+the channels.
 
 ========================  ==============  ===========  =======================
 Macro (from the south)    y               Orientation  Faces
 ========================  ==============  ===========  =======================
-current block, 64x64      2 to 66         MX           two-back, across 36 um
-two-back window, 256x64   102 to 221      R0           current block
-prev bank 0, 256x48       231 to 350      MX           bank 1, across 36 um
-prev bank 1, 256x48       386 to 505      R0           bank 0
-chain band                515 to 811      none         290 um of chain pins
-prev bank 2, 256x48       821 to 940      MX           bank 3, across 36 um
-prev bank 3, 256x48       976 to 1,095    R0           bank 2
+current block, 64x64      2 to 66         MX           two-back, across 100 um
+two-back window, 256x64   166 to 285      R0           current block
+prev bank 0, 256x48       295 to 414      MX           bank 1, across 56 um
+prev bank 1, 256x48       470 to 589      R0           bank 0
+chain band                599 to 897      none         290 um of chain pins
+prev bank 2, 256x48       907 to 1,026    MX           bank 3, across 56 um
+prev bank 3, 256x48       1,082 to 1,200  R0           bank 2
 ========================  ==============  ===========  =======================
 
 * Every macro keeps the kit's orientation family (R0 and MX), so its
@@ -538,8 +546,9 @@ prev bank 3, 256x48       976 to 1,095    R0           bank 2
 * The chain band is free of macros and crosses the whole partition. Each
   west chain port has its partner at the same height on the east edge.
   The 683 ports of each edge alternate between Metal3 and Metal5 on
-  0.42 um tracks, which takes (683 + 8) x 0.42 = 290 um. The chain
-  registers sit by the two edges.
+  0.42 um tracks, which takes (683 + 8) x 0.42 = 290 um. The chain's
+  output registers are placed by timing along the band, where the two
+  3.0 ns budgets of a hop meet.
 * The SAD arrays, the decision unit and the interpolator sit east of the
   macros, between the window banks and the current-block SRAM.
 * The lane pins (Metal4, 4.8 um apart) are on the north edge over the
@@ -558,6 +567,16 @@ control and the register file.
 
 Partitions route Metal1 to Metal5, and the top routes up to TopMetal1.
 TopMetal2 belongs to the chip.
+
+Each chain hop leaves a partition from its output registers and crosses
+the next partition to that one's output registers, 2.85 mm in all. The
+partition's constraints keep 3.0 ns inside it on each side of those
+registers, so the 40 um channel, the skew between partitions and the
+uncertainty share the remaining 0.73 ns.
+
+A north band of 20 um above the partitions holds the buffers of the lane
+ports, each by its pin, which stands right above the partition's lane
+pin.
 
 Clocks
 ------

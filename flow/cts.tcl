@@ -429,9 +429,18 @@ repair_timing -setup -sequence size -setup_margin $::env(SETUP_MARGIN)
 
 # DETAILED PLACEMENT
 # Legalization moves the taps and the registers around them, so each tap
-# is chosen once more on the legal placement.
+# is chosen once more on the legal placement. The SRAM read registers and
+# the taps are held while placement is improved, which otherwise drew them
+# up to 360 um towards their loads, past the SRAMs' pin limits.
 detailed_placement
+set sram_side [concat [lmap entry $pulled {lindex $entry 0}] [lmap entry $taps {lindex $entry 1}]]
+foreach inst $sram_side {
+    $inst setPlacementStatus FIRM
+}
 improve_placement
+foreach inst $sram_side {
+    $inst setPlacementStatus PLACED
+}
 set held [concat $clock_nets [lsort -unique $clock_cells]]
 unset_dont_touch $held
 foreach entry $taps {

@@ -1,12 +1,13 @@
 source flow/load.tcl
 source flow/figures.tcl
 source flow/ports.tcl
+source flow/parasitics.tcl
 set_dont_use $::env(PLACE_DONT_USE)
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
 # The wires of the routed design time the repair.
-read_spef $::env(SPEF_FILE)
+read_corner_parasitics $::env(SPEF_BASE)
 close [open $reports/eco_timing.txt w]
 report_figures eco_before $reports/eco_timing.txt
 
@@ -30,9 +31,9 @@ foreach net [$block getNets] {
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
 restore_port_buffers
-repair_timing -setup -sequence size -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
@@ -84,10 +85,9 @@ puts "figures: eco drc $markers antennas $antennas"
 write_db $::env(DB_OUT)
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(DB_OUT)].spef
-write_spef $spef
-read_spef $spef
+set spef [file rootname $::env(DB_OUT)]
+write_corner_parasitics $spef $::env(CORNERS)
+read_corner_parasitics $spef
 set timing $reports/eco_timing.txt
 report_figures eco $timing
 report_checks -path_delay max -group_path_count 5 -format end >> $timing

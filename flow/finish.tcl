@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/figures.tcl
+source flow/parasitics.tcl
 set reports $::env(REPORT_DIR)
 set final $::env(FINAL_DIR)
 set level $::env(LEVEL)
@@ -25,15 +26,8 @@ write_def $final/$level.def
 write_verilog $final/$level.v
 
 # PARASITICS
-# The kit's rules hold one model, so every corner's file carries the same
-# wires, and the corners differ by their libraries.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::env(VIEW_CORNERS) {
-    write_spef $final/${level}_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $final/${level}_$corner.spef
-}
+write_corner_parasitics $final/$level $::env(VIEW_CORNERS)
+read_corner_parasitics $final/$level
 
 # CLOCK ARRIVAL
 # Mean core clock arrival at a sample of the level's registers, at each

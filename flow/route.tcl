@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/figures.tcl
+source flow/parasitics.tcl
 set reports $::env(REPORT_DIR)
 
 # DETAILED ROUTE
@@ -37,11 +38,9 @@ puts "figures: route drc $markers antennas $antennas"
 write_db $::env(DB_OUT)
 
 # REPORTS
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-set spef [file rootname $::env(DB_OUT)].spef
-write_spef $spef
-read_spef $spef
+set spef [file rootname $::env(DB_OUT)]
+write_corner_parasitics $spef $::env(CORNERS)
+read_corner_parasitics $spef
 set timing $reports/route_timing.txt
 close [open $timing w]
 report_figures route $timing

@@ -25,7 +25,11 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 # FLOORPLAN
 PARTITION := dei_chan
 HALO_UM := 10
-CHANNEL_UM := 36
+# Facing SRAMs share a channel of their pins. At 36 um, with signals on
+# Metal5 and below, global routing found 339 nets for 233 tracks across a
+# window-bank pair's channel; at 56 um it routes, and the read registers
+# find rows beside their pins.
+CHANNEL_UM := 56
 # The south pair's channel is wider: its nets can leave only eastwards or
 # over the two-back SRAM. Global routing found 563 nets for 472 tracks
 # across its edge at 36 um once TopMetal1 had its true pitch, and 644 for
@@ -115,19 +119,14 @@ LANE_SPREAD_NS := 0.3
 SRAM_OFFSET_TOLERANCE := 0.15
 
 # GLOBAL ROUTE
-# The partition's signals may use TopMetal1 between its straps from the
-# clock tree on. Each SRAM channel holds some 330 nets that leave it, and
-# on Metal1 to Metal5 only about 255 tracks cross its mouth (GRT-1285), so
-# the route could not finish. With TopMetal1 the nets leave over the
-# macros, and global routing overflowed on 10 edges where it had on 500.
-ROUTE_MAX_LAYER_dei_chan := TopMetal1
+# The partition's signals stay on Metal5 and below, so that the top owns
+# TopMetal1 over it; the top routes up to TopMetal1.
+ROUTE_MAX_LAYER_dei_chan := Metal5
 ROUTE_MAX_LAYER_dei_top := TopMetal1
 # Metal2 loses the most capacity, where the cells' pins crowd it. Metal5
 # at 0.1 or more overflowed global routing at the mouth of the south-west
-# SRAM pair (595 nets over 462 tracks). TopMetal1 at 0.0 filled it over
-# the SRAMs beyond what the detailed router could place (188 markers, most
-# of them TopMetal1 shorts there); at 0.25 it routed clean.
-GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.25
+# SRAM pair (595 nets over 462 tracks).
+GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05
 GRT_ADJUST_dei_top := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
 GRT_SETUP_MARGIN := 0.03
 GRT_HOLD_MARGIN := 0.05
@@ -135,6 +134,13 @@ ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_MARGIN := 10
 # A diode beside a partition pin must find a free row this close to it.
 DIODE_REACH_UM := 20
+
+# EXTRACTION
+# The kit's rules give nominal wires. Sign-off scales their capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one, and the flow does the
+# same from routing on, so that its slack is sign-off's.
+RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+RC_SCALE := slow 1.12 typ 1 fast 0.88
 
 # DETAILED ROUTE
 DRT_END_ITER := 64
@@ -146,6 +152,9 @@ DRT_ROUNDS := 2
 # One round of repair on the extracted wires runs between routing and the
 # finish; FINISH_INPUT=7_route leaves it out.
 FINISH_INPUT ?= 7_eco
+# The ECO aims above zero: at the chain outputs the flow's slack read
+# 0.07 ns better than sign-off's (+0.037 against -0.031 ns).
+ECO_SETUP_MARGIN := 0.1
 
 # FINISH
 # Fill cells only: decap cells placed after routing break a Metal1 rule.
