@@ -123,6 +123,40 @@ create_blockage -soft -region [list [expr {$region + $gap}] [um [$core yMin]] [u
 create_blockage -soft -region [list [expr {$region + 4 * ($gap + $chan_width)}] $band [um [$core xMax]] [um [$core yMax]]]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# NORTH BAND ROWS
+# cut_rows takes out the rows above the partitions as well. The north
+# band's rows are made again above the partitions' halo, each from the end
+# of the top region's row at its height to the core's east edge, so that
+# their rails join the top region's.
+set site_master [[lindex [$block getRows] 0] getSite]
+set site_width [$site_master getWidth]
+set row_height [$site_master getHeight]
+set first_box [[$block findInst [lindex $partitions 0]] getBBox]
+set y [expr {[$core yMin] + int(ceil(double([$first_box yMax] + $halo * $dbu - [$core yMin]) / $row_height)) * $row_height}]
+set north_rows 0
+while {$y + $row_height <= [$core yMax]} {
+    set west_end ""
+    set orient ""
+    foreach site_row [$block getRows] {
+        if {[lindex [$site_row getOrigin] 1] != $y} continue
+        set box [$site_row getBBox]
+        if {[$box xMax] <= [$first_box xMin]} {
+            set west_end [$box xMax]
+            set orient [$site_row getOrient]
+        } else {
+            odb::dbRow_destroy $site_row
+        }
+    }
+    if {$west_end eq ""} {
+        error "floorplan: no top region row at [um $y] um for the north band"
+    }
+    set sites [expr {([$core xMax] - $west_end) / $site_width}]
+    odb::dbRow_create $block north_row_$north_rows $site_master $west_end $y $orient HORIZONTAL $sites $site_width
+    incr north_rows
+    set y [expr {$y + $row_height}]
+}
+puts "north band rows over the partitions: $north_rows"
+
 # The channels between facing SRAMs get soft blockages, as in the
 # partition, so that global placement leaves them to the SRAMs' own
 # drivers and read registers.

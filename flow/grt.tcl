@@ -11,11 +11,30 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# REPAIR
+# Estimates from the routes read worse than the extraction to come, and
+# repair here is slow, so it aims at a small margin only.
+estimate_parasitics -global_routing
+close [open $reports/grt_timing.txt w]
+report_figures grt_before_repair $reports/grt_timing.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
+restore_port_buffers
+repair_timing -setup -sequence size -setup_margin $::env(GRT_SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental
+
 # PARTITION PIN DIODES
 # A partition's abstract has no antenna figures, so no check sees the gate
 # area behind its pins. A diode stands by each partition input and by each
 # gate that a partition drives, where a row lies near enough; the rest are
-# counted.
+# counted. They go in after repair, whose new buffers would otherwise part
+# a diode from its pin.
+global_route -start_incremental
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
     expr {[$mterm getSigType] eq "SIGNAL" ? $mterm : [continue]}
@@ -92,6 +111,7 @@ if {$placed_diodes} {
     global_connect
     detailed_placement
 }
+global_route -end_incremental
 set moved_far 0
 foreach entry $diodes {
     lassign $entry diode x y
@@ -103,23 +123,6 @@ foreach entry $diodes {
 puts "partition pin diodes: $placed_diodes placed, $moved_far of them moved over\
     [expr {2 * $::env(DIODE_REACH_UM)}] um by legalization, $skipped_diodes without a free row within\
     $::env(DIODE_REACH_UM) um"
-
-# GLOBAL ROUTE
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
-
-# REPAIR
-# Estimates from the routes read worse than the extraction to come, and
-# repair here is slow, so it aims at a small margin only.
-estimate_parasitics -global_routing
-close [open $reports/grt_timing.txt w]
-report_figures grt_before_repair $reports/grt_timing.txt
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
-restore_port_buffers
-repair_timing -setup -sequence size -setup_margin $::env(GRT_SETUP_MARGIN)
-detailed_placement
-global_route -end_incremental
 
 # ANTENNAS
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
