@@ -157,6 +157,11 @@ while {$y + $row_height <= [$core yMax]} {
 }
 puts "north band rows over the partitions: $north_rows"
 
+# The band is kept for the lane ports' buffers and diodes. A soft blockage
+# keeps the top's logic out of it in global placement, which spread cells
+# along the 13 mm strip and overflowed global routing there.
+create_blockage -soft -region [list [um [$first_box xMin]] [um [$first_box yMax]] [um [$core xMax]] [um [$core yMax]]]
+
 # The channels between facing SRAMs get soft blockages, as in the
 # partition, so that global placement leaves them to the SRAMs' own
 # drivers and read registers.
