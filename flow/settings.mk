@@ -133,7 +133,10 @@ GRT_HOLD_MARGIN := 0.05
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_MARGIN := 10
 # A diode beside a partition pin must find a free row this close to it.
-DIODE_REACH_UM := 20
+# The top region's rows stand 41 um from u_chan0's west pins; with a
+# reach of 20 um their diodes went by the drivers, 480 um away, and two
+# Metal3 legs to the pins still broke the antenna rule (260 and 211).
+DIODE_REACH_UM := 60
 
 # EXTRACTION
 # The kit's rules give nominal wires. Sign-off scales their capacitance by

@@ -38,6 +38,13 @@ name = "up_stall"
 modes = ["func"]
 input_ns = [0.0, 3.734]
 
+# A chain hop crosses a whole partition, so each side keeps 3.0 ns inside.
+[[timing.port]]
+name = ["dn_in_*", "up_in_*", "dn_out_*", "up_out_*"]
+modes = ["func"]
+input_ns = [0.0, 3.734]
+output_ns = [0.0, 3.734]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

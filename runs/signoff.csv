@@ -1,0 +1,19 @@
+name,figure,value
+dei_chan,bench_block_cycles,247
+dei_chan,bench_buffer_busy_pct,37
+dei_chan,bench_bypass_pct,39
+dei_chan,bench_cycles,32785
+dei_chan,bench_passes,8
+dei_chan,cell_area_um2,1.72951e+06
+dei_chan,core_area_um2,3.39767e+06
+dei_chan,die_area_um2,3.42149e+06
+dei_chan,excepted_endpoints,5528
+dei_chan,exceptions,16
+dei_chan,hold_slack_ns,0.096064
+dei_chan,max_delays_ns,46.734
+dei_chan,period_ns,6.734
+dei_chan,power_mw,117.466
+dei_chan,setup_slack_ns,0.058633
+dei_chan,synth_cells,91231
+dei_chan,timed_endpoints,61501
+dei_chan,wire_length_um,8.12314e+06
