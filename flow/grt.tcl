@@ -78,12 +78,32 @@ foreach inst [$block getInsts] {
                 set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
                 set near_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
                 if {abs($near_x - $x) > $reach || abs($near_y - $y) > $reach} continue
+                # A point in a blockage moves along its row past the
+                # blockage's nearer end that the row holds, once.
                 set free 1
                 foreach area $blocked {
                     if {$near_x >= [$area xMin] && $near_x <= [$area xMax] &&
                         $near_y >= [$area yMin] && $near_y <= [$area yMax]} {
                         set free 0
+                        set ends [list [expr {[$area xMin] - 1}] [expr {[$area xMax] + 1}]]
+                        if {abs([lindex $ends 1] - $x) < abs([lindex $ends 0] - $x)} {
+                            set ends [lreverse $ends]
+                        }
+                        foreach step_x $ends {
+                            if {$step_x >= [$box xMin] && $step_x <= [$box xMax] && abs($step_x - $x) <= $reach} {
+                                set near_x $step_x
+                                set free 1
+                                break
+                            }
+                        }
                         break
+                    }
+                }
+                foreach area $blocked {
+                    if {!$free} break
+                    if {$near_x >= [$area xMin] && $near_x <= [$area xMax] &&
+                        $near_y >= [$area yMin] && $near_y <= [$area yMax]} {
+                        set free 0
                     }
                 }
                 if {$free} {
