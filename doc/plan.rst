@@ -486,8 +486,10 @@ south band gives a die of about 13,495 x 1,217 um.
 That layout routed the partition's signals on TopMetal1 as well. With
 Metal5 as the top signal layer (runs, Metal5 partition) the window-bank
 pairs need channels of 56 um, and the partition grows to 2,846.4 x
-1,202.04 um. The top adds a north band of 20 um above the partitions for
-the lane ports' buffers, so the die is about 13,346 x 1,225 um.
+1,202.04 um, where its routed cells fill 59.7%. The top adds a north band
+of 20 um above the partitions for the lane ports' buffers, so the die is
+13,386.6 x 1,266.3 um. The SRAM stack sets the partition's height, so 62%
+would narrow it to about 2,757 um and the die to about 13,030 um.
 
 On a strip that long the stall and the core reset no longer reach chan3
 within a cycle (11.9 mm from the write path, -2.9 ns at placement). The
