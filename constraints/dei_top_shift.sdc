@@ -40,20 +40,12 @@ set_output_delay {*}$core_io -max 10.0 $core_outputs
 set_output_delay {*}$core_io -min 0.0 $core_outputs
 
 # LANEN_CLK PORTS
-# The tester changes the lane data at most 10 ns after each rising edge at
-# the lane clock pin, as every other input, and holds it 1.6 ns after the
-# edge, as the lane source does. Only the partitions hold lane registers,
-# and a budget from the mean arrival at their clock pins would leave out
-# their own trees.
 foreach lane {0 1 2 3} {
-    set lane_data [get_ports lane${lane}_data*]
-    set_input_delay -clock lane${lane}_clk -max 10.0 $lane_data
-    set_input_delay -clock lane${lane}_clk -min 1.6 $lane_data
-
     set lane_io [at_mean_arrival lane${lane}_clk]
     set chain [expr {4 + $lane}]
-    set_input_delay {*}$lane_io -max 10.0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$lane_io -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set lane_inputs [get_ports "lane${lane}_data* scan_in\[$chain\]"]
+    set_input_delay {*}$lane_io -max 10.0 $lane_inputs
+    set_input_delay {*}$lane_io -min 0.0 $lane_inputs
     set_output_delay {*}$lane_io -max 10.0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$lane_io -min 0.0 [get_ports "scan_out\[$chain\]"]
 }

@@ -25,13 +25,36 @@ foreach bterm [$block getBTerms] {
         expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}
     }]
     if {[llength $into_blocks] == 0 || [llength $into_blocks] != [llength [$output getITerms]] - 1} continue
+    set block_pin [lindex [lmap iterm [$output getITerms] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+    }] 0]
     lassign [nearest_row_point {*}[port_center $bterm]] distance x y
     set width [[$buffer getMaster] getWidth]
     $buffer setLocation [expr {$x - $width / 2}] $y
     $buffer setPlacementStatus FIRM
     lappend held_buffers $buffer
+
+    # In shift mode the lane data count from the mean lane clock arrival,
+    # and at the top only the partitions' clock pins show it, ahead of their
+    # capture registers by the partitions' trees (0.82 ns of hold missed at
+    # the slow corner). Delay cells follow each lane data port's buffer,
+    # kept from repair, which sees no shift mode.
+    if {$::env(LEVEL) ne $::env(PARTITION) && [string match {lane*_data*} [$bterm getName]]} {
+        set delays {}
+        foreach cell $::env(LANE_DATA_DELAY_CELLS) {
+            insert_buffer -buffer_cell $cell -net [[$block_pin getNet] getName] \
+                -buffer_name lane_data_delay -net_name lane_data_delayed \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            lappend delays [[[$block_pin getNet] getFirstOutput] getInst]
+        }
+        foreach delay $delays {
+            $delay setDoNotTouch 1
+            $delay setPlacementStatus FIRM
+            lappend held_buffers $delay
+        }
+    }
 }
-puts "port buffers held by their pins before partitions: [llength $held_buffers]"
+puts "port buffers and lane data delay cells held by their pins before partitions: [llength $held_buffers]"
 
 # RESET SYNCHRONIZERS OF THE TOP
 # The core reset pin stands halfway along the south edge for the

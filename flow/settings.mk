@@ -58,6 +58,9 @@ MAX_LAYER_dei_top := TopMetal1
 # Delay cell behind each scan input port of the top whose chain starts at
 # its own registers.
 SCAN_IN_DELAY_CELL := sg13g2_dlygate4sd3_1
+# Delay cells behind each lane data port of the top, for the shift mode's
+# input hold (about 0.54 ns each at the slow corner).
+LANE_DATA_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
 # PLACEMENT
 # Repair may size the scan flops but never turn them back into plain ones.
