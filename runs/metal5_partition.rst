@@ -59,10 +59,13 @@ corner stood at -0.63 ns, then -0.80 ns with a 400 um wire limit.
 Top
 ---
 
-- Shift-mode hold: only the partitions hold lane registers, so a budget
-  from the mean arrival counted from the partitions' clock pins and left
-  out their trees (-0.82 ns at 83 lane data endpoints). The lane data now
-  count from the lane clock pin, as in func.
+- Shift-mode hold: only the partitions hold lane registers, so the
+  limits' budget from the mean arrival counts from the partitions' clock
+  pins and leaves out their trees (-0.82 ns at 83 lane data endpoints).
+  Timing the lane data from the lane clock pin instead passed, but broke
+  the limits' shift-mode window of 0 to 10 ns against the mean arrival,
+  which sign-off's sdc check holds. Two delay cells now follow each lane
+  data port's buffer, kept from repair.
 - A chain that starts at the top's registers missed shift-mode hold by
   0.29 ns at its first register, which clocks after the mean arrival.
   A delay cell stands behind each such scan input's port buffer, kept
