@@ -12,7 +12,7 @@ PLACED := 4_1_stitch
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
-	xprop-sim-gate-dei_chan test-xprop $(LEVELS:%=eqcheck-%) $(LEVELS:%=eqcheck-synth-%) test-eqcheck
+	xprop-sim-gate-dei_chan test-xprop $(LEVELS:%=equivalence-%) $(LEVELS:%=equivalence-synth-%) test-equivalence
 .DELETE_ON_ERROR:
 
 help:
@@ -20,7 +20,7 @@ help:
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | clock-report-LEVEL"
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
-	@echo "make eqcheck-LEVEL [EQ_NETLIST_LEVEL=FILE] | eqcheck-synth-LEVEL | test-eqcheck"
+	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
@@ -264,10 +264,10 @@ test-xprop:
 define equivalence_rules
 EQ_NETLIST_$(1) ?= build/$(1)/final/$(1).v
 
-eqcheck-synth-$(1): build/$(1)/synth.v
+equivalence-synth-$(1): build/$(1)/synth.v
 	@$$(call run_equivalence,rtl,$(1),build/$(1),build/$(1)/synth.v)
 
-eqcheck-$(1): eqcheck-synth-$(1) $$(EQ_NETLIST_$(1))
+equivalence-$(1): equivalence-synth-$(1) $$(EQ_NETLIST_$(1))
 	@$$(call run_equivalence,netlist,$(1),build/$(1),build/$(1)/synth.v,$$(EQ_NETLIST_$(1)))
 endef
 
@@ -354,7 +354,7 @@ test-check-floorplan: build/dei_chan/$(PLACED).def
 # The check must fail on the partition's last netlist with one NAND gate
 # turned into a NOR.
 EQ_FAULT_GATE ?= 0
-test-eqcheck: build/dei_chan/synth.v $(EQ_NETLIST_dei_chan)
+test-equivalence: build/dei_chan/synth.v $(EQ_NETLIST_dei_chan)
 	@mkdir -p build/tests/equivalence
 	@python3 scripts/netlist_edit.py $(EQ_NETLIST_dei_chan) build/tests/equivalence/faulty.v --top dei_chan \
 		--fault $(EQ_FAULT_GATE)

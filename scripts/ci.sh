@@ -30,8 +30,8 @@ step xprop_fault make test-xprop
 
 # SIGN-OFF OF THE SOURCES
 step signoff_lock signoff lock
-step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_top
-step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design,bench -j 8 --out build/signoff/ci_dei_chan
+step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dei_top
+step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dei_chan
 step signoff_mutants_dei_chan signoff run signoff/dei_chan.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_chan
 step signoff_mutants_dei_top signoff run signoff/dei_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_top
 
@@ -58,9 +58,9 @@ step scan_sim_fault make scan-sim-fault-dei_chan SCAN_FAULT=link SCAN_FAULT_CHAI
 step xprop_gate_dei_chan make xprop-sim-gate-dei_chan
 
 # EQUIVALENCE
-step equivalence_dei_chan make eqcheck-dei_chan
-step equivalence_dei_top make eqcheck-dei_top
-step equivalence_fault make test-eqcheck
+step equivalence_dei_chan make equivalence-dei_chan
+step equivalence_dei_top make equivalence-dei_top
+step equivalence_fault make test-equivalence
 
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
 step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_chan

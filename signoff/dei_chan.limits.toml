@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+cells = 90000
 
 [limits]
 ir_drop_pct = 2.0
@@ -35,3 +35,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[goal]]
+figure = "die_area_um2"
+max = 3.35e6

@@ -81,3 +81,7 @@ max = 290
 [[goal]]
 figure = "bench_passes"
 min = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 1.67e7
