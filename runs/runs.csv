@@ -32,3 +32,4 @@ finish,dei_chan,0.079,0.00,0.109,,0,,,e9cf3d9,ECO aims at 0.1 ns; 59.7% utilizat
 signoff,dei_chan,0.059,0.00,0.096,,0,,91231,e9cf3d9,whole run with the chain budgets in the configuration: SIGNOFF PASS; 117.5 mW
 finish,dei_top,0.196,0.00,0.106,,0,,,41b0f1a,north band with lane port buffers; diodes by the partition pins
 finish,dei_top,0.279,0.00,0.106,,0,,,6dd0adf,two delay cells behind each lane data port for the shift mode's hold
+finish,dei_chan,,,,,,2158515,108087,e9cf3d9,area account with Liberty areas: interpolator 425854 um2 and input FIFO 166800 um2 of 1731446 um2 of standard cells
