@@ -1,0 +1,348 @@
+ChathamRise-DEI integration notes
+=================================
+
+ChathamRise-DEI (``dei_top``) is a four-channel motion-compensated
+field-pairing deinterlacer in IHP SG13G2. Each channel takes a 1080i lane
+(10-bit 4:2:2 at 74.25 MHz) from an off-chip SDI receiver and writes every
+field, and a progressive frame made from it, into external memory through
+a 256-bit AXI4 manager port. The memory fabric abuts the south edge of the
+block, and a control processor sets the block up over APB. Four copies of
+one hardened channel partition (``dei_chan``) stand in a row along a strip
+under the north pad row. The top region at the west end of the strip holds
+the AXI4 manager, the read-return buffer, the vector store and the
+registers. The core clock is 148.5 MHz at the slow corner (1.08 V, 125 C).
+The partition is signed off and the top is not yet, so the figures below
+come from the best routed layout, and those marked are to be updated at
+release.
+
+Views
+-----
+
+``make views`` builds every view of the block into ``build/views/``, from
+the finished layouts of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - the whole block, with the four partitions merged in
+   * - LEF abstract
+     - outline, signal and supply pins, obstructions
+   * - Liberty, slow and fast
+     - timing of the block in func mode at the slow (1.08 V, 125 C) and
+       fast (1.32 V, -40 C) corners
+   * - Netlist
+     - the final netlist of the block
+   * - SPEF
+     - extracted wires, one file per corner, with sign-off's scaling of
+       wire capacitance (1.12 slow, 0.88 fast)
+   * - SDC
+     - one file per mode, ``func`` and ``shift``
+
+There is no Liberty view of the shift mode. At the chip, the scan shift is
+timed with the block's netlist, SPEF and shift SDC.
+
+Floorplan
+---------
+
+The block is a strip along the north pad row, with the memory fabric to
+the south. All figures are in um, with x from west to east and y from
+south to north, and come from the pin map below and the finished DEF. The
+outline is being redrawn to about 9,050 x 1,810 um, with the core clock
+pin on the south edge near x = 4,800. The right-hand column gives what is
+fixed of the new outline, and the entries marked regenerated will come
+from the new layout and its pin map (``make pin-map``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Item
+     - Current layout
+     - Redrawn outline
+   * - Die
+     - 13,386.24 x 1,266.30
+     - about 9,050 x 1,810
+   * - core_clk pin
+     - south edge, x = 1,442.40
+     - south edge, near x = 4,800
+   * - AXI4 and APB pins
+     - south edge, x = 10.08 to 1,440.48, on Metal2 and Metal4 at a
+       1.92 um pitch
+     - west end of the south edge, regenerated
+   * - core_rst_n pin
+     - south edge, x = 6,693.12 (halfway)
+     - regenerated
+   * - Lane pins
+     - north edge on Metal4 at a 4.8 um pitch, each lane over its own
+       partition
+     - north edge, regenerated
+   * - Top region
+     - x = 0 to 1,800
+     - regenerated
+   * - Partitions (2,846.40 x 1,202.04 each)
+     - x = 1,840, 4,726.40, 7,612.80 and 10,499.20, y = 40
+     - regenerated
+   * - Supply pins
+     - TopMetal1 straps, 4 um wide, each net at a 72.16 um pitch
+     - regenerated
+
+The block routes up to TopMetal1 (the partitions up to Metal5), so
+TopMetal2 is free for the chip over the whole outline.
+
+.. include:: pin_map.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+   * - core_clk
+     - 148.5 MHz (6.734 ns)
+     - the chip's clock pad, at twice the video reference
+   * - lane0_clk to lane3_clk
+     - 74.25 MHz or 74.25/1.001 MHz (13.468 ns constrained)
+     - the receiver of each lane, forwarded with its data
+   * - apb_clk
+     - 50 MHz (20 ns)
+     - the control processor
+
+The clocks are asynchronous to each other. In the shift mode every clock
+runs at 25 MHz.
+
+The AXI4 budgets count from the mean arrival of ``core_clk`` at the
+registers of the block, so the port of the fabric must be clocked with
+the insertion of the block at each corner. The insertion covers every core flip-flop of the
+block, those inside the partitions included. The figures come from the
+clock report of the signed-off layout, ``make clock-report-dei_top``, and
+are left open here until that layout exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest arrival (ns)
+     - Insertion, latest arrival (ns)
+     - Skew (ns)
+     - Target
+   * - slow (1.08 V, 125 C)
+     - **to be filled from the clock report**
+     - **to be filled from the clock report**
+     - **to be filled from the clock report**
+     - 5.1 ns insertion, 0.8 ns skew
+   * - fast (1.32 V, -40 C)
+     - **to be filled from the clock report**
+     - **to be filled from the clock report**
+     - **to be filled from the clock report**
+     - 5.1 ns insertion, 0.8 ns skew
+
+The lane clocks need no balancing at the chip. Their data window is
+counted from the lane clock pin, and the tree inside the block reaches the
+capture registers within 1.5 ns of insertion and 0.3 ns of spread.
+
+Resets
+------
+
+Every clock domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-stage synchronizer in each
+domain that it clears, so its release needs no timing from the chip. While
+``scan_mode`` is high the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - Clears
+     - Minimum assertion
+   * - core_rst_n
+     - all core logic of the top and the partitions, the AXI4 interface and
+       the registers. It is also the reset of the fabric's port, so both
+       ends of the interface are reset together.
+     - 200 ns, every clock running
+   * - lane0_rst_n to lane3_rst_n
+     - that lane's capture and FIFO, and its line assembly in the core
+       domain
+     - 200 ns, every clock running
+   * - apb_rst_n
+     - the APB side and the pending request in the core domain
+     - 200 ns, every clock running
+
+The 200 ns cover four cycles of the slowest clock (APB, 20 ns) on both
+sides of every crossing (the ChathamRise-DEI interface specification,
+Resets). An access may come in the first cycle after a release. The APB
+side answers with PSLVERR until the core domain is out of reset, and a lane
+delivers data from its next field start.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins
+are TopMetal1 straps 4 um wide, running north to south. Each net has a
+strap every 72.16 um, and the straps of the two nets alternate 36.08 um
+apart.
+
+* Over the top region (x = 0 to 1,800) the straps run the full height of
+  the die.
+* In the channel east of each partition there is one strap of each net.
+  The ``VDD`` strap runs the full height, and the ``VSS`` strap runs from
+  y = 25.83 to 1,259.37.
+* Over the partitions the top's own pin shapes are stubs in the south band
+  (y = 0 to 36.72) and in the north band (y = 1,245.32 to 1,266.30). Each
+  stub stands in line with a full-height TopMetal1 strap of the
+  partition, which carries the supply between the bands.
+
+TopMetal2 of the chip runs east to west and meets these straps where it
+crosses them. Over a partition it lands on the partition's straps, as the
+plan intends (the ChathamRise-DEI plan, Power grid and IR drop). The LEF
+abstract must show those straps as pins of the block, which is to be
+checked on the first views.
+
+The requirements allow a static IR drop of 3% per rail (the requirements,
+Targets). Because the drops of the levels add, the block shares it out as
+follows, counted from where TopMetal2 lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop (mV of 1.2 V)
+     - Sign-off figure (to be updated at release)
+   * - dei_chan, each partition
+     - 2%
+     - 24
+     - 0.59 mV
+   * - dei_top, its own grid and the path to the partitions' pins
+     - 1%
+     - 12
+     - 0.48 mV
+   * - block
+     - 3%
+     - 36
+     - 
+
+The workload of sign-off gives 117.5 mW for a partition and 42.7 mW for
+the cells of the top, or about 0.51 W for the block if every partition draws
+its own figure. These are estimates, to be updated at release.
+
+Port budgets
+------------
+
+The budgets below are those of the top's constraints and sign-off
+configuration. Inputs are driven by ``sg13g2_buf_4``. Outputs see 20 fF,
+and the AXI4 outputs 10 fF. Setup uncertainty is 3% of each period, hold
+uncertainty 50 ps, and timing takes 5% OCV at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 16 16 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+     - Counted from
+   * - AXI4 manager
+     - ``axi_*``
+     - core_clk
+     - 2.7 / 0.0
+     - 2.7 / 0.0
+     - mean clock arrival at the registers
+   * - APB4 subordinate
+     - ``apb_p*``, ``apb_irq``
+     - apb_clk
+     - 8.0 / 0.0
+     - 8.0 / 0.0
+     - mean clock arrival at the registers
+   * - Lane data
+     - ``laneN_data``
+     - laneN_clk
+     - 11.268 / 1.6
+     - 
+     - the lane clock pin
+   * - Resets
+     - ``*_rst_n``
+     - own domain
+     - 0.0, and at most 13.468 ns (two core periods) to every synchronizer
+     - 
+     - the clock edge
+   * - Scan, shift mode
+     - every data port
+     - each port's own clock at 25 MHz
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+     - mean clock arrival at the registers
+
+At the lane pins, data is valid from 2.2 ns before to 1.6 ns after each
+rising edge of its lane clock at both corners, with board, pads and chip
+routing included. The routing of each lane's data and clock on the chip
+must keep to that window. In func mode the scan ports are false paths, because
+``scan_en`` is held at 0.
+
+The fabric must also meet two assumptions of the design:
+
+* WREADY stays low for at most 96 core cycles in active video, with at
+  least 200 cycles between such stalls. Longer stalls lose lane pixels
+  (the ChathamRise-DEI interface specification, Lane interface).
+* Read data returns within about 200 core cycles (1.3 us) of the request.
+  Longer latency lengthens the block slot (the ChathamRise-DEI plan,
+  Read-return buffer).
+
+Lane timing
+-----------
+
+The lane timing table below is generated from the signed-off database. It
+gives the capture setup and hold slack and the arrival spread of each lane
+at both corners.
+
+.. include:: lane_timing.rst
+
+Open items
+----------
+
+The top is not signed off. Each item below is to be updated at release,
+and those of the sign-off command stand in ``signoff/pending`` with the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Figure (to be updated at release)
+     - Cause
+   * - Whole sign-off run of the top (commit 6dd0adf)
+     - SIGNOFF FAIL
+     - antenna, mutants and levels failed on stale pending rows, and lvs
+       on the partition's run, which ended after the check began. Each
+       has passed in a run of its own since.
+   * - ``dei_top:rtl:macros``
+     - 4 of 4,540 macro inputs
+     - the partitions' ``scan_in[0]`` pins are tied in the RTL and joined
+       to the chains of the top by the scan stitch
+   * - ``dei_top:equiv:macros``
+     - 4 of 4,540 macro inputs
+     - the same ``scan_in[0]`` pins, tied in the synthesized netlist
+   * - ``dei_top:drc:run``, front-end deck (Activ fill rules)
+     - not finished, ended for memory at 16.6 GB
+     - a CI run shared the machine. The deck has not been rerun on this
+       layout.
+   * - Core clock insertion at the top
+     - 6.801 ns slow against 5.1 ns (fast 2.811 ns, skew 0.457 / 0.244 ns)
+     - the trunk runs from the west end along the 13.4 mm strip
+   * - Partition size
+     - 2,846.40 x 1,202.04 um (3.42 mm2 against the planned 1.29 mm2),
+       59.7% utilization against 62%
+     - the partition synthesizes to about 84,000 cells at N = 2
+   * - Mutants that survive the bench of the top
+     - 6 (2 of the all draw, 4 of the control draw)
+     - no better tests yet
