@@ -204,8 +204,10 @@ dict for {clock flops} $flops_of_clock {
 
 # CHAIN ENDS
 # A chain whose scan input runs into a partition pin puts this level's
-# flops in front of the partition's chain. Otherwise it ends on its scan
-# output, which synthesis has tied off.
+# flops behind the partition's chain, between its scan output and the
+# level's, so that every partition pin keeps the driver that the RTL gives
+# it. Otherwise the chain ends on its scan output, which synthesis has
+# tied off.
 if {![dict exists $chain_clocks $level]} {
     error "scan: no chain assignment for $level"
 }
@@ -248,8 +250,13 @@ foreach {index clock} $chains {
         if {[clock_port $inner_clock] ne $clock} {
             error "scan: chain $index is on $clock, but [$partition getName] chain $inner on [clock_port $inner_clock]"
         }
-        dict set chain end_pin $pin
-        dict set chain end [center $pin]
+        set port_side [lindex [lindex [trace_back [$scan_out getNet]] 3] 0]
+        if {$port_side eq "" || [inverts $port_side] || [llength [[$scan_out getNet] getITerms]] != 1} {
+            error "scan: scan_out\[$index\] has no port buffer of its own"
+        }
+        dict set chain end_pin [lindex [pass_pins $port_side] 0]
+        dict set chain start [center $term]
+        dict set chain end [center $scan_out]
         dict set chain partition [list $partition $inner]
     } else {
         error "scan: scan_in\[$index\] reaches [llength $loads] loads, not one partition pin"
@@ -416,15 +423,14 @@ foreach {index clock} $chains {
     set units [dict get $chain units]
     if {$units eq {}} continue
     set end_pin [dict get $chain end_pin]
+    set scan_in [dict get $chain scan_in]
     if {[dict get $chain partition] ne ""} {
-        lappend swept {*}[lindex [trace_back [$end_pin getNet]] 3]
+        set link [$end_pin getNet]
     } else {
         lappend swept {*}[dict get $chain sweep]
+        set link [$scan_in getNet]
     }
     $end_pin disconnect
-
-    set scan_in [dict get $chain scan_in]
-    set link [$scan_in getNet]
     foreach unit $units {
         foreach inst $unit {
             set scd [$inst findITerm SCD]
@@ -434,6 +440,7 @@ foreach {index clock} $chains {
         }
     }
     $end_pin connect $link
+    if {[dict get $chain partition] ne ""} continue
 
     insert_buffer -buffer_cell $port_buffer -net [[$scan_in getNet] getName] \
         -buffer_name scan_in${index}_buffer -net_name scan_in${index}_buffered
@@ -535,7 +542,7 @@ foreach {index clock} $chains {
 
     set stitched [lmap inst [concat {*}[dict get $chain units]] {list flop $inst}]
     if {[dict get $chain partition] ne ""} {
-        lappend stitched [list partition {*}[dict get $chain partition]]
+        set stitched [linsert $stitched 0 [list partition {*}[dict get $chain partition]]]
     }
     if {$elements ne $stitched} {
         lappend problems "chain $index as traced differs from the stitched order"
@@ -629,7 +636,7 @@ close $list_file
 
 set link_length [tcl::mathop::+ 0 {*}[lmap {index clock} $chains {dict get $chain_info $index wire}]]
 puts $report ""
-puts $report "Lengths count this level's flops; a partition's own chain follows them."
+puts $report "Lengths count this level's flops; a partition's own chain comes before them."
 puts $report "scan flops: [dict size $clock_of], followers kept together: [dict size $follower]"
 puts $report [format "chain wire estimate (Manhattan, placed flops): %.0f um" \
     [expr {$link_length / double([$block getDbUnitsPerMicron])}]]
