@@ -24,8 +24,8 @@ help:
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
-export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
-	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM UTIL_TARGET UTIL_MAX MACRO_CLOCK_OFFSET \
+export PARTITION PARTITION_SITES PARTITION_ROWS PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
+	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM CORE_CLOCK_PIN_UM UTIL_TARGET UTIL_TOLERANCE UTIL_MAX ASPECT_MIN ASPECT_MAX CHANNEL_LIMIT_UM MACRO_CLOCK_OFFSET \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
 	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN ECO_SETUP_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
 	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE \
@@ -33,11 +33,11 @@ export PARTITION PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLAC
 
 # Every setting goes into the content key of every stage; those of the
 # top's floorplan and scan stitch only into the top's.
-SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(HALO_UM) $(CHANNEL_UM) $(SOUTH_CHANNEL_UM) $(UTIL_TARGET) \
+SETTINGS = $(CORNER) | $(DONT_USE) | $(PLACE_DONT_USE) | $(PARTITION_SITES) $(PARTITION_ROWS) $(HALO_UM) $(CHANNEL_UM) $(SOUTH_CHANNEL_UM) $(UTIL_TARGET) \
 	$(UTIL_MAX) | $(MIN_LAYER) $(MAX_LAYER_dei_chan) \
 	$(MAX_LAYER_dei_top) | $(PLACE_DENSITY) $(SETUP_MARGIN) $(MACRO_CLOCK_OFFSET)
 LEVEL_SETTINGS_dei_top = $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(TOP_SRAM_CHANNEL_UM) $(TOP_VECTOR_CHANNEL_UM) \
-	$(SOUTH_BAND_UM) $(NORTH_BAND_UM) $(SCAN_IN_DELAY_CELL) $(LANE_DATA_DELAY_CELLS)
+	$(SOUTH_BAND_UM) $(NORTH_BAND_UM) $(CORE_CLOCK_PIN_UM) $(SCAN_IN_DELAY_CELL) $(LANE_DATA_DELAY_CELLS)
 
 CLOCK_REPORT_STAGE ?= final
 
@@ -60,6 +60,11 @@ LIBS_dei_chan = $(KIT_LIBS)
 LEFS_dei_chan = $(KIT_LEFS)
 LIBS_dei_top = $(KIT_LIBS) $(VIEWS)/dei_chan_$(CORNER).lib
 LEFS_dei_top = $(KIT_LEFS) $(VIEWS)/dei_chan.lef
+
+# The floorplan check reads the routed partition, whose utilization
+# counts, and the placed top.
+FLOORPLAN_DEF_dei_chan := build/dei_chan/final/dei_chan.def
+FLOORPLAN_DEF_dei_top := build/dei_top/$(PLACED).def
 
 # The top balances its clock against the partition's register arrival.
 PARTITION_CLOCK_dei_top := build/dei_chan/final/dei_chan_clock.txt
@@ -158,8 +163,8 @@ build/$(1)/4_place.def: build/$(1)/4_place.odb
 build/$(1)/4_1_stitch.def build/$(1)/4_1_stitch.v build/$(1)/4_1_stitch_chains.tsv: build/$(1)/4_1_stitch.odb
 	@test -f $$@
 
-check-floorplan-$(1): build/$(1)/$(PLACED).def
-	@LEVEL=$(1) DEF_FILE=$$< LEF_FILES="$$(LEFS_$(1))" MAX_LAYER=$$(MAX_LAYER_$(1)) \
+check-floorplan-$(1): $$(FLOORPLAN_DEF_$(1))
+	@LEVEL=$(1) DEF_FILE=$$< ROUTED=$$(if $$(findstring final,$$<),1,0) LEF_FILES="$$(LEFS_$(1))" MAX_LAYER=$$(MAX_LAYER_$(1)) \
 		$$(call run_check,scripts/check_floorplan.tcl) > build/$(1)/reports/check_floorplan.txt 2>&1; \
 		status=$$$$?; grep -E '^(PASS|FAIL|N/A |floorplan check|Error)' build/$(1)/reports/check_floorplan.txt; \
 		exit $$$$status
@@ -338,18 +343,23 @@ check-floorplan: $(LEVELS:%=check-floorplan-%) test-check-floorplan
 
 # The check must fail on a floorplan with known faults, made from the placed
 # partition by the case's own script.
-test-check-floorplan: build/dei_chan/$(PLACED).def
-	@mkdir -p build/tests
-	@LEF_FILES="$(LEFS_dei_chan)" DEF_FILE=$< DEF_OUT=build/tests/floorplan_bad.def \
-		$(call run_check,tests/cases/floorplan_bad/break.tcl) > build/tests/floorplan_bad_make.log
-	@if LEVEL=dei_chan DEF_FILE=build/tests/floorplan_bad.def LEF_FILES="$(LEFS_dei_chan)" MAX_LAYER=$(MAX_LAYER_dei_chan) \
-		$(call run_check,scripts/check_floorplan.tcl) > build/tests/floorplan_bad.log 2>&1; then \
-		cat build/tests/floorplan_bad.log; echo "floorplan check passed a bad floorplan"; exit 1; fi
-	@grep -F -f tests/cases/floorplan_bad/expected.txt build/tests/floorplan_bad.log \
-		| sort -u > build/tests/floorplan_bad_found.txt
-	@if [ $$(wc -l < build/tests/floorplan_bad_found.txt) -ne $$(wc -l < tests/cases/floorplan_bad/expected.txt) ]; then \
-		cat build/tests/floorplan_bad.log; echo "floorplan check missed a fault"; exit 1; fi
-	@echo "floorplan check failed the bad floorplan as expected:"; cat build/tests/floorplan_bad_found.txt
+test-check-floorplan: $(FLOORPLAN_DEF_dei_chan) $(FLOORPLAN_DEF_dei_top)
+	@$(call bad_floorplan,dei_chan,floorplan_bad,1)
+	@$(call bad_floorplan,dei_top,floorplan_bad_top,0)
+
+#   $(1) level, $(2) case, $(3) routed
+define bad_floorplan
+mkdir -p build/tests; \
+LEF_FILES="$(LEFS_$(1))" DEF_FILE=$(FLOORPLAN_DEF_$(1)) DEF_OUT=build/tests/$(2).def \
+	$(call run_check,tests/cases/$(2)/break.tcl) > build/tests/$(2)_make.log || { tail build/tests/$(2)_make.log; exit 1; }; \
+if LEVEL=$(1) ROUTED=$(3) DEF_FILE=build/tests/$(2).def LEF_FILES="$(LEFS_$(1))" MAX_LAYER=$(MAX_LAYER_$(1)) \
+	$(call run_check,scripts/check_floorplan.tcl) > build/tests/$(2).log 2>&1; then \
+	cat build/tests/$(2).log; echo "floorplan check passed a bad floorplan"; exit 1; fi; \
+grep -F -f tests/cases/$(2)/expected.txt build/tests/$(2).log | sort -u > build/tests/$(2)_found.txt; \
+if [ $$(wc -l < build/tests/$(2)_found.txt) -ne $$(wc -l < tests/cases/$(2)/expected.txt) ]; then \
+	cat build/tests/$(2).log; echo "floorplan check missed a fault"; exit 1; fi; \
+echo "floorplan check failed the bad floorplan $(2) as expected:"; cat build/tests/$(2)_found.txt
+endef
 
 # The check must fail on the partition's last netlist with one NAND gate
 # turned into a NOR.
@@ -398,7 +408,6 @@ test-utilization: $(UTILIZATION_DB)
 # requirement's 40 um. The test must see the check fail on a limit of 30 um
 # and on a database that is not there.
 .PHONY: channels-dei_top test-channels
-CHANNEL_LIMIT_UM := 40
 
 channels-dei_top: build/dei_top/$(PLACED).odb
 	@mkdir -p build/dei_top/reports
@@ -550,3 +559,7 @@ signoff:
 .PHONY: ci
 ci:
 	@scripts/ci.sh
+
+# AREA ACCOUNT, PIN MAP
+include flow/area.mk
+include flow/integration.mk

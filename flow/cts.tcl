@@ -44,31 +44,58 @@ proc iterm_of {pin} {
 
 # SRAM READ REGISTERS
 # The read path has no time for wire, so the register behind each SRAM
-# output is pulled to its pin, and buffers that placement left between
-# the two are taken out.
-set chains {}
+# output is pulled to its pin, and the buffers and inverter pairs that
+# placement left between the two are taken out.
+proc single_load {net} {
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    return [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [lindex $loads 0] : ""}]
+}
+
 set pulled {}
-foreach inst [$block getInsts] {
-    if {![string match $::env(EARLY_CLOCK_MASTERS) [[$inst getMaster] getName]]} continue
+set removed 0
+set macros [lmap inst [$block getInsts] {
+    expr {[string match $::env(EARLY_CLOCK_MASTERS) [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $macros {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        while {1} {
-            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-            if {[llength $loads] != 1} break
-            set load_inst [[lindex $loads 0] getInst]
-            if {![get_property [get_cells [$load_inst getName]] is_buffer]} break
-            lappend chains [$load_inst getName]
+        set source_net [$iterm getNet]
+        set net $source_net
+        set chain {}
+        set inversions 0
+        while {[set load [single_load $net]] ne ""} {
+            set load_inst [$load getInst]
+            set cell [get_cells [$load_inst getName]]
+            if {[get_property $cell is_buffer]} {
+            } elseif {[get_property $cell is_inverter]} {
+                incr inversions
+            } else {
+                break
+            }
+            lappend chain $load_inst
             set outputs [lmap term [$load_inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
             set net [[lindex $outputs 0] getNet]
         }
-        if {[llength $loads] == 1 && [get_property [get_cells [$load_inst getName]] is_sequential]} {
-            lappend pulled [list $load_inst [lrange [$iterm getAvgXY] 1 2]]
+        if {$load eq "" || ![get_property [get_cells [[$load getInst] getName]] is_sequential]} continue
+        if {[llength $chain] && $inversions % 2 == 0} {
+            $load disconnect
+            $load connect $source_net
+            foreach cell $chain {
+                foreach term [$cell getITerms] {
+                    set chain_net [$term getNet]
+                    $term disconnect
+                    if {$chain_net ne "NULL" && $chain_net ne $source_net && ![llength [$chain_net getITerms]]} {
+                        odb::dbNet_destroy $chain_net
+                    }
+                }
+                odb::dbInst_destroy $cell
+                incr removed
+            }
+        }
+        if {[$load getNet] eq $source_net} {
+            lappend pulled [list [$load getInst] [lrange [$iterm getAvgXY] 1 2]]
         }
     }
-}
-if {[llength $chains]} {
-    remove_buffers {*}$chains
 }
 foreach entry $pulled {
     lassign $entry register location
@@ -89,7 +116,7 @@ foreach entry $pulled {
     }
 }
 set_dont_touch [get_nets $read_nets]
-puts "SRAM read registers pulled to their pins: [llength $pulled], buffers taken out: [llength $chains]"
+puts "SRAM read registers pulled to their pins: [llength $pulled], buffers and inverters taken out: $removed"
 
 # SRAM CLOCK PINS
 # The SRAMs leave the tree while it is built and are hung on it afterwards,
@@ -124,6 +151,7 @@ set lane_pins {}
 if {[llength $partition_pins]} {
     set far_registers [detach_far_registers]
     set lane_pins [detach_lane_clocks]
+    set region_root [create_region_root]
 }
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 report_cts -out_file $reports/cts_tree.txt
@@ -133,7 +161,7 @@ foreach entry $lane_pins {
     $iterm connect $net
 }
 if {[llength $partition_pins]} {
-    build_partition_trunk $partition_pins $far_registers
+    build_partition_trunk $partition_pins $far_registers $region_root
 }
 
 # A clock port that reaches its sinks with no cell between gets a buffer

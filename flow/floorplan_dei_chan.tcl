@@ -1,11 +1,13 @@
 source flow/load.tcl
 
 # DIE AND ROWS
-# 5926 sites of 0.48 um by 317 rows of 3.78 um in a die of 2,846.4 x
-# 1,202.04 um. The partition has no ring: the small margin only keeps the
-# rails of the outer rows inside the die, and the rows start on a Metal1
-# track (a multiple of 0.42 um).
-initialize_floorplan -site CoreSite -die_area {0 0 2846.4 1202.04} -core_area {0.96 2.1 2845.44 1200.36}
+# Whole sites of 0.48 um by whole rows of 3.78 um. The partition has no
+# ring: the small margin only keeps the rails of the outer rows inside the
+# die, and the rows start on a Metal1 track (a multiple of 0.42 um).
+set core_width [expr {$::env(PARTITION_SITES) * 0.48}]
+set core_height [expr {$::env(PARTITION_ROWS) * 3.78}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 [expr {$core_width + 1.92}] [expr {$core_height + 3.78}]] \
+    -core_area [list 0.96 2.1 [expr {$core_width + 0.96}] [expr {$core_height + 2.1}]]
 source flow/tracks.tcl
 
 set block [ord::get_db_block]

@@ -177,12 +177,6 @@ foreach lower $sram_boxes upper [lrange $sram_boxes 1 end] {
         [expr {min([lindex $lower 2], [lindex $upper 2])}] [expr {[lindex $upper 0] - $halo}]]
 }
 
-# The corner under the SRAM stack is kept free as well: with the AXI
-# datapath in it, 1,178 nets had to leave over 1,049 tracks.
-set lowest [lindex $sram_boxes 0]
-create_blockage -soft -region [list [um [$core xMin]] [um [$core yMin]] [lindex $lowest 2] \
-    [expr {[lindex $lowest 0] - $halo}]]
-
 # LANE PINS
 # Each lane's pins stand on the north edge right above the matching pins
 # of its partition.
@@ -207,14 +201,14 @@ foreach name $partitions {
 }
 
 # SOUTH PINS
-# AXI4 and APB along the south edge of the top region, then the core clock
-# and test pins, alternating between Metal2 and Metal4. They are spread
+# AXI4 and APB along the south edge of the top region, then the test
+# pins, alternating between Metal2 and Metal4. They are spread
 # over the whole region: packed one track apart at its west end, their
 # 983 nets could not leave the corner under the SRAMs (848 tracks).
 set south [concat \
     [names_of [get_ports axi_*]] \
     [names_of [get_ports apb_*]] \
-    core_clk scan_en scan_mode \
+    scan_en scan_mode \
     [names_of [get_ports {scan_in* scan_out*}]]]
 set x 10.08
 set pitch [expr {max(0.48, floor(($region - 20.0) / [llength $south] / 0.48) * 0.48)}]
@@ -233,6 +227,11 @@ if {$x > $region} {
 # own, so its pin stands halfway along the south edge.
 place_pin -pin_name core_rst_n -layer Metal2 \
     -location [list [expr {round($width / 2 / 0.48) * 0.48}] 0] -force_to_die_boundary
+
+# The core clock pin stands where the trunk's west leg, to the top region,
+# balances its east leg, to the last partition.
+place_pin -pin_name $::env(CORE_CLOCK) -layer Metal4 \
+    -location [list [expr {round($::env(CORE_CLOCK_PIN_UM) / 0.48) * 0.48}] 0] -force_to_die_boundary
 
 set unplaced [lmap bterm [$block getBTerms] {
     expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}

@@ -152,6 +152,53 @@ proc detach_far_registers {} {
     return $far
 }
 
+# REGION ROOT
+# The core clock pin stands near the middle of the strip, so the top
+# region's registers hang on a root buffer at the region's south-east
+# corner while the tree builder runs. The trunk feeds that buffer later.
+proc create_region_root {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set x [expr {[$core xMin] + round(($::env(TOP_REGION_UM) - $::env(TRUNK_STEP_UM) / 20.0) * $dbu)}]
+    set y [expr {[$core yMin] + round($::env(TRUNK_BRANCH_Y_UM) * $dbu)}]
+    set port_net [[$block findBTerm $::env(CORE_CLOCK)] getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set root [new_buffer core_clock_region_root $::env(TRUNK_CELL) $x $y]
+    set net [odb::dbNet_create $block core_clock_region]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [buffer_pin $root output] connect $net
+    [buffer_pin $root input] connect $port_net
+    puts "region root: [llength $loads] loads of the core clock pin"
+    return $root
+}
+
+# After the tree is built the root leaves the pin's net, and whatever the
+# builder put between the two goes.
+proc detach_region_root {root} {
+    set block [ord::get_db_block]
+    set input [buffer_pin $root input]
+    set net [$input getNet]
+    $input disconnect
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads]} break
+        set driver [$net getFirstOutput]
+        odb::dbNet_destroy $net
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set net [[buffer_pin $inst input] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    puts "region root: $removed tree cells between the pin and the root removed"
+}
+
 # TRUNK
 # Repeaters along the south band from the clock port to the easternmost
 # partition, one at each partition pin's x with a branch buffer above it.
@@ -159,7 +206,7 @@ proc detach_far_registers {} {
 # port; delay buffers then go in front of that tree or of a partition pin
 # until each partition's registers, by its timing view, and the level's
 # own registers arrive together at the slow corner.
-proc build_partition_trunk {partition_pins far_registers} {
+proc build_partition_trunk {partition_pins far_registers region_root} {
     global slow
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -170,48 +217,76 @@ proc build_partition_trunk {partition_pins far_registers} {
 
     set port [$block findBTerm $::env(CORE_CLOCK)]
     set port_net [$port getNet]
-    set top_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    detach_region_root $region_root
+    set top_loads [list [buffer_pin $region_root input]]
     lassign [port_center $port] port_x port_y
+    lassign [$region_root getLocation] root_x root_y
 
-    # Trunk nodes: evenly spaced up to each partition pin.
-    set nodes {}
-    set taps {}
-    set x $port_x
+    # Trunk nodes: evenly spaced from the pin to each partition pin, east
+    # and west, and on west to the region root. A node's target is a
+    # partition pin, the region root, or nothing.
+    set east {}
+    set west {}
     foreach pin $partition_pins {
         set pin_x [lindex [$pin getAvgXY] 1]
-        set count [expr {max(1, int(ceil(($pin_x - $x) / double($step))))}]
-        for {set index 1} {$index < $count} {incr index} {
-            lappend nodes [list [expr {$x + ($pin_x - $x) * $index / double($count)}] {}]
+        if {$pin_x >= $port_x} {
+            lappend east [list $pin_x $pin]
+        } else {
+            lappend west [list $pin_x $pin]
         }
-        lappend nodes [list $pin_x $pin]
-        set x $pin_x
     }
-    set driver_net $port_net
-    set index 0
-    set branches {}
+    set east [lsort -real -index 0 $east]
+    set west [lsort -real -decreasing -index 0 $west]
+    lappend west [list $root_x $region_root]
+    set legs {}
+    foreach leg [list $east $west] {
+        set nodes {}
+        set x $port_x
+        foreach entry $leg {
+            lassign $entry target_x target
+            set count [expr {max(1, int(ceil(abs($target_x - $x) / double($step))))}]
+            for {set index 1} {$index < $count} {incr index} {
+                lappend nodes [list [expr {$x + ($target_x - $x) * $index / double($count)}] {}]
+            }
+            lappend nodes [list $target_x $target]
+            set x $target_x
+        }
+        lappend legs $nodes
+    }
+
     set first [new_buffer partition_clock_trunk_port $::env(TRUNK_CELL) $port_x $trunk_y]
     [buffer_pin $first input] connect $port_net
-    set driver_net [odb::dbNet_create $block partition_clock_trunk_net_port]
-    $driver_net setSigType CLOCK
-    [buffer_pin $first output] connect $driver_net
-    foreach node $nodes {
-        lassign $node x pin
-        set buffer [new_buffer partition_clock_trunk_$index $::env(TRUNK_CELL) $x $trunk_y]
-        [buffer_pin $buffer input] connect $driver_net
-        set driver_net [odb::dbNet_create $block partition_clock_trunk_net_$index]
-        $driver_net setSigType CLOCK
-        [buffer_pin $buffer output] connect $driver_net
-        if {$pin ne ""} {
-            set branch [new_buffer partition_clock_branch_$index $::env(TRUNK_CELL) $x $branch_y]
-            [buffer_pin $branch input] connect $driver_net
-            set branch_net [odb::dbNet_create $block partition_clock_branch_net_$index]
-            $branch_net setSigType CLOCK
-            [buffer_pin $branch output] connect $branch_net
-            $pin connect $branch_net
-            lappend branches [list $pin $x $branch_y]
-            lappend taps [list $x $driver_net]
+    set port_trunk [odb::dbNet_create $block partition_clock_trunk_net_port]
+    $port_trunk setSigType CLOCK
+    [buffer_pin $first output] connect $port_trunk
+    set index 0
+    set branches {}
+    set taps {}
+    set repeaters 1
+    foreach nodes $legs {
+        set driver_net $port_trunk
+        foreach node $nodes {
+            lassign $node x target
+            set buffer [new_buffer partition_clock_trunk_$index $::env(TRUNK_CELL) $x $trunk_y]
+            [buffer_pin $buffer input] connect $driver_net
+            set driver_net [odb::dbNet_create $block partition_clock_trunk_net_$index]
+            $driver_net setSigType CLOCK
+            [buffer_pin $buffer output] connect $driver_net
+            incr repeaters
+            if {$target eq $region_root} {
+                [buffer_pin $region_root input] connect $driver_net
+            } elseif {$target ne ""} {
+                set branch [new_buffer partition_clock_branch_$index $::env(TRUNK_CELL) $x $branch_y]
+                [buffer_pin $branch input] connect $driver_net
+                set branch_net [odb::dbNet_create $block partition_clock_branch_net_$index]
+                $branch_net setSigType CLOCK
+                [buffer_pin $branch output] connect $branch_net
+                $target connect $branch_net
+                lappend branches [list $target $x $branch_y]
+                lappend taps [list $x $driver_net]
+            }
+            incr index
         }
-        incr index
     }
 
     # Each register east of the region gets a leaf at the nearest tap.
@@ -238,7 +313,7 @@ proc build_partition_trunk {partition_pins far_registers} {
             [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
         incr leaf_index
     }
-    puts "partition clock trunk: [expr {[llength $nodes] + 1}] repeaters, [llength $branches] branches"
+    puts "partition clock trunk: $repeaters repeaters, [llength $branches] branches"
 
     # BALANCE
     set registers [lmap pin [all_registers -clock [get_clocks $::env(CORE_CLOCK)] -clock_pins] {
@@ -257,7 +332,8 @@ proc build_partition_trunk {partition_pins far_registers} {
     foreach value $targets {
         set target [expr {max($target, $value)}]
     }
-    lassign [[lindex $top_loads 0] getAvgXY] found own_x own_y
+    set own_x $root_x
+    set own_y $root_y
     set added 0
     foreach cell $::env(TRUNK_DELAY_CELLS) tolerance {0.15 0.04} {
         set ::env(TRUNK_DELAY_CELL) $cell

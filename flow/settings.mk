@@ -24,6 +24,11 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # FLOORPLAN
 PARTITION := dei_chan
+# The partition's core in whole sites and rows, 1,896.96 x 1,735.02 um:
+# the standard cells of the last layout (1.73 mm2) at 62% of the core
+# outside the macros and their halos, at the height of the plan's outline.
+PARTITION_SITES := 3952
+PARTITION_ROWS := 459
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a
@@ -35,9 +40,16 @@ CHANNEL_UM := 56
 # across its edge at 36 um once TopMetal1 had its true pitch, and 644 for
 # 504 at 64 um after a small change to the RTL.
 SOUTH_CHANNEL_UM := 100
+# The routed partition stands at 62% within one point.
 UTIL_TARGET := 0.62
+UTIL_TOLERANCE := 0.01
 UTIL_MAX := 0.68
-TOP_REGION_UM := 1800
+# The block's outline, a strip of about 5:1.
+ASPECT_MIN := 4.5
+ASPECT_MAX := 5.5
+# The requirement's widest channel beside a partition.
+CHANNEL_LIMIT_UM := 40
+TOP_REGION_UM := 1250
 TOP_CHANNEL_UM := 40
 # The top's SRAM pairs share channels with their read registers; at 50 um
 # global routing found 937 nets for 641 tracks across the vector store's,
@@ -45,6 +57,8 @@ TOP_CHANNEL_UM := 40
 TOP_SRAM_CHANNEL_UM := 80
 TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
+# The core clock pin on the south edge, near the middle of the strip.
+CORE_CLOCK_PIN_UM := 4800
 # Rows above the partitions' north halo for the buffers and diodes of the
 # lane ports, whose pins stand right above the partitions' lane pins.
 NORTH_BAND_UM := 20
@@ -170,12 +184,8 @@ PYTHON_EXE ?= python3
 
 # EQUIVALENCE
 # The checks hold the scan shift off and leave out the scan outputs, which
-# the stitched chains drive. At the top the partitions' scan inputs are
-# tied off in both netlists, because the chains reach them through top
-# flip-flops there. The partition's own check proves that they are unread
-# while the shift is off.
+# the stitched chains drive.
 CLOCKS_dei_chan := core_clk lane_clk
 CLOCKS_dei_top := core_clk lane0_clk lane1_clk lane2_clk lane3_clk apb_clk
 EQ_HOLD := scan_en=0
 EQ_CUT := scan_out
-TIE_dei_top := dei_chan/scan_in

@@ -126,9 +126,12 @@ if {$top_layer eq ""} {
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
         incr wired
-        foreach shape [[$net getWire] getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE]} continue
+            if {[[$decoder getLayer] getRoutingLevel] > $limit} {
                 lappend high [$net getName]
                 break
             }
@@ -379,9 +382,47 @@ if {$free <= 0} {
     report FAIL utilization "no free core area"
 } else {
     set utilization [expr {$cell_area / $free}]
-    set text [format "%.1f%% (%.0f um2 of cells in %.0f um2; target %.0f%%, limit %.0f%%)" \
-        [expr {100 * $utilization}] $cell_area $free [expr {100 * $::env(UTIL_TARGET)}] [expr {100 * $::env(UTIL_MAX)}]]
-    report [expr {$utilization > $::env(UTIL_MAX) ? "FAIL" : "PASS"}] utilization $text
+    set low [expr {$::env(UTIL_TARGET) - $::env(UTIL_TOLERANCE)}]
+    set high [expr {$::env(UTIL_TARGET) + $::env(UTIL_TOLERANCE)}]
+    # The partition's figure counts once it is routed; the top region's
+    # and a placed partition's are held to the limit only.
+    if {$level eq $partition && $::env(ROUTED)} {
+        set text [format "%.1f%% (%.0f um2 of cells in %.0f um2; %.0f%% to %.0f%%)" \
+            [expr {100 * $utilization}] $cell_area $free [expr {100 * $low}] [expr {100 * $high}]]
+        report [expr {$utilization < $low || $utilization > $high ? "FAIL" : "PASS"}] utilization $text
+    } else {
+        set text [format "%.1f%% (%.0f um2 of cells in %.0f um2; limit %.0f%%)" \
+            [expr {100 * $utilization}] $cell_area $free [expr {100 * $::env(UTIL_MAX)}]]
+        report [expr {$utilization > $::env(UTIL_MAX) ? "FAIL" : "PASS"}] utilization $text
+    }
+}
+
+# OUTLINE
+# The block is a strip along the chip's north edge, and the channels
+# beside its partitions are no wider than the limit: from the top region
+# to the first partition, between partitions, and from the last one to the
+# core's east edge.
+if {$level ne $partition} {
+    set aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
+    report [expr {$aspect < $::env(ASPECT_MIN) || $aspect > $::env(ASPECT_MAX) ? "FAIL" : "PASS"}] outline \
+        [format "die %.2f x %.2f um, %.2f:1 (%s to %s)" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] \
+            $aspect $::env(ASPECT_MIN) $::env(ASPECT_MAX)]
+    set blocks [lsort -real -index 0 [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq $partition ? [box_um [$inst getBBox]] : [continue]}
+    }]]
+    if {![llength $blocks]} {
+        report FAIL channels "no partition found"
+    } else {
+        set edges [list [expr {$cx1 + $::env(TOP_REGION_UM)}]]
+        foreach box $blocks {
+            lappend edges [lindex $box 0] [lindex $box 2]
+        }
+        lappend edges $cx2
+        set widths [lmap {west east} $edges {expr {$east - $west}}]
+        set widest [tcl::mathfunc::max {*}$widths]
+        report [expr {$widest > $::env(CHANNEL_LIMIT_UM) + 0.001 ? "FAIL" : "PASS"}] channels \
+            [format "%d channels, widest %.2f um (limit %s um)" [llength $widths] $widest $::env(CHANNEL_LIMIT_UM)]
+    }
 }
 
 # SCAN CHAINS

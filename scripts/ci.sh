@@ -22,7 +22,7 @@ step() {
 
 # MODEL AND CASES
 step model_selftest python3 model/selftest.py
-step cases_rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases --n 2 > /dev/null && diff -r -x README.txt -x floorplan_bad build/ci/cases tests/cases'
+step cases_rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases --n 2 > /dev/null && diff -r -x README.txt -x floorplan_bad -x floorplan_bad_top build/ci/cases tests/cases'
 
 # FOUR-STATE SIMULATION
 step xprop_sim make xprop-sim

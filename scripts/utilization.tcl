@@ -157,9 +157,10 @@ if {$widest > $new_width || $tallest > $new_height} {
     puts [format "note            the largest macro with halos (%.1f x %.1f um) does not fit that core" $widest $tallest]
 }
 puts ""
-set text [format "%.1f%% (%.0f um2 of standard cells in %.0f um2; target %.0f%%, limit %.0f%%)" \
-    [expr {100 * $utilization}] $area(cells) $free [expr {100 * $target}] [expr {100 * $limit}]]
-if {$utilization > $limit} {
+set tolerance $::env(UTIL_TOLERANCE)
+set text [format "%.1f%% (%.0f um2 of standard cells in %.0f um2; target %.0f%% within %.0f points, limit %.0f%%)" \
+    [expr {100 * $utilization}] $area(cells) $free [expr {100 * $target}] [expr {100 * $tolerance}] [expr {100 * $limit}]]
+if {$utilization > $limit || abs($utilization - $target) > $tolerance} {
     puts "FAIL utilization $text"
     exit 1
 }

@@ -46,4 +46,15 @@ foreach inst [$block getInsts] {
     break
 }
 
+# A tenth of the standard cells taken out, which leaves the routed
+# partition under its utilization band.
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match sg13g2_fill* [$master getName]]} continue
+    if {[incr count] % 10 == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 write_def $::env(DEF_OUT)
