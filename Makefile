@@ -550,3 +550,4 @@ signoff:
 .PHONY: ci
 ci:
 	@scripts/ci.sh
+include flow/views.mk
