@@ -13,7 +13,7 @@ BLOCK_VIEW_FILES := $(BLOCK_VIEWS)/dei_top.gds $(BLOCK_VIEWS)/dei_top.lef \
 	$(BLOCK_LIB_CORNERS:%=$(BLOCK_VIEWS)/dei_top_%.lib) $(BLOCK_VIEWS)/dei_top.v \
 	$(VIEW_CORNERS:%=$(BLOCK_VIEWS)/dei_top_%.spef) $(BLOCK_MODES:%=$(BLOCK_VIEWS)/dei_top_%.sdc)
 
-.PHONY: views
+.PHONY: views check-views test-check-views
 views: $(BLOCK_VIEW_FILES)
 
 $(VIEW_CORNERS:%=$(BLOCK_FINAL)/dei_top_%.spef): build/dei_top/8_finish.odb
@@ -85,3 +85,66 @@ endef
 
 $(foreach mode,$(BLOCK_MODES),$(eval $(call block_sdc_rules,$(mode))))
 
+# VIEW CHECK
+# Every view is read back. KLayout reads the GDS and the text views are
+# parsed, then the timer reads the netlist with each corner's SPEF and each
+# mode's plain SDC, whose timing must be that of the source constraints,
+# and the Liberty cell, whose lane slack must be the netlist's.
+VIEW_CHECK_SDC_TOLERANCE_NS := 0.001
+VIEW_CHECK_MODEL_TOLERANCE_NS := 0.02
+VIEW_CHECK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dei_chan_$(corner).lib)
+
+# The netlist's environment: $(1) corners, $(2) folder of the views
+view_check_netlist = CHECK_ROLE=netlist BLOCK=dei_top CORNERS="$(1)" NETLIST=$(2)/dei_top.v \
+	$(foreach corner,$(1),LIB_FILES_$(corner)="$(call corner_libs,dei_top,$(corner))" SPEF_$(corner)=$(2)/dei_top_$(corner).spef)
+
+# One session: $(1) folder of the check, $(2) name, $(3) environment
+view_check_session = $(3) FIGURES_OUT=$(1)/$(2).txt $(call run_check,scripts/check_views.tcl) > $(1)/$(2).log 2>&1 \
+	|| status=1; grep -E '^(PASS|FAIL|Error)' $(1)/$(2).log || { tail -5 $(1)/$(2).log; status=1; };
+
+#   $(1) folder of the views, $(2) folder of the check
+define view_check
+mkdir -p $(2); status=0; \
+$(PYTHON_EXE) scripts/check_views.py --views $(1) --block dei_top --partition $(PARTITION) \
+	--partition-lef $(VIEWS)/dei_chan.lef --lib-corners $(BLOCK_LIB_CORNERS) --spef-corners $(VIEW_CORNERS) \
+	--modes $(BLOCK_MODES) --wrapper $(2)/model.v > $(2)/files.log 2>&1 || status=1; \
+grep -E '^(PASS|FAIL)' $(2)/files.log || { tail -5 $(2)/files.log; status=1; }; \
+$(foreach mode,$(BLOCK_MODES), \
+	$(call view_check_session,$(2),source_$(mode),$(call view_check_netlist,$(CORNERS),$(1)) \
+		SDC_FILE=constraints/dei_top_$(mode).sdc) \
+	$(call view_check_session,$(2),plain_$(mode),$(call view_check_netlist,$(CORNERS),$(1)) \
+		SDC_FILE=$(1)/dei_top_$(mode).sdc REFERENCE=$(2)/source_$(mode).txt \
+		SDC_TOLERANCE_NS=$(VIEW_CHECK_SDC_TOLERANCE_NS))) \
+$(call view_check_session,$(2),typ,$(call view_check_netlist,$(filter-out $(CORNERS),$(VIEW_CORNERS)),$(1)) \
+	SDC_FILE=$(1)/dei_top_func.sdc) \
+$(foreach corner,$(BLOCK_LIB_CORNERS), \
+	$(call view_check_session,$(2),model_$(corner),CHECK_ROLE=model BLOCK=dei_top CORNER=$(corner) \
+		LIB_FILES="$(call timing_libs,$(corner))" MODEL_LIB=$(1)/dei_top_$(corner).lib WRAPPER=$(2)/model.v SDC_FILE=$(1)/dei_top_func.sdc \
+		REFERENCE=$(2)/plain_func.txt MODEL_TOLERANCE_NS=$(VIEW_CHECK_MODEL_TOLERANCE_NS))) \
+echo "view check of $(1): $$(cat $(2)/*.log | grep -c -E '^(FAIL|Error)') failures"; \
+exit $$status
+endef
+
+check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
+	@start=$$(date +%s); \
+	( $(call view_check,$(BLOCK_VIEWS),build/check_views) ); status=$$?; \
+	echo "view check: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The check must fail on views whose LEF is 10 um wider than the GDS, and
+# on that alone. The other views are linked in unchanged.
+BAD_VIEWS := build/tests/views_bad
+
+test-check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
+	@rm -rf $(BAD_VIEWS) build/tests/check_views_bad
+	@mkdir -p $(BAD_VIEWS)
+	@for file in $(BLOCK_VIEW_FILES); do ln -s $(CURDIR)/$$file $(BAD_VIEWS)/; done
+	@rm $(BAD_VIEWS)/dei_top.lef
+	@awk '!done && $$1 == "SIZE" { sub(/SIZE [0-9.]+/, sprintf("SIZE %.3f", $$2 + 10)); done = 1 } { print }' \
+		$(BLOCK_VIEWS)/dei_top.lef > $(BAD_VIEWS)/dei_top.lef
+	@grep -m1 'SIZE' $(BAD_VIEWS)/dei_top.lef
+	@if ( $(call view_check,$(BAD_VIEWS),build/tests/check_views_bad) ) > build/tests/check_views_bad.log 2>&1; then \
+		cat build/tests/check_views_bad.log; echo "view check passed a LEF of the wrong size"; exit 1; fi
+	@grep -E '^(FAIL|Error)' build/tests/check_views_bad.log > build/tests/check_views_bad_found.txt || true
+	@if [ $$(wc -l < build/tests/check_views_bad_found.txt) -ne 1 ] || ! grep -q '^FAIL size ' build/tests/check_views_bad_found.txt; then \
+		cat build/tests/check_views_bad.log; echo "view check did not fail on the LEF's size alone"; exit 1; fi
+	@echo "view check failed the LEF of the wrong size as expected:"; cat build/tests/check_views_bad_found.txt
