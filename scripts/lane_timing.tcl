@@ -92,6 +92,40 @@ proc lane_figures {lane} {
     return $figures
 }
 
+# INPUT WINDOW
+# Where a lane's data is valid against the rising edge of its clock, as
+# the constraints give it on the worst setup and hold paths: the launch
+# edge, its latency and the external delay, against the capture edge.
+proc report_figure {text pattern what} {
+    if {![regexp -line $pattern $text -> value]} {
+        error "lane timing: no $what in the report"
+    }
+    return $value
+}
+
+proc lane_window {lane} {
+    set ports [get_ports ${lane}_data*]
+    set window {}
+    foreach side {max min} {
+        with_output_to_variable text {
+            report_checks -from $ports -path_delay $side -group_path_count 1 -digits 4
+        }
+        set edges [regexp -all -inline -line {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock (\S+) \((rise|fall) edge\)} $text]
+        if {[llength $edges] < 8} {
+            error "lane timing: no launch and capture edge of ${lane}_data at $side"
+        }
+        lassign $edges -> launch launch_clock launch_edge -> capture capture_clock capture_edge
+        if {"$launch_clock $capture_clock $launch_edge $capture_edge" ne "${lane}_clk ${lane}_clk rise rise"} {
+            error "lane timing: ${lane}_data runs from $launch_clock $launch_edge to $capture_clock $capture_edge"
+        }
+        set latency [report_figure $text {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} "launch latency"]
+        set external [report_figure $text {^\s*(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+input external delay} "input delay"]
+        set valid [expr {$launch + $latency + $external}]
+        lappend window [expr {$side eq "max" ? $capture - $valid : $valid - $capture}]
+    }
+    return $window
+}
+
 # TABLE
 set rows {}
 foreach lane $lanes {
@@ -110,6 +144,12 @@ foreach row $rows {
     lassign $row lane captures setup hold clock_low clock_high clock_spread data_low data_high data_spread
     puts [format "%-6s %-6s %8d %8.3f %8.3f  %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" $lane $corner $captures \
         $setup $hold $clock_low $clock_high $clock_spread $data_low $data_high $data_spread]
+}
+puts ""
+foreach lane $lanes {
+    lassign [lane_window $lane] before after
+    puts [format "window %s %s: valid from %.4f ns before to %.4f ns after the rising edge of %s at its pin" \
+        $lane $corner $before $after ${lane}_clk]
 }
 puts ""
 puts "lane timing of $level at $corner: [llength $rows] of [llength $lanes] lanes timed"
