@@ -13,7 +13,7 @@ BLOCK_VIEW_FILES := $(BLOCK_VIEWS)/dei_top.gds $(BLOCK_VIEWS)/dei_top.lef \
 	$(BLOCK_LIB_CORNERS:%=$(BLOCK_VIEWS)/dei_top_%.lib) $(BLOCK_VIEWS)/dei_top.v \
 	$(VIEW_CORNERS:%=$(BLOCK_VIEWS)/dei_top_%.spef) $(BLOCK_MODES:%=$(BLOCK_VIEWS)/dei_top_%.sdc)
 
-.PHONY: views check-views test-check-views
+.PHONY: views check-views test-check-views lane-table
 views: $(BLOCK_VIEW_FILES)
 
 $(VIEW_CORNERS:%=$(BLOCK_FINAL)/dei_top_%.spef): build/dei_top/8_finish.odb
@@ -148,3 +148,16 @@ test-check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
 	@if [ $$(wc -l < build/tests/check_views_bad_found.txt) -ne 1 ] || ! grep -q '^FAIL size ' build/tests/check_views_bad_found.txt; then \
 		cat build/tests/check_views_bad.log; echo "view check did not fail on the LEF's size alone"; exit 1; fi
 	@echo "view check failed the LEF of the wrong size as expected:"; cat build/tests/check_views_bad_found.txt
+
+# LANE TABLE
+# The lane timing of the routed top at both corners, written to the
+# document that the chip receives. LANE_TABLE_NOTE adds a paragraph to it.
+LANE_PERIOD_NS := 13.468
+LANE_WINDOW_NS := 2.2 1.6
+LANE_TABLE := doc/lane_timing.rst
+
+lane-table:
+	@$(MAKE) --no-print-directory $(TIMING_CORNERS:%=lane-timing-dei_top-%) FLAT_TOP_STAGE=final
+	@python3 scripts/lane_table.py --reports $(TIMING_CORNERS:%=build/dei_top/reports/lane_timing_%.txt) \
+		--keys build/dei_top/8_finish.key build/dei_chan/8_finish.key --period $(LANE_PERIOD_NS) \
+		--window $(LANE_WINDOW_NS) --lanes 4 --command "make lane-table" --note "$(LANE_TABLE_NOTE)" --out $(LANE_TABLE)
