@@ -560,6 +560,7 @@ signoff:
 ci:
 	@scripts/ci.sh
 
-# AREA ACCOUNT, PIN MAP
+# VIEWS, AREA ACCOUNT, PIN MAP
+include flow/views.mk
 include flow/area.mk
 include flow/integration.mk
