@@ -145,6 +145,10 @@ def cases():
     result.append(Case("full_height", 1, 68, 4, {
         2: Channel(tall_scene(501, 16, 1088))}, vertical_blanking=(22, 23)))
 
+    # More than 256 blocks in one field
+    result.append(Case("long_field", 33, 8, 3, {
+        2: Channel(motion_scene(801, 528, 128), 1, prefix=6)}))
+
     result.append(Case("lane_errors", 2, 2, 5, {
         3: Channel(motion_scene(601, 32, 32), 0, short={(0, 3): 5, (2, 12): 19},
                    bad_eav={(1, 6)}, bad_sav={(3, 0)})}, period=LANE_PERIOD_SLOW, lane_errors=True))
