@@ -118,9 +118,9 @@
       "+test=overflow",
       "+test=resets_alone +seed=1",
       "+test=resets_min +seed=2",
-      "+test=core_reset_axi +trap=yc",
+      "+test=core_reset_axi +trap=yc +behind=workload",
       "+test=lane_errors +short=14",
-      "+test=full_height",
+      "+test=full_height +then=long_field",
       "+test=residues",
       "+test=edges",
       "+test=penalties"

@@ -859,6 +859,24 @@ module dei_tb;
                        mismatches));
     endfunction
 
+    // No frame beat of blocks first to W*H - 1 of field k was written in this episode.
+    function void check_abandoned(input int c, input int k, input int first);
+      logic [31:0] start;
+      int beats, blocks;
+      blocks = 0;
+      start = frame_base[c] + (k % 2) * FRAME_STRIDE;
+      for (int i = first; i < width * height; i++) begin
+        beats = u_memory.touched_after(start + ((i % width) * 1088 + 16 * (i / width)) * 40, 640, episode_time);
+        if (beats > 0) begin
+          blocks++;
+          if (blocks <= 3)
+            fail($sformatf("channel %0d field %0d: %0d frame beats of block (%0d, %0d), after the block in progress of a lost field",
+                           c, k, beats, i / width, i % width));
+        end
+      end
+      if (blocks > 3) fail($sformatf("channel %0d field %0d: %0d blocks written after it was lost", c, k, blocks));
+    endfunction
+
     function void run_deferred(input int c, input int limit);
       int k;
       while (deferred[c].size() > 0 && deferred[c][0] < limit) begin
@@ -1469,26 +1487,44 @@ module dei_tb;
       return 0;
     endfunction
 
+    // Loads another case for the rest of a run. The channels are disabled first, because
+    // the geometry may only change while they are, and so that the next enable starts the
+    // field numbering again.
+    task switch_case(input string name);
+      apb_write(REG_CTRL, 0);
+      repeat (100) @(posedge core_clk);
+      case_dir = {"tests/cases/", name};
+      $display("case %s", case_dir);
+      if (!load_case()) fail($sformatf("case %s could not be read", case_dir));
+    endtask
+
     // TESTS
     task test_plain();
+      string next_case;
       start_episode();
       wait_fields(fields);
       finish_episode();
+      if ($value$plusargs("then=%s", next_case)) begin
+        switch_case(next_case);
+        start_episode();
+        wait_fields(fields);
+        finish_episode();
+      end
     endtask
 
     // FALLING BEHIND
-    // Reads are held from the first read of current luma for the last block row of field k
-    // (+trap=yc: from the current Y/C read of its last block, which holds the interpolation
-    // instead of the passes), so field k stops in its last block row while the lane goes
+    // Reads are held from the first read of current luma for block row trap_row of field k
+    // (trap yc: from the current Y/C read of the last block of that row, which holds the
+    // interpolation instead of the passes), so field k stops in that row while the lane goes
     // on. Only the first channel is enabled, because another one could be held in the
     // middle of a block. Its finished blocks are counted once field k + 2 starts, and reads
     // go on once field k + 2 has passed line 8r + 1 for the lowest unfinished row r. Field k
     // must then be reported aborted, with its finished blocks and their full vector rows as
-    // the model gives them.
-    task fall_behind(input int k);
+    // the model gives them, and no block after the one in progress may be written. A row
+    // above the last one leaves rows below it that a field still running would go on to.
+    task fall_behind(input int k, input int trap_row, input string trap);
       int t, release_line;
       int finished [0:3];
-      string trap;
       logic [31:0] plane;
       if (fields < k + 3 || k < 2) begin
         fail($sformatf("falling behind in field %0d needs %0d fields", k, k + 3));
@@ -1496,17 +1532,18 @@ module dei_tb;
       end
       t = first_lane();
       enable_mask = 4'd1 << t;
+      // The lane takes its start at its next edge, and shows the last episode's end until then
       start_episode();
-      if (!$value$plusargs("trap=%s", trap)) trap = "luma";
+      wait_lane_cycles(t, 2);
       u_memory.ar_trap_id = 2'(t);
       if (trap == "yc") begin
         plane = field_base[t] + (k % 4) * FIELD_STRIDE;
-        u_memory.ar_trap_low = plane + ((width - 1) * 544 + 8 * (height - 1) - 2) * 40;
-        u_memory.ar_trap_high = plane + ((width - 1) * 544 + 8 * height) * 40;
+        u_memory.ar_trap_low = plane + ((width - 1) * 544 + 8 * trap_row - 2) * 40;
+        u_memory.ar_trap_high = plane + ((width - 1) * 544 + 8 * trap_row + 8) * 40;
       end else begin
         plane = luma_base[t] + (k % 4) * LUMA_STRIDE;
-        u_memory.ar_trap_low = plane + 8 * (height - 1) * 16;
-        u_memory.ar_trap_high = plane + 8 * height * 16;
+        u_memory.ar_trap_low = plane + 8 * trap_row * 16;
+        u_memory.ar_trap_high = plane + (8 * trap_row + 8) * 16;
       end
       u_memory.ar_trapped = 0;
       u_memory.ar_trap_armed = 1;
@@ -1541,7 +1578,11 @@ module dei_tb;
       u_memory.ar_trapped = 0;
 
       wait_fields(k + 2);
-      for (int c = 0; c < 4; c++) if (enable_mask[c] && abort_field[c] == k) stores.check_finished(c, k, finished[c]);
+      for (int c = 0; c < 4; c++)
+        if (enable_mask[c] && abort_field[c] == k) begin
+          stores.check_finished(c, k, finished[c]);
+          stores.check_abandoned(c, k, finished[c] + 1);
+        end
       wait_fields(fields);
       finish_episode();
     endtask
@@ -1854,11 +1895,14 @@ module dei_tb;
     endtask
 
     // core_rst_n in each cycle of a write burst and of a read burst, then a field that
-    // falls behind its input. A read is taken as the reference only when it has at least
-    // 12 beats, so that the reset points cover a long burst whichever read comes first.
+    // falls behind its input in its last block row and, with +behind=CASE, one that falls
+    // behind in a middle row of that case. A read is taken as the reference only when it
+    // has at least 12 beats, so that the reset points cover a long burst whichever read
+    // comes first.
     task test_core_reset_axi();
       int points, offset;
       longint target;
+      string trap, other_case;
       points = 6;
       void'($value$plusargs("points=%d", points));
       u_memory.b_latency_min = 2;
@@ -1882,7 +1926,15 @@ module dei_tb;
         end
         points = 6;
       end
-      fall_behind(2);
+      if (!$value$plusargs("trap=%s", trap)) trap = "luma";
+      fall_behind(2, height - 1, trap);
+
+      // The middle row is held at its luma, because a Y/C read of the row above can start
+      // inside the Y/C trap where it is split at a 4 KB boundary.
+      if ($value$plusargs("behind=%s", other_case)) begin
+        switch_case(other_case);
+        fall_behind(2, height / 2, "luma");
+      end
     endtask
 
     // The case brings bad timing references and short lines; the testbench stops one lane
