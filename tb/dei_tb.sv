@@ -1487,12 +1487,16 @@ module dei_tb;
       return 0;
     endfunction
 
-    // Loads another case for the rest of a run. The channels are disabled first, because
-    // the geometry may only change while they are, and so that the next enable starts the
-    // field numbering again.
-    task switch_case(input string name);
+    // Between episodes of a run the channels are disabled, so that the next enable starts
+    // the field numbering again and the geometry changes only while they are disabled.
+    task disable_channels();
       apb_write(REG_CTRL, 0);
       repeat (100) @(posedge core_clk);
+    endtask
+
+    // Loads another case for the rest of a run.
+    task switch_case(input string name);
+      disable_channels();
       case_dir = {"tests/cases/", name};
       $display("case %s", case_dir);
       if (!load_case()) fail($sformatf("case %s could not be read", case_dir));
@@ -1522,7 +1526,10 @@ module dei_tb;
     // must then be reported aborted, with its finished blocks and their full vector rows as
     // the model gives them, and no block after the one in progress may be written. A row
     // above the last one leaves rows below it that a field still running would go on to.
-    task fall_behind(input int k, input int trap_row, input string trap);
+    // With catch_up, reads go on as soon as field k + 2 starts, and field k must finish in
+    // full, because the little work that is left ends long before field k + 2 reaches the
+    // lines that its last row reads.
+    task fall_behind(input int k, input int trap_row, input string trap, input bit catch_up = 0);
       int t, release_line;
       int finished [0:3];
       logic [31:0] plane;
@@ -1563,7 +1570,7 @@ module dei_tb;
         finished[c] = stores.finished_blocks(c, k);
         $display("channel %0d field %0d: %0d of %0d blocks finished when field %0d started", c, k, finished[c],
                  width * height, k + 2);
-        if (finished[c] < width * height) begin
+        if (finished[c] < width * height && !catch_up) begin
           abort_field[c] = k;
           taint_from[c] = k;
           good_lines[c] = 8 * height;
@@ -1571,7 +1578,8 @@ module dei_tb;
           if (8 * (finished[c] / width) + 1 > release_line) release_line = 8 * (finished[c] / width) + 1;
         end
       end
-      if (abort_field[t] != k) fail($sformatf("channel %0d finished field %0d while its reads were held", t, k));
+      if (finished[t] == width * height)
+        fail($sformatf("channel %0d finished field %0d while its reads were held", t, k));
       for (int c = 0; c < 4; c++) if (enable_mask[c] && abort_field[c] == k) wait_lane_line(c, k + 2, release_line);
       $display("reads held from core cycle %0d to line %0d of field %0d", u_memory.ar_trap_cycle, release_line, k + 2);
       u_memory.ar_hold_left = 0;
@@ -1934,6 +1942,8 @@ module dei_tb;
       if ($value$plusargs("behind=%s", other_case)) begin
         switch_case(other_case);
         fall_behind(2, height / 2, "luma");
+        disable_channels();
+        fall_behind(2, height - 1, "yc", 1);
       end
     endtask
 
