@@ -77,7 +77,7 @@
       "+test=psf_mixed",
       "+test=stalls +seed=3",
       "+test=overflow",
-      "+test=resets_alone +seed=1",
+      "+test=resets_alone +seed=1 +vector_latency=400",
       "+test=resets_min +seed=2",
       "+test=core_reset_axi +trap=yc",
       "+test=lane_errors +short=14",

@@ -184,6 +184,7 @@ module dei_tb_memory (
   int          read_latency_min;
   int          read_latency_max;
   int          long_latency_percent;
+  int          vector_latency;    // fixed latency of vector-plane reads when above 0
   int          b_latency_min;
   int          b_latency_max;
   bit          interleave;
@@ -402,6 +403,10 @@ module dei_tb_memory (
     end
     idle_required = 0;
     quiet_settings();
+    if ($value$plusargs("vector_latency=%d", vector_latency))
+      $display("vector-plane reads answered after %0d cycles", vector_latency);
+    else
+      vector_latency = 0;
     cycle = 0;
     errors = 0;
     reset_cycles = 0;
@@ -567,6 +572,8 @@ module dei_tb_memory (
         entry.len = axi_arlen;
         if ($urandom_range(99, 0) < long_latency_percent) ready = cycle + latency(100, 250);
         else ready = cycle + latency(read_latency_min, read_latency_max);
+        if (vector_latency > 0 && locate(axi_arid, axi_araddr, plane, buffer, offset) && plane == PLANE_VECTOR)
+          ready = cycle + vector_latency;
         if (ready < r_last_ready[axi_arid]) ready = r_last_ready[axi_arid];
         r_last_ready[axi_arid] = ready;
         entry.ready = ready;
