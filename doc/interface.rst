@@ -766,8 +766,8 @@ parked stream only with room for its beats; the top issues it to AXI
 only with room in that channel's 64-beat share. The partition sends a
 previous-strip READ only when its eight-beat input FIFO can take the
 whole strip at one beat a cycle while it drains into the window banks.
-VREAD returns one VREPLY; the top may delay it until the entry has been
-loaded from memory. A partition has at most four READs waiting at the
+VREAD returns one VREPLY, which the top may delay as the vector store
+needs (below). A partition has at most four READs waiting at the
 top and at most four VREADs without reply. FIELD_START of a field is sent
 only after FIELD_END of the field before it.
 
@@ -780,7 +780,15 @@ has arrived and no VREAD of the channel waits; the freed row is loaded
 with row r+2 if r+2 < H. A current-field row is written out when the
 first VWRITE of a later row arrives, or at FIELD_END. A previous-field
 VREAD is answered with 0 when the previous field was not processed, or
-the row or block lies outside the field.
+the row or block lies outside the field, and otherwise once its entry has
+been loaded from memory.
+
+Row r+1 of the current field takes the place of row r-1 in the vector
+store. A current-field VREAD of row r is therefore answered only after
+row r-1 has been read out for its store. Every block of row r+1 reads its
+upper candidate before its VWRITE, so no row is overwritten before it
+has left, whatever the latency of the vector-plane loads that the store
+waits behind.
 
 Slot sharing: the top counts, with a three-bit counter that advances in
 every cycle without up_stall, the slot of the beat on chan0's up_out.

@@ -147,6 +147,7 @@ module dei_vector_store (
   logic [3:0][1:0][6:0] store_row;
   logic [3:0][1:0]      store_buffer;
 
+  logic [3:0][1:0] store_pending;
   logic [3:0]      head_zero;
   logic [3:0]      head_ready;
   logic [3:0]      advance;
@@ -171,7 +172,8 @@ module dei_vector_store (
       head_in_window[c] = (head_row[c] == window[c]) || ({1'b0, head_row[c]} == window_next[c]);
       head_zero[c] = head_field[c] && (!previous_valid[c] || head_row[c] >= height_rows || head_block[c] >= width_blocks);
       head_ready[c] = (queue_count[c] != 3'd0) &&
-                      (!head_field[c] || head_zero[c] || (head_in_window[c] && loaded[c][head_row[c][0]][head_block[c][6:4]]));
+                      (head_field[c] ? (head_zero[c] || (head_in_window[c] && loaded[c][head_row[c][0]][head_block[c][6:4]]))
+                                     : !store_pending[c][~head_row[c][0]]);
       row_finished[c] = vwrite_in[c] && write_row == window[c] && write_block == width_blocks - 7'd1;
       advance[c] = previous_valid[c] && !field_start_in[c] &&
                    ((queue_count[c] != 3'd0 && head_field[c] && !head_zero[c] && {1'b0, head_row[c]} > window_next[c]) ||
@@ -208,6 +210,19 @@ module dei_vector_store (
 
   assign engine_loading = (engine_state == ENGINE_TAKE && engine_is_load) || (engine_state == ENGINE_LOAD_REQUEST) || (engine_state == ENGINE_LOAD_WAIT) ||
                           (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
+
+  // A VREAD of current row r is held while row r - 1 has not yet been read out
+  // for its store. The reply holds the next row's VWRITEs, which reuse that
+  // slot, however long the engine is kept busy by slow row loads.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 2; s++) begin
+        store_pending[c][s] = (|store_mask[c][s]) ||
+                              (engine_chan == 2'(c) && engine_slot == 1'(s) &&
+                               (engine_state == ENGINE_STORE_READ_LOW || engine_state == ENGINE_STORE_READ_HIGH));
+      end
+    end
+  end
 
   // JOB PICK
   logic       load_pick;
