@@ -83,6 +83,20 @@ proc add_delay {loads x y} {
     return $inst
 }
 
+# Takes a delay buffer out again and gives its loads back to its driver.
+proc remove_delay {inst} {
+    global delay_count
+    set input_net [[buffer_pin $inst input] getNet]
+    set output_net [[buffer_pin $inst output] getNet]
+    foreach load [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+        $load disconnect
+        $load connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr delay_count -1
+}
+
 proc pin_arrival {iterm corner} {
     return [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
 }
@@ -178,25 +192,39 @@ proc create_region_root {} {
 }
 
 # After the tree is built the root leaves the pin's net, and whatever the
-# builder put between the two goes.
+# builder put between the two goes. The builder may have split the root
+# into copies, each driving part of the region's tree; they all leave.
+# Returns the roots' inputs.
 proc detach_region_root {root} {
     set block [ord::get_db_block]
-    set input [buffer_pin $root input]
-    set net [$input getNet]
-    $input disconnect
+    set roots [lmap inst [$block getInsts] {
+        expr {[string match *[$root getName]* [$inst getName]] ? $inst : [continue]}
+    }]
+    set inputs {}
+    set emptied {}
+    foreach inst $roots {
+        set input [buffer_pin $inst input]
+        lappend emptied [[$input getNet] getName]
+        $input disconnect
+        lappend inputs $input
+    }
     set removed 0
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    while {[llength $emptied]} {
+        set net [$block findNet [lindex $emptied 0]]
+        set emptied [lrange $emptied 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads]} break
+        if {[llength $loads]} continue
         set driver [$net getFirstOutput]
         odb::dbNet_destroy $net
-        if {$driver eq "NULL"} break
+        if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        set net [[buffer_pin $inst input] getNet]
+        lappend emptied [[[buffer_pin $inst input] getNet] getName]
         odb::dbInst_destroy $inst
         incr removed
     }
-    puts "region root: $removed tree cells between the pin and the root removed"
+    puts "region root: [llength $roots] roots, $removed tree cells between the pin and the roots removed"
+    return $inputs
 }
 
 # TRUNK
@@ -217,8 +245,7 @@ proc build_partition_trunk {partition_pins far_registers region_root} {
 
     set port [$block findBTerm $::env(CORE_CLOCK)]
     set port_net [$port getNet]
-    detach_region_root $region_root
-    set top_loads [list [buffer_pin $region_root input]]
+    set top_loads [detach_region_root $region_root]
     lassign [port_center $port] port_x port_y
     lassign [$region_root getLocation] root_x root_y
 
@@ -274,7 +301,9 @@ proc build_partition_trunk {partition_pins far_registers region_root} {
             [buffer_pin $buffer output] connect $driver_net
             incr repeaters
             if {$target eq $region_root} {
-                [buffer_pin $region_root input] connect $driver_net
+                foreach input $top_loads {
+                    $input connect $driver_net
+                }
             } elseif {$target ne ""} {
                 set branch [new_buffer partition_clock_branch_$index $::env(TRUNK_CELL) $x $branch_y]
                 [buffer_pin $branch input] connect $driver_net
@@ -347,24 +376,51 @@ proc build_partition_trunk {partition_pins far_registers region_root} {
         # A delay cell can overshoot; the partitions then follow the
         # level's own registers.
         set target [expr {max($target, $own)}]
+        # A delay cell that leaves a leaf or a partition further past the
+        # target than it was short of it goes again: a coarse cell
+        # overshot by up to 0.4 ns, more than the skew can spare.
         foreach entry $leaves {
             lassign $entry input x y pins
-            while {$target - [mean [lmap pin $pins {clock_arrival $pin $slow}]] > $tolerance} {
+            set gap [expr {$target - [mean [lmap pin $pins {clock_arrival $pin $slow}]]}]
+            while {$gap > $tolerance} {
                 set pad [add_delay [list $input] $x $y]
-                set input [buffer_pin $pad input]
-                incr added
                 estimate_parasitics -placement
+                set after [expr {$target - [mean [lmap pin $pins {clock_arrival $pin $slow}]]}]
+                if {-$after > $gap} {
+                    remove_delay $pad
+                    estimate_parasitics -placement
+                    break
+                }
+                set input [buffer_pin $pad input]
+                set gap $after
+                incr added
             }
         }
         foreach entry $branches {
             lassign $entry pin x y
             set master [[[$pin getInst] getMaster] getName]
             set insertion [partition_insertion $master $slow]
-            while {$target - ([pin_arrival $pin $slow] + $insertion) > $tolerance} {
-                add_delay [list $pin] $x $y
-                incr added
+            set gap [expr {$target - ([pin_arrival $pin $slow] + $insertion)}]
+            while {$gap > $tolerance} {
+                set pad [add_delay [list $pin] $x $y]
                 estimate_parasitics -placement
+                set after [expr {$target - ([pin_arrival $pin $slow] + $insertion)}]
+                if {-$after > $gap} {
+                    remove_delay $pad
+                    estimate_parasitics -placement
+                    break
+                }
+                set gap $after
+                incr added
             }
+        }
+
+        # Whatever a coarse cell left past the target, the others follow
+        # in the fine round.
+        foreach entry $branches {
+            lassign $entry pin x y
+            set master [[[$pin getInst] getMaster] getName]
+            set target [expr {max($target, [pin_arrival $pin $slow] + [partition_insertion $master $slow])}]
         }
     }
     foreach entry $branches {
