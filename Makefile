@@ -48,10 +48,11 @@ SETTINGS_5_cts = $(LATE_SETTINGS) | $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(EARLY_
 	$(SRAM_CLOCK_OFFSET) $(SRAM_TAP_CELLS) $(SRAM_TAP_LEVELS) $(LANE_BRANCH_LEVELS) $(LANE_DATA_PORTS_dei_chan) \
 	$(LANE_ROOT_CELL) $(LANE_LEAF_CELL) $(CLOCK_PORT_REACH_UM) $(PORT_BUFFER_CELL) $(HOLD_MARGIN) \
 	$(TRUNK_CELL) $(TRUNK_STEP_UM) $(TRUNK_Y_UM) $(TRUNK_BRANCH_Y_UM) $(TRUNK_DELAY_CELLS)
-SETTINGS_6_grt = $(LATE_SETTINGS) | $(GRT_ADJUST_dei_chan) | $(GRT_ADJUST_dei_top) | $(ANTENNA_CELL) \
+SETTINGS_6_grt = $(LATE_SETTINGS) | $(GRT_ADJUST_dei_chan) | $(GRT_ADJUST_dei_top) | $(GRT_MACRO_ADJUST_dei_top) | $(ANTENNA_CELL) \
 	$(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(DIODE_REACH_UM)
 SETTINGS_7_route = $(LATE_SETTINGS) | $(DRT_END_ITER) $(DRT_ROUNDS) $(ANTENNA_CELL) $(ANTENNA_MARGIN)
-SETTINGS_7_eco = $(SETTINGS_7_route) | $(ECO_SETUP_MARGIN) $(GRT_HOLD_MARGIN)
+SETTINGS_7_eco = $(SETTINGS_7_route) | $(ECO_SETUP_MARGIN) $(GRT_HOLD_MARGIN) | $(EARLY_CLOCK_MASTERS) $(SRAM_CLOCK_OFFSET) \
+	$(SRAM_TAP_CELLS) $(SRAM_OFFSET_TOLERANCE)
 SETTINGS_8_finish = $(LATE_SETTINGS) | $(FILL_CELLS) | $(VIEW_CORNERS)
 
 # LEVEL INPUTS
@@ -118,7 +119,7 @@ $(call layout_stage,$(1),4_1_stitch,flow/scan_stitch.tcl,build/$(1)/4_place.odb,
 CORNER_ENV_$(1) = CORNERS="$$(CORNERS)" $$(foreach corner,$$(CORNERS),LIB_FILES_$$(corner)="$$(call corner_libs,$(1),$$(corner))") \
 	EARLY_CLOCK_MASTERS="$$(EARLY_CLOCK_MASTERS)" LANE_DATA_PORTS="$$(LANE_DATA_PORTS_$(1))" \
 	LANE_BRANCH_PORTS="$$(if $$(filter $(1),$$(LANE_BRANCH_LEVELS)),$$(LANE_DATA_PORTS_$(1)))" \
-	GRT_ADJUST="$$(GRT_ADJUST_$(1))" FINAL_DIR=build/$(1)/final MAX_LAYER=$$(ROUTE_MAX_LAYER_$(1)) \
+	GRT_ADJUST="$$(GRT_ADJUST_$(1))" GRT_MACRO_ADJUST="$$(GRT_MACRO_ADJUST_$(1))" FINAL_DIR=build/$(1)/final MAX_LAYER=$$(ROUTE_MAX_LAYER_$(1)) \
 	$$(if $$(PARTITION_CLOCK_$(1)),PARTITION_CLOCK_FILE=$$(PARTITION_CLOCK_$(1)))
 
 $(call late_stage,$(1),5_cts,flow/cts.tcl,build/$(1)/$$(CTS_INPUT).odb,)
@@ -527,40 +528,31 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call lane_timing_rules,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(eval $(call lane_table_rules,$(level))))
 
-# LAYOUT PICTURES
-# Generated from the finished layouts; the README shows them.
-PICTURE_RESOLUTION_dei_chan := 4
-PICTURE_RESOLUTION_dei_top := 16
-.PHONY: $(LEVELS:%=picture-%)
-$(foreach level,$(LEVELS),$(eval picture-$(level): build/$(level)/final/$(level).def ; \
-	@LEF_FILES="$$(LEFS_$(level))" DEF_FILE=$$< IMAGE=doc/layout_$(level).png \
-	RESOLUTION=$$(PICTURE_RESOLUTION_$(level)) QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit scripts/layout_picture.tcl > build/$(level)/logs/picture.log 2>&1 \
-	|| { tail -5 build/$(level)/logs/picture.log; exit 1; }))
-
 # FULL SIGN-OFF
 # Every level to GDS, the sign-off command in full on each, then the
 # project's own checks of the layouts. It runs outside CI: the partition
 # alone takes about an hour.
 .PHONY: signoff
 signoff:
-	$(MAKE) finish-dei_chan
+	$(MAKE) finish-dei_chan build/dei_chan/final/dei_chan.gds
 	$(MAKE) views-dei_chan
-	$(MAKE) finish-dei_top
+	$(MAKE) finish-dei_top build/dei_top/final/dei_top.gds
 	signoff run signoff/dei_chan.toml -j 8 --out build/signoff/dei_chan
 	signoff run signoff/dei_top.toml -j 8 --out build/signoff/dei_top
 	$(MAKE) clock-report-dei_chan clock-report-dei_top
 	$(MAKE) utilization-dei_chan UTILIZATION_STAGE=final
-	$(MAKE) channels-dei_top
+	$(MAKE) channels-dei_top check-floorplan
 	$(MAKE) lane-timing-dei_chan lane-timing-dei_top FLAT_TOP_STAGE=final
 	$(MAKE) flat-timing FLAT_TOP_STAGE=final
+	$(MAKE) scan-sim-dei_chan scan-sim-dei_top xprop-sim
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	@scripts/ci.sh
 
-# VIEWS, AREA ACCOUNT, PIN MAP
+# VIEWS, PICTURES, AREA ACCOUNT, PIN MAP
 include flow/views.mk
+include flow/pictures.mk
 include flow/area.mk
 include flow/integration.mk

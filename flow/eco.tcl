@@ -28,6 +28,98 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_state $net]
 }
 
+# SRAM CLOCK TAPS
+# Routing moves the read registers' clock against the SRAM's, so the tap
+# of an SRAM whose offset has left the plan's window is sized again on the
+# extracted wires.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "eco: no clock arrival at [get_full_name $pin] ($corner)"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Sizes the tap for the offset closest to the plan's; returns the error,
+# the cell and the offset.
+proc size_tap {tap clock_pin reference} {
+    global slow
+    set best {}
+    foreach master $::env(SRAM_TAP_CELLS) {
+        $tap swapMaster [[ord::get_db] findMaster $master]
+        set offset [expr {$reference - [clock_arrival $clock_pin $slow]}]
+        set error [expr {abs($offset - $::env(SRAM_CLOCK_OFFSET))}]
+        if {![llength $best] || $error < [lindex $best 0]} {
+            set best [list $error $master $offset]
+        }
+    }
+    $tap swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    return $best
+}
+
+set slow [lindex $::env(CORNERS) 0]
+set macros [lmap inst [$block getInsts] {
+    expr {[string match $::env(EARLY_CLOCK_MASTERS) [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach inst $macros {
+    set cell [get_cells [$inst getName]]
+    set clock_pin [lindex [lmap pin [get_pins -of_objects $cell] {
+        expr {[get_property $pin is_clock] && [llength [get_property $pin clocks]] ? $pin : [continue]}
+    }] 0]
+    set tap [[[$inst findITerm [get_property $clock_pin lib_pin_name]] getNet] getFirstOutput]
+    if {$clock_pin eq "" || $tap eq "NULL"} {
+        error "eco: [$inst getName] has no clock tap"
+    }
+    set tap [$tap getInst]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set read_pins {}
+    foreach end [get_fanout -from $outputs -endpoints_only] {
+        if {[get_property $end is_port]} continue
+        foreach pin [get_pins -of_objects [get_property $end instance]] {
+            if {[get_property $pin is_register_clock]} {
+                lappend read_pins $pin
+            }
+        }
+    }
+    set reference [mean [lmap pin [lsort -unique $read_pins] {clock_arrival $pin $slow}]]
+    set offset [expr {$reference - [clock_arrival $clock_pin $slow]}]
+    if {abs($offset - $::env(SRAM_CLOCK_OFFSET)) <= $::env(SRAM_OFFSET_TOLERANCE)} continue
+    set held [$tap isDoNotTouch]
+    $tap setDoNotTouch 0
+    set best [size_tap $tap $clock_pin $reference]
+
+    # A clock still early by more than the tolerance with the smallest tap
+    # takes a second tap stage behind the first.
+    if {[lindex $best 0] > $::env(SRAM_OFFSET_TOLERANCE) && [lindex $best 2] > $::env(SRAM_CLOCK_OFFSET)} {
+        set tap_net [[$tap findITerm X] getNet]
+        set net_held [$tap_net isDoNotTouch]
+        $tap_net setDoNotTouch 0
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(SRAM_TAP_CELLS) 0]] \
+            [$tap getName]_late]
+        $stage setLocation {*}[$tap getLocation]
+        $stage setPlacementStatus PLACED
+        set stage_net [odb::dbNet_create $block [$tap_net getName]_late]
+        $stage_net setSigType CLOCK
+        foreach iterm [$tap_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $stage_net
+            }
+        }
+        [$stage findITerm A] connect $tap_net
+        [$stage findITerm X] connect $stage_net
+        $tap_net setDoNotTouch $net_held
+        $stage_net setDoNotTouch $net_held
+        set best [size_tap $tap $clock_pin $reference]
+    }
+    $tap setDoNotTouch $held
+    puts [format "SRAM %s: tap %s, offset %.3f ns" [$inst getName] [lindex $best 1] [lindex $best 2]]
+}
+
 # REPAIR
 global_route -start_incremental
 repair_design

@@ -11,6 +11,19 @@ foreach {layer adjustment} $::env(GRT_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Over the top's SRAMs only TopMetal1 runs north to south, between the
+# supply straps. Wires there left 43 to 105 faults around TopVia1 that
+# detailed routing could not clear, so that layer keeps a fraction of its
+# capacity over them and the rest goes round.
+foreach {layer adjustment} $::env(GRT_MACRO_ADJUST) {
+    foreach inst [$block getInsts] {
+        if {![string match $::env(EARLY_CLOCK_MASTERS) [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer $layer -adjustment $adjustment
+    }
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 

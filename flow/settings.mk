@@ -49,7 +49,7 @@ ASPECT_MIN := 4.5
 ASPECT_MAX := 5.5
 # The requirement's widest channel beside a partition.
 CHANNEL_LIMIT_UM := 40
-TOP_REGION_UM := 1250
+TOP_REGION_UM := 1400
 TOP_CHANNEL_UM := 40
 # The top's SRAM pairs share channels with their read registers; at 50 um
 # global routing found 937 nets for 641 tracks across the vector store's,
@@ -145,6 +145,9 @@ ROUTE_MAX_LAYER_dei_top := TopMetal1
 # SRAM pair (595 nets over 462 tracks).
 GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05
 GRT_ADJUST_dei_top := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
+# Capacity taken away over each SRAM of the level.
+GRT_MACRO_ADJUST_dei_chan :=
+GRT_MACRO_ADJUST_dei_top := TopMetal1 0.8
 GRT_SETUP_MARGIN := 0.03
 GRT_HOLD_MARGIN := 0.05
 ANTENNA_CELL := sg13g2_antennanp
