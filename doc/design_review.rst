@@ -290,3 +290,60 @@ later stage of the flow.
        queued frame beats and keeps a burst that has started whole.
      - Run "core_reset_axi", whose reads are held from the current Y/C
        read of a block row
+
+Review of the revision at RTL freeze
+------------------------------------
+
+The plan's revision at RTL freeze, which corrects the planned size to the
+measured design and redraws the outline, was read once more against the
+requirements, the plan and our floorplan notes and scripts. Its findings
+are R12 to R14. The covers name the runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R12
+     - The first layout's trunk ran at about 0.44 ns/mm. In the
+       9,050 um outline a root in the top region's pin row is 7.5 mm
+       from chan3's clock pin, 3.3 ns of trunk, so the insertion would
+       be about 5.3 ns against 5.1 ns. A north-edge pin cannot reach the
+       south band across a partition.
+     - high
+     - The core clock pin stands on the south edge at x = 4.8 mm. The
+       trunk runs east to chan2 and chan3 and west to chan1, chan0 and a
+       root buffer at the top region's south-east corner, which feeds
+       the top's own tree. Delay cells at the partitions' branches and
+       in front of the region root bring every partition's registers and
+       the top's to one arrival.
+     - The project's clock report over every core flip-flop of the
+       block at both corners, on the signed-off layouts
+       (``make clock-report-dei_top``, ``runs/outline_redraw.rst``)
+   * - R13
+     - TopMetal1 carries the supply straps north to south over the whole
+       strip. An east-west trunk on it would cross about 120 of them to
+       chan3 and split the partitions' supplies.
+     - medium
+     - The trunk's repeaters (sg13g2_buf_8, about 400 um apart) stand in
+       the south band, and its nets are routed by the router like any
+       other, which keeps them off the straps. No wire of the trunk is
+       drawn by hand.
+     - Sign-off's grid and routing checks at the top, and the clock
+       report
+   * - R14
+     - The redrawn outline is 2.5 times the block that the requirements
+       give: die 16.3 mm2 against about 6.5 mm2, partition 3.3 mm2
+       against about 1.3 mm2.
+     - medium
+     - None in this revision. The requirements give every count and area
+       as an estimate, N is at its smallest value, and the planned size
+       is corrected to the measured design without cutting its function.
+       The flip-flop storage that carries the excess is the first job of
+       an area recovery after release.
+     - The area account by unit (``runs/area_account.rst``) and the
+       die_area_um2 goals of both levels at sign-off

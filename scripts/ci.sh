@@ -50,6 +50,12 @@ step utilization make utilization-dei_chan UTILIZATION_STAGE=final
 step utilization_fault make test-utilization
 step channels make channels-dei_top
 step channels_fault make test-channels
+step area_account_fault make test-area-account
+
+# HAND-OFF VIEWS
+step views make views
+step views_check make check-views
+step views_fault make test-check-views
 
 # SCAN SHIFT SIMULATION
 step scan_sim_dei_chan make scan-sim-dei_chan
