@@ -330,9 +330,9 @@ are R12 to R14. The covers name the runs recorded in ``runs/``.
        chan3 and split the partitions' supplies.
      - medium
      - The trunk's repeaters (sg13g2_buf_8, about 400 um apart) stand in
-       the south band, and its nets are routed by the router like any
-       other, which keeps them off the straps. No wire of the trunk is
-       drawn by hand.
+       the south band, and no wire of the trunk is drawn by hand. As
+       routed, the trunk's wires stay on Metal1 to Metal5 (counted on
+       the finished top).
      - Sign-off's grid and routing checks at the top, and the clock
        report
    * - R14

@@ -491,6 +491,28 @@ of 20 um above the partitions for the lane ports' buffers, so the die is
 13,386.6 x 1,266.3 um. The SRAM stack sets the partition's height, so 62%
 would narrow it to about 2,757 um and the die to about 13,030 um.
 
+At RTL freeze the outline is redrawn at the same areas, because a strip of
+10.6:1 breaks the requirement of about 5:1 and sets the core clock's
+insertion at 6.80 ns. The partition's height is no longer set by one SRAM
+stack with a narrow chain band. Its core is 3,952 sites by 459 rows:
+
+  core: 3,952 x 0.48 = 1,896.96 um wide, 459 x 3.78 = 1,735.02 um high
+
+  free core: 3.284 mm2 less 0.501 mm2 of macros and halos = 2.783 mm2
+
+  standard cells of the routed partition: 1.722 mm2, or 61.9%
+
+so the partition is 1,898.88 x 1,738.80 um (3.30 mm2, against the goal of
+at most 3.35 mm2). The top region is 1,400 um wide, 150 um more than the
+revised plan's 1,250 um: at 1,250 um its SRAM stack and the column east
+of it overflowed global routing by 719 tracks. The die is
+
+  1,400 + 4 x (40 + 1,898.88) + 40 = 9,196.3 um wide
+
+  40 (south band) + 1,738.8 + 20 (north band), in whole rows = 1,803.1 um high
+
+a strip of 5.10:1 and 16.58 mm2, against the goal of at most 16.7 mm2.
+
 On a strip that long the stall and the core reset no longer reach chan3
 within a cycle (11.9 mm from the write path, -2.9 ns at placement). The
 stall therefore runs east through one register near each partition, and
@@ -507,15 +529,17 @@ All figures are in um, with x from west to east and y from south to north.
 ==============  =================  ==========================================
 Region          x                  Contents
 ==============  =================  ==========================================
-top region      0 to 1,050         AXI and APB at the south-west, six SRAMs,
+top region      0 to 1,400         AXI and APB at the south-west, six SRAMs,
                                    chain head at the east edge
-channel         1,050 to 1,090     chain wires, straight
-chan0           1,090 to 2,270     partition
-chan1           2,310 to 3,491     partition, after a 40 um channel
-chan2           3,531 to 4,711     partition, after a 40 um channel
-chan3           4,751 to 5,931     partition, after a 40 um channel
-south band      1,050 to 5,931,    core clock trunk, core_rst_n, up_stall,
+channel         1,400 to 1,440     chain wires, straight
+chan0           1,440 to 3,339     partition
+chan1           3,379 to 5,278     partition, after a 40 um channel
+chan2           5,318 to 7,217     partition, after a 40 um channel
+chan3           7,257 to 9,156     partition, after a 40 um channel
+south band      1,440 to 9,196,    core clock trunk, core_rst_n, up_stall,
                 y 0 to 40          scan_en, scan_mode, partition scan chains
+north band      1,440 to 9,196,    lane port buffers and diodes
+                y 1,779 to 1,799
 ==============  =================  ==========================================
 
 The partitions stand on the south band and reach the north edge, so each
@@ -527,19 +551,19 @@ signal pins on one long edge, and no edge takes two of them end to end
 (1,193 um against 1,180 um). The six macros are stacked along the west
 edge, one to a row, with the pins of each pair facing a shared channel.
 The window-bank pairs take 56 um, which their nets need on Metal5 and
-below, and the south pair 100 um. The logic fills the open east side and
-the channels.
+below, and the south pair 100 um. The logic fills the open east side, the
+channels and the wide chain band between the two stacks.
 
 ========================  ==============  ===========  =======================
 Macro (from the south)    y               Orientation  Faces
 ========================  ==============  ===========  =======================
-current block, 64x64      2 to 66         MX           two-back, across 100 um
-two-back window, 256x64   166 to 285      R0           current block
-prev bank 0, 256x48       295 to 414      MX           bank 1, across 56 um
-prev bank 1, 256x48       470 to 589      R0           bank 0
-chain band                599 to 897      none         290 um of chain pins
-prev bank 2, 256x48       907 to 1,026    MX           bank 3, across 56 um
-prev bank 3, 256x48       1,082 to 1,200  R0           bank 2
+current block, 64x64      4 to 68         MX           two-back, across 100 um
+two-back window, 256x64   168 to 287      R0           current block
+prev bank 0, 256x48       297 to 416      MX           bank 1, across 56 um
+prev bank 1, 256x48       472 to 590      R0           bank 0
+chain band                600 to 1,431    none         pins at 871 to 1,161
+prev bank 2, 256x48       1,441 to 1,560  MX           bank 3, across 56 um
+prev bank 3, 256x48       1,616 to 1,735  R0           bank 2
 ========================  ==============  ===========  =======================
 
 * Every macro keeps the kit's orientation family (R0 and MX), so its
@@ -559,19 +583,21 @@ prev bank 3, 256x48       1,082 to 1,200  R0           bank 2
   the current-block SRAM.
 
 In the top region the six 256x64 macros stand in three facing pairs along
-the west edge, from the south: read-return buffer 0 and 1, buffer 2 and
-3, and the vector store. The pairs take y 293 to 1,134. The AXI datapath,
+the west edge, from the north: read-return buffer 0 and 1, buffer 2 and
+3, and the vector store. The pairs take y 797 to 1,799. The AXI datapath,
 its skid store and the APB crossing sit below them at the south-west,
-next to the AXI and APB pins at the west end of the south edge. A column
-about 245 um wide along the east edge holds the chain head, at the
-partitions' chain-band height (y 555 to 851 in the die), with the buffer
-control and the register file.
+next to the AXI and APB pins at the west end of the south edge. The
+column of about 600 um east of the SRAMs holds the chain head, at the
+partitions' chain-band height (y 911 to 1,201 in the die), with the buffer
+control and the register file. Over the top's SRAMs only TopMetal1 runs
+north to south, between the supply straps, so global routing keeps a
+fifth of that layer there and the other wires go round.
 
 Partitions route Metal1 to Metal5, and the top routes up to TopMetal1.
 TopMetal2 belongs to the chip.
 
 Each chain hop leaves a partition from its output registers and crosses
-the next partition to that one's output registers, 2.85 mm in all. The
+the next partition to that one's output registers, 1.94 mm in all. The
 partition's constraints keep 3.0 ns inside it on each side of those
 registers, so the 40 um channel, the skew between partitions and the
 uncertainty share the remaining 0.73 ns.
@@ -601,24 +627,28 @@ Timing uses 5% OCV at both corners.
 Core tree
 ~~~~~~~~~
 
-The core clock enters at the south edge of the top region. The root
-driver there feeds a trunk along the south band to the middle of the
-partition row, between chan1 and chan2, where it splits twice. Each
-partition's clock pin then sees the same 4.7 mm of route and the same
-buffers. The top's own registers hang from the root on a padded branch
-that brings them to the partitions' register arrival at each corner, not
-to their pins.
+The core clock pin stands on the south edge at x = 4.8 mm. Its trunk of
+sg13g2_buf_8 repeaters, about 400 um apart in the south band, runs east
+to chan2 and chan3 and west to chan1, chan0 and a root buffer at the top
+region's south-east corner, which feeds the top's own tree. A branch
+buffer drops from the trunk to each partition's clock pin. Delay cells at
+the branches and in front of the region root bring every partition's
+registers, by the partition's own clock report, and the top's registers
+to one arrival at the slow corner. As routed, the trunk's wires stay on
+Metal1 to Metal5, off the TopMetal1 supply straps.
 
-========================================  ================================
-Segment                                   Slow corner (estimate, ns)
-========================================  ================================
-pin to root driver                        0.4
-trunk and splits to the partition pins    2.5 (4.7 mm each)
-partition tree, pin to registers          1.0 to 1.4
-partition register arrival                3.9 to 4.3
-top registers                             balanced into the same window
-target                                    5.1 insertion, 0.8 skew
-========================================  ================================
+=========================================  =============  =============
+Figure (ns)                                Slow           Fast
+=========================================  =============  =============
+partition tree, pin to registers           1.52           0.61
+core insertion, every core flip-flop       4.04           1.71
+core skew, every core flip-flop            0.63           0.33
+target                                     5.1 insertion, 0.8 skew
+=========================================  =============  =============
+
+The figures come from ``make clock-report-dei_top`` and
+``make clock-report-dei_chan`` on the finished layouts recorded in
+``runs/outline_redraw.rst``.
 
 The 0.8 ns skew covers every core flip-flop of the block. We share it as
 0.2 ns between the four partition pins and 0.4 ns inside a partition's
@@ -687,7 +717,7 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock runs at
 25 MHz and ``scan_en`` is high. ``scan_mode`` bypasses the reset
 synchronizers. Each clock domain has its own chains, so no chain changes
 clock. The top has nine chains (0 to 3 core, with the top's core
-registers in front of chan0 to chan3, 4 to 7 lane, 8 APB), and a
+registers behind chan0 to chan3, 4 to 7 lane, 8 APB), and a
 partition has two (core and lane). Clock gates are sg13g2_slgcp_1 behind
 ``dei_clock_gate``, with ``scan_en`` as their test enable. No chain ends
 on the first stage of a synchronizer.
