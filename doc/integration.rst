@@ -11,9 +11,8 @@ one hardened channel partition (``dei_chan``) stand in a row along a strip
 under the north pad row. The top region at the west end of the strip holds
 the AXI4 manager, the read-return buffer, the vector store and the
 registers. The core clock is 148.5 MHz at the slow corner (1.08 V, 125 C).
-The partition is signed off and the top is not yet, so the figures below
-come from the best routed layout, and those marked are to be updated at
-release.
+The figures below come from the layouts and sign-off runs recorded in
+``runs/release.rst``.
 
 Views
 -----
@@ -50,45 +49,32 @@ Floorplan
 
 The block is a strip along the north pad row, with the memory fabric to
 the south. All figures are in um, with x from west to east and y from
-south to north, and come from the pin map below and the finished DEF. The
-outline is being redrawn to about 9,050 x 1,810 um, with the core clock
-pin on the south edge near x = 4,800. The right-hand column gives what is
-fixed of the new outline, and the entries marked regenerated will come
-from the new layout and its pin map (``make pin-map``).
+south to north, and come from the pin map below and the finished DEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 40 32
+   :widths: 30 70
 
    * - Item
-     - Current layout
-     - Redrawn outline
+     - Position
    * - Die
-     - 13,386.24 x 1,266.30
-     - about 9,050 x 1,810
+     - 9,196.32 x 1,803.06 (5.10:1)
    * - core_clk pin
-     - south edge, x = 1,442.40
-     - south edge, near x = 4,800
+     - south edge, x = 4,800.00, Metal4
    * - AXI4 and APB pins
-     - south edge, x = 10.08 to 1,440.48, on Metal2 and Metal4 at a
-       1.92 um pitch
-     - west end of the south edge, regenerated
+     - south edge, x = 10.08 to about 1,085, on Metal2 and Metal4 at a
+       1.44 um pitch
    * - core_rst_n pin
-     - south edge, x = 6,693.12 (halfway)
-     - regenerated
+     - south edge, x = 4,597.92 (halfway), Metal2
    * - Lane pins
      - north edge on Metal4 at a 4.8 um pitch, each lane over its own
        partition
-     - north edge, regenerated
    * - Top region
-     - x = 0 to 1,800
-     - regenerated
-   * - Partitions (2,846.40 x 1,202.04 each)
-     - x = 1,840, 4,726.40, 7,612.80 and 10,499.20, y = 40
-     - regenerated
+     - x = 0 to 1,400
+   * - Partitions (1,898.88 x 1,738.80 each)
+     - x = 1,440, 3,378.88, 5,317.76 and 7,256.64, y = 40
    * - Supply pins
-     - TopMetal1 straps, 4 um wide, each net at a 72.16 um pitch
-     - regenerated
+     - TopMetal1 straps, 4 um wide, each net at a 60.59 um pitch
 
 The block routes up to TopMetal1 (the partitions up to Metal5), so
 TopMetal2 is free for the chip over the whole outline.
@@ -119,10 +105,9 @@ runs at 25 MHz.
 
 The AXI4 budgets count from the mean arrival of ``core_clk`` at the
 registers of the block, so the port of the fabric must be clocked with
-the insertion of the block at each corner. The insertion covers every core flip-flop of the
-block, those inside the partitions included. The figures come from the
-clock report of the signed-off layout, ``make clock-report-dei_top``, and
-are left open here until that layout exists.
+the insertion of the block at each corner. The figures cover every core
+flip-flop of the block, those inside the partitions included, and come
+from ``make clock-report-dei_top`` on the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +118,14 @@ are left open here until that layout exists.
      - Skew (ns)
      - Target
    * - slow (1.08 V, 125 C)
-     - **to be filled from the clock report**
-     - **to be filled from the clock report**
-     - **to be filled from the clock report**
+     - 3.407
+     - 4.037
+     - 0.630
      - 5.1 ns insertion, 0.8 ns skew
    * - fast (1.32 V, -40 C)
-     - **to be filled from the clock report**
-     - **to be filled from the clock report**
-     - **to be filled from the clock report**
+     - 1.382
+     - 1.710
+     - 0.329
      - 5.1 ns insertion, 0.8 ns skew
 
 The lane clocks need no balancing at the chip. Their data window is
@@ -186,24 +171,24 @@ Supplies and IR drop
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins
 are TopMetal1 straps 4 um wide, running north to south. Each net has a
-strap every 72.16 um, and the straps of the two nets alternate 36.08 um
-apart.
+strap every 60.59 um, and the straps of the two nets alternate about
+30.3 um apart.
 
-* Over the top region (x = 0 to 1,800) the straps run the full height of
+* Over the top region (x = 0 to 1,400) the straps run the full height of
   the die.
 * In the channel east of each partition there is one strap of each net.
   The ``VDD`` strap runs the full height, and the ``VSS`` strap runs from
-  y = 25.83 to 1,259.37.
-* Over the partitions the top's own pin shapes are stubs in the south band
-  (y = 0 to 36.72) and in the north band (y = 1,245.32 to 1,266.30). Each
-  stub stands in line with a full-height TopMetal1 strap of the
-  partition, which carries the supply between the bands.
+  y = 25.83 to 1,796.13.
+* Over the partitions the block's own pin shapes are stubs in the south
+  band (y = 0 to 36.72) and in the north band (y = 1,782.08 to 1,803.06).
+  Each stub stands in line with a full-height TopMetal1 strap of the
+  partition, which carries the supply between the bands. Those straps
+  are obstructions in the LEF abstract, not pins.
 
-TopMetal2 of the chip runs east to west and meets these straps where it
-crosses them. Over a partition it lands on the partition's straps, as the
-plan intends (the ChathamRise-DEI plan, Power grid and IR drop). The LEF
-abstract must show those straps as pins of the block, which is to be
-checked on the first views.
+TopMetal2 of the chip runs east to west and meets the pins where it
+crosses them: over the top region and the channels anywhere along the
+straps, and over the partitions at the stubs in the two bands. The
+sign-off IR check feeds the grid at exactly these pin shapes.
 
 The requirements allow a static IR drop of 3% per rail (the requirements,
 Targets). Because the drops of the levels add, the block shares it out as

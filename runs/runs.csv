@@ -1,15 +1,15 @@
 stage,level,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,note
-synth,dei_chan,,,,,,,94735,a5f9321,N = 8; over the 90,000 of the size check
+synth,dei_chan,,,,,,,94735,a5f9321,"N = 8; over the 90,000 of the size check"
 synth,dei_chan,,,,,,,79739,d6b9b3f,N = 2 (sizing rule)
 synth,dei_top,,,,,,,23405,d6b9b3f,partitions as placed views
-place,dei_chan,-0.74,-190.97,,,,2038852,,d6b9b3f,outline 2,608.8 x 1,096.2 um; 69.0% utilization
-place,dei_chan,-0.45,,,,,2047657,,d6b9b3f,outline 2,846.4 x 1,096.2 um; 62.4% utilization
-place,dei_top,-14.25,,,,,,,d6b9b3f,top region 1,050 um; 81.6% utilization
-place,dei_top,-2.16,-413.08,,,,13866983,,d6b9b3f,top region 1,350 um; 64.3% utilization
+place,dei_chan,-0.74,-190.97,,,,2038852,,d6b9b3f,"outline 2,608.8 x 1,096.2 um; 69.0% utilization"
+place,dei_chan,-0.45,,,,,2047657,,d6b9b3f,"outline 2,846.4 x 1,096.2 um; 62.4% utilization"
+place,dei_top,-14.25,,,,,,,d6b9b3f,"top region 1,050 um; 81.6% utilization"
+place,dei_top,-2.16,-413.08,,,,13866983,,d6b9b3f,"top region 1,350 um; 64.3% utilization"
 place,dei_chan,-0.12,-15.61,,,,,,943efc2,SRAM clocks modelled 0.6 ns early before the tree
 place,dei_top,-2.92,-280.62,,,,,,943efc2,up_stall to chan3 (11.9 mm) and the partition reset release bind
 place,dei_top,-2.26,-450.45,,,,,,fcb6dd8,stall stages and partition reset from the pin; wide partition nets off in global placement
-place,dei_top,0.14,0.00,,,,13930941,,fcb6dd8,top region 1,800 um; 61% of the region's free rows
+place,dei_top,0.14,0.00,,,,13930941,,fcb6dd8,"top region 1,800 um; 61% of the region's free rows"
 place,dei_chan,-0.12,-15.61,,,,2063622,,fcb6dd8,63.1% utilization (floorplan check)
 place,dei_chan,-0.66,-25.31,,,,,,3e7ecc7,legalization moved a driver of the two-back SRAM's inputs away from it
 place,dei_chan,-0.13,-12.11,,,,,,54605de,second setup repair on the legal places
@@ -33,3 +33,8 @@ signoff,dei_chan,0.059,0.00,0.096,,0,,91231,e9cf3d9,whole run with the chain bud
 finish,dei_top,0.196,0.00,0.106,,0,,,41b0f1a,north band with lane port buffers; diodes by the partition pins
 finish,dei_top,0.279,0.00,0.106,,0,,,6dd0adf,two delay cells behind each lane data port for the shift mode's hold
 finish,dei_chan,,,,,,2158515,108087,e9cf3d9,area account with Liberty areas: interpolator 425854 um2 and input FIFO 166800 um2 of 1731446 um2 of standard cells
+finish,dei_chan,0.110,0.00,0.104,,0,,,cdc7b20,"redrawn outline 1,898.88 x 1,738.80 um, 61.9% routed; SRAM read registers pulled through inverter pairs"
+signoff,dei_chan,0.186,0.00,0.038,,0,,91231,cdc7b20,whole run on the redrawn outline: SIGNOFF PASS; 115.5 mW
+route,dei_top,,,,719,105,,,b09f463,"top region 1,250 um: global route overflow at the SRAM stack and the chain head, 105 faults around TopVia1"
+route,dei_top,,,,53,43,,,b09f463,"top region 1,400 um (setting changed by hand), TopMetal1 over the SRAMs not held back: 43 faults"
+finish,dei_top,0.141,0.00,0.108,,0,,,8833ed6,"top region 1,400 um, a fifth of TopMetal1 kept over the SRAMs; core insertion 4.037 ns, skew 0.630 ns (slow)"
