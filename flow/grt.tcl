@@ -57,7 +57,22 @@ set diodes {}
 set skipped_diodes 0
 set reach [expr {round($::env(DIODE_REACH_UM) * $dbu)}]
 set rows [$block getRows]
-set blocked [lmap blockage [$block getBlockages] {$blockage getBBox}]
+# The north band's soft blockage only keeps global placement out, and a
+# diode may stand there. Counted as blocked, it left the drivers of two
+# chain nets in the band without diodes, and sign-off found their Metal4
+# legs along the channels over the antenna rule (ratios 845 and 311).
+# Diodes under every soft blockage crowded the top's SRAM channels past
+# what global routing could carry.
+set partition_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+        set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+    }
+}
+set blocked [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    expr {$partition_top > 0 && [$blockage isSoft] && [$box yMin] >= $partition_top ? [continue] : $box}
+}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [string match $::env(EARLY_CLOCK_MASTERS) [$master getName]]} continue
