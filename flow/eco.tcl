@@ -120,6 +120,36 @@ foreach inst $macros {
     puts [format "SRAM %s: tap %s, offset %.3f ns" [$inst getName] [lindex $best 1] [lindex $best 2]]
 }
 
+# SRAM READ NETS
+# A read register that legalization left far from its SRAM's pin loads
+# the pin past its limit (67 fF against 64 at 320 um). Repair may buffer
+# such a net, which the clock stage had held.
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set reach [expr {round($::env(READ_REGISTER_REACH_UM) * [$block getDbUnitsPerMicron])}]
+set released 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set far 0
+        foreach load [net_loads $net] {
+            lassign [$load getAvgXY] found load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+                set far 1
+            }
+        }
+        if {!$far} continue
+        $net setDoNotTouch 0
+        unset_dont_touch [get_nets [$net getName]]
+        incr released
+    }
+}
+puts "SRAM read nets with a register beyond reach, left to repair: $released"
+
 # REPAIR
 global_route -start_incremental
 repair_design
