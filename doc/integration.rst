@@ -200,11 +200,11 @@ follows, counted from where TopMetal2 lands.
    * - Level
      - Share
      - Drop (mV of 1.2 V)
-     - Sign-off figure (to be updated at release)
+     - Sign-off figure
    * - dei_chan, each partition
      - 2%
      - 24
-     - 0.59 mV
+     - 0.551 mV
    * - dei_top, its own grid and the path to the partitions' pins
      - 1%
      - 12
@@ -214,9 +214,9 @@ follows, counted from where TopMetal2 lands.
      - 36
      - 
 
-The workload of sign-off gives 117.5 mW for a partition and 42.7 mW for
-the cells of the top, or about 0.51 W for the block if every partition draws
-its own figure. These are estimates, to be updated at release.
+The workload of sign-off gives 115.5 mW for each partition and 504.7 mW
+for the block, which counts every partition at that figure. Activity comes
+from a run without cell delays, so glitch power is left out.
 
 Port budgets
 ------------
@@ -280,7 +280,9 @@ The fabric must also meet two assumptions of the design:
   (the ChathamRise-DEI interface specification, Lane interface).
 * Read data returns within about 200 core cycles (1.3 us) of the request.
   Longer latency lengthens the block slot (the ChathamRise-DEI plan,
-  Read-return buffer).
+  Read-return buffer). The results stay correct at any latency, but with
+  vector-plane reads beyond about 600 cycles the block slot is missed and
+  lane fields are dropped.
 
 Lane timing
 -----------
@@ -294,40 +296,30 @@ at both corners.
 Open items
 ----------
 
-The top is not signed off. Each item below is to be updated at release,
-and those of the sign-off command stand in ``signoff/pending`` with the
-same figures.
+The partition is signed off. The top's open items stand in
+``signoff/pending`` with these figures, and the release runs in
+``runs/release.rst`` give the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 30 40 30
 
    * - Item
-     - Figure (to be updated at release)
+     - Figure
      - Cause
-   * - Whole sign-off run of the top (commit 6dd0adf)
-     - SIGNOFF FAIL
-     - antenna, mutants and levels failed on stale pending rows, and lvs
-       on the partition's run, which ended after the check began. Each
-       has passed in a run of its own since.
-   * - ``dei_top:rtl:macros``
-     - 4 of 4,540 macro inputs
-     - the partitions' ``scan_in[0]`` pins are tied in the RTL and joined
-       to the chains of the top by the scan stitch
-   * - ``dei_top:equiv:macros``
-     - 4 of 4,540 macro inputs
-     - the same ``scan_in[0]`` pins, tied in the synthesized netlist
-   * - ``dei_top:drc:run``, front-end deck (Activ fill rules)
-     - not finished, ended for memory at 16.6 GB
-     - a CI run shared the machine. The deck has not been rerun on this
-       layout.
-   * - Core clock insertion at the top
-     - 6.801 ns slow against 5.1 ns (fast 2.811 ns, skew 0.457 / 0.244 ns)
-     - the trunk runs from the west end along the 13.4 mm strip
-   * - Partition size
-     - 2,846.40 x 1,202.04 um (3.42 mm2 against the planned 1.29 mm2),
-       59.7% utilization against 62%
+   * - ``dei_top:antenna:nets``
+     - 2 nets over the rule at partition inputs: u_chan2/dn_in_side_data[14]
+       (ratio 845) and u_chan1/dn_in_data[42] (ratio 311), against 200
+     - repair buffers of chain nets stand in the north band, since the
+       channels have no rows, and their Metal4 legs run along the channel
+   * - ``dei_top:electrical:capacitance``
+     - u_read_buffer.gen_sram[1] A_DOUT[37] drives 67 fF against 64 at the
+       slow corner
+     - its read register stands 320 um from the pin
+   * - Surviving mutants of the top
+     - 4 (7, 28, 91, 96)
+     - see ``runs/release.rst``
+   * - Block area
+     - 16.58 mm2 against the requirements' estimate of about 6.5 mm2
      - the partition synthesizes to about 84,000 cells at N = 2
-   * - Mutants that survive the bench of the top
-     - 6 (2 of the all draw, 4 of the control draw)
-     - no better tests yet
+       (``runs/area_account.rst``)
