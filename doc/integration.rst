@@ -118,13 +118,13 @@ from ``make clock-report-dei_top`` on the signed-off layout.
      - Skew (ns)
      - Target
    * - slow (1.08 V, 125 C)
-     - 3.407
-     - 4.037
-     - 0.630
+     - 3.415
+     - 4.045
+     - 0.629
      - 5.1 ns insertion, 0.8 ns skew
    * - fast (1.32 V, -40 C)
-     - 1.382
-     - 1.710
+     - 1.384
+     - 1.713
      - 0.329
      - 5.1 ns insertion, 0.8 ns skew
 
@@ -208,13 +208,13 @@ follows, counted from where TopMetal2 lands.
    * - dei_top, its own grid and the path to the partitions' pins
      - 1%
      - 12
-     - 0.48 mV
+     - 0.707 mV
    * - block
      - 3%
      - 36
      - 
 
-The workload of sign-off gives 115.5 mW for each partition and 504.7 mW
+The workload of sign-off gives 115.5 mW for each partition and 504.8 mW
 for the block, which counts every partition at that figure. Activity comes
 from a run without cell delays, so glitch power is left out.
 
@@ -309,13 +309,11 @@ The partition is signed off. The top's open items stand in
      - Cause
    * - ``dei_top:antenna:nets``
      - 2 nets over the rule at partition inputs: u_chan2/dn_in_side_data[14]
-       (ratio 845) and u_chan1/dn_in_data[42] (ratio 311), against 200
-     - repair buffers of chain nets stand in the north band, since the
-       channels have no rows, and their Metal4 legs run along the channel
-   * - ``dei_top:electrical:capacitance``
-     - u_read_buffer.gen_sram[1] A_DOUT[37] drives 67 fF against 64 at the
-       slow corner
-     - its read register stands 320 um from the pin
+       (ratio 848) and u_chan3/dn_in_side_data[14] (ratio 855), against 200
+     - each of these partition inputs carries about 380 fF, so a buffer
+       drives it, which can stand only in the north band; its Metal4 leg
+       down the channel breaks the rule, and the diode beside the buffer
+       is joined above that layer
    * - Surviving mutants of the top
      - 4 (7, 28, 91, 96)
      - see ``runs/release.rst``

@@ -641,7 +641,7 @@ Metal1 to Metal5, off the TopMetal1 supply straps.
 Figure (ns)                                Slow           Fast
 =========================================  =============  =============
 partition tree, pin to registers           1.52           0.61
-core insertion, every core flip-flop       4.04           1.71
+core insertion, every core flip-flop       4.05           1.71
 core skew, every core flip-flop            0.63           0.33
 target                                     5.1 insertion, 0.8 skew
 =========================================  =============  =============

@@ -8,7 +8,7 @@ core clock pin to the middle of the south edge and close both levels
 again. They were made on this machine; the partition's layout is the one
 built by the flow of ``cdc7b20`` and rebuilt unchanged (same stage keys
 from the clock tree on) by that of ``f4de925``, and the top's is built by
-``f4de925``. Figures are the flow's reports, the project's own checks and
+``b227a6a`` (the top's ECO fixes of ``6d8e012`` and ``2e6c46d`` included). Figures are the flow's reports, the project's own checks and
 ``signoff run`` as named.
 
 Partition
@@ -76,10 +76,10 @@ die (um)                                    13,386.6 x 1,266.3   9,196.32 x 1,80
 aspect ratio                                10.6:1               5.10:1
 die area (mm2), goal at most 16.7           16.95                16.58
 widest channel (um)                         40.00                40.00
-flow finish setup, slow (ns)                +0.279               +0.141
+flow finish setup, slow (ns)                +0.279               +0.112
 flow finish hold, fast (ns)                 +0.106               +0.108
-core insertion, slow / fast (ns)            6.801 / 2.811        4.037 / 1.710
-core skew, slow / fast (ns)                 0.457 / 0.244        0.630 / 0.329
+core insertion, slow / fast (ns)            6.801 / 2.811        4.045 / 1.713
+core skew, slow / fast (ns)                 0.457 / 0.244        0.629 / 0.329
 lane insertion, slow / fast (ns)            1.320 / 0.538        0.944 / 0.394
 lane spread, slow / fast (ns)               0.005 / 0.002        0.004 / 0.002
 ==========================================  ===================  ===================
@@ -89,6 +89,24 @@ by their views (``make clock-report-dei_top``); the lane figures are the
 capture registers of each lane. The floorplan check (``make
 check-floorplan``) passes at both levels: outline 5.10:1, five channels of
 40.00 um, partition utilization 61.9% on the routed design.
+
+Antennas and SRAM loads at the top
+----------------------------------
+
+The top's first release run (on ``ac0a2b3``) failed on two chain nets
+over the antenna rule at partition inputs (ratios 845 and 311) and one
+SRAM output over its load limit (67 fF against 64). Every partition input
+of those nets carries about 380 fF, so placement drives it from a buffer,
+and the only rows near a channel are in the north band. The buffer's
+Metal4 leg down the channel breaks the rule, since the flow cannot see the
+partition's gate area. The diode search had counted the north band's soft
+blockage as blocked and left those drivers without diodes; it now places
+them there. The SRAM output's read register stood 320 um from its pin,
+east of the SRAM stack; the ECO now lets repair buffer any read net whose
+register stands beyond 150 um. After both changes the electrical check
+passes, while two chain nets stay over the antenna rule (ratios 848 and
+855), because the router joins the new diodes above the Metal4 leg. They
+stand in ``signoff/pending``.
 
 Not run here
 ------------
