@@ -38,3 +38,7 @@ signoff,dei_chan,0.186,0.00,0.038,,0,,91231,cdc7b20,whole run on the redrawn out
 route,dei_top,,,,719,105,,,b09f463,"top region 1,250 um: global route overflow at the SRAM stack and the chain head, 105 faults around TopVia1"
 route,dei_top,,,,53,43,,,b09f463,"top region 1,400 um (setting changed by hand), TopMetal1 over the SRAMs not held back: 43 faults"
 finish,dei_top,0.141,0.00,0.108,,0,,,8833ed6,"top region 1,400 um, a fifth of TopMetal1 kept over the SRAMs; core insertion 4.037 ns, skew 0.630 ns (slow)"
+signoff,dei_chan,0.186,0.00,0.038,,0,,91231,a33ff49,"release run: SIGNOFF PASS, 30 passed"
+signoff,dei_top,0.240,0.00,0.089,,0,,29880,ac0a2b3,"release run: SIGNOFF FAIL, antenna (2 chain nets) and electrical (1 SRAM output) over their limits"
+finish,dei_top,0.112,0.00,0.108,,0,,,2e6c46d,"diodes under the north band; SRAM read nets with far registers buffered at the ECO; core insertion 4.045 ns, skew 0.629 ns"
+signoff,dei_top,0.174,0.00,0.099,,0,,29880,b227a6a,"release run: SIGNOFF FAIL, 30 passed, antenna failed on the 2 listed chain nets (ratios 848 and 855)"
