@@ -130,8 +130,9 @@ check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
 	( $(call view_check,$(BLOCK_VIEWS),build/check_views) ); status=$$?; \
 	echo "view check: $$(( $$(date +%s) - start )) s"; exit $$status
 
-# The check must fail on views whose LEF is 10 um wider than the GDS, and
-# on that alone. The other views are linked in unchanged.
+# The check must fail on views whose LEF is 10 um wider than the GDS and
+# has lost the gate area of one input pin, and on those two alone. The
+# other views are linked in unchanged.
 BAD_VIEWS := build/tests/views_bad
 
 test-check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
@@ -139,15 +140,18 @@ test-check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
 	@mkdir -p $(BAD_VIEWS)
 	@for file in $(BLOCK_VIEW_FILES); do ln -s $(CURDIR)/$$file $(BAD_VIEWS)/; done
 	@rm $(BAD_VIEWS)/dei_top.lef
-	@awk '!done && $$1 == "SIZE" { sub(/SIZE [0-9.]+/, sprintf("SIZE %.3f", $$2 + 10)); done = 1 } { print }' \
+	@awk '!done && $$1 == "SIZE" { sub(/SIZE [0-9.]+/, sprintf("SIZE %.3f", $$2 + 10)); done = 1 } \
+		!gone && $$1 == "ANTENNAGATEAREA" { gone = 1; next } { print }' \
 		$(BLOCK_VIEWS)/dei_top.lef > $(BAD_VIEWS)/dei_top.lef
 	@grep -m1 'SIZE' $(BAD_VIEWS)/dei_top.lef
+	@test $$(grep -c ANTENNAGATEAREA $(BAD_VIEWS)/dei_top.lef) -eq $$(( $$(grep -c ANTENNAGATEAREA $(BLOCK_VIEWS)/dei_top.lef) - 1 ))
 	@if ( $(call view_check,$(BAD_VIEWS),build/tests/check_views_bad) ) > build/tests/check_views_bad.log 2>&1; then \
-		cat build/tests/check_views_bad.log; echo "view check passed a LEF of the wrong size"; exit 1; fi
+		cat build/tests/check_views_bad.log; echo "view check passed a bad LEF"; exit 1; fi
 	@grep -E '^(FAIL|Error)' build/tests/check_views_bad.log > build/tests/check_views_bad_found.txt || true
-	@if [ $$(wc -l < build/tests/check_views_bad_found.txt) -ne 1 ] || ! grep -q '^FAIL size ' build/tests/check_views_bad_found.txt; then \
-		cat build/tests/check_views_bad.log; echo "view check did not fail on the LEF's size alone"; exit 1; fi
-	@echo "view check failed the LEF of the wrong size as expected:"; cat build/tests/check_views_bad_found.txt
+	@if [ $$(wc -l < build/tests/check_views_bad_found.txt) -ne 2 ] || ! grep -q '^FAIL size ' build/tests/check_views_bad_found.txt \
+		|| ! grep -q '^FAIL lef antenna  *1 input pins without' build/tests/check_views_bad_found.txt; then \
+		cat build/tests/check_views_bad.log; echo "view check did not fail on the LEF's size and antenna figures alone"; exit 1; fi
+	@echo "view check failed the bad LEF as expected:"; cat build/tests/check_views_bad_found.txt
 
 # LANE TABLE
 # The lane timing of the routed top at both corners, written to the

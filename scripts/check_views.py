@@ -85,7 +85,10 @@ def lef_macro(text, name):
     pins = {}
     for pin, pin_body in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.S | re.M):
         use = re.search(r"^\s*USE\s+(\w+)", pin_body, re.M)
-        pins[pin] = {"use": use.group(1) if use else "SIGNAL", "shapes": len(re.findall(r"^\s*(?:RECT|POLYGON)\b", pin_body, re.M))}
+        pins[pin] = {"use": use.group(1) if use else "SIGNAL", "shapes": len(re.findall(r"^\s*(?:RECT|POLYGON)\b", pin_body, re.M)),
+                     "layers": set(re.findall(r"^\s*LAYER\s+(\w+)\s*;", pin_body, re.M)),
+                     "gate": set(re.findall(r"^\s*ANTENNAGATEAREA\s+[\d.]+\s+LAYER\s+(\w+)", pin_body, re.M)),
+                     "diffusion": bool(re.search(r"^\s*ANTENNADIFFAREA\s+[\d.]+", pin_body, re.M))}
     return {
         "size": (float(size.group(1)), float(size.group(2))) if size else None,
         "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
@@ -114,6 +117,23 @@ else:
                f"without a port ({' '.join(extra[:5])}), {len(shapeless)} pins without shapes ({' '.join(shapeless[:5])})")
     else:
         report("PASS", "lef pins", f"{len(signals)} signal pins, one for each port bit of the netlist")
+    # Every input pin shows the gate area behind it at its own layer, so
+    # that the chip's antenna check counts its wires on the lower layers,
+    # and every output the diffusion area that drives it.
+    # An input that no cell reads has no gate behind it: the netlist shows
+    # it on no instance pin.
+    body = module.group(1) if module else ""
+    connected = set(re.findall(r"\.\w+\s*\(\s*([\w]+(?:\[\d+\])?)\s*\)", body))
+    unread = sorted(pin for pin in signals if ports.get(pin) == "input" and pin not in connected)
+    inputs = sorted(pin for pin in signals if ports.get(pin) == "input" and pin in connected
+                    and not (lef["pins"][pin]["layers"] & lef["pins"][pin]["gate"]))
+    outputs = sorted(pin for pin in signals if ports.get(pin) == "output" and not lef["pins"][pin]["diffusion"])
+    if inputs or outputs or not signals:
+        report("FAIL", "lef antenna", f"{len(inputs)} input pins without ANTENNAGATEAREA at their own layer ({' '.join(inputs[:5])}), "
+               f"{len(outputs)} output pins without ANTENNADIFFAREA ({' '.join(outputs[:5])})")
+    else:
+        report("PASS", "lef antenna", f"gate area at the pin's layer on every input pin that a cell reads, diffusion area on every output pin"
+               f"{'; unread inputs: ' + ' '.join(unread) if unread else ''}")
     if lef["obstructions"] == 0:
         report("FAIL", "lef obstructions", "no OBS section")
     else:
