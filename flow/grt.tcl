@@ -42,10 +42,10 @@ detailed_placement
 global_route -end_incremental
 
 # PARTITION PIN DIODES
-# A partition's abstract has no antenna figures, so no check sees the gate
-# area behind its pins. A diode stands by each partition input and by each
-# gate that a partition drives, where a row lies near enough; the rest are
-# counted. They go in after repair, whose new buffers would otherwise part
+# A partition's inside reaches the top's antenna check only through the
+# figures of its abstract. A diode stands by each partition input and by
+# each gate that a partition drives, where a row lies near enough; the
+# rest are counted. They go in after repair, whose new buffers would otherwise part
 # a diode from its pin.
 global_route -start_incremental
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
