@@ -29,7 +29,12 @@ the finished layouts of both levels.
    * - GDS
      - the whole block, with the four partitions merged in
    * - LEF abstract
-     - outline, signal and supply pins, obstructions
+     - outline, signal and supply pins, obstructions, and each signal
+       pin's antenna figures: partial metal, diffusion and gate areas; an
+       input pin's gate area stands both at the layer where the block's
+       own wiring reaches the gate and at the pin's own layer (the
+       stricter of the two readings, so that the chip's check counts its
+       own lower-layer wires into the pin)
    * - Liberty, slow and fast
      - timing of the block in func mode at the slow (1.08 V, 125 C) and
        fast (1.32 V, -40 C) corners
@@ -296,9 +301,9 @@ at both corners.
 Open items
 ----------
 
-The partition is signed off. The top's open items stand in
-``signoff/pending`` with these figures, and the release runs in
-``runs/release.rst`` give the rest.
+Both levels are signed off, and ``signoff/pending`` is empty. The items
+below are open against the requirements' estimates or the bench, and the
+release runs in ``runs/release.rst`` give the rest.
 
 .. list-table::
    :header-rows: 1
@@ -307,13 +312,6 @@ The partition is signed off. The top's open items stand in
    * - Item
      - Figure
      - Cause
-   * - ``dei_top:antenna:nets``
-     - 2 nets over the rule at partition inputs: u_chan2/dn_in_side_data[14]
-       (ratio 848) and u_chan3/dn_in_side_data[14] (ratio 855), against 200
-     - each of these partition inputs carries about 380 fF, so a buffer
-       drives it, which can stand only in the north band; its Metal4 leg
-       down the channel breaks the rule, and the diode beside the buffer
-       is joined above that layer
    * - Surviving mutants of the top
      - 4 (7, 28, 91, 96)
      - see ``runs/release.rst``

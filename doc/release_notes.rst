@@ -1,12 +1,12 @@
 ChathamRise-DEI release 1.0
 ===========================
 
-Release 1.0 is the design at commit ``b227a6a``, tagged ``v1.0``. Its
-layouts are the ones that ``make`` builds from that commit. A clean clone
-of ``a33ff49`` rebuilt both levels bit for bit against the layouts here
-and passed CI (34 checks); the later commits change the top's global
-route and ECO stages, and ``runs/release.rst`` records the runs on their
-layouts.
+Release 1.0 is the design at commit ``fbf3580``, tagged ``v1.0``. Its
+layouts are the ones that ``make`` builds from that commit in a clean
+build folder; ``6c5b907`` and the commits that record the release build
+the same final DEFs byte for byte. Both levels end their
+``signoff run --release`` in SIGNOFF PASS, and ``signoff/pending`` is
+empty.
 
 What the chip team receives is built by ``make views`` (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF at each corner, SDC
@@ -20,7 +20,7 @@ Sign-off
 Level          ``signoff run --release``           Open items
 =============  ==================================  ==========================
 dei_chan       SIGNOFF PASS, 30 passed             none
-dei_top        SIGNOFF FAIL, 30 passed                              antenna: 2 nets      
+dei_top        SIGNOFF PASS, 31 passed             none
 =============  ==================================  ==========================
 
 The runs are recorded in ``runs/release.rst``, with the partition's report
@@ -30,9 +30,12 @@ excerpt in ``runs/release_dei_chan.txt`` and the top's in
 Known limits
 ------------
 
-* The top's two chain nets over the antenna rule at partition inputs
-  (ratios 848 and 855 against 200), listed in ``signoff/pending``.
+* The block LEF gives each input pin's gate area at the pin's own layer
+  as well as at the layer where the block's wiring reaches the gate: a
+  chip-level antenna check with it is stricter than the layout needs.
 * Four mutants of the top and seven of the partition survive the bench.
 * Vector-plane read latency beyond about 600 core cycles keeps the results
   correct but misses the block slot and drops lane fields.
 * The block is 16.58 mm2, 2.5 times the requirements' estimate.
+* The bench's twelve runs take 44 s in sign-off, over the 40 s that keeps
+  gate-level runs and mutants quick.

@@ -106,7 +106,9 @@ east of the SRAM stack; the ECO now lets repair buffer any read net whose
 register stands beyond 150 um. After both changes the electrical check
 passes, while two chain nets stay over the antenna rule (ratios 848 and
 855), because the router joins the new diodes above the Metal4 leg. They
-stand in ``signoff/pending``.
+stood in ``signoff/pending`` until ``fbf3580`` gave the partition's
+abstract its input pins' gate areas at the pins' own layer, after which
+the top's routing repaired them (``runs/release.rst``).
 
 Not run here
 ------------

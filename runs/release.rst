@@ -2,10 +2,41 @@ Release 1.0 sign-off runs
 =========================
 
 These are the sign-off runs of release 1.0, made on this machine on the
-layouts that ``b227a6a`` builds. The partition's layout is the one built
-by ``cdc7b20``, which every later flow rebuilds bit for bit (same stage
-keys, or the same databases where a stage's script changed). The
-configurations, pending list and record are those of ``b227a6a``.
+layouts that ``fbf3580`` builds from a clean build folder. ``6c5b907``,
+which changes a comment of the global-route script, builds both levels'
+final DEFs byte for byte the same (SHA-256 ``97f6c632dcc98eeb`` for
+``dei_chan``, ``745ab8e0fffa22a8`` for ``dei_top``). The partition's
+layout is the one first built by ``cdc7b20``: its finish-stage key and
+its flow figures are unchanged since.
+
+What changed for the release
+----------------------------
+
+The last release candidate (``b227a6a``) failed only the top's antenna
+check, on two chain nets into partitions (``u_chan2`` and ``u_chan3``,
+``dn_in_side_data[14]``, ratios 848 and 855 against 200). Those inputs
+carry 0.23 pF inside the partition, so repair drives each from a buffer
+in the north band, whose Metal4 leg runs down the 40 um channel to the
+pin.
+
+The abstract writer states an input pin's gate area only at the layer
+where the partition's own wiring reaches the gate (Metal5 for these pins,
+which stand on Metal3), so the top's routing and ECO, reading the
+partition's LEF, left the Metal4 leg out of that gate's ratio. With
+``fbf3580`` each input pin of an abstract also carries its gate area at
+the pin's own layer. The top's antenna repair then saw 431 nets at global
+route and bridged or rerouted them; sign-off's antenna check, which reads
+the same abstract for the partitions, passes the rebuilt top, and the
+pending row went. The figure at the pin's layer is the stricter reading:
+the router's own check, which also counts the partition's inner Metal3
+wire from the abstract's partial areas at that layer, still lists 33
+partition-input nets at Metal3 in the finish stage's report, which
+neither the ECO's repair nor a top-level change can alter. Sign-off's
+check lists none.
+
+A first rebuild, whose abstract also repeated each pin's diffusion area,
+had passed ``signoff run --only antenna`` as well; that copy was dropped,
+since the writer already gives the diffusion area.
 
 Runs
 ----
@@ -16,10 +47,57 @@ Runs
    * - Run
      - Verdict
      - Notes
-   * - ``signoff run signoff/dei_chan.toml --record``
+   * - ``signoff run signoff/dei_chan.toml --release`` (on ``fbf3580``)
+     - SIGNOFF PASS, 30 passed
+     - whole run with the release bars; the record it compares with is
+       the partition's recording run on the same layout (``cdc7b20``)
+   * - ``signoff run signoff/dei_top.toml --only antenna`` (first rebuild)
+     - SIGNOFF FAIL (partial)
+     - the antenna check passed its nets; it failed only on the pending
+       row, which nothing failed under any more
+   * - ``signoff run signoff/dei_top.toml --only antenna`` (on ``fbf3580``)
+     - SIGNOFF PARTIAL, 1 passed
+     - antenna passes with ``signoff/pending`` empty
+   * - ``signoff run signoff/dei_top.toml --only size,bench,placement,routing,power,slack,constrained,exceptions --record``
+       (on ``fbf3580``)
+     - SIGNOFF PARTIAL, 8 passed
+     - wrote the top's figures to ``runs/signoff.csv`` (setup +0.174 ns,
+       hold +0.099 ns, 504.8 mW, as on ``b227a6a``)
+   * - ``signoff run signoff/dei_top.toml --release`` (on ``fbf3580``)
+     - SIGNOFF PASS, 31 passed
+     - the whole run of the top, after the partition's; the drc
+       front-end deck ran to its end
+
+The partition's last line of its release run::
+
+  SIGNOFF PASS dei_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's::
+
+  SIGNOFF PASS dei_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The tool does not let one run both record and release, so each level
+has a recording run of its own ahead of its release run. The top's
+recording run held only the checks that make the recorded figures; its
+release run is the top's whole run. The excerpts of the release runs are
+in ``runs/release_dei_chan.txt`` and ``runs/release_dei_top.txt``.
+
+Earlier runs
+------------
+
+The runs that led to the release candidate ``b227a6a`` and its failed
+release run, on the layouts of the commits named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Notes
+   * - ``signoff run signoff/dei_chan.toml --record`` (on ``cdc7b20``)
      - SIGNOFF PASS, 29 passed
      - whole run; wrote the partition's figures to ``runs/signoff.csv``
-   * - ``signoff run signoff/dei_chan.toml --release``
+   * - ``signoff run signoff/dei_chan.toml --release`` (on ``a33ff49``)
      - SIGNOFF PASS, 30 passed
      - whole run with the release bars, figures compared with the record
    * - ``signoff run signoff/dei_top.toml --only rtl,equiv,size,bench,placement,routing,power,slack,constrained,exceptions --record``
@@ -33,26 +111,13 @@ Runs
        output), both listed; the drc front-end deck ran to its end alone
        on the machine; led to ``6d8e012`` and ``2e6c46d``
    * - ``signoff run signoff/dei_top.toml --only size,bench,placement,routing,power,slack,constrained,exceptions --record``
+       (on ``b227a6a``)
      - SIGNOFF PARTIAL, 8 passed
      - wrote the top's figures to ``runs/signoff.csv``
    * - ``signoff run signoff/dei_top.toml --release`` (on ``b227a6a``)
      - SIGNOFF FAIL, 30 passed
-     - the whole run of the top; only antenna fails, on the two chain nets
-       that ``signoff/pending`` lists (ratios 848 and 855 against 200)
-
-The partition's last line of its release run::
-
-  SIGNOFF PASS dei_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The top's::
-
-  SIGNOFF FAIL dei_top (not signed off): 30 passed; failed: antenna; not applicable: frozen, rebuilt, faults
-
-The tool does not let one run both record and release, so each level
-has a recording run of its own ahead of its release run. The top's
-recording runs held only the checks that make the recorded figures; its
-release run is the top's whole run. The excerpts of the release runs are
-in ``runs/release_dei_chan.txt`` and ``runs/release_dei_top.txt``.
+     - only antenna failed, on the two chain nets then listed in
+       ``signoff/pending`` (ratios 848 and 855 against 200)
 
 Figures
 -------

@@ -42,3 +42,6 @@ signoff,dei_chan,0.186,0.00,0.038,,0,,91231,a33ff49,"release run: SIGNOFF PASS, 
 signoff,dei_top,0.240,0.00,0.089,,0,,29880,ac0a2b3,"release run: SIGNOFF FAIL, antenna (2 chain nets) and electrical (1 SRAM output) over their limits"
 finish,dei_top,0.112,0.00,0.108,,0,,,2e6c46d,"diodes under the north band; SRAM read nets with far registers buffered at the ECO; core insertion 4.045 ns, skew 0.629 ns"
 signoff,dei_top,0.174,0.00,0.099,,0,,29880,b227a6a,"release run: SIGNOFF FAIL, 30 passed, antenna failed on the 2 listed chain nets (ratios 848 and 855)"
+finish,dei_top,0.112,0.00,0.108,,0,,,fbf3580,"partition abstract with gate areas at each input pin's layer: the router's antenna repair saw 431 nets at global route; its own check lists 33 at Metal3 after the ECO"
+signoff,dei_chan,0.186,0.00,0.038,,0,,91231,fbf3580,"release run on the unchanged partition layout: SIGNOFF PASS, 30 passed"
+signoff,dei_top,0.174,0.00,0.099,,0,,29880,fbf3580,"release run: SIGNOFF PASS, 31 passed; antenna passes and the pending list is empty"

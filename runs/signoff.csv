@@ -22,7 +22,7 @@ dei_top,bench_buffer_busy_pct,37
 dei_top,bench_bypass_pct,39
 dei_top,bench_cycles,32785
 dei_top,bench_passes,8
-dei_top,cell_area_um2,1.01143e+06
+dei_top,cell_area_um2,1.01144e+06
 dei_top,core_area_um2,1.65085e+07
 dei_top,die_area_um2,1.65815e+07
 dei_top,excepted_endpoints,7584
@@ -31,7 +31,7 @@ dei_top,hold_slack_ns,0.098898
 dei_top,max_delays_ns,60.202
 dei_top,period_ns,6.734
 dei_top,power_mw,504.805
-dei_top,setup_slack_ns,0.174071
+dei_top,setup_slack_ns,0.174072
 dei_top,synth_cells,29880
 dei_top,timed_endpoints,55123
-dei_top,wire_length_um,4.95965e+06
+dei_top,wire_length_um,4.95974e+06
