@@ -30,9 +30,9 @@ the same abstract for the partitions, passes the rebuilt top, and the
 pending row went. The figure at the pin's layer is the stricter reading:
 the router's own check, which also counts the partition's inner Metal3
 wire from the abstract's partial areas at that layer, still lists 33
-partition-input nets at Metal3 in the finish stage's report, which
-neither the ECO's repair nor a top-level change can alter. Sign-off's
-check lists none.
+partition-input nets at Metal3 and Metal4 in the finish stage's report
+(cumulative ratios 261 to 542), which the ECO's repair rounds did not
+clear. Sign-off's check lists none.
 
 A first rebuild, whose abstract also repeated each pin's diffusion area,
 had passed ``signoff run --only antenna`` as well; that copy was dropped,
