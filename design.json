@@ -120,7 +120,7 @@
       "+test=resets_min +seed=2",
       "+test=core_reset_axi +trap=yc +behind=workload",
       "+test=lane_errors +short=14",
-      "+test=full_height +then=long_field",
+      "+test=full_height +then=long_field +rotate=3 +then_rotate=0 +vector_latency=400",
       "+test=residues",
       "+test=edges",
       "+test=penalties"

@@ -1503,12 +1503,23 @@ module dei_tb;
     endtask
 
     // TESTS
+    // With then_rotate, the second case runs with its own channel rotation,
+    // so that one run can put each case on the channel it needs.
     task test_plain();
       string next_case;
+      int next_rotate;
       start_episode();
       wait_fields(fields);
       finish_episode();
       if ($value$plusargs("then=%s", next_case)) begin
+        if ($value$plusargs("then_rotate=%d", next_rotate)) begin
+          if (next_rotate < 0 || next_rotate > 3) begin
+            fail("then_rotate must be 0 to 3");
+            return;
+          end
+          rotate = next_rotate;
+          $display("channels rotated by %0d from here", rotate);
+        end
         switch_case(next_case);
         start_episode();
         wait_fields(fields);
