@@ -313,7 +313,7 @@ release runs in ``runs/release.rst`` give the rest.
      - Figure
      - Cause
    * - Surviving mutants of the top
-     - 4 (7, 28, 91, 96)
+     - 3 (28, 91, 96)
      - see ``runs/release.rst``
    * - Block area
      - 16.58 mm2 against the requirements' estimate of about 6.5 mm2

@@ -138,15 +138,19 @@ die area (mm2)                              3.30            16.58
 Surviving mutants
 -----------------
 
-The top's draw leaves four survivors; the partition's leaves four of the
-all draw (6, 15, 18, 21) and three of the control draw (105, 106, 107).
+The top's release run leaves four survivors; the partition's leaves four
+of the all draw (6, 15, 18, 21) and three of the control draw (105, 106,
+107).
 
 * 7 (``cur_have[0]`` inverted in chan1's decision unit) changes the result
   only when the upper vector's reply arrives after the candidate's pass
-  has started, which takes a field two blocks wide and vector-plane reads
-  about 400 cycles late. A scratch run of that kind caught it; the bench
-  has no free run for it, since it holds the twelve runs that sign-off
-  allows.
+  has started. With the register's output inverted, the candidate's ready
+  flag toggles each cycle, so the pass can take a stale upper vector. A
+  field one block wide (full_height) with vector-plane reads 400 cycles
+  late shows it; run with the simulator on the RTL, with a copy of the
+  decision unit inverted in chan1 alone, the full_height run failed with
+  its case rotated onto channel 1 and passed without the rotation. The
+  bench's full_height run now does that (see below), and catches it.
 * 28 (the lane enable synchronizer's first stage never reset) makes a
   lane's enable rise one lane cycle earlier after a lane reset, which the
   specification does not bound.
@@ -155,3 +159,36 @@ all draw (6, 15, 18, 21) and three of the control draw (105, 106, 107).
   ``back_full`` is set, which loads it in the same cycle, and a channel
   served in one cycle is blocked in the next, so the two conditions of 96
   never meet.
+
+After the release
+-----------------
+
+The bench's full_height run became ``+test=full_height +then=long_field
++rotate=3 +then_rotate=0 +vector_latency=400``: its one-block-wide case
+runs on channel 1 with vector-plane reads answered after 400 cycles, and
+the long_field case that follows keeps channel 2, by a new ``then_rotate``
+plusarg of the testbench (a value outside 0 to 3 fails the run, as a run
+with ``+then_rotate=5`` showed). The design is unchanged. A first try
+rotated the whole run, which caught mutant 7 but moved long_field off
+channel 2, whose block count past 256 (mutant 97) then survived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (on ``68b96de``, the design of ``fbf3580`` with the new bench)
+     - Verdict
+     - Notes
+   * - ``signoff run signoff/dei_top.toml --only bench,coverage``
+     - SIGNOFF PARTIAL, 2 passed
+     - twelve runs in 43 s; coverage 98.9% of lines and 97.7% of
+       branches, as at the release
+   * - ``signoff run signoff/dei_top.toml --only gatesim``
+     - SIGNOFF PARTIAL, 1 passed
+     - 24 of 24 items
+   * - ``signoff run signoff/dei_top.toml --only mutants``
+     - SIGNOFF PARTIAL, 1 passed
+     - 29 of 30 caught in the all draw and 18 of 20 in the control draw;
+       7 and 97 caught by the full_height run; survivors 28, 91 and 96
+
+The partition's bench reads the same testbench without the new plusarg,
+so its runs are unchanged; CI's partition bench and mutant runs cover it.

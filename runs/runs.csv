@@ -45,3 +45,4 @@ signoff,dei_top,0.174,0.00,0.099,,0,,29880,b227a6a,"release run: SIGNOFF FAIL, 3
 finish,dei_top,0.112,0.00,0.108,,0,,,fbf3580,"partition abstract with gate areas at each input pin's layer: the router's antenna repair saw 431 nets at global route; its own check lists 33 at Metal3 after the ECO"
 signoff,dei_chan,0.186,0.00,0.038,,0,,91231,fbf3580,"release run on the unchanged partition layout: SIGNOFF PASS, 30 passed"
 signoff,dei_top,0.174,0.00,0.099,,0,,29880,fbf3580,"release run: SIGNOFF PASS, 31 passed; antenna passes and the pending list is empty"
+signoff,dei_top,,,,,,,,68b96de,"mutants only, bench's full_height run on channel 1 with vector reads 400 cycles late: 29 of 30 / 18 of 20 caught; survivors 28, 91, 96"
