@@ -1,7 +1,7 @@
 ChathamRise-DEI release 1.0
 ===========================
 
-Release 1.0 is the design at commit ``fbf3580``, tagged ``v1.0``. Its
+Release 1.0 is the design at commit ``fbf3580``. Its
 layouts are the ones that ``make`` builds from that commit in a clean
 build folder; ``6c5b907`` and the commits that record the release build
 the same final DEFs byte for byte. Both levels end their

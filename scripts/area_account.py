@@ -358,7 +358,7 @@ def read_netlist(path, top):
 
 FLOW_KINDS = [
     ("clock tree", re.compile(r"(clkbuf|clkinv|clkload|clkgate|cts|clock_port|sram_clock_tap|"
-                              r"lane_capture_leaf|lane_capture_root|partition_clock)_?")),
+                              r"lane_capture_leaf|lane_capture_root|partition_clock|core_clock_region_root)_?")),
     ("hold delay cells", re.compile(r"(hold|lane_data_delay|scan_in\d+_delay)")),
     ("buffers and repair", re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|clone|"
                                       r"input|output|port_buffer|scan_in\d+_buffer)\d*")),
