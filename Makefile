@@ -8,7 +8,7 @@ LATE_STAGES := cts grt route finish eco
 # The last stage that the checks and the partition views read.
 PLACED := 4_1_stitch
 
-.PHONY: FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
+.PHONY: slot-latency test-slot-latency FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
@@ -22,6 +22,7 @@ help:
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
+	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
 export PARTITION PARTITION_SITES PARTITION_ROWS PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
@@ -206,6 +207,41 @@ scan-sim-fault-$(1): $$(SCAN_SIM_$(1))
 		tail -20 build/$(1)/scan_sim_fault/sim.log; echo "scan shift did not fail on chain $$(SCAN_FAULT_CHAIN) alone"; exit 1; fi; \
 	echo "scan shift failed the broken chain $$(SCAN_FAULT_CHAIN) as expected"
 endef
+
+# SLOT AT LONG READ LATENCY
+# The workload again with every read answered after SLOT_LATENCY core
+# cycles, from a copy of the bench made here, since the bench has no
+# setting for it. A previous-strip read must come back within about 200
+# cycles before the block slot grows, and the slot must stay within 290.
+# The fault run answers after 300 cycles and must fail.
+SLOT_LATENCY ?= 200
+SLOT_LIMIT := 290
+SLOT_SEED ?= 1
+SLOT_MODELS := $(filter-out tb/xprop/%,$(shell sed 's|$${PDK_ROOT}|$(PDK_ROOT)|' tb/xprop/dei_top.f))
+
+# $(1) latency, $(2) folder
+define slot_run
+rm -rf $(2) && mkdir -p $(2) && cp tb/dei_tb_memory.sv tb/dei_tb_lane.sv $(2)/ && \
+awk -v latency=$(1) '/task test_workload\(\);/ {inside = 1} \
+	inside && /u_memory\.read_latency_(min|max) = [0-9]+;/ {sub(/= [0-9]+;/, "= " latency ";"); changed++} \
+	inside && /endtask/ {inside = 0} {print} END {if (changed != 2) exit 1}' tb/dei_tb.sv > $(2)/dei_tb.sv \
+	|| { echo "slot run: the workload's read latency settings were not found in the bench"; exit 1; }; \
+printf '%s\n' $(SLOT_MODELS) $(RTL_dei_chan) $(filter-out $(RTL_COMMON),$(RTL_dei_top)) \
+	$(2)/dei_tb_memory.sv $(2)/dei_tb_lane.sv $(2)/dei_tb.sv > $(2)/files.f; \
+$(call run_simulation,$(2)/files.f,dei_tb,$(SLOT_SEED)) +test=workload +period_ns=6.734 > $(2)/sim.log 2>&1; \
+status=$$?; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(2)/sim.log); \
+passes=$$(sed -n 's/^FIGURE passes //p' $(2)/sim.log); \
+echo "read latency $(1) cycles: block slot $${cycles:-missing} cycles, passes $${passes:-missing}, simulator status $$status"; \
+[ $$status -eq 0 ] && [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ]
+endef
+
+slot-latency:
+	@$(call slot_run,$(SLOT_LATENCY),build/slot_latency) || { tail -20 build/slot_latency/sim.log; exit 1; }
+
+test-slot-latency:
+	@if $(call slot_run,300,build/tests/slot_latency); then \
+		echo "slot run passed at 300 cycles of read latency, where it must fail"; exit 1; fi; \
+	echo "slot run failed at 300 cycles of read latency as expected"
 
 # FOUR-STATE SIMULATION
 # Reset and a short idle run in which no control output may be unknown.
