@@ -1,0 +1,108 @@
+Surviving mutants of the partition at release 1.0
+=================================================
+
+The partition's release run (``signoff run signoff/dei_chan.toml``) leaves
+seven mutants that none of the twelve bench runs catch: 6, 15, 18 and 21
+of the all draw and 105, 106 and 107 of the control draw. The mutant run
+changes the ``dei_chan`` module, so all four partitions of the bench carry
+the mutation. We read each change in the RTL and, where it helps, ran the
+bench in Verilator on a copy of the RTL in the build folder. For 6, 18,
+105, 106 and 107 the copy keeps the design as it is and adds a shadow of
+the mutated register next to the real one, which counts the cycles in
+which the two differ and the cycles in which a reader takes the
+difference. All twelve runs of the partition's bench passed with the
+shadows in place.
+
+Surviving mutants
+-----------------
+
+* 6 (``up_out_side_chan[0]`` cleared in the hold branch of the up stage's
+  side register) is not observable at the ports. Bit 0 of the side lane's
+  channel is cleared only in a cycle without ``up_stall`` in which
+  neither ``up_in_side_valid`` nor ``es_valid`` is set, and in exactly
+  those cycles ``up_out_side_valid`` is loaded low. The next partition and
+  the top (chain head, read issue, vector store, write path, registers)
+  use the channel field only with the side valid. In the twelve runs the
+  shadow differed from the port in 4,184 to 447,794 cycles a partition,
+  never while ``up_out_side_valid`` was high.
+* 15 (core clock inverted at the back array's clock gate) is a timing-only
+  fault. The gate then opens on the falling edge, so the datapath
+  registers of ``u_back_array`` load half a cycle early, from the same
+  cycle's inputs and with the same enable. Every value they compute is
+  therefore unchanged. ``out_sad`` changes half a cycle ahead of
+  ``out_valid``, but the minimum tree loads it only with
+  ``out_valid``, and two ``out_valid`` pulses are at least a pass apart.
+  In silicon the paths from the SRAM read registers and the pass control
+  into the array's first stage get half a period (3.37 ns), which
+  simulation without delays cannot see and static timing would. This
+  rests on reading alone.
+* 18 (``A_REN`` of the window bank tied high) is not observable. A write
+  with ``A_REN`` high is a write-through in the macro, so the bank's read
+  data changes one cycle after each write. A bank write never shares a
+  cycle with a read (fill writes block both read grants), and both
+  readers, the pass control and the interpolator, take the read data
+  exactly two cycles after the read. A write after the read reaches
+  ``rdata`` only in the third cycle. In six of the runs (workload,
+  stalls, resets_alone, core_reset_axi, full_height and residues) a
+  shadow macro with ``A_REN`` high differed from the real one in up to
+  123,442 cycles a partition, and in none of them two cycles after a
+  bank read. The few differing cycles in which the interpolator captures
+  (up to 2,136) follow its current-block reads, which take
+  ``cur_rdata`` and leave the window words alone.
+* 21 (the lane enable stuck at 1) is observable, and a better test could
+  catch it. The lane decoder then keeps following the lane while the
+  channel is disabled, so it has already seen the vertical blanking when
+  the enable arrives. If the enable lands after the last TRS with V = 1
+  and before the first SAV of a field, the mutant takes that field as
+  field 0, which the interface specification (Lane input) forbids. The
+  bench's only re-enable (the disable check of psf_mixed) lands in the
+  middle of a field, where both versions wait for the next V = 1
+  reference. A copy of the bench that writes the enable at lane word
+  5002 of channel 1 (last V = 1 reference at word 5000, first SAV of lane
+  field 4 at word 5069) and expects no field after it passed on the RTL
+  and failed with the mutation. That test waits for the next change that
+  opens the bench.
+* 105 (``s1_valid`` of the SAD arrays never reset) and 106
+  (``beat_valid`` of the down stage never reset) are not observable. Each
+  register is loaded in every cycle, from ``launch`` and from
+  ``dn_in_valid`` with a zero hop, and both are low while the core is in
+  reset. The interface specification (Resets) asks for at least 200 ns of
+  reset with every clock running, and the partition's reset synchronizer
+  holds the logic two more cycles, so both flops are loaded low before
+  the reset ends. The registers they feed are reset by the same reset,
+  and a FIFO entry written in reset is overwritten by the first push. The
+  shadows never differed out of reset in the twelve runs. Inside reset
+  106's shadow differed for up to 9 cycles in core_reset_axi, with
+  ``dn_in_valid`` never high.
+* 107 (``other_number`` keeps its value at a swap) is not observable. In
+  a pair of passes the pass number then stays at the second pass from
+  the second swap on, and the other registers of the pass swap as
+  before. The number is read only as ``pass_number == 0``, which no pair
+  contains, and in the pass tag, which is pushed at line 0 before the
+  second swap. The shadow differed in up to 32,175 cycles a partition, in
+  no tag push and at no step of pass 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (Verilator, ``+verilator+seed+1 +verilator+rand+reset+1``)
+     - Result
+     - Notes
+   * - the twelve partition bench runs, RTL with the shadows of 6, 18,
+       105, 106 and 107
+     - BENCH PASS, 12 of 12
+     - counts as given above
+   * - workload, stalls, resets_alone, core_reset_axi, full_height and
+       residues, with the shadow of 18 split by bank read
+     - BENCH PASS, 6 of 6
+     - no difference sampled two cycles after a bank read
+   * - psf_mixed, bench copy with the enable in the last blanking line
+     - BENCH PASS on the RTL, BENCH FAIL with 21
+     - "channel 1 finished field 0; its lane brings 0 fields after the
+       enable"
+
+Mutant 15 was not simulated beyond the release run itself, and no timing
+run was made with the inverted gate.
