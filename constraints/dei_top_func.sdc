@@ -84,12 +84,14 @@ set_output_delay {*}$apb_io -min 0.0 [get_ports {scan_out[8]}]
 # Every reset asserts asynchronously and is released by a synchronizer in
 # each domain that it clears, at the top and in the partitions. The bound
 # of two core periods keeps the assertion within 13.5 ns of every
-# synchronizer, well inside the 200 ns minimum reset; the pin halfway
-# along the 13.3 mm strip is 5 mm from the top region's synchronizers.
+# synchronizer, well inside the 200 ns minimum reset. On the die of
+# 9,196.32 x 1,803.06 um the core_rst_n pin sits at mid-edge, 3.3 mm from
+# the top region's synchronizers and 4.6 mm from the east end.
 # Hold has no meaning here.
 # The resets count from the clock edge itself, not from the registers'
-# mean arrival: with a reference pin the tree's latency of 6.9 ns would
-# enter the bound, which ignores clock latency elsewhere.
+# mean arrival. With a reference pin the core clock's insertion of
+# 4.045 ns at the slow corner (1.713 ns at the fast one) would enter the
+# bound, which ignores clock latency elsewhere.
 set resets [get_ports {core_rst_n lane*_rst_n apb_rst_n}]
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0.0 [get_ports apb_rst_n]
