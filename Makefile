@@ -21,7 +21,7 @@ help:
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
-	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
+	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
 	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
@@ -500,13 +500,14 @@ flat-timing-$(1)-$(2): $$(call flat_inputs,$(2))
 	@mkdir -p build/dei_top/reports
 	@start=$$$$(date +%s); \
 	LEVEL=dei_top MODE=$(1) CORNER=$(2) LIB_FILES="$$(call timing_libs,$(2))" SDC_FILE=constraints/dei_top_$(1).sdc \
-		$$(call flat_env,$(2)) $$(call run_check,scripts/flat_timing.tcl) \
+		PARTITION_SDC=constraints/$(PARTITION)_$(1).sdc $$(call flat_env,$(2)) $$(call run_check,scripts/flat_timing.tcl) \
 		> build/dei_top/reports/flat_timing_$(1)_$(2).txt 2>&1; \
 	status=$$$$?; grep '^summary ' build/dei_top/reports/flat_timing_$(1)_$(2).txt; \
 	echo "flat timing, $(1) mode, $(2) corner: $$$$(( $$$$(date +%s) - start )) s"; \
 	if [ $$$$status -ne 0 ] || ! grep -q '^flat timing of dei_top, $(1) mode, $(2) corner: done$$$$' \
 		build/dei_top/reports/flat_timing_$(1)_$(2).txt; then \
-		tail -20 build/dei_top/reports/flat_timing_$(1)_$(2).txt; exit 1; fi
+		grep -E '^(FAIL|Error)' build/dei_top/reports/flat_timing_$(1)_$(2).txt \
+			|| tail -20 build/dei_top/reports/flat_timing_$(1)_$(2).txt; exit 1; fi
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call flat_timing_rules,$(mode),$(corner)))))
@@ -520,6 +521,24 @@ flat-timing: $(FLAT_SESSIONS)
 		grep '^summary ' build/dei_top/reports/flat_timing_$$(echo $$session | tr - _).txt >> $$summary || exit 1; \
 	done; \
 	cat $$summary
+
+# The flat timing must fail on lane clocks with 3 ns of setup uncertainty,
+# and on a partition SDC that is missing.
+.PHONY: test-flat-timing
+test-flat-timing: $(call flat_inputs,slow)
+	@mkdir -p build/tests
+	@if LEVEL=dei_top MODE=func CORNER=slow LIB_FILES="$(call timing_libs,slow)" SDC_FILE=tests/flat_timing/tight_lane_clocks.sdc \
+		PARTITION_SDC=constraints/$(PARTITION)_func.sdc $(call flat_env,slow) $(call run_check,scripts/flat_timing.tcl) \
+		> build/tests/flat_timing_tight.log 2>&1; then \
+		tail -20 build/tests/flat_timing_tight.log; echo "flat timing passed lane clocks with 3 ns of uncertainty"; exit 1; fi
+	@grep '^FAIL func slow: setup slack .* in path group lane0_clk,' build/tests/flat_timing_tight.log \
+		|| { tail -20 build/tests/flat_timing_tight.log; echo "flat timing failed with no FAIL line for lane0_clk"; exit 1; }
+	@if LEVEL=dei_top MODE=func CORNER=slow LIB_FILES="$(call timing_libs,slow)" SDC_FILE=constraints/dei_top_func.sdc \
+		PARTITION_SDC=build/tests/missing.sdc $(call flat_env,slow) $(call run_check,scripts/flat_timing.tcl) \
+		> build/tests/flat_timing_missing.log 2>&1; then \
+		tail -20 build/tests/flat_timing_missing.log; echo "flat timing passed without the partition's SDC"; exit 1; fi
+	@grep '^Error' build/tests/flat_timing_missing.log
+	@echo "flat timing failed on tightened lane clocks and on a missing partition SDC, as expected"
 
 # LANE TIMING
 # Slack and arrival spread at each lane's capture registers. The partition
