@@ -498,6 +498,7 @@ build/dei_top/flat/dei_top_%.spef: build/dei_top/%.odb
 define flat_timing_rules
 flat-timing-$(1)-$(2): $$(call flat_inputs,$(2))
 	@mkdir -p build/dei_top/reports
+	@rm -f build/dei_top/reports/flat_timing.txt
 	@start=$$$$(date +%s); \
 	LEVEL=dei_top MODE=$(1) CORNER=$(2) LIB_FILES="$$(call timing_libs,$(2))" SDC_FILE=constraints/dei_top_$(1).sdc \
 		PARTITION_SDC=constraints/$(PARTITION)_$(1).sdc $$(call flat_env,$(2)) $$(call run_check,scripts/flat_timing.tcl) \
