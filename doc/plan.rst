@@ -643,7 +643,7 @@ Figure (ns)                                Slow           Fast
 partition tree, pin to registers           1.52           0.61
 core insertion, every core flip-flop       4.05           1.71
 core skew, every core flip-flop            0.63           0.33
-target                                     5.1 insertion, 0.8 skew
+target, insertion / skew                   5.1 / 0.8      5.1 / 0.8
 =========================================  =============  =============
 
 The figures come from ``make clock-report-dei_top`` and
@@ -755,3 +755,305 @@ tables, not from a typical-only model. The clock tree, lane insertion and
 wire delays are estimates. No synthesis, placement or timing run stands
 behind this note yet, so every cell count and utilization figure is an
 estimate until the trial synthesis and the floorplan check replace it.
+
+Area recovery for release 1.1
+-----------------------------
+
+Release 1.0 (``fbf3580``) is signed off at 16.58 mm2, 2.5 times the
+block of the requirements' estimate. The partition's finished cells take
+1.723 mm2 of its 3.30 mm2 outline, 0.902 mm2 of them in 14,166 scan
+flip-flops and 0.159 mm2 in 21,367 repair and port buffers, and the top
+region's take 1.013 mm2 beside its six SRAMs. Release 1.1 keeps the
+function bit for bit at every port, N = 2, the 30 SRAMs, full scan, clock
+gating, the ports, clocks and modes, and redraws the outline around fewer
+cells. The figures below are from the area account of release 1.0's
+finished netlists (``make area-account``), with areas from the typical
+Liberty.
+
+==================================  =============  ============
+Target                              Release 1.0    Release 1.1
+==================================  =============  ============
+partition standard cells, routed    1.723 mm2      1.40 mm2
+partition repair and port buffers   0.159 mm2      0.10 mm2
+top region standard cells, routed   1.013 mm2      0.87 mm2
+partition outline at 62%            3.30 mm2       about 2.78 mm2
+die, a strip of 4.5 to 5.5          16.58 mm2      about 14 mm2
+block slot, workload                247 cycles     at most 261
+block slot, 200 cycles of latency   345 cycles     at most 290
+==================================  =============  ============
+
+What must hold
+~~~~~~~~~~~~~~
+
+* The block slot stays within 261 cycles in the workload, 10% under the
+  290-cycle limit, with at least eight passes per reference field. The
+  workload is measured after every depth cut and every re-read.
+* A previous strip tolerates about 200 cycles of read latency from its
+  READ to the end of its fill, and a vector-plane read about 600. The
+  workload runs at 12 to 24 cycles, so ``make slot-latency`` plays it
+  again with every read answered after 200 cycles and holds the slot
+  within 290.
+* Storage that repeats data held in an SRAM may be read again from that
+  SRAM only within the 14 free cycles of the slot, counted on the memory
+  that each re-read uses. The current SRAM has 110 free cycles for its 90
+  Y/C accesses, and every extra read of the prev banks stalls the passes
+  for a cycle.
+* The read-return buffer's busy share stays within the 61% of the
+  read-return budget.
+* Each reduced depth or width is derived below from the stream that fills
+  it and the stream that drains it. Where the writer can be held back, an
+  assertion in the RTL shows that the store never overflows.
+
+Stores that stay
+~~~~~~~~~~~~~~~~
+
+Three stores are bounds of this plan and keep their depth:
+
+* The input FIFO holds eight beats of 256 bits. One previous strip is in
+  flight at a time, and its beats arrive at up to one a cycle while the
+  FIFO drains a 320-bit line every two cycles. The table in Read-return
+  buffer shows at most seven beats held for every starting offset of a
+  15-beat strip, so eight beats keep one spare. With fewer, the top would
+  have to stall the bypass, which it never does.
+* The parked-beat buffer holds five beats. Chan3's PULL round trip is
+  about 20 cycles in the workload, and a place frees only when its beat is
+  written to the current SRAM, one write in three cycles during the
+  passes, so each place turns over in about 30 cycles. Two places would
+  deliver the 22 parked beats of a block in about 330 cycles, more than
+  the slot, and five deliver them in about 132. A depth assertion would
+  never fire here, because the buffer fills only against pulls, so the
+  bound rests on the slot.
+* The lane FIFO holds 32 pixels. With the segment in assembly and the two
+  staged segments, it covers the specified WREADY stall of 96 cycles
+  (Lane storage and write stalls). Of its 742 flip-flops, 640 are pixels
+  and the rest are pointers, synchronizers, the head register and the
+  marks. An overflow assertion would fire in the overflow run, which
+  overflows the lane on purpose, so the bound rests on the stall figure.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The table gives each unit of the area account as release 1.0 synthesizes
+it, the change, and the figures of the trial syntheses that the changes
+were measured with. The synthesized area is what the RTL decides. Scan
+replacement adds about 14.5 um2 to every flip-flop, and repair, the clock
+tree and tie cells come on top, so the finished partition was 1.25 times
+its synthesized cells at release 1.0.
+
+.. list-table:: Partition units (synthesized, slow corner, registers kept)
+   :header-rows: 1
+
+   * - Unit
+     - Bits / cells / um2, 1.0
+     - Change
+     - Bits / um2, planned
+   * - ``u_engine.u_interp``
+     - 3,606 / 28,580 / 400,068
+     - The frame queue's pointers lose their constant bits, so its beat
+       read is a 4-to-1 choice. The gather reads the aligned field words,
+       which hold still from ALIGN to the end of GATHER, instead of a
+       340-bit copy. The frame queue holds one burst (8 qwords, from 16).
+       The bit offset moves in steps of four bits. Edge spans are gathered
+       two pixels a cycle. The medians compare their inputs directly. The
+       first row lands in ``row_below`` like every other row.
+     - 2,730 / 284,000
+   * - ``u_transport.u_input_fifo``
+     - 2,058 / 7,394 / 143,808
+     - none, a bound of the plan (below)
+     - 2,058 / 144,000
+   * - ``u_engine.u_fetch``
+     - 1,304 / 9,385 / 139,182
+     - A ring line is placed by a three-way select, because its offset
+       in a bank word is 0, 16 or 32 bits. A descriptor keeps four bits
+       of beats and one of rows down. The qword queue is written entry by
+       entry.
+     - 1,285 / 132,000
+   * - ``u_transport.u_up_stage``
+     - 712 / 10,619 / 124,382
+     - An engine burst holds only its variable address bits and its
+       data, because every frame burst is two full beats on a 64-byte
+       boundary. The interpolator's constant address bits lose their
+       logic here too.
+     - 670 / 88,000
+   * - ``u_transport.u_parked_buffer``
+     - 1,289 / 4,561 / 89,796
+     - none, a bound of the plan (below)
+     - 1,289 / 90,000
+   * - ``u_transport.u_line_assembly``
+     - 916 / 3,677 / 68,292
+     - The luma line base follows from the line counter, and the count of
+       lines in use, min(8H, 540), is a multiple of four.
+     - 904 / 67,000
+   * - ``u_engine.u_prev_array``, ``u_back_array``
+     - 664 + 664 / 8,753 / 133,856
+     - Stage 1 registers the sixteen absolute differences instead of the
+       aligned bytes, and the back array shares the current words that
+       the prev array holds.
+     - 568 + 440 / 111,000
+   * - ``u_transport.u_lane_fifo``
+     - 742 / 3,334 / 58,799
+     - none, a bound of the plan (below)
+     - 742 / 59,000
+   * - ``u_engine.u_pass``
+     - 486 / 3,833 / 53,898
+     - The blocks-done count is the pass block counter, and pass origins
+       keep their eight-pixel groups only.
+     - 467 / 55,000
+   * - ``u_engine.u_decision``, ``u_field``, ``u_engine``
+     - 772 / 4,358 / 69,663
+     - The decided vector keeps its twelve used bits, the two-back and
+       frame buffers follow from the current one, closed field numbers
+       drop their index bits, and the last line keeps its upper eight
+       bits.
+     - 745 / 66,400
+   * - every other unit
+     - 953 / 6,737 / 101,124
+     - none, but the window banks' units take the fetch's simpler line
+       placement
+     - 953 / 91,000
+   * - **partition**
+     - **14,166 / 91,231 / 1,382,867**
+     -
+     - **12,851 / 1,189,000**
+
+.. list-table:: Top units (synthesized, slow corner, registers kept)
+   :header-rows: 1
+
+   * - Unit
+     - Bits / cells / um2, 1.0
+     - Change
+     - Bits / um2, planned
+   * - ``u_write_path``
+     - 3,721 / 8,490 / 229,526
+     - The translated page keeps its 17 reachable bits, the chain burst
+       counts four bits, burst addresses drop their five zero bits, and
+       the skid store holds nine beats because the stall now follows the
+       store's next count.
+     - 3,268 / 201,000
+   * - ``u_regs``
+     - 2,442 / 6,797 / 160,246
+     - The statistics counts keep the width of their range (14 bits for
+       STAT_WEAVE and STAT_PAIRED, 4 for the fewest passes), and read as
+       before.
+     - 1,962 / 132,000
+   * - ``u_read_buffer``
+     - 1,792 / 4,593 / 113,488
+     - A parked beat waits in the SRAM wrapper's read register instead of
+       a second hold entry, the bypass is decided once and from the
+       beat's stream, and the parked count is the pointers' difference.
+     - 1,467 / 96,000
+   * - ``u_read_issue``
+     - 1,299 / 3,565 / 86,317
+     - The READ queues hold five entries a channel (from eight), and the
+       burst generator reads the queue heads and their fields directly.
+     - 813 / 59,000
+   * - ``u_vector_store``
+     - 1,098 / 5,645 / 94,607
+     - Grows: a second row load of a channel in flight and a 256-bit spare
+       register, for the slot at long read latency (below).
+     - 1,375 / 114,000
+   * - every other unit
+     - 522 / 790 / 27,900
+     - constant AXI length and address bits driven without registers
+     - 514 / 27,500
+   * - **top**
+     - **10,874 / 29,880 / 712,084**
+     -
+     - **9,399 / 629,000**
+
+Bounds of the reduced stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Frame queue, 8 qwords. A line pair is ten qwords, pushed two a cycle
+  from the pair register, and the queue drains a burst of two beats (8
+  qwords) as soon as it holds one, the second beat offered once the first
+  is taken. Pushes wait while more than six qwords are queued, so the
+  count never passes eight, and the pair register lets the next pair's
+  reads go ahead while the queue drains. Assertions check the count and
+  the second beat. The writer can be held back, so the cost is time: the
+  workload's slot goes from 247 to 250 cycles.
+* Edge gather, two pixels a cycle. A span that crosses a field edge takes
+  nine gather cycles a line pair instead of five. Only those blocks pay,
+  32 cycles of the interpolation, which runs between the passes of the
+  next block. A trial at one pixel a cycle gave a slot of 299; at two a
+  cycle these blocks take about 235 cycles and stay under the interior
+  blocks' slot.
+* Descriptor beats, 4 bits. A parked read holds at most 12 beats: nine
+  Y/C lines of five qwords after a skip of three, ten two-back lines of
+  two qwords, or eight luma lines. An assertion checks every issue.
+* READ queues, 5 entries a channel. A partition keeps at most four parked
+  READs open and sends a previous-strip READ only with its input FIFO
+  empty, so no more than five READs of a channel wait at the top. An
+  assertion reports an overflow.
+* Skid store, 9 beats. The stall now rises in the cycle after the store
+  reaches five beats, the partitions and the chain head see it four
+  cycles later, and the chain brings at most one beat a cycle, so the
+  store holds at most 5 + 4 = 9 beats, and the AW queue as many. The
+  stall also falls a cycle earlier, so the chain holds no longer than
+  before and the lane storage figures of Lane storage and write stalls
+  stand. Assertions report an overflow of the store and of the AW queue.
+* Chain burst counts, 4 bits. A burst between the pushed and issued
+  counts sits in the translation register or the AW queue, so the pushed
+  count runs at most 12 ahead.
+* Statistics, 14 and 4 bits. A field has at most 127 x 127 = 16,129
+  blocks, and the fewest passes lie between 0 and 8. Assertions report a
+  STAT message out of range.
+
+Read latency
+~~~~~~~~~~~~
+
+Played at fixed read latencies, release 1.0's workload keeps its slot up
+to 180 cycles (255) and then falls off a cliff: 315 at 185 and 345 at
+200. The previous-strip loop is not the cause. It takes about 245 cycles
+from READ to the end of the fill at 200 cycles of latency, and the
+fetch prefetches up to six strips. The vector store at the top is. Its
+row engine loads one previous-field row beat at a time and waits a whole
+latency for each, and the four channels' loads queue behind each other
+with chan3 last. In the workload's narrow fields (four blocks wide and
+three rows high) a row change or a field start then holds chan3's lower
+temporal candidate for about four latencies.
+
+Two changes fix it. The window moves on as soon as the co-located VREAD
+of the top row's last block is served, a block slot before the next row
+asks for the row below. The partition sends its VREADs in block order,
+and an assertion checks that no later VREAD asks for a row above the
+window. While the engine waits for a beat it also sends one more load of
+the same channel, whose beats return in order behind the first under the
+same ID and land in a 256-bit spare register. The slot at 200 cycles of
+latency is then 248 cycles.
+
+Distribution nets, port buffers and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's core reset reached the flip-flops through about twenty
+  buffers in series (4.9 ns at the slow corner), which repair built net by
+  net. The reset, scan enable and tied-reset nets become planned buffer
+  trees from their sources, built at placement and kept by repair.
+* Every partition input is buffered at its pin, so that no input carries
+  more than about 0.1 pF of wire inside the partition (up to 0.38 pF at
+  release 1.0). A script of the project's own reads each input's wire
+  capacitance from the extracted parasitics and fails above the limit.
+* The repair and port buffers, 0.159 mm2 at release 1.0, must come to at
+  most 0.10 mm2 with the trees.
+* The partition's TopMetal1 straps become the LEF abstract's supply pins
+  instead of obstructions, so that a chip's TopMetal2 can land on the
+  supply over the whole outline.
+
+Outline
+~~~~~~~
+
+The outline is set again from the routed cell area at 62% utilization.
+With about 1.45 mm2 of cells, the partition's free core is 1.45 / 0.62 =
+2.34 mm2, and with the 0.50 mm2 of macros and halos its core is about
+2.84 mm2. The die keeps a strip of about 5:1 when the partition is about
+1,750 um wide and 1,620 um high:
+
+  top region of about 1,350 + 4 x (40 + 1,750) + 40 = about 8,550 um wide
+
+  40 (south band) + 1,620 + 20 (north band) = about 1,684 um high
+
+a strip of about 5.1:1 and 14.4 mm2. The SRAM stack and the chain band
+need about 900 um of that height. The top region is sized by its own
+cells with room for the AXI pins' escape at the west end of the south
+edge, and the core clock pin stays on the south edge near the middle of
+the strip.
