@@ -705,7 +705,7 @@ then.
 The write path raises the stall when its skid store holds 5 beats or
 more, and it reaches the chain head and every partition 4 cycles later,
 through one register stage near each partition along the south band. The
-skid store therefore holds 10 beats. The partitions take core_rst_n from
+skid store therefore holds 9 beats. The partitions take core_rst_n from
 the pin, not from the top's synchronizer, and each releases it through its
 own.
 
@@ -767,8 +767,9 @@ only with room in that channel's 64-beat share. The partition sends a
 previous-strip READ only when its eight-beat input FIFO can take the
 whole strip at one beat a cycle while it drains into the window banks.
 VREAD returns one VREPLY, which the top may delay as the vector store
-needs (below). A partition has at most four READs waiting at the
-top and at most four VREADs without reply. FIELD_START of a field is sent
+needs (below). A partition has at most four parked READs and one
+previous-strip READ waiting at the top, and at most four VREADs without
+reply. FIELD_START of a field is sent
 only after FIELD_END of the field before it.
 
 The vector store keeps, for each channel, the current field's rows r-1

@@ -290,23 +290,27 @@ is worked out in cycles of chain hold. The worst partition is chan3,
 which may insert only into its own pair, one burst in eight cycles, so a
 staged segment waits up to 16 cycles for its two bursts. At the start of
 a hold up to 24 pixels are already stored (a staged segment and 8 more),
-and the remaining 56 take 112 cycles. The top holds the chain for the
-cycles that WREADY is low plus up to three more while its skid store
-empties, so a WREADY stall of 96 cycles holds the chain for at most 99.
+and the remaining 56 take 112 cycles. The top holds the chain while its
+skid store holds five beats or more, and after WREADY returns the store
+needs up to five pops to fall below that, so a WREADY stall of 96 cycles
+holds the chain for at most 101 cycles. That assumes AWREADY is not held
+low for longer than WREADY.
 
 ===========================================  =============  ===============
 Storage                                      Chain hold     WREADY stall
 ===========================================  =============  ===============
-FIFO, assembly and two staged segments (80)  112 cycles     109 cycles
-FIFO and two segment buffers in all (64)     80 cycles      77 cycles
+FIFO, assembly and two staged segments (80)  112 cycles     107 cycles
+FIFO and two segment buffers in all (64)     80 cycles      75 cycles
 ===========================================  =============  ===============
 
 The 96 cycles that the interface specification allows therefore need
 the third segment buffer, which costs 320 flip-flops a partition. Lane
 bursts go ahead of frame bursts in the partition's insertion. Worked
-cycle by cycle, a second 99-cycle hold is absorbed once 100 cycles have
-passed since the first, so the specified 200 cycles between stalls leave
-room for the frame bursts as well.
+cycle by cycle for holds of 99 cycles, a second hold was absorbed once
+100 cycles had passed since the first, so the specified 200 cycles
+between stalls leave room for the frame bursts as well. That working was
+not repeated for holds of 101 cycles; the bench's stalls run, whose
+longest hold is 94 cycles, passes.
 
 If the storage overflows all the same, the partition drops that lane's
 pixels until the next field start, sets LANE_STATUS bit 3 and aborts the
