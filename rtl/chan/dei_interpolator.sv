@@ -112,6 +112,10 @@ module dei_interpolator (
 
   assign start_ok = state == IDLE && pending && !stop && frames_empty && !push_busy;
 
+  // The last Cb index is one below the last gather index in every case
+  // (15 of 16, and 30 of 31 or 14 of 15 in a field one block wide or less).
+  assign gather_high_even = gather_high - 5'd1;
+
   // Ring position of the first read pixel
   logic [12:0] block_next;
   logic [3:0]  slot_next;
@@ -376,36 +380,36 @@ module dei_interpolator (
 
   // FRAME QWORD FIFO
   logic [63:0]  frame_queue [16];
-  logic [3:0]   frame_write;
-  logic [3:0]   frame_read;
-  logic [4:0]   frame_count;
+  logic [3:1]   frame_write;   // pairs of qwords
+  logic [3:2]   frame_read;    // beats
+  logic [4:1]   frame_count;   // pairs of qwords
   logic         frame_room;
   logic         frame_pop;
   logic         beat_second;
   logic [3:0]   burst;
-  logic [27:0]  burst_base;
-  logic [3:0]   frame_read_next;
+  logic [22:7]  burst_base;
+  logic [3:2]   frame_read_next;
   logic         burst_open;      // first beat taken, second still owed
 
-  assign frame_room = frame_count <= 5'd14;
+  assign frame_room = frame_count <= 4'd7;
 
   always_ff @(posedge clk) begin
     if (push_busy && frame_room) begin
-      frame_queue[frame_write]        <= pair[128*push_step +: 64];
-      frame_queue[frame_write + 4'd1] <= pair[128*push_step + 64 +: 64];
+      frame_queue[{frame_write, 1'b0}] <= pair[128*push_step +: 64];
+      frame_queue[{frame_write, 1'b1}] <= pair[128*push_step + 64 +: 64];
     end
   end
 
-  assign ew_valid = (frame_count >= 5'd8 && !beat_second) || beat_second;
+  assign ew_valid = (frame_count >= 4'd4 && !beat_second) || beat_second;
   assign ew_first = !beat_second;
   assign ew_last  = beat_second;
-  assign ew_addr  = {2'd2, 1'b0, frame_buffer, burst_base + 28'({burst, 6'd0})};
+  assign ew_addr  = {2'd2, 1'b0, frame_buffer, 28'({burst_base, 7'd0}) + 28'({burst, 6'd0})};
   assign ew_strb  = '1;
-  assign ew_data  = {frame_queue[frame_read + 4'd3], frame_queue[frame_read + 4'd2], frame_queue[frame_read + 4'd1], frame_queue[frame_read]};
+  assign ew_data  = {frame_queue[{frame_read, 2'd3}], frame_queue[{frame_read, 2'd2}], frame_queue[{frame_read, 2'd1}], frame_queue[{frame_read, 2'd0}]};
   assign frame_pop = ew_valid && ew_ready;
-  assign frame_read_next = frame_pop ? frame_read + 4'd4 : frame_read;
+  assign frame_read_next = frame_pop ? frame_read + 2'd1 : frame_read;
   assign burst_open      = frame_pop ? !beat_second : beat_second;
-  assign frames_empty = frame_count == 5'd0 && !beat_second;
+  assign frames_empty = frame_count == 4'd0 && !beat_second;
   assign idle         = state == IDLE && !pending && frames_empty && !push_busy;
   assign held         = pending;
 
@@ -455,9 +459,9 @@ module dei_interpolator (
       end
 
       // Frame beats
-      frame_count <= frame_count + ((push_busy && frame_room) ? 5'd2 : 5'd0) - (frame_pop ? 5'd4 : 5'd0);
+      frame_count <= frame_count + ((push_busy && frame_room) ? 4'd1 : 4'd0) - (frame_pop ? 4'd2 : 4'd0);
       if (push_busy && frame_room) begin
-        frame_write <= frame_write + 4'd2;
+        frame_write <= frame_write + 3'd1;
         if (push_step == 3'd4) begin
           push_busy <= 1'b0;
         end
@@ -466,7 +470,7 @@ module dei_interpolator (
         push_busy <= 1'b1;
       end
       if (frame_pop) begin
-        frame_read  <= frame_read + 4'd4;
+        frame_read  <= frame_read + 2'd1;
         beat_second <= !beat_second;
         if (beat_second) begin
           if (burst == 4'd9) begin
@@ -547,8 +551,8 @@ module dei_interpolator (
       if (stop && state != IDLE) begin
         state       <= IDLE;
         push_busy   <= 1'b0;
-        frame_write <= frame_read_next + (burst_open ? 4'd4 : 4'd0);
-        frame_count <= burst_open ? 5'd4 : 5'd0;
+        frame_write <= {frame_read_next, 1'b0} + (burst_open ? 3'd2 : 3'd0);
+        frame_count <= burst_open ? 4'd2 : 4'd0;
       end
     end
   end
@@ -572,13 +576,11 @@ module dei_interpolator (
                     : 6'(start_span - $signed({1'b0, start_read}));
       gather_high  <= ($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read}) < 12'sd16)
                     ? 5'($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read})) : 5'd16;
-      gather_high_even <= ($signed({1'b0, width, 4'd0}) - 12'sd2 - $signed({1'b0, start_read}) < 12'sd15)
-                        ? 5'($signed({1'b0, width, 4'd0}) - 12'sd2 - $signed({1'b0, start_read})) : 5'd15;
       edge_case    <= start_span != $signed({1'b0, start_read}) || start_high < 12'sd0;
       ring_word    <= 7'(start_ring_bit / 12'd48);
       bit_offset   <= 6'(start_ring_bit % 12'd48);
       line         <= 4'd8;
-      burst_base   <= 28'(pending_col) * 28'd43520 + 28'(pending_row) * 28'd640;
+      burst_base   <= 16'(pending_col) * 16'd340 + 16'(pending_row) * 16'd5;
     end
     if (line_to_zero) begin
       line <= '0;
