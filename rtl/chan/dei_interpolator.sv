@@ -266,10 +266,19 @@ module dei_interpolator (
 
   assign aligned = 340'(prev_words >> bit_offset);
 
+  // The gather reads the aligned words directly rather than a registered
+  // copy. The field words and the bit offset stay put from ALIGN to the end
+  // of GATHER: no read is issued outside READ, and the offset is only set
+  // when a block starts.
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      source[i] = aligned[20*i +: 20];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == ALIGN) begin
       for (int i = 0; i < 17; i++) begin
-        source[i]   <= aligned[20*i +: 20];
         gathered[i] <= aligned[20*i +: 20];
       end
     end
@@ -605,6 +614,14 @@ module dei_interpolator (
     if (rst_n && decided) begin
       assert (!pending || start_ok)
         else $error("decided block arrived with one still pending");
+    end
+  end
+
+  // The gather has no copy of its source words.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == ALIGN || state == GATHER)) begin
+      assert (!capture_valid[1] && !start_ok)
+        else $error("field words changed during the gather");
     end
   end
 
