@@ -388,19 +388,19 @@ module dei_interpolator (
   end
 
   // FRAME QWORD FIFO
-  logic [63:0]  frame_queue [16];
-  logic [3:1]   frame_write;   // pairs of qwords
-  logic [3:2]   frame_read;    // beats
-  logic [4:1]   frame_count;   // pairs of qwords
+  logic [63:0]  frame_queue [8];
+  logic [2:1]   frame_write;   // pairs of qwords
+  logic [2:2]   frame_read;    // beats
+  logic [3:1]   frame_count;   // pairs of qwords
   logic         frame_room;
   logic         frame_pop;
   logic         beat_second;
   logic [3:0]   burst;
   logic [22:7]  burst_base;
-  logic [3:2]   frame_read_next;
+  logic [2:2]   frame_read_next;
   logic         burst_open;      // first beat taken, second still owed
 
-  assign frame_room = frame_count <= 4'd7;
+  assign frame_room = frame_count <= 3'd3;
 
   always_ff @(posedge clk) begin
     if (push_busy && frame_room) begin
@@ -409,16 +409,16 @@ module dei_interpolator (
     end
   end
 
-  assign ew_valid = (frame_count >= 4'd4 && !beat_second) || beat_second;
+  assign ew_valid = (frame_count == 3'd4 && !beat_second) || beat_second;
   assign ew_first = !beat_second;
   assign ew_last  = beat_second;
   assign ew_addr  = {2'd2, 1'b0, frame_buffer, 28'({burst_base, 7'd0}) + 28'({burst, 6'd0})};
   assign ew_strb  = '1;
   assign ew_data  = {frame_queue[{frame_read, 2'd3}], frame_queue[{frame_read, 2'd2}], frame_queue[{frame_read, 2'd1}], frame_queue[{frame_read, 2'd0}]};
   assign frame_pop = ew_valid && ew_ready;
-  assign frame_read_next = frame_pop ? frame_read + 2'd1 : frame_read;
+  assign frame_read_next = frame_pop ? frame_read + 1'b1 : frame_read;
   assign burst_open      = frame_pop ? !beat_second : beat_second;
-  assign frames_empty = frame_count == 4'd0 && !beat_second;
+  assign frames_empty = frame_count == 3'd0 && !beat_second;
   assign idle         = state == IDLE && !pending && frames_empty && !push_busy;
   assign held         = pending;
 
@@ -468,9 +468,9 @@ module dei_interpolator (
       end
 
       // Frame beats
-      frame_count <= frame_count + ((push_busy && frame_room) ? 4'd1 : 4'd0) - (frame_pop ? 4'd2 : 4'd0);
+      frame_count <= frame_count + ((push_busy && frame_room) ? 3'd1 : 3'd0) - (frame_pop ? 3'd2 : 3'd0);
       if (push_busy && frame_room) begin
-        frame_write <= frame_write + 3'd1;
+        frame_write <= frame_write + 2'd1;
         if (push_step == 3'd4) begin
           push_busy <= 1'b0;
         end
@@ -479,7 +479,7 @@ module dei_interpolator (
         push_busy <= 1'b1;
       end
       if (frame_pop) begin
-        frame_read  <= frame_read + 2'd1;
+        frame_read  <= frame_read + 1'b1;
         beat_second <= !beat_second;
         if (beat_second) begin
           if (burst == 4'd9) begin
@@ -560,8 +560,8 @@ module dei_interpolator (
       if (stop && state != IDLE) begin
         state       <= IDLE;
         push_busy   <= 1'b0;
-        frame_write <= {frame_read_next, 1'b0} + (burst_open ? 3'd2 : 3'd0);
-        frame_count <= burst_open ? 4'd2 : 4'd0;
+        frame_write <= {frame_read_next, 1'b0} + (burst_open ? 2'd2 : 2'd0);
+        frame_count <= burst_open ? 3'd2 : 3'd0;
       end
     end
   end
@@ -614,6 +614,18 @@ module dei_interpolator (
     if (rst_n && decided) begin
       assert (!pending || start_ok)
         else $error("decided block arrived with one still pending");
+    end
+  end
+
+  // The queue holds one burst. A pair is pushed only while three qword
+  // pairs or fewer are queued, and the second beat of a burst is offered
+  // without a check, so it must find its four qwords.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (frame_count <= 3'd4)
+        else $error("frame queue overflow");
+      assert (!beat_second || frame_count >= 3'd2)
+        else $error("second beat of a burst offered from a short frame queue");
     end
   end
 
