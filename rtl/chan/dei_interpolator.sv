@@ -78,7 +78,7 @@ module dei_interpolator (
   logic [4:0]         gather_high_even;  // gather index of the last Cb pixel
   logic               edge_case;
   logic [6:0]         ring_word;
-  logic [5:0]         bit_offset;
+  logic [5:2]         bit_offset;  // pixels and words are both multiples of four bits
   logic [3:0]         line;        // output line pair j, 8 after the first row
   logic [3:0]         read_count;  // reads issued for the current pair
   logic [2:0]         captures;
@@ -264,7 +264,7 @@ module dei_interpolator (
   logic [19:0]  source [17];
   logic [19:0]  gathered [17];
 
-  assign aligned = 340'(prev_words >> bit_offset);
+  assign aligned = 340'(prev_words >> {bit_offset, 2'd0});
 
   // The gather reads the aligned words directly rather than a registered
   // copy. The field words and the bit offset stay put from ALIGN to the end
@@ -587,7 +587,7 @@ module dei_interpolator (
                     ? 5'($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read})) : 5'd16;
       edge_case    <= start_span != $signed({1'b0, start_read}) || start_high < 12'sd0;
       ring_word    <= 7'(start_ring_bit / 12'd48);
-      bit_offset   <= 6'(start_ring_bit % 12'd48);
+      bit_offset   <= 4'((start_ring_bit % 12'd48) >> 2);
       line         <= 4'd8;
       burst_base   <= 16'(pending_col) * 16'd340 + 16'(pending_row) * 16'd5;
     end
