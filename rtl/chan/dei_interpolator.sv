@@ -306,17 +306,21 @@ module dei_interpolator (
   end
 
   // MEDIAN
+  // The three comparisons work on the inputs side by side, so no minimum
+  // or maximum is built ahead of them.
   function automatic logic [9:0] median(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
-    logic [9:0] low;
-    logic [9:0] high;
-    low  = (a < b) ? a : b;
-    high = (a < b) ? b : a;
-    if (c < low) begin
-      return low;
-    end else if (c > high) begin
-      return high;
-    end else begin
+    logic a_below_b;
+    logic b_below_c;
+    logic a_below_c;
+    a_below_b = a < b;
+    b_below_c = b < c;
+    a_below_c = a < c;
+    if (a_below_b == b_below_c) begin
+      return b;
+    end else if (a_below_b == a_below_c) begin
       return c;
+    end else begin
+      return a;
     end
   endfunction
 
