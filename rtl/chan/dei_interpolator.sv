@@ -199,6 +199,7 @@ module dei_interpolator (
   logic       capture_valid [2];
   logic [3:0] capture_index [2];
   logic [1:0] capture_rotate [2];
+  logic       above_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,6 +229,10 @@ module dei_interpolator (
     end
   end
 
+  // The row above of the first pair is read into row_below as well and
+  // moved up a cycle after its last word, so that row_above has a single
+  // source. The first read of the next row lands two cycles later at the
+  // earliest.
   always_ff @(posedge clk) begin
     if (capture_valid[1]) begin
       // Each word is written under a constant index: synthesis read an
@@ -235,11 +240,7 @@ module dei_interpolator (
       if (capture_index[1] < 4'd5) begin
         for (int w = 0; w < 5; w++) begin
           if (capture_index[1] == 4'(w)) begin
-            if (line == 4'd8) begin
-              row_above[64*w +: 64] <= cur_rdata;
-            end else begin
-              row_below[64*w +: 64] <= cur_rdata;
-            end
+            row_below[64*w +: 64] <= cur_rdata;
           end
         end
       end else begin
@@ -250,7 +251,7 @@ module dei_interpolator (
         end
       end
     end
-    if (pair_load) begin
+    if (pair_load || above_copy) begin
       row_above <= row_below;
     end
   end
@@ -364,9 +365,11 @@ module dei_interpolator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_ready <= 1'b0;
+      row_ready  <= 1'b0;
+      above_copy <= 1'b0;
     end else begin
-      row_ready <= yc_blocks > block_use || (yc_blocks == block_use && yc_fill_row > cur_row_next);
+      row_ready  <= yc_blocks > block_use || (yc_blocks == block_use && yc_fill_row > cur_row_next);
+      above_copy <= line_to_zero;
     end
   end
 
@@ -630,6 +633,14 @@ module dei_interpolator (
         else $error("frame queue overflow");
       assert (!beat_second || frame_count >= 3'd2)
         else $error("second beat of a burst offered from a short frame queue");
+    end
+  end
+
+  // The first row moves up before the next row arrives.
+  always_ff @(posedge clk) begin
+    if (rst_n && above_copy) begin
+      assert (!capture_valid[1])
+        else $error("row captured while the first row moves up");
     end
   end
 
