@@ -304,41 +304,47 @@ module dei_chan_engine #(
   logic [N*15-1:0]   prev_sums;
   logic              back_sums_valid;
   logic [N*15-1:0]   back_sums;
+  logic [63:0]       held_cur;
 
   dei_sad_array #(
-    .N (N)
+    .N          (N)
   ) u_prev_array (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (array_valid),
-    .in_step   (array_step),
-    .in_first  (array_first),
-    .in_last   (array_last),
-    .in_second (array_second),
-    .in_shift  (array_shift),
-    .in_ref    (array_prev),
-    .in_cur    (array_cur),
-    .out_valid (prev_sums_valid),
-    .out_sad   (prev_sums)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (array_valid),
+    .in_step    (array_step),
+    .in_first   (array_first),
+    .in_last    (array_last),
+    .in_second  (array_second),
+    .in_shift   (array_shift),
+    .in_ref     (array_prev),
+    .in_cur     (array_cur),
+    .shared_cur (64'd0),
+    .held_cur   (held_cur),
+    .out_valid  (prev_sums_valid),
+    .out_sad    (prev_sums)
   );
 
   dei_sad_array #(
-    .N (N)
+    .N          (N),
+    .SHARED_CUR (1'b1)
   ) u_back_array (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (array_valid),
-    .in_step   (array_step),
-    .in_first  (array_first),
-    .in_last   (array_last),
-    .in_second (array_second),
-    .in_shift  (array_shift),
-    .in_ref    (array_back),
-    .in_cur    (array_cur),
-    .out_valid (back_sums_valid),
-    .out_sad   (back_sums)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (array_valid),
+    .in_step    (array_step),
+    .in_first   (array_first),
+    .in_last    (array_last),
+    .in_second  (array_second),
+    .in_shift   (array_shift),
+    .in_ref     (array_back),
+    .in_cur     (array_cur),
+    .shared_cur (held_cur),
+    .held_cur   (),
+    .out_valid  (back_sums_valid),
+    .out_sad    (back_sums)
   );
 
   // PASS TAGS

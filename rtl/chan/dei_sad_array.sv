@@ -1,6 +1,7 @@
 // Block SAD of 16x8 luma at N horizontally adjacent positions, one window word a step.
 module dei_sad_array #(
-  parameter int N = 8
+  parameter int N = 8,
+  parameter bit SHARED_CUR = 1'b0   // current words from another array
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -13,6 +14,8 @@ module dei_sad_array #(
   input  logic            in_second,  // second pass of a pair
   input  logic [63:0]     in_ref,
   input  logic [63:0]     in_cur,
+  input  logic [63:0]     shared_cur,
+  output logic [63:0]     held_cur,
   output logic            out_valid,
   output logic [N*15-1:0] out_sad
 );
@@ -89,38 +92,49 @@ module dei_sad_array #(
 
   // HELD WORDS
   // The second pass of a pair compares the same current line, so it keeps
-  // the words that the first one read.
+  // the words that the first one read. Arrays fed the same current words
+  // take them from one of them.
   logic [63:0] ref_a;
   logic [63:0] ref_b;
-  logic [63:0] cur_a;
-  logic [63:0] cur_b;
+  logic [63:0] pair_cur;
 
   always_ff @(posedge datapath_clk) begin
     if (in_valid && in_step == 2'd0) begin
       ref_a <= in_ref;
-      if (!in_second) begin
-        cur_a <= in_cur;
-      end
     end
     if (in_valid && in_step == 2'd1) begin
       ref_b <= in_ref;
-      if (!in_second) begin
-        cur_b <= in_cur;
-      end
     end
   end
 
-  // STAGE 1: ALIGN THE REFERENCE PAIR
+  if (SHARED_CUR) begin : g_shared_cur
+    assign pair_cur = shared_cur;
+  end else begin : g_own_cur
+    logic [63:0] cur_a;
+    logic [63:0] cur_b;
+
+    always_ff @(posedge datapath_clk) begin
+      if (in_valid && in_step == 2'd0 && !in_second) begin
+        cur_a <= in_cur;
+      end
+      if (in_valid && in_step == 2'd1 && !in_second) begin
+        cur_b <= in_cur;
+      end
+    end
+
+    assign pair_cur = (in_step == 2'd1) ? cur_a : cur_b;
+  end
+
+  assign held_cur = pair_cur;
+
+  // STAGE 1: ABSOLUTE DIFFERENCES
   // Step 1 compares current pixels 0..7 with words 0 and 1, step 2 pixels
   // 8..15 with words 1 and 2.
   logic [127:0] pair;
-  logic [63:0]  pair_cur;
   logic [7:0]   aligned [SPAN];
-  logic [7:0]   s1_ref [SPAN];
-  logic [7:0]   s1_cur [8];
+  logic [7:0]   s1_diff [N][8];
 
-  assign pair     = (in_step == 2'd1) ? {in_ref, ref_a} : {in_ref, ref_b};
-  assign pair_cur = (in_step == 2'd1) ? cur_a : cur_b;
+  assign pair = (in_step == 2'd1) ? {in_ref, ref_a} : {in_ref, ref_b};
 
   always_comb begin
     for (int i = 0; i < SPAN; i++) begin
@@ -130,45 +144,44 @@ module dei_sad_array #(
 
   always_ff @(posedge datapath_clk) begin
     if (launch) begin
-      for (int i = 0; i < SPAN; i++) begin
-        s1_ref[i] <= aligned[i];
-      end
-      for (int t = 0; t < 8; t++) begin
-        s1_cur[t] <= pair_cur[8*t +: 8];
-      end
       s1_bank <= in_second;
-    end
-  end
-
-  // STAGE 2: ABSOLUTE DIFFERENCES
-  logic [7:0] s2_diff [N][8];
-
-  always_ff @(posedge datapath_clk) begin
-    if (s1_valid) begin
-      s2_bank <= s1_bank;
       for (int q = 0; q < N; q++) begin
         for (int t = 0; t < 8; t++) begin
-          if (s1_cur[t] >= s1_ref[q + t]) begin
-            s2_diff[q][t] <= s1_cur[t] - s1_ref[q + t];
+          if (pair_cur[8*t +: 8] >= aligned[q + t]) begin
+            s1_diff[q][t] <= pair_cur[8*t +: 8] - aligned[q + t];
           end else begin
-            s2_diff[q][t] <= s1_ref[q + t] - s1_cur[t];
+            s1_diff[q][t] <= aligned[q + t] - pair_cur[8*t +: 8];
           end
         end
       end
     end
   end
 
-  // STAGE 3: PARTIAL SUMS
+  // STAGE 2: PARTIAL SUMS
+  logic [9:0] s2_low [N];
+  logic [9:0] s2_high [N];
+
+  always_ff @(posedge datapath_clk) begin
+    if (s1_valid) begin
+      s2_bank <= s1_bank;
+      for (int q = 0; q < N; q++) begin
+        s2_low[q]  <= 10'(s1_diff[q][0]) + 10'(s1_diff[q][1]) + 10'(s1_diff[q][2]) + 10'(s1_diff[q][3]);
+        s2_high[q] <= 10'(s1_diff[q][4]) + 10'(s1_diff[q][5]) + 10'(s1_diff[q][6]) + 10'(s1_diff[q][7]);
+      end
+    end
+  end
+
+  // STAGE 3: SUM DELAY
+  // The sums wait a cycle, so that the array keeps the latency of its
+  // control pipeline.
   logic [9:0] s3_low [N];
   logic [9:0] s3_high [N];
 
   always_ff @(posedge datapath_clk) begin
     if (s2_valid) begin
       s3_bank <= s2_bank;
-      for (int q = 0; q < N; q++) begin
-        s3_low[q]  <= 10'(s2_diff[q][0]) + 10'(s2_diff[q][1]) + 10'(s2_diff[q][2]) + 10'(s2_diff[q][3]);
-        s3_high[q] <= 10'(s2_diff[q][4]) + 10'(s2_diff[q][5]) + 10'(s2_diff[q][6]) + 10'(s2_diff[q][7]);
-      end
+      s3_low  <= s2_low;
+      s3_high <= s2_high;
     end
   end
 
