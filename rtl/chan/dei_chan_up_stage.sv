@@ -111,12 +111,21 @@ module dei_chan_up_stage (
 
   // ENGINE BURST HOLD
   // The first beat of an engine burst waits here until its second beat is
-  // offered, so that both go out in consecutive cycles.
+  // offered, so that both go out in consecutive cycles. Engine bursts are
+  // always two full beats to a 64-byte aligned address in the frame region,
+  // so only the burst's address bits 28:6 and its data are held.
+  localparam logic [2:0] ENGINE_REGION = 3'b100;
+
   logic         hold_valid;
   logic         hold_last;
+  logic [22:0]  hold_burst;
   logic [31:0]  hold_addr;
   logic [31:0]  hold_strb;
   logic [255:0] hold_data;
+
+  assign hold_last = 1'b0;
+  assign hold_addr = {ENGINE_REGION, hold_burst, 6'd0};
+  assign hold_strb = '1;
 
   // BURST INSERTION
   logic second_pending;
@@ -171,10 +180,16 @@ module dei_chan_up_stage (
 
   always_ff @(posedge clk) begin
     if (hold_capture) begin
-      hold_last <= ew_last;
-      hold_addr <= ew_addr;
-      hold_strb <= ew_strb;
-      hold_data <= ew_data;
+      hold_burst <= ew_addr[28:6];
+      hold_data  <= ew_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && ew_valid) begin
+      assert (ew_strb == '1 && ew_addr[31:29] == ENGINE_REGION && ew_addr[5:0] == 6'd0 && ew_first != ew_last)
+        else $error("engine beat outside a two-beat burst of full beats: addr %h strb %h first %b last %b",
+                    ew_addr, ew_strb, ew_first, ew_last);
     end
   end
 
