@@ -718,18 +718,51 @@ module dei_window_fetch (
   end
 
   // Line placement: slot s starts at bit 320s of the ring line
+  // The offset in a bank word is 320s mod 48, which takes only the values 0,
+  // 16 and 32, so the line is placed by a three-way select from a table of
+  // the slots rather than by a shifter.
   logic [6:0]   line_word;
-  logic [5:0]   line_shift;
+  logic [1:0]   line_phase;    // offset in a bank word, in 16-bit steps
   logic [383:0] line_placed;
   logic [383:0] line_mask;
   logic [191:0] half_data;
   logic [191:0] half_mask;
   logic [6:0]   half_word;
 
-  assign line_word   = 7'((320 * 32'(line_slot)) / 48);
-  assign line_shift  = 6'((320 * 32'(line_slot)) % 48);
-  assign line_placed = {64'd0, line_data} << line_shift;
-  assign line_mask   = {64'd0, {320{1'b1}}} << line_shift;
+  always_comb begin
+    case (line_slot)
+      4'd0:    begin line_word = 7'd0; line_phase = 2'd0; end
+      4'd1:    begin line_word = 7'd6; line_phase = 2'd2; end
+      4'd2:    begin line_word = 7'd13; line_phase = 2'd1; end
+      4'd3:    begin line_word = 7'd20; line_phase = 2'd0; end
+      4'd4:    begin line_word = 7'd26; line_phase = 2'd2; end
+      4'd5:    begin line_word = 7'd33; line_phase = 2'd1; end
+      4'd6:    begin line_word = 7'd40; line_phase = 2'd0; end
+      4'd7:    begin line_word = 7'd46; line_phase = 2'd2; end
+      4'd8:    begin line_word = 7'd53; line_phase = 2'd1; end
+      4'd9:    begin line_word = 7'd60; line_phase = 2'd0; end
+      4'd10:   begin line_word = 7'd66; line_phase = 2'd2; end
+      4'd11:   begin line_word = 7'd73; line_phase = 2'd1; end
+      4'd12:   begin line_word = 7'd80; line_phase = 2'd0; end
+      4'd13:   begin line_word = 7'd86; line_phase = 2'd2; end
+      4'd14:   begin line_word = 7'd93; line_phase = 2'd1; end
+      default: begin line_word = 7'd100; line_phase = 2'd0; end
+    endcase
+  end
+
+  always_comb begin
+    case (line_phase)
+      2'd1:    line_placed = {48'd0, line_data, 16'd0};
+      2'd2:    line_placed = {32'd0, line_data, 32'd0};
+      default: line_placed = {64'd0, line_data};
+    endcase
+    case (line_phase)
+      2'd1:    line_mask = {48'd0, {320{1'b1}}, 16'd0};
+      2'd2:    line_mask = {32'd0, {320{1'b1}}, 32'd0};
+      default: line_mask = {64'd0, {320{1'b1}}};
+    endcase
+  end
+
   assign half_data   = line_half ? line_placed[383:192] : line_placed[191:0];
   assign half_mask   = line_half ? line_mask[383:192] : line_mask[191:0];
   assign half_word   = line_word + (line_half ? 7'd4 : 7'd0);
