@@ -184,6 +184,9 @@ module dei_pass_control #(
   assign load_other  = pass_active && pass_loaded && group_pair && !other_loaded && cand_ready;
   assign block_start = block_go;
 
+  // A block is done when the passes move on to the next one.
+  assign blocks_done = pass_block;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active  <= 1'b0;
@@ -192,7 +195,6 @@ module dei_pass_control #(
       group        <= '0;
       half         <= 1'b0;
       pass_block   <= '0;
-      blocks_done  <= '0;
       block_row    <= '0;
       block_col    <= '0;
       block_slot   <= '0;
@@ -206,7 +208,6 @@ module dei_pass_control #(
       group        <= '0;
       half         <= 1'b0;
       pass_block   <= '0;
-      blocks_done  <= '0;
       block_row    <= '0;
       block_col    <= '0;
       block_slot   <= '0;
@@ -245,7 +246,6 @@ module dei_pass_control #(
         group        <= group_next;
         if (group_last) begin
           pass_active <= 1'b0;
-          blocks_done <= blocks_done + 13'd1;
           pass_block  <= pass_block + 13'd1;
           block_slot  <= (block_slot == 4'd11) ? 4'd0 : block_slot + 4'd1;
           if (block_col == width - 7'd1) begin
