@@ -288,10 +288,15 @@ module dei_decision #(
   end
 
   // LEFT CANDIDATE
-  // The left neighbour is the block decided last, forwarded here.
+  // The left neighbour is the block decided last, read from its vector.
+  logic [11:0]       decided_fields;
   logic signed [7:0] left_vx;
   logic signed [1:0] left_vy;
   logic              left_ready;
+
+  assign decided_vector = {4'd0, decided_fields};
+  assign left_vx        = decided_fields[7:0];
+  assign left_vy        = decided_fields[9:8];
 
   assign left_ready = pass_col == 7'd0 || decided_count == pass_index;
 
@@ -437,11 +442,9 @@ module dei_decision #(
 
   always_ff @(posedge clk) begin
     if (result_final) begin
-      decided_vector <= {4'd0, !prev_wins, chosen_paired, chosen_vy, chosen_h};
+      decided_fields <= {!prev_wins, chosen_paired, chosen_vy, chosen_h};
       write_row      <= decided_row;
       write_col      <= decided_col;
-      left_vx        <= chosen_h;
-      left_vy        <= chosen_vy;
     end
   end
 
