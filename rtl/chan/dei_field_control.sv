@@ -382,9 +382,12 @@ module dei_field_control (
       temporal_zero <= !prior_processed;
       buffer_cur    <= queue_number[0][1:0];
       buffer_prev   <= queue_number[0][1:0] - 2'd1;
-      buffer_back   <= queue_number[0][1:0] - 2'd2;
-      frame_buffer  <= queue_number[0][0];
     end
   end
+
+  // Buffer k - 2 differs from buffer k in its upper bit only, and the frame
+  // buffer alternates with the lower bit.
+  assign buffer_back  = {!buffer_cur[1], buffer_cur[0]};
+  assign frame_buffer = buffer_cur[0];
 
 endmodule
