@@ -236,10 +236,10 @@ module dei_window_fetch (
   localparam int PARKED_DEPTH = 5;
 
   logic [1:0]  desc_stream    [DEPTH];
-  logic [4:0]  desc_beats     [DEPTH];
+  logic [3:0]  desc_beats     [DEPTH];   // at most 12 beats, see below
   logic [1:0]  desc_skip      [DEPTH];
   logic [5:0]  desc_qwords    [DEPTH];
-  logic [3:0]  desc_rows_down [DEPTH];
+  logic        desc_rows_down [DEPTH];   // a read starts one row down or none
   logic [3:0]  desc_slot      [DEPTH];
   logic [12:0] desc_block     [DEPTH];
   logic [2:0]  desc_count;
@@ -359,7 +359,7 @@ module dei_window_fetch (
         desc_write <= desc_write + 2'd1;
       end
       if (pull_sent) begin
-        if (pulled_beats + 5'd1 == desc_beats[desc_pull]) begin
+        if (pulled_beats + 5'd1 == 5'(desc_beats[desc_pull])) begin
           pulled_beats <= '0;
           desc_pull    <= desc_pull + 2'd1;
         end else begin
@@ -375,7 +375,7 @@ module dei_window_fetch (
         end
       end
       desc_count    <= desc_count + 3'(park_sent) - 3'(pk_take && pk_last_of_desc);
-      desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == desc_beats[desc_pull]);
+      desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == 5'(desc_beats[desc_pull]));
       pulls_open    <= pulls_open + 3'(pull_sent) - 3'(pk_ready);
       budget        <= budget + (park_sent ? 7'(park_beats) : 7'd0) - 7'(pk_take);
     end
@@ -384,10 +384,10 @@ module dei_window_fetch (
   always_ff @(posedge clk) begin
     if (park_sent) begin
       desc_stream[desc_write]    <= park_stream;
-      desc_beats[desc_write]     <= park_beats;
+      desc_beats[desc_write]     <= 4'(park_beats);
       desc_skip[desc_write]      <= park_skip;
       desc_qwords[desc_write]    <= park_qwords;
-      desc_rows_down[desc_write] <= park_rows_down;
+      desc_rows_down[desc_write] <= park_rows_down[0];
       desc_slot[desc_write]      <= 4'(32'(park_block) % 12);
       desc_block[desc_write]     <= park_block;
     end
@@ -411,7 +411,7 @@ module dei_window_fetch (
   logic [1:0]  back_at;
   logic [5:0]  back_index;
   logic [5:0]  back_total;
-  logic [3:0]  back_rows_down;
+  logic        back_rows_down;
   logic [3:0]  back_slot;
   logic [12:0] back_block;
   logic        head_back;
@@ -432,7 +432,7 @@ module dei_window_fetch (
   assign pk_take         = pk_valid && desc_count != 3'd0 && !cur_full && !back_full;
   assign pk_ready        = (pk_take && head_count == 3'd0) || (cur_advance && cur_left == 3'd1)
                         || (back_advance && back_left == 3'd1);
-  assign pk_last_of_desc = taken_beats + 5'd1 == desc_beats[desc_take];
+  assign pk_last_of_desc = taken_beats + 5'd1 == 5'(desc_beats[desc_take]);
 
   // CURRENT-BLOCK SRAM
   // Luma of block b at 16 (b mod 2), so that the next block's luma can be
@@ -466,7 +466,7 @@ module dei_window_fetch (
 
   // Two-back strip m replaces strip m - 12, which block m - 7 still reads.
   assign back_write = back_full && !stop && (back_block < 13'd12 || blocks_done + 13'd6 >= back_block);
-  assign back_addr  = 8'(8'(back_rows_down + 4'(back_index >> 1)) * 8'd24) + 8'({back_slot, back_index[0]});
+  assign back_addr  = 8'(8'(4'(back_rows_down) + 4'(back_index >> 1)) * 8'd24) + 8'({back_slot, back_index[0]});
   assign back_wdata = pk_data[64*back_at +: 64];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -532,7 +532,7 @@ module dei_window_fetch (
           luma_count <= '0;
         end
         if (desc_stream[desc_take] == STREAM_YC && head_first) begin
-          yc_row <= desc_rows_down[desc_take];
+          yc_row <= 4'(desc_rows_down[desc_take]);
         end
       end
       if (pk_take && head_back) begin
@@ -558,7 +558,7 @@ module dei_window_fetch (
     end
     if (pk_take && !head_back && desc_stream[desc_take] == STREAM_YC && head_first) begin
       yc_col  <= '0;
-      yc_addr <= 6'd32 + 6'(5 * (3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take][0])));
+      yc_addr <= 6'd32 + 6'(5 * (3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take])));
     end
     if (back_advance) begin
       back_index <= back_index + 6'd1;
@@ -783,6 +783,15 @@ module dei_window_fetch (
   // PROGRESS
   assign strips_ready = (prev_done < back_done) ? prev_done : back_done;
   assign idle         = !prev_busy && queue_count == 4'd0 && desc_count == 3'd0 && !cur_full && !back_full;
+
+  // A descriptor holds at most 12 beats: nine Y/C lines of five qwords after
+  // a skip of three, ten two-back lines of two qwords, or eight luma lines.
+  always_ff @(posedge clk) begin
+    if (rst_n && park_sent) begin
+      assert (park_beats <= 5'd12 && park_rows_down <= 4'd1)
+        else $error("parked read of %0d beats, %0d rows down", park_beats, park_rows_down);
+    end
+  end
 
   // An in-order FIFO of the transport never sees a beat it cannot take.
   always_ff @(posedge clk) begin
