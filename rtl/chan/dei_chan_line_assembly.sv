@@ -59,10 +59,10 @@ module dei_chan_line_assembly (
   logic [15:0] next_field_number;
   logic [9:0]  line;
   logic [9:0]  field_lines;     // Lf = min(8H, 540)
+  logic [7:0]  field_quads;     // Lf / 4
   logic [6:0]  column;
   logic [3:0]  pixel_index;
   logic [14:0] line_yc_base;
-  logic [13:0] line_luma_base;
   logic [21:0] segment_yc_offset;
   logic [19:0] segment_luma_offset;
 
@@ -164,11 +164,13 @@ module dei_chan_line_assembly (
   // LINES IN USE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_lines <= '0;
+      field_quads <= '0;
     end else begin
-      field_lines <= (height >= 7'd68) ? 10'd540 : {height, 3'b000};
+      field_quads <= (height >= 7'd68) ? 8'd135 : {height, 1'b0};
     end
   end
+
+  assign field_lines = {field_quads, 2'b00};
 
   // POSITION IN THE FIELD
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,7 +179,6 @@ module dei_chan_line_assembly (
       column <= '0;
       pixel_index <= '0;
       line_yc_base <= '0;
-      line_luma_base <= '0;
       segment_yc_offset <= '0;
       segment_luma_offset <= '0;
     end else if (field_start_now) begin
@@ -185,7 +186,6 @@ module dei_chan_line_assembly (
       column <= '0;
       pixel_index <= '0;
       line_yc_base <= '0;
-      line_luma_base <= '0;
       segment_yc_offset <= '0;
       segment_luma_offset <= '0;
     end else if (abort) begin
@@ -195,9 +195,8 @@ module dei_chan_line_assembly (
       column <= '0;
       pixel_index <= '0;
       line_yc_base <= line_yc_base + 15'd40;
-      line_luma_base <= line_luma_base + 14'd16;
       segment_yc_offset <= {7'd0, line_yc_base} + 22'd40;
-      segment_luma_offset <= {6'd0, line_luma_base} + 20'd16;
+      segment_luma_offset <= {6'd0, line, 4'd0} + 20'd16;
     end else if (segment_complete) begin
       column <= column + 7'd1;
       pixel_index <= '0;
