@@ -130,11 +130,15 @@ module dei_chan_engine #(
   // LAST FIELD LINE
   // Lines from 540 on are never written, so with H = 68 every clamp stops
   // at line 539 rather than 8H - 1.
+  // Both 539 and 8H - 1 end in binary 11, so only the upper bits are held.
   logic [9:0] last_line;
+  logic [7:0] last_line_upper;
 
   always_ff @(posedge clk) begin
-    last_line <= (height >= 7'd68) ? 10'd539 : {height, 3'd0} - 10'd1;
+    last_line_upper <= (height >= 7'd68) ? 8'd134 : {height, 1'b0} - 8'd1;
   end
+
+  assign last_line = {last_line_upper, 2'b11};
 
   // WINDOW FETCH
   logic [13:0]  strips_ready;
