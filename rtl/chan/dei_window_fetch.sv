@@ -692,22 +692,21 @@ module dei_window_fetch (
     end
   end
 
+  // A beat is taken only while fewer than five qwords wait, so it never
+  // meets a line emit. Each entry selects its qword of the beat by index,
+  // so that it sees a single four-way select rather than a chain of writes.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
+      logic [2:0] offset;
+      logic [1:0] source;
+      offset = 3'(i) - 3'(queue_count);
+      source = 2'(offset) + pv_skip;
       if (line_emit) begin
-        queue[i] <= (i < 3) ? queue[i + 5] : queue[i];
-      end
-    end
-    // A beat is taken only while fewer than five qwords wait, so it never
-    // meets a line emit. The entry is computed unsigned: a size cast of a
-    // signed sum stays signed, and entries 4 to 7 would be dropped.
-    if (pv_take) begin
-      for (int t = 0; t < 4; t++) begin
-        logic [2:0] entry;
-        entry = 3'(queue_count) + 3'(t) - 3'(pv_skip);
-        if (t >= int'(pv_skip) && t < int'(pv_skip) + int'(pv_count)) begin
-          queue[entry] <= pv_data[64*t +: 64];
+        if (i < 3) begin
+          queue[i] <= queue[i + 5];
         end
+      end else if (pv_take && queue_count <= 4'(i) && offset < pv_count) begin
+        queue[i] <= pv_data[64*source +: 64];
       end
     end
     if (line_emit) begin
