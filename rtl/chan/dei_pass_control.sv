@@ -117,13 +117,14 @@ module dei_pass_control #(
   logic [2:0]        pass_shift;
   logic signed [7:0] pass_start;
   logic signed [11:0] pass_origin;
+  logic signed [11:3] pass_group;    // origin in eight-pixel groups
   logic [N-1:0]      pass_mask;
   logic [2:0]        other_number;
   logic signed [1:0] other_vy;
   logic [11:0]       other_penalty;
   logic [2:0]        other_shift;
   logic signed [7:0] other_start;
-  logic signed [11:0] other_origin;
+  logic signed [11:3] other_group;
   logic [N-1:0]      other_mask;
   logic              gen;
   logic              gen_last;
@@ -146,6 +147,12 @@ module dei_pass_control #(
   assign cand_group = cand_vx - $signed({5'd0, cand_m});
   assign cand_shift = ($signed({1'b0, cand_m}) > SPREAD) ? 3'(SPREAD) : cand_m;
   assign cand_start = cand_group + $signed({5'd0, cand_shift});
+
+  // A candidate's group starts on an eight-pixel boundary, so the pass
+  // origins keep only their group bits.
+  logic signed [11:0] cand_origin;
+
+  assign cand_origin = $signed({1'b0, block_col, 4'd0}) + 12'(cand_group);
 
   always_comb begin
     for (int q = 0; q < N; q++) begin
@@ -273,7 +280,7 @@ module dei_pass_control #(
       pass_penalty <= cand_penalty;
       pass_shift   <= cand_shift;
       pass_start   <= cand_start;
-      pass_origin  <= $signed({1'b0, block_col, 4'd0}) + 12'(cand_group);
+      pass_group   <= cand_origin[11:3];
       pass_mask    <= cand_mask;
     end else if (swap) begin
       pass_number  <= other_number;
@@ -281,7 +288,7 @@ module dei_pass_control #(
       pass_penalty <= other_penalty;
       pass_shift   <= other_shift;
       pass_start   <= other_start;
-      pass_origin  <= other_origin;
+      pass_group   <= other_group;
       pass_mask    <= other_mask;
     end
     if (load_other) begin
@@ -290,7 +297,7 @@ module dei_pass_control #(
       other_penalty <= cand_penalty;
       other_shift   <= cand_shift;
       other_start   <= cand_start;
-      other_origin  <= $signed({1'b0, block_col, 4'd0}) + 12'(cand_group);
+      other_group   <= cand_origin[11:3];
       other_mask    <= cand_mask;
     end else if (swap) begin
       other_number  <= pass_number;
@@ -298,7 +305,7 @@ module dei_pass_control #(
       other_penalty <= pass_penalty;
       other_shift   <= pass_shift;
       other_start   <= pass_start;
-      other_origin  <= pass_origin;
+      other_group   <= pass_group;
       other_mask    <= pass_mask;
     end
   end
@@ -335,6 +342,7 @@ module dei_pass_control #(
   logic [3:0]         row_back;
   logic [10:0]        field_last_word;
 
+  assign pass_origin     = {pass_group, 3'd0};
   assign field_last_word = {width, 4'd0} - 11'd8;
   assign word_x          = pass_origin + $signed({7'd0, step, 3'd0});
 
