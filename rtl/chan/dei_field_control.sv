@@ -63,7 +63,7 @@ module dei_field_control (
   logic [3:0]  held_status;
   logic [15:0] held_bad;
   logic        closed_valid [4];
-  logic [15:0] closed_number [4];
+  logic [15:2] closed_number [4];    // bits 1:0 are the entry's index
   logic        closed_abort [4];
   logic [3:0]  closed_status [4];
   logic [15:0] closed_bad [4];
@@ -90,7 +90,7 @@ module dei_field_control (
     held_status <= in_lane_status;
     held_bad    <= in_bad_trs_count;
     if (in_field_start && live_seen) begin
-      closed_number[live_number[1:0]] <= live_number;
+      closed_number[live_number[1:0]] <= live_number[15:2];
       closed_abort[live_number[1:0]]  <= held_abort;
       closed_status[live_number[1:0]] <= held_status;
       closed_bad[live_number[1:0]]    <= held_bad;
@@ -167,7 +167,7 @@ module dei_field_control (
   logic        prior_processed;          // field k-1
 
   assign is_live     = live_seen && live_number == number;
-  assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number;
+  assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number[15:2];
   assign ended       = !is_live || in_field_done;
   assign lost        = behind > 16'd2 || (behind == 16'd2 && 11'(in_lines_done) + 11'd2 >= {1'b0, rows_written, 3'd0});
   assign report_status = is_live ? in_lane_status : (closed_here ? closed_status[number[1:0]] : 4'd0);
@@ -180,7 +180,7 @@ module dei_field_control (
   logic        head_ok;
 
   assign head_live   = live_seen && live_number == queue_number[0];
-  assign head_closed = closed_valid[queue_number[0][1:0]] && closed_number[queue_number[0][1:0]] == queue_number[0];
+  assign head_closed = closed_valid[queue_number[0][1:0]] && closed_number[queue_number[0][1:0]] == queue_number[0][15:2];
   assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[queue_number[0][1:0]]);
   assign head_ok     = queue_number[0] >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
