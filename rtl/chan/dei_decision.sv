@@ -383,17 +383,27 @@ module dei_decision #(
   logic signed [1:0] chosen_vy;
   logic [15:0]       chosen_cost;
   logic              chosen_paired;
-  logic [31:0]       cost_total;
 
   assign prev_wins     = prev_cost <= back_cost;
   assign chosen_h      = prev_wins ? prev_h : back_h;
   assign chosen_vy     = prev_wins ? prev_vy : back_vy;
   assign chosen_cost   = prev_wins ? prev_cost : back_cost;
   assign chosen_paired = prev_h != 8'sd0 || prev_vy == 2'sd1;
-  assign cost_total    = cost_sum + 32'(chosen_cost);
 
   logic [6:0] write_row;
   logic [6:0] write_col;
+
+  // FIELD STATISTICS
+  // A field has at most 8191 blocks, one decision each, so both counts fit
+  // 13 bits and the cost sum, at most 8191 x 65535, fits 29 bits and never
+  // reaches the saturation of the 32-bit report.
+  logic [12:0] weave_blocks;
+  logic [12:0] paired_blocks;
+  logic [28:0] cost_blocks;
+
+  assign weave_count  = 32'(weave_blocks);
+  assign paired_count = 32'(paired_blocks);
+  assign cost_sum     = 32'(cost_blocks);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -401,18 +411,18 @@ module dei_decision #(
       decided_count <= '0;
       decided_row   <= '0;
       decided_col   <= '0;
-      weave_count   <= '0;
-      paired_count  <= '0;
-      cost_sum      <= '0;
+      weave_blocks  <= '0;
+      paired_blocks <= '0;
+      cost_blocks   <= '0;
       vwrite_valid  <= 1'b0;
     end else if (field_start) begin
       decided       <= 1'b0;
       decided_count <= '0;
       decided_row   <= '0;
       decided_col   <= '0;
-      weave_count   <= '0;
-      paired_count  <= '0;
-      cost_sum      <= '0;
+      weave_blocks  <= '0;
+      paired_blocks <= '0;
+      cost_blocks   <= '0;
       vwrite_valid  <= 1'b0;
     end else begin
       decided <= result_final;
@@ -422,11 +432,11 @@ module dei_decision #(
       if (result_final) begin
         vwrite_valid <= 1'b1;
         if (chosen_paired) begin
-          paired_count <= paired_count + 32'd1;
+          paired_blocks <= paired_blocks + 13'd1;
         end else begin
-          weave_count <= weave_count + 32'd1;
+          weave_blocks <= weave_blocks + 13'd1;
         end
-        cost_sum <= (cost_total < cost_sum) ? '1 : cost_total;
+        cost_blocks <= cost_blocks + 29'(chosen_cost);
       end
       if (decided) begin
         decided_count <= decided_count + 13'd1;
@@ -449,6 +459,13 @@ module dei_decision #(
   end
 
   assign vwrite_data = {decided_vector, write_col, write_row};
+
+  always_ff @(posedge clk) begin
+    if (rst_n && result_final) begin
+      assert (14'(weave_blocks) + 14'(paired_blocks) < 14'd8191 && 30'(cost_blocks) + 30'(chosen_cost) < 30'h2000_0000)
+        else $error("field statistics beyond the blocks of a field");
+    end
+  end
 
   // One vector write at a time: blocks are decided a slot apart.
   always_ff @(posedge clk) begin
