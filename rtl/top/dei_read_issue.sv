@@ -42,7 +42,11 @@ module dei_read_issue (
   input  logic             axi_arready
 );
 
-  localparam int QUEUE_DEPTH = 8;        // READ messages waiting per channel
+  // A partition has at most four parked READs open and one previous-strip
+  // READ, which it sends only with its input FIFO empty, so five entries
+  // hold every READ that can wait here.
+  localparam int QUEUE_DEPTH = 5;        // READ messages waiting per channel
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam logic [2:0] KIND_READ = 3'd0;
   localparam logic [1:0] STREAM_PREVIOUS = 2'd2;
   localparam logic [6:0] SHARE_BEATS = 7'd64;
@@ -69,9 +73,9 @@ module dei_read_issue (
 
   // READ QUEUES
   logic [27:0] queue [4][QUEUE_DEPTH];
-  logic [3:0][2:0] queue_write_ptr;
-  logic [3:0][2:0] queue_read_ptr;
-  logic [3:0][3:0] queue_count;
+  logic [3:0][QUEUE_BITS-1:0] queue_write_ptr;
+  logic [3:0][QUEUE_BITS-1:0] queue_read_ptr;
+  logic [3:0][QUEUE_BITS:0]   queue_count;
   logic [3:0]      queue_push;
   logic [3:0]      queue_pop;
 
@@ -88,7 +92,7 @@ module dei_read_issue (
 
       dei_clock_gate u_gate (
         .clk         (clk),
-        .enable      (queue_push[c] && queue_write_ptr[c] == 3'(e)),
+        .enable      (queue_push[c] && queue_write_ptr[c] == QUEUE_BITS'(e)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -109,12 +113,12 @@ module dei_read_issue (
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (queue_push[c]) begin
-          queue_write_ptr[c] <= queue_write_ptr[c] + 3'd1;
+          queue_write_ptr[c] <= (queue_write_ptr[c] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_write_ptr[c] + 1'b1;
         end
         if (queue_pop[c]) begin
-          queue_read_ptr[c] <= queue_read_ptr[c] + 3'd1;
+          queue_read_ptr[c] <= (queue_read_ptr[c] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_read_ptr[c] + 1'b1;
         end
-        queue_count[c] <= queue_count[c] + 4'(queue_push[c]) - 4'(queue_pop[c]);
+        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(queue_push[c]) - (QUEUE_BITS+1)'(queue_pop[c]);
       end
     end
   end
@@ -144,7 +148,7 @@ module dei_read_issue (
     candidate = round_robin;
     for (int i = 3; i >= 0; i--) begin
       candidate = round_robin + 2'(i);
-      if (queue_count[candidate] != 4'd0) begin
+      if (queue_count[candidate] != '0) begin
         pick_valid = 1'b1;
         pick_chan = candidate;
       end
@@ -440,8 +444,13 @@ module dei_read_issue (
   assign tag_len = (state == STATE_VECTOR) ? 4'd0 : 4'(burst_size - 5'd1);
 
   // QUEUE CHECK
-  for (genvar c = 0; c < 4; c++) begin : gen_queue_check
-    assert property (@(posedge clk) disable iff (!rst_n) queue_push[c] |-> queue_count[c] < 4'(QUEUE_DEPTH) || queue_pop[c]);
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && queue_push[c] && !queue_pop[c]) begin
+        assert (queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH))
+          else $error("channel %0d: READ queue overflow", c);
+      end
+    end
   end
 
 endmodule
