@@ -300,50 +300,70 @@ module dei_read_buffer (
   end
 
   // HOLD STORE
-  logic [255:0] hold_data [2];
-  logic [1:0]   hold_chan [2];
-  logic [1:0]   hold_stream [2];
-  logic         hold_write_ptr;
-  logic [7:0]   hold_read_ptr;  // eight equal copies, one per 32 data bits
+  // The SRAM wrappers' read data register is the second entry. The macros
+  // keep their output between reads, so a beat stays there until the next
+  // read lands, and it moves to the hold register in the cycle before that
+  // unless it leaves for the chain. At most two beats are held or on their
+  // way, so the hold register is free whenever a beat has to move.
+  logic         hold_full;      // beat in the hold register
+  logic         rdata_full;     // beat in the read data register, not yet taken
+  logic [255:0] hold_data;
+  logic [1:0]   hold_chan;
+  logic [1:0]   hold_stream;
+  logic [1:0]   rdata_chan;
+  logic [1:0]   rdata_stream;
+  logic         rdata_waiting;  // beat in the read data register, landed or held
+  logic         hold_move;
   logic         hold_pop;
+  logic         pop_hold;
+  logic         pop_rdata;
+  logic [1:0]   head_chan;
+  logic [1:0]   head_stream;
 
-  for (genvar e = 0; e < 2; e++) begin : gen_hold
-    logic         hold_clk;
-    logic [255:0] data;
-    logic [1:0]   chan;
-    logic [1:0]   stream;
-
-    dei_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (p2_valid && hold_write_ptr == 1'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      data <= sram_rdata;
-      chan <= p2_chan;
-      stream <= p2_stream;
-    end
-
-    assign hold_data[e] = data;
-    assign hold_chan[e] = chan;
-    assign hold_stream[e] = stream;
-  end
+  assign hold_count = 2'(hold_full) + 2'(rdata_full);
+  assign pop_hold = hold_pop & hold_full;
+  assign pop_rdata = hold_pop & ~hold_full;
+  assign rdata_waiting = p2_valid | (rdata_full & ~pop_rdata);
+  assign hold_move = p1_valid & rdata_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_write_ptr <= 1'b0;
-      hold_read_ptr <= '0;
-      hold_count <= '0;
+      hold_full <= 1'b0;
+      rdata_full <= 1'b0;
     end else begin
-      if (p2_valid) begin
-        hold_write_ptr <= ~hold_write_ptr;
-      end
-      if (hold_pop) begin
-        hold_read_ptr <= ~hold_read_ptr;
-      end
-      hold_count <= hold_count + 2'(p2_valid) - 2'(hold_pop);
+      hold_full <= hold_move | (hold_full & ~pop_hold);
+      rdata_full <= rdata_waiting & ~hold_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_valid) begin
+      rdata_chan <= p2_chan;
+      rdata_stream <= p2_stream;
+    end
+  end
+
+  logic hold_clk;
+
+  dei_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_move),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= sram_rdata;
+    hold_chan <= p2_valid ? p2_chan : rdata_chan;
+    hold_stream <= p2_valid ? p2_stream : rdata_stream;
+  end
+
+  assign head_chan = hold_full ? hold_chan : rdata_chan;
+  assign head_stream = hold_full ? hold_stream : rdata_stream;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && hold_move && hold_full && !pop_hold) begin
+      assert (1'b0) else $error("read buffer: a parked beat was overwritten in the hold store");
     end
   end
 
@@ -357,11 +377,11 @@ module dei_read_buffer (
 
   assign hold_pop = ~bypass & (hold_count != 2'd0);
   assign dn_load = bypass | hold_pop;
-  assign dn_next_chan = bypass ? r_chan : hold_chan[hold_read_ptr[0]];
-  assign dn_next_stream = bypass ? r_stream : hold_stream[hold_read_ptr[0]];
+  assign dn_next_chan = bypass ? r_chan : head_chan;
+  assign dn_next_stream = bypass ? r_stream : head_stream;
 
   for (genvar b = 0; b < 8; b++) begin : gen_dn_next
-    assign dn_next_data[32*b +: 32] = r_bypass[b] ? r_data[32*b +: 32] : hold_data[hold_read_ptr[b]][32*b +: 32];
+    assign dn_next_data[32*b +: 32] = r_bypass[b] ? r_data[32*b +: 32] : hold_full ? hold_data[32*b +: 32] : sram_rdata[32*b +: 32];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -394,7 +414,7 @@ module dei_read_buffer (
       reserved <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        reserved[c] <= reserved[c] + ((reserve_valid && reserve_chan == 2'(c)) ? 7'(reserve_beats) : 7'd0) - 7'(hold_pop && hold_chan[hold_read_ptr[0]] == 2'(c));
+        reserved[c] <= reserved[c] + ((reserve_valid && reserve_chan == 2'(c)) ? 7'(reserve_beats) : 7'd0) - 7'(hold_pop && head_chan == 2'(c));
       end
     end
   end
@@ -408,7 +428,5 @@ module dei_read_buffer (
     assert property (@(posedge clk) disable iff (!rst_n) available[c] <= 7'd64 && reserved[c] <= 7'd64);
     assert property (@(posedge clk) disable iff (!rst_n) served[c] |-> available[c] != 7'd0);
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) hold_count <= 2'd2);
 
 endmodule
