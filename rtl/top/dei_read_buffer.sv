@@ -78,7 +78,7 @@ module dei_read_buffer (
   logic [7:0]   arrive_tag;
   logic         r_take;
   logic         r_valid;
-  logic [7:0]   r_bypass;
+  logic         r_bypass;
   logic [1:0]   r_chan;
   logic [1:0]   r_stream;
   logic         r_vector;
@@ -98,11 +98,11 @@ module dei_read_buffer (
     if (!rst_n) begin
       axi_rready <= 1'b0;
       r_valid <= 1'b0;
-      r_bypass <= '0;
+      r_bypass <= 1'b0;
     end else begin
       axi_rready <= 1'b1;
       r_valid <= r_take;
-      r_bypass <= {8{r_take && arrive_tag[7]}};
+      r_bypass <= r_take && arrive_tag[7];
     end
   end
 
@@ -124,12 +124,10 @@ module dei_read_buffer (
   end
 
   // BEAT ROUTING
-  // The bypass decision is registered with the beat in eight copies, one
-  // for every 32 bits of the down-chain word that it selects.
   logic bypass;
   logic park;
 
-  assign bypass = r_bypass[0];
+  assign bypass = r_bypass;
   assign park = r_valid & ~r_vector & (r_stream != STREAM_PREVIOUS);
   assign vector_beat_valid = r_valid & r_vector;
   assign vector_beat_data = r_data;
@@ -380,9 +378,7 @@ module dei_read_buffer (
   assign dn_next_chan = bypass ? r_chan : head_chan;
   assign dn_next_stream = bypass ? r_stream : head_stream;
 
-  for (genvar b = 0; b < 8; b++) begin : gen_dn_next
-    assign dn_next_data[32*b +: 32] = r_bypass[b] ? r_data[32*b +: 32] : hold_full ? hold_data[32*b +: 32] : sram_rdata[32*b +: 32];
-  end
+  assign dn_next_data = bypass ? r_data : hold_full ? hold_data : sram_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
