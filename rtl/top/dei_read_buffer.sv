@@ -53,9 +53,8 @@ module dei_read_buffer (
   // BURST TAGS
   // One entry per issued burst and three pointers: issue, arrival on R and
   // departure from the buffer. Departure steps over bypassed and vector
-  // bursts once they have arrived. Whether a burst bypasses the buffer is
-  // decoded at issue and kept in the tag, so that R only looks it up.
-  logic [7:0]      tags [4][TAG_DEPTH];
+  // bursts once they have arrived.
+  logic [6:0]      tags [4][TAG_DEPTH];
   logic [3:0][3:0] tag_write_ptr;
   logic [3:0][3:0] tag_arrive_ptr;
   logic [3:0][3:0] tag_depart_ptr;
@@ -63,7 +62,7 @@ module dei_read_buffer (
 
   always_ff @(posedge clk) begin
     if (tag_push) begin
-      tags[tag_chan][tag_write_ptr[tag_chan][2:0]] <= {!tag_vector && tag_stream == STREAM_PREVIOUS, tag_vector, tag_stream, tag_len};
+      tags[tag_chan][tag_write_ptr[tag_chan][2:0]] <= {tag_vector, tag_stream, tag_len};
     end
   end
 
@@ -74,11 +73,10 @@ module dei_read_buffer (
   end
 
   // R INPUT REGISTER
-  logic [7:0]   arrive_head [4];
-  logic [7:0]   arrive_tag;
+  logic [6:0]   arrive_head [4];
+  logic [6:0]   arrive_tag;
   logic         r_take;
   logic         r_valid;
-  logic         r_bypass;
   logic [1:0]   r_chan;
   logic [1:0]   r_stream;
   logic         r_vector;
@@ -98,11 +96,9 @@ module dei_read_buffer (
     if (!rst_n) begin
       axi_rready <= 1'b0;
       r_valid <= 1'b0;
-      r_bypass <= 1'b0;
     end else begin
       axi_rready <= 1'b1;
       r_valid <= r_take;
-      r_bypass <= r_take && arrive_tag[7];
     end
   end
 
@@ -127,7 +123,7 @@ module dei_read_buffer (
   logic bypass;
   logic park;
 
-  assign bypass = r_bypass;
+  assign bypass = r_valid & ~r_vector & (r_stream == STREAM_PREVIOUS);
   assign park = r_valid & ~r_vector & (r_stream != STREAM_PREVIOUS);
   assign vector_beat_valid = r_valid & r_vector;
   assign vector_beat_data = r_data;
@@ -164,7 +160,7 @@ module dei_read_buffer (
   logic [1:0]      p2_stream;
   logic [1:0]      hold_count;
 
-  logic [7:0]      depart_tag [4];
+  logic [6:0]      depart_tag [4];
   logic [3:0]      served;
   logic [3:0]      parked_here;
 
