@@ -98,7 +98,7 @@ module dei_write_path #(
   logic        translate_len;
   logic        translate_split;
   logic [19:0] translate_base;
-  logic [19:0] translate_page;
+  logic [16:0] translate_page;   // largest buffer offset plus a 16-bit page
   logic [11:0] translate_low;
   logic [19:0] phys_page;
   logic        translate_clk;
@@ -154,11 +154,11 @@ module dei_write_path #(
 
   always_ff @(posedge translate_clk) begin
     translate_base <= plane_base;
-    translate_page <= buffer_offset + {4'd0, beat_addr[27:12]};
+    translate_page <= buffer_offset[16:0] + {1'b0, beat_addr[27:12]};
     translate_low <= beat_addr[11:0];
   end
 
-  assign phys_page = translate_base + translate_page + {19'd0, translate_split};
+  assign phys_page = translate_base + {3'd0, translate_page} + {19'd0, translate_split};
 
   // SKID STORE AND AW QUEUE
   // Every queued AW has at least one beat in the skid store, so the AW
