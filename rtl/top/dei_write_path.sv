@@ -256,6 +256,16 @@ module dei_write_path #(
     end
   end
 
+  // The chain counts below rely on both stores holding at most W_DEPTH.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(w_push && !w_pop && w_count == W_BITS'(W_DEPTH)))
+        else $error("write path: skid store overflow");
+      assert (!(aq_push && !aq_pop && aq_count == W_BITS'(W_DEPTH)))
+        else $error("write path: AW queue overflow");
+    end
+  end
+
   // WRITE STALL
   // The chain head and the partitions see the stall STALL_DELAY cycles
   // after this register, so it rises while the store still has room for
@@ -273,19 +283,24 @@ module dei_write_path #(
   // Counted where a burst enters, so that a message in the same cycle sees
   // it. A channel stops issuing at 128 bursts without response, which
   // keeps every difference of these counts below 256.
+  // The chain counts only meet each other. A chain burst waits in the
+  // translation register or the AW queue, at most 11 of them, so the
+  // pushed count runs at most 12 ahead of the issued one and 4 bits tell
+  // them apart.
   localparam int COUNT_BITS = 8;
+  localparam int CHAIN_BITS = 4;
 
-  logic [3:0][COUNT_BITS-1:0] chain_pushed;
-  logic [3:0][COUNT_BITS-1:0] chain_issued;
+  logic [3:0][CHAIN_BITS-1:0] chain_pushed;
+  logic [3:0][CHAIN_BITS-1:0] chain_issued;
   logic [3:0][COUNT_BITS-1:0] all_issued;
   logic [3:0][COUNT_BITS-1:0] responses;
   logic [3:0][COUNT_BITS-1:0] outstanding;
-  logic [3:0][COUNT_BITS-1:0] chain_pushed_next;
+  logic [3:0][CHAIN_BITS-1:0] chain_pushed_next;
   logic [3:0]                 blocked;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      chain_pushed_next[c] = chain_pushed[c] + COUNT_BITS'((entry_valid && beat_chan == 2'(c)) ? 1 : 0);
+      chain_pushed_next[c] = chain_pushed[c] + CHAIN_BITS'((entry_valid && beat_chan == 2'(c)) ? 1 : 0);
       blocked[c] = outstanding[c][COUNT_BITS-1];
     end
   end
@@ -471,7 +486,7 @@ module dei_write_path #(
       chain_pushed <= chain_pushed_next;
       for (int c = 0; c < 4; c++) begin
         if (issue_now[c] && !aw_from_vector) begin
-          chain_issued[c] <= chain_issued[c] + COUNT_BITS'(1);
+          chain_issued[c] <= chain_issued[c] + CHAIN_BITS'(1);
         end
         if (issue_now[c]) begin
           all_issued[c] <= all_issued[c] + COUNT_BITS'(1);
@@ -502,7 +517,7 @@ module dei_write_path #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      fence_reached[c] = fence_issued[c] || chain_issued[c] == fence_target[c];
+      fence_reached[c] = fence_issued[c] || chain_issued[c] == fence_target[c][CHAIN_BITS-1:0];
     end
   end
 
@@ -536,7 +551,7 @@ module dei_write_path #(
         endcase
         if (side_valid && side_chan == 2'(c) && side_kind == KIND_FENCE) begin
           fence_state[c] <= TRACK_ISSUE;
-          fence_target[c] <= chain_pushed_next[c];
+          fence_target[c] <= COUNT_BITS'(chain_pushed_next[c]);
           fence_issued[c] <= 1'b0;
         end
       end
@@ -550,7 +565,7 @@ module dei_write_path #(
   // with the next field's bursts while the head still waits for the vector
   // store, and would otherwise pass the target unseen.
   logic [3:0][1:0]                 end_count;
-  logic [3:0][1:0][COUNT_BITS-1:0] end_target;
+  logic [3:0][1:0][CHAIN_BITS-1:0] end_target;
   logic [3:0][1:0]                 end_issued;
   logic [3:0]                      end_responding;
   logic [3:0][COUNT_BITS-1:0]      end_response_target;
