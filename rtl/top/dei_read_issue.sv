@@ -123,19 +123,6 @@ module dei_read_issue (
     end
   end
 
-  // QUEUE HEADS
-  // Each head is copied every cycle, so the burst generator reads a
-  // four-way choice instead of the whole queue. A pushed entry is in its
-  // head register by the cycle in which the generator reads it, and a
-  // popped one is replaced before the generator is back in idle.
-  logic [27:0] head [4];
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      head[c] <= queue[c][queue_read_ptr[c]];
-    end
-  end
-
   // CHANNEL PICK
   logic [1:0] round_robin;
   logic       pick_valid;
@@ -184,7 +171,6 @@ module dei_read_issue (
   logic [19:0] page;
   logic [19:0] buffer_offset;
   logic [22:0] start_byte;
-  logic [17:0] first_beat;
   logic [4:0]  start_offset;
   logic [4:0]  beat_count;
   logic        room;
@@ -203,7 +189,7 @@ module dei_read_issue (
   logic        ar_free;
   logic        ar_load;
 
-  assign head_entry = head[request_chan];
+  assign head_entry = queue[request_chan][queue_read_ptr[request_chan]];
   assign ar_free = ~axi_arvalid | axi_arready;
 
   always_comb begin
@@ -305,8 +291,8 @@ module dei_read_issue (
 
   // ADDRESS ARITHMETIC
   // One step a cycle: queue head, base select and line index, page, start
-  // byte and beat count, first beat and room, then the page and offset of
-  // the first burst. The base select and the page add sit in separate
+  // byte and beat count, room, then the page and offset of the first
+  // burst. The base select and the page add sit in separate
   // cycles for timing.
   logic fetch_clk;
   logic line_clk;
@@ -368,7 +354,6 @@ module dei_read_issue (
   end
 
   always_ff @(posedge end_clk) begin
-    first_beat <= start_byte[22:5];
     room <= room_next;
   end
 
@@ -377,8 +362,8 @@ module dei_read_issue (
   // burst is ready before AR is free, so that AXI ARREADY only selects it.
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
-      burst_page <= page + {9'd0, first_beat[17:7]};
-      burst_offset <= first_beat[6:0];
+      burst_page <= page + {9'd0, start_byte[22:12]};
+      burst_offset <= start_byte[11:5];
       remaining <= beat_count;
     end
     if (state == STATE_SIZE) begin
