@@ -242,19 +242,24 @@ module dei_regs (
   // consecutive fields in turn, because the next field's messages can
   // arrive before this field's last write response. A finished field's set
   // is copied to the visible registers when the field is reported. Only the
-  // bits that a register shows are kept.
+  // bits that a register shows are kept, and of the counts only the bits
+  // that their range needs. STAT_WEAVE and STAT_PAIRED count blocks of one
+  // field, at most 127 x 127 = 16,129 with the 7-bit geometry fields, and
+  // the fewest passes of STAT_PASSES are 0 to 8.
+  localparam int BLOCK_BITS = 14;
+
   logic [3:0][1:0][18:0] shadow_field;
-  logic [3:0][1:0][31:0] shadow_weave;
-  logic [3:0][1:0][31:0] shadow_paired;
+  logic [3:0][1:0][BLOCK_BITS-1:0] shadow_weave;
+  logic [3:0][1:0][BLOCK_BITS-1:0] shadow_paired;
   logic [3:0][1:0][31:0] shadow_cost;
-  logic [3:0][1:0][23:0] shadow_passes;
+  logic [3:0][1:0][19:0] shadow_passes;
   logic [3:0]            shadow_write;   // set taking STAT messages
   logic [3:0]            shadow_read;    // set of the oldest unreported field
   logic [3:0][18:0] stat_field;
-  logic [3:0][31:0] stat_weave;
-  logic [3:0][31:0] stat_paired;
+  logic [3:0][BLOCK_BITS-1:0] stat_weave;
+  logic [3:0][BLOCK_BITS-1:0] stat_paired;
   logic [3:0][31:0] stat_cost;
-  logic [3:0][23:0] stat_passes;
+  logic [3:0][19:0] stat_passes;
   logic [3:0]       stat_valid;
   logic [3:0][3:0]       lane_flags;
   logic [3:0][15:0]      bad_reference_count;
@@ -301,6 +306,15 @@ module dei_regs (
     stat_index <= side_data[2:0];
     stat_value <= side_data[34:3];
     stat_large <= (side_data[34:19] != 16'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && |stat_in) begin
+      assert (!(stat_index inside {3'd1, 3'd2}) || stat_value[31:BLOCK_BITS] == '0)
+        else $error("STAT block count %0d beyond %0d bits", stat_value, BLOCK_BITS);
+      assert (stat_index != 3'd4 || stat_value[7:0] <= 8'd8)
+        else $error("STAT fewest passes %0d beyond 8", stat_value[7:0]);
+    end
   end
 
   always_comb begin
@@ -361,11 +375,11 @@ module dei_regs (
       end
 
       always_ff @(posedge shadow_clk[1]) begin
-        shadow_weave[c][s] <= stat_value;
+        shadow_weave[c][s] <= stat_value[BLOCK_BITS-1:0];
       end
 
       always_ff @(posedge shadow_clk[2]) begin
-        shadow_paired[c][s] <= stat_value;
+        shadow_paired[c][s] <= stat_value[BLOCK_BITS-1:0];
       end
 
       always_ff @(posedge shadow_clk[3]) begin
@@ -373,7 +387,7 @@ module dei_regs (
       end
 
       always_ff @(posedge shadow_clk[4]) begin
-        shadow_passes[c][s] <= {stat_value[31:16], stat_value[7:0]};
+        shadow_passes[c][s] <= {stat_value[31:16], stat_value[3:0]};
       end
     end
 
@@ -531,10 +545,10 @@ module dei_regs (
       4'h2: channel_read = {base[access_chan][2], 12'd0};
       4'h3: channel_read = {base[access_chan][3], 12'd0};
       4'h4: channel_read = {stat_valid[access_chan], 12'd0, stat_field[access_chan]};
-      4'h5: channel_read = stat_weave[access_chan];
-      4'h6: channel_read = stat_paired[access_chan];
+      4'h5: channel_read = 32'(stat_weave[access_chan]);
+      4'h6: channel_read = 32'(stat_paired[access_chan]);
       4'h7: channel_read = stat_cost[access_chan];
-      4'h8: channel_read = {stat_passes[access_chan][23:8], 8'd0, stat_passes[access_chan][7:0]};
+      4'h8: channel_read = {stat_passes[access_chan][19:4], 12'd0, stat_passes[access_chan][3:0]};
       4'h9: channel_read = {bad_reference_count[access_chan], 12'd0, lane_flags[access_chan]};
       default: channel_read = 32'd0;
     endcase
