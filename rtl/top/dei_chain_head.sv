@@ -165,21 +165,25 @@ module dei_chain_head (
     end
   end
 
+  logic [2:0] side_addr;
+
+  assign dn_side_addr = {3'd0, side_addr};
+
   always_ff @(posedge clk) begin
     if (vreply_valid) begin
       dn_side_hop <= vreply_chan;
       dn_side_kind <= KIND_VREPLY;
-      dn_side_addr <= {4'd0, vreply_tag};
+      side_addr <= {1'b0, vreply_tag};
       dn_side_data <= {16'd0, vreply_data};
     end else if (fence_any) begin
       dn_side_hop <= fence_chan;
       dn_side_kind <= KIND_FENCE_DONE;
-      dn_side_addr <= 6'd0;
+      side_addr <= 3'd0;
       dn_side_data <= 32'd0;
     end else begin
       dn_side_hop <= param_chan;
       dn_side_kind <= KIND_PARAM;
-      dn_side_addr <= {3'd0, param_number};
+      side_addr <= param_number;
       dn_side_data <= param_value;
       if (param_number == 3'd0) begin
         dn_side_data[4:2] <= slot_next;

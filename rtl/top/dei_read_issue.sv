@@ -166,7 +166,7 @@ module dei_read_issue (
   logic        room_next;
 
   logic [16:0] line_index;
-  logic [9:0]  byte_count;
+  logic [9:3]  byte_count;     // a multiple of 8 bytes
   logic [19:0] plane_base;
   logic [19:0] page;
   logic [19:0] buffer_offset;
@@ -342,7 +342,7 @@ module dei_read_issue (
 
   always_ff @(posedge line_clk) begin
     line_index <= {1'b0, request_column, 9'd0} + {5'd0, request_column, 5'd0} + {7'd0, request_first};
-    byte_count <= request_luma ? {1'b0, request_lines, 4'd0} : {request_lines, 5'd0} + {2'd0, request_lines, 3'd0};
+    byte_count <= request_luma ? {1'b0, request_lines, 1'b0} : {request_lines, 2'd0} + {2'd0, request_lines};
     plane_base <= request_luma ? luma_base[request_chan] : field_base[request_chan];
   end
 
@@ -350,7 +350,7 @@ module dei_read_issue (
   always_ff @(posedge start_clk) begin
     page <= plane_base + buffer_offset;
     start_byte <= request_luma ? {2'd0, line_index, 4'd0} : {1'b0, line_index, 5'd0} + {3'd0, line_index, 3'd0};
-    beat_count <= 5'((({6'd0, start_offset} + {1'b0, byte_count} - 11'd1) >> 5) + 11'd1);
+    beat_count <= 5'((({6'd0, start_offset} + {1'b0, byte_count, 3'd0} - 11'd1) >> 5) + 11'd1);
   end
 
   always_ff @(posedge end_clk) begin
@@ -381,7 +381,8 @@ module dei_read_issue (
   end
 
   // AR REGISTER
-  logic ar_clk;
+  logic       ar_clk;
+  logic [4:0] ar_length;
 
   assign ar_load = ar_free && ((state == STATE_VECTOR && tag_free[vector_chan] != 4'd0) || state == STATE_BURST);
   assign vector_grant = ar_free && state == STATE_VECTOR && tag_free[vector_chan] != 4'd0;
@@ -407,14 +408,15 @@ module dei_read_issue (
     if (state == STATE_VECTOR) begin
       axi_arid <= vector_chan;
       axi_araddr <= vector_addr;
-      axi_arlen <= 8'd0;
+      ar_length <= 5'd0;
     end else begin
       axi_arid <= request_chan;
       axi_araddr <= {burst_page, burst_offset, 5'd0};
-      axi_arlen <= {3'd0, burst_size - 5'd1};
+      ar_length <= burst_size - 5'd1;
     end
   end
 
+  assign axi_arlen = {3'd0, ar_length};
   assign axi_arsize = 3'b101;
   assign axi_arburst = 2'b01;
 

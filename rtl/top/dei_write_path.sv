@@ -352,6 +352,7 @@ module dei_write_path #(
   end
 
   logic aw_clk;
+  logic aw_length;
 
   dei_clock_gate u_aw_gate (
     .clk         (clk),
@@ -363,9 +364,10 @@ module dei_write_path #(
   always_ff @(posedge aw_clk) begin
     axi_awid <= aw_chan;
     axi_awaddr <= aw_from_vector ? vector_addr : aq_addr[aq_read_ptr];
-    axi_awlen <= {7'd0, ~aw_from_vector & aq_len[aq_read_ptr]};
+    aw_length <= ~aw_from_vector & aq_len[aq_read_ptr];
   end
 
+  assign axi_awlen = {7'd0, aw_length};
   assign axi_awsize = 3'b101;
   assign axi_awburst = 2'b01;
 
