@@ -60,7 +60,7 @@ module dei_chain_head (
   logic [1:0]   head_chan;
   logic         head_first;
   logic         head_last;
-  logic [31:0]  head_addr;
+  logic [31:5]  head_addr;     // bursts are 32-byte aligned
   logic [31:0]  head_strb;
   logic [255:0] head_data;
   logic         head_side_valid;
@@ -99,7 +99,7 @@ module dei_chain_head (
     head_chan <= up_chan;
     head_first <= up_first;
     head_last <= up_last;
-    head_addr <= up_addr;
+    head_addr <= up_addr[31:5];
     head_strb <= up_strb;
     head_data <= up_data;
     head_side_chan <= up_side_chan;
@@ -111,13 +111,20 @@ module dei_chain_head (
   assign beat_chan = head_chan;
   assign beat_first = head_first;
   assign beat_last = head_last;
-  assign beat_addr = head_addr;
+  assign beat_addr = {head_addr, 5'd0};
   assign beat_strb = head_strb;
   assign beat_data = head_data;
   assign side_valid = head_side_valid & ~up_stall;
   assign side_chan = head_side_chan;
   assign side_kind = head_side_kind;
   assign side_data = head_side_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !up_stall && up_valid && up_first) begin
+      assert (up_addr[4:0] == 5'd0)
+        else $error("up chain: burst address %h not 32-byte aligned", up_addr);
+    end
+  end
 
   // UP-CHAIN SLOT COUNTER
   // It names the slot of the beat on chan0's up_out. CHAN_INDEX carries the

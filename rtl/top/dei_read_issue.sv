@@ -381,8 +381,9 @@ module dei_read_issue (
   end
 
   // AR REGISTER
-  logic       ar_clk;
-  logic [4:0] ar_length;
+  logic        ar_clk;
+  logic [4:0]  ar_length;
+  logic [31:5] ar_address;
 
   assign ar_load = ar_free && ((state == STATE_VECTOR && tag_free[vector_chan] != 4'd0) || state == STATE_BURST);
   assign vector_grant = ar_free && state == STATE_VECTOR && tag_free[vector_chan] != 4'd0;
@@ -407,15 +408,16 @@ module dei_read_issue (
   always_ff @(posedge ar_clk) begin
     if (state == STATE_VECTOR) begin
       axi_arid <= vector_chan;
-      axi_araddr <= vector_addr;
+      ar_address <= vector_addr[31:5];
       ar_length <= 5'd0;
     end else begin
       axi_arid <= request_chan;
-      axi_araddr <= {burst_page, burst_offset, 5'd0};
+      ar_address <= {burst_page, burst_offset};
       ar_length <= burst_size - 5'd1;
     end
   end
 
+  assign axi_araddr = {ar_address, 5'd0};
   assign axi_arlen = {3'd0, ar_length};
   assign axi_arsize = 3'b101;
   assign axi_arburst = 2'b01;

@@ -99,7 +99,7 @@ module dei_write_path #(
   logic        translate_split;
   logic [19:0] translate_base;
   logic [16:0] translate_page;   // largest buffer offset plus a 16-bit page
-  logic [11:0] translate_low;
+  logic [11:5] translate_low;
   logic [19:0] phys_page;
   logic        translate_clk;
 
@@ -155,7 +155,7 @@ module dei_write_path #(
   always_ff @(posedge translate_clk) begin
     translate_base <= plane_base;
     translate_page <= buffer_offset[16:0] + {1'b0, beat_addr[27:12]};
-    translate_low <= beat_addr[11:0];
+    translate_low <= beat_addr[11:5];
   end
 
   assign phys_page = translate_base + {3'd0, translate_page} + {19'd0, translate_split};
@@ -173,7 +173,7 @@ module dei_write_path #(
   logic         w_pop;
   logic         w_push_last;
 
-  logic [31:0]  aq_addr [W_DEPTH];
+  logic [31:5]  aq_addr [W_DEPTH];  // bursts are 32-byte aligned
   logic         aq_len [W_DEPTH];
   logic [1:0]   aq_chan [W_DEPTH];
   logic [W_BITS-1:0] aq_write_ptr;
@@ -192,7 +192,7 @@ module dei_write_path #(
     logic [255:0] data;
     logic [31:0]  strb;
     logic         last;
-    logic [31:0]  addr;
+    logic [31:5]  addr;
     logic         len;
     logic [1:0]   chan;
 
@@ -217,7 +217,7 @@ module dei_write_path #(
     end
 
     always_ff @(posedge entry_clk) begin
-      addr <= {phys_page, translate_split ? 12'd0 : translate_low};
+      addr <= {phys_page, translate_split ? 7'd0 : translate_low};
       len <= translate_len;
       chan <= translate_chan;
     end
@@ -351,8 +351,9 @@ module dei_write_path #(
     end
   end
 
-  logic aw_clk;
-  logic aw_length;
+  logic        aw_clk;
+  logic        aw_length;
+  logic [31:5] aw_address;
 
   dei_clock_gate u_aw_gate (
     .clk         (clk),
@@ -363,10 +364,11 @@ module dei_write_path #(
 
   always_ff @(posedge aw_clk) begin
     axi_awid <= aw_chan;
-    axi_awaddr <= aw_from_vector ? vector_addr : aq_addr[aq_read_ptr];
+    aw_address <= aw_from_vector ? vector_addr[31:5] : aq_addr[aq_read_ptr];
     aw_length <= ~aw_from_vector & aq_len[aq_read_ptr];
   end
 
+  assign axi_awaddr = {aw_address, 5'd0};
   assign axi_awlen = {7'd0, aw_length};
   assign axi_awsize = 3'b101;
   assign axi_awburst = 2'b01;
