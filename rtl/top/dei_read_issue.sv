@@ -190,6 +190,15 @@ module dei_read_issue (
   logic        ar_load;
 
   assign head_entry = queue[request_chan][queue_read_ptr[request_chan]];
+
+  // The head entry stays in place until the check state pops it, so the
+  // address steps read its fields directly. Only the stream is kept for
+  // the bursts after the pop.
+  assign request_luma = head_entry[2];
+  assign request_buffer = head_entry[5:4];
+  assign request_column = head_entry[12:6];
+  assign request_first = head_entry[22:13];
+  assign request_lines = head_entry[27:23];
   assign ar_free = ~axi_arvalid | axi_arready;
 
   always_comb begin
@@ -332,11 +341,6 @@ module dei_read_issue (
       request_chan <= pick_chan;
     end else begin
       request_stream <= head_entry[1:0];
-      request_luma <= head_entry[2];
-      request_buffer <= head_entry[5:4];
-      request_column <= head_entry[12:6];
-      request_first <= head_entry[22:13];
-      request_lines <= head_entry[27:23];
     end
   end
 
