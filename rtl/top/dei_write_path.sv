@@ -61,7 +61,7 @@ module dei_write_path #(
   output logic              axi_bready
 );
 
-  localparam int W_DEPTH = 6 + STALL_DELAY;   // skid store beats
+  localparam int W_DEPTH = 5 + STALL_DELAY;   // skid store beats
   localparam int W_BITS = $clog2(W_DEPTH + 1);
   localparam int AW_AHEAD_MAX = 4;
   localparam logic [2:0] KIND_FIELD_END = 3'd5;
@@ -169,6 +169,7 @@ module dei_write_path #(
   logic [W_BITS-1:0] w_write_ptr;
   logic [W_BITS-1:0] w_read_ptr;
   logic [W_BITS-1:0] w_count;
+  logic [W_BITS-1:0] w_count_next;
   logic         w_push;
   logic         w_pop;
   logic         w_push_last;
@@ -245,7 +246,7 @@ module dei_write_path #(
       if (w_pop) begin
         w_read_ptr <= (w_read_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : w_read_ptr + 1'b1;
       end
-      w_count <= w_count + W_BITS'(w_push) - W_BITS'(w_pop);
+      w_count <= w_count_next;
       if (aq_push) begin
         aq_write_ptr <= (aq_write_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : aq_write_ptr + 1'b1;
       end
@@ -267,15 +268,18 @@ module dei_write_path #(
   end
 
   // WRITE STALL
-  // The chain head and the partitions see the stall STALL_DELAY cycles
-  // after this register, so it rises while the store still has room for
-  // the beat in the cycle it is computed and for every beat that the chain
-  // delivers until it stops.
+  // The register follows the store's next count, so it is high in exactly
+  // the cycles in which the store holds 5 beats or more. The chain head
+  // and the partitions see it STALL_DELAY cycles later, and the chain
+  // delivers at most one beat in each of those cycles, so the store never
+  // holds more than 5 + STALL_DELAY beats.
+  assign w_count_next = w_count + W_BITS'(w_push) - W_BITS'(w_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_stall <= 1'b0;
     end else begin
-      up_stall <= (w_count >= W_BITS'(W_DEPTH - 1 - STALL_DELAY));
+      up_stall <= (w_count_next >= W_BITS'(W_DEPTH - STALL_DELAY));
     end
   end
 
@@ -284,9 +288,10 @@ module dei_write_path #(
   // it. A channel stops issuing at 128 bursts without response, which
   // keeps every difference of these counts below 256.
   // The chain counts only meet each other. A chain burst waits in the
-  // translation register or the AW queue, at most 11 of them, so the
-  // pushed count runs at most 12 ahead of the issued one and 4 bits tell
-  // them apart.
+  // translation register or the AW queue, which holds no more bursts than
+  // the skid store holds beats, so the pushed count with the entering
+  // burst runs at most W_DEPTH + 2 ahead of the issued one, and 4 bits
+  // tell them apart.
   localparam int COUNT_BITS = 8;
   localparam int CHAIN_BITS = 4;
 
