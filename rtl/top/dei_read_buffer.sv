@@ -140,9 +140,9 @@ module dei_read_buffer (
 
   // PULL SERVICE
   logic [3:0][6:0] pulls;
-  logic [3:0][6:0] available;
-  logic [3:0][5:0] write_ptr;
-  logic [3:0][5:0] read_ptr;
+  logic [3:0][6:0] available;    // parked beats not yet served
+  logic [3:0][6:0] write_ptr;    // bit 6 tells a full share from an empty one
+  logic [3:0][6:0] read_ptr;
   logic [3:0]      depart_parked;
   logic [3:0]      can_serve;
   logic [3:0]      skip;
@@ -166,6 +166,7 @@ module dei_read_buffer (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      available[c] = write_ptr[c] - read_ptr[c];
       depart_tag[c] = tags[c][tag_depart_ptr[c][2:0]];
       depart_parked[c] = ~depart_tag[c][6] & (depart_tag[c][5:4] != STREAM_PREVIOUS);
       can_serve[c] = (pulls[c] != 7'd0) && (available[c] != 7'd0) && depart_parked[c];
@@ -213,7 +214,6 @@ module dei_read_buffer (
       tag_depart_ptr <= '0;
       depart_count <= '0;
       pulls <= '0;
-      available <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
       round_robin <= '0;
@@ -241,12 +241,11 @@ module dei_read_buffer (
         end
 
         pulls[c] <= pulls[c] + 7'(side_valid && side_kind == KIND_PULL && side_chan == 2'(c)) - 7'(served[c]);
-        available[c] <= available[c] + 7'(parked_here[c]) - 7'(served[c]);
         if (parked_here[c]) begin
-          write_ptr[c] <= write_ptr[c] + 6'd1;
+          write_ptr[c] <= write_ptr[c] + 7'd1;
         end
         if (served[c]) begin
-          read_ptr[c] <= read_ptr[c] + 6'd1;
+          read_ptr[c] <= read_ptr[c] + 7'd1;
         end
       end
     end
@@ -262,7 +261,7 @@ module dei_read_buffer (
 
   assign sram_enable = park | serve;
   assign sram_write = park;
-  assign sram_addr = park ? {r_chan, write_ptr[r_chan]} : {serve_chan, read_ptr[serve_chan]};
+  assign sram_addr = park ? {r_chan, write_ptr[r_chan][5:0]} : {serve_chan, read_ptr[serve_chan][5:0]};
 
   for (genvar m = 0; m < 4; m++) begin : gen_sram
     dei_sram_256x64 u_sram (
