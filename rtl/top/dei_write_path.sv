@@ -299,14 +299,12 @@ module dei_write_path #(
   logic [3:0][CHAIN_BITS-1:0] chain_issued;
   logic [3:0][COUNT_BITS-1:0] all_issued;
   logic [3:0][COUNT_BITS-1:0] responses;
-  logic [3:0][COUNT_BITS-1:0] outstanding;
   logic [3:0][CHAIN_BITS-1:0] chain_pushed_next;
   logic [3:0]                 blocked;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       chain_pushed_next[c] = chain_pushed[c] + CHAIN_BITS'((entry_valid && beat_chan == 2'(c)) ? 1 : 0);
-      blocked[c] = outstanding[c][COUNT_BITS-1];
     end
   end
 
@@ -465,32 +463,27 @@ module dei_write_path #(
   end
 
   logic [3:0] issue_now;
-  logic [3:0] issue_late;
   logic [3:0] response_now;
-
-  // The outstanding count only limits issue, so it may follow a cycle late.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_late <= '0;
-    end else begin
-      issue_late <= issue_now;
-    end
-  end
+  logic [3:0][COUNT_BITS-1:0] outstanding;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       issue_now[c] = aw_load && aw_chan == 2'(c);
       response_now[c] = b_handshake && b_id == 2'(c);
+      outstanding[c] = all_issued[c] - responses[c] - COUNT_BITS'(response_now[c]);
     end
   end
 
+  // The outstanding count only limits issue, so it may follow a cycle
+  // late: the block register takes the bursts issued until this cycle less
+  // the responses until the next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_pushed <= '0;
       chain_issued <= '0;
       all_issued <= '0;
       responses <= '0;
-      outstanding <= '0;
+      blocked <= '0;
     end else begin
       chain_pushed <= chain_pushed_next;
       for (int c = 0; c < 4; c++) begin
@@ -503,7 +496,7 @@ module dei_write_path #(
         if (response_now[c]) begin
           responses[c] <= responses[c] + COUNT_BITS'(1);
         end
-        outstanding[c] <= outstanding[c] + COUNT_BITS'(issue_late[c]) - COUNT_BITS'(response_now[c]);
+        blocked[c] <= outstanding[c][COUNT_BITS-1];
       end
     end
   end
