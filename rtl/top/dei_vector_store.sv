@@ -136,6 +136,11 @@ module dei_vector_store (
   // window holds rows window and window + 1. It moves on when a VREAD asks
   // for the row below it, or early, once the last block of the window's
   // top row has been written and no VREAD is waiting.
+  // It also moves on as soon as the co-located VREAD (tag 1) of the last
+  // block of the top row is served. The partition asks for the previous
+  // field in block order, so no later VREAD needs the top row, and the load
+  // of the next row starts a block slot sooner. Without it the first blocks
+  // of a narrow field's rows wait for the row engine at long read latency.
   logic [3:0]      current_buffer;
   logic [3:0]      previous_valid;
   logic [3:0][6:0] current_row;
@@ -153,6 +158,7 @@ module dei_vector_store (
   logic [3:0]      advance;
   logic [3:0]      row_finished;
   logic [3:0]      advance_request;
+  logic [3:0]      row_read_out;
   logic [3:0]      store_request;
   logic [3:0]      start_previous_valid;
 
@@ -175,9 +181,11 @@ module dei_vector_store (
                       (head_field[c] ? (head_zero[c] || (head_in_window[c] && loaded[c][head_row[c][0]][head_block[c][6:4]]))
                                      : !store_pending[c][~head_row[c][0]]);
       row_finished[c] = vwrite_in[c] && write_row == window[c] && write_block == width_blocks - 7'd1;
+      row_read_out[c] = queue_pop[c] && head[c][1:0] == 2'd1 && !head_zero[c] && head_row[c] == window[c]
+                        && head_block[c] == width_blocks - 7'd1;
       advance[c] = previous_valid[c] && !field_start_in[c] &&
                    ((queue_count[c] != 3'd0 && head_field[c] && !head_zero[c] && {1'b0, head_row[c]} > window_next[c]) ||
-                    (advance_request[c] && queue_count[c] == 3'd0));
+                    (advance_request[c] && queue_count[c] == 3'd0) || row_read_out[c]);
       store_request[c] = (vwrite_in[c] && current_row_valid[c] && write_row != current_row[c]) ||
                          (field_end_in[c] && current_row_valid[c]);
       start_previous_valid[c] = start_processed && start_field >= 16'd3;
@@ -685,6 +693,11 @@ module dei_vector_store (
     assert property (@(posedge clk) disable iff (!rst_n) vread_in[c] |-> queue_count[c] < 3'(QUEUE_DEPTH) || queue_pop[c]);
     assert property (@(posedge clk) disable iff (!rst_n)
                      queue_count[c] != 3'd0 && head_field[c] && !head_zero[c] |-> head_row[c] >= window[c]);
+
+    // The early move of the window needs every previous-field VREAD in block order.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     vread_in[c] && side_data[2] && previous_valid[c] && side_data[9:3] < height_rows
+                     && side_data[16:10] < width_blocks |-> side_data[9:3] >= window[c]);
   end
 
 endmodule
