@@ -203,6 +203,7 @@ module dei_vector_store (
   localparam logic [3:0] ENGINE_STORE_WAIT = 4'd7;
   localparam logic [3:0] ENGINE_STORE_SEND = 4'd8;
   localparam logic [3:0] ENGINE_TAKE = 4'd9;
+  localparam logic [3:0] ENGINE_AHEAD_WAIT = 4'd10;
 
   logic [3:0]   engine_state;
   logic [1:0]   engine_chan;
@@ -215,8 +216,35 @@ module dei_vector_store (
   logic [255:0] staging;
   logic         engine_loading;
   logic         engine_is_load;
+  logic         engine_spare;
+
+  localparam logic [1:0] AHEAD_NONE = 2'd0;
+  localparam logic [1:0] AHEAD_REQUEST = 2'd1;
+  localparam logic [1:0] AHEAD_FLIGHT = 2'd2;
+  localparam logic [1:0] AHEAD_LANDED = 2'd3;
+
+  logic [1:0]   ahead_state;
+  logic         ahead_pick;
+  logic         ahead_pick_slot;
+  logic [2:0]   ahead_pick_beat;
+  logic         ahead_pick_next;
+  logic         ahead_pick_slot_next;
+  logic [2:0]   ahead_pick_beat_next;
+  logic         ahead_take;
+  logic         ahead_drop;
+  logic         ahead_discard;
+  logic         ahead_slot;
+  logic [2:0]   ahead_beat;
+  logic [6:0]   ahead_row;
+  logic         ahead_buffer;
+  logic [31:0]  ahead_addr;
+  logic         spare_load;
+  logic         spare_clk;
+  logic [255:0] spare;
+  logic [255:0] landed;
 
   assign engine_loading = (engine_state == ENGINE_TAKE && engine_is_load) || (engine_state == ENGINE_LOAD_REQUEST) || (engine_state == ENGINE_LOAD_WAIT) ||
+                          (engine_state == ENGINE_AHEAD_WAIT) ||
                           (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
 
   // A VREAD of current row r is held while row r - 1 has not yet been read out
@@ -360,7 +388,7 @@ module dei_vector_store (
       sram_write = (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
       sram_addr[7:5] = {engine_chan, engine_state != ENGINE_STORE_READ_LOW && engine_state != ENGINE_STORE_READ_HIGH};
       sram_addr[4:0] = {engine_slot, engine_beat, (engine_state == ENGINE_LOAD_WRITE_HIGH) || (engine_state == ENGINE_STORE_READ_HIGH)};
-      sram_wdata = (engine_state == ENGINE_LOAD_WRITE_HIGH) ? staging[255:128] : staging[127:0];
+      sram_wdata = (engine_state == ENGINE_LOAD_WRITE_HIGH) ? landed[255:128] : landed[127:0];
     end
   end
 
@@ -383,6 +411,9 @@ module dei_vector_store (
         end
         if (engine_take_store && engine_chan == 2'(c)) begin
           store_mask[c][engine_slot][engine_beat] <= 1'b0;
+        end
+        if (ahead_take && engine_chan == 2'(c)) begin
+          load_mask[c][ahead_pick_slot][ahead_pick_beat] <= 1'b0;
         end
         if (engine_state == ENGINE_LOAD_WRITE_HIGH && engine_chan == 2'(c) && !engine_discard && sram_engine_grant) begin
           loaded[c][engine_slot][engine_beat] <= 1'b1;
@@ -529,11 +560,13 @@ module dei_vector_store (
       engine_state <= ENGINE_IDLE;
       engine_discard <= 1'b0;
       engine_aw_done <= 1'b0;
+      engine_spare <= 1'b0;
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
           engine_discard <= 1'b0;
           engine_aw_done <= 1'b0;
+          engine_spare <= 1'b0;
           if (load_pick || store_pick) begin
             engine_state <= ENGINE_TAKE;
           end
@@ -564,7 +597,13 @@ module dei_vector_store (
         end
         ENGINE_LOAD_WRITE_HIGH: begin
           if (sram_engine_grant) begin
-            engine_state <= ENGINE_IDLE;
+            engine_state <= (ahead_state != AHEAD_NONE) ? ENGINE_AHEAD_WAIT : ENGINE_IDLE;
+          end
+        end
+        ENGINE_AHEAD_WAIT: begin
+          if (ahead_state == AHEAD_LANDED) begin
+            engine_state <= ENGINE_LOAD_WRITE_LOW;
+            engine_spare <= 1'b1;
           end
         end
         ENGINE_STORE_READ_LOW: begin
@@ -599,6 +638,9 @@ module dei_vector_store (
       if (engine_loading && ((advance[engine_chan] && window[engine_chan][0] == engine_slot) || field_start_in[engine_chan])) begin
         engine_discard <= 1'b1;
       end
+      if (engine_state == ENGINE_LOAD_WRITE_HIGH && sram_engine_grant && ahead_state != AHEAD_NONE) begin
+        engine_discard <= ahead_discard || ahead_drop;
+      end
     end
   end
 
@@ -617,7 +659,102 @@ module dei_vector_store (
       engine_row <= store_row[engine_chan][engine_slot];
       engine_buffer <= store_buffer[engine_chan][engine_slot];
     end
+    if (engine_state == ENGINE_LOAD_WRITE_HIGH && sram_engine_grant && ahead_state != AHEAD_NONE) begin
+      engine_slot <= ahead_slot;
+      engine_beat <= ahead_beat;
+    end
   end
+
+  // LOAD AHEAD
+  // While the engine waits for a row beat, it sends one more load of the
+  // same channel. Both carry the channel's ID, so the beats return in order,
+  // and the second lands in the spare register while the first is written.
+  // This halves the start of a field, where each channel loads two rows.
+  always_comb begin
+    ahead_pick_next = 1'b0;
+    ahead_pick_slot_next = 1'b0;
+    ahead_pick_beat_next = 3'd0;
+    for (int s = 1; s >= 0; s--) begin
+      for (int j = 7; j >= 0; j--) begin
+        if (load_mask[engine_chan][s][j]) begin
+          ahead_pick_next = 1'b1;
+          ahead_pick_slot_next = 1'(s);
+          ahead_pick_beat_next = 3'(j);
+        end
+      end
+    end
+  end
+
+  // Registered like the engine's own pick, and taken only if its bit is still set.
+  always_ff @(posedge clk) begin
+    ahead_pick <= ahead_pick_next;
+    ahead_pick_slot <= ahead_pick_slot_next;
+    ahead_pick_beat <= ahead_pick_beat_next;
+  end
+
+  assign ahead_take = engine_is_load && engine_state == ENGINE_LOAD_WAIT && ahead_state == AHEAD_NONE && ahead_pick &&
+                      load_mask[engine_chan][ahead_pick_slot][ahead_pick_beat];
+  assign ahead_drop = (advance[engine_chan] && window[engine_chan][0] == (ahead_take ? ahead_pick_slot : ahead_slot)) ||
+                      field_start_in[engine_chan];
+  assign spare_load = beat_valid && ahead_state == AHEAD_FLIGHT && engine_state != ENGINE_LOAD_WAIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_state <= AHEAD_NONE;
+      ahead_discard <= 1'b0;
+    end else begin
+      case (ahead_state)
+        AHEAD_NONE: begin
+          if (ahead_take) begin
+            ahead_state <= AHEAD_REQUEST;
+          end
+        end
+        AHEAD_REQUEST: begin
+          if (load_grant) begin
+            ahead_state <= AHEAD_FLIGHT;
+          end
+        end
+        AHEAD_FLIGHT: begin
+          if (spare_load) begin
+            ahead_state <= AHEAD_LANDED;
+          end
+        end
+        default: begin
+          if (engine_state == ENGINE_AHEAD_WAIT) begin
+            ahead_state <= AHEAD_NONE;
+          end
+        end
+      endcase
+      if (ahead_take) begin
+        ahead_discard <= ahead_drop;
+      end else if (ahead_state != AHEAD_NONE && ahead_drop) begin
+        ahead_discard <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_take) begin
+      ahead_slot <= ahead_pick_slot;
+      ahead_beat <= ahead_pick_beat;
+      ahead_row <= (window[engine_chan][0] == ahead_pick_slot) ? window[engine_chan] : window[engine_chan] + 7'd1;
+      ahead_buffer <= ~current_buffer[engine_chan];
+    end
+  end
+
+  dei_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= beat_data;
+  end
+
+  assign landed = engine_spare ? spare : staging;
+  assign ahead_addr = {vector_base[engine_chan] + (ahead_buffer ? 20'd5 : 20'd0), 12'd0} + {17'd0, ahead_row, ahead_beat, 5'd0};
 
   // STAGING REGISTER
   logic staging_load;
@@ -654,9 +791,9 @@ module dei_vector_store (
 
   assign engine_addr = {vector_base[engine_chan] + (engine_buffer ? 20'd5 : 20'd0), 12'd0} + {17'd0, engine_row, engine_beat, 5'd0};
 
-  assign load_valid = (engine_state == ENGINE_LOAD_REQUEST);
+  assign load_valid = (engine_state == ENGINE_LOAD_REQUEST) || (ahead_state == AHEAD_REQUEST);
   assign load_chan = engine_chan;
-  assign load_addr = engine_addr;
+  assign load_addr = (ahead_state == AHEAD_REQUEST) ? ahead_addr : engine_addr;
 
   assign store_valid = (engine_state == ENGINE_STORE_SEND);
   assign store_chan = engine_chan;
@@ -687,6 +824,11 @@ module dei_vector_store (
                         engine_state == ENGINE_STORE_WAIT || engine_state == ENGINE_STORE_SEND));
     end
   end
+
+  // LOAD CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> engine_state == ENGINE_LOAD_WAIT || ahead_state == AHEAD_FLIGHT);
+  assert property (@(posedge clk) disable iff (!rst_n) engine_state == ENGINE_IDLE |-> ahead_state == AHEAD_NONE);
+  assert property (@(posedge clk) disable iff (!rst_n) !(engine_state == ENGINE_LOAD_REQUEST && ahead_state == AHEAD_REQUEST));
 
   // QUEUE CHECKS
   for (genvar c = 0; c < 4; c++) begin : gen_queue_check
