@@ -78,11 +78,11 @@ module dei_interpolator (
   logic [4:0]         gather_high_even;  // gather index of the last Cb pixel
   logic               edge_case;
   logic [6:0]         ring_word;
-  logic [5:0]         bit_offset;
+  logic [5:2]         bit_offset;  // pixels and words are both multiples of four bits
   logic [3:0]         line;        // output line pair j, 8 after the first row
   logic [3:0]         read_count;  // reads issued for the current pair
   logic [2:0]         captures;
-  logic [2:0]         gather_step;
+  logic [3:0]         gather_step;
   logic [2:0]         push_step;
   logic               frames_empty;
 
@@ -111,6 +111,10 @@ module dei_interpolator (
   end
 
   assign start_ok = state == IDLE && pending && !stop && frames_empty && !push_busy;
+
+  // The last Cb index is one below the last gather index in every case
+  // (15 of 16, and 30 of 31 or 14 of 15 in a field one block wide or less).
+  assign gather_high_even = gather_high - 5'd1;
 
   // Ring position of the first read pixel
   logic [12:0] block_next;
@@ -195,6 +199,7 @@ module dei_interpolator (
   logic       capture_valid [2];
   logic [3:0] capture_index [2];
   logic [1:0] capture_rotate [2];
+  logic       above_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,6 +229,10 @@ module dei_interpolator (
     end
   end
 
+  // The row above of the first pair is read into row_below as well and
+  // moved up a cycle after its last word, so that row_above has a single
+  // source. The first read of the next row lands two cycles later at the
+  // earliest.
   always_ff @(posedge clk) begin
     if (capture_valid[1]) begin
       // Each word is written under a constant index: synthesis read an
@@ -231,11 +240,7 @@ module dei_interpolator (
       if (capture_index[1] < 4'd5) begin
         for (int w = 0; w < 5; w++) begin
           if (capture_index[1] == 4'(w)) begin
-            if (line == 4'd8) begin
-              row_above[64*w +: 64] <= cur_rdata;
-            end else begin
-              row_below[64*w +: 64] <= cur_rdata;
-            end
+            row_below[64*w +: 64] <= cur_rdata;
           end
         end
       end else begin
@@ -246,35 +251,44 @@ module dei_interpolator (
         end
       end
     end
-    if (pair_load) begin
+    if (pair_load || above_copy) begin
       row_above <= row_below;
     end
   end
 
   // ALIGN AND GATHER
   // Interior spans need only the bit shift. Spans that cross a field
-  // edge are gathered four pixels a cycle with clamped indices. Chroma
+  // edge are gathered two pixels a cycle with clamped indices. Chroma
   // keeps its sample type at the edges, and because every span starts on
   // an even pixel the type follows the gather position.
   logic [339:0] aligned;
   logic [19:0]  source [17];
   logic [19:0]  gathered [17];
 
-  assign aligned = 340'(prev_words >> bit_offset);
+  assign aligned = 340'(prev_words >> {bit_offset, 2'd0});
+
+  // The gather reads the aligned words directly rather than a registered
+  // copy. The field words and the bit offset stay put from ALIGN to the end
+  // of GATHER: no read is issued outside READ, and the offset is only set
+  // when a block starts.
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      source[i] = aligned[20*i +: 20];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == ALIGN) begin
       for (int i = 0; i < 17; i++) begin
-        source[i]   <= aligned[20*i +: 20];
         gathered[i] <= aligned[20*i +: 20];
       end
     end
     if (state == GATHER) begin
-      for (int t = 0; t < 4; t++) begin
+      for (int t = 0; t < 2; t++) begin
         logic signed [6:0] index;
         logic [4:0]        pick;
         logic [4:0]        chroma_pick;
-        index = $signed({2'd0, gather_step, 2'(t)}) + 7'(gather_shift);
+        index = $signed({2'd0, gather_step, 1'(t)}) + 7'(gather_shift);
         if (index < 7'sd0) begin
           pick        = '0;
           chroma_pick = 5'(t % 2);
@@ -285,25 +299,29 @@ module dei_interpolator (
           pick        = 5'(index);
           chroma_pick = 5'(index);
         end
-        if (int'({gather_step, 2'(t)}) < 17) begin
-          gathered[{gather_step, 2'(t)}] <= {source[chroma_pick][19:10], source[pick][9:0]};
+        if (int'({gather_step, 1'(t)}) < 17) begin
+          gathered[{gather_step, 1'(t)}] <= {source[chroma_pick][19:10], source[pick][9:0]};
         end
       end
     end
   end
 
   // MEDIAN
+  // The three comparisons work on the inputs side by side, so no minimum
+  // or maximum is built ahead of them.
   function automatic logic [9:0] median(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
-    logic [9:0] low;
-    logic [9:0] high;
-    low  = (a < b) ? a : b;
-    high = (a < b) ? b : a;
-    if (c < low) begin
-      return low;
-    end else if (c > high) begin
-      return high;
-    end else begin
+    logic a_below_b;
+    logic b_below_c;
+    logic a_below_c;
+    a_below_b = a < b;
+    b_below_c = b < c;
+    a_below_c = a < c;
+    if (a_below_b == b_below_c) begin
+      return b;
+    end else if (a_below_b == a_below_c) begin
       return c;
+    end else begin
+      return a;
     end
   endfunction
 
@@ -347,9 +365,11 @@ module dei_interpolator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_ready <= 1'b0;
+      row_ready  <= 1'b0;
+      above_copy <= 1'b0;
     end else begin
-      row_ready <= yc_blocks > block_use || (yc_blocks == block_use && yc_fill_row > cur_row_next);
+      row_ready  <= yc_blocks > block_use || (yc_blocks == block_use && yc_fill_row > cur_row_next);
+      above_copy <= line_to_zero;
     end
   end
 
@@ -375,37 +395,37 @@ module dei_interpolator (
   end
 
   // FRAME QWORD FIFO
-  logic [63:0]  frame_queue [16];
-  logic [3:0]   frame_write;
-  logic [3:0]   frame_read;
-  logic [4:0]   frame_count;
+  logic [63:0]  frame_queue [8];
+  logic [2:1]   frame_write;   // pairs of qwords
+  logic [2:2]   frame_read;    // beats
+  logic [3:1]   frame_count;   // pairs of qwords
   logic         frame_room;
   logic         frame_pop;
   logic         beat_second;
   logic [3:0]   burst;
-  logic [27:0]  burst_base;
-  logic [3:0]   frame_read_next;
+  logic [22:7]  burst_base;
+  logic [2:2]   frame_read_next;
   logic         burst_open;      // first beat taken, second still owed
 
-  assign frame_room = frame_count <= 5'd14;
+  assign frame_room = frame_count <= 3'd3;
 
   always_ff @(posedge clk) begin
     if (push_busy && frame_room) begin
-      frame_queue[frame_write]        <= pair[128*push_step +: 64];
-      frame_queue[frame_write + 4'd1] <= pair[128*push_step + 64 +: 64];
+      frame_queue[{frame_write, 1'b0}] <= pair[128*push_step +: 64];
+      frame_queue[{frame_write, 1'b1}] <= pair[128*push_step + 64 +: 64];
     end
   end
 
-  assign ew_valid = (frame_count >= 5'd8 && !beat_second) || beat_second;
+  assign ew_valid = (frame_count == 3'd4 && !beat_second) || beat_second;
   assign ew_first = !beat_second;
   assign ew_last  = beat_second;
-  assign ew_addr  = {2'd2, 1'b0, frame_buffer, burst_base + 28'({burst, 6'd0})};
+  assign ew_addr  = {2'd2, 1'b0, frame_buffer, 28'({burst_base, 7'd0}) + 28'({burst, 6'd0})};
   assign ew_strb  = '1;
-  assign ew_data  = {frame_queue[frame_read + 4'd3], frame_queue[frame_read + 4'd2], frame_queue[frame_read + 4'd1], frame_queue[frame_read]};
+  assign ew_data  = {frame_queue[{frame_read, 2'd3}], frame_queue[{frame_read, 2'd2}], frame_queue[{frame_read, 2'd1}], frame_queue[{frame_read, 2'd0}]};
   assign frame_pop = ew_valid && ew_ready;
-  assign frame_read_next = frame_pop ? frame_read + 4'd4 : frame_read;
+  assign frame_read_next = frame_pop ? frame_read + 1'b1 : frame_read;
   assign burst_open      = frame_pop ? !beat_second : beat_second;
-  assign frames_empty = frame_count == 5'd0 && !beat_second;
+  assign frames_empty = frame_count == 3'd0 && !beat_second;
   assign idle         = state == IDLE && !pending && frames_empty && !push_busy;
   assign held         = pending;
 
@@ -455,9 +475,9 @@ module dei_interpolator (
       end
 
       // Frame beats
-      frame_count <= frame_count + ((push_busy && frame_room) ? 5'd2 : 5'd0) - (frame_pop ? 5'd4 : 5'd0);
+      frame_count <= frame_count + ((push_busy && frame_room) ? 3'd1 : 3'd0) - (frame_pop ? 3'd2 : 3'd0);
       if (push_busy && frame_room) begin
-        frame_write <= frame_write + 4'd2;
+        frame_write <= frame_write + 2'd1;
         if (push_step == 3'd4) begin
           push_busy <= 1'b0;
         end
@@ -466,7 +486,7 @@ module dei_interpolator (
         push_busy <= 1'b1;
       end
       if (frame_pop) begin
-        frame_read  <= frame_read + 4'd4;
+        frame_read  <= frame_read + 1'b1;
         beat_second <= !beat_second;
         if (beat_second) begin
           if (burst == 4'd9) begin
@@ -522,7 +542,7 @@ module dei_interpolator (
           state <= edge_case ? GATHER : MEDIAN;
         end
         GATHER: begin
-          if (gather_step == 3'd4) begin
+          if (gather_step == 4'd8) begin
             state <= MEDIAN;
           end
         end
@@ -547,8 +567,8 @@ module dei_interpolator (
       if (stop && state != IDLE) begin
         state       <= IDLE;
         push_busy   <= 1'b0;
-        frame_write <= frame_read_next + (burst_open ? 4'd4 : 4'd0);
-        frame_count <= burst_open ? 5'd4 : 5'd0;
+        frame_write <= {frame_read_next, 1'b0} + (burst_open ? 2'd2 : 2'd0);
+        frame_count <= burst_open ? 3'd2 : 3'd0;
       end
     end
   end
@@ -572,13 +592,11 @@ module dei_interpolator (
                     : 6'(start_span - $signed({1'b0, start_read}));
       gather_high  <= ($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read}) < 12'sd16)
                     ? 5'($signed({1'b0, width, 4'd0}) - 12'sd1 - $signed({1'b0, start_read})) : 5'd16;
-      gather_high_even <= ($signed({1'b0, width, 4'd0}) - 12'sd2 - $signed({1'b0, start_read}) < 12'sd15)
-                        ? 5'($signed({1'b0, width, 4'd0}) - 12'sd2 - $signed({1'b0, start_read})) : 5'd15;
       edge_case    <= start_span != $signed({1'b0, start_read}) || start_high < 12'sd0;
       ring_word    <= 7'(start_ring_bit / 12'd48);
-      bit_offset   <= 6'(start_ring_bit % 12'd48);
+      bit_offset   <= 4'((start_ring_bit % 12'd48) >> 2);
       line         <= 4'd8;
-      burst_base   <= 28'(pending_col) * 28'd43520 + 28'(pending_row) * 28'd640;
+      burst_base   <= 16'(pending_col) * 16'd340 + 16'(pending_row) * 16'd5;
     end
     if (line_to_zero) begin
       line <= '0;
@@ -589,7 +607,7 @@ module dei_interpolator (
     if (state == ALIGN) begin
       gather_step <= '0;
     end else if (state == GATHER) begin
-      gather_step <= gather_step + 3'd1;
+      gather_step <= gather_step + 4'd1;
     end
     if (!push_busy) begin
       push_step <= '0;
@@ -603,6 +621,34 @@ module dei_interpolator (
     if (rst_n && decided) begin
       assert (!pending || start_ok)
         else $error("decided block arrived with one still pending");
+    end
+  end
+
+  // The queue holds one burst. A pair is pushed only while three qword
+  // pairs or fewer are queued, and the second beat of a burst is offered
+  // without a check, so it must find its four qwords.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (frame_count <= 3'd4)
+        else $error("frame queue overflow");
+      assert (!beat_second || frame_count >= 3'd2)
+        else $error("second beat of a burst offered from a short frame queue");
+    end
+  end
+
+  // The first row moves up before the next row arrives.
+  always_ff @(posedge clk) begin
+    if (rst_n && above_copy) begin
+      assert (!capture_valid[1])
+        else $error("row captured while the first row moves up");
+    end
+  end
+
+  // The gather has no copy of its source words.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == ALIGN || state == GATHER)) begin
+      assert (!capture_valid[1] && !start_ok)
+        else $error("field words changed during the gather");
     end
   end
 

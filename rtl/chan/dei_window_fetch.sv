@@ -236,10 +236,10 @@ module dei_window_fetch (
   localparam int PARKED_DEPTH = 5;
 
   logic [1:0]  desc_stream    [DEPTH];
-  logic [4:0]  desc_beats     [DEPTH];
+  logic [3:0]  desc_beats     [DEPTH];   // at most 12 beats, see below
   logic [1:0]  desc_skip      [DEPTH];
   logic [5:0]  desc_qwords    [DEPTH];
-  logic [3:0]  desc_rows_down [DEPTH];
+  logic        desc_rows_down [DEPTH];   // a read starts one row down or none
   logic [3:0]  desc_slot      [DEPTH];
   logic [12:0] desc_block     [DEPTH];
   logic [2:0]  desc_count;
@@ -359,7 +359,7 @@ module dei_window_fetch (
         desc_write <= desc_write + 2'd1;
       end
       if (pull_sent) begin
-        if (pulled_beats + 5'd1 == desc_beats[desc_pull]) begin
+        if (pulled_beats + 5'd1 == 5'(desc_beats[desc_pull])) begin
           pulled_beats <= '0;
           desc_pull    <= desc_pull + 2'd1;
         end else begin
@@ -375,7 +375,7 @@ module dei_window_fetch (
         end
       end
       desc_count    <= desc_count + 3'(park_sent) - 3'(pk_take && pk_last_of_desc);
-      desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == desc_beats[desc_pull]);
+      desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == 5'(desc_beats[desc_pull]));
       pulls_open    <= pulls_open + 3'(pull_sent) - 3'(pk_ready);
       budget        <= budget + (park_sent ? 7'(park_beats) : 7'd0) - 7'(pk_take);
     end
@@ -384,10 +384,10 @@ module dei_window_fetch (
   always_ff @(posedge clk) begin
     if (park_sent) begin
       desc_stream[desc_write]    <= park_stream;
-      desc_beats[desc_write]     <= park_beats;
+      desc_beats[desc_write]     <= 4'(park_beats);
       desc_skip[desc_write]      <= park_skip;
       desc_qwords[desc_write]    <= park_qwords;
-      desc_rows_down[desc_write] <= park_rows_down;
+      desc_rows_down[desc_write] <= park_rows_down[0];
       desc_slot[desc_write]      <= 4'(32'(park_block) % 12);
       desc_block[desc_write]     <= park_block;
     end
@@ -411,7 +411,7 @@ module dei_window_fetch (
   logic [1:0]  back_at;
   logic [5:0]  back_index;
   logic [5:0]  back_total;
-  logic [3:0]  back_rows_down;
+  logic        back_rows_down;
   logic [3:0]  back_slot;
   logic [12:0] back_block;
   logic        head_back;
@@ -432,7 +432,7 @@ module dei_window_fetch (
   assign pk_take         = pk_valid && desc_count != 3'd0 && !cur_full && !back_full;
   assign pk_ready        = (pk_take && head_count == 3'd0) || (cur_advance && cur_left == 3'd1)
                         || (back_advance && back_left == 3'd1);
-  assign pk_last_of_desc = taken_beats + 5'd1 == desc_beats[desc_take];
+  assign pk_last_of_desc = taken_beats + 5'd1 == 5'(desc_beats[desc_take]);
 
   // CURRENT-BLOCK SRAM
   // Luma of block b at 16 (b mod 2), so that the next block's luma can be
@@ -466,7 +466,7 @@ module dei_window_fetch (
 
   // Two-back strip m replaces strip m - 12, which block m - 7 still reads.
   assign back_write = back_full && !stop && (back_block < 13'd12 || blocks_done + 13'd6 >= back_block);
-  assign back_addr  = 8'(8'(back_rows_down + 4'(back_index >> 1)) * 8'd24) + 8'({back_slot, back_index[0]});
+  assign back_addr  = 8'(8'(4'(back_rows_down) + 4'(back_index >> 1)) * 8'd24) + 8'({back_slot, back_index[0]});
   assign back_wdata = pk_data[64*back_at +: 64];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -532,7 +532,7 @@ module dei_window_fetch (
           luma_count <= '0;
         end
         if (desc_stream[desc_take] == STREAM_YC && head_first) begin
-          yc_row <= desc_rows_down[desc_take];
+          yc_row <= 4'(desc_rows_down[desc_take]);
         end
       end
       if (pk_take && head_back) begin
@@ -558,7 +558,7 @@ module dei_window_fetch (
     end
     if (pk_take && !head_back && desc_stream[desc_take] == STREAM_YC && head_first) begin
       yc_col  <= '0;
-      yc_addr <= 6'd32 + 6'(5 * (3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take][0])));
+      yc_addr <= 6'd32 + 6'(5 * (3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take])));
     end
     if (back_advance) begin
       back_index <= back_index + 6'd1;
@@ -692,22 +692,21 @@ module dei_window_fetch (
     end
   end
 
+  // A beat is taken only while fewer than five qwords wait, so it never
+  // meets a line emit. Each entry selects its qword of the beat by index,
+  // so that it sees a single four-way select rather than a chain of writes.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
+      logic [2:0] offset;
+      logic [1:0] source;
+      offset = 3'(i) - 3'(queue_count);
+      source = 2'(offset) + pv_skip;
       if (line_emit) begin
-        queue[i] <= (i < 3) ? queue[i + 5] : queue[i];
-      end
-    end
-    // A beat is taken only while fewer than five qwords wait, so it never
-    // meets a line emit. The entry is computed unsigned: a size cast of a
-    // signed sum stays signed, and entries 4 to 7 would be dropped.
-    if (pv_take) begin
-      for (int t = 0; t < 4; t++) begin
-        logic [2:0] entry;
-        entry = 3'(queue_count) + 3'(t) - 3'(pv_skip);
-        if (t >= int'(pv_skip) && t < int'(pv_skip) + int'(pv_count)) begin
-          queue[entry] <= pv_data[64*t +: 64];
+        if (i < 3) begin
+          queue[i] <= queue[i + 5];
         end
+      end else if (pv_take && queue_count <= 4'(i) && offset < pv_count) begin
+        queue[i] <= pv_data[64*source +: 64];
       end
     end
     if (line_emit) begin
@@ -718,18 +717,51 @@ module dei_window_fetch (
   end
 
   // Line placement: slot s starts at bit 320s of the ring line
+  // The offset in a bank word is 320s mod 48, which takes only the values 0,
+  // 16 and 32, so the line is placed by a three-way select from a table of
+  // the slots rather than by a shifter.
   logic [6:0]   line_word;
-  logic [5:0]   line_shift;
+  logic [1:0]   line_phase;    // offset in a bank word, in 16-bit steps
   logic [383:0] line_placed;
   logic [383:0] line_mask;
   logic [191:0] half_data;
   logic [191:0] half_mask;
   logic [6:0]   half_word;
 
-  assign line_word   = 7'((320 * 32'(line_slot)) / 48);
-  assign line_shift  = 6'((320 * 32'(line_slot)) % 48);
-  assign line_placed = {64'd0, line_data} << line_shift;
-  assign line_mask   = {64'd0, {320{1'b1}}} << line_shift;
+  always_comb begin
+    case (line_slot)
+      4'd0:    begin line_word = 7'd0; line_phase = 2'd0; end
+      4'd1:    begin line_word = 7'd6; line_phase = 2'd2; end
+      4'd2:    begin line_word = 7'd13; line_phase = 2'd1; end
+      4'd3:    begin line_word = 7'd20; line_phase = 2'd0; end
+      4'd4:    begin line_word = 7'd26; line_phase = 2'd2; end
+      4'd5:    begin line_word = 7'd33; line_phase = 2'd1; end
+      4'd6:    begin line_word = 7'd40; line_phase = 2'd0; end
+      4'd7:    begin line_word = 7'd46; line_phase = 2'd2; end
+      4'd8:    begin line_word = 7'd53; line_phase = 2'd1; end
+      4'd9:    begin line_word = 7'd60; line_phase = 2'd0; end
+      4'd10:   begin line_word = 7'd66; line_phase = 2'd2; end
+      4'd11:   begin line_word = 7'd73; line_phase = 2'd1; end
+      4'd12:   begin line_word = 7'd80; line_phase = 2'd0; end
+      4'd13:   begin line_word = 7'd86; line_phase = 2'd2; end
+      4'd14:   begin line_word = 7'd93; line_phase = 2'd1; end
+      default: begin line_word = 7'd100; line_phase = 2'd0; end
+    endcase
+  end
+
+  always_comb begin
+    case (line_phase)
+      2'd1:    line_placed = {48'd0, line_data, 16'd0};
+      2'd2:    line_placed = {32'd0, line_data, 32'd0};
+      default: line_placed = {64'd0, line_data};
+    endcase
+    case (line_phase)
+      2'd1:    line_mask = {48'd0, {320{1'b1}}, 16'd0};
+      2'd2:    line_mask = {32'd0, {320{1'b1}}, 32'd0};
+      default: line_mask = {64'd0, {320{1'b1}}};
+    endcase
+  end
+
   assign half_data   = line_half ? line_placed[383:192] : line_placed[191:0];
   assign half_mask   = line_half ? line_mask[383:192] : line_mask[191:0];
   assign half_word   = line_word + (line_half ? 7'd4 : 7'd0);
@@ -750,6 +782,15 @@ module dei_window_fetch (
   // PROGRESS
   assign strips_ready = (prev_done < back_done) ? prev_done : back_done;
   assign idle         = !prev_busy && queue_count == 4'd0 && desc_count == 3'd0 && !cur_full && !back_full;
+
+  // A descriptor holds at most 12 beats: nine Y/C lines of five qwords after
+  // a skip of three, ten two-back lines of two qwords, or eight luma lines.
+  always_ff @(posedge clk) begin
+    if (rst_n && park_sent) begin
+      assert (park_beats <= 5'd12 && park_rows_down <= 4'd1)
+        else $error("parked read of %0d beats, %0d rows down", park_beats, park_rows_down);
+    end
+  end
 
   // An in-order FIFO of the transport never sees a beat it cannot take.
   always_ff @(posedge clk) begin

@@ -60,7 +60,7 @@ module dei_chain_head (
   logic [1:0]   head_chan;
   logic         head_first;
   logic         head_last;
-  logic [31:0]  head_addr;
+  logic [31:5]  head_addr;     // bursts are 32-byte aligned
   logic [31:0]  head_strb;
   logic [255:0] head_data;
   logic         head_side_valid;
@@ -99,7 +99,7 @@ module dei_chain_head (
     head_chan <= up_chan;
     head_first <= up_first;
     head_last <= up_last;
-    head_addr <= up_addr;
+    head_addr <= up_addr[31:5];
     head_strb <= up_strb;
     head_data <= up_data;
     head_side_chan <= up_side_chan;
@@ -111,13 +111,20 @@ module dei_chain_head (
   assign beat_chan = head_chan;
   assign beat_first = head_first;
   assign beat_last = head_last;
-  assign beat_addr = head_addr;
+  assign beat_addr = {head_addr, 5'd0};
   assign beat_strb = head_strb;
   assign beat_data = head_data;
   assign side_valid = head_side_valid & ~up_stall;
   assign side_chan = head_side_chan;
   assign side_kind = head_side_kind;
   assign side_data = head_side_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !up_stall && up_valid && up_first) begin
+      assert (up_addr[4:0] == 5'd0)
+        else $error("up chain: burst address %h not 32-byte aligned", up_addr);
+    end
+  end
 
   // UP-CHAIN SLOT COUNTER
   // It names the slot of the beat on chan0's up_out. CHAN_INDEX carries the
@@ -165,21 +172,25 @@ module dei_chain_head (
     end
   end
 
+  logic [2:0] side_addr;
+
+  assign dn_side_addr = {3'd0, side_addr};
+
   always_ff @(posedge clk) begin
     if (vreply_valid) begin
       dn_side_hop <= vreply_chan;
       dn_side_kind <= KIND_VREPLY;
-      dn_side_addr <= {4'd0, vreply_tag};
+      side_addr <= {1'b0, vreply_tag};
       dn_side_data <= {16'd0, vreply_data};
     end else if (fence_any) begin
       dn_side_hop <= fence_chan;
       dn_side_kind <= KIND_FENCE_DONE;
-      dn_side_addr <= 6'd0;
+      side_addr <= 3'd0;
       dn_side_data <= 32'd0;
     end else begin
       dn_side_hop <= param_chan;
       dn_side_kind <= KIND_PARAM;
-      dn_side_addr <= {3'd0, param_number};
+      side_addr <= param_number;
       dn_side_data <= param_value;
       if (param_number == 3'd0) begin
         dn_side_data[4:2] <= slot_next;

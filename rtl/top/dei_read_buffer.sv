@@ -53,9 +53,8 @@ module dei_read_buffer (
   // BURST TAGS
   // One entry per issued burst and three pointers: issue, arrival on R and
   // departure from the buffer. Departure steps over bypassed and vector
-  // bursts once they have arrived. Whether a burst bypasses the buffer is
-  // decoded at issue and kept in the tag, so that R only looks it up.
-  logic [7:0]      tags [4][TAG_DEPTH];
+  // bursts once they have arrived.
+  logic [6:0]      tags [4][TAG_DEPTH];
   logic [3:0][3:0] tag_write_ptr;
   logic [3:0][3:0] tag_arrive_ptr;
   logic [3:0][3:0] tag_depart_ptr;
@@ -63,7 +62,7 @@ module dei_read_buffer (
 
   always_ff @(posedge clk) begin
     if (tag_push) begin
-      tags[tag_chan][tag_write_ptr[tag_chan][2:0]] <= {!tag_vector && tag_stream == STREAM_PREVIOUS, tag_vector, tag_stream, tag_len};
+      tags[tag_chan][tag_write_ptr[tag_chan][2:0]] <= {tag_vector, tag_stream, tag_len};
     end
   end
 
@@ -74,11 +73,10 @@ module dei_read_buffer (
   end
 
   // R INPUT REGISTER
-  logic [7:0]   arrive_head [4];
-  logic [7:0]   arrive_tag;
+  logic [6:0]   arrive_head [4];
+  logic [6:0]   arrive_tag;
   logic         r_take;
   logic         r_valid;
-  logic [7:0]   r_bypass;
   logic [1:0]   r_chan;
   logic [1:0]   r_stream;
   logic         r_vector;
@@ -98,11 +96,9 @@ module dei_read_buffer (
     if (!rst_n) begin
       axi_rready <= 1'b0;
       r_valid <= 1'b0;
-      r_bypass <= '0;
     end else begin
       axi_rready <= 1'b1;
       r_valid <= r_take;
-      r_bypass <= {8{r_take && arrive_tag[7]}};
     end
   end
 
@@ -124,12 +120,10 @@ module dei_read_buffer (
   end
 
   // BEAT ROUTING
-  // The bypass decision is registered with the beat in eight copies, one
-  // for every 32 bits of the down-chain word that it selects.
   logic bypass;
   logic park;
 
-  assign bypass = r_bypass[0];
+  assign bypass = r_valid & ~r_vector & (r_stream == STREAM_PREVIOUS);
   assign park = r_valid & ~r_vector & (r_stream != STREAM_PREVIOUS);
   assign vector_beat_valid = r_valid & r_vector;
   assign vector_beat_data = r_data;
@@ -146,9 +140,9 @@ module dei_read_buffer (
 
   // PULL SERVICE
   logic [3:0][6:0] pulls;
-  logic [3:0][6:0] available;
-  logic [3:0][5:0] write_ptr;
-  logic [3:0][5:0] read_ptr;
+  logic [3:0][6:0] available;    // parked beats not yet served
+  logic [3:0][6:0] write_ptr;    // bit 6 tells a full share from an empty one
+  logic [3:0][6:0] read_ptr;
   logic [3:0]      depart_parked;
   logic [3:0]      can_serve;
   logic [3:0]      skip;
@@ -166,12 +160,13 @@ module dei_read_buffer (
   logic [1:0]      p2_stream;
   logic [1:0]      hold_count;
 
-  logic [7:0]      depart_tag [4];
+  logic [6:0]      depart_tag [4];
   logic [3:0]      served;
   logic [3:0]      parked_here;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      available[c] = write_ptr[c] - read_ptr[c];
       depart_tag[c] = tags[c][tag_depart_ptr[c][2:0]];
       depart_parked[c] = ~depart_tag[c][6] & (depart_tag[c][5:4] != STREAM_PREVIOUS);
       can_serve[c] = (pulls[c] != 7'd0) && (available[c] != 7'd0) && depart_parked[c];
@@ -219,7 +214,6 @@ module dei_read_buffer (
       tag_depart_ptr <= '0;
       depart_count <= '0;
       pulls <= '0;
-      available <= '0;
       write_ptr <= '0;
       read_ptr <= '0;
       round_robin <= '0;
@@ -247,12 +241,11 @@ module dei_read_buffer (
         end
 
         pulls[c] <= pulls[c] + 7'(side_valid && side_kind == KIND_PULL && side_chan == 2'(c)) - 7'(served[c]);
-        available[c] <= available[c] + 7'(parked_here[c]) - 7'(served[c]);
         if (parked_here[c]) begin
-          write_ptr[c] <= write_ptr[c] + 6'd1;
+          write_ptr[c] <= write_ptr[c] + 7'd1;
         end
         if (served[c]) begin
-          read_ptr[c] <= read_ptr[c] + 6'd1;
+          read_ptr[c] <= read_ptr[c] + 7'd1;
         end
       end
     end
@@ -268,7 +261,7 @@ module dei_read_buffer (
 
   assign sram_enable = park | serve;
   assign sram_write = park;
-  assign sram_addr = park ? {r_chan, write_ptr[r_chan]} : {serve_chan, read_ptr[serve_chan]};
+  assign sram_addr = park ? {r_chan, write_ptr[r_chan][5:0]} : {serve_chan, read_ptr[serve_chan][5:0]};
 
   for (genvar m = 0; m < 4; m++) begin : gen_sram
     dei_sram_256x64 u_sram (
@@ -300,50 +293,70 @@ module dei_read_buffer (
   end
 
   // HOLD STORE
-  logic [255:0] hold_data [2];
-  logic [1:0]   hold_chan [2];
-  logic [1:0]   hold_stream [2];
-  logic         hold_write_ptr;
-  logic [7:0]   hold_read_ptr;  // eight equal copies, one per 32 data bits
+  // The SRAM wrappers' read data register is the second entry. The macros
+  // keep their output between reads, so a beat stays there until the next
+  // read lands, and it moves to the hold register in the cycle before that
+  // unless it leaves for the chain. At most two beats are held or on their
+  // way, so the hold register is free whenever a beat has to move.
+  logic         hold_full;      // beat in the hold register
+  logic         rdata_full;     // beat in the read data register, not yet taken
+  logic [255:0] hold_data;
+  logic [1:0]   hold_chan;
+  logic [1:0]   hold_stream;
+  logic [1:0]   rdata_chan;
+  logic [1:0]   rdata_stream;
+  logic         rdata_waiting;  // beat in the read data register, landed or held
+  logic         hold_move;
   logic         hold_pop;
+  logic         pop_hold;
+  logic         pop_rdata;
+  logic [1:0]   head_chan;
+  logic [1:0]   head_stream;
 
-  for (genvar e = 0; e < 2; e++) begin : gen_hold
-    logic         hold_clk;
-    logic [255:0] data;
-    logic [1:0]   chan;
-    logic [1:0]   stream;
-
-    dei_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (p2_valid && hold_write_ptr == 1'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      data <= sram_rdata;
-      chan <= p2_chan;
-      stream <= p2_stream;
-    end
-
-    assign hold_data[e] = data;
-    assign hold_chan[e] = chan;
-    assign hold_stream[e] = stream;
-  end
+  assign hold_count = 2'(hold_full) + 2'(rdata_full);
+  assign pop_hold = hold_pop & hold_full;
+  assign pop_rdata = hold_pop & ~hold_full;
+  assign rdata_waiting = p2_valid | (rdata_full & ~pop_rdata);
+  assign hold_move = p1_valid & rdata_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_write_ptr <= 1'b0;
-      hold_read_ptr <= '0;
-      hold_count <= '0;
+      hold_full <= 1'b0;
+      rdata_full <= 1'b0;
     end else begin
-      if (p2_valid) begin
-        hold_write_ptr <= ~hold_write_ptr;
-      end
-      if (hold_pop) begin
-        hold_read_ptr <= ~hold_read_ptr;
-      end
-      hold_count <= hold_count + 2'(p2_valid) - 2'(hold_pop);
+      hold_full <= hold_move | (hold_full & ~pop_hold);
+      rdata_full <= rdata_waiting & ~hold_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_valid) begin
+      rdata_chan <= p2_chan;
+      rdata_stream <= p2_stream;
+    end
+  end
+
+  logic hold_clk;
+
+  dei_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_move),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= sram_rdata;
+    hold_chan <= p2_valid ? p2_chan : rdata_chan;
+    hold_stream <= p2_valid ? p2_stream : rdata_stream;
+  end
+
+  assign head_chan = hold_full ? hold_chan : rdata_chan;
+  assign head_stream = hold_full ? hold_stream : rdata_stream;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && hold_move && hold_full && !pop_hold) begin
+      assert (1'b0) else $error("read buffer: a parked beat was overwritten in the hold store");
     end
   end
 
@@ -357,12 +370,10 @@ module dei_read_buffer (
 
   assign hold_pop = ~bypass & (hold_count != 2'd0);
   assign dn_load = bypass | hold_pop;
-  assign dn_next_chan = bypass ? r_chan : hold_chan[hold_read_ptr[0]];
-  assign dn_next_stream = bypass ? r_stream : hold_stream[hold_read_ptr[0]];
+  assign dn_next_chan = bypass ? r_chan : head_chan;
+  assign dn_next_stream = bypass ? r_stream : head_stream;
 
-  for (genvar b = 0; b < 8; b++) begin : gen_dn_next
-    assign dn_next_data[32*b +: 32] = r_bypass[b] ? r_data[32*b +: 32] : hold_data[hold_read_ptr[b]][32*b +: 32];
-  end
+  assign dn_next_data = bypass ? r_data : hold_full ? hold_data : sram_rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -394,7 +405,7 @@ module dei_read_buffer (
       reserved <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        reserved[c] <= reserved[c] + ((reserve_valid && reserve_chan == 2'(c)) ? 7'(reserve_beats) : 7'd0) - 7'(hold_pop && hold_chan[hold_read_ptr[0]] == 2'(c));
+        reserved[c] <= reserved[c] + ((reserve_valid && reserve_chan == 2'(c)) ? 7'(reserve_beats) : 7'd0) - 7'(hold_pop && head_chan == 2'(c));
       end
     end
   end
@@ -408,7 +419,5 @@ module dei_read_buffer (
     assert property (@(posedge clk) disable iff (!rst_n) available[c] <= 7'd64 && reserved[c] <= 7'd64);
     assert property (@(posedge clk) disable iff (!rst_n) served[c] |-> available[c] != 7'd0);
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) hold_count <= 2'd2);
 
 endmodule

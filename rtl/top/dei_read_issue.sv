@@ -42,7 +42,11 @@ module dei_read_issue (
   input  logic             axi_arready
 );
 
-  localparam int QUEUE_DEPTH = 8;        // READ messages waiting per channel
+  // A partition has at most four parked READs open and one previous-strip
+  // READ, which it sends only with its input FIFO empty, so five entries
+  // hold every READ that can wait here.
+  localparam int QUEUE_DEPTH = 5;        // READ messages waiting per channel
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam logic [2:0] KIND_READ = 3'd0;
   localparam logic [1:0] STREAM_PREVIOUS = 2'd2;
   localparam logic [6:0] SHARE_BEATS = 7'd64;
@@ -69,9 +73,9 @@ module dei_read_issue (
 
   // READ QUEUES
   logic [27:0] queue [4][QUEUE_DEPTH];
-  logic [3:0][2:0] queue_write_ptr;
-  logic [3:0][2:0] queue_read_ptr;
-  logic [3:0][3:0] queue_count;
+  logic [3:0][QUEUE_BITS-1:0] queue_write_ptr;
+  logic [3:0][QUEUE_BITS-1:0] queue_read_ptr;
+  logic [3:0][QUEUE_BITS:0]   queue_count;
   logic [3:0]      queue_push;
   logic [3:0]      queue_pop;
 
@@ -88,7 +92,7 @@ module dei_read_issue (
 
       dei_clock_gate u_gate (
         .clk         (clk),
-        .enable      (queue_push[c] && queue_write_ptr[c] == 3'(e)),
+        .enable      (queue_push[c] && queue_write_ptr[c] == QUEUE_BITS'(e)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -109,26 +113,13 @@ module dei_read_issue (
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (queue_push[c]) begin
-          queue_write_ptr[c] <= queue_write_ptr[c] + 3'd1;
+          queue_write_ptr[c] <= (queue_write_ptr[c] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_write_ptr[c] + 1'b1;
         end
         if (queue_pop[c]) begin
-          queue_read_ptr[c] <= queue_read_ptr[c] + 3'd1;
+          queue_read_ptr[c] <= (queue_read_ptr[c] == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_read_ptr[c] + 1'b1;
         end
-        queue_count[c] <= queue_count[c] + 4'(queue_push[c]) - 4'(queue_pop[c]);
+        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(queue_push[c]) - (QUEUE_BITS+1)'(queue_pop[c]);
       end
-    end
-  end
-
-  // QUEUE HEADS
-  // Each head is copied every cycle, so the burst generator reads a
-  // four-way choice instead of the whole queue. A pushed entry is in its
-  // head register by the cycle in which the generator reads it, and a
-  // popped one is replaced before the generator is back in idle.
-  logic [27:0] head [4];
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      head[c] <= queue[c][queue_read_ptr[c]];
     end
   end
 
@@ -144,7 +135,7 @@ module dei_read_issue (
     candidate = round_robin;
     for (int i = 3; i >= 0; i--) begin
       candidate = round_robin + 2'(i);
-      if (queue_count[candidate] != 4'd0) begin
+      if (queue_count[candidate] != '0) begin
         pick_valid = 1'b1;
         pick_chan = candidate;
       end
@@ -175,12 +166,11 @@ module dei_read_issue (
   logic        room_next;
 
   logic [16:0] line_index;
-  logic [9:0]  byte_count;
+  logic [9:3]  byte_count;     // a multiple of 8 bytes
   logic [19:0] plane_base;
   logic [19:0] page;
   logic [19:0] buffer_offset;
   logic [22:0] start_byte;
-  logic [17:0] first_beat;
   logic [4:0]  start_offset;
   logic [4:0]  beat_count;
   logic        room;
@@ -199,7 +189,16 @@ module dei_read_issue (
   logic        ar_free;
   logic        ar_load;
 
-  assign head_entry = head[request_chan];
+  assign head_entry = queue[request_chan][queue_read_ptr[request_chan]];
+
+  // The head entry stays in place until the check state pops it, so the
+  // address steps read its fields directly. Only the stream is kept for
+  // the bursts after the pop.
+  assign request_luma = head_entry[2];
+  assign request_buffer = head_entry[5:4];
+  assign request_column = head_entry[12:6];
+  assign request_first = head_entry[22:13];
+  assign request_lines = head_entry[27:23];
   assign ar_free = ~axi_arvalid | axi_arready;
 
   always_comb begin
@@ -301,8 +300,8 @@ module dei_read_issue (
 
   // ADDRESS ARITHMETIC
   // One step a cycle: queue head, base select and line index, page, start
-  // byte and beat count, first beat and room, then the page and offset of
-  // the first burst. The base select and the page add sit in separate
+  // byte and beat count, room, then the page and offset of the first
+  // burst. The base select and the page add sit in separate
   // cycles for timing.
   logic fetch_clk;
   logic line_clk;
@@ -342,17 +341,12 @@ module dei_read_issue (
       request_chan <= pick_chan;
     end else begin
       request_stream <= head_entry[1:0];
-      request_luma <= head_entry[2];
-      request_buffer <= head_entry[5:4];
-      request_column <= head_entry[12:6];
-      request_first <= head_entry[22:13];
-      request_lines <= head_entry[27:23];
     end
   end
 
   always_ff @(posedge line_clk) begin
     line_index <= {1'b0, request_column, 9'd0} + {5'd0, request_column, 5'd0} + {7'd0, request_first};
-    byte_count <= request_luma ? {1'b0, request_lines, 4'd0} : {request_lines, 5'd0} + {2'd0, request_lines, 3'd0};
+    byte_count <= request_luma ? {1'b0, request_lines, 1'b0} : {request_lines, 2'd0} + {2'd0, request_lines};
     plane_base <= request_luma ? luma_base[request_chan] : field_base[request_chan];
   end
 
@@ -360,11 +354,10 @@ module dei_read_issue (
   always_ff @(posedge start_clk) begin
     page <= plane_base + buffer_offset;
     start_byte <= request_luma ? {2'd0, line_index, 4'd0} : {1'b0, line_index, 5'd0} + {3'd0, line_index, 3'd0};
-    beat_count <= 5'((({6'd0, start_offset} + {1'b0, byte_count} - 11'd1) >> 5) + 11'd1);
+    beat_count <= 5'((({6'd0, start_offset} + {1'b0, byte_count, 3'd0} - 11'd1) >> 5) + 11'd1);
   end
 
   always_ff @(posedge end_clk) begin
-    first_beat <= start_byte[22:5];
     room <= room_next;
   end
 
@@ -373,8 +366,8 @@ module dei_read_issue (
   // burst is ready before AR is free, so that AXI ARREADY only selects it.
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
-      burst_page <= page + {9'd0, first_beat[17:7]};
-      burst_offset <= first_beat[6:0];
+      burst_page <= page + {9'd0, start_byte[22:12]};
+      burst_offset <= start_byte[11:5];
       remaining <= beat_count;
     end
     if (state == STATE_SIZE) begin
@@ -392,7 +385,9 @@ module dei_read_issue (
   end
 
   // AR REGISTER
-  logic ar_clk;
+  logic        ar_clk;
+  logic [4:0]  ar_length;
+  logic [31:5] ar_address;
 
   assign ar_load = ar_free && ((state == STATE_VECTOR && tag_free[vector_chan] != 4'd0) || state == STATE_BURST);
   assign vector_grant = ar_free && state == STATE_VECTOR && tag_free[vector_chan] != 4'd0;
@@ -417,15 +412,17 @@ module dei_read_issue (
   always_ff @(posedge ar_clk) begin
     if (state == STATE_VECTOR) begin
       axi_arid <= vector_chan;
-      axi_araddr <= vector_addr;
-      axi_arlen <= 8'd0;
+      ar_address <= vector_addr[31:5];
+      ar_length <= 5'd0;
     end else begin
       axi_arid <= request_chan;
-      axi_araddr <= {burst_page, burst_offset, 5'd0};
-      axi_arlen <= {3'd0, burst_size - 5'd1};
+      ar_address <= {burst_page, burst_offset};
+      ar_length <= burst_size - 5'd1;
     end
   end
 
+  assign axi_araddr = {ar_address, 5'd0};
+  assign axi_arlen = {3'd0, ar_length};
   assign axi_arsize = 3'b101;
   assign axi_arburst = 2'b01;
 
@@ -440,8 +437,13 @@ module dei_read_issue (
   assign tag_len = (state == STATE_VECTOR) ? 4'd0 : 4'(burst_size - 5'd1);
 
   // QUEUE CHECK
-  for (genvar c = 0; c < 4; c++) begin : gen_queue_check
-    assert property (@(posedge clk) disable iff (!rst_n) queue_push[c] |-> queue_count[c] < 4'(QUEUE_DEPTH) || queue_pop[c]);
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst_n && queue_push[c] && !queue_pop[c]) begin
+        assert (queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH))
+          else $error("channel %0d: READ queue overflow", c);
+      end
+    end
   end
 
 endmodule

@@ -61,7 +61,7 @@ module dei_write_path #(
   output logic              axi_bready
 );
 
-  localparam int W_DEPTH = 6 + STALL_DELAY;   // skid store beats
+  localparam int W_DEPTH = 5 + STALL_DELAY;   // skid store beats
   localparam int W_BITS = $clog2(W_DEPTH + 1);
   localparam int AW_AHEAD_MAX = 4;
   localparam logic [2:0] KIND_FIELD_END = 3'd5;
@@ -98,8 +98,8 @@ module dei_write_path #(
   logic        translate_len;
   logic        translate_split;
   logic [19:0] translate_base;
-  logic [19:0] translate_page;
-  logic [11:0] translate_low;
+  logic [16:0] translate_page;   // largest buffer offset plus a 16-bit page
+  logic [11:5] translate_low;
   logic [19:0] phys_page;
   logic        translate_clk;
 
@@ -154,11 +154,11 @@ module dei_write_path #(
 
   always_ff @(posedge translate_clk) begin
     translate_base <= plane_base;
-    translate_page <= buffer_offset + {4'd0, beat_addr[27:12]};
-    translate_low <= beat_addr[11:0];
+    translate_page <= buffer_offset[16:0] + {1'b0, beat_addr[27:12]};
+    translate_low <= beat_addr[11:5];
   end
 
-  assign phys_page = translate_base + translate_page + {19'd0, translate_split};
+  assign phys_page = translate_base + {3'd0, translate_page} + {19'd0, translate_split};
 
   // SKID STORE AND AW QUEUE
   // Every queued AW has at least one beat in the skid store, so the AW
@@ -169,11 +169,12 @@ module dei_write_path #(
   logic [W_BITS-1:0] w_write_ptr;
   logic [W_BITS-1:0] w_read_ptr;
   logic [W_BITS-1:0] w_count;
+  logic [W_BITS-1:0] w_count_next;
   logic         w_push;
   logic         w_pop;
   logic         w_push_last;
 
-  logic [31:0]  aq_addr [W_DEPTH];
+  logic [31:5]  aq_addr [W_DEPTH];  // bursts are 32-byte aligned
   logic         aq_len [W_DEPTH];
   logic [1:0]   aq_chan [W_DEPTH];
   logic [W_BITS-1:0] aq_write_ptr;
@@ -192,7 +193,7 @@ module dei_write_path #(
     logic [255:0] data;
     logic [31:0]  strb;
     logic         last;
-    logic [31:0]  addr;
+    logic [31:5]  addr;
     logic         len;
     logic [1:0]   chan;
 
@@ -217,7 +218,7 @@ module dei_write_path #(
     end
 
     always_ff @(posedge entry_clk) begin
-      addr <= {phys_page, translate_split ? 12'd0 : translate_low};
+      addr <= {phys_page, translate_split ? 7'd0 : translate_low};
       len <= translate_len;
       chan <= translate_chan;
     end
@@ -245,7 +246,7 @@ module dei_write_path #(
       if (w_pop) begin
         w_read_ptr <= (w_read_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : w_read_ptr + 1'b1;
       end
-      w_count <= w_count + W_BITS'(w_push) - W_BITS'(w_pop);
+      w_count <= w_count_next;
       if (aq_push) begin
         aq_write_ptr <= (aq_write_ptr == W_BITS'(W_DEPTH - 1)) ? '0 : aq_write_ptr + 1'b1;
       end
@@ -256,16 +257,29 @@ module dei_write_path #(
     end
   end
 
+  // The chain counts below rely on both stores holding at most W_DEPTH.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(w_push && !w_pop && w_count == W_BITS'(W_DEPTH)))
+        else $error("write path: skid store overflow");
+      assert (!(aq_push && !aq_pop && aq_count == W_BITS'(W_DEPTH)))
+        else $error("write path: AW queue overflow");
+    end
+  end
+
   // WRITE STALL
-  // The chain head and the partitions see the stall STALL_DELAY cycles
-  // after this register, so it rises while the store still has room for
-  // the beat in the cycle it is computed and for every beat that the chain
-  // delivers until it stops.
+  // The register follows the store's next count, so it is high in exactly
+  // the cycles in which the store holds 5 beats or more. The chain head
+  // and the partitions see it STALL_DELAY cycles later, and the chain
+  // delivers at most one beat in each of those cycles, so the store never
+  // holds more than 5 + STALL_DELAY beats.
+  assign w_count_next = w_count + W_BITS'(w_push) - W_BITS'(w_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_stall <= 1'b0;
     end else begin
-      up_stall <= (w_count >= W_BITS'(W_DEPTH - 1 - STALL_DELAY));
+      up_stall <= (w_count_next >= W_BITS'(W_DEPTH - STALL_DELAY));
     end
   end
 
@@ -273,20 +287,24 @@ module dei_write_path #(
   // Counted where a burst enters, so that a message in the same cycle sees
   // it. A channel stops issuing at 128 bursts without response, which
   // keeps every difference of these counts below 256.
+  // The chain counts only meet each other. A chain burst waits in the
+  // translation register or the AW queue, which holds no more bursts than
+  // the skid store holds beats, so the pushed count with the entering
+  // burst runs at most W_DEPTH + 2 ahead of the issued one, and 4 bits
+  // tell them apart.
   localparam int COUNT_BITS = 8;
+  localparam int CHAIN_BITS = 4;
 
-  logic [3:0][COUNT_BITS-1:0] chain_pushed;
-  logic [3:0][COUNT_BITS-1:0] chain_issued;
+  logic [3:0][CHAIN_BITS-1:0] chain_pushed;
+  logic [3:0][CHAIN_BITS-1:0] chain_issued;
   logic [3:0][COUNT_BITS-1:0] all_issued;
   logic [3:0][COUNT_BITS-1:0] responses;
-  logic [3:0][COUNT_BITS-1:0] outstanding;
-  logic [3:0][COUNT_BITS-1:0] chain_pushed_next;
+  logic [3:0][CHAIN_BITS-1:0] chain_pushed_next;
   logic [3:0]                 blocked;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      chain_pushed_next[c] = chain_pushed[c] + COUNT_BITS'((entry_valid && beat_chan == 2'(c)) ? 1 : 0);
-      blocked[c] = outstanding[c][COUNT_BITS-1];
+      chain_pushed_next[c] = chain_pushed[c] + CHAIN_BITS'((entry_valid && beat_chan == 2'(c)) ? 1 : 0);
     end
   end
 
@@ -336,7 +354,9 @@ module dei_write_path #(
     end
   end
 
-  logic aw_clk;
+  logic        aw_clk;
+  logic        aw_length;
+  logic [31:5] aw_address;
 
   dei_clock_gate u_aw_gate (
     .clk         (clk),
@@ -347,10 +367,12 @@ module dei_write_path #(
 
   always_ff @(posedge aw_clk) begin
     axi_awid <= aw_chan;
-    axi_awaddr <= aw_from_vector ? vector_addr : aq_addr[aq_read_ptr];
-    axi_awlen <= {7'd0, ~aw_from_vector & aq_len[aq_read_ptr]};
+    aw_address <= aw_from_vector ? vector_addr[31:5] : aq_addr[aq_read_ptr];
+    aw_length <= ~aw_from_vector & aq_len[aq_read_ptr];
   end
 
+  assign axi_awaddr = {aw_address, 5'd0};
+  assign axi_awlen = {7'd0, aw_length};
   assign axi_awsize = 3'b101;
   assign axi_awburst = 2'b01;
 
@@ -441,37 +463,32 @@ module dei_write_path #(
   end
 
   logic [3:0] issue_now;
-  logic [3:0] issue_late;
   logic [3:0] response_now;
-
-  // The outstanding count only limits issue, so it may follow a cycle late.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_late <= '0;
-    end else begin
-      issue_late <= issue_now;
-    end
-  end
+  logic [3:0][COUNT_BITS-1:0] outstanding;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       issue_now[c] = aw_load && aw_chan == 2'(c);
       response_now[c] = b_handshake && b_id == 2'(c);
+      outstanding[c] = all_issued[c] - responses[c] - COUNT_BITS'(response_now[c]);
     end
   end
 
+  // The outstanding count only limits issue, so it may follow a cycle
+  // late: the block register takes the bursts issued until this cycle less
+  // the responses until the next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_pushed <= '0;
       chain_issued <= '0;
       all_issued <= '0;
       responses <= '0;
-      outstanding <= '0;
+      blocked <= '0;
     end else begin
       chain_pushed <= chain_pushed_next;
       for (int c = 0; c < 4; c++) begin
         if (issue_now[c] && !aw_from_vector) begin
-          chain_issued[c] <= chain_issued[c] + COUNT_BITS'(1);
+          chain_issued[c] <= chain_issued[c] + CHAIN_BITS'(1);
         end
         if (issue_now[c]) begin
           all_issued[c] <= all_issued[c] + COUNT_BITS'(1);
@@ -479,7 +496,7 @@ module dei_write_path #(
         if (response_now[c]) begin
           responses[c] <= responses[c] + COUNT_BITS'(1);
         end
-        outstanding[c] <= outstanding[c] + COUNT_BITS'(issue_late[c]) - COUNT_BITS'(response_now[c]);
+        blocked[c] <= outstanding[c][COUNT_BITS-1];
       end
     end
   end
@@ -502,7 +519,7 @@ module dei_write_path #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      fence_reached[c] = fence_issued[c] || chain_issued[c] == fence_target[c];
+      fence_reached[c] = fence_issued[c] || chain_issued[c] == fence_target[c][CHAIN_BITS-1:0];
     end
   end
 
@@ -536,7 +553,7 @@ module dei_write_path #(
         endcase
         if (side_valid && side_chan == 2'(c) && side_kind == KIND_FENCE) begin
           fence_state[c] <= TRACK_ISSUE;
-          fence_target[c] <= chain_pushed_next[c];
+          fence_target[c] <= COUNT_BITS'(chain_pushed_next[c]);
           fence_issued[c] <= 1'b0;
         end
       end
@@ -550,7 +567,7 @@ module dei_write_path #(
   // with the next field's bursts while the head still waits for the vector
   // store, and would otherwise pass the target unseen.
   logic [3:0][1:0]                 end_count;
-  logic [3:0][1:0][COUNT_BITS-1:0] end_target;
+  logic [3:0][1:0][CHAIN_BITS-1:0] end_target;
   logic [3:0][1:0]                 end_issued;
   logic [3:0]                      end_responding;
   logic [3:0][COUNT_BITS-1:0]      end_response_target;
