@@ -82,7 +82,7 @@ module dei_interpolator (
   logic [3:0]         line;        // output line pair j, 8 after the first row
   logic [3:0]         read_count;  // reads issued for the current pair
   logic [2:0]         captures;
-  logic [3:0]         gather_step;
+  logic [2:0]         gather_step;
   logic [2:0]         push_step;
   logic               frames_empty;
 
@@ -258,7 +258,7 @@ module dei_interpolator (
 
   // ALIGN AND GATHER
   // Interior spans need only the bit shift. Spans that cross a field
-  // edge are gathered two pixels a cycle with clamped indices. Chroma
+  // edge are gathered four pixels a cycle with clamped indices. Chroma
   // keeps its sample type at the edges, and because every span starts on
   // an even pixel the type follows the gather position.
   logic [339:0] aligned;
@@ -284,11 +284,11 @@ module dei_interpolator (
       end
     end
     if (state == GATHER) begin
-      for (int t = 0; t < 2; t++) begin
+      for (int t = 0; t < 4; t++) begin
         logic signed [6:0] index;
         logic [4:0]        pick;
         logic [4:0]        chroma_pick;
-        index = $signed({2'd0, gather_step, 1'(t)}) + 7'(gather_shift);
+        index = $signed({2'd0, gather_step, 2'(t)}) + 7'(gather_shift);
         if (index < 7'sd0) begin
           pick        = '0;
           chroma_pick = 5'(t % 2);
@@ -299,8 +299,8 @@ module dei_interpolator (
           pick        = 5'(index);
           chroma_pick = 5'(index);
         end
-        if (int'({gather_step, 1'(t)}) < 17) begin
-          gathered[{gather_step, 1'(t)}] <= {source[chroma_pick][19:10], source[pick][9:0]};
+        if (int'({gather_step, 2'(t)}) < 17) begin
+          gathered[{gather_step, 2'(t)}] <= {source[chroma_pick][19:10], source[pick][9:0]};
         end
       end
     end
@@ -542,7 +542,7 @@ module dei_interpolator (
           state <= edge_case ? GATHER : MEDIAN;
         end
         GATHER: begin
-          if (gather_step == 4'd8) begin
+          if (gather_step == 3'd4) begin
             state <= MEDIAN;
           end
         end
@@ -607,7 +607,7 @@ module dei_interpolator (
     if (state == ALIGN) begin
       gather_step <= '0;
     end else if (state == GATHER) begin
-      gather_step <= gather_step + 4'd1;
+      gather_step <= gather_step + 3'd1;
     end
     if (!push_busy) begin
       push_step <= '0;
