@@ -9,7 +9,7 @@ LATE_STAGES := cts grt route finish eco
 PLACED := 4_1_stitch
 
 .PHONY: FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
-	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) \
+	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) $(LEVELS:%=distribution-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
 	xprop-sim-gate-dei_chan test-xprop $(LEVELS:%=equivalence-%) $(LEVELS:%=equivalence-synth-%) test-equivalence
@@ -21,12 +21,14 @@ help:
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
+	@echo "make distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
 export PARTITION PARTITION_SITES PARTITION_ROWS PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
 	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM CORE_CLOCK_PIN_UM UTIL_TARGET UTIL_TOLERANCE UTIL_MAX ASPECT_MIN ASPECT_MAX CHANNEL_LIMIT_UM MACRO_CLOCK_OFFSET \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
+	DISTRIBUTION_PINS DISTRIBUTION_FANOUT DISTRIBUTION_SPAN_UM DISTRIBUTION_CELLS DISTRIBUTION_LOAD_PF \
 	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN ECO_SETUP_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
 	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE READ_REGISTER_REACH_UM \
 	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS SCAN_IN_DELAY_CELL LANE_DATA_DELAY_CELLS RC_RULES RC_SCALE
@@ -40,6 +42,11 @@ LEVEL_SETTINGS_dei_top = $(TOP_REGION_UM) $(TOP_CHANNEL_UM) $(TOP_SRAM_CHANNEL_U
 	$(SOUTH_BAND_UM) $(NORTH_BAND_UM) $(CORE_CLOCK_PIN_UM) $(SCAN_IN_DELAY_CELL) $(LANE_DATA_DELAY_CELLS)
 
 CLOCK_REPORT_STAGE ?= final
+DISTRIBUTION_STAGE ?= final
+
+# Placement adds its own settings; the other stages up to the stitch have
+# none of their own.
+SETTINGS_4_place = $(DISTRIBUTION_PINS) $(DISTRIBUTION_FANOUT) $(DISTRIBUTION_SPAN_UM) $(DISTRIBUTION_CELLS) $(DISTRIBUTION_LOAD_PF)
 
 # The stages from the clock tree on add their own settings, and reach
 # those of earlier stages through their input.
@@ -157,6 +164,17 @@ clock-report-$(1): $$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),build/$(1)/fina
 inspect-$(1):
 	@$$(LAYOUT_ENV_$(1)) $$(CORNER_ENV_$(1)) CLOCK_TREE_BUILT=1 DB_IN=build/$(1)/$$(STAGE).odb \
 		$$(call run_check,$$(SCRIPT))
+
+# Reset and scan enable trees of a stage: cells, area, levels, the longest
+# delay from the root and the reset pins' worst recovery and removal slack.
+# The finished layout is read with its extracted wires.
+distribution-$(1): $$(if $$(filter final,$$(DISTRIBUTION_STAGE)),build/$(1)/final/$(1).gds,build/$(1)/$$(DISTRIBUTION_STAGE).odb)
+	@$$(LAYOUT_ENV_$(1)) $$(CORNER_ENV_$(1)) CLOCK_TREE_BUILT=1 \
+		$$(if $$(filter final,$$(DISTRIBUTION_STAGE)),DB_IN=build/$(1)/final/$(1).odb SPEF_BASE=build/$(1)/final/$(1), \
+		DB_IN=build/$(1)/$$(DISTRIBUTION_STAGE).odb) \
+		$$(call run_check,scripts/distribution.tcl) > build/$(1)/reports/distribution_$$(DISTRIBUTION_STAGE).txt 2>&1; \
+		status=$$$$?; sed -n '/^root /,$$$$p' build/$(1)/reports/distribution_$$(DISTRIBUTION_STAGE).txt; \
+		grep '^Error' build/$(1)/reports/distribution_$$(DISTRIBUTION_STAGE).txt; exit $$$$status
 
 build/$(1)/4_place.def: build/$(1)/4_place.odb
 	@test -f $$@
@@ -280,7 +298,7 @@ endef
 #   $(1) level, $(2) stage, $(3) script, $(4) input, $(5) variable that names the input
 define layout_stage
 build/$(1)/$(2).key: $(4) FORCE
-	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl flow/ports.tcl constraints/$(1)_func.sdc \
+	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))$$(if $$(SETTINGS_$(2)), | $$(SETTINGS_$(2)))" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl flow/ports.tcl constraints/$(1)_func.sdc \
 		$$(LIBS_$(1)) $$(LEFS_$(1)) $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key

@@ -161,6 +161,262 @@ foreach buffer $held_buffers {
     $buffer setPlacementStatus PLACED
 }
 
+# DISTRIBUTION NETS
+# The reset, scan enable and tied reset pins are fed by trees planned over
+# the placed sinks. Left to repair, these nets were buffered net by net
+# during global placement, and the core reset reached its pins through 21
+# buffers in series. The old repeaters go, and each group of sinks gets a
+# cell at its centre, level by level, up to a single node on the root.
+proc is_repeater {inst} {
+    global repeater_masters
+    set master [[$inst getMaster] getName]
+    if {![info exists repeater_masters($master)]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        set repeater_masters($master) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return $repeater_masters($master)
+}
+
+proc repeater_output {inst} {
+    return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+
+proc repeater_input {inst} {
+    return [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+}
+
+proc root_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_repeater [$driver getInst]]} {
+        set net [[repeater_input [$driver getInst]] getNet]
+    }
+    return $net
+}
+
+# Groups of at most size nodes {iterm x y}, split at the median of the
+# longer side and in proportion to the groups that each half takes. With a
+# span, a group wider or taller than that is split as well.
+proc split_groups {nodes size {span 0}} {
+    set count [llength $nodes]
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $size && ($span == 0 || max($width, $height) <= $span))} {
+        return [list $nodes]
+    }
+    set nodes [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $nodes]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set first [expr {max(1, round($count * double($groups / 2) / $groups))}]
+    return [concat [split_groups [lrange $nodes 0 $first-1] $size $span] [split_groups [lrange $nodes $first end] $size $span]]
+}
+
+proc new_name {prefix} {
+    global distribution_count
+    set block [ord::get_db_block]
+    while {[$block findInst ${prefix}_$distribution_count] ne "NULL" || [$block findNet ${prefix}_$distribution_count] ne "NULL"} {
+        incr distribution_count
+    }
+    set name ${prefix}_$distribution_count
+    incr distribution_count
+    return $name
+}
+
+proc place_at {inst x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Tree from net to the sink pins, of the first cell given, with sinks in
+# groups of at most size within span. Returns the cells made.
+proc plan_tree {net sinks master size span} {
+    global leaf_nets
+    set block [ord::get_db_block]
+    set nodes [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+    set made {}
+    set level 0
+    while {[llength $nodes] > 1} {
+        set next {}
+        foreach group [split_groups $nodes $size [expr {$level == 0 ? $span : 0}]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / double([llength $group]))}]
+            set inst [odb::dbInst_create $block $master [new_name distribution]]
+            set group_net [odb::dbNet_create $block [new_name distribution_net]]
+            [repeater_output $inst] connect $group_net
+            foreach node $group {
+                [lindex $node 0] connect $group_net
+            }
+            if {$level == 0} {
+                set leaf_nets([$group_net getName]) 1
+            }
+            place_at $inst $x $y
+            lappend next [list [repeater_input $inst] $x $y]
+            lappend made $inst
+        }
+        set nodes $next
+        incr level
+    }
+
+    # The root cell stands by the driver, or by the pin of an input port,
+    # and takes the one long wire to the top of the tree.
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+    } else {
+        lassign [nearest_row_point {*}[port_center [lindex [$net getBTerms] 0]]] distance x y
+    }
+    set inst [odb::dbInst_create $block $master [new_name distribution]]
+    set top_net [odb::dbNet_create $block [new_name distribution_net]]
+    [repeater_output $inst] connect $top_net
+    [lindex $nodes 0 0] connect $top_net
+    [repeater_input $inst] connect $net
+    place_at $inst $x $y
+    return [lappend made $inst]
+}
+
+# One tie cell of the root's own kind for each group of tied pins.
+proc plan_ties {tie sinks size span} {
+    set block [ord::get_db_block]
+    set master [$tie getMaster]
+    set nodes [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+    set made {}
+    foreach group [split_groups $nodes $size $span] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / double([llength $group]))}]
+        set inst [odb::dbInst_create $block $master [new_name distribution_tie]]
+        set group_net [odb::dbNet_create $block [new_name distribution_net]]
+        [repeater_output $inst] connect $group_net
+        foreach node $group {
+            [lindex $node 0] connect $group_net
+        }
+        place_at $inst $x $y
+        lappend made $inst
+    }
+    return $made
+}
+
+set distribution_count 0
+set tree_cells {}
+array set leaf_nets {}
+set span [expr {round($::env(DISTRIBUTION_SPAN_UM) * $dbu)}]
+set first_master [[ord::get_db] findMaster [lindex $::env(DISTRIBUTION_CELLS) 0]]
+set roots [dict create]
+foreach inst [$block getInsts] {
+    foreach pin_name $::env(DISTRIBUTION_PINS) {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict lappend roots [[root_net [$iterm getNet]] getName] $iterm
+    }
+}
+dict for {root_name sinks} $roots {
+    if {[llength $sinks] <= $::env(DISTRIBUTION_FANOUT)} continue
+    set root [$block findNet $root_name]
+
+    # Old repeaters and every load behind them, which must all see the
+    # root at its own polarity.
+    set old {}
+    set loads {}
+    set blocked 0
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net parity
+        if {$net ne $root && [llength [$net getBTerms]]} {
+            incr blocked
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && ![[$inst getMaster] isBlock]} {
+                lappend old $inst
+                set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+                lappend pending [list [[repeater_output $inst] getNet] [expr {$parity ^ [get_property $cell is_inverter]}]]
+            } else {
+                lappend loads $iterm
+                incr blocked $parity
+            }
+        }
+    }
+    if {$blocked} {
+        puts "distribution of $root_name: loads at the other polarity or ports behind its repeaters, left as it is"
+        continue
+    }
+
+    set sink_set [dict create]
+    foreach iterm $sinks {
+        dict set sink_set $iterm 1
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    foreach inst $old {
+        set output_net [[repeater_output $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+    }
+    set others {}
+    foreach iterm $loads {
+        if {[dict exists $sink_set $iterm]} continue
+        $iterm connect $root
+        lappend others $iterm
+    }
+
+    # A driver without inputs is a tie cell.
+    set driver [$root getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] &&
+        ![llength [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]} {
+        set made [plan_ties [$driver getInst] $sinks $::env(DISTRIBUTION_FANOUT) $span]
+        set kind ties
+        if {![llength $others]} {
+            odb::dbInst_destroy [$driver getInst]
+        }
+    } else {
+        set made [plan_tree $root $sinks $first_master $::env(DISTRIBUTION_FANOUT) $span]
+        lappend tree_cells {*}$made
+        set kind cells
+    }
+    puts "distribution of $root_name: [llength $sinks] pins, [llength $old] repeaters taken out, [llength $made] $kind planned,\
+        [llength $others] other loads on the root"
+}
+
+# SIZES
+# Each cell takes the smallest size whose share of load covers the pins
+# of its net and a star of wire from the cell to them, from the leaves up.
+# The estimates of the placer see no wire on nets made in this session.
+set wire_pf_per_um [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6}]
+foreach inst $tree_cells {
+    lassign [[repeater_output $inst] getAvgXY] found x y
+    set load 0.0
+    foreach iterm [[[repeater_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set port [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] liberty_port]
+        lassign [$iterm getAvgXY] found load_x load_y
+        set load [expr {$load + [get_property $port capacitance]
+            + $wire_pf_per_um * (abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+    }
+    set share $::env(DISTRIBUTION_LOAD_PF)
+    foreach cell $::env(DISTRIBUTION_CELLS) {
+        if {$load <= $share || $cell eq [lindex $::env(DISTRIBUTION_CELLS) end]} break
+        set share [expr {2 * $share}]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+}
+
+# Repair keeps the planned cells and the nets between them as they are.
+# The nets from each root's driver to its root cell, and from the leaves
+# to the pins, are left to it: the clock stage pulls SRAM read registers
+# away to their macros' pins.
+set planned_cells [lmap inst [$block getInsts] {
+    expr {[string match distribution_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set planned_nets [lmap net [$block getNets] {
+    expr {[string match distribution_net_* [$net getName]] && ![info exists leaf_nets([$net getName])] ? [$net getName] : [continue]}
+}]
+set_dont_touch [concat [get_cells $planned_cells] [get_nets $planned_nets]]
+
 # REPAIR
 # The clocks are still ideal, so only setup is repaired here; hold waits
 # for the tree.

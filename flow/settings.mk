@@ -80,6 +80,15 @@ LANE_DATA_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 # Repair may size the scan flops but never turn them back into plain ones.
 PLACE_DONT_USE := sg13g2_df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 PLACE_DENSITY := 0.68
+# Reset and scan enable pins get planned trees from their roots, with the
+# Liberty fanout limit at every node and each group of pins within the
+# span. Tied reset pins get a tie cell for each group. The cells double in
+# strength, and the first drives up to the load given.
+DISTRIBUTION_PINS := RESET_B SCE
+DISTRIBUTION_FANOUT := 8
+DISTRIBUTION_SPAN_UM := 100
+DISTRIBUTION_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+DISTRIBUTION_LOAD_PF := 0.08
 SETUP_MARGIN := 0.05
 # Offset of every SRAM's clock ahead of the flip-flops (the plan, SRAM timing).
 MACRO_CLOCK_OFFSET := 0.6

@@ -360,7 +360,7 @@ FLOW_KINDS = [
     ("clock tree", re.compile(r"(clkbuf|clkinv|clkload|clkgate|cts|clock_port|sram_clock_tap|"
                               r"lane_capture_leaf|lane_capture_root|partition_clock)_?")),
     ("hold delay cells", re.compile(r"(hold|lane_data_delay|scan_in\d+_delay)")),
-    ("buffers and repair", re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|clone|"
+    ("buffers and repair", re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|clone|distribution|"
                                       r"input|output|port_buffer|scan_in\d+_buffer)\d*")),
     ("antenna diodes", re.compile(r"(ANTENNA|partition_diode)_")),
     ("fill and tap", re.compile(r"(FILLER|TAP|PHY|WELLTAP)_")),
