@@ -21,7 +21,7 @@ help:
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
 	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
-	@echo "make distribution-LEVEL [DISTRIBUTION_STAGE=final]"
+	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-utilization | test-channels"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 
@@ -446,6 +446,36 @@ test-channels: build/dei_top/$(PLACED).odb
 		cat build/tests/channels_missing.log; echo "channel check passed without its database"; exit 1; fi
 	@grep '^Error' build/tests/channels_missing.log
 	@echo "channel check failed on a limit of 30 um and on a missing database, as expected"
+
+# INPUT WIRE
+# Wire on the net of each partition input, up to its port buffer, from the
+# finished partition's extracted wires at the slow corner. The test must
+# see the check fail on an input whose buffer stands far from its pin and
+# on a file without a capacitance unit, and pass the same file with the
+# buffer by its pin.
+.PHONY: input-wire-dei_chan test-input-wire
+INPUT_WIRE_SPEF := build/dei_chan/final/dei_chan_slow.spef
+
+input-wire-dei_chan: $(INPUT_WIRE_SPEF)
+	@mkdir -p build/dei_chan/reports
+	@python3 scripts/input_wire.py $< --limit-pf $(INPUT_WIRE_LIMIT_PF) > build/dei_chan/reports/input_wire.txt; \
+		status=$$?; cat build/dei_chan/reports/input_wire.txt; exit $$status
+
+test-input-wire:
+	@mkdir -p build/tests
+	@python3 scripts/input_wire.py tests/input_wire/good.spef --limit-pf $(INPUT_WIRE_LIMIT_PF) \
+		> build/tests/input_wire_good.log 2>&1 \
+		|| { cat build/tests/input_wire_good.log; echo "input wire check failed a good file"; exit 1; }
+	@if python3 scripts/input_wire.py tests/input_wire/far_buffer.spef --limit-pf $(INPUT_WIRE_LIMIT_PF) \
+		> build/tests/input_wire_far.log 2>&1; then \
+		cat build/tests/input_wire_far.log; echo "input wire check passed an input with its buffer far off"; exit 1; fi
+	@grep -q '^FAIL input wire: 1 over the limit' build/tests/input_wire_far.log \
+		|| { cat build/tests/input_wire_far.log; echo "input wire check missed the far input"; exit 1; }
+	@if python3 scripts/input_wire.py tests/input_wire/no_unit.spef --limit-pf $(INPUT_WIRE_LIMIT_PF) \
+		> build/tests/input_wire_no_unit.log 2>&1; then \
+		cat build/tests/input_wire_no_unit.log; echo "input wire check passed a file without a unit"; exit 1; fi
+	@grep '^Error' build/tests/input_wire_no_unit.log
+	@echo "input wire check failed on a far port buffer and on a file without a unit, as expected"
 
 # TIMING CORNERS
 # The lane and flat timing load one corner per session, because with

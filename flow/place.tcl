@@ -5,10 +5,11 @@ set_dont_use $::env(PLACE_DONT_USE)
 set reports $::env(REPORT_DIR)
 
 # PORT BUFFERS
-# A port that runs straight into a partition has its buffer in the nearest
-# row to its pin, held while the cells are spread: the placer drew such
-# buffers towards the partition's middle, and the lane data lost 0.6 ns on
-# the wires back.
+# Every input of the partition, and every port of the top that runs
+# straight into a partition, has its buffer in the nearest row to its pin,
+# held while the cells are spread. The placer drew such buffers towards
+# the middle: the lane data lost 0.6 ns on the wires back at the top, and
+# the partition's inputs carried up to 0.32 pF of wire before their buffer.
 buffer_ports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,12 +23,10 @@ foreach bterm [$block getBTerms] {
     set output [[$buffer findITerm X] getNet]
     if {$output eq "NULL"} continue
     set into_blocks [lmap iterm [$output getITerms] {
-        expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}
-    }]
-    if {[llength $into_blocks] == 0 || [llength $into_blocks] != [llength [$output getITerms]] - 1} continue
-    set block_pin [lindex [lmap iterm [$output getITerms] {
         expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
-    }] 0]
+    }]
+    set partition_level [expr {$::env(LEVEL) eq $::env(PARTITION)}]
+    if {!$partition_level && ([llength $into_blocks] == 0 || [llength $into_blocks] != [llength [$output getITerms]] - 1)} continue
     lassign [nearest_row_point {*}[port_center $bterm]] distance x y
     set width [[$buffer getMaster] getWidth]
     $buffer setLocation [expr {$x - $width / 2}] $y
@@ -41,6 +40,7 @@ foreach bterm [$block getBTerms] {
     # kept from repair, which sees no shift mode.
     if {$::env(LEVEL) ne $::env(PARTITION) && [string match {lane*_data*} [$bterm getName]]} {
         set delays {}
+        set block_pin [lindex $into_blocks 0]
         foreach cell $::env(LANE_DATA_DELAY_CELLS) {
             insert_buffer -buffer_cell $cell -net [[$block_pin getNet] getName] \
                 -buffer_name lane_data_delay -net_name lane_data_delayed \

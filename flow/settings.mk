@@ -130,6 +130,9 @@ TRUNK_Y_UM := 15.12
 TRUNK_BRANCH_Y_UM := 30.24
 TRUNK_DELAY_CELLS := sg13g2_dlygate4sd3_1 sg13g2_buf_2
 PORT_BUFFER_CELL := sg13g2_buf_4
+# Wire that a partition input may carry inside the partition, up to its
+# port buffer.
+INPUT_WIRE_LIMIT_PF := 0.1
 # Hold into the SRAMs' inputs is repaired with this much in hand, the
 # margin that the kit's SRAMs have needed at sign-off.
 HOLD_MARGIN := 0.1

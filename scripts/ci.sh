@@ -51,6 +51,8 @@ step utilization_fault make test-utilization
 step channels make channels-dei_top
 step channels_fault make test-channels
 step area_account_fault make test-area-account
+step input_wire make input-wire-dei_chan
+step input_wire_fault make test-input-wire
 
 # HAND-OFF VIEWS
 step views make views
