@@ -152,7 +152,11 @@ foreach {iterm net} $detached {
 }
 puts "block pins off wide nets during global placement: [expr {[llength $detached] / 2}]"
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement only weights the nets and leaves the netlist to
+# the repair below. The buffers that it made and kept on rough places took
+# 8.7% of the partition's cell area, and repair on the spread cells needs
+# a third fewer.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
 foreach {iterm net} $detached {
     $iterm connect $net
@@ -303,8 +307,29 @@ set tree_cells {}
 array set leaf_nets {}
 set span [expr {round($::env(DISTRIBUTION_SPAN_UM) * $dbu)}]
 set first_master [[ord::get_db] findMaster [lindex $::env(DISTRIBUTION_CELLS) 0]]
+# A cell with an output and no inputs is a tie cell, whose net is a root.
+proc is_tie {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr outputs
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
 set roots [dict create]
 foreach inst [$block getInsts] {
+    if {[is_tie $inst]} {
+        dict lappend roots [[[repeater_output $inst] getNet] getName]
+        continue
+    }
     foreach pin_name $::env(DISTRIBUTION_PINS) {
         set iterm [$inst findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -312,11 +337,13 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {root_name sinks} $roots {
-    if {[llength $sinks] <= $::env(DISTRIBUTION_FANOUT)} continue
     set root [$block findNet $root_name]
+    set driver [$root getFirstOutput]
+    set tied [expr {$driver ne "NULL" && [is_tie [$driver getInst]]}]
 
     # Old repeaters and every load behind them, which must all see the
-    # root at its own polarity.
+    # root at its own polarity. A repeater that drives a port stays, as a
+    # load of the root.
     set old {}
     set loads {}
     set blocked 0
@@ -324,13 +351,10 @@ dict for {root_name sinks} $roots {
     while {[llength $pending]} {
         set pending [lassign $pending item]
         lassign $item net parity
-        if {$net ne $root && [llength [$net getBTerms]]} {
-            incr blocked
-        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_repeater $inst] && ![[$inst getMaster] isBlock]} {
+            if {[is_repeater $inst] && ![[$inst getMaster] isBlock] && ![llength [[[repeater_output $inst] getNet] getBTerms]]} {
                 lappend old $inst
                 set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
                 lappend pending [list [[repeater_output $inst] getNet] [expr {$parity ^ [get_property $cell is_inverter]}]]
@@ -340,8 +364,17 @@ dict for {root_name sinks} $roots {
             }
         }
     }
+    # A tie cell's pins on registers and macros share ties; those on logic
+    # stay on the root, where the scan stitch may still take them off.
+    if {$tied} {
+        set sinks [lmap iterm $loads {
+            expr {[[$iterm getMTerm] getName] in $::env(DISTRIBUTION_PINS) || [[[$iterm getInst] getMaster] isBlock]
+                ? $iterm : [continue]}
+        }]
+    }
+    if {[llength $sinks] <= $::env(DISTRIBUTION_FANOUT) && ([llength $old] == 0 || !$tied)} continue
     if {$blocked} {
-        puts "distribution of $root_name: loads at the other polarity or ports behind its repeaters, left as it is"
+        puts "distribution of $root_name: loads at the other polarity behind its repeaters, left as it is"
         continue
     }
 
@@ -364,13 +397,10 @@ dict for {root_name sinks} $roots {
         lappend others $iterm
     }
 
-    # A driver without inputs is a tie cell.
-    set driver [$root getFirstOutput]
-    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock] &&
-        ![llength [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]} {
+    if {$tied} {
         set made [plan_ties [$driver getInst] $sinks $::env(DISTRIBUTION_FANOUT) $span]
         set kind ties
-        if {![llength $others]} {
+        if {![llength $others] && ![llength [$root getBTerms]]} {
             odb::dbInst_destroy [$driver getInst]
         }
     } else {

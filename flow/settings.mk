@@ -82,8 +82,9 @@ PLACE_DONT_USE := sg13g2_df* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 PLACE_DENSITY := 0.68
 # Reset and scan enable pins get planned trees from their roots, with the
 # Liberty fanout limit at every node and each group of pins within the
-# span. Tied reset pins get a tie cell for each group. The cells double in
-# strength, and the first drives up to the load given.
+# span. The register and macro pins of each tie cell get a tie cell for
+# each group. The cells double in strength, and the first drives up to the
+# load given.
 DISTRIBUTION_PINS := RESET_B SCE
 DISTRIBUTION_FANOUT := 8
 DISTRIBUTION_SPAN_UM := 100
