@@ -147,7 +147,12 @@ foreach inst [$block getInsts] {
             }
             set done 1
             set diode [odb::dbInst_create $block $diode_master "partition_diode_$placed_diodes"]
+            # A planned reset or scan enable tree holds its nets from repair,
+            # but its leg into a partition pin still takes the pin's diode.
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
             [$diode findITerm [$diode_pin getName]] connect $net
+            $net setDoNotTouch $held
             $diode setLocation {*}$spot_xy
             $diode setPlacementStatus PLACED
             lappend diodes [list $diode {*}$spot_xy]
