@@ -24,11 +24,12 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # FLOORPLAN
 PARTITION := dei_chan
-# The partition's core in whole sites and rows, 1,896.96 x 1,735.02 um:
-# the standard cells of the last layout (1.73 mm2) at 62% of the core
-# outside the macros and their halos, at the height of the plan's outline.
-PARTITION_SITES := 3952
-PARTITION_ROWS := 459
+# The partition's core in whole sites and rows, 1,764.00 x 1,663.20 um:
+# the standard cells of the trial layout of release 1.1 (1.50 mm2) at 62%
+# of the core outside the macros and their halos, at a height that keeps
+# the die a strip of about 5:1.
+PARTITION_SITES := 3675
+PARTITION_ROWS := 440
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a
@@ -49,7 +50,7 @@ ASPECT_MIN := 4.5
 ASPECT_MAX := 5.5
 # The requirement's widest channel beside a partition.
 CHANNEL_LIMIT_UM := 40
-TOP_REGION_UM := 1400
+TOP_REGION_UM := 1300
 TOP_CHANNEL_UM := 40
 # The top's SRAM pairs share channels with their read registers; at 50 um
 # global routing found 937 nets for 641 tracks across the vector store's,
@@ -58,7 +59,7 @@ TOP_SRAM_CHANNEL_UM := 80
 TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
 # The core clock pin on the south edge, near the middle of the strip.
-CORE_CLOCK_PIN_UM := 4800
+CORE_CLOCK_PIN_UM := 4470
 # Rows above the partitions' north halo for the buffers and diodes of the
 # lane ports, whose pins stand right above the partitions' lane pins.
 NORTH_BAND_UM := 20
