@@ -162,7 +162,26 @@ foreach inst [$block getInsts] {
 }
 if {$placed_diodes} {
     global_connect
+    # The clock tree keeps its places: legalizing the diodes moved leaf
+    # buffers of the top region by up to 260 um, behind which registers
+    # then took their clock late.
+    set clock_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                lappend clock_cells $inst
+                break
+            }
+        }
+    }
+    foreach inst $clock_cells {
+        $inst setPlacementStatus FIRM
+    }
     detailed_placement
+    foreach inst $clock_cells {
+        $inst setPlacementStatus PLACED
+    }
 }
 global_route -end_incremental
 set moved_far 0
