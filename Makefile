@@ -649,6 +649,7 @@ signoff:
 	$(MAKE) lane-timing-dei_chan lane-timing-dei_top FLAT_TOP_STAGE=final
 	$(MAKE) flat-timing FLAT_TOP_STAGE=final
 	$(MAKE) scan-sim-dei_chan scan-sim-dei_top xprop-sim
+	$(MAKE) input-wire-dei_chan slot-latency
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

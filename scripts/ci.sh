@@ -28,6 +28,10 @@ step cases_rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases --n 
 step xprop_sim make xprop-sim
 step xprop_fault make test-xprop
 
+# SLOT AT LONG READ LATENCY
+step slot_latency make slot-latency
+step slot_latency_fault make test-slot-latency
+
 # SIGN-OFF OF THE SOURCES
 step signoff_lock signoff lock
 step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dei_top
