@@ -37,19 +37,32 @@ read_sdc $::env(SDC_FILE)
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set_propagated_clock [all_clocks]
 }
+
+# OUTPUT MARGIN
+# A level's own timing takes an output's budget from the mean clock
+# arrival of the registers that it sees. At the top these are the top
+# region's alone, later than the whole block's mean that flat timing and
+# the chip take, so repair times the named outputs with a larger budget.
+if {[info exists ::env(OUTPUT_MARGIN)] && [llength $::env(OUTPUT_MARGIN)] == 3} {
+    lassign $::env(OUTPUT_MARGIN) pattern clock budget
+    if {![llength [info commands at_mean_arrival]]} {
+        source /opt/signoff/sdc.tcl
+    }
+    set_output_delay {*}[at_mean_arrival $clock] -max $budget [get_ports -filter "direction == output" $pattern]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # WIRE ESTIMATES BY CORNER
 # The kit's figures hold one model, while the extracted wires and sign-off
-# take 12% more capacitance at the slow corner and 12% less at the fast
-# one. The estimates take the same factors, or the top balances its own
-# tree, timed on estimates, against partitions timed on extracted wires.
+# take 12% more capacitance at the slow corner. The slow estimates take
+# the same factor, or the top balances its own tree, timed on estimates,
+# against partitions timed on extracted wires.
 if {[info exists ::env(CORNERS)]} {
     set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
     set rc_lines [split [read $rc_file] \n]
     close $rc_file
     foreach corner $::env(CORNERS) {
-        set scale [dict get $::env(RC_SCALE) $corner]
+        set scale [dict get $::env(ESTIMATE_RC_SCALE) $corner]
         foreach line $rc_lines {
             if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
             if {![regexp -- {-capacitance\s+(\S+)} $line -> capacitance]} continue

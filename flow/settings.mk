@@ -58,6 +58,11 @@ TOP_CHANNEL_UM := 40
 TOP_SRAM_CHANNEL_UM := 80
 TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
+# The AXI outputs' budget is 2.7 ns against the registers' mean clock
+# arrival. The top's repair sees only the top region's registers, whose
+# mean arrives about 0.1 ns after the whole block's, and flat timing found
+# axi_wdata up to 0.174 ns short with no margin, so repair takes 3.0 ns.
+OUTPUT_MARGIN_dei_top := axi_* core_clk 3.0
 # The core clock pin on the south edge, near the middle of the strip.
 CORE_CLOCK_PIN_UM := 4470
 # Rows above the partitions' north halo for the buffers and diodes of the
@@ -178,6 +183,11 @@ DIODE_REACH_UM := 60
 # same from routing on, so that its slack is sign-off's.
 RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 RC_SCALE := slow 1.12 typ 1 fast 0.88
+# Wire estimates before routing take the slow factor only. With the fast
+# one too, the clock and global-route stages added 1,250 hold cells
+# (15,500 um2) to the partition that its ECO on extracted wires had not
+# needed before.
+ESTIMATE_RC_SCALE := slow 1.12 typ 1 fast 1
 
 # DETAILED ROUTE
 DRT_END_ITER := 64
