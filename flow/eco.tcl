@@ -92,17 +92,24 @@ foreach inst $macros {
     $tap setDoNotTouch 0
     set best [size_tap $tap $clock_pin $reference]
 
-    # A clock still early by more than the tolerance with the smallest tap
-    # takes a second tap stage behind the first.
-    if {[lindex $best 0] > $::env(SRAM_OFFSET_TOLERANCE) && [lindex $best 2] > $::env(SRAM_CLOCK_OFFSET)} {
-        set tap_net [[$tap findITerm X] getNet]
+    # A clock still early by more than the tolerance takes tap stages of the
+    # smallest cell behind the first. Sizing the tap moves its SRAM by
+    # 0.03 ns at most and one stage by 0.11 ns, while routing left the read
+    # registers of the window banks up to 0.29 ns past the plan. Stages are
+    # added until half the tolerance is left, because the routed stage nets
+    # moved one offset from 0.746 to 0.753 ns.
+    set last $tap
+    set stages 0
+    while {[lindex $best 0] > $::env(SRAM_OFFSET_TOLERANCE) / 2 && [lindex $best 2] > $::env(SRAM_CLOCK_OFFSET)
+           && $stages < $::env(SRAM_TAP_STAGES)} {
+        set tap_net [[$last findITerm X] getNet]
         set net_held [$tap_net isDoNotTouch]
         $tap_net setDoNotTouch 0
         set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(SRAM_TAP_CELLS) 0]] \
-            [$tap getName]_late]
+            [$tap getName]_late[incr stages]]
         $stage setLocation {*}[$tap getLocation]
         $stage setPlacementStatus PLACED
-        set stage_net [odb::dbNet_create $block [$tap_net getName]_late]
+        set stage_net [odb::dbNet_create $block [$tap_net getName]_late$stages]
         $stage_net setSigType CLOCK
         foreach iterm [$tap_net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -114,10 +121,12 @@ foreach inst $macros {
         [$stage findITerm X] connect $stage_net
         $tap_net setDoNotTouch $net_held
         $stage_net setDoNotTouch $net_held
+        $stage setDoNotTouch $held
+        set last $stage
         set best [size_tap $tap $clock_pin $reference]
     }
     $tap setDoNotTouch $held
-    puts [format "SRAM %s: tap %s, offset %.3f ns" [$inst getName] [lindex $best 1] [lindex $best 2]]
+    puts [format "SRAM %s: tap %s and %d stage(s), offset %.3f ns" [$inst getName] [lindex $best 1] $stages [lindex $best 2]]
 }
 
 # SRAM READ NETS

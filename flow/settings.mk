@@ -153,6 +153,7 @@ CORE_SKEW_NS := 0.8
 LANE_INSERTION_NS := 1.5
 LANE_SPREAD_NS := 0.3
 SRAM_OFFSET_TOLERANCE := 0.15
+SRAM_TAP_STAGES := 3
 
 # GLOBAL ROUTE
 # The partition's signals stay on Metal5 and below, so that the top owns
