@@ -126,7 +126,135 @@ proc annotate_lef_gates {lef_file pins} {
     puts "antenna figures: gate area at the pin's own layer on $annotated input pins"
 }
 
+# SUPPLY PINS
+# The writer covers each layer that the block uses with one obstruction,
+# the supply straps on the top layer of the grid included, so that a
+# chip's upper metal could not land on them. On the layer of the supply
+# pins the obstruction is cut back to the parts at least one spacing away
+# from the pins' shapes, which stay free as the VDD and VSS pins.
+
+# Parts of a box {x1 y1 x2 y2} outside the holes, in slabs along x.
+proc box_minus {box holes} {
+    lassign $box bx1 by1 bx2 by2
+    set xs [list $bx1 $bx2]
+    set cuts {}
+    foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        set x1 [expr {max($x1, $bx1)}]
+        set x2 [expr {min($x2, $bx2)}]
+        set y1 [expr {max($y1, $by1)}]
+        set y2 [expr {min($y2, $by2)}]
+        if {$x1 >= $x2 || $y1 >= $y2} continue
+        lappend cuts [list $x1 $y1 $x2 $y2]
+        lappend xs $x1 $x2
+    }
+    set xs [lsort -integer -unique $xs]
+    set parts {}
+    set last_free ""
+    set last_start 0
+    for {set index 1} {$index <= [llength $xs]} {incr index} {
+        set free ""
+        if {$index < [llength $xs]} {
+            set xa [lindex $xs $index-1]
+            set xb [lindex $xs $index]
+            set spans [lsort -integer -index 0 [lmap cut $cuts {
+                lassign $cut x1 y1 x2 y2
+                expr {$x1 <= $xa && $x2 >= $xb ? [list $y1 $y2] : [continue]}
+            }]]
+            set y $by1
+            set free {}
+            foreach span $spans {
+                lassign $span y1 y2
+                if {$y1 > $y} {
+                    lappend free [list $y $y1]
+                }
+                set y [expr {max($y, $y2)}]
+            }
+            if {$y < $by2} {
+                lappend free [list $y $by2]
+            }
+        }
+        # Neighbouring slabs with the same free spans make one part.
+        if {$index > 1 && ($index == [llength $xs] || $free ne $last_free)} {
+            set end [lindex $xs $index-1]
+            foreach span $last_free {
+                lappend parts [list $last_start [lindex $span 0] $end [lindex $span 1]]
+            }
+        }
+        if {$index == 1 || $free ne $last_free} {
+            set last_start [lindex $xs $index-1]
+            set last_free $free
+        }
+    }
+    return $parts
+}
+
+proc open_supply_pins {lef_file} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set source [open $lef_file]
+    set lines [split [read $source] \n]
+    close $source
+
+    # Supply pin shapes by layer, in database units.
+    set supply_shapes [dict create]
+    set use ""
+    set layer ""
+    set in_obs 0
+    foreach line $lines {
+        set words [regexp -inline -all {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN {set use ""}
+            USE {set use [lindex $words 1]}
+            OBS {set in_obs 1}
+            LAYER {set layer [lindex $words 1]}
+            RECT {
+                if {!$in_obs && $use in {POWER GROUND}} {
+                    dict lappend supply_shapes $layer [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+                }
+            }
+        }
+    }
+    if {![dict size $supply_shapes]} {
+        error "abstract: no supply pin shapes in $lef_file"
+    }
+
+    set output {}
+    set layer ""
+    set in_obs 0
+    set opened 0
+    foreach line $lines {
+        set words [regexp -inline -all {\S+} $line]
+        set keyword [lindex $words 0]
+        if {$keyword eq "OBS"} {
+            set in_obs 1
+        } elseif {$keyword eq "END" && [llength $words] == 1} {
+            set in_obs 0
+        } elseif {$in_obs && $keyword eq "LAYER"} {
+            set layer [lindex $words 1]
+        }
+        if {!$in_obs || $keyword ne "RECT" || ![dict exists $supply_shapes $layer]} {
+            lappend output $line
+            continue
+        }
+        set spacing [[[[ord::get_db] getTech] findLayer $layer] getSpacing]
+        set holes [lmap shape [dict get $supply_shapes $layer] {
+            lassign $shape x1 y1 x2 y2
+            list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]
+        }]
+        set box [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+        foreach part [box_minus $box $holes] {
+            lappend output [format "     RECT  %s ;" [join [lmap value $part {format %.3f [expr {$value / double($dbu)}]}]]]
+        }
+        incr opened
+    }
+    set target [open $lef_file w]
+    puts -nonewline $target [join $output \n]
+    close $target
+    puts "supply pins: obstructions cut back from the pins on [join [dict keys $supply_shapes]], $opened boxes"
+}
+
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
     annotate_lef_gates $::env(VIEW_LEF) [pin_gate_areas [lef_gate_areas $::env(LEF_FILES)]]
+    open_supply_pins $::env(VIEW_LEF)
 }

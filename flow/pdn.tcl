@@ -72,22 +72,89 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# PARTITION STRAPS
+# Each partition offers its TopMetal1 straps as its supply pins, on the
+# same grid as the level's. The level draws its own strap over each of
+# them, so that its grid joins the partitions along their whole height and
+# its own supply pins cover the partitions too.
+set pin_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set covered 0
+foreach inst $copies {
+    if {[$inst getOrient] ne "R0"} {
+        error "pdn: [$inst getName] stands in [$inst getOrient], and its straps are drawn for R0 alone"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [[$inst findITerm [$mterm getName]] getNet]
+        if {$net eq "NULL"} {
+            error "pdn: [$inst getName]/[$mterm getName] has no supply net"
+        }
+        set swire [lindex [$net getSWires] 0]
+        if {$swire eq ""} {
+            set swire [odb::dbSWire_create $net ROUTED]
+        }
+        set bterm [$block findBTerm [$net getName]]
+        foreach mpin [$mterm getMPins] {
+            set boxes [lmap box [$mpin getGeometry] {
+                expr {[$box getTechLayer] eq $pin_layer ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : [continue]}
+            }]
+            # The abstract repeats each strap's ends as boxes of their own.
+            set straps [lmap box $boxes {
+                lassign $box x1 y1 x2 y2
+                set inside 0
+                foreach other $boxes {
+                    lassign $other ox1 oy1 ox2 oy2
+                    if {$other ne $box && $ox1 <= $x1 && $oy1 <= $y1 && $ox2 >= $x2 && $oy2 >= $y2} {
+                        set inside 1
+                    }
+                }
+                expr {$inside ? [continue] : $box}
+            }]
+            foreach box $straps {
+                lassign $box x1 y1 x2 y2
+                set corners [list [expr {$origin_x + $x1}] [expr {$origin_y + $y1}] [expr {$origin_x + $x2}] [expr {$origin_y + $y2}]]
+                odb::dbSBox_create $swire $pin_layer {*}$corners STRIPE
+                if {$bterm ne "NULL"} {
+                    set bpin [odb::dbBPin_create $bterm]
+                    odb::dbBox_create $bpin $pin_layer {*}$corners
+                    $bpin setPlacementStatus FIRM
+                }
+                incr covered
+            }
+        }
+    }
+}
+puts "partition strap pins covered by the level's straps: $covered"
+
 # PARTITION FEEDS
 # The grid keeps a spacing from the partitions' obstruction, so the top's
-# straps stop short of the partitions' south edges. Each one that lies on a
-# partition's strap pin is carried on to the edge, where it meets the pin.
+# straps stop short of the partitions' south and north edges. Each one
+# that lies on a partition's strap is carried on to the edge, and the
+# piece joins the supply pin too, so that the pin runs the full height.
 set joined 0
 foreach inst $copies {
     set inst_box [$inst getBBox]
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
+        set bterm [$block findBTerm $net_name]
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
-                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                if {[$wire isVia] || [$wire getTechLayer] ne $pin_layer} continue
                 if {[$wire xMin] < [$inst_box xMin] || [$wire xMax] > [$inst_box xMax]} continue
-                if {[$wire yMax] >= [$inst_box yMin] || [$wire yMax] < [$inst_box yMin] - 10 * $dbu} continue
-                odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [$wire yMax] \
-                    [$wire xMax] [$inst_box yMin] STRIPE
+                if {[$wire yMax] < [$inst_box yMin] && [$wire yMax] >= [$inst_box yMin] - 10 * $dbu} {
+                    set corners [list [$wire xMin] [$wire yMax] [$wire xMax] [$inst_box yMin]]
+                } elseif {[$wire yMin] > [$inst_box yMax] && [$wire yMin] <= [$inst_box yMax] + 10 * $dbu} {
+                    set corners [list [$wire xMin] [$inst_box yMax] [$wire xMax] [$wire yMin]]
+                } else {
+                    continue
+                }
+                odb::dbSBox_create $swire $pin_layer {*}$corners STRIPE
+                if {$bterm ne "NULL"} {
+                    set bpin [odb::dbBPin_create $bterm]
+                    odb::dbBox_create $bpin $pin_layer {*}$corners
+                    $bpin setPlacementStatus FIRM
+                }
                 incr joined
             }
         }

@@ -93,6 +93,10 @@ $(foreach mode,$(BLOCK_MODES),$(eval $(call block_sdc_rules,$(mode))))
 VIEW_CHECK_SDC_TOLERANCE_NS := 0.001
 VIEW_CHECK_MODEL_TOLERANCE_NS := 0.02
 VIEW_CHECK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dei_chan_$(corner).lib)
+# Both levels offer their TopMetal1 straps as supply pins over their whole
+# outline; the straps of the two supplies alternate about 30 um apart.
+VIEW_CHECK_SUPPLY_LAYER := TopMetal1
+VIEW_CHECK_STRAP_GAP_UM := 100
 
 # The netlist's environment: $(1) corners, $(2) folder of the views
 view_check_netlist = CHECK_ROLE=netlist BLOCK=dei_top CORNERS="$(1)" NETLIST=$(2)/dei_top.v \
@@ -107,7 +111,8 @@ define view_check
 mkdir -p $(2); status=0; \
 $(PYTHON_EXE) scripts/check_views.py --views $(1) --block dei_top --partition $(PARTITION) \
 	--partition-lef $(VIEWS)/dei_chan.lef --lib-corners $(BLOCK_LIB_CORNERS) --spef-corners $(VIEW_CORNERS) \
-	--modes $(BLOCK_MODES) --wrapper $(2)/model.v > $(2)/files.log 2>&1 || status=1; \
+	--modes $(BLOCK_MODES) --wrapper $(2)/model.v --supply-layer $(VIEW_CHECK_SUPPLY_LAYER) \
+	--strap-gap-um $(VIEW_CHECK_STRAP_GAP_UM) > $(2)/files.log 2>&1 || status=1; \
 grep -E '^(PASS|FAIL)' $(2)/files.log || { tail -5 $(2)/files.log; status=1; }; \
 $(foreach mode,$(BLOCK_MODES), \
 	$(call view_check_session,$(2),source_$(mode),$(call view_check_netlist,$(CORNERS),$(1)) \
@@ -130,9 +135,10 @@ check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
 	( $(call view_check,$(BLOCK_VIEWS),build/check_views) ); status=$$?; \
 	echo "view check: $$(( $$(date +%s) - start )) s"; exit $$status
 
-# The check must fail on views whose LEF is 10 um wider than the GDS and
-# has lost the gate area of one input pin, and on those two alone. The
-# other views are linked in unchanged.
+# The check must fail on views whose LEF is 10 um wider than the GDS, has
+# lost the gate area of one input pin and covers its supply straps with an
+# obstruction, and on those three alone. The other views are linked in
+# unchanged.
 BAD_VIEWS := build/tests/views_bad
 
 test-check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
@@ -140,17 +146,21 @@ test-check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
 	@mkdir -p $(BAD_VIEWS)
 	@for file in $(BLOCK_VIEW_FILES); do ln -s $(CURDIR)/$$file $(BAD_VIEWS)/; done
 	@rm $(BAD_VIEWS)/dei_top.lef
-	@awk '!done && $$1 == "SIZE" { sub(/SIZE [0-9.]+/, sprintf("SIZE %.3f", $$2 + 10)); done = 1 } \
-		!gone && $$1 == "ANTENNAGATEAREA" { gone = 1; next } { print }' \
+	@awk '!done && $$1 == "SIZE" { width = $$2; height = $$4; sub(/SIZE [0-9.]+/, sprintf("SIZE %.3f", $$2 + 10)); done = 1 } \
+		!gone && $$1 == "ANTENNAGATEAREA" { gone = 1; next } \
+		!covered && $$1 == "OBS" { print; printf "    LAYER $(VIEW_CHECK_SUPPLY_LAYER) ;\n     RECT  0 0 %s %s ;\n", width, height; \
+		covered = 1; next } { print }' \
 		$(BLOCK_VIEWS)/dei_top.lef > $(BAD_VIEWS)/dei_top.lef
 	@grep -m1 'SIZE' $(BAD_VIEWS)/dei_top.lef
 	@test $$(grep -c ANTENNAGATEAREA $(BAD_VIEWS)/dei_top.lef) -eq $$(( $$(grep -c ANTENNAGATEAREA $(BLOCK_VIEWS)/dei_top.lef) - 1 ))
 	@if ( $(call view_check,$(BAD_VIEWS),build/tests/check_views_bad) ) > build/tests/check_views_bad.log 2>&1; then \
 		cat build/tests/check_views_bad.log; echo "view check passed a bad LEF"; exit 1; fi
 	@grep -E '^(FAIL|Error)' build/tests/check_views_bad.log > build/tests/check_views_bad_found.txt || true
-	@if [ $$(wc -l < build/tests/check_views_bad_found.txt) -ne 2 ] || ! grep -q '^FAIL size ' build/tests/check_views_bad_found.txt \
-		|| ! grep -q '^FAIL lef antenna  *1 input pins without' build/tests/check_views_bad_found.txt; then \
-		cat build/tests/check_views_bad.log; echo "view check did not fail on the LEF's size and antenna figures alone"; exit 1; fi
+	@if [ $$(wc -l < build/tests/check_views_bad_found.txt) -ne 3 ] || ! grep -q '^FAIL size ' build/tests/check_views_bad_found.txt \
+		|| ! grep -q '^FAIL lef antenna  *1 input pins without' build/tests/check_views_bad_found.txt \
+		|| ! grep -q '^FAIL lef supply pins .* under obstructions' build/tests/check_views_bad_found.txt; then \
+		cat build/tests/check_views_bad.log; echo "view check did not fail on the LEF's size, antenna figures and supply pins alone"; \
+		exit 1; fi
 	@echo "view check failed the bad LEF as expected:"; cat build/tests/check_views_bad_found.txt
 
 # LANE TABLE

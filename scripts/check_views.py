@@ -14,6 +14,9 @@ parser.add_argument("--lib-corners", nargs="+", required=True)
 parser.add_argument("--spef-corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--wrapper", required=True, help="Verilog wrapper of the block's Liberty cell to write")
+parser.add_argument("--supply-layer", required=True, help="layer of the supply straps that the level above lands on")
+parser.add_argument("--strap-gap-um", type=float, required=True,
+                    help="widest gap between full-height supply straps on that layer")
 args = parser.parse_args()
 
 failures = 0
@@ -75,6 +78,19 @@ else:
 
 
 # LEF
+# Rectangles of a section by layer, in um.
+def layer_rects(text):
+    found = {}
+    layer = None
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer is not None:
+            found.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+    return found
+
+
 def lef_macro(text, name):
     found = re.search(rf"^MACRO {name}\b(.*?)^END {name}\b", text, re.S | re.M)
     if not found:
@@ -83,13 +99,18 @@ def lef_macro(text, name):
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
     origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body, re.M)
     pins = {}
+    rects = {}
     for pin, pin_body in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.S | re.M):
+        rects[pin] = layer_rects(pin_body)
         use = re.search(r"^\s*USE\s+(\w+)", pin_body, re.M)
         pins[pin] = {"use": use.group(1) if use else "SIGNAL", "shapes": len(re.findall(r"^\s*(?:RECT|POLYGON)\b", pin_body, re.M)),
                      "layers": set(re.findall(r"^\s*LAYER\s+(\w+)\s*;", pin_body, re.M)),
                      "gate": set(re.findall(r"^\s*ANTENNAGATEAREA\s+[\d.]+\s+LAYER\s+(\w+)", pin_body, re.M)),
                      "diffusion": bool(re.search(r"^\s*ANTENNADIFFAREA\s+[\d.]+", pin_body, re.M))}
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     return {
+        "rects": rects,
+        "obstruction_rects": layer_rects(obstruction.group(1)) if obstruction else {},
         "size": (float(size.group(1)), float(size.group(2))) if size else None,
         "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
         "pins": pins,
@@ -138,6 +159,68 @@ else:
         report("FAIL", "lef obstructions", "no OBS section")
     else:
         report("PASS", "lef obstructions", "OBS section present")
+
+# SUPPLY PINS
+# On the supply layer, a macro offers full-height straps of
+# both supplies across its whole width, free of its own obstructions, so
+# that the level above can land on them anywhere.
+def check_supply_pins(macro, rule):
+    if macro is None or macro["size"] is None:
+        report("FAIL", rule, "no macro with a SIZE to check")
+        return
+    width, height = macro["size"]
+    supplies = [pin for pin, info in macro["pins"].items() if info["use"] in ("POWER", "GROUND")]
+    layer = args.supply_layer
+    if not supplies:
+        report("FAIL", rule, "no supply pins")
+        return
+    tolerance = 0.01
+    # A strap may be drawn in pieces that abut along its length.
+    straps = {}
+    for pin in supplies:
+        pieces = {}
+        for x1, y1, x2, y2 in macro["rects"].get(pin, {}).get(layer, []):
+            pieces.setdefault((x1, x2), []).append((y1, y2))
+        straps[pin] = []
+        for span, lengths in sorted(pieces.items()):
+            reach = 0.0
+            for y1, y2 in sorted(lengths):
+                if y1 <= reach + tolerance:
+                    reach = max(reach, y2)
+            if reach >= height - tolerance:
+                straps[pin].append(span)
+    faults = []
+    for pin in supplies:
+        if not straps[pin]:
+            faults.append(f"{pin} has no full-height strap on {layer}")
+    edges = sorted(span for spans in straps.values() for span in spans)
+    gaps = []
+    position = 0.0
+    for x1, x2 in edges + [(width, width)]:
+        gaps.append(x1 - position)
+        position = max(position, x2)
+    if edges and max(gaps) > args.strap_gap_um:
+        faults.append(f"{max(gaps):.1f} um without a full-height strap, over the {args.strap_gap_um} um allowed")
+    covered = 0
+    for pin in supplies:
+        for x1, y1, x2, y2 in macro["rects"].get(pin, {}).get(layer, []):
+            for ox1, oy1, ox2, oy2 in macro["obstruction_rects"].get(layer, []):
+                if ox1 < x2 and x1 < ox2 and oy1 < y2 and y1 < oy2:
+                    covered += 1
+                    break
+    if covered:
+        faults.append(f"{covered} supply pin shapes on {layer} under obstructions")
+    if faults:
+        report("FAIL", rule, "; ".join(faults))
+    else:
+        count = sum(len(spans) for spans in straps.values())
+        report("PASS", rule, f"{count} full-height straps of {' '.join(sorted(supplies))} on {layer}, "
+               f"gaps up to {max(gaps):.1f} um, none under obstructions")
+
+
+check_supply_pins(lef, "lef supply pins")
+partition_macro = lef_macro(Path(args.partition_lef).read_text(), args.partition) if Path(args.partition_lef).is_file() else None
+check_supply_pins(partition_macro, "partition supply")
 
 # GDS
 # The top cell's box, which the outline layer spans, must be the LEF's box,
