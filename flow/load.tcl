@@ -52,25 +52,6 @@ if {[info exists ::env(OUTPUT_MARGIN)] && [llength $::env(OUTPUT_MARGIN)] == 3} 
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# WIRE ESTIMATES BY CORNER
-# The kit's figures hold one model, while the extracted wires and sign-off
-# take 12% more capacitance at the slow corner. The slow estimates take
-# the same factor, or the top balances its own tree, timed on estimates,
-# against partitions timed on extracted wires.
-if {[info exists ::env(CORNERS)]} {
-    set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-    set rc_lines [split [read $rc_file] \n]
-    close $rc_file
-    foreach corner $::env(CORNERS) {
-        set scale [dict get $::env(ESTIMATE_RC_SCALE) $corner]
-        foreach line $rc_lines {
-            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
-            if {![regexp -- {-capacitance\s+(\S+)} $line -> capacitance]} continue
-            set command [regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $scale}]"]
-            {*}$command -corner $corner
-        }
-    }
-}
 if {[info exists ::env(DB_IN)]} {
     set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 }

@@ -184,11 +184,6 @@ DIODE_REACH_UM := 60
 # same from routing on, so that its slack is sign-off's.
 RC_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 RC_SCALE := slow 1.12 typ 1 fast 0.88
-# Wire estimates before routing take the slow factor only. With the fast
-# one too, the clock and global-route stages added 1,250 hold cells
-# (15,500 um2) to the partition that its ECO on extracted wires had not
-# needed before.
-ESTIMATE_RC_SCALE := slow 1.12 typ 1 fast 1
 
 # DETAILED ROUTE
 DRT_END_ITER := 64
