@@ -454,6 +454,9 @@ repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::en
 # and then only sized.
 restore_port_buffers
 repair_timing -setup -sequence size -setup_margin $::env(SETUP_MARGIN)
+if {$::env(LEVEL) eq $::env(PARTITION)} {
+    return_input_buffers
+}
 
 # DETAILED PLACEMENT
 # Legalization moves the taps and the registers around them, so each tap

@@ -38,6 +38,9 @@ repair_design
 repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
 restore_port_buffers
 repair_timing -setup -sequence size -setup_margin $::env(GRT_SETUP_MARGIN)
+if {$::env(LEVEL) eq $::env(PARTITION)} {
+    return_input_buffers
+}
 detailed_placement
 global_route -end_incremental
 

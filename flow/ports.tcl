@@ -59,3 +59,29 @@ proc restore_port_buffers {} {
     }
     puts "port buffers restored: $added"
 }
+
+# Repair draws a partition input's buffer towards its loads: one input's
+# buffer stood 381 um from its pin after the clock stage's repair, and the
+# port carried 0.109 pF of wire inside the partition. Every input buffer
+# more than 20 um from its pin goes back to the nearest row to the pin,
+# before legalization.
+proc return_input_buffers {} {
+    set block [ord::get_db_block]
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+    set returned 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} continue
+        set buffer [[lindex $loads 0] getInst]
+        if {[[$buffer getMaster] isBlock] || ![get_property [get_cells [$buffer getName]] is_buffer]} continue
+        if {[$buffer getPlacementStatus] ne "PLACED"} continue
+        lassign [nearest_row_point {*}[port_center $bterm]] distance x y
+        set box [$buffer getBBox]
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {abs($center_x - $x) + abs([$box yMin] - $y) <= $reach} continue
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+        incr returned
+    }
+    puts "input buffers returned to their pins: $returned"
+}
