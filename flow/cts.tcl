@@ -464,12 +464,25 @@ if {$::env(LEVEL) eq $::env(PARTITION)} {
 # the taps are held while placement is improved, which otherwise drew them
 # up to 360 um towards their loads, past the SRAMs' pin limits.
 detailed_placement
-set sram_side [concat [lmap entry $pulled {lindex $entry 0}] [lmap entry $taps {lindex $entry 1}]]
-foreach inst $sram_side {
+set firm_cells [concat [lmap entry $pulled {lindex $entry 0}] [lmap entry $taps {lindex $entry 1}]]
+
+# The buffers at the input ports are held as well. Improvement drew the
+# buffer of dn_in_data[249] 460 um from its pin towards its load, and the
+# port then carried 0.109 pF of wire.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [get_property [get_cells [$inst getName]] is_buffer]} {
+            lappend firm_cells $inst
+        }
+    }
+}
+foreach inst $firm_cells {
     $inst setPlacementStatus FIRM
 }
 improve_placement
-foreach inst $sram_side {
+foreach inst $firm_cells {
     $inst setPlacementStatus PLACED
 }
 set held [concat $clock_nets [lsort -unique $clock_cells]]
