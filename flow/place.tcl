@@ -152,11 +152,14 @@ foreach {iterm net} $detached {
 }
 puts "block pins off wide nets during global placement: [expr {[llength $detached] / 2}]"
 
-# Timing-driven placement only weights the nets and leaves the netlist to
-# the repair below. The buffers that it made and kept on rough places took
-# 8.7% of the partition's cell area, and repair on the spread cells needs
-# a third fewer.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+# In the partition timing-driven placement only weights the nets and
+# leaves the netlist to the repair below. The buffers that it made and
+# kept on rough places took 8.7% of the partition's cell area, and repair
+# on the spread cells needs a third fewer. The top keeps them: without,
+# two read buffer nets kept sg13g2_buf_1 drivers on 0.36 and 0.39 pF
+# through the finish.
+set keep_resize [expr {$::env(LEVEL) eq $::env(PARTITION) ? 0 : 1}]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $keep_resize
 
 foreach {iterm net} $detached {
     $iterm connect $net
