@@ -24,12 +24,12 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # FLOORPLAN
 PARTITION := dei_chan
-# The partition's core in whole sites and rows, 1,764.00 x 1,663.20 um:
-# the standard cells of the trial layout of release 1.1 (1.50 mm2) at 62%
-# of the core outside the macros and their halos, at a height that keeps
-# the die a strip of about 5:1.
+# The partition's core in whole sites and rows, 1,764.00 x 1,640.52 um:
+# the routed standard cells of release 1.1 (1.48 mm2) at 62% of the core
+# outside the macros and their halos, at a height that keeps the die a
+# strip of about 5:1.
 PARTITION_SITES := 3675
-PARTITION_ROWS := 440
+PARTITION_ROWS := 434
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a
