@@ -347,3 +347,169 @@ are R12 to R14. The covers name the runs recorded in ``runs/``.
        an area recovery after release.
      - The area account by unit (``runs/area_account.rst``) and the
        die_area_um2 goals of both levels at sign-off
+   * - R15
+     - A previous-strip READ goes only into an empty input FIFO, so a
+       strip's loop is about the read latency plus 35 cycles. The
+       revision for the area recovery first kept only the 600 cycles
+       that vector-plane reads tolerate, while the locked workload reads
+       at 12 to 24 cycles, so a change that lengthened the loop would pass
+       every locked run.
+     - high
+     - The recovery keeps both figures (about 200 cycles for a previous
+       strip, about 600 for vector-plane reads) and plays the workload at
+       200 cycles of read latency before and after. The run before the
+       first change gave 345 cycles, not within 290: the slot falls off a
+       cliff near 185 cycles because the vector store loads previous-field
+       rows one beat and one latency at a time. The vector store now moves
+       its window on early and keeps a second load in flight (plan, Area
+       recovery for release 1.1, Read latency).
+     - ``make slot-latency`` at 200 cycles, and ``make test-slot-latency``
+       at 300 cycles, which must fail; both in the run records of
+       release 1.1
+   * - R16
+     - The plan keeps 10% of the 290-cycle slot free, so the slot may
+       reach 261, 14 cycles over release 1.0's 247. Dropping the
+       interpolator's rows above and below costs about 35 current-SRAM
+       reads a block, at least 15 cycles (slot about 262), and a scheme
+       costing 30 cycles would have passed the first draft's 43.
+     - medium
+     - The slot stays at most 261 in the workload, re-reads are budgeted
+       within the 14 free cycles on the memory that each uses, and the
+       recovery reads nothing again from an SRAM. The rows above and below
+       stay. The frame queue cut and the two-pixel edge gather cost time
+       instead, and the slot is measured after each.
+     - The workload's block_cycles after each change, in the runs table
+   * - R17
+     - The parked-beat buffer's five places turn over in about 30 cycles
+       each (chan3's PULL round trip of about 20 cycles, and one
+       current-SRAM write in three cycles during the passes), so two
+       places would deliver 22 parked beats in about 330 cycles, while a
+       depth assertion would never fire. The lane FIFO's 32 pixels cover
+       the 96-cycle WREADY stall, and an overflow assertion on it would
+       fire in the overflow run on purpose.
+     - medium
+     - Both stay at their depth with the input FIFO, as bounds of the
+       plan. Every depth cut is measured by the slot, and an overflow
+       assertion is added only where the writer can be held back.
+     - The plan's derivation of the three stores (Area recovery for
+       release 1.1, Stores that stay), and the slot after each cut
+
+Review of the area recovery
+---------------------------
+
+The plan of the area recovery for release 1.1 (plan, Area recovery for
+release 1.1) was reviewed before any of its RTL reached the main line, in
+two passes by engineers who had no part in the plan or the changes. One
+took the partition's changes, the other the top's, the read-latency fix
+and the outline. Both worked concrete cases on the trial RTL, in copies
+of the bench and the RTL in their own build folders, and each row says
+whether its case was shown by simulation or rests on reading.
+
+Cases worked and found safe, with the runs and assertions that cover
+them:
+
+* The frame queue's bookkeeping at an abort and a field start, the
+  gather from the aligned words, the 4-bit offset steps, the first-row
+  copy meeting a capture, and the median, which a script compared with
+  the model's over every ordering of its inputs.
+* The largest parked read against the 4-bit descriptor (12 beats for a
+  bottom-field Y/C strip), the window fetch's line placement table and
+  its queue write, and the SAD arrays' shared current words, which both
+  arrays take under the same control.
+* Every register removed as constant or equal, at the limits of width and
+  height and after aborts and resets.
+* No more than five READs of a channel at the top, the skid store at
+  nine beats with the chain delivering a beat every cycle, the chain
+  burst counts and the translated page, the parked beat held in the SRAM
+  wrapper's read register, the statistics at the interface limits, and
+  the vector store's early window move and second load, including a
+  discarded first load and fields one block wide or one block row high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - P1
+     - Edge spans gathered two pixels a cycle instead of four, to save
+       8,600 um2: played with every read answered after 200 cycles
+       (``make slot-latency``), the merged trial RTL gave a block slot of
+       300 cycles, against 290, where the vector store's fix alone gave
+       248. Swapping the interpolator's changes in one by one, the
+       two-pixel gather is the first to give 300. Shown by simulation.
+     - high
+     - The two-pixel gather is left out. The gather takes four pixels a
+       cycle as at release 1.0, and the merged RTL without it plays the
+       workload at 200 cycles of latency in 256 cycles.
+     - ``make slot-latency`` at 200 cycles, on every merge of the RTL
+   * - P2
+     - A WREADY stall of 96 cycles broken by single high cycles keeps the
+       nine-beat skid store at five beats or more, and after WREADY
+       returns five more pops are needed, so the chain holds for up to
+       101 cycles, not 99. In the bench's stalls run the longest hold was
+       94 cycles (98 before the change). 101 cycles stay within the 112
+       cycles that the lane storage covers. Shown by simulation; does
+       not fail.
+     - low
+     - The plan (Lane storage and write stalls) gives 101 cycles, and
+       notes that the bound assumes AWREADY is not held low beyond
+       WREADY. The interface specification gives the skid store's nine
+       beats and bounds the READs waiting at the top as four parked READs
+       and one previous-strip READ.
+     - The stalls run, and the write path's overflow assertions
+   * - P3
+     - The plan's outline used 1.45 mm2 of cells, its targets 1.40, and
+       the trial syntheses scaled by release 1.0's finished-to-synthesized
+       ratio (1.246) give about 1.48 mm2, which breaks 62% in an outline
+       of 1,750 x 1,620 um. The SRAM stack with its channels needs about
+       1.2 mm of height, not 0.9. The top region of 1,350 um has no
+       routing trial behind it, and a region of about that area
+       overflowed global routing at release 1.0. Shown by reading.
+     - medium
+     - The outline is set from the placed and routed cell area of the
+       merged design, not from the plan's estimate, and the top region's
+       width from a global-routing trial (runs of release 1.1). The
+       plan's Outline gives the method and the figures of those runs.
+     - The floorplan and utilization checks, and the top's global
+       routing in the run records
+   * - P4
+     - Edge blocks at two pixels a cycle were quoted at about 235 cycles
+       from start to last pair, and the frame queue cut at a slot of 250.
+       Measured: edge blocks take 286 to 288 cycles from start to last
+       pair (about 118 of them waiting for the current SRAM behind the
+       passes), and the frame queue cut gives 248. The slot did not move
+       in either case. Shown by simulation.
+     - low
+     - The two-pixel gather is left out (P1). The plan quotes the
+       measured 248 for the frame queue.
+     - The workload's block_cycles
+   * - P5
+     - The frame queue of 8 qwords under back-to-back specified stalls
+       (WREADY low 96 cycles, then high 200, repeated): the slot is 381
+       cycles, against 409 at release 1.0, because only 68% of the cycles
+       can write against a W load of 0.61 to 0.65. Both exceed 290, a
+       limit the design already had; the cut is not worse. With the
+       bench's random stalls the slot is 263 (293 before). Shown by
+       simulation.
+     - low
+     - The cut stays. The plan states that the 261-cycle slot holds
+       without write stalls, and the slot under the specified stalls
+       stays a property of release 1.0 as well.
+     - The stalls run (lane side and written bytes); the frame queue's
+       overflow assertion, which fired in the workload when the queue was
+       let take a pair at 8 qwords
+   * - P6
+     - Not checked by the review: timing at the slow corner of the SAD
+       arrays' stage 1 (byte selection and the 8-bit absolute difference
+       in one cycle) and of the gather (the 340-bit shift and the
+       17-to-1 pick in one cycle), and the sequential equivalence of the
+       removed registers.
+     - medium
+     - The partition's layout of release 1.1 is timed at both corners,
+       and the units' equivalence checks are run where they can decide.
+     - The flow's figures and sign-off's timing, equiv and rtl checks on
+       release 1.1
