@@ -857,9 +857,11 @@ its synthesized cells at release 1.0.
        read is a 4-to-1 choice. The gather reads the aligned field words,
        which hold still from ALIGN to the end of GATHER, instead of a
        340-bit copy. The frame queue holds one burst (8 qwords, from 16).
-       The bit offset moves in steps of four bits. Edge spans are gathered
-       two pixels a cycle. The medians compare their inputs directly. The
-       first row lands in ``row_below`` like every other row.
+       The bit offset moves in steps of four bits. The medians compare
+       their inputs directly. The first row lands in ``row_below`` like
+       every other row. A two-pixel edge gather (8,600 um2 less) is left
+       out, because it lengthened the slot at long read latency (review,
+       P1).
      - 2,730 / 284,000
    * - ``u_transport.u_input_fifo``
      - 2,058 / 7,394 / 143,808
@@ -975,13 +977,10 @@ Bounds of the reduced stores
   count never passes eight, and the pair register lets the next pair's
   reads go ahead while the queue drains. Assertions check the count and
   the second beat. The writer can be held back, so the cost is time: the
-  workload's slot goes from 247 to 250 cycles.
-* Edge gather, two pixels a cycle. A span that crosses a field edge takes
-  nine gather cycles a line pair instead of five. Only those blocks pay,
-  32 cycles of the interpolation, which runs between the passes of the
-  next block. A trial at one pixel a cycle gave a slot of 299; at two a
-  cycle these blocks take about 235 cycles and stay under the interior
-  blocks' slot.
+  workload's slot goes from 247 to 248 cycles. Under back-to-back
+  specified stalls (WREADY low 96 cycles, high 200) the slot is 381
+  cycles, against 409 at release 1.0, so the 261-cycle figure holds
+  without write stalls, as it did before.
 * Descriptor beats, 4 bits. A parked read holds at most 12 beats: nine
   Y/C lines of five qwords after a skip of three, ten two-back lines of
   two qwords, or eight luma lines. An assertion checks every issue.
@@ -1023,8 +1022,12 @@ asks for the row below. The partition sends its VREADs in block order,
 and an assertion checks that no later VREAD asks for a row above the
 window. While the engine waits for a beat it also sends one more load of
 the same channel, whose beats return in order behind the first under the
-same ID and land in a 256-bit spare register. The slot at 200 cycles of
-latency is then 248 cycles.
+same ID and land in a 256-bit spare register. With the whole recovery
+the slot is 249 cycles at 24 cycles of latency, 270 at 150, 256 at 200,
+284 at 250 and 296 at 300, where the fault run of ``make
+test-slot-latency`` still fails. The slot is not monotonic in the
+latency, so the run is repeated at 200 cycles after every merge of the
+RTL.
 
 Distribution nets, port buffers and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1046,18 +1049,21 @@ Distribution nets, port buffers and repair
 Outline
 ~~~~~~~
 
-The outline is set again from the routed cell area at 62% utilization.
-With about 1.45 mm2 of cells, the partition's free core is 1.45 / 0.62 =
-2.34 mm2, and with the 0.50 mm2 of macros and halos its core is about
-2.84 mm2. The die keeps a strip of about 5:1 when the partition is about
-1,750 um wide and 1,620 um high:
+The outline is set again from the routed cell area of the merged design,
+not from an estimate, at 62% utilization. A trial layout of the merged
+RTL in an outline of 1,750 x 1,618 um gave 1.51 mm2 of routed cells
+(as the utilization check counts them) in 2.32 mm2 of free core, so the
+free core must be about 1.51 / 0.62 = 2.43 mm2, and with the 0.51 mm2
+of macros, halos and cut rows the core about 2.93 mm2. The SRAM stack
+with its channels takes about 1.2 mm of the height. At 440 rows the
+partition's core is 1,764.00 x 1,663.20 um, and the die keeps a strip of
+about 5:1:
 
-  top region of about 1,350 + 4 x (40 + 1,750) + 40 = about 8,550 um wide
+  1,300 (top region) + 4 x (40 + 1,765.92) + 40 = 8,564 um wide
 
-  40 (south band) + 1,620 + 20 (north band) = about 1,684 um high
+  40 (south band) + 1,667 + 20 (north band), in whole rows = 1,731 um high
 
-a strip of about 5.1:1 and 14.4 mm2. The SRAM stack and the chain band
-need about 900 um of that height. The top region is sized by its own
-cells with room for the AXI pins' escape at the west end of the south
-edge, and the core clock pin stays on the south edge near the middle of
-the strip.
+a strip of 4.95:1 and 14.8 mm2. The top region's width follows from a
+global-routing trial of the top, with room for the AXI pins' escape at
+the west end of the south edge. The core clock pin stays on the south
+edge at the same share of the strip as before (52%), x = 4,470 um.
