@@ -60,9 +60,10 @@ TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
 # The AXI outputs' budget is 2.7 ns against the registers' mean clock
 # arrival. The top's repair sees only the top region's registers, whose
-# mean arrives about 0.1 ns after the whole block's, and flat timing found
-# axi_wdata up to 0.174 ns short with no margin, so repair takes 3.0 ns.
-OUTPUT_MARGIN_dei_top := axi_* core_clk 3.0
+# mean arrives 0.1 to 0.3 ns after the whole block's. Flat timing found
+# axi_wdata up to 0.174 ns short with no margin and 0.028 ns short with
+# 3.0 ns, so repair takes 3.2 ns.
+OUTPUT_MARGIN_dei_top := axi_* core_clk 3.2
 # The core clock pin on the south edge, near the middle of the strip.
 CORE_CLOCK_PIN_UM := 4470
 # Rows above the partitions' north halo for the buffers and diodes of the
