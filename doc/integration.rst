@@ -11,8 +11,8 @@ one hardened channel partition (``dei_chan``) stand in a row along a strip
 under the north pad row. The top region at the west end of the strip holds
 the AXI4 manager, the read-return buffer, the vector store and the
 registers. The core clock is 148.5 MHz at the slow corner (1.08 V, 125 C).
-The figures below come from the layouts and sign-off runs recorded in
-``runs/release.rst``.
+The figures below come from the layouts and sign-off runs of release 1.1,
+recorded in ``runs/release_1_1.rst``.
 
 Views
 -----
@@ -63,26 +63,33 @@ south to north, and come from the pin map below and the finished DEF.
    * - Item
      - Position
    * - Die
-     - 9,196.32 x 1,803.06 (5.10:1)
+     - 8,564.64 x 1,708.56 (5.01:1)
    * - core_clk pin
-     - south edge, x = 4,800.00, Metal4
+     - south edge, x = 4,470.24, Metal4
    * - AXI4 and APB pins
-     - south edge, x = 10.08 to about 1,085, on Metal2 and Metal4 at a
+     - south edge, x = 10.08 to about 1,112, on Metal2 and Metal4 at a
        1.44 um pitch
    * - core_rst_n pin
-     - south edge, x = 4,597.92 (halfway), Metal2
+     - south edge, x = 4,282.08 (halfway), Metal2
    * - Lane pins
      - north edge on Metal4 at a 4.8 um pitch, each lane over its own
        partition
    * - Top region
-     - x = 0 to 1,400
-   * - Partitions (1,898.88 x 1,738.80 each)
-     - x = 1,440, 3,378.88, 5,317.76 and 7,256.64, y = 40
+     - x = 0 to 1,300
+   * - Partitions (1,765.92 x 1,644.30 each)
+     - x = 1,340, 3,145.92, 4,951.84 and 6,757.76, y = 40
    * - Supply pins
-     - TopMetal1 straps, 4 um wide, each net at a 60.59 um pitch
+     - TopMetal1 straps over the whole outline, each net at a pitch of
+       about 56 to 60 um (see Supplies and IR drop)
 
 The block routes up to TopMetal1 (the partitions up to Metal5), so
 TopMetal2 is free for the chip over the whole outline.
+
+Every input of a partition is buffered in the row nearest its pin. On the
+partition's extracted wires at the slow corner, the largest wire that an
+input carries inside the partition before its buffer is 0.0068 pF
+(``dn_in_data[217]``), against a limit of 0.1 pF
+(``make input-wire-dei_chan``; 0.322 pF at release 1.0).
 
 .. include:: pin_map.rst
 
@@ -123,14 +130,14 @@ from ``make clock-report-dei_top`` on the signed-off layout.
      - Skew (ns)
      - Target
    * - slow (1.08 V, 125 C)
-     - 3.415
-     - 4.045
-     - 0.629
+     - 3.227
+     - 3.851
+     - 0.624
      - 5.1 ns insertion, 0.8 ns skew
    * - fast (1.32 V, -40 C)
-     - 1.384
-     - 1.713
-     - 0.329
+     - 1.324
+     - 1.657
+     - 0.333
      - 5.1 ns insertion, 0.8 ns skew
 
 The lane clocks need no balancing at the chip. Their data window is
@@ -175,25 +182,25 @@ Supplies and IR drop
 --------------------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins
-are TopMetal1 straps 4 um wide, running north to south. Each net has a
-strap every 60.59 um, and the straps of the two nets alternate about
-30.3 um apart.
+are TopMetal1 straps 4 um wide, running north to south over the whole
+outline, and the straps of the two nets alternate. The block's LEF gives
+151 full-height straps of each net, no two of one net more than 56.5 um
+apart:
 
-* Over the top region (x = 0 to 1,400) the straps run the full height of
-  the die.
-* In the channel east of each partition there is one strap of each net.
-  The ``VDD`` strap runs the full height, and the ``VSS`` strap runs from
-  y = 25.83 to 1,796.13.
-* Over the partitions the block's own pin shapes are stubs in the south
-  band (y = 0 to 36.72) and in the north band (y = 1,782.08 to 1,803.06).
-  Each stub stands in line with a full-height TopMetal1 strap of the
-  partition, which carries the supply between the bands. Those straps
-  are obstructions in the LEF abstract, not pins.
+* Over the top region (x = 0 to 1,300) the block's own straps, each net
+  every 60.59 um.
+* Over each partition the partition's own straps, each net every
+  56.44 um. The partition's LEF offers them as its supply pins, and the
+  block draws its own strap over each and joins it to the straps of the
+  south and north bands at both edges of the partition, so they are pins
+  of the block from edge to edge.
+* In the channel east of each partition one strap of each net.
 
-TopMetal2 of the chip runs east to west and meets the pins where it
-crosses them: over the top region and the channels anywhere along the
-straps, and over the partitions at the stubs in the two bands. The
-sign-off IR check feeds the grid at exactly these pin shapes.
+TopMetal2 of the chip runs east to west and can land on the supply
+wherever it crosses a strap, over the top region, the channels and the
+partitions alike. The sign-off IR check feeds the grid at these pin
+shapes. At release 1.0 the partitions' straps were obstructions, so the
+chip met the supply over a partition only in the two bands.
 
 The requirements allow a static IR drop of 3% per rail (the requirements,
 Targets). Because the drops of the levels add, the block shares it out as
@@ -284,10 +291,11 @@ The fabric must also meet two assumptions of the design:
   least 200 cycles between such stalls. Longer stalls lose lane pixels
   (the ChathamRise-DEI interface specification, Lane interface).
 * Read data returns within about 200 core cycles (1.3 us) of the request.
-  Longer latency lengthens the block slot (the ChathamRise-DEI plan,
-  Read-return buffer). The results stay correct at any latency, but with
-  vector-plane reads beyond about 600 cycles the block slot is missed and
-  lane fields are dropped.
+  With every read 200 cycles late the block slot is 256 cycles, within
+  its 290, and at 250 cycles 284; longer latency lengthens the slot
+  further (the ChathamRise-DEI plan, Area recovery for release 1.1). The
+  results stay correct at any latency, but with vector-plane reads beyond
+  about 600 cycles the block slot is missed and lane fields are dropped.
 
 Lane timing
 -----------
@@ -301,9 +309,9 @@ at both corners.
 Open items
 ----------
 
-Both levels are signed off, and ``signoff/pending`` is empty. The items
-below are open against the requirements' estimates or the bench, and the
-release runs in ``runs/release.rst`` give the rest.
+The items below are open against the requirements' estimates, the area
+targets of release 1.1 or the bench; the release runs in
+``runs/release_1_1.rst`` give the rest.
 
 .. list-table::
    :header-rows: 1
@@ -312,10 +320,17 @@ release runs in ``runs/release.rst`` give the rest.
    * - Item
      - Figure
      - Cause
-   * - Surviving mutants of the top
-     - 3 (28, 91, 96)
-     - see ``runs/release.rst``
+   * - Partition standard cells, routed
+     - 1.484 mm2 against the release's 1.40 mm2 (in ``signoff/pending``)
+     - the stores that the plan keeps and scan flip-flops
+       (``runs/area_recovery.rst``)
+   * - Top region standard cells, routed
+     - 0.901 mm2 against the release's 0.87 mm2 (in ``signoff/pending``)
+     - the vector store's second row load and scan flip-flops
+   * - Surviving mutants
+     - top 4 (14, 28, 91, 95), partition 7
+     - see ``runs/release.rst`` and ``runs/mutants_dei_chan.rst``
    * - Block area
-     - 16.58 mm2 against the requirements' estimate of about 6.5 mm2
-     - the partition synthesizes to about 84,000 cells at N = 2
-       (``runs/area_account.rst``)
+     - 14.63 mm2 against the requirements' estimate of about 6.5 mm2
+     - the partition synthesizes to about 70,000 cells at N = 2
+       (``runs/area_recovery.rst``)

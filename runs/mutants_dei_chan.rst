@@ -106,3 +106,17 @@ Runs
 
 Mutant 15 was not simulated beyond the release run itself, and no timing
 run was made with the inverted gate.
+
+Release 1.1
+-----------
+
+The partition's mutant run on the RTL of release 1.1 (``signoff run
+signoff/dei_chan.toml --only mutants``) catches 26 of 30 in the all draw
+and 17 of 20 in the control draw, and leaves the same seven changes as
+above under new numbers, since the draw follows the RTL: 5 (the up
+stage's side channel bit, 6 above), 15, 18 and 21 of the all draw, and
+106 (``s1_valid``, 105 above), 107 (``beat_valid``, 106 above) and 108
+(``swap``, 107 above) of the control draw. Each makes the same change
+as above in logic that the recovery left as it was (the SAD array's
+``s1_valid`` keeps its reset and its load from ``launch``), so the
+reasons above hold for them; they were not simulated again.

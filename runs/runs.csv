@@ -46,3 +46,9 @@ finish,dei_top,0.112,0.00,0.108,,0,,,fbf3580,"partition abstract with gate areas
 signoff,dei_chan,0.186,0.00,0.038,,0,,91231,fbf3580,"release run on the unchanged partition layout: SIGNOFF PASS, 30 passed"
 signoff,dei_top,0.174,0.00,0.099,,0,,29880,fbf3580,"release run: SIGNOFF PASS, 31 passed; antenna passes and the pending list is empty"
 signoff,dei_top,,,,,,,,68b96de,"mutants only, bench's full_height run on channel 1 with vector reads 400 cycles late: 29 of 30 / 18 of 20 caught; survivors 28, 91, 96"
+synth,dei_chan,,,,,,1190890,70463,ea39c87,"release 1.1 RTL: 75,834 cells as sign-off counts (91,231 at release 1.0)"
+synth,dei_top,,,,,,626430,26175,ea39c87,"release 1.1 RTL: 27,241 cells as sign-off counts (29,880 at release 1.0)"
+finish,dei_chan,0.121,0.00,0.103,,0,,,1caa91c,"wire estimates scaled by corner (slow only): 1,418 hold cells in one run with both corners; taken back"
+finish,dei_chan,0.106,0.00,0.099,201,0,1484066,87565,ea39c87,"434 rows, 62.2% routed; input buffers returned to their pins (largest input wire 0.0068 pF); grt left 201 tracks of overflow on 51 edges, detailed routing clean"
+finish,dei_top,0.083,0.00,0.041,,0,,,1caa91c,"scaled slow estimates: core insertion 5.241 ns and skew 1.252 ns; taken back"
+finish,dei_top,0.060,0.00,0.108,,0,901486,38812,ea39c87,"top region 1,300 um, AXI outputs repaired at 3.2 ns; die 8,564.64 x 1,708.56 um; flat timing +0.095 / +0.067 ns"
