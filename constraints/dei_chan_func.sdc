@@ -31,7 +31,7 @@ set lane_io [at_mean_arrival lane_clk]
 
 # CORE_CLK: MEMORY CHAIN
 # Each hop leaves a partition from its output registers and crosses the
-# next one to its output registers, 2.85 mm in all. The partition keeps
+# next one to its output registers, about 1.8 mm in all. The partition keeps
 # 3.0 ns on each side of those registers, so the 40 um channel, the skew
 # between partitions and the uncertainty share the remaining 0.7 ns.
 set chain_inside 3.0

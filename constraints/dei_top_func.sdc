@@ -85,12 +85,12 @@ set_output_delay {*}$apb_io -min 0.0 [get_ports {scan_out[8]}]
 # each domain that it clears, at the top and in the partitions. The bound
 # of two core periods keeps the assertion within 13.5 ns of every
 # synchronizer, well inside the 200 ns minimum reset. On the die of
-# 9,196.32 x 1,803.06 um the core_rst_n pin sits at mid-edge, 3.3 mm from
-# the top region's synchronizers and 4.6 mm from the east end.
+# 8,564.64 x 1,708.56 um the core_rst_n pin sits at mid-edge, about 3.0 mm
+# from the top region's synchronizers and 4.3 mm from the east end.
 # Hold has no meaning here.
 # The resets count from the clock edge itself, not from the registers'
 # mean arrival. With a reference pin the core clock's insertion of
-# 4.045 ns at the slow corner (1.713 ns at the fast one) would enter the
+# 3.851 ns at the slow corner (1.657 ns at the fast one) would enter the
 # bound, which ignores clock latency elsewhere.
 set resets [get_ports {core_rst_n lane*_rst_n apb_rst_n}]
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
@@ -112,7 +112,7 @@ set_false_path -hold -to [get_pins {u_chan*/core_rst_n u_chan*/lane_rst_n}]
 # that every scan flop's SCE pin is driven from scan_en through buffers and
 # inverters at its true polarity, so no scan input reaches a register. The
 # chain wires between the top region and the far partitions run up to
-# 12 mm; the shift mode times them.
+# about 8 mm; the shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 set_false_path -to [get_pins {u_chan*/scan_in[*]}]
