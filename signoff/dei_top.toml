@@ -78,6 +78,14 @@ names = ["axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst"]
 reason = "every burst is INCR of 32-byte beats (interface specification, AXI4 manager)"
 
 [[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+         "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "every burst is aligned to 32 bytes, a write burst is one or two beats and a read burst at most 16 (interface specification, AXI4 manager)"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are words; a transfer starts on PSEL, in its setup phase, so PENABLE is not needed to find it"
