@@ -52,3 +52,6 @@ finish,dei_chan,0.121,0.00,0.103,,0,,,1caa91c,"wire estimates scaled by corner (
 finish,dei_chan,0.106,0.00,0.099,201,0,1484066,87565,ea39c87,"434 rows, 62.2% routed; input buffers returned to their pins (largest input wire 0.0068 pF); grt left 201 tracks of overflow on 51 edges, detailed routing clean"
 finish,dei_top,0.083,0.00,0.041,,0,,,1caa91c,"scaled slow estimates: core insertion 5.241 ns and skew 1.252 ns; taken back"
 finish,dei_top,0.060,0.00,0.108,,0,901486,38812,ea39c87,"top region 1,300 um, AXI outputs repaired at 3.2 ns; die 8,564.64 x 1,708.56 um; flat timing +0.095 / +0.067 ns"
+signoff,dei_chan,0.186,0.00,0.033,,0,1482880,75834,ea39c87,"release run: SIGNOFF PASS, 30 passed; IR 0.731 mV; 106.8 mW"
+signoff,dei_top,0.144,0.00,0.085,,0,896680,27241,ea39c87,"first release run: SIGNOFF FAIL on structure alone (20 constant AXI bits not listed); IR 0.842 mV; 467.9 mW"
+signoff,dei_top,0.144,0.00,0.085,,0,896680,27241,b55d3e7,"release run with the constant AXI bits listed: SIGNOFF PASS, 31 passed"

@@ -1,0 +1,91 @@
+Release 1.1 sign-off runs
+=========================
+
+These are the sign-off runs of release 1.1, made on this machine on the
+layouts that ``ea39c87`` builds (and ``59175e1``, which changes only the
+constraints' comments, byte for byte the same, as a rebuild from an empty
+build folder showed): final DEFs with SHA-256
+``4fba284ec82c1d59`` (``dei_chan``) and ``41dab23aaaa599ce``
+(``dei_top``). The area recovery that led to them is recorded in
+``runs/area_recovery.rst``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Notes
+   * - ``signoff run signoff/dei_chan.toml --record --only
+       bench,size,placement,exceptions,slack,power,routing,constrained``
+     - SIGNOFF PARTIAL, 8 passed
+     - wrote the partition's 18 figures to ``runs/signoff.csv``: setup
+       +0.186 ns, hold +0.033 ns, 106.8 mW, 75,834 synthesized cells,
+       cell area 1.483 mm2 in a die of 2.904 mm2
+   * - ``signoff run signoff/dei_top.toml --record --only
+       bench,size,placement,exceptions,slack,power,routing,constrained``
+     - SIGNOFF PARTIAL, 8 passed
+     - wrote the top's figures; its power, 40.5 mW, left the partitions
+       out, because no whole run of the partition stood in its default
+       folder yet, so it was recorded again below
+   * - ``signoff run signoff/dei_chan.toml --release``
+     - SIGNOFF PASS, 30 passed
+     - excerpt in ``runs/release_1_1_dei_chan.txt``: drc 0 violations,
+       lvs, antenna, IR drop 0.731 mV (2% allowed, 24 mV), mutants 26 of
+       30 and 17 of 20, coverage 99.0% of lines and 97.7% of branches,
+       gate-level runs 24 of 24, equiv and rtl; the own rows of
+       ``signoff/pending`` did not stop it
+   * - ``signoff run signoff/dei_top.toml --record --only power``
+     - SIGNOFF PARTIAL, 1 passed
+     - 467.9 mW with each partition at the 106.8 mW of its whole run
+   * - ``signoff run signoff/dei_top.toml --release`` (first)
+     - SIGNOFF FAIL, 30 passed
+     - failed only the structure check: the top now drives 20 AXI address
+       and length bits as the constants that the interface specification
+       makes them, and the configuration did not list them; every other
+       check passed (drc 0 violations, lvs, antenna, IR drop 0.842 mV,
+       mutants 28 of 30 and 18 of 20, coverage 98.7% and 97.5%, gate
+       level, equiv, rtl, record)
+   * - ``signoff run signoff/dei_top.toml --only structure`` (after
+       ``b55d3e7``)
+     - SIGNOFF PARTIAL, 1 passed
+     - the 20 bits listed under ``[[allow]]`` with their reason
+   * - ``signoff run signoff/dei_top.toml --release`` (second)
+     - SIGNOFF PASS, 31 passed
+     - excerpt in ``runs/release_1_1_dei_top.txt``
+
+The project's own checks
+------------------------
+
+All were run on the same layouts:
+
+=======================================  =========  ==========================================
+Check                                    Verdict    Figure
+=======================================  =========  ==========================================
+``make clock-report-dei_chan``           pass       core insertion 2.060 / 0.904 ns, skew 0.500 / 0.266 ns, SRAM offsets in their window
+``make clock-report-dei_top``            pass       core insertion 3.851 / 1.657 ns, skew 0.624 / 0.333 ns; lanes 0.775 / 0.337 ns, spread 0.006 / 0.003 ns
+``make utilization-dei_chan``            pass       62.2% (1,482,880 um2 of cells in 2,385,852 um2)
+``make check-floorplan``                 pass       die 8,564.64 x 1,708.56 um, 5.01:1; every rule at both levels
+``make channels-dei_top``                pass       every channel at most 40 um
+``make input-wire-dei_chan``             pass       largest 0.0068 pF (dn_in_data[217]), limit 0.1 pF
+``make flat-timing``                     pass       func: setup +0.095 ns (slow), hold +0.067 ns (fast); shift: hold +0.083 ns (fast)
+``make slot-latency``                    pass       256 cycles at 200 cycles of read latency
+``make check-views``                     pass       0 failures, the supply straps over the whole outline
+``make lane-timing-dei_top``             pass       lowest lane capture setup +0.148 ns (lane1, slow), hold +1.865 ns
+``make distribution-dei_chan``           report     core reset 7 levels, 1.83 ns; scan enable 8 levels, 4.97 ns
+=======================================  =========  ==========================================
+
+CI on a clean clone of ``ea39c87`` (``.ci/run`` with an empty home)
+passed 38 of 38 checks and rebuilt both final DEFs byte for byte the
+same: the bench and the mutants at both levels (dei_chan 26 of 30 and 17
+of 20, dei_top 28 of 30 and 18 of 20), the slot at 200 cycles and its
+fault run, both layouts through routing, the floorplan, utilization,
+channel, input-wire and view checks with their fault runs, the scan
+shift simulations, the four-state simulations, equivalence of both
+levels, and the early and routed sign-off checks.
+
+Not run: ``make signoff`` from a clean checkout as one command. Its
+parts were run one by one above, on layouts that a clean clone rebuilds
+byte for byte.
