@@ -86,6 +86,42 @@ channel, input-wire and view checks with their fault runs, the scan
 shift simulations, the four-state simulations, equivalence of both
 levels, and the early and routed sign-off checks.
 
-Not run: ``make signoff`` from a clean checkout as one command. Its
-parts were run one by one above, on layouts that a clean clone rebuilds
-byte for byte.
+``make signoff`` from a clean checkout
+--------------------------------------
+
+We ran ``make signoff`` once as one command, in a fresh clone of
+``46692d1`` with an empty build folder, on this machine. It ended with
+status 0 after 1 h 07 min 28 s of wall clock. It rebuilt both final DEFs
+byte for byte the same as above (SHA-256 ``4fba284ec82c1d59`` and
+``41dab23aaaa599ce``), and its figures equal those recorded above and in
+``runs/signoff.csv``.
+
+=====================================  ==========================================================
+Step                                   Result
+=====================================  ==========================================================
+``signoff run signoff/dei_chan.toml``  SIGNOFF PASS, 30 passed; setup +0.186 ns, hold +0.033 ns, IR 0.731 mV, 106.8 mW, mutants 26 of 30 and 17 of 20, record 20 of 20
+``signoff run signoff/dei_top.toml``   SIGNOFF PASS, 31 passed; setup +0.144 ns, hold +0.085 ns, IR 0.842 mV, 467.9 mW, mutants 28 of 30 and 18 of 20, record 20 of 20
+clock reports                          pass, the figures of the table above
+utilization, channels, floorplan       pass, and the two bad floorplans fail as expected
+lane timing, flat timing               pass; flat func +0.095 ns setup (slow), +0.067 ns hold (fast); shift hold +0.083 ns
+scan shift, four-state simulation      pass; 2 and 9 chains, 0 signals unknown after reset
+input wire, slot at 200 cycles         pass; 0.0068 pF; 256 cycles, 8 passes
+=====================================  ==========================================================
+
+The top's bench check noted 49 s for its twelve runs (35 s in the
+``--release`` run above), because a 50-minute layout check of our own,
+below, ran on the machine at the same time. The excerpt of the log is in
+``runs/release_1_1_make_signoff.txt``.
+
+Antenna check with a stricter deck
+----------------------------------
+
+The kit's antenna deck passes a net as soon as any diode joins it. We
+also ran, once and outside ``make``, a copy of that deck made at run time
+in a scratch folder in which a diode no longer excuses a net, so that
+every net's cumulative metal ratio is judged against 200. On the top's
+final GDS of release 1.1 (partitions merged) it reported no marker, in
+52 minutes. On a small bad layout (one inverter whose input carries
+about 110 um2 of Metal1) the same copy reported 14 markers, Ant.b on
+Metal1 among them, so it can fail. This check is not part of ``make
+signoff`` or CI.
