@@ -86,6 +86,46 @@ channel, input-wire and view checks with their fault runs, the scan
 shift simulations, the four-state simulations, equivalence of both
 levels, and the early and routed sign-off checks.
 
+Surviving mutants
+-----------------
+
+The top's mutant run leaves two survivors in each draw: 14 and 28 of
+the all draw, 91 and 95 of the control draw. The draw follows the RTL, so
+the numbers differ from release 1.0's.
+
+* 14 (bit 15 of ``shadow_passes`` for channel 1's second entry stuck at
+  0) is new. The bit is bit 11 of the longest block slot in STAT_PASSES,
+  and the recovery changed the logic around it (the fewest passes now
+  keep four bits beside the slot's sixteen). No run reads it as 1. The
+  workload's slots are under 2,048 cycles, and the only long ones, 5,008
+  cycles in the stalls run on channels 0 and 1, have bit 11 clear, so the
+  stuck bit changes no value that is read. The bench checks the slot
+  after a stall only against a floor of three quarters of the stall. A
+  stall whose slot lands between 2,048 and 4,095 cycles catches it. With
+  the simulator, on a copy of the bench in a scratch folder whose stalls
+  run holds the memory for 3,000 cycles instead of 5,000, the stalls run
+  (``+test=stalls +seed=3 +rotate=3``) passed on the RTL (slots of 3,010
+  and 3,012 cycles) and failed with the mutation ("channel 1 field 3
+  STAT_PASSES 03c40008: longest block slot below 2250 cycles after a
+  stall", 964 cycles read). With the bench's own 5,000 cycles the mutated
+  RTL passed. That test waits for the next change that opens the bench.
+* 28 (chan2's lane enable synchronizer, first stage never reset) and 91
+  (``back_left`` never reset) make the same changes as at release 1.0,
+  in logic that the recovery left as it was, and the reasons of
+  ``runs/release.rst`` (Surviving mutants) hold for them.
+* 95 (``skip[2]`` stuck at 0 where it chooses between skipping a tag and
+  counting a served beat) is release 1.0's 96, in logic that the
+  recovery changed (the parked count is now the pointers' difference).
+  The reason still holds: a channel is served only when its serve flag,
+  registered from the cycle before, is set, which needs the tag at its
+  depart pointer to be parked, and that pointer cannot move in between,
+  because a channel just served or skipped sits out a cycle. A served
+  channel therefore never skips in the same cycle. This rests on reading
+  the RTL.
+
+The partition's seven survivors, and their reasons, are in
+``runs/mutants_dei_chan.rst``.
+
 ``make signoff`` from a clean checkout
 --------------------------------------
 
