@@ -104,8 +104,9 @@ and outputs launched on the rising edge.
    * - scan_in, scan_out
      - in/out
      - 9
-     - chains 0-3 core (chan0 to chan3 with the top's core registers in
-       front), 4-7 lane0 to lane3, 8 APB
+     - chains 0-3 core (chan0 to chan3, each partition's core chain
+       followed by a share of the top's core registers), 4-7 lane0 to
+       lane3, 8 APB
 
 The scan outputs are defined only while ``scan_en`` is high; in
 functional mode they show the last flip-flop of each chain and may be
@@ -202,12 +203,13 @@ Global registers
      - IRQ_STATUS
      - W1C
      - 0
-     - [3:0] field done, [7:4] lane error, [11:8] AXI error, per channel
+     - [3:0] field done, [7:4] lane error, [11:8] AXI error, [15:12]
+       field aborted, per channel
    * - 0x00C
      - IRQ_ENABLE
      - RW
      - 0
-     - [11:0] as IRQ_STATUS
+     - [15:0] as IRQ_STATUS
    * - 0x010
      - GEOMETRY
      - RW
@@ -255,6 +257,11 @@ apb_irq is high while (IRQ_STATUS & IRQ_ENABLE) is not zero. The level
 is formed in the core domain and reaches the pin through a synchronizer
 in the APB domain, so it follows the register by two to three APB
 cycles.
+
+Bits [15:12] of IRQ_STATUS and IRQ_ENABLE are new in release 1.2.
+Release 1.1 reads them as 0 and ignores writes to them. A driver that
+only needs to see lost fields can enable bits [15:12] alone and leave
+the field-done bits masked.
 
 GEOMETRY and PENALTY are copied into every partition. They must only be
 changed while all channels are disabled, and a value outside the ranges
@@ -566,12 +573,20 @@ Statistics and the finished field
 
 A field that is not processed (k < 2), or that is aborted, still ends:
 STAT_FIELD is updated with bit 18 or bit 17, the counters hold what was
-counted, and IRQ_STATUS bit c is set.
+counted, and IRQ_STATUS bit c is set. When the field is reported with
+STAT_FIELD bit 17 set, IRQ_STATUS bit 12 + c is set in the same cycle as
+bit c. A processed field and a field that is only stored leave bit
+12 + c as it was.
 
-A finished field is reported (statistics, STAT_FIELD and IRQ_STATUS bit
-c) only while IRQ_STATUS bit c is clear or IRQ_ENABLE bit c is 0. At most
-one more finished field waits, and it is reported at once when the field
-after it ends, so that the statistics of two fields never mix. After the
+A finished field is reported (statistics, STAT_FIELD and IRQ_STATUS bits
+c and 12 + c) only while IRQ_STATUS bit c is clear or IRQ_ENABLE bit c
+is 0, and IRQ_STATUS bit 12 + c is clear or IRQ_ENABLE bit 12 + c is 0.
+At most one more finished field waits, and it is reported at once when
+the field after it ends, so that the statistics of two fields never mix.
+A field that waits sets its bits when it is reported, not when it ends.
+With only bit 12 + c enabled, STAT_FIELD therefore keeps showing an
+aborted field until bit 12 + c is cleared or the next field's end forces
+the waiting report out. After the
 FIELD_END of a processed field the partition sends a FENCE and starts no
 new field until FENCE_DONE has returned, so that the next field never
 reads vector rows that are still on their way to memory.
@@ -853,16 +868,19 @@ a transfer while the logic behind it is in reset.
      - What it clears alone
    * - core_rst_n
      - all core-domain logic of the top and the partitions, the AXI
-       interface, the registers (to their reset values), the lane FIFOs'
-       write sides (every lane then drops pixels until its next field
-       start) and the core side of the APB handshake
+       interface, the registers (to their reset values, IRQ_STATUS and
+       IRQ_ENABLE to 0 in all 16 bits), the lane FIFOs' write sides
+       (every lane then drops pixels until its next field start) and the
+       core side of the APB handshake
    * - laneN_rst_n
      - that lane's capture and FIFO write side, and in the core domain its
        FIFO read side and line assembly; the channel drops pixels until
-       the next field start and aborts the field in progress
+       the next field start and aborts the field in progress, whose
+       report then sets IRQ_STATUS bits c and 12 + c
    * - apb_rst_n
      - the APB side and, in the core domain, the pending request; an APB
-       access in progress is lost
+       access in progress is lost. IRQ_STATUS and IRQ_ENABLE keep their
+       bits, and apb_irq is low in reset and follows them again after it
 
 Each reset must be held asserted for at least 200 ns, with every clock
 running. That covers four cycles of the slowest clock (APB, 20 ns) on
@@ -899,7 +917,8 @@ Where requests meet
    * - register file
      - an APB write and a core-side update (statistics, IRQ_STATUS)
      - in one cycle to IRQ_STATUS: the new bits are set after the W1C
-       clears; in other registers the core update wins
+       clears, so a bit that a report sets while a write of 1 clears it
+       ends set; in other registers the core update wins
    * - write stall
      - up_stall high while a burst is half inserted
      - the burst holds in place; its beats stay consecutive
