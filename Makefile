@@ -661,3 +661,4 @@ include flow/views.mk
 include flow/pictures.mk
 include flow/area.mk
 include flow/integration.mk
+include flow/functional_eco.mk
