@@ -1067,3 +1067,173 @@ a strip of 4.95:1 and 14.8 mm2. The top region's width follows from a
 global-routing trial of the top, with room for the AXI pins' escape at
 the west end of the south edge. The core clock pin stays on the south
 edge at the same share of the strip as before (52%), x = 4,470 um.
+
+Release 1.2: the aborted-field interrupt as an ECO
+--------------------------------------------------
+
+Release 1.2 adds IRQ_STATUS and IRQ_ENABLE bits [15:12], field aborted
+per channel (the interface specification, Registers and Statistics and
+the finished field). The change lies in the top's register unit and is
+made as a functional ECO on release 1.1's routed top database. The
+partitions, their database and their views stay those of release 1.1.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The RTL and scripts of release 1.1 stay as they are, so that make still
+builds release 1.1 to the same final DEFs. The RTL change is
+``eco/dei_regs.patch`` and the bench's tests of the new bits are
+``eco/dei_tb.patch``. ``make eco-sources`` applies them to a copy in the
+build folder, and synthesis of that copy gives the patched netlist with
+the script and settings of release 1.1.
+
+The ECO stage opens release 1.1's final top database and makes these
+steps, each found by query rather than by a fixed cell name:
+
+#. Fill cells are removed, and every cell of the start is locked.
+#. The changed registers' fan-in cones are copied from the patched
+   netlist. A cone stops at register outputs, ports and macro pins,
+   which are found in the database by the register's name (register
+   names match between the two netlists; gate and net names do not). The
+   old cones that then drive nothing are swept.
+#. The read path is patched by hand: on a read of IRQ_STATUS or
+   IRQ_ENABLE, bits [15:12] of the old read data are 0, so the new bits
+   are ORed into the D inputs of ``core_rdata[15:12]`` behind an offset
+   decode of their own. Copying the cone instead would bring the read
+   multiplexer of those bits, about 140 cells.
+#. The new flip-flops are created as scan flip-flops and joined to the
+   clock, reset and scan enable nets as described below.
+#. New cells are placed in free sites with every start cell locked.
+#. The flip-flops are stitched into chain 1, and the chain list is traced
+   from the database.
+#. Hold is repaired on the new paths, the changed nets are routed
+   incrementally (global route, then detailed route), antennas are
+   repaired, and fill, netlist, extracted wires and GDS are written.
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Change
+   * - ``irq_status[15:12]``, ``irq_enable[15:12]``
+     - new, eight scan flip-flops
+   * - ``irq_status[3:0]``, ``waiting[3:0]``, ``shadow_read[3:0]``, the
+       four report clock gates' enables
+     - the report condition now also holds on bit 12 + c
+   * - ``irq_level``
+     - ORs sixteen bits instead of twelve
+   * - ``core_rdata[15:12]``
+     - read of the new bits, patched by hand
+
+The statistics registers keep their D inputs; only their clock gate's
+enable changes. ``irq_status[11:4]`` and ``irq_enable[11:0]`` keep
+their next-state functions, so their cones are not copied. An omitted
+register would fail the equivalence check of the final netlist against
+the patched netlist.
+
+Cells expected
+~~~~~~~~~~~~~~
+
+* Added: the eight flip-flops, about 60 to 90 gates of copied cones
+  (report, aborted select, set and clear of eight IRQ_STATUS bits, the
+  new enables' byte merge, the interrupt level, the write decode that the
+  cones share), about 20 for the read patch, two to four reset and scan
+  enable buffers, and a few hold buffers and antenna diodes, 100 to 150
+  in all.
+* Removed: the old cones of the same endpoints that nothing else reads,
+  about 20 to 50 gates.
+* Resized: none planned. Moved: none.
+
+The goals of the ECO's sign-off are set from a trial run of the stage and
+recorded with it.
+
+Placement
+~~~~~~~~~
+
+The register unit's interrupt registers lie at x = 690 to 845 um and y
+= 90 to 190 um of the top region. Release 1.1's fill cells there are the
+free sites: 2,087 um of fill, about 4,300 sites, in the window of 200 x
+120 um at x = 660 to 860 um and y = 80 to 200 um, and about 10,300 sites
+in a window of 300 x 200 um around it. A cell of the ECO takes five
+sites on average, so 150 cells need about 750, a sixth of the near
+window. Each new cell starts at the mean position of the pins that it
+connects, and the detailed placer moves only new cells.
+
+Clock, reset and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most leaves near the register unit are gated (1,644 of its 1,962
+flip-flops sit behind 64 clock gates) or are SRAM taps that run early by
+design, so the nearest leaf is the wrong one. A new IRQ_STATUS bit hung
+on a channel's report gate would be clocked only when that channel
+reports, so a write of 1 would never clear it.
+
+* Clock. The present bits of IRQ_STATUS sit on seven ungated leaves with
+  4 to 8 sinks each (leaves 240 to 243, 251, 252 and 254 of the core
+  clock). Each new flip-flop goes onto the nearest of these leaves with
+  fewer than 8 sinks, the Liberty fanout limit; they have 12 free sinks
+  between them. The flip-flops then arrive with the bits beside them, and
+  no clock buffer is added. Should no leaf have room, one new leaf buffer
+  is added beside a leaf and matched to its arrival at both corners. The
+  script checks that no clock gate lies between each chosen leaf and the
+  clock root.
+* Reset and scan enable. Both trees are built at a fanout of 8, and the
+  leaves near the register unit are full. The new flip-flops' RESET_B
+  and SCE pins go to new buffers, each driven from the parent of a full
+  leaf that has room, and the script checks the fanout of every net that
+  it touches.
+
+Every new buffer and every flip-flop added to an existing leaf is listed
+under the frozen check's exceptions.
+
+Scan chain
+~~~~~~~~~~
+
+The register unit's interrupt registers are on core chain 1, which
+holds u_chan1's core chain (11,999 flip-flops) followed by 2,319 of the
+top's core flip-flops. The eight new flip-flops are stitched as one run
+between two adjacent interrupt registers of that chain (never between a
+synchronizer's two stages), ordered by position, so that chain 1 grows
+from 14,318 to 14,326 flip-flops. The other chains keep their lengths
+(14,318 for chains 0 and 2, 14,317 for chain 3). The ECO writes its
+netlist and a chain list traced from its own database, and the scan
+shift simulation and the chain rule run on those, with a fault run that
+breaks one of the new links.
+
+Timing
+~~~~~~
+
+In release 1.1 the endpoints of the changed logic have at least 1.04 ns
+of setup slack at the slow corner (``core_rdata``, 2.22 ns at
+``irq_status``) and at least 0.22 ns of hold slack at the fast corner,
+read from the final database with its extracted wires. The new paths
+start at the same registers and add one or two gates, so we expect more
+than 0.8 ns of setup slack and positive hold slack, in both modes. The
+stage repairs hold with the flow's margin and reports the new paths'
+slack at both corners.
+
+Frozen check
+~~~~~~~~~~~~
+
+The ECO's sign-off configuration of the top includes the same locked
+limits and starts its frozen check from release 1.1's final top DEF. It
+keeps the ports, pins, pin order, outline, placement and clock tree.
+Exceptions, each with its reason:
+
+* the new flip-flops, which join existing clock leaves (clock tree);
+* the swept gates of the old cones (placement counts a removed cell);
+* the new reset and scan enable buffers and the sinks that they take.
+
+The logic and netlist are not kept, because the function changes, and
+equivalence of the final netlist with the patched netlist stands in for
+them.
+
+Why not metal-only
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds no spare cells, and the change needs eight flip-flops
+and new gates, so the base layers change at the new cells and at the
+fill around them. Everything else of the base layers stays in place.
