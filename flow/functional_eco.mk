@@ -20,3 +20,20 @@ $(ECO_SRC)/stamp: $(ECO_PATCHES) $(ECO_COPIED)
 	@echo "sources of release 1.2: $(notdir $(ECO_PATCHES)) applied to a copy in $(ECO_SRC)"
 
 RTL_ECO = $(addprefix $(ECO_SRC)/,$(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)))
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as release 1.1's top; the ECO takes its
+# changed cones from this netlist, and equivalence compares the final
+# netlist with it.
+$(ECO_DIR)/synth.key: $(ECO_SRC)/stamp FORCE $(filter build/%,$(LIBS_dei_top) $(LEFS_dei_top))
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@flow/stamp.sh $@ "$(SETTINGS) $(LEVEL_SETTINGS_dei_top)" tools/synth.tcl constraints/dei_top_func.sdc $(LIBS_dei_top) \
+		$(LEFS_dei_top) $(RTL_ECO)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key
+	@echo "synthesis of the patched dei_top"
+	@$(call run_synthesis,dei_top,$(ECO_DIR),constraints/dei_top_func.sdc,$(LIBS_dei_top),$(LEFS_dei_top),$(RTL_ECO))
+	@cat $(ECO_DIR)/synth_summary.txt
+
+.PHONY: synth-eco
+synth-eco: $(ECO_DIR)/synth.v
