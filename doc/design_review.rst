@@ -513,3 +513,132 @@ them:
        and the units' equivalence checks are run where they can decide.
      - The flow's figures and sign-off's timing, equiv and rtl checks on
        release 1.1
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The revision for release 1.2 (plan, Release 1.2: the aborted-field
+interrupt as an ECO) was reviewed in two steps. The architecture's own
+revision was reviewed with findings R18 to R21. The plan's section was
+then reviewed before the ECO script was written, by an engineer who had
+no part in it and read only the requirements, the section, the change of
+the interface specification and the RTL patch. That review recomputed
+the figures from release 1.1's routed database, its chain list and the
+patched netlist, and its findings are E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R18
+     - IRQ_ENABLE holds only bits [15:12]. Channel c falls behind on
+       field k, which is reported aborted (bits c and 12 + c). Field k + 1
+       is only stored, its input has already ended, and it is reported a
+       few hundred cycles later. The handler, a few APB cycles behind
+       apb_irq and a four-phase crossing per read, finds STAT_FIELD
+       showing a field that was not lost.
+     - medium
+     - The hold rule covers bit 12 + c as it covers bit c (interface
+       specification, Statistics and the finished field), so STAT_FIELD
+       stays on the aborted field until the bit is cleared or the next
+       field's end forces the waiting report out.
+     - The patched bench's run of a field that falls behind with
+       field-done masked, which reads STAT_FIELD after the interrupt
+   * - R19
+     - 1,644 of the register unit's 1,962 flip-flops sit behind 64 clock
+       gates, and SRAM taps run early by design. A new bit hung on a
+       channel's report gate is clocked only when that channel reports,
+       so a write of 1 never clears it. Reset, scan enable and clock
+       leaves are built at a fanout of 8, so a ninth sink breaks the
+       fanout limit.
+     - medium
+     - The new flip-flops go onto the ungated leaves of IRQ_STATUS's
+       present bits that have room, and the script checks every leaf's
+       path to the clock port for a gate. The reset and scan enable pins
+       go to one new buffer each, driven from a net of the same tree
+       with room. The script checks the fanout of every net it touches.
+     - Equivalence and gate-level runs of the ECO's netlist, the
+       sign-off's electrical and frozen checks, and the clock report over
+       every core flip-flop
+   * - R20
+     - A new flip-flop is stitched between A and B but B's scan input
+       stays on A. The new flip-flop hangs on a fork, the chain keeps its
+       length, and every check that reads release 1.1's netlist or holds
+       scan_en low passes. The specification also put the top's core
+       registers in front of each partition's chain.
+     - high
+     - The ECO writes its netlist and a chain list traced from its own
+       database. The scan shift simulation and the chain rule run on
+       them, with a fault run that breaks a new link. No new flip-flop
+       sits between a synchronizer's stages. The specification's scan
+       ports now put the top's registers behind each partition's chain.
+     - Scan shift through every chain of release 1.2 and its fault run,
+       in CI and in make signoff
+   * - R21
+     - Copying the fan-in cone of the read data's bits [15:12] brings the
+       read multiplexer of those bits (136 inputs, about 140 cells), and
+       the old cone stays because it also feeds the write merge, so the
+       ECO would exceed its cell cap.
+     - medium
+     - The read path is patched by hand (15 gates), and IRQ_ENABLE's new
+       bits get their own byte merge. The RTL reads the new bits beside
+       the multiplexer in the same way.
+     - Equivalence of the ECO's netlist with the patched netlist, and the
+       frozen check's cells_added against its goal
+   * - E1
+     - The plan listed the new reset and scan enable buffers under the
+       frozen check's exceptions, but an added cell appears in none of
+       the kept items, and an exception that matches no change fails the
+       check. The plan also said that the reset and scan enable leaves
+       near the register unit were full, while four reset leaves within
+       70 um have 14 free sinks between them.
+     - medium
+     - The exceptions hold only the new flip-flops and the swept gates,
+       as the trial run's check reports them. The new buffers are driven
+       from the nearest net of the same tree with room.
+     - The frozen check of the ECO's sign-off
+   * - E2
+     - With the new bits ORed into core_rdata's D inputs behind an
+       address decode alone, the D input reads Q OR the new bit outside
+       an access. A report after a read of IRQ_STATUS would change the
+       held read data to a value that IRQ_STATUS never holds, inside the
+       window in which the crossing needs it steady.
+     - medium
+     - The decode takes the access state and the read as well, so the D
+       input keeps Q outside the access cycle.
+     - Equivalence of the ECO's netlist with the patched netlist, which
+       compares core_rdata[15:12] register by register
+   * - E3
+     - Release 1.1's specification lets software write ones to reserved
+       bits. A driver that enables with 0xFFFF_FFFF and clears only bits
+       [11:0] keeps an aborted field's bit 12 + c set on release 1.2, so
+       apb_irq stays high and every later report of that channel waits
+       for the next field's end.
+     - medium
+     - The specification now says that reserved bits must be written as
+       0 and what happens to a release 1.1 driver that sets bits [15:12],
+       and the release note repeats it.
+     - Reading only; no bench run keeps bit 12 + c enabled and uncleared
+   * - E4
+     - A field aborted while it is processed reports STAT_FIELD with
+       bits 18 and 17 set. The specification said that bit 17 sets bit
+       12 + c and also that a processed field leaves it as it was.
+     - low
+     - The sentence now reads that a field that ends without an abort,
+       processed or only stored, leaves bit 12 + c as it was.
+     - The patched bench's aborted fields, which include processed ones
+   * - E5
+     - The plan estimated 60 to 90 copied gates, while the patched
+       netlist's cones hold 129 cells, 31 of them synthesis buffers, for
+       about 160 in all. Goals fitted to the trial run they judge could
+       not fail.
+     - low
+     - Synthesis buffers are not copied (98 to 103 gates remain), and
+       the goals for added, removed, resized and moved cells are the
+       plan's figures, set before the trial run.
+     - The frozen check's figures against the ECO configuration's goals

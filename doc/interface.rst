@@ -261,7 +261,11 @@ cycles.
 Bits [15:12] of IRQ_STATUS and IRQ_ENABLE are new in release 1.2.
 Release 1.1 reads them as 0 and ignores writes to them. A driver that
 only needs to see lost fields can enable bits [15:12] alone and leave
-the field-done bits masked.
+the field-done bits masked. Reserved bits must be written as 0. A driver
+written for release 1.1 that sets IRQ_ENABLE bits [15:12] must also
+clear IRQ_STATUS bits [15:12], because an enabled bit 12 + c that stays
+set keeps apb_irq high and holds every later report of channel c until
+the next field's end forces it out.
 
 GEOMETRY and PENALTY are copied into every partition. They must only be
 changed while all channels are disabled, and a value outside the ranges
@@ -575,8 +579,8 @@ A field that is not processed (k < 2), or that is aborted, still ends:
 STAT_FIELD is updated with bit 18 or bit 17, the counters hold what was
 counted, and IRQ_STATUS bit c is set. When the field is reported with
 STAT_FIELD bit 17 set, IRQ_STATUS bit 12 + c is set in the same cycle as
-bit c. A processed field and a field that is only stored leave bit
-12 + c as it was.
+bit c. A field that ends without an abort, processed or only stored,
+leaves bit 12 + c as it was.
 
 A finished field is reported (statistics, STAT_FIELD and IRQ_STATUS bits
 c and 12 + c) only while IRQ_STATUS bit c is clear or IRQ_ENABLE bit c

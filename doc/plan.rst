@@ -1098,9 +1098,14 @@ steps, each found by query rather than by a fixed cell name:
    old cones that then drive nothing are swept.
 #. The read path is patched by hand: on a read of IRQ_STATUS or
    IRQ_ENABLE, bits [15:12] of the old read data are 0, so the new bits
-   are ORed into the D inputs of ``core_rdata[15:12]`` behind an offset
-   decode of their own. Copying the cone instead would bring the read
-   multiplexer of those bits, about 140 cells.
+   are ORed into the D inputs of ``core_rdata[15:12]`` behind a decode of
+   their own, of an access (handshake state 1), a read, the global page
+   and word 2 or 3. Outside that cycle the D input keeps ``core_rdata``'s
+   own value, so the read data stays steady for the crossing. Copying the
+   cone instead would bring the read multiplexer of those bits, about 140
+   cells. The patched RTL reads the new bits beside the multiplexer in
+   the same way, so that the byte merge of partial writes, which feeds
+   the base registers, never sees them.
 #. The new flip-flops are created as scan flip-flops and joined to the
    clock, reset and scan enable nets as described below.
 #. New cells are placed in free sites with every start cell locked.
@@ -1137,18 +1142,22 @@ the patched netlist.
 Cells expected
 ~~~~~~~~~~~~~~
 
-* Added: the eight flip-flops, about 60 to 90 gates of copied cones
-  (report, aborted select, set and clear of eight IRQ_STATUS bits, the
-  new enables' byte merge, the interrupt level, the write decode that the
-  cones share), about 20 for the read patch, two to four reset and scan
-  enable buffers, and a few hold buffers and antenna diodes, 100 to 150
-  in all.
+* Added: the eight flip-flops, about 100 gates of copied cones (report,
+  aborted select, set and clear of eight IRQ_STATUS bits, the new
+  enables' byte merge, the interrupt level, the write decode that the
+  cones share), 15 for the read patch, two reset and scan enable
+  buffers, and a few repair buffers and antenna diodes, at most 150 in
+  all. The patched netlist's cones hold 129 cells, 31 of them synthesis
+  buffers, which are not copied: a cone reads through them, and repair
+  buffers the new nets where they need it.
 * Removed: the old cones of the same endpoints that nothing else reads,
   about 20 to 50 gates.
 * Resized: none planned. Moved: none.
 
-The goals of the ECO's sign-off are set from a trial run of the stage and
-recorded with it.
+The goals of the ECO's sign-off are these figures: at most 150 cells
+added and 50 removed, none resized and none moved. The rerouted nets'
+goal is set from a trial run of the stage, since the nets that each new
+sink touches are only known once they are placed.
 
 Placement
 ~~~~~~~~~
@@ -1174,20 +1183,21 @@ reports, so a write of 1 would never clear it.
 * Clock. The present bits of IRQ_STATUS sit on seven ungated leaves with
   4 to 8 sinks each (leaves 240 to 243, 251, 252 and 254 of the core
   clock). Each new flip-flop goes onto the nearest of these leaves with
-  fewer than 8 sinks, the Liberty fanout limit; they have 12 free sinks
+  fewer than 8 sinks, the Liberty fanout limit; they have 13 free sinks
   between them. The flip-flops then arrive with the bits beside them, and
-  no clock buffer is added. Should no leaf have room, one new leaf buffer
-  is added beside a leaf and matched to its arrival at both corners. The
-  script checks that no clock gate lies between each chosen leaf and the
-  clock root.
-* Reset and scan enable. Both trees are built at a fanout of 8, and the
+  no clock buffer is added. The script checks that no clock gate lies
+  between each chosen leaf and the clock port, and stops if no leaf has
+  room, since a new leaf buffer would have to be matched to the present
+  bits' arrival at both corners.
+* Reset and scan enable. Both trees are built at a fanout of 8, and most
   leaves near the register unit are full. The new flip-flops' RESET_B
-  and SCE pins go to new buffers, each driven from the parent of a full
-  leaf that has room, and the script checks the fanout of every net that
-  it touches.
+  and SCE pins go to one new buffer each, placed beside them and driven
+  from the nearest net of the same tree that has fewer than 8 sinks, so
+  that no wire is drawn across the region. The script checks the fanout
+  of every net that it touches.
 
-Every new buffer and every flip-flop added to an existing leaf is listed
-under the frozen check's exceptions.
+Every flip-flop added to an existing leaf is listed under the frozen
+check's exceptions.
 
 Scan chain
 ~~~~~~~~~~
@@ -1224,8 +1234,11 @@ keeps the ports, pins, pin order, outline, placement and clock tree.
 Exceptions, each with its reason:
 
 * the new flip-flops, which join existing clock leaves (clock tree);
-* the swept gates of the old cones (placement counts a removed cell);
-* the new reset and scan enable buffers and the sinks that they take.
+* the swept gates of the old cones (placement counts a removed cell).
+
+New cells of other kinds appear in none of the kept items, and an
+exception that matches no change fails the check, so the list holds
+only what the trial run's check reports.
 
 The logic and netlist are not kept, because the function changes, and
 equivalence of the final netlist with the patched netlist stands in for
