@@ -76,8 +76,33 @@
        4'h1: global_read = {28'd0, ctrl};
 -      4'h2: global_read = {20'd0, irq_status};
 -      4'h3: global_read = {20'd0, irq_enable};
-+      4'h2: global_read = {16'd0, irq_status};
-+      4'h3: global_read = {16'd0, irq_enable};
++      4'h2: global_read = {20'd0, irq_status[11:0]};
++      4'h3: global_read = {20'd0, irq_enable[11:0]};
        4'h4: global_read = geometry_value;
        4'h5: global_read = penalty_a_value;
        4'h6: global_read = penalty_b_value;
+@@ -566,9 +575,23 @@
+   // Partial writes keep the unselected bytes of the addressed register.
+   assign write_value = merge(read_value, apb_wdata, apb_strb);
+ 
++  // The aborted-field bits are read beside the read multiplexer, so that
++  // the byte merge of partial writes never sees them.
++  logic [3:0] irq_read_high;
++
++  always_comb begin
++    irq_read_high = 4'd0;
++    if (global_page && global_word == 4'h2) begin
++      irq_read_high = irq_status[15:12];
++    end
++    if (global_page && global_word == 4'h3) begin
++      irq_read_high = irq_enable[15:12];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (access) begin
+-      core_rdata <= apb_write ? 32'd0 : read_value;
++      core_rdata <= apb_write ? 32'd0 : (read_value | {16'd0, irq_read_high, 12'd0});
+     end
+   end
+ 
