@@ -37,3 +37,58 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key
 
 .PHONY: synth-eco
 synth-eco: $(ECO_DIR)/synth.v
+
+# CHANGED CONES
+# The registers whose next state the patch changes, or which it adds,
+# with the pin that their cone drives. An omitted register fails the
+# equivalence of the ECO's netlist with the patched netlist.
+ECO_ENDPOINTS := 'u_regs\.irq_status\[([0-3]|1[2-5])\]:D' 'u_regs\.irq_enable\[1[2-5]\]:D' 'u_regs\.irq_level:D' \
+	'u_regs\.waiting\[[0-3]\]:D' 'u_regs\.shadow_read\[[0-3]\]:D' 'u_regs\.gen_statistics\[[0-3]\]\.u_report_gate\.u_cell:GATE'
+# Reset and scan enable leaves of the new flip-flops, as the trees' own.
+ECO_DISTRIBUTION_CELL := sg13g2_buf_1
+
+$(ECO_DIR)/eco_cones.tsv: $(ECO_DIR)/synth.v scripts/eco_cones.py $(filter build/%,$(LEFS_dei_top))
+	@python3 scripts/eco_cones.py $< --lef $(LEFS_dei_top) $(ECO_ENDPOINTS:%=--endpoint %) --out $@
+
+# ECO STAGE
+# Release 1.1's final top database with its extracted wires is the start.
+ECO_START := build/dei_top/final/dei_top
+$(ECO_DIR)/eco.key: $(ECO_DIR)/eco_cones.tsv $(ECO_START).odb FORCE
+	@mkdir -p $(ECO_DIR)/final $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@flow/stamp.sh $@ "$(SETTINGS_7_eco) $(SETTINGS_8_finish) $(LEVEL_SETTINGS_dei_top) $(ECO_DISTRIBUTION_CELL) $(DISTRIBUTION_FANOUT)" \
+		flow/functional_eco.tcl flow/load.tcl flow/figures.tcl flow/ports.tcl flow/parasitics.tcl constraints/dei_top_func.sdc \
+		$(foreach corner,$(CORNERS),$(call corner_libs,dei_top,$(corner))) $(LEFS_dei_top) $< $(ECO_START).odb \
+		$(CORNERS:%=$(ECO_START)_%.spef)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.key
+	@echo "functional ECO of dei_top"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV_dei_top) $(CORNER_ENV_dei_top) CLOCK_TREE_BUILT=1 DB_IN=$(ECO_START).odb SPEF_BASE=$(ECO_START) \
+		ECO_CONES=$(ECO_DIR)/eco_cones.tsv ECO_DISTRIBUTION_CELL=$(ECO_DISTRIBUTION_CELL) DISTRIBUTION_FANOUT=$(DISTRIBUTION_FANOUT) \
+		REPORT_DIR=$(ECO_DIR)/reports FINAL_DIR=$(ECO_DIR)/final DB_OUT=$@ \
+		$(call run_layout,flow/functional_eco.tcl,$(ECO_DIR)/logs/functional_eco.log); \
+	echo "functional ECO of dei_top: $$(( $$(date +%s) - start )) s"; \
+	grep -E '^(figures:|functional eco)' $(ECO_DIR)/logs/functional_eco.log
+
+$(ECO_DIR)/final/dei_top.def $(ECO_DIR)/final/dei_top.odb $(ECO_DIR)/final/dei_top.v: $(ECO_DIR)/eco.odb
+	@test -f $@
+
+$(ECO_DIR)/final/dei_top.gds: $(ECO_DIR)/final/dei_top.def $(filter build/%,$(GDS_dei_top))
+	@$(PYTHON_EXE) flow/merge_gds.py --def $< --lef $(LEFS_dei_top) --gds $(GDS_dei_top) \
+		--map $(PLATFORM_DIR)/sg13g2.map --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+		> $(ECO_DIR)/logs/merge_gds.log 2>&1 || { cat $(ECO_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(ECO_DIR)/logs/merge_gds.log
+
+.PHONY: eco-dei_top
+eco-dei_top: $(ECO_DIR)/final/dei_top.gds
+
+# EQUIVALENCE
+# The patched RTL against its synthesized netlist, and that netlist
+# against the ECO's final netlist, which proves the copied cones, the
+# sweep and the hand-made read path.
+.PHONY: eco-equivalence-synth eco-equivalence
+eco-equivalence-synth: $(ECO_DIR)/synth.v
+	@$(call run_equivalence,rtl,dei_top,$(ECO_DIR),$(ECO_DIR)/synth.v,,$(RTL_ECO))
+
+eco-equivalence: eco-equivalence-synth $(ECO_DIR)/final/dei_top.v
+	@$(call run_equivalence,netlist,dei_top,$(ECO_DIR),$(ECO_DIR)/synth.v,$(ECO_DIR)/final/dei_top.v,$(RTL_ECO))
