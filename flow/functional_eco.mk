@@ -92,3 +92,16 @@ eco-equivalence-synth: $(ECO_DIR)/synth.v
 
 eco-equivalence: eco-equivalence-synth $(ECO_DIR)/final/dei_top.v
 	@$(call run_equivalence,netlist,dei_top,$(ECO_DIR),$(ECO_DIR)/synth.v,$(ECO_DIR)/final/dei_top.v,$(RTL_ECO))
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The block views of flow/views.mk, made from the ECO's layout into a
+# folder of their own, and read back by the view check.
+ECO_VIEW_SETTINGS := BLOCK_FINAL=$(ECO_DIR)/final BLOCK_WORK=$(ECO_DIR)/views BLOCK_VIEWS=build/views_1_2 \
+	BLOCK_SOURCE=$(ECO_DIR)/eco.odb BLOCK_LOGS=$(ECO_DIR)/logs BLOCK_CHECK=$(ECO_DIR)/check_views
+
+.PHONY: eco-views eco-check-views
+eco-views: $(ECO_DIR)/final/dei_top.gds
+	@$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
+
+eco-check-views: eco-views
+	@$(MAKE) --no-print-directory check-views $(ECO_VIEW_SETTINGS)

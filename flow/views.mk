@@ -3,9 +3,14 @@
 # partitions inside, a LEF abstract, Liberty of the functional mode at the
 # slow and the fast corner, the final netlist, its extracted wires at every
 # view corner and one SDC for each mode.
+# Release 1.2's views come from the ECO's layout, with these folders
+# and its database given on the command line (flow/functional_eco.mk).
 BLOCK_VIEWS := build/views
 BLOCK_WORK := build/dei_top/views
 BLOCK_FINAL := build/dei_top/final
+BLOCK_SOURCE := build/dei_top/8_finish.odb
+BLOCK_LOGS := build/dei_top/logs
+BLOCK_CHECK := build/check_views
 BLOCK_LIB_CORNERS := slow fast
 BLOCK_MODES := func shift
 
@@ -16,7 +21,7 @@ BLOCK_VIEW_FILES := $(BLOCK_VIEWS)/dei_top.gds $(BLOCK_VIEWS)/dei_top.lef \
 .PHONY: views check-views test-check-views lane-table
 views: $(BLOCK_VIEW_FILES)
 
-$(VIEW_CORNERS:%=$(BLOCK_FINAL)/dei_top_%.spef): build/dei_top/8_finish.odb
+$(VIEW_CORNERS:%=$(BLOCK_FINAL)/dei_top_%.spef): $(BLOCK_SOURCE)
 	@test -f $@
 
 # The finish stage's GDS already holds the partition's layout, merged from
@@ -36,7 +41,7 @@ $(BLOCK_VIEWS)/dei_top_%.spef: $(BLOCK_FINAL)/dei_top_%.spef
 define block_view_rules
 $(BLOCK_WORK)/$(1).key: $(BLOCK_FINAL)/dei_top.odb $(BLOCK_FINAL)/dei_top_$(1).spef \
 		$$(filter build/%,$$(call corner_libs,dei_top,$(1))) FORCE
-	@mkdir -p $(BLOCK_WORK) build/dei_top/logs
+	@mkdir -p $(BLOCK_WORK) $(BLOCK_LOGS)
 	@flow/stamp.sh $$@ "$$(LATE_SETTINGS)" flow/abstract.tcl flow/load.tcl constraints/dei_top_func.sdc \
 		$$(call corner_libs,dei_top,$(1)) $(BLOCK_FINAL)/dei_top.odb $(BLOCK_FINAL)/dei_top_$(1).spef
 
@@ -46,7 +51,7 @@ $(BLOCK_WORK)/dei_top_$(1).lib: $(BLOCK_WORK)/$(1).key
 	$$(LAYOUT_ENV_dei_top) LIB_FILES="$$(call corner_libs,dei_top,$(1))" CORNER=$(1) CLOCK_TREE_BUILT=1 \
 		DB_IN=$(BLOCK_FINAL)/dei_top.odb SPEF_FILE=$(BLOCK_FINAL)/dei_top_$(1).spef VIEW_LIB=$$@ \
 		$(if $(filter slow,$(1)),VIEW_LEF=$(BLOCK_WORK)/dei_top.lef) \
-		$$(call run_layout,flow/abstract.tcl,build/dei_top/logs/views_$(1).log); \
+		$$(call run_layout,flow/abstract.tcl,$(BLOCK_LOGS)/views_$(1).log); \
 	echo "views of dei_top, $(1) corner: $$$$(( $$$$(date +%s) - start )) s"
 endef
 
@@ -70,7 +75,7 @@ $(BLOCK_VIEWS)/dei_top.lef: $(BLOCK_WORK)/dei_top.lef
 define block_sdc_rules
 $(BLOCK_WORK)/$(1)_sdc.key: $(BLOCK_FINAL)/dei_top.odb $(CORNERS:%=$(BLOCK_FINAL)/dei_top_%.spef) \
 		$$(filter build/%,$$(foreach corner,$$(CORNERS),$$(call corner_libs,dei_top,$$(corner)))) FORCE
-	@mkdir -p $(BLOCK_WORK) build/dei_top/logs
+	@mkdir -p $(BLOCK_WORK) $(BLOCK_LOGS)
 	@flow/stamp.sh $$@ "$$(CORNERS)" flow/block_sdc.tcl flow/parasitics.tcl constraints/dei_top_$(1).sdc \
 		$$(foreach corner,$$(CORNERS),$$(call corner_libs,dei_top,$$(corner))) $(BLOCK_FINAL)/dei_top.odb \
 		$(CORNERS:%=$(BLOCK_FINAL)/dei_top_%.spef)
@@ -80,7 +85,7 @@ $(BLOCK_VIEWS)/dei_top_$(1).sdc: $(BLOCK_WORK)/$(1)_sdc.key
 	@echo "constraints of dei_top, $(1) mode"
 	@CORNERS="$$(CORNERS)" $$(foreach corner,$$(CORNERS),LIB_FILES_$$(corner)="$$(call corner_libs,dei_top,$$(corner))") \
 		DB_IN=$(BLOCK_FINAL)/dei_top.odb SPEF_BASE=$(BLOCK_FINAL)/dei_top SDC_FILE=constraints/dei_top_$(1).sdc \
-		SDC_OUT=$$@ $$(call run_layout,flow/block_sdc.tcl,build/dei_top/logs/views_$(1)_sdc.log)
+		SDC_OUT=$$@ $$(call run_layout,flow/block_sdc.tcl,$(BLOCK_LOGS)/views_$(1)_sdc.log)
 endef
 
 $(foreach mode,$(BLOCK_MODES),$(eval $(call block_sdc_rules,$(mode))))
@@ -132,7 +137,7 @@ endef
 
 check-views: $(BLOCK_VIEW_FILES) $(VIEW_CHECK_LIBS)
 	@start=$$(date +%s); \
-	( $(call view_check,$(BLOCK_VIEWS),build/check_views) ); status=$$?; \
+	( $(call view_check,$(BLOCK_VIEWS),$(BLOCK_CHECK)) ); status=$$?; \
 	echo "view check: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The check must fail on views whose LEF is 10 um wider than the GDS, has
