@@ -105,3 +105,31 @@ eco-views: $(ECO_DIR)/final/dei_top.gds
 
 eco-check-views: eco-views
 	@$(MAKE) --no-print-directory check-views $(ECO_VIEW_SETTINGS)
+
+# NEW PATHS
+# Setup and hold slack of the paths through the ECO's added cells, in
+# each mode at both corners, on its extracted wires.
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/final/dei_top.gds
+	@rm -f $(ECO_DIR)/reports/eco_paths.txt
+	@$(foreach mode,func shift, \
+		$(LAYOUT_ENV_dei_top) $(CORNER_ENV_dei_top) CLOCK_TREE_BUILT=1 MODE=$(mode) SDC_FILE=constraints/dei_top_$(mode).sdc \
+			DB_IN=$(ECO_DIR)/final/dei_top.odb SPEF_BASE=$(ECO_DIR)/final/dei_top \
+			ECO_CELLS=$(ECO_DIR)/reports/functional_eco_cells.txt $(call run_check,scripts/eco_paths.tcl) \
+			> $(ECO_DIR)/reports/eco_paths_$(mode).log 2>&1 \
+			|| { grep -E '^Error' $(ECO_DIR)/reports/eco_paths_$(mode).log || tail -5 $(ECO_DIR)/reports/eco_paths_$(mode).log; exit 1; }; \
+		grep '^eco paths' $(ECO_DIR)/reports/eco_paths_$(mode).log >> $(ECO_DIR)/reports/eco_paths.txt || exit 1;)
+	@cat $(ECO_DIR)/reports/eco_paths.txt
+
+# AREA OF THE REGISTER UNIT
+# The area account of release 1.1's final top netlist and of the ECO's,
+# unit by unit.
+.PHONY: eco-area-account
+eco-area-account: $(ECO_DIR)/final/dei_top.v build/dei_top/final/dei_top.v
+	@mkdir -p $(ECO_DIR)/reports
+	@for netlist in build/dei_top/final/dei_top.v $(ECO_DIR)/final/dei_top.v; do \
+		python3 scripts/area_account.py $$netlist $(AREA_LIBS_dei_top:%=--liberty %) --levels 1 \
+			--out $(ECO_DIR)/reports/area_account_$$(echo $$netlist | cut -d/ -f2).txt > /dev/null || exit 1; \
+		grep -E '^(u_regs|standard cells) ' $(ECO_DIR)/reports/area_account_$$(echo $$netlist | cut -d/ -f2).txt \
+			| sed "s|^|$$netlist: |" || exit 1; \
+	done

@@ -367,6 +367,10 @@ FLOW_KINDS = [
 ]
 REBUILT = re.compile(r"remap\d+")
 SYNTHESIZED = re.compile(r"_\d+_")
+# Gates that the functional ECO copies or adds by hand, and its reset and
+# scan enable buffers
+ECO_LOGIC = re.compile(r"eco_\w+")
+ECO_DISTRIBUTION = re.compile(r"eco_distribution_\w+")
 DELAY_CELL = re.compile(r"dly")
 ROW_ORDER = ["clock tree", "buffers and repair", "hold delay cells", "antenna diodes", "tie cells"]
 TOP_LEVEL = "(top level)"
@@ -400,7 +404,9 @@ def classify(name, cell, levels):
         return "antenna diodes", None, False
     if cell.tie:
         return "tie cells", None, False
-    if SYNTHESIZED.fullmatch(name) or REBUILT.fullmatch(name):
+    if ECO_DISTRIBUTION.fullmatch(name):
+        return "buffers and repair", None, False
+    if SYNTHESIZED.fullmatch(name) or REBUILT.fullmatch(name) or ECO_LOGIC.fullmatch(name):
         return None, None, True
     unit = unit_of(name, levels)
     if unit is not None:
