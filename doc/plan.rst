@@ -1157,7 +1157,9 @@ Cells expected
 The goals of the ECO's sign-off are these figures: at most 150 cells
 added and 50 removed, none resized and none moved. The rerouted nets'
 goal is set from a trial run of the stage, since the nets that each new
-sink touches are only known once they are placed.
+sink touches are only known once they are placed. The trial rerouted
+343 nets (231 whose pins changed, the rest neighbours that the router
+moved), so the goal is at most 400.
 
 Placement
 ~~~~~~~~~
