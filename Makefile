@@ -19,7 +19,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | scan-LEVEL | pdn-LEVEL | place-LEVEL | stitch-LEVEL (LEVEL: $(LEVELS))"
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | clock-report-LEVEL"
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
-	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N]"
+	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N] | test-trace-chains"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
@@ -662,3 +662,4 @@ include flow/pictures.mk
 include flow/area.mk
 include flow/integration.mk
 include flow/functional_eco.mk
+include flow/eco_checks.mk
