@@ -19,7 +19,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | scan-LEVEL | pdn-LEVEL | place-LEVEL | stitch-LEVEL (LEVEL: $(LEVELS))"
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | clock-report-LEVEL"
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
-	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N] | test-trace-chains"
+	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N SCAN_FAULT_FLOP=NAME] | test-trace-chains"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
@@ -43,6 +43,9 @@ LEVEL_SETTINGS_dei_top = $(OUTPUT_MARGIN_dei_top) $(TOP_REGION_UM) $(TOP_CHANNEL
 	$(SOUTH_BAND_UM) $(NORTH_BAND_UM) $(CORE_CLOCK_PIN_UM) $(SCAN_IN_DELAY_CELL) $(LANE_DATA_DELAY_CELLS)
 
 CLOCK_REPORT_STAGE ?= final
+# Folder of the layout that the clock report reads and of its report
+CLOCK_REPORT_DIR_dei_chan ?= build/dei_chan
+CLOCK_REPORT_DIR_dei_top ?= build/dei_top
 DISTRIBUTION_STAGE ?= final
 
 # Placement adds its own settings; the other stages up to the stitch have
@@ -72,8 +75,10 @@ LEFS_dei_top = $(KIT_LEFS) $(VIEWS)/dei_chan.lef
 
 # The floorplan check reads the routed partition, whose utilization
 # counts, and the placed top.
-FLOORPLAN_DEF_dei_chan := build/dei_chan/final/dei_chan.def
-FLOORPLAN_DEF_dei_top := build/dei_top/$(PLACED).def
+FLOORPLAN_DEF_dei_chan ?= build/dei_chan/final/dei_chan.def
+FLOORPLAN_DEF_dei_top ?= build/dei_top/$(PLACED).def
+FLOORPLAN_REPORTS_dei_chan ?= build/dei_chan/reports
+FLOORPLAN_REPORTS_dei_top ?= build/dei_top/reports
 
 # The top balances its clock against the partition's register arrival.
 PARTITION_CLOCK_dei_top := build/dei_chan/final/dei_chan_clock.txt
@@ -148,17 +153,17 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def $$(filter build/%,$$(GDS_$(
 # The clock report reads the finished layout with its extracted wires, or
 # the database of an earlier stage (CLOCK_REPORT_STAGE=5_cts) with
 # placement estimates.
-clock-report-$(1): $$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),build/$(1)/final/$(1).gds,build/$(1)/$$(CLOCK_REPORT_STAGE).odb)
+clock-report-$(1): $$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),$$(CLOCK_REPORT_DIR_$(1))/final/$(1).gds,$$(CLOCK_REPORT_DIR_$(1))/$$(CLOCK_REPORT_STAGE).odb)
 	@# The partition's figures count here whether or not they meet its targets;
 	@# a report that is missing or cut short fails the top's.
 	@-$$(if $$(filter dei_top,$(1)),$$(MAKE) --no-print-directory clock-report-dei_chan CLOCK_REPORT_STAGE=final > /dev/null)
 	@$$(LAYOUT_ENV_$(1)) $$(CORNER_ENV_$(1)) CLOCK_TREE_BUILT=1 \
 		$$(if $$(filter dei_top,$(1)),HARDENED_CLOCK_REPORTS=build/dei_chan/reports/clock_final.txt) \
-		$$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),DB_IN=build/$(1)/final/$(1).odb SPEF_DIR=build/$(1)/final, \
-		DB_IN=build/$(1)/$$(CLOCK_REPORT_STAGE).odb) \
-		$$(call run_check,scripts/clock_report.tcl) > build/$(1)/reports/clock_$$(CLOCK_REPORT_STAGE).txt 2>&1; \
+		$$(if $$(filter final,$$(CLOCK_REPORT_STAGE)),DB_IN=$$(CLOCK_REPORT_DIR_$(1))/final/$(1).odb SPEF_DIR=$$(CLOCK_REPORT_DIR_$(1))/final, \
+		DB_IN=$$(CLOCK_REPORT_DIR_$(1))/$$(CLOCK_REPORT_STAGE).odb) \
+		$$(call run_check,scripts/clock_report.tcl) > $$(CLOCK_REPORT_DIR_$(1))/reports/clock_$$(CLOCK_REPORT_STAGE).txt 2>&1; \
 		status=$$$$?; grep -E '^(PASS|FAIL|INFO|clock report|slow|fast|typ|no clock|Error)' \
-		build/$(1)/reports/clock_$$(CLOCK_REPORT_STAGE).txt; exit $$$$status
+		$$(CLOCK_REPORT_DIR_$(1))/reports/clock_$$(CLOCK_REPORT_STAGE).txt; exit $$$$status
 
 # A script of one's own on a stage's database, with the level's settings
 # and both corners: make inspect-LEVEL SCRIPT=FILE STAGE=6_grt
@@ -185,8 +190,8 @@ build/$(1)/4_1_stitch.def build/$(1)/4_1_stitch.v build/$(1)/4_1_stitch_chains.t
 
 check-floorplan-$(1): $$(FLOORPLAN_DEF_$(1))
 	@LEVEL=$(1) DEF_FILE=$$< ROUTED=$$(if $$(findstring final,$$<),1,0) LEF_FILES="$$(LEFS_$(1))" MAX_LAYER=$$(MAX_LAYER_$(1)) \
-		$$(call run_check,scripts/check_floorplan.tcl) > build/$(1)/reports/check_floorplan.txt 2>&1; \
-		status=$$$$?; grep -E '^(PASS|FAIL|N/A |floorplan check|Error)' build/$(1)/reports/check_floorplan.txt; \
+		$$(call run_check,scripts/check_floorplan.tcl) > $$(FLOORPLAN_REPORTS_$(1))/check_floorplan.txt 2>&1; \
+		status=$$$$?; grep -E '^(PASS|FAIL|N/A |floorplan check|Error)' $$(FLOORPLAN_REPORTS_$(1))/check_floorplan.txt; \
 		exit $$$$status
 endef
 
@@ -197,32 +202,48 @@ endef
 SCAN_SEED ?= 1
 SCAN_FAULT ?= link
 SCAN_FAULT_CHAIN ?= 0
-SCAN_SIM_dei_chan := build/dei_chan/4_1_stitch.v build/dei_chan/4_1_stitch_chains.tsv
-SCAN_SIM_dei_top := build/dei_top/4_1_stitch.v build/dei_top/4_1_stitch_chains.tsv $(SCAN_SIM_dei_chan)
+# A link fault breaks the scan input of the chain's middle flop, or of the
+# flop named here (with or without the suffix that synthesis adds).
+SCAN_FAULT_FLOP ?=
+
+# The level's netlist, chain list and run folder; the partition under the
+# top is always its stitched netlist with its chain list.
+#   $(1) level
+define scan_sim_inputs
+SCAN_NETLIST_$(1) ?= build/$(1)/4_1_stitch.v
+SCAN_CHAINS_$(1) ?= build/$(1)/4_1_stitch_chains.tsv
+SCAN_DIR_$(1) ?= build/$(1)/scan_sim
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_sim_inputs,$(level))))
+SCAN_PARTITION := build/dei_chan/4_1_stitch.v build/dei_chan/4_1_stitch_chains.tsv
+SCAN_SIM_dei_chan = $(SCAN_NETLIST_dei_chan) $(SCAN_CHAINS_dei_chan)
+SCAN_SIM_dei_top = $(SCAN_NETLIST_dei_top) $(SCAN_CHAINS_dei_top) $(SCAN_PARTITION)
 
 #   $(1) level
 define scan_sim_rules
 scan-sim-$(1): $$(SCAN_SIM_$(1))
-	@python3 scripts/scan_sim.py $(1) --out build/$(1)/scan_sim
+	@python3 scripts/scan_sim.py $(1) --netlist $$(SCAN_NETLIST_$(1)) --chains $$(SCAN_CHAINS_$(1)) --out $$(SCAN_DIR_$(1))
 	@start=$$$$(date +%s); \
-	$$(call run_gate_simulation,build/$(1)/scan_sim/sources.f,build/$(1)/scan_sim/plusargs.txt,$(1)_scan_tb,$$(SCAN_SEED)) \
-		> build/$(1)/scan_sim/sim.log 2>&1; status=$$$$?; \
-	grep -E '^(PASS|FAIL|scan shift)' build/$(1)/scan_sim/sim.log; \
+	$$(call run_gate_simulation,$$(SCAN_DIR_$(1))/sources.f,$$(SCAN_DIR_$(1))/plusargs.txt,$(1)_scan_tb,$$(SCAN_SEED)) \
+		> $$(SCAN_DIR_$(1))/sim.log 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL|scan shift)' $$(SCAN_DIR_$(1))/sim.log; \
 	echo "scan shift of $(1): $$$$(( $$$$(date +%s) - start )) s"; \
-	if [ $$$$status -ne 0 ] || ! grep -q '^scan shift: all' build/$(1)/scan_sim/sim.log; then \
-		tail -20 build/$(1)/scan_sim/sim.log; exit 1; fi
+	if [ $$$$status -ne 0 ] || ! grep -q '^scan shift: all' $$(SCAN_DIR_$(1))/sim.log; then \
+		tail -20 $$(SCAN_DIR_$(1))/sim.log; exit 1; fi
 
 scan-sim-fault-$(1): $$(SCAN_SIM_$(1))
-	@python3 scripts/scan_sim.py $(1) --out build/$(1)/scan_sim_fault --fault $$(SCAN_FAULT) \
-		--fault-chain $$(SCAN_FAULT_CHAIN) > build/$(1)/scan_sim_fault.log
-	@grep '^fault' build/$(1)/scan_sim_fault.log
-	@$$(call run_gate_simulation,build/$(1)/scan_sim_fault/sources.f,build/$(1)/scan_sim_fault/plusargs.txt,$(1)_scan_tb,$$(SCAN_SEED)) \
-		> build/$(1)/scan_sim_fault/sim.log 2>&1; status=$$$$?; \
-	grep -E '^(PASS|FAIL|scan shift)' build/$(1)/scan_sim_fault/sim.log; \
+	@python3 scripts/scan_sim.py $(1) --netlist $$(SCAN_NETLIST_$(1)) --chains $$(SCAN_CHAINS_$(1)) \
+		--out $$(SCAN_DIR_$(1))_fault --fault $$(SCAN_FAULT) --fault-chain $$(SCAN_FAULT_CHAIN) \
+		$$(if $$(SCAN_FAULT_FLOP),--fault-flop '$$(SCAN_FAULT_FLOP)') > $$(SCAN_DIR_$(1))_fault.log
+	@grep '^fault' $$(SCAN_DIR_$(1))_fault.log
+	@$$(call run_gate_simulation,$$(SCAN_DIR_$(1))_fault/sources.f,$$(SCAN_DIR_$(1))_fault/plusargs.txt,$(1)_scan_tb,$$(SCAN_SEED)) \
+		> $$(SCAN_DIR_$(1))_fault/sim.log 2>&1; status=$$$$?; \
+	grep -E '^(PASS|FAIL|scan shift)' $$(SCAN_DIR_$(1))_fault/sim.log; \
 	if [ $$$$status -eq 0 ]; then echo "scan shift passed a broken chain"; exit 1; fi; \
-	if [ "$$$$(grep -c '^FAIL' build/$(1)/scan_sim_fault/sim.log)" != 1 ] \
-		|| ! grep -q '^FAIL chain $$(SCAN_FAULT_CHAIN) ' build/$(1)/scan_sim_fault/sim.log; then \
-		tail -20 build/$(1)/scan_sim_fault/sim.log; echo "scan shift did not fail on chain $$(SCAN_FAULT_CHAIN) alone"; exit 1; fi; \
+	if [ "$$$$(grep -c '^FAIL' $$(SCAN_DIR_$(1))_fault/sim.log)" != 1 ] \
+		|| ! grep -q '^FAIL chain $$(SCAN_FAULT_CHAIN) ' $$(SCAN_DIR_$(1))_fault/sim.log; then \
+		tail -20 $$(SCAN_DIR_$(1))_fault/sim.log; echo "scan shift did not fail on chain $$(SCAN_FAULT_CHAIN) alone"; exit 1; fi; \
 	echo "scan shift failed the broken chain $$(SCAN_FAULT_CHAIN) as expected"
 endef
 
@@ -236,15 +257,19 @@ SLOT_LATENCY ?= 200
 SLOT_LIMIT := 290
 SLOT_SEED ?= 1
 SLOT_MODELS := $(filter-out tb/xprop/%,$(shell sed 's|$${PDK_ROOT}|$(PDK_ROOT)|' tb/xprop/dei_top.f))
+# Folder of the bench's three files, the RTL and the run folder
+SLOT_BENCH ?= tb
+SLOT_RTL ?= $(RTL_dei_chan) $(filter-out $(RTL_COMMON),$(RTL_dei_top))
+SLOT_DIR ?= build/slot_latency
 
 # $(1) latency, $(2) folder
 define slot_run
-rm -rf $(2) && mkdir -p $(2) && cp tb/dei_tb_memory.sv tb/dei_tb_lane.sv $(2)/ && \
+rm -rf $(2) && mkdir -p $(2) && cp $(SLOT_BENCH)/dei_tb_memory.sv $(SLOT_BENCH)/dei_tb_lane.sv $(2)/ && \
 awk -v latency=$(1) '/task test_workload\(\);/ {inside = 1} \
 	inside && /u_memory\.read_latency_(min|max) = [0-9]+;/ {sub(/= [0-9]+;/, "= " latency ";"); changed++} \
-	inside && /endtask/ {inside = 0} {print} END {if (changed != 2) exit 1}' tb/dei_tb.sv > $(2)/dei_tb.sv \
+	inside && /endtask/ {inside = 0} {print} END {if (changed != 2) exit 1}' $(SLOT_BENCH)/dei_tb.sv > $(2)/dei_tb.sv \
 	|| { echo "slot run: the workload's read latency settings were not found in the bench"; exit 1; }; \
-printf '%s\n' $(SLOT_MODELS) $(RTL_dei_chan) $(filter-out $(RTL_COMMON),$(RTL_dei_top)) \
+printf '%s\n' $(SLOT_MODELS) $(SLOT_RTL) \
 	$(2)/dei_tb_memory.sv $(2)/dei_tb_lane.sv $(2)/dei_tb.sv > $(2)/files.f; \
 $(call run_simulation,$(2)/files.f,dei_tb,$(SLOT_SEED)) +test=workload +period_ns=6.734 > $(2)/sim.log 2>&1; \
 status=$$?; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(2)/sim.log); \
@@ -254,7 +279,7 @@ echo "read latency $(1) cycles: block slot $${cycles:-missing} cycles, passes $$
 endef
 
 slot-latency:
-	@$(call slot_run,$(SLOT_LATENCY),build/slot_latency) || { tail -20 build/slot_latency/sim.log; exit 1; }
+	@$(call slot_run,$(SLOT_LATENCY),$(SLOT_DIR)) || { tail -20 $(SLOT_DIR)/sim.log; exit 1; }
 
 test-slot-latency:
 	@if $(call slot_run,300,build/tests/slot_latency); then \
@@ -268,6 +293,7 @@ test-slot-latency:
 # start and must fail on outputs that pass with it.
 XPROP_SEED ?= 1
 XPROP_NETLIST ?= build/dei_chan/$(PLACED).v
+XPROP_DIR ?= build/xprop
 XPROP_RTL_dei_chan = $(RTL_dei_chan)
 XPROP_RTL_dei_top = $(RTL_dei_chan) $(filter-out $(RTL_COMMON),$(RTL_dei_top))
 XPROP_FAULT_SIGNALS := apb_irq axi_bready axi_rready
@@ -285,12 +311,12 @@ xprop-sim: $(LEVELS:%=xprop-sim-%)
 #   $(1) level
 define xprop_rules
 xprop-sim-$(1):
-	@mkdir -p build/xprop
+	@mkdir -p $$(XPROP_DIR)
 	@start=$$$$(date +%s); \
 	$$(call run_xprop_simulation,tb/xprop/$(1).f,$(1)_xprop_tb,$$(XPROP_SEED),$$(XPROP_RTL_$(1))) \
-		> build/xprop/$(1).log 2>&1; status=$$$$?; \
+		> $$(XPROP_DIR)/$(1).log 2>&1; status=$$$$?; \
 	echo "four-state run of $(1): $$$$(( $$$$(date +%s) - start )) s"; \
-	$$(call xprop_verdict,build/xprop/$(1).log,$(1))
+	$$(call xprop_verdict,$$(XPROP_DIR)/$(1).log,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call xprop_rules,$(level))))
@@ -463,13 +489,15 @@ test-utilization: $(UTILIZATION_DB)
 # requirement's 40 um. The test must see the check fail on a limit of 30 um
 # and on a database that is not there.
 .PHONY: channels-dei_top test-channels
+CHANNELS_DB ?= build/dei_top/$(PLACED).odb
+CHANNELS_REPORTS ?= build/dei_top/reports
 
-channels-dei_top: build/dei_top/$(PLACED).odb
-	@mkdir -p build/dei_top/reports
+channels-dei_top: $(CHANNELS_DB)
+	@mkdir -p $(CHANNELS_REPORTS)
 	@DB_IN=$< CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) $(call run_check,scripts/channels.tcl) \
-		> build/dei_top/reports/channels.txt 2>&1; \
-		status=$$?; sed -n '/^channels of/,$$p' build/dei_top/reports/channels.txt; \
-		grep '^Error' build/dei_top/reports/channels.txt; exit $$status
+		> $(CHANNELS_REPORTS)/channels.txt 2>&1; \
+		status=$$?; sed -n '/^channels of/,$$p' $(CHANNELS_REPORTS)/channels.txt; \
+		grep '^Error' $(CHANNELS_REPORTS)/channels.txt; exit $$status
 
 test-channels: build/dei_top/$(PLACED).odb
 	@mkdir -p build/tests
@@ -525,11 +553,13 @@ timing_libs = $(LIB_$(1):%=$(PLATFORM_DIR)/lib/%)
 # under each of its instances, in both modes at both corners. Until the top
 # is routed its own nets take estimates from its placed database;
 # FLAT_TOP_STAGE=final reads the routed top and its extracted wires.
+# FLAT_TOP_DIR holds the top's layout and takes the reports.
 FLAT_MODES := func shift
 FLAT_TOP_STAGE ?= $(PLACED)
+FLAT_TOP_DIR ?= build/dei_top
 FLAT_ESTIMATE = build/dei_top/flat/dei_top_$(FLAT_TOP_STAGE).spef
-flat_top_netlist = build/dei_top/$(if $(filter final,$(FLAT_TOP_STAGE)),final/dei_top,$(FLAT_TOP_STAGE)).v
-flat_top_spef = $(if $(filter final,$(FLAT_TOP_STAGE)),build/dei_top/final/dei_top_$(1).spef,$(FLAT_ESTIMATE))
+flat_top_netlist = $(FLAT_TOP_DIR)/$(if $(filter final,$(FLAT_TOP_STAGE)),final/dei_top,$(FLAT_TOP_STAGE)).v
+flat_top_spef = $(if $(filter final,$(FLAT_TOP_STAGE)),$(FLAT_TOP_DIR)/final/dei_top_$(1).spef,$(FLAT_ESTIMATE))
 flat_inputs = build/dei_chan/final/dei_chan.v build/dei_chan/final/dei_chan_$(1).spef $(flat_top_netlist) \
 	$(call flat_top_spef,$(1))
 flat_env = PARTITION_NETLIST=build/dei_chan/final/dei_chan.v PARTITION_SPEF=build/dei_chan/final/dei_chan_$(1).spef \
@@ -545,29 +575,29 @@ build/dei_top/flat/dei_top_%.spef: build/dei_top/%.odb
 #   $(1) mode, $(2) corner
 define flat_timing_rules
 flat-timing-$(1)-$(2): $$(call flat_inputs,$(2))
-	@mkdir -p build/dei_top/reports
-	@rm -f build/dei_top/reports/flat_timing.txt
+	@mkdir -p $(FLAT_TOP_DIR)/reports
+	@rm -f $(FLAT_TOP_DIR)/reports/flat_timing.txt
 	@start=$$$$(date +%s); \
 	LEVEL=dei_top MODE=$(1) CORNER=$(2) LIB_FILES="$$(call timing_libs,$(2))" SDC_FILE=constraints/dei_top_$(1).sdc \
 		PARTITION_SDC=constraints/$(PARTITION)_$(1).sdc $$(call flat_env,$(2)) $$(call run_check,scripts/flat_timing.tcl) \
-		> build/dei_top/reports/flat_timing_$(1)_$(2).txt 2>&1; \
-	status=$$$$?; grep '^summary ' build/dei_top/reports/flat_timing_$(1)_$(2).txt; \
+		> $(FLAT_TOP_DIR)/reports/flat_timing_$(1)_$(2).txt 2>&1; \
+	status=$$$$?; grep '^summary ' $(FLAT_TOP_DIR)/reports/flat_timing_$(1)_$(2).txt; \
 	echo "flat timing, $(1) mode, $(2) corner: $$$$(( $$$$(date +%s) - start )) s"; \
 	if [ $$$$status -ne 0 ] || ! grep -q '^flat timing of dei_top, $(1) mode, $(2) corner: done$$$$' \
-		build/dei_top/reports/flat_timing_$(1)_$(2).txt; then \
-		grep -E '^(FAIL|Error)' build/dei_top/reports/flat_timing_$(1)_$(2).txt \
-			|| tail -20 build/dei_top/reports/flat_timing_$(1)_$(2).txt; exit 1; fi
+		$(FLAT_TOP_DIR)/reports/flat_timing_$(1)_$(2).txt; then \
+		grep -E '^(FAIL|Error)' $(FLAT_TOP_DIR)/reports/flat_timing_$(1)_$(2).txt \
+			|| tail -20 $(FLAT_TOP_DIR)/reports/flat_timing_$(1)_$(2).txt; exit 1; fi
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call flat_timing_rules,$(mode),$(corner)))))
 
 flat-timing: $(FLAT_SESSIONS)
-	@summary=build/dei_top/reports/flat_timing.txt; \
+	@summary=$(FLAT_TOP_DIR)/reports/flat_timing.txt; \
 	grep -E '^(top|clocks|unannotated) ' \
-		build/dei_top/reports/flat_timing_$(firstword $(FLAT_MODES))_$(firstword $(TIMING_CORNERS)).txt > $$summary \
+		$(FLAT_TOP_DIR)/reports/flat_timing_$(firstword $(FLAT_MODES))_$(firstword $(TIMING_CORNERS)).txt > $$summary \
 		|| exit 1; \
 	for session in $(subst flat-timing-,,$(FLAT_SESSIONS)); do \
-		grep '^summary ' build/dei_top/reports/flat_timing_$$(echo $$session | tr - _).txt >> $$summary || exit 1; \
+		grep '^summary ' $(FLAT_TOP_DIR)/reports/flat_timing_$$(echo $$session | tr - _).txt >> $$summary || exit 1; \
 	done; \
 	cat $$summary
 
@@ -597,34 +627,36 @@ LANE_INPUTS_dei_chan = build/dei_chan/final/dei_chan.odb build/dei_chan/final/de
 LANE_ENV_dei_chan = DB_IN=build/dei_chan/final/dei_chan.odb SPEF_FILE=build/dei_chan/final/dei_chan_$(1).spef
 LANE_INPUTS_dei_top = $(call flat_inputs,$(1))
 LANE_ENV_dei_top = $(call flat_env,$(1))
+LANE_REPORTS_dei_chan := build/dei_chan/reports
+LANE_REPORTS_dei_top = $(FLAT_TOP_DIR)/reports
 .PHONY: $(LEVELS:%=lane-timing-%) $(foreach level,$(LEVELS),$(TIMING_CORNERS:%=lane-timing-$(level)-%))
 
 #   $(1) level, $(2) corner
 define lane_timing_rules
 lane-timing-$(1)-$(2): $$(call LANE_INPUTS_$(1),$(2))
-	@mkdir -p build/$(1)/reports
+	@mkdir -p $$(LANE_REPORTS_$(1))
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) CORNER=$(2) LIB_FILES="$$(call timing_libs,$(2))" SDC_FILE=constraints/$(1)_func.sdc \
 		$$(call LANE_ENV_$(1),$(2)) $$(call run_check,scripts/lane_timing.tcl) \
-		> build/$(1)/reports/lane_timing_$(2).txt 2>&1; \
+		> $$(LANE_REPORTS_$(1))/lane_timing_$(2).txt 2>&1; \
 	status=$$$$?; echo "lane timing of $(1), $(2) corner: $$$$(( $$$$(date +%s) - start )) s"; \
-	if [ $$$$status -ne 0 ] || ! grep -q '^lane timing of $(1) at $(2): ' build/$(1)/reports/lane_timing_$(2).txt; then \
-		tail -20 build/$(1)/reports/lane_timing_$(2).txt; exit 1; fi
+	if [ $$$$status -ne 0 ] || ! grep -q '^lane timing of $(1) at $(2): ' $$(LANE_REPORTS_$(1))/lane_timing_$(2).txt; then \
+		tail -20 $$(LANE_REPORTS_$(1))/lane_timing_$(2).txt; exit 1; fi
 endef
 
 #   $(1) level
 define lane_table_rules
 lane-timing-$(1): $(TIMING_CORNERS:%=lane-timing-$(1)-%)
-	@table=build/$(1)/reports/lane_timing.txt; rm -f $$$$table; \
+	@table=$$(LANE_REPORTS_$(1))/lane_timing.txt; rm -f $$$$table; \
 	for corner in $(TIMING_CORNERS); do \
-		sources=$$$$(grep -E '^(design|top|partitions|clocks|unannotated) ' build/$(1)/reports/lane_timing_$$$$corner.txt) \
+		sources=$$$$(grep -E '^(design|top|partitions|clocks|unannotated) ' $$(LANE_REPORTS_$(1))/lane_timing_$$$$corner.txt) \
 			|| exit 1; \
 		echo "$$$$sources" | sed "s/^/$$$$corner: /" >> $$$$table; \
 	done; \
 	echo >> $$$$table; \
-	grep -A1 '^Lane ' build/$(1)/reports/lane_timing_$(firstword $(TIMING_CORNERS)).txt >> $$$$table || exit 1; \
+	grep -A1 '^Lane ' $$(LANE_REPORTS_$(1))/lane_timing_$(firstword $(TIMING_CORNERS)).txt >> $$$$table || exit 1; \
 	for corner in $(TIMING_CORNERS); do \
-		grep -E "^lane[0-9]* +$$$$corner " build/$(1)/reports/lane_timing_$$$$corner.txt >> $$$$table || exit 1; \
+		grep -E "^lane[0-9]* +$$$$corner " $$(LANE_REPORTS_$(1))/lane_timing_$$$$corner.txt >> $$$$table || exit 1; \
 	done; \
 	cat $$$$table
 endef

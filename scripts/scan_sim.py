@@ -54,6 +54,16 @@ def verilog_name(name):
     return "\\" + plain + " "
 
 
+def find_flop(flops, name):
+    """The flop of a chain that a name gives, with or without the escapes and
+    the register suffix of synthesis ($_DFF_P_)."""
+    for flop in flops:
+        plain = flop.replace("\\", "")
+        if name in (flop, plain) or plain.startswith(name.replace("\\", "") + "$"):
+            return flop
+    return None
+
+
 def break_link(netlist, target, flop):
     """Copy the netlist with the flop's scan input taken from its own output."""
     with open(netlist) as handle:
@@ -78,10 +88,15 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", required=True)
+    # The level's own netlist and chain list, by default those of its stitch
+    # stage; the partition's always come from its stitch stage.
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains")
     # A link fault takes one flop's scan input from its own output in a copy
     # of the netlist; a length fault lists the chain one flop longer.
     parser.add_argument("--fault", choices=["link", "length"])
     parser.add_argument("--fault-chain", type=int, default=0)
+    parser.add_argument("--fault-flop", help="flop whose scan input is broken (default: the chain's middle flop)")
     args = parser.parse_args()
 
     pdk = os.environ.get("PDK_ROOT")
@@ -93,7 +108,9 @@ def main():
 
     levels = [args.level] if args.level == PARTITION else [args.level, PARTITION]
     netlists = {level: os.path.join(args.build, level, "4_1_stitch.v") for level in levels}
-    chains = read_chains(os.path.join(args.build, args.level, "4_1_stitch_chains.tsv"))
+    if args.netlist:
+        netlists[args.level] = args.netlist
+    chains = read_chains(args.chains or os.path.join(args.build, args.level, "4_1_stitch_chains.tsv"))
     partition_chains = read_chains(os.path.join(args.build, PARTITION, "4_1_stitch_chains.tsv"))
     for path in netlists.values():
         if not os.path.isfile(path):
@@ -113,6 +130,10 @@ def main():
             if not flops:
                 sys.exit(f"scan_sim: chain {args.fault_chain} has no flops of {args.level}")
             flop = flops[len(flops) // 2]
+            if args.fault_flop:
+                flop = find_flop(flops, args.fault_flop)
+                if not flop:
+                    sys.exit(f"scan_sim: no flop {args.fault_flop} in chain {args.fault_chain}")
             target = os.path.join(args.out, f"{args.level}_broken.v")
             break_link(netlists[args.level], target, flop)
             netlists[args.level] = target
