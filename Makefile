@@ -25,6 +25,8 @@ help:
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
 	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
+	@echo "make eco-checks | eco-trace-chains | eco-scan-sim | eco-scan-sim-fault [ECO_SCAN_FAULT_FLOP=NAME] | eco-check-floorplan"
+	@echo "make eco-channels | eco-clock-report | eco-flat-timing | eco-lane-timing | eco-xprop-sim | eco-slot-latency"
 
 export PARTITION PARTITION_SITES PARTITION_ROWS PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
 	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM CORE_CLOCK_PIN_UM UTIL_TARGET UTIL_TOLERANCE UTIL_MAX ASPECT_MIN ASPECT_MAX CHANNEL_LIMIT_UM MACRO_CLOCK_OFFSET \
