@@ -58,7 +58,7 @@ eco-checks:
 # CHAIN TRACE OF THE ECO
 # The chains traced from the ECO's database must equal the list that the
 # ECO stage wrote.
-$(ECO_CHAINS): $(ECO_FINAL)/dei_top.odb build/dei_chan/4_1_stitch_chains.tsv
+$(ECO_CHAINS): $(ECO_FINAL)/dei_top.odb build/dei_chan/4_1_stitch_chains.tsv scripts/trace_chains.tcl
 	@mkdir -p $(@D)
 	@DB_IN=$< CHAINS_OUT=$@ $(trace_env) $(call run_check,scripts/trace_chains.tcl) > $(ECO_REPORTS)/trace_chains.txt 2>&1; \
 		status=$$?; grep -E '^(FAIL|Error)' $(ECO_REPORTS)/trace_chains.txt; exit $$status

@@ -213,7 +213,7 @@ proc element_clock {element} {
         return [clock_port [[$object findITerm CLK] getNet]]
     }
     if {![dict exists $::partition_clock_pins $index]} {
-        return "no clock (no chain $index in the partition's chain list)"
+        return ""
     }
     set pin [$object findITerm [dict get $::partition_clock_pins $index]]
     return [expr {$pin eq "NULL" ? "no clock" : [clock_port [$pin getNet]]}]
@@ -374,23 +374,29 @@ if {[llength $left]} {
 # Every element of a chain shifts on one clock port, taken from its
 # first element.
 set clocks [dict create]
+set unknown {}
 dict for {index chain} $chains {
     lassign $chain order
     set clock ""
     foreach element $order {
         set own [element_clock $element]
-        if {$clock eq ""} {
+        if {$own eq ""} {
+            lappend unknown [element_name $element]
+        } elseif {$clock eq ""} {
             set clock $own
         } elseif {$own ne $clock} {
             problem "chain $index on $clock holds [element_name $element] on $own"
         }
     }
-    if {$clock eq ""} {
+    if {![llength $order]} {
         problem "chain $index holds no flop and no partition chain"
     } elseif {[string match "no clock*" $clock]} {
         problem "chain $index: $clock"
     }
     dict set clocks $index $clock
+}
+if {[llength $unknown]} {
+    problem "no clock pin for [join $unknown {, }]: the partition's chain list (PARTITION_CHAINS) names none"
 }
 
 # CHAIN LIST
@@ -411,7 +417,7 @@ if {[llength $problems]} {
     foreach text $problems {
         puts "FAIL $text"
     }
-    puts "FAIL chain trace of $::env(DB_IN): [llength $problems] faults"
+    puts "FAIL chain trace of $::env(DB_IN): [llength $problems] [expr {[llength $problems] == 1 ? "fault" : "faults"}]"
     exit 1
 }
 
