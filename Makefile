@@ -667,23 +667,22 @@ $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call lane_
 $(foreach level,$(LEVELS),$(eval $(call lane_table_rules,$(level))))
 
 # FULL SIGN-OFF
-# Every level to GDS, the sign-off command in full on each, then the
-# project's own checks of the layouts. It runs outside CI: the partition
-# alone takes about an hour.
+# Release 1.1 to GDS at both levels, the ECO of release 1.2 on its top,
+# the sign-off command in full on the partition and on the ECO's top,
+# then the project's own checks of the partition and of the ECO's
+# layout. It runs outside CI and takes over an hour.
 .PHONY: signoff
 signoff:
 	$(MAKE) finish-dei_chan build/dei_chan/final/dei_chan.gds
 	$(MAKE) views-dei_chan
 	$(MAKE) finish-dei_top build/dei_top/final/dei_top.gds
+	$(MAKE) eco-dei_top eco-equivalence
 	signoff run signoff/dei_chan.toml -j 8 --out build/signoff/dei_chan
-	signoff run signoff/dei_top.toml -j 8 --out build/signoff/dei_top
-	$(MAKE) clock-report-dei_chan clock-report-dei_top
-	$(MAKE) utilization-dei_chan UTILIZATION_STAGE=final
-	$(MAKE) channels-dei_top check-floorplan
-	$(MAKE) lane-timing-dei_chan lane-timing-dei_top FLAT_TOP_STAGE=final
-	$(MAKE) flat-timing FLAT_TOP_STAGE=final
-	$(MAKE) scan-sim-dei_chan scan-sim-dei_top xprop-sim
-	$(MAKE) input-wire-dei_chan slot-latency
+	signoff run signoff/dei_top_eco.toml -j 8 --out build/signoff/dei_top_eco
+	$(MAKE) clock-report-dei_chan utilization-dei_chan UTILIZATION_STAGE=final
+	$(MAKE) lane-timing-dei_chan scan-sim-dei_chan input-wire-dei_chan check-floorplan-dei_chan
+	$(MAKE) eco-checks
+	$(MAKE) eco-paths eco-area-account eco-check-views
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

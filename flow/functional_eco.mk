@@ -46,6 +46,8 @@ ECO_ENDPOINTS := 'u_regs\.irq_status\[([0-3]|1[2-5])\]:D' 'u_regs\.irq_enable\[1
 	'u_regs\.waiting\[[0-3]\]:D' 'u_regs\.shadow_read\[[0-3]\]:D' 'u_regs\.gen_statistics\[[0-3]\]\.u_report_gate\.u_cell:GATE'
 # Reset and scan enable leaves of the new flip-flops, as the trees' own.
 ECO_DISTRIBUTION_CELL := sg13g2_buf_1
+# The scan fault run breaks the link into a new flip-flop.
+ECO_SCAN_FAULT_FLOP := u_regs.irq_enable[12]
 
 $(ECO_DIR)/eco_cones.tsv: $(ECO_DIR)/synth.v scripts/eco_cones.py $(filter build/%,$(LEFS_dei_top))
 	@python3 scripts/eco_cones.py $< --lef $(LEFS_dei_top) $(ECO_ENDPOINTS:%=--endpoint %) --out $@
@@ -58,19 +60,20 @@ $(ECO_DIR)/eco.key: $(ECO_DIR)/eco_cones.tsv $(ECO_START).odb FORCE
 	@flow/stamp.sh $@ "$(SETTINGS_7_eco) $(SETTINGS_8_finish) $(LEVEL_SETTINGS_dei_top) $(ECO_DISTRIBUTION_CELL) $(DISTRIBUTION_FANOUT)" \
 		flow/functional_eco.tcl flow/load.tcl flow/figures.tcl flow/ports.tcl flow/parasitics.tcl constraints/dei_top_func.sdc \
 		$(foreach corner,$(CORNERS),$(call corner_libs,dei_top,$(corner))) $(LEFS_dei_top) $< $(ECO_START).odb \
-		$(CORNERS:%=$(ECO_START)_%.spef)
+		$(CORNERS:%=$(ECO_START)_%.spef) build/dei_top/4_1_stitch_chains.tsv
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.key
 	@echo "functional ECO of dei_top"
 	@start=$$(date +%s); \
 	$(LAYOUT_ENV_dei_top) $(CORNER_ENV_dei_top) CLOCK_TREE_BUILT=1 DB_IN=$(ECO_START).odb SPEF_BASE=$(ECO_START) \
-		ECO_CONES=$(ECO_DIR)/eco_cones.tsv ECO_DISTRIBUTION_CELL=$(ECO_DISTRIBUTION_CELL) DISTRIBUTION_FANOUT=$(DISTRIBUTION_FANOUT) \
+		ECO_CONES=$(ECO_DIR)/eco_cones.tsv CHAINS_IN=build/dei_top/4_1_stitch_chains.tsv ECO_DISTRIBUTION_CELL=$(ECO_DISTRIBUTION_CELL) DISTRIBUTION_FANOUT=$(DISTRIBUTION_FANOUT) \
 		REPORT_DIR=$(ECO_DIR)/reports FINAL_DIR=$(ECO_DIR)/final DB_OUT=$@ \
 		$(call run_layout,flow/functional_eco.tcl,$(ECO_DIR)/logs/functional_eco.log); \
 	echo "functional ECO of dei_top: $$(( $$(date +%s) - start )) s"; \
 	grep -E '^(figures:|functional eco)' $(ECO_DIR)/logs/functional_eco.log
 
-$(ECO_DIR)/final/dei_top.def $(ECO_DIR)/final/dei_top.odb $(ECO_DIR)/final/dei_top.v: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/final/dei_top.def $(ECO_DIR)/final/dei_top.odb $(ECO_DIR)/final/dei_top.v $(ECO_DIR)/final/dei_top_chains.tsv: \
+		$(ECO_DIR)/eco.odb
 	@test -f $@
 
 $(ECO_DIR)/final/dei_top.gds: $(ECO_DIR)/final/dei_top.def $(filter build/%,$(GDS_dei_top))

@@ -546,6 +546,34 @@ foreach inst $order {
 close $stitch
 puts "functional eco: [llength $order] flip-flops stitched between [$target_source getName] and [$target getName]"
 
+# The chain list of release 1.1 with the new run put in behind its start,
+# for the trace of the finished database to be compared with.
+set channel [open $::env(CHAINS_IN)]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set planned [open $final/dei_top_chains.tsv w]
+set chain ""
+set shift 0
+foreach line $lines {
+    set fields [split $line \t]
+    if {[lindex $fields 0] in {flop partition} && [lindex $fields 1] eq $chain} {
+        lset fields 2 [expr {[lindex $fields 2] + $shift}]
+    }
+    puts $planned [join $fields \t]
+    if {[lindex $fields 0] eq "flop" && [lindex $fields 3] eq [$target_source getName]} {
+        set chain [lindex $fields 1]
+        set position [lindex $fields 2]
+        foreach inst $order {
+            puts $planned [join [list flop $chain [incr position] [$inst getName]] \t]
+        }
+        set shift [llength $order]
+    }
+}
+close $planned
+if {$chain eq ""} {
+    error "functional eco: [$target_source getName] is on no chain of $::env(CHAINS_IN)"
+}
+
 # PLACEMENT
 # Only the new cells move: every cell of the start is locked around the
 # detailed placer and given back its status after it.
