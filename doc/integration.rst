@@ -11,14 +11,20 @@ one hardened channel partition (``dei_chan``) stand in a row along a strip
 under the north pad row. The top region at the west end of the strip holds
 the AXI4 manager, the read-return buffer, the vector store and the
 registers. The core clock is 148.5 MHz at the slow corner (1.08 V, 125 C).
-The figures below come from the layouts and sign-off runs of release 1.1,
-recorded in ``runs/release_1_1.rst``.
+Release 1.2 is release 1.1 with a functional ECO of the top's register
+unit, which adds a field-aborted interrupt per channel. The partitions
+and their views are release 1.1's. The figures below come from the
+layouts and sign-off runs of release 1.1, recorded in
+``runs/release_1_1.rst``, except where a section names release 1.2,
+whose runs are in ``runs/release_1_2.rst``.
 
 Views
 -----
 
-``make views`` builds every view of the block into ``build/views/``, from
-the finished layouts of both levels.
+``make eco-views`` builds every view of release 1.2 into
+``build/views_1_2/``, from the ECO's layout of the top and the finished
+partition, and ``make eco-check-views`` reads them back. ``make views``
+still builds release 1.1's into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +54,82 @@ the finished layouts of both levels.
 
 There is no Liberty view of the shift mode. At the chip, the scan shift is
 timed with the block's netlist, SPEF and shift SDC.
+
+Changes of release 1.2
+----------------------
+
+Only the register unit of the top changes. The pins, the memory traffic,
+the statistics, the block slot and the timing views' arcs stay as they
+are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.2
+   * - IRQ_STATUS (0x008)
+     - bits [15:12] new: field aborted, per channel, write 1 to clear;
+       set with bit c when channel c's field is reported with STAT_FIELD
+       bit 17
+   * - IRQ_ENABLE (0x00C)
+     - bits [15:12] new, enable of the bits above; apb_irq covers them
+   * - Report hold
+     - a finished field waits while bit c or bit 12 + c is set and
+       enabled (interface specification, Statistics and the finished
+       field)
+   * - Scan chain 1
+     - 14,326 flip-flops (14,318 at release 1.1); chains 0 and 2 keep
+       14,318, chain 3 14,317, chains 4 to 7 810 and chain 8 92
+   * - Layout
+     - 135 cells added and 40 removed in the top region; no other cell
+       moved or changed size; the base layers change only at the new
+       cells and the fill around them
+
+A driver written for release 1.1 that writes ones to reserved bits must
+not set IRQ_ENABLE bits [15:12], or must clear IRQ_STATUS bits [15:12] as
+well (interface specification, Registers).
+
+The eight new flip-flops stand in chain 1 behind ``irq_status[3]``. The
+partition's core chain (11,999 flip-flops of u_chan1) comes first from
+``scan_in[1]``, then the top's flip-flops, so counted from ``scan_in[1]``
+(position 1 is the first flip-flop after the pin) and from
+``scan_out[1]`` (position 1 is the flip-flop that drives the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flop
+     - From scan_in[1]
+     - From scan_out[1]
+   * - ``u_regs.irq_status[13]``
+     - 13,150
+     - 1,177
+   * - ``u_regs.irq_status[12]``
+     - 13,151
+     - 1,176
+   * - ``u_regs.irq_enable[12]``
+     - 13,152
+     - 1,175
+   * - ``u_regs.irq_status[14]``
+     - 13,153
+     - 1,174
+   * - ``u_regs.irq_enable[14]``
+     - 13,154
+     - 1,173
+   * - ``u_regs.irq_status[15]``
+     - 13,155
+     - 1,172
+   * - ``u_regs.irq_enable[13]``
+     - 13,156
+     - 1,171
+   * - ``u_regs.irq_enable[15]``
+     - 13,157
+     - 1,170
+
+The list of every chain, traced from the ECO's database, is
+``build/dei_top_eco/reports/trace_chains.tsv`` (``make
+eco-trace-chains``); the scan shift simulation runs on it.
 
 Floorplan
 ---------
