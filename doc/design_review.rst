@@ -638,7 +638,8 @@ patched netlist, and its findings are E1 to E5.
        about 160 in all. Goals fitted to the trial run they judge could
        not fail.
      - low
-     - Synthesis buffers are not copied (98 to 103 gates remain), and
-       the goals for added, removed, resized and moved cells are the
-       plan's figures, set before the trial run.
+     - Synthesis buffers are not copied (98 to 103 gates remain, of
+       which gates that the database already forms from the same nets
+       are taken over, 38 in the run of record), and the goals for
+       added, removed, resized and moved cells are the plan's figures.
      - The frozen check's figures against the ECO configuration's goals

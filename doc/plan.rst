@@ -1094,8 +1094,11 @@ steps, each found by query rather than by a fixed cell name:
 #. The changed registers' fan-in cones are copied from the patched
    netlist. A cone stops at register outputs, ports and macro pins,
    which are found in the database by the register's name (register
-   names match between the two netlists; gate and net names do not). The
-   old cones that then drive nothing are swept.
+   names match between the two netlists; gate and net names do not). A
+   gate whose inputs are all nets of the database, and which a gate of
+   the database of the same kind already forms from the same nets
+   (buffers counted as wire), is not copied, and its output is taken
+   instead. The old cones that then drive nothing are swept.
 #. The read path is patched by hand: on a read of IRQ_STATUS or
    IRQ_ENABLE, bits [15:12] of the old read data are 0, so the new bits
    are ORed into the D inputs of ``core_rdata[15:12]`` behind a decode of
@@ -1142,14 +1145,16 @@ the patched netlist.
 Cells expected
 ~~~~~~~~~~~~~~
 
-* Added: the eight flip-flops, about 100 gates of copied cones (report,
+* Added: the eight flip-flops, about 100 gates of cones (report,
   aborted select, set and clear of eight IRQ_STATUS bits, the new
   enables' byte merge, the interrupt level, the write decode that the
   cones share), 15 for the read patch, two reset and scan enable
   buffers, and a few repair buffers and antenna diodes, at most 150 in
   all. The patched netlist's cones hold 129 cells, 31 of them synthesis
   buffers, which are not copied: a cone reads through them, and repair
-  buffers the new nets where they need it.
+  buffers the new nets where they need it. Of the other 98 to 103, the
+  trial run found 38 in the database already (the write decode, the
+  scan bypass of the core reset and others), and copied 65.
 * Removed: the old cones of the same endpoints that nothing else reads,
   about 20 to 50 gates.
 * Resized: none planned. Moved: none.
@@ -1157,9 +1162,9 @@ Cells expected
 The goals of the ECO's sign-off are these figures: at most 150 cells
 added and 50 removed, none resized and none moved. The rerouted nets'
 goal is set from a trial run of the stage, since the nets that each new
-sink touches are only known once they are placed. The trial rerouted
-343 nets (231 whose pins changed, the rest neighbours that the router
-moved), so the goal is at most 400.
+sink touches are only known once they are placed. The first trial
+rerouted 343 nets (231 whose pins changed, the rest neighbours that the
+router moved), so the goal is at most 400.
 
 Placement
 ~~~~~~~~~

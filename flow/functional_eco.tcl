@@ -89,6 +89,36 @@ proc connect {inst pin net} {
     $inst setDoNotTouch $held_inst
 }
 
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc tree_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                set net [[$inst findITerm X] getNet]
+                if {$net ne "NULL"} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 # START
 # Every cell and net of release 1.1 as it stands, to count what the ECO
 # adds, removes and touches.
@@ -147,6 +177,9 @@ puts "functional eco: [llength $new_registers] new flip-flops"
 proc source_net {name} {
     global sources block
     lassign [dict get $sources $name] kind source_name source_pin
+    if {$kind eq "net"} {
+        return [$block findNet $source_name]
+    }
     if {$kind eq "port"} {
         set bterm [$block findBTerm [db_name $source_name]]
         if {$bterm eq "NULL"} {
@@ -166,10 +199,91 @@ proc source_net {name} {
     return $net
 }
 
+# GATES THAT THE DATABASE HOLDS
+# A cone gate whose inputs are all nets of the database, and which a gate
+# of the database of the same kind already forms from the same nets, is
+# not copied: its output is that gate's (the core reset's scan bypass,
+# for one, which would otherwise draw the reset and scan mode ports
+# across the die).
+set cells [dict create]
+set cell_pins [dict create]
 foreach row $rows {
     set fields [split $row \t]
-    if {[lindex $fields 0] eq "cell"} {
-        new_inst [lindex $fields 2] [lindex $fields 1]
+    switch [lindex $fields 0] {
+        cell {
+            dict set cells [lindex $fields 1] [lindex $fields 2]
+        }
+        pin {
+            dict lappend cell_pins [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
+        }
+    }
+}
+
+proc is_output {master pin} {
+    set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
+    return [expr {[$mterm getIoType] eq "OUTPUT"}]
+}
+
+proc kind {master} {
+    regsub {_[0-9]+$} $master "" kind
+    return $kind
+}
+
+# Buffers count as wire: the gate of the database may read a buffered
+# copy of an input.
+proc existing_gate {master inputs} {
+    foreach iterm [lsort -unique [concat {*}[lmap net [tree_nets [tree_root [lindex $inputs 1]]] {$net getITerms}]]] {
+        set inst [$iterm getInst]
+        if {[kind [[$inst getMaster] getName]] ne [kind $master]} continue
+        set same 1
+        foreach {pin net} $inputs {
+            set found [pin_net $inst $pin]
+            if {$found eq "NULL" || [tree_root $found] ne [tree_root $net]} {
+                set same 0
+            }
+        }
+        if {$same} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} {
+                    return [$other getNet]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+set reused [dict create]
+set changed 1
+while {$changed} {
+    set changed 0
+    dict for {name master} $cells {
+        if {[dict exists $reused $name]} continue
+        set inputs {}
+        set output ""
+        foreach {pin net_name} [dict get $cell_pins $name] {
+            if {[is_output $master $pin]} {
+                set output $net_name
+            } elseif {[dict exists $sources $net_name]} {
+                lappend inputs $pin [source_net $net_name]
+            } else {
+                set inputs NULL
+                break
+            }
+        }
+        if {$inputs eq "NULL" || ![llength $inputs]} continue
+        set net [existing_gate $master $inputs]
+        if {$net eq "NULL" || $net eq ""} continue
+        dict set reused $name $net
+        dict set sources $output [list net [$net getName] ""]
+        set changed 1
+        puts "functional eco: $name not copied; the database's [[[$net getFirstOutput] getInst] getName] forms [$net getName]"
+    }
+}
+
+dict for {name master} $cells {
+    if {![dict exists $reused $name]} {
+        new_inst $master $name
     }
 }
 set cone_cells [llength $added]
@@ -180,6 +294,7 @@ foreach row $rows {
     switch [lindex $fields 0] {
         pin {
             lassign $fields kind inst_name pin net_name
+            if {[dict exists $reused $inst_name]} continue
             set net [expr {[dict exists $sources $net_name] ? [source_net $net_name] : [new_net $net_name]}]
             connect [find_inst $inst_name] $pin $net
         }
@@ -195,7 +310,8 @@ foreach row $rows {
         }
     }
 }
-puts "functional eco: [expr {[llength $added] - [llength $new_registers]}] cone gates, [llength $old_nets] endpoints moved"
+puts "functional eco: [expr {[llength $added] - [llength $new_registers]}] cone gates, [dict size $reused] found in the database,\
+    [llength $old_nets] endpoints moved"
 
 # SWEEP
 # Gates of the old cones that now drive nothing are removed, back to the
@@ -395,36 +511,6 @@ foreach inst $new_registers {
 # bits are full. The pin of each kind of the new flip-flops goes to a new
 # buffer beside them, driven from the nearest net of the same tree that
 # has room, so that no wire is drawn across the region.
-proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-proc tree_root {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc tree_nets {root} {
-    set nets [list $root]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                set net [[$inst findITerm X] getNet]
-                if {$net ne "NULL"} {
-                    lappend nets $net
-                }
-            }
-        }
-    }
-    return $nets
-}
-
 proc split_leaf {pin cell name} {
     global new_registers fanout_limit
     set x 0

@@ -17,12 +17,12 @@ except = [
     "u_regs.irq_status[12]$_DFF_PP0_", "u_regs.irq_status[13]$_DFF_PP0_",
     "u_regs.irq_status[14]$_DFF_PP0_", "u_regs.irq_status[15]$_DFF_PP0_",
     "u_regs.irq_enable[12]$_DFFE_PP0P_", "u_regs.irq_enable[13]$_DFFE_PP0P_",
-    "u_regs.irq_enable[14]$_DFFE_PP0P_", "u_regs.irq_enable[15]$_DFFE_PP0P_", "_25146_", "_25147_",
-    "_25149_", "_25150_", "_25152_", "_25153_", "_25154_", "_25155_", "_25157_", "_25158_",
-    "_25159_", "_25160_", "_25162_", "_25163_", "_25164_", "_31302_", "_31303_", "_31304_",
-    "_31305_", "_31306_", "_31307_", "_31308_", "_31309_", "_36788_", "_36789_", "_36790_",
-    "_36791_", "_37358_", "_37359_", "_37360_", "_37361_", "_38384_", "_38385_", "_38386_",
-    "_38387_", "_38388_", "_38389_", "_38390_", "_38391_", "fanout11619"
+    "u_regs.irq_enable[14]$_DFFE_PP0P_", "u_regs.irq_enable[15]$_DFFE_PP0P_",
+    "_25146_", "_25147_", "_25149_", "_25150_", "_25152_", "_25153_", "_25154_", "_25155_",
+    "_25157_", "_25158_", "_25159_", "_25160_", "_25162_", "_25163_", "_25164_", "_31302_",
+    "_31303_", "_31304_", "_31305_", "_31306_", "_31307_", "_31308_", "_31309_", "_36788_",
+    "_36789_", "_36790_", "_36791_", "_37358_", "_37359_", "_37360_", "_37361_", "_38384_",
+    "_38385_", "_38387_", "_38388_", "_38391_", "fanout11619"
 ]
 reason = "the eight new flip-flops of IRQ_STATUS and IRQ_ENABLE bits [15:12] join ungated clock leaves of the present bits; the other names are the gates of the old report, interrupt and level cones that drive nothing once the new cones are in (with one fanout buffer of them), swept by the ECO"
 
