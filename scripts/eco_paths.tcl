@@ -8,6 +8,7 @@ read_corner_parasitics $::env(SPEF_BASE)
 set account [open $::env(ECO_CELLS)]
 set names {}
 foreach line [split [read $account] \n] {
+    set line [split $line " "]
     if {[lindex $line 0] eq "added"} {
         lappend names [lindex $line 1]
     }
