@@ -716,6 +716,18 @@ global_connect
 place_new_cells
 check_placement -verbose
 
+# Every net that the ECO made or changed keeps to the fanout limit.
+set over {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || ![touched $net]} continue
+    if {[sinks $net] > $fanout_limit} {
+        lappend over "[$net getName] ([sinks $net])"
+    }
+}
+if {[llength $over]} {
+    error "functional eco: nets over the fanout limit of $fanout_limit: [join $over {, }]"
+}
+
 # INCREMENTAL ROUTING
 # A net whose pins changed cell, size or place loses its wires and is
 # routed again; new nets have none yet.
