@@ -256,6 +256,15 @@ module dei_tb;
     endcase
   endfunction
 
+  function automatic void lane_start_from(input int n, input int index);
+    case (n)
+      0: u_lane0.start_from(index);
+      1: u_lane1.start_from(index);
+      2: u_lane2.start_from(index);
+      default: u_lane3.start_from(index);
+    endcase
+  endfunction
+
   function automatic bit lane_load(input int n, input string file, input int count);
     case (n)
       0: return u_lane0.load(file, count, width, height);
@@ -347,6 +356,15 @@ module dei_tb;
       1: return u_lane1.cut(field, line);
       2: return u_lane2.cut(field, line);
       default: return u_lane3.cut(field, line);
+    endcase
+  endfunction
+
+  function automatic int lane_vertical_before(input int n, input int index);
+    case (n)
+      0: return u_lane0.vertical_before(index);
+      1: return u_lane1.vertical_before(index);
+      2: return u_lane2.vertical_before(index);
+      default: return u_lane3.vertical_before(index);
     endcase
   endfunction
 
@@ -1291,7 +1309,8 @@ module dei_tb;
         expect_register(channel_register(c, CH_FRAME_BASE), frame_base[c] & 32'hFFFF_F000, "FRAME_BASE");
     endtask
 
-    task start_episode();
+    // Channels in held play their lanes but stay disabled until the test enables them.
+    task start_episode(input bit [3:0] held = 4'd0);
       u_memory.clear();
       configure_memory();
       for (int c = 0; c < 4; c++) begin
@@ -1330,11 +1349,16 @@ module dei_tb;
           if (lane_scan(c, 4) > 0) lane_bits_allowed[c][2] = 1;
         end
       end
+      for (int c = 0; c < 4; c++)
+        if (held[c]) begin
+          last_field[c] = -1;
+          fields_expected[c] = 0;
+        end
       program_registers();
       episode_time = $realtime;
       for (int c = 0; c < 4; c++) enable_moment[c] = episode_time;
       u_memory.idle_required = 0;
-      apb_write(REG_CTRL, {28'd0, enable_mask});
+      apb_write(REG_CTRL, {28'd0, enable_mask & ~held});
       for (int n = 0; n < 4; n++) if (enable_mask[n]) lane_start(n);
       set_deadline(episode_budget());
       service_on = 1;
@@ -1722,8 +1746,10 @@ module dei_tb;
       u_memory.b_latency_max = 60;
       u_memory.interleave = 1;
       start_episode();
-      // the channel that meets the stall is taken in turn
-      for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), 5000);
+      // The channel that meets the stall is taken in turn. A 5,000-cycle stall gives a slot
+      // above 4,096 cycles and a 3,000-cycle one a slot between 2,048 and 4,095, so that bits
+      // 12 and 11 of the longest block slot are each read as 1.
+      for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), k == 2 ? 5000 : 3000);
       wait_fields(fields);
       finish_episode();
       $display("longest WREADY-low run %0d cycles", u_memory.longest_wready_low);
@@ -2098,6 +2124,60 @@ module dei_tb;
       wait_fields(fields);
       finish_episode();
       check_disabled_writes(c, k, disabled, reported, previous, 1, "by the end");
+      enable_in_blanking(c, k);
+    endtask
+
+    // ENABLE IN THE LAST BLANKING LINE
+    // Channel c stays disabled from the start of an episode while its lane plays, and is
+    // enabled after the last TRS with V = 1 before lane field k and ahead of that field's
+    // first SAV. No V = 1 reference is seen after the enable until field k has started, so
+    // field k must not be taken. Field 0 is the next lane field that starts after a V = 1
+    // reference; one that starts only because its F differs is not taken either.
+    task enable_in_blanking(input int c, input int k);
+      int vertical, sav, landed, first;
+      bit [3:0] mask;
+      mask = enable_mask;
+      enable_mask = 4'd1 << c;
+      disable_channels();
+      start_episode(enable_mask);
+
+      // The lane plays from the end of field k - 1, so that it still brings the whole
+      // vertical blanking before field k.
+      lane_start_from(c, k > 0 ? lane_field_end(c, k - 1) : 0);
+      wait_lane_cycles(c, 2);
+      sav = lane_line_start(c, k, 0);
+      vertical = lane_vertical_before(c, sav);
+      if (vertical < 0 || k + 1 >= fields) begin
+        fail($sformatf("lane %0d has no blanking line before field %0d to enable channel %0d in", c, k, c));
+        wait_fields(fields);
+        finish_episode();
+        return;
+      end
+      while (lane_position(c) < vertical + 6) @(posedge lane_clk[c]);
+      for (int plane = 0; plane < 4; plane++)
+        for (int b = 0; b < (plane < 2 ? 4 : 2); b++)
+          if (stores.buffer_writes(c, plane, b, episode_time) > 0)
+            fail($sformatf("channel %0d wrote its %s buffer %0d while disabled", c, u_memory.plane_name(plane), b));
+      first = k + 1;
+      while (first < fields && lane_vertical_before(c, lane_line_start(c, first, 0)) < lane_line_start(c, first - 1, 0))
+        first++;
+      next_field[c] = 0;
+      last_field[c] = 1 << 30;
+      lane_offset[c] = first;
+      fields_expected[c] = fields - first;
+      enable_moment[c] = $realtime;
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      landed = lane_position(c);
+
+      // The enable still has to cross to the lane clock after the write ends.
+      if (landed > sav - 16)
+        fail($sformatf("channel %0d enable ended at lane word %0d, too close to the SAV at word %0d", c, landed, sav));
+      $display("channel %0d enabled from lane word %0d to %0d, after the V = 1 reference at %0d and before the SAV at %0d",
+               c, vertical + 6, landed, vertical, sav);
+      $display("lane field %0d is to become field 0 of channel %0d", first, c);
+      wait_fields(fields);
+      finish_episode();
+      enable_mask = mask;
     endtask
   endclass
 

@@ -26,6 +26,7 @@ module dei_tb_lane (
 
   // PLAYBACK
   bit  start_request = 0;
+  int  start_index = 0;                           // word at which the next start plays from
   bit  playing = 0;
   int  position = 0;
   int  idle_position = 0;
@@ -152,8 +153,21 @@ module dei_tb_lane (
     return line_start[field * LINE_STRIDE + line];
   endfunction
 
+  // Word index of the last good TRS with V = 1 before word index, or -1.
+  function automatic int vertical_before(input int index);
+    for (int i = index - 4; i >= 0; i--)
+      if (words[i][9:0] == 10'h3FF && words[i+1][9:0] == 10'h000 && words[i+2][9:0] == 10'h000
+          && xyz_good(words[i+3][9:0]) && words[i+3][7]) return i;
+    return -1;
+  endfunction
+
   function automatic void start();
     start_request = 1;
+  endfunction
+
+  function automatic void start_from(input int index);
+    start_request = 1;
+    start_index = index;
   endfunction
 
   function automatic void pause(input int count);
@@ -194,10 +208,13 @@ module dei_tb_lane (
     if (start_request) begin
       start_request = 0;
       playing = 1;
-      position = 0;
+      position = start_index;
       play_field = -1;
+      while (play_field + 1 < field_count && play_field + 1 < MAX_FIELDS && field_start[play_field + 1] < start_index)
+        play_field++;
       play_line = -1;
       cut_field = -1;
+      start_index = 0;
     end
     if (playing && pause_left > 0) begin
       data <= BLANK;
