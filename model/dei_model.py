@@ -288,6 +288,31 @@ def stat_field(number, parity, aborted, processed):
     return (number & 0xFFFF) | parity << 16 | aborted << 17 | processed << 18 | 1 << 31
 
 
+# INTERRUPTS
+
+FIELD_DONE = 0
+FIELD_ABORTED = 12
+IRQ_BITS = 0xFFFF
+
+
+def report_bits(channel, stat):
+    # IRQ_STATUS bits that the report of a finished field sets
+    bits = 1 << FIELD_DONE + channel
+    if stat >> 17 & 1:
+        bits |= 1 << FIELD_ABORTED + channel
+    return bits
+
+
+def irq_next(status, set_bits, clear_bits):
+    # a bit that a report sets in the cycle of its W1C ends set
+    return (status & ~clear_bits | set_bits) & IRQ_BITS
+
+
+def report_held(status, enable, channel):
+    pending = status & enable
+    return bool(pending >> FIELD_DONE + channel & 1 or pending >> FIELD_ABORTED + channel & 1)
+
+
 def process_field(number, fields, previous_vectors, width_blocks, height_rows, n, penalty_a, penalty_b):
     field = fields[number]
     parity = field.parity

@@ -176,9 +176,46 @@ def check_two_back_interpolation():
     assert frame != expected(lambda h: h >> 1, ~0), "chroma offset is not exercised"
 
 
+def check_interrupts():
+    width_blocks, height_rows = 2, 2
+    scene = Scene(Layer(0, 0, 32, 40, 3, 0, Detailed(61), window=True))
+    parities = [0, 1, 0]
+    fields = [scene.field(k, parities[k], 48, 16 if k != 1 else 11) for k in range(3)]
+    words = lane_stream(fields, parities, LaneFormat(width_blocks, prefix=3), 5)
+    received, _ = dei_model.receive(words, width_blocks, height_rows)
+    assert [field.aborted() for field in received] == [False, True, False]
+
+    for channel in range(4):
+        done = 1 << channel
+        aborted = 0x1000 << channel
+        for field in received:
+            stat = dei_model.stat_field(field.number, field.parity, int(field.aborted()), 0)
+            bits = dei_model.report_bits(channel, stat)
+            assert bits == (done | aborted if field.aborted() else done), \
+                "channel %d field %d sets %04x" % (channel, field.number, bits)
+        processed = dei_model.report_bits(channel, dei_model.stat_field(4, 0, 0, 1))
+        lost = dei_model.report_bits(channel, dei_model.stat_field(5, 1, 1, 1))
+        assert processed == done and lost == done | aborted
+
+        # a processed field leaves the aborted bit as it was, and a report that
+        # meets the W1C of its bits leaves them set
+        assert dei_model.irq_next(done | aborted, processed, 0) == done | aborted
+        assert dei_model.irq_next(done | aborted, processed, done) == done | aborted
+        assert dei_model.irq_next(done | aborted, lost, done | aborted) == done | aborted
+        assert dei_model.irq_next(done | aborted, 0, done | aborted) == 0
+        assert dei_model.irq_next(0, 0x10000 | lost, 0) == done | aborted
+
+        # the hold rule, with field done masked or the aborted bits masked
+        assert dei_model.report_held(done | aborted, 0xF000, channel)
+        assert not dei_model.report_held(done, 0xF000, channel)
+        assert dei_model.report_held(done, 0x0FFF, channel)
+        assert not dei_model.report_held(aborted, 0x0FFF, channel)
+        assert not dei_model.report_held(0xFFFF & ~(done | aborted), 0xFFFF, channel)
+
+
 def main():
     checks = [check_protection_bits, check_pass_positions, check_receiver, check_psf_weave,
-              check_psf_weave_blocks, check_horizontal_shift, check_two_back_interpolation]
+              check_psf_weave_blocks, check_horizontal_shift, check_two_back_interpolation, check_interrupts]
     failed = 0
     for check in checks:
         try:
