@@ -39,6 +39,12 @@ step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design
 step signoff_mutants_dei_chan signoff run signoff/dei_chan.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_chan
 step signoff_mutants_dei_top signoff run signoff/dei_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_top
 
+# RELEASE 1.2 SOURCES
+# The patched RTL and bench, with the same checks as the release's.
+step eco_sources make eco-sources
+step signoff_bench_eco signoff run signoff/dei_top_eco.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_eco_bench
+step signoff_mutants_eco signoff run signoff/dei_top_eco.toml --only mutants -j 8 --out build/signoff/ci_eco_mutants
+
 # FLOW AT FULL SIZE
 # The partition goes to GDS first, since the top is built with the views
 # of the finished partition.
@@ -48,6 +54,15 @@ step views_dei_chan make views-dei_chan
 step stitch_dei_top make stitch-dei_top
 step check_floorplan make check-floorplan
 step layout_dei_top make finish-dei_top
+
+# RELEASE 1.2 ECO
+# The functional ECO on the top just built, through detailed routing,
+# proved against the patched netlist.
+step eco_layout make eco-dei_top
+step eco_equivalence make eco-equivalence
+step eco_trace_chains make eco-trace-chains
+step trace_chains_fault make test-trace-chains
+step eco_check_floorplan make eco-check-floorplan
 
 # CHECKS OF THE PROJECT'S OWN ON THE LAYOUT
 step utilization make utilization-dei_chan UTILIZATION_STAGE=final
@@ -62,11 +77,14 @@ step input_wire_fault make test-input-wire
 step views make views
 step views_check make check-views
 step views_fault make test-check-views
+step eco_views_check make eco-check-views
 
 # SCAN SHIFT SIMULATION
 step scan_sim_dei_chan make scan-sim-dei_chan
 step scan_sim_dei_top make scan-sim-dei_top
 step scan_sim_fault make scan-sim-fault-dei_chan SCAN_FAULT=link SCAN_FAULT_CHAIN=0
+step eco_scan_sim make eco-scan-sim
+step eco_scan_sim_fault make eco-scan-sim-fault
 step xprop_gate_dei_chan make xprop-sim-gate-dei_chan
 
 # EQUIVALENCE
@@ -83,6 +101,7 @@ step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_st
 # where signoff/pending lists it.
 step routed_dei_chan signoff run signoff/dei_chan.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_chan
 step routed_dei_top signoff run signoff/dei_top.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_top
+step routed_eco signoff run signoff/dei_top_eco.toml --only frozen,macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_eco
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
