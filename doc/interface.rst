@@ -920,9 +920,10 @@ Where requests meet
        the previous field wrote
    * - register file
      - an APB write and a core-side update (statistics, IRQ_STATUS)
-     - in one cycle to IRQ_STATUS: the new bits are set after the W1C
-       clears, so a bit that a report sets while a write of 1 clears it
-       ends set; in other registers the core update wins
+     - in one cycle to IRQ_STATUS: the bits that the core side sets are
+       set after the W1C clears, so a bit that a report sets while a
+       write of 1 clears it ends set; in other registers the core update
+       wins
    * - write stall
      - up_stall high while a burst is half inserted
      - the burst holds in place; its beats stay consecutive
