@@ -1,6 +1,46 @@
 ChathamRise-DEI release notes
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a field-aborted interrupt per channel, IRQ_STATUS and
+IRQ_ENABLE bits [15:12], as a functional ECO of release 1.1's routed top
+(plan, Release 1.2: the aborted-field interrupt as an ECO). The
+partitions are release 1.1's, database and views unchanged. Release 1.2
+is built by ``make eco-dei_top`` from the commit given in the README,
+which also builds release 1.1 byte for byte; ``make eco-views`` makes its
+hand-off views in ``build/views_1_2/``.
+
+What changed for the chip team:
+
+* IRQ_STATUS bit 12 + c is set, with bit c, when channel c's field is
+  reported aborted (STAT_FIELD bit 17), and IRQ_ENABLE bit 12 + c enables
+  it onto apb_irq. A finished field's report waits while either bit of
+  its channel is set and enabled, so with only bits [15:12] enabled
+  STAT_FIELD keeps showing a lost field until its bit is cleared. Release
+  1.1 read these bits as 0.
+* A driver written for release 1.1 that writes ones to reserved bits
+  must not set IRQ_ENABLE bits [15:12], or must clear IRQ_STATUS bits
+  [15:12] as well; otherwise an aborted field keeps apb_irq high.
+* Scan chain 1 is 14,326 flip-flops long (14,318 before). The eight new
+  flip-flops' positions are in the integration notes; the other chains
+  keep their lengths.
+* The pins, pin order, outline, placement of every other cell and the
+  clock tree are release 1.1's. 91 cells were added in the top region
+  (eight scan flip-flops, 80 gates, two reset and scan enable buffers and
+  one repair buffer) and 37 gates removed; no cell moved or changed size.
+  The base layers change only at those cells and the fill around them,
+  and the router rewired 298 nets. The LEF
+  abstract, the Liberty arcs and the pin map are unchanged.
+
+Releases 1.0 and 1.1 are still built from their own commits: check out
+``fbf3580`` or ``ea39c87`` in a worktree of its own, give it an empty
+build folder and run ``make signoff`` there. From the release 1.2 commit,
+``make finish-dei_chan finish-dei_top`` builds release 1.1's layouts
+(the same final DEFs, SHA-256 ``4fba284ec82c1d59`` and
+``41dab23aaaa599ce``), which the ECO starts from.
+
 Release 1.1
 -----------
 
@@ -82,6 +122,82 @@ dei_top        SIGNOFF PASS, 31 passed             none
 The runs are recorded in ``runs/release.rst``, with the partition's report
 excerpt in ``runs/release_dei_chan.txt`` and the top's in
 ``runs/release_dei_top.txt``.
+
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.0 (``fbf3580``), from the runs recorded in
+``runs/release.rst``, which the README showed until release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - Block slot (FIGURE block_cycles)
+     - 290 cycles (261 kept)
+     - 247 cycles
+   * - Block slot, every read 200 cycles late
+     - 290 cycles
+     - 345 cycles
+   * - Passes per reference field (FIGURE passes)
+     - at least 8
+     - 8
+   * - Read-return buffer busy share
+     - 61% planned
+     - 37%
+   * - Setup / hold slack at sign-off, every mode and corner
+     - 0 ns
+     - dei_chan +0.186 / +0.038 ns; dei_top +0.174 / +0.099 ns
+   * - Flat timing, both levels, every mode and corner
+     - 0 ns
+     - not judged (whole-design summary -0.440 / -2.341 ns)
+   * - Outline, die
+     - about 5:1, at most 16.7 mm2
+     - 9,196.32 x 1,803.06 um, 5.10:1, 16.58 mm2
+   * - Outline, partition
+     - at most 3.35 mm2, 62% within one point
+     - 1,898.88 x 1,738.80 um, 3.30 mm2, 61.9%
+   * - Partition standard cells, routed
+     - 1.40 mm2 (release 1.1)
+     - 1.723 mm2
+   * - Partition repair and port buffers, routed
+     - 0.10 mm2 (release 1.1)
+     - 0.159 mm2
+   * - Top region standard cells, routed
+     - 0.87 mm2 (release 1.1)
+     - 1.013 mm2
+   * - Partition input wire before its buffer
+     - about 0.1 pF
+     - 0.322 pF
+   * - Channel widths
+     - 40 um
+     - 40.00 um (five channels)
+   * - Core insertion and skew, every core flip-flop (slow / fast)
+     - 5.1 ns / 0.8 ns
+     - 4.045 / 1.713 ns; skew 0.629 / 0.329 ns
+   * - Lane insertion and spread (each lane, slow / fast)
+     - 1.5 ns / 0.3 ns
+     - 0.962 / 0.399 ns; spread 0.004 / 0.002 ns
+   * - Lane capture against the window (2.2 ns before, 1.6 ns after)
+     - 0 ns
+     - see ``doc/lane_timing.rst``
+   * - Power (workload), block
+     - none given
+     - 504.8 mW, the partitions at 115.5 mW each
+   * - IR drop
+     - 3% per rail
+     - dei_chan 0.551 mV, dei_top 0.707 mV
+   * - Cells, all levels (synthesized, without buffers)
+     - about 137,000 planned, corrected to 90,000 a partition
+     - 4 x 84,048 + 28,593
+   * - Mutants caught (all / control)
+     - 26 of 30 / 14 of 20
+     - dei_chan 26 / 17; dei_top 29 / 18
+   * - Bench time, twelve runs
+     - 40 s
+     - 44 s in sign-off's bench check
 
 Known limits
 ~~~~~~~~~~~~

@@ -35,3 +35,21 @@ dei_top,setup_slack_ns,0.143632
 dei_top,synth_cells,27241
 dei_top,timed_endpoints,48491
 dei_top,wire_length_um,4.75736e+06
+dei_top_eco,bench_block_cycles,250
+dei_top_eco,bench_buffer_busy_pct,37
+dei_top_eco,bench_bypass_pct,39
+dei_top_eco,bench_cycles,33011
+dei_top_eco,bench_passes,8
+dei_top_eco,cell_area_um2,897589
+dei_top_eco,core_area_um2,1.45652e+07
+dei_top_eco,die_area_um2,1.46332e+07
+dei_top_eco,excepted_endpoints,7054
+dei_top_eco,exceptions,24
+dei_top_eco,hold_slack_ns,0.085113
+dei_top_eco,max_delays_ns,60.202
+dei_top_eco,period_ns,6.734
+dei_top_eco,power_mw,467.84
+dei_top_eco,setup_slack_ns,0.143632
+dei_top_eco,synth_cells,27343
+dei_top_eco,timed_endpoints,48539
+dei_top_eco,wire_length_um,4.76861e+06
