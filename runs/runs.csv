@@ -55,3 +55,7 @@ finish,dei_top,0.060,0.00,0.108,,0,901486,38812,ea39c87,"top region 1,300 um, AX
 signoff,dei_chan,0.186,0.00,0.033,,0,1482880,75834,ea39c87,"release run: SIGNOFF PASS, 30 passed; IR 0.731 mV; 106.8 mW"
 signoff,dei_top,0.144,0.00,0.085,,0,896680,27241,ea39c87,"first release run: SIGNOFF FAIL on structure alone (20 constant AXI bits not listed); IR 0.842 mV; 467.9 mW"
 signoff,dei_top,0.144,0.00,0.085,,0,896680,27241,b55d3e7,"release run with the constant AXI bits listed: SIGNOFF PASS, 31 passed"
+eco,dei_top,0.060,0.00,0.108,,0,,,7a14bab,"functional ECO trials: equivalence failed on the read decode, then passed; 135 added, 40 removed, 343 nets rerouted"
+eco,dei_top,0.060,0.00,0.108,,0,902395,38866,1f30962,"functional ECO of record: 91 added, 37 removed, none moved or resized, 298 nets rerouted; new paths +0.948 / +0.210 ns"
+signoff,dei_chan,0.186,0.00,0.033,,0,1482880,75834,8434a41,"release run with the bench of release 1.2: SIGNOFF PASS, 30 passed; mutants 27 / 17"
+signoff,dei_top_eco,0.144,0.00,0.085,,0,897589,27343,8434a41,"release run of the ECO's top: SIGNOFF PASS, 32 passed; IR 0.842 mV; 467.8 mW; mutants 29 / 18"
