@@ -393,7 +393,7 @@ Open items
 
 The items below are open against the requirements' estimates, the area
 targets of release 1.1 or the bench; the release runs in
-``runs/release_1_1.rst`` give the rest.
+``runs/release_1_1.rst`` and ``runs/release_1_2.rst`` give the rest.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +410,14 @@ targets of release 1.1 or the bench; the release runs in
      - 0.901 mm2 against the release's 0.87 mm2 (in ``signoff/pending``)
      - the vector store's second row load and scan flip-flops
    * - Surviving mutants
-     - top 4 (14, 28, 91, 95), partition 7
-     - see ``runs/release.rst`` and ``runs/mutants_dei_chan.rst``
+     - release 1.2: top 3 (28, 91, 95), partition 6 (5, 15, 18, 106,
+       107, 108)
+     - see ``runs/release_1_2.rst``, ``runs/release.rst`` and
+       ``runs/mutants_dei_chan.rst``
+   * - Bench time
+     - 43 to 50 s for the twelve runs on a loaded machine, against 40 s
+     - the bench of release 1.2 simulates 4% more cycles than release
+       1.1's, which took 35 s
    * - Block area
      - 14.63 mm2 against the requirements' estimate of about 6.5 mm2
      - the partition synthesizes to about 70,000 cells at N = 2

@@ -54,3 +54,27 @@ run's 3,000-cycle stall. The one mutant drawn in the changed logic, 105
 partition's draw leaves 5, 15, 18, 106, 107 and 108, whose reasons are in
 ``runs/mutants_dei_chan.rst``; its 21 is now caught by the enable in the
 last blanking line.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+We ran ``make signoff`` once as one command, in a fresh clone of
+``8434a41`` with an empty build folder, on this machine. It ended with
+status 0 after 4,194 s (1 h 09 min 54 s) of wall clock, with our CI run
+of a later commit beside it for its last 50 minutes. It rebuilt release
+1.1's final DEFs byte for byte (``4fba284ec82c1d59`` and
+``41dab23aaaa599ce``) and the ECO's (``9a74bb3f0701866a``), and its
+figures equal those recorded above and in ``runs/signoff.csv``. The
+excerpt of its log is in ``runs/release_1_2_make_signoff.txt``.
+
+==========================================  ==========================================================
+Step                                        Result
+==========================================  ==========================================================
+``make eco-dei_top eco-equivalence``        91 added, 37 removed, 177 nets with changed pins; rtl and netlist checks equivalent
+``signoff run signoff/dei_chan.toml``       SIGNOFF PASS, 30 passed; record 20 of 20
+``signoff run signoff/dei_top_eco.toml``    SIGNOFF PASS, 32 passed; frozen, goals and record 20 of 20
+partition checks                            clock report (2.060 / 0.904 ns, skew 0.500 / 0.266 ns), utilization 62.2%, lane timing, scan shift of 2 chains, input wire 0.0068 pF, floorplan
+``make eco-checks``                         all 10 passed: chains traced (9, 9,375 scan flip-flops) equal to the ECO's planned list; scan shift of 9 chains, and chain 1 alone failing with the link into ``irq_enable[12]`` broken; floorplan and chain rule; channels; clock report (3.851 / 1.657 ns, skew 0.624 / 0.333 ns; lanes 0.775 / 0.337 ns); flat timing func +0.094 ns setup (slow), +0.099 ns hold (fast), shift +0.099 ns hold; lane table as release 1.1's; four-state; slot 249 cycles at 200 cycles of read latency
+``make eco-paths eco-area-account``         new paths +0.948 ns setup, +0.210 ns hold; u_regs 158,644.4 um2
+``make eco-check-views``                    0 failures on the views of release 1.2
+==========================================  ==========================================================
