@@ -58,9 +58,9 @@ timed with the block's netlist, SPEF and shift SDC.
 Changes of release 1.2
 ----------------------
 
-Only the register unit of the top changes. The pins, the memory traffic,
-the statistics, the block slot and the timing views' arcs stay as they
-are.
+Only the register unit of the top changes. The pins, the LEF abstract
+(byte for byte), the memory traffic, the statistics and the block slot
+stay as they are.
 
 .. list-table::
    :header-rows: 1

@@ -31,8 +31,10 @@ What changed for the chip team:
   (eight scan flip-flops, 80 gates, two reset and scan enable buffers and
   one repair buffer) and 37 gates removed; no cell moved or changed size.
   The base layers change only at those cells and the fill around them,
-  and the router rewired 298 nets. The LEF
-  abstract, the Liberty arcs and the pin map are unchanged.
+  and the router rewired 298 nets. The LEF abstract is byte for byte
+  release 1.1's and the pin map is unchanged; the Liberty views and the
+  plain SDC are written anew from the ECO's layout, and the view check
+  holds the Liberty model's timing to the netlist's within 0.02 ns.
 
 Releases 1.0 and 1.1 are still built from their own commits: check out
 ``fbf3580`` or ``ea39c87`` in a worktree of its own, give it an empty
