@@ -39,6 +39,12 @@ Runs
        coverage 98.7% and 97.5%, mutants 29 of 30 and 18 of 20, drc 0
        violations, lvs, antenna, IR 0.842 mV, 467.8 mW, record 20 of 20
 
+   * - ``signoff run signoff/dei_top.toml --only gatesim``, release
+       1.1's top with the bench that now holds the two waiting tests
+     - SIGNOFF PARTIAL, 1 passed
+     - 24 of 24 gate-level runs on release 1.1's synthesized and final
+       netlists
+
 The release run of the top noted 50 s for the bench's twelve runs (43 s
 in the record run), over the 40 s that keeps gate-level runs and mutants
 quick, because ``make signoff`` in a clean clone ran beside it.
@@ -78,3 +84,13 @@ partition checks                            clock report (2.060 / 0.904 ns, skew
 ``make eco-paths eco-area-account``         new paths +0.948 ns setup, +0.210 ns hold; u_regs 158,644.4 um2
 ``make eco-check-views``                    0 failures on the views of release 1.2
 ==========================================  ==========================================================
+
+CI on a clean clone of ``6edc474`` (``.ci/run`` with an empty home,
+partly beside the run above) passed 50 of 50 checks in 62 min: the
+release 1.1 checks as before, with the bench and mutants of both levels
+on the changed bench (dei_chan 27 of 30 and 17 of 20, release 1.1's
+dei_top 29 of 30 and 18 of 20, its 14 now caught), and release 1.2's
+patched bench and mutants (29 of 30 and 18 of 20), the ECO through
+routing, its equivalence, chain trace and the trace's fault run,
+floorplan check, scan shift with a broken new link, view check and the
+routed frozen, macros, grid, routing and slack checks.
