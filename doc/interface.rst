@@ -586,7 +586,8 @@ A finished field is reported (statistics, STAT_FIELD and IRQ_STATUS bits
 c and 12 + c) only while IRQ_STATUS bit c is clear or IRQ_ENABLE bit c
 is 0, and IRQ_STATUS bit 12 + c is clear or IRQ_ENABLE bit 12 + c is 0.
 At most one more finished field waits, and it is reported at once when
-the field after it ends, so that the statistics of two fields never mix.
+the field after it ends (its FIELD_END message reaches the top) or
+finishes, so that the statistics of two fields never mix.
 A field that waits sets its bits when it is reported, not when it ends.
 With only bit 12 + c enabled, STAT_FIELD therefore keeps showing an
 aborted field until bit 12 + c is cleared or the next field's end forces
