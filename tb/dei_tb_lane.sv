@@ -146,6 +146,39 @@ module dei_tb_lane (
     end
   endfunction
 
+  // SHORT FIELDS
+  // Replaces the file with count fields of one active line each, after lines - 1 blanking
+  // lines with V = 1, so that every field ends with fewer lines than it needs. Field j ends
+  // at word (j + 1) * lines * line_words, with the first TRS of the next field.
+  function automatic void make_short_fields(input int count, input int lines, input int line_words, input int width,
+                                            input int height);
+    int i, length;
+    bit f, v;
+    i = 0;
+    for (int j = 0; j < count && i + lines * line_words < DEPTH; j++) begin
+      f = j % 2;
+      for (int l = 0; l < lines; l++) begin
+        v = l < lines - 1;
+
+        // EAV and blanking, then SAV and the active pixels
+        for (int h = 1; h >= 0; h--) begin
+          words[i] = {1'b0, 10'h3FF, 10'h3FF};
+          words[i + 1] = 21'd0;
+          words[i + 2] = 21'd0;
+          words[i + 3] = {1'b0, xyz(f, v, h), xyz(f, v, h)};
+          i += 4;
+          length = h ? line_words - 16 * width - 8 : 16 * width;
+          for (int x = 0; x < length; x++) begin
+            words[i] = (v || h) ? {1'b0, BLANK} : {1'b0, 10'h200, 10'(64 + 8 * x)};
+            i++;
+          end
+        end
+      end
+    end
+    word_count = i;
+    scan(width, height);
+  endfunction
+
   // Word index of active line l of field j, or -1.
   function automatic int line_index(input int field, input int line);
     if (field < 0 || field >= field_count || field >= MAX_FIELDS) return -1;
