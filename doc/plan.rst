@@ -1257,3 +1257,210 @@ Why not metal-only
 Release 1.1 holds no spare cells, and the change needs eight flip-flops
 and new gates, so the base layers change at the new cells and at the
 fill around them. Everything else of the base layers stays in place.
+
+Release 1.3: a base layer with spare cells
+------------------------------------------
+
+Release 1.3 is a new base layer for both levels. The top's register unit
+carries release 1.2's patch in its source, the partition keeps release
+1.1's RTL, and both levels hold groups of spare cells, so that the next
+change after hand-off can be made in the metal layers alone. The figures
+below come from ``scripts/spare_plan.py``, run from the project's root on
+release 1.1's finished layouts in ``build/`` and the slow Liberty, so
+they are estimates.
+
+Spare group
+~~~~~~~~~~~
+
+==================  =====  =====  ===========  ==========
+Cell                Count  Kind   Tied inputs  Area (um2)
+==================  =====  =====  ===========  ==========
+sg13g2_sdfrbpq_1    2      flop   2 (D only)   127.01
+sg13g2_nand2_1      4      nand2  8            29.03
+sg13g2_nor2_1       4      nor2   8            29.03
+sg13g2_inv_1        4      inv    4            21.77
+sg13g2_inv_4        2      inv4   2            21.77
+sg13g2_buf_4        2      buf4   2            29.03
+sg13g2_mux2_1       2      mux2   6            36.29
+sg13g2_a21oi_1      2      a21oi  6            18.14
+sg13g2_o21ai_1      2      o21ai  6            18.14
+sg13g2_xor2_1       2      xor2   4            29.03
+sg13g2_antennanp    4      diode  none         21.77
+sg13g2_tielo        6      tie                 43.55
+group               36            48           424.57
+==================  =====  =====  ===========  ==========
+
+A cell is named ``spare_<row>_<column>_<kind>_<index>``, counted from 0
+within its kind (``spare_2_3_nand2_1``). The 46 gate inputs and the two
+D pins take six tie cells at the Liberty's fanout limit of 8, where the
+architecture plan's revision counts 50 inputs and seven ties. The four
+diode pins stay open like the gate outputs. Gates, diodes and tie cells
+are dont_touch, so that repair, buffer removal and fill leave them
+alone. The flip-flops are not, because the tree builder stops on a
+dont_touch sink, and they are joined like the core flip-flops beside them:
+
+* CLK is on the ungated core clock net before the tree is built, so the
+  builder gives them a leaf and balances them. At the top the band's
+  spares join the stall flip-flops' leaf at their partition's trunk tap,
+  which then drives 6, 5, 4 and 3 sinks for u_chan0 to u_chan3.
+* RESET_B is on the core reset net and SCE on scan_en before the reset
+  and scan enable trees are planned, so the trees take them within the
+  fanout of 8. The stall flip-flops have no reset, so the band's spares
+  carry the top's core reset up to 6.7 mm east of its synchronizer. That
+  net must meet recovery, removal and slew, or else the band's spares
+  tie RESET_B high like the stall flip-flops, which their tied D allows.
+* D is tied low, and Q drives a net of its own, which the stitch needs.
+
+The stitch orders each clock's flip-flops by location, so the spares join
+the core chain among their neighbours and never a lane or the APB chain.
+It keeps a synchronizer's stages together as one unit, and a spare with
+its tied D joins no unit, so it never sits between two stages. A
+metal-only change rewires D alone, so the chain lengths hold. The
+partition's core chain grows to 11,999 + 72 = 12,071. The top's own core
+flip-flops are cut into four equal slices behind the partitions' chains,
+so its 46 spares and release 1.2's eight interrupt flip-flops add 13 or
+14 to each, and top chains 0 to 3 hold 14,318 (chain 3 14,317) + 72 + 13
+or 14, 57,613 in all. The lane and APB chains keep 810 and 92.
+
+Places
+~~~~~~
+
+The groups are made in the placement stage right after global placement
+and before the reset and scan enable trees are planned. Each group's
+cells are put at its point and legalized with everything else by
+detailed placement, which also uses the soft blockages of the SRAM
+channels and the south band.
+
+The partition's die (1,765.92 x 1,644.30 um) is cut into 6 by 6 cells
+with a group at the centre of each, a pitch of 294.32 by 274.05 um, with
+columns 0 to 5 at x = 147.16, 441.48, 735.80, 1,030.12, 1,324.44 and
+1,618.76 um. A point on an SRAM or its 10 um halo moves along y to the
+middle of the nearest SRAM channel, where the read registers stand.
+
+======  ========================  ==========================================================
+Row     y (um)                    Points in SRAM channels
+======  ========================  ==========================================================
+0       137.03                    columns 0 to 2, between the current-block and two-back SRAMs
+1       411.07                    columns 0 and 1, on prev bank 0's halo, moved to y = 443.70
+2 to 4  685.12, 959.18, 1,233.22  none
+5       1,507.27                  columns 0 and 1, between prev banks 2 and 3
+======  ========================  ==========================================================
+
+Only two points move, against seven in the review (R23), because rows 0
+and 5 fall between the SRAMs of a pair. ``spare_1_1`` stands about 120 um
+west of where release 1.1's partition left its global-route overflow. No
+flip-flop needs it for the reach, so it leaves first if that spot stays
+tight.
+
+At the top the groups stand where the logic is, on five columns across
+the top region (x = 0 to 1,300 um). Rows 1 and 2 are the centres of two
+equal bands between the die's south edge and the SRAM stack's lowest
+halo (y = 692.10 um). Rows 3 to 5 are the middles of the three SRAM
+channels, with column 1 in the channel and columns 3 and 4 east of the
+stack. Row 0 is the south band, with a group beside each partition's
+stall flip-flops, 100 um west of its up_stall pin.
+
+======  ==========================  ===============================================  ======
+Row     y (um)                      Columns (x in um)                                Groups
+======  ==========================  ===============================================  ======
+0       20.00                       5 to 8 (2,516.32, 4,322.24, 6,128.16, 7,934.08)  4
+1, 2    173.03, 519.08              0 to 4 (130, 390, 650, 910, 1,170)               10
+3 to 5  875.88, 1,218.44, 1,546.00  1 (in the channel), 3 and 4                      9
+======  ==========================  ===============================================  ======
+
+Rows 1 and 2 hold the register unit (``u_regs``, centroid at 482.6, 193.8
+um) and the AXI read side (``u_read_issue``, 938.7, 190.7 um), columns 3
+and 4 above them the AXI write side (``u_write_path``, 998.1, 905.1 um).
+Over the stack, which holds only read registers, a channel gets one
+group. That makes 19 groups in the region and 4 in the band, close to
+the architecture plan's estimate.
+
+Reach
+~~~~~
+
+The reach is the Manhattan distance from a core flip-flop (on core_clk,
+spares left out) to the nearest group's point.
+
+========  ======  ==========  ========  =============
+Level     Groups  Flip-flops  Largest   Beyond 300 um
+========  ======  ==========  ========  =============
+dei_chan  36      11,999      283.4 um  none
+dei_top   23      9,275       408.5 um  38
+========  ======  ==========  ========  =============
+
+In the partition the largest lies at a grid cell's corner
+(``u_transport.u_line_assembly.line_yc_base[3]``), and every SRAM read
+register is within 200.2 um. At the top the register unit is within
+298.0 um and the AXI read side within 294.1 um. Beyond 300 um lie:
+
+* 35 SRAM read registers at the closed west ends of the channels, 300.8
+  to 408.5 um out. They are ``u_vector_store.u_sram_low.rdata`` bits 0 to
+  7, ``u_vector_store.u_sram_high.rdata`` bits 0 to 6 and
+  ``u_read_buffer.gen_sram[k].u_sram.rdata`` bits 0 to 3 (k = 0, 1), 0 to
+  5 (k = 2), and 0 to 4 and 6 (k = 3). Each takes its SRAM's read data
+  with no logic between, so a change has no use for a spare there.
+* ``u_write_path.gen_store[4].data[186]`` (303.2 um),
+  ``u_vector_store.load_mask[29]`` (301.8 um) and
+  ``u_write_path.gen_store[1].data[196]`` (301.7 um), halfway between
+  grid points. Release 1.3's placement decides whether they stay out.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops' tree sinks are counted at release 1.1's clock,
+reset and scan enable tree area per sink (5.23 and 6.89 um2 a flip-flop).
+
+==========================  ==================  ==================
+Figure                      dei_chan            dei_top
+==========================  ==================  ==================
+spare cells                 15,285 um2          9,765 um2
+share of the level's cells  1.03% of 1.483 mm2  1.09% of 0.897 mm2
+with the tree sinks         15,661 um2          10,082 um2
+utilization                 62.15% to 62.81%    no target
+==========================  ==================  ==================
+
+The partition must stay at 62% within one point, so the margin below 63%
+is 0.19 points, about ten groups. If the routed partition passes 63%,
+groups leave the open rows where the reach has room, each giving back
+0.018 points. On release 1.1's placement eight can leave with the reach
+still at 284 um: ``spare_1_1``, ``4_1``, ``5_5``, ``3_4``, ``2_3``,
+``3_2``, ``1_4`` and ``4_3``. No rows are added, since one more partition
+row would make the die 1,712.34 um tall against release 1.2's 1,708.56
+um. Both outlines stay as release 1.2's, the top keeps its pins and pin
+order, and the channels stay at 40 um or less.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change can:
+
+* build new core-domain logic from the spare gates and flip-flops of the
+  groups within reach, rewiring a flip-flop at D alone;
+* cure an antenna fault by connecting a spare diode, or by changing
+  layer, near the gate.
+
+It cannot change a lane or the APB domain, since every spare is on
+core_clk with its clock and reset in the base layers. Nor can it add a
+clock gate, a clock leaf or a reset leaf, or use more flip-flops than the
+groups in reach hold. Since a spare flip-flop resets to 0 and has no
+clock gate, a register that resets to 1 takes a spare inverter on each
+side, and one with an enable takes a MUX2.
+
+Equivalence
+~~~~~~~~~~~
+
+The spare flip-flops are registers that the RTL lacks. Where an
+equivalence step cannot pair them, it says so, and the signed-off
+netlist keeps them. We plan to hand the project's equivalence check a
+copy of the netlist without the spare cells, each spare's Q taken as
+constant 0, which holds because D is tied low and the core reset clears
+it. With scan_en held low, as the check holds it, that Q reaches only
+the next flip-flop's SCD anyway. This plan has not yet been tried.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Global routing must end with no overflow at either level before detailed
+routing starts. Release 1.1's partition left 201 tracks on 51 gcell edges
+near (561.6, 460.8) um to the detailed router, and its top none after
+repair.
