@@ -643,3 +643,119 @@ patched netlist, and its findings are E1 to E5.
        are taken over, 38 in the run of record), and the goals for
        added, removed, resized and moved cells are the plan's figures.
      - The frozen check's figures against the ECO configuration's goals
+
+Review of the release 1.3 base layer
+------------------------------------
+
+The revision for release 1.3 (plan, Release 1.3: a base layer with spare
+cells) was reviewed in two steps. The architecture's own revision was
+reviewed with findings R22 to R25. The plan's section was then reviewed
+before the flow took the spares, by an engineer who had no part in it and
+read the requirements, the section with the script that computed its
+figures, release 1.1's finished layouts and a first trial layout with
+spares. Its findings are S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R22
+     - Spare flip-flops are scan cells. Added after the stitch, or left
+       with Q open, they stop the stitch or stand on no chain, and the
+       chain trace fails in CI and in every metal-only change that leaves
+       a spare unused. The chain nearest the register unit can be the APB
+       chain, where a core flip-flop is a clock mix.
+     - high
+     - The spares are made after global placement, before the reset and
+       scan enable trees and the stitch. Their Q drives a net of its own,
+       and the stitch, which splits each clock's flip-flops by place, puts
+       them into the core chains among their neighbours. They are on
+       core_clk only, and a spare with a tied D joins no synchronizer
+       unit.
+     - The stitch's own chain check, the chain trace and scan shift at
+       both levels, the spare report's chain column
+   * - R23
+     - A reach of 200 um fails by construction: the top's stall flip-flops
+       sit up to 6.7 mm from the top region, and in the partition seven
+       grid points were expected on SRAMs.
+     - medium
+     - The partition's points that fall on an SRAM move into the SRAM
+       channel beside them (two of 36 do), the top has a group in the
+       south band beside each partition's stall flip-flops, and the reach
+       is 300 um of Manhattan distance, with every flip-flop beyond it
+       listed by name and reason.
+     - The spare report's largest distance and its list at both levels
+   * - R24
+     - Without spare diodes a metal-only change cannot cure an antenna
+       fault, since a new diode is an added cell under the frozen check.
+     - medium
+     - Four sg13g2_antennanp in every group, dont_touch, pins open.
+     - The spare report's group table; the antenna check of the metal-only
+       change that follows
+   * - R25
+     - One more partition row would make the die 1,712.34 um tall against
+       the kept 1,708.56 um, and a wider partition lengthens the top's
+       strip fourfold.
+     - medium
+     - Both outlines stay as release 1.2's. If the routed partition passes
+       63%, groups leave the open rows where the reach has room.
+     - make utilization-dei_chan on the routed partition, the floorplan
+       check of both levels
+   * - S1
+     - The trial connected the south band's spares to the top's core
+       reset. Release 1.3's synthesized top puts an inverter on that root
+       (it feeds clock gate enables of the register unit), so placement
+       left the whole reset tree to repair: 463 repeaters up to 44 levels
+       deep, and sign-off found recovery at a band spare 17 ps short at
+       the slow corner.
+     - high
+     - Placement now takes an inverter that feeds only logic as a plain
+       load of the root, as long as every reset pin is then reached
+       without one, so the top's core reset tree is planned again. The
+       band's spares stay on the core reset.
+     - Sign-off's recovery and removal checks in both modes at both
+       corners, and the placement log's tree lines
+   * - S2
+     - Rows 1 and 2 of the top give one group for about 90,000 um2, no
+       denser than the partition. A change the size of release 1.2's
+       (8 flip-flops, 4 of them with an enable) finds two groups, 4
+       flip-flops and 4 MUX2, within 300 um of its registers.
+     - high
+     - Five more groups stand around the interrupt and control registers
+       at (800, 170) um, so that six groups, 12 flip-flops and 12 MUX2,
+       lie within 150 um of that point.
+     - The spare report's places; release 1.2's cell list was not
+       replayed onto the spares
+   * - S3
+     - Left to detailed placement, groups in the SRAM channels were strung
+       out over 125 to 210 um, one of them out of its channel, and later
+       stages moved them again, while the reach was measured to the
+       planned points.
+     - medium
+     - Each group is placed as one block on legal sites in the rows
+       nearest its point and held there. The reach is measured to the
+       placed flip-flops' group, and the cause of the partition's
+       global-route overflow and its fix are written into the plan.
+     - The spare report's group table (centre and span) and reach
+   * - S4
+     - The equivalence step dropped every register named spare_ and took
+       its Q as 0 without looking at D, so a wrongly wired spare, or a
+       spare that a later change uses, would be hidden.
+     - medium
+     - The netlist edit drops a spare only if its D is driven by a tie-low
+       cell and its Q reaches nothing but scan inputs, through buffers,
+       and fails otherwise. A change that uses a spare must map it to its
+       RTL register.
+     - The edit seen failing on two copies, one with a spare's D rewired
+       and one with its Q on a NAND input
+   * - S5
+     - Three write-path and vector-store registers 301.7 to 303.2 um from
+       a group were listed with no reason.
+     - low
+     - A group stands at (1040, 700) um by the write path's stores.
+     - The spare report's list of flip-flops beyond the reach
