@@ -49,6 +49,10 @@ tie_args=()
 for pin in ${TIE:-}; do
     tie_args+=(--tie "$pin")
 done
+drop_args=()
+if [ -n "${DROP:-}" ]; then
+    drop_args=(--drop-registers "$DROP")
+fi
 
 # RTL AGAINST THE SYNTHESIZED NETLIST
 # The stages of synthesis guide the search. Where the reference's findings
@@ -110,7 +114,7 @@ elif [ "$step" = netlist ]; then
     python3 "$root/scripts/netlist_edit.py" "$synth" eq/golden.v --top "$level" "${cut_args[@]}" \
         "${tie_args[@]}" || exit 4
     python3 "$root/scripts/netlist_edit.py" "$netlist" eq/netlist.v --top "$level" "${cut_args[@]}" \
-        "${tie_args[@]}" || exit 4
+        "${tie_args[@]}" "${drop_args[@]}" || exit 4
     cat > eq/netlist.yaml <<EOF
 input_paths: ['eq/golden.v', 'eq/netlist.v']
 verilog_design1_top: $level

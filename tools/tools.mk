@@ -63,7 +63,7 @@ endef
 EQ_BUDGET_S ?= 600
 define run_equivalence
 LIB_FILES="$(LIBS_$(2))" RTL_FILES="$(if $(6),$(6),$(RTL_$(2)))" CLOCKS="$(CLOCKS_$(2))" TIE="$(TIE_$(2))" \
-  HOLD="$(EQ_HOLD)" CUT="$(EQ_CUT)" THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) \
+  HOLD="$(EQ_HOLD)" CUT="$(EQ_CUT)" DROP="$(EQ_DROP)" THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) \
   GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 endef
 
