@@ -32,6 +32,7 @@ export PARTITION PARTITION_SITES PARTITION_ROWS PLATFORM_DIR MIN_LAYER HALO_UM C
 	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM CORE_CLOCK_PIN_UM UTIL_TARGET UTIL_TOLERANCE UTIL_MAX ASPECT_MIN ASPECT_MAX CHANNEL_LIMIT_UM MACRO_CLOCK_OFFSET \
 	CTS_MAX_SKEW CTS_CLUSTER_SIZE CLOCK_PORT_REACH_UM PORT_BUFFER_CELL SRAM_CLOCK_OFFSET SRAM_TAP_CELLS SRAM_TAP_LEVELS LANE_ROOT_CELL LANE_LEAF_CELL HOLD_MARGIN \
 	DISTRIBUTION_PINS DISTRIBUTION_FANOUT DISTRIBUTION_SPAN_UM DISTRIBUTION_CELLS DISTRIBUTION_LOAD_PF \
+	SPARE_GROUP SPARE_TIE_CELL SPARE_WIDTH_UM SPARE_CLOCK_PORT \
 	ANTENNA_CELL ANTENNA_MARGIN GRT_SETUP_MARGIN GRT_HOLD_MARGIN ECO_SETUP_MARGIN DRT_END_ITER DRT_ROUNDS FILL_CELLS \
 	DIODE_REACH_UM VIEW_CORNERS CORE_CLOCK CORE_INSERTION_NS CORE_SKEW_NS LANE_INSERTION_NS LANE_SPREAD_NS SRAM_OFFSET_TOLERANCE SRAM_TAP_STAGES READ_REGISTER_REACH_UM \
 	TRUNK_CELL TRUNK_STEP_UM TRUNK_Y_UM TRUNK_BRANCH_Y_UM TRUNK_DELAY_CELLS SCAN_IN_DELAY_CELL LANE_DATA_DELAY_CELLS RC_RULES RC_SCALE
@@ -52,7 +53,9 @@ DISTRIBUTION_STAGE ?= final
 
 # Placement adds its own settings; the other stages up to the stitch have
 # none of their own.
-SETTINGS_4_place = $(DISTRIBUTION_PINS) $(DISTRIBUTION_FANOUT) $(DISTRIBUTION_SPAN_UM) $(DISTRIBUTION_CELLS) $(DISTRIBUTION_LOAD_PF)
+SETTINGS_4_place = $(DISTRIBUTION_PINS) $(DISTRIBUTION_FANOUT) $(DISTRIBUTION_SPAN_UM) $(DISTRIBUTION_CELLS) $(DISTRIBUTION_LOAD_PF) \
+	| $(SPARE_GROUP) $(SPARE_TIE_CELL) $(SPARE_WIDTH_UM) $(SPARE_CLOCK_PORT) \
+	| $(foreach level,$(LEVELS),$(SPARE_GRID_$(level)) $(SPARE_COLUMNS_UM_$(level)) $(SPARE_ROWS_$(level)) $(SPARE_BAND_$(level)) |)
 
 # The stages from the clock tree on add their own settings, and reach
 # those of earlier stages through their input.
@@ -123,7 +126,9 @@ build/$(1)/synth.v: build/$(1)/synth.key
 
 LAYOUT_ENV_$(1) = LEVEL=$(1) SDC_FILE=constraints/$(1)_func.sdc MAX_LAYER=$$(MAX_LAYER_$(1)) \
 	LIB_FILES="$$(LIBS_$(1))" LEF_FILES="$$(LEFS_$(1))" REPORT_DIR=build/$(1)/reports \
-	PLACE_DONT_USE="$$(PLACE_DONT_USE)" OUTPUT_MARGIN="$$(OUTPUT_MARGIN_$(1))"
+	PLACE_DONT_USE="$$(PLACE_DONT_USE)" OUTPUT_MARGIN="$$(OUTPUT_MARGIN_$(1))" \
+	SPARE_GRID="$$(SPARE_GRID_$(1))" SPARE_COLUMNS_UM="$$(SPARE_COLUMNS_UM_$(1))" SPARE_ROWS="$$(SPARE_ROWS_$(1))" \
+	SPARE_BAND="$$(SPARE_BAND_$(1))"
 
 $(call layout_stage,$(1),1_floorplan,flow/floorplan_$(1).tcl,build/$(1)/synth.v,NETLIST)
 $(call layout_stage,$(1),2_scan,flow/scan_replace.tcl,build/$(1)/1_floorplan.odb,DB_IN)
@@ -348,6 +353,10 @@ test-xprop:
 # The RTL is proved equal to the synthesized netlist, and that netlist to
 # the last one of the layout, register by register. EQ_NETLIST_LEVEL names
 # the last netlist.
+# The spare flops of the layout have no partner in the synthesized
+# netlist: the netlist check takes a copy without them, their outputs at 0.
+EQ_DROP := spare_
+
 #   $(1) level
 define equivalence_rules
 EQ_NETLIST_$(1) ?= build/$(1)/final/$(1).v
@@ -363,7 +372,7 @@ endef
 define layout_stage
 build/$(1)/$(2).key: $(4) FORCE
 	@flow/stamp.sh $$@ "$$(SETTINGS) $$(LEVEL_SETTINGS_$(1))$$(if $$(SETTINGS_$(2)), | $$(SETTINGS_$(2)))" $(3) flow/load.tcl flow/macro_clock.tcl flow/tracks.tcl flow/ports.tcl constraints/$(1)_func.sdc \
-		$$(LIBS_$(1)) $$(LEFS_$(1)) $(4)
+		$(if $(filter 4_place,$(2)),flow/spares.tcl) $$(LIBS_$(1)) $$(LEFS_$(1)) $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).key
 	@echo "$(2) of $(1)"

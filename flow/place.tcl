@@ -132,6 +132,32 @@ if {$::env(LEVEL) ne $::env(PARTITION)} {
     puts "stall stages held in the south band: $stages"
 }
 
+# SRAM READ REGISTERS
+# Each register behind an SRAM output stands at its pin from the start,
+# held while the cells are spread, so that the reset and scan enable
+# trees and the scan chains are built around it. Pulled there only at the
+# clock stage, the read registers of two window banks kept neighbours
+# outside their channel, and 78 of their reset, scan enable and scan nets
+# crossed its mouth, where global routing found 267 nets for 240 tracks.
+set read_registers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $::env(PARTITION)} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] != 1} continue
+        set register [[lindex $loads 0] getInst]
+        if {![get_property [get_cells [$register getName]] is_sequential]} continue
+        lassign [$iterm getAvgXY] found x y
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend held_buffers $register
+        incr read_registers
+    }
+}
+puts "SRAM read registers held at their pins: $read_registers"
+
 # GLOBAL PLACEMENT
 # The clock and scan enable nets reach every partition, and with the
 # partitions' pins on them they drew the top's registers kilometres east.
@@ -327,9 +353,12 @@ proc is_tie {inst} {
     return [expr {$outputs > 0}]
 }
 
+source flow/spares.tcl
+
 set roots [dict create]
 foreach inst [$block getInsts] {
     if {[is_tie $inst]} {
+        if {[string match spare_* [$inst getName]]} continue
         dict lappend roots [[[repeater_output $inst] getNet] getName]
         continue
     }
@@ -346,25 +375,49 @@ dict for {root_name sinks} $roots {
 
     # Old repeaters and every load behind them, which must all see the
     # root at its own polarity. A repeater that drives a port stays, as a
-    # load of the root.
-    set old {}
-    set loads {}
-    set blocked 0
-    set pending [list [list $root 0]]
-    while {[llength $pending]} {
-        set pending [lassign $pending item]
-        lassign $item net parity
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_repeater $inst] && ![[$inst getMaster] isBlock] && ![llength [[[repeater_output $inst] getNet] getBTerms]]} {
-                lappend old $inst
-                set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-                lappend pending [list [[repeater_output $inst] getNet] [expr {$parity ^ [get_property $cell is_inverter]}]]
-            } else {
-                lappend loads $iterm
-                incr blocked $parity
+    # load of the root. An inverter that feeds only logic, such as a clock
+    # gate's enable, can hang on a reset root: where the loads are not all
+    # at the root's polarity, inverters are taken as plain loads instead,
+    # as long as every sink is then reached without one.
+    foreach inverters_as_loads {0 1} {
+        set old {}
+        set loads {}
+        set blocked 0
+        set pending [list [list $root 0]]
+        while {[llength $pending]} {
+            set pending [lassign $pending item]
+            lassign $item net parity
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set passes [expr {[is_repeater $inst] && ![[$inst getMaster] isBlock]
+                    && ![llength [[[repeater_output $inst] getNet] getBTerms]]}]
+                if {$passes} {
+                    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+                    set inverts [get_property $cell is_inverter]
+                    set passes [expr {!($inverters_as_loads && $inverts)}]
+                }
+                if {$passes} {
+                    lappend old $inst
+                    lappend pending [list [[repeater_output $inst] getNet] [expr {$parity ^ $inverts}]]
+                } else {
+                    lappend loads $iterm
+                    incr blocked $parity
+                }
             }
+        }
+        if {!$blocked || $tied} break
+    }
+    if {$inverters_as_loads && !$blocked} {
+        set reached [dict create]
+        foreach iterm $loads {
+            dict set reached $iterm 1
+        }
+        set missed [lmap iterm $sinks {expr {[dict exists $reached $iterm] ? [continue] : $iterm}}]
+        if {[llength $missed]} {
+            set blocked [llength $missed]
+        } else {
+            puts "distribution of $root_name: inverters on the root taken as loads"
         }
     }
     # A tie cell's pins on registers and macros share ties; those on logic

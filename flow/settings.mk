@@ -97,6 +97,24 @@ DISTRIBUTION_FANOUT := 8
 DISTRIBUTION_SPAN_UM := 100
 DISTRIBUTION_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 DISTRIBUTION_LOAD_PF := 0.08
+# Spare groups for metal-only changes, placed after global placement. The
+# partition's stand on a grid over the die (columns rows); the top's on
+# rows (number, height in um, columns of SPARE_COLUMNS_UM), with row 0 in
+# the south band (height, x offset from each up_stall pin in um). Every
+# tied input of a group shares a tie cell with at most
+# DISTRIBUTION_FANOUT others.
+SPARE_GROUP := sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 4 sg13g2_inv_4 2 sg13g2_buf_4 2 \
+	sg13g2_mux2_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_xor2_1 2 sg13g2_antennanp 4
+SPARE_TIE_CELL := sg13g2_tielo
+SPARE_WIDTH_UM := 40
+SPARE_CLOCK_PORT := core_clk
+SPARE_GRID_dei_chan := 6 6
+# Rows 6 to 8 gather six groups within 150 um of the interrupt and control
+# registers at (800, 170) um, and row 9 serves the write path's stores.
+SPARE_COLUMNS_UM_dei_top := 130 390 650 910 1170 730 870 800 1040
+SPARE_ROWS_dei_top := 1 173.03 0/1/2/3/4 2 519.08 0/1/2/3/4 3 875.88 1/3/4 4 1218.44 1/3/4 5 1546.00 1/3/4 \
+	6 110 5/6 7 170 7 8 240 5/6 9 700 8
+SPARE_BAND_dei_top := 20 -100
 SETUP_MARGIN := 0.05
 # Offset of every SRAM's clock ahead of the flip-flops (the plan, SRAM timing).
 MACRO_CLOCK_OFFSET := 0.6

@@ -108,6 +108,59 @@ def tie_pins(module, cell, pin):
     return module, tied
 
 
+# DROPPED REGISTERS
+# Registers that the reference lacks, such as spare flops, leave the copy,
+# and their outputs become constant 0. That holds only for a register whose
+# D is tied low and whose output reaches scan inputs alone, once reset or a
+# capture has cleared it, so any other fails.
+def drop_registers(module, prefix):
+    instance = re.compile(r"^\s*(sg13g2_\w*df\w*)\s+(" + re.escape(prefix) + r"\S*)\s*\(", re.M)
+    found = []
+    for match in instance.finditer(module):
+        body = module[match.end():closing_paren(module, match.end() - 1)]
+        pins = dict(re.findall(r"\.\s*(\w+)\s*\(\s*(\\?[^()\s]+)\s*\)", body))
+        if "Q" not in pins or "D" not in pins:
+            fail(f"{match.group(2)} has no connected D or Q")
+        found.append((match, pins["D"], pins["Q"]))
+    if not found:
+        fail(f"no register named {prefix}*")
+
+    pins_of = {}
+    uses = {}
+    for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\\?\S+)\s*\((.*?)\);", module, re.M | re.S):
+        pins_of[name] = (cell, dict(re.findall(r"\.\s*(\w+)\s*\(\s*(\\?[^()\s]+)\s*\)", body)))
+        for pin, net in pins_of[name][1].items():
+            uses.setdefault(net, []).append((cell, name, pin))
+
+    # Buffers and delay cells on a scan link, as hold repair puts there,
+    # are followed to the scan inputs behind them.
+    def scan_only(net, seen):
+        for cell, name, pin in uses.get(net, []):
+            if pin in ("Q", "X", "SCD"):
+                continue
+            if re.match(r"sg13g2_(buf|dlygate|dlyb)", cell) and pin == "A" and name not in seen:
+                seen.add(name)
+                if not scan_only(pins_of[name][1].get("X", ""), seen):
+                    return False
+                continue
+            return False
+        return True
+
+    for match, d, q in found:
+        drivers = [cell for cell, _, pin in uses.get(d, []) if pin == "L_LO"]
+        if drivers != ["sg13g2_tielo"]:
+            fail(f"{match.group(2)}: D is not tied low")
+        if not scan_only(q, set()):
+            fail(f"{match.group(2)}: Q reaches more than scan inputs")
+
+    for match, d, q in reversed(found):
+        end = module.index(";", closing_paren(module, match.end() - 1)) + 1
+        module = module[:match.start()] + module[end:]
+    closing = module.rindex("endmodule")
+    module = module[:closing] + "".join(f"  assign {q} = 1'b0;\n" for _, _, q in found) + module[closing:]
+    return module, [match.group(2) for match, _, _ in found]
+
+
 # FAULT
 # The chosen gate turns from a NAND into a NOR, so its output differs
 # whenever exactly one input is high.
@@ -128,6 +181,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--output-to-wire", action="append", default=[], metavar="PORT")
     parser.add_argument("--tie", action="append", default=[], metavar="CELL/PIN")
+    parser.add_argument("--drop-registers", metavar="PREFIX", help="remove registers named PREFIX*, outputs held at 0")
     parser.add_argument("--fault", type=int, metavar="N", help="turn the N-th NAND gate into a NOR")
     args = parser.parse_args()
 
@@ -141,6 +195,9 @@ def main():
         cell, _, pin = item.partition("/")
         module, tied = tie_pins(module, cell, pin)
         print(f"tied {cell}/{pin} to 0 on {len(tied)} instances")
+    if args.drop_registers:
+        module, dropped = drop_registers(module, args.drop_registers)
+        print(f"dropped {len(dropped)} registers named {args.drop_registers}*, outputs held at 0")
     if args.fault is not None:
         module, gate = insert_fault(module, args.fault)
         print(f"fault: {gate} is a NOR in place of a NAND")
