@@ -693,6 +693,7 @@ ci:
 include flow/views.mk
 include flow/pictures.mk
 include flow/area.mk
+include flow/spares.mk
 include flow/integration.mk
 include flow/functional_eco.mk
 include flow/eco_checks.mk
