@@ -1,7 +1,8 @@
 # AREA ACCOUNT
 # Cells, registers and standard-cell area unit by unit, in the synthesized
-# and the finished netlist of each level. The account reads the netlists
-# that are there and never starts a stage, so a missing netlist fails it.
+# and the finished netlist of each level, with the spare groups on a line
+# of their own. The account reads the netlists that are there and never
+# starts a stage, so a missing netlist fails it.
 # Areas come from the typical Liberty (the same at every corner). The top
 # is counted by its first level, since its second level is the entries of
 # its generate loops.
@@ -21,11 +22,12 @@ area-account:
 		python3 scripts/area_account.py $(call area_netlist,$(level),$(stage)) \
 			$(AREA_LIBS_$(level):%=--liberty %) --levels $(AREA_LEVELS_$(level)) \
 			--out build/reports/area_account_$(level)_$(stage).txt > /dev/null && \
-		sed -n '/^standard cells/p;/^macros /p' build/reports/area_account_$(level)_$(stage).txt \
+		sed -n '/^spare cells/p;/^standard cells/p;/^macros /p' build/reports/area_account_$(level)_$(stage).txt \
 			| sed 's/^/$(level) $(stage): /' &&)) true
 
 # The account must fail on a cell type that no library holds and on a line
 # that is no netlist statement, and pass the same netlist without either.
+# With a spare group's cells added, those go to their own line.
 AREA_TEST_LIBS := $(PLATFORM_DIR)/lib/$(firstword $(LIB_typ))
 
 test-area-account:
@@ -35,6 +37,12 @@ test-area-account:
 		|| { cat build/tests/area_account_good.log; echo "area account failed a good netlist"; exit 1; }
 	@grep -q '^standard cells  *4  *1  *1 ' build/tests/area_account_good.log \
 		|| { cat build/tests/area_account_good.log; echo "area account miscounted the good netlist"; exit 1; }
+	@python3 scripts/area_account.py tests/area_account/spares.v --liberty $(AREA_TEST_LIBS) \
+		> build/tests/area_account_spares.log 2>&1 \
+		|| { cat build/tests/area_account_spares.log; echo "area account failed a netlist with spares"; exit 1; }
+	@grep -q '^u_core.u_stage  *3  *1  *1 ' build/tests/area_account_spares.log \
+		&& grep -q '^spare cells  *4  *1  *1 ' build/tests/area_account_spares.log \
+		|| { cat build/tests/area_account_spares.log; echo "area account miscounted the spare cells"; exit 1; }
 	@for case in unknown_cell bad_line; do \
 		if python3 scripts/area_account.py tests/area_account/$$case.v --liberty $(AREA_TEST_LIBS) \
 			> build/tests/area_account_$$case.log 2>&1; then \

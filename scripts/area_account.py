@@ -372,7 +372,10 @@ SYNTHESIZED = re.compile(r"_\d+_")
 ECO_LOGIC = re.compile(r"eco_\w+")
 ECO_DISTRIBUTION = re.compile(r"eco_distribution_\w+")
 DELAY_CELL = re.compile(r"dly")
-ROW_ORDER = ["clock tree", "buffers and repair", "hold delay cells", "antenna diodes", "tie cells"]
+# Spare groups that the placement adds for metal-only changes, with their
+# own flip-flops, diodes and tie cells
+SPARE = re.compile(r"spare_\d+_\d+_\w+")
+ROW_ORDER = ["clock tree", "buffers and repair", "hold delay cells", "antenna diodes", "tie cells", "spare cells"]
 TOP_LEVEL = "(top level)"
 UNATTRIBUTED = "(logic of no unit)"
 
@@ -398,6 +401,8 @@ def unit_of(name, levels):
 
 def classify(name, cell, levels):
     """Returns (row, seed unit or None, attributed by connection)."""
+    if SPARE.fullmatch(name):
+        return "spare cells", None, False
     if cell.filler:
         return "fill and tap", None, False
     if cell.antenna:
