@@ -258,19 +258,65 @@ is formed in the core domain and reaches the pin through a synchronizer
 in the APB domain, so it follows the register by two to three APB
 cycles.
 
-Bits [15:12] of IRQ_STATUS and IRQ_ENABLE are new in release 1.2.
-Release 1.1 reads them as 0 and ignores writes to them. A driver that
-only needs to see lost fields can enable bits [15:12] alone and leave
-the field-done bits masked. Reserved bits must be written as 0. A driver
-written for release 1.1 that sets IRQ_ENABLE bits [15:12] must also
-clear IRQ_STATUS bits [15:12], because an enabled bit 12 + c that stays
-set keeps apb_irq high and holds every later report of channel c until
-the next field's end forces it out.
+IRQ_STATUS bit 12 + c is set together with bit c when a field of
+channel c is reported aborted (see Statistics and the finished field).
+A driver that only needs to see lost fields can enable bits [15:12]
+alone and leave the field-done bits masked. Every enabled bit must be
+cleared once it has been handled. An enabled bit 12 + c that stays set
+keeps apb_irq high and holds every later report of channel c until the
+next field's end forces it out. Reserved bits must be written as 0.
+Bits [15:12] were added in release 1.2, and release 1.1 reads them as 0.
 
 GEOMETRY and PENALTY are copied into every partition. They must only be
 changed while all channels are disabled, and a value outside the ranges
 given gives undefined results. A channel reads its parameters when it is
 enabled.
+
+Channel enable
+~~~~~~~~~~~~~~
+
+A write of CTRL reaches partition c as an ENABLE parameter message on
+the down chain, and the lane side takes the partition's enable through a
+two-stage synchronizer. In the table below Tc, Tl and Ta are the core,
+lane and APB clock periods, t0 is the rising APB edge that ends the
+write's setup phase and t1 is the edge at which the write completes
+(PREADY sampled high). The latest times allow one cycle for each
+synchronizer to resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit c takes effect
+     - Later than
+     - At the latest
+   * - in partition c (core domain)
+     - t0 + (7 + 2c) Tc
+     - t1 + (4 + 2c) Tc - 3 Ta
+   * - in lane c, from the first lane word sampled
+     - t0 + (7 + 2c) Tc + Tl
+     - t1 + (4 + 2c) Tc + 3 Tl - 3 Ta
+
+With the clocks of the port table, the lane times are 60.6, 74.0, 87.5
+and 101.0 ns after t0 and 7.4, 20.9, 34.4 and 47.8 ns after t1 for
+channels 0 to 3. The latest times hold while the top has nothing else to
+send on the down chain. Each VREPLY or FENCE_DONE that the top sends in
+the meantime delays the enable by one more core cycle, and so does each
+parameter message that a core reset or an earlier write of GEOMETRY,
+PENALTY_A or PENALTY_B still has waiting.
+
+A lane word sampled between the two times may see either value, and once
+a word has seen the new value every later word does. The lane looks at
+the enable only where a field starts, so the window matters only ahead
+of a field's first SAV. That field is taken when the enable has reached
+the lane by the last TRS with V = 1 before the SAV (its fourth word),
+because no field starts without such a TRS seen while enabled. If the
+window covers that TRS, the field may or may not be taken, and field 0
+is either that field or the next one that follows a TRS with V = 1.
+Pixels of a field that has already started in the lane are never taken.
+
+Clearing bit c travels the same way. The field that the channel is
+receiving goes on to its end, and no field whose first SAV is sampled
+after the latest time is taken.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -439,7 +485,9 @@ LANE_STATUS bit 0 and counts. H = 1 marks EAV and H = 0 marks SAV.
   first field that starts after the enable is field 0. The enable is
   looked at only when a field starts: a channel that is disabled during a
   field receives and processes that field to its end and then takes no
-  new field. Enabling it again starts the field numbering at 0.
+  new field. Enabling it again starts the field numbering at 0. The
+  time that a write of CTRL takes to reach the lane is given under
+  Channel enable.
 
 Each field line l is written to the field store (buffer k mod 4) and to
 the luma plane as it arrives, 16 pixels at a time. Lines Lf to 8H - 1
@@ -881,7 +929,8 @@ a transfer while the logic behind it is in reset.
      - that lane's capture and FIFO write side, and in the core domain its
        FIFO read side and line assembly; the channel drops pixels until
        the next field start and aborts the field in progress, whose
-       report then sets IRQ_STATUS bits c and 12 + c
+       report then sets IRQ_STATUS bits c and 12 + c (see Lane reset in
+       a field)
    * - apb_rst_n
      - the APB side and, in the core domain, the pending request; an APB
        access in progress is lost. IRQ_STATUS and IRQ_ENABLE keep their
@@ -893,6 +942,34 @@ both sides of every crossing. The first access after a reset ends may
 come in the first cycle after its release: the APB side answers with
 PSLVERR until the core is out of reset, and the lane side takes data
 from the next field start.
+
+Lane reset in a field
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition sees a lane reset two core cycles after laneN_rst_n falls
+(three if its synchronizer resolves late) and in the next cycle ends the
+field that it is receiving, as aborted. This does not wait for the
+release. A field is being received from the cycle in which the partition
+takes its start from the lane FIFO until it takes its end. A lane reset
+while no field is being received, in vertical blanking or before the
+first field after an enable, aborts nothing and is not reported.
+
+The aborted field is then finished like any other. Once the channel has
+finished the fields before it, and a processed field its block in
+progress, the partition sends the field's STAT messages and FIELD_END.
+The top reports the field when the write bursts that the channel sent
+before the FIELD_END, and a processed field's vector rows, have their
+responses. The report sets STAT_FIELD bit 17 and IRQ_STATUS bits c and
+12 + c in the same cycle.
+
+A field that is only stored, with no earlier field of the channel still
+being finished and no report waiting, is therefore reported at most
+43 + c core cycles after laneN_rst_n falls, plus every cycle of up_stall
+and the time those write bursts take to be issued and answered. With a
+reset of the minimum length the report can come before or after the
+release. A report that the hold rule keeps waiting is sent when the next
+field ends (its FIELD_END reaches the top) or finishes, and that field
+starts only after the release and a TRS with V = 1.
 
 Where requests meet
 -------------------
