@@ -32,6 +32,22 @@ module dei_tb;
   localparam logic [31:0] FRAME_STRIDE = 32'h004F_B000;
   localparam logic [31:0] VECTOR_STRIDE = 32'h0000_5000;
 
+  localparam real APB_PERIOD = 20.0;
+
+  // A lane word is kept this far from the enable's bounds, so that no clock edge can fall on them.
+  localparam real BOUND_CLEARANCE = 0.5;
+
+  // A field aborted by a lane reset, only stored and not held, sets its IRQ_STATUS bits at
+  // most 43 + c core cycles after the reset falls, 46 for channel 3, plus the time its writes
+  // take. The memory model's quiet settings answer them within WRITE_RESPONSE_CYCLES.
+  localparam int LANE_RESET_REPORT = 46;
+  localparam int WRITE_RESPONSE_CYCLES = 16;
+  localparam real LANE_RESET_LENGTH = 1000.0;
+
+  // A waiting report that the next field's end forces out is seen this long after the lane
+  // has sampled that end.
+  localparam real FORCED_REPORT_TIME = 1000.0;
+
   localparam int MAX_FIELDS = 64;
   localparam int MAX_SEGMENTS = 120 * 1088;
   localparam int MAX_LUMA = 120 * 544;
@@ -108,7 +124,7 @@ module dei_tb;
   initial begin
     apb_clk = 0;
     #3.1;
-    forever #10 apb_clk = ~apb_clk;
+    forever #(APB_PERIOD / 2) apb_clk = ~apb_clk;
   end
 
   for (genvar n = 0; n < 4; n++) begin : lane_clock
@@ -378,6 +394,26 @@ module dei_tb;
     lane_words[n] = count * lines * line_words;
   endfunction
 
+  function automatic void lane_make_fields(input int n, input int count, input int blank, input int active,
+                                           input int line_words);
+    case (n)
+      0: u_lane0.make_fields(count, blank, active, line_words, width, height);
+      1: u_lane1.make_fields(count, blank, active, line_words, width, height);
+      2: u_lane2.make_fields(count, blank, active, line_words, width, height);
+      default: u_lane3.make_fields(count, blank, active, line_words, width, height);
+    endcase
+    lane_words[n] = count * (blank + active) * line_words;
+  endfunction
+
+  function automatic real lane_vertical_sampled(input int n);
+    case (n)
+      0: return u_lane0.vertical_sampled;
+      1: return u_lane1.vertical_sampled;
+      2: return u_lane2.vertical_sampled;
+      default: return u_lane3.vertical_sampled;
+    endcase
+  endfunction
+
   function automatic void lane_pause(input int n, input int count);
     case (n)
       0: u_lane0.pause(count);
@@ -433,6 +469,15 @@ module dei_tb;
   bit          service_busy = 0;
   bit          measure_slots = 0;
   int          spurious_run = 0;
+
+  // With an enabled IRQ_STATUS bit left set, apb_irq must not fall.
+  bit          irq_kept = 0;
+
+  always @(posedge apb_clk)
+    if (irq_kept && apb_irq !== 1'b1) begin
+      fail($sformatf("apb_irq %b while an enabled IRQ_STATUS bit stays set", apb_irq));
+      irq_kept = 0;
+    end
 
   // A core reset clears IRQ_STATUS and IRQ_ENABLE in all 16 bits.
   always @(negedge core_rst_n) begin
@@ -518,6 +563,8 @@ module dei_tb;
   bit          apb_answer_slverr;
   int          apb_answer_waits;
   bit          apb_answer_lost;
+  real         apb_answer_setup_end;   // edge that ends the setup phase
+  real         apb_answer_end;         // edge that samples PREADY high
 
   initial begin
     forever begin
@@ -535,6 +582,7 @@ module dei_tb;
       apb_pwdata = apb_request_wdata;
       apb_pstrb = apb_request_write ? apb_request_strobe : 4'd0;
       @(posedge apb_clk);
+      apb_answer_setup_end = $realtime;
       if (apb_rst_n !== 1'b1) apb_answer_lost = 1;
       #1;
       apb_penable = 1;
@@ -543,6 +591,7 @@ module dei_tb;
         if (apb_rst_n !== 1'b1) begin
           apb_answer_lost = 1;
         end else if (apb_pready === 1'b1) begin
+          apb_answer_end = $realtime;
           break;
         end else begin
           if (apb_pready !== 1'b0) fail($sformatf("PREADY unknown in a transfer to %h", apb_request_address));
@@ -1869,6 +1918,93 @@ module dei_tb;
       service_on = 1;
     endtask
 
+    // LANE RESET AND AN ABORTED BIT LEFT SET
+    // Every lane brings four fields of Lf lines, and all four lanes are reset together in the
+    // middle of field 1 for a microsecond. Field 1 is only stored and no report waits, so its
+    // report must set IRQ_STATUS bits c and 12 + c within the bound of the specification,
+    // before the release. The bench then acts as a driver of release 1.1 that enables all 16
+    // bits but clears only bits [11:0], so that bit 12 + c stays set and apb_irq must stay
+    // high. Field 2 must wait behind it, with STAT_FIELD still showing field 1, until the end
+    // of field 3 forces its report out, and field 3 must then wait until bits [15:12] are
+    // cleared.
+    task aborted_bit_left_set();
+      logic [31:0] status;
+      int lines;
+      real fall, ended;
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      enable_mask = 4'hF;
+      for (int n = 0; n < 4; n++) lane_make_fields(n, 4, 1, lines, 16 * width + 16);
+      u_memory.quiet_settings();
+      start_episode();
+      hold_service();
+      wait_lane_cycles(0, 2);
+
+      wait_lane_line(0, 1, 2);
+      expect_reports(32'h0000_000F, 32'h8000_0000, "after field 0");
+      apb_write(REG_IRQ_STATUS, 32'h0000_000F);
+
+      // LANE RESET IN FIELD 1
+      // The read starts an APB cycle before the bound, as its setup phase ends at the second
+      // APB edge from then and the register is sampled after that.
+      wait_lane_line(0, 1, lines / 2);
+      @(posedge core_clk);
+      #0.3;
+      for (int n = 0; n < 4; n++) lane_rst_n[n] = 0;
+      fall = $realtime;
+      #((LANE_RESET_REPORT + WRITE_RESPONSE_CYCLES) * 2.0 * core_half - APB_PERIOD);
+      apb_read(REG_IRQ_STATUS, status);
+      if ($realtime >= fall + LANE_RESET_LENGTH)
+        fail("IRQ_STATUS was read after the lane reset had ended");
+      if (status !== 32'h0000_F00F)
+        fail($sformatf("IRQ_STATUS %h %0.1f ns into a lane reset in field 1, expected 0000f00f", status,
+                       $realtime - fall));
+      $display("lane reset from %0.1f ns in line %0d of field %0d: IRQ_STATUS %h read %0.1f ns after it fell, the lanes released at %0.1f ns",
+               fall, lane_line(0), lane_field(0), status, $realtime - fall, LANE_RESET_LENGTH);
+      #(fall + LANE_RESET_LENGTH - $realtime);
+      for (int n = 0; n < 4; n++) lane_rst_n[n] = 1;
+      for (int c = 0; c < 4; c++)
+        expect_register(channel_register(c, CH_STAT_FIELD), 32'h8003_0001,
+                        $sformatf("channel %0d STAT_FIELD after the lane reset in field 1", c));
+
+      // DRIVER OF RELEASE 1.1
+      apb_write(REG_IRQ_STATUS, {20'd0, status[11:0]});
+      expect_irq(1, "a W1C of bits [11:0] with bits [15:12] set and enabled");
+      irq_kept = 1;
+
+      // FIELD 2 WAITS UNTIL FIELD 3 ENDS
+      wait_lane_line(0, 3, lines / 2);
+      expect_reports(32'h0000_F000, 32'h8003_0001, "while field 2 waits behind bits [15:12]");
+      wait_lane_line(0, 3, lines - 2);
+      expect_register(REG_IRQ_STATUS, 32'h0000_F000, "IRQ_STATUS two lines before field 3 ends");
+      while (!lanes_finished()) @(posedge apb_clk);
+      ended = $realtime;
+      for (int n = 0; n < 4; n++)
+        while (lane_vertical_sampled(n) < ended) @(posedge lane_clk[n]);
+      ended = $realtime;
+      #(FORCED_REPORT_TIME);
+      expect_reports(32'h0000_F00F, 32'h8000_0002, $sformatf("%0.1f ns after field 3 ended", $realtime - ended));
+      apb_write(REG_IRQ_STATUS, 32'h0000_000F);
+      repeat (150) @(posedge core_clk);
+      expect_reports(32'h0000_F000, 32'h8000_0002, "while field 3 waits behind bits [15:12]");
+
+      // DRIVER CLEARS BITS [15:12]
+      irq_kept = 0;
+      apb_write(REG_IRQ_STATUS, 32'h0000_F000);
+      expect_reports(32'h0000_000F, 32'h8001_0003, "after the W1C of bits [15:12]");
+      apb_write(REG_IRQ_STATUS, 32'h0000_000F);
+      expect_irq(0, "the W1C of every bit set");
+      $display("field 2 waited behind bits [15:12] until field 3 ended, and field 3 until their W1C");
+      disable_channels();
+      service_on = 1;
+    endtask
+
+    task expect_reports(input logic [31:0] status, input logic [31:0] stat, input string when);
+      expect_register(REG_IRQ_STATUS, status, $sformatf("IRQ_STATUS %s", when));
+      for (int c = 0; c < 4; c++)
+        expect_register(channel_register(c, CH_STAT_FIELD), stat, $sformatf("channel %0d STAT_FIELD %s", c, when));
+    endtask
+
     task test_workload();
       logic [31:0] cycles, busy, bypass, parked;
       longint reads_before, reads_start, cycles_start, read_cycles;
@@ -2447,6 +2583,7 @@ module dei_tb;
       finish_episode();
       check_disabled_writes(c, k, disabled, reported, previous, 1, "by the end");
       enable_in_blanking(c, k);
+      enable_at_bounds(c, k);
     endtask
 
     // ENABLE IN THE LAST BLANKING LINE
@@ -2497,6 +2634,181 @@ module dei_tb;
       $display("channel %0d enabled from lane word %0d to %0d, after the V = 1 reference at %0d and before the SAV at %0d",
                c, vertical + 6, landed, vertical, sav);
       $display("lane field %0d is to become field 0 of channel %0d", first, c);
+      wait_fields(fields);
+      finish_episode();
+      enable_mask = mask;
+    endtask
+
+    // First edge of a clock strictly after time t.
+    function real edge_after(input real t, input real origin, input real period);
+      return origin + period * ($floor((t - origin) / period) + 1.0);
+    endfunction
+
+    // First core edge at which partition c can take a write of CTRL whose setup phase ends at
+    // t0, which is the first one after t0 + (7 + 2c) core periods.
+    function real partition_edge(input int c, input real t0, input real core_edge);
+      return edge_after(t0 + (7 + 2 * c) * 2.0 * core_half, core_edge, 2.0 * core_half);
+    endfunction
+
+    // ENABLE AT THE BOUNDS OF ITS DELAY
+    // Channel c is enabled twice while its lane plays from the end of lane field k - 1, each
+    // write placed against the last TRS with V = 1 before a field's first SAV. The first write
+    // starts so late that the lane samples that reference before the earliest time at which
+    // the enable can reach it, so lane field k must not be taken, nor any field up to the next
+    // one with a reference of its own. The channel is disabled in between, and the second
+    // write ends so early that this next field's reference comes after the latest time, so
+    // that it must become field 0. The lane's start is delayed by whole words and each write
+    // starts on an APB edge, to bring both references as close to their bounds as the clocks
+    // allow.
+    task enable_at_bounds(input int c, input int k);
+      real core_period, lane_period, duration, earliest, latest, lane_edge, apb_edge, core_edge;
+      real lower_start, upper_start, best, sampled, setup_end, write_end;
+      int start, target, lower_word, upper_word, delay, pause, written;
+      bit [3:0] mask;
+      mask = enable_mask;
+      enable_mask = 4'd1 << c;
+      disable_channels();
+      start_episode(enable_mask);
+      hold_service();
+
+      start = k > 0 ? lane_field_end(c, k - 1) : 0;
+      target = k + 1;
+      while (target < fields && lane_vertical_before(c, lane_line_start(c, target, 0)) < lane_line_start(c, target - 1, 0))
+        target++;
+      lower_word = lane_vertical_before(c, lane_line_start(c, k, 0)) + 3;
+      upper_word = target < fields ? lane_vertical_before(c, lane_line_start(c, target, 0)) + 3 : -1;
+      if (lower_word < start + 3 || upper_word < 0) begin
+        fail($sformatf("lane %0d has no reference before field %0d and a later one to enable channel %0d against", c, k, c));
+        service_on = 1;
+        enable_mask = mask;
+        return;
+      end
+
+      // CLOCKS AND WRITE LENGTH
+      // A write of CTRL on an idle bus gives the time from the end of its setup phase to its end.
+      repeat (10) @(posedge apb_clk);
+      apb_write(REG_CTRL, 0);
+      duration = apb_answer_end - apb_answer_setup_end;
+      repeat (10) @(posedge apb_clk);
+      apb_edge = $realtime;
+      @(posedge core_clk);
+      core_edge = $realtime;
+      @(posedge lane_clk[c]);
+      lane_edge = $realtime;
+      @(posedge lane_clk[c]);
+      lane_period = $realtime - lane_edge;
+      lane_edge = $realtime;
+      core_period = 2.0 * core_half;
+      earliest = (7 + 2 * c) * core_period + lane_period;
+      latest = (4 + 2 * c) * core_period + 3 * lane_period - 3 * APB_PERIOD;
+
+      // PLACEMENT
+      // Started d words late, the lane drives word i at lane_edge + (d + 1 + i - start) lane
+      // periods, and the design samples it one period later. The first write's reference is
+      // placed by the start, the second one's by blanking words that the lane inserts after
+      // the first reference. The lane's two-stage synchronizer lets a reference see the
+      // enable only when the partition changed before the lane edge one period ahead of it.
+      // Of the placements that keep the references outside the bounds, the bench takes the
+      // one for which the partition's change would have to move least for the reference to
+      // see it (the first) or miss it (the second).
+      best = 1.0e9;
+      delay = 0;
+      lower_start = 0.0;
+      for (int d = 0; d < 45; d++) begin
+        real start_edge, shift;
+        sampled = lane_edge + (d + 2 + lower_word - start) * lane_period;
+        start_edge = apb_edge + APB_PERIOD * $ceil((sampled + BOUND_CLEARANCE - earliest - apb_edge) / APB_PERIOD);
+        shift = partition_edge(c, start_edge, core_edge) - (sampled - lane_period);
+        if (shift < best) begin
+          best = shift;
+          delay = d;
+          lower_start = start_edge;
+        end
+      end
+      best = 1.0e9;
+      pause = 0;
+      upper_start = 0.0;
+      for (int p = 0; p < 45; p++) begin
+        real start_edge, shift;
+        sampled = lane_edge + (delay + p + 2 + upper_word - start) * lane_period;
+        start_edge = apb_edge + APB_PERIOD * $floor((sampled - BOUND_CLEARANCE - latest - duration - apb_edge)
+                                                    / APB_PERIOD);
+        shift = (sampled - lane_period) - partition_edge(c, start_edge, core_edge);
+        if (shift < best) begin
+          best = shift;
+          pause = p;
+          upper_start = start_edge;
+        end
+      end
+      #(lane_edge + delay * lane_period + lane_period / 2 - $realtime);
+      lane_start_from(c, start);
+
+      // REFERENCE BEFORE THE EARLIEST TIME
+      next_field[c] = 0;
+      last_field[c] = 1 << 30;
+      lane_offset[c] = target;
+      fields_expected[c] = fields - target;
+      #(lower_start - 1.5 * APB_PERIOD - $realtime);
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      setup_end = apb_answer_setup_end;
+      if (setup_end < lower_start - 0.01 || setup_end > lower_start + 0.01)
+        fail($sformatf("channel %0d: the first write's setup phase ended at %0.3f ns, not at %0.3f ns", c, setup_end,
+                       lower_start));
+      while (lane_position(c) < lane_line_start(c, k, 0) + 4) @(posedge lane_clk[c]);
+      sampled = lane_vertical_sampled(c);
+      $display("channel %0d: reference of lane field %0d sampled %0.3f ns after the first write's setup phase, %0.3f ns before the earliest enable; the partition would have to change %0.3f ns early for it to see the enable",
+               c, k, sampled - setup_end, setup_end + earliest - sampled,
+               partition_edge(c, setup_end, core_edge) - (sampled - lane_period));
+      if (sampled >= setup_end + earliest)
+        fail($sformatf("channel %0d: the reference of lane field %0d came %0.3f ns after the setup phase, not before %0.3f ns",
+                       c, k, sampled - setup_end, earliest));
+      apb_write(REG_CTRL, 0);
+      while (lane_position(c) < lane_line_start(c, k, 1) - 12) @(posedge lane_clk[c]);
+      #(lane_period / 2);
+      lane_pause(c, pause);
+
+      // REFERENCE AFTER THE LATEST TIME
+      if (upper_start - 1.5 * APB_PERIOD < $realtime) begin
+        fail($sformatf("channel %0d: no time left to place the second write before lane field %0d", c, target));
+        service_on = 1;
+        wait_fields(fields);
+        finish_episode();
+        enable_mask = mask;
+        return;
+      end
+      #(upper_start - 1.5 * APB_PERIOD - $realtime);
+      written = 0;
+      for (int plane = 0; plane < 4; plane++)
+        for (int b = 0; b < (plane < 2 ? 4 : 2); b++) written += stores.buffer_writes(c, plane, b, episode_time);
+      if (written > 0)
+        fail($sformatf("channel %0d took a field whose reference came before the earliest enable: %0d beats written",
+                       c, written));
+      enable_moment[c] = $realtime;
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      setup_end = apb_answer_setup_end;
+      write_end = apb_answer_end;
+      service_on = 1;
+      while (lane_position(c) < lane_line_start(c, target, 0) + 4) @(posedge lane_clk[c]);
+      sampled = lane_vertical_sampled(c);
+      $display("channel %0d: reference of lane field %0d sampled %0.3f ns after the second write ended, %0.3f ns after the latest enable; the partition would have to change %0.3f ns late for it to miss the enable",
+               c, target, sampled - write_end, sampled - write_end - latest,
+               (sampled - lane_period) - partition_edge(c, setup_end, core_edge));
+      if (sampled < write_end + latest)
+        fail($sformatf("channel %0d: the reference of lane field %0d came %0.3f ns after the write ended, not after %0.3f ns",
+                       c, target, sampled - write_end, latest));
+      $display("lane field %0d is to become field 0 of channel %0d", target, c);
+
+      // Lines 0 and 1 of a field that was taken are written by the time its line 2 arrives.
+      wait_lane_line(c, target, 2);
+      written = 0;
+      for (int plane = 0; plane < 2; plane++)
+        for (int b = 0; b < 4; b++) written += stores.buffer_writes(c, plane, b, enable_moment[c]);
+      if (written == 0) begin
+        fail($sformatf("channel %0d did not take lane field %0d, whose reference came after the latest enable", c,
+                       target));
+        fields_expected[c] = 0;
+        last_field[c] = -1;
+      end
       wait_fields(fields);
       finish_episode();
       enable_mask = mask;
@@ -2604,6 +2916,7 @@ module dei_tb;
       "edges": begin
         sequences.test_plain();
         sequences.aborted_sweep(54);
+        sequences.aborted_bit_left_set();
       end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase

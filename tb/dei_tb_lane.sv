@@ -36,6 +36,8 @@ module dei_tb_lane (
   int  cut_field = -1;                            // field that ends before its line cut_line
   int  cut_line = 0;
   real field_time [0:MAX_FIELDS-1];               // when each field's first SAV was sent
+  real vertical_sampled = -1.0;                   // last edge that sampled the XYZ of a TRS with V = 1
+  logic [9:0] sent [0:2] = '{default: 10'd0};     // luma of the three words before the one on data
 
   function automatic logic [9:0] xyz(input bit f, input bit v, input bit h);
     return {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h, 2'b00};
@@ -146,19 +148,20 @@ module dei_tb_lane (
     end
   endfunction
 
-  // SHORT FIELDS
-  // Replaces the file with count fields of one active line each, after lines - 1 blanking
-  // lines with V = 1, so that every field ends with fewer lines than it needs. Field j ends
-  // at word (j + 1) * lines * line_words, with the first TRS of the next field.
-  function automatic void make_short_fields(input int count, input int lines, input int line_words, input int width,
-                                            input int height);
-    int i, length;
+  // FIELDS OF FIXED LENGTH
+  // Replaces the file with count fields, each of blank blanking lines with V = 1 followed by
+  // active lines. Field j ends at word (j + 1) * (blank + active) * line_words, with the first
+  // TRS of the next field.
+  function automatic void make_fields(input int count, input int blank, input int active, input int line_words,
+                                      input int width, input int height);
+    int i, length, lines;
     bit f, v;
     i = 0;
+    lines = blank + active;
     for (int j = 0; j < count && i + lines * line_words < DEPTH; j++) begin
       f = j % 2;
       for (int l = 0; l < lines; l++) begin
-        v = l < lines - 1;
+        v = l < blank;
 
         // EAV and blanking, then SAV and the active pixels
         for (int h = 1; h >= 0; h--) begin
@@ -177,6 +180,12 @@ module dei_tb_lane (
     end
     word_count = i;
     scan(width, height);
+  endfunction
+
+  // Fields of one active line after lines - 1 blanking lines, each too short.
+  function automatic void make_short_fields(input int count, input int lines, input int line_words, input int width,
+                                            input int height);
+    make_fields(count, lines - 1, 1, line_words, width, height);
   endfunction
 
   // Word index of active line l of field j, or -1.
@@ -238,6 +247,13 @@ module dei_tb_lane (
   end
 
   always @(posedge clk) begin
+    // The design samples data at this edge, before the new word below replaces it.
+    if (sent[2] == 10'h3FF && sent[1] == 10'h000 && sent[0] == 10'h000 && xyz_good(data[9:0]) && data[7])
+      vertical_sampled = $realtime;
+    sent[2] = sent[1];
+    sent[1] = sent[0];
+    sent[0] = data[9:0];
+
     if (start_request) begin
       start_request = 0;
       playing = 1;
