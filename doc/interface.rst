@@ -971,6 +971,13 @@ release. A report that the hold rule keeps waiting is sent when the next
 field ends (its FIELD_END reaches the top) or finishes, and that field
 starts only after the release and a TRS with V = 1.
 
+After laneN_rst_n rises, an enabled lane ignores the words sampled at its
+first three lane-clock edges and looks at every word from the fifth edge
+on. A word sampled at the fourth edge may be ignored, depending on when
+the lane's reset synchronizer resolves. The first field taken is the
+first one with a TRS with V = 1 that is looked at and comes before its
+first SAV.
+
 Where requests meet
 -------------------
 
