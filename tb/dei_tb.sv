@@ -1919,22 +1919,24 @@ module dei_tb;
     endtask
 
     // LANE RESET AND AN ABORTED BIT LEFT SET
-    // Every lane brings four fields of Lf lines, and all four lanes are reset together in the
-    // middle of field 1 for a microsecond. Field 1 is only stored and no report waits, so its
-    // report must set IRQ_STATUS bits c and 12 + c within the bound of the specification,
-    // before the release. The bench then acts as a driver of release 1.1 that enables all 16
-    // bits but clears only bits [11:0], so that bit 12 + c stays set and apb_irq must stay
-    // high. Field 2 must wait behind it, with STAT_FIELD still showing field 1, until the end
-    // of field 3 forces its report out, and field 3 must then wait until bits [15:12] are
+    // Every lane brings five fields of Lf lines, and all four lanes are reset together in the
+    // middle of field 1. Field 1 is only stored and no report waits, so its report must set
+    // IRQ_STATUS bits c and 12 + c within the bound of the specification, before the release.
+    // Each lane is released so that the last TRS with V = 1 before lane field 2 comes at its
+    // third lane edge after the release, which it must ignore, so lane fields 3 and 4 become
+    // fields 2 and 3. The bench then acts as a driver of release 1.1 that enables all 16 bits
+    // but clears only bits [11:0], so that bit 12 + c stays set and apb_irq must stay high.
+    // Field 2 must wait behind it, with STAT_FIELD still showing field 1, until the end of
+    // field 3 forces its report out, and field 3 must then wait until bits [15:12] are
     // cleared.
     task aborted_bit_left_set();
       logic [31:0] status;
-      int lines;
+      int lines, written;
       real fall, ended;
       lines = 8 * height > 540 ? 540 : 8 * height;
       disable_channels();
       enable_mask = 4'hF;
-      for (int n = 0; n < 4; n++) lane_make_fields(n, 4, 1, lines, 16 * width + 16);
+      for (int n = 0; n < 4; n++) lane_make_fields(n, 5, 1, lines, 16 * width + 16);
       u_memory.quiet_settings();
       start_episode();
       hold_service();
@@ -1954,18 +1956,33 @@ module dei_tb;
       fall = $realtime;
       #((LANE_RESET_REPORT + WRITE_RESPONSE_CYCLES) * 2.0 * core_half - APB_PERIOD);
       apb_read(REG_IRQ_STATUS, status);
-      if ($realtime >= fall + LANE_RESET_LENGTH)
-        fail("IRQ_STATUS was read after the lane reset had ended");
+      if (lane_rst_n[0] !== 1'b0) fail("IRQ_STATUS was read after the lane reset had ended");
       if (status !== 32'h0000_F00F)
         fail($sformatf("IRQ_STATUS %h %0.1f ns into a lane reset in field 1, expected 0000f00f", status,
                        $realtime - fall));
-      $display("lane reset from %0.1f ns in line %0d of field %0d: IRQ_STATUS %h read %0.1f ns after it fell, the lanes released at %0.1f ns",
-               fall, lane_line(0), lane_field(0), status, $realtime - fall, LANE_RESET_LENGTH);
-      #(fall + LANE_RESET_LENGTH - $realtime);
-      for (int n = 0; n < 4; n++) lane_rst_n[n] = 1;
+      $display("lane reset from %0.1f ns in line %0d of field %0d: IRQ_STATUS %h read %0.1f ns after it fell",
+               fall, lane_line(0), lane_field(0), status, $realtime - fall);
       for (int c = 0; c < 4; c++)
         expect_register(channel_register(c, CH_STAT_FIELD), 32'h8003_0001,
-                        $sformatf("channel %0d STAT_FIELD after the lane reset in field 1", c));
+                        $sformatf("channel %0d STAT_FIELD in the lane reset in field 1", c));
+
+      // RELEASE BEFORE LANE FIELD 2
+      fork
+        release_at_third_edge(0, 2);
+        release_at_third_edge(1, 2);
+        release_at_third_edge(2, 2);
+        release_at_third_edge(3, 2);
+      join
+      $display("lanes released %0.1f ns after the reset fell", $realtime - fall);
+      ended = $realtime;
+      wait_lane_line(0, 2, lines - 1);
+      for (int c = 0; c < 4; c++) begin
+        written = 0;
+        for (int b = 0; b < 4; b++) written += stores.buffer_writes(c, 0, b, ended);
+        if (written > 0)
+          fail($sformatf("channel %0d took lane field 2, whose reference came at the third lane edge after the release",
+                         c));
+      end
 
       // DRIVER OF RELEASE 1.1
       apb_write(REG_IRQ_STATUS, {20'd0, status[11:0]});
@@ -1973,9 +1990,9 @@ module dei_tb;
       irq_kept = 1;
 
       // FIELD 2 WAITS UNTIL FIELD 3 ENDS
-      wait_lane_line(0, 3, lines / 2);
+      wait_lane_line(0, 4, lines / 2);
       expect_reports(32'h0000_F000, 32'h8003_0001, "while field 2 waits behind bits [15:12]");
-      wait_lane_line(0, 3, lines - 2);
+      wait_lane_line(0, 4, lines - 2);
       expect_register(REG_IRQ_STATUS, 32'h0000_F000, "IRQ_STATUS two lines before field 3 ends");
       while (!lanes_finished()) @(posedge apb_clk);
       ended = $realtime;
@@ -1983,20 +2000,40 @@ module dei_tb;
         while (lane_vertical_sampled(n) < ended) @(posedge lane_clk[n]);
       ended = $realtime;
       #(FORCED_REPORT_TIME);
-      expect_reports(32'h0000_F00F, 32'h8000_0002, $sformatf("%0.1f ns after field 3 ended", $realtime - ended));
+      expect_reports(32'h0000_F00F, 32'h8001_0002, $sformatf("%0.1f ns after field 3 ended", $realtime - ended));
       apb_write(REG_IRQ_STATUS, 32'h0000_000F);
       repeat (150) @(posedge core_clk);
-      expect_reports(32'h0000_F000, 32'h8000_0002, "while field 3 waits behind bits [15:12]");
+      expect_reports(32'h0000_F000, 32'h8001_0002, "while field 3 waits behind bits [15:12]");
 
       // DRIVER CLEARS BITS [15:12]
       irq_kept = 0;
       apb_write(REG_IRQ_STATUS, 32'h0000_F000);
-      expect_reports(32'h0000_000F, 32'h8001_0003, "after the W1C of bits [15:12]");
+      expect_reports(32'h0000_000F, 32'h8000_0003, "after the W1C of bits [15:12]");
       apb_write(REG_IRQ_STATUS, 32'h0000_000F);
       expect_irq(0, "the W1C of every bit set");
       $display("field 2 waited behind bits [15:12] until field 3 ended, and field 3 until their W1C");
       disable_channels();
       service_on = 1;
+    endtask
+
+    // Releases lane n between lane edges so that the last TRS with V = 1 before lane field
+    // field is sampled at the third edge after the release. Word i is driven at the edge at
+    // which the lane's position passes it and sampled one period later.
+    task release_at_third_edge(input int n, input int field);
+      int reference, position;
+      real lane_period, edge_time, sample;
+      reference = lane_vertical_before(n, lane_line_start(n, field, 0)) + 3;
+      while (lane_position(n) < reference - 40) @(posedge lane_clk[n]);
+      @(posedge lane_clk[n]);
+      edge_time = $realtime;
+      @(posedge lane_clk[n]);
+      lane_period = $realtime - edge_time;
+      edge_time = $realtime;
+      #(lane_period / 4);
+      position = lane_position(n);
+      sample = edge_time + (reference - position + 2) * lane_period;
+      #(sample - 2.5 * lane_period - $realtime);
+      lane_rst_n[n] = 1;
     endtask
 
     task expect_reports(input logic [31:0] status, input logic [31:0] stat, input string when);
