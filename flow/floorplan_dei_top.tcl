@@ -67,7 +67,7 @@ if {[llength $srams] % 2} {
 }
 # A pair's channel holds the read data registers of both macros, so it is
 # wider than the partition's.
-set sram_left [expr {[um [[$block getCoreArea] xMin]] + $halo}]
+set sram_left [expr {[um [[$block getCoreArea] xMin]] + $::env(TOP_SRAM_WEST_UM)}]
 set y [expr {[um [[$block getCoreArea] yMax]]}]
 set pair 0
 foreach {upper lower} $srams {
@@ -100,6 +100,18 @@ foreach inst [$block getInsts] {
         [expr {min([um [$box xMax]] + $halo, [um [$core xMax]])}] \
         [expr {min([um [$box yMax]] + $halo, [um [$core yMax]])}]]
     create_blockage -region $keepout
+}
+
+# West of the SRAM stack the strip to the core's edge is kept for wires.
+set stack [lmap inst [$block getInsts] {
+    set box [$inst getBBox]
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(PARTITION)
+        ? [list [um [$box xMin]] [um [$box yMin]]] : [continue]}
+}]
+set stack_low [tcl::mathfunc::min {*}[lmap box $stack {lindex $box 1}]]
+set stack_west [tcl::mathfunc::min {*}[lmap box $stack {lindex $box 0}]]
+if {$stack_west - $halo > [um [$core xMin]]} {
+    create_blockage -region [list [um [$core xMin]] [expr {$stack_low - $halo}] [expr {$stack_west - $halo}] [um [$core yMax]]]
 }
 
 # The channels between the partitions carry only the chain's straight

@@ -33,9 +33,11 @@ PARTITION_ROWS := 434
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a
-# window-bank pair's channel; at 56 um it routes, and the read registers
-# find rows beside their pins.
-CHANNEL_UM := 56
+# window-bank pair's channel. At 56 um the first route still left 54
+# tracks over at the mouth of window banks 0 and 1, and 53 up the strip
+# west of the SRAMs, where read data of the channels' closed ends went
+# round; at 80 um 14 single tracks are left over the whole partition.
+CHANNEL_UM := 80
 # The south pair's channel is wider: its nets can leave only eastwards or
 # over the two-back SRAM. Global routing found 563 nets for 472 tracks
 # across its edge at 36 um once TopMetal1 had its true pitch, and 644 for
@@ -56,6 +58,11 @@ TOP_CHANNEL_UM := 40
 # global routing found 937 nets for 641 tracks across the vector store's,
 # and at 80 um still 879 for 765.
 TOP_SRAM_CHANNEL_UM := 80
+# The read data of the channels' closed west ends go south to the read
+# buffer, partly down the strip west of the SRAM stack, which takes no
+# cells. At 10 um that strip carried 31 wires on 24 tracks in each gcell,
+# 400 tracks over in all.
+TOP_SRAM_WEST_UM := 60
 TOP_VECTOR_CHANNEL_UM := 110
 SOUTH_BAND_UM := 40
 # The AXI outputs' budget is 2.7 ns against the registers' mean clock
@@ -109,6 +116,10 @@ SPARE_TIE_CELL := sg13g2_tielo
 SPARE_WIDTH_UM := 40
 SPARE_CLOCK_PORT := core_clk
 SPARE_GRID_dei_chan := 6 6
+# Grid points left out (row_column): the routed partition stood at 63.0%
+# with all 36 groups, and these eight in open rows leave the reach below
+# 300 um.
+SPARE_OMIT_dei_chan := 1_1 4_1 5_5 3_4 2_3 3_2 1_4 4_3
 # Rows 6 to 8 gather six groups within 150 um of the interrupt and control
 # registers at (800, 170) um, and row 9 serves the write path's stores.
 SPARE_COLUMNS_UM_dei_top := 130 390 650 910 1170 730 870 800 1040
@@ -181,9 +192,13 @@ ROUTE_MAX_LAYER_dei_chan := Metal5
 ROUTE_MAX_LAYER_dei_top := TopMetal1
 # Metal2 loses the most capacity, where the cells' pins crowd it. Metal5
 # at 0.1 or more overflowed global routing at the mouth of the south-west
-# SRAM pair (595 nets over 462 tracks).
-GRT_ADJUST_dei_chan := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05
-GRT_ADJUST_dei_top := Metal2 0.45 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.0
+# SRAM pair (595 nets over 462 tracks). The top's read data run south past
+# the SRAM stack on the vertical layers: at 0.45 and 0.1 on Metal2 and
+# Metal4 its global route left about 1,500 tracks over the adjusted
+# capacity, at 0.2 and none 19 single tracks, and detailed routing takes
+# under a minute either way. The partition's Metal2 at 0.4 leaves 4.
+GRT_ADJUST_dei_chan := Metal2 0.4 Metal3 0.15 Metal4 0.1 Metal5 0.05
+GRT_ADJUST_dei_top := Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.05 TopMetal1 0.0
 # Capacity taken away over each SRAM of the level.
 GRT_MACRO_ADJUST_dei_chan :=
 GRT_MACRO_ADJUST_dei_top := TopMetal1 0.8

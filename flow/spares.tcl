@@ -74,6 +74,7 @@ if {[llength $::env(SPARE_GRID)]} {
     lassign $::env(SPARE_GRID) spare_columns spare_rows
     for {set row 0} {$row < $spare_rows} {incr row} {
         for {set column 0} {$column < $spare_columns} {incr column} {
+            if {"${row}_$column" in $::env(SPARE_OMIT)} continue
             set x [expr {round(($column + 0.5) * [$spare_die dx] / double($spare_columns))}]
             set y [expr {round(($row + 0.5) * [$spare_die dy] / double($spare_rows))}]
             lappend spare_points [list spare_${row}_$column $x [spare_clear_point $x $y]]

@@ -1,13 +1,13 @@
 # INPUTS
 # The report reads what is there and never starts a stage, so a missing
 # file or setting is an error.
-foreach name {DB_IN SPEF_DIR CHAINS_FILE SPARE_EXCEPTIONS SPARE_GROUP SPARE_TIE_CELL SPARE_CLOCK_PORT SPARE_GRID
-    SPARE_MODULES SPARE_BAND_UM SPARE_REACH_UM DISTRIBUTION_FANOUT PARTITION LEVEL CORNERS} {
+foreach name {DB_IN SPEF_DIR CHAINS_FILE SPARE_EXCEPTIONS SPARE_GROUP SPARE_TIE_CELL SPARE_CLOCK_PORT SPARE_GRID SPARE_OMIT
+    SPARE_ROWS SPARE_COLUMNS_UM SPARE_BAND SPARE_REACH_UM DISTRIBUTION_FANOUT PARTITION LEVEL CORNERS} {
     if {![info exists ::env($name)]} {
         error "spare report: $name is not set"
     }
 }
-foreach name {SPARE_GROUP SPARE_TIE_CELL SPARE_GRID} {
+foreach name {SPARE_GROUP SPARE_TIE_CELL} {
     if {[string trim $::env($name)] eq ""} {
         error "spare report: $name is empty"
     }
@@ -200,30 +200,37 @@ puts "spare report of $::env(LEVEL) (extracted)"
 puts ""
 
 # EXPECTED GROUPS
-# The grid, then a row of one group for each module named, then at the top
-# a row of one group beside each partition's stall flops.
-lassign $::env(SPARE_GRID) columns rows
+# The grid, the rows with their columns, and at the top row 0 with one
+# group beside each partition's stall flops, numbered on from the columns.
 set expected {}
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
+if {[llength $::env(SPARE_GRID)]} {
+    lassign $::env(SPARE_GRID) columns rows
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            if {"${row}_$column" in $::env(SPARE_OMIT)} continue
+            lappend expected spare_${row}_$column
+        }
+    }
+}
+foreach {row height columns} $::env(SPARE_ROWS) {
+    foreach column [split $columns /] {
         lappend expected spare_${row}_$column
     }
 }
-set column 0
-foreach module $::env(SPARE_MODULES) {
-    lappend expected spare_${rows}_$column
-    incr column
-}
-if {$::env(SPARE_BAND_UM) > 0} {
+if {[llength $::env(SPARE_BAND)]} {
     set partitions [llength [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] eq $::env(PARTITION) ? $inst : [continue]}
     }]]
     if {!$partitions} {
         error "spare report: a band is set, but $::env(LEVEL) holds no $::env(PARTITION)"
     }
-    for {set column 0} {$column < $partitions} {incr column} {
-        lappend expected spare_[expr {$rows + 1}]_$column
+    set first [llength $::env(SPARE_COLUMNS_UM)]
+    for {set column $first} {$column < $first + $partitions} {incr column} {
+        lappend expected spare_0_$column
     }
+}
+if {![llength $expected]} {
+    error "spare report: the settings give no group"
 }
 
 # GROUPS FOUND
