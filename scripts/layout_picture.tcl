@@ -50,6 +50,7 @@ if {[info exists ::env(LEGEND)]} {
     puts $out "is filled in the colour of its unit. SRAMs are filled in blue and the"
     puts $out "channel partitions at the top in dark magenta. Routing, power straps,"
     puts $out "filler and tap cells are hidden, and the pins are drawn at the die edge."
+    puts $out "A white diamond marks the middle of each spare cell group."
     puts $out ""
     puts $out "Registers keep their hierarchical names through synthesis, so they are"
     puts $out "placed in a unit by name. Most other cells are renamed, and each of"
@@ -221,6 +222,12 @@ foreach inst $macros {
 foreach {group label} [lsort -unique -stride 2 $kinds] {
     lappend entries $group $label
 }
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend entries spare {spare group}
+        break
+    }
+}
 set count [expr {[llength $entries] / 2}]
 
 # Margins are counted in pixels and kept clear of the pin markers, which
@@ -303,12 +310,30 @@ proc draw {} {
         }
     }
 
+    # Spare groups, a white mark at the middle of each
+    set spares [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        dict lappend spares $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict for {group points} $spares {
+        set xs [lmap {x y} $points {set x}]
+        set ys [lmap {x y} $points {set y}]
+        gui::add_label [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+            [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}] "\u25c6" center white $font
+    }
+
     # Legend
     set index 0
     foreach {group label} $entries {
         incr index
-        set hex [string range [lindex $colours($group) 1] 1 end]
-        gui::add_label $legend_x($index) $legend_y($index) "\u2588\u2588" "left center" "#${hex}b0" $font
+        if {$group eq "spare"} {
+            gui::add_label $legend_x($index) $legend_y($index) "\u25c6" "left center" white $font
+        } else {
+            set hex [string range [lindex $colours($group) 1] 1 end]
+            gui::add_label $legend_x($index) $legend_y($index) "\u2588\u2588" "left center" "#${hex}b0" $font
+        }
         gui::add_label [expr {$legend_x($index) + 3.0 * $font * $scale}] $legend_y($index) $label \
             "left center" "#e0e0e0" $font
     }
