@@ -1326,10 +1326,11 @@ Places
 ~~~~~~
 
 The groups are made in the placement stage right after global placement
-and before the reset and scan enable trees are planned. Each group's
-cells are put at its point and legalized with everything else by
-detailed placement, which also uses the soft blockages of the SRAM
-channels and the south band.
+and before the reset and scan enable trees are planned. Each group
+stands as one block, 40 um wide, on legal sites in the rows nearest its
+point, and is held there through the later stages. Left to detailed
+placement, groups in the SRAM channels were strung out over 150 um and
+more (review S3).
 
 The partition's die (1,765.92 x 1,644.30 um) is cut into 6 by 6 cells
 with a group at the centre of each, a pitch of 294.32 by 274.05 um, with
@@ -1357,23 +1358,31 @@ the top region (x = 0 to 1,300 um). Rows 1 and 2 are the centres of two
 equal bands between the die's south edge and the SRAM stack's lowest
 halo (y = 692.10 um). Rows 3 to 5 are the middles of the three SRAM
 channels, with column 1 in the channel and columns 3 and 4 east of the
-stack. Row 0 is the south band, with a group beside each partition's
-stall flip-flops, 100 um west of its up_stall pin.
+stack. Rows 6 to 8 put five more groups around the interrupt and
+control registers of the register unit, so that six groups (12
+flip-flops and 12 MUX2) lie within 150 um of (800, 170) um, enough for a
+change the size of release 1.2's (review S2). Row 9 holds one group by
+the write path's stores. Row 0 is the south band, with a group beside
+each partition's stall flip-flops, 100 um west of its up_stall pin.
 
 ======  ==========================  ===============================================  ======
 Row     y (um)                      Columns (x in um)                                Groups
 ======  ==========================  ===============================================  ======
-0       20.00                       5 to 8 (2,516.32, 4,322.24, 6,128.16, 7,934.08)  4
+0       20.00                       9 to 12 (2,516.32, 4,322.24, 6,128.16, 7,934.1)  4
 1, 2    173.03, 519.08              0 to 4 (130, 390, 650, 910, 1,170)               10
 3 to 5  875.88, 1,218.44, 1,546.00  1 (in the channel), 3 and 4                      9
+6       110.00                      5, 6 (730, 870)                                  2
+7       170.00                      7 (800)                                          1
+8       240.00                      5, 6 (730, 870)                                  2
+9       700.00                      8 (1,040)                                        1
 ======  ==========================  ===============================================  ======
 
 Rows 1 and 2 hold the register unit (``u_regs``, centroid at 482.6, 193.8
 um) and the AXI read side (``u_read_issue``, 938.7, 190.7 um), columns 3
 and 4 above them the AXI write side (``u_write_path``, 998.1, 905.1 um).
 Over the stack, which holds only read registers, a channel gets one
-group. That makes 19 groups in the region and 4 in the band, close to
-the architecture plan's estimate.
+group. That makes 25 groups in the region and 4 in the band. The band
+row's columns are numbered on from the region's, 9 to 12.
 
 Reach
 ~~~~~
