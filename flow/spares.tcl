@@ -182,7 +182,7 @@ foreach point $spare_points {
     set ties 0
     for {set first 0} {$first < [llength $tied]} {incr first $::env(DISTRIBUTION_FANOUT)} {
         set tie [odb::dbInst_create $spare_block $tie_master ${group}_tie_$ties]
-        set net [odb::dbNet_create $spare_block ${group}_tie_$ties]
+        set net [odb::dbNet_create $spare_block ${group}_tied_$ties]
         [$tie findITerm $tie_output] connect $net
         foreach iterm [lrange $tied $first [expr {$first + $::env(DISTRIBUTION_FANOUT) - 1}]] {
             $iterm connect $net
