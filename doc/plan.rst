@@ -1306,9 +1306,14 @@ dont_touch sink, and they are joined like the core flip-flops beside them:
 * RESET_B is on the core reset net and SCE on scan_en before the reset
   and scan enable trees are planned, so the trees take them within the
   fanout of 8. The stall flip-flops have no reset, so the band's spares
-  carry the top's core reset up to 6.7 mm east of its synchronizer. That
-  net must meet recovery, removal and slew, or else the band's spares
-  tie RESET_B high like the stall flip-flops, which their tied D allows.
+  carry the top's core reset up to 6.7 mm east of its synchronizer, on
+  the planned reset tree. Release 1.3's top has an inverter on that
+  root, which feeds clock gate enables of the register unit, and the
+  planner took the whole root as one of mixed polarity and left it to
+  repair (44 levels, recovery missed at a band spare, review S1). An
+  inverter that feeds only logic is now a plain load of the root, as
+  long as every reset pin is reached without one, and the tree is
+  planned again.
 * D is tied low, and Q drives a net of its own, which the stitch needs.
 
 The stitch orders each clock's flip-flops by location, so the spares join
@@ -1433,7 +1438,10 @@ is 0.19 points, about ten groups. If the routed partition passes 63%,
 groups leave the open rows where the reach has room, each giving back
 0.018 points. On release 1.1's placement eight can leave with the reach
 still at 284 um: ``spare_1_1``, ``4_1``, ``5_5``, ``3_4``, ``2_3``,
-``3_2``, ``1_4`` and ``4_3``. No rows are added, since one more partition
+``3_2``, ``1_4`` and ``4_3``. With the wider window-bank channels the
+routed partition stood at 63.0% with all 36 groups, so these eight leave
+and 28 groups remain (``SPARE_OMIT_dei_chan``). The partition's chain 0
+then grows by 56 flip-flops, not 72. No rows are added, since one more partition
 row would make the die 1,712.34 um tall against release 1.2's 1,708.56
 um. Both outlines stay as release 1.2's, the top keeps its pins and pin
 order, and the channels stay at 40 um or less.
@@ -1458,18 +1466,50 @@ side, and one with an enable takes a MUX2.
 Equivalence
 ~~~~~~~~~~~
 
-The spare flip-flops are registers that the RTL lacks. Where an
-equivalence step cannot pair them, it says so, and the signed-off
-netlist keeps them. We plan to hand the project's equivalence check a
-copy of the netlist without the spare cells, each spare's Q taken as
-constant 0, which holds because D is tied low and the core reset clears
-it. With scan_en held low, as the check holds it, that Q reaches only
-the next flip-flop's SCD anyway. This plan has not yet been tried.
+The spare flip-flops are registers that the RTL lacks, and the check of
+the layout's netlist against the synthesized one ends undecided on them
+(exit 2, unmatched registers). The signed-off netlist keeps them. The
+check is handed a copy of the netlist without the spare flip-flops, each
+spare's Q taken as constant 0, which holds because D is tied low and the
+core reset clears it. With scan_en held low, as the check holds it, that
+Q reaches only the next flip-flop's SCD anyway. The copy is made only if
+every dropped flip-flop's D is driven by a tie-low cell and its Q reaches
+nothing but scan inputs, through buffers, so a spare that a later change
+uses fails it (review S4). The spare gates stay in the copy, with their
+outputs open.
 
 Global routing
 ~~~~~~~~~~~~~~
 
 Global routing must end with no overflow at either level before detailed
 routing starts. Release 1.1's partition left 201 tracks on 51 gcell edges
-near (561.6, 460.8) um to the detailed router, and its top none after
-repair.
+near (561.6, 460.8) um to the detailed router, edges with more wires than
+free tracks. Its top had none of those, but about 1,700 tracks over the
+capacity that the flow's layer adjustments leave.
+
+The partition's overflow lay at the mouth of the channel between window
+banks 0 and 1 and up the strip west of the SRAMs. The clock stage pulled
+the 96 read registers of the two banks to their pins only after the
+reset and scan enable trees and the scan chains had been built around
+their first places, a median 490 um away, so 78 of the reset, scan
+enable and scan nets at the mouth belonged to them. The registers now
+stand at their pins from global placement on, and the trees and chains
+form around them. What was left came from the read data and SRAM inputs
+alone: 54 tracks at the mouth and 53 up the west strip, where the read
+data of the channel's closed end went round. The window banks' channels
+are therefore 80 um where they were 56, and Metal2 keeps 60% of its
+tracks where it kept 55%.
+
+At the top the read data of the six SRAM channels run south to the read
+buffer, past the SRAM stack. A 10 um strip west of the stack carried 31
+wires on 24 tracks in each gcell, and the vertical layers ran short south
+of the stack. The stack now stands 60 um in from the core's west edge,
+with the strip kept free of cells, and Metal2 and Metal4 keep 80% and
+all of their tracks. Detailed routing takes under a minute at either
+adjustment, so the tracks it gives up cost nothing.
+
+The record of these runs, with the maps before and after, is
+``runs/grt_overflow.rst``. No gcell edge at either level has more wires
+than free tracks when detailed routing starts. A few single tracks over
+the adjusted capacity remain, scattered over the SRAM edges, and are
+listed there with their count.

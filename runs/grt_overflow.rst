@@ -20,15 +20,9 @@ build of the partition, with the flow at commit a39fafb and then 87a65f8.
 Where the overflow lies
 -----------------------
 
-The map shows the gcell edges over their adjusted capacity after the
-first global route, red for horizontal and blue for vertical, darker for
-more. It covers x 0 to 800 um and y 250 to 650 um, with the window banks
-0 and 1 and the two-back SRAM below them in grey. The map and the
-counts below come from a rerun of the first global route on each clock
-tree database, which gave the stage's figures exactly.
-
-.. image:: ../doc/grt_overflow_dei_chan.png
-   :width: 600
+The counts below come from a rerun of the first global route on each
+clock tree database, which gave the stage's figures exactly. The maps
+are in the last section.
 
 =============================================  ===========  ===========
 Overflow by area, first global route           Release 1.1  Registers
@@ -144,9 +138,6 @@ global routing with the same change, with release 1.1's netlist and
 partition views. A run of the unchanged flow from the same start gave
 release 1.1's figures exactly.
 
-.. image:: ../doc/grt_overflow_dei_top.png
-   :width: 500
-
 ==========================================  ===================  ===================
 Top                                         Release 1.1          Registers at pins
 ==========================================  ===================  ===================
@@ -165,6 +156,61 @@ Worst setup slack at global route, slow     -0.061 ns            +0.153 ns
 Worst hold slack at global route, fast      0.064 ns             0.055 ns
 Cells after global route                    38,522               38,276
 ==========================================  ===================  ===================
+
+With the spares: channels and strips
+------------------------------------
+
+The fix above left 116 tracks over at the partition's first global route
+and, at the top, about 1,400 over the adjusted capacity after repair.
+The spare groups then went in (28 in the partition, 29 at the top), and
+the rest was read from the maps of the first routes and the nets named
+in them.
+
+- Partition: 54 tracks remained at the mouth of window banks 0 and 1 and
+  53 up the strip west of the SRAMs, whose nets were read data of the
+  channel's closed west end (``u_cur.rdata``, ``u_back.rdata`` and the
+  two banks' ``rdata`` low bits) going round the congested mouth. The
+  window banks' channels grew from 56 to 80 um (``CHANNEL_UM``), which
+  left 13 single tracks, and Metal2's adjustment went from 0.45 to 0.4.
+- Top: 395 tracks in the gcell column next to the die edge, x 0 to
+  7.2 um, beside the lowest SRAM of the stack (capacity 24, usage 31 in
+  each), from ``u_read_buffer.r_data``, ``u_vector_store.u_sram_low.rdata``
+  and the other channels' read data going south. The stack now stands
+  60 um in (``TOP_SRAM_WEST_UM``) with the strip kept free of cells. At
+  30 um the strip still took 369 over. Metal2 and Metal4 went from 0.45
+  and 0.1 to 0.2 and none at the top; detailed routing takes under a
+  minute either way, and ended with no marker.
+
+We tried and dropped two more steps. A region adjustment of 0 over the
+cell-free strips lowered the capacity instead of raising it (the command
+only cuts capacity), and TopMetal1 at 0.7 over the SRAMs in place of 0.8
+changed little and brings back the risk of faults around TopVia1.
+
+.. image:: ../doc/grt_overflow_dei_chan.png
+   :width: 600
+
+.. image:: ../doc/grt_overflow_dei_top.png
+   :width: 600
+
+The two maps show release 1.1 (left) and release 1.3 (right) when
+detailed routing starts, after repair, the partition pin diodes and
+antenna repair, drawn by ``scripts/congestion_map.py`` from the stage's
+congestion report. Red edges are horizontal, blue vertical, darker for
+more tracks over.
+
+====================================================  ===========  ===========
+When detailed routing starts                          Release 1.1  Release 1.3
+====================================================  ===========  ===========
+Partition, edges with more wires than free tracks     51           0
+Partition, tracks over the adjusted capacity          545          4
+Top, edges with more wires than free tracks           0            0
+Top, tracks over the adjusted capacity                1,702        74
+====================================================  ===========  ===========
+
+The 4 and 74 are single tracks on as many gcell edges, over SRAM edges
+and over the SRAMs, where TopMetal1 keeps a fifth of its tracks. The
+requirement of no overflow is met against the tracks, not against the
+adjusted capacity, and the latter is listed as open.
 
 Not checked
 -----------
