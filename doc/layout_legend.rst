@@ -5,6 +5,7 @@ The layout pictures show the floorplan of each level. Every standard cell
 is filled in the colour of its unit. SRAMs are filled in blue and the
 channel partitions at the top in dark magenta. Routing, power straps,
 filler and tap cells are hidden, and the pins are drawn at the die edge.
+A white diamond marks the middle of each spare cell group.
 
 Registers keep their hierarchical names through synthesis, so they are
 placed in a unit by name. Most other cells are renamed, and each of
