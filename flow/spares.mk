@@ -36,7 +36,7 @@ $(foreach level,$(LEVELS),$(eval $(call spare_report_rules,$(level))))
 # The report must fail on a copy of the finished partition without the
 # group named here, and name that group. The copy's chain list leaves out
 # the group's flops, so that the missing group is the fault.
-SPARE_TEST_GROUP ?= spare_2_3
+SPARE_TEST_GROUP ?= spare_2_2
 SPARE_TEST_DIR := build/tests/spare_report
 
 test-spare-report:
