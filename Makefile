@@ -19,14 +19,14 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | scan-LEVEL | pdn-LEVEL | place-LEVEL | stitch-LEVEL (LEVEL: $(LEVELS))"
 	@echo "make cts-LEVEL | grt-LEVEL | route-LEVEL | finish-LEVEL | eco-LEVEL | clock-report-LEVEL"
 	@echo "make views-dei_chan | check-floorplan | check-floorplan-LEVEL | test-check-floorplan"
-	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N SCAN_FAULT_FLOP=NAME] | test-trace-chains"
+	@echo "make scan-sim-LEVEL | scan-sim-fault-LEVEL [SCAN_FAULT=link|length SCAN_FAULT_CHAIN=N SCAN_FAULT_FLOP=NAME]"
+	@echo "make trace-chains-LEVEL | test-trace-chains"
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
 	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
-	@echo "make eco-checks | eco-trace-chains | eco-scan-sim | eco-scan-sim-fault [ECO_SCAN_FAULT_FLOP=NAME] | eco-check-floorplan"
-	@echo "make eco-channels | eco-clock-report | eco-flat-timing | eco-lane-timing | eco-xprop-sim | eco-slot-latency"
+	@echo "make signoff [SIGNOFF_JOBS=N] | ci"
 
 export PARTITION PARTITION_SITES PARTITION_ROWS PLATFORM_DIR MIN_LAYER HALO_UM CHANNEL_UM SOUTH_CHANNEL_UM PLACE_DENSITY SETUP_MARGIN \
 	TOP_REGION_UM TOP_CHANNEL_UM TOP_SRAM_CHANNEL_UM TOP_VECTOR_CHANNEL_UM SOUTH_BAND_UM NORTH_BAND_UM CORE_CLOCK_PIN_UM UTIL_TARGET UTIL_TOLERANCE UTIL_MAX ASPECT_MIN ASPECT_MAX CHANNEL_LIMIT_UM MACRO_CLOCK_OFFSET \
@@ -667,22 +667,37 @@ $(foreach level,$(LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call lane_
 $(foreach level,$(LEVELS),$(eval $(call lane_table_rules,$(level))))
 
 # FULL SIGN-OFF
-# Release 1.1 to GDS at both levels, the ECO of release 1.2 on its top,
-# the sign-off command in full on the partition and on the ECO's top,
-# then the project's own checks of the partition and of the ECO's
-# layout. It runs outside CI and takes over an hour.
+# Both levels to GDS, the sign-off command in full on each, then the
+# project's own checks of both levels. Every run and check goes ahead
+# after a failure, and those that failed are listed at the end. It runs
+# outside CI and takes over an hour.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+RELEASE_CHECKS := clock-report-dei_chan clock-report-dei_top utilization-dei_chan lane-timing-dei_chan lane-timing-dei_top \
+	scan-sim-dei_chan scan-sim-dei_top trace-chains-dei_chan trace-chains-dei_top input-wire-dei_chan \
+	check-floorplan-dei_chan check-floorplan-dei_top channels-dei_top flat-timing xprop-sim slot-latency \
+	equivalence-dei_chan equivalence-dei_top area-account views check-views spare-report-dei_chan spare-report-dei_top
+
+# Settings that differ from a check's default
+CHECK_SETTINGS_utilization-dei_chan := UTILIZATION_STAGE=final
+CHECK_SETTINGS_lane-timing-dei_top := FLAT_TOP_STAGE=final
+CHECK_SETTINGS_flat-timing := FLAT_TOP_STAGE=final
+CHECK_SETTINGS_slot-latency := SLOT_LATENCY=200
+
 .PHONY: signoff
 signoff:
-	$(MAKE) finish-dei_chan build/dei_chan/final/dei_chan.gds
-	$(MAKE) views-dei_chan
-	$(MAKE) finish-dei_top build/dei_top/final/dei_top.gds
-	$(MAKE) eco-dei_top eco-equivalence
-	signoff run signoff/dei_chan.toml -j 8 --out build/signoff/dei_chan
-	signoff run signoff/dei_top_eco.toml -j 8 --out build/signoff/dei_top_eco
-	$(MAKE) clock-report-dei_chan utilization-dei_chan UTILIZATION_STAGE=final
-	$(MAKE) lane-timing-dei_chan scan-sim-dei_chan input-wire-dei_chan check-floorplan-dei_chan
-	$(MAKE) eco-checks
-	$(MAKE) eco-paths eco-area-account eco-check-views
+	$(MAKE) finish-dei_chan views-dei_chan
+	$(MAKE) finish-dei_top
+	@failed=""; \
+	for level in $(LEVELS); do \
+		echo "== signoff run signoff/$$level.toml"; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	$(foreach check,$(RELEASE_CHECKS), \
+		echo "== $(check) $(CHECK_SETTINGS_$(check))"; \
+		$(MAKE) --no-print-directory $(check) $(CHECK_SETTINGS_$(check)) || failed="$$failed $(check)";) \
+	if [ -n "$$failed" ]; then echo "release sign-off failed:$$failed"; exit 1; fi; \
+	echo "release sign-off: both sign-off runs and all $(words $(RELEASE_CHECKS)) checks passed"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -694,5 +709,4 @@ include flow/views.mk
 include flow/pictures.mk
 include flow/area.mk
 include flow/integration.mk
-include flow/functional_eco.mk
-include flow/eco_checks.mk
+include flow/chain_trace.mk

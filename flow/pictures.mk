@@ -12,8 +12,7 @@ PICTURE_LEVEL_small := dei_top
 # palette of 96 colours keeps every unit colour apart at a sixth of that.
 PICTURE_COLOURS := 96
 
-# The folder of each level's finished layout; release 1.2's top is drawn
-# with PICTURE_FINAL_dei_top=build/dei_top_eco/final.
+# The folder of each level's finished layout
 PICTURE_FINAL_dei_chan := build/dei_chan/final
 PICTURE_FINAL_dei_top := build/dei_top/final
 
@@ -44,25 +43,3 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),$(level))))
 $(eval $(call picture_rules,small,$(PICTURE_LEVEL_small)))
-
-# ECO PICTURE
-# Release 1.2's new cells, highlighted in the window of the register
-# unit's interrupt registers.
-PICTURE_ECO_WINDOW_UM := 640 60 900 220
-
-.PHONY: picture-eco
-picture-eco:
-	@test -f build/dei_top_eco/final/dei_top.def || { echo "build/dei_top_eco/final/dei_top.def is missing"; exit 1; }
-	@mkdir -p build/dei_top_eco/pictures
-	@LEF_FILES="$(LEFS_dei_top)" DEF_FILE=build/dei_top_eco/final/dei_top.def \
-		ECO_CELLS=build/dei_top_eco/reports/functional_eco_cells.txt WINDOW_UM="$(PICTURE_ECO_WINDOW_UM)" WIDTH=1200 \
-		IMAGE=build/dei_top_eco/pictures/layout_eco.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit scripts/eco_picture.tcl > build/dei_top_eco/logs/picture_eco.log 2>&1 \
-		|| { tail -5 build/dei_top_eco/logs/picture_eco.log; exit 1; }
-	@test -s build/dei_top_eco/pictures/layout_eco.png || { tail -5 build/dei_top_eco/logs/picture_eco.log; exit 1; }
-	@if command -v magick > /dev/null; then \
-		magick build/dei_top_eco/pictures/layout_eco.png -alpha off +dither -colors $(PICTURE_COLOURS) PNG8:doc/layout_eco.png; \
-	else \
-		cp build/dei_top_eco/pictures/layout_eco.png doc/layout_eco.png; fi
-	@grep '^eco picture:' build/dei_top_eco/logs/picture_eco.log
-	@ls -l doc/layout_eco.png

@@ -3,8 +3,6 @@
 # partitions inside, a LEF abstract, Liberty of the functional mode at the
 # slow and the fast corner, the final netlist, its extracted wires at every
 # view corner and one SDC for each mode.
-# Release 1.2's views come from the ECO's layout, with these folders
-# and its database given on the command line (flow/functional_eco.mk).
 BLOCK_VIEWS := build/views
 BLOCK_WORK := build/dei_top/views
 BLOCK_FINAL := build/dei_top/final

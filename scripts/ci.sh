@@ -39,12 +39,6 @@ step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design
 step signoff_mutants_dei_chan signoff run signoff/dei_chan.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_chan
 step signoff_mutants_dei_top signoff run signoff/dei_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_top
 
-# RELEASE 1.2 SOURCES
-# The patched RTL and bench, with the same checks as the release's.
-step eco_sources make eco-sources
-step signoff_bench_eco signoff run signoff/dei_top_eco.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_eco_bench
-step signoff_mutants_eco signoff run signoff/dei_top_eco.toml --only mutants -j 8 --out build/signoff/ci_eco_mutants
-
 # FLOW AT FULL SIZE
 # The partition goes to GDS first, since the top is built with the views
 # of the finished partition.
@@ -55,14 +49,13 @@ step stitch_dei_top make stitch-dei_top
 step check_floorplan make check-floorplan
 step layout_dei_top make finish-dei_top
 
-# RELEASE 1.2 ECO
-# The functional ECO on the top just built, through detailed routing,
-# proved against the patched netlist.
-step eco_layout make eco-dei_top
-step eco_equivalence make eco-equivalence
-step eco_trace_chains make eco-trace-chains
+# SCAN CHAINS AND SPARE CELLS
+step trace_chains_dei_chan make trace-chains-dei_chan
+step trace_chains_dei_top make trace-chains-dei_top
 step trace_chains_fault make test-trace-chains
-step eco_check_floorplan make eco-check-floorplan
+step spare_report_dei_chan make spare-report-dei_chan
+step spare_report_dei_top make spare-report-dei_top
+step spare_report_fault make test-spare-report
 
 # CHECKS OF THE PROJECT'S OWN ON THE LAYOUT
 step utilization make utilization-dei_chan UTILIZATION_STAGE=final
@@ -77,14 +70,11 @@ step input_wire_fault make test-input-wire
 step views make views
 step views_check make check-views
 step views_fault make test-check-views
-step eco_views_check make eco-check-views
 
 # SCAN SHIFT SIMULATION
 step scan_sim_dei_chan make scan-sim-dei_chan
 step scan_sim_dei_top make scan-sim-dei_top
 step scan_sim_fault make scan-sim-fault-dei_chan SCAN_FAULT=link SCAN_FAULT_CHAIN=0
-step eco_scan_sim make eco-scan-sim
-step eco_scan_sim_fault make eco-scan-sim-fault
 step xprop_gate_dei_chan make xprop-sim-gate-dei_chan
 
 # EQUIVALENCE
@@ -101,7 +91,6 @@ step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_st
 # where signoff/pending lists it.
 step routed_dei_chan signoff run signoff/dei_chan.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_chan
 step routed_dei_top signoff run signoff/dei_top.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_top
-step routed_eco signoff run signoff/dei_top_eco.toml --only frozen,macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_eco
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
