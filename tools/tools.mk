@@ -57,12 +57,11 @@ endef
 # synthesized netlist against a later one), $(2) level, $(3) folder of the
 # check, $(4) synthesized netlist, $(5) later netlist. The level's
 # libraries, RTL, clocks and tied pins come from LIBS_, RTL_, CLOCKS_ and
-# TIE_ of the level; $(6), if given, replaces the level's RTL files, as for
-# a patched copy. The exit status is the checker's: 0 equivalent, 1 not
+# TIE_ of the level. The exit status is the checker's: 0 equivalent, 1 not
 # equivalent, any other no answer.
 EQ_BUDGET_S ?= 600
 define run_equivalence
-LIB_FILES="$(LIBS_$(2))" RTL_FILES="$(if $(6),$(6),$(RTL_$(2)))" CLOCKS="$(CLOCKS_$(2))" TIE="$(TIE_$(2))" \
+LIB_FILES="$(LIBS_$(2))" RTL_FILES="$(RTL_$(2))" CLOCKS="$(CLOCKS_$(2))" TIE="$(TIE_$(2))" \
   HOLD="$(EQ_HOLD)" CUT="$(EQ_CUT)" THREADS=$(THREADS) BUDGET_S=$(EQ_BUDGET_S) \
   GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 endef
