@@ -1,24 +1,81 @@
 #!/bin/bash
-# Every check of a landing, in order; each one's log goes to build/ci/.
-# The last line counts the checks that passed and failed.
+# Every check of a landing; each one's log goes to build/ci/. The last
+# line counts the checks that passed and failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.status
 passed=0
 failed=0
 
-step() {
+# THREADS AND JOBS
+# Two source lanes of 4 jobs run beside a layout of 6 threads on the
+# 15-core machine. Global and detailed routing wrote the same partition
+# database at 2 and 4 threads, so CI's layout is that of make signoff.
+source_jobs=${CI_SOURCE_JOBS:-4}
+routed_jobs=${CI_ROUTED_JOBS:-6}
+early_jobs=${CI_EARLY_JOBS:-2}
+export THREADS=${CI_THREADS:-6}
+
+# STEPS
+# A step writes its exit status and seconds to build/ci/NAME.status, in
+# the foreground or the background alike. A step without that file, such
+# as one that was killed, fails.
+run_step() {
     local name=$1
     shift
     local start=$(date +%s)
-    if "$@" > build/ci/$name.log 2>&1; then
+    "$@" > build/ci/$name.log 2>&1
+    local status=$?
+    echo "$status $(( $(date +%s) - start ))" > build/ci/$name.status
+    return $status
+}
+
+report() {
+    local name=$1
+    local status=missing
+    local seconds=-
+    if [ -f build/ci/$name.status ]; then
+        read status seconds < build/ci/$name.status
+    fi
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "PASS $name ($(( $(date +%s) - start )) s)"
+        echo "PASS $name ($seconds s)"
     else
         failed=$((failed + 1))
-        echo "FAIL $name ($(( $(date +%s) - start )) s)"
+        echo "FAIL $name ($seconds s, status $status)"
         tail -30 build/ci/$name.log
     fi
 }
+
+step() {
+    run_step "$@"
+    report $1
+}
+
+# Waits for a background lane and reports each of its steps.
+collect() {
+    local pid=$1
+    shift
+    wait $pid
+    for name in "$@"; do
+        report $name
+    done
+}
+
+# SIGN-OFF OF THE SOURCES
+# Bench and mutants of each level, in the background while the flow runs.
+source_lane() {
+    local level=$1
+    run_step signoff_bench_$level signoff run signoff/$level.toml --only lock,design,bench,coverage -j $source_jobs \
+        --out build/signoff/ci_$level
+    run_step signoff_mutants_$level signoff run signoff/$level.toml --only mutants -j $source_jobs \
+        --out build/signoff/ci_mutants_$level
+}
+
+source_lane dei_top &
+source_top=$!
+source_lane dei_chan &
+source_chan=$!
 
 # MODEL AND CASES
 step model_selftest python3 model/selftest.py
@@ -32,20 +89,22 @@ step xprop_fault make test-xprop
 step slot_latency make slot-latency
 step slot_latency_fault make test-slot-latency
 
-# SIGN-OFF OF THE SOURCES
 step signoff_lock signoff lock
-step signoff_bench_dei_top signoff run signoff/dei_top.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dei_top
-step signoff_bench_dei_chan signoff run signoff/dei_chan.toml --only lock,design,bench,coverage -j 8 --out build/signoff/ci_dei_chan
-step signoff_mutants_dei_chan signoff run signoff/dei_chan.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_chan
-step signoff_mutants_dei_top signoff run signoff/dei_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_dei_top
 
 # FLOW AT FULL SIZE
 # The partition goes to GDS first, since the top is built with the views
-# of the finished partition.
+# of the finished partition. The early sign-off of each placed level runs
+# beside the next layout step.
 step stitch_dei_chan make stitch-dei_chan
+run_step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_1_stitch.def -j $early_jobs \
+    --out build/signoff/ci_early_dei_chan &
+early_chan=$!
 step layout_dei_chan make finish-dei_chan
 step views_dei_chan make views-dei_chan
 step stitch_dei_top make stitch-dei_top
+run_step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_stitch.def -j $early_jobs \
+    --out build/signoff/ci_early_dei_top &
+early_top=$!
 step check_floorplan make check-floorplan
 step layout_dei_top make finish-dei_top
 
@@ -83,14 +142,23 @@ step equivalence_dei_top make equivalence-dei_top
 step equivalence_fault make test-equivalence
 
 # EARLY SIGN-OFF ON THE PLACED DESIGNS
-step early_dei_chan signoff run signoff/dei_chan.toml --early build/dei_chan/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_chan
-step early_dei_top signoff run signoff/dei_top.toml --early build/dei_top/4_1_stitch.def -j 8 --out build/signoff/ci_early_dei_top
+collect $early_chan early_dei_chan
+collect $early_top early_dei_top
 
 # SIGN-OFF OF THE ROUTED LAYOUTS
-# Macros, supplies, routing and slack of each level; a miss passes only
-# where signoff/pending lists it.
-step routed_dei_chan signoff run signoff/dei_chan.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_chan
-step routed_dei_top signoff run signoff/dei_top.toml --only macros,grid,routing,slack -j 8 --out build/signoff/ci_routed_dei_top
+# Macros, supplies, routing and slack of both levels side by side; a miss
+# passes only where signoff/pending lists it.
+run_step routed_dei_chan signoff run signoff/dei_chan.toml --only macros,grid,routing,slack -j $routed_jobs \
+    --out build/signoff/ci_routed_dei_chan &
+routed_chan=$!
+run_step routed_dei_top signoff run signoff/dei_top.toml --only macros,grid,routing,slack -j $routed_jobs \
+    --out build/signoff/ci_routed_dei_top &
+routed_top=$!
+collect $routed_chan routed_dei_chan
+collect $routed_top routed_dei_top
+
+collect $source_top signoff_bench_dei_top signoff_mutants_dei_top
+collect $source_chan signoff_bench_dei_chan signoff_mutants_dei_chan
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
