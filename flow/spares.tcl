@@ -74,6 +74,7 @@ if {[llength $::env(SPARE_GRID)]} {
     lassign $::env(SPARE_GRID) spare_columns spare_rows
     for {set row 0} {$row < $spare_rows} {incr row} {
         for {set column 0} {$column < $spare_columns} {incr column} {
+            if {"${row}_$column" in $::env(SPARE_OMIT)} continue
             set x [expr {round(($column + 0.5) * [$spare_die dx] / double($spare_columns))}]
             set y [expr {round(($row + 0.5) * [$spare_die dy] / double($spare_rows))}]
             lappend spare_points [list spare_${row}_$column $x [spare_clear_point $x $y]]
@@ -181,7 +182,7 @@ foreach point $spare_points {
     set ties 0
     for {set first 0} {$first < [llength $tied]} {incr first $::env(DISTRIBUTION_FANOUT)} {
         set tie [odb::dbInst_create $spare_block $tie_master ${group}_tie_$ties]
-        set net [odb::dbNet_create $spare_block ${group}_tie_$ties]
+        set net [odb::dbNet_create $spare_block ${group}_tied_$ties]
         [$tie findITerm $tie_output] connect $net
         foreach iterm [lrange $tied $first [expr {$first + $::env(DISTRIBUTION_FANOUT) - 1}]] {
             $iterm connect $net
