@@ -1291,7 +1291,7 @@ group               36            48           424.57
 ==================  =====  =====  ===========  ==========
 
 A cell is named ``spare_<row>_<column>_<kind>_<index>``, counted from 0
-within its kind (``spare_2_3_nand2_1``). The 46 gate inputs and the two
+within its kind (``spare_2_2_nand2_1_3``). The 46 gate inputs and the two
 D pins take six tie cells at the Liberty's fanout limit of 8, where the
 architecture plan's revision counts 50 inputs and seven ties. The four
 diode pins stay open like the gate outputs. Gates, diodes and tie cells
@@ -1321,11 +1321,12 @@ the core chain among their neighbours and never a lane or the APB chain.
 It keeps a synchronizer's stages together as one unit, and a spare with
 its tied D joins no unit, so it never sits between two stages. A
 metal-only change rewires D alone, so the chain lengths hold. The
-partition's core chain grows to 11,999 + 72 = 12,071. The top's own core
-flip-flops are cut into four equal slices behind the partitions' chains,
-so its 46 spares and release 1.2's eight interrupt flip-flops add 13 or
-14 to each, and top chains 0 to 3 hold 14,318 (chain 3 14,317) + 72 + 13
-or 14, 57,613 in all. The lane and APB chains keep 810 and 92.
+partition's core chain grows to 11,999 + 56 = 12,055 with its 28
+groups. The top's own core flip-flops are cut into four equal slices
+behind the partitions' chains, so its 58 spares and release 1.2's eight
+interrupt flip-flops add 16 or 17 to each, and top chains 0 to 3 hold
+14,391, 14,390, 14,390 and 14,390 with the partition's 12,055 in front,
+57,561 in all. The lane and APB chains keep 810 and 92.
 
 Places
 ~~~~~~
@@ -1417,6 +1418,12 @@ register is within 200.2 um. At the top the register unit is within
   ``u_vector_store.load_mask[29]`` (301.8 um) and
   ``u_write_path.gen_store[1].data[196]`` (301.7 um), halfway between
   grid points. Release 1.3's placement decides whether they stay out.
+
+On release 1.3's finished layouts the spare report measures the reach
+to the groups as placed: 285.1 um at most in the partition with its 28
+groups, and at the top 17 flip-flops beyond 300 um (303.8 to 363.5 um),
+all of them read registers of the low data bits at the closed west ends
+of the SRAM channels, listed with that reason.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
