@@ -1,6 +1,48 @@
 ChathamRise-DEI release notes
 =============================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base layer of both levels, built by the normal flow
+from the commit named in the README (plan, Release 1.3: a base layer
+with spare cells). It carries release 1.2's function in its RTL and holds
+spare cells at both levels, so that the next change after hand-off can
+be made in the metal layers alone.
+
+What changed for the chip team:
+
+* The function is release 1.2's: IRQ_STATUS and IRQ_ENABLE bits [15:12]
+  are part of the register unit's RTL. The interface specification now
+  gives the delay from a CTRL write to the lane's enable (Registers,
+  Channel enable) and when a field aborted by a lane reset is reported
+  (Resets, Lane reset in a field). Nothing else in the RTL changed, and
+  the partition's RTL is release 1.1's.
+* Each partition holds 28 spare groups and the top 29. A group has two
+  scan flip-flops with reset, 24 gates, four antenna diodes and six tie
+  cells (424.6 um2). The spare flip-flops are clocked, reset and
+  scan-enabled like the core flip-flops beside them and sit in the core
+  scan chains, so the chains are longer: partition chain 0 holds 12,055
+  flip-flops and top chains 0 to 3 hold 14,391, 14,390, 14,390 and
+  14,390 with the partition's chain in front. Lane and APB chains keep
+  810 and 92. Every group, its place and its flip-flops' chain positions
+  are in the integration notes.
+* A metal-only change can use the spare gates, flip-flops and diodes in
+  the core domain, rewiring only D of a spare flip-flop. A change in a
+  lane or the APB domain cannot be made metal-only.
+* The outlines, the top's pins and pin order and the partition's pins are
+  release 1.2's. Inside, the partition's window-bank channels are 80 um
+  (56 before) and the top's SRAM stack stands 60 um in from the core's
+  west edge (10 before), with a cell-free strip beside it; the top gains
+  TopMetal1 supply pieces there. The partition's LEF keeps its outline,
+  pins and obstructions.
+* The hand-off views are made from release 1.3's databases.
+
+Releases 1.1 and 1.2 are still built from their own commits: check out
+``ea39c87`` or ``8434a41`` in a worktree of its own, give it an empty
+build folder and run ``make signoff`` there. Release 1.2's commit builds
+release 1.1's layouts byte for byte and its ECO on them.
+
 Release 1.2
 -----------
 
