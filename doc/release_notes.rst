@@ -127,6 +127,109 @@ What changed for the chip team:
 The area recovery is recorded in ``runs/area_recovery.rst`` and the
 release's sign-off runs in ``runs/release_1_1.rst``.
 
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.1 (commit ``ea39c87``), from the layouts that
+its commit builds in a clean build folder, through the runs named in the
+last column and recorded in ``runs/release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Run
+   * - Block slot (FIGURE block_cycles)
+     - 290 cycles (261 kept)
+     - 248 cycles
+     - bench, workload
+   * - Block slot, every read 200 cycles late
+     - 290 cycles
+     - 256 cycles
+     - make slot-latency, make eco-slot-latency
+   * - Passes per reference field (FIGURE passes)
+     - at least 8
+     - 8
+     - bench, workload
+   * - Read-return buffer busy share
+     - 61% planned
+     - 36%
+     - bench, workload
+   * - Setup / hold slack at sign-off, every mode and corner
+     - 0 ns
+     - dei_chan +0.186 / +0.033 ns; dei_top +0.144 / +0.085 ns
+     - signoff, runs/signoff.csv
+   * - Flat timing, both levels, every mode and corner
+     - 0 ns
+     - setup +0.095 ns, hold +0.067 ns
+     - make flat-timing, make eco-flat-timing
+   * - Outline, die
+     - about 5:1, at most 16.7 mm2
+     - 8,564.64 x 1,708.56 um, 5.01:1, 14.63 mm2
+     - make check-floorplan, signoff goals
+   * - Outline, partition
+     - at most 3.35 mm2, 62% within one point
+     - 1,765.92 x 1,644.30 um, 2.90 mm2, 62.2%
+     - make utilization-dei_chan (routed)
+   * - Partition standard cells, routed
+     - 1.40 mm2 (release 1.1)
+     - 1.484 mm2 (missed, pending)
+     - make area-account
+   * - Partition repair and port buffers, routed
+     - 0.10 mm2 (release 1.1)
+     - 0.087 mm2
+     - make area-account
+   * - Top region standard cells, routed
+     - 0.87 mm2 (release 1.1)
+     - 0.901 mm2 (missed, pending)
+     - make area-account, make eco-area-account
+   * - Partition input wire before its buffer
+     - about 0.1 pF
+     - 0.007 pF
+     - make input-wire-dei_chan
+   * - Channel widths
+     - 40 um
+     - 40.00 um (five channels)
+     - make channels-dei_top, make eco-channels
+   * - Core insertion and skew, every core flip-flop (slow / fast)
+     - 5.1 ns / 0.8 ns
+     - 3.851 / 1.657 ns; skew 0.624 / 0.333 ns
+     - make clock-report-dei_top, make eco-clock-report
+   * - Lane insertion and spread (each lane, slow / fast)
+     - 1.5 ns / 0.3 ns
+     - 0.775 / 0.337 ns; spread 0.006 / 0.003 ns
+     - make clock-report-dei_top, make eco-clock-report
+   * - Lane capture against the window (2.2 ns before, 1.6 ns after)
+     - 0 ns
+     - see ``doc/lane_timing.rst``
+     - make lane-table, make eco-lane-timing
+   * - Scan chains, length (core 0 to 3, lane 4 to 7, APB 8)
+     - the plan's chains
+     - 14,318 / 14,318 / 14,318 / 14,317; 810 each; 92
+     - make scan-sim-dei_top, make eco-scan-sim
+   * - Power (workload), block
+     - none given
+     - 467.9 mW, the partitions at 106.8 mW each
+     - signoff power, dei_top and dei_top_eco
+   * - IR drop
+     - 3% per rail
+     - dei_chan 0.731 mV, dei_top 0.842 mV; the ir check passes at both levels
+     - signoff ir
+   * - Cells, all levels (synthesized, without buffers)
+     - about 137,000 planned, corrected to 90,000 a partition
+     - 4 x 70,463 + 26,175
+     - synthesis, runs/area_recovery.rst
+   * - Mutants caught (all / control)
+     - 26 of 30 / 14 of 20
+     - dei_chan 26 / 17; dei_top 28 / 18
+     - signoff mutants
+   * - Bench time, twelve runs
+     - 40 s
+     - 35 s in sign-off's bench check (49 s in the top's run of ``make signoff``, with a 50-minute layout check loading the machine)
+     - signoff bench
+
 Known limits of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
