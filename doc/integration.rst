@@ -495,14 +495,14 @@ from ``make clock-report-dei_top`` on the signed-off layout.
      - Skew (ns)
      - Target
    * - slow (1.08 V, 125 C)
-     - 3.227
-     - 3.851
-     - 0.624
+     - 3.244
+     - 3.707
+     - 0.463
      - 5.1 ns insertion, 0.8 ns skew
    * - fast (1.32 V, -40 C)
-     - 1.324
-     - 1.657
-     - 0.333
+     - 1.330
+     - 1.469
+     - 0.139
      - 5.1 ns insertion, 0.8 ns skew
 
 The lane clocks need no balancing at the chip. Their data window is
@@ -581,18 +581,18 @@ follows, counted from where TopMetal2 lands.
    * - dei_chan, each partition
      - 2%
      - 24
-     - 0.551 mV
+     - 0.644 mV
    * - dei_top, its own grid and the path to the partitions' pins
      - 1%
      - 12
-     - 0.707 mV
+     - 0.863 mV
    * - block
      - 3%
      - 36
      - 
 
-The workload of sign-off gives 115.5 mW for each partition and 504.8 mW
-for the block, which counts every partition at that figure. Activity comes
+The workload of sign-off gives 107.5 mW for each partition and 471.1 mW
+for the block at release 1.3, which counts every partition at that figure. Activity comes
 from a run without cell delays, so glitch power is left out.
 
 Port budgets
