@@ -53,6 +53,20 @@ step: a spare tie cell and its net shared a name (``spare_0_0_tie_0``),
 which the flattening step refused. The nets were renamed (commit
 ``c0cd5a1``) and both levels laid out again, with the same figures.
 
+``make signoff`` from a clean clone
+-----------------------------------
+
+``make signoff``, run once as one command in a clean clone of
+``997db84`` with an empty build folder, took 57 min. It rebuilt both
+levels to the same final DEFs as the runs above (SHA-256
+``3c31805d65e6c83e`` for the partition and ``3aa88fab2dcde99a`` for the
+top), gave SIGNOFF PASS for the partition (30 checks) and the top (31),
+and all 23 of the project's own checks passed, with the figures below.
+The excerpt is ``runs/release_1_3_make_signoff.txt``.
+
+``make ci`` on a clean clone of ``c636048``, which builds the same
+layouts, passed 44 of 44 checks in 25 min.
+
 Project's own checks
 --------------------
 
