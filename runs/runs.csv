@@ -59,3 +59,5 @@ eco,dei_top,0.060,0.00,0.108,,0,,,7a14bab,"functional ECO trials: equivalence fa
 eco,dei_top,0.060,0.00,0.108,,0,902395,38866,1f30962,"functional ECO of record: 91 added, 37 removed, none moved or resized, 298 nets rerouted; new paths +0.948 / +0.210 ns"
 signoff,dei_chan,0.186,0.00,0.033,,0,1482880,75834,8434a41,"release run with the bench of release 1.2: SIGNOFF PASS, 30 passed; mutants 27 / 17"
 signoff,dei_top_eco,0.144,0.00,0.085,,0,897589,27343,8434a41,"release run of the ECO's top: SIGNOFF PASS, 32 passed; IR 0.842 mV; 467.8 mW; mutants 29 / 18"
+signoff,dei_chan,0.123,0.00,0.055,4,0,1498502,89355,997db84,"release 1.3, 28 spare groups: SIGNOFF PASS with --release, 30 passed; mutants 27 / 17; overflow column: single tracks over the adjusted capacity, none short"
+signoff,dei_top,0.221,0.00,0.082,74,0,903299,27269,997db84,"release 1.3, 29 spare groups: SIGNOFF PASS with --release, 31 passed; IR 0.863 mV; 471.1 mW; mutants 30 / 18"
