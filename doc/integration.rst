@@ -655,12 +655,11 @@ The fabric must also meet two assumptions of the design:
 * WREADY stays low for at most 96 core cycles in active video, with at
   least 200 cycles between such stalls. Longer stalls lose lane pixels
   (the ChathamRise-DEI interface specification, Lane interface).
-* Read data returns within about 200 core cycles (1.3 us) of the request.
-  With every read 200 cycles late the block slot is 256 cycles, within
-  its 290, and at 250 cycles 284; longer latency lengthens the slot
-  further (the ChathamRise-DEI plan, Area recovery for release 1.1). The
-  results stay correct at any latency, but with vector-plane reads beyond
-  about 600 cycles the block slot is missed and lane fields are dropped.
+* Read data returns within 200 core cycles (1.3 us) of the request. Up
+  to that latency every block slot stays within its 290 cycles with all
+  four channels at the 1080i rate. Longer latency lengthens the slot, and
+  a channel that falls behind its input loses fields (the
+  ChathamRise-DEI interface specification, Frame processing).
 
 Lane timing
 -----------

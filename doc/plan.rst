@@ -793,10 +793,9 @@ What must hold
   290-cycle limit, with at least eight passes per reference field. The
   workload is measured after every depth cut and every re-read.
 * A previous strip tolerates about 200 cycles of read latency from its
-  READ to the end of its fill, and a vector-plane read about 600. The
-  workload runs at 12 to 24 cycles, so ``make slot-latency`` plays it
-  again with every read answered after 200 cycles and holds the slot
-  within 290.
+  READ to the end of its fill. The workload runs at 12 to 24 cycles, so
+  ``make slot-latency`` plays it again with every read answered after
+  200 cycles and holds the slot within 290.
 * Storage that repeats data held in an SRAM may be read again from that
   SRAM only within the 14 free cycles of the slot, counted on the memory
   that each re-read uses. The current SRAM has 110 free cycles for its 90

@@ -237,8 +237,8 @@ Known limits of release 1.1
   (0.901 mm2) miss the release's area targets of 1.40 and 0.87 mm2, and
   stand in ``signoff/pending`` with the attempts made on them.
 * Four mutants of the top and seven of the partition survive the bench.
-* Vector-plane read latency beyond about 600 core cycles keeps the results
-  correct but misses the block slot.
+* The block slot was measured at long read latency only in the workload,
+  with every read late: 284 cycles at 250 and 296 at 300.
 * The block is 14.63 mm2, 2.25 times the requirements' estimate.
 
 Release 1.0
@@ -353,8 +353,8 @@ Known limits
   as well as at the layer where the block's wiring reaches the gate: a
   chip-level antenna check with it is stricter than the layout needs.
 * Four mutants of the top and seven of the partition survive the bench.
-* Vector-plane read latency beyond about 600 core cycles keeps the results
-  correct but misses the block slot and drops lane fields.
+* In the workload the block slot holds its 290 cycles only up to about
+  180 cycles of read latency.
 * The block is 16.58 mm2, 2.5 times the requirements' estimate.
 * The bench's twelve runs take 44 s in sign-off, over the 40 s that keeps
   gate-level runs and mutants quick.
