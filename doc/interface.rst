@@ -250,8 +250,9 @@ Global registers
      - PERF_CLEAR
      - WO
      - 
-     - writing any value clears the four PERF counters, which otherwise
-       wrap at 2^32
+     - any write clears the four PERF counters, whatever its value and
+       strobes, and a read returns 0. The counters otherwise wrap at
+       2^32.
 
 apb_irq is high while (IRQ_STATUS & IRQ_ENABLE) is not zero. The level
 is formed in the core domain and reaches the pin through a synchronizer
