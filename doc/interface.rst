@@ -322,7 +322,10 @@ after the latest time is taken.
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-Channel c has its registers at 0x100 + 0x40 * c.
+Channel c has its registers at 0x100 + 0x40 * c. The top adds a base
+register to every burst that it issues, so a channel's base registers
+must only be changed while it is disabled and its last field has been
+reported.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +433,8 @@ to 4 KB, so the four planes of all buffers fit in a channel's address
 range for any geometry. A Y/C segment holds 16 pixels, pixel i in bits
 20i+19 to 20i, with Y in the low ten bits and C in the high ten. A luma
 segment holds 16 bytes, pixel i in byte i, equal to Y[9:2]. A vector is
-16 bits as below. Bytes are little-endian within a beat: byte j of a beat
+16 bits as below, and the entries of blocks W and above in a row are
+never written. Bytes are little-endian within a beat: byte j of a beat
 at address A is the byte at A + j.
 
 Vector format
