@@ -816,9 +816,10 @@ Side message kinds (up), with ``data`` fields:
      - [6:0] row, [13:7] block, [29:14] vector
    * - 4
      - STAT
-     - [2:0] index, [34:3] value: 0 STAT_FIELD, 1 STAT_WEAVE, 2
-       STAT_PAIRED, 3 STAT_COST, 4 STAT_PASSES, 5 LANE_STATUS bits to set,
-       6 bad timing reference count to add
+     - [2:0] index, [34:3] value: 0 STAT_FIELD (bit 31 set, which the
+       top ignores), 1 STAT_WEAVE, 2 STAT_PAIRED, 3 STAT_COST, 4
+       STAT_PASSES, 5 LANE_STATUS bits to set, 6 bad timing reference
+       count to add
    * - 5
      - FIELD_END
      - [15:0] field number; sent after the field's last write beat and
@@ -830,7 +831,11 @@ Side message kinds (up), with ``data`` fields:
      - FENCE
      - none; FENCE_DONE returns when every write burst that the
        partition inserted before the FENCE, and every vector row that its
-       VWRITEs filled, has its write response
+       VWRITEs filled, has its write response. A processed field sends a
+       FENCE before each block row r, once field line 8r + 16 has been
+       written or the field has ended, and one after its FIELD_END. No
+       line of fields k, k-1 and k-2 is read before the FENCE_DONE of a
+       FENCE sent after that line's write.
 
 A READ returns the beats that cover bytes (c * S + first) * B to
 (c * S + first + lines) * B - 1 of the plane (S = 544, B = 40 or 16), in
