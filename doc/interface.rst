@@ -481,7 +481,7 @@ LANE_STATUS bit 0 and counts. H = 1 marks EAV and H = 0 marks SAV.
 * The four words of a bad TRS are dropped from the pixel stream, and the
   line goes on after them. Any good TRS, an SAV included, ends an active
   line.
-* Pixels from 16W on are dropped. A line that ends (at its EAV) with
+* Pixels from 16W on are dropped. A line that ends at any good TRS with
   fewer than 16W pixels is a short line: its missing pixels are written
   as black (Y = 0x040, C = 0x200), and LANE_STATUS bit 1 is set.
 * Lines from Lf on are dropped. A field that ends with fewer than Lf
@@ -502,35 +502,49 @@ them as copies of line Lf - 1.
 The lane FIFO between the lane clock and the core clock holds 32 pixels.
 Behind it each partition holds the segment being assembled and two
 finished segments waiting for the up chain, and it inserts lane-side
-bursts ahead of frame bursts. A write stall (AXI
-WREADY low) of up to 96 core cycles in active video, with at least 200
-cycles between stalls, loses no pixel. If a lane's storage overflows, the
-partition drops that lane's pixels until the next field start, sets
-LANE_STATUS bit 3, and aborts the field. A lane that delivers no pixel
-for 8192 core cycles while a field is active sets bit 2 and aborts the
-field. Any of bits 1 to 3, and bit 0, raise the channel's lane-error bit
-in IRQ_STATUS.
+bursts ahead of frame bursts. A write stall (AXI WREADY low) of up to 96
+core cycles in active video, with at least 200 cycles between stalls,
+loses no pixel. If a lane's storage overflows, the partition drops that
+lane's pixels until the next field start, sets LANE_STATUS bit 3, and
+aborts the field.
 
-Lane events reach LANE_STATUS with the STAT messages of a field. An event
-between a field's end and the next field start goes with the next field.
-Until the first field starts after an enable or a reset the lane is only
-searched for a good TRS with V = 1, and nothing there is counted; after
-the last field of a disabled channel nothing is counted either.
+A lane that delivers no pixel for 8192 core cycles while a field is
+active sets bit 2 and aborts the field. The cycles run from the last
+pixel that the lane passed on, kept or dropped. A pixel is passed on at
+the lane-clock edge after the three words that follow it have been
+sampled, and a TRS at the edge after the one that samples its XYZ word.
+A lane clock that stops therefore holds back the pixels among the last
+four words sampled, and a TRS whose XYZ is the last word sampled, until
+it runs again. A field whose ending TRS with V = 1 is held back is
+aborted with bit 2 if its 8192 cycles run out before the clock runs
+again, and a field whose first SAV is held back starts only when the
+clock runs again.
+
+Any of bits 1 to 3, and bit 0, raise the channel's lane-error bit in
+IRQ_STATUS. Lane events reach LANE_STATUS and IRQ_STATUS bit 4 + c when
+the STAT messages of their field reach the top, which can be before an
+earlier field of the channel is reported. LANE_STATUS is not held with
+the report. An event between a field's end and the next field start goes
+with the next field. Until the first field starts after an enable or a
+reset the lane is only searched for a good TRS with V = 1, and nothing
+there is counted; after the last field of a disabled channel nothing is
+counted either.
 
 Frame processing
 ----------------
 
 Fields 0 and 1 are only stored. From field k = 2 on, the channel
-processes field k against field k-1 (the previous field, opposite parity)
-and field k-2 (the two-back field, same parity), provided that neither
-k-1 nor k-2 was aborted; otherwise field k is only stored, like fields 0
-and 1. It processes field k block by block, in
-raster order, and writes frame k into frame buffer k mod 2. The processing
-of block row r waits until field line 8r + 16 has been written (or the
-field has ended). A processed field is finished when all its frame writes
-have received their write responses and its vector rows are in memory.
-The channel then updates its statistics registers, STAT_FIELD bit 31,
-and IRQ_STATUS bit c.
+processes field k against field k-1 (the previous field, opposite
+parity) and field k-2 (the two-back field, same parity), provided that
+none of fields k, k-1 and k-2 has been aborted when field k's processing
+starts. Otherwise field k is only stored, like fields 0 and 1. The
+channel processes field k block by block, in raster order, and writes
+frame k into frame buffer k mod 2. The processing of block row r waits
+until field line 8r + 16 has been written (or the field has ended). A
+processed field is finished when all its frame writes have received
+their write responses and its vector rows are in memory. The channel
+then updates its statistics registers, STAT_FIELD bit 31, and IRQ_STATUS
+bit c.
 
 Coordinates outside the field are clamped: a pixel x < 0 reads pixel 0
 and x > 16W-1 reads pixel 16W-1; a line l < 0 reads line 0 and l > Lf-1
