@@ -540,7 +540,8 @@ domain that it clears, so its release needs no timing from the chip. While
 The 200 ns cover four cycles of the slowest clock (APB, 20 ns) on both
 sides of every crossing (the ChathamRise-DEI interface specification,
 Resets). An access may come in the first cycle after a release. The APB
-side answers with PSLVERR until the core domain is out of reset, and a lane
+side answers with PSLVERR until it has seen the core domain out of reset,
+which takes a few APB cycles even after an APB reset alone, and a lane
 delivers data from its next field start.
 
 Supplies and IR drop

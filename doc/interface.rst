@@ -958,14 +958,18 @@ a transfer while the logic behind it is in reset.
    * - apb_rst_n
      - the APB side and, in the core domain, the pending request; an APB
        access in progress is lost. IRQ_STATUS and IRQ_ENABLE keep their
-       bits, and apb_irq is low in reset and follows them again after it
+       bits, and apb_irq is low in reset and follows them again after it.
+       A transfer whose setup phase comes at or before the fourth rising
+       apb_clk edge after apb_rst_n rises (the fifth if the APB reset
+       synchronizer resolves late) ends with PSLVERR, because the APB
+       side has not yet seen the core running again
 
 Each reset must be held asserted for at least 200 ns, with every clock
 running. That covers four cycles of the slowest clock (APB, 20 ns) on
 both sides of every crossing. The first access after a reset ends may
 come in the first cycle after its release: the APB side answers with
-PSLVERR until the core is out of reset, and the lane side takes data
-from the next field start.
+PSLVERR until it has seen the core out of reset, and the lane side takes
+data from the next field start.
 
 Lane reset in a field
 ~~~~~~~~~~~~~~~~~~~~~
