@@ -540,7 +540,8 @@ domain that it clears, so its release needs no timing from the chip. While
 The 200 ns cover four cycles of the slowest clock (APB, 20 ns) on both
 sides of every crossing (the ChathamRise-DEI interface specification,
 Resets). An access may come in the first cycle after a release. The APB
-side answers with PSLVERR until the core domain is out of reset, and a lane
+side answers with PSLVERR until it has seen the core domain out of reset,
+which takes a few APB cycles even after an APB reset alone, and a lane
 delivers data from its next field start.
 
 Supplies and IR drop
@@ -655,12 +656,11 @@ The fabric must also meet two assumptions of the design:
 * WREADY stays low for at most 96 core cycles in active video, with at
   least 200 cycles between such stalls. Longer stalls lose lane pixels
   (the ChathamRise-DEI interface specification, Lane interface).
-* Read data returns within about 200 core cycles (1.3 us) of the request.
-  With every read 200 cycles late the block slot is 256 cycles, within
-  its 290, and at 250 cycles 284; longer latency lengthens the slot
-  further (the ChathamRise-DEI plan, Area recovery for release 1.1). The
-  results stay correct at any latency, but with vector-plane reads beyond
-  about 600 cycles the block slot is missed and lane fields are dropped.
+* Read data returns within 200 core cycles (1.3 us) of the request. Up
+  to that latency every block slot stays within its 290 cycles with all
+  four channels at the 1080i rate. Longer latency lengthens the slot, and
+  a channel that falls behind its input loses fields (the
+  ChathamRise-DEI interface specification, Frame processing).
 
 Lane timing
 -----------

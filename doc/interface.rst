@@ -250,8 +250,9 @@ Global registers
      - PERF_CLEAR
      - WO
      - 
-     - writing any value clears the four PERF counters, which otherwise
-       wrap at 2^32
+     - any write clears the four PERF counters, whatever its value and
+       strobes, and a read returns 0. The counters otherwise wrap at
+       2^32.
 
 apb_irq is high while (IRQ_STATUS & IRQ_ENABLE) is not zero. The level
 is formed in the core domain and reaches the pin through a synchronizer
@@ -321,7 +322,10 @@ after the latest time is taken.
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
-Channel c has its registers at 0x100 + 0x40 * c.
+Channel c has its registers at 0x100 + 0x40 * c. The top adds a base
+register to every burst that it issues, so a channel's base registers
+must only be changed while it is disabled and its last field has been
+reported.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +433,8 @@ to 4 KB, so the four planes of all buffers fit in a channel's address
 range for any geometry. A Y/C segment holds 16 pixels, pixel i in bits
 20i+19 to 20i, with Y in the low ten bits and C in the high ten. A luma
 segment holds 16 bytes, pixel i in byte i, equal to Y[9:2]. A vector is
-16 bits as below. Bytes are little-endian within a beat: byte j of a beat
+16 bits as below, and the entries of blocks W and above in a row are
+never written. Bytes are little-endian within a beat: byte j of a beat
 at address A is the byte at A + j.
 
 Vector format
@@ -476,7 +481,7 @@ LANE_STATUS bit 0 and counts. H = 1 marks EAV and H = 0 marks SAV.
 * The four words of a bad TRS are dropped from the pixel stream, and the
   line goes on after them. Any good TRS, an SAV included, ends an active
   line.
-* Pixels from 16W on are dropped. A line that ends (at its EAV) with
+* Pixels from 16W on are dropped. A line that ends at any good TRS with
   fewer than 16W pixels is a short line: its missing pixels are written
   as black (Y = 0x040, C = 0x200), and LANE_STATUS bit 1 is set.
 * Lines from Lf on are dropped. A field that ends with fewer than Lf
@@ -497,35 +502,49 @@ them as copies of line Lf - 1.
 The lane FIFO between the lane clock and the core clock holds 32 pixels.
 Behind it each partition holds the segment being assembled and two
 finished segments waiting for the up chain, and it inserts lane-side
-bursts ahead of frame bursts. A write stall (AXI
-WREADY low) of up to 96 core cycles in active video, with at least 200
-cycles between stalls, loses no pixel. If a lane's storage overflows, the
-partition drops that lane's pixels until the next field start, sets
-LANE_STATUS bit 3, and aborts the field. A lane that delivers no pixel
-for 8192 core cycles while a field is active sets bit 2 and aborts the
-field. Any of bits 1 to 3, and bit 0, raise the channel's lane-error bit
-in IRQ_STATUS.
+bursts ahead of frame bursts. A write stall (AXI WREADY low) of up to 96
+core cycles in active video, with at least 200 cycles between stalls,
+loses no pixel. If a lane's storage overflows, the partition drops that
+lane's pixels until the next field start, sets LANE_STATUS bit 3, and
+aborts the field.
 
-Lane events reach LANE_STATUS with the STAT messages of a field. An event
-between a field's end and the next field start goes with the next field.
-Until the first field starts after an enable or a reset the lane is only
-searched for a good TRS with V = 1, and nothing there is counted; after
-the last field of a disabled channel nothing is counted either.
+A lane that delivers no pixel for 8192 core cycles while a field is
+active sets bit 2 and aborts the field. The cycles run from the last
+pixel that the lane passed on, kept or dropped. A pixel is passed on at
+the lane-clock edge after the three words that follow it have been
+sampled, and a TRS at the edge after the one that samples its XYZ word.
+A lane clock that stops therefore holds back the pixels among the last
+four words sampled, and a TRS whose XYZ is the last word sampled, until
+it runs again. A field whose ending TRS with V = 1 is held back is
+aborted with bit 2 if its 8192 cycles run out before the clock runs
+again, and a field whose first SAV is held back starts only when the
+clock runs again.
+
+Any of bits 1 to 3, and bit 0, raise the channel's lane-error bit in
+IRQ_STATUS. Lane events reach LANE_STATUS and IRQ_STATUS bit 4 + c when
+the STAT messages of their field reach the top, which can be before an
+earlier field of the channel is reported. LANE_STATUS is not held with
+the report. An event between a field's end and the next field start goes
+with the next field. Until the first field starts after an enable or a
+reset the lane is only searched for a good TRS with V = 1, and nothing
+there is counted; after the last field of a disabled channel nothing is
+counted either.
 
 Frame processing
 ----------------
 
 Fields 0 and 1 are only stored. From field k = 2 on, the channel
-processes field k against field k-1 (the previous field, opposite parity)
-and field k-2 (the two-back field, same parity), provided that neither
-k-1 nor k-2 was aborted; otherwise field k is only stored, like fields 0
-and 1. It processes field k block by block, in
-raster order, and writes frame k into frame buffer k mod 2. The processing
-of block row r waits until field line 8r + 16 has been written (or the
-field has ended). A processed field is finished when all its frame writes
-have received their write responses and its vector rows are in memory.
-The channel then updates its statistics registers, STAT_FIELD bit 31,
-and IRQ_STATUS bit c.
+processes field k against field k-1 (the previous field, opposite
+parity) and field k-2 (the two-back field, same parity), provided that
+none of fields k, k-1 and k-2 has been aborted when field k's processing
+starts. Otherwise field k is only stored, like fields 0 and 1. The
+channel processes field k block by block, in raster order, and writes
+frame k into frame buffer k mod 2. The processing of block row r waits
+until field line 8r + 16 has been written (or the field has ended). A
+processed field is finished when all its frame writes have received
+their write responses and its vector rows are in memory. The channel
+then updates its statistics registers, STAT_FIELD bit 31, and IRQ_STATUS
+bit c.
 
 Coordinates outside the field are clamped: a pixel x < 0 reads pixel 0
 and x > 16W-1 reads pixel 16W-1; a line l < 0 reads line 0 and l > Lf-1
@@ -811,9 +830,10 @@ Side message kinds (up), with ``data`` fields:
      - [6:0] row, [13:7] block, [29:14] vector
    * - 4
      - STAT
-     - [2:0] index, [34:3] value: 0 STAT_FIELD, 1 STAT_WEAVE, 2
-       STAT_PAIRED, 3 STAT_COST, 4 STAT_PASSES, 5 LANE_STATUS bits to set,
-       6 bad timing reference count to add
+     - [2:0] index, [34:3] value: 0 STAT_FIELD (bit 31 set, which the
+       top ignores), 1 STAT_WEAVE, 2 STAT_PAIRED, 3 STAT_COST, 4
+       STAT_PASSES, 5 LANE_STATUS bits to set, 6 bad timing reference
+       count to add
    * - 5
      - FIELD_END
      - [15:0] field number; sent after the field's last write beat and
@@ -825,7 +845,11 @@ Side message kinds (up), with ``data`` fields:
      - FENCE
      - none; FENCE_DONE returns when every write burst that the
        partition inserted before the FENCE, and every vector row that its
-       VWRITEs filled, has its write response
+       VWRITEs filled, has its write response. A processed field sends a
+       FENCE before each block row r, once field line 8r + 16 has been
+       written or the field has ended, and one after its FIELD_END. No
+       line of fields k, k-1 and k-2 is read before the FENCE_DONE of a
+       FENCE sent after that line's write.
 
 A READ returns the beats that cover bytes (c * S + first) * B to
 (c * S + first + lines) * B - 1 of the plane (S = 544, B = 40 or 16), in
@@ -934,14 +958,18 @@ a transfer while the logic behind it is in reset.
    * - apb_rst_n
      - the APB side and, in the core domain, the pending request; an APB
        access in progress is lost. IRQ_STATUS and IRQ_ENABLE keep their
-       bits, and apb_irq is low in reset and follows them again after it
+       bits, and apb_irq is low in reset and follows them again after it.
+       A transfer whose setup phase comes at or before the fourth rising
+       apb_clk edge after apb_rst_n rises (the fifth if the APB reset
+       synchronizer resolves late) ends with PSLVERR, because the APB
+       side has not yet seen the core running again
 
 Each reset must be held asserted for at least 200 ns, with every clock
 running. That covers four cycles of the slowest clock (APB, 20 ns) on
 both sides of every crossing. The first access after a reset ends may
 come in the first cycle after its release: the APB side answers with
-PSLVERR until the core is out of reset, and the lane side takes data
-from the next field start.
+PSLVERR until it has seen the core out of reset, and the lane side takes
+data from the next field start.
 
 Lane reset in a field
 ~~~~~~~~~~~~~~~~~~~~~
