@@ -283,34 +283,35 @@ pixels collect in its storage:
 
 * the lane FIFO of 32 pixels
 * the segment being assembled
-* two staged segments waiting for their bursts
+* two finished segments waiting for their bursts
 
-That is 80 pixels. The pixels arrive at one per two cycles, so the storage
-is worked out in cycles of chain hold. The worst partition is chan3,
-which may insert only into its own pair, one burst in eight cycles, so a
-staged segment waits up to 16 cycles for its two bursts. At the start of
-a hold up to 24 pixels are already stored (a staged segment and 8 more),
-and the remaining 56 take 112 cycles. The top holds the chain while its
-skid store holds five beats or more, and after WREADY returns the store
-needs up to five pops to fall below that, so a WREADY stall of 96 cycles
-holds the chain for at most 101 cycles. That assumes AWREADY is not held
-low for longer than WREADY.
+That is 80 pixels, in three segment buffers behind the FIFO. The pixels
+arrive at one per two cycles, so the storage is worked out in cycles of
+chain hold. The worst partition is chan3, which may insert only into its
+own pair, one burst in eight cycles, so a finished segment waits up to 16
+cycles for its two bursts. The top holds the chain while its skid store
+holds five beats or more, and after WREADY returns the store needs up to
+five pops to fall below that, so a WREADY stall of 96 cycles holds the
+chain for at most 101 cycles. That assumes AWREADY is not held low for
+longer than WREADY.
 
-===========================================  =============  ===============
-Storage                                      Chain hold     WREADY stall
-===========================================  =============  ===============
-FIFO, assembly and two staged segments (80)  112 cycles     107 cycles
-FIFO and two segment buffers in all (64)     80 cycles      75 cycles
-===========================================  =============  ===============
+=========================================  ======
+Pixels in chan3's storage                  Pixels
+=========================================  ======
+held when the chain stops                  24
+arriving in a hold of 101 cycles           51
+in all, of 80                              75
+=========================================  ======
 
-The 96 cycles that the interface specification allows therefore need
-the third segment buffer, which costs 320 flip-flops a partition. Lane
-bursts go ahead of frame bursts in the partition's insertion. Worked
-cycle by cycle for holds of 99 cycles, a second hold was absorbed once
-100 cycles had passed since the first, so the specified 200 cycles
-between stalls leave room for the frame bursts as well. That working was
-not repeated for holds of 101 cycles; the bench's stalls run, whose
-longest hold is 94 cycles, passes.
+The 24 are a finished segment and 8 more. The 5 pixels left over are 10
+cycles, so the storage lasts a hold of 112 cycles, a WREADY stall of 107.
+Once the chain moves again, chan3 sends a segment every 16 cycles while
+one arrives every 32, so the storage falls by 8 pixels in 16 cycles and
+is back to 24 pixels 102 cycles after the hold. A stall that follows
+200 cycles later holds the chain again after at least 195 free cycles,
+so each hold starts from the same 24 pixels. Lane bursts go ahead of
+frame bursts in the partition's insertion, so frame bursts take the
+pairs that the lane leaves, most of them in the last 93 free cycles.
 
 If the storage overflows all the same, the partition drops that lane's
 pixels until the next field start, sets LANE_STATUS bit 3 and aborts the

@@ -44,14 +44,19 @@ module dei_chan_line_assembly (
   localparam logic [19:0] COLUMN_STEP_LUMA = 20'd8704;    // 544 x 16 bytes
 
   // SEGMENT BUFFERS
-  logic [19:0] pixels [2][16];
-  logic [1:0]  buffer_full;
-  logic [21:0] buffer_yc_offset [2];
-  logic [19:0] buffer_luma_offset [2];
-  logic [1:0]  buffer_number [2];
-  logic [1:0]  buffer_line_last;
-  logic        write_index;
-  logic        read_index;
+  // One buffer is filled while two finished ones wait for the up chain.
+  localparam int BUFFERS = 3;
+
+  logic [19:0] pixels [BUFFERS][16];
+  logic [2:0]  buffer_full;
+  logic [21:0] buffer_yc_offset [BUFFERS];
+  logic [19:0] buffer_luma_offset [BUFFERS];
+  logic [1:0]  buffer_number [BUFFERS];
+  logic [2:0]  buffer_line_last;
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
+  logic [1:0]  write_index_next;
+  logic [1:0]  read_index_next;
   logic [1:0]  beat_phase;
 
   // FIELD AND LINE POSITION
@@ -101,7 +106,9 @@ module dei_chan_line_assembly (
   assign head_is_event = head_data[20];
   assign event_pending = event_line_end || event_field_end || event_field_start;
   assign fill_free = !buffer_full[write_index];
-  assign buffers_empty = buffer_full == 2'b00;
+  assign buffers_empty = buffer_full == 3'b000;
+  assign write_index_next = (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+  assign read_index_next = (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
   assign column_done = column == width;
   assign line_limit = line == field_lines;
   assign short_field = line < field_lines;
@@ -211,21 +218,21 @@ module dei_chan_line_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= '0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      write_index <= '0;
+      read_index <= '0;
       beat_phase <= '0;
       flush_after_reset <= 1'b1;
     end else begin
       flush_after_reset <= 1'b0;
       if (segment_complete && !abort) begin
         buffer_full[write_index] <= 1'b1;
-        write_index <= !write_index;
+        write_index <= write_index_next;
       end
       if (beat_valid && beat_ready) begin
         if (beat_phase == 2'd2) begin
           beat_phase <= '0;
           buffer_full[read_index] <= 1'b0;
-          read_index <= !read_index;
+          read_index <= read_index_next;
         end else begin
           beat_phase <= beat_phase + 2'd1;
         end
@@ -245,11 +252,11 @@ module dei_chan_line_assembly (
   // Every free buffer is kept black, so that a short line needs no fill
   // data of its own.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BUFFERS; b++) begin
       for (int p = 0; p < 16; p++) begin
-        if ((release_segment && (read_index == 1'(b))) || (flush && !buffer_full[b])) begin
+        if ((release_segment && (read_index == 2'(b))) || (flush && !buffer_full[b])) begin
           pixels[b][p] <= BLACK;
-        end else if (pixel_write && (write_index == 1'(b)) && (pixel_index == 4'(p))) begin
+        end else if (pixel_write && (write_index == 2'(b)) && (pixel_index == 4'(p))) begin
           pixels[b][p] <= head_data[19:0];
         end
       end
