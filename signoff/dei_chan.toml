@@ -71,6 +71,11 @@ from = ["u_transport.u_down_stage.p_enable", "u_transport.u_lane_fifo.read_gray"
 reason = "Gray-coded FIFO pointers and the channel enable, each through two flip-flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_transport.u_lane_decode.pixel_activity"]
+reason = "pixel activity for the no-pixel timer, a level that stays high for two lane cycles (four core cycles) after each pixel, so every pixel is sampled high at least once; the timer needs only to see that pixels still arrive"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
 modes = ["func"]

@@ -8,7 +8,8 @@ module dei_chan_lane_decode (
   input  logic [6:0]  height,      // H, static while enabled
   input  logic        fifo_full,
   output logic        fifo_write,
-  output logic [20:0] fifo_data
+  output logic [20:0] fifo_data,
+  output logic        pixel_activity  // high for two cycles after a pixel of the field
 );
 
   // FIFO entry: bit 20 clear for a pixel, set for an event with these flags
@@ -30,7 +31,8 @@ module dei_chan_lane_decode (
   logic        field_active;
   logic        vblank_seen;
   logic        current_f;
-  logic        line_active;
+  logic        line_active;     // in an active line of the field
+  logic        line_kept;       // that line is one of the 8H kept
   logic [9:0]  line_count;
   logic [10:0] pixel_count;
   logic        dropping;
@@ -66,16 +68,18 @@ module dei_chan_lane_decode (
   assign field_boundary = sav_active && (vblank_seen || (field_active && (xyz_f != current_f)));
   assign field_start = field_boundary && enable;
   assign field_end = field_active && ((good_trs && xyz_v) || field_boundary);
-  assign line_end = good_trs && line_active;
+  assign line_end = good_trs && line_kept;
   assign line_accepted = line_count < {height, 3'b000};
 
   // PIXEL AND EVENT SELECTION
+  logic        field_pixel;
   logic        pixel_valid;
   logic        event_valid;
   logic [5:0]  event_flags;
   logic        want_write;
 
-  assign pixel_valid = !trs && delay_pixel[2] && (pixel_count < {width, 4'b0000});
+  assign field_pixel = !trs && delay_pixel[2];
+  assign pixel_valid = field_pixel && line_kept && (pixel_count < {width, 4'b0000});
   assign event_valid = bad_trs || line_end || field_end || field_start;
 
   always_comb begin
@@ -134,33 +138,56 @@ module dei_chan_lane_decode (
       vblank_seen <= 1'b0;
       current_f <= 1'b0;
       line_active <= 1'b0;
+      line_kept <= 1'b0;
       line_count <= '0;
     end else if (!listening) begin
       vblank_seen <= 1'b0;
       line_active <= 1'b0;
+      line_kept <= 1'b0;
     end else if (good_trs) begin
       if (xyz_v) begin
         vblank_seen <= 1'b1;
         field_active <= 1'b0;
         line_active <= 1'b0;
+        line_kept <= 1'b0;
       end else if (field_start) begin
         vblank_seen <= 1'b0;
         field_active <= 1'b1;
         current_f <= xyz_f;
         line_active <= 1'b1;
+        line_kept <= 1'b1;
         line_count <= 10'd1;
       end else if (field_boundary) begin
         vblank_seen <= 1'b0;
         field_active <= 1'b0;
         line_active <= 1'b0;
+        line_kept <= 1'b0;
       end else if (sav_active && field_active) begin
-        line_active <= line_accepted;
+        line_active <= 1'b1;
+        line_kept <= line_accepted;
         if (line_accepted) begin
           line_count <= line_count + 10'd1;
         end
       end else begin
         line_active <= 1'b0;
+        line_kept <= 1'b0;
       end
+    end
+  end
+
+  // PIXEL ACTIVITY
+  // Every pixel of the field counts, kept or dropped. The level is held
+  // for two lane cycles, so that the core domain samples it at least
+  // three times through its synchronizer.
+  logic field_pixel_last;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_pixel_last <= 1'b0;
+      pixel_activity <= 1'b0;
+    end else begin
+      field_pixel_last <= field_pixel;
+      pixel_activity <= field_pixel || field_pixel_last;
     end
   end
 

@@ -4,6 +4,7 @@ module dei_chan_line_assembly (
   input  logic         rst_n,
   input  logic         lane_reset,      // lane reset seen in the core domain
   input  logic         enable,
+  input  logic         pixel_recent,    // lane pixel activity, synchronized
   input  logic [6:0]   width,
   input  logic [6:0]   height,
 
@@ -332,7 +333,7 @@ module dei_chan_line_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watchdog <= '0;
-    end else if (!field_active || head_valid) begin
+    end else if (!field_active || pixel_recent) begin
       watchdog <= '0;
     end else begin
       watchdog <= watchdog + 13'd1;

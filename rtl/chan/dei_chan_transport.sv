@@ -143,6 +143,7 @@ module dei_chan_transport (
   logic        fifo_write;
   logic [20:0] fifo_write_data;
   logic        fifo_full;
+  logic        pixel_activity;
 
   dei_chan_lane_capture u_lane_capture (
     .lane_clk  (lane_clk),
@@ -160,15 +161,16 @@ module dei_chan_transport (
   // Geometry crosses without a synchronizer, because it only changes
   // while the channel is disabled.
   dei_chan_lane_decode u_lane_decode (
-    .lane_clk   (lane_clk),
-    .rst_n      (lane_rst_n_sync),
-    .word       (lane_word),
-    .enable     (lane_enable),
-    .width      (p_width),
-    .height     (p_height),
-    .fifo_full  (fifo_full),
-    .fifo_write (fifo_write),
-    .fifo_data  (fifo_write_data)
+    .lane_clk       (lane_clk),
+    .rst_n          (lane_rst_n_sync),
+    .word           (lane_word),
+    .enable         (lane_enable),
+    .width          (p_width),
+    .height         (p_height),
+    .fifo_full      (fifo_full),
+    .fifo_write     (fifo_write),
+    .fifo_data      (fifo_write_data),
+    .pixel_activity (pixel_activity)
   );
 
   logic        head_valid;
@@ -188,6 +190,17 @@ module dei_chan_transport (
     .head_pop    (head_pop)
   );
 
+  // The no-pixel timer sees the lane's pixels, not the FIFO entries, so
+  // that lines and pixels that the lane drops still count.
+  logic pixel_recent;
+
+  dei_sync #(.WIDTH(1)) u_pixel_activity_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n_sync),
+    .d     (pixel_activity),
+    .q     (pixel_recent)
+  );
+
   // LINE ASSEMBLY
   logic         la_valid;
   logic         la_first;
@@ -202,6 +215,7 @@ module dei_chan_transport (
     .rst_n            (core_rst_n_sync),
     .lane_reset       (lane_reset_seen),
     .enable           (p_enable),
+    .pixel_recent     (pixel_recent),
     .width            (p_width),
     .height           (p_height),
     .head_valid       (head_valid),
