@@ -88,6 +88,7 @@ to = ["u_transport.u_lane_fifo.head_data"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
-scheme = "static"
-from = ["u_transport.u_down_stage.p_width", "u_transport.u_down_stage.p_height"]
-reason = "field geometry, changed only while every channel is disabled (interface specification, Registers); the lane side starts with the synchronized enable"
+scheme = "qualified"
+from = ["u_transport.p_width", "u_transport.p_height"]
+to = ["u_transport.u_lane_decode.enabled_width", "u_transport.u_lane_decode.enabled_height", "u_transport.u_lane_decode.field_width", "u_transport.u_lane_decode.field_height"]
+reason = "W and H as read at the enable, steady from one core cycle after p_enable rises until its next rise; the lane side loads them only in the cycle in which its synchronized enable rises"

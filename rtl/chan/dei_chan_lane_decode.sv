@@ -4,8 +4,8 @@ module dei_chan_lane_decode (
   input  logic        rst_n,
   input  logic [19:0] word,
   input  logic        enable,      // synchronized channel enable
-  input  logic [6:0]  width,       // W, static while enabled
-  input  logic [6:0]  height,      // H, static while enabled
+  input  logic [6:0]  width,       // W and H read at the enable, steady
+  input  logic [6:0]  height,      // from one core cycle after it rises
   input  logic        fifo_full,
   output logic        fifo_write,
   output logic [20:0] fifo_data,
@@ -37,6 +37,12 @@ module dei_chan_lane_decode (
   logic [10:0] pixel_count;
   logic        dropping;
   logic        abort_pending;
+  logic        enable_last;
+  logic        enable_rise;
+  logic [6:0]  enabled_width;
+  logic [6:0]  enabled_height;
+  logic [6:0]  field_width;
+  logic [6:0]  field_height;
 
   // TIMING REFERENCE
   logic       trs;
@@ -62,6 +68,7 @@ module dei_chan_lane_decode (
   // The enable is looked at only when a field starts. A field that is
   // active when the channel is disabled is received to its end.
   assign listening = enable || field_active;
+  assign enable_rise = enable && !enable_last;
   assign good_trs = listening && trs && xyz_good;
   assign bad_trs = listening && trs && !xyz_good;
   assign sav_active = good_trs && !xyz_h && !xyz_v;
@@ -69,7 +76,7 @@ module dei_chan_lane_decode (
   assign field_start = field_boundary && enable;
   assign field_end = field_active && ((good_trs && xyz_v) || field_boundary);
   assign line_end = good_trs && line_kept;
-  assign line_accepted = line_count < {height, 3'b000};
+  assign line_accepted = line_count < {field_height, 3'b000};
 
   // PIXEL AND EVENT SELECTION
   logic        field_pixel;
@@ -79,7 +86,7 @@ module dei_chan_lane_decode (
   logic        want_write;
 
   assign field_pixel = !trs && delay_pixel[2];
-  assign pixel_valid = field_pixel && line_kept && (pixel_count < {width, 4'b0000});
+  assign pixel_valid = field_pixel && line_kept && (pixel_count < {field_width, 4'b0000});
   assign event_valid = bad_trs || line_end || field_end || field_start;
 
   always_comb begin
@@ -111,6 +118,29 @@ module dei_chan_lane_decode (
       fifo_data = {1'b1, 14'd0, event_flags};
     end else begin
       fifo_data = {1'b0, delay_word[2]};
+    end
+  end
+
+  // FIELD SIZE
+  // W and H are taken once the enable has passed its synchronizer, so
+  // they have settled, and each field keeps the values at its start.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_last <= 1'b0;
+      enabled_width <= '0;
+      enabled_height <= '0;
+      field_width <= '0;
+      field_height <= '0;
+    end else begin
+      enable_last <= enable;
+      if (enable_rise) begin
+        enabled_width <= width;
+        enabled_height <= height;
+      end
+      if (field_start) begin
+        field_width <= enable_rise ? width : enabled_width;
+        field_height <= enable_rise ? height : enabled_height;
+      end
     end
   end
 

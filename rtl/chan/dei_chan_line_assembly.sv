@@ -5,7 +5,7 @@ module dei_chan_line_assembly (
   input  logic         lane_reset,      // lane reset seen in the core domain
   input  logic         enable,
   input  logic         pixel_recent,    // lane pixel activity, synchronized
-  input  logic [6:0]   width,
+  input  logic [6:0]   width,           // W and H read at the enable
   input  logic [6:0]   height,
 
   // Lane FIFO head
@@ -64,6 +64,7 @@ module dei_chan_line_assembly (
   logic        field_active;
   logic [15:0] next_field_number;
   logic [9:0]  line;
+  logic [6:0]  field_width;
   logic [9:0]  field_lines;     // Lf = min(8H, 540)
   logic [7:0]  field_quads;     // Lf / 4
   logic [6:0]  column;
@@ -110,7 +111,7 @@ module dei_chan_line_assembly (
   assign buffers_empty = buffer_full == 3'b000;
   assign write_index_next = (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
   assign read_index_next = (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
-  assign column_done = column == width;
+  assign column_done = column == field_width;
   assign line_limit = line == field_lines;
   assign short_field = line < field_lines;
 
@@ -169,11 +170,15 @@ module dei_chan_line_assembly (
     end
   end
 
-  // LINES IN USE
+  // FIELD SIZE
+  // Kept from the field's start, so that a new enable cannot change the
+  // field in progress.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      field_width <= '0;
       field_quads <= '0;
-    end else begin
+    end else if (field_start_now) begin
+      field_width <= width;
       field_quads <= (height >= 7'd68) ? 8'd135 : {height, 1'b0};
     end
   end
@@ -246,7 +251,7 @@ module dei_chan_line_assembly (
       buffer_yc_offset[write_index] <= segment_yc_offset;
       buffer_luma_offset[write_index] <= segment_luma_offset;
       buffer_number[write_index] <= in_field_number[1:0];
-      buffer_line_last[write_index] <= column == (width - 7'd1);
+      buffer_line_last[write_index] <= column == (field_width - 7'd1);
     end
   end
 

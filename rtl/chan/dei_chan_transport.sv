@@ -158,8 +158,6 @@ module dei_chan_transport (
     .q     (lane_enable)
   );
 
-  // Geometry crosses without a synchronizer, because it only changes
-  // while the channel is disabled.
   dei_chan_lane_decode u_lane_decode (
     .lane_clk       (lane_clk),
     .rst_n          (lane_rst_n_sync),
@@ -239,6 +237,12 @@ module dei_chan_transport (
   );
 
   // DOWN CHAIN
+  logic [6:0]   chain_width;
+  logic [6:0]   chain_height;
+  logic [11:0]  chain_pen_zero;
+  logic [11:0]  chain_pen_spatial;
+  logic [11:0]  chain_pen_temporal;
+  logic [11:0]  chain_pen_update;
   logic         beat_valid;
   logic [1:0]   beat_stream;
   logic [255:0] beat_data;
@@ -277,13 +281,42 @@ module dei_chan_transport (
     .index_slot        (index_slot),
     .p_enable          (p_enable),
     .p_chan_index      (p_chan_index),
-    .p_width           (p_width),
-    .p_height          (p_height),
-    .p_pen_zero        (p_pen_zero),
-    .p_pen_spatial     (p_pen_spatial),
-    .p_pen_temporal    (p_pen_temporal),
-    .p_pen_update      (p_pen_update)
+    .p_width           (chain_width),
+    .p_height          (chain_height),
+    .p_pen_zero        (chain_pen_zero),
+    .p_pen_spatial     (chain_pen_spatial),
+    .p_pen_temporal    (chain_pen_temporal),
+    .p_pen_update      (chain_pen_update)
   );
+
+  // ENABLED PARAMETERS
+  // The channel reads W, H and the penalties when it is enabled. Later
+  // writes wait in the chain registers until the next enable, so a field
+  // in progress keeps its own. The copy is steady from one cycle after
+  // p_enable rises, before the lane side can see the enable.
+  logic enable_last;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      enable_last <= 1'b0;
+      p_width <= 7'd120;
+      p_height <= 7'd68;
+      p_pen_zero <= 12'h000;
+      p_pen_spatial <= 12'h010;
+      p_pen_temporal <= 12'h020;
+      p_pen_update <= 12'h040;
+    end else begin
+      enable_last <= p_enable;
+      if (p_enable && !enable_last) begin
+        p_width <= chain_width;
+        p_height <= chain_height;
+        p_pen_zero <= chain_pen_zero;
+        p_pen_spatial <= chain_pen_spatial;
+        p_pen_temporal <= chain_pen_temporal;
+        p_pen_update <= chain_pen_update;
+      end
+    end
+  end
 
   // Previous-strip beats and parked beats
   dei_chan_beat_fifo #(
