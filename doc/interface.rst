@@ -935,8 +935,10 @@ Resets
 ------
 
 Each domain has its own active-low reset. It is asserted asynchronously
-and released through a reset synchronizer in its domain. No port accepts
-a transfer while the logic behind it is in reset.
+and released through a reset synchronizer in its domain. A lane reset
+reaches the core domain through a two-stage synchronizer and is asserted
+there synchronously. No port accepts a transfer while the logic behind it
+is in reset.
 
 .. list-table::
    :header-rows: 1

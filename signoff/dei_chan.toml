@@ -67,8 +67,14 @@ load_ff = 20
 # domain through two-stage synchronizers (the plan, Lane receiver).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_transport.u_down_stage.p_enable", "u_transport.u_lane_fifo.read_gray", "u_transport.u_lane_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers and the channel enable, each through two flip-flops"
+from = ["u_transport.u_down_stage.p_enable", "u_transport.u_lane_fifo.read_gray"]
+reason = "Gray-coded FIFO read pointer and the channel enable, each through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_transport.u_lane_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO write pointer, through three flip-flops so that the pointer that a lane reset clears reaches the read side no earlier than the lane reset's own two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +85,7 @@ reason = "pixel activity for the no-pixel timer, a level that stays high for two
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a synchronizer in each domain"
+reason = "core_rst_n is asserted asynchronously in both domains and released through a reset synchronizer in each; lane_rst_n is asserted asynchronously in the lane domain, and in the core domain passes a two-stage synchronizer whose output clears the lane FIFO's read side and the line assembly synchronously, on the same edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,6 +7,7 @@ module dei_chan_lane_fifo (
   output logic        full,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        read_flush,     // synchronous clear of the read side
   output logic        head_valid,
   output logic [20:0] head_data,
   input  logic        head_pop
@@ -62,11 +63,24 @@ module dei_chan_lane_fifo (
   // READ SIDE
   logic [5:0] read_binary;
   logic [5:0] read_binary_next;
+  logic [5:0] write_gray_seen;
   logic       empty;
   logic       head_load;
 
+  // A lane reset clears the write pointer at once and reaches read_flush
+  // through a two-stage synchronizer. The third stage here makes sure that
+  // the cleared pointer arrives no earlier than the flush, which holds the
+  // read side at zero until the lane is out of reset.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_synced;
+    end
+  end
+
   assign read_binary_next = read_binary + 6'd1;
-  assign empty = read_gray == write_gray_synced;
+  assign empty = read_gray == write_gray_seen;
   assign head_load = !empty && (!head_valid || head_pop);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -75,7 +89,11 @@ module dei_chan_lane_fifo (
       read_gray <= '0;
       head_valid <= 1'b0;
     end else begin
-      if (head_load) begin
+      if (read_flush) begin
+        read_binary <= '0;
+        read_gray <= '0;
+        head_valid <= 1'b0;
+      end else if (head_load) begin
         read_binary <= read_binary_next;
         read_gray <= read_binary_next ^ (read_binary_next >> 1);
         head_valid <= 1'b1;

@@ -96,13 +96,13 @@ module dei_chan_transport (
 );
 
   // RESETS
-  // The lane side is also reset by the core reset, and the FIFO read side
-  // in the core domain by either, so both ends of the lane FIFO always
-  // start together.
+  // The lane side is also reset by the core reset, so both ends of the
+  // lane FIFO always start together. In the core domain the lane reset
+  // passes a two-stage synchronizer and acts as a synchronous clear, so
+  // the FIFO read side and the line assembly see it on the same edge.
   logic lane_or_core_rst_n;
   logic lane_rst_n_sync;
-  logic lane_read_rst_n;
-  logic lane_read_ready;
+  logic lane_released;
   logic lane_reset_seen;
 
   assign lane_or_core_rst_n = lane_rst_n && core_rst_n;
@@ -121,21 +121,14 @@ module dei_chan_transport (
     .rst_n_out (lane_rst_n_sync)
   );
 
-  dei_reset_sync u_lane_read_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (lane_or_core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (lane_read_rst_n)
-  );
-
-  dei_sync #(.WIDTH(1)) u_lane_reset_seen_sync (
+  dei_sync #(.WIDTH(1)) u_lane_reset_core_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n_sync),
-    .d     (lane_read_rst_n),
-    .q     (lane_read_ready)
+    .d     (lane_rst_n),
+    .q     (lane_released)
   );
 
-  assign lane_reset_seen = !lane_read_ready;
+  assign lane_reset_seen = !lane_released;
 
   // LANE DOMAIN
   logic [19:0] lane_word;
@@ -182,7 +175,8 @@ module dei_chan_transport (
     .write_data  (fifo_write_data),
     .full        (fifo_full),
     .read_clk    (core_clk),
-    .read_rst_n  (lane_read_rst_n),
+    .read_rst_n  (core_rst_n_sync),
+    .read_flush  (lane_reset_seen),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_pop    (head_pop)
