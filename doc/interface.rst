@@ -506,7 +506,8 @@ bursts ahead of frame bursts. A write stall (AXI WREADY low) of up to 96
 core cycles in active video, with at least 200 cycles between stalls,
 loses no pixel. If a lane's storage overflows, the partition drops that
 lane's pixels until the next field start, sets LANE_STATUS bit 3, and
-aborts the field.
+aborts the field. That next field is still taken and numbered, and is
+aborted in the same way if its storage has no room by its first pixel.
 
 A lane that delivers no pixel for 8192 core cycles while a field is
 active sets bit 2 and aborts the field. The cycles run from the last

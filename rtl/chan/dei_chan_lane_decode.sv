@@ -37,6 +37,8 @@ module dei_chan_lane_decode (
   logic [10:0] pixel_count;
   logic        dropping;
   logic        abort_pending;
+  logic        start_pending;   // a field start waits for room
+  logic        start_lost;      // and a pixel of its field was dropped
   logic        enable_last;
   logic        enable_rise;
   logic [6:0]  enabled_width;
@@ -94,18 +96,18 @@ module dei_chan_lane_decode (
     event_flags[EV_ABORT] = abort_pending;
     event_flags[EV_LINE_END] = line_end;
     event_flags[EV_FIELD_END] = field_end;
-    event_flags[EV_FIELD_START] = field_start;
-    event_flags[EV_PARITY] = xyz_f;
+    event_flags[EV_FIELD_START] = field_start || start_pending;
+    event_flags[EV_PARITY] = field_start ? xyz_f : current_f;
     event_flags[EV_BAD_TRS] = bad_trs;
   end
 
   // After an overflow only the abort mark and the next field start are
-  // written. A field start that finds the FIFO full is lost, and the lane
-  // then waits for the one after it.
+  // written. A field start that finds the FIFO full waits for room, and
+  // its field is aborted in turn if it has lost a pixel meanwhile.
   always_comb begin
     want_write = 1'b0;
     if (dropping) begin
-      want_write = abort_pending || field_start;
+      want_write = abort_pending || field_start || start_pending;
     end else begin
       want_write = pixel_valid || event_valid;
     end
@@ -236,14 +238,28 @@ module dei_chan_lane_decode (
     if (!rst_n) begin
       dropping <= 1'b0;
       abort_pending <= 1'b0;
-    end else if (!listening && !abort_pending) begin
+      start_pending <= 1'b0;
+      start_lost <= 1'b0;
+    end else if (!listening && !abort_pending && !start_pending) begin
       dropping <= 1'b0;
     end else if (dropping) begin
       if (fifo_write) begin
-        abort_pending <= 1'b0;
-      end
-      if (fifo_write && field_start) begin
-        dropping <= 1'b0;
+        if (field_start) begin
+          dropping <= 1'b0;
+          abort_pending <= 1'b0;
+          start_pending <= 1'b0;
+        end else if (start_pending) begin
+          dropping <= start_lost || pixel_valid;
+          abort_pending <= start_lost || pixel_valid;
+          start_pending <= 1'b0;
+        end else begin
+          abort_pending <= 1'b0;
+        end
+      end else if (field_start) begin
+        start_pending <= 1'b1;
+        start_lost <= 1'b0;
+      end else if (start_pending && pixel_valid) begin
+        start_lost <= 1'b1;
       end
     end else if (want_write && fifo_full) begin
       dropping <= 1'b1;
