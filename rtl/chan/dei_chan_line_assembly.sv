@@ -82,6 +82,7 @@ module dei_chan_line_assembly (
 
   logic [12:0] watchdog;
   logic        flush_after_reset;
+  logic        enable_last;
 
   // DECISIONS
   logic        head_is_event;
@@ -400,6 +401,7 @@ module dei_chan_line_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_active <= 1'b0;
+      enable_last <= 1'b0;
       next_field_number <= '0;
       in_field_start <= 1'b0;
       in_field_number <= '0;
@@ -410,7 +412,8 @@ module dei_chan_line_assembly (
       in_lane_status <= '0;
       in_bad_trs_count <= '0;
     end else begin
-      in_field_start <= field_start_now && enable;
+      in_field_start <= field_start_now;
+      enable_last <= enable;
 
       if (in_field_start) begin
         in_lane_status <= gap_open ? gap_status_next : status_set;
@@ -430,10 +433,6 @@ module dei_chan_line_assembly (
         end
       end
 
-      if (!enable) begin
-        next_field_number <= '0;
-      end
-
       if (field_end_now && field_active) begin
         field_active <= 1'b0;
         in_field_done <= 1'b1;
@@ -442,11 +441,17 @@ module dei_chan_line_assembly (
         end
       end
 
-      if (field_start_now && enable) begin
+      // The lane has judged the enable where it sampled the SAV, so every
+      // field start is taken. Numbering starts again at each enable.
+      if (field_start_now) begin
         field_active <= 1'b1;
         next_field_number <= next_field_number + 16'd1;
         in_field_number <= next_field_number;
         in_parity <= event_parity;
+      end
+
+      if (enable && !enable_last) begin
+        next_field_number <= '0;
       end
 
       if (abort && field_active) begin
