@@ -26,6 +26,7 @@ module dei_chan_lane_decode (
   // word is seen.
   logic [19:0] delay_word [3];
   logic [2:0]  delay_pixel;
+  logic [4:0]  word_valid;
 
   // STATE
   logic        field_active;
@@ -62,7 +63,7 @@ module dei_chan_lane_decode (
   logic       line_end;
   logic       line_accepted;
 
-  assign trs = (delay_word[2][9:0] == 10'h3FF) && (delay_word[1][9:0] == 10'h000) && (delay_word[0][9:0] == 10'h000);
+  assign trs = word_valid[4] && (delay_word[2][9:0] == 10'h3FF) && (delay_word[1][9:0] == 10'h000) && (delay_word[0][9:0] == 10'h000);
   assign xyz_f = word[8];
   assign xyz_v = word[7];
   assign xyz_h = word[6];
@@ -154,6 +155,17 @@ module dei_chan_lane_decode (
       delay_pixel[0] <= line_active && !trs;
       delay_pixel[1] <= delay_pixel[0] && !trs;
       delay_pixel[2] <= delay_pixel[1] && !trs;
+    end
+  end
+
+  // The capture register and the delay line have no reset, so after a
+  // reset a timing reference is looked for only once all four of its
+  // words were sampled from the fourth edge after the release on.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= '0;
+    end else begin
+      word_valid <= {word_valid[3:0], 1'b1};
     end
   end
 
