@@ -30,6 +30,7 @@ module dei_chan_lane_decode (
 
   // STATE
   logic        field_active;
+  logic        searching;       // after an enable or a reset, until a field starts
   logic        vblank_seen;
   logic        current_f;
   logic        line_active;     // in an active line of the field
@@ -73,7 +74,7 @@ module dei_chan_lane_decode (
   assign listening = enable || field_active;
   assign enable_rise = enable && !enable_last;
   assign good_trs = listening && trs && xyz_good;
-  assign bad_trs = listening && trs && !xyz_good;
+  assign bad_trs = listening && !searching && trs && !xyz_good;
   assign sav_active = good_trs && !xyz_h && !xyz_v;
   assign field_boundary = sav_active && (vblank_seen || (field_active && (xyz_f != current_f)));
   assign field_start = field_boundary && enable;
@@ -232,6 +233,17 @@ module dei_chan_lane_decode (
     end else begin
       field_pixel_last <= field_pixel;
       pixel_activity <= field_pixel || field_pixel_last;
+    end
+  end
+
+  // Nothing is counted while the lane is searched for the first field
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      searching <= 1'b1;
+    end else if (!listening) begin
+      searching <= 1'b1;
+    end else if (field_start) begin
+      searching <= 1'b0;
     end
   end
 

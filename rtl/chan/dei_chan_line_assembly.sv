@@ -366,7 +366,7 @@ module dei_chan_line_assembly (
   // The engine reads an ended field's status and count in separate
   // cycles, so both are frozen at in_field_done and later events go to
   // the next field. Events before the first field after the enable are
-  // not reported.
+  // not reported, nor those after a lane reset.
   logic        gap_open;
   logic [3:0]  gap_status;
   logic [15:0] gap_count;
@@ -383,7 +383,7 @@ module dei_chan_line_assembly (
       gap_count <= '0;
     end else begin
       if (field_active && (field_end_now || abort)) begin
-        gap_open <= enable;
+        gap_open <= enable && !lane_reset;
       end else if (in_field_start || !enable) begin
         gap_open <= 1'b0;
       end
