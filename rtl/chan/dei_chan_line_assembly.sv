@@ -365,8 +365,9 @@ module dei_chan_line_assembly (
   // Lane events between two fields
   // The engine reads an ended field's status and count in separate
   // cycles, so both are frozen at in_field_done and later events go to
-  // the next field. Events before the first field after the enable are
-  // not reported, nor those after a lane reset.
+  // the next field. The lane sends no event while it searches for the
+  // first field after an enable or a lane reset, and what is collected
+  // before an enable is dropped when it rises.
   logic        gap_open;
   logic [3:0]  gap_status;
   logic [15:0] gap_count;
@@ -383,8 +384,8 @@ module dei_chan_line_assembly (
       gap_count <= '0;
     end else begin
       if (field_active && (field_end_now || abort)) begin
-        gap_open <= enable && !lane_reset;
-      end else if (in_field_start || !enable) begin
+        gap_open <= !lane_reset;
+      end else if (in_field_start || (enable && !enable_last)) begin
         gap_open <= 1'b0;
       end
 
