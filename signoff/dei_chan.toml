@@ -67,14 +67,25 @@ load_ff = 20
 # domain through two-stage synchronizers (the plan, Lane receiver).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_transport.u_down_stage.p_enable", "u_transport.u_lane_fifo.read_gray", "u_transport.u_lane_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers and the channel enable, each through two flip-flops"
+from = ["u_transport.u_down_stage.p_enable", "u_transport.u_lane_fifo.read_gray"]
+reason = "Gray-coded FIFO read pointer and the channel enable, each through two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_transport.u_lane_fifo.write_gray"]
+stages = 3
+reason = "Gray-coded FIFO write pointer, through three flip-flops so that the pointer that a lane reset clears reaches the read side no earlier than the lane reset's own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_transport.u_lane_decode.pixel_activity"]
+reason = "pixel activity for the no-pixel timer, a level that stays high for two lane cycles (four core cycles) after each pixel, so every pixel is sampled high at least once; the timer needs only to see that pixels still arrive"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a synchronizer in each domain"
+reason = "core_rst_n is asserted asynchronously in both domains and released through a reset synchronizer in each; lane_rst_n is asserted asynchronously in the lane domain, and in the core domain passes a two-stage synchronizer whose output clears the lane FIFO's read side and the line assembly synchronously, on the same edge"
 
 [[crossing]]
 scheme = "qualified"
@@ -83,6 +94,7 @@ to = ["u_transport.u_lane_fifo.head_data"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
-scheme = "static"
-from = ["u_transport.u_down_stage.p_width", "u_transport.u_down_stage.p_height"]
-reason = "field geometry, changed only while every channel is disabled (interface specification, Registers); the lane side starts with the synchronized enable"
+scheme = "qualified"
+from = ["u_transport.p_width", "u_transport.p_height"]
+to = ["u_transport.u_lane_decode.enabled_width", "u_transport.u_lane_decode.enabled_height", "u_transport.u_lane_decode.field_width", "u_transport.u_lane_decode.field_height"]
+reason = "W and H as read at the enable, steady from one core cycle after p_enable rises until its next rise; the lane side loads them only in the cycle in which its synchronized enable rises"

@@ -4,7 +4,8 @@ module dei_chan_line_assembly (
   input  logic         rst_n,
   input  logic         lane_reset,      // lane reset seen in the core domain
   input  logic         enable,
-  input  logic [6:0]   width,
+  input  logic         pixel_recent,    // lane pixel activity, synchronized
+  input  logic [6:0]   width,           // W and H read at the enable
   input  logic [6:0]   height,
 
   // Lane FIFO head
@@ -44,20 +45,26 @@ module dei_chan_line_assembly (
   localparam logic [19:0] COLUMN_STEP_LUMA = 20'd8704;    // 544 x 16 bytes
 
   // SEGMENT BUFFERS
-  logic [19:0] pixels [2][16];
-  logic [1:0]  buffer_full;
-  logic [21:0] buffer_yc_offset [2];
-  logic [19:0] buffer_luma_offset [2];
-  logic [1:0]  buffer_number [2];
-  logic [1:0]  buffer_line_last;
-  logic        write_index;
-  logic        read_index;
+  // One buffer is filled while two finished ones wait for the up chain.
+  localparam int BUFFERS = 3;
+
+  logic [19:0] pixels [BUFFERS][16];
+  logic [2:0]  buffer_full;
+  logic [21:0] buffer_yc_offset [BUFFERS];
+  logic [19:0] buffer_luma_offset [BUFFERS];
+  logic [1:0]  buffer_number [BUFFERS];
+  logic [2:0]  buffer_line_last;
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
+  logic [1:0]  write_index_next;
+  logic [1:0]  read_index_next;
   logic [1:0]  beat_phase;
 
   // FIELD AND LINE POSITION
   logic        field_active;
   logic [15:0] next_field_number;
   logic [9:0]  line;
+  logic [6:0]  field_width;
   logic [9:0]  field_lines;     // Lf = min(8H, 540)
   logic [7:0]  field_quads;     // Lf / 4
   logic [6:0]  column;
@@ -75,6 +82,7 @@ module dei_chan_line_assembly (
 
   logic [12:0] watchdog;
   logic        flush_after_reset;
+  logic        enable_last;
 
   // DECISIONS
   logic        head_is_event;
@@ -101,8 +109,10 @@ module dei_chan_line_assembly (
   assign head_is_event = head_data[20];
   assign event_pending = event_line_end || event_field_end || event_field_start;
   assign fill_free = !buffer_full[write_index];
-  assign buffers_empty = buffer_full == 2'b00;
-  assign column_done = column == width;
+  assign buffers_empty = buffer_full == 3'b000;
+  assign write_index_next = (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+  assign read_index_next = (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+  assign column_done = column == field_width;
   assign line_limit = line == field_lines;
   assign short_field = line < field_lines;
 
@@ -161,11 +171,15 @@ module dei_chan_line_assembly (
     end
   end
 
-  // LINES IN USE
+  // FIELD SIZE
+  // Kept from the field's start, so that a new enable cannot change the
+  // field in progress.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      field_width <= '0;
       field_quads <= '0;
-    end else begin
+    end else if (field_start_now) begin
+      field_width <= width;
       field_quads <= (height >= 7'd68) ? 8'd135 : {height, 1'b0};
     end
   end
@@ -211,21 +225,21 @@ module dei_chan_line_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= '0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      write_index <= '0;
+      read_index <= '0;
       beat_phase <= '0;
       flush_after_reset <= 1'b1;
     end else begin
       flush_after_reset <= 1'b0;
       if (segment_complete && !abort) begin
         buffer_full[write_index] <= 1'b1;
-        write_index <= !write_index;
+        write_index <= write_index_next;
       end
       if (beat_valid && beat_ready) begin
         if (beat_phase == 2'd2) begin
           beat_phase <= '0;
           buffer_full[read_index] <= 1'b0;
-          read_index <= !read_index;
+          read_index <= read_index_next;
         end else begin
           beat_phase <= beat_phase + 2'd1;
         end
@@ -238,18 +252,18 @@ module dei_chan_line_assembly (
       buffer_yc_offset[write_index] <= segment_yc_offset;
       buffer_luma_offset[write_index] <= segment_luma_offset;
       buffer_number[write_index] <= in_field_number[1:0];
-      buffer_line_last[write_index] <= column == (width - 7'd1);
+      buffer_line_last[write_index] <= column == (field_width - 7'd1);
     end
   end
 
   // Every free buffer is kept black, so that a short line needs no fill
   // data of its own.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BUFFERS; b++) begin
       for (int p = 0; p < 16; p++) begin
-        if ((release_segment && (read_index == 1'(b))) || (flush && !buffer_full[b])) begin
+        if ((release_segment && (read_index == 2'(b))) || (flush && !buffer_full[b])) begin
           pixels[b][p] <= BLACK;
-        end else if (pixel_write && (write_index == 1'(b)) && (pixel_index == 4'(p))) begin
+        end else if (pixel_write && (write_index == 2'(b)) && (pixel_index == 4'(p))) begin
           pixels[b][p] <= head_data[19:0];
         end
       end
@@ -325,7 +339,7 @@ module dei_chan_line_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watchdog <= '0;
-    end else if (!field_active || head_valid) begin
+    end else if (!field_active || pixel_recent) begin
       watchdog <= '0;
     end else begin
       watchdog <= watchdog + 13'd1;
@@ -351,8 +365,9 @@ module dei_chan_line_assembly (
   // Lane events between two fields
   // The engine reads an ended field's status and count in separate
   // cycles, so both are frozen at in_field_done and later events go to
-  // the next field. Events before the first field after the enable are
-  // not reported.
+  // the next field. The lane sends no event while it searches for the
+  // first field after an enable or a lane reset, and what is collected
+  // before an enable is dropped when it rises.
   logic        gap_open;
   logic [3:0]  gap_status;
   logic [15:0] gap_count;
@@ -369,8 +384,8 @@ module dei_chan_line_assembly (
       gap_count <= '0;
     end else begin
       if (field_active && (field_end_now || abort)) begin
-        gap_open <= enable;
-      end else if (in_field_start || !enable) begin
+        gap_open <= !lane_reset;
+      end else if (in_field_start || (enable && !enable_last)) begin
         gap_open <= 1'b0;
       end
 
@@ -387,6 +402,7 @@ module dei_chan_line_assembly (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_active <= 1'b0;
+      enable_last <= 1'b0;
       next_field_number <= '0;
       in_field_start <= 1'b0;
       in_field_number <= '0;
@@ -397,7 +413,8 @@ module dei_chan_line_assembly (
       in_lane_status <= '0;
       in_bad_trs_count <= '0;
     end else begin
-      in_field_start <= field_start_now && enable;
+      in_field_start <= field_start_now;
+      enable_last <= enable;
 
       if (in_field_start) begin
         in_lane_status <= gap_open ? gap_status_next : status_set;
@@ -417,10 +434,6 @@ module dei_chan_line_assembly (
         end
       end
 
-      if (!enable) begin
-        next_field_number <= '0;
-      end
-
       if (field_end_now && field_active) begin
         field_active <= 1'b0;
         in_field_done <= 1'b1;
@@ -429,11 +442,17 @@ module dei_chan_line_assembly (
         end
       end
 
-      if (field_start_now && enable) begin
+      // The lane has judged the enable where it sampled the SAV, so every
+      // field start is taken. Numbering starts again at each enable.
+      if (field_start_now) begin
         field_active <= 1'b1;
         next_field_number <= next_field_number + 16'd1;
         in_field_number <= next_field_number;
         in_parity <= event_parity;
+      end
+
+      if (enable && !enable_last) begin
+        next_field_number <= '0;
       end
 
       if (abort && field_active) begin

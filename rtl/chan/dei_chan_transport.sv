@@ -96,13 +96,13 @@ module dei_chan_transport (
 );
 
   // RESETS
-  // The lane side is also reset by the core reset, and the FIFO read side
-  // in the core domain by either, so both ends of the lane FIFO always
-  // start together.
+  // The lane side is also reset by the core reset, so both ends of the
+  // lane FIFO always start together. In the core domain the lane reset
+  // passes a two-stage synchronizer and acts as a synchronous clear, so
+  // the FIFO read side and the line assembly see it on the same edge.
   logic lane_or_core_rst_n;
   logic lane_rst_n_sync;
-  logic lane_read_rst_n;
-  logic lane_read_ready;
+  logic lane_released;
   logic lane_reset_seen;
 
   assign lane_or_core_rst_n = lane_rst_n && core_rst_n;
@@ -121,21 +121,14 @@ module dei_chan_transport (
     .rst_n_out (lane_rst_n_sync)
   );
 
-  dei_reset_sync u_lane_read_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (lane_or_core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (lane_read_rst_n)
-  );
-
-  dei_sync #(.WIDTH(1)) u_lane_reset_seen_sync (
+  dei_sync #(.WIDTH(1)) u_lane_reset_core_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n_sync),
-    .d     (lane_read_rst_n),
-    .q     (lane_read_ready)
+    .d     (lane_rst_n),
+    .q     (lane_released)
   );
 
-  assign lane_reset_seen = !lane_read_ready;
+  assign lane_reset_seen = !lane_released;
 
   // LANE DOMAIN
   logic [19:0] lane_word;
@@ -143,6 +136,7 @@ module dei_chan_transport (
   logic        fifo_write;
   logic [20:0] fifo_write_data;
   logic        fifo_full;
+  logic        pixel_activity;
 
   dei_chan_lane_capture u_lane_capture (
     .lane_clk  (lane_clk),
@@ -157,18 +151,17 @@ module dei_chan_transport (
     .q     (lane_enable)
   );
 
-  // Geometry crosses without a synchronizer, because it only changes
-  // while the channel is disabled.
   dei_chan_lane_decode u_lane_decode (
-    .lane_clk   (lane_clk),
-    .rst_n      (lane_rst_n_sync),
-    .word       (lane_word),
-    .enable     (lane_enable),
-    .width      (p_width),
-    .height     (p_height),
-    .fifo_full  (fifo_full),
-    .fifo_write (fifo_write),
-    .fifo_data  (fifo_write_data)
+    .lane_clk       (lane_clk),
+    .rst_n          (lane_rst_n_sync),
+    .word           (lane_word),
+    .enable         (lane_enable),
+    .width          (p_width),
+    .height         (p_height),
+    .fifo_full      (fifo_full),
+    .fifo_write     (fifo_write),
+    .fifo_data      (fifo_write_data),
+    .pixel_activity (pixel_activity)
   );
 
   logic        head_valid;
@@ -182,10 +175,22 @@ module dei_chan_transport (
     .write_data  (fifo_write_data),
     .full        (fifo_full),
     .read_clk    (core_clk),
-    .read_rst_n  (lane_read_rst_n),
+    .read_rst_n  (core_rst_n_sync),
+    .read_flush  (lane_reset_seen),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_pop    (head_pop)
+  );
+
+  // The no-pixel timer sees the lane's pixels, not the FIFO entries, so
+  // that lines and pixels that the lane drops still count.
+  logic pixel_recent;
+
+  dei_sync #(.WIDTH(1)) u_pixel_activity_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n_sync),
+    .d     (pixel_activity),
+    .q     (pixel_recent)
   );
 
   // LINE ASSEMBLY
@@ -202,6 +207,7 @@ module dei_chan_transport (
     .rst_n            (core_rst_n_sync),
     .lane_reset       (lane_reset_seen),
     .enable           (p_enable),
+    .pixel_recent     (pixel_recent),
     .width            (p_width),
     .height           (p_height),
     .head_valid       (head_valid),
@@ -225,6 +231,12 @@ module dei_chan_transport (
   );
 
   // DOWN CHAIN
+  logic [6:0]   chain_width;
+  logic [6:0]   chain_height;
+  logic [11:0]  chain_pen_zero;
+  logic [11:0]  chain_pen_spatial;
+  logic [11:0]  chain_pen_temporal;
+  logic [11:0]  chain_pen_update;
   logic         beat_valid;
   logic [1:0]   beat_stream;
   logic [255:0] beat_data;
@@ -263,13 +275,42 @@ module dei_chan_transport (
     .index_slot        (index_slot),
     .p_enable          (p_enable),
     .p_chan_index      (p_chan_index),
-    .p_width           (p_width),
-    .p_height          (p_height),
-    .p_pen_zero        (p_pen_zero),
-    .p_pen_spatial     (p_pen_spatial),
-    .p_pen_temporal    (p_pen_temporal),
-    .p_pen_update      (p_pen_update)
+    .p_width           (chain_width),
+    .p_height          (chain_height),
+    .p_pen_zero        (chain_pen_zero),
+    .p_pen_spatial     (chain_pen_spatial),
+    .p_pen_temporal    (chain_pen_temporal),
+    .p_pen_update      (chain_pen_update)
   );
+
+  // ENABLED PARAMETERS
+  // The channel reads W, H and the penalties when it is enabled. Later
+  // writes wait in the chain registers until the next enable, so a field
+  // in progress keeps its own. The copy is steady from one cycle after
+  // p_enable rises, before the lane side can see the enable.
+  logic enable_last;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      enable_last <= 1'b0;
+      p_width <= 7'd120;
+      p_height <= 7'd68;
+      p_pen_zero <= 12'h000;
+      p_pen_spatial <= 12'h010;
+      p_pen_temporal <= 12'h020;
+      p_pen_update <= 12'h040;
+    end else begin
+      enable_last <= p_enable;
+      if (p_enable && !enable_last) begin
+        p_width <= chain_width;
+        p_height <= chain_height;
+        p_pen_zero <= chain_pen_zero;
+        p_pen_spatial <= chain_pen_spatial;
+        p_pen_temporal <= chain_pen_temporal;
+        p_pen_update <= chain_pen_update;
+      end
+    end
+  end
 
   // Previous-strip beats and parked beats
   dei_chan_beat_fifo #(
