@@ -70,6 +70,10 @@ module dei_chan_engine #(
   logic [6:0]  height;
   logic        parity;
   logic [12:0] block_total;
+  logic [11:0] pen_zero;
+  logic [11:0] pen_spatial;
+  logic [11:0] pen_temporal;
+  logic [11:0] pen_update;
   logic        temporal_zero;
   logic [1:0]  buffer_cur;
   logic [1:0]  buffer_prev;
@@ -93,6 +97,10 @@ module dei_chan_engine #(
     .p_enable         (p_enable),
     .p_width          (p_width),
     .p_height         (p_height),
+    .p_pen_zero       (p_pen_zero),
+    .p_pen_spatial    (p_pen_spatial),
+    .p_pen_temporal   (p_pen_temporal),
+    .p_pen_update     (p_pen_update),
     .in_field_start   (in_field_start),
     .in_field_number  (in_field_number),
     .in_parity        (in_parity),
@@ -108,6 +116,10 @@ module dei_chan_engine #(
     .height           (height),
     .parity           (parity),
     .block_total      (block_total),
+    .pen_zero         (pen_zero),
+    .pen_spatial      (pen_spatial),
+    .pen_temporal     (pen_temporal),
+    .pen_update       (pen_update),
     .temporal_zero    (temporal_zero),
     .buffer_cur       (buffer_cur),
     .buffer_prev      (buffer_prev),
@@ -510,10 +522,10 @@ module dei_chan_engine #(
     .width          (width),
     .height         (height),
     .temporal_zero  (temporal_zero),
-    .pen_zero       (p_pen_zero),
-    .pen_spatial    (p_pen_spatial),
-    .pen_temporal   (p_pen_temporal),
-    .pen_update     (p_pen_update),
+    .pen_zero       (pen_zero),
+    .pen_spatial    (pen_spatial),
+    .pen_temporal   (pen_temporal),
+    .pen_update     (pen_update),
     .block_start    (block_start),
     .cand_index     (cand_index),
     .cand_ready     (cand_ready),

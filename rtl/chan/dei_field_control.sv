@@ -7,6 +7,10 @@ module dei_field_control (
   input  logic         p_enable,        // unused: a field that has started runs to its end
   input  logic [6:0]   p_width,
   input  logic [6:0]   p_height,
+  input  logic [11:0]  p_pen_zero,
+  input  logic [11:0]  p_pen_spatial,
+  input  logic [11:0]  p_pen_temporal,
+  input  logic [11:0]  p_pen_update,
 
   // INPUT PROGRESS
   input  logic         in_field_start,
@@ -26,6 +30,10 @@ module dei_field_control (
   output logic [6:0]   height,
   output logic         parity,
   output logic [12:0]  block_total,
+  output logic [11:0]  pen_zero,
+  output logic [11:0]  pen_spatial,
+  output logic [11:0]  pen_temporal,
+  output logic [11:0]  pen_update,
   output logic         temporal_zero,
   output logic [1:0]   buffer_cur,
   output logic [1:0]   buffer_prev,
@@ -373,12 +381,42 @@ module dei_field_control (
     end
   end
 
-  // Geometry and buffers are fixed for the whole field
+  // PARAMETERS OF PENDING FIELDS
+  // A field is processed with the parameters of the enable under which it
+  // was received. One set serves every pending field: a field that can
+  // still be processed when it is taken has at most one field received
+  // after it, and fields 0 and 1 of a new enable, which are never
+  // processed, leave the set alone.
+  logic [6:0]  pending_width;
+  logic [6:0]  pending_height;
+  logic [11:0] pending_pen_zero;
+  logic [11:0] pending_pen_spatial;
+  logic [11:0] pending_pen_temporal;
+  logic [11:0] pending_pen_update;
+
   always_ff @(posedge clk) begin
+    if (in_field_start && in_field_number >= 16'd2) begin
+      pending_width        <= p_width;
+      pending_height       <= p_height;
+      pending_pen_zero     <= p_pen_zero;
+      pending_pen_spatial  <= p_pen_spatial;
+      pending_pen_temporal <= p_pen_temporal;
+      pending_pen_update   <= p_pen_update;
+    end
+  end
+
+  // Parameters and buffers are fixed for the whole field
+  always_ff @(posedge clk) begin
+    if (state == IDLE && queue_pop && head_ok) begin
+      width        <= pending_width;
+      height       <= pending_height;
+      block_total  <= 13'(pending_width) * 13'(pending_height);
+      pen_zero     <= pending_pen_zero;
+      pen_spatial  <= pending_pen_spatial;
+      pen_temporal <= pending_pen_temporal;
+      pen_update   <= pending_pen_update;
+    end
     if (state == IDLE && queue_pop) begin
-      width         <= p_width;
-      height        <= p_height;
-      block_total   <= 13'(p_width) * 13'(p_height);
       temporal_zero <= !prior_processed;
       buffer_cur    <= queue_number[0][1:0];
       buffer_prev   <= queue_number[0][1:0] - 2'd1;
