@@ -640,15 +640,17 @@ A field that waits sets its bits when it is reported, not when it ends.
 With only bit 12 + c enabled, STAT_FIELD therefore keeps showing an
 aborted field until bit 12 + c is cleared or the next field's end forces
 the waiting report out. After the
-FIELD_END of a processed field the partition sends a FENCE and starts no
-new field until FENCE_DONE has returned, so that the next field never
-reads vector rows that are still on their way to memory.
+FIELD_END of every field the partition sends a FENCE and starts no new
+field until FENCE_DONE has returned, so that the next field never reads
+vector rows that are still on their way to memory and the top never holds
+more than two field ends of a channel.
 
 A field k that falls behind its input is lost: it is aborted (bit 17)
 when the lines written of field k+2, the line in progress included,
 reach line 8r - 1 for its lowest unfinished block row r, or when field
-k+3 starts. Its finished blocks are written in full, and the block in
-progress may be partly written. STAT_PASSES gives the fewest
+k+3 starts. A field that is lost before it starts is only stored. Its
+finished blocks are written in full, and the block in progress may be
+partly written. STAT_PASSES gives the fewest
 passes per reference field of any processed block (8 when every pass
 ran, 0 when the field has no processed block) and the longest block slot, which is the number of core cycles from
 the start of one block's first pass to the start of the next block's

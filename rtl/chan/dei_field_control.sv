@@ -106,41 +106,54 @@ module dei_field_control (
   end
 
   // PENDING FIELDS
+  // The queue holds the two fields received last and not yet taken. When a
+  // third arrives, the oldest is lost by the rule and moves to the backlog,
+  // which counts the lost fields just ahead of the queue, so that every
+  // field is still reported when write responses are slow. A backlog across
+  // a new enable's numbering cannot be counted and is dropped.
   logic [15:0] queue_number [2];
-  logic        queue_parity [2];
   logic [1:0]  queue_count;
+  logic [15:0] backlog;
+  logic        push_out;
+  logic        take;
   logic        queue_pop;
+  logic        parity_seen [8];        // by field number, bits 2:0
+
+  assign push_out  = in_field_start && queue_count == 2'd2;
+  assign queue_pop = take && backlog == 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      backlog     <= '0;
     end else begin
-      if (in_field_start && queue_pop) begin
-        queue_count <= queue_count;
-      end else if (in_field_start && queue_count != 2'd2) begin
+      if (in_field_start && !push_out) begin
         queue_count <= queue_count + 2'd1;
       end else if (queue_pop) begin
         queue_count <= queue_count - 2'd1;
+      end
+      if (push_out) begin
+        backlog <= (queue_number[1] == queue_number[0] + 16'd1) ? backlog + 16'd1 : 16'd0;
+      end else if (take && backlog != 16'd0) begin
+        backlog <= backlog - 16'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (queue_pop || push_out) begin
       queue_number[0] <= queue_number[1];
-      queue_parity[0] <= queue_parity[1];
     end
     if (in_field_start) begin
-      queue_number[1'(queue_count - 2'(queue_pop))] <= in_field_number;
-      queue_parity[1'(queue_count - 2'(queue_pop))] <= in_parity;
+      queue_number[1'(queue_count - 2'(push_out))] <= in_field_number;
+      parity_seen[in_field_number[2:0]]          <= in_parity;
     end
   end
 
-  // A field two or more behind the input has lost its two-back buffer.
   always_ff @(posedge clk) begin
-    if (rst_n && in_field_start) begin
-      assert (queue_count != 2'd2 || queue_pop)
-        else $error("field start with two fields already pending");
+    if (rst_n && push_out) begin
+      assert (backlog != 16'hFFFF)
+        else $error("backlog of lost fields overflows");
     end
   end
 
@@ -182,19 +195,26 @@ module dei_field_control (
   assign report_bad    = is_live ? in_bad_trs_count : (closed_here ? closed_bad[number[1:0]] : 16'd0);
   assign report_abort  = is_live ? in_abort : (closed_here ? closed_abort[number[1:0]] : 1'b1);
 
+  // NEXT FIELD
+  // A field is lost when it is taken once field k + 2 has started, since
+  // its first block row is then unfinished. It is only stored and aborted.
+  logic [15:0] head_number;
   logic        head_live;
   logic        head_closed;
   logic        head_abort;
+  logic        head_lost;
   logic        head_ok;
 
-  assign head_live   = live_seen && live_number == queue_number[0];
-  assign head_closed = closed_valid[queue_number[0][1:0]] && closed_number[queue_number[0][1:0]] == queue_number[0][15:2];
-  assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[queue_number[0][1:0]]);
-  assign head_ok     = queue_number[0] >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
+  assign head_number = queue_number[0] - backlog;
+  assign head_live   = live_seen && live_number == head_number;
+  assign head_closed = closed_valid[head_number[1:0]] && closed_number[head_number[1:0]] == head_number[15:2];
+  assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[head_number[1:0]]);
+  assign head_lost   = 16'(live_number - head_number) >= 16'd2;
+  assign head_ok     = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
   // waits a cycle rather than be judged on them then.
-  assign queue_pop = state == IDLE && queue_count != 2'd0 && !in_field_start;
+  assign take = state == IDLE && queue_count != 2'd0 && !in_field_start;
 
   // ROWS WRITTEN
   // Field k + 2 overwrites the two-back field of field k from line 0 on.
@@ -293,12 +313,12 @@ module dei_field_control (
       end
       case (state)
         IDLE: begin
-          if (queue_pop) begin
+          if (take) begin
             state       <= START;
-            number      <= queue_number[0];
-            parity      <= queue_parity[0];
-            processed   <= head_ok;
-            aborted     <= head_abort;
+            number      <= head_number;
+            parity      <= parity_seen[head_number[2:0]];
+            processed   <= head_ok && !head_lost;
+            aborted     <= head_abort || head_lost;
             fenced_rows <= '0;
             stop        <= 1'b0;
           end
@@ -346,12 +366,14 @@ module dei_field_control (
         end
         END: begin
           if (side_ready) begin
-            state <= processed ? FLUSH : IDLE;
+            state <= FLUSH;
           end
         end
         // The next field's FIELD_START makes the top load vector rows that
         // this field's FIELD_END has just sent to memory, so a processed
-        // field waits for its row writes to be answered first.
+        // field waits for its row writes to be answered first. Every field
+        // waits, because the top holds two field ends of a channel: this
+        // FENCE_DONE shows that every field end before this one has left.
         FLUSH: begin
           if (side_ready) begin
             state      <= FLUSH_WAIT;
@@ -365,6 +387,14 @@ module dei_field_control (
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The top tracks one FENCE of a channel at a time
+  always_ff @(posedge clk) begin
+    if (rst_n && state == FLUSH) begin
+      assert (!fence_wait)
+        else $error("field FENCE sent while a row FENCE is unanswered");
     end
   end
 
@@ -407,7 +437,7 @@ module dei_field_control (
 
   // Parameters and buffers are fixed for the whole field
   always_ff @(posedge clk) begin
-    if (state == IDLE && queue_pop && head_ok) begin
+    if (take && head_ok && !head_lost) begin
       width        <= pending_width;
       height       <= pending_height;
       block_total  <= 13'(pending_width) * 13'(pending_height);
@@ -416,10 +446,10 @@ module dei_field_control (
       pen_temporal <= pending_pen_temporal;
       pen_update   <= pending_pen_update;
     end
-    if (state == IDLE && queue_pop) begin
+    if (take) begin
       temporal_zero <= !prior_processed;
-      buffer_cur    <= queue_number[0][1:0];
-      buffer_prev   <= queue_number[0][1:0] - 2'd1;
+      buffer_cur    <= head_number[1:0];
+      buffer_prev   <= head_number[1:0] - 2'd1;
     end
   end
 
