@@ -512,6 +512,7 @@ module dei_chan_engine #(
   logic        vwrite_valid;
   logic [29:0] vwrite_data;
   logic        vwrite_ready;
+  logic        vreads_idle;
 
   dei_decision #(
     .N (N)
@@ -519,6 +520,7 @@ module dei_chan_engine #(
     .clk            (clk),
     .rst_n          (rst_n),
     .field_start    (field_start),
+    .stop           (stop),
     .width          (width),
     .height         (height),
     .temporal_zero  (temporal_zero),
@@ -553,6 +555,7 @@ module dei_chan_engine #(
     .vwrite_valid   (vwrite_valid),
     .vwrite_data    (vwrite_data),
     .vwrite_ready   (vwrite_ready),
+    .vreads_idle    (vreads_idle),
     .weave_count    (weave_count),
     .paired_count   (paired_count),
     .cost_sum       (cost_sum)
@@ -791,6 +794,7 @@ module dei_chan_engine #(
     end
   end
 
-  assign engine_idle = fetch_idle && interp_idle && !pass_active && !pass_req && quiet == 16'd0 && !vwrite_valid;
+  assign engine_idle = fetch_idle && interp_idle && !pass_active && !pass_req && quiet == 16'd0 && !vwrite_valid
+                    && vreads_idle;
 
 endmodule

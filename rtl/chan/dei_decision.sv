@@ -7,6 +7,7 @@ module dei_decision #(
 
   // FIELD
   input  logic               field_start,
+  input  logic               stop,
   input  logic [6:0]         width,
   input  logic [6:0]         height,
   input  logic               temporal_zero,
@@ -49,6 +50,7 @@ module dei_decision #(
   output logic               vwrite_valid,
   output logic [29:0]        vwrite_data,
   input  logic               vwrite_ready,
+  output logic               vreads_idle,
 
   // STATISTICS
   output logic [31:0]        weave_count,
@@ -166,7 +168,8 @@ module dei_decision #(
   logic [6:0] read_row;
   logic [6:0] read_col;
 
-  assign vread_valid = issue_any;
+  assign vread_valid = issue_any && !stop;
+  assign vreads_idle = next_pending == 4'd0 && cur_pending == 4'd0;
   assign read_row    = issue_cur ? pass_row : prep_row;
   assign read_col    = issue_cur ? pass_col : prep_col;
 
@@ -260,6 +263,16 @@ module dei_decision #(
       cur_have     <= '0;
       cur_pending  <= '0;
       cur_missing  <= '0;
+    end else if (stop) begin
+      // A stopped field reads no more candidates, and only takes in the
+      // replies that are still on their way.
+      prep_live    <= 1'b0;
+      cur_missing  <= '0;
+      next_have    <= next_have_new;
+      next_pending <= next_pending_new;
+      next_issued  <= next_issued_new;
+      cur_have     <= cur_have_new;
+      cur_pending  <= cur_pending_new;
     end else if (block_start) begin
       cur_have     <= next_have_new;
       cur_pending  <= next_pending_new;
