@@ -595,7 +595,7 @@ Decision
 * The vector is written to the vector plane of field k and is the left
   candidate of the next block.
 * STAT_WEAVE or STAT_PAIRED counts the block, and STAT_COST adds the
-  chosen cost.
+  chosen cost, once the block's frame write has been sent in full.
 
 Interpolation and frame write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,8 +649,8 @@ A field k that falls behind its input is lost: it is aborted (bit 17)
 when the lines written of field k+2, the line in progress included,
 reach line 8r - 1 for its lowest unfinished block row r, or when field
 k+3 starts. A field that is lost before it starts is only stored. Its
-finished blocks are written in full, and the block in progress may be
-partly written. STAT_PASSES gives the fewest
+finished blocks are written in full and counted, and the block in
+progress may be partly written and is not counted. STAT_PASSES gives the fewest
 passes per reference field of any processed block (8 when every pass
 ran, 0 when the field has no processed block) and the longest block slot, which is the number of core cycles from
 the start of one block's first pass to the start of the next block's
@@ -957,8 +957,8 @@ while no field is being received, in vertical blanking or before the
 first field after an enable, aborts nothing and is not reported.
 
 The aborted field is then finished like any other. Once the channel has
-finished the fields before it, and a processed field its block in
-progress, the partition sends the field's STAT messages and FIELD_END.
+finished the fields before it, and a processed field has stopped its
+block in progress, the partition sends the field's STAT messages and FIELD_END.
 The top reports the field when the write bursts that the channel sent
 before the FIELD_END, and a processed field's vector rows, have their
 responses. The report sets STAT_FIELD bit 17 and IRQ_STATUS bits c and

@@ -407,6 +407,8 @@ module dei_chan_engine #(
         else $error("SAD arrays out of step");
       assert (prev_final == back_final)
         else $error("running minima out of step");
+      assert (!(prev_final && (prev_min_valid || back_min_valid)))
+        else $error("block cost replaced before its decision was taken");
     end
   end
 
@@ -506,6 +508,10 @@ module dei_chan_engine #(
   logic [6:0]  decided_row;
   logic [6:0]  decided_col;
   logic [12:0] decided_count;
+  logic [15:0] decided_cost;
+  logic        written;
+  logic        written_paired;
+  logic [15:0] written_cost;
   logic        vread_valid;
   logic [16:0] vread_data;
   logic        vread_ready;
@@ -546,6 +552,7 @@ module dei_chan_engine #(
     .decided_row    (decided_row),
     .decided_col    (decided_col),
     .decided_count  (decided_count),
+    .decided_cost   (decided_cost),
     .vread_valid    (vread_valid),
     .vread_data     (vread_data),
     .vread_ready    (vread_ready),
@@ -556,6 +563,9 @@ module dei_chan_engine #(
     .vwrite_data    (vwrite_data),
     .vwrite_ready   (vwrite_ready),
     .vreads_idle    (vreads_idle),
+    .written        (written),
+    .written_paired (written_paired),
+    .written_cost   (written_cost),
     .weave_count    (weave_count),
     .paired_count   (paired_count),
     .cost_sum       (cost_sum)
@@ -582,6 +592,7 @@ module dei_chan_engine #(
     .stop           (stop),
     .decided        (decided),
     .decided_vector (decided_vector),
+    .decided_cost   (decided_cost),
     .decided_row    (decided_row),
     .decided_col    (decided_col),
     .yc_blocks      (yc_blocks),
@@ -600,6 +611,9 @@ module dei_chan_engine #(
     .yc_read_busy   (yc_read_busy),
     .yc_read_row    (yc_read_row),
     .blocks_written (blocks_written),
+    .written        (written),
+    .written_paired (written_paired),
+    .written_cost   (written_cost),
     .held           (interp_held),
     .idle           (interp_idle),
     .ew_valid       (ew_valid),

@@ -39,6 +39,7 @@ module dei_decision #(
   output logic [6:0]         decided_row,
   output logic [6:0]         decided_col,
   output logic [12:0]        decided_count,
+  output logic [15:0]        decided_cost,
 
   // VECTOR STORE
   output logic               vread_valid,
@@ -53,6 +54,9 @@ module dei_decision #(
   output logic               vreads_idle,
 
   // STATISTICS
+  input  logic               written,
+  input  logic               written_paired,
+  input  logic [15:0]        written_cost,
   output logic [31:0]        weave_count,
   output logic [31:0]        paired_count,
   output logic [31:0]        cost_sum
@@ -403,12 +407,18 @@ module dei_decision #(
   assign chosen_cost   = prev_wins ? prev_cost : back_cost;
   assign chosen_paired = prev_h != 8'sd0 || prev_vy == 2'sd1;
 
+  // The minima hold until the next block's first pass, so the cost still
+  // stands in the decided cycle.
+  assign decided_cost = chosen_cost;
+
   logic [6:0] write_row;
   logic [6:0] write_col;
 
   // FIELD STATISTICS
-  // A field has at most 8191 blocks, one decision each, so both counts fit
-  // 13 bits and the cost sum, at most 8191 x 65535, fits 29 bits and never
+  // A block counts once its frame block is written, so that a stop, which
+  // drops the block being written, leaves no block counted that is not
+  // written whole. A field has at most 8191 blocks, so both counts fit 13
+  // bits and the cost sum, at most 8191 x 65535, fits 29 bits and never
   // reaches the saturation of the 32-bit report.
   logic [12:0] weave_blocks;
   logic [12:0] paired_blocks;
@@ -444,12 +454,14 @@ module dei_decision #(
       end
       if (result_final) begin
         vwrite_valid <= 1'b1;
-        if (chosen_paired) begin
+      end
+      if (written) begin
+        if (written_paired) begin
           paired_blocks <= paired_blocks + 13'd1;
         end else begin
           weave_blocks <= weave_blocks + 13'd1;
         end
-        cost_blocks <= cost_blocks + 29'(chosen_cost);
+        cost_blocks <= cost_blocks + 29'(written_cost);
       end
       if (decided) begin
         decided_count <= decided_count + 13'd1;
@@ -474,8 +486,8 @@ module dei_decision #(
   assign vwrite_data = {decided_vector, write_col, write_row};
 
   always_ff @(posedge clk) begin
-    if (rst_n && result_final) begin
-      assert (14'(weave_blocks) + 14'(paired_blocks) < 14'd8191 && 30'(cost_blocks) + 30'(chosen_cost) < 30'h2000_0000)
+    if (rst_n && written) begin
+      assert (14'(weave_blocks) + 14'(paired_blocks) < 14'd8191 && 30'(cost_blocks) + 30'(written_cost) < 30'h2000_0000)
         else $error("field statistics beyond the blocks of a field");
     end
   end

@@ -14,6 +14,7 @@ module dei_interpolator (
   // DECIDED BLOCKS
   input  logic         decided,
   input  logic [15:0]  decided_vector,
+  input  logic [15:0]  decided_cost,
   input  logic [6:0]   decided_row,
   input  logic [6:0]   decided_col,
   input  logic [12:0]  yc_blocks,
@@ -38,6 +39,9 @@ module dei_interpolator (
   output logic         yc_read_busy,
   output logic [3:0]   yc_read_row,
   output logic [12:0]  blocks_written,
+  output logic         written,
+  output logic         written_paired,
+  output logic [15:0]  written_cost,
   output logic         held,
   output logic         idle,
 
@@ -54,6 +58,7 @@ module dei_interpolator (
   // PENDING DECISION
   logic        pending;
   logic [15:0] pending_vector;
+  logic [15:0] pending_cost;
   logic [6:0]  pending_row;
   logic [6:0]  pending_col;
 
@@ -71,6 +76,7 @@ module dei_interpolator (
   logic [6:0]         row;
   logic [3:0]         block_slot;
   logic               weave;
+  logic [15:0]        block_cost;
   logic signed [1:0]  use_vy;
   logic               odd;
   logic signed [5:0]  gather_shift;
@@ -429,6 +435,11 @@ module dei_interpolator (
   assign idle         = state == IDLE && !pending && frames_empty && !push_busy;
   assign held         = pending;
 
+  // The last beat of a block's last burst
+  assign written        = frame_pop && beat_second && burst == 4'd9;
+  assign written_paired = !weave;
+  assign written_cost   = block_cost;
+
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -489,7 +500,7 @@ module dei_interpolator (
         frame_read  <= frame_read + 1'b1;
         beat_second <= !beat_second;
         if (beat_second) begin
-          if (burst == 4'd9) begin
+          if (written) begin
             burst          <= '0;
             blocks_written <= blocks_written + 13'd1;
           end else begin
@@ -577,6 +588,7 @@ module dei_interpolator (
   always_ff @(posedge clk) begin
     if (decided) begin
       pending_vector <= decided_vector;
+      pending_cost   <= decided_cost;
       pending_row    <= decided_row;
       pending_col    <= decided_col;
     end
@@ -585,6 +597,7 @@ module dei_interpolator (
       row          <= pending_row;
       block_slot   <= slot_next;
       weave        <= start_weave;
+      block_cost   <= pending_cost;
       use_vy       <= start_vy;
       odd          <= start_vx[0];
       gather_shift <= (start_span - $signed({1'b0, start_read}) < -12'sd20) ? -6'sd20
