@@ -416,22 +416,21 @@ module dei_field_control (
   // was received. One set serves every pending field: a field that can
   // still be processed when it is taken has at most one field received
   // after it, and fields 0 and 1 of a new enable, which are never
-  // processed, leave the set alone.
+  // processed, leave the set alone. The penalties go to the decision from
+  // here without a copy of their own: the set takes a new enable's values
+  // only at its field 2, and a field still running is stopped by then,
+  // because its number lies far behind that enable's first field.
   logic [6:0]  pending_width;
   logic [6:0]  pending_height;
-  logic [11:0] pending_pen_zero;
-  logic [11:0] pending_pen_spatial;
-  logic [11:0] pending_pen_temporal;
-  logic [11:0] pending_pen_update;
 
   always_ff @(posedge clk) begin
     if (in_field_start && in_field_number >= 16'd2) begin
-      pending_width        <= p_width;
-      pending_height       <= p_height;
-      pending_pen_zero     <= p_pen_zero;
-      pending_pen_spatial  <= p_pen_spatial;
-      pending_pen_temporal <= p_pen_temporal;
-      pending_pen_update   <= p_pen_update;
+      pending_width  <= p_width;
+      pending_height <= p_height;
+      pen_zero       <= p_pen_zero;
+      pen_spatial    <= p_pen_spatial;
+      pen_temporal   <= p_pen_temporal;
+      pen_update     <= p_pen_update;
     end
   end
 
@@ -441,10 +440,6 @@ module dei_field_control (
       width        <= pending_width;
       height       <= pending_height;
       block_total  <= 13'(pending_width) * 13'(pending_height);
-      pen_zero     <= pending_pen_zero;
-      pen_spatial  <= pending_pen_spatial;
-      pen_temporal <= pending_pen_temporal;
-      pen_update   <= pending_pen_update;
     end
     if (take) begin
       temporal_zero <= !prior_processed;
