@@ -70,6 +70,10 @@ module dei_chan_engine #(
   logic [6:0]  height;
   logic        parity;
   logic [12:0] block_total;
+  logic [11:0] pen_zero;
+  logic [11:0] pen_spatial;
+  logic [11:0] pen_temporal;
+  logic [11:0] pen_update;
   logic        temporal_zero;
   logic [1:0]  buffer_cur;
   logic [1:0]  buffer_prev;
@@ -93,6 +97,10 @@ module dei_chan_engine #(
     .p_enable         (p_enable),
     .p_width          (p_width),
     .p_height         (p_height),
+    .p_pen_zero       (p_pen_zero),
+    .p_pen_spatial    (p_pen_spatial),
+    .p_pen_temporal   (p_pen_temporal),
+    .p_pen_update     (p_pen_update),
     .in_field_start   (in_field_start),
     .in_field_number  (in_field_number),
     .in_parity        (in_parity),
@@ -108,6 +116,10 @@ module dei_chan_engine #(
     .height           (height),
     .parity           (parity),
     .block_total      (block_total),
+    .pen_zero         (pen_zero),
+    .pen_spatial      (pen_spatial),
+    .pen_temporal     (pen_temporal),
+    .pen_update       (pen_update),
     .temporal_zero    (temporal_zero),
     .buffer_cur       (buffer_cur),
     .buffer_prev      (buffer_prev),
@@ -395,6 +407,8 @@ module dei_chan_engine #(
         else $error("SAD arrays out of step");
       assert (prev_final == back_final)
         else $error("running minima out of step");
+      assert (!(prev_final && (prev_min_valid || back_min_valid)))
+        else $error("block cost replaced before its decision was taken");
     end
   end
 
@@ -494,12 +508,17 @@ module dei_chan_engine #(
   logic [6:0]  decided_row;
   logic [6:0]  decided_col;
   logic [12:0] decided_count;
+  logic [15:0] decided_cost;
+  logic        written;
+  logic        written_paired;
+  logic [15:0] written_cost;
   logic        vread_valid;
   logic [16:0] vread_data;
   logic        vread_ready;
   logic        vwrite_valid;
   logic [29:0] vwrite_data;
   logic        vwrite_ready;
+  logic        vreads_idle;
 
   dei_decision #(
     .N (N)
@@ -507,13 +526,14 @@ module dei_chan_engine #(
     .clk            (clk),
     .rst_n          (rst_n),
     .field_start    (field_start),
+    .stop           (stop),
     .width          (width),
     .height         (height),
     .temporal_zero  (temporal_zero),
-    .pen_zero       (p_pen_zero),
-    .pen_spatial    (p_pen_spatial),
-    .pen_temporal   (p_pen_temporal),
-    .pen_update     (p_pen_update),
+    .pen_zero       (pen_zero),
+    .pen_spatial    (pen_spatial),
+    .pen_temporal   (pen_temporal),
+    .pen_update     (pen_update),
     .block_start    (block_start),
     .cand_index     (cand_index),
     .cand_ready     (cand_ready),
@@ -532,6 +552,7 @@ module dei_chan_engine #(
     .decided_row    (decided_row),
     .decided_col    (decided_col),
     .decided_count  (decided_count),
+    .decided_cost   (decided_cost),
     .vread_valid    (vread_valid),
     .vread_data     (vread_data),
     .vread_ready    (vread_ready),
@@ -541,6 +562,10 @@ module dei_chan_engine #(
     .vwrite_valid   (vwrite_valid),
     .vwrite_data    (vwrite_data),
     .vwrite_ready   (vwrite_ready),
+    .vreads_idle    (vreads_idle),
+    .written        (written),
+    .written_paired (written_paired),
+    .written_cost   (written_cost),
     .weave_count    (weave_count),
     .paired_count   (paired_count),
     .cost_sum       (cost_sum)
@@ -567,6 +592,7 @@ module dei_chan_engine #(
     .stop           (stop),
     .decided        (decided),
     .decided_vector (decided_vector),
+    .decided_cost   (decided_cost),
     .decided_row    (decided_row),
     .decided_col    (decided_col),
     .yc_blocks      (yc_blocks),
@@ -585,6 +611,9 @@ module dei_chan_engine #(
     .yc_read_busy   (yc_read_busy),
     .yc_read_row    (yc_read_row),
     .blocks_written (blocks_written),
+    .written        (written),
+    .written_paired (written_paired),
+    .written_cost   (written_cost),
     .held           (interp_held),
     .idle           (interp_idle),
     .ew_valid       (ew_valid),
@@ -779,6 +808,7 @@ module dei_chan_engine #(
     end
   end
 
-  assign engine_idle = fetch_idle && interp_idle && !pass_active && !pass_req && quiet == 16'd0 && !vwrite_valid;
+  assign engine_idle = fetch_idle && interp_idle && !pass_active && !pass_req && quiet == 16'd0 && !vwrite_valid
+                    && vreads_idle;
 
 endmodule

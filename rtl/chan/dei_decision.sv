@@ -7,6 +7,7 @@ module dei_decision #(
 
   // FIELD
   input  logic               field_start,
+  input  logic               stop,
   input  logic [6:0]         width,
   input  logic [6:0]         height,
   input  logic               temporal_zero,
@@ -38,6 +39,7 @@ module dei_decision #(
   output logic [6:0]         decided_row,
   output logic [6:0]         decided_col,
   output logic [12:0]        decided_count,
+  output logic [15:0]        decided_cost,
 
   // VECTOR STORE
   output logic               vread_valid,
@@ -49,8 +51,12 @@ module dei_decision #(
   output logic               vwrite_valid,
   output logic [29:0]        vwrite_data,
   input  logic               vwrite_ready,
+  output logic               vreads_idle,
 
   // STATISTICS
+  input  logic               written,
+  input  logic               written_paired,
+  input  logic [15:0]        written_cost,
   output logic [31:0]        weave_count,
   output logic [31:0]        paired_count,
   output logic [31:0]        cost_sum
@@ -166,7 +172,8 @@ module dei_decision #(
   logic [6:0] read_row;
   logic [6:0] read_col;
 
-  assign vread_valid = issue_any;
+  assign vread_valid = issue_any && !stop;
+  assign vreads_idle = next_pending == 4'd0 && cur_pending == 4'd0;
   assign read_row    = issue_cur ? pass_row : prep_row;
   assign read_col    = issue_cur ? pass_col : prep_col;
 
@@ -260,6 +267,16 @@ module dei_decision #(
       cur_have     <= '0;
       cur_pending  <= '0;
       cur_missing  <= '0;
+    end else if (stop) begin
+      // A stopped field reads no more candidates, and only takes in the
+      // replies that are still on their way.
+      prep_live    <= 1'b0;
+      cur_missing  <= '0;
+      next_have    <= next_have_new;
+      next_pending <= next_pending_new;
+      next_issued  <= next_issued_new;
+      cur_have     <= cur_have_new;
+      cur_pending  <= cur_pending_new;
     end else if (block_start) begin
       cur_have     <= next_have_new;
       cur_pending  <= next_pending_new;
@@ -390,12 +407,18 @@ module dei_decision #(
   assign chosen_cost   = prev_wins ? prev_cost : back_cost;
   assign chosen_paired = prev_h != 8'sd0 || prev_vy == 2'sd1;
 
+  // The minima hold until the next block's first pass, so the cost still
+  // stands in the decided cycle.
+  assign decided_cost = chosen_cost;
+
   logic [6:0] write_row;
   logic [6:0] write_col;
 
   // FIELD STATISTICS
-  // A field has at most 8191 blocks, one decision each, so both counts fit
-  // 13 bits and the cost sum, at most 8191 x 65535, fits 29 bits and never
+  // A block counts once its frame block is written, so that a stop, which
+  // drops the block being written, leaves no block counted that is not
+  // written whole. A field has at most 8191 blocks, so both counts fit 13
+  // bits and the cost sum, at most 8191 x 65535, fits 29 bits and never
   // reaches the saturation of the 32-bit report.
   logic [12:0] weave_blocks;
   logic [12:0] paired_blocks;
@@ -431,12 +454,14 @@ module dei_decision #(
       end
       if (result_final) begin
         vwrite_valid <= 1'b1;
-        if (chosen_paired) begin
+      end
+      if (written) begin
+        if (written_paired) begin
           paired_blocks <= paired_blocks + 13'd1;
         end else begin
           weave_blocks <= weave_blocks + 13'd1;
         end
-        cost_blocks <= cost_blocks + 29'(chosen_cost);
+        cost_blocks <= cost_blocks + 29'(written_cost);
       end
       if (decided) begin
         decided_count <= decided_count + 13'd1;
@@ -461,8 +486,8 @@ module dei_decision #(
   assign vwrite_data = {decided_vector, write_col, write_row};
 
   always_ff @(posedge clk) begin
-    if (rst_n && result_final) begin
-      assert (14'(weave_blocks) + 14'(paired_blocks) < 14'd8191 && 30'(cost_blocks) + 30'(chosen_cost) < 30'h2000_0000)
+    if (rst_n && written) begin
+      assert (14'(weave_blocks) + 14'(paired_blocks) < 14'd8191 && 30'(cost_blocks) + 30'(written_cost) < 30'h2000_0000)
         else $error("field statistics beyond the blocks of a field");
     end
   end
