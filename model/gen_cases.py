@@ -22,6 +22,11 @@ MEMORY_BASE = 0x4000_0000
 COMMAND = "python3 model/gen_cases.py --out tests/cases --n %d"
 
 
+# Lane words of a line at the 1080i rate, 2200 for 1920 pixels
+def rate_line_words(width_blocks):
+    return -(-2200 * 16 * width_blocks // 1920)
+
+
 # SCENES
 
 def motion_scene(seed, width, lines):
@@ -107,7 +112,7 @@ class Channel:
 class Case:
     def __init__(self, name, width_blocks, height_rows, fields, channels, penalty_a=PENALTY_A_RESET,
                  penalty_b=PENALTY_B_RESET, period=LANE_PERIOD, vertical_blanking=(2, 2), lane_errors=False,
-                 residues=False):
+                 residues=False, line_words=None):
         self.name = name
         self.width_blocks = width_blocks
         self.height_rows = height_rows
@@ -119,16 +124,17 @@ class Case:
         self.vertical_blanking = vertical_blanking
         self.lane_errors = lane_errors
         self.residues = residues
+        self.line_words = line_words
 
 
 def cases():
     result = []
 
-    result.append(Case("workload", 4, 3, 5, {
-        0: Channel(motion_scene(101, 64, 48), 0, prefix=0),
-        1: Channel(motion_scene(102, 64, 48), 0, prefix=5),
-        2: Channel(motion_scene(103, 64, 48), 1, prefix=11),
-        3: Channel(motion_scene(104, 64, 48), 0, prefix=18)}))
+    result.append(Case("workload", 6, 3, 5, {
+        0: Channel(motion_scene(101, 96, 48), 0, prefix=0),
+        1: Channel(motion_scene(102, 96, 48), 0, prefix=5),
+        2: Channel(motion_scene(103, 96, 48), 1, prefix=11),
+        3: Channel(motion_scene(104, 96, 48), 0, prefix=18)}, line_words=rate_line_words(6)))
 
     result.append(Case("psf_mixed", 3, 2, 5, {
         0: Channel(psf_scene(201, 48, 32)),
@@ -212,8 +218,8 @@ def generate(case, n, out):
         parities = [(spec.first_parity + k) % 2 for k in range(case.fields)]
         fields = [spec.scene.field(k, parities[k], pixels + 16, lines + spec.extra_lines.get(k, 0))
                   for k in range(case.fields)]
-        lane = LaneFormat(width_blocks, vertical_blanking=spec.vertical_blanking or case.vertical_blanking,
-                          prefix=spec.prefix)
+        lane = LaneFormat(width_blocks, case.line_words,
+                          vertical_blanking=spec.vertical_blanking or case.vertical_blanking, prefix=spec.prefix)
         seed = 7919 * channel + sum(map(ord, case.name))
         words = lane_stream(fields, parities, lane, seed, spec.short, spec.extra, spec.bad_eav, spec.bad_sav)
         lane_counts[channel] = len(words)
