@@ -2042,15 +2042,37 @@ module dei_tb;
         expect_register(channel_register(c, CH_STAT_FIELD), stat, $sformatf("channel %0d STAT_FIELD %s", c, when));
     endtask
 
+    // With +then=CASE a second case follows at the same memory settings, and the figures
+    // give the longest slot and the fewest passes of both. The buffer shares are the first
+    // case's.
     task test_workload();
-      logic [31:0] cycles, busy, bypass, parked;
-      longint reads_before, reads_start, cycles_start, read_cycles;
-      real busy_share, bypass_share;
+      string next_case;
+      int slot_max, passes_least;
       u_memory.read_latency_min = 12;
       u_memory.read_latency_max = 24;
       u_memory.b_latency_min = 4;
-      u_memory.b_latency_max = 12;
+      u_memory.b_latency_max = 16;
       u_memory.interleave = 1;
+      workload_episode(1);
+      slot_max = block_cycles_max;
+      passes_least = passes_min;
+      if ($value$plusargs("then=%s", next_case)) begin
+        switch_case(next_case);
+        block_cycles_max = 0;
+        passes_min = 1 << 30;
+        workload_episode(0);
+        if (block_cycles_max > slot_max) slot_max = block_cycles_max;
+        if (passes_min < passes_least) passes_least = passes_min;
+      end
+      $display("FIGURE block_cycles %0d", slot_max);
+      $display("FIGURE passes %0d", passes_least);
+      if (slot_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", slot_max));
+    endtask
+
+    task workload_episode(input bit shares);
+      logic [31:0] cycles, busy, bypass, parked;
+      longint reads_before, reads_start, cycles_start, read_cycles;
+      real busy_share, bypass_share;
       measure_slots = 1;
       reads_before = u_memory.ar_count;
       start_episode();
@@ -2101,11 +2123,12 @@ module dei_tb;
       $display("read-return buffer busy in %0d of %0d cycles from the first read (%0.1f%%), PERF_CYCLES %0d", busy,
                read_cycles, busy_share, cycles);
       $display("%0d of %0d read beats bypassed (%0.1f%%)", bypass, bypass + parked, bypass_share);
-      $display("FIGURE buffer_busy_pct %0d", int'(busy_share));
-      $display("FIGURE bypass_pct %0d", int'(bypass_share));
-      $display("FIGURE block_cycles %0d", block_cycles_max);
-      $display("FIGURE passes %0d", passes_min);
-      if (block_cycles_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", block_cycles_max));
+      if (shares) begin
+        $display("FIGURE buffer_busy_pct %0d", int'(busy_share));
+        $display("FIGURE bypass_pct %0d", int'(bypass_share));
+      end
+      $display("%s, W = %0d, H = %0d: longest block slot %0d core cycles, fewest passes %0d", case_dir, width, height,
+               block_cycles_max, passes_min);
       if (block_cycles_max == 0) fail("no block slot was measured");
       if (passes_min < 8) fail($sformatf("a block ran %0d passes in a reference field, at least 8 are needed", passes_min));
       finish_episode();
