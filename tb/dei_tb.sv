@@ -2168,11 +2168,11 @@ module dei_tb;
       slot_floor[t][k] = stall * 3 / 4;
     endtask
 
+    // Write stalls at the bound run through the active video of fields 0 to 2, and random
+    // ones from then on.
     task test_stalls();
-      u_memory.aw_low_percent = 20;
       u_memory.ar_low_percent = 30;
       u_memory.ar_hold_percent = 2;
-      u_memory.write_stalls = 1;
       u_memory.r_gap_percent = 25;
       u_memory.read_latency_min = 8;
       u_memory.read_latency_max = 40;
@@ -2181,14 +2181,19 @@ module dei_tb;
       u_memory.b_latency_max = 60;
       u_memory.interleave = 1;
       start_episode();
-      // The channel that meets the stall is taken in turn. A 5,000-cycle stall gives a slot
-      // above 4,096 cycles and a 3,000-cycle one a slot between 2,048 and 4,095, so that bits
-      // 12 and 11 of the longest block slot are each read as 1.
-      for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), k == 2 ? 5000 : 3000);
+      fork
+        begin
+          stalls_at_bound(2);
+          u_memory.aw_low_percent = 20;
+          u_memory.write_stalls = 1;
+        end
+        // The channel that meets the stall is taken in turn. A 5,000-cycle stall gives a slot
+        // above 4,096 cycles and a 3,000-cycle one a slot between 2,048 and 4,095, so that bits
+        // 12 and 11 of the longest block slot are each read as 1.
+        for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), k == 2 ? 5000 : 3000);
+      join
       wait_fields(fields);
       finish_episode();
-      $display("longest WREADY-low run %0d cycles", u_memory.longest_wready_low);
-      if (u_memory.longest_wready_low < 80) fail("no long write stall was made");
     endtask
 
     task test_overflow();
@@ -2872,6 +2877,67 @@ module dei_tb;
       wait_fields(fields);
       finish_episode();
       enable_mask = mask;
+    endtask
+
+    // WRITE STALLS AT THE BOUND
+    // From the first SAV of field 0 on any lane until every lane has ended field last,
+    // WREADY and AWREADY are low for exactly 96 core cycles and high for exactly 200, the
+    // longest and closest stalls that the interface specification allows in active video.
+    // The ports are watched so that the pattern is checked as the design saw it. A random
+    // stall may follow only 200 cycles after the last one.
+    int bound_stalls_seen;
+    int bound_odd_runs;
+
+    function bit lanes_ended(input int last);
+      for (int n = 0; n < 4; n++) if (enable_mask[n] && lane_position(n) < lane_field_end(n, last)) return 0;
+      return 1;
+    endfunction
+
+    function bit active_video_started();
+      for (int n = 0; n < 4; n++) if (enable_mask[n] && lane_field(n) >= 0) return 1;
+      return 0;
+    endfunction
+
+    // A run in which a long stall holds WREADY is not judged.
+    task stalls_at_bound(input int last);
+      int low_run, high_run;
+      bit done, held;
+      bound_stalls_seen = 0;
+      bound_odd_runs = 0;
+      low_run = 0;
+      high_run = 0;
+      held = 0;
+      u_memory.aw_low_percent = 0;
+      u_memory.write_stalls = 0;
+      while (!active_video_started()) @(negedge core_clk);
+      u_memory.bound_stalls = 1;
+      $display("write stalls of 96 cycles, 200 apart, from %0.1f ns", $realtime);
+      done = 0;
+      while (!done) begin
+        @(posedge core_clk);
+        if (axi_wready === 1'b0 && high_run > 0) begin
+          if (bound_stalls_seen > 0 && high_run != 200 && !held) bound_odd_runs++;
+          high_run = 0;
+          held = 0;
+        end
+        if (axi_wready === 1'b1 && low_run > 0) begin
+          if (low_run != 96 && !held) bound_odd_runs++;
+          bound_stalls_seen++;
+          low_run = 0;
+          held = 0;
+        end
+        held |= u_memory.hold_wready_low;
+        if (axi_wready !== axi_awready && !held) bound_odd_runs++;
+        if (axi_wready === 1'b0) low_run++;
+        else high_run++;
+        done = lanes_ended(last) && high_run == 200;
+      end
+      u_memory.bound_stalls = 0;
+      $display("%0d write stalls at the bound up to the end of field %0d, the last ending at %0.1f ns", bound_stalls_seen,
+               last, $realtime - 200 * 2 * core_half);
+      if (bound_odd_runs > 0)
+        fail($sformatf("%0d WREADY or AWREADY runs differed from 96 cycles low and 200 high", bound_odd_runs));
+      if (bound_stalls_seen < 40) fail($sformatf("only %0d write stalls at the bound were made", bound_stalls_seen));
     endtask
   endclass
 

@@ -180,6 +180,7 @@ module dei_tb_memory (
   logic [31:0] ar_trap_high;
   bit          write_stalls;      // WREADY-low episodes of at most 96 cycles, 200 apart
   bit          hold_wready_low;
+  bit          bound_stalls;      // WREADY and AWREADY low 96 cycles, then high 200, repeated
   int          r_gap_percent;
   int          read_latency_min;
   int          read_latency_max;
@@ -220,6 +221,7 @@ module dei_tb_memory (
   bit          stall_solid;
   int          ar_hold_left;
   int          wready_low_run;
+  int          bound_phase;
   int          since_reset;
   bit          aw_waiting, w_waiting, ar_waiting;
   logic [47:0] aw_held;
@@ -263,6 +265,7 @@ module dei_tb_memory (
     ar_trap_armed = 0;
     write_stalls = 0;
     hold_wready_low = 0;
+    bound_stalls = 0;
     r_gap_percent = 0;
     read_latency_min = 4;
     read_latency_max = 4;
@@ -383,6 +386,7 @@ module dei_tb_memory (
     stall_solid = 0;
     ar_hold_left = 0;
     wready_low_run = 0;
+    bound_phase = 0;
     since_reset = 0;
     aw_waiting = 0;
     w_waiting = 0;
@@ -650,6 +654,15 @@ module dei_tb_memory (
           axi_wready <= 1;
         end
       end
+      // Stalls at the bound override both, and a long hold keeps WREADY low through them.
+      if (bound_stalls) begin
+        axi_awready <= bound_phase >= 96;
+        axi_wready <= bound_phase >= 96 && !hold_wready_low;
+        bound_phase = bound_phase == 295 ? 0 : bound_phase + 1;
+      end else begin
+        bound_phase = 0;
+      end
+
       if (!axi_wready) wready_low_run++;
       else wready_low_run = 0;
       if (wready_low_run > longest_wready_low) longest_wready_low = wready_low_run;
