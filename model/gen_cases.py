@@ -46,6 +46,22 @@ def motion_scene(seed, width, lines):
     return Scene(background, layers)
 
 
+# A moving background under objects spread across the whole width
+def wide_scene(seed, width, lines):
+    rng = random.Random(seed)
+    background = Layer(0, 0, width, lines, rng.choice([-3, -2, 2, 3]), 0, Smooth(seed * 16 + 1, 480))
+    layers = []
+    for index in range(width // 80):
+        object_width = rng.randint(14, 36)
+        x = 80 * index + rng.randint(0, 80 - object_width)
+        y = rng.randint(-4, lines - 8)
+        vx = rng.choice([-13, -7, -3, -1, 1, 4, 6, 9, 15])
+        vy = rng.choice([0, 0, 1, -1])
+        texture = Detailed(seed * 16 + 2 + index, rng.randint(250, 800), vivid=index % 2 == 0)
+        layers.append(Layer(x, y, object_width, rng.randint(10, 20), vx, vy, texture))
+    return Scene(background, layers)
+
+
 def psf_scene(seed, width, lines):
     rng = random.Random(seed)
     background = Layer(0, 0, width, lines, -5, 0, Smooth(seed * 16 + 1, 420), window=True)
@@ -135,6 +151,13 @@ def cases():
         1: Channel(motion_scene(102, 96, 48), 0, prefix=5),
         2: Channel(motion_scene(103, 96, 48), 1, prefix=11),
         3: Channel(motion_scene(104, 96, 48), 0, prefix=18)}, line_words=rate_line_words(6)))
+
+    # The 1080i line itself, over two block rows
+    result.append(Case("full_line", 120, 2, 4, {
+        0: Channel(wide_scene(901, 1920, 32), 0, prefix=0),
+        1: Channel(wide_scene(902, 1920, 32), 0, prefix=5),
+        2: Channel(wide_scene(903, 1920, 32), 1, prefix=11),
+        3: Channel(wide_scene(904, 1920, 32), 0, prefix=18)}, line_words=rate_line_words(120)))
 
     result.append(Case("psf_mixed", 3, 2, 5, {
         0: Channel(psf_scene(201, 48, 32)),
