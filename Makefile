@@ -259,10 +259,13 @@ endef
 # cycles, from a copy of the bench made here, since the bench has no
 # setting for it. A previous-strip read must come back within about 200
 # cycles before the block slot grows, and the slot must stay within 290.
-# The fault run answers after 300 cycles and must fail.
+# The run adds the full 1080i line (W = 120, 2200 words a line) over two
+# block rows, which is too long for the bench's time. The fault run
+# answers after 300 cycles and must fail.
 SLOT_LATENCY ?= 200
 SLOT_LIMIT := 290
 SLOT_SEED ?= 1
+SLOT_THEN ?= full_line
 SLOT_MODELS := $(filter-out tb/xprop/%,$(shell sed 's|$${PDK_ROOT}|$(PDK_ROOT)|' tb/xprop/dei_top.f))
 # Folder of the bench's three files, the RTL and the run folder
 SLOT_BENCH ?= tb
@@ -278,11 +281,12 @@ awk -v latency=$(1) '/task test_workload\(\);/ {inside = 1} \
 	|| { echo "slot run: the workload's read latency settings were not found in the bench"; exit 1; }; \
 printf '%s\n' $(SLOT_MODELS) $(SLOT_RTL) \
 	$(2)/dei_tb_memory.sv $(2)/dei_tb_lane.sv $(2)/dei_tb.sv > $(2)/files.f; \
-$(call run_simulation,$(2)/files.f,dei_tb,$(SLOT_SEED)) +test=workload +period_ns=6.734 > $(2)/sim.log 2>&1; \
+$(call run_simulation,$(2)/files.f,dei_tb,$(SLOT_SEED)) +test=workload +then=$(SLOT_THEN) +period_ns=6.734 > $(2)/sim.log 2>&1; \
 status=$$?; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(2)/sim.log); \
 passes=$$(sed -n 's/^FIGURE passes //p' $(2)/sim.log); \
+grep -h ', H = [0-9]*: longest block slot ' $(2)/sim.log; \
 echo "read latency $(1) cycles: block slot $${cycles:-missing} cycles, passes $${passes:-missing}, simulator status $$status"; \
-[ $$status -eq 0 ] && [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ]
+[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/sim.log && [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ]
 endef
 
 slot-latency:
