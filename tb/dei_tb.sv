@@ -2155,17 +2155,23 @@ module dei_tb;
         if (enable_mask[2]) hold_in_blanking(2, k, stall / 2 + 1000);
         if (enable_mask[3]) hold_in_blanking(3, k, stall / 2 + 1000);
         begin
+          // A field that was not processed writes no frame, and its error is already given.
           do @(posedge core_clk);
-          while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target));
-          $display("reads and writes refused for %0d cycles from %0.1f ns, in the last block row of field %0d", stall,
-                   $realtime, k);
-          u_memory.ar_hold_left = stall;
-          u_memory.hold_wready_low = 1;
-          repeat (stall) @(posedge core_clk);
-          u_memory.hold_wready_low = 0;
+          while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target)
+                 && next_field[t] <= k);
+          if (next_field[t] <= k) begin
+            $display("reads and writes refused for %0d cycles from %0.1f ns, in the last block row of field %0d", stall,
+                     $realtime, k);
+            u_memory.ar_hold_left = stall;
+            u_memory.hold_wready_low = 1;
+            repeat (stall) @(posedge core_clk);
+            u_memory.hold_wready_low = 0;
+            slot_floor[t][k] = stall * 3 / 4;
+          end else begin
+            fail($sformatf("channel %0d finished field %0d before the long stall", t, k));
+          end
         end
       join
-      slot_floor[t][k] = stall * 3 / 4;
     endtask
 
     // Write stalls at the bound run through the active video of fields 0 to 2, and random
