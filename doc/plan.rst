@@ -790,6 +790,12 @@ block slot, 200 cycles of latency   345 cycles     at most 290
 What must hold
 ~~~~~~~~~~~~~~
 
+* The workload runs all four channels at the 1080i line rate: W = 6,
+  lines of 110 words (2200 words per 1920 pixels, scaled and rounded up),
+  reads answered 12 to 24 cycles after AR and write responses 4 to 16
+  cycles after the last W beat. ``make slot-latency`` plays the full
+  1080i line after it (case ``full_line``, W = 120 and H = 2, lines of
+  2200 words).
 * The block slot stays within 261 cycles in the workload, 10% under the
   290-cycle limit, with at least eight passes per reference field. The
   workload is measured after every depth cut and every re-read.
