@@ -22,6 +22,11 @@ MEMORY_BASE = 0x4000_0000
 COMMAND = "python3 model/gen_cases.py --out tests/cases --n %d"
 
 
+# Lane words of a line at the 1080i rate, 2200 for 1920 pixels
+def rate_line_words(width_blocks):
+    return -(-2200 * 16 * width_blocks // 1920)
+
+
 # SCENES
 
 def motion_scene(seed, width, lines):
@@ -38,6 +43,22 @@ def motion_scene(seed, width, lines):
         y = rng.randint(-object_height // 2, lines - object_height // 2)
         texture = Detailed(seed * 16 + 2 + index, rng.randint(250, 800), vivid=index % 2 == 0)
         layers.append(Layer(x, y, object_width, object_height, vx, vy, texture))
+    return Scene(background, layers)
+
+
+# A moving background under objects spread across the whole width
+def wide_scene(seed, width, lines):
+    rng = random.Random(seed)
+    background = Layer(0, 0, width, lines, rng.choice([-3, -2, 2, 3]), 0, Smooth(seed * 16 + 1, 480))
+    layers = []
+    for index in range(width // 80):
+        object_width = rng.randint(14, 36)
+        x = 80 * index + rng.randint(0, 80 - object_width)
+        y = rng.randint(-4, lines - 8)
+        vx = rng.choice([-13, -7, -3, -1, 1, 4, 6, 9, 15])
+        vy = rng.choice([0, 0, 1, -1])
+        texture = Detailed(seed * 16 + 2 + index, rng.randint(250, 800), vivid=index % 2 == 0)
+        layers.append(Layer(x, y, object_width, rng.randint(10, 20), vx, vy, texture))
     return Scene(background, layers)
 
 
@@ -107,7 +128,7 @@ class Channel:
 class Case:
     def __init__(self, name, width_blocks, height_rows, fields, channels, penalty_a=PENALTY_A_RESET,
                  penalty_b=PENALTY_B_RESET, period=LANE_PERIOD, vertical_blanking=(2, 2), lane_errors=False,
-                 residues=False):
+                 residues=False, line_words=None):
         self.name = name
         self.width_blocks = width_blocks
         self.height_rows = height_rows
@@ -119,16 +140,24 @@ class Case:
         self.vertical_blanking = vertical_blanking
         self.lane_errors = lane_errors
         self.residues = residues
+        self.line_words = line_words
 
 
 def cases():
     result = []
 
-    result.append(Case("workload", 4, 3, 5, {
-        0: Channel(motion_scene(101, 64, 48), 0, prefix=0),
-        1: Channel(motion_scene(102, 64, 48), 0, prefix=5),
-        2: Channel(motion_scene(103, 64, 48), 1, prefix=11),
-        3: Channel(motion_scene(104, 64, 48), 0, prefix=18)}))
+    result.append(Case("workload", 6, 3, 5, {
+        0: Channel(motion_scene(101, 96, 48), 0, prefix=0),
+        1: Channel(motion_scene(102, 96, 48), 0, prefix=5),
+        2: Channel(motion_scene(103, 96, 48), 1, prefix=11),
+        3: Channel(motion_scene(104, 96, 48), 0, prefix=18)}, line_words=rate_line_words(6)))
+
+    # The 1080i line itself, over two block rows
+    result.append(Case("full_line", 120, 2, 4, {
+        0: Channel(wide_scene(901, 1920, 32), 0, prefix=0),
+        1: Channel(wide_scene(902, 1920, 32), 0, prefix=5),
+        2: Channel(wide_scene(903, 1920, 32), 1, prefix=11),
+        3: Channel(wide_scene(904, 1920, 32), 0, prefix=18)}, line_words=rate_line_words(120)))
 
     result.append(Case("psf_mixed", 3, 2, 5, {
         0: Channel(psf_scene(201, 48, 32)),
@@ -212,8 +241,8 @@ def generate(case, n, out):
         parities = [(spec.first_parity + k) % 2 for k in range(case.fields)]
         fields = [spec.scene.field(k, parities[k], pixels + 16, lines + spec.extra_lines.get(k, 0))
                   for k in range(case.fields)]
-        lane = LaneFormat(width_blocks, vertical_blanking=spec.vertical_blanking or case.vertical_blanking,
-                          prefix=spec.prefix)
+        lane = LaneFormat(width_blocks, case.line_words,
+                          vertical_blanking=spec.vertical_blanking or case.vertical_blanking, prefix=spec.prefix)
         seed = 7919 * channel + sum(map(ord, case.name))
         words = lane_stream(fields, parities, lane, seed, spec.short, spec.extra, spec.bad_eav, spec.bad_sav)
         lane_counts[channel] = len(words)

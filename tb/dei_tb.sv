@@ -2042,15 +2042,37 @@ module dei_tb;
         expect_register(channel_register(c, CH_STAT_FIELD), stat, $sformatf("channel %0d STAT_FIELD %s", c, when));
     endtask
 
+    // With +then=CASE a second case follows at the same memory settings, and the figures
+    // give the longest slot and the fewest passes of both. The buffer shares are the first
+    // case's.
     task test_workload();
-      logic [31:0] cycles, busy, bypass, parked;
-      longint reads_before, reads_start, cycles_start, read_cycles;
-      real busy_share, bypass_share;
+      string next_case;
+      int slot_max, passes_least;
       u_memory.read_latency_min = 12;
       u_memory.read_latency_max = 24;
       u_memory.b_latency_min = 4;
-      u_memory.b_latency_max = 12;
+      u_memory.b_latency_max = 16;
       u_memory.interleave = 1;
+      workload_episode(1);
+      slot_max = block_cycles_max;
+      passes_least = passes_min;
+      if ($value$plusargs("then=%s", next_case)) begin
+        switch_case(next_case);
+        block_cycles_max = 0;
+        passes_min = 1 << 30;
+        workload_episode(0);
+        if (block_cycles_max > slot_max) slot_max = block_cycles_max;
+        if (passes_min < passes_least) passes_least = passes_min;
+      end
+      $display("FIGURE block_cycles %0d", slot_max);
+      $display("FIGURE passes %0d", passes_least);
+      if (slot_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", slot_max));
+    endtask
+
+    task workload_episode(input bit shares);
+      logic [31:0] cycles, busy, bypass, parked;
+      longint reads_before, reads_start, cycles_start, read_cycles;
+      real busy_share, bypass_share;
       measure_slots = 1;
       reads_before = u_memory.ar_count;
       start_episode();
@@ -2101,11 +2123,12 @@ module dei_tb;
       $display("read-return buffer busy in %0d of %0d cycles from the first read (%0.1f%%), PERF_CYCLES %0d", busy,
                read_cycles, busy_share, cycles);
       $display("%0d of %0d read beats bypassed (%0.1f%%)", bypass, bypass + parked, bypass_share);
-      $display("FIGURE buffer_busy_pct %0d", int'(busy_share));
-      $display("FIGURE bypass_pct %0d", int'(bypass_share));
-      $display("FIGURE block_cycles %0d", block_cycles_max);
-      $display("FIGURE passes %0d", passes_min);
-      if (block_cycles_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", block_cycles_max));
+      if (shares) begin
+        $display("FIGURE buffer_busy_pct %0d", int'(busy_share));
+        $display("FIGURE bypass_pct %0d", int'(bypass_share));
+      end
+      $display("%s, W = %0d, H = %0d: longest block slot %0d core cycles, fewest passes %0d", case_dir, width, height,
+               block_cycles_max, passes_min);
       if (block_cycles_max == 0) fail("no block slot was measured");
       if (passes_min < 8) fail($sformatf("a block ran %0d passes in a reference field, at least 8 are needed", passes_min));
       finish_episode();
@@ -2132,24 +2155,30 @@ module dei_tb;
         if (enable_mask[2]) hold_in_blanking(2, k, stall / 2 + 1000);
         if (enable_mask[3]) hold_in_blanking(3, k, stall / 2 + 1000);
         begin
+          // A field that was not processed writes no frame, and its error is already given.
           do @(posedge core_clk);
-          while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target));
-          $display("reads and writes refused for %0d cycles from %0.1f ns, in the last block row of field %0d", stall,
-                   $realtime, k);
-          u_memory.ar_hold_left = stall;
-          u_memory.hold_wready_low = 1;
-          repeat (stall) @(posedge core_clk);
-          u_memory.hold_wready_low = 0;
+          while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target)
+                 && next_field[t] <= k);
+          if (next_field[t] <= k) begin
+            $display("reads and writes refused for %0d cycles from %0.1f ns, in the last block row of field %0d", stall,
+                     $realtime, k);
+            u_memory.ar_hold_left = stall;
+            u_memory.hold_wready_low = 1;
+            repeat (stall) @(posedge core_clk);
+            u_memory.hold_wready_low = 0;
+            slot_floor[t][k] = stall * 3 / 4;
+          end else begin
+            fail($sformatf("channel %0d finished field %0d before the long stall", t, k));
+          end
         end
       join
-      slot_floor[t][k] = stall * 3 / 4;
     endtask
 
+    // Write stalls at the bound run through the active video of fields 0 to 2, and random
+    // ones from then on.
     task test_stalls();
-      u_memory.aw_low_percent = 20;
       u_memory.ar_low_percent = 30;
       u_memory.ar_hold_percent = 2;
-      u_memory.write_stalls = 1;
       u_memory.r_gap_percent = 25;
       u_memory.read_latency_min = 8;
       u_memory.read_latency_max = 40;
@@ -2158,14 +2187,19 @@ module dei_tb;
       u_memory.b_latency_max = 60;
       u_memory.interleave = 1;
       start_episode();
-      // The channel that meets the stall is taken in turn. A 5,000-cycle stall gives a slot
-      // above 4,096 cycles and a 3,000-cycle one a slot between 2,048 and 4,095, so that bits
-      // 12 and 11 of the longest block slot are each read as 1.
-      for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), k == 2 ? 5000 : 3000);
+      fork
+        begin
+          stalls_at_bound(2);
+          u_memory.aw_low_percent = 20;
+          u_memory.write_stalls = 1;
+        end
+        // The channel that meets the stall is taken in turn. A 5,000-cycle stall gives a slot
+        // above 4,096 cycles and a 3,000-cycle one a slot between 2,048 and 4,095, so that bits
+        // 12 and 11 of the longest block slot are each read as 1.
+        for (int k = 2; k < 4 && k < fields - 1; k++) long_stall(k, enabled_channel(k - 2), k == 2 ? 5000 : 3000);
+      join
       wait_fields(fields);
       finish_episode();
-      $display("longest WREADY-low run %0d cycles", u_memory.longest_wready_low);
-      if (u_memory.longest_wready_low < 80) fail("no long write stall was made");
     endtask
 
     task test_overflow();
@@ -2849,6 +2883,67 @@ module dei_tb;
       wait_fields(fields);
       finish_episode();
       enable_mask = mask;
+    endtask
+
+    // WRITE STALLS AT THE BOUND
+    // From the first SAV of field 0 on any lane until every lane has ended field last,
+    // WREADY and AWREADY are low for exactly 96 core cycles and high for exactly 200, the
+    // longest and closest stalls that the interface specification allows in active video.
+    // The ports are watched so that the pattern is checked as the design saw it. A random
+    // stall may follow only 200 cycles after the last one.
+    int bound_stalls_seen;
+    int bound_odd_runs;
+
+    function bit lanes_ended(input int last);
+      for (int n = 0; n < 4; n++) if (enable_mask[n] && lane_position(n) < lane_field_end(n, last)) return 0;
+      return 1;
+    endfunction
+
+    function bit active_video_started();
+      for (int n = 0; n < 4; n++) if (enable_mask[n] && lane_field(n) >= 0) return 1;
+      return 0;
+    endfunction
+
+    // A run in which a long stall holds WREADY is not judged.
+    task stalls_at_bound(input int last);
+      int low_run, high_run;
+      bit done, held;
+      bound_stalls_seen = 0;
+      bound_odd_runs = 0;
+      low_run = 0;
+      high_run = 0;
+      held = 0;
+      u_memory.aw_low_percent = 0;
+      u_memory.write_stalls = 0;
+      while (!active_video_started()) @(negedge core_clk);
+      u_memory.bound_stalls = 1;
+      $display("write stalls of 96 cycles, 200 apart, from %0.1f ns", $realtime);
+      done = 0;
+      while (!done) begin
+        @(posedge core_clk);
+        if (axi_wready === 1'b0 && high_run > 0) begin
+          if (bound_stalls_seen > 0 && high_run != 200 && !held) bound_odd_runs++;
+          high_run = 0;
+          held = 0;
+        end
+        if (axi_wready === 1'b1 && low_run > 0) begin
+          if (low_run != 96 && !held) bound_odd_runs++;
+          bound_stalls_seen++;
+          low_run = 0;
+          held = 0;
+        end
+        held |= u_memory.hold_wready_low;
+        if (axi_wready !== axi_awready && !held) bound_odd_runs++;
+        if (axi_wready === 1'b0) low_run++;
+        else high_run++;
+        done = lanes_ended(last) && high_run == 200;
+      end
+      u_memory.bound_stalls = 0;
+      $display("%0d write stalls at the bound up to the end of field %0d, the last ending at %0.1f ns", bound_stalls_seen,
+               last, $realtime - 200 * 2 * core_half);
+      if (bound_odd_runs > 0)
+        fail($sformatf("%0d WREADY or AWREADY runs differed from 96 cycles low and 200 high", bound_odd_runs));
+      if (bound_stalls_seen < 40) fail($sformatf("only %0d write stalls at the bound were made", bound_stalls_seen));
     endtask
   endclass
 
