@@ -467,6 +467,8 @@ module dei_tb;
   int          passes_min;
   bit          service_on = 0;
   bit          service_busy = 0;
+  bit          gathering = 0;
+  bit          gather_busy = 0;
   bit          measure_slots = 0;
   int          spurious_run = 0;
 
@@ -2945,6 +2947,247 @@ module dei_tb;
         fail($sformatf("%0d WREADY or AWREADY runs differed from 96 cycles low and 200 high", bound_odd_runs));
       if (bound_stalls_seen < 40) fail($sformatf("only %0d write stalls at the bound were made", bound_stalls_seen));
     endtask
+
+    // LANE RULES ON MADE FIELDS
+    // Each episode plays fields that the bench makes, with the service off. Every report is
+    // gathered with its STAT_FIELD, block count, LANE_STATUS and IRQ_STATUS bits, and LANE_STATUS
+    // is cleared after each, so that it shows one report's events. The made fields carry
+    // pixel x of every line as Y = 64 + 8x and C = 0x200.
+    logic [31:0] got_stat [0:3][$];
+    int          got_blocks [0:3][$];
+    logic [31:0] got_lane [0:3][$];
+    logic [15:0] got_irq [0:3][$];
+
+    task gather_reports();
+      logic [31:0] status, stat, weave, paired, lane;
+      logic [15:0] clear;
+      apb_read(REG_IRQ_STATUS, status);
+      clear = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (!status[c]) continue;
+        apb_read(channel_register(c, CH_STAT_FIELD), stat);
+        apb_read(channel_register(c, CH_STAT_FIELD + 12'h4), weave);
+        apb_read(channel_register(c, CH_STAT_FIELD + 12'h8), paired);
+        apb_read(channel_register(c, CH_LANE_STATUS), lane);
+        got_stat[c].push_back(stat);
+        got_blocks[c].push_back(weave + paired);
+        got_lane[c].push_back(lane);
+        got_irq[c].push_back(status[15:0] & (16'h1111 << c));
+        if (lane[3:0] != 0) apb_write(channel_register(c, CH_LANE_STATUS), {28'd0, lane[3:0]});
+        clear |= status[15:0] & (16'h1111 << c);
+      end
+      if (clear != 0) apb_write(REG_IRQ_STATUS, {16'd0, clear});
+    endtask
+
+    task start_gathering(input bit fresh = 1);
+      if (fresh)
+        for (int c = 0; c < 4; c++) begin
+          got_stat[c].delete();
+          got_blocks[c].delete();
+          got_lane[c].delete();
+          got_irq[c].delete();
+        end
+      gathering = 1;
+    endtask
+
+    task stop_gathering();
+      gathering = 0;
+      while (gather_busy || apb_lock) @(posedge apb_clk);
+    endtask
+
+    // The lanes are made while the channels are disabled, because a lane may play some of its
+    // new words before its start.
+    function void make_lanes(input bit [3:0] mask, input int count, input int blank, input int active,
+                             input int line_words);
+      enable_mask = mask;
+      for (int n = 0; n < 4; n++) if (mask[n]) lane_make_fields(n, count, blank, active, line_words);
+    endfunction
+
+    task begin_lanes();
+      u_memory.quiet_settings();
+      start_episode();
+      hold_service();
+      write_irq_enable(16'hF00F);
+      start_gathering();
+    endtask
+
+    task end_lanes(input int settle);
+      while (!lanes_finished()) @(posedge apb_clk);
+      repeat (settle) @(posedge core_clk);
+      stop_gathering();
+      disable_channels();
+      for (int c = 0; c < 4; c++) apb_write(channel_register(c, CH_LANE_STATUS), 32'hF);
+      apb_write(REG_IRQ_STATUS, 32'hFFFF);
+      write_irq_enable(16'hFFFF);
+      service_on = 1;
+    endtask
+
+    function bit lane_repeat_words(input int n, input int first, input int last, input int copies, input int index);
+      bit done;
+      case (n)
+        0: done = u_lane0.repeat_words(first, last, copies, index, width, height);
+        1: done = u_lane1.repeat_words(first, last, copies, index, width, height);
+        2: done = u_lane2.repeat_words(first, last, copies, index, width, height);
+        default: done = u_lane3.repeat_words(first, last, copies, index, width, height);
+      endcase
+      if (!done) fail($sformatf("lane %0d: words %0d to %0d cannot be repeated at %0d", n, first, last, index));
+      lane_words[n] += done ? (last - first) * copies : 0;
+      return done;
+    endfunction
+
+    function bit lane_bad_trs(input int n, input int index, input int count, input bit insert);
+      bit done;
+      case (n)
+        0: done = u_lane0.put_bad_trs(index, count, insert, width, height);
+        1: done = u_lane1.put_bad_trs(index, count, insert, width, height);
+        2: done = u_lane2.put_bad_trs(index, count, insert, width, height);
+        default: done = u_lane3.put_bad_trs(index, count, insert, width, height);
+      endcase
+      if (!done) fail($sformatf("lane %0d: %0d bad timing references cannot be put at word %0d", n, count, index));
+      if (done && insert) lane_words[n] += 4 * count;
+      return done;
+    endfunction
+
+    // Waits up to cycles core cycles until channel c has made count reports.
+    task wait_reports(input int c, input int count, input int cycles, input string what);
+      int waited;
+      waited = 0;
+      while (got_stat[c].size() < count && waited < cycles) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (got_stat[c].size() < count)
+        fail($sformatf("channel %0d made %0d reports in %0d core cycles %s, expected %0d", c, got_stat[c].size(), cycles,
+                       what, count));
+    endtask
+
+    // Report index of channel c, compared where the masks are set. IRQ_STATUS must have held
+    // bit c, bit 12 + c exactly for an aborted field, and bit 4 + c exactly with a LANE_STATUS bit.
+    function void check_report(input int c, input int index, input logic [31:0] stat, input logic [31:0] stat_mask,
+                               input logic [31:0] lane, input logic [31:0] lane_mask, input string what);
+      logic [15:0] irq;
+      if (index >= got_stat[c].size()) begin
+        fail($sformatf("channel %0d: no report %0d (%s)", c, index, what));
+        return;
+      end
+      if ((got_stat[c][index] & stat_mask) !== (stat & stat_mask))
+        fail($sformatf("channel %0d report %0d (%s): STAT_FIELD %h, expected %h in bits %h", c, index, what,
+                       got_stat[c][index], stat, stat_mask));
+      if ((got_lane[c][index] & lane_mask) !== (lane & lane_mask))
+        fail($sformatf("channel %0d report %0d (%s): LANE_STATUS %h, expected %h in bits %h", c, index, what,
+                       got_lane[c][index], lane, lane_mask));
+      irq = 16'h0001;
+      if (got_stat[c][index][17]) irq |= 16'h1000;
+      if (got_lane[c][index][3:0] != 0) irq |= 16'h0010;
+      irq = irq << c;
+      if (got_irq[c][index] !== irq)
+        fail($sformatf("channel %0d report %0d (%s): IRQ_STATUS bits %h, expected %h", c, index, what,
+                       got_irq[c][index], irq));
+    endfunction
+
+    function void check_count(input int c, input int count, input string what);
+      if (got_stat[c].size() != count) begin
+        fail($sformatf("channel %0d made %0d reports %s, expected %0d", c, got_stat[c].size(), what, count));
+        for (int i = 0; i < got_stat[c].size(); i++)
+          $display("channel %0d report %0d: STAT_FIELD %h LANE_STATUS %h", c, i, got_stat[c][i], got_lane[c][i]);
+      end
+    endfunction
+
+    // Field store lines 0 to lines - 1 of made field k, every beat written after a moment.
+    function void check_made_store(input int c, input int k, input int lines, input real after, input string what);
+      logic [319:0] got, want;
+      logic [31:0] address;
+      int bad;
+      bad = 0;
+      for (int column = 0; column < width; column++)
+        for (int l = 0; l < lines; l++) begin
+          address = field_base[c] + (k % 4) * FIELD_STRIDE + (column * 544 + l) * 40;
+          for (int i = 0; i < 16; i++) want[20 * i +: 20] = {10'h200, 10'(64 + 8 * (16 * column + i))};
+          got = u_memory.read_bytes(address, 40);
+          if (got !== want || u_memory.stale_beats(address, 40, after) > 0) begin
+            bad++;
+            if (bad <= 3)
+              fail($sformatf("channel %0d field %0d (%s) column %0d line %0d: field store %h, written %s", c, k, what,
+                             column, l, got, u_memory.stale_beats(address, 40, after) > 0 ? "before the field" : "in it"));
+          end
+        end
+      if (bad > 3) fail($sformatf("channel %0d field %0d (%s): %0d segments wrong", c, k, what, bad));
+    endfunction
+
+    // NO-PIXEL TIMER
+    // Field 0 brings 71 lines beyond Lf, as a 1080i source does at any H below 68, and the
+    // lines that are dropped still bring pixels, so it must end whole. Field 1 brings Lf lines
+    // and then 1,500 bad TRS before the TRS with V = 1 that ends it, about 12,000 core cycles
+    // without a pixel, so it must be aborted with LANE_STATUS bit 2. Its bad TRS are counted,
+    // those after the abort with field 2, which must end whole.
+    task no_pixel_timer();
+      int n, lines, line_words, count, first, counted;
+      real started;
+      n = first_lane();
+      lines = 8 * height;
+      line_words = 16 * width + 48;
+      count = 1500;
+      if (lines > 64) begin
+        fail("the no-pixel timer episode needs H of 8 or less");
+        return;
+      end
+      disable_channels();
+      make_lanes(4'd1 << n, 3, 2, lines, line_words);
+      first = lane_line_start(n, 0, lines - 2);
+      if (!lane_repeat_words(n, first, lane_line_start(n, 0, lines - 1), 71, lane_line_start(n, 0, lines - 1))) return;
+      if (!lane_bad_trs(n, lane_field_end(n, 1), count, 1)) return;
+      $display("lane %0d: field 0 of %0d lines, field 1 of %0d lines and %0d bad timing references", n,
+               lane_field_lines(n, 0), lane_field_lines(n, 1), count);
+      begin_lanes();
+      started = $realtime;
+
+      wait_reports(n, 1, 40_000, "in field 1");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0 with 71 lines beyond Lf");
+      check_made_store(n, 0, lines, started, "field 0 with 71 lines beyond Lf");
+      wait_reports(n, 2, 40_000, "in field 2");
+      check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 32'h5, 32'hF, "field 1 without a pixel for 12,000 cycles");
+      wait_reports(n, 3, 20_000, "after field 2");
+      check_report(n, 2, 32'h8000_0002, 32'hFFFF_FFFF, 32'h1, 32'hF, "field 2 after the stopped field");
+      end_lanes(1000);
+      check_count(n, 3, "in the no-pixel timer episode");
+      counted = 0;
+      for (int i = 0; i < got_lane[n].size(); i++) counted += got_lane[n][i][31:16];
+      if (counted != count)
+        fail($sformatf("channel %0d counted %0d bad timing references, the lane sent %0d", n, counted, count));
+      if (got_lane[n].size() > 1 && got_lane[n][1][31:16] == 0)
+        fail($sformatf("channel %0d counted no bad timing reference with field 1", n));
+    endtask
+
+    // SEARCH AFTER A LANE RESET
+    // A lane reset of 250 ns in line 2 of field 1 aborts the field, and the lane then sends a
+    // bad TRS in the horizontal blanking of each line from Lf / 2 on, while it is searched
+    // for a TRS with V = 1. None may be counted, so field 2 must report LANE_STATUS 0.
+    task search_after_reset();
+      int n, lines;
+      n = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      make_lanes(4'd1 << n, 3, 1, lines, 16 * width + 16);
+      for (int l = lines / 2; l < lines; l++)
+        if (!lane_bad_trs(n, lane_line_start(n, 1, l) - 6, 1, 0)) return;
+      begin_lanes();
+
+      wait_lane_line(n, 1, 2);
+      wait_lane_cycles(n, 4);
+      #0.5;
+      lane_rst_n[n] = 0;
+      #250;
+      lane_rst_n[n] = 1;
+      $display("lane %0d reset for 250 ns in line 2 of field 1; %0d bad timing references follow in its blanking", n,
+               lines - lines / 2);
+
+      wait_reports(n, 3, 20_000, "after field 2");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
+      check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 1, cut by the lane reset");
+      check_report(n, 2, 32'h8000_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 2, after bad TRS in the search");
+      end_lanes(1000);
+      check_count(n, 3, "around the search after a lane reset");
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -2956,6 +3199,18 @@ module dei_tb;
         service_busy = 1;
         sequences.service_interrupts();
         service_busy = 0;
+      end
+    end
+  end
+
+  // Reports of the episodes on made fields are gathered by their own loop.
+  initial begin
+    forever begin
+      @(posedge apb_clk);
+      if (gathering && apb_rst_n === 1'b1 && apb_irq === 1'b1) begin
+        gather_busy = 1;
+        sequences.gather_reports();
+        gather_busy = 0;
       end
     end
   end
@@ -3042,7 +3297,11 @@ module dei_tb;
       "resets_min":     sequences.test_resets_min();
       "core_reset_axi": sequences.test_core_reset_axi();
       "penalties":      sequences.test_axi_errors();
-      "lane_errors":    sequences.test_lane_errors();
+      "lane_errors": begin
+        sequences.test_lane_errors();
+        sequences.no_pixel_timer();
+        sequences.search_after_reset();
+      end
       "psf_mixed":      sequences.test_disable();
       "full_height", "residues":     sequences.test_plain();
       "edges": begin

@@ -289,4 +289,46 @@ module dei_tb_lane (
     end
   end
 
+  // EDITS OF MADE FIELDS
+  // Inserts copies of words first to last - 1 ahead of word index, which must not come
+  // before them.
+  function automatic bit repeat_words(input int first, input int last, input int copies, input int index,
+                                      input int width, input int height);
+    int length;
+    length = last - first;
+    if (first < 0 || length < 1 || copies < 1 || index < last || index > word_count
+        || word_count + length * copies > DEPTH - 1) return 0;
+    for (int i = word_count - 1; i >= index; i--) words[i + length * copies] = words[i];
+    for (int j = 0; j < copies; j++)
+      for (int i = 0; i < length; i++) words[index + j * length + i] = words[first + i];
+    word_count += length * copies;
+    words[word_count] = {1'b1, 20'd0};
+    scan(width, height);
+    return 1;
+  endfunction
+
+  // Writes count bad TRS from word index on, over the words there or, with insert, ahead of
+  // them. Each breaks only its protection bit P0.
+  function automatic bit put_bad_trs(input int index, input int count, input bit insert, input int width,
+                                     input int height);
+    logic [9:0] code;
+    if (count < 1 || index < 0 || index > word_count) return 0;
+    if (insert && word_count + 4 * count > DEPTH - 1) return 0;
+    if (!insert && index + 4 * count > word_count) return 0;
+    if (insert) begin
+      for (int i = word_count - 1; i >= index; i--) words[i + 4 * count] = words[i];
+      word_count += 4 * count;
+      words[word_count] = {1'b1, 20'd0};
+    end
+    code = xyz(1'b0, 1'b0, 1'b1) ^ 10'h004;
+    for (int j = index; j < index + 4 * count; j += 4) begin
+      words[j] = {1'b0, 10'h3FF, 10'h3FF};
+      words[j + 1] = 21'd0;
+      words[j + 2] = 21'd0;
+      words[j + 3] = {1'b0, code, code};
+    end
+    scan(width, height);
+    return 1;
+  endfunction
+
 endmodule
