@@ -3188,6 +3188,39 @@ module dei_tb;
       end_lanes(1000);
       check_count(n, 3, "around the search after a lane reset");
     endtask
+
+    // OVERFLOW AT A FIELD START
+    // AXI writes are refused from the middle of field 1 until field 2 has two lines, so the
+    // lane overflows in field 1 and is still dropping when field 2 starts. Field 1 must be
+    // aborted with LANE_STATUS bit 3, and field 2 must be taken, numbered 2 with the parity
+    // of its SAV, and reported, aborted or not. Field 3 must follow as field 3.
+    task overflow_at_field_start();
+      int n, lines;
+      real held;
+      n = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      make_lanes(4'd1 << n, 4, 1, lines, 16 * width + 16);
+      begin_lanes();
+
+      wait_lane_line(n, 1, lines / 2);
+      held = $realtime;
+      u_memory.hold_wready_low = 1;
+      u_memory.aw_low_percent = 100;
+      wait_lane_line(n, 2, 2);
+      u_memory.hold_wready_low = 0;
+      u_memory.aw_low_percent = 0;
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 2, %0.1f ns", lines / 2,
+               $realtime - held);
+
+      wait_reports(n, 4, 20_000, "after field 3");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
+      check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 32'h8, 32'hFFFF_FFFF, "field 1, overflowed");
+      check_report(n, 2, 32'h8000_0002, 32'hFFFD_FFFF, 0, 32'hFFFF_FFF7, "field 2, started while dropping");
+      check_report(n, 3, 32'h8001_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 3");
+      end_lanes(1000);
+      check_count(n, 4, "around an overflow at a field start");
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3292,7 +3325,10 @@ module dei_tb;
     case (test_name)
       "workload":       sequences.test_workload();
       "stalls":         sequences.test_stalls();
-      "overflow":       sequences.test_overflow();
+      "overflow": begin
+        sequences.test_overflow();
+        sequences.overflow_at_field_start();
+      end
       "resets_alone":   sequences.test_resets_alone();
       "resets_min":     sequences.test_resets_min();
       "core_reset_axi": sequences.test_core_reset_axi();
