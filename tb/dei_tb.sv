@@ -3114,6 +3114,20 @@ module dei_tb;
       if (bad > 3) fail($sformatf("channel %0d field %0d (%s): %0d segments wrong", c, k, what, bad));
     endfunction
 
+    // Time at which the design samples word index of lane n, from an edge of its clock.
+    task lane_sample_time(input int n, input int index, output real sample, output real period);
+      real edge_time;
+      int position;
+      @(posedge lane_clk[n]);
+      edge_time = $realtime;
+      @(posedge lane_clk[n]);
+      period = $realtime - edge_time;
+      edge_time = $realtime;
+      #(period / 4);
+      position = lane_position(n);
+      sample = edge_time + (index - position + 2) * period;
+    endtask
+
     // NO-PIXEL TIMER
     // Field 0 brings 71 lines beyond Lf, as a 1080i source does at any H below 68, and the
     // lines that are dropped still bring pixels, so it must end whole. Field 1 brings Lf lines
@@ -3220,6 +3234,61 @@ module dei_tb;
       check_report(n, 3, 32'h8001_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 3");
       end_lanes(1000);
       check_count(n, 4, "around an overflow at a field start");
+    endtask
+
+    // RELEASE AT THE FIRST LANE EDGES
+    // Each lane is reset inside the EAV of the last line of field 1, after 1 to 4 of its
+    // words have been sampled (lanes 0 to 3), and released so that the 0x3FF of the TRS with
+    // V = 1 before field 2 is sampled at lane edge 1, 2, 3 or 5 after the release. The words
+    // of the first three edges are ignored, so lanes 0 to 2 must not take lane field 2, whose
+    // only reference is that TRS, and lane field 3 becomes their field 2. Lane 3 looks at the
+    // whole TRS and must take lane field 2. The cut EAV must not be counted as bad.
+    task release_at_edge(input int n, input int trs_words, input int sampled_edge);
+      int reference, eav;
+      real sample, period, assert_time, release_time;
+      reference = lane_vertical_before(n, lane_line_start(n, 2, 0));
+      eav = lane_line_start(n, 1, lane_field_lines(n, 1) - 1) - 8;
+      while (lane_position(n) < eav - 40) @(posedge lane_clk[n]);
+      lane_sample_time(n, eav + trs_words - 1, sample, period);
+      assert_time = sample + period / 2;
+      release_time = sample + (reference - eav - trs_words + 1) * period - (sampled_edge - 0.5) * period;
+      #(assert_time - $realtime);
+      lane_rst_n[n] = 0;
+      #(release_time - $realtime);
+      lane_rst_n[n] = 1;
+      $display("lane %0d reset for %0.1f ns after %0d words of an EAV, the reference at lane edge %0d after the release",
+               n, release_time - assert_time, trs_words, sampled_edge);
+    endtask
+
+    task release_edges();
+      int lines;
+      int edges [0:3];
+      edges = '{1, 2, 3, 5};
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      make_lanes(4'hF, 4, 1, lines, 16 * width + 12);
+      begin_lanes();
+      fork
+        release_at_edge(0, 1, edges[0]);
+        release_at_edge(1, 2, edges[1]);
+        release_at_edge(2, 3, edges[2]);
+        release_at_edge(3, 4, edges[3]);
+      join
+      end_lanes(1000);
+      for (int n = 0; n < 4; n++) begin
+        check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
+        check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 1, cut by the lane reset");
+        if (edges[n] <= 3) begin
+          check_report(n, 2, 32'h8001_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF,
+                       $sformatf("lane field 3, with lane field 2's reference at edge %0d", edges[n]));
+          check_count(n, 3, $sformatf("with a reference at lane edge %0d after the release", edges[n]));
+        end else begin
+          check_report(n, 2, 32'h8000_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF,
+                       $sformatf("lane field 2, with its reference at edge %0d", edges[n]));
+          check_report(n, 3, 32'h8001_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "lane field 3");
+          check_count(n, 4, $sformatf("with a reference at lane edge %0d after the release", edges[n]));
+        end
+      end
     endtask
   endclass
 
@@ -3344,6 +3413,7 @@ module dei_tb;
         sequences.test_plain();
         sequences.aborted_sweep(54);
         sequences.aborted_bit_left_set();
+        sequences.release_edges();
       end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
