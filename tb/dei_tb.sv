@@ -3290,6 +3290,53 @@ module dei_tb;
         end
       end
     endtask
+
+    // DISABLE AHEAD OF A FIELD START
+    // Channel c is disabled by a write whose earliest effect in the lane, t0 + (7 + 2c) Tc +
+    // Tl, comes just after field 2's first SAV is sampled, so the lane still sees the channel
+    // enabled there. Field 2 must be taken and processed to its end, and lane field 3 must
+    // not be taken.
+    task disable_before_start();
+      int c, lines, sav;
+      real sample, period, earliest, apb_edge, start_edge;
+      c = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      make_lanes(4'd1 << c, 4, 1, lines, 16 * width + 16);
+      begin_lanes();
+
+      sav = lane_line_start(c, 2, 0) + 3;
+      while (lane_position(c) < sav - 150) @(posedge lane_clk[c]);
+      stop_gathering();
+      lane_sample_time(c, sav, sample, period);
+      earliest = (7 + 2 * c) * 2.0 * core_half + period;
+      @(posedge apb_clk);
+      apb_edge = $realtime;
+      start_edge = apb_edge + APB_PERIOD * $ceil((sample + BOUND_CLEARANCE - earliest - apb_edge) / APB_PERIOD);
+      if (start_edge - 1.5 * APB_PERIOD < $realtime) begin
+        fail($sformatf("channel %0d: no time left to place the disable before field 2", c));
+      end else begin
+        #(start_edge - 1.5 * APB_PERIOD - $realtime);
+        apb_write(REG_CTRL, 0);
+        if (apb_answer_setup_end < start_edge - 0.01 || apb_answer_setup_end > start_edge + 0.01)
+          fail($sformatf("channel %0d: the disable's setup phase ended at %0.3f ns, not at %0.3f ns", c,
+                         apb_answer_setup_end, start_edge));
+        $display("channel %0d: first SAV of field 2 sampled %0.3f ns before the disable's earliest effect", c,
+                 apb_answer_setup_end + earliest - sample);
+      end
+      start_gathering(0);
+
+      wait_reports(c, 3, 20_000, "after field 2");
+      check_report(c, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
+      check_report(c, 1, 32'h8001_0001, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 1");
+      check_report(c, 2, 32'h8004_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 2, started ahead of the disable");
+      if (got_blocks[c].size() > 2 && got_blocks[c][2] != width * height)
+        fail($sformatf("channel %0d field 2 reported %0d blocks, expected %0d", c, got_blocks[c][2], width * height));
+      end_lanes(1000);
+      check_count(c, 3, "with a disable ahead of field 2");
+      if (stores.buffer_writes(c, 0, 3, episode_time) > 0)
+        fail($sformatf("channel %0d wrote lane field 3 after its disable", c));
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3407,7 +3454,10 @@ module dei_tb;
         sequences.no_pixel_timer();
         sequences.search_after_reset();
       end
-      "psf_mixed":      sequences.test_disable();
+      "psf_mixed": begin
+        sequences.test_disable();
+        sequences.disable_before_start();
+      end
       "full_height", "residues":     sequences.test_plain();
       "edges": begin
         sequences.test_plain();
