@@ -3337,6 +3337,65 @@ module dei_tb;
       if (stores.buffer_writes(c, 0, 3, episode_time) > 0)
         fail($sformatf("channel %0d wrote lane field 3 after its disable", c));
     endtask
+
+    // LANE RESET AT EVERY CORE EDGE OF A SEGMENT
+    // With W = 1 and H = 1, each lane brings 32 fields, the most it can follow, and each of
+    // fields 0 to 30 is cut by a lane reset of 200 ns in its line 3. Reset a of a lane falls
+    // a core edges (a + 1 on lanes 1 and 3) after the lane has sampled about pixel 8 of that
+    // line, so the resets cover the core edges of one segment's time and with them the edge
+    // on which the line assembly completes a segment. Lanes 0 and 1 assert their reset on the
+    // edge itself, lane 2 0.1 ns after it and lane 3 0.1 ns before it. Every field must be
+    // reported aborted in order, and field 31 must be taken after the last release and stored
+    // whole.
+    task reset_on_edge(input int n, input int resets);
+      int step;
+      for (int a = 0; a < resets; a++) begin
+        step = n % 2 == 1 ? a + 1 : a;
+        wait_lane_line(n, a, 3);
+        wait_lane_cycles(n, 12);
+        @(posedge core_clk);
+        if (n == 3) begin
+          repeat (step - 1) @(posedge core_clk);
+          #(2.0 * core_half - 0.1);
+        end else begin
+          repeat (step) @(posedge core_clk);
+          if (n == 2) #0.1;
+        end
+        lane_rst_n[n] = 0;
+        #200.0;
+        lane_rst_n[n] = 1;
+      end
+    endtask
+
+    task reset_sweep();
+      int resets, case_width, case_height;
+      resets = 31;
+      case_width = width;
+      case_height = height;
+      width = 1;
+      height = 1;
+      disable_channels();
+      make_lanes(4'hF, resets + 1, 1, 8, 16 * width + 12);
+      begin_lanes();
+      fork
+        reset_on_edge(0, resets);
+        reset_on_edge(1, resets);
+        reset_on_edge(2, resets);
+        reset_on_edge(3, resets);
+      join
+      end_lanes(1000);
+      for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < resets; k++)
+          check_report(n, k, 32'h8002_0000 | (k % 2) << 16 | k, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF,
+                       $sformatf("field %0d, cut by a lane reset", k));
+        check_report(n, resets, 32'h8000_0000 | (resets % 2) << 16 | resets, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF,
+                     "the field after the last lane reset");
+        check_count(n, resets + 1, "in the lane reset sweep");
+        check_made_store(n, resets, 8, lane_field_time(n, resets), "after the last lane reset");
+      end
+      width = case_width;
+      height = case_height;
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3446,7 +3505,10 @@ module dei_tb;
         sequences.overflow_at_field_start();
       end
       "resets_alone":   sequences.test_resets_alone();
-      "resets_min":     sequences.test_resets_min();
+      "resets_min": begin
+        sequences.test_resets_min();
+        sequences.reset_sweep();
+      end
       "core_reset_axi": sequences.test_core_reset_axi();
       "penalties":      sequences.test_axi_errors();
       "lane_errors": begin
