@@ -11,8 +11,8 @@ module dei_vector_store (
   input  logic [47:0]      side_data,
 
   // registers
-  input  logic [6:0]       width_blocks,
-  input  logic [6:0]       height_rows,
+  input  logic [3:0][6:0]  enabled_width,
+  input  logic [3:0][6:0]  enabled_height,
   input  logic [3:0][19:0] vector_base,
 
   // row loads
@@ -72,15 +72,39 @@ module dei_vector_store (
   assign start_field = side_data[15:0];
   assign start_processed = side_data[17];
 
-  // Beats of a row that hold blocks below the width.
-  logic [3:0] row_beats;
-  logic [7:0] row_mask;
+  // FIELD GEOMETRY
+  // The partition runs every field with the geometry that it took at the
+  // enable that numbered the field, and each enable starts at field 0.
+  // The copy is taken at FIELD_START of field 0, which follows the end of
+  // every field of the earlier enable, even one that was still running
+  // when the channel was enabled again.
+  logic [3:0][6:0] width;
+  logic [3:0][6:0] height;
 
-  assign row_beats = {1'b0, width_blocks[6:4]} + 4'(width_blocks[3:0] != 4'd0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width <= {4{7'h78}};
+      height <= {4{7'h44}};
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (field_start_in[c] && start_field == 16'd0) begin
+          width[c] <= enabled_width[c];
+          height[c] <= enabled_height[c];
+        end
+      end
+    end
+  end
+
+  // Beats of a row that hold blocks below the width.
+  logic [3:0][3:0] row_beats;
+  logic [3:0][7:0] row_mask;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      row_mask[j] = (4'(j) < row_beats);
+    for (int c = 0; c < 4; c++) begin
+      row_beats[c] = {1'b0, width[c][6:4]} + 4'(width[c][3:0] != 4'd0);
+      for (int j = 0; j < 8; j++) begin
+        row_mask[c][j] = (4'(j) < row_beats[c]);
+      end
     end
   end
 
@@ -176,13 +200,13 @@ module dei_vector_store (
       head_block[c] = head[c][16:10];
       window_next[c] = {1'b0, window[c]} + 8'd1;
       head_in_window[c] = (head_row[c] == window[c]) || ({1'b0, head_row[c]} == window_next[c]);
-      head_zero[c] = head_field[c] && (!previous_valid[c] || head_row[c] >= height_rows || head_block[c] >= width_blocks);
+      head_zero[c] = head_field[c] && (!previous_valid[c] || head_row[c] >= height[c] || head_block[c] >= width[c]);
       head_ready[c] = (queue_count[c] != 3'd0) &&
                       (head_field[c] ? (head_zero[c] || (head_in_window[c] && loaded[c][head_row[c][0]][head_block[c][6:4]]))
                                      : !store_pending[c][~head_row[c][0]]);
-      row_finished[c] = vwrite_in[c] && write_row == window[c] && write_block == width_blocks - 7'd1;
+      row_finished[c] = vwrite_in[c] && write_row == window[c] && write_block == width[c] - 7'd1;
       row_read_out[c] = queue_pop[c] && head[c][1:0] == 2'd1 && !head_zero[c] && head_row[c] == window[c]
-                        && head_block[c] == width_blocks - 7'd1;
+                        && head_block[c] == width[c] - 7'd1;
       advance[c] = previous_valid[c] && !field_start_in[c] &&
                    ((queue_count[c] != 3'd0 && head_field[c] && !head_zero[c] && {1'b0, head_row[c]} > window_next[c]) ||
                     (advance_request[c] && queue_count[c] == 3'd0) || row_read_out[c]);
@@ -420,7 +444,7 @@ module dei_vector_store (
         end
 
         if (store_request[c]) begin
-          store_mask[c][current_row[c][0]] <= row_mask;
+          store_mask[c][current_row[c][0]] <= row_mask[c];
         end
         if (vwrite_in[c]) begin
           current_row[c] <= write_row;
@@ -437,7 +461,7 @@ module dei_vector_store (
           advance_request[c] <= 1'b0;
           window[c] <= window[c] + 7'd1;
           loaded[c][window[c][0]] <= '0;
-          load_mask[c][window[c][0]] <= ({1'b0, window[c]} + 8'd2 < {1'b0, height_rows}) ? row_mask : 8'd0;
+          load_mask[c][window[c][0]] <= ({1'b0, window[c]} + 8'd2 < {1'b0, height[c]}) ? row_mask[c] : 8'd0;
         end
 
         if (field_start_in[c]) begin
@@ -447,8 +471,8 @@ module dei_vector_store (
           current_row_valid[c] <= 1'b0;
           window[c] <= 7'd0;
           loaded[c] <= '0;
-          load_mask[c][0] <= start_previous_valid[c] ? row_mask : 8'd0;
-          load_mask[c][1] <= (start_previous_valid[c] && height_rows > 7'd1) ? row_mask : 8'd0;
+          load_mask[c][0] <= start_previous_valid[c] ? row_mask[c] : 8'd0;
+          load_mask[c][1] <= (start_previous_valid[c] && height[c] > 7'd1) ? row_mask[c] : 8'd0;
         end
       end
     end
@@ -806,7 +830,7 @@ module dei_vector_store (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      block_strobe[i] <= ({engine_beat, 4'(i)} < width_blocks);
+      block_strobe[i] <= ({engine_beat, 4'(i)} < width[engine_chan]);
     end
   end
 
@@ -838,8 +862,8 @@ module dei_vector_store (
 
     // The early move of the window needs every previous-field VREAD in block order.
     assert property (@(posedge clk) disable iff (!rst_n)
-                     vread_in[c] && side_data[2] && previous_valid[c] && side_data[9:3] < height_rows
-                     && side_data[16:10] < width_blocks |-> side_data[9:3] >= window[c]);
+                     vread_in[c] && side_data[2] && previous_valid[c] && side_data[9:3] < height[c]
+                     && side_data[16:10] < width[c] |-> side_data[9:3] >= window[c]);
   end
 
 endmodule
