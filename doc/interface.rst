@@ -938,10 +938,10 @@ Resets
 ------
 
 Each domain has its own active-low reset. It is asserted asynchronously
-and released through a reset synchronizer in its domain. A lane reset
-reaches the core domain through a two-stage synchronizer and is asserted
-there synchronously. No port accepts a transfer while the logic behind it
-is in reset.
+in its own domain and released through a reset synchronizer there. A
+lane reset and the APB reset reach the core domain through a two-stage
+synchronizer and are asserted there synchronously. No port accepts a
+transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -962,12 +962,12 @@ is in reset.
        a field)
    * - apb_rst_n
      - the APB side and, in the core domain, the pending request; an APB
-       access in progress is lost. IRQ_STATUS and IRQ_ENABLE keep their
-       bits, and apb_irq is low in reset and follows them again after it.
-       A transfer whose setup phase comes at or before the fourth rising
-       apb_clk edge after apb_rst_n rises (the fifth if the APB reset
-       synchronizer resolves late) ends with PSLVERR, because the APB
-       side has not yet seen the core running again
+       access in progress is lost or made in full. IRQ_STATUS and
+       IRQ_ENABLE keep their bits, and apb_irq is low in reset and follows
+       them again after it. A transfer whose setup phase comes at or before
+       the fourth rising apb_clk edge after apb_rst_n rises (the fifth if
+       the APB reset synchronizer resolves late) ends with PSLVERR,
+       because the APB side has not yet seen the core running again
 
 Each reset must be held asserted for at least 200 ns, with every clock
 running. That covers four cycles of the slowest clock (APB, 20 ns) on

@@ -60,10 +60,17 @@ to = ["u_chan*.core_rst_n", "u_chan*.lane_rst_n"]
 reason = "each partition synchronizes its resets in its own domains, which its own sign-off checks"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["apb_rst_n"]
+to = ["u_apb_running_sync.meta"]
+modes = ["func"]
+reason = "the APB reset's core side: two flip-flops whose output clears the handshake on a core clock edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n", "u_core_reset.release_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a synchronizer in each domain; the core reset indication reaches the APB side the same way"
+reason = "asserted asynchronously in its own domain and released through a synchronizer there; the core reset indication reaches the APB side the same way"
 
 [[crossing]]
 scheme = "other"

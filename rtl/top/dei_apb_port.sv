@@ -29,6 +29,7 @@ module dei_apb_port (
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_WAIT = 2'd1;
   localparam logic [1:0] STATE_RELEASE = 2'd2;
+  localparam logic [1:0] STATE_RESET = 2'd3;
 
   logic [1:0] state;
   logic       ack_sync;
@@ -42,12 +43,15 @@ module dei_apb_port (
   );
 
   // A transfer is taken in its setup phase or, right after a reset, in its
-  // access phase. The cycle that completes a transfer starts none.
+  // access phase. The cycle that completes a transfer starts none. The
+  // reset state differs from WAIT and RELEASE in one bit each, so that no
+  // start is seen while a reset clears the state, and the held words stay
+  // as they are until the core side has seen the reset.
   assign start = psel & ~pready & (state == STATE_IDLE) & ~ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
+      state <= STATE_RESET;
       request <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;

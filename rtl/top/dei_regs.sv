@@ -2,7 +2,7 @@
 module dei_regs (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             handshake_rst_n,
+  input  logic             apb_running,      // synchronized APB reset, a synchronous clear
   input  logic             scan_en,
 
   // APB crossing, held stable by the APB side while the request is high
@@ -66,13 +66,19 @@ module dei_regs (
 
   dei_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (apb_request),
     .q     (request_sync)
   );
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // The request falls with the APB reset and is low again by the time the
+  // clear ends, and the APB side holds the address and data throughout,
+  // so an access that is made before the clear is made in full.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handshake_state <= HANDSHAKE_IDLE;
+      core_ack <= 1'b0;
+    end else if (!apb_running) begin
       handshake_state <= HANDSHAKE_IDLE;
       core_ack <= 1'b0;
     end else begin

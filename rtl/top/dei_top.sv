@@ -67,12 +67,15 @@ module dei_top (
 
   // RESETS
   // The handshake's core side also clears on an APB reset, so that no
-  // request of a lost transfer is left pending in the core domain. Each
-  // partition synchronizes core_rst_n itself, from the pin in the middle of
-  // the south edge, because the top's released reset could not reach the
-  // far partition within a cycle.
+  // request of a lost transfer is left pending in the core domain. The
+  // APB reset reaches it through a synchronizer and clears it on a clock
+  // edge, because the access that it makes feeds the registers of the
+  // core domain, which an asynchronous clear could leave partly written.
+  // Each partition synchronizes core_rst_n itself, from the pin in the
+  // middle of the south edge, because the top's released reset could not
+  // reach the far partition within a cycle.
   logic core_rst_sync_n;
-  logic handshake_rst_n;
+  logic apb_running;
   logic apb_rst_sync_n;
   logic core_running;
 
@@ -83,11 +86,11 @@ module dei_top (
     .rst_n_out (core_rst_sync_n)
   );
 
-  dei_reset_sync u_handshake_reset (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n & apb_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (handshake_rst_n)
+  dei_sync #(.WIDTH(1)) u_apb_running_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (apb_rst_n),
+    .q     (apb_running)
   );
 
   dei_reset_sync u_apb_reset (
@@ -692,7 +695,7 @@ module dei_top (
   dei_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .handshake_rst_n (handshake_rst_n),
+    .apb_running     (apb_running),
     .scan_en         (scan_en),
     .apb_request     (apb_request),
     .apb_addr        (apb_request_addr),
