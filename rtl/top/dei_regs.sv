@@ -650,7 +650,29 @@ module dei_regs (
     endcase
   end
 
-  assign param_load = pick_valid & (~param_valid | param_grant);
+  // The first message waits four cycles after our release, so that
+  // CHAN_INDEX, sent once, finds every partition out of reset. The
+  // constraints bound the reset path at two core periods to a partition's
+  // pin and one more inside it. Its synchronizer, resolving late, then
+  // lets its down stage take a message from the fifth edge after our
+  // release, the sixth with the clock skew between the regions. CHAN_INDEX
+  // reaches chan0 at the third edge plus the hold.
+  localparam logic [2:0] START_HOLD = 3'd4;
+
+  logic [2:0] start_count;
+  logic       started;
+
+  assign started = (start_count == START_HOLD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (!started) begin
+      start_count <= start_count + 3'd1;
+    end
+  end
+
+  assign param_load = pick_valid & started & (~param_valid | param_grant);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
