@@ -565,14 +565,22 @@ module dei_write_path #(
   // field ends a few cycles after a late processed one. Each entry watches
   // for its issue count from the message on, because the count moves on
   // with the next field's bursts while the head still waits for the vector
-  // store, and would otherwise pass the target unseen.
+  // store, and would otherwise pass the target unseen. Each entry also
+  // takes its response target as soon as its bursts are issued, not when
+  // it reaches the head, and watches the responses from then on. A field
+  // end is then answered no later than any FENCE sent after it, so when
+  // FENCE_DONE returns every field end before that FENCE has left, at any
+  // write response latency.
   logic [3:0][1:0]                 end_count;
   logic [3:0][1:0][CHAIN_BITS-1:0] end_target;
   logic [3:0][1:0]                 end_issued;
-  logic [3:0]                      end_responding;
-  logic [3:0][COUNT_BITS-1:0]      end_response_target;
+  logic [3:0][1:0]                 end_armed;      // response target taken
+  logic [3:0][1:0][COUNT_BITS-1:0] end_response_target;
+  logic [3:0][1:0]                 end_answered;
   logic [3:0]                      end_message;
   logic [3:0][1:0]                 end_reached;
+  logic [3:0][1:0]                 end_arm;
+  logic [3:0][1:0]                 end_done;
   logic [3:0]                      end_pop;
 
   always_comb begin
@@ -580,8 +588,12 @@ module dei_write_path #(
       end_message[c] = side_valid && side_chan == 2'(c) && side_kind == KIND_FIELD_END;
       for (int e = 0; e < 2; e++) begin
         end_reached[c][e] = end_issued[c][e] || chain_issued[c] == end_target[c][e];
+        end_done[c][e] = end_answered[c][e] || (end_armed[c][e] && responses[c] == end_response_target[c][e]);
       end
-      end_pop[c] = end_responding[c] && responses[c] == end_response_target[c];
+      end_arm[c][0] = end_count[c] != 2'd0 && !end_armed[c][0] && end_reached[c][0] && !vector_store_busy[c];
+      end_arm[c][1] = end_count[c] == 2'd2 && !end_armed[c][1] && end_reached[c][1] && !vector_store_busy[c]
+                      && (end_armed[c][0] || end_arm[c][0]);
+      end_pop[c] = end_armed[c][0] && end_done[c][0];
     end
   end
 
@@ -590,30 +602,40 @@ module dei_write_path #(
       end_count <= '0;
       end_target <= '0;
       end_issued <= '0;
-      end_responding <= '0;
+      end_armed <= '0;
       end_response_target <= '0;
+      end_answered <= '0;
       field_done <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         field_done[c] <= end_pop[c];
 
-        if (end_count[c] != 2'd0 && !end_responding[c] && end_reached[c][0] && !vector_store_busy[c]) begin
-          end_responding[c] <= 1'b1;
-          end_response_target[c] <= all_issued[c];
+        for (int e = 0; e < 2; e++) begin
+          if (end_arm[c][e]) begin
+            end_armed[c][e] <= 1'b1;
+            end_response_target[c][e] <= all_issued[c];
+          end
         end
 
         if (end_pop[c]) begin
-          end_responding[c] <= 1'b0;
           end_target[c][0] <= end_target[c][1];
           end_issued[c][0] <= end_reached[c][1];
           end_issued[c][1] <= 1'b0;
+          end_armed[c][0] <= end_armed[c][1] || end_arm[c][1];
+          end_armed[c][1] <= 1'b0;
+          end_response_target[c][0] <= end_arm[c][1] ? all_issued[c] : end_response_target[c][1];
+          end_answered[c][0] <= end_done[c][1];
+          end_answered[c][1] <= 1'b0;
         end else begin
           end_issued[c] <= end_reached[c];
+          end_answered[c] <= end_done[c];
         end
 
         if (end_message[c]) begin
           end_target[c][1'(end_count[c] - 2'(end_pop[c]))] <= chain_pushed_next[c];
           end_issued[c][1'(end_count[c] - 2'(end_pop[c]))] <= 1'b0;
+          end_armed[c][1'(end_count[c] - 2'(end_pop[c]))] <= 1'b0;
+          end_answered[c][1'(end_count[c] - 2'(end_pop[c]))] <= 1'b0;
         end
         end_count[c] <= end_count[c] + 2'(end_message[c]) - 2'(end_pop[c]);
       end
