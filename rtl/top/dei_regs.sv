@@ -2,7 +2,7 @@
 module dei_regs (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             handshake_rst_n,
+  input  logic             apb_running,      // synchronized APB reset, a synchronous clear
   input  logic             scan_en,
 
   // APB crossing, held stable by the APB side while the request is high
@@ -35,6 +35,8 @@ module dei_regs (
   output logic [3:0][19:0] luma_base,
   output logic [3:0][19:0] frame_base,
   output logic [3:0][19:0] vector_base,
+  output logic [3:0][6:0]  enabled_width,
+  output logic [3:0][6:0]  enabled_height,
 
   // parameter messages
   output logic             param_valid,
@@ -64,13 +66,19 @@ module dei_regs (
 
   dei_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (apb_request),
     .q     (request_sync)
   );
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // The request falls with the APB reset and is low again by the time the
+  // clear ends, and the APB side holds the address and data throughout,
+  // so an access that is made before the clear is made in full.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handshake_state <= HANDSHAKE_IDLE;
+      core_ack <= 1'b0;
+    end else if (!apb_running) begin
       handshake_state <= HANDSHAKE_IDLE;
       core_ack <= 1'b0;
     end else begin
@@ -642,7 +650,29 @@ module dei_regs (
     endcase
   end
 
-  assign param_load = pick_valid & (~param_valid | param_grant);
+  // The first message waits four cycles after our release, so that
+  // CHAN_INDEX, sent once, finds every partition out of reset. The
+  // constraints bound the reset path at two core periods to a partition's
+  // pin and one more inside it. Its synchronizer, resolving late, then
+  // lets its down stage take a message from the fifth edge after our
+  // release, the sixth with the clock skew between the regions. CHAN_INDEX
+  // reaches chan0 at the third edge plus the hold.
+  localparam logic [2:0] START_HOLD = 3'd4;
+
+  logic [2:0] start_count;
+  logic       started;
+
+  assign started = (start_count == START_HOLD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (!started) begin
+      start_count <= start_count + 3'd1;
+    end
+  end
+
+  assign param_load = pick_valid & started & (~param_valid | param_grant);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -675,6 +705,26 @@ module dei_regs (
       param_chan <= pick_chan;
       param_number <= pick_number;
       param_value <= pick_value;
+    end
+  end
+
+  // ENABLED GEOMETRY
+  // A channel's copy is taken when the sender turns its partition on,
+  // which is when the partition takes its own. No GEOMETRY message is
+  // waiting then, so the register holds what the partition last got.
+  logic [3:0] enable_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_sent <= '0;
+      enabled_width <= {4{7'h78}};
+      enabled_height <= {4{7'h44}};
+    end else if (param_load && pick_number == 3'd1) begin
+      enable_sent[pick_chan] <= ctrl[pick_chan];
+      if (ctrl[pick_chan] && !enable_sent[pick_chan]) begin
+        enabled_width[pick_chan] <= width_blocks;
+        enabled_height[pick_chan] <= height_rows;
+      end
     end
   end
 

@@ -67,12 +67,15 @@ module dei_top (
 
   // RESETS
   // The handshake's core side also clears on an APB reset, so that no
-  // request of a lost transfer is left pending in the core domain. Each
-  // partition synchronizes core_rst_n itself, from the pin in the middle of
-  // the south edge, because the top's released reset could not reach the
-  // far partition within a cycle.
+  // request of a lost transfer is left pending in the core domain. The
+  // APB reset reaches it through a synchronizer and clears it on a clock
+  // edge, because the access that it makes feeds the registers of the
+  // core domain, which an asynchronous clear could leave partly written.
+  // Each partition synchronizes core_rst_n itself, from the pin in the
+  // middle of the south edge, because the top's released reset could not
+  // reach the far partition within a cycle.
   logic core_rst_sync_n;
-  logic handshake_rst_n;
+  logic apb_running;
   logic apb_rst_sync_n;
   logic core_running;
 
@@ -83,11 +86,11 @@ module dei_top (
     .rst_n_out (core_rst_sync_n)
   );
 
-  dei_reset_sync u_handshake_reset (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n & apb_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (handshake_rst_n)
+  dei_sync #(.WIDTH(1)) u_apb_running_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (apb_rst_n),
+    .q     (apb_running)
   );
 
   dei_reset_sync u_apb_reset (
@@ -472,6 +475,8 @@ module dei_top (
   logic [3:0][19:0] luma_base;
   logic [3:0][19:0] frame_base;
   logic [3:0][19:0] vector_base;
+  logic [3:0][6:0]  enabled_width;
+  logic [3:0][6:0]  enabled_height;
 
   // READ SIDE
   logic             load_valid;
@@ -632,8 +637,8 @@ module dei_top (
     .side_chan      (side_chan),
     .side_kind      (side_kind),
     .side_data      (side_data),
-    .width_blocks   (width_blocks),
-    .height_rows    (height_rows),
+    .enabled_width  (enabled_width),
+    .enabled_height (enabled_height),
     .vector_base    (vector_base),
     .load_valid     (load_valid),
     .load_chan      (load_chan),
@@ -690,7 +695,7 @@ module dei_top (
   dei_regs u_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .handshake_rst_n (handshake_rst_n),
+    .apb_running     (apb_running),
     .scan_en         (scan_en),
     .apb_request     (apb_request),
     .apb_addr        (apb_request_addr),
@@ -715,6 +720,8 @@ module dei_top (
     .luma_base       (luma_base),
     .frame_base      (frame_base),
     .vector_base     (vector_base),
+    .enabled_width   (enabled_width),
+    .enabled_height  (enabled_height),
     .param_valid     (param_valid),
     .param_chan      (param_chan),
     .param_number    (param_number),
