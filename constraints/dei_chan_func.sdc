@@ -70,8 +70,10 @@ set_output_delay {*}$lane_io -min 0.0 [get_ports {scan_out[1]}]
 
 # RESETS
 # Both resets assert asynchronously and are released by a synchronizer in
-# each domain that they clear. The bound of one core period keeps the
-# assertion within a cycle of every synchronizer; hold has no meaning here.
+# each domain that they clear, except that the lane reset reaches the core
+# domain through a two-stage synchronizer alone and acts there on a core
+# edge. The bound of one core period keeps the assertion within a cycle of
+# every synchronizer; hold has no meaning here.
 set_input_delay {*}$core_io 0.0 [get_ports core_rst_n]
 set_input_delay {*}$lane_io 0.0 [get_ports lane_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n lane_rst_n}]

@@ -82,7 +82,9 @@ set_output_delay {*}$apb_io -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
 # Every reset asserts asynchronously and is released by a synchronizer in
-# each domain that it clears, at the top and in the partitions. The bound
+# each domain that it clears, at the top and in the partitions. The APB
+# and lane resets reach the core domain through two-stage synchronizers
+# alone and act there on a core edge. The bound
 # of two core periods keeps the assertion within 13.5 ns of every
 # synchronizer, well inside the 200 ns minimum reset. On the die of
 # 8,564.64 x 1,708.56 um the core_rst_n pin sits at mid-edge, about 3.0 mm

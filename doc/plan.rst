@@ -704,7 +704,10 @@ Resets and modes
 
 Each domain (core, lane0 to lane3, APB) has its own active-low reset,
 asserted asynchronously and released through a two-stage reset
-synchronizer (``dei_reset_sync``) in that domain. What each reset clears
+synchronizer (``dei_reset_sync``) in that domain. Where a lane reset or
+the APB reset clears core-domain logic, it passes a two-stage
+synchronizer (``dei_sync``) and clears that logic on a core edge, so
+every flip-flop that it clears there changes on the same edge. What each reset clears
 alone, and its minimum length, are given in the interface specification
 under Resets. The length covers four cycles of the slowest clock (APB,
 20 ns) on both sides of every crossing, 160 ns in all.
@@ -835,7 +838,7 @@ Three stores are bounds of this plan and keep their depth:
   bound rests on the slot.
 * The lane FIFO holds 32 pixels. With the segment in assembly and the two
   staged segments, it covers the specified WREADY stall of 96 cycles
-  (Lane storage and write stalls). Of its 742 flip-flops, 640 are pixels
+  (Lane storage and write stalls). Of its 748 flip-flops, 640 are pixels
   and the rest are pointers, synchronizers, the head register and the
   marks. An overflow assertion would fire in the overflow run, which
   overflows the lane on purpose, so the bound rests on the stall figure.
