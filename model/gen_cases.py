@@ -186,6 +186,11 @@ def cases():
         0: Channel(motion_scene(701, 48, 32)),
         2: Channel(mixed_scene(702, 48, 32), 1, prefix=4)}, penalty_a=0x0003_0025, penalty_b=0x0FFF_0001))
 
+    # Long lines, so that fewer than 128 write bursts a channel fall in a write response hold
+    result.append(Case("slow_fabric", 2, 1, 3, {
+        0: Channel(edge_scene(1001, 32, 16), 0, prefix=2),
+        2: Channel(motion_scene(1002, 32, 16), 1, prefix=13)}, line_words=120))
+
     return result
 
 

@@ -3396,6 +3396,38 @@ module dei_tb;
       width = case_width;
       height = case_height;
     endtask
+
+    // SLOW FABRIC, PARAMETERS AND STOPPED FIELDS
+    // SLOW WRITE RESPONSES
+    // The fabric holds every B response back for 1,500 to 2,500 cycles at a time, with 300
+    // to 600 cycles between, and a write reaches memory only with its response. AXI orders a
+    // read after a write only once the write has its response, so no beat may be read
+    // before then, and every field must still come out exactly as the case gives it. The
+    // case's lines are long enough that a channel never has 128 bursts waiting for their
+    // responses, which would hold its writes back and overflow its lane. One hold of 2,200
+    // cycles is placed from line 4 of field 1, so that the last lines of field 1 still wait
+    // for their responses when field 2, the first processed field, starts.
+    task slow_fabric();
+      switch_case("slow_fabric");
+      u_memory.quiet_settings();
+      u_memory.b_hold_min = 1500;
+      u_memory.b_hold_max = 2500;
+      u_memory.b_free_min = 300;
+      u_memory.b_free_max = 600;
+      u_memory.write_on_response = 1;
+      $display("write responses held for 1500 to 2500 cycles at a time, writes seen only with their response");
+      start_episode();
+      wait_lane_cycles(first_lane(), 2);
+      wait_lane_line(first_lane(), 1, 4);
+      u_memory.b_holding = 1;
+      u_memory.b_phase_left = 2200;
+      wait_fields(fields);
+      finish_episode();
+      $display("longest write response hold %0d cycles", u_memory.longest_b_hold);
+      if (u_memory.longest_b_hold < 1500) fail("no write response was held for 1500 cycles");
+      disable_channels();
+      u_memory.quiet_settings();
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3510,7 +3542,10 @@ module dei_tb;
         sequences.reset_sweep();
       end
       "core_reset_axi": sequences.test_core_reset_axi();
-      "penalties":      sequences.test_axi_errors();
+      "penalties": begin
+        sequences.test_axi_errors();
+        sequences.slow_fabric();
+      end
       "lane_errors": begin
         sequences.test_lane_errors();
         sequences.no_pixel_timer();

@@ -51,7 +51,14 @@ module dei_tb_memory (
     logic [7:0]  beats;
     logic [63:0] ready;
     logic        error;
+    logic        held;    // its beats reach the store with the response
   } burst_t;
+
+  typedef struct {
+    bit [26:0]    index;
+    logic [255:0] data;
+    logic [31:0]  strobe;
+  } held_beat_t;
 
   // STORAGE
   // The beat store and its queries live in a class, because class methods are compiled
@@ -191,6 +198,11 @@ module dei_tb_memory (
   bit          interleave;
   int          bresp_errors [0:3];
   int          rresp_errors [0:3];
+  int          b_hold_min;        // B responses held back in stretches of these many cycles
+  int          b_hold_max;
+  int          b_free_min;        // and let through for these many cycles in between
+  int          b_free_max;
+  bit          write_on_response; // written data is seen by reads only once the burst has its response
 
   // STATUS
   longint      cycle;
@@ -227,6 +239,10 @@ module dei_tb_memory (
   logic [47:0] aw_held;
   logic [288:0] w_held;
   logic [47:0] ar_held;
+  held_beat_t  held_beats [4][$];
+  bit          b_holding;
+  int          b_phase_left;
+  int          longest_b_hold;
 
   function automatic void report(input string text);
     errors++;
@@ -273,6 +289,11 @@ module dei_tb_memory (
     b_latency_min = 1;
     b_latency_max = 1;
     interleave = 0;
+    b_hold_min = 0;
+    b_hold_max = 0;
+    b_free_min = 0;
+    b_free_max = 0;
+    write_on_response = 0;
   endfunction
 
   // ADDRESS MAP
@@ -378,7 +399,10 @@ module dei_tb_memory (
       r_head_beats[i] = 0;
       b_last_ready[i] = 0;
       r_last_ready[i] = 0;
+      held_beats[i].delete();
     end
+    b_holding = 0;
+    b_phase_left = 0;
     store.pending.delete();
     current_r_id = -1;
     stall_left = 0;
@@ -431,6 +455,7 @@ module dei_tb_memory (
     aw_held = '0;
     w_held = '0;
     ar_held = '0;
+    longest_b_hold = 0;
     reset_state();
     axi_awready = 0;
     axi_wready = 0;
@@ -502,6 +527,7 @@ module dei_tb_memory (
         entry.id = axi_awid;
         entry.addr = axi_awaddr;
         entry.len = axi_awlen;
+        entry.held = write_on_response;
         aw_queue.push_back(entry);
         for (int i = 0; i <= axi_awlen; i++) begin
           beat_index = axi_awaddr[31:5] + i;
@@ -528,7 +554,8 @@ module dei_tb_memory (
           if (locate(entry.id, address + highest, plane, buffer, offset) && !in_use(plane, offset))
             report($sformatf("write of channel %0d %s at %h beyond its lines (strobes %h)", entry.id,
                              plane_name(plane), address, axi_wstrb));
-          store.write(beat_index, axi_wdata, axi_wstrb);
+          if (entry.held) held_beats[entry.id].push_back('{beat_index, axi_wdata, axi_wstrb});
+          else store.write(beat_index, axi_wdata, axi_wstrb);
           write_beats++;
           entry.beats++;
           if (entry.beats > entry.len) begin
@@ -562,6 +589,12 @@ module dei_tb_memory (
           entry = b_queue[axi_bid].pop_front();
           for (int i = 0; i <= entry.len; i++) begin
             beat_index = entry.addr[31:5] + i;
+            if (entry.held) begin
+              held_beat_t beat;
+              beat = held_beats[axi_bid].pop_front();
+              if (beat.index != beat_index) report($sformatf("held beat %h answered as %h", beat.index, beat_index));
+              store.write(beat.index, beat.data, beat.strobe);
+            end
             store.respond(beat_index);
           end
         end
@@ -667,7 +700,23 @@ module dei_tb_memory (
       else wready_low_run = 0;
       if (wready_low_run > longest_wready_low) longest_wready_low = wready_low_run;
 
-      if (!(axi_bvalid && !b_fire)) begin
+      // B HOLD
+      // Responses are held back in long stretches with short gaps between, which the
+      // protocol allows, since it bounds no write response latency.
+      if (b_hold_max > 0) begin
+        if (b_phase_left == 0) begin
+          b_holding = !b_holding;
+          b_phase_left = b_holding ? latency(b_hold_min, b_hold_max) : latency(b_free_min, b_free_max);
+          if (b_holding && b_phase_left > longest_b_hold) longest_b_hold = b_phase_left;
+        end
+        b_phase_left--;
+      end else begin
+        b_holding = 0;
+      end
+
+      if (b_holding && !(axi_bvalid && !b_fire)) begin
+        axi_bvalid <= 0;
+      end else if (!(axi_bvalid && !b_fire)) begin
         candidates = 0;
         pick = -1;
         for (int i = 0; i < 4; i++)
