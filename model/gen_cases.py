@@ -191,6 +191,10 @@ def cases():
         0: Channel(edge_scene(1001, 32, 16), 0, prefix=2),
         2: Channel(motion_scene(1002, 32, 16), 1, prefix=13)}, line_words=120))
 
+    # Fields of one block row, one blanking line apart, shorter than a slow write response
+    result.append(Case("late_responses", 2, 1, 7, {
+        0: Channel(motion_scene(901, 32, 16), 1, prefix=3)}, vertical_blanking=(1, 1)))
+
     return result
 
 

@@ -3428,6 +3428,135 @@ module dei_tb;
       disable_channels();
       u_memory.quiet_settings();
     endtask
+
+    // LATE WRITE RESPONSES
+    // One channel receives fields of one block row, one blanking line apart, and every B
+    // response comes 3,000 to 4,000 cycles after the burst's last beat, longer than a field
+    // lasts. Fields then fall behind their input and are lost by the rule, and their reports
+    // can follow each other faster than an APB read, each one forcing out the one that waits
+    // before it. So the bench reads the reports itself and takes what it sees: the field
+    // numbers must rise, with none reported twice, up to the last field. Each report must
+    // come after the write responses of the field's lines and, for a processed field, of its
+    // frame and vectors. A field may be aborted only once field k + 2 has started in the
+    // lane, and reports up to the first abort must match the case exactly. Every field store
+    // is compared before the lane reuses its buffer. A field lasts about 1,000 cycles, and
+    // no field from 2 on can finish its processing, because its first block row waits for
+    // the FENCE_DONE of its own lines, more than 3,000 cycles after its end, while field
+    // k + 2 starts some 1,100 cycles after it. So at least one field must be lost, and no
+    // field from 2 on may be reported processed and whole.
+    task late_responses();
+      logic [31:0] status, lane_status;
+      logic [31:0] stat [0:4];
+      logic [31:0] want [0:4];
+      int c, lines, last, seen, lost;
+      string reports;
+      bit tainted;
+      real moment;
+      switch_case("late_responses");
+      c = first_lane();
+      enable_mask = 4'd1 << c;
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      u_memory.quiet_settings();
+      u_memory.b_latency_min = 3000;
+      u_memory.b_latency_max = 4000;
+      start_episode();
+      hold_service();
+      last = -1;
+      seen = 0;
+      lost = 0;
+      tainted = 0;
+      reports = "";
+      fork
+        // STORES BEFORE REUSE
+        for (int j = 0; j < fields; j++) begin
+          if (j + 3 < fields) wait_lane_line(c, j + 3, lines - 1);
+          else while (!lanes_finished()) @(posedge apb_clk);
+          stores.check_stores(c, j, 0, lines);
+        end
+
+        // REPORTS
+        while (last < fields - 1 && core_cycle < deadline - 1000) begin
+          apb_read(REG_IRQ_STATUS, status);
+          moment = $realtime;
+          if (status[4 + c]) begin
+            apb_write(REG_IRQ_STATUS, 32'd1 << (4 + c));
+            apb_read(channel_register(c, CH_LANE_STATUS), lane_status);
+            fail($sformatf("channel %0d LANE_STATUS %h with late write responses", c, lane_status));
+            apb_write(channel_register(c, CH_LANE_STATUS), lane_status);
+          end
+          if (!status[c]) continue;
+          for (int i = 0; i < 5; i++) apb_read(channel_register(c, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
+          apb_write(REG_IRQ_STATUS, {16'd0, status[15:12] & (4'd1 << c), 8'd0, 4'd1 << c});
+          if (int'(stat[0][15:0]) <= last || int'(stat[0][15:0]) >= fields) begin
+            fail($sformatf("channel %0d STAT_FIELD %h after field %0d was reported", c, stat[0], last));
+            continue;
+          end
+          last = int'(stat[0][15:0]);
+          seen++;
+          reports = {reports, $sformatf(" %h", stat[0])};
+          if (last >= 2 && stat[0][18:17] === 2'b10)
+            fail($sformatf("channel %0d field %0d reported processed (STAT_FIELD %h), but its lines had no response before field %0d started",
+                           c, last, stat[0], last + 2));
+          for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * last + i];
+          if (stat[0][31] !== 1'b1 || stat[0][30:19] !== 0 || stat[0][16] !== want[0][16])
+            fail($sformatf("channel %0d STAT_FIELD %h for field %0d of parity %b", c, stat[0], last, want[0][16]));
+          // A report forced out over an aborted one leaves bit 12 + c set.
+          if (stat[0][17] === 1'b1 && status[12 + c] !== 1'b1)
+            fail($sformatf("channel %0d IRQ_STATUS %h at the report of STAT_FIELD %h", c, status, stat[0]));
+          if (stat[0][17] !== 1'b1 && status[12 + c] === 1'b1) begin
+            lost++;
+            tainted = 1;
+          end
+          if (stat[0][17] === 1'b1) begin
+            lost++;
+            tainted = 1;
+            if (lane_field(c) < last + 2)
+              fail($sformatf("channel %0d field %0d reported aborted while the lane was in field %0d", c, last,
+                             lane_field(c)));
+          end else if (!tainted && last == seen - 1) begin
+            for (int i = 0; i < 5; i++)
+              if (stat[i] !== want[i])
+                fail($sformatf("channel %0d field %0d statistics register %0d reads %h, expected %h", c, last, i,
+                               stat[i], want[i]));
+            if (want[0][18]) stores.check_frame(c, last, moment);
+          end
+          if (stat[0][17] !== 1'b1 && stat[0][18] === 1'b1 && (tainted || last != seen - 1))
+            check_responses(c, last, moment, 1);
+          if (lane_field(c) < last + 4) check_responses(c, last, moment, 0);
+        end
+      join
+      if (last != fields - 1) fail($sformatf("channel %0d reported up to field %0d of %0d", c, last, fields));
+      if (lost == 0)
+        fail($sformatf("channel %0d lost no field, although each waits longer than two fields for its write responses",
+                       c));
+      $display("every write response 3000 to 4000 cycles late: %0d of %0d fields reported, %0d lost (STAT_FIELD%s)",
+               seen, fields, lost, reports);
+      fields_expected[c] = 0;
+      finish_episode();
+      service_on = 1;
+      disable_channels();
+      u_memory.quiet_settings();
+    endtask
+
+    // Beats of field k's lines, or of its frame and vectors, without their write response at moment.
+    function void check_responses(input int c, input int k, input real moment, input bit frame);
+      int late;
+      logic [31:0] start;
+      late = 0;
+      for (int col = 0; col < width; col++)
+        if (frame) begin
+          late += u_memory.late_beats(frame_base[c] + (k % 2) * FRAME_STRIDE + col * 1088 * 40, 16 * height * 40, moment);
+        end else begin
+          late += u_memory.late_beats(field_base[c] + (k % 4) * FIELD_STRIDE + col * 544 * 40, 8 * height * 40, moment);
+          late += u_memory.late_beats(luma_base[c] + (k % 4) * LUMA_STRIDE + col * 544 * 16, 8 * height * 16, moment);
+        end
+      if (frame)
+        for (int r = 0; r < height; r++)
+          late += u_memory.late_beats(vector_base[c] + (k % 2) * VECTOR_STRIDE + r * 256, 2 * width, moment);
+      if (late > 0)
+        fail($sformatf("channel %0d field %0d reported before %0d %s beats had their write response", c, k, late,
+                       frame ? "frame or vector" : "field store or luma"));
+    endfunction
   endclass
 
   bench_sequences sequences = new;
@@ -3550,6 +3679,7 @@ module dei_tb;
         sequences.test_lane_errors();
         sequences.no_pixel_timer();
         sequences.search_after_reset();
+        sequences.late_responses();
       end
       "psf_mixed": begin
         sequences.test_disable();
