@@ -195,6 +195,10 @@ def cases():
     result.append(Case("late_responses", 2, 1, 7, {
         0: Channel(motion_scene(901, 32, 16), 1, prefix=3)}, vertical_blanking=(1, 1)))
 
+    # Three block rows of short lines, so that row 0 is processed while the field arrives
+    result.append(Case("three_rows", 2, 3, 4, {
+        0: Channel(motion_scene(1101, 32, 48), 0, prefix=4)}))
+
     return result
 
 

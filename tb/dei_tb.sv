@@ -3557,6 +3557,81 @@ module dei_tb;
         fail($sformatf("channel %0d field %0d reported before %0d %s beats had their write response", c, k, late,
                        frame ? "frame or vector" : "field store or luma"));
     endfunction
+
+    // PARAMETERS CHANGED AFTER A DISABLE
+    // Channel 0 of the three_rows case runs alone. Its reads are held from four lines before
+    // the end of field 2, so that the last two block rows of field 2 are still to be
+    // processed, with field 3 queued behind them, when CTRL is cleared in line 12 of field 3
+    // and GEOMETRY and both PENALTY registers are rewritten in the next transfers. Both
+    // fields must finish with the parameters read at the enable, exactly as the case gives
+    // them, and no beat may land outside the buffers of fields 2 and 3.
+    task parameters_after_disable();
+      int c, k, lines;
+      longint held_from;
+      real disabled;
+      bit [3:0] mask;
+      switch_case("three_rows");
+      c = 0;
+      k = 3;
+      mask = enable_mask;
+      if (!enable_mask[c] || fields < k + 1) begin
+        fail($sformatf("the parameter check needs lane %0d and %0d fields", c, k + 1));
+        return;
+      end
+      lines = lane_field_lines(c, k);
+      if (lines > 8 * height) lines = 8 * height;
+      if (lines < 14) begin
+        fail($sformatf("field %0d of lane %0d has %0d lines, too few to disable the channel in line 12", k, c, lines));
+        return;
+      end
+      enable_mask = 4'd1 << c;
+      start_episode();
+      wait_lane_cycles(c, 2);
+
+      // FIELD 2 HELD IN PROCESSING
+      wait_lane_line(c, k - 1, lines - 4);
+      u_memory.ar_hold_left = 1 << 30;
+      held_from = core_cycle;
+      wait_lane_line(c, k, 12);
+      hold_service();
+      if (fields_done[c] > k - 1)
+        fail($sformatf("channel %0d reported field %0d before its reads were let go", c, k - 1));
+
+      // DISABLE AND NEW PARAMETERS
+      last_field[c] = k;
+      fields_expected[c] = k + 1;
+      disabled = $realtime;
+      apb_write(REG_CTRL, 0);
+      apb_write(REG_GEOMETRY, 32'h0001_0001);
+      apb_write(REG_PENALTY_A, 32'h0000_0FFF);
+      apb_write(REG_PENALTY_B, 32'h0000_0000);
+      if (lane_field(c) != k || lane_line(c) >= lines - 1)
+        fail($sformatf("channel %0d parameters rewritten at line %0d of lane field %0d, not inside field %0d", c,
+                       lane_line(c), lane_field(c), k));
+      $display("channel %0d disabled at line %0d of field %0d, GEOMETRY 00010001 and new penalties written, reads held for %0d cycles",
+               c, lane_line(c), k, core_cycle - held_from);
+      u_memory.ar_hold_left = 0;
+      service_on = 1;
+
+      wait_fields(k + 1);
+      finish_early();
+      check_disabled_writes(c, k, disabled, report_moment[c][k], report_moment[c][k - 1], 0,
+                            "after the disable and the new parameters");
+      enable_mask = mask;
+    endtask
+
+    // Ends an episode once its fields are reported, without playing the lanes to their end.
+    task finish_early();
+      set_deadline(200_000);
+      repeat (1000) @(posedge core_clk);
+      wait (apb_lock == 0);
+      for (int c = 0; c < 4; c++) begin
+        if (!enable_mask[c]) continue;
+        stores.run_deferred(c, 1 << 30);
+        if (fields_done[c] != fields_expected[c])
+          fail($sformatf("channel %0d finished %0d fields of %0d", c, fields_done[c], fields_expected[c]));
+      end
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3665,7 +3740,10 @@ module dei_tb;
         sequences.test_overflow();
         sequences.overflow_at_field_start();
       end
-      "resets_alone":   sequences.test_resets_alone();
+      "resets_alone": begin
+        sequences.test_resets_alone();
+        sequences.parameters_after_disable();
+      end
       "resets_min": begin
         sequences.test_resets_min();
         sequences.reset_sweep();
