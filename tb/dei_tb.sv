@@ -3620,6 +3620,107 @@ module dei_tb;
       enable_mask = mask;
     endtask
 
+    // BLOCKS OF A STOPPED FIELD
+    // Channel 0 of the three_rows case runs alone. When the first frame burst of block (0, 0) of field 2, the first
+    // processed field, is issued, WREADY is held low for 60 cycles, so that the block is
+    // caught half written, and the lane is reset, which stops the field while it is still
+    // being received. Every block that STAT_WEAVE and STAT_PAIRED count must have all 20
+    // frame beats written and answered at the report, exactly as the case gives them, and
+    // every block written whole must be counted.
+    task stopped_block_writes();
+      logic [31:0] status, target;
+      logic [31:0] stat [0:4];
+      int t, k, counted, whole, missing, late;
+      longint reset_cycle;
+      real moment;
+      bit [3:0] mask;
+      switch_case("three_rows");
+      t = 0;
+      k = 2;
+      mask = enable_mask;
+      if (!enable_mask[t] || fields < k + 1 || height < 3) begin
+        fail($sformatf("the stopped-block check needs lane %0d, %0d fields and three block rows", t, k + 1));
+        return;
+      end
+      enable_mask = 4'd1 << t;
+      start_episode();
+      wait_lane_cycles(t, 2);
+
+      // STOP IN BLOCK (0, 0)
+      wait_fields(k);
+      hold_service();
+      target = frame_base[t] + (k % 2) * FRAME_STRIDE;
+      do @(posedge core_clk);
+      while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target));
+      u_memory.hold_wready_low = 1;
+      #1;
+      lane_rst_n[t] = 0;
+      quiet_time[t] = $realtime;
+      abort_field[t] = k;
+      taint_from[t] = k;
+      good_lines[t] = lane_line(t) - 1;
+      quiet_line[t] = lane_line(t) + 1;
+      if (lane_field(t) != k)
+        fail($sformatf("block (0, 0) of field %0d was written while lane %0d was in field %0d", k, t, lane_field(t)));
+      $display("lane %0d reset in line %0d of field %0d, at the first frame burst of block (0, 0)", t, lane_line(t), k);
+      repeat (60) @(posedge core_clk);
+      u_memory.hold_wready_low = 0;
+      #200;
+      lane_rst_n[t] = 1;
+
+      // REPORT OF FIELD 2
+      status = 0;
+      reset_cycle = core_cycle;
+      while (status[t] !== 1'b1 && core_cycle < reset_cycle + 20_000) apb_read(REG_IRQ_STATUS, status);
+      moment = $realtime;
+      if (status[t] !== 1'b1) begin
+        fail($sformatf("channel %0d did not report field %0d within 20000 core cycles of its lane reset", t, k));
+        service_on = 1;
+        wait_fields(fields);
+        finish_episode();
+        enable_mask = mask;
+        return;
+      end
+      for (int i = 0; i < 5; i++) apb_read(channel_register(t, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
+      counted = stat[1] + stat[2];
+      $display("channel %0d field %0d stopped with %0d blocks counted (STAT_FIELD %h)", t, k, counted, stat[0]);
+      if (stat[0][15:0] !== 16'(k) || stat[0][17] !== 1'b1)
+        fail($sformatf("channel %0d STAT_FIELD %h at the report after the lane reset, expected field %0d aborted", t,
+                       stat[0], k));
+      if (counted > width * height)
+        fail($sformatf("channel %0d field %0d counts %0d blocks", t, k, counted));
+      else begin
+        missing = 0;
+        late = 0;
+        for (int i = 0; i < counted; i++) begin
+          target = frame_base[t] + (k % 2) * FRAME_STRIDE + ((i % width) * 1088 + 16 * (i / width)) * 40;
+          missing += 20 - u_memory.touched_after(target, 640, episode_time);
+          late += u_memory.late_beats(target, 640, moment);
+        end
+        if (missing > 0)
+          fail($sformatf("channel %0d field %0d: STAT_WEAVE %0d and STAT_PAIRED %0d count %0d blocks, but %0d of their frame beats were not written",
+                         t, k, stat[1], stat[2], counted, missing));
+        if (late > 0)
+          fail($sformatf("channel %0d field %0d: %0d frame beats of its counted blocks had no write response at the report",
+                         t, k, late));
+        stores.check_finished(t, k, counted);
+        whole = stores.finished_blocks(t, k);
+        if (whole != counted)
+          fail($sformatf("channel %0d field %0d: %0d blocks written whole, but STAT_WEAVE and STAT_PAIRED count %0d", t,
+                         k, whole, counted));
+      end
+      // The channel stops after field 2, whose report comes before the lane has left it.
+      if (lane_field(t) != k) fail($sformatf("lane %0d left field %0d before its report", t, k));
+      last_field[t] = k;
+      fields_expected[t] = k + 1;
+      apb_write(REG_CTRL, 0);
+      field_done(t, moment, status[12 + t]);
+      apb_write(REG_IRQ_STATUS, {16'd0, status[15:12] & (4'd1 << t), 8'd0, 4'd1 << t});
+      service_on = 1;
+      finish_early();
+      enable_mask = mask;
+    endtask
+
     // Ends an episode once its fields are reported, without playing the lanes to their end.
     task finish_early();
       set_deadline(200_000);
@@ -3743,6 +3844,7 @@ module dei_tb;
       "resets_alone": begin
         sequences.test_resets_alone();
         sequences.parameters_after_disable();
+        sequences.stopped_block_writes();
       end
       "resets_min": begin
         sequences.test_resets_min();
