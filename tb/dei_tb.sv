@@ -3396,6 +3396,343 @@ module dei_tb;
       width = case_width;
       height = case_height;
     endtask
+
+    // SLOW FABRIC, PARAMETERS AND STOPPED FIELDS
+    // SLOW WRITE RESPONSES
+    // The fabric holds every B response back for 1,500 to 2,500 cycles at a time, with 300
+    // to 600 cycles between, and a write reaches memory only with its response. AXI orders a
+    // read after a write only once the write has its response, so no beat may be read
+    // before then, and every field must still come out exactly as the case gives it. The
+    // case's lines are long enough that a channel never has 128 bursts waiting for their
+    // responses, which would hold its writes back and overflow its lane. One hold of 2,200
+    // cycles is placed from line 4 of field 1, so that the last lines of field 1 still wait
+    // for their responses when field 2, the first processed field, starts.
+    task slow_fabric();
+      switch_case("slow_fabric");
+      u_memory.quiet_settings();
+      u_memory.b_hold_min = 1500;
+      u_memory.b_hold_max = 2500;
+      u_memory.b_free_min = 300;
+      u_memory.b_free_max = 600;
+      u_memory.write_on_response = 1;
+      $display("write responses held for 1500 to 2500 cycles at a time, writes seen only with their response");
+      start_episode();
+      wait_lane_cycles(first_lane(), 2);
+      wait_lane_line(first_lane(), 1, 4);
+      u_memory.b_holding = 1;
+      u_memory.b_phase_left = 2200;
+      wait_fields(fields);
+      finish_episode();
+      $display("longest write response hold %0d cycles", u_memory.longest_b_hold);
+      if (u_memory.longest_b_hold < 1500) fail("no write response was held for 1500 cycles");
+      disable_channels();
+      u_memory.quiet_settings();
+    endtask
+
+    // LATE WRITE RESPONSES
+    // One channel receives fields of one block row, one blanking line apart, and every B
+    // response comes 3,000 to 4,000 cycles after the burst's last beat, longer than a field
+    // lasts. Fields then fall behind their input and are lost by the rule, and their reports
+    // can follow each other faster than an APB read, each one forcing out the one that waits
+    // before it. So the bench reads the reports itself and takes what it sees: the field
+    // numbers must rise, with none reported twice, up to the last field. Each report must
+    // come after the write responses of the field's lines and, for a processed field, of its
+    // frame and vectors. A field may be aborted only once field k + 2 has started in the
+    // lane, and reports up to the first abort must match the case exactly. Every field store
+    // is compared before the lane reuses its buffer. A field lasts about 1,000 cycles, and
+    // no field from 2 on can finish its processing, because its first block row waits for
+    // the FENCE_DONE of its own lines, more than 3,000 cycles after its end, while field
+    // k + 2 starts some 1,100 cycles after it. So at least one field must be lost, and no
+    // field from 2 on may be reported processed and whole.
+    task late_responses();
+      logic [31:0] status, lane_status;
+      logic [31:0] stat [0:4];
+      logic [31:0] want [0:4];
+      int c, lines, last, seen, lost;
+      string reports;
+      bit tainted;
+      real moment;
+      switch_case("late_responses");
+      c = first_lane();
+      enable_mask = 4'd1 << c;
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      u_memory.quiet_settings();
+      u_memory.b_latency_min = 3000;
+      u_memory.b_latency_max = 4000;
+      start_episode();
+      hold_service();
+      last = -1;
+      seen = 0;
+      lost = 0;
+      tainted = 0;
+      reports = "";
+      fork
+        // STORES BEFORE REUSE
+        for (int j = 0; j < fields; j++) begin
+          if (j + 3 < fields) wait_lane_line(c, j + 3, lines - 1);
+          else while (!lanes_finished()) @(posedge apb_clk);
+          stores.check_stores(c, j, 0, lines);
+        end
+
+        // REPORTS
+        while (last < fields - 1 && core_cycle < deadline - 1000) begin
+          apb_read(REG_IRQ_STATUS, status);
+          moment = $realtime;
+          if (status[4 + c]) begin
+            apb_write(REG_IRQ_STATUS, 32'd1 << (4 + c));
+            apb_read(channel_register(c, CH_LANE_STATUS), lane_status);
+            fail($sformatf("channel %0d LANE_STATUS %h with late write responses", c, lane_status));
+            apb_write(channel_register(c, CH_LANE_STATUS), lane_status);
+          end
+          if (!status[c]) continue;
+          for (int i = 0; i < 5; i++) apb_read(channel_register(c, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
+          apb_write(REG_IRQ_STATUS, {16'd0, status[15:12] & (4'd1 << c), 8'd0, 4'd1 << c});
+          if (int'(stat[0][15:0]) <= last || int'(stat[0][15:0]) >= fields) begin
+            fail($sformatf("channel %0d STAT_FIELD %h after field %0d was reported", c, stat[0], last));
+            continue;
+          end
+          last = int'(stat[0][15:0]);
+          seen++;
+          reports = {reports, $sformatf(" %h", stat[0])};
+          if (last >= 2 && stat[0][18:17] === 2'b10)
+            fail($sformatf("channel %0d field %0d reported processed (STAT_FIELD %h), but its lines had no response before field %0d started",
+                           c, last, stat[0], last + 2));
+          for (int i = 0; i < 5; i++) want[i] = stat_expect[c][5 * last + i];
+          if (stat[0][31] !== 1'b1 || stat[0][30:19] !== 0 || stat[0][16] !== want[0][16])
+            fail($sformatf("channel %0d STAT_FIELD %h for field %0d of parity %b", c, stat[0], last, want[0][16]));
+          // A report forced out over an aborted one leaves bit 12 + c set.
+          if (stat[0][17] === 1'b1 && status[12 + c] !== 1'b1)
+            fail($sformatf("channel %0d IRQ_STATUS %h at the report of STAT_FIELD %h", c, status, stat[0]));
+          if (stat[0][17] !== 1'b1 && status[12 + c] === 1'b1) begin
+            lost++;
+            tainted = 1;
+          end
+          if (stat[0][17] === 1'b1) begin
+            lost++;
+            tainted = 1;
+            if (lane_field(c) < last + 2)
+              fail($sformatf("channel %0d field %0d reported aborted while the lane was in field %0d", c, last,
+                             lane_field(c)));
+          end else if (!tainted && last == seen - 1) begin
+            for (int i = 0; i < 5; i++)
+              if (stat[i] !== want[i])
+                fail($sformatf("channel %0d field %0d statistics register %0d reads %h, expected %h", c, last, i,
+                               stat[i], want[i]));
+            if (want[0][18]) stores.check_frame(c, last, moment);
+          end
+          if (stat[0][17] !== 1'b1 && stat[0][18] === 1'b1 && (tainted || last != seen - 1))
+            check_responses(c, last, moment, 1);
+          if (lane_field(c) < last + 4) check_responses(c, last, moment, 0);
+        end
+      join
+      if (last != fields - 1) fail($sformatf("channel %0d reported up to field %0d of %0d", c, last, fields));
+      if (lost == 0)
+        fail($sformatf("channel %0d lost no field, although each waits longer than two fields for its write responses",
+                       c));
+      $display("every write response 3000 to 4000 cycles late: %0d of %0d fields reported, %0d lost (STAT_FIELD%s)",
+               seen, fields, lost, reports);
+      fields_expected[c] = 0;
+      finish_episode();
+      service_on = 1;
+      disable_channels();
+      u_memory.quiet_settings();
+    endtask
+
+    // Beats of field k's lines, or of its frame and vectors, without their write response at moment.
+    function void check_responses(input int c, input int k, input real moment, input bit frame);
+      int late;
+      logic [31:0] start;
+      late = 0;
+      for (int col = 0; col < width; col++)
+        if (frame) begin
+          late += u_memory.late_beats(frame_base[c] + (k % 2) * FRAME_STRIDE + col * 1088 * 40, 16 * height * 40, moment);
+        end else begin
+          late += u_memory.late_beats(field_base[c] + (k % 4) * FIELD_STRIDE + col * 544 * 40, 8 * height * 40, moment);
+          late += u_memory.late_beats(luma_base[c] + (k % 4) * LUMA_STRIDE + col * 544 * 16, 8 * height * 16, moment);
+        end
+      if (frame)
+        for (int r = 0; r < height; r++)
+          late += u_memory.late_beats(vector_base[c] + (k % 2) * VECTOR_STRIDE + r * 256, 2 * width, moment);
+      if (late > 0)
+        fail($sformatf("channel %0d field %0d reported before %0d %s beats had their write response", c, k, late,
+                       frame ? "frame or vector" : "field store or luma"));
+    endfunction
+
+    // PARAMETERS CHANGED AFTER A DISABLE
+    // Channel 0 of the three_rows case runs alone. Its reads are held from four lines before
+    // the end of field 2, so that the last two block rows of field 2 are still to be
+    // processed, with field 3 queued behind them, when CTRL is cleared in line 12 of field 3
+    // and GEOMETRY and both PENALTY registers are rewritten in the next transfers. Both
+    // fields must finish with the parameters read at the enable, exactly as the case gives
+    // them, and no beat may land outside the buffers of fields 2 and 3.
+    task parameters_after_disable();
+      int c, k, lines;
+      longint held_from;
+      real disabled;
+      bit [3:0] mask;
+      switch_case("three_rows");
+      c = 0;
+      k = 3;
+      mask = enable_mask;
+      if (!enable_mask[c] || fields < k + 1) begin
+        fail($sformatf("the parameter check needs lane %0d and %0d fields", c, k + 1));
+        return;
+      end
+      lines = lane_field_lines(c, k);
+      if (lines > 8 * height) lines = 8 * height;
+      if (lines < 14) begin
+        fail($sformatf("field %0d of lane %0d has %0d lines, too few to disable the channel in line 12", k, c, lines));
+        return;
+      end
+      enable_mask = 4'd1 << c;
+      start_episode();
+      wait_lane_cycles(c, 2);
+
+      // FIELD 2 HELD IN PROCESSING
+      wait_lane_line(c, k - 1, lines - 4);
+      u_memory.ar_hold_left = 1 << 30;
+      held_from = core_cycle;
+      wait_lane_line(c, k, 12);
+      hold_service();
+      if (fields_done[c] > k - 1)
+        fail($sformatf("channel %0d reported field %0d before its reads were let go", c, k - 1));
+
+      // DISABLE AND NEW PARAMETERS
+      last_field[c] = k;
+      fields_expected[c] = k + 1;
+      disabled = $realtime;
+      apb_write(REG_CTRL, 0);
+      apb_write(REG_GEOMETRY, 32'h0001_0001);
+      apb_write(REG_PENALTY_A, 32'h0000_0FFF);
+      apb_write(REG_PENALTY_B, 32'h0000_0000);
+      if (lane_field(c) != k || lane_line(c) >= lines - 1)
+        fail($sformatf("channel %0d parameters rewritten at line %0d of lane field %0d, not inside field %0d", c,
+                       lane_line(c), lane_field(c), k));
+      $display("channel %0d disabled at line %0d of field %0d, GEOMETRY 00010001 and new penalties written, reads held for %0d cycles",
+               c, lane_line(c), k, core_cycle - held_from);
+      u_memory.ar_hold_left = 0;
+      service_on = 1;
+
+      wait_fields(k + 1);
+      finish_early();
+      check_disabled_writes(c, k, disabled, report_moment[c][k], report_moment[c][k - 1], 0,
+                            "after the disable and the new parameters");
+      enable_mask = mask;
+    endtask
+
+    // BLOCKS OF A STOPPED FIELD
+    // Channel 0 of the three_rows case runs alone. When the first frame burst of block (0, 0) of field 2, the first
+    // processed field, is issued, WREADY is held low for 60 cycles, so that the block is
+    // caught half written, and the lane is reset, which stops the field while it is still
+    // being received. Every block that STAT_WEAVE and STAT_PAIRED count must have all 20
+    // frame beats written and answered at the report, exactly as the case gives them, and
+    // every block written whole must be counted.
+    task stopped_block_writes();
+      logic [31:0] status, target;
+      logic [31:0] stat [0:4];
+      int t, k, counted, whole, missing, late;
+      longint reset_cycle;
+      real moment;
+      bit [3:0] mask;
+      switch_case("three_rows");
+      t = 0;
+      k = 2;
+      mask = enable_mask;
+      if (!enable_mask[t] || fields < k + 1 || height < 3) begin
+        fail($sformatf("the stopped-block check needs lane %0d, %0d fields and three block rows", t, k + 1));
+        return;
+      end
+      enable_mask = 4'd1 << t;
+      start_episode();
+      wait_lane_cycles(t, 2);
+
+      // STOP IN BLOCK (0, 0)
+      wait_fields(k);
+      hold_service();
+      target = frame_base[t] + (k % 2) * FRAME_STRIDE;
+      do @(posedge core_clk);
+      while (!(axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_awid == 2'(t) && axi_awaddr == target));
+      u_memory.hold_wready_low = 1;
+      #1;
+      lane_rst_n[t] = 0;
+      quiet_time[t] = $realtime;
+      abort_field[t] = k;
+      taint_from[t] = k;
+      good_lines[t] = lane_line(t) - 1;
+      quiet_line[t] = lane_line(t) + 1;
+      if (lane_field(t) != k)
+        fail($sformatf("block (0, 0) of field %0d was written while lane %0d was in field %0d", k, t, lane_field(t)));
+      $display("lane %0d reset in line %0d of field %0d, at the first frame burst of block (0, 0)", t, lane_line(t), k);
+      repeat (60) @(posedge core_clk);
+      u_memory.hold_wready_low = 0;
+      #200;
+      lane_rst_n[t] = 1;
+
+      // REPORT OF FIELD 2
+      status = 0;
+      reset_cycle = core_cycle;
+      while (status[t] !== 1'b1 && core_cycle < reset_cycle + 20_000) apb_read(REG_IRQ_STATUS, status);
+      moment = $realtime;
+      if (status[t] !== 1'b1) begin
+        fail($sformatf("channel %0d did not report field %0d within 20000 core cycles of its lane reset", t, k));
+        service_on = 1;
+        wait_fields(fields);
+        finish_episode();
+        enable_mask = mask;
+        return;
+      end
+      for (int i = 0; i < 5; i++) apb_read(channel_register(t, CH_STAT_FIELD + 12'(4 * i)), stat[i]);
+      counted = stat[1] + stat[2];
+      $display("channel %0d field %0d stopped with %0d blocks counted (STAT_FIELD %h)", t, k, counted, stat[0]);
+      if (stat[0][15:0] !== 16'(k) || stat[0][17] !== 1'b1)
+        fail($sformatf("channel %0d STAT_FIELD %h at the report after the lane reset, expected field %0d aborted", t,
+                       stat[0], k));
+      if (counted > width * height)
+        fail($sformatf("channel %0d field %0d counts %0d blocks", t, k, counted));
+      else begin
+        missing = 0;
+        late = 0;
+        for (int i = 0; i < counted; i++) begin
+          target = frame_base[t] + (k % 2) * FRAME_STRIDE + ((i % width) * 1088 + 16 * (i / width)) * 40;
+          missing += 20 - u_memory.touched_after(target, 640, episode_time);
+          late += u_memory.late_beats(target, 640, moment);
+        end
+        if (missing > 0)
+          fail($sformatf("channel %0d field %0d: STAT_WEAVE %0d and STAT_PAIRED %0d count %0d blocks, but %0d of their frame beats were not written",
+                         t, k, stat[1], stat[2], counted, missing));
+        if (late > 0)
+          fail($sformatf("channel %0d field %0d: %0d frame beats of its counted blocks had no write response at the report",
+                         t, k, late));
+        stores.check_finished(t, k, counted);
+        whole = stores.finished_blocks(t, k);
+        if (whole != counted)
+          fail($sformatf("channel %0d field %0d: %0d blocks written whole, but STAT_WEAVE and STAT_PAIRED count %0d", t,
+                         k, whole, counted));
+      end
+      // The channel stops after field 2, whose report comes before the lane has left it.
+      if (lane_field(t) != k) fail($sformatf("lane %0d left field %0d before its report", t, k));
+      last_field[t] = k;
+      fields_expected[t] = k + 1;
+      apb_write(REG_CTRL, 0);
+      field_done(t, moment, status[12 + t]);
+      apb_write(REG_IRQ_STATUS, {16'd0, status[15:12] & (4'd1 << t), 8'd0, 4'd1 << t});
+      service_on = 1;
+      finish_early();
+      enable_mask = mask;
+    endtask
+
+    // Ends an episode once its fields are reported, without playing the lanes to their end.
+    task finish_early();
+      set_deadline(200_000);
+      repeat (1000) @(posedge core_clk);
+      wait (apb_lock == 0);
+      for (int c = 0; c < 4; c++) begin
+        if (!enable_mask[c]) continue;
+        stores.run_deferred(c, 1 << 30);
+        if (fields_done[c] != fields_expected[c])
+          fail($sformatf("channel %0d finished %0d fields of %0d", c, fields_done[c], fields_expected[c]));
+      end
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3504,17 +3841,25 @@ module dei_tb;
         sequences.test_overflow();
         sequences.overflow_at_field_start();
       end
-      "resets_alone":   sequences.test_resets_alone();
+      "resets_alone": begin
+        sequences.test_resets_alone();
+        sequences.parameters_after_disable();
+        sequences.stopped_block_writes();
+      end
       "resets_min": begin
         sequences.test_resets_min();
         sequences.reset_sweep();
       end
       "core_reset_axi": sequences.test_core_reset_axi();
-      "penalties":      sequences.test_axi_errors();
+      "penalties": begin
+        sequences.test_axi_errors();
+        sequences.slow_fabric();
+      end
       "lane_errors": begin
         sequences.test_lane_errors();
         sequences.no_pixel_timer();
         sequences.search_after_reset();
+        sequences.late_responses();
       end
       "psf_mixed": begin
         sequences.test_disable();
