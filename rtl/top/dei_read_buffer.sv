@@ -174,8 +174,9 @@ module dei_read_buffer (
     end
   end
 
-  // Reads in flight count against the two-entry hold store.
-  assign credit = (2'(p1_valid) + 2'(p2_valid) + hold_count) < 2'd2;
+  // Reads in flight count against the two-entry hold store. A beat that
+  // leaves for the chain in this cycle frees its place for the next read.
+  assign credit = (2'(p1_valid) + 2'(p2_valid) + hold_count - 2'(hold_pop)) < 2'd2;
 
   // Registered for timing. A channel just served sits out one cycle, so
   // that a stale flag never serves a beat twice.
@@ -310,13 +311,16 @@ module dei_read_buffer (
   logic         hold_pop;
   logic         pop_hold;
   logic         pop_rdata;
+  logic         pop_landing;
   logic [1:0]   head_chan;
   logic [1:0]   head_stream;
 
+  // A beat that lands while nothing older waits goes to the chain at once.
   assign hold_count = 2'(hold_full) + 2'(rdata_full);
   assign pop_hold = hold_pop & hold_full;
-  assign pop_rdata = hold_pop & ~hold_full;
-  assign rdata_waiting = p2_valid | (rdata_full & ~pop_rdata);
+  assign pop_rdata = hold_pop & ~hold_full & rdata_full;
+  assign pop_landing = hold_pop & ~hold_full & ~rdata_full;
+  assign rdata_waiting = (p2_valid & ~pop_landing) | (rdata_full & ~pop_rdata);
   assign hold_move = p1_valid & rdata_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -351,8 +355,8 @@ module dei_read_buffer (
     hold_stream <= p2_valid ? p2_stream : rdata_stream;
   end
 
-  assign head_chan = hold_full ? hold_chan : rdata_chan;
-  assign head_stream = hold_full ? hold_stream : rdata_stream;
+  assign head_chan = hold_full ? hold_chan : rdata_full ? rdata_chan : p2_chan;
+  assign head_stream = hold_full ? hold_stream : rdata_full ? rdata_stream : p2_stream;
 
   always_ff @(posedge clk) begin
     if (rst_n && hold_move && hold_full && !pop_hold) begin
@@ -368,7 +372,7 @@ module dei_read_buffer (
   logic [1:0]   dn_next_stream;
   logic [255:0] dn_next_data;
 
-  assign hold_pop = ~bypass & (hold_count != 2'd0);
+  assign hold_pop = ~bypass & (hold_full | rdata_full | p2_valid);
   assign dn_load = bypass | hold_pop;
   assign dn_next_chan = bypass ? r_chan : head_chan;
   assign dn_next_stream = bypass ? r_stream : head_stream;
