@@ -160,7 +160,19 @@ module dei_window_fetch (
   // Line counts of the Y/C and luma items. The item row settles at least a
   // cycle ahead of either read, so both counts are registered to keep the
   // clamp off the read budget path.
+  // A Y/C strip is read only once every previous strip that its block's
+  // passes need has been read. Its last rows wait for the block's own
+  // interpolation, and the parked bursts behind it hold their tags at the
+  // top, so a previous-strip READ sent after it could find no tag. The item
+  // enters ITEM_YC from another item of the same block, so the registered
+  // test is never stale.
+  logic       yc_strips_sent;
+  logic [6:0] yc_reach;
+
+  assign yc_reach = (width - 7'd1 - item_col > 7'd5) ? 7'd5 : width - 7'd1 - item_col;
+
   always_ff @(posedge clk) begin
+    yc_strips_sent <= prev_next > 14'(item_block) + 14'(yc_reach);
     yc_lines   <= 5'(yc_last - yc_first + 10'd1);
     luma_lines <= ({item_row_next, 3'd0} + 10'd7 > last_line) ? 4'(last_line - {item_row_next, 3'd0} + 10'd1) : 4'd8;
   end
@@ -202,7 +214,7 @@ module dei_window_fetch (
         park_rows_down = (parity && item_row == 7'd0) ? 4'd1 : 4'd0;
         park_block     = item_block;
         park_want      = 1'b1;
-        park_ok        = item_row < fenced_rows;
+        park_ok        = item_row < fenced_rows && yc_strips_sent;
       end
       default: ;
     endcase
