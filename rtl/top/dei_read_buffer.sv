@@ -422,6 +422,8 @@ module dei_read_buffer (
   for (genvar c = 0; c < 4; c++) begin : gen_share_check
     assert property (@(posedge clk) disable iff (!rst_n) available[c] <= 7'd64 && reserved[c] <= 7'd64);
     assert property (@(posedge clk) disable iff (!rst_n) served[c] |-> available[c] != 7'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) tag_push && tag_chan == 2'(c) |-> tag_free[c] != 4'd0)
+      else $error("channel %0d: burst issued with no free tag", c);
   end
 
 endmodule

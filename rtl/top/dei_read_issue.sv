@@ -218,11 +218,13 @@ module dei_read_issue (
   // of its first line.
   assign start_offset = request_luma ? {request_first[0], 4'd0} : {request_first[1:0], 3'd0};
 
-  // A parked READ needs room for all its beats in the channel's share.
+  // A parked READ needs room for all its beats in the channel's share,
+  // and every READ a tag for each of its bursts. A READ of at most 16
+  // beats crosses at most one 4 KB boundary, so two tags are enough.
   // Room is judged a cycle ahead. That only errs on the safe side, because
   // nothing else takes tags or share in that cycle.
   always_comb begin
-    room_next = (tag_free[request_chan] >= 4'd3);
+    room_next = (tag_free[request_chan] >= 4'd2);
     if (request_stream != STREAM_PREVIOUS) begin
       room_next = room_next && (7'(reserved[request_chan] + 7'(beat_count)) <= SHARE_BEATS);
     end
