@@ -492,6 +492,15 @@ module dei_decision #(
     end
   end
 
+  // A current-field read asks for a block that this field has decided.
+  always_ff @(posedge clk) begin
+    if (rst_n && vread_valid && !vread_data[2]) begin
+      assert (14'(vread_data[9:3]) * 14'(width) + 14'(vread_data[16:10]) < 14'(decided_count))
+        else $error("vector read of block (%0d, %0d), which the field has not decided", vread_data[9:3],
+                    vread_data[16:10]);
+    end
+  end
+
   // One vector write at a time: blocks are decided a slot apart.
   always_ff @(posedge clk) begin
     if (rst_n && result_final) begin
