@@ -3733,6 +3733,53 @@ module dei_tb;
           fail($sformatf("channel %0d finished %0d fields of %0d", c, fields_done[c], fields_expected[c]));
       end
     endtask
+
+    // VECTOR READS OF A STOPPED FIELD
+    // At W = 1 and H = 2 the lane leaves field 2, the first processed field, at the SAV of its
+    // line 15 for the blanking line with V = 1 that opens field 3. Field 2 must be reported
+    // aborted with no block, so the upper candidate of block (1, 0) is never read in it. The
+    // channel is then enabled again at W = 4, where no read of the stopped field may leave,
+    // and fields 0 and 1 must be reported whole.
+    task stopped_vector_reads();
+      int n, case_width, case_height;
+      bit [3:0] mask;
+      n = first_lane();
+      mask = enable_mask;
+      case_width = width;
+      case_height = height;
+      disable_channels();
+      width = 1;
+      height = 2;
+      make_lanes(4'd1 << n, 4, 1, 16, 32);
+      begin_lanes();
+      wait_lane_cycles(n, 2);
+      if (!lane_cut(n, 2, 15)) fail($sformatf("lane %0d field 2 cannot be cut at line 15", n));
+
+      wait_reports(n, 4, 20_000, "at W = 1");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0 at W = 1");
+      check_report(n, 1, 32'h8001_0001, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 1 at W = 1");
+      check_report(n, 2, 32'h8006_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 2 at W = 1, cut after 15 lines");
+      check_report(n, 3, 32'h8001_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 3 at W = 1");
+      if (got_blocks[n].size() > 2 && got_blocks[n][2] != 0)
+        fail($sformatf("channel %0d counts %0d blocks in field 2, which was cut before its first block row",
+                       n, got_blocks[n][2]));
+      end_lanes(1000);
+      check_count(n, 4, "at W = 1");
+
+      width = 4;
+      make_lanes(4'd1 << n, 2, 1, 16, 76);
+      begin_lanes();
+      wait_reports(n, 2, 20_000, "at W = 4");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0 after the stopped field");
+      check_report(n, 1, 32'h8001_0001, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 1 after the stopped field");
+      end_lanes(1000);
+      check_count(n, 2, "at W = 4");
+      $display("lane %0d: field 2 cut after 15 lines at W = 1, then two fields at W = 4", n);
+
+      width = case_width;
+      height = case_height;
+      enable_mask = mask;
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3865,7 +3912,11 @@ module dei_tb;
         sequences.test_disable();
         sequences.disable_before_start();
       end
-      "full_height", "residues":     sequences.test_plain();
+      "full_height":    sequences.test_plain();
+      "residues": begin
+        sequences.test_plain();
+        sequences.stopped_vector_reads();
+      end
       "edges": begin
         sequences.test_plain();
         sequences.aborted_sweep(54);
