@@ -269,9 +269,15 @@ be near 0.60 at the input rate, with 22 of 37 read beats parked.
 
 Each channel has 64 beats of the buffer. The partition counts its share
 itself, as 64 less the parked-stream beats it has requested and not yet
-pulled, and sends a parked-stream READ only when the beats fit. The top
-then never holds a READ for long, and a previous READ never waits behind
-one. The share is about three blocks ahead of the engine.
+pulled, and sends a parked-stream READ only when the beats fit. Each
+burst also holds one of the channel's eight tags at the top from AR until
+its last beat has left the buffer, and a READ is issued once two tags are
+free, the most bursts it makes. The last rows of a Y/C strip wait for the
+interpolation of its own block, so the partition sends a Y/C READ only
+after the previous-strip READs of every column that the block's passes
+read. No previous READ then waits for tags that the parked bursts behind
+such a strip hold, and the top never holds a READ for long. The share is
+about three blocks ahead of the engine.
 
 Lane storage and write stalls
 -----------------------------
