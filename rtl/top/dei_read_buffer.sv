@@ -176,7 +176,13 @@ module dei_read_buffer (
 
   // Reads in flight count against the two-entry hold store. A beat that
   // leaves for the chain in this cycle frees its place for the next read.
-  assign credit = (2'(p1_valid) + 2'(p2_valid) + hold_count - 2'(hold_pop)) < 2'd2;
+  // Both counts come from registers, and the bypass only picks one.
+  logic credit_kept;
+  logic credit_freed;
+
+  assign credit_kept  = (2'(p1_valid) + 2'(p2_valid) + hold_count) < 2'd2;
+  assign credit_freed = (2'(p1_valid) + 2'(p2_valid) + hold_count) < 2'd3 && (hold_full | rdata_full | p2_valid);
+  assign credit       = bypass ? credit_kept : credit_kept | credit_freed;
 
   // Registered for timing. A channel just served sits out one cycle, so
   // that a stale flag never serves a beat twice.
