@@ -166,13 +166,14 @@ module dei_window_fetch (
   // top, so a previous-strip READ sent after it could find no tag. The item
   // enters ITEM_YC from another item of the same block, so the registered
   // test is never stale.
-  logic       yc_strips_sent;
-  logic [6:0] yc_reach;
+  // The passes reach five columns right of the block, or to the row's end.
+  logic        yc_strips_sent;
+  logic [12:0] row_last;
 
-  assign yc_reach = (width - 7'd1 - item_col > 7'd5) ? 7'd5 : width - 7'd1 - item_col;
+  assign row_last = item_block - 13'(item_col) + 13'(width) - 13'd1;
 
   always_ff @(posedge clk) begin
-    yc_strips_sent <= prev_next > 14'(item_block) + 14'(yc_reach);
+    yc_strips_sent <= prev_next > 14'(item_block) + 14'd5 || prev_next > 14'(row_last);
     yc_lines   <= 5'(yc_last - yc_first + 10'd1);
     luma_lines <= ({item_row_next, 3'd0} + 10'd7 > last_line) ? 4'(last_line - {item_row_next, 3'd0} + 10'd1) : 4'd8;
   end
