@@ -28,8 +28,8 @@ PARTITION := dei_chan
 # the routed standard cells of release 1.1 (1.48 mm2) at 62% of the core
 # outside the macros and their halos, at a height that keeps the die a
 # strip of about 5:1.
-PARTITION_SITES := 3675
-PARTITION_ROWS := 434
+PARTITION_SITES := 3771
+PARTITION_ROWS := 444
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a

@@ -369,11 +369,11 @@ module dei_field_control (
             state <= FLUSH;
           end
         end
-        // The next field's FIELD_START makes the top load vector rows that
-        // this field's FIELD_END has just sent to memory, so a processed
-        // field waits for its row writes to be answered first. Every field
-        // waits, because the top holds two field ends of a channel: this
-        // FENCE_DONE shows that every field end before this one has left.
+        // The next fields read this field's lines as their previous and
+        // two-back strips, and the top loads the vector rows that this
+        // FIELD_END has just sent to memory, so every field waits for its
+        // writes to be answered first. This FENCE_DONE also shows that every
+        // field end before this one has left the top, which holds two.
         FLUSH: begin
           if (side_ready) begin
             state      <= FLUSH_WAIT;
