@@ -1535,3 +1535,102 @@ The record of these runs, with the maps before and after, is
 than free tracks when detailed routing starts. A few single tracks over
 the adjusted capacity remain, scattered over the SRAM edges, and are
 listed there with their count.
+
+Release 1.4: corrections of release 1.3
+---------------------------------------
+
+Release 1.4 is a new layout of both levels. It corrects fourteen faults
+of release 1.3 that show at the ports with legal input, and adds no
+function. Each correction is made at its cause, and the interface
+specification states the behaviour that results.
+
+Lane side
+~~~~~~~~~
+
+* The line assembly rotates three segment buffers, so the lane storage
+  holds the 80 pixels that Lane storage and write stalls works out for
+  the longest chain hold of a 96-cycle WREADY stall (320 flip-flops).
+* The no-pixel timer restarts on the pixels that the lane delivers in a
+  field, kept or dropped, and on nothing else. The lane decode raises a
+  pixel-activity level for two lane cycles after every pixel of an
+  active line, and the level reaches the core through a two-stage
+  synchronizer. Bad TRS and dropped lines no longer move the timer.
+* The lane judges the enable for a field where it samples the SAV. The
+  line assembly takes every field start that the lane wrote, so a
+  disable that takes effect after the SAV lets the field finish.
+* A field start that meets a full FIFO while the lane drops pixels waits
+  for room instead of being lost, so the field is numbered and reported.
+* The delay line of the decode carries a valid mark that a lane reset
+  clears, so a timing reference is matched only on words sampled from
+  the fourth lane edge after the release. While the lane searches for
+  its first field after an enable or a reset, no bad TRS is counted.
+
+Parameters
+~~~~~~~~~~
+
+GEOMETRY and PENALTY are taken once for each enable. The transport loads
+an enabled copy of W, H and the four penalties in the cycle in which the
+core-domain enable rises. The lane decode loads W and H from that copy
+when its synchronized enable rises; the copy is steady by then, so the
+crossing is qualified by the enable. The line assembly and the lane
+decode keep W and H from each field's start to its end. The field
+control stores W, H and the penalties when a field is received and
+processes the field with that set. The top's vector store keeps a copy
+of W and H for each channel, taken when the parameter sender sends the
+enable that turns the partition on.
+
+Resets
+~~~~~~
+
+The lane reset and the APB reset clear core-domain logic through a
+two-stage synchronizer and act there on a core edge, so the FIFO read
+side and the line assembly, and the APB handshake and the registers,
+each change on one edge. The parameter sender holds its first message,
+CHAN_INDEX, for four core cycles after the top's release. The
+constraints bound the reset path to two core periods at a partition's
+pin and one more inside it, and a partition's synchronizer that
+resolves late takes messages from the fifth edge after the top's
+release, the sixth with clock skew, so CHAN_INDEX reaches chan0 at the
+seventh.
+
+Field sequencing and reads of earlier fields
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the FIELD_END of every field the partition sends a FENCE and takes
+no new field until FENCE_DONE returns. The next fields read this
+field's lines as previous and two-back strips, and the top loads the
+vector rows that the FIELD_END has just sent, so no line and no row is
+read before its write is answered. A field that falls behind while
+another waits for its FENCE_DONE is counted in a backlog and reported
+as stored only and aborted, so the partition never has more than one
+field end at the top. The top's write path takes each field end's
+response target when its bursts are issued.
+
+A stopped processed field drops its prepared block and its missing
+vector reads. A block is counted in the statistics at the last beat of
+its frame write, so every block that the statistics count is written
+whole.
+
+Block slot at the 1080i rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With four channels at the 1080i line rate the slot of release 1.3 rose
+to 318 to 348 cycles. The current block's luma words reach the passes
+as parked beats, and the read-return buffer served at most two reads in
+four cycles, so a PULL waited 33 to 38 cycles at the top and the 22
+parked beats of a block took about a whole slot. A parked beat now
+leaves in the cycle in which it lands if nothing older waits, and a
+beat that leaves frees its credit in the same cycle. A READ waits at
+the top for two free tags, the most bursts that it makes, and a Y/C
+strip is read only after the previous strips that its block's passes
+need, because its last rows wait for the block's own interpolation and
+the parked bursts behind it hold their tags.
+
+Outline
+~~~~~~~
+
+The corrections add about 0.05 mm2 of standard cells to the partition,
+most of it the third segment buffer and the copies of the parameters.
+The partition's core grows to 3,771 sites by 444 rows, 1,810.08 x
+1,678.32 um, to keep 62% utilization, and the block stays a strip of
+about 5:1.
