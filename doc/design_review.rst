@@ -759,3 +759,165 @@ spares. Its findings are S1 to S5.
      - low
      - A group stands at (1040, 700) um by the write path's stores.
      - The spare report's list of flip-flops beyond the reach
+
+Review of release 1.4's corrections
+-----------------------------------
+
+The corrections of release 1.4 (plan, Release 1.4: corrections of release
+1.3), the plan's sections that they change and the interface
+specification's sentences on the same topics were reviewed against the
+requirements, the plan and the specification alone. The cases were worked
+by hand from the documents, and chan3's lane storage also with a short
+cycle model of the lane FIFO, its pointer synchronizers, the three segment
+buffers and chan3's cycle pairs. No RTL or testbench run stands behind the
+rows, so each cover names the test that should show its case, or none yet.
+The findings are R26 to R32.
+
+Cases worked and found safe:
+
+* chan3's storage under WREADY stalls of 96 cycles, 200 cycles apart. The
+  plan's count gives 24 + 51 = 75 of 80 pixels and 24 pixels again before
+  the next hold, and the cycle model 74 to 76 pixels at a hold of 101
+  cycles, repeated four times.
+* CHAN_INDEX after a core reset. With the top's synchronizer resolving
+  early, a reset path of three core periods, the partition's synchronizer
+  resolving late and one edge of skew, chan0 takes messages from the sixth
+  edge after the top's release and CHAN_INDEX arrives at the seventh.
+* The lane and APB resets' core-side latencies (two core cycles, three if
+  late). The STAT messages and FIELD_END of a field that chan3's lane reset
+  ends reach the top in about 42 cycles, within the 46 that 43 + c allows,
+  and the 200 ns minimum length covers the 160 ns that the crossings need.
+* The FENCE after every field with one line of vertical blanking, and with
+  a field that starts by a change of F alone. The next field's lines are
+  written meanwhile, its FIELD_START waits only for the FENCE's round trip,
+  and a field is lost only by the specification's rule.
+* The tags. Four open parked READs hold at most six tags (a split Y/C strip,
+  one split two-back strip and two luma strips), which leaves two for the
+  previous READ. Two-back strips of neighbouring columns start 512 bytes
+  apart in a 4 KB page, so only one of them can be split.
+* The outline. Release 1.3's routed cells with 0.05 mm2 more come to about
+  62.2% of the new core, and the strip of about 8.75 x 1.72 mm stays at
+  5.1:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R26
+     - The lane clock stops after the edge that samples the XYZ of a
+       field's ending TRS, the specification's own case for bit 2. That
+       edge passes on the line's last pixel and raises the pixel-activity
+       level, no later lane edge lowers it, and the core restarts the
+       no-pixel timer in every cycle. Bit 2 is never set, and the field
+       stays open until the clock returns. A stop in mid-line does the
+       same. A restart on the level's rising edge instead would abort a
+       lane that sends more than 4,096 pixels without a TRS. The plan also
+       says that dropped lines no longer move the timer, while the
+       specification counts every pixel passed on, lines from Lf on
+       included.
+     - high
+     - The lane toggles a bit for every pixel passed on, kept or dropped,
+       and the core restarts the timer whenever the synchronized bit
+       changes. A stopped clock freezes the bit. The restart then lags the
+       pixel by up to four core cycles, which the specification states.
+     - None yet (run "lane_errors" with the lane clock stopped for 8,200
+       core cycles after an ending TRS's XYZ and in mid-line, and a source
+       taller than Lf)
+   * - R27
+     - R6's case returns. lane0_rst_n falls with the read pointer at 5 and
+       the write pointer at 7, and the write side clears its Gray pointer
+       at once. The core's pointer synchronizer shows the cleared pointer
+       after two core edges, the synchronized lane reset may show after
+       three, and the read side is cleared one edge later, so the running
+       read side sees the FIFO far from empty and reads stale words with
+       their line and field marks into the line assembly. A stale field
+       start reaches the engine, which the lane reset does not clear.
+     - medium
+     - A lane reset stops the writes and leaves the write pointer as it
+       is. When the synchronized reset clears the read side, the read
+       pointer takes the synchronized write pointer, which empties the
+       FIFO without a pointer jump. A core reset still clears both.
+     - None yet (an assertion that the read side never reads while the
+       synchronized write pointer has moved back, and run "resets_alone")
+   * - R28
+     - Channel 0 runs W = 120, H = 68 and processes rows 65 to 67 of field
+       5 after its input has ended. The driver clears CTRL bit 0, writes
+       GEOMETRY with W = 60, H = 34 and sets bit 0 again, all legal with
+       the other channels disabled. The vector store takes the new W and
+       H with the enable while field 5
+       keeps the old, so every previous-field VREAD of row 34 or more or
+       block 60 or more is answered 0, the window moves at the VWRITE of
+       block 59, and frame 5 differs from the model. The field control's
+       set has the same hazard if it is taken when a waiting field is
+       taken, after the FENCE_DONE, and not at the lane's field start.
+     - medium
+     - The set travels with the field. The line assembly passes its W and
+       H with in_field_start, the field control keeps one set for the
+       field in processing and one for a waiting field, and FIELD_START
+       carries W and H (data bits 24:18 and 31:25), which the vector
+       store takes there instead of at the enable.
+     - None yet (run "psf_mixed" with a disable, a GEOMETRY write and an
+       enable during the last block rows of a processed field)
+   * - R29
+     - The hold of 101 cycles counts only the skid store's five pops. A
+       vector-row write-out (one 8-beat burst) whose AW went out before
+       WREADY fell sends its beats ahead of the store's when WREADY
+       returns, so the hold is 109 cycles. The cycle model, with the write
+       pointer seen 2 to 4 core cycles late and reads seen 2 to 3 lane
+       cycles late, overflows chan3 from a hold of 105 to 109 cycles, not
+       112. Two channels' rows at once, as genlocked sources give, make
+       117 cycles and 24 + 59 = 83 of 80 pixels by the plan's own count.
+     - medium
+     - Vector rows are written in two-beat bursts, one at a time and only
+       while the skid store is empty, so at most two row beats precede the
+       store and the hold stays within 103 cycles. The storage reaches 104
+       at the worst, so the plan states that margin with the synchronizers,
+       or a fourth segment buffer (320 flip-flops) restores it.
+     - None yet (run "stalls" with WREADY falling just after two channels'
+       row write-outs, at chan3's worst phase)
+   * - R30
+     - AWREADY is low for 96 cycles and WREADY for the 96 cycles after
+       them. The specification promises no loss for a WREADY stall of 96
+       cycles, and AWREADY is not low for longer than WREADY, as the plan
+       assumes, yet no W beat leaves for 192 cycles, the chain holds for
+       about 190 and chan3 needs 24 + 95 = 119 of its 80 pixels.
+     - medium
+     - Specification change: a write stall is every cycle in which WREADY
+       is low or an AW waits with AWREADY low, counted together, and the
+       96 and 200 cycles apply to that. The plan's lane storage section
+       says the same.
+     - None yet (run "stalls" with AWREADY low for 48 cycles followed by
+       WREADY low for 48, which must lose nothing)
+   * - R31
+     - A PULL waits and a current-luma beat lands with nothing older
+       waiting, so it leaves in that cycle and the SRAM is neither written
+       nor read. By the register table PERF_BYPASS counts it as passed
+       straight onto the chain, while the plan's workload expects 22 of 37
+       beats parked and a busy share near 0.60. The counters cannot be
+       modelled from either.
+     - low
+     - Specification change: PERF_PARKED counts every beat of a parked
+       stream and PERF_BYPASS every previous-strip beat, whatever the
+       path, and PERF_BUFFER_BUSY counts only cycles that read or write
+       the SRAM. The workload expects a busy share of at most 0.61.
+     - None yet (the workload's PERF counters against the model, with
+       beats that leave as they land)
+   * - R32
+     - The changed sections contradict the specification and each other.
+       Lane storage and write stalls still gives a two-beat skid store and
+       a stall that reaches chan3 in the same cycle over 3.5 ns of wire,
+       now about 6.9 mm, against nine beats and a four-cycle registered
+       path. Inside the partition gives a two-beat parked-beat buffer,
+       against five in Stores that stay. Read-return buffer puts the share
+       about three blocks (nine parked READs) ahead, while the tag budget
+       holds only for four open parked READs.
+     - low
+     - The sentences follow the specification and Stores that stay, and
+       the plan states that the tag budget rests on four open parked
+       READs.
+     - Reading only
