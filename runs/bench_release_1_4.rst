@@ -1,0 +1,115 @@
+Bench of release 1.4
+====================
+
+Release 1.3 broke fourteen rules of the interface specification and the
+requirements at the ports. Release 1.4 corrects them (plan, Release 1.4:
+corrections of release 1.3), and the bench gained a test for each rule
+that can be seen at the ports in a simulation without delays. The bench
+still has twelve runs, so every new test joins an existing run. Each
+test was run on release 1.3's RTL (``399e9b5``, whose ``rtl/`` equals
+``997db84``'s) and failed, and passes on release 1.4's RTL.
+
+Tests and the runs that hold them
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Test, run
+     - Release 1.3 (first failing lines)
+   * - A WREADY stall of 96 cycles, 200 apart, loses no pixel
+     - stalls at the bound from field 0's first SAV to the end of field
+       2 on all four channels (WREADY and AWREADY low exactly 96 core
+       cycles, high exactly 200, checked at the ports), run stalls
+     - ``channel 0 LANE_STATUS 00000008, only bits 0000 may be set``;
+       ``channel 0 field 0 aborted (STAT_FIELD 80020000)``
+   * - Lines from Lf on are dropped and do not stop the no-pixel timer;
+       a lane without pixels for 8192 cycles aborts the field
+     - no_pixel_timer (71 lines beyond Lf; then about 12,000 cycles of
+       bad TRS without a pixel), run lane_errors
+     - ``report 0 (field 0 with 71 lines beyond Lf): STAT_FIELD 80020000,
+       expected 80000000``; ``report 1 (field 1 without a pixel for
+       12,000 cycles): STAT_FIELD 80010001, expected 80030001``
+   * - Parameters are read when a channel is enabled
+     - parameters_after_disable (CTRL cleared in line 12 of field 3, then
+       W = 1, H = 1 and new penalties, with field 2 processing and field 3
+       queued), run resets_alone
+     - ``channel 0 field 2 STAT_COST 15078, expected 15270``;
+       ``field store of field 3 column 0 line 13 pixel 0: Y 000 C 000,
+       expected Y 1c2 C 15c``
+   * - A lane reset at any moment aborts the field in progress
+     - reset_sweep (lane resets swept over 31 of 32 core-edge phases of a
+       segment), run resets_min
+     - passes: a simulation without delays cannot tear the edge (below)
+   * - A field that starts during an overflow is numbered and reported
+     - overflow_at_field_start, run overflow
+     - ``report 2 (field 2, started while dropping): STAT_FIELD 80010002,
+       expected 80000002``, then ``no report 3 (field 3)``
+   * - Previous and two-back strips are read only after their writes
+       are answered
+     - slow_fabric (B held 1,500 to 2,500 cycles at a time, writes seen
+       by reads only with their response), run penalties
+     - ``axi: read of 4027e0a0 issued while a write to it awaits its
+       response``; ``channel 0 field 2 STAT_COST 11244, expected 9216``
+   * - Fields are reported once, after their responses, at any B latency
+     - late_responses (every B 3,000 to 4,000 cycles late), run
+       lane_errors
+     - ``field start with two fields already pending`` and ``a third
+       field end in flight`` (RTL assertions)
+   * - A disable takes effect no earlier than the Channel enable table
+       allows
+     - disable_before_start (the next field's SAV sampled 0.92 ns before
+       the disable's earliest effect), run psf_mixed
+     - ``channel 0: no report 2 (field 2, started ahead of the disable)``
+   * - After a lane reset, words from before it and from its first three
+       edges are not used
+     - release_edges (the V = 1 reference at lane edge 1, 2 or 3 after
+       the release on channels 0 to 2, at edge 5 on channel 3), run edges
+     - ``report 2 ... STAT_FIELD 80000002, expected 80010002``; ``made 4
+       reports ... expected 3``
+   * - A stopped processed field sends no vector read
+     - stopped_vector_reads with an RTL assertion that a current-field
+       VREAD asks for a decided block, run residues
+     - ``vector read of block (0, 0), which the field has not decided``
+       (the assertion added to release 1.3's RTL)
+   * - Every block that the statistics count is written whole
+     - stopped_block_writes, run resets_alone
+     - ``STAT_WEAVE 1 and STAT_PAIRED 0 count 1 blocks, but 18 of their
+       frame beats were not written``
+   * - Nothing is counted while the lane searches after a reset
+     - search_after_reset, run lane_errors
+     - ``report 2 (field 2, after bad TRS in the search): LANE_STATUS
+       00080001, expected 00000000``
+   * - The block slot holds 290 cycles at the 1080i rate
+     - the workload at W = 6 with lines of 110 words, run workload; the
+       full 1080i line (W = 120) in ``make slot-latency``
+     - ``longest block slot 307 core cycles, the limit is 290``;
+       ``tests/cases/full_line ... longest block slot 327``
+
+Not shown at the ports
+----------------------
+
+* A lane reset or an APB reset that falls in the setup or hold window of
+  a core edge. Without delays every flip-flop of a clock samples the same
+  value, so the sweep passes on release 1.3 too. The sweep was seen to
+  fail on a copy of the line assembly whose write index flips without
+  its buffer flag at the first sight of a lane reset, as a torn edge
+  leaves it. The correction rests on the structure: the reset reaches the
+  core-domain logic through a two-stage synchronizer only.
+* A lane reset asserted inside a TRS. The lane clock runs through the
+  200 ns minimum reset, so by the release the delay line holds only words
+  sampled during the reset, and release 1.3 counted nothing extra. The
+  test asserts its resets inside an EAV and passes on both releases.
+* CHAN_INDEX and a partition that leaves reset late. In RTL every
+  partition releases on the same edge. The sender's hold of four cycles
+  rests on the reset constraints (plan, Release 1.4, Resets).
+* The partition alone with up_stall held 101 cycles: the bench drives the
+  top's ports only, and the stall run at the bound stands for it.
+
+Run times
+---------
+
+The twelve runs took 34.8 s on release 1.3's bench and RTL and 36 to 39 s
+with every new test on release 1.4's RTL, near the 40 s guide. The times
+of the release runs are in ``runs/release_1_4.rst``.
