@@ -160,8 +160,10 @@ foreach inst $macros {
 puts "SRAM read nets with a register beyond reach, left to repair: $released"
 
 # REPAIR
+# Sign-off's extraction puts up to 1% more load on a long output net than
+# the router's estimate, so capacitance is repaired to 95% of the limit.
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 5
 repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
 restore_port_buffers
 repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN)
