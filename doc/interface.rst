@@ -511,8 +511,10 @@ aborted in the same way if its storage has no room by its first pixel.
 
 A lane that delivers no pixel for 8192 core cycles while a field is
 active sets bit 2 and aborts the field. The cycles run from the last
-pixel that the lane passed on, kept or dropped. A pixel is passed on at
-the lane-clock edge after the three words that follow it have been
+pixel that the lane passed on, kept or dropped, and start up to four
+core cycles after the lane-clock edge that passes it on, because the
+pixel reaches the core clock through a synchronizer. A pixel is passed
+on at the lane-clock edge after the three words that follow it have been
 sampled, and a TRS at the edge after the one that samples its XYZ word.
 A lane clock that stops therefore holds back the pixels among the last
 four words sampled, and a TRS whose XYZ is the last word sampled, until

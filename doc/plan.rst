@@ -1550,11 +1550,14 @@ Lane side
 * The line assembly rotates three segment buffers, so the lane storage
   holds the 80 pixels that Lane storage and write stalls works out for
   the longest chain hold of a 96-cycle WREADY stall (320 flip-flops).
-* The no-pixel timer restarts on the pixels that the lane delivers in a
-  field, kept or dropped, and on nothing else. The lane decode raises a
-  pixel-activity level for two lane cycles after every pixel of an
-  active line, and the level reaches the core through a two-stage
-  synchronizer. Bad TRS and dropped lines no longer move the timer.
+* The no-pixel timer restarts on every pixel that the lane passes on in
+  an active line of a field, kept or dropped, and on nothing else. Lines
+  from Lf on count as well, while a bad TRS does not move the timer. The
+  lane decode flips a pixel toggle for each such pixel, the toggle
+  reaches the core through a two-stage synchronizer, and one more
+  flip-flop there detects each change and restarts the timer. A lane
+  clock that stops freezes the toggle, and the timer then runs out even
+  when the last edge passed on a pixel.
 * The lane judges the enable for a field where it samples the SAV. The
   line assembly takes every field start that the lane wrote, so a
   disable that takes effect after the SAV lets the field finish.

@@ -78,8 +78,8 @@ reason = "Gray-coded FIFO write pointer, through three flip-flops so that the po
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_transport.u_lane_decode.pixel_activity"]
-reason = "pixel activity for the no-pixel timer, a level that stays high for two lane cycles (four core cycles) after each pixel, so every pixel is sampled high at least once; the timer needs only to see that pixels still arrive"
+from = ["u_transport.u_lane_decode.pixel_toggle"]
+reason = "pixel toggle for the no-pixel timer, which flips at most once per lane cycle (13.5 ns) and is sampled every 6.7 ns core cycle, so every change is seen, a cycle late at most under metastability; the core detects a change with one more flop, and the timer only needs some change within its 8192 cycles"
 
 [[crossing]]
 scheme = "reset"

@@ -9,7 +9,7 @@ module dei_chan_lane_decode (
   input  logic        fifo_full,
   output logic        fifo_write,
   output logic [20:0] fifo_data,
-  output logic        pixel_activity  // high for two cycles after a pixel of the field
+  output logic        pixel_toggle    // flips at every pixel of the field
 );
 
   // FIFO entry: bit 20 clear for a pixel, set for an event with these flags
@@ -220,19 +220,15 @@ module dei_chan_lane_decode (
     end
   end
 
-  // PIXEL ACTIVITY
-  // Every pixel of the field counts, kept or dropped. The level is held
-  // for two lane cycles, so that the core domain samples it at least
-  // three times through its synchronizer.
-  logic field_pixel_last;
-
+  // PIXEL TOGGLE
+  // Every pixel of an active line flips the bit, kept or dropped. The core
+  // restarts its no-pixel timer on each change, and a lane clock that
+  // stops freezes the bit, which lets the timer run out.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_pixel_last <= 1'b0;
-      pixel_activity <= 1'b0;
-    end else begin
-      field_pixel_last <= field_pixel;
-      pixel_activity <= field_pixel || field_pixel_last;
+      pixel_toggle <= 1'b0;
+    end else if (field_pixel) begin
+      pixel_toggle <= !pixel_toggle;
     end
   end
 

@@ -4,7 +4,7 @@ module dei_chan_line_assembly (
   input  logic         rst_n,
   input  logic         lane_reset,      // lane reset seen in the core domain
   input  logic         enable,
-  input  logic         pixel_recent,    // lane pixel activity, synchronized
+  input  logic         pixel_toggle,    // lane pixel toggle, synchronized
   input  logic [6:0]   width,           // W and H read at the enable
   input  logic [6:0]   height,
 
@@ -81,6 +81,8 @@ module dei_chan_line_assembly (
   logic        event_pending;
 
   logic [12:0] watchdog;
+  logic        pixel_toggle_last;
+  logic        pixel_seen;
   logic        flush_after_reset;
   logic        enable_last;
 
@@ -336,13 +338,19 @@ module dei_chan_line_assembly (
   end
 
   // WATCHDOG
+  assign pixel_seen = pixel_toggle != pixel_toggle_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      watchdog <= '0;
-    end else if (!field_active || pixel_recent) begin
+      pixel_toggle_last <= 1'b0;
       watchdog <= '0;
     end else begin
-      watchdog <= watchdog + 13'd1;
+      pixel_toggle_last <= pixel_toggle;
+      if (!field_active || pixel_seen) begin
+        watchdog <= '0;
+      end else begin
+        watchdog <= watchdog + 13'd1;
+      end
     end
   end
 

@@ -136,7 +136,7 @@ module dei_chan_transport (
   logic        fifo_write;
   logic [20:0] fifo_write_data;
   logic        fifo_full;
-  logic        pixel_activity;
+  logic        pixel_toggle;
 
   dei_chan_lane_capture u_lane_capture (
     .lane_clk  (lane_clk),
@@ -161,7 +161,7 @@ module dei_chan_transport (
     .fifo_full      (fifo_full),
     .fifo_write     (fifo_write),
     .fifo_data      (fifo_write_data),
-    .pixel_activity (pixel_activity)
+    .pixel_toggle   (pixel_toggle)
   );
 
   logic        head_valid;
@@ -184,13 +184,13 @@ module dei_chan_transport (
 
   // The no-pixel timer sees the lane's pixels, not the FIFO entries, so
   // that lines and pixels that the lane drops still count.
-  logic pixel_recent;
+  logic pixel_toggle_sync;
 
-  dei_sync #(.WIDTH(1)) u_pixel_activity_sync (
+  dei_sync #(.WIDTH(1)) u_pixel_toggle_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n_sync),
-    .d     (pixel_activity),
-    .q     (pixel_recent)
+    .d     (pixel_toggle),
+    .q     (pixel_toggle_sync)
   );
 
   // LINE ASSEMBLY
@@ -207,7 +207,7 @@ module dei_chan_transport (
     .rst_n            (core_rst_n_sync),
     .lane_reset       (lane_reset_seen),
     .enable           (p_enable),
-    .pixel_recent     (pixel_recent),
+    .pixel_toggle     (pixel_toggle_sync),
     .width            (p_width),
     .height           (p_height),
     .head_valid       (head_valid),
