@@ -235,17 +235,23 @@ Global registers
      - PERF_BUFFER_BUSY
      - RO
      - 0
-     - cycles in which the read-return buffer was read or written
+     - cycles in which the read-return buffer was written or read. Every
+       parked beat is written once as it arrives and read once for its
+       PULL, also when it leaves for the chain in the cycle in which its
+       read lands.
    * - 0x028
      - PERF_BYPASS
      - RO
      - 0
-     - read beats passed straight onto the chain
+     - previous-strip beats taken from AXI R, which go straight onto the
+       down chain
    * - 0x02C
      - PERF_PARKED
      - RO
      - 0
-     - read beats parked in the read-return buffer
+     - current luma, current Y/C and two-back beats taken from AXI R, each
+       written into the read-return buffer. Vector-row beats count in
+       neither PERF_BYPASS nor PERF_PARKED.
    * - 0x030
      - PERF_CLEAR
      - WO
