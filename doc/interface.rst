@@ -800,12 +800,14 @@ empty. The whole up chain, in every partition and at the top, holds its
 state in each cycle in which up_stall is high, and no partition inserts
 then.
 
-The write path raises the stall when its skid store holds 5 beats or
-more, and it reaches the chain head and every partition 4 cycles later,
-through one register stage near each partition along the south band. The
-skid store therefore holds 9 beats. The partitions take core_rst_n from
-the pin, not from the top's synchronizer, and each releases it through its
-own.
+The write path raises the stall in the cycles in which its skid store
+holds 5 beats or more. The stall runs east along the south band through
+a register beside each partition, and the nearer partitions and the
+chain head take extra registers, so that every one of them sees it 4
+cycles after the write path. The chain brings at most one beat in each
+of those cycles, so the skid store holds 9 beats. The partitions take
+core_rst_n from the pin, not from the top's synchronizer, and each
+releases it through its own.
 
 Write beats: ``first`` marks a burst's first beat, which carries the
 burst's byte address in ``addr`` (32-byte aligned); ``last`` marks its
@@ -1033,7 +1035,7 @@ Where requests meet
      - east traffic always passes; the local insert waits
    * - down chain at the top
      - a previous-strip beat from AXI R and a parked beat
-     - the R beat goes; the parked beat waits in its output register
+     - the R beat goes; the parked beat waits in the buffer's hold store
    * - read-return buffer
      - a parked beat to store and a PULL to serve
      - the store goes first; the read waits a cycle

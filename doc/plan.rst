@@ -269,15 +269,23 @@ be near 0.60 at the input rate, with 22 of 37 read beats parked.
 
 Each channel has 64 beats of the buffer. The partition counts its share
 itself, as 64 less the parked-stream beats it has requested and not yet
-pulled, and sends a parked-stream READ only when the beats fit. Each
+taken from its parked-beat buffer, and sends a parked-stream READ only when the beats fit. Each
 burst also holds one of the channel's eight tags at the top from AR until
 its last beat has left the buffer, and a READ is issued once two tags are
 free, the most bursts it makes. The last rows of a Y/C strip wait for the
 interpolation of its own block, so the partition sends a Y/C READ only
 after the previous-strip READs of every column that the block's passes
 read. No previous READ then waits for tags that the parked bursts behind
-such a strip hold, and the top never holds a READ for long. The share is
-about three blocks ahead of the engine.
+such a strip hold, and the top never holds a READ for long.
+
+The partition keeps at most four parked READs open, each from its READ
+until its last beat is taken from the parked-beat buffer.
+It issues them per block f in the order two-back strip of f + 6, luma of
+f + 1 and Y/C of f. Four open READs then hold at most 34 beats of the
+64-beat share in a field (two Y/C strips of 12, a two-back strip of 6
+and a luma strip of 4), and 40 at its last blocks, where no two-back
+strip is left to read. The tag budget of eight bursts a channel rests on
+this limit of four.
 
 Lane storage and write stalls
 -----------------------------
@@ -343,7 +351,7 @@ Half                       Contents
                            domain), the Gray-coded lane FIFO, line assembly
                            into field store and luma bursts, the down-chain
                            and up-chain stages, the eight-beat previous-strip
-                           FIFO, the two-beat parked-beat buffer, slot
+                           FIFO, the five-beat parked-beat buffer, slot
                            sharing and insertion, parameters from PARAM
                            messages, reset synchronizers and scan ports
 ``dei_chan_engine``        block sequencing per field, window fetch with the
@@ -365,7 +373,7 @@ reset by ``core_rst_n_sync`` from the transport:
   ``in_bad_trs_count``), which the engine latches at ``in_field_start``
   because the next field may start while it still processes the last
 * previous-strip beats ``pv_*`` from the eight-beat FIFO, with ``pv_free``
-* parked beats ``pk_*``, at most two pulled and unconsumed
+* parked beats ``pk_*``, at most five pulled and unconsumed
 * side messages ``es_*`` to the up chain, and ``vreply_*`` and
   ``fence_done`` back
 * frame write beats ``ew_*``, one or two beats a burst, inserted in
