@@ -264,8 +264,9 @@ beats park:
   (22 + 13) x 2 x 4 = 280 of 290 cycles (97%)
 
 That leaves no room for AXI latency or burstiness. The workload reports
-the buffer's busy share (PERF_BUFFER_BUSY over PERF_CYCLES), which should
-be near 0.60 at the input rate, with 22 of 37 read beats parked.
+the buffer's busy share (PERF_BUFFER_BUSY over PERF_CYCLES). Every parked
+beat is written once and read once, so the share is twice PERF_PARKED over
+PERF_CYCLES, near 0.61 at the input rate with 22 of 37 read beats parked.
 
 Each channel has 64 beats of the buffer. The partition counts its share
 itself, as 64 less the parked-stream beats it has requested and not yet
