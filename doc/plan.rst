@@ -729,9 +729,14 @@ under Resets. The length covers four cycles of the slowest clock (APB,
 
 * A reset alone reaches the other side of every crossing it touches. The
   lane reset clears the FIFO read side and line assembly in the core
-  domain, which then drop pixels until the next field start. The core
-  reset clears every lane FIFO's write side and the APB handshake, and the
-  APB reset clears the pending request in the core domain.
+  domain, which then drop pixels until the next field start. It clears
+  the FIFO's write pointer at once, and the pointer reaches the read side
+  through three register stages (three or four core edges) against the
+  reset's two (two or three), so the read side sees the reset no later
+  than the cleared pointer, and it loads no word in a cycle in which it
+  sees the reset. The core reset clears every lane FIFO's write side and
+  the APB handshake, and the APB reset clears the pending request in the
+  core domain.
 * The registers that hold a crossing's address and data have no reset.
 * ``core_rst_n`` is also the AXI interface reset, shared with the fabric's
   port, so both ends of the interface are reset together.
