@@ -857,7 +857,7 @@ Three stores are bounds of this plan and keep their depth:
   never fire here, because the buffer fills only against pulls, so the
   bound rests on the slot.
 * The lane FIFO holds 32 pixels. With the segment in assembly and the two
-  staged segments, it covers the specified WREADY stall of 96 cycles
+  staged segments, it covers the specified write stall of 96 cycles
   (Lane storage and write stalls). Of its 748 flip-flops, 640 are pixels
   and the rest are pointers, synchronizers, the head register and the
   marks. An overflow assertion would fire in the overflow run, which
