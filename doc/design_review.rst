@@ -838,12 +838,19 @@ Cases worked and found safe:
        their line and field marks into the line assembly. A stale field
        start reaches the engine, which the lane reset does not clear.
      - medium
-     - A lane reset stops the writes and leaves the write pointer as it
-       is. When the synchronized reset clears the read side, the read
-       pointer takes the synchronized write pointer, which empties the
-       FIFO without a pointer jump. A core reset still clears both.
-     - None yet (an assertion that the read side never reads while the
-       synchronized write pointer has moved back, and run "resets_alone")
+     - The RTL already orders the two. The write pointer reaches the read
+       side through a third register stage (write_gray_seen), three or
+       four core edges after the fall, and the synchronized lane reset
+       (read_flush) two or three. The read side loads no word in a cycle
+       in which it sees the reset and is cleared on the next edge. The
+       cleared pointer, or a mix of old and cleared bits, therefore meets
+       only a read side that is held, and no stale word is read. The plan
+       states it under Resets and modes.
+     - Structure only. The order rests on the stage counts and on the
+       reset's path to its synchronizer being bounded to one core period,
+       while the pointer's passes the lane reset synchronizer first. No
+       RTL simulation can show it, because the simulator never resolves a
+       synchronizer late.
    * - R28
      - Channel 0 runs W = 120, H = 68 and processes rows 65 to 67 of field
        5 after its input has ended. The driver clears CTRL bit 0, writes
@@ -887,12 +894,12 @@ Cases worked and found safe:
        assumes, yet no W beat leaves for 192 cycles, the chain holds for
        about 190 and chan3 needs 24 + 95 = 119 of its 80 pixels.
      - medium
-     - Specification change: a write stall is every cycle in which WREADY
-       is low or an AW waits with AWREADY low, counted together, and the
-       96 and 200 cycles apply to that. The plan's lane storage section
-       says the same.
-     - None yet (run "stalls" with AWREADY low for 48 cycles followed by
-       WREADY low for 48, which must lose nothing)
+     - Specification change. The interface specification, Lane
+       interface, defines a write stall as every cycle in which WREADY is
+       low or an AW waits with AWREADY low, counted together, and the 96
+       and 200 cycles apply to that.
+     - Run "stalls" (WREADY and AWREADY low together for exactly 96
+       cycles, 200 apart)
    * - R31
      - A PULL waits and a current-luma beat lands with nothing older
        waiting, so it leaves in that cycle and the SRAM is neither written
@@ -901,12 +908,17 @@ Cases worked and found safe:
        beats parked and a busy share near 0.60. The counters cannot be
        modelled from either.
      - low
-     - Specification change: PERF_PARKED counts every beat of a parked
-       stream and PERF_BYPASS every previous-strip beat, whatever the
-       path, and PERF_BUFFER_BUSY counts only cycles that read or write
-       the SRAM. The workload expects a busy share of at most 0.61.
-     - None yet (the workload's PERF counters against the model, with
-       beats that leave as they land)
+     - Specification change to what the RTL counts. Every parked-stream
+       beat from R is written into the buffer and read once for its PULL,
+       and only a beat whose read lands with nothing older waiting leaves
+       in that cycle, so no beat passes the SRAM by. The register table
+       now says that PERF_PARKED counts the current luma, current Y/C and
+       two-back beats from R, PERF_BYPASS the previous-strip beats from R
+       (vector-row beats in neither), and PERF_BUFFER_BUSY the cycles that
+       write or read the buffer, twice PERF_PARKED once every beat is
+       pulled. The plan expects a busy share near 0.61.
+     - Run "workload" (PERF_BUFFER_BUSY exactly twice PERF_PARKED, and
+       PERF_BYPASS plus PERF_PARKED equal to the plane beats read)
    * - R32
      - The changed sections contradict the specification and each other.
        Lane storage and write stalls still gives a two-beat skid store and
@@ -917,7 +929,12 @@ Cases worked and found safe:
        about three blocks (nine parked READs) ahead, while the tag budget
        holds only for four open parked READs.
      - low
-     - The sentences follow the specification and Stores that stay, and
-       the plan states that the tag budget rests on four open parked
-       READs.
+     - The sentences state what the RTL holds: a skid store of nine
+       beats behind a stall that every partition and the chain head see
+       four registered cycles after the write path (the specification's
+       Up chain, and Lane storage and write stalls), a five-beat
+       parked-beat buffer with at most five pulls open (Inside the
+       partition), and at most four parked READs open, which hold at most
+       40 beats of the share. Read-return buffer states that the tag
+       budget rests on the four open READs.
      - Reading only
