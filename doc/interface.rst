@@ -235,17 +235,23 @@ Global registers
      - PERF_BUFFER_BUSY
      - RO
      - 0
-     - cycles in which the read-return buffer was read or written
+     - cycles in which the read-return buffer was written or read. Every
+       parked beat is written once as it arrives and read once for its
+       PULL, also when it leaves for the chain in the cycle in which its
+       read lands.
    * - 0x028
      - PERF_BYPASS
      - RO
      - 0
-     - read beats passed straight onto the chain
+     - previous-strip beats taken from AXI R, which go straight onto the
+       down chain
    * - 0x02C
      - PERF_PARKED
      - RO
      - 0
-     - read beats parked in the read-return buffer
+     - current luma, current Y/C and two-back beats taken from AXI R, each
+       written into the read-return buffer. Vector-row beats count in
+       neither PERF_BYPASS nor PERF_PARKED.
    * - 0x030
      - PERF_CLEAR
      - WO
@@ -502,9 +508,11 @@ them as copies of line Lf - 1.
 The lane FIFO between the lane clock and the core clock holds 32 pixels.
 Behind it each partition holds the segment being assembled and two
 finished segments waiting for the up chain, and it inserts lane-side
-bursts ahead of frame bursts. A write stall (AXI WREADY low) of up to 96
-core cycles in active video, with at least 200 cycles between stalls,
-loses no pixel. If a lane's storage overflows, the partition drops that
+bursts ahead of frame bursts. A write stall is a run of core cycles in
+each of which AXI WREADY is low or an AW waits with AWREADY low, both
+counted together, so AWREADY low for 48 cycles and then WREADY low for
+48 is a stall of 96. A write stall of up to 96 cycles in active video,
+with at least 200 cycles between stalls, loses no pixel. If a lane's storage overflows, the partition drops that
 lane's pixels until the next field start, sets LANE_STATUS bit 3, and
 aborts the field. That next field is still taken and numbered, and is
 aborted in the same way if its storage has no room by its first pixel.
@@ -794,12 +802,14 @@ empty. The whole up chain, in every partition and at the top, holds its
 state in each cycle in which up_stall is high, and no partition inserts
 then.
 
-The write path raises the stall when its skid store holds 5 beats or
-more, and it reaches the chain head and every partition 4 cycles later,
-through one register stage near each partition along the south band. The
-skid store therefore holds 9 beats. The partitions take core_rst_n from
-the pin, not from the top's synchronizer, and each releases it through its
-own.
+The write path raises the stall in the cycles in which its skid store
+holds 5 beats or more. The stall runs east along the south band through
+a register beside each partition, and the nearer partitions and the
+chain head take extra registers, so that every one of them sees it 4
+cycles after the write path. The chain brings at most one beat in each
+of those cycles, so the skid store holds 9 beats. The partitions take
+core_rst_n from the pin, not from the top's synchronizer, and each
+releases it through its own.
 
 Write beats: ``first`` marks a burst's first beat, which carries the
 burst's byte address in ``addr`` (32-byte aligned); ``last`` marks its
@@ -1027,7 +1037,7 @@ Where requests meet
      - east traffic always passes; the local insert waits
    * - down chain at the top
      - a previous-strip beat from AXI R and a parked beat
-     - the R beat goes; the parked beat waits in its output register
+     - the R beat goes; the parked beat waits in the buffer's hold store
    * - read-return buffer
      - a parked beat to store and a PULL to serve
      - the store goes first; the read waits a cycle

@@ -264,20 +264,29 @@ beats park:
   (22 + 13) x 2 x 4 = 280 of 290 cycles (97%)
 
 That leaves no room for AXI latency or burstiness. The workload reports
-the buffer's busy share (PERF_BUFFER_BUSY over PERF_CYCLES), which should
-be near 0.60 at the input rate, with 22 of 37 read beats parked.
+the buffer's busy share (PERF_BUFFER_BUSY over PERF_CYCLES). Every parked
+beat is written once and read once, so the share is twice PERF_PARKED over
+PERF_CYCLES, near 0.61 at the input rate with 22 of 37 read beats parked.
 
 Each channel has 64 beats of the buffer. The partition counts its share
 itself, as 64 less the parked-stream beats it has requested and not yet
-pulled, and sends a parked-stream READ only when the beats fit. Each
+taken from its parked-beat buffer, and sends a parked-stream READ only when the beats fit. Each
 burst also holds one of the channel's eight tags at the top from AR until
 its last beat has left the buffer, and a READ is issued once two tags are
 free, the most bursts it makes. The last rows of a Y/C strip wait for the
 interpolation of its own block, so the partition sends a Y/C READ only
 after the previous-strip READs of every column that the block's passes
 read. No previous READ then waits for tags that the parked bursts behind
-such a strip hold, and the top never holds a READ for long. The share is
-about three blocks ahead of the engine.
+such a strip hold, and the top never holds a READ for long.
+
+The partition keeps at most four parked READs open, each from its READ
+until its last beat is taken from the parked-beat buffer.
+It issues them per block f in the order two-back strip of f + 6, luma of
+f + 1 and Y/C of f. Four open READs then hold at most 34 beats of the
+64-beat share in a field (two Y/C strips of 12, a two-back strip of 6
+and a luma strip of 4), and 40 at its last blocks, where no two-back
+strip is left to read. The tag budget of eight bursts a channel rests on
+this limit of four.
 
 Lane storage and write stalls
 -----------------------------
@@ -343,7 +352,7 @@ Half                       Contents
                            domain), the Gray-coded lane FIFO, line assembly
                            into field store and luma bursts, the down-chain
                            and up-chain stages, the eight-beat previous-strip
-                           FIFO, the two-beat parked-beat buffer, slot
+                           FIFO, the five-beat parked-beat buffer, slot
                            sharing and insertion, parameters from PARAM
                            messages, reset synchronizers and scan ports
 ``dei_chan_engine``        block sequencing per field, window fetch with the
@@ -365,7 +374,7 @@ reset by ``core_rst_n_sync`` from the transport:
   ``in_bad_trs_count``), which the engine latches at ``in_field_start``
   because the next field may start while it still processes the last
 * previous-strip beats ``pv_*`` from the eight-beat FIFO, with ``pv_free``
-* parked beats ``pk_*``, at most two pulled and unconsumed
+* parked beats ``pk_*``, at most five pulled and unconsumed
 * side messages ``es_*`` to the up chain, and ``vreply_*`` and
   ``fence_done`` back
 * frame write beats ``ew_*``, one or two beats a burst, inserted in
@@ -720,9 +729,14 @@ under Resets. The length covers four cycles of the slowest clock (APB,
 
 * A reset alone reaches the other side of every crossing it touches. The
   lane reset clears the FIFO read side and line assembly in the core
-  domain, which then drop pixels until the next field start. The core
-  reset clears every lane FIFO's write side and the APB handshake, and the
-  APB reset clears the pending request in the core domain.
+  domain, which then drop pixels until the next field start. It clears
+  the FIFO's write pointer at once, and the pointer reaches the read side
+  through three register stages (three or four core edges) against the
+  reset's two (two or three), so the read side sees the reset no later
+  than the cleared pointer, and it loads no word in a cycle in which it
+  sees the reset. The core reset clears every lane FIFO's write side and
+  the APB handshake, and the APB reset clears the pending request in the
+  core domain.
 * The registers that hold a crossing's address and data have no reset.
 * ``core_rst_n`` is also the AXI interface reset, shared with the fabric's
   port, so both ends of the interface are reset together.
@@ -843,7 +857,7 @@ Three stores are bounds of this plan and keep their depth:
   never fire here, because the buffer fills only against pulls, so the
   bound rests on the slot.
 * The lane FIFO holds 32 pixels. With the segment in assembly and the two
-  staged segments, it covers the specified WREADY stall of 96 cycles
+  staged segments, it covers the specified write stall of 96 cycles
   (Lane storage and write stalls). Of its 748 flip-flops, 640 are pixels
   and the rest are pointers, synchronizers, the head register and the
   marks. An overflow assertion would fire in the overflow run, which
