@@ -653,9 +653,10 @@ must keep to that window. In func mode the scan ports are false paths, because
 
 The fabric must also meet two assumptions of the design:
 
-* WREADY stays low for at most 96 core cycles in active video, with at
-  least 200 cycles between such stalls. Longer stalls lose lane pixels
-  (the ChathamRise-DEI interface specification, Lane interface).
+* WREADY stays low, or an AW waits with AWREADY low, for at most 96 core
+  cycles together in active video, with at least 200 cycles between such
+  stalls. Longer stalls lose lane pixels (the ChathamRise-DEI interface
+  specification, Lane interface).
 * Read data returns within 200 core cycles (1.3 us) of the request. Up
   to that latency every block slot stays within its 290 cycles with all
   four channels at the 1080i rate. Longer latency lengthens the slot, and
