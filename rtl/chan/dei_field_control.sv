@@ -267,7 +267,7 @@ module dei_field_control (
       START: begin
         side_valid = 1'b1;
         side_kind  = KIND_FIELD_START;
-        side_data  = {30'd0, processed, parity, number};
+        side_data  = {16'd0, processed ? {height, width} : 14'd0, processed, parity, number};
       end
       STATS: begin
         side_valid = 1'b1;

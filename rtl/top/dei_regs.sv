@@ -35,8 +35,6 @@ module dei_regs (
   output logic [3:0][19:0] luma_base,
   output logic [3:0][19:0] frame_base,
   output logic [3:0][19:0] vector_base,
-  output logic [3:0][6:0]  enabled_width,
-  output logic [3:0][6:0]  enabled_height,
 
   // parameter messages
   output logic             param_valid,
@@ -705,26 +703,6 @@ module dei_regs (
       param_chan <= pick_chan;
       param_number <= pick_number;
       param_value <= pick_value;
-    end
-  end
-
-  // ENABLED GEOMETRY
-  // A channel's copy is taken when the sender turns its partition on,
-  // which is when the partition takes its own. No GEOMETRY message is
-  // waiting then, so the register holds what the partition last got.
-  logic [3:0] enable_sent;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_sent <= '0;
-      enabled_width <= {4{7'h78}};
-      enabled_height <= {4{7'h44}};
-    end else if (param_load && pick_number == 3'd1) begin
-      enable_sent[pick_chan] <= ctrl[pick_chan];
-      if (ctrl[pick_chan] && !enable_sent[pick_chan]) begin
-        enabled_width[pick_chan] <= width_blocks;
-        enabled_height[pick_chan] <= height_rows;
-      end
     end
   end
 

@@ -475,8 +475,6 @@ module dei_top (
   logic [3:0][19:0] luma_base;
   logic [3:0][19:0] frame_base;
   logic [3:0][19:0] vector_base;
-  logic [3:0][6:0]  enabled_width;
-  logic [3:0][6:0]  enabled_height;
 
   // READ SIDE
   logic             load_valid;
@@ -637,8 +635,6 @@ module dei_top (
     .side_chan      (side_chan),
     .side_kind      (side_kind),
     .side_data      (side_data),
-    .enabled_width  (enabled_width),
-    .enabled_height (enabled_height),
     .vector_base    (vector_base),
     .load_valid     (load_valid),
     .load_chan      (load_chan),
@@ -720,8 +716,6 @@ module dei_top (
     .luma_base       (luma_base),
     .frame_base      (frame_base),
     .vector_base     (vector_base),
-    .enabled_width   (enabled_width),
-    .enabled_height  (enabled_height),
     .param_valid     (param_valid),
     .param_chan      (param_chan),
     .param_number    (param_number),

@@ -11,8 +11,6 @@ module dei_vector_store (
   input  logic [47:0]      side_data,
 
   // registers
-  input  logic [3:0][6:0]  enabled_width,
-  input  logic [3:0][6:0]  enabled_height,
   input  logic [3:0][19:0] vector_base,
 
   // row loads
@@ -56,6 +54,8 @@ module dei_vector_store (
   logic [15:0] write_vector;
   logic       start_processed;
   logic [15:0] start_field;
+  logic [6:0] start_width;
+  logic [6:0] start_height;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -71,13 +71,12 @@ module dei_vector_store (
   assign write_vector = side_data[29:14];
   assign start_field = side_data[15:0];
   assign start_processed = side_data[17];
+  assign start_width = side_data[24:18];
+  assign start_height = side_data[31:25];
 
   // FIELD GEOMETRY
-  // The partition runs every field with the geometry that it took at the
-  // enable that numbered the field, and each enable starts at field 0.
-  // The copy is taken at FIELD_START of field 0, which follows the end of
-  // every field of the earlier enable, even one that was still running
-  // when the channel was enabled again.
+  // W and H come with the FIELD_START of every processed field, so a field
+  // that still runs when its channel is enabled again keeps its own.
   logic [3:0][6:0] width;
   logic [3:0][6:0] height;
 
@@ -87,9 +86,9 @@ module dei_vector_store (
       height <= {4{7'h44}};
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (field_start_in[c] && start_field == 16'd0) begin
-          width[c] <= enabled_width[c];
-          height[c] <= enabled_height[c];
+        if (field_start_in[c] && start_processed) begin
+          width[c] <= start_width;
+          height[c] <= start_height;
         end
       end
     end
@@ -99,12 +98,23 @@ module dei_vector_store (
   logic [3:0][3:0] row_beats;
   logic [3:0][7:0] row_mask;
 
+  logic [3:0]      start_row_beats;
+  logic [7:0]      start_row_mask;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       row_beats[c] = {1'b0, width[c][6:4]} + 4'(width[c][3:0] != 4'd0);
       for (int j = 0; j < 8; j++) begin
         row_mask[c][j] = (4'(j) < row_beats[c]);
       end
+    end
+  end
+
+  // The first two rows are loaded with the new field's own width
+  always_comb begin
+    start_row_beats = {1'b0, start_width[6:4]} + 4'(start_width[3:0] != 4'd0);
+    for (int j = 0; j < 8; j++) begin
+      start_row_mask[j] = (4'(j) < start_row_beats);
     end
   end
 
@@ -471,8 +481,8 @@ module dei_vector_store (
           current_row_valid[c] <= 1'b0;
           window[c] <= 7'd0;
           loaded[c] <= '0;
-          load_mask[c][0] <= start_previous_valid[c] ? row_mask[c] : 8'd0;
-          load_mask[c][1] <= (start_previous_valid[c] && height[c] > 7'd1) ? row_mask[c] : 8'd0;
+          load_mask[c][0] <= start_previous_valid[c] ? start_row_mask : 8'd0;
+          load_mask[c][1] <= (start_previous_valid[c] && start_height > 7'd1) ? start_row_mask : 8'd0;
         end
       end
     end
