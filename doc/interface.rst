@@ -271,7 +271,11 @@ Bits [15:12] were added in release 1.2, and release 1.1 reads them as 0.
 GEOMETRY and PENALTY are copied into every partition. They must only be
 changed while all channels are disabled, and a value outside the ranges
 given gives undefined results. A channel reads its parameters when it is
-enabled.
+enabled, and every field is processed with the values that its channel
+read for the enable under which the field was received. A field that is
+still being processed when the channel is disabled and enabled again
+with other values keeps its own. The top takes W and H for a channel's
+vector rows from the FIELD_START of each processed field (see Up chain).
 
 Channel enable
 ~~~~~~~~~~~~~~
@@ -843,7 +847,9 @@ Side message kinds (up), with ``data`` fields:
        STAT messages
    * - 6
      - FIELD_START
-     - [15:0] field number, [16] parity, [17] processed
+     - [15:0] field number, [16] parity, [17] processed, [24:18] W and
+       [31:25] H with which the field is processed (0 when bit 17 is
+       clear)
    * - 7
      - FENCE
      - none; FENCE_DONE returns when every write burst that the

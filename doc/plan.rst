@@ -1575,9 +1575,11 @@ when its synchronized enable rises; the copy is steady by then, so the
 crossing is qualified by the enable. The line assembly and the lane
 decode keep W and H from each field's start to its end. The field
 control stores W, H and the penalties when a field is received and
-processes the field with that set. The top's vector store keeps a copy
-of W and H for each channel, taken when the parameter sender sends the
-enable that turns the partition on.
+processes the field with that set. FIELD_START carries the processed
+field's W and H, and the top's vector store takes its copy for the
+channel there, so the set travels with the field and a field that is
+still running across a disable, a GEOMETRY write and an enable keeps
+its own rows. The register file keeps no enabled copy of the geometry.
 
 Resets
 ~~~~~~
