@@ -1563,7 +1563,7 @@ Lane side
 
 * The line assembly rotates three segment buffers, so the lane storage
   holds the 80 pixels that Lane storage and write stalls works out for
-  the longest chain hold of a 96-cycle WREADY stall (320 flip-flops).
+  the longest chain hold of a 96-cycle write stall (320 flip-flops).
 * The no-pixel timer restarts on every pixel that the lane passes on in
   an active line of a field, kept or dropped, and on nothing else. Lines
   from Lf on count as well, while a bad TRS does not move the timer. The
@@ -1638,8 +1638,10 @@ to 318 to 348 cycles. The current block's luma words reach the passes
 as parked beats, and the read-return buffer served at most two reads in
 four cycles, so a PULL waited 33 to 38 cycles at the top and the 22
 parked beats of a block took about a whole slot. A parked beat now
-leaves in the cycle in which it lands if nothing older waits, and a
-beat that leaves frees its credit in the same cycle. A READ waits at
+leaves for the chain in the cycle in which its read from the buffer
+lands, if nothing older waits, and a beat that leaves frees its credit
+in the same cycle. Every parked beat is still written into the buffer
+and read once. A READ waits at
 the top for two free tags, the most bursts that it makes, and a Y/C
 strip is read only after the previous strips that its block's passes
 need, because its last rows wait for the block's own interpolation and
