@@ -306,20 +306,32 @@ chain hold. The worst partition is chan3, which may insert only into its
 own pair, one burst in eight cycles, so a finished segment waits up to 16
 cycles for its two bursts. The top holds the chain while its skid store
 holds five beats or more, and after WREADY returns the store needs up to
-five pops to fall below that, so a WREADY stall of 96 cycles holds the
-chain for at most 101 cycles. That assumes AWREADY is not held low for
-longer than WREADY.
+five pops to fall below that, so a write stall of 96 cycles holds the
+chain for at most 101 cycles. A write stall counts every cycle in which
+WREADY is low or an AW waits with AWREADY low (the interface
+specification, Lane interface), so an AWREADY hold followed by a WREADY
+hold is one stall. Vector rows are written as one-beat bursts, one at a
+time over all channels, so at most one row beat goes ahead of the store's
+beats when WREADY returns, and W waits a cycle for the registered count
+of accepted AWs after an AWREADY hold. The longest hold is therefore 103
+cycles.
 
 =========================================  ======
 Pixels in chan3's storage                  Pixels
 =========================================  ======
 held when the chain stops                  24
-arriving in a hold of 101 cycles           51
-in all, of 80                              75
+arriving in a hold of 103 cycles           52
+in all, of 80                              76
 =========================================  ======
 
-The 24 are a finished segment and 8 more. The 5 pixels left over are 10
-cycles, so the storage lasts a hold of 112 cycles, a WREADY stall of 107.
+The 24 are a finished segment and 8 more. By this count the storage
+lasts a hold of 112 cycles. In simulation, with stalls made longer than
+the specification allows and the pointers' synchronizers and the pairs'
+phases as built, no pixel was lost up to holds of 106 cycles, and chan0
+or chan3 overflowed from holds of 103 to 106 cycles, depending on the
+phase at which the stall began. The margin over the longest hold of a
+specified stall is therefore 0 to 3 cycles.
+
 Once the chain moves again, chan3 sends a segment every 16 cycles while
 one arrives every 32, so the storage falls by 8 pixels in 16 cycles and
 is back to 24 pixels 102 cycles after the hold. A stall that follows
@@ -332,12 +344,14 @@ If the storage overflows all the same, the partition drops that lane's
 pixels until the next field start, sets LANE_STATUS bit 3 and aborts the
 field, as the interface specification states under Lane interface.
 
-The top's skid store takes the beats already in flight when it raises the
-stall: the beat at the chain head and the one that arrives in the cycle in
-which WREADY is seen low. The stall is registered once at the top and
-reaches every partition in the same cycle over the south band. The band
-has 3.5 ns for the wire from the top to chan3 and the partition 3.0 ns for
-the fan-out to its up-chain registers.
+The top's skid store holds nine beats. The write path raises the stall
+in the cycles in which the store holds five beats or more. The stall
+runs east along the south band through a register beside each
+partition, and the nearer partitions and the chain head take extra
+registers, so that every one of them sees it four cycles later. The
+chain brings at most one beat in each of those cycles, so the store
+holds at most 5 + 4 = 9 beats, and no wire of the stall spans more than
+one partition.
 
 Inside the partition
 --------------------
