@@ -880,13 +880,16 @@ Cases worked and found safe:
        112. Two channels' rows at once, as genlocked sources give, make
        117 cycles and 24 + 59 = 83 of 80 pixels by the plan's own count.
      - medium
-     - Vector rows are written in two-beat bursts, one at a time and only
-       while the skid store is empty, so at most two row beats precede the
-       store and the hold stays within 103 cycles. The storage reaches 104
-       at the worst, so the plan states that margin with the synchronizers,
-       or a fourth segment buffer (320 flip-flops) restores it.
-     - None yet (run "stalls" with WREADY falling just after two channels'
-       row write-outs, at chan3's worst phase)
+     - Not as found: vector rows go out as one-beat bursts, one at a time
+       over all channels, so at most one row beat precedes the store's and
+       the longest hold is 103 cycles, with an AWREADY hold counted (plan,
+       Lane storage and write stalls). In simulation with longer stalls,
+       runs whose holds reached 104 and 106 cycles lost nothing and a run
+       with holds of 103 to 105 overflowed, so the storage lasts 103 to
+       106 cycles by phase and the margin is 0 to 3 cycles. No fourth segment
+       buffer was added; the thin margin is listed as a weakness.
+     - Run "stalls" at the 96/200 bound; the sweep with longer stalls was
+       a scratch run, not part of the bench
    * - R30
      - AWREADY is low for 96 cycles and WREADY for the 96 cycles after
        them. The specification promises no loss for a WREADY stall of 96

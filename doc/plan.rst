@@ -327,10 +327,11 @@ in all, of 80                              76
 The 24 are a finished segment and 8 more. By this count the storage
 lasts a hold of 112 cycles. In simulation, with stalls made longer than
 the specification allows and the pointers' synchronizers and the pairs'
-phases as built, no pixel was lost up to holds of 106 cycles, and chan0
-or chan3 overflowed from holds of 103 to 106 cycles, depending on the
-phase at which the stall began. The margin over the longest hold of a
-specified stall is therefore 0 to 3 cycles.
+phases as built, runs whose holds reached 104 and 106 cycles lost no
+pixel, and a run with holds of 103 to 105 cycles overflowed chan0's
+storage. The storage therefore lasts 103 to 106 cycles of hold by the
+phase at which the stall begins, and the margin over the longest hold of
+a specified stall is 0 to 3 cycles.
 
 Once the chain moves again, chan3 sends a segment every 16 cycles while
 one arrives every 32, so the storage falls by 8 pixels in 16 cycles and
