@@ -181,16 +181,16 @@ module dei_field_control (
   logic [3:0]  report_status;
   logic [15:0] report_bad;
   logic        report_abort;
-  logic [15:0] behind;
+  logic [1:0]  later;
   logic [6:0]  rows_written;
   logic [12:0] row_end;
   logic [1:0]  prior_aborted;            // fields k-1 and k-2
   logic        prior_processed;          // field k-1
 
-  assign is_live     = live_seen && live_number == number;
+  assign is_live     = later == 2'd0;
   assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number[15:2];
   assign ended       = !is_live || in_field_done;
-  assign lost        = behind > 16'd2 || (behind == 16'd2 && 11'(in_lines_done) + 11'd2 >= {1'b0, rows_written, 3'd0});
+  assign lost        = later == 2'd3 || (later == 2'd2 && 11'(in_lines_done) + 11'd2 >= {1'b0, rows_written, 3'd0});
   assign report_status = is_live ? in_lane_status : (closed_here ? closed_status[number[1:0]] : 4'd0);
   assign report_bad    = is_live ? in_bad_trs_count : (closed_here ? closed_bad[number[1:0]] : 16'd0);
   assign report_abort  = is_live ? in_abort : (closed_here ? closed_abort[number[1:0]] : 1'b1);
@@ -204,23 +204,56 @@ module dei_field_control (
   logic        head_abort;
   logic        head_lost;
   logic        head_ok;
+  logic [1:0]  head_distance;
+  logic [1:0]  head_later;
 
   assign head_number = queue_number[0] - backlog;
-  assign head_live   = live_seen && live_number == head_number;
+  assign head_live   = backlog == 16'd0 && queue_count == 2'd1;
   assign head_closed = closed_valid[head_number[1:0]] && closed_number[head_number[1:0]] == head_number[15:2];
   assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[head_number[1:0]]);
-  assign head_lost   = 16'(live_number - head_number) >= 16'd2;
+  assign head_lost   = head_later[1];
   assign head_ok     = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
   // waits a cycle rather than be judged on them then.
   assign take = state == IDLE && queue_count != 2'd0 && !in_field_start;
 
+  // FIELDS RECEIVED LATER
+  // How far a field is behind is the count of field starts after it, not a
+  // difference of field numbers, which a new enable restarts at 0. A later
+  // field that writes the buffer of the field itself or of its previous
+  // field raises the count to 3, and one that writes its two-back buffer to
+  // 2, because restarted numbering can reach those buffers one or two fields
+  // early. Without an enable between them the raise matches the count.
+  logic [1:0]  start_distance;
+  logic [1:0]  start_level;
+  logic [1:0]  later_step;
+
+  assign start_distance = in_field_number[1:0] - number[1:0];
+  assign start_level    = (start_distance == 2'd0) ? 2'd3 : start_distance;
+  assign later_step     = (later == 2'd3) ? later : later + 2'd1;
+
+  // The head has a later field only as the second entry of a full queue
+  assign head_distance = queue_number[1][1:0] - queue_number[0][1:0];
+  assign head_later    = backlog != 16'd0 ? 2'd3
+                       : queue_count != 2'd2 ? 2'd0
+                       : head_distance == 2'd0 ? 2'd3
+                       : head_distance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      later <= '0;
+    end else if (take) begin
+      later <= head_later;
+    end else if (in_field_start) begin
+      later <= (later_step > start_level) ? later_step : start_level;
+    end
+  end
+
   // ROWS WRITTEN
   // Field k + 2 overwrites the two-back field of field k from line 0 on.
   // Field k is lost only once that reaches the lines its unfinished rows
   // still read (from 8r - 1), counting the line that is being inserted.
-  assign behind = 16'(live_number - number);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,7 +452,7 @@ module dei_field_control (
   // processed, leave the set alone. The penalties go to the decision from
   // here without a copy of their own: the set takes a new enable's values
   // only at its field 2, and a field still running is stopped by then,
-  // because its number lies far behind that enable's first field.
+  // because three fields have started after it.
   logic [6:0]  pending_width;
   logic [6:0]  pending_height;
 
