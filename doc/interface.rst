@@ -682,7 +682,13 @@ more than two field ends of a channel.
 A field k that falls behind its input is lost: it is aborted (bit 17)
 when the lines written of field k+2, the line in progress included,
 reach line 8r - 1 for its lowest unfinished block row r, or when field
-k+3 starts. A field that is lost before it starts is only stored. Its
+k+3 starts. Fields k+2 and k+3 are the second and third fields that
+start after field k, so the rule holds across a disable and a new
+enable, whose numbering starts at 0. A field n of the new enable writes
+buffer n mod 4 and can therefore reach field k's buffers sooner. One
+that writes buffer (k-2) mod 4 is then taken as field k+2, and one that
+writes buffer k mod 4 or (k-1) mod 4 as field k+3. A field that is lost
+before it starts is only stored. Its
 finished blocks are written in full and counted, and the block in
 progress may be partly written and is not counted. STAT_PASSES gives the fewest
 passes per reference field of any processed block (8 when every pass
