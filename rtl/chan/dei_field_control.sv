@@ -112,6 +112,7 @@ module dei_field_control (
   // field is still reported when write responses are slow. A backlog across
   // a new enable's numbering cannot be counted and is dropped.
   logic [15:0] queue_number [2];
+  logic        queue_parity [2];
   logic [1:0]  queue_count;
   logic [15:0] backlog;
   logic        push_out;
@@ -143,9 +144,11 @@ module dei_field_control (
   always_ff @(posedge clk) begin
     if (queue_pop || push_out) begin
       queue_number[0] <= queue_number[1];
+      queue_parity[0] <= queue_parity[1];
     end
     if (in_field_start) begin
       queue_number[1'(queue_count - 2'(push_out))] <= in_field_number;
+      queue_parity[1'(queue_count - 2'(push_out))] <= in_parity;
       parity_seen[in_field_number[2:0]]          <= in_parity;
     end
   end
@@ -204,6 +207,7 @@ module dei_field_control (
   logic        head_abort;
   logic        head_lost;
   logic        head_ok;
+  logic        head_parity;
   logic [1:0]  head_distance;
   logic [1:0]  head_later;
 
@@ -212,6 +216,7 @@ module dei_field_control (
   assign head_closed = closed_valid[head_number[1:0]] && closed_number[head_number[1:0]] == head_number[15:2];
   assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[head_number[1:0]]);
   assign head_lost   = head_later[1];
+  assign head_parity = backlog != 16'd0 ? parity_seen[head_number[2:0]] : queue_parity[0];
   assign head_ok     = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
@@ -349,7 +354,7 @@ module dei_field_control (
           if (take) begin
             state       <= START;
             number      <= head_number;
-            parity      <= parity_seen[head_number[2:0]];
+            parity      <= head_parity;
             processed   <= head_ok && !head_lost;
             aborted     <= head_abort || head_lost;
             fenced_rows <= '0;
