@@ -67,6 +67,7 @@ module dei_tb;
   real         core_half;
   real         lane_half [0:3];
   real         lane_phase [0:3];
+  bit          lane_stopped [0:3] = '{default: 1'b0};   // holds the lane clock low
   bit          clocks_ready = 0;
 
   // APB
@@ -132,7 +133,10 @@ module dei_tb;
       lane_clk[n] = 0;
       wait (clocks_ready);
       #(lane_phase[n]);
-      forever #(lane_half[n]) lane_clk[n] = ~lane_clk[n];
+      forever begin
+        #(lane_half[n]);
+        if (!lane_stopped[n] || lane_clk[n]) lane_clk[n] = ~lane_clk[n];
+      end
     end
   end
 
@@ -3780,6 +3784,57 @@ module dei_tb;
       height = case_height;
       enable_mask = mask;
     endtask
+
+    // LANE CLOCK STOPS
+    // Keeps the lane clock of lane n low from its next falling edge for the given core cycles.
+    task stop_lane_clock(input int n, input int cycles);
+      lane_stopped[n] = 1;
+      repeat (cycles) @(posedge core_clk);
+      lane_stopped[n] = 0;
+    endtask
+
+    // Three fields of Lf lines. The lane clock stops for 8,400 core cycles right after the edge
+    // that samples the XYZ of the TRS with V = 1 that ends field 1, and again after pixel 8 of
+    // line Lf / 2 of field 2. The pixels and the TRS held back leave only when the clock runs
+    // again, so fields 1 and 2 must be aborted with LANE_STATUS bit 2.
+    task stopped_lane_clock();
+      int n, lines;
+      real sampled;
+      n = first_lane();
+      lines = 8 * height;
+      if (lines > 64) begin
+        fail("the stopped lane clock episode needs H of 8 or less");
+        return;
+      end
+      disable_channels();
+      make_lanes(4'd1 << n, 3, 2, lines, 16 * width + 48);
+      begin_lanes();
+
+      // STOP AFTER THE ENDING REFERENCE
+      wait_lane_line(n, 1, lines - 1);
+      sampled = lane_vertical_sampled(n);
+      while (lane_vertical_sampled(n) == sampled) begin
+        @(posedge lane_clk[n]);
+        #0.1;
+      end
+      $display("lane %0d: clock stopped after the ending reference of field 1 was sampled at %0.3f ns", n,
+               lane_vertical_sampled(n));
+      stop_lane_clock(n, 8400);
+
+      // STOP IN MID-LINE
+      wait_lane_line(n, 2, lines / 2);
+      repeat (12) @(posedge lane_clk[n]);
+      #0.1;
+      $display("lane %0d: clock stopped in line %0d of field 2", n, lane_line(n));
+      stop_lane_clock(n, 8400);
+
+      wait_reports(n, 3, 40_000, "after the lane clock stops");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
+      check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 32'h4, 32'hF, "field 1, clock stopped after its ending TRS");
+      check_report(n, 2, 32'h8002_0002, 32'hFFFF_FFFF, 32'h4, 32'hF, "field 2, clock stopped in mid-line");
+      end_lanes(1000);
+      check_count(n, 3, "with two lane clock stops");
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3905,6 +3960,7 @@ module dei_tb;
       "lane_errors": begin
         sequences.test_lane_errors();
         sequences.no_pixel_timer();
+        sequences.stopped_lane_clock();
         sequences.search_after_reset();
         sequences.late_responses();
       end
