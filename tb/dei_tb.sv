@@ -3835,6 +3835,77 @@ module dei_tb;
       end_lanes(1000);
       check_count(n, 3, "with two lane clock stops");
     endtask
+
+    // PARAMETERS BEHIND A FIELD
+    // The first channel of the workload case runs alone. Its reads are held from the last
+    // lines of field k = 3 on, and the lane pauses after the TRS that ends the field. CTRL is
+    // then cleared, GEOMETRY written with W and H halved and CTRL set again, so that lane field
+    // 4 becomes field 0 of the new enable while field 3 still waits for its reads. Field 3's
+    // frame and vectors must be those of the case's W and H, and field 0 must be reported.
+    task geometry_behind_field(input string name);
+      int c, k, lines;
+      bit [3:0] mask;
+      logic [31:0] status, stat;
+      switch_case(name);
+      c = first_lane();
+      k = fields - 2;
+      mask = enable_mask;
+      if (k < 3 || width < 2 || height < 2) begin
+        fail("the geometry rewrite needs five fields, W and H of 2 or more");
+        return;
+      end
+      lines = lane_field_lines(c, k);
+      if (lines > 8 * height) lines = 8 * height;
+      enable_mask = 4'd1 << c;
+      start_episode();
+      last_field[c] = k;
+      fields_expected[c] = k + 1;
+
+      // READS HELD OVER THE FIELD'S END
+      wait_lane_line(c, k, lines - 2);
+      while (fields_done[c] < k && lane_field(c) == k) @(posedge apb_clk);
+      u_memory.ar_hold_left = 1 << 30;
+      while (lane_position(c) < lane_field_end(c, k) + 4) @(posedge lane_clk[c]);
+      lane_pause(c, 600);
+      wait_lane_cycles(c, 64);
+      hold_service();
+      if (fields_done[c] != k)
+        fail($sformatf("channel %0d had reported %0d fields when field %0d ended, expected %0d", c, fields_done[c],
+                       k, k));
+
+      // DISABLE, NEW GEOMETRY, ENABLE
+      apb_write(REG_CTRL, 0);
+      apb_write(REG_GEOMETRY, {9'd0, 7'(height / 2), 9'd0, 7'(width / 2)});
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      $display("channel %0d: GEOMETRY %0d x %0d written and the channel enabled again behind field %0d", c,
+               width / 2, height / 2, k);
+
+      // FIELD K AFTER THE NEXT FIELD'S START
+      wait_lane_line(c, k + 1, 2);
+      repeat (200) @(posedge core_clk);
+      u_memory.ar_hold_left = 0;
+      service_on = 1;
+      wait_fields(k + 1);
+      hold_service();
+
+      // FIELD 0 OF THE NEW ENABLE
+      while (!lanes_finished()) @(posedge apb_clk);
+      status = 0;
+      for (int i = 0; i < 100 && status[c] !== 1'b1; i++) begin
+        repeat (50) @(posedge core_clk);
+        apb_read(REG_IRQ_STATUS, status);
+      end
+      apb_read(channel_register(c, CH_STAT_FIELD), stat);
+      if (status[c] !== 1'b1 || stat !== {1'b1, 13'd0, stat[17:16], 16'd0} || stat[17] !== 1'b0)
+        fail($sformatf("channel %0d after lane field %0d: IRQ_STATUS %h and STAT_FIELD %h, expected field 0 reported whole",
+                       c, k + 1, status, stat));
+      apb_write(REG_IRQ_STATUS, 32'hFFFF);
+      disable_channels();
+      for (int n = 0; n < 4; n++) apb_write(channel_register(n, CH_LANE_STATUS), 32'hF);
+      apb_write(REG_IRQ_STATUS, 32'hFFFF);
+      service_on = 1;
+      enable_mask = mask;
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3967,6 +4038,7 @@ module dei_tb;
       "psf_mixed": begin
         sequences.test_disable();
         sequences.disable_before_start();
+        sequences.geometry_behind_field("workload");
       end
       "full_height":    sequences.test_plain();
       "residues": begin
