@@ -821,13 +821,14 @@ Cases worked and found safe:
        specification counts every pixel passed on, lines from Lf on
        included.
      - high
-     - The lane toggles a bit for every pixel passed on, kept or dropped,
-       and the core restarts the timer whenever the synchronized bit
-       changes. A stopped clock freezes the bit. The restart then lags the
-       pixel by up to four core cycles, which the specification states.
-     - None yet (run "lane_errors" with the lane clock stopped for 8,200
-       core cycles after an ending TRS's XYZ and in mid-line, and a source
-       taller than Lf)
+     - The lane toggles a bit for every pixel that it passes on, kept or
+       dropped, and the core restarts the timer whenever the synchronized
+       bit changes, so a stopped clock freezes the bit and the timer runs
+       out. The restart lags the pixel by up to four core cycles, which the
+       specification states.
+     - Run "lane_errors": the lane clock stopped for 8,400 core cycles
+       after an ending reference's XYZ and in mid-line (fails without the
+       toggle)
    * - R27
      - R6's case returns. lane0_rst_n falls with the read pointer at 5 and
        the write pointer at 7, and the write side clears its Gray pointer
@@ -863,13 +864,17 @@ Cases worked and found safe:
        set has the same hazard if it is taken when a waiting field is
        taken, after the FENCE_DONE, and not at the lane's field start.
      - medium
-     - The set travels with the field. The line assembly passes its W and
-       H with in_field_start, the field control keeps one set for the
-       field in processing and one for a waiting field, and FIELD_START
-       carries W and H (data bits 24:18 and 31:25), which the vector
-       store takes there instead of at the enable.
-     - None yet (run "psf_mixed" with a disable, a GEOMETRY write and an
-       enable during the last block rows of a processed field)
+     - FIELD_START carries the processed field's W and H (data bits 24:18
+       and 31:25), which the vector store takes there. The release before
+       it already took W and H at the new enable's first FIELD_START, after
+       the old field's FIELD_END, so the case did not fail as written. Its
+       test found that the new enable's field 0 aborted the old field,
+       because the field control judged lag by field numbers that the
+       enable restarts. Lag is now counted from the field starts after a
+       field.
+     - Run "psf_mixed": GEOMETRY rewritten and the channel enabled again
+       while its last field waits for reads (fails on the abort without
+       the count)
    * - R29
      - The hold of 101 cycles counts only the skid store's five pops. A
        vector-row write-out (one 8-beat burst) whose AW went out before
