@@ -87,6 +87,25 @@ Tests and the runs that hold them
      - ``longest block slot 307 core cycles, the limit is 290``;
        ``tests/cases/full_line ... longest block slot 327``
 
+Tests from the review of release 1.4
+------------------------------------
+
+The review of release 1.4's corrections (design review, rows R26 to R32)
+found faults in the corrected RTL before its layout. Two more tests came
+from it, each seen failing on the RTL before its fix:
+
+* stopped_lane_clock, run lane_errors: the lane clock stops for 8,400
+  core cycles after the edge that samples the XYZ of field 1's ending
+  reference, and again in mid-line of field 2. Before the pixel toggle,
+  ``report 1 (field 1, clock stopped after its ending TRS): STAT_FIELD
+  80010001, expected 80030001`` and ``LANE_STATUS 00000000, expected
+  00000004``.
+* geometry_behind_field, run psf_mixed: CTRL cleared, GEOMETRY written as
+  3 x 1 and CTRL set again while field 3 waits for its reads. Before the
+  lag count, ``channel 0 field 3 aborted (STAT_FIELD 80070003), but the
+  testbench cut no field there``. It checks field 3's frame and vectors
+  for the old W and H, which differ from those for the new ones.
+
 Not shown at the ports
 ----------------------
 
