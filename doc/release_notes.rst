@@ -1,6 +1,44 @@
 ChathamRise-DEI release notes
 =============================
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of both levels, built by the normal flow from
+the commit named in the README. It corrects faults of release 1.3 that
+show at the ports with legal input, and adds no function (plan, Release
+1.4: corrections of release 1.3).
+
+What changed for the chip team:
+
+* The lane keeps the pixels of a write stall of 96 core cycles, 200
+  cycles apart. A write stall now counts every cycle in which WREADY is
+  low or an AW waits with AWREADY low (interface specification, Lane
+  interface).
+* The no-pixel timer times the pixels that the lane delivers, kept or
+  dropped. Sources with more lines than Lf (a 1080i source at any H below
+  68) are no longer aborted, and a lane that stops delivering pixels is.
+* GEOMETRY and PENALTY are taken once for each enable, and every field
+  is processed with the set of the enable under which it was received.
+  FIELD_START carries W and H on the up chain.
+* Lane and APB resets clear core-domain logic on a core edge. A
+  partition takes CHAN_INDEX whatever the skew of its reset release
+  within the constraints.
+* After every field's FIELD_END the partition waits for FENCE_DONE before
+  it takes the next field, so no line or vector row is read before its
+  write is answered, at any write-response latency. A field that falls
+  behind meanwhile is reported as lost.
+* A field that starts during an overflow is numbered and reported. A
+  disable takes effect no earlier than the Channel enable table allows.
+  After a lane reset the lane uses no word sampled before its fourth
+  edge and counts no bad TRS while it searches.
+* Every block that the statistics count is written whole, and a stopped
+  field sends no vector read.
+* The block slot holds 290 cycles with four channels at the 1080i rate.
+* The partition's outline is larger (plan, Release 1.4, Outline), so the
+  die, the partitions' places and the top's pins moved. The pin map,
+  the lane table and the views are made from release 1.4's databases.
+
 Release 1.3
 -----------
 
