@@ -179,6 +179,9 @@ module dei_chan_engine #(
   logic         pass_active;
   logic [12:0]  blocks_done;
   logic [12:0]  prev_released;
+  logic [3:0]   within_64;
+  logic [3:0]   within_48;
+  logic [3:0]   within_32;
   logic [12:0]  yc_read_blocks;
   logic [12:0]  yc_read_block;
   logic         yc_read_busy;
@@ -202,6 +205,9 @@ module dei_chan_engine #(
     .pass_block     (pass_block),
     .blocks_done    (blocks_done),
     .prev_released  (prev_released),
+    .within_64      (within_64),
+    .within_48      (within_48),
+    .within_32      (within_32),
     .yc_read_blocks (yc_read_blocks),
     .yc_read_block  (yc_read_block),
     .yc_read_busy   (yc_read_busy),
@@ -299,6 +305,9 @@ module dei_chan_engine #(
     .pass_active   (pass_active),
     .blocks_done   (blocks_done),
     .slot_longest  (slot_longest),
+    .within_64     (within_64),
+    .within_48     (within_48),
+    .within_32     (within_32),
     .prev_rdata    (prev_rdata),
     .back_rdata    (back_rdata),
     .cur_rdata     (cur_rdata),

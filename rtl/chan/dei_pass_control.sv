@@ -41,6 +41,9 @@ module dei_pass_control #(
   output logic               pass_active,
   output logic [12:0]        blocks_done,
   output logic [15:0]        slot_longest,
+  output logic [3:0]         within_64,
+  output logic [3:0]         within_48,
+  output logic [3:0]         within_32,
 
   // READ DATA
   input  logic [191:0]       prev_rdata,
@@ -193,6 +196,56 @@ module dei_pass_control #(
 
   // A block is done when the passes move on to the next one.
   assign blocks_done = pass_block;
+
+  // LEFT REACH OF THE DECIDED VECTOR
+  // The block's vector is one of the positions its passes tested, halved or
+  // zero, so it lies no further left than the lowest candidate start. Bit i
+  // tells whether block pass_block - 1 - i started every candidate at -64,
+  // -48 or -32 or above. A start below a multiple of eight is a vx below it,
+  // so cand_vx is compared and the start adder stays off the path.
+  logic       block_64;
+  logic       block_48;
+  logic       block_32;
+  logic       next_64;
+  logic       next_48;
+  logic       next_32;
+  logic       cand_taken;
+
+  assign cand_taken = load || load_other;
+  assign next_64    = block_64 && !(cand_taken && cand_vx < -8'sd64);
+  assign next_48    = block_48 && !(cand_taken && cand_vx < -8'sd48);
+  assign next_32    = block_32 && !(cand_taken && cand_vx < -8'sd32);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_64  <= 1'b0;
+      block_48  <= 1'b0;
+      block_32  <= 1'b0;
+      within_64 <= '0;
+      within_48 <= '0;
+      within_32 <= '0;
+    end else if (field_start) begin
+      block_64  <= 1'b0;
+      block_48  <= 1'b0;
+      block_32  <= 1'b0;
+      within_64 <= '0;
+      within_48 <= '0;
+      within_32 <= '0;
+    end else if (block_go) begin
+      block_64 <= 1'b1;
+      block_48 <= 1'b1;
+      block_32 <= 1'b1;
+    end else begin
+      block_64 <= next_64;
+      block_48 <= next_48;
+      block_32 <= next_32;
+      if (gen_last && group_last && !stop) begin
+        within_64 <= {within_64[2:0], next_64};
+        within_48 <= {within_48[2:0], next_48};
+        within_32 <= {within_32[2:0], next_32};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -20,6 +20,9 @@ module dei_window_fetch (
   input  logic [12:0]  pass_block,
   input  logic [12:0]  blocks_done,
   input  logic [12:0]  prev_released,
+  input  logic [3:0]   within_64,
+  input  logic [3:0]   within_48,
+  input  logic [3:0]   within_32,
   input  logic [12:0]  yc_read_blocks,
   input  logic [12:0]  yc_read_block,
   input  logic         yc_read_busy,
@@ -91,14 +94,45 @@ module dei_window_fetch (
   assign prev_beats = 5'((7'(prev_first[1:0]) + 7'(prev_lines) * 7'd5 + 7'd3) >> 2);
   assign prev_read  = {prev_lines, prev_first, prev_col, buffer_prev, 2'd0, STREAM_PREV};
 
-  // The strip m overwrites the ring slot of strip m - 12, which the
-  // interpolation of block m - 7 may still read.
+  // The strip m overwrites the ring slot of strip m - 12. The passes that
+  // read it are done, and the interpolation of block m - 7 reads it with a
+  // vx of -65 or less, m - 8 with -49 or less and m - 9 with -33 or less.
+  // Once prev_released is r, every block up to r - 2 is interpolated and
+  // block r - 1 reads no further left than -64, so the strip may go at r of
+  // m - 6. At r of m - 7 or m - 8 it may go too once the blocks still open
+  // tested no such position, which the pass control reports for its last
+  // four blocks. That early release is kept to strips that the next block
+  // needs, so that other strips keep their place behind the parked reads.
+  // The test is registered. A strip is sent only with the input FIFO
+  // empty, so prev_next never moves under it, and the facts it rests on
+  // never turn false within a field.
   logic        prev_busy;
   logic [4:0]  prev_beats_due;
+  logic        prev_clear;
+  logic [13:0] pass_gap;
+  logic        reach_clear_1;
+  logic        reach_clear_2;
+
+  assign pass_gap      = 14'(pass_block) + 14'd6 - prev_next;
+  assign reach_clear_1 = (pass_gap == 14'd0 && prev_col >= 7'd5 && within_64[0] && within_48[1])
+                      || (pass_gap == 14'd1 && prev_col >= 7'd4 && within_64[1] && within_48[2]);
+  assign reach_clear_2 = (pass_gap == 14'd0 && prev_col >= 7'd5 && within_64[0] && within_48[1] && within_32[2])
+                      || (pass_gap == 14'd1 && prev_col >= 7'd4 && within_64[1] && within_48[2] && within_32[3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_clear <= 1'b0;
+    end else if (field_start) begin
+      prev_clear <= 1'b0;
+    end else begin
+      prev_clear <= prev_next < 14'd7 || 14'(prev_released) + 14'd7 > prev_next
+                 || (14'(prev_released) + 14'd7 == prev_next && reach_clear_1)
+                 || (14'(prev_released) + 14'd8 == prev_next && reach_clear_2);
+    end
+  end
 
   assign prev_issue_ok = field_run && !stop && !prev_busy && prev_next < 14'(block_total)
-                      && prev_next <= 14'(pass_block) + 14'd6
-                      && (prev_next < 14'd7 || 14'(prev_released) + 14'd7 > prev_next)
+                      && prev_next <= 14'(pass_block) + 14'd6 && prev_clear
                       && pv_free == 4'd8;
 
   // PARKED READS
