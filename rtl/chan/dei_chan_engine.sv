@@ -771,6 +771,44 @@ module dei_chan_engine #(
 
   cover property (@(posedge clk) disable iff (!rst_n)
     cur_fill_grant && cur_fill_addr >= 6'd32 && yc_read_busy);
+
+  // Every previous strip that a pass or the interpolation reads is still in
+  // its ring slot. Each slot is tagged with its strip when the first line
+  // of the strip is emitted. The interpolation's two columns are checked at
+  // each of its prev reads, and the eleven columns that the passes may reach
+  // at the end of the block's last pass, because a slot never returns to an
+  // older strip.
+  logic [13:0] ring_holds [12];
+  logic [13:0] interp_strip;
+  logic        interp_pair;
+
+  always_ff @(posedge clk) begin
+    if (u_fetch.line_emit) begin
+      ring_holds[u_fetch.prev_fill_slot] <= u_fetch.prev_done;
+    end
+    if (u_interp.start_ok) begin
+      interp_strip <= 14'(u_interp.block_next) - 14'(u_interp.pending_col) + 14'(u_interp.start_read[10:4]);
+      interp_pair  <= 7'(u_interp.start_read[10:4]) + 7'd1 < width;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    interp_prev_grant |-> ring_holds[32'(interp_strip) % 12] == interp_strip
+                       && (!interp_pair || ring_holds[32'(interp_strip + 14'd1) % 12] == interp_strip + 14'd1))
+    else $error("previous strip %0d of block %0d replaced before its last read", interp_strip, u_interp.block);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && u_pass.gen_last && u_pass.group_last && !stop) begin
+      for (int offset = -5; offset <= 5; offset++) begin
+        logic [13:0] strip;
+        strip = 14'(u_pass.pass_block) + 14'(offset);
+        if (int'(u_pass.block_col) + offset >= 0 && int'(u_pass.block_col) + offset < int'(width)) begin
+          assert (ring_holds[32'(strip) % 12] == strip)
+            else $error("previous strip %0d replaced before the passes of block %0d were done", strip, u_pass.pass_block);
+        end
+      end
+    end
+  end
 `endif
 
   // SIDE MESSAGES
