@@ -250,7 +250,8 @@ Cycle  Beats arrived   Lines written  Beats held
 The FIFO holds at most 7 beats for every starting offset, so one strip in
 flight fits the eight beats with one to spare. The engine sends a previous
 READ only when the FIFO is empty (``pv_free`` of 8, no strip in flight)
-and the interpolation's prev reads are done. The fill has priority over
+and no interpolation still to come can read the ring slot that the strip
+replaces (see Block slot at the 1080i rate). The fill has priority over
 every read of the banks, so the drain never waits. From the READ (about
 cycle 24 of the slot) to the end of the fill before the next slot, a strip
 tolerates about 200 cycles (1.3 us) of read latency before it lengthens
@@ -1625,6 +1626,51 @@ the top for two free tags, the most bursts that it makes, and a Y/C
 strip is read only after the previous strips that its block's passes
 need, because its last rows wait for the block's own interpolation and
 the parked bursts behind it hold their tags.
+
+With every read answered 200 cycles late, the full line still reached
+299 cycles. One previous strip is in flight at a time, and its round trip
+from READ to the end of the fill takes about 246 cycles and up to 287. The
+strip m replaces strip m-12 in the ring, and it used to wait until the
+interpolation of block m-7 had either started with a vx of -64 or more or
+finished. That interpolation starts only after the decision of block
+m-7, late in the slot in which strip m is wanted. The interpolation of
+a block reads no further left than its vector, and the vector is one of
+the positions that the block's passes tested (halved when the two-back
+field wins, zero for weave). We therefore send the strip earlier when the
+blocks that the interpolation has not finished tested no position that
+reaches slot m-12:
+
+=================  ==========================================
+Interpolation      Strip m may go when
+=================  ==========================================
+past block m-7     always (the rule before)
+past block m-8     m-7 tested nothing below -64, m-8 nothing
+                   below -48
+past block m-9     as above, and m-9 tested nothing below -32
+=================  ==========================================
+
+The pass control keeps these three facts for its last four blocks in
+registers, and the fetch registers its test. The early release is used
+only for a strip that the next block's passes need, so other strips keep
+their place behind the parked READs. Two assertions in the engine check
+the ring: every prev read of the interpolation finds both of its strips
+in their slots, and so do the eleven strips in reach at the end of a
+block's passes. With the release rule dropped and the fetch running
+eleven strips ahead both fire, and the frames differ.
+
+The slot in cycles from ``make slot-latency`` (read latency 200) with
+``SLOT_SEED`` of 1, 2 and 3:
+
+=========================  ===============  ===============
+Case                       Before           After
+=========================  ===============  ===============
+full_line                  299, 298, 317    278, 278, 281
+workload                   249, 254, 294    285, 287, 249
+=========================  ===============  ===============
+
+The workload's longer slots wait for the block's luma, not for a strip,
+because the reads now go out in another order. At 300 cycles the slot is 379 and the run
+fails, as it must.
 
 Outline
 ~~~~~~~
