@@ -1630,24 +1630,25 @@ the parked bursts behind it hold their tags.
 With every read answered 200 cycles late, the full line still reached
 299 cycles. One previous strip is in flight at a time, and its round trip
 from READ to the end of the fill takes about 246 cycles and up to 287. The
-strip m replaces strip m-12 in the ring, and it used to wait until the
-interpolation of block m-7 had either started with a vx of -64 or more or
-finished. That interpolation starts only after the decision of block
-m-7, late in the slot in which strip m is wanted. The interpolation of
-a block reads no further left than its vector, and the vector is one of
-the positions that the block's passes tested (halved when the two-back
-field wins, zero for weave). We therefore send the strip earlier when the
-blocks that the interpolation has not finished tested no position that
-reaches slot m-12:
+strip m replaces strip m-12 in the ring. The interpolation reports a
+release count r: every block up to r-2 is interpolated, and block r-1
+reads no further left than -64. The strip used to wait for r of m-6, and
+when block m-7 decides a vector further left than -64 that comes only at
+the end of its interpolation, late in the slot in which the strip is
+wanted. The interpolation of a block reads no further left than its
+vector, and the vector is one of the positions that the block's passes
+tested (halved when the two-back field wins, zero for weave). We
+therefore send the strip earlier when the blocks that are not yet
+interpolated tested no position that reaches slot m-12:
 
-=================  ==========================================
-Interpolation      Strip m may go when
-=================  ==========================================
-past block m-7     always (the rule before)
-past block m-8     m-7 tested nothing below -64, m-8 nothing
-                   below -48
-past block m-9     as above, and m-9 tested nothing below -32
-=================  ==========================================
+=========  ====================================================
+r          Strip m may go when
+=========  ====================================================
+m-6        always (the rule before)
+m-7        block m-7 tested nothing below -64 and m-8 nothing
+           below -48
+m-8        as above, and block m-9 tested nothing below -32
+=========  ====================================================
 
 The pass control keeps these three facts for its last four blocks in
 registers, and the fetch registers its test. The early release is used
@@ -1669,8 +1670,8 @@ workload                   249, 254, 294    285, 287, 249
 =========================  ===============  ===============
 
 The workload's longer slots wait for the block's luma, not for a strip,
-because the reads now go out in another order. At 300 cycles the slot is 379 and the run
-fails, as it must.
+because the reads now go out in another order. At 300 cycles the slot
+is 379 and the run fails, as it must.
 
 Outline
 ~~~~~~~
