@@ -43,12 +43,17 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 # arrival of the registers that it sees. At the top these are the top
 # region's alone, later than the whole block's mean that flat timing and
 # the chip take, so repair times the named outputs with a larger budget.
-if {[info exists ::env(OUTPUT_MARGIN)] && [llength $::env(OUTPUT_MARGIN)] == 3} {
-    lassign $::env(OUTPUT_MARGIN) pattern clock budget
+# At the fast corner the whole block's mean can come later than the top
+# region's instead, so hold on the same outputs is repaired to a margin,
+# given as a negative minimum output delay.
+if {[info exists ::env(OUTPUT_MARGIN)] && [llength $::env(OUTPUT_MARGIN)] == 4} {
+    lassign $::env(OUTPUT_MARGIN) pattern clock budget hold_budget
     if {![llength [info commands at_mean_arrival]]} {
         source /opt/signoff/sdc.tcl
     }
-    set_output_delay {*}[at_mean_arrival $clock] -max $budget [get_ports -filter "direction == output" $pattern]
+    set margin_ports [get_ports -filter "direction == output" $pattern]
+    set_output_delay {*}[at_mean_arrival $clock] -max $budget $margin_ports
+    set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$hold_budget}] $margin_ports
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -69,8 +69,11 @@ SOUTH_BAND_UM := 40
 # arrival. The top's repair sees only the top region's registers, whose
 # mean arrives 0.1 to 0.3 ns after the whole block's. Flat timing found
 # axi_wdata up to 0.174 ns short with no margin and 0.028 ns short with
-# 3.0 ns, so repair takes 3.2 ns.
-OUTPUT_MARGIN_dei_top := axi_* core_clk 3.2
+# 3.0 ns, so repair takes 3.2 ns. With the partitions of release 1.4 the
+# block's mean at the fast corner came 0.2 ns after the write path's
+# registers, and flat timing found axi_awaddr 0.047 ns short of hold, so
+# repair holds the same outputs 0.2 ns past the top region's mean.
+OUTPUT_MARGIN_dei_top := axi_* core_clk 3.2 0.2
 # The core clock pin on the south edge, near the middle of the strip.
 CORE_CLOCK_PIN_UM := 4470
 # Rows above the partitions' north halo for the buffers and diodes of the
