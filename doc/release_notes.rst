@@ -123,6 +123,94 @@ build folder and run ``make signoff`` there. From the release 1.2 commit,
 (the same final DEFs, SHA-256 ``4fba284ec82c1d59`` and
 ``41dab23aaaa599ce``), which the ECO starts from.
 
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (``8434a41``) built release 1.1's layouts and its ECO on the top.
+These are its figures, from ``runs/release_1_2.rst``, as the README gave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+   * - Block slot (FIGURE block_cycles)
+     - 290 cycles (261 kept)
+     - 250 cycles
+   * - Block slot, every read 200 cycles late
+     - 290 cycles
+     - 249 cycles
+   * - Passes per reference field (FIGURE passes)
+     - at least 8
+     - 8
+   * - Read-return buffer busy share
+     - 61% planned
+     - 37%
+   * - Setup / hold slack at sign-off, every mode and corner
+     - 0 ns
+     - dei_chan +0.186 / +0.033 ns; dei_top +0.144 / +0.085 ns
+   * - Flat timing, both levels, every mode and corner
+     - 0 ns
+     - setup +0.094 ns, hold +0.099 ns
+   * - Spare groups, spare flip-flops
+     - none given (plan: about 36 and 20)
+     - none
+   * - Global routing when detailed routing starts
+     - no overflow
+     - dei_chan 51 edges short of tracks (release 1.1)
+   * - ECO cells added / removed / resized / moved
+     - at most 150 / 50 / 0 / 0 (the ECO plan)
+     - 91 / 37 / 0 / 0
+   * - Outline, die
+     - about 5:1, at most 16.7 mm2
+     - 8,564.64 x 1,708.56 um, 5.01:1, 14.63 mm2
+   * - Outline, partition
+     - at most 3.35 mm2, 62% within one point
+     - 1,765.92 x 1,644.30 um, 2.90 mm2, 62.2%
+   * - Partition standard cells, routed
+     - 1.40 mm2 (release 1.1)
+     - 1.484 mm2 (missed, pending)
+   * - Partition repair and port buffers, routed
+     - 0.10 mm2 (release 1.1)
+     - 0.087 mm2
+   * - Top region standard cells, routed
+     - 0.87 mm2 (release 1.1)
+     - 0.902 mm2 (missed, pending)
+   * - Partition input wire before its buffer
+     - about 0.1 pF
+     - 0.007 pF
+   * - Channel widths
+     - 40 um
+     - 40.00 um (five channels)
+   * - Core insertion and skew, every core flip-flop (slow / fast)
+     - 5.1 ns / 0.8 ns
+     - 3.851 / 1.657 ns; skew 0.624 / 0.333 ns
+   * - Lane insertion and spread (each lane, slow / fast)
+     - 1.5 ns / 0.3 ns
+     - 0.775 / 0.337 ns; spread 0.006 / 0.003 ns
+   * - Lane capture against the window (2.2 ns before, 1.6 ns after)
+     - 0 ns
+     - lowest setup +0.148 ns (lane1, slow)
+   * - Scan chains, length (core 0 to 3, lane 4 to 7, APB 8)
+     - the plan's chains
+     - 14,318 / 14,326 / 14,318 / 14,317; 810 each; 92
+   * - Power (workload), block
+     - none given
+     - 467.8 mW
+   * - IR drop
+     - 3% per rail
+     - dei_chan 0.731 mV, dei_top 0.842 mV
+   * - Cells, all levels (synthesized, without buffers)
+     - about 137,000 planned, corrected to 90,000 a partition
+     - 4 x 70,463 + 26,319
+   * - Mutants caught (all / control)
+     - 26 of 30 / 14 of 20
+     - dei_chan 27 / 17; dei_top 29 / 18
+   * - Bench time, twelve runs
+     - 40 s
+     - 43 to 50 s on a loaded machine; over the 40 s
+
 Release 1.1
 -----------
 
