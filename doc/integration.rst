@@ -12,20 +12,19 @@ under the north pad row. The top region at the west end of the strip holds
 the AXI4 manager, the read-return buffer, the vector store and the
 registers. The core clock is 148.5 MHz at the slow corner (1.08 V, 125 C).
 
-Release 1.3 is a new base layer for both levels. The top's register unit
-carries release 1.2's field-aborted interrupt in its RTL, the partition
-keeps release 1.1's RTL, and both levels hold spare cells, so that the
-next change after hand-off can be made in the metal layers alone. The
-sections from Changes of release 1.3 to Scan chains, the floorplan, the
-pin map and the open items come from release 1.3's finished layouts. The
-measured figures of the partition's input wire, the clock tree, power
-and IR drop, and lane timing have not been renewed and are release
-1.1's, recorded in Release 1.1 sign-off runs.
+Release 1.4 is a new layout of both levels. It corrects faults of
+release 1.3 that show at the ports with legal input and adds no function
+(plan, Release 1.4: corrections of release 1.3). The partition's outline
+is larger, so the die, the partitions' places and the lane pins moved.
+Both levels hold spare cells as at release 1.3. Every section from
+Changes of release 1.4 to the open items, except the two older Changes
+sections, describes release 1.4's finished layouts. The top's IR drop and the
+block's power have not been renewed and are release 1.3's.
 
 Views
 -----
 
-``make views`` builds every view of release 1.3 into ``build/views/``
+``make views`` builds every view of release 1.4 into ``build/views/``
 from the finished top, and ``make check-views`` reads them back. Earlier
 releases are built from their own commits, as the release notes
 describe.
@@ -58,6 +57,108 @@ describe.
 
 There is no Liberty view of the shift mode. At the chip, the scan shift is
 timed with the block's netlist, SPEF and shift SDC.
+
+Changes of release 1.4
+----------------------
+
+Both levels were synthesized, placed and routed again from corrected RTL
+(plan, Release 1.4: corrections of release 1.3). The ports, their names
+and their order are release 1.3's, but the outline and some pins moved,
+and every view is written anew, so the chip must take all of them
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.4
+   * - Write stall
+     - a run of core cycles in each of which WREADY is low or an AW waits
+       with AWREADY low, the two counted together. A stall of up to 96
+       cycles in active video, with at least 200 cycles between stalls,
+       loses no pixel (interface specification, Lane interface). Release
+       1.3 counted WREADY alone and overflowed a lane's storage in stalls
+       at that bound.
+   * - GEOMETRY and PENALTY
+     - taken once for each enable. Every field is processed with the set
+       of the enable under which it was received, also when the channel
+       is disabled and enabled again with other values while the field
+       still runs (interface specification, Registers).
+   * - Channel base registers
+     - must only be changed while the channel is disabled and its last
+       field has been reported, because the top adds them to every burst
+       that it issues (interface specification, Channel registers)
+   * - Resets
+     - a lane reset and the APB reset reach the core domain through a
+       two-stage synchronizer and clear the logic there on a core edge.
+       After an APB reset, a transfer whose setup phase comes at or before
+       the fourth rising apb_clk edge after the release (the fifth if the
+       synchronizer resolves late) ends with PSLVERR. A partition takes
+       CHAN_INDEX whatever the skew of its reset release within the
+       constraints.
+   * - Field sequencing
+     - the partition sends a FENCE after the FIELD_END of every field,
+       stored only or processed (release 1.3: processed fields only), and
+       takes no new field until FENCE_DONE returns. No line or vector row
+       is read before its write is answered, at any write-response
+       latency. A field that falls behind meanwhile is reported aborted.
+   * - Lane
+     - the no-pixel timer runs from the last pixel that the lane passed
+       on, kept or dropped, so a source with more lines than Lf is no
+       longer aborted. A field that starts during an overflow is numbered
+       and reported. A disable after the SAV lets the field finish. After
+       a lane reset no word sampled before the fourth lane edge is used,
+       and no bad TRS is counted while the lane searches.
+   * - Statistics
+     - a block is counted at the last beat of its frame write, so every
+       counted block is written whole. A stopped field sends no vector
+       read.
+   * - FIELD_START (up chain, inside the block)
+     - bits [24:18] and [31:25] carry the W and H with which the field is
+       processed (0 when bit 17 is clear), and the top takes a channel's
+       vector-row geometry from there
+   * - Block slot
+     - within 290 cycles with four channels at the 1080i rate and every
+       read 200 cycles late: 285 for the workload (W = 6) and 278 for the
+       full line (W = 120), against 318 to 348 at release 1.3
+   * - Outline
+     - die 8,748.96 x 1,746.36 um (5.01:1), against 8,564.64 x 1,708.56 um
+   * - Partition
+     - 1,812.00 x 1,682.10 um, against 1,765.92 x 1,644.30 um. Window
+       bank 1 stays at y = 495.70 um and bank 2 moves to y = 1,360.76 um
+       (1,322.96 at release 1.3), with 80 um channels as before.
+   * - Partition places
+     - x = 1,340, 3,192, 5,044 and 6,896 um, y = 40 um (release 1.3:
+       x = 1,340, 3,145.92, 4,951.84 and 6,757.76), with 40 um channels
+       between them
+   * - Signal pins
+     - all 856 keep their names, order, layers and shapes. Each lane's 22
+       pins move east with its partition, lane0 by 23.04 um, lane1 by
+       69.12 um, lane2 by 115.20 um and lane3 by 161.28 um, and
+       core_rst_n moves from x = 4,282.08 to 4,374.24 um, halfway along
+       the south edge. Every other pin keeps its place (compared on the
+       pin maps of the two releases' final DEFs).
+   * - Supply pins
+     - TopMetal1 straps at a pitch of 74.08 um for each net over the whole
+       outline, and VDD pieces west of the SRAM stack at x = 27.88 um
+       (see Supplies and IR drop)
+   * - Top SRAM stack
+     - x = 60.96 um as before, y = 739.90 to 1,742.58 um (702.10 to
+       1,704.78 at release 1.3)
+   * - Spare cells
+     - 28 groups in each partition and 29 at the top, as at release 1.3.
+       The partition's groups and the top's row 0, ``spare_4_1`` and
+       ``spare_5_1`` stand at new places, and every spare flip-flop has a
+       new chain position (see Spare cells).
+   * - Scan chains
+     - partition chains 12,628 and 849 flip-flops (12,055 and 810), top
+       chains 0 to 3 14,989 each, lane chains 849 each, APB chain 92 (see
+       Scan chains)
+   * - core_clk insertion
+     - 4.739 ns at the slow corner and 1.854 ns at the fast corner
+       (3.707 and 1.469 ns at release 1.3). The port of the fabric must
+       be clocked with the new figures (see Clocks).
 
 Changes of release 1.3
 ----------------------
@@ -165,13 +266,13 @@ name without ``sg13g2_`` and the index counts from 0 within that cell
 ``spare_<row>_<column>_tied_<index>``, and the Q net of a spare
 flip-flop is its name followed by ``_q``.
 
-The partition's groups stand on a grid of 6 by 6 points, 294.32 um apart
-in x and 274.05 um in y. Eight points are left out to keep the routed
+The partition's groups stand on a grid of 6 by 6 points, 302.00 um apart
+in x and 280.35 um in y. Eight points are left out to keep the routed
 partition below 63% utilization (1_1, 1_4, 2_3, 3_2, 3_4, 4_1, 4_3 and
-5_5), and it stands at 62.8% with the other 28. ``spare_1_0`` stands in
+5_5), and it stands at 61.7% with the other 28. ``spare_1_0`` stands in
 the channel between window banks 0 and 1, and ``spare_5_0`` and
 ``spare_5_1`` in the one between banks 2 and 3. Every core flip-flop of
-the partition lies within 285.1 um (Manhattan) of a group.
+the partition lies within 290.8 um (Manhattan) of a group.
 
 At the top, rows 1 and 2 cross the top region, rows 3 to 5 stand in the
 SRAM channels (column 1) and east of the stack (columns 3 and 4), and
@@ -180,9 +281,10 @@ groups (12 flip-flops and 12 MUX2) lie within 150 um of (800, 170) um.
 ``spare_9_8`` stands by the write path's stores. Row 0 lies in the south
 band, one group 100 um west of each partition's ``up_stall`` pin, on the
 stall flip-flops' clock leaf. Every core flip-flop of the top lies
-within 300 um of a group except 17 SRAM read registers at the closed
-west ends of the channels (303.8 to 363.5 um), which take the SRAM's read
-data with no logic between.
+within 300 um of a group except 27. Of these, 23 are SRAM read registers
+at the closed west ends of the channels (300.5 to 380.1 um), which take
+the SRAM's read data with no logic between, and four are vector-store
+registers 301.7 to 306.9 um from ``spare_3_1`` or ``spare_2_2``.
 
 The tables give each group's centre and the positions of its flip-flops
 ``_sdfrbpq_1_0`` (flop 0) and ``_sdfrbpq_1_1`` (flop 1), counted from
@@ -197,34 +299,34 @@ Spare groups of dei_chan:
 =============  =======  =======  =====  ======  ======
 Group          x (um)   y (um)   Chain  Flop 0  Flop 1
 =============  =======  =======  =====  ======  ======
-``spare_0_0``  146.4    138.0    0      11,442  11,441
-``spare_0_1``  441.1    138.0    0      11,440  11,439
-``spare_0_2``  735.4    138.0    0      11,438  11,437
-``spare_0_3``  1,029.6  138.0    0      11,405  11,403
-``spare_0_4``  1,323.8  138.0    0      11,352  11,349
-``spare_0_5``  1,618.1  138.0    0      11,300  11,297
-``spare_1_0``  146.4    444.1    0      9,284   9,283
-``spare_1_2``  735.4    410.1    0      9,700   9,695
-``spare_1_3``  1,029.6  410.1    0      9,674   9,671
-``spare_1_5``  1,618.1  410.1    0      9,554   9,549
-``spare_2_0``  146.4    686.1    0      7,059   7,060
-``spare_2_1``  441.1    686.1    0      7,084   7,089
-``spare_2_2``  735.4    686.1    0      7,122   7,125
-``spare_2_4``  1,323.8  686.1    0      7,221   7,224
-``spare_2_5``  1,618.1  686.1    0      7,278   7,281
-``spare_3_0``  146.4    958.2    0      4,392   4,393
-``spare_3_1``  441.1    958.2    0      4,425   4,427
-``spare_3_3``  1,029.6  958.2    0      4,522   4,524
-``spare_3_5``  1,618.1  958.2    0      4,633   4,637
-``spare_4_0``  146.4    1,234.2  0      2,219   2,221
-``spare_4_2``  735.4    1,234.2  0      2,298   2,299
-``spare_4_4``  1,323.8  1,234.2  0      2,390   2,394
-``spare_4_5``  1,618.1  1,234.2  0      2,434   2,436
-``spare_5_0``  146.4    1,502.5  0      499     498
-``spare_5_1``  441.1    1,502.5  0      486     485
-``spare_5_2``  735.4    1,506.3  0      470     466
-``spare_5_3``  1,029.6  1,506.3  0      419     415
-``spare_5_4``  1,323.8  1,506.3  0      368     367
+``spare_0_0``  150.2    141.8    0      859     858
+``spare_0_1``  452.6    141.8    0      850     849
+``spare_0_2``  754.6    141.8    0      838     836
+``spare_0_3``  1,056.5  141.8    0      787     784
+``spare_0_4``  1,358.4  141.8    0      731     729
+``spare_0_5``  1,660.3  141.8    0      671     669
+``spare_1_0``  150.2    444.1    0      2,775   2,776
+``spare_1_2``  754.6    421.5    0      2,814   2,819
+``spare_1_3``  1,056.5  421.5    0      2,874   2,876
+``spare_1_5``  1,660.3  421.5    0      2,983   2,988
+``spare_2_0``  150.2    701.2    0      5,098   5,101
+``spare_2_1``  452.6    701.2    0      5,159   5,162
+``spare_2_2``  754.6    701.2    0      5,199   5,202
+``spare_2_4``  1,358.4  701.2    0      5,293   5,297
+``spare_2_5``  1,660.3  701.2    0      5,358   5,362
+``spare_3_0``  150.2    980.9    0      7,536   7,538
+``spare_3_1``  452.6    980.9    0      7,568   7,572
+``spare_3_3``  1,056.5  980.9    0      7,630   7,635
+``spare_3_5``  1,660.3  980.9    0      7,719   7,723
+``spare_4_0``  150.2    1,260.6  0      10,396  10,393
+``spare_4_2``  754.6    1,260.6  0      10,291  10,286
+``spare_4_4``  1,358.4  1,260.6  0      10,188  10,185
+``spare_4_5``  1,660.3  1,260.6  0      10,133  10,131
+``spare_5_0``  150.2    1,540.3  0      12,188  12,186
+``spare_5_1``  452.6    1,540.3  0      12,172  12,170
+``spare_5_2``  754.6    1,540.3  0      12,142  12,138
+``spare_5_3``  1,056.5  1,540.3  0      12,108  12,104
+``spare_5_4``  1,358.4  1,540.3  0      12,069  12,068
 =============  =======  =======  =====  ======  ======
 
 Spare groups of dei_top:
@@ -232,35 +334,35 @@ Spare groups of dei_top:
 ==============  =======  =======  =====  ======  ======
 Group           x (um)   y (um)   Chain  Flop 0  Flop 1
 ==============  =======  =======  =====  ======  ======
-``spare_0_9``   2,515.7  20.8     3      12,073  12,072
-``spare_0_10``  4,321.9  20.8     3      12,067  12,066
-``spare_0_11``  6,127.7  20.8     3      12,062  12,061
-``spare_0_12``  7,933.4  20.8     3      12,058  12,057
-``spare_1_0``   129.6    172.0    0      13,746  13,748
-``spare_1_1``   389.3    172.0    0      13,775  13,776
-``spare_1_2``   649.4    172.0    1      13,921  13,920
-``spare_1_3``   909.6    172.0    1      13,906  13,904
-``spare_1_4``   1,169.3  172.0    3      12,282  12,276
-``spare_2_0``   129.6    519.8    0      12,587  12,586
-``spare_2_1``   389.3    519.8    0      12,560  12,558
-``spare_2_2``   649.4    519.8    1      12,988  12,990
-``spare_2_3``   909.6    519.8    1      13,026  13,028
-``spare_2_4``   1,169.3  519.8    3      12,736  12,724
-``spare_3_1``   389.3    875.1    0      12,177  12,178
-``spare_3_3``   909.6    875.1    1      12,469  12,468
-``spare_3_4``   1,169.3  875.1    3      13,262  13,255
-``spare_4_1``   389.3    1,219.0  0      12,116  12,114
-``spare_4_3``   909.6    1,219.0  1      12,308  12,309
-``spare_4_4``   1,169.3  1,219.0  3      13,842  13,833
-``spare_5_1``   389.3    1,544.1  0      12,076  12,077
-``spare_5_3``   909.6    1,544.1  1      12,126  12,125
-``spare_5_4``   1,169.3  1,544.1  3      14,206  14,218
-``spare_6_5``   729.6    111.5    1      14,061  14,059
-``spare_6_6``   869.3    111.5    1      14,046  14,045
-``spare_7_7``   799.7    168.2    1      13,914  13,913
-``spare_8_5``   729.6    240.0    1      13,725  13,726
-``spare_8_6``   869.3    240.0    1      13,739  13,741
-``spare_9_8``   1,039.7  701.2    2      13,194  12,995
+``spare_0_9``   2,538.7  20.8     3      12,646  12,645
+``spare_0_10``  4,391.0  20.8     3      12,640  12,639
+``spare_0_11``  6,242.9  20.8     3      12,635  12,634
+``spare_0_12``  8,094.7  20.8     3      12,631  12,630
+``spare_1_0``   129.6    172.0    0      13,140  13,136
+``spare_1_1``   389.3    172.0    0      13,081  13,075
+``spare_1_2``   649.4    172.0    1      13,041  13,039
+``spare_1_3``   909.6    172.0    1      13,020  13,019
+``spare_1_4``   1,169.3  172.0    3      12,871  12,859
+``spare_2_0``   129.6    519.8    0      14,132  14,137
+``spare_2_1``   389.3    519.8    0      14,178  14,183
+``spare_2_2``   649.4    519.8    1      13,983  13,980
+``spare_2_3``   909.6    519.8    1      13,958  13,957
+``spare_2_4``   1,169.3  519.8    3      13,374  13,366
+``spare_3_1``   389.3    875.1    0      14,779  14,777
+``spare_3_3``   909.6    875.1    1      14,569  14,570
+``spare_3_4``   1,169.3  875.1    3      13,879  13,869
+``spare_4_1``   389.3    1,245.5  0      14,870  14,872
+``spare_4_3``   909.6    1,219.0  1      14,717  14,718
+``spare_4_4``   1,169.3  1,219.0  3      14,432  14,431
+``spare_5_1``   389.3    1,574.4  0      14,943  14,946
+``spare_5_3``   909.6    1,544.1  1      14,887  14,888
+``spare_5_4``   1,169.3  1,544.1  3      14,832  14,843
+``spare_6_5``   729.6    111.5    1      12,867  12,866
+``spare_6_6``   869.3    111.5    1      12,852  12,851
+``spare_7_7``   799.7    168.2    1      13,028  13,027
+``spare_8_5``   729.6    240.0    1      13,226  13,227
+``spare_8_6``   869.3    240.0    1      13,240  13,241
+``spare_9_8``   1,039.7  701.2    2      13,631  13,929
 ==============  =======  =======  =====  ======  ======
 
 Metal-only changes
@@ -302,22 +404,22 @@ position p stands at the chain's length + 1 - p. In the partition the
 
    * - dei_chan chain
      - Clock
+     - Release 1.4
      - Release 1.3
-     - Release 1.2
    * - 0
      - core_clk
+     - 12,628
      - 12,055
-     - 11,999
    * - 1
      - lane_clk
-     - 810
+     - 849
      - 810
 
 On top chains 0 to 7 a partition's chain comes first from
 ``scan_in[n]``, as the table gives, and the top's own flip-flops follow
 it.
-The top's 9,341 core flip-flops (9,283 of the RTL and 58 spares) are cut
-into four slices of 2,336 and 2,335.
+The top's 9,444 core flip-flops (9,386 of the RTL and 58 spares) are cut
+into four slices of 2,361.
 
 .. list-table::
    :header-rows: 1
@@ -326,37 +428,37 @@ into four slices of 2,336 and 2,335.
      - Clock
      - In front
      - Top flip-flops
+     - Release 1.4
      - Release 1.3
-     - Release 1.2
    * - 0
      - core_clk
-     - u_chan0 chain 0 (12,055)
-     - 2,336
+     - u_chan0 chain 0 (12,628)
+     - 2,361
+     - 14,989
      - 14,391
-     - 14,318
    * - 1
      - core_clk
      - u_chan1 chain 0
-     - 2,335
+     - 2,361
+     - 14,989
      - 14,390
-     - 14,326
    * - 2
      - core_clk
      - u_chan2 chain 0
-     - 2,335
+     - 2,361
+     - 14,989
      - 14,390
-     - 14,318
    * - 3
      - core_clk
      - u_chan3 chain 0
-     - 2,335
+     - 2,361
+     - 14,989
      - 14,390
-     - 14,317
    * - 4 to 7
      - lane0_clk to lane3_clk
-     - u_chan0 to u_chan3 chain 1 (810)
+     - u_chan0 to u_chan3 chain 1 (849)
      - 0
-     - 810
+     - 849
      - 810
    * - 8
      - apb_clk
@@ -365,10 +467,9 @@ into four slices of 2,336 and 2,335.
      - 92
      - 92
 
-The flip-flops of IRQ_STATUS and IRQ_ENABLE bits [15:12], which release
-1.2 stitched together behind ``irq_status[3]``, now stand among the
-register unit's other flip-flops on chain 1, at positions 13,915 to
-14,033 from ``scan_in[1]``.
+The flip-flops of IRQ_STATUS and IRQ_ENABLE bits [15:12] stand among the
+register unit's other flip-flops on chain 2, at positions 13,061 to
+13,527 from ``scan_in[2]``.
 
 The chain lists of the stitch are ``build/dei_chan/4_1_stitch_chains.tsv``
 and ``build/dei_top/4_1_stitch_chains.tsv``, where the top counts a
@@ -426,34 +527,35 @@ south to north, and come from the pin map below and the finished DEF.
    * - Item
      - Position
    * - Die
-     - 8,564.64 x 1,708.56 (5.01:1)
+     - 8,748.96 x 1,746.36 (5.01:1)
    * - core_clk pin
      - south edge, x = 4,470.24, Metal4
    * - AXI4 and APB pins
      - south edge, x = 10.08 to about 1,112, on Metal2 and Metal4 at a
        1.44 um pitch
    * - core_rst_n pin
-     - south edge, x = 4,282.08 (halfway), Metal2
+     - south edge, x = 4,374.24 (halfway), Metal2
    * - Lane pins
      - north edge on Metal4 at a 4.8 um pitch, each lane over its own
        partition
    * - Top region
      - x = 0 to 1,300
    * - Top SRAM stack
-     - six SRAMs at x = 60.96, y = 702.10 to 1,704.78
-   * - Partitions (1,765.92 x 1,644.30 each)
-     - x = 1,340, 3,145.92, 4,951.84 and 6,757.76, y = 40
+     - six SRAMs at x = 60.96, y = 739.90 to 1,742.58
+   * - Partitions (1,812.00 x 1,682.10 each)
+     - x = 1,340, 3,192, 5,044 and 6,896, y = 40, with 40 um channels
+       between them and east of ``u_chan3``
    * - Supply pins
      - TopMetal1 straps over the whole outline, each net at a pitch of
-       about 56 to 60 um (see Supplies and IR drop)
+       74.08 um (see Supplies and IR drop)
 
 The block routes up to TopMetal1 (the partitions up to Metal5), so
 TopMetal2 is free for the chip over the whole outline.
 
 Every input of a partition is buffered in the row nearest its pin. On the
 partition's extracted wires at the slow corner, the largest wire that an
-input carries inside the partition before its buffer is 0.0068 pF
-(``dn_in_data[217]``), against a limit of 0.1 pF
+input carries inside the partition before its buffer is 0.0071 pF
+(``dn_in_data[128]``), against a limit of 0.1 pF
 (``make input-wire-dei_chan``; 0.322 pF at release 1.0).
 
 .. include:: pin_map.rst
@@ -483,8 +585,9 @@ runs at 25 MHz.
 The AXI4 budgets count from the mean arrival of ``core_clk`` at the
 registers of the block, so the port of the fabric must be clocked with
 the insertion of the block at each corner. The figures cover every core
-flip-flop of the block, those inside the partitions included, and come
-from ``make clock-report-dei_top`` on the signed-off layout.
+flip-flop of the block, those inside the partitions through the
+partition's timing model, and come from ``make clock-report-dei_top`` on
+the finished layout.
 
 .. list-table::
    :header-rows: 1
@@ -495,27 +598,62 @@ from ``make clock-report-dei_top`` on the signed-off layout.
      - Skew (ns)
      - Target
    * - slow (1.08 V, 125 C)
-     - 3.244
-     - 3.707
-     - 0.463
+     - 4.188
+     - 4.739
+     - 0.551
      - 5.1 ns insertion, 0.8 ns skew
    * - fast (1.32 V, -40 C)
-     - 1.330
-     - 1.469
-     - 0.139
+     - 1.755
+     - 1.854
+     - 0.099
      - 5.1 ns insertion, 0.8 ns skew
+
+Inside a partition, counted from its own ``core_clk`` pin, the tree
+reaches the 12,628 core flip-flops as ``make clock-report-dei_chan``
+gives below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest arrival (ns)
+     - Insertion, latest arrival (ns)
+     - Skew (ns)
+   * - slow
+     - 1.364
+     - 1.584
+     - 0.220
+   * - fast
+     - 0.580
+     - 0.651
+     - 0.072
 
 The lane clocks need no balancing at the chip. Their data window is
 counted from the lane clock pin, and the tree inside the block reaches the
 capture registers within 1.5 ns of insertion and 0.3 ns of spread.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Lane clock, capture registers
+     - Insertion, slow / fast (ns)
+     - Spread, slow / fast (ns)
+   * - lane0_clk to lane3_clk at the block's pins
+     - 0.789 to 0.793 / 0.335 to 0.337
+     - 0.006 / 0.002
+   * - lane_clk at the partition's pin
+     - 0.663 / 0.282
+     - 0.006 / 0.002
+
 Resets
 ------
 
 Every clock domain has its own active-low reset pin. A reset is asserted
-asynchronously and released through a two-stage synchronizer in each
-domain that it clears, so its release needs no timing from the chip. While
-``scan_mode`` is high the synchronizers are bypassed.
+asynchronously in its own domain and released through a two-stage
+reset synchronizer there, so its release needs no timing from the chip.
+A lane reset and the APB reset reach the core domain through a two-stage
+synchronizer and clear the logic there on a core edge. While ``scan_mode`` is high the reset synchronizers are
+bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +678,12 @@ domain that it clears, so its release needs no timing from the chip. While
 The 200 ns cover four cycles of the slowest clock (APB, 20 ns) on both
 sides of every crossing (the ChathamRise-DEI interface specification,
 Resets). An access may come in the first cycle after a release. The APB
-side answers with PSLVERR until it has seen the core domain out of reset,
-which takes a few APB cycles even after an APB reset alone, and a lane
-delivers data from its next field start.
+side answers with PSLVERR until it has seen the core domain out of reset.
+After an APB reset alone, a transfer whose setup phase comes at or before
+the fourth rising apb_clk edge after the release (the fifth if the
+synchronizer resolves late) ends with PSLVERR. A lane delivers data from
+its next field start, and uses no word sampled before the fourth lane
+clock edge after its release.
 
 Supplies and IR drop
 --------------------
@@ -550,17 +691,22 @@ Supplies and IR drop
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its supply pins
 are TopMetal1 straps 4 um wide, running north to south over the whole
 outline, and the straps of the two nets alternate. The block's LEF gives
-151 full-height straps of each net, no two of one net more than 56.5 um
-apart:
+118 full-height straps of each net, each net every 74.08 um, a pitch that
+divides a partition's width and one channel, so the top's straps and the
+partitions' lie on one grid. Neighbouring straps are at most 33.0 um
+apart (edge to edge):
 
-* Over the top region (x = 0 to 1,300) the block's own straps, each net
-  every 60.59 um.
-* Over each partition the partition's own straps, each net every
-  56.44 um. The partition's LEF offers them as its supply pins, and the
-  block draws its own strap over each and joins it to the straps of the
-  south and north bands at both edges of the partition, so they are pins
-  of the block from edge to edge.
-* In the channel east of each partition one strap of each net.
+* Over the top region (x = 0 to 1,300) the block's own straps, 17 of VDD
+  and 18 of VSS.
+* Over each partition the partition's own straps, 24 of VDD and 25 of
+  VSS. The partition's LEF offers them as its supply pins, and the block
+  draws its own strap over each and joins it to the straps of the south
+  and north bands at both edges of the partition, so they are pins of
+  the block from edge to edge.
+* In the channel east of each partition one full-height VDD strap and a
+  VSS strap from y = 25.83 to 1,735.65.
+* West of the SRAM stack four VDD pieces at x = 27.88, between y = 725.13
+  and 1,742.80.
 
 TopMetal2 of the chip runs east to west and can land on the supply
 wherever it crosses a strap, over the top region, the channels and the
@@ -582,19 +728,20 @@ follows, counted from where TopMetal2 lands.
    * - dei_chan, each partition
      - 2%
      - 24
-     - 0.644 mV
+     - 1.03 mV (VDD), 0.644 mV (VSS)
    * - dei_top, its own grid and the path to the partitions' pins
      - 1%
      - 12
-     - 0.863 mV
+     - 0.863 mV at release 1.3
    * - block
      - 3%
      - 36
      - 
 
-The workload of sign-off gives 107.5 mW for each partition and 471.1 mW
-for the block at release 1.3, which counts every partition at that figure. Activity comes
-from a run without cell delays, so glitch power is left out.
+The workload of sign-off gives 115.4 mW for each partition (107.5 mW at
+release 1.3). The block's figure, which counts every partition at the
+partition's, was 471.1 mW at release 1.3. Activity comes from a run
+without cell delays, so glitch power is left out.
 
 Port budgets
 ------------
@@ -676,7 +823,7 @@ Open items
 ----------
 
 The items below are open against the requirements' estimates, the area
-targets of release 1.1, the bench or the plan of release 1.3. The cell
+targets of release 1.1, the bench or the plan of release 1.4. The cell
 areas are those of the area account of each finished layout
 (``build/reports/area_account_<level>_final.txt``).
 
@@ -688,32 +835,47 @@ areas are those of the area account of each finished layout
      - Figure
      - Cause
    * - Partition standard cells, routed
-     - 1.500 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
-       1.484 mm2 at release 1.1
+     - 1.561 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
+       1.500 mm2 at release 1.3
      - the stores that the plan keeps, scan flip-flops
-       (Area recovery for release 1.1) and the spare groups (0.012 mm2)
+       (Area recovery for release 1.1), the spare groups (0.012 mm2), and
+       release 1.4's third segment buffer and copies of the parameters
    * - Top region standard cells, routed
-     - 0.910 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
-       0.901 mm2 at release 1.1
+     - 0.931 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
+       0.910 mm2 at release 1.3
      - the vector store's second row load, scan flip-flops and the spare
        groups (0.012 mm2)
    * - Global routing, tracks over the adjusted capacity
-     - 4 tracks on 4 gcell edges in the partition and 74 on 73 at the
-       top, at SRAM edges and over the SRAMs. No gcell edge has more
-       wires than free tracks.
+     - 9 tracks on 7 gcell edges in the partition, six of them at the
+       window banks' east edges, and 12 on 12 at the top, nine of them
+       over the SRAMs. No gcell edge has more wires than free tracks.
      - see Global routing overflow at the window banks' channel
+   * - Lane storage in a write stall
+     - lasts 103 to 106 cycles of chain hold against the longest hold of
+       a specified stall, 103 cycles, so the margin is 0 to 3 cycles
+     - see Lane storage and write stalls
+   * - Block slot at 200 cycles of read latency
+     - 285 cycles for the workload (W = 6) and 278 for the full 1080i
+       line (W = 120), against 290, so 5 and 12 cycles of margin
+     - see Release 1.4: corrections of release 1.3, Block slot at the
+       1080i rate
    * - Surviving mutants
-     - release 1.3: top 2 (91, 95), partition 6 (5, 15, 18, 106, 107,
-       108)
-     - see Bench of release 1.3, Mutants, and the reasons given in
+     - dei_chan 25 of 30 caught, below the floor of 85%, and 18 of 20
+       control mutants. Survivors 5, 17, 19, 21 and 24, and 102 and 110
+       of the control set. The top's run on release 1.4 has not
+       finished. On an earlier state of release 1.4's RTL the top caught
+       28 of 30 and 17 of 20 (survivors 13 and 15, and 91, 95 and 104 of
+       the control set).
+     - 5, 17, 19 and 110 are the mutations of earlier releases (see
        Release 1.1 sign-off runs and Surviving mutants of the partition
-       at release 1.0
+       at release 1.0). 21 (pixel toggle synchronizer), 24 (window
+       fetch) and 102 (parameter load at the enable) are new and not yet
+       analysed.
    * - Bench time
-     - 32.6 to 41.4 s for the twelve runs, depending on the machine's
-       load, against 40 s
-     - the bench of release 1.3 simulates 2.2% more core cycles than
-       release 1.2's
+     - 43 s for the twelve runs in the partition's sign-off run, against
+       40 s
+     - the bench of release 1.4 runs the new tests of its corrections
    * - Block area
-     - 14.63 mm2 against the requirements' estimate of about 6.5 mm2
-     - the partition synthesizes to about 70,000 cells at N = 2 (Area
-       recovery for release 1.1)
+     - 15.28 mm2 against the requirements' estimate of about 6.5 mm2
+     - the partition synthesizes to 73,997 cells without buffers at
+       N = 2 (Area recovery for release 1.1)
