@@ -18,8 +18,8 @@ release 1.3 that show at the ports with legal input and adds no function
 is larger, so the die, the partitions' places and the lane pins moved.
 Both levels hold spare cells as at release 1.3. Every section from
 Changes of release 1.4 to the open items, except the two older Changes
-sections, describes release 1.4's finished layouts. The top's IR drop and the
-block's power have not been renewed and are release 1.3's.
+sections, describes release 1.4's finished layouts. The block's power has not been
+renewed and is release 1.3's.
 
 Views
 -----
@@ -732,7 +732,7 @@ follows, counted from where TopMetal2 lands.
    * - dei_top, its own grid and the path to the partitions' pins
      - 1%
      - 12
-     - 0.863 mV at release 1.3
+     - 0.845 mV (VDD), 2.59 mV (VSS)
    * - block
      - 3%
      - 36
