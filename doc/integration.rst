@@ -18,8 +18,7 @@ release 1.3 that show at the ports with legal input and adds no function
 is larger, so the die, the partitions' places and the lane pins moved.
 Both levels hold spare cells as at release 1.3. Every section from
 Changes of release 1.4 to the open items, except the two older Changes
-sections, describes release 1.4's finished layouts. The block's power has not been
-renewed and is release 1.3's.
+sections, describes release 1.4's finished layouts.
 
 Views
 -----
@@ -738,10 +737,10 @@ follows, counted from where TopMetal2 lands.
      - 36
      - 
 
-The workload of sign-off gives 115.4 mW for each partition (107.5 mW at
-release 1.3). The block's figure, which counts every partition at the
-partition's, was 471.1 mW at release 1.3. Activity comes from a run
-without cell delays, so glitch power is left out.
+The workload of sign-off gives 115.4 mW for each partition and 506.8 mW
+for the block, which counts every partition at that figure (107.5 and
+471.1 mW at release 1.3). Activity comes from a run without cell delays,
+so glitch power is left out.
 
 Port budgets
 ------------
@@ -862,18 +861,18 @@ areas are those of the area account of each finished layout
    * - Surviving mutants
      - dei_chan 25 of 30 caught, below the floor of 85%, and 18 of 20
        control mutants. Survivors 5, 17, 19, 21 and 24, and 102 and 110
-       of the control set. The top's run on release 1.4 has not
-       finished. On an earlier state of release 1.4's RTL the top caught
-       28 of 30 and 17 of 20 (survivors 13 and 15, and 91, 95 and 104 of
-       the control set).
+       of the control set. dei_top 29 of 30 and 17 of 20, survivor 15,
+       and 91, 95 and 104 of the control set.
      - 5, 17, 19 and 110 are the mutations of earlier releases (see
        Release 1.1 sign-off runs and Surviving mutants of the partition
-       at release 1.0). 21 (pixel toggle synchronizer), 24 (window
-       fetch) and 102 (parameter load at the enable) are new and not yet
-       analysed.
+       at release 1.0), and so are 91 and 95 at the top. 21 (pixel
+       toggle synchronizer), 24 (window fetch) and 102 (parameter load at
+       the enable) in the partition, and 15 (the write path's FENCE
+       issue flag) and 104 (parameter write of the down stage) at the top,
+       are new and not yet analysed.
    * - Bench time
-     - 43 s for the twelve runs in the partition's sign-off run, against
-       40 s
+     - 43 s for the twelve runs in the sign-off runs of both levels,
+       against 40 s
      - the bench of release 1.4 runs the new tests of its corrections
    * - Block area
      - 15.28 mm2 against the requirements' estimate of about 6.5 mm2
