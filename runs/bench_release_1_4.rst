@@ -126,6 +126,28 @@ Not shown at the ports
 * The partition alone with up_stall held 101 cycles: the bench drives the
   top's ports only, and the stall run at the bound stands for it.
 
+Mutants
+-------
+
+The partition's whole sign-off run of release 1.4 caught 25 of the 30
+mutants of its all draw, one short of the bar, and 18 of 20 of the
+control draw; the top's caught 29 of 30 and 17 of 20. Two of the
+partition's survivors are new logic of release 1.4. Survivor 21 inverts
+the first stage of the pixel toggle's synchronizer, which the change
+detection sees only as one restart of the no-pixel timer after a reset,
+while no field is open. Survivor 24 inverts the test that lets the
+window fetch free a previous strip early when the last blocks tested no
+candidate below vx = -64. A case of 72 blocks by 1 with a ramp panning
+70 pixels a field, whose candidates reach vx = -72 by the model, was
+built and run by hand: the RTL passed, and so did copies with the term
+inverted and with the early release removed, while a copy that frees
+strips early without the candidate test failed with frame mismatches.
+Probes showed that the inverted term acts only when the interpolation
+falls two blocks behind the passes, which that case never reached at
+read latencies of 4 to 300 cycles, with write stalls or with gaps in R.
+The case took about 13 s of simulation, so it is in no run. The miss
+stands in ``signoff/pending``.
+
 Run times
 ---------
 
