@@ -803,11 +803,15 @@ The fabric must also meet two assumptions of the design:
   cycles together in active video, with at least 200 cycles between such
   stalls. Longer stalls lose lane pixels (the ChathamRise-DEI interface
   specification, Lane interface).
-* Read data returns within 200 core cycles (1.3 us) of the request. Up
-  to that latency every block slot stays within its 290 cycles with all
-  four channels at the 1080i rate. Longer latency lengthens the slot, and
-  a channel that falls behind its input loses fields (the
-  ChathamRise-DEI interface specification, Frame processing).
+* Read data returns within 200 core cycles (1.3 us) of the request, and
+  vector-plane reads within 190 (1.28 us). With every read 200 cycles
+  late the longest block slot is 285 cycles at W = 6 and 278 at W = 120,
+  four channels at the 1080i rate. With only vector-plane reads late, the
+  slot at W = 6 was 248 to 277 cycles up to 190 cycles of their latency
+  and 288 to 310 at 200 (seeds 1 to 3), while at W = 120 it stayed at
+  263 to 266 cycles up to 400. A longer slot makes a channel fall behind
+  its input and lose fields (the ChathamRise-DEI interface
+  specification, Frame processing).
 
 Lane timing
 -----------
