@@ -34,7 +34,11 @@ What changed for the chip team:
   edge and counts no bad TRS while it searches.
 * Every block that the statistics count is written whole, and a stopped
   field sends no vector read.
-* The block slot holds 290 cycles with four channels at the 1080i rate.
+* The block slot holds 290 cycles with four channels at the 1080i rate,
+  with reads answered in 12 to 24 cycles (247) and with every read 200
+  cycles late (285 at W = 6, 278 at W = 120). Vector-plane reads must
+  return within 190 cycles, since with only those late the slot at W = 6
+  reached 288 to 310 cycles at 200.
 * The partition's outline is larger (plan, Release 1.4, Outline), so the
   die, the partitions' places and the top's pins moved. The pin map,
   the lane table and the views are made from release 1.4's databases.
