@@ -867,13 +867,17 @@ areas are those of the area account of each finished layout
        control mutants. Survivors 5, 17, 19, 21 and 24, and 102 and 110
        of the control set. dei_top 29 of 30 and 17 of 20, survivor 15,
        and 91, 95 and 104 of the control set.
-     - 5, 17, 19 and 110 are the mutations of earlier releases (see
-       Release 1.1 sign-off runs and Surviving mutants of the partition
-       at release 1.0), and so are 91 and 95 at the top. 21 (pixel
-       toggle synchronizer), 24 (window fetch) and 102 (parameter load at
-       the enable) in the partition, and 15 (the write path's FENCE
-       issue flag) and 104 (parameter write of the down stage) at the top,
-       are new and not yet analysed.
+     - In the partition's all draw, 5 changes an output only while its
+       valid is low, 17 clocks the back array's clock gate on the other
+       edge, which moves the array's data and valid together, 19 is a
+       write-through of a prev bank that both readers never see, 21
+       inverts the pixel toggle's synchronizer, which shows only as one
+       restart of the no-pixel timer after a reset, and 24 acts only when
+       the interpolation falls two blocks behind the passes, which no
+       traffic at the ports produced (``signoff/pending``). 102 loads the
+       enabled parameters in every cycle, which the sets that each field
+       keeps hide. 110, 91 and 95 are survivors of earlier releases; 15
+       and 104 at the top were not analysed.
    * - Bench time
      - 43 s for the twelve runs in the sign-off runs of both levels,
        against 40 s
