@@ -61,3 +61,9 @@ signoff,dei_chan,0.186,0.00,0.033,,0,1482880,75834,8434a41,"release run with the
 signoff,dei_top_eco,0.144,0.00,0.085,,0,897589,27343,8434a41,"release run of the ECO's top: SIGNOFF PASS, 32 passed; IR 0.842 mV; 467.8 mW; mutants 29 / 18"
 signoff,dei_chan,0.123,0.00,0.055,4,0,1498502,89355,997db84,"release 1.3, 28 spare groups: SIGNOFF PASS with --release, 30 passed; mutants 27 / 17; overflow column: single tracks over the adjusted capacity, none short"
 signoff,dei_top,0.221,0.00,0.082,74,0,903299,27269,997db84,"release 1.3, 29 spare groups: SIGNOFF PASS with --release, 31 passed; IR 0.863 mV; 471.1 mW; mutants 30 / 18"
+finish,dei_chan,0.100,0.00,0.311,,0,,,5b725d2,"release 1.4's corrections before the early strip release, in the outline of 3,771 sites by 444 rows"
+finish,dei_top,-0.004,0.00,0.263,,0,,,fc8cd14,"flat timing: axi_awaddr 0.047 ns short of hold at the fast corner; repair then held the AXI outputs 0.2 ns past the top's mean"
+signoff,dei_chan,0.145,0.00,0.050,9,0,1560120,79672,c994525,"release 1.4, whole run with --record: 27 passed, mutants 25 / 18 (all draw one short); IR 1.03 mV; 115.4 mW"
+signoff,dei_top,0.154,0.00,0.092,12,0,922600,27746,c994525,"release 1.4, whole run with --record: 28 passed, levels fails on the partition's verdict; IR 2.59 mV; 506.8 mW; mutants 29 / 17"
+signoff,dei_chan,0.145,0.00,0.050,9,0,1560120,79672,01c646c,"release 1.4, make signoff in a clean clone: SIGNOFF OPEN, 28 passed, open: mutants 25 / 18; same DEF as c994525"
+signoff,dei_top,0.154,0.00,0.092,12,0,922600,27746,01c646c,"release 1.4, make signoff in a clean clone: SIGNOFF OPEN, 29 passed, open: levels; IR 2.59 mV; 506.8 mW; mutants 29 / 17; all 23 own checks passed"
