@@ -37,6 +37,7 @@ module dei_read_buffer (
 
   // vector row beats
   output logic             vector_beat_valid,
+  output logic [1:0]       vector_beat_chan,
   output logic [255:0]     vector_beat_data,
 
   // status
@@ -126,6 +127,7 @@ module dei_read_buffer (
   assign bypass = r_valid & ~r_vector & (r_stream == STREAM_PREVIOUS);
   assign park = r_valid & ~r_vector & (r_stream != STREAM_PREVIOUS);
   assign vector_beat_valid = r_valid & r_vector;
+  assign vector_beat_chan = r_chan;
   assign vector_beat_data = r_data;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -492,6 +492,7 @@ module dei_top (
   logic [1:0]       tag_stream;
   logic [3:0]       tag_len;
   logic             vector_beat_valid;
+  logic [1:0]       vector_beat_chan;
   logic [255:0]     vector_beat_data;
   logic [3:0]       read_error;
   logic             busy_event;
@@ -559,6 +560,7 @@ module dei_top (
     .dn_stream         (dn_stream[0]),
     .dn_data           (dn_data[0]),
     .vector_beat_valid (vector_beat_valid),
+    .vector_beat_chan  (vector_beat_chan),
     .vector_beat_data  (vector_beat_data),
     .read_error        (read_error),
     .busy_event        (busy_event),
@@ -641,6 +643,7 @@ module dei_top (
     .load_addr      (load_addr),
     .load_grant     (load_grant),
     .beat_valid     (vector_beat_valid),
+    .beat_chan      (vector_beat_chan),
     .beat_data      (vector_beat_data),
     .store_valid    (store_valid),
     .store_chan     (store_chan),

@@ -19,6 +19,7 @@ module dei_vector_store (
   output logic [31:0]      load_addr,
   input  logic             load_grant,
   input  logic             beat_valid,
+  input  logic [1:0]       beat_chan,
   input  logic [255:0]     beat_data,
 
   // row stores
@@ -227,59 +228,35 @@ module dei_vector_store (
   end
 
   // ENGINE DECLARATIONS
-  localparam logic [3:0] ENGINE_IDLE = 4'd0;
-  localparam logic [3:0] ENGINE_LOAD_REQUEST = 4'd1;
-  localparam logic [3:0] ENGINE_LOAD_WAIT = 4'd2;
-  localparam logic [3:0] ENGINE_LOAD_WRITE_LOW = 4'd3;
-  localparam logic [3:0] ENGINE_LOAD_WRITE_HIGH = 4'd4;
-  localparam logic [3:0] ENGINE_STORE_READ_LOW = 4'd5;
-  localparam logic [3:0] ENGINE_STORE_READ_HIGH = 4'd6;
-  localparam logic [3:0] ENGINE_STORE_WAIT = 4'd7;
-  localparam logic [3:0] ENGINE_STORE_SEND = 4'd8;
-  localparam logic [3:0] ENGINE_TAKE = 4'd9;
-  localparam logic [3:0] ENGINE_AHEAD_WAIT = 4'd10;
+  localparam logic [2:0] ENGINE_IDLE = 3'd0;
+  localparam logic [2:0] ENGINE_TAKE = 3'd1;
+  localparam logic [2:0] ENGINE_LOAD_WRITE_LOW = 3'd2;
+  localparam logic [2:0] ENGINE_LOAD_WRITE_HIGH = 3'd3;
+  localparam logic [2:0] ENGINE_STORE_READ_LOW = 3'd4;
+  localparam logic [2:0] ENGINE_STORE_READ_HIGH = 3'd5;
+  localparam logic [2:0] ENGINE_STORE_WAIT = 3'd6;
+  localparam logic [2:0] ENGINE_STORE_SEND = 3'd7;
+  localparam int LANDING = 4;            // row beats in flight or landed, all channels together
 
-  logic [3:0]   engine_state;
+  logic [2:0]   engine_state;
   logic [1:0]   engine_chan;
   logic         engine_slot;
   logic [2:0]   engine_beat;
   logic [6:0]   engine_row;
   logic         engine_buffer;
-  logic         engine_discard;
   logic         engine_aw_done;
+  logic [1:0]   engine_landing;
+  logic         engine_write_skip;
   logic [255:0] staging;
-  logic         engine_loading;
-  logic         engine_is_load;
-  logic         engine_spare;
 
-  localparam logic [1:0] AHEAD_NONE = 2'd0;
-  localparam logic [1:0] AHEAD_REQUEST = 2'd1;
-  localparam logic [1:0] AHEAD_FLIGHT = 2'd2;
-  localparam logic [1:0] AHEAD_LANDED = 2'd3;
-
-  logic [1:0]   ahead_state;
-  logic         ahead_pick;
-  logic         ahead_pick_slot;
-  logic [2:0]   ahead_pick_beat;
-  logic         ahead_pick_next;
-  logic         ahead_pick_slot_next;
-  logic [2:0]   ahead_pick_beat_next;
-  logic         ahead_take;
-  logic         ahead_drop;
-  logic         ahead_discard;
-  logic         ahead_slot;
-  logic [2:0]   ahead_beat;
-  logic [6:0]   ahead_row;
-  logic         ahead_buffer;
-  logic [31:0]  ahead_addr;
-  logic         spare_load;
-  logic         spare_clk;
-  logic [255:0] spare;
-  logic [255:0] landed;
-
-  assign engine_loading = (engine_state == ENGINE_TAKE && engine_is_load) || (engine_state == ENGINE_LOAD_REQUEST) || (engine_state == ENGINE_LOAD_WAIT) ||
-                          (engine_state == ENGINE_AHEAD_WAIT) ||
-                          (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
+  logic [LANDING-1:0]      landing_busy;
+  logic [LANDING-1:0]      landing_full;
+  logic [LANDING-1:0][1:0] landing_chan;
+  logic [LANDING-1:0]      landing_slot;
+  logic [LANDING-1:0][2:0] landing_beat;
+  logic [LANDING-1:0]      landing_discard;
+  logic [255:0]            landing_data [LANDING];
+  logic [255:0]            landed;
 
   // A VREAD of current row r is held while row r - 1 has not yet been read out
   // for its store. The reply holds the next row's VWRITEs, which reuse that
@@ -294,21 +271,13 @@ module dei_vector_store (
     end
   end
 
-  // JOB PICK
-  logic       load_pick;
-  logic [1:0] load_pick_chan;
-  logic       load_pick_slot;
-  logic [2:0] load_pick_beat;
+  // STORE PICK
   logic       store_pick;
   logic [1:0] store_pick_chan;
   logic       store_pick_slot;
   logic [2:0] store_pick_beat;
 
   always_comb begin
-    load_pick = 1'b0;
-    load_pick_chan = 2'd0;
-    load_pick_slot = 1'b0;
-    load_pick_beat = 3'd0;
     store_pick = 1'b0;
     store_pick_chan = 2'd0;
     store_pick_slot = 1'b0;
@@ -316,12 +285,6 @@ module dei_vector_store (
     for (int c = 3; c >= 0; c--) begin
       for (int s = 1; s >= 0; s--) begin
         for (int j = 7; j >= 0; j--) begin
-          if (load_mask[c][s][j]) begin
-            load_pick = 1'b1;
-            load_pick_chan = 2'(c);
-            load_pick_slot = 1'(s);
-            load_pick_beat = 3'(j);
-          end
           if (store_mask[c][s][j]) begin
             store_pick = 1'b1;
             store_pick_chan = 2'(c);
@@ -333,12 +296,211 @@ module dei_vector_store (
     end
   end
 
-  logic engine_take_load;
   logic engine_take_store;
 
   // The pick is registered and taken a cycle later if its bit is still set.
-  assign engine_take_load = (engine_state == ENGINE_TAKE) && engine_is_load && load_mask[engine_chan][engine_slot][engine_beat];
-  assign engine_take_store = (engine_state == ENGINE_TAKE) && !engine_is_load && store_mask[engine_chan][engine_slot][engine_beat];
+  assign engine_take_store = (engine_state == ENGINE_TAKE) && store_mask[engine_chan][engine_slot][engine_beat];
+
+  // LOAD PICK
+  // Each channel loads its rows beat by beat from the left, the window's
+  // top row first, since every block needs both rows at its own beat.
+  logic [3:0]      load_pick_next;
+  logic [3:0]      load_pick_slot_next;
+  logic [3:0][2:0] load_pick_beat_next;
+  logic [3:0]      load_pick;
+  logic [3:0]      load_pick_slot;
+  logic [3:0][2:0] load_pick_beat;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      load_pick_next[c] = 1'b0;
+      load_pick_slot_next[c] = 1'b0;
+      load_pick_beat_next[c] = 3'd0;
+      for (int j = 7; j >= 0; j--) begin
+        for (int k = 1; k >= 0; k--) begin
+          if (load_mask[c][window[c][0] ^ 1'(k)][j]) begin
+            load_pick_next[c] = 1'b1;
+            load_pick_slot_next[c] = window[c][0] ^ 1'(k);
+            load_pick_beat_next[c] = 3'(j);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pick <= '0;
+    end else begin
+      load_pick <= load_pick_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_pick_slot <= load_pick_slot_next;
+    load_pick_beat <= load_pick_beat_next;
+  end
+
+  // LOAD ISSUE
+  // Loads of all channels are in flight together, up to two a channel and
+  // one for each landing register, which is taken at issue. The beats of a
+  // channel return in order under its ID, so each channel keeps the
+  // landing registers of its loads in issue order.
+  logic [3:0][1:0]      flight_count;
+  logic [3:0][1:0][1:0] flight_landing;
+  logic [3:0]           flight_write_ptr;
+  logic [3:0]           flight_read_ptr;
+  logic                 issue_pending;
+  logic [1:0]           issue_chan;
+  logic [31:0]          issue_addr;
+  logic [1:0]           issue_round_robin;
+  logic                 load_take;
+  logic [1:0]           take_chan;
+  logic [1:0]           take_candidate;
+  logic                 take_slot;
+  logic [2:0]           take_beat;
+  logic [6:0]           take_row;
+  logic                 take_drop;
+  logic                 landing_free;
+  logic [1:0]           landing_free_index;
+
+  always_comb begin
+    landing_free = 1'b0;
+    landing_free_index = 2'd0;
+    for (int i = LANDING - 1; i >= 0; i--) begin
+      if (!landing_busy[i]) begin
+        landing_free = 1'b1;
+        landing_free_index = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    load_take = 1'b0;
+    take_chan = issue_round_robin;
+    take_candidate = issue_round_robin;
+    for (int i = 3; i >= 0; i--) begin
+      take_candidate = issue_round_robin + 2'(i);
+      if (load_pick[take_candidate] && flight_count[take_candidate] != 2'd2 &&
+          load_mask[take_candidate][load_pick_slot[take_candidate]][load_pick_beat[take_candidate]]) begin
+        load_take = !issue_pending && landing_free;
+        take_chan = take_candidate;
+      end
+    end
+    take_slot = load_pick_slot[take_chan];
+    take_beat = load_pick_beat[take_chan];
+    take_row = (window[take_chan][0] == take_slot) ? window[take_chan] : window[take_chan] + 7'd1;
+    take_drop = (advance[take_chan] && window[take_chan][0] == take_slot) || field_start_in[take_chan];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_pending <= 1'b0;
+      issue_round_robin <= '0;
+    end else begin
+      if (load_take) begin
+        issue_pending <= 1'b1;
+      end else if (load_grant) begin
+        issue_pending <= 1'b0;
+        issue_round_robin <= issue_chan + 2'd1;
+      end
+    end
+  end
+
+  // buffer stride 0x5000, row pitch 256 bytes, 32 bytes a beat
+  always_ff @(posedge clk) begin
+    if (load_take) begin
+      issue_chan <= take_chan;
+      issue_addr <= {vector_base[take_chan] + (current_buffer[take_chan] ? 20'd0 : 20'd5), 12'd0} +
+                    {17'd0, take_row, take_beat, 5'd0};
+    end
+  end
+
+  assign load_valid = issue_pending;
+  assign load_chan = issue_chan;
+  assign load_addr = issue_addr;
+
+  // LANDING
+  logic [1:0] arrive_landing;
+  logic       write_done;
+
+  assign arrive_landing = flight_landing[beat_chan][flight_read_ptr[beat_chan]];
+  assign write_done = engine_state == ENGINE_LOAD_WRITE_HIGH && (sram_engine_grant || engine_write_skip);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+      flight_write_ptr <= '0;
+      flight_read_ptr <= '0;
+      landing_busy <= '0;
+      landing_full <= '0;
+      landing_discard <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        flight_count[c] <= flight_count[c] + 2'(load_take && take_chan == 2'(c)) - 2'(beat_valid && beat_chan == 2'(c));
+        if (load_take && take_chan == 2'(c)) begin
+          flight_write_ptr[c] <= ~flight_write_ptr[c];
+        end
+        if (beat_valid && beat_chan == 2'(c)) begin
+          flight_read_ptr[c] <= ~flight_read_ptr[c];
+        end
+      end
+
+      // A slot taken for another row drops the beats that are on the way to it.
+      for (int i = 0; i < LANDING; i++) begin
+        if (landing_busy[i] && ((advance[landing_chan[i]] && window[landing_chan[i]][0] == landing_slot[i]) ||
+                                field_start_in[landing_chan[i]])) begin
+          landing_discard[i] <= 1'b1;
+        end
+        if (beat_valid && arrive_landing == 2'(i)) begin
+          landing_full[i] <= 1'b1;
+        end
+        if (write_done && engine_landing == 2'(i)) begin
+          landing_busy[i] <= 1'b0;
+          landing_full[i] <= 1'b0;
+        end
+        if (load_take && landing_free_index == 2'(i)) begin
+          landing_busy[i] <= 1'b1;
+          landing_discard[i] <= take_drop;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (load_take && take_chan == 2'(c)) begin
+        flight_landing[c][flight_write_ptr[c]] <= landing_free_index;
+      end
+    end
+    for (int i = 0; i < LANDING; i++) begin
+      if (load_take && landing_free_index == 2'(i)) begin
+        landing_chan[i] <= take_chan;
+        landing_slot[i] <= take_slot;
+        landing_beat[i] <= take_beat;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANDING; i++) begin : gen_landing
+    logic         landing_clk;
+    logic [255:0] data;
+
+    dei_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && arrive_landing == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
+      data <= beat_data;
+    end
+
+    assign landing_data[i] = data;
+  end
+
+  assign landed = landing_data[engine_landing];
 
   // SRAM ARBITRATION
   // A VWRITE is written in the cycle it arrives, then queued VREADs are
@@ -393,7 +555,7 @@ module dei_vector_store (
     end
   end
 
-  assign engine_wants = (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH) ||
+  assign engine_wants = (((engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH)) && !engine_write_skip) ||
                         (engine_state == ENGINE_STORE_READ_LOW) || (engine_state == ENGINE_STORE_READ_HIGH);
   assign sram_engine_grant = engine_wants & ~chain_write & ~serve;
 
@@ -420,8 +582,12 @@ module dei_vector_store (
     end else if (sram_engine_grant) begin
       sram_enable = 1'b1;
       sram_write = (engine_state == ENGINE_LOAD_WRITE_LOW) || (engine_state == ENGINE_LOAD_WRITE_HIGH);
-      sram_addr[7:5] = {engine_chan, engine_state != ENGINE_STORE_READ_LOW && engine_state != ENGINE_STORE_READ_HIGH};
-      sram_addr[4:0] = {engine_slot, engine_beat, (engine_state == ENGINE_LOAD_WRITE_HIGH) || (engine_state == ENGINE_STORE_READ_HIGH)};
+      if (sram_write) begin
+        sram_addr = {landing_chan[engine_landing], 1'b1, landing_slot[engine_landing], landing_beat[engine_landing],
+                     engine_state == ENGINE_LOAD_WRITE_HIGH};
+      end else begin
+        sram_addr = {engine_chan, 1'b0, engine_slot, engine_beat, engine_state == ENGINE_STORE_READ_HIGH};
+      end
       sram_wdata = (engine_state == ENGINE_LOAD_WRITE_HIGH) ? landed[255:128] : landed[127:0];
     end
   end
@@ -440,17 +606,15 @@ module dei_vector_store (
       store_mask <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (engine_take_load && engine_chan == 2'(c)) begin
-          load_mask[c][engine_slot][engine_beat] <= 1'b0;
+        if (load_take && take_chan == 2'(c)) begin
+          load_mask[c][take_slot][take_beat] <= 1'b0;
         end
         if (engine_take_store && engine_chan == 2'(c)) begin
           store_mask[c][engine_slot][engine_beat] <= 1'b0;
         end
-        if (ahead_take && engine_chan == 2'(c)) begin
-          load_mask[c][ahead_pick_slot][ahead_pick_beat] <= 1'b0;
-        end
-        if (engine_state == ENGINE_LOAD_WRITE_HIGH && engine_chan == 2'(c) && !engine_discard && sram_engine_grant) begin
-          loaded[c][engine_slot][engine_beat] <= 1'b1;
+        if (engine_state == ENGINE_LOAD_WRITE_HIGH && landing_chan[engine_landing] == 2'(c) && !engine_write_skip
+            && sram_engine_grant) begin
+          loaded[c][landing_slot[engine_landing]][landing_beat[engine_landing]] <= 1'b1;
         end
 
         if (store_request[c]) begin
@@ -582,62 +746,52 @@ module dei_vector_store (
     vreply_data <= p2_zero ? 16'd0 : sram_rdata[{p2_select, 4'd0} +: 16];
   end
 
-  // ROW ENGINE
-  // One beat at a time, so a loaded beat needs no more storage than the
-  // staging register while it waits for two free SRAM cycles.
-  logic [6:0] load_row;
 
-  assign load_row = (window[engine_chan][0] == engine_slot) ? window[engine_chan] : window[engine_chan] + 7'd1;
+  // ROW ENGINE
+  // Landed beats go first. A beat dropped on its way is not written, since
+  // a newer load of the same place may already have been written.
+  logic [1:0] full_index;
+
+  assign engine_write_skip = landing_discard[engine_landing];
+
+  always_comb begin
+    full_index = 2'd0;
+    for (int i = LANDING - 1; i >= 0; i--) begin
+      if (landing_full[i]) begin
+        full_index = 2'(i);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
-      engine_discard <= 1'b0;
       engine_aw_done <= 1'b0;
-      engine_spare <= 1'b0;
     end else begin
       case (engine_state)
         ENGINE_IDLE: begin
-          engine_discard <= 1'b0;
           engine_aw_done <= 1'b0;
-          engine_spare <= 1'b0;
-          if (load_pick || store_pick) begin
+          if (|landing_full) begin
+            engine_state <= ENGINE_LOAD_WRITE_LOW;
+          end else if (store_pick) begin
             engine_state <= ENGINE_TAKE;
           end
         end
         ENGINE_TAKE: begin
-          if (engine_take_load) begin
-            engine_state <= ENGINE_LOAD_REQUEST;
-          end else if (engine_take_store) begin
+          if (engine_take_store) begin
             engine_state <= ENGINE_STORE_READ_LOW;
           end else begin
             engine_state <= ENGINE_IDLE;
           end
         end
-        ENGINE_LOAD_REQUEST: begin
-          if (load_grant) begin
-            engine_state <= ENGINE_LOAD_WAIT;
-          end
-        end
-        ENGINE_LOAD_WAIT: begin
-          if (beat_valid) begin
-            engine_state <= ENGINE_LOAD_WRITE_LOW;
-          end
-        end
         ENGINE_LOAD_WRITE_LOW: begin
-          if (sram_engine_grant) begin
+          if (sram_engine_grant || engine_write_skip) begin
             engine_state <= ENGINE_LOAD_WRITE_HIGH;
           end
         end
         ENGINE_LOAD_WRITE_HIGH: begin
-          if (sram_engine_grant) begin
-            engine_state <= (ahead_state != AHEAD_NONE) ? ENGINE_AHEAD_WAIT : ENGINE_IDLE;
-          end
-        end
-        ENGINE_AHEAD_WAIT: begin
-          if (ahead_state == AHEAD_LANDED) begin
-            engine_state <= ENGINE_LOAD_WRITE_LOW;
-            engine_spare <= 1'b1;
+          if (sram_engine_grant || engine_write_skip) begin
+            engine_state <= ENGINE_IDLE;
           end
         end
         ENGINE_STORE_READ_LOW: begin
@@ -655,7 +809,7 @@ module dei_vector_store (
             engine_state <= ENGINE_STORE_SEND;
           end
         end
-        ENGINE_STORE_SEND: begin
+        default: begin
           if (store_aw_grant) begin
             engine_aw_done <= 1'b1;
           end
@@ -663,171 +817,53 @@ module dei_vector_store (
             engine_state <= ENGINE_IDLE;
           end
         end
-        default: begin
-          engine_state <= ENGINE_IDLE;
-        end
       endcase
-
-      // A slot taken for another row while its beat is on the way drops the beat.
-      if (engine_loading && ((advance[engine_chan] && window[engine_chan][0] == engine_slot) || field_start_in[engine_chan])) begin
-        engine_discard <= 1'b1;
-      end
-      if (engine_state == ENGINE_LOAD_WRITE_HIGH && sram_engine_grant && ahead_state != AHEAD_NONE) begin
-        engine_discard <= ahead_discard || ahead_drop;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_IDLE) begin
-      engine_is_load <= load_pick;
-      engine_chan <= load_pick ? load_pick_chan : store_pick_chan;
-      engine_slot <= load_pick ? load_pick_slot : store_pick_slot;
-      engine_beat <= load_pick ? load_pick_beat : store_pick_beat;
-    end
-    if (engine_take_load) begin
-      engine_row <= load_row;
-      engine_buffer <= ~current_buffer[engine_chan];
+      engine_landing <= full_index;
+      engine_chan <= store_pick_chan;
+      engine_slot <= store_pick_slot;
+      engine_beat <= store_pick_beat;
     end
     if (engine_take_store) begin
       engine_row <= store_row[engine_chan][engine_slot];
       engine_buffer <= store_buffer[engine_chan][engine_slot];
     end
-    if (engine_state == ENGINE_LOAD_WRITE_HIGH && sram_engine_grant && ahead_state != AHEAD_NONE) begin
-      engine_slot <= ahead_slot;
-      engine_beat <= ahead_beat;
-    end
   end
-
-  // LOAD AHEAD
-  // While the engine waits for a row beat, it sends one more load of the
-  // same channel. Both carry the channel's ID, so the beats return in order,
-  // and the second lands in the spare register while the first is written.
-  // This halves the start of a field, where each channel loads two rows.
-  always_comb begin
-    ahead_pick_next = 1'b0;
-    ahead_pick_slot_next = 1'b0;
-    ahead_pick_beat_next = 3'd0;
-    for (int s = 1; s >= 0; s--) begin
-      for (int j = 7; j >= 0; j--) begin
-        if (load_mask[engine_chan][s][j]) begin
-          ahead_pick_next = 1'b1;
-          ahead_pick_slot_next = 1'(s);
-          ahead_pick_beat_next = 3'(j);
-        end
-      end
-    end
-  end
-
-  // Registered like the engine's own pick, and taken only if its bit is still set.
-  always_ff @(posedge clk) begin
-    ahead_pick <= ahead_pick_next;
-    ahead_pick_slot <= ahead_pick_slot_next;
-    ahead_pick_beat <= ahead_pick_beat_next;
-  end
-
-  assign ahead_take = engine_is_load && engine_state == ENGINE_LOAD_WAIT && ahead_state == AHEAD_NONE && ahead_pick &&
-                      load_mask[engine_chan][ahead_pick_slot][ahead_pick_beat];
-  assign ahead_drop = (advance[engine_chan] && window[engine_chan][0] == (ahead_take ? ahead_pick_slot : ahead_slot)) ||
-                      field_start_in[engine_chan];
-  assign spare_load = beat_valid && ahead_state == AHEAD_FLIGHT && engine_state != ENGINE_LOAD_WAIT;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ahead_state <= AHEAD_NONE;
-      ahead_discard <= 1'b0;
-    end else begin
-      case (ahead_state)
-        AHEAD_NONE: begin
-          if (ahead_take) begin
-            ahead_state <= AHEAD_REQUEST;
-          end
-        end
-        AHEAD_REQUEST: begin
-          if (load_grant) begin
-            ahead_state <= AHEAD_FLIGHT;
-          end
-        end
-        AHEAD_FLIGHT: begin
-          if (spare_load) begin
-            ahead_state <= AHEAD_LANDED;
-          end
-        end
-        default: begin
-          if (engine_state == ENGINE_AHEAD_WAIT) begin
-            ahead_state <= AHEAD_NONE;
-          end
-        end
-      endcase
-      if (ahead_take) begin
-        ahead_discard <= ahead_drop;
-      end else if (ahead_state != AHEAD_NONE && ahead_drop) begin
-        ahead_discard <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ahead_take) begin
-      ahead_slot <= ahead_pick_slot;
-      ahead_beat <= ahead_pick_beat;
-      ahead_row <= (window[engine_chan][0] == ahead_pick_slot) ? window[engine_chan] : window[engine_chan] + 7'd1;
-      ahead_buffer <= ~current_buffer[engine_chan];
-    end
-  end
-
-  dei_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare <= beat_data;
-  end
-
-  assign landed = engine_spare ? spare : staging;
-  assign ahead_addr = {vector_base[engine_chan] + (ahead_buffer ? 20'd5 : 20'd0), 12'd0} + {17'd0, ahead_row, ahead_beat, 5'd0};
 
   // STAGING REGISTER
-  logic staging_load;
   logic staging_low_clk;
   logic staging_high_clk;
 
-  assign staging_load = (engine_state == ENGINE_LOAD_WAIT) && beat_valid;
-
   dei_clock_gate u_staging_low_gate (
     .clk         (clk),
-    .enable      (staging_load || (p2_engine && !p2_high)),
+    .enable      (p2_engine && !p2_high),
     .test_enable (scan_en),
     .gated_clk   (staging_low_clk)
   );
 
   dei_clock_gate u_staging_high_gate (
     .clk         (clk),
-    .enable      (staging_load || (p2_engine && p2_high)),
+    .enable      (p2_engine && p2_high),
     .test_enable (scan_en),
     .gated_clk   (staging_high_clk)
   );
 
   always_ff @(posedge staging_low_clk) begin
-    staging[127:0] <= staging_load ? beat_data[127:0] : sram_rdata;
+    staging[127:0] <= sram_rdata;
   end
 
   always_ff @(posedge staging_high_clk) begin
-    staging[255:128] <= staging_load ? beat_data[255:128] : sram_rdata;
+    staging[255:128] <= sram_rdata;
   end
 
-  // ROW ADDRESS
-  // buffer stride 0x5000, row pitch 256 bytes, 32 bytes a beat
+  // ROW STORE
   logic [31:0] engine_addr;
 
   assign engine_addr = {vector_base[engine_chan] + (engine_buffer ? 20'd5 : 20'd0), 12'd0} + {17'd0, engine_row, engine_beat, 5'd0};
-
-  assign load_valid = (engine_state == ENGINE_LOAD_REQUEST) || (ahead_state == AHEAD_REQUEST);
-  assign load_chan = engine_chan;
-  assign load_addr = (ahead_state == AHEAD_REQUEST) ? ahead_addr : engine_addr;
 
   assign store_valid = (engine_state == ENGINE_STORE_SEND);
   assign store_chan = engine_chan;
@@ -860,9 +896,12 @@ module dei_vector_store (
   end
 
   // LOAD CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> engine_state == ENGINE_LOAD_WAIT || ahead_state == AHEAD_FLIGHT);
-  assert property (@(posedge clk) disable iff (!rst_n) engine_state == ENGINE_IDLE |-> ahead_state == AHEAD_NONE);
-  assert property (@(posedge clk) disable iff (!rst_n) !(engine_state == ENGINE_LOAD_REQUEST && ahead_state == AHEAD_REQUEST));
+  assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> flight_count[beat_chan] != 2'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) load_take |-> !landing_busy[landing_free_index]);
+  for (genvar i = 0; i < LANDING; i++) begin : gen_landing_check
+    assert property (@(posedge clk) disable iff (!rst_n) landing_full[i] |-> landing_busy[i]);
+    assert property (@(posedge clk) disable iff (!rst_n) beat_valid && arrive_landing == 2'(i) |-> landing_busy[i] && !landing_full[i]);
+  end
 
   // QUEUE CHECKS
   for (genvar c = 0; c < 4; c++) begin : gen_queue_check
