@@ -797,12 +797,19 @@ routing included. The routing of each lane's data and clock on the chip
 must keep to that window. In func mode the scan ports are false paths, because
 ``scan_en`` is held at 0.
 
-The fabric must also meet two assumptions of the design:
+The fabric must also meet three assumptions of the design:
 
 * WREADY stays low, or an AW waits with AWREADY low, for at most 96 core
   cycles together in active video, with at least 200 cycles between such
   stalls. Longer stalls lose lane pixels (the ChathamRise-DEI interface
   specification, Lane interface).
+* Every write response returns within 900 core cycles (6.1 us) of the
+  last W beat of its burst. A channel issues at most one lane burst in
+  16 core cycles and ten frame bursts in a block slot, which is never
+  shorter than the 192 cycles of its eight passes, so it then has fewer
+  than 128 bursts without a response at any geometry and line length.
+  At 128 the top holds the writes, which the Lane interface counts as a
+  write stall.
 * Read data returns within 200 core cycles (1.3 us) of the request, and
   vector-plane reads within 190 (1.28 us). With every read 200 cycles
   late the longest block slot is 285 cycles at W = 6 and 278 at W = 120,

@@ -513,9 +513,10 @@ The lane FIFO between the lane clock and the core clock holds 32 pixels.
 Behind it each partition holds the segment being assembled and two
 finished segments waiting for the up chain, and it inserts lane-side
 bursts ahead of frame bursts. A write stall is a run of core cycles in
-each of which AXI WREADY is low or an AW waits with AWREADY low, both
-counted together, so AWREADY low for 48 cycles and then WREADY low for
-48 is a stall of 96. A write stall of up to 96 cycles in active video,
+each of which AXI WREADY is low, an AW waits with AWREADY low, or the top
+holds the writes because the channel at the head of its AW queue has 128
+bursts without a write response, all counted together, so AWREADY low
+for 48 cycles and then WREADY low for 48 is a stall of 96. A write stall of up to 96 cycles in active video,
 with at least 200 cycles between stalls, loses no pixel. If a lane's storage overflows, the partition drops that
 lane's pixels until the next field start, sets LANE_STATUS bit 3, and
 aborts the field. That next field is still taken and numbered, and is
