@@ -31,7 +31,7 @@ endef
 # SIMULATION
 # $(1) file list, $(2) testbench top, $(3) seed
 define run_simulation
-$(POPPY) sim -f $(1) --top $(2) --seed $(3)
+$(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS)
 endef
 
 # GATE-LEVEL SIMULATION
