@@ -8,7 +8,7 @@ LATE_STAGES := cts grt route finish eco
 # The last stage that the checks and the partition views read.
 PLACED := 4_1_stitch
 
-.PHONY: slot-latency test-slot-latency FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
+.PHONY: slot-latency test-slot-latency slot-cases FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) $(LEVELS:%=distribution-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
@@ -24,7 +24,7 @@ help:
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
-	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency"
+	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\"]"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 	@echo "make signoff [SIGNOFF_JOBS=N] | ci"
 
@@ -296,6 +296,49 @@ test-slot-latency:
 	@if $(call slot_run,300,build/tests/slot_latency); then \
 		echo "slot run passed at 300 cycles of read latency, where it must fail"; exit 1; fi; \
 	echo "slot run failed at 300 cycles of read latency as expected"
+
+# SLOT CASES
+# Four channels at the 1080i line rate on cases made from content seeds,
+# each with its own read latencies: every read 200 cycles late (A),
+# vector-plane reads 178 to 190 cycles late and the rest 12 to 24 (B at
+# W = 6, 5 and 4), and the full line at 12 to 24 (C). Every run prints its
+# longest block slot and fails over 290 cycles. The cases are made here,
+# since they are too large to keep.
+SLOT_CASE_SEEDS ?= 1 2 3 4 5
+SLOT_WIDE_SEEDS ?= 1 2 3
+SLOT_CASE_DIR ?= build/slot_cases
+SLOT_READS_a := +read_latency_min=200 +read_latency_max=200
+SLOT_READS_b := +vector_latency=178 +vector_latency_max=190
+SLOT_READS_c :=
+SLOT_CASE_RUNS := $(foreach seed,$(SLOT_CASE_SEEDS),slot_a_s$(seed) slot_b6_s$(seed) slot_b5_s$(seed) slot_b4_s$(seed)) \
+	$(SLOT_WIDE_SEEDS:%=slot_c_s%)
+
+$(SLOT_CASE_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SLOT_MODELS) $(SLOT_RTL) tb/dei_tb_memory.sv tb/dei_tb_lane.sv tb/dei_tb.sv > $@
+
+# A run always leaves its result line, so that every run is reported.
+$(SLOT_CASE_DIR)/%/result.txt: $(SLOT_CASE_DIR)/files.f FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@seed=$$(echo $* | sed 's/.*_s//'); kind=$$(echo $* | sed 's/^slot_\(.\).*/\1/'); \
+	start=$$(date +%s); \
+	if ! python3 model/gen_cases.py --slot-seeds $$seed --case $* --out $(SLOT_CASE_DIR)/cases --n 2 > $(@D)/cases.log 2>&1; then \
+		echo "$*: FAIL, the case could not be made" > $@; cat $@; exit 0; fi; \
+	case $$kind in a) reads="$(SLOT_READS_a)";; b) reads="$(SLOT_READS_b)";; *) reads="$(SLOT_READS_c)";; esac; \
+	$(call run_simulation,$(SLOT_CASE_DIR)/files.f,dei_tb,$$seed) +test=slot +cases=$(SLOT_CASE_DIR)/cases +case=$* \
+		$$reads +period_ns=6.734 > $(@D)/sim.log 2>&1; \
+	status=$$?; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(@D)/sim.log); \
+	where=$$(sed -n 's/^SLOT [^:]*: //p' $(@D)/sim.log); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@D)/sim.log && ! grep -q '^BENCH FAIL' $(@D)/sim.log && [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ]; then \
+		verdict=PASS; else verdict=FAIL; fi; \
+	echo "$*: $$verdict, $${where:-no slot measured}, $$(( $$(date +%s) - start )) s" > $@; cat $@; \
+	[ $$verdict = PASS ] || grep -h '^ERROR\|^BENCH' $(@D)/sim.log | head -5
+
+slot-cases: $(SLOT_CASE_RUNS:%=$(SLOT_CASE_DIR)/%/result.txt)
+	@cat $^ > $(SLOT_CASE_DIR)/summary.txt; \
+	echo "== block slot cases"; cat $(SLOT_CASE_DIR)/summary.txt; \
+	failed=$$(grep -c ': FAIL' $(SLOT_CASE_DIR)/summary.txt); \
+	echo "$$failed of $(words $(SLOT_CASE_RUNS)) slot cases failed"; [ $$failed -eq 0 ]
 
 # FOUR-STATE SIMULATION
 # Reset and a short idle run in which no control output may be unknown.

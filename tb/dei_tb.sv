@@ -143,6 +143,7 @@ module dei_tb;
   // CASE
   string       test_name;
   string       case_dir;
+  string       cases_root;
   int          seed;
   logic [32:0] params_file [0:32];
   logic [31:0] params [0:31];
@@ -469,6 +470,9 @@ module dei_tb;
   int          stores_checked;
   int          block_cycles_max;
   int          passes_min;
+  int          slot_cycles [0:3][0:MAX_FIELDS-1];   // longest block slot of each field
+  int          slot_channel;                        // where block_cycles_max was reported
+  int          slot_field;
   bit          service_on = 0;
   bit          service_busy = 0;
   bit          gathering = 0;
@@ -1331,7 +1335,12 @@ module dei_tb;
                            c, k, stat[4], slot_floor[c][k]));
         end
         if (measure_slots) begin
-          if (stat[4][31:16] > block_cycles_max) block_cycles_max = stat[4][31:16];
+          if (stat[4][31:16] > block_cycles_max) begin
+            block_cycles_max = stat[4][31:16];
+            slot_channel = c;
+            slot_field = k;
+          end
+          slot_cycles[c][k] = stat[4][31:16];
           if (stat[4][7:0] < passes_min) passes_min = stat[4][7:0];
         end
       end else if (!aborted) begin
@@ -1695,7 +1704,7 @@ module dei_tb;
     // Loads another case for the rest of a run.
     task switch_case(input string name);
       disable_channels();
-      case_dir = {"tests/cases/", name};
+      case_dir = {cases_root, "/", name};
       $display("case %s", case_dir);
       if (!load_case()) fail($sformatf("case %s could not be read", case_dir));
     endtask
@@ -3906,6 +3915,39 @@ module dei_tb;
       service_on = 1;
       enable_mask = mask;
     endtask
+
+    // BLOCK SLOT CASES
+    // The workload's episode on a case of its own, with the read latencies given by
+    // plusargs. Only the channel and field of the longest slot show at the ports.
+    task test_slot();
+      int low, high;
+      if (!$value$plusargs("read_latency_min=%d", low)) low = 12;
+      if (!$value$plusargs("read_latency_max=%d", high)) high = 24;
+      u_memory.read_latency_min = low;
+      u_memory.read_latency_max = high;
+      u_memory.b_latency_min = 4;
+      u_memory.b_latency_max = 16;
+      u_memory.interleave = 1;
+      $display("reads answered %0d to %0d cycles after AR", low, high);
+      if (u_memory.vector_latency > 0)
+        $display("vector-plane reads answered %0d to %0d cycles after AR", u_memory.vector_latency,
+                 u_memory.vector_latency_max > u_memory.vector_latency ? u_memory.vector_latency_max : u_memory.vector_latency);
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < MAX_FIELDS; k++) slot_cycles[c][k] = 0;
+      block_cycles_max = 0;
+      passes_min = 1 << 30;
+      slot_channel = -1;
+      slot_field = -1;
+      workload_episode(0);
+
+      for (int c = 0; c < 4; c++)
+        for (int k = 2; k < fields; k++)
+          if (enable_mask[c]) $display("channel %0d field %0d: longest block slot %0d core cycles", c, k, slot_cycles[c][k]);
+      $display("SLOT %s: longest block slot %0d core cycles, channel %0d field %0d", case_dir, block_cycles_max,
+               slot_channel, slot_field);
+      $display("FIGURE block_cycles %0d", block_cycles_max);
+      if (block_cycles_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", block_cycles_max));
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -3970,7 +4012,8 @@ module dei_tb;
         "core_reset_axi":         case_dir = "edges";
         default:                  case_dir = test_name;
       endcase
-    case_dir = {"tests/cases/", case_dir};
+    if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
+    case_dir = {cases_root, "/", case_dir};
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("rotate=%d", rotate)) rotate = 0;
     if (rotate < 0 || rotate > 3) begin
@@ -4041,6 +4084,7 @@ module dei_tb;
         sequences.geometry_behind_field("workload");
       end
       "full_height":    sequences.test_plain();
+      "slot":           sequences.test_slot();
       "residues": begin
         sequences.test_plain();
         sequences.stopped_vector_reads();

@@ -192,7 +192,8 @@ module dei_tb_memory (
   int          read_latency_min;
   int          read_latency_max;
   int          long_latency_percent;
-  int          vector_latency;    // fixed latency of vector-plane reads when above 0
+  int          vector_latency;    // latency of vector-plane reads when above 0
+  int          vector_latency_max;  // drawn up to this when above vector_latency
   int          b_latency_min;
   int          b_latency_max;
   bit          interleave;
@@ -435,6 +436,7 @@ module dei_tb_memory (
       $display("vector-plane reads answered after %0d cycles", vector_latency);
     else
       vector_latency = 0;
+    if (!$value$plusargs("vector_latency_max=%d", vector_latency_max)) vector_latency_max = 0;
     cycle = 0;
     errors = 0;
     reset_cycles = 0;
@@ -610,7 +612,7 @@ module dei_tb_memory (
         if ($urandom_range(99, 0) < long_latency_percent) ready = cycle + latency(100, 250);
         else ready = cycle + latency(read_latency_min, read_latency_max);
         if (vector_latency > 0 && locate(axi_arid, axi_araddr, plane, buffer, offset) && plane == PLANE_VECTOR)
-          ready = cycle + vector_latency;
+          ready = cycle + latency(vector_latency, vector_latency_max);
         if (ready < r_last_ready[axi_arid]) ready = r_last_ready[axi_arid];
         r_last_ready[axi_arid] = ready;
         entry.ready = ready;
