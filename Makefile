@@ -8,7 +8,7 @@ LATE_STAGES := cts grt route finish eco
 # The last stage that the checks and the partition views read.
 PLACED := 4_1_stitch
 
-.PHONY: slot-latency test-slot-latency slot-cases FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
+.PHONY: slot-latency test-slot-latency slot-cases test-slot-cases FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) $(LEVELS:%=distribution-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
@@ -24,7 +24,7 @@ help:
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
-	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\"]"
+	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\"] | test-slot-cases"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 	@echo "make signoff [SIGNOFF_JOBS=N] | ci"
 
@@ -304,7 +304,7 @@ test-slot-latency:
 # W = 6, 5 and 4), and the full line at 12 to 24 (C). Every run prints its
 # longest block slot and fails over 290 cycles. The cases are made here,
 # since they are too large to keep.
-SLOT_CASE_SEEDS ?= 1 2 3 4 5
+SLOT_CASE_SEEDS ?= 1 2 3 4 5 6 7 8
 SLOT_WIDE_SEEDS ?= 1 2 3
 SLOT_CASE_DIR ?= build/slot_cases
 SLOT_READS_a := +read_latency_min=200 +read_latency_max=200
@@ -339,6 +339,15 @@ slot-cases: $(SLOT_CASE_RUNS:%=$(SLOT_CASE_DIR)/%/result.txt)
 	echo "== block slot cases"; cat $(SLOT_CASE_DIR)/summary.txt; \
 	failed=$$(grep -c ': FAIL' $(SLOT_CASE_DIR)/summary.txt); \
 	echo "$$failed of $(words $(SLOT_CASE_RUNS)) slot cases failed"; [ $$failed -eq 0 ]
+
+# The fault run answers every read after 600 cycles and must fail on its slot.
+test-slot-cases:
+	@if $(MAKE) --no-print-directory slot-cases SLOT_CASE_DIR=build/tests/slot_cases SLOT_CASE_RUNS=slot_a_s1 \
+		SLOT_READS_a="+read_latency_min=600 +read_latency_max=600"; then \
+		echo "slot cases passed at 600 cycles of read latency, where they must fail"; exit 1; fi; \
+	slot=$$(sed -n 's/^slot_a_s1: FAIL, longest block slot \([0-9]*\) .*/\1/p' build/tests/slot_cases/summary.txt); \
+	if [ -z "$$slot" ] || [ "$$slot" -le $(SLOT_LIMIT) ]; then echo "slot cases failed at 600 cycles, but not on the slot"; exit 1; fi; \
+	echo "slot cases failed at 600 cycles of read latency as expected, slot $$slot cycles"
 
 # FOUR-STATE SIMULATION
 # Reset and a short idle run in which no control output may be unknown.
@@ -731,7 +740,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 RELEASE_CHECKS := clock-report-dei_chan clock-report-dei_top utilization-dei_chan lane-timing-dei_chan lane-timing-dei_top \
 	scan-sim-dei_chan scan-sim-dei_top trace-chains-dei_chan trace-chains-dei_top input-wire-dei_chan \
-	check-floorplan-dei_chan check-floorplan-dei_top channels-dei_top flat-timing xprop-sim slot-latency \
+	check-floorplan-dei_chan check-floorplan-dei_top channels-dei_top flat-timing xprop-sim slot-latency slot-cases \
 	equivalence-dei_chan equivalence-dei_top area-account views check-views spare-report-dei_chan spare-report-dei_top
 
 # Settings that differ from a check's default

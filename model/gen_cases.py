@@ -233,16 +233,17 @@ def cases():
 
 # Block slot cases of one content seed: four channels at the 1080i line
 # rate, with the picture on every channel (A) or on three or four and noise
-# on the rest. The lanes start up to two lines apart, so that the channels
-# meet the shared read and vector traffic at varied distances. The slot runs
-# set the read latencies.
+# on the rest. The narrow fields' lanes start up to two lines apart, so that
+# the channels' row starts meet at varied distances on the vector store. The
+# full line's lanes start together, which puts the most reads on the bus at
+# once. The slot runs set the read latencies.
 def slot_cases(seeds):
     result = []
     for seed in seeds:
-        shapes = [("slot_a_s%d" % seed, 5, 3, 5, 4), ("slot_b6_s%d" % seed, 6, 3, 5, 3),
-                  ("slot_b5_s%d" % seed, 5, 3, 5, 3), ("slot_b4_s%d" % seed, 4, 3, 5, 3),
-                  ("slot_c_s%d" % seed, 120, 2, 4, 3)]
-        for index, (name, width_blocks, height_rows, fields, least) in enumerate(shapes):
+        shapes = [("slot_a_s%d" % seed, 5, 3, 5, 4, 2), ("slot_b6_s%d" % seed, 6, 3, 5, 3, 2),
+                  ("slot_b5_s%d" % seed, 5, 3, 5, 3, 2), ("slot_b4_s%d" % seed, 4, 3, 5, 3, 2),
+                  ("slot_c_s%d" % seed, 120, 2, 4, 3, 0)]
+        for index, (name, width_blocks, height_rows, fields, least, spread) in enumerate(shapes):
             rng = random.Random(1000 * seed + index)
             line_words = rate_line_words(width_blocks)
             pixels = 16 * width_blocks + 16
@@ -252,7 +253,8 @@ def slot_cases(seeds):
             for channel in range(4):
                 content = 100 * seed + 10 * index + channel
                 scene = region_scene(content, pixels, lines) if channel in moving else NoiseScene(content)
-                channels[channel] = Channel(scene, rng.randint(0, 1), prefix=rng.randint(0, 2 * line_words))
+                parity = rng.randint(0, 1) if spread else 0
+                channels[channel] = Channel(scene, parity, prefix=rng.randint(0, spread * line_words))
             result.append(Case(name, width_blocks, height_rows, fields, channels, line_words=line_words))
     return result
 

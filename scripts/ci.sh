@@ -88,6 +88,8 @@ step xprop_fault make test-xprop
 # SLOT AT LONG READ LATENCY
 step slot_latency make slot-latency
 step slot_latency_fault make test-slot-latency
+step slot_cases make -j2 slot-cases
+step slot_cases_fault make test-slot-cases
 
 step signoff_lock signoff lock
 
