@@ -39,8 +39,6 @@ module dei_chan_lane_decode (
   logic [10:0] pixel_count;
   logic        dropping;
   logic        abort_pending;
-  logic        start_pending;   // a field start waits for room
-  logic        start_lost;      // and a pixel of its field was dropped
   logic        enable_last;
   logic        enable_rise;
   logic [6:0]  enabled_width;
@@ -93,23 +91,50 @@ module dei_chan_lane_decode (
   assign pixel_valid = field_pixel && line_kept && (pixel_count < {field_width, 4'b0000});
   assign event_valid = bad_trs || line_end || field_end || field_start;
 
+  // WAITING FIELD STARTS
+  // After an overflow only the abort mark and the field starts are
+  // written. A field start that finds the FIFO full waits for room with its
+  // F, and its field is aborted in turn if it loses a pixel meanwhile.
+  // Starts leave oldest first. The abort of a field that lost a pixel goes
+  // with the next start, or alone when no start waits.
+  localparam int WAIT_DEPTH = 8;
+
+  logic       wait_parity [WAIT_DEPTH];
+  logic       wait_lost [WAIT_DEPTH];
+  logic [3:0] wait_count;
+  logic       waiting;
+  logic       wait_leave;
+  logic       wait_push;
+  logic       wait_full;
+  logic [3:0] wait_newest;
+  logic       leaving_lost;
+
+  assign waiting = wait_count != 4'd0;
+  assign wait_full = wait_count == 4'(WAIT_DEPTH);
+  assign wait_leave = waiting && !fifo_full;
+  assign wait_push = field_start && (fifo_full || waiting) && (!wait_full || wait_leave);
+  assign wait_newest = wait_count - 4'd1;
+  assign leaving_lost = wait_lost[0] || (wait_count == 4'd1 && pixel_valid);
+
   always_comb begin
     event_flags = '0;
     event_flags[EV_ABORT] = abort_pending;
-    event_flags[EV_LINE_END] = line_end;
-    event_flags[EV_FIELD_END] = field_end;
-    event_flags[EV_FIELD_START] = field_start || start_pending;
-    event_flags[EV_PARITY] = field_start ? xyz_f : current_f;
-    event_flags[EV_BAD_TRS] = bad_trs;
+    if (waiting) begin
+      event_flags[EV_FIELD_START] = 1'b1;
+      event_flags[EV_PARITY] = wait_parity[0];
+    end else begin
+      event_flags[EV_LINE_END] = line_end;
+      event_flags[EV_FIELD_END] = field_end;
+      event_flags[EV_FIELD_START] = field_start;
+      event_flags[EV_PARITY] = field_start ? xyz_f : current_f;
+      event_flags[EV_BAD_TRS] = bad_trs;
+    end
   end
 
-  // After an overflow only the abort mark and the next field start are
-  // written. A field start that finds the FIFO full waits for room, and
-  // its field is aborted in turn if it has lost a pixel meanwhile.
   always_comb begin
     want_write = 1'b0;
     if (dropping) begin
-      want_write = abort_pending || field_start || start_pending;
+      want_write = abort_pending || field_start || waiting;
     end else begin
       want_write = pixel_valid || event_valid;
     end
@@ -258,32 +283,54 @@ module dei_chan_lane_decode (
     if (!rst_n) begin
       dropping <= 1'b0;
       abort_pending <= 1'b0;
-      start_pending <= 1'b0;
-      start_lost <= 1'b0;
-    end else if (!listening && !abort_pending && !start_pending) begin
+    end else if (!listening && !abort_pending && !waiting) begin
       dropping <= 1'b0;
     end else if (dropping) begin
-      if (fifo_write) begin
+      if (wait_leave) begin
+        dropping <= leaving_lost || wait_count != 4'd1 || wait_push;
+        abort_pending <= leaving_lost;
+      end else if (fifo_write) begin
         if (field_start) begin
           dropping <= 1'b0;
-          abort_pending <= 1'b0;
-          start_pending <= 1'b0;
-        end else if (start_pending) begin
-          dropping <= start_lost || pixel_valid;
-          abort_pending <= start_lost || pixel_valid;
-          start_pending <= 1'b0;
-        end else begin
-          abort_pending <= 1'b0;
         end
-      end else if (field_start) begin
-        start_pending <= 1'b1;
-        start_lost <= 1'b0;
-      end else if (start_pending && pixel_valid) begin
-        start_lost <= 1'b1;
+        abort_pending <= 1'b0;
       end
     end else if (want_write && fifo_full) begin
       dropping <= 1'b1;
       abort_pending <= 1'b1;
+    end
+  end
+
+  // A field start that finds every entry in use is not taken, and its
+  // pixels are dropped with those of the field before it.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (wait_push && !wait_leave) begin
+      wait_count <= wait_count + 4'd1;
+    end else if (wait_leave && !wait_push) begin
+      wait_count <= wait_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < WAIT_DEPTH; i++) begin
+        wait_parity[i] <= 1'b0;
+        wait_lost[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < WAIT_DEPTH; i++) begin
+        if (wait_push && 4'(i) == (wait_leave ? wait_newest : wait_count)) begin
+          wait_parity[i] <= xyz_f;
+          wait_lost[i] <= 1'b0;
+        end else if (wait_leave && i < WAIT_DEPTH - 1) begin
+          wait_parity[i] <= wait_parity[i + 1];
+          wait_lost[i] <= wait_lost[i + 1] || (4'(i + 1) == wait_newest && pixel_valid);
+        end else if (pixel_valid && 4'(i) == wait_newest) begin
+          wait_lost[i] <= 1'b1;
+        end
+      end
     end
   end
 
