@@ -62,101 +62,97 @@ module dei_field_control (
   localparam logic [2:0] KIND_FIELD_START = 3'd6;
   localparam logic [2:0] KIND_FENCE       = 3'd7;
 
-  // LIVE INPUT FIELD
-  // Status of a field is taken from the cycle before the next field's
-  // start, because the transport clears it with that start.
-  logic [15:0] live_number;
-  logic        live_seen;
+  // FIELD RECORDS
+  // Every field received and not yet taken keeps a record, oldest first,
+  // so that a field reports its own parity and lane events however far
+  // behind it is taken. A record is closed at the next field start with
+  // values from the cycle before it, because the transport clears them
+  // with that start. The newest record stays open while its field is
+  // received. Field numbers are not kept: a field is numbered 0 when it
+  // opens an enable and one above the field before it otherwise.
+  localparam int RECORDS = 8;
+
   logic        held_abort;
   logic [3:0]  held_status;
   logic [15:0] held_bad;
-  logic        closed_valid [4];
-  logic [15:2] closed_number [4];    // bits 1:0 are the entry's index
-  logic        closed_abort [4];
-  logic [3:0]  closed_status [4];
-  logic [15:0] closed_bad [4];
+  logic        record_first [RECORDS];     // field 0 of an enable
+  logic        record_parity [RECORDS];
+  logic        record_abort [RECORDS];
+  logic [3:0]  record_status [RECORDS];
+  logic [15:0] record_bad [RECORDS];
+  logic [3:0]  record_count;
+  logic [3:0]  record_newest;
+  logic        record_push;
+  logic        take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      live_number <= '0;
-      live_seen   <= 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        closed_valid[i] <= 1'b0;
-      end
-    end else if (in_field_start) begin
-      live_number <= in_field_number;
-      live_seen   <= 1'b1;
-      if (live_seen) begin
-        closed_valid[live_number[1:0]] <= 1'b1;
-      end
-      closed_valid[in_field_number[1:0]] <= 1'b0;
-    end
-  end
+  // Fields that arrive while every record is in use, and all that follow
+  // them until they are taken, are only counted. They are reported lost
+  // with LANE_STATUS 0, a count of 0 and parity alternating from the field
+  // before. Those of the latest enable are numbered back from the field
+  // being received, and older ones on from the field before. The newest
+  // of them is received and reports live.
+  logic [15:0] overrun;
+  logic [15:0] live_number;
+  logic        live_parity;
+
+  assign record_push   = in_field_start && overrun == 16'd0 && record_count != 4'(RECORDS);
+  assign record_newest = record_count - 4'd1;
 
   always_ff @(posedge clk) begin
     held_abort  <= in_abort;
     held_status <= in_lane_status;
     held_bad    <= in_bad_trs_count;
-    if (in_field_start && live_seen) begin
-      closed_number[live_number[1:0]] <= live_number[15:2];
-      closed_abort[live_number[1:0]]  <= held_abort;
-      closed_status[live_number[1:0]] <= held_status;
-      closed_bad[live_number[1:0]]    <= held_bad;
-    end
   end
-
-  // PENDING FIELDS
-  // The queue holds the two fields received last and not yet taken. When a
-  // third arrives, the oldest is lost by the rule and moves to the backlog,
-  // which counts the lost fields just ahead of the queue, so that every
-  // field is still reported when write responses are slow. A backlog across
-  // a new enable's numbering cannot be counted and is dropped.
-  logic [15:0] queue_number [2];
-  logic        queue_parity [2];
-  logic [1:0]  queue_count;
-  logic [15:0] backlog;
-  logic        push_out;
-  logic        take;
-  logic        queue_pop;
-  logic        parity_seen [8];        // by field number, bits 2:0
-
-  assign push_out  = in_field_start && queue_count == 2'd2;
-  assign queue_pop = take && backlog == 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
-      backlog     <= '0;
+      record_count <= '0;
+      overrun      <= '0;
+      live_number  <= '0;
+      live_parity  <= 1'b0;
     end else begin
-      if (in_field_start && !push_out) begin
-        queue_count <= queue_count + 2'd1;
-      end else if (queue_pop) begin
-        queue_count <= queue_count - 2'd1;
+      if (record_push) begin
+        record_count <= record_count + 4'd1;
+      end else if (take && record_count != 4'd0) begin
+        record_count <= record_count - 4'd1;
       end
-      if (push_out) begin
-        backlog <= (queue_number[1] == queue_number[0] + 16'd1) ? backlog + 16'd1 : 16'd0;
-      end else if (take && backlog != 16'd0) begin
-        backlog <= backlog - 16'd1;
+      if (in_field_start && !record_push) begin
+        overrun <= overrun + 16'd1;
+      end else if (take && record_count == 4'd0) begin
+        overrun <= overrun - 16'd1;
+      end
+      if (in_field_start) begin
+        live_number <= in_field_number;
+        live_parity <= in_parity;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop || push_out) begin
-      queue_number[0] <= queue_number[1];
-      queue_parity[0] <= queue_parity[1];
-    end
-    if (in_field_start) begin
-      queue_number[1'(queue_count - 2'(push_out))] <= in_field_number;
-      queue_parity[1'(queue_count - 2'(push_out))] <= in_parity;
-      parity_seen[in_field_number[2:0]]          <= in_parity;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_push && 4'(i) == record_count) begin
+        record_first[i]  <= in_field_number == 16'd0;
+        record_parity[i] <= in_parity;
+      end else if (take && i < RECORDS - 1) begin
+        record_first[i]  <= record_first[i + 1];
+        record_parity[i] <= record_parity[i + 1];
+      end
+      if (in_field_start && overrun == 16'd0 && 4'(i) == record_newest) begin
+        record_abort[i]  <= held_abort;
+        record_status[i] <= held_status;
+        record_bad[i]    <= held_bad;
+      end else if (take && i < RECORDS - 1) begin
+        record_abort[i]  <= record_abort[i + 1];
+        record_status[i] <= record_status[i + 1];
+        record_bad[i]    <= record_bad[i + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && push_out) begin
-      assert (backlog != 16'hFFFF)
-        else $error("backlog of lost fields overflows");
+    if (rst_n && in_field_start) begin
+      assert (overrun != 16'hFFFF)
+        else $error("count of unrecorded fields overflows");
     end
   end
 
@@ -180,7 +176,9 @@ module dei_field_control (
   logic        is_live;
   logic        ended;
   logic        lost;
-  logic        closed_here;
+  logic        taken_abort;              // closed values of the taken field
+  logic [3:0]  taken_status;
+  logic [15:0] taken_bad;
   logic [3:0]  report_status;
   logic [15:0] report_bad;
   logic        report_abort;
@@ -191,37 +189,56 @@ module dei_field_control (
   logic        prior_processed;          // field k-1
 
   assign is_live     = later == 2'd0;
-  assign closed_here = closed_valid[number[1:0]] && closed_number[number[1:0]] == number[15:2];
   assign ended       = !is_live || in_field_done;
   assign lost        = later == 2'd3 || (later == 2'd2 && 11'(in_lines_done) + 11'd2 >= {1'b0, rows_written, 3'd0});
-  assign report_status = is_live ? in_lane_status : (closed_here ? closed_status[number[1:0]] : 4'd0);
-  assign report_bad    = is_live ? in_bad_trs_count : (closed_here ? closed_bad[number[1:0]] : 16'd0);
-  assign report_abort  = is_live ? in_abort : (closed_here ? closed_abort[number[1:0]] : 1'b1);
+  assign report_status = is_live ? in_lane_status : taken_status;
+  assign report_bad    = is_live ? in_bad_trs_count : taken_bad;
+  assign report_abort  = is_live ? in_abort : taken_abort;
 
   // NEXT FIELD
   // A field is lost when it is taken once field k + 2 has started, since
   // its first block row is then unfinished. It is only stored and aborted.
+  logic        head_recorded;
+  logic        head_older;               // counted, of an earlier enable
   logic [15:0] head_number;
   logic        head_live;
-  logic        head_closed;
   logic        head_abort;
   logic        head_lost;
   logic        head_ok;
   logic        head_parity;
+  logic [15:0] head_after;               // fields received after the head
+  logic [15:0] next_number;
   logic [1:0]  head_distance;
   logic [1:0]  head_later;
 
-  assign head_number = queue_number[0] - backlog;
-  assign head_live   = backlog == 16'd0 && queue_count == 2'd1;
-  assign head_closed = closed_valid[head_number[1:0]] && closed_number[head_number[1:0]] == head_number[15:2];
-  assign head_abort  = head_live ? in_abort : !(head_closed && !closed_abort[head_number[1:0]]);
-  assign head_lost   = head_later[1];
-  assign head_parity = backlog != 16'd0 ? parity_seen[head_number[2:0]] : queue_parity[0];
-  assign head_ok     = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
+  assign head_recorded = record_count != 4'd0;
+  assign head_older    = {1'b0, overrun} > {1'b0, live_number} + 17'd1;
+  assign head_number   = head_recorded ? (record_first[0] ? 16'd0 : number + 16'd1)
+                       : head_older ? number + 16'd1
+                       : live_number - overrun + 16'd1;
+  assign head_after    = head_recorded ? 16'(record_newest) + overrun : overrun - 16'd1;
+  assign head_live     = head_after == 16'd0;
+  assign head_abort    = head_live ? in_abort : (head_recorded ? record_abort[0] : 1'b1);
+  assign head_lost     = head_later[1];
+  assign head_parity   = head_recorded ? record_parity[0] : (head_live ? live_parity : !parity);
+  assign head_ok       = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
   // waits a cycle rather than be judged on them then.
-  assign take = state == IDLE && queue_count != 2'd0 && !in_field_start;
+  assign take = state == IDLE && (head_recorded || overrun != 16'd0) && !in_field_start;
+
+  // The taken field's closed values, or its close while it is live
+  always_ff @(posedge clk) begin
+    if (take) begin
+      taken_abort  <= head_recorded ? record_abort[0] : 1'b1;
+      taken_status <= head_recorded ? record_status[0] : 4'd0;
+      taken_bad    <= head_recorded ? record_bad[0] : 16'd0;
+    end else if (in_field_start && !head_recorded && overrun == 16'd0) begin
+      taken_abort  <= held_abort;
+      taken_status <= held_status;
+      taken_bad    <= held_bad;
+    end
+  end
 
   // FIELDS RECEIVED LATER
   // How far a field is behind is the count of field starts after it, not a
@@ -238,10 +255,11 @@ module dei_field_control (
   assign start_level    = (start_distance == 2'd0) ? 2'd3 : start_distance;
   assign later_step     = (later == 2'd3) ? later : later + 2'd1;
 
-  // The head has a later field only as the second entry of a full queue
-  assign head_distance = queue_number[1][1:0] - queue_number[0][1:0];
-  assign head_later    = backlog != 16'd0 ? 2'd3
-                       : queue_count != 2'd2 ? 2'd0
+  // A head with one field after it is judged by that field's buffer
+  assign next_number   = (record_count >= 4'd2) ? (record_first[1] ? 16'd0 : head_number + 16'd1) : live_number;
+  assign head_distance = next_number[1:0] - head_number[1:0];
+  assign head_later    = head_after >= 16'd2 ? 2'd3
+                       : head_after == 16'd0 ? 2'd0
                        : head_distance == 2'd0 ? 2'd3
                        : head_distance;
 
