@@ -207,7 +207,7 @@ module dei_field_control (
   logic        head_ok;
   logic        head_parity;
   logic [15:0] head_after;               // fields received after the head
-  logic [15:0] next_number;
+  logic [1:0]  next_buffer;
   logic [1:0]  head_distance;
   logic [1:0]  head_later;
 
@@ -256,8 +256,10 @@ module dei_field_control (
   assign later_step     = (later == 2'd3) ? later : later + 2'd1;
 
   // A head with one field after it is judged by that field's buffer
-  assign next_number   = (record_count >= 4'd2) ? (record_first[1] ? 16'd0 : head_number + 16'd1) : live_number;
-  assign head_distance = next_number[1:0] - head_number[1:0];
+  assign next_buffer   = record_count < 4'd2 ? live_number[1:0]
+                       : record_first[1] ? 2'd0
+                       : head_number[1:0] + 2'd1;
+  assign head_distance = next_buffer - head_number[1:0];
   assign head_later    = head_after >= 16'd2 ? 2'd3
                        : head_after == 16'd0 ? 2'd0
                        : head_distance == 2'd0 ? 2'd3
