@@ -70,7 +70,7 @@ module dei_field_control (
   // with that start. The newest record stays open while its field is
   // received. Field numbers are not kept: a field is numbered 0 when it
   // opens an enable and one above the field before it otherwise.
-  localparam int RECORDS = 8;
+  localparam int RECORDS = 8;               // a power of two, so the indexes wrap
 
   logic        held_abort;
   logic [3:0]  held_status;
@@ -81,7 +81,10 @@ module dei_field_control (
   logic [3:0]  record_status [RECORDS];
   logic [15:0] record_bad [RECORDS];
   logic [3:0]  record_count;
-  logic [3:0]  record_newest;
+  logic [2:0]  record_oldest;
+  logic [2:0]  record_second;
+  logic [2:0]  record_free;
+  logic [2:0]  record_open;
   logic        record_push;
   logic        take;
 
@@ -96,7 +99,8 @@ module dei_field_control (
   logic        live_parity;
 
   assign record_push   = in_field_start && overrun == 16'd0 && record_count != 4'(RECORDS);
-  assign record_newest = record_count - 4'd1;
+  assign record_second = record_oldest + 3'd1;
+  assign record_open   = record_free - 3'd1;
 
   always_ff @(posedge clk) begin
     held_abort  <= in_abort;
@@ -106,15 +110,19 @@ module dei_field_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_count <= '0;
-      overrun      <= '0;
-      live_number  <= '0;
-      live_parity  <= 1'b0;
+      record_count  <= '0;
+      record_oldest <= '0;
+      record_free   <= '0;
+      overrun       <= '0;
+      live_number   <= '0;
+      live_parity   <= 1'b0;
     end else begin
       if (record_push) begin
         record_count <= record_count + 4'd1;
+        record_free  <= record_free + 3'd1;
       end else if (take && record_count != 4'd0) begin
-        record_count <= record_count - 4'd1;
+        record_count  <= record_count - 4'd1;
+        record_oldest <= record_second;
       end
       if (in_field_start && !record_push) begin
         overrun <= overrun + 16'd1;
@@ -129,23 +137,14 @@ module dei_field_control (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < RECORDS; i++) begin
-      if (record_push && 4'(i) == record_count) begin
-        record_first[i]  <= in_field_number == 16'd0;
-        record_parity[i] <= in_parity;
-      end else if (take && i < RECORDS - 1) begin
-        record_first[i]  <= record_first[i + 1];
-        record_parity[i] <= record_parity[i + 1];
-      end
-      if (in_field_start && overrun == 16'd0 && 4'(i) == record_newest) begin
-        record_abort[i]  <= held_abort;
-        record_status[i] <= held_status;
-        record_bad[i]    <= held_bad;
-      end else if (take && i < RECORDS - 1) begin
-        record_abort[i]  <= record_abort[i + 1];
-        record_status[i] <= record_status[i + 1];
-        record_bad[i]    <= record_bad[i + 1];
-      end
+    if (record_push) begin
+      record_first[record_free]  <= in_field_number == 16'd0;
+      record_parity[record_free] <= in_parity;
+    end
+    if (in_field_start && overrun == 16'd0 && record_count != 4'd0) begin
+      record_abort[record_open]  <= held_abort;
+      record_status[record_open] <= held_status;
+      record_bad[record_open]    <= held_bad;
     end
   end
 
@@ -213,14 +212,14 @@ module dei_field_control (
 
   assign head_recorded = record_count != 4'd0;
   assign head_older    = {1'b0, overrun} > {1'b0, live_number} + 17'd1;
-  assign head_number   = head_recorded ? (record_first[0] ? 16'd0 : number + 16'd1)
+  assign head_number   = head_recorded ? (record_first[record_oldest] ? 16'd0 : number + 16'd1)
                        : head_older ? number + 16'd1
                        : live_number - overrun + 16'd1;
-  assign head_after    = head_recorded ? 16'(record_newest) + overrun : overrun - 16'd1;
+  assign head_after    = head_recorded ? 16'(record_count - 4'd1) + overrun : overrun - 16'd1;
   assign head_live     = head_after == 16'd0;
-  assign head_abort    = head_live ? in_abort : (head_recorded ? record_abort[0] : 1'b1);
+  assign head_abort    = head_live ? in_abort : (head_recorded ? record_abort[record_oldest] : 1'b1);
   assign head_lost     = head_later[1];
-  assign head_parity   = head_recorded ? record_parity[0] : (head_live ? live_parity : !parity);
+  assign head_parity   = head_recorded ? record_parity[record_oldest] : (head_live ? live_parity : !parity);
   assign head_ok       = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
@@ -230,9 +229,9 @@ module dei_field_control (
   // The taken field's closed values, or its close while it is live
   always_ff @(posedge clk) begin
     if (take) begin
-      taken_abort  <= head_recorded ? record_abort[0] : 1'b1;
-      taken_status <= head_recorded ? record_status[0] : 4'd0;
-      taken_bad    <= head_recorded ? record_bad[0] : 16'd0;
+      taken_abort  <= head_recorded ? record_abort[record_oldest] : 1'b1;
+      taken_status <= head_recorded ? record_status[record_oldest] : 4'd0;
+      taken_bad    <= head_recorded ? record_bad[record_oldest] : 16'd0;
     end else if (in_field_start && !head_recorded && overrun == 16'd0) begin
       taken_abort  <= held_abort;
       taken_status <= held_status;
@@ -257,7 +256,7 @@ module dei_field_control (
 
   // A head with one field after it is judged by that field's buffer
   assign next_buffer   = record_count < 4'd2 ? live_number[1:0]
-                       : record_first[1] ? 2'd0
+                       : record_first[record_second] ? 2'd0
                        : head_number[1:0] + 2'd1;
   assign head_distance = next_buffer - head_number[1:0];
   assign head_later    = head_after >= 16'd2 ? 2'd3
