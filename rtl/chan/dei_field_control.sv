@@ -205,22 +205,24 @@ module dei_field_control (
   logic        head_lost;
   logic        head_ok;
   logic        head_parity;
-  logic [15:0] head_after;               // fields received after the head
+  logic        head_one_later;           // exactly one field received after it
   logic [1:0]  next_buffer;
   logic [1:0]  head_distance;
   logic [1:0]  head_later;
 
-  assign head_recorded = record_count != 4'd0;
-  assign head_older    = {1'b0, overrun} > {1'b0, live_number} + 17'd1;
-  assign head_number   = head_recorded ? (record_first[record_oldest] ? 16'd0 : number + 16'd1)
-                       : head_older ? number + 16'd1
-                       : live_number - overrun + 16'd1;
-  assign head_after    = head_recorded ? 16'(record_count - 4'd1) + overrun : overrun - 16'd1;
-  assign head_live     = head_after == 16'd0;
-  assign head_abort    = head_live ? in_abort : (head_recorded ? record_abort[record_oldest] : 1'b1);
-  assign head_lost     = head_later[1];
-  assign head_parity   = head_recorded ? record_parity[record_oldest] : (head_live ? live_parity : !parity);
-  assign head_ok       = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
+  assign head_recorded  = record_count != 4'd0;
+  assign head_older     = {1'b0, overrun} > {1'b0, live_number} + 17'd1;
+  assign head_number    = head_recorded ? (record_first[record_oldest] ? 16'd0 : number + 16'd1)
+                        : head_older ? number + 16'd1
+                        : live_number - overrun + 16'd1;
+  assign head_live      = head_recorded ? record_count == 4'd1 && overrun == 16'd0 : overrun == 16'd1;
+  assign head_one_later = head_recorded ? (record_count == 4'd2 && overrun == 16'd0)
+                                          || (record_count == 4'd1 && overrun == 16'd1)
+                        : overrun == 16'd2;
+  assign head_abort     = head_live ? in_abort : (head_recorded ? record_abort[record_oldest] : 1'b1);
+  assign head_lost      = head_later[1];
+  assign head_parity    = head_recorded ? record_parity[record_oldest] : (head_live ? live_parity : !parity);
+  assign head_ok        = head_number >= 16'd2 && !head_abort && !prior_aborted[0] && !prior_aborted[1];
 
   // The live and closed records change with a field start, so the head
   // waits a cycle rather than be judged on them then.
@@ -259,8 +261,8 @@ module dei_field_control (
                        : record_first[record_second] ? 2'd0
                        : head_number[1:0] + 2'd1;
   assign head_distance = next_buffer - head_number[1:0];
-  assign head_later    = head_after >= 16'd2 ? 2'd3
-                       : head_after == 16'd0 ? 2'd0
+  assign head_later    = head_live ? 2'd0
+                       : !head_one_later ? 2'd3
                        : head_distance == 2'd0 ? 2'd3
                        : head_distance;
 
