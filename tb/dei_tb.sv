@@ -3906,6 +3906,180 @@ module dei_tb;
       service_on = 1;
       enable_mask = mask;
     endtask
+
+    // LOST AND DROPPED FIELDS
+    // OVERFLOW OVER TWO FIELD STARTS
+    // Seven fields of one block row are played at the case's W. AXI writes are refused from
+    // the middle of field 1 until field 3 has two lines, so the lane is still dropping when
+    // fields 2 and 3 start. Both must be taken, numbered with the parity of their own SAV and
+    // reported aborted, and fields 4 to 6 must keep their numbers. Field 1 must show
+    // LANE_STATUS bit 3 by its report. The overflows of fields 2 and 3 may reach LANE_STATUS
+    // with an earlier report, so only the other bits are compared there.
+    task overflow_two_starts();
+      int n, lines, case_height;
+      real held;
+      n = first_lane();
+      case_height = height;
+      height = 1;
+      lines = 8;
+      disable_channels();
+      make_lanes(4'd1 << n, 7, 1, lines, 16 * width + 16);
+      begin_lanes();
+
+      wait_lane_line(n, 1, lines / 2);
+      held = $realtime;
+      u_memory.hold_wready_low = 1;
+      u_memory.aw_low_percent = 100;
+      wait_lane_line(n, 3, 2);
+      u_memory.hold_wready_low = 0;
+      u_memory.aw_low_percent = 0;
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3, %0.1f ns", lines / 2,
+               $realtime - held);
+
+      wait_reports(n, 7, 20_000, "after field 6");
+      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
+      check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 32'h8, 32'hFFFF_FFFF, "field 1, overflowed");
+      check_report(n, 2, 32'h8002_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFF7, "field 2, started while dropping");
+      check_report(n, 3, 32'h8003_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFF7, "field 3, started while dropping");
+      check_report(n, 4, 32'h8000_0004, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 4, after two aborted fields");
+      check_report(n, 5, 32'h8001_0005, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 5, two after an aborted field");
+      check_report(n, 6, 32'h8004_0006, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 6, processed");
+      end_lanes(1000);
+      check_count(n, 7, "around an overflow over two field starts");
+      height = case_height;
+    endtask
+
+    // SLOW WRITE RESPONSES ON MADE FIELDS
+    // Fields of one block row with 8 words of line blanking and one blanking line between
+    // them last about 900 core cycles at W = 2, and every B response comes 1,500 to 3,000
+    // cycles after the burst's last beat, so fields fall behind and are lost. Each field must
+    // still be reported once, in order, with its own number and parity. Whether a field is
+    // lost depends on the response times, so bit 17 is not compared, and the report's
+    // IRQ_STATUS bits must agree with it.
+    task begin_slow_lanes();
+      u_memory.quiet_settings();
+      u_memory.b_latency_min = 1500;
+      u_memory.b_latency_max = 3000;
+      start_episode();
+      hold_service();
+      write_irq_enable(16'hF00F);
+      start_gathering();
+    endtask
+
+    // The lost fields that wait are reported one per FENCE_DONE, which waits for the write
+    // responses of the lane's lines. Once the lane is idle they would follow each other within
+    // tens of cycles, and a third report forces out the one that waits faster than an APB
+    // read. So the lane goes on with further fields, whose responses come after 400 to 500
+    // cycles, and stops at the end of the first field f by which every field up to f - 2 has
+    // been reported. Lane field skipped is not taken, and stop is the lane's last field.
+    task drain_slow_lanes(input int n, input int skipped, output int stop);
+      int f, reported;
+      u_memory.b_latency_min = 400;
+      u_memory.b_latency_max = 500;
+      stop = lane_scan(n, 0) - 1;
+      for (f = lane_field(n); lane_field_end(n, f) < lane_words[n]; f++) begin
+        while (lane_position(n) < lane_field_end(n, f) + 4) @(posedge lane_clk[n]);
+        reported = f - 1 - (f - 2 >= skipped ? 1 : 0);
+        if (got_stat[n].size() >= reported) begin
+          lane_start_from(n, lane_words[n]);
+          stop = f;
+          $display("channel %0d: reports caught up by the end of lane field %0d, the lane stops there", n, f);
+          wait_lane_cycles(n, 2);
+          return;
+        end
+      end
+      fail($sformatf("channel %0d made %0d reports by the last field of its lane, the backlog of lost fields never drained",
+                     n, got_stat[n].size()));
+    endtask
+
+    function void check_numbered(input int c, input int index, input int k, input bit parity, input logic [31:0] lane,
+                                 input logic [31:0] lane_mask, input string what);
+      check_report(c, index, {1'b1, 14'd0, parity, 16'(k)}, 32'hFFF9_FFFF, lane, lane_mask, what);
+      if (index < got_stat[c].size() && got_stat[c][index][18] && k < 2)
+        fail($sformatf("channel %0d report %0d (%s): STAT_FIELD %h marks field %0d processed", c, index, what,
+                       got_stat[c][index], k));
+    endfunction
+
+    function void list_reports(input int c);
+      for (int i = 0; i < got_stat[c].size(); i++)
+        $display("channel %0d report %0d: STAT_FIELD %h LANE_STATUS %h IRQ_STATUS bits %h", c, i, got_stat[c][i],
+                 got_lane[c][i], got_irq[c][i]);
+    endfunction
+
+    // LOST FIELDS ACROSS A NEW ENABLE
+    // CTRL is cleared in field 6, 7 or 8 and set again in the middle of the next lane field,
+    // which is therefore not taken. Every field of the old enable must be reported, the lost
+    // ones aborted, before field 0 of the new enable, whose fields follow from the lane field
+    // after the skipped one.
+    task lost_fields_across_enable();
+      int n, lines, last, count, stop;
+      n = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      last = 6 + $urandom_range(2, 0);
+      disable_channels();
+      make_lanes(4'd1 << n, last + 16, 1, lines, 16 * width + 16);
+      begin_slow_lanes();
+
+      wait_lane_line(n, last, lines / 2);
+      apb_write(REG_CTRL, 0);
+      wait_lane_line(n, last + 1, lines / 2);
+      apb_write(REG_CTRL, {28'd0, 4'd1 << n});
+      $display("channel %0d disabled in field %0d and enabled again in the middle of lane field %0d", n, last,
+               last + 1);
+      wait_lane_line(n, last + 3, 0);
+      drain_slow_lanes(n, last + 1, stop);
+
+      count = stop;
+      while (!lanes_finished()) @(posedge apb_clk);
+      wait_reports(n, count, 20_000, "after the last field");
+      for (int k = 0; k <= last; k++) check_numbered(n, k, k, k % 2, 0, 32'hFFFF_FFFF, "old enable");
+      for (int k = 0; k < count - last - 1; k++)
+        check_numbered(n, last + 1 + k, k, (last + 2 + k) % 2, 0, 32'hFFFF_FFFF, "new enable");
+      end_lanes(100);
+      if (got_stat[n].size() != count || total_errors() > 0) list_reports(n);
+      check_count(n, count, "across a new enable with slow write responses");
+      u_memory.quiet_settings();
+    endtask
+
+    // LANE EVENTS OF LOST FIELDS
+    // As above without the disable, and field j of the first eight carries j mod 4 bad TRS
+    // in the blanking of its first line, ahead of its first SAV. LANE_STATUS is cleared at
+    // every report, and a field's events may reach it before an earlier field is reported, so
+    // the counts read up to each field's report must hold at least those of the field and the
+    // fields before it, and all that the lane sent must be counted by the last report.
+    task lost_field_lane_events();
+      int n, lines, count, sent, counted, stop;
+      n = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      make_lanes(4'd1 << n, 22, 1, lines, 16 * width + 16);
+      for (int j = 7; j > 0; j--)
+        if (j % 4 != 0 && !lane_bad_trs(n, lane_line_start(n, j, 0), j % 4, 1)) return;
+      begin_slow_lanes();
+
+      wait_lane_line(n, 8, 0);
+      drain_slow_lanes(n, 1 << 30, stop);
+
+      count = stop + 1;
+      while (!lanes_finished()) @(posedge apb_clk);
+      wait_reports(n, count, 20_000, "after the last field");
+      sent = 0;
+      counted = 0;
+      for (int k = 0; k < count && k < got_stat[n].size(); k++) begin
+        if (k < 8) sent += k % 4;
+        counted += got_lane[n][k][31:16];
+        check_numbered(n, k, k, k % 2, 0, 32'h0000_FFFE, "with bad TRS ahead of it");
+        if (counted < sent)
+          fail($sformatf("channel %0d: %0d bad TRS counted by the report of field %0d (STAT_FIELD %h), %0d sent up to it",
+                         n, counted, k, got_stat[n][k], sent));
+      end
+      end_lanes(100);
+      if (counted != lane_scan(n, 1))
+        fail($sformatf("channel %0d counted %0d bad TRS in all, the lane sent %0d", n, counted, lane_scan(n, 1)));
+      if (got_stat[n].size() != count || total_errors() > 0) list_reports(n);
+      check_count(n, count, "with bad TRS and slow write responses");
+      u_memory.quiet_settings();
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -4013,6 +4187,7 @@ module dei_tb;
       "overflow": begin
         sequences.test_overflow();
         sequences.overflow_at_field_start();
+        sequences.overflow_two_starts();
       end
       "resets_alone": begin
         sequences.test_resets_alone();
@@ -4034,6 +4209,8 @@ module dei_tb;
         sequences.stopped_lane_clock();
         sequences.search_after_reset();
         sequences.late_responses();
+        sequences.lost_fields_across_enable();
+        sequences.lost_field_lane_events();
       end
       "psf_mixed": begin
         sequences.test_disable();
