@@ -3911,12 +3911,18 @@ module dei_tb;
     // OVERFLOW OVER TWO FIELD STARTS
     // Seven fields of one block row are played at the case's W. AXI writes are refused from
     // the middle of field 1 until field 3 has two lines, so the lane is still dropping when
-    // fields 2 and 3 start. Both must be taken, numbered with the parity of their own SAV and
-    // reported aborted, and fields 4 to 6 must keep their numbers. Field 1 must show
-    // LANE_STATUS bit 3 by its report. The overflows of fields 2 and 3 may reach LANE_STATUS
-    // with an earlier report, so only the other bits are compared there.
+    // fields 2 and 3 start. Both must be taken and numbered with the parity of their own SAV,
+    // and fields 1 to 3 must be reported aborted and fields 4 to 6 with their own numbers.
+    // Once the writes are accepted, fields 1, 2 and 3 end and abort within a few cycles, and
+    // no write is pending between their FENCEs, so the third report can force out the second
+    // before an APB read sees the first. Either field 1 or field 2 may therefore be missing
+    // from the reports read, but not both. The overflows of fields 1 to 3 may reach
+    // LANE_STATUS with any of their reports, so bit 3 is required by the first of them read.
     task overflow_two_starts();
-      int n, lines, case_height;
+      int n, lines, case_height, index, k, previous;
+      logic [31:0] want [0:6];
+      bit seen [0:6];
+      bit overflow_seen;
       real held;
       n = first_lane();
       case_height = height;
@@ -3936,16 +3942,37 @@ module dei_tb;
       $display("AXI writes refused from line %0d of field 1 to line 2 of field 3, %0.1f ns", lines / 2,
                $realtime - held);
 
-      wait_reports(n, 7, 20_000, "after field 6");
-      check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
-      check_report(n, 1, 32'h8003_0001, 32'hFFFF_FFFF, 32'h8, 32'hFFFF_FFFF, "field 1, overflowed");
-      check_report(n, 2, 32'h8002_0002, 32'hFFFF_FFFF, 0, 32'hFFFF_FFF7, "field 2, started while dropping");
-      check_report(n, 3, 32'h8003_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFF7, "field 3, started while dropping");
-      check_report(n, 4, 32'h8000_0004, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 4, after two aborted fields");
-      check_report(n, 5, 32'h8001_0005, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 5, two after an aborted field");
-      check_report(n, 6, 32'h8004_0006, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 6, processed");
+      // EXPECTED REPORTS
+      want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
+               32'h8004_0006};
+      seen = '{default: 1'b0};
+      overflow_seen = 0;
+      previous = -1;
+      for (int i = 0; i < 20_000 && !(got_stat[n].size() > 0 && got_stat[n][got_stat[n].size() - 1][15:0] >= 6); i++)
+        @(posedge core_clk);
       end_lanes(1000);
-      check_count(n, 7, "around an overflow over two field starts");
+      for (index = 0; index < got_stat[n].size(); index++) begin
+        k = got_stat[n][index][15:0];
+        if (k <= previous || k > 6) begin
+          fail($sformatf("channel %0d report %0d: STAT_FIELD %h after field %0d", n, index, got_stat[n][index],
+                         previous));
+          continue;
+        end
+        previous = k;
+        seen[k] = 1;
+        check_report(n, index, want[k], 32'hFFFF_FFFF, 0, k >= 1 && k <= 3 ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF,
+                     $sformatf("field %0d", k));
+        if (k >= 1 && k <= 3 && !overflow_seen && got_lane[n][index][3] !== 1'b1)
+          fail($sformatf("channel %0d report %0d: field %0d reported with LANE_STATUS %h before bit 3 was seen", n,
+                         index, k, got_lane[n][index]));
+        if (got_lane[n][index][3] === 1'b1) overflow_seen = 1;
+      end
+      for (k = 0; k < 7; k++)
+        if (!seen[k] && !(k == 1 && seen[2]) && !(k == 2 && seen[1]))
+          fail($sformatf("channel %0d: no report of field %0d around an overflow over two field starts", n, k));
+      if (!seen[1] || !seen[2])
+        $display("channel %0d: the report of field %0d was forced out before it could be read", n, seen[1] ? 2 : 1);
+      if (total_errors() > 0) list_reports(n);
       height = case_height;
     endtask
 
@@ -3969,13 +3996,13 @@ module dei_tb;
     // The lost fields that wait are reported one per FENCE_DONE, which waits for the write
     // responses of the lane's lines. Once the lane is idle they would follow each other within
     // tens of cycles, and a third report forces out the one that waits faster than an APB
-    // read. So the lane goes on with further fields, whose responses come after 400 to 500
-    // cycles, and stops at the end of the first field f by which every field up to f - 2 has
-    // been reported. Lane field skipped is not taken, and stop is the lane's last field.
+    // read. So the lane goes on with further fields, whose responses come after 300 to 400
+    // cycles, twice the time that the reports take to read, and stops at the end of the first
+    // field f by which every field up to f - 2 has been reported. Lane field skipped is not taken, and stop is the lane's last field.
     task drain_slow_lanes(input int n, input int skipped, output int stop);
       int f, reported;
-      u_memory.b_latency_min = 400;
-      u_memory.b_latency_max = 500;
+      u_memory.b_latency_min = 300;
+      u_memory.b_latency_max = 400;
       stop = lane_scan(n, 0) - 1;
       for (f = lane_field(n); lane_field_end(n, f) < lane_words[n]; f++) begin
         while (lane_position(n) < lane_field_end(n, f) + 4) @(posedge lane_clk[n]);
@@ -4017,7 +4044,7 @@ module dei_tb;
       lines = 8 * height > 540 ? 540 : 8 * height;
       last = 6 + $urandom_range(2, 0);
       disable_channels();
-      make_lanes(4'd1 << n, last + 16, 1, lines, 16 * width + 16);
+      make_lanes(4'd1 << n, last + 24, 1, lines, 16 * width + 16);
       begin_slow_lanes();
 
       wait_lane_line(n, last, lines / 2);
