@@ -3948,8 +3948,10 @@ module dei_tb;
       seen = '{default: 1'b0};
       overflow_seen = 0;
       previous = -1;
-      for (int i = 0; i < 20_000 && !(got_stat[n].size() > 0 && got_stat[n][got_stat[n].size() - 1][15:0] >= 6); i++)
+      for (int i = 0; i < 20_000; i++) begin
+        if (got_stat[n].size() > 0 && got_stat[n][got_stat[n].size() - 1][15:0] >= 6) break;
         @(posedge core_clk);
+      end
       end_lanes(1000);
       for (index = 0; index < got_stat[n].size(); index++) begin
         k = got_stat[n][index][15:0];
@@ -3997,8 +3999,9 @@ module dei_tb;
     // responses of the lane's lines. Once the lane is idle they would follow each other within
     // tens of cycles, and a third report forces out the one that waits faster than an APB
     // read. So the lane goes on with further fields, whose responses come after 300 to 400
-    // cycles, twice the time that the reports take to read, and stops at the end of the first
-    // field f by which every field up to f - 2 has been reported. Lane field skipped is not taken, and stop is the lane's last field.
+    // cycles, twice the time that a report takes to read, and stops at the end of the first
+    // field f by which every field up to f - 2 has been reported. Lane field skipped is not
+    // taken, and stop returns the lane's last field.
     task drain_slow_lanes(input int n, input int skipped, output int stop);
       int f, reported;
       u_memory.b_latency_min = 300;
