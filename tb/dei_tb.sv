@@ -3962,8 +3962,8 @@ module dei_tb;
         end
         previous = k;
         seen[k] = 1;
-        check_report(n, index, want[k], 32'hFFFF_FFFF, 0, k >= 1 && k <= 3 ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF,
-                     $sformatf("field %0d", k));
+        check_gathered(n, index, want[k], 32'hFFFF_FFFF, 0, k >= 1 && k <= 3 ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF,
+                       $sformatf("field %0d", k));
         if (k >= 1 && k <= 3 && !overflow_seen && got_lane[n][index][3] !== 1'b1)
           fail($sformatf("channel %0d report %0d: field %0d reported with LANE_STATUS %h before bit 3 was seen", n,
                          index, k, got_lane[n][index]));
@@ -4022,9 +4022,36 @@ module dei_tb;
                      n, got_stat[n].size()));
     endtask
 
+    // As check_report, but a lane event that reaches the top between the reads of IRQ_STATUS
+    // and LANE_STATUS shows in LANE_STATUS at one report and in IRQ_STATUS bit 4 + c at the
+    // next, so bit 4 + c is matched against LANE_STATUS of the report and its neighbour.
+    function void check_gathered(input int c, input int index, input logic [31:0] stat, input logic [31:0] stat_mask,
+                                 input logic [31:0] lane, input logic [31:0] lane_mask, input string what);
+      logic [15:0] irq;
+      bit lane_event, lane_before, irq_after;
+      if (index >= got_stat[c].size()) begin
+        fail($sformatf("channel %0d: no report %0d (%s)", c, index, what));
+        return;
+      end
+      if ((got_stat[c][index] & stat_mask) !== (stat & stat_mask))
+        fail($sformatf("channel %0d report %0d (%s): STAT_FIELD %h, expected %h in bits %h", c, index, what,
+                       got_stat[c][index], stat, stat_mask));
+      if ((got_lane[c][index] & lane_mask) !== (lane & lane_mask))
+        fail($sformatf("channel %0d report %0d (%s): LANE_STATUS %h, expected %h in bits %h", c, index, what,
+                       got_lane[c][index], lane, lane_mask));
+      irq = got_irq[c][index] >> c;
+      lane_event = got_lane[c][index][3:0] != 0;
+      lane_before = index > 0 && got_lane[c][index - 1][3:0] != 0;
+      irq_after = index + 1 >= got_stat[c].size() || got_irq[c][index + 1][4 + c];
+      if (irq[0] !== 1'b1 || irq[8] !== 1'b0 || irq[12] !== got_stat[c][index][17]
+          || (irq[4] && !lane_event && !lane_before) || (lane_event && !irq[4] && !irq_after))
+        fail($sformatf("channel %0d report %0d (%s): IRQ_STATUS bits %h with STAT_FIELD %h and LANE_STATUS %h", c, index,
+                       what, got_irq[c][index], got_stat[c][index], got_lane[c][index]));
+    endfunction
+
     function void check_numbered(input int c, input int index, input int k, input bit parity, input logic [31:0] lane,
                                  input logic [31:0] lane_mask, input string what);
-      check_report(c, index, {1'b1, 14'd0, parity, 16'(k)}, 32'hFFF9_FFFF, lane, lane_mask, what);
+      check_gathered(c, index, {1'b1, 14'd0, parity, 16'(k)}, 32'hFFF9_FFFF, lane, lane_mask, what);
       if (index < got_stat[c].size() && got_stat[c][index][18] && k < 2)
         fail($sformatf("channel %0d report %0d (%s): STAT_FIELD %h marks field %0d processed", c, index, what,
                        got_stat[c][index], k));
