@@ -3948,6 +3948,237 @@ module dei_tb;
       $display("FIGURE block_cycles %0d", block_cycles_max);
       if (block_cycles_max > 290) fail($sformatf("longest block slot %0d core cycles, the limit is 290", block_cycles_max));
     endtask
+
+    // LOST AND DROPPED FIELDS
+    // OVERFLOW OVER TWO FIELD STARTS
+    // Seven fields of one block row are played at the case's W. AXI writes are refused from
+    // the middle of field 1 until field 3 has two lines, so the lane is still dropping when
+    // fields 2 and 3 start. Both must be taken and numbered with the parity of their own SAV,
+    // and fields 1 to 3 must be reported aborted and fields 4 to 6 with their own numbers.
+    // Once the writes are accepted, fields 1, 2 and 3 end and abort within a few cycles, and
+    // no write is pending between their FENCEs, so the third report can force out the second
+    // before an APB read sees the first. Either field 1 or field 2 may therefore be missing
+    // from the reports read, but not both. The overflows of fields 1 to 3 may reach
+    // LANE_STATUS with any of their reports, so bit 3 is required by the first of them read.
+    task overflow_two_starts();
+      int n, lines, case_height, index, k, previous;
+      logic [31:0] want [0:6];
+      bit seen [0:6];
+      bit overflow_seen;
+      real held;
+      n = first_lane();
+      case_height = height;
+      height = 1;
+      lines = 8;
+      disable_channels();
+      make_lanes(4'd1 << n, 7, 1, lines, 16 * width + 16);
+      begin_lanes();
+
+      wait_lane_line(n, 1, lines / 2);
+      held = $realtime;
+      u_memory.hold_wready_low = 1;
+      u_memory.aw_low_percent = 100;
+      wait_lane_line(n, 3, 2);
+      u_memory.hold_wready_low = 0;
+      u_memory.aw_low_percent = 0;
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3, %0.1f ns", lines / 2,
+               $realtime - held);
+
+      // EXPECTED REPORTS
+      want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
+               32'h8004_0006};
+      seen = '{default: 1'b0};
+      overflow_seen = 0;
+      previous = -1;
+      for (int i = 0; i < 20_000; i++) begin
+        if (got_stat[n].size() > 0 && got_stat[n][got_stat[n].size() - 1][15:0] >= 6) break;
+        @(posedge core_clk);
+      end
+      end_lanes(1000);
+      for (index = 0; index < got_stat[n].size(); index++) begin
+        k = got_stat[n][index][15:0];
+        if (k <= previous || k > 6) begin
+          fail($sformatf("channel %0d report %0d: STAT_FIELD %h after field %0d", n, index, got_stat[n][index],
+                         previous));
+          continue;
+        end
+        previous = k;
+        seen[k] = 1;
+        check_gathered(n, index, want[k], 32'hFFFF_FFFF, 0, k >= 1 && k <= 3 ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF,
+                       $sformatf("field %0d", k));
+        if (k >= 1 && k <= 3 && !overflow_seen && got_lane[n][index][3] !== 1'b1)
+          fail($sformatf("channel %0d report %0d: field %0d reported with LANE_STATUS %h before bit 3 was seen", n,
+                         index, k, got_lane[n][index]));
+        if (got_lane[n][index][3] === 1'b1) overflow_seen = 1;
+      end
+      for (k = 0; k < 7; k++)
+        if (!seen[k] && !(k == 1 && seen[2]) && !(k == 2 && seen[1]))
+          fail($sformatf("channel %0d: no report of field %0d around an overflow over two field starts", n, k));
+      if (!seen[1] || !seen[2])
+        $display("channel %0d: the report of field %0d was forced out before it could be read", n, seen[1] ? 2 : 1);
+      if (total_errors() > 0) list_reports(n);
+      height = case_height;
+    endtask
+
+    // SLOW WRITE RESPONSES ON MADE FIELDS
+    // Fields of one block row with 8 words of line blanking and one blanking line between
+    // them last about 900 core cycles at W = 2, and every B response comes 1,500 to 3,000
+    // cycles after the burst's last beat, so fields fall behind and are lost. Each field must
+    // still be reported once, in order, with its own number and parity. Whether a field is
+    // lost depends on the response times, so bit 17 is not compared, and the report's
+    // IRQ_STATUS bits must agree with it.
+    task begin_slow_lanes();
+      u_memory.quiet_settings();
+      u_memory.b_latency_min = 1500;
+      u_memory.b_latency_max = 3000;
+      start_episode();
+      hold_service();
+      write_irq_enable(16'hF00F);
+      start_gathering();
+    endtask
+
+    // The lost fields that wait are reported one per FENCE_DONE, which waits for the write
+    // responses of the lane's lines. Once the lane is idle they would follow each other within
+    // tens of cycles, and a third report forces out the one that waits faster than an APB
+    // read. So the lane goes on with further fields, whose responses come after 300 to 400
+    // cycles, twice the time that a report takes to read, and stops at the end of the first
+    // field f by which every field up to f - 2 has been reported. Lane field skipped is not
+    // taken, and stop returns the lane's last field.
+    task drain_slow_lanes(input int n, input int skipped, output int stop);
+      int f, reported;
+      u_memory.b_latency_min = 300;
+      u_memory.b_latency_max = 400;
+      stop = lane_scan(n, 0) - 1;
+      for (f = lane_field(n); lane_field_end(n, f) < lane_words[n]; f++) begin
+        while (lane_position(n) < lane_field_end(n, f) + 4) @(posedge lane_clk[n]);
+        reported = f - 1 - (f - 2 >= skipped ? 1 : 0);
+        if (got_stat[n].size() >= reported) begin
+          lane_start_from(n, lane_words[n]);
+          stop = f;
+          $display("channel %0d: reports caught up by the end of lane field %0d, the lane stops there", n, f);
+          wait_lane_cycles(n, 2);
+          return;
+        end
+      end
+      fail($sformatf("channel %0d made %0d reports by the last field of its lane, the backlog of lost fields never drained",
+                     n, got_stat[n].size()));
+    endtask
+
+    // As check_report, but a lane event that reaches the top between the reads of IRQ_STATUS
+    // and LANE_STATUS shows in LANE_STATUS at one report and in IRQ_STATUS bit 4 + c at the
+    // next, so bit 4 + c is matched against LANE_STATUS of the report and its neighbour.
+    function void check_gathered(input int c, input int index, input logic [31:0] stat, input logic [31:0] stat_mask,
+                                 input logic [31:0] lane, input logic [31:0] lane_mask, input string what);
+      logic [15:0] irq;
+      bit lane_event, lane_before, irq_after;
+      if (index >= got_stat[c].size()) begin
+        fail($sformatf("channel %0d: no report %0d (%s)", c, index, what));
+        return;
+      end
+      if ((got_stat[c][index] & stat_mask) !== (stat & stat_mask))
+        fail($sformatf("channel %0d report %0d (%s): STAT_FIELD %h, expected %h in bits %h", c, index, what,
+                       got_stat[c][index], stat, stat_mask));
+      if ((got_lane[c][index] & lane_mask) !== (lane & lane_mask))
+        fail($sformatf("channel %0d report %0d (%s): LANE_STATUS %h, expected %h in bits %h", c, index, what,
+                       got_lane[c][index], lane, lane_mask));
+      irq = got_irq[c][index] >> c;
+      lane_event = got_lane[c][index][3:0] != 0;
+      lane_before = index > 0 && got_lane[c][index - 1][3:0] != 0;
+      irq_after = index + 1 >= got_stat[c].size() || got_irq[c][index + 1][4 + c];
+      if (irq[0] !== 1'b1 || irq[8] !== 1'b0 || irq[12] !== got_stat[c][index][17]
+          || (irq[4] && !lane_event && !lane_before) || (lane_event && !irq[4] && !irq_after))
+        fail($sformatf("channel %0d report %0d (%s): IRQ_STATUS bits %h with STAT_FIELD %h and LANE_STATUS %h", c, index,
+                       what, got_irq[c][index], got_stat[c][index], got_lane[c][index]));
+    endfunction
+
+    function void check_numbered(input int c, input int index, input int k, input bit parity, input logic [31:0] lane,
+                                 input logic [31:0] lane_mask, input string what);
+      check_gathered(c, index, {1'b1, 14'd0, parity, 16'(k)}, 32'hFFF9_FFFF, lane, lane_mask, what);
+      if (index < got_stat[c].size() && got_stat[c][index][18] && k < 2)
+        fail($sformatf("channel %0d report %0d (%s): STAT_FIELD %h marks field %0d processed", c, index, what,
+                       got_stat[c][index], k));
+    endfunction
+
+    function void list_reports(input int c);
+      for (int i = 0; i < got_stat[c].size(); i++)
+        $display("channel %0d report %0d: STAT_FIELD %h LANE_STATUS %h IRQ_STATUS bits %h", c, i, got_stat[c][i],
+                 got_lane[c][i], got_irq[c][i]);
+    endfunction
+
+    // LOST FIELDS ACROSS A NEW ENABLE
+    // CTRL is cleared in field 6, 7 or 8 and set again in the middle of the next lane field,
+    // which is therefore not taken. Every field of the old enable must be reported, the lost
+    // ones aborted, before field 0 of the new enable, whose fields follow from the lane field
+    // after the skipped one.
+    task lost_fields_across_enable();
+      int n, lines, last, count, stop;
+      n = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      last = 6 + $urandom_range(2, 0);
+      disable_channels();
+      make_lanes(4'd1 << n, last + 24, 1, lines, 16 * width + 16);
+      begin_slow_lanes();
+
+      wait_lane_line(n, last, lines / 2);
+      apb_write(REG_CTRL, 0);
+      wait_lane_line(n, last + 1, lines / 2);
+      apb_write(REG_CTRL, {28'd0, 4'd1 << n});
+      $display("channel %0d disabled in field %0d and enabled again in the middle of lane field %0d", n, last,
+               last + 1);
+      wait_lane_line(n, last + 3, 0);
+      drain_slow_lanes(n, last + 1, stop);
+
+      count = stop;
+      while (!lanes_finished()) @(posedge apb_clk);
+      wait_reports(n, count, 20_000, "after the last field");
+      for (int k = 0; k <= last; k++) check_numbered(n, k, k, k % 2, 0, 32'hFFFF_FFFF, "old enable");
+      for (int k = 0; k < count - last - 1; k++)
+        check_numbered(n, last + 1 + k, k, (last + 2 + k) % 2, 0, 32'hFFFF_FFFF, "new enable");
+      end_lanes(100);
+      if (got_stat[n].size() != count || total_errors() > 0) list_reports(n);
+      check_count(n, count, "across a new enable with slow write responses");
+      u_memory.quiet_settings();
+    endtask
+
+    // LANE EVENTS OF LOST FIELDS
+    // As above without the disable, and field j of the first eight carries j mod 4 bad TRS
+    // in the blanking of its first line, ahead of its first SAV. LANE_STATUS is cleared at
+    // every report, and a field's events may reach it before an earlier field is reported, so
+    // the counts read up to each field's report must hold at least those of the field and the
+    // fields before it, and all that the lane sent must be counted by the last report.
+    task lost_field_lane_events();
+      int n, lines, count, sent, counted, stop;
+      n = first_lane();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      disable_channels();
+      make_lanes(4'd1 << n, 22, 1, lines, 16 * width + 16);
+      for (int j = 7; j > 0; j--)
+        if (j % 4 != 0 && !lane_bad_trs(n, lane_line_start(n, j, 0), j % 4, 1)) return;
+      begin_slow_lanes();
+
+      wait_lane_line(n, 8, 0);
+      drain_slow_lanes(n, 1 << 30, stop);
+
+      count = stop + 1;
+      while (!lanes_finished()) @(posedge apb_clk);
+      wait_reports(n, count, 20_000, "after the last field");
+      sent = 0;
+      counted = 0;
+      for (int k = 0; k < count && k < got_stat[n].size(); k++) begin
+        if (k < 8) sent += k % 4;
+        counted += got_lane[n][k][31:16];
+        check_numbered(n, k, k, k % 2, 0, 32'h0000_FFFE, "with bad TRS ahead of it");
+        if (counted < sent)
+          fail($sformatf("channel %0d: %0d bad TRS counted by the report of field %0d (STAT_FIELD %h), %0d sent up to it",
+                         n, counted, k, got_stat[n][k], sent));
+      end
+      end_lanes(100);
+      if (counted != lane_scan(n, 1))
+        fail($sformatf("channel %0d counted %0d bad TRS in all, the lane sent %0d", n, counted, lane_scan(n, 1)));
+      if (got_stat[n].size() != count || total_errors() > 0) list_reports(n);
+      check_count(n, count, "with bad TRS and slow write responses");
+      u_memory.quiet_settings();
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -4056,6 +4287,7 @@ module dei_tb;
       "overflow": begin
         sequences.test_overflow();
         sequences.overflow_at_field_start();
+        sequences.overflow_two_starts();
       end
       "resets_alone": begin
         sequences.test_resets_alone();
@@ -4077,6 +4309,8 @@ module dei_tb;
         sequences.stopped_lane_clock();
         sequences.search_after_reset();
         sequences.late_responses();
+        sequences.lost_fields_across_enable();
+        sequences.lost_field_lane_events();
       end
       "psf_mixed": begin
         sequences.test_disable();
