@@ -17,7 +17,7 @@ module dei_sram_256x48 (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (1'b1),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -35,8 +35,10 @@ module dei_sram_256x48 (
 
   // READ DATA REGISTER
   // No logic sits between the macro output and this register, because the
-  // clock-to-output of the macro leaves little of the period. The macro
-  // holds its output between reads, so the register needs no enable.
+  // clock-to-output of the macro leaves little of the period. A write is a
+  // write-through, so the register changes after writes too. Its readers
+  // take the word exactly two cycles after the read, which no later write
+  // reaches, so the register needs no enable.
   always_ff @(posedge clk) begin
     rdata <= macro_rdata;
   end
