@@ -259,7 +259,7 @@ module dei_chan_up_stage (
         up_out_side_chan <= up_in_side_chan;
         up_out_side_kind <= up_in_side_kind;
         up_out_side_data <= up_in_side_data;
-      end else if (es_valid) begin
+      end else begin
         up_out_side_chan <= chan_index;
         up_out_side_kind <= es_kind;
         up_out_side_data <= es_data;
