@@ -324,16 +324,17 @@ module dei_chan_engine #(
     .info_data     (info_data)
   );
 
-  // SAD ARRAYS
+  // SAD ARRAY
+  // Both reference fields share one control pipeline, so their sums are
+  // valid together.
   logic              prev_sums_valid;
   logic [N*15-1:0]   prev_sums;
   logic              back_sums_valid;
   logic [N*15-1:0]   back_sums;
-  logic [63:0]       held_cur;
 
   dei_sad_array #(
     .N          (N)
-  ) u_prev_array (
+  ) u_array (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -343,34 +344,15 @@ module dei_chan_engine #(
     .in_last    (array_last),
     .in_second  (array_second),
     .in_shift   (array_shift),
-    .in_ref     (array_prev),
+    .in_prev    (array_prev),
+    .in_back    (array_back),
     .in_cur     (array_cur),
-    .shared_cur (64'd0),
-    .held_cur   (held_cur),
     .out_valid  (prev_sums_valid),
-    .out_sad    (prev_sums)
+    .out_prev   (prev_sums),
+    .out_back   (back_sums)
   );
 
-  dei_sad_array #(
-    .N          (N),
-    .SHARED_CUR (1'b1)
-  ) u_back_array (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (array_valid),
-    .in_step    (array_step),
-    .in_first   (array_first),
-    .in_last    (array_last),
-    .in_second  (array_second),
-    .in_shift   (array_shift),
-    .in_ref     (array_back),
-    .in_cur     (array_cur),
-    .shared_cur (held_cur),
-    .held_cur   (),
-    .out_valid  (back_sums_valid),
-    .out_sad    (back_sums)
-  );
+  assign back_sums_valid = prev_sums_valid;
 
   // PASS TAGS
   // Each pass leaves a tag at its first step and takes it back with its sums.
@@ -412,8 +394,6 @@ module dei_chan_engine #(
     if (rst_n) begin
       assert (!(info_push && info_count == 3'd4 && !prev_sums_valid))
         else $error("pass tag queue overflow");
-      assert (prev_sums_valid == back_sums_valid)
-        else $error("SAD arrays out of step");
       assert (prev_final == back_final)
         else $error("running minima out of step");
       assert (!(prev_final && (prev_min_valid || back_min_valid)))
