@@ -136,17 +136,23 @@ module dei_window_fetch (
                       && pv_free == 4'd8;
 
   // PARKED READS
-  // Order per block f: two-back strip f + 6, luma of f + 1, Y/C of f. The
-  // luma of the next block then never queues behind a Y/C strip that waits
-  // for the interpolation. At the end of a row the Y/C goes first, because
-  // the luma of the next row waits for its fence and would hold it back.
+  // Order per block f: two-back strip f + 6, luma of f + 1, the lower Y/C
+  // rows of f - 1, the upper Y/C rows of f. A Y/C strip is read in two
+  // parts at ring row 6, because its rows from 6 on replace its own first
+  // rows and wait for the interpolation of the block itself, which runs in
+  // the next block's passes. The luma of the next block then queues behind
+  // no rows that wait for the interpolation of the block in passes. At the
+  // end of a row the Y/C goes first, because the luma of the next row waits
+  // for its fence and would hold it back.
   typedef enum logic [2:0] {
     ITEM_INIT_BACK,
     ITEM_INIT_LUMA,
     ITEM_BACK,
     ITEM_YC,
     ITEM_LUMA,
-    ITEM_END
+    ITEM_END,
+    ITEM_YC_LOW,
+    ITEM_LAST_LOW
   } item_t;
 
   item_t       item;
@@ -184,6 +190,13 @@ module dei_window_fetch (
   logic [9:0]  yc_bottom;
   logic [9:0]  yc_last;
   logic [4:0]  yc_lines;
+  logic [3:0]  yc_rows_down;
+  logic [4:0]  yc_upper_lines;
+  logic        low_pending;     // lower rows of the last upper part still to read
+  logic [9:0]  low_first;
+  logic [4:0]  low_lines;
+  logic [6:0]  low_col;
+  logic [12:0] low_block;
   logic [3:0]  luma_lines;
 
   assign back_last = ({back_row, 3'd0} + 10'd8 > last_line) ? last_line : {back_row, 3'd0} + 10'd8;
@@ -205,6 +218,8 @@ module dei_window_fetch (
   logic [12:0] row_last;
 
   assign row_last = item_block - 13'(item_col) + 13'(width) - 13'd1;
+  assign yc_rows_down = (parity && item_row == 7'd0) ? 4'd1 : 4'd0;
+  assign yc_upper_lines = (yc_lines > 5'(4'd6 - yc_rows_down)) ? 5'(4'd6 - yc_rows_down) : yc_lines;
 
   always_ff @(posedge clk) begin
     yc_strips_sent <= prev_next > 14'(item_block) + 14'd5 || prev_next > 14'(row_last);
@@ -245,11 +260,23 @@ module dei_window_fetch (
         park_buffer    = buffer_cur;
         park_col       = item_col;
         park_first     = yc_first;
-        park_lines     = yc_lines;
-        park_rows_down = (parity && item_row == 7'd0) ? 4'd1 : 4'd0;
+        park_lines     = yc_upper_lines;
+        park_rows_down = yc_rows_down;
         park_block     = item_block;
         park_want      = 1'b1;
         park_ok        = item_row < fenced_rows && yc_strips_sent;
+      end
+      ITEM_YC_LOW, ITEM_LAST_LOW: begin
+        park_stream    = STREAM_YC;
+        park_plane     = 2'd0;
+        park_buffer    = buffer_cur;
+        park_col       = low_col;
+        park_first     = low_first;
+        park_lines     = low_lines;
+        park_rows_down = 4'd6;
+        park_block     = low_block;
+        park_want      = low_pending;
+        park_ok        = 1'b1;
       end
       default: ;
     endcase
@@ -275,7 +302,7 @@ module dei_window_fetch (
   assign park_beats = 5'((6'(park_skip) + park_qwords + 6'd3) >> 2);
 
   // Descriptors of parked reads, in issue order
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
 
   // Pulls in flight cover the round trip to the top, which is near 20 cycles
   // for chan3 and longer while the top is busy. A beat holds its entry of
@@ -286,14 +313,15 @@ module dei_window_fetch (
   logic [3:0]  desc_beats     [DEPTH];   // at most 12 beats, see below
   logic [1:0]  desc_skip      [DEPTH];
   logic [5:0]  desc_qwords    [DEPTH];
-  logic        desc_rows_down [DEPTH];   // a read starts one row down or none
+  logic [3:0]  desc_rows_down [DEPTH];   // first ring row of a read
+  logic        desc_last      [DEPTH];   // the read completes its strip
   logic [3:0]  desc_slot      [DEPTH];
   logic [12:0] desc_block     [DEPTH];
-  logic [2:0]  desc_count;
-  logic [1:0]  desc_write;
-  logic [1:0]  desc_pull;
-  logic [1:0]  desc_take;
-  logic [2:0]  desc_unpulled;
+  logic [3:0]  desc_count;
+  logic [2:0]  desc_write;
+  logic [2:0]  desc_pull;
+  logic [2:0]  desc_take;
+  logic [3:0]  desc_unpulled;
   logic [4:0]  pulled_beats;
   logic [4:0]  taken_beats;
   logic [2:0]  pulls_open;
@@ -304,9 +332,9 @@ module dei_window_fetch (
   logic        side_is_pull;
   logic        side_is_park;
 
-  assign park_issue_ok = field_run && !stop && park_want && park_ok && desc_count < 3'(DEPTH)
+  assign park_issue_ok = field_run && !stop && park_want && park_ok && desc_count < 4'(DEPTH)
                       && 7'(park_beats) + budget <= 7'd64;
-  assign pull_ok       = desc_unpulled != 3'd0 && pulls_open != 3'(PARKED_DEPTH);
+  assign pull_ok       = desc_unpulled != 4'd0 && pulls_open != 3'(PARKED_DEPTH);
 
   always_comb begin
     side_is_prev = 1'b0;
@@ -345,6 +373,7 @@ module dei_window_fetch (
       item_block <= '0;
       item_row   <= '0;
       item_col   <= '0;
+      low_pending <= 1'b0;
     end else if (field_start) begin
       item       <= ITEM_INIT_BACK;
       back_next  <= '0;
@@ -353,7 +382,18 @@ module dei_window_fetch (
       item_block <= '0;
       item_row   <= '0;
       item_col   <= '0;
+      low_pending <= 1'b0;
     end else if (field_run && !stop && (park_sent || !park_want)) begin
+      if (item == ITEM_YC && park_sent) begin
+        low_pending <= yc_lines > yc_upper_lines;
+        low_first   <= yc_first + 10'(yc_upper_lines);
+        low_lines   <= yc_lines - yc_upper_lines;
+        low_col     <= item_col;
+        low_block   <= item_block;
+      end
+      if ((item == ITEM_YC_LOW || item == ITEM_LAST_LOW) && park_sent) begin
+        low_pending <= 1'b0;
+      end
       if (item == ITEM_INIT_BACK || item == ITEM_BACK) begin
         if (park_want) begin
           back_next <= back_next + 14'd1;
@@ -372,14 +412,16 @@ module dei_window_fetch (
           end
         end
         ITEM_INIT_LUMA: item <= ITEM_BACK;
-        ITEM_BACK: item <= row_end ? ITEM_YC : ITEM_LUMA;
-        ITEM_LUMA: item <= row_end ? ITEM_BACK : ITEM_YC;
+        ITEM_BACK: item <= row_end ? ITEM_YC_LOW : ITEM_LUMA;
+        ITEM_LUMA: item <= row_end ? ITEM_BACK : ITEM_YC_LOW;
+        ITEM_YC_LOW: item <= ITEM_YC;
         ITEM_YC: item <= row_end ? ITEM_LUMA : ITEM_BACK;
+        ITEM_LAST_LOW: item <= ITEM_END;
         default: ;
       endcase
       if ((item == ITEM_LUMA && row_end) || (item == ITEM_YC && !row_end)) begin
         if (item_block + 13'd1 >= block_total) begin
-          item <= ITEM_END;
+          item <= ITEM_LAST_LOW;
         end else begin
           item_block <= item_block + 13'd1;
           item_row   <= item_row_next;
@@ -403,12 +445,12 @@ module dei_window_fetch (
       budget        <= '0;
     end else begin
       if (park_sent) begin
-        desc_write <= desc_write + 2'd1;
+        desc_write <= (desc_write == 3'(DEPTH - 1)) ? 3'd0 : desc_write + 3'd1;
       end
       if (pull_sent) begin
         if (pulled_beats + 5'd1 == 5'(desc_beats[desc_pull])) begin
           pulled_beats <= '0;
-          desc_pull    <= desc_pull + 2'd1;
+          desc_pull    <= (desc_pull == 3'(DEPTH - 1)) ? 3'd0 : desc_pull + 3'd1;
         end else begin
           pulled_beats <= pulled_beats + 5'd1;
         end
@@ -416,13 +458,13 @@ module dei_window_fetch (
       if (pk_take) begin
         if (pk_last_of_desc) begin
           taken_beats <= '0;
-          desc_take   <= desc_take + 2'd1;
+          desc_take   <= (desc_take == 3'(DEPTH - 1)) ? 3'd0 : desc_take + 3'd1;
         end else begin
           taken_beats <= taken_beats + 5'd1;
         end
       end
-      desc_count    <= desc_count + 3'(park_sent) - 3'(pk_take && pk_last_of_desc);
-      desc_unpulled <= desc_unpulled + 3'(park_sent) - 3'(pull_sent && pulled_beats + 5'd1 == 5'(desc_beats[desc_pull]));
+      desc_count    <= desc_count + 4'(park_sent) - 4'(pk_take && pk_last_of_desc);
+      desc_unpulled <= desc_unpulled + 4'(park_sent) - 4'(pull_sent && pulled_beats + 5'd1 == 5'(desc_beats[desc_pull]));
       pulls_open    <= pulls_open + 3'(pull_sent) - 3'(pk_ready);
       budget        <= budget + (park_sent ? 7'(park_beats) : 7'd0) - 7'(pk_take);
     end
@@ -434,7 +476,8 @@ module dei_window_fetch (
       desc_beats[desc_write]     <= 4'(park_beats);
       desc_skip[desc_write]      <= park_skip;
       desc_qwords[desc_write]    <= park_qwords;
-      desc_rows_down[desc_write] <= park_rows_down[0];
+      desc_rows_down[desc_write] <= park_rows_down;
+      desc_last[desc_write]      <= park_stream != STREAM_YC || item != ITEM_YC || yc_lines == yc_upper_lines;
       desc_slot[desc_write]      <= 4'(32'(park_block) % 12);
       desc_block[desc_write]     <= park_block;
     end
@@ -452,6 +495,7 @@ module dei_window_fetch (
   logic [5:0]  cur_total;
   logic        cur_luma;
   logic [12:0] cur_block;
+  logic        cur_last;
   logic        back_full;
   logic        back_advance;
   logic [2:0]  back_left;
@@ -476,7 +520,7 @@ module dei_window_fetch (
   assign head_count = (desc_qwords[desc_take] - head_done < 6'(3'd4 - 3'(head_skip)))
                     ? 3'(desc_qwords[desc_take] - head_done)
                     : 3'd4 - 3'(head_skip);
-  assign pk_take         = pk_valid && desc_count != 3'd0 && !cur_full && !back_full;
+  assign pk_take         = pk_valid && desc_count != 4'd0 && !cur_full && !back_full;
   assign pk_ready        = (pk_take && head_count == 3'd0) || (cur_advance && cur_left == 3'd1)
                         || (back_advance && back_left == 3'd1);
   assign pk_last_of_desc = taken_beats + 5'd1 == 5'(desc_beats[desc_take]);
@@ -552,7 +596,7 @@ module dei_window_fetch (
           if (yc_col == 3'd4) begin
             yc_row <= yc_row + 4'd1;
           end
-          if (cur_index + 6'd1 == cur_total) begin
+          if (cur_index + 6'd1 == cur_total && cur_last) begin
             yc_blocks <= yc_blocks + 13'd1;
             yc_row    <= '0;
           end
@@ -605,7 +649,7 @@ module dei_window_fetch (
     end
     if (pk_take && !head_back && desc_stream[desc_take] == STREAM_YC && head_first) begin
       yc_col  <= '0;
-      yc_addr <= 6'd32 + 6'(5 * (3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take])));
+      yc_addr <= 6'd32 + 6'(5 * ((3 * int'(yc_blocks[0]) + int'(desc_rows_down[desc_take])) % 6));
     end
     if (back_advance) begin
       back_index <= back_index + 6'd1;
@@ -615,11 +659,12 @@ module dei_window_fetch (
       cur_total     <= desc_qwords[desc_take];
       cur_luma      <= desc_stream[desc_take] == STREAM_LUMA;
       cur_block     <= desc_block[desc_take];
+      cur_last      <= desc_last[desc_take];
     end
     if (pk_take && head_back) begin
       back_index     <= back_next_index;
       back_total     <= desc_qwords[desc_take];
-      back_rows_down <= desc_rows_down[desc_take];
+      back_rows_down <= desc_rows_down[desc_take][0];
       back_slot      <= desc_slot[desc_take];
       back_block     <= desc_block[desc_take];
     end
@@ -828,14 +873,17 @@ module dei_window_fetch (
 
   // PROGRESS
   assign strips_ready = (prev_done < back_done) ? prev_done : back_done;
-  assign idle         = !prev_busy && queue_count == 4'd0 && desc_count == 3'd0 && !cur_full && !back_full;
+  assign idle         = !prev_busy && queue_count == 4'd0 && desc_count == 4'd0 && !cur_full && !back_full;
 
   // A descriptor holds at most 12 beats: nine Y/C lines of five qwords after
   // a skip of three, ten two-back lines of two qwords, or eight luma lines.
+  // Only the lower part of a Y/C strip starts further down than one row.
   always_ff @(posedge clk) begin
     if (rst_n && park_sent) begin
-      assert (park_beats <= 5'd12 && park_rows_down <= 4'd1)
+      assert (park_beats <= 5'd12 && (park_rows_down <= 4'd1 || (park_stream == STREAM_YC && park_rows_down == 4'd6)))
         else $error("parked read of %0d beats, %0d rows down", park_beats, park_rows_down);
+      assert (park_stream != STREAM_YC || park_lines + 5'(park_rows_down) <= 5'd9)
+        else $error("Y/C read of %0d lines from ring row %0d", park_lines, park_rows_down);
     end
   end
 

@@ -42,10 +42,10 @@ module dei_read_issue (
   input  logic             axi_arready
 );
 
-  // A partition has at most four parked READs open and one previous-strip
-  // READ, which it sends only with its input FIFO empty, so five entries
-  // hold every READ that can wait here.
-  localparam int QUEUE_DEPTH = 5;        // READ messages waiting per channel
+  // A partition has at most five parked READs open, so five entries hold
+  // every parked READ that can wait here. Its one previous-strip READ
+  // waits in a register of its own and goes ahead of them.
+  localparam int QUEUE_DEPTH = 5;        // parked READ messages waiting per channel
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam logic [2:0] KIND_READ = 3'd0;
   localparam logic [1:0] STREAM_PREVIOUS = 2'd2;
@@ -81,7 +81,7 @@ module dei_read_issue (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      queue_push[c] = read_valid && read_chan == 2'(c);
+      queue_push[c] = read_valid && read_chan == 2'(c) && read_data[1:0] != STREAM_PREVIOUS;
     end
   end
 
@@ -123,12 +123,49 @@ module dei_read_issue (
     end
   end
 
+  // PREVIOUS-STRIP READS
+  // A parked READ that waits for room must not hold back the strip that
+  // the passes wait for, so each channel's previous-strip READ waits here.
+  logic [3:0]  prev_push;
+  logic [3:0]  prev_pop;
+  logic [3:0]  prev_waiting;
+  logic [27:0] prev_entry [4];
+
+  for (genvar c = 0; c < 4; c++) begin : gen_prev
+    logic        entry_clk;
+    logic [27:0] data;
+
+    assign prev_push[c] = read_valid && read_chan == 2'(c) && read_data[1:0] == STREAM_PREVIOUS;
+
+    dei_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (prev_push[c]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= read_data;
+    end
+
+    assign prev_entry[c] = data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_waiting <= '0;
+    end else begin
+      prev_waiting <= (prev_waiting | prev_push) & ~prev_pop;
+    end
+  end
+
   // CHANNEL PICK
   logic [1:0] round_robin;
   logic       pick_valid;
   logic [1:0] pick_chan;
   logic [1:0] candidate;
 
+  // Previous-strip READs of any channel go first.
   always_comb begin
     pick_valid = 1'b0;
     pick_chan = round_robin;
@@ -136,6 +173,13 @@ module dei_read_issue (
     for (int i = 3; i >= 0; i--) begin
       candidate = round_robin + 2'(i);
       if (queue_count[candidate] != '0) begin
+        pick_valid = 1'b1;
+        pick_chan = candidate;
+      end
+    end
+    for (int i = 3; i >= 0; i--) begin
+      candidate = round_robin + 2'(i);
+      if (prev_waiting[candidate]) begin
         pick_valid = 1'b1;
         pick_chan = candidate;
       end
@@ -163,6 +207,7 @@ module dei_read_issue (
   logic [9:0]  request_first;
   logic [4:0]  request_lines;
   logic [27:0] head_entry;
+  logic        request_prev;
   logic        room_next;
 
   logic [16:0] line_index;
@@ -189,7 +234,7 @@ module dei_read_issue (
   logic        ar_free;
   logic        ar_load;
 
-  assign head_entry = queue[request_chan][queue_read_ptr[request_chan]];
+  assign head_entry = request_prev ? prev_entry[request_chan] : queue[request_chan][queue_read_ptr[request_chan]];
 
   // The head entry stays in place until the check state pops it, so the
   // address steps read its fields directly. Only the stream is kept for
@@ -246,8 +291,10 @@ module dei_read_issue (
 
   always_comb begin
     queue_pop = '0;
+    prev_pop = '0;
     if (state == STATE_CHECK && room) begin
-      queue_pop[request_chan] = 1'b1;
+      queue_pop[request_chan] = !request_prev;
+      prev_pop[request_chan] = request_prev;
     end
   end
 
@@ -341,6 +388,7 @@ module dei_read_issue (
   always_ff @(posedge fetch_clk) begin
     if (state == STATE_IDLE) begin
       request_chan <= pick_chan;
+      request_prev <= prev_waiting[pick_chan];
     end else begin
       request_stream <= head_entry[1:0];
     end
@@ -444,6 +492,10 @@ module dei_read_issue (
       if (rst_n && queue_push[c] && !queue_pop[c]) begin
         assert (queue_count[c] < (QUEUE_BITS+1)'(QUEUE_DEPTH))
           else $error("channel %0d: READ queue overflow", c);
+      end
+      if (rst_n && prev_push[c]) begin
+        assert (!prev_waiting[c])
+          else $error("channel %0d: a second previous-strip READ", c);
       end
     end
   end
