@@ -810,15 +810,13 @@ The fabric must also meet three assumptions of the design:
   than 128 bursts without a response at any geometry and line length.
   At 128 the top holds the writes, which the Lane interface counts as a
   write stall.
-* Read data returns within 200 core cycles (1.3 us) of the request, and
-  vector-plane reads within 190 (1.28 us). With every read 200 cycles
-  late the longest block slot is 285 cycles at W = 6 and 278 at W = 120,
-  four channels at the 1080i rate. With only vector-plane reads late, the
-  slot at W = 6 was 248 to 277 cycles up to 190 cycles of their latency
-  and 288 to 310 at 200 (seeds 1 to 3), while at W = 120 it stayed at
-  263 to 266 cycles up to 400. A longer slot makes a channel fall behind
-  its input and lose fields (the ChathamRise-DEI interface
-  specification, Frame processing).
+* Read data returns within 200 core cycles (1.3 us) of the request.
+  With every read 200 cycles late the longest block slot is 256 cycles
+  at W = 6 and 289 at W = 120, four channels at the 1080i rate, and with
+  only the vector-plane reads 200 cycles late it is at most 267 at W = 4
+  to 6. A longer slot makes a channel fall behind its input and lose
+  fields (the ChathamRise-DEI interface specification, Frame
+  processing).
 
 Lane timing
 -----------

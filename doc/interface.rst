@@ -521,6 +521,9 @@ with at least 200 cycles between stalls, loses no pixel. If a lane's storage ove
 lane's pixels until the next field start, sets LANE_STATUS bit 3, and
 aborts the field. That next field is still taken and numbered, and is
 aborted in the same way if its storage has no room by its first pixel.
+Up to eight field starts wait for room in this way, each with its own
+F. A field that starts while eight wait is not taken, and its pixels are
+dropped with those of the field before it.
 
 A lane that delivers no pixel for 8192 core cycles while a field is
 active sets bit 2 and aborts the field. The cycles run from the last
@@ -689,7 +692,13 @@ enable, whose numbering starts at 0. A field n of the new enable writes
 buffer n mod 4 and can therefore reach field k's buffers sooner. One
 that writes buffer (k-2) mod 4 is then taken as field k+2, and one that
 writes buffer k mod 4 or (k-1) mod 4 as field k+3. A field that is lost
-before it starts is only stored. Its
+before it starts is only stored. Up to eight fields that have been
+received and not yet taken keep their own parity, lane events and
+abort, and are reported in order, those of an old enable before the
+fields of a new one. A field received while eight wait, and every later
+one until they have been taken, is numbered and reported lost with
+LANE_STATUS 0, no bad TRS and the parity opposite to the field before
+it. Its
 finished blocks are written in full and counted, and the block in
 progress may be partly written and is not counted. STAT_PASSES gives the fewest
 passes per reference field of any processed block (8 when every pass

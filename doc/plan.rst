@@ -1065,9 +1065,9 @@ Two changes fix it. The window moves on as soon as the co-located VREAD
 of the top row's last block is served, a block slot before the next row
 asks for the row below. The partition sends its VREADs in block order,
 and an assertion checks that no later VREAD asks for a row above the
-window. While the engine waits for a beat it also sends one more load of
-the same channel, whose beats return in order behind the first under the
-same ID and land in a 256-bit spare register. With the whole recovery
+window. The loads of all channels are in flight together, up to two a
+channel and four in all, and each lands in a 256-bit register that it
+takes at issue (release 1.5, below). With the whole recovery
 the slot is 249 cycles at 24 cycles of latency, 270 at 150, 256 at 200,
 284 at 250 and 296 at 300, where the fault run of ``make
 test-slot-latency`` still fails. The slot is not monotonic in the
@@ -1717,3 +1717,133 @@ most of it the third segment buffer and the copies of the parameters.
 The partition's core grows to 3,771 sites by 444 rows, 1,810.08 x
 1,678.32 um, to keep 62% utilization, and the block stays a strip of
 about 5:1.
+
+Release 1.5: corrections of release 1.4
+---------------------------------------
+
+Release 1.5 corrects the block slot at long read latency and at the full
+line, the numbering of fields that start during a long overflow and the
+reports of fields that wait, and it removes three pieces of logic that
+served no function. Both levels are laid out again.
+
+Vector row loads
+~~~~~~~~~~~~~~~~
+
+The vector store's row engine loaded one beat at a time, with at most one
+more load of the same channel in flight. At a row change the four
+channels need their next rows at about the same time, so chan3's load
+waited behind three others, each a whole read latency long, and its lower
+temporal candidate came up to 152 cycles after its pass pair wanted it.
+We now issue loads apart from the engine:
+
+* up to two loads a channel and four in all are in flight, each with one
+  of four 256-bit landing registers, taken at issue;
+* the read-return side passes each vector beat's channel, and a channel's
+  beats land in the order of its loads;
+* a channel loads its rows beat by beat from the left, the window's top
+  row first, since every block needs both rows at its own beat;
+* a beat whose slot is given to another row on its way is dropped
+  unwritten, because a newer load of the same place can land first.
+
+Y/C strips in two parts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At W = 120 with reads 12 to 24 cycles late the passes waited up to 85
+cycles for the block's luma. Parked beats are written in order, and the
+luma of block f + 2 came behind the Y/C strip of block f. That strip's
+rows from ring row 6 on replace its own first rows, so they wait for the
+interpolation of block f, which runs in the passes of block f + 1 and
+takes most of the slot. A Y/C strip is now read in two parts split at
+ring row 6, and the lower part goes one block later. The order per block
+f is two-back strip f + 6, luma f + 1, the lower Y/C rows of f - 1 and
+the upper Y/C rows of f, so the luma waits only for rows that the
+interpolation of the block before has released. A block now has four
+parked READs, so the fetch keeps five open instead of four.
+
+The extra READ lengthened the previous strip's round trip, which sets the
+slot at 200 cycles of read latency: strip m goes when block m - 6 starts
+its passes and must be filled before block m - 5 starts. At the top each
+channel's previous-strip READ now waits in a register of its own, and
+read issue takes previous-strip READs of any channel ahead of parked
+ones. At 200 cycles of latency the round trip is about 250 cycles, 221
+of them to the first beat, so the full line's slot there follows it.
+
+=====================================================  ==============  ==============
+Run                                                    Release 1.4     Release 1.5
+=====================================================  ==============  ==============
+``make slot-cases``, 35 runs                           6 fail, up to   all pass, up
+                                                       395             to 267
+``make slot-latency``, workload and full line          285, 278        256, 289
+Vector-plane reads 200 late, W = 4 to 6, seeds 1 to 8                  up to 267
+Bench workload (FIGURE block_cycles)                   247             261
+=====================================================  ==============  ==============
+
+The slot cases play four channels at the 1080i rate with two textured
+regions moving by random amounts, one region in four by up to 80 pixels
+a field: every read 200 cycles late at W = 5 (case A), vector-plane reads
+178 to 190 cycles late at W = 6, 5 and 4 (case B), each with content
+seeds 1 to 8, and the full line with reads 12 to 24 cycles late (case C,
+seeds 1 to 3). The bench's workload slot rose because more previous
+strips now land within one slot at the end of a row of six blocks; it
+stays well within 290.
+
+Fields that wait
+~~~~~~~~~~~~~~~~
+
+The lane decode kept one waiting field start, so a second field start
+during one overflow took the first one's place and its F. It now keeps up
+to eight, each with its own F, and a field that loses a pixel while its
+start waits is aborted. Within the write stalls of the fabric assumptions
+the up chain holds for at most 103 cycles, less than a line, so one start
+at most waits. Longer holds come only from write responses later than
+the fabric assumptions allow. Eight covers a hold of 128 bursts, the
+limit at which the top holds a channel's writes, over the 16 bursts of
+the smallest field (W = 1, H = 1).
+
+The field control counted the lost fields of a backlog only while field
+numbers ran on, so a new enable dropped them, and it kept a closed
+field's lane events in four entries and its parity in eight, indexed by
+field number, so a field reported far behind took another field's. One
+ring of eight records in arrival order now holds every field received
+and not yet taken, with its parity, lane events, bad TRS count and
+abort. A record's number is 0 for the first field of an enable and the
+number of the record before plus one otherwise, so the old enable's
+fields are reported in order before the new enable's. A field received
+while eight records wait is counted, numbered and reported lost without
+its own lane events.
+
+Logic without function
+~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors of release 1.4's mutant draw changed nothing at any
+output, because the logic they sat in served no function:
+
+* the two-back SAD array repeated the previous-field array's control
+  pipeline, clock gate and held current words from the same inputs; one
+  array now holds both reference datapaths with one control pipeline;
+* the up stage held its side payload between messages, which every
+  reader qualifies with the side valid; it now loads in every cycle
+  without an upstream message;
+* the window banks kept the read enable low on writes, but both readers
+  take a bank's word exactly two cycles after the read, and no fill write
+  shares a cycle with a read, so the macro's write-through reaches no
+  reader; the read enable is tied high.
+
+A lockstep run of each change against the old RTL, all four partitions,
+over the twelve bench runs, showed no difference at any output of dei_top.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+The top stops issuing a channel's writes at 128 bursts without response,
+and the burst at the head of the AW queue then holds every channel's
+writes. A channel issues at most one lane burst in 16 core cycles (two
+bursts for 16 pixels at one pixel in two core cycles) and ten frame
+bursts in a block slot, which is never shorter than the 192 cycles of its
+eight passes. Within 900 cycles that is at most 58 lane bursts and 50
+frame bursts, with a vector row burst and a 4 KB split, so 128 is not
+reached, and the integration notes ask for write responses within 900
+cycles. With every write response L cycles late the bench's workload
+(W = 6, lines of 110 words) lost no pixel up to L = 1,300, held its
+writes at 1,500 (slot 620) and overflowed at 1,800; the full line lost
+no pixel at 900 and 1,100 and held its writes at 1,300 (slot 648).
