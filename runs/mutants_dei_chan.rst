@@ -120,3 +120,85 @@ stage's side channel bit, 6 above), 15, 18 and 21 of the all draw, and
 as above in logic that the recovery left as it was (the SAD array's
 ``s1_valid`` keeps its reset and its load from ``launch``), so the
 reasons above hold for them; they were not simulated again.
+
+Release 1.4
+-----------
+
+The partition's mutant run of release 1.4 catches 25 of 30 in the all
+draw, one short of the bar of 26, and 18 of 20 in the control draw. The
+mutants are now planted in channel 0 alone. Survivors 5, 17 and 19 are
+the changes 6, 15 and 18 of release 1.0 under new numbers. Survivors 21
+and 24 sit in logic that release 1.4 added.
+
+We ran each survivor in lockstep with the RTL. A copy of the RTL whose
+channel 0 carries the change runs beside the unchanged RTL under the
+bench, both take the same inputs, and every output of ``dei_top`` is
+compared at both edges of the core and APB clocks. The bench runs
+against the unchanged copy, so the comparison shows any difference at
+the ports that a better check of these twelve runs could see. As a
+control, mutant 6 (``bad_trs`` inverted in the lane decoder, caught by
+the overflow run) gave its first output difference at 30.3 us of that
+run. Probes on the internal nets show that each change does act.
+
+* 5 (``up_out_side_chan[0]`` cleared in the hold branch) changes the
+  side channel field only in cycles in which ``up_out_side_valid`` is
+  low, and the chain head and every reader in the top use the field
+  only with the side valid. The hold branch serves no function. Loading
+  the engine's message in every free cycle (``end else begin`` in place
+  of ``end else if (es_valid) begin`` in the side lane register of
+  ``dei_chan_up_stage``) removes it.
+* 17 (core clock inverted at the back array's clock gate) moves every
+  datapath register of ``u_back_array`` half a cycle earlier, with the
+  same inputs and the same latched enable, so every value is unchanged.
+  ``out_sad`` then changes half a cycle before ``out_valid``, but the
+  minimum tree loads it only with ``out_valid``, and two of those are at
+  least three cycles apart. This is a timing fault that only static
+  timing can see. The back array's control pipeline, clock gate and
+  current-word path repeat the previous-field array's exactly, since
+  both take the same pass control signals. One array with two reference
+  datapaths that share them removes eleven flip-flops, a clock gate and
+  this mutant's site, though the shared gate can take the same fault
+  unseen.
+* 19 (``A_REN`` of window bank 0 held high) turns each bank write into
+  a write-through. A fill write never shares a cycle with a bank read,
+  and both readers take the read data exactly two cycles after the
+  read, before a later write reaches the read data register. The
+  inverter on ``A_REN`` serves no function, and tying the pin high
+  removes it.
+* 21 (the first stage of the pixel toggle's synchronizer inverted)
+  inverts both the synchronized toggle and its delayed copy from the
+  second cycle after a core reset on, so the change detector sees the
+  same changes. The one extra change falls in the first cycle after
+  the reset, while no field is open and the no-pixel timer is held at
+  zero. No input can show it, and no logic can be removed for it.
+* 24 (``within_64[0]`` inverted in the release test two blocks behind)
+  changes ``reach_clear_2`` in six of the twelve runs, for up to 468
+  cycles, but never the registered ``prev_clear``. The interpolation
+  never falls two blocks behind the passes in these runs, which the
+  term needs.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (the simulator, seed 1, the partition's twelve plusargs)
+     - Result
+     - Notes
+   * - lockstep with each of 5, 17, 19, 21 and 24 in channel 0
+     - BENCH PASS, 12 of 12 each
+     - no output difference in any run
+   * - lockstep with mutant 6 in channel 0, overflow run
+     - BENCH PASS
+     - outputs differ from 30.3 us (``axi_wdata``)
+   * - lockstep with 5, 21 and 24, probes on the changed nets
+     - BENCH PASS
+     - 5: the side channel differs at chain head input in 4,455 to
+       114,279 cycles (workload, overflow, core_reset_axi). 21:
+       ``pixel_seen`` differs in one cycle per core reset (workload,
+       resets_alone, resets_min, core_reset_axi). 24: as above
+   * - lockstep with the removals for 5, 17 and 19 in all four
+       partitions
+     - BENCH PASS, 12 of 12 each
+     - no output difference in any run
