@@ -177,6 +177,12 @@ run. Probes on the internal nets show that each change does act.
   never falls two blocks behind the passes in these runs, which the
   term needs.
 
+With the three removals the draw moves to other logic at those places,
+among it the shared array's clock pin stuck at 1 and the load of its
+current words, and the bench catches the new mutants. Both bars are then
+met with 21 and 24 still surviving. The draw follows the text of the RTL,
+so any other change to the partition's RTL calls for a new run.
+
 Runs
 ~~~~
 
@@ -202,3 +208,11 @@ Runs
        partitions
      - BENCH PASS, 12 of 12 each
      - no output difference in any run
+   * - ``signoff run signoff/dei_chan.toml --only design,bench``, RTL
+       with the three removals
+     - PASS, 12 of 12
+     - 41 s for the twelve runs
+   * - ``signoff run signoff/dei_chan.toml --only mutants``, RTL with
+       the three removals
+     - 28 of 30 caught, 18 of 20 in the control draw
+     - survivors 21 and 24, and 102 and 110 of the control draw
