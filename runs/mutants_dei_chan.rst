@@ -216,3 +216,16 @@ Runs
        the three removals
      - 28 of 30 caught, 18 of 20 in the control draw
      - survivors 21 and 24, and 102 and 110 of the control draw
+   * - ``signoff run signoff/dei_top.toml --only mutants``, RTL with
+       the three removals
+     - PASS, 29 of 30 and 17 of 20
+     - the same counts and survivors as release 1.4
+   * - four-state runs of both levels, RTL with the three removals
+     - PASS at both levels
+     - none
+   * - workload, resets_alone and stalls with a probe on the window
+       fetch
+     - BENCH PASS
+     - while the fetch waits at its limit, the interpolation has
+       released six or seven strips fewer than the fetch has sent,
+       never eight
