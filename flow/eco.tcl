@@ -22,12 +22,6 @@ proc net_state {net} {
     return [lsort $state]
 }
 
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_state $net]
-}
-
 # SRAM CLOCK TAPS
 # Routing moves the read registers' clock against the SRAM's, so the tap
 # of an SRAM whose offset has left the plan's window is sized again on the
@@ -159,67 +153,96 @@ foreach inst $macros {
 }
 puts "SRAM read nets with a register beyond reach, left to repair: $released"
 
-# REPAIR
-# Sign-off's extraction puts up to 1% more load on a long output net than
-# the router's estimate, so capacitance is repaired to 95% of the limit.
-global_route -start_incremental
-repair_design -cap_margin 5
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
-restore_port_buffers
-repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN)
-detailed_placement
-check_placement -verbose
 
-# TOUCHED NETS
-# A net whose pins changed cell, size or place loses its wires and is
-# routed again; new nets have none yet.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# ROUND
+# Repair on the extracted wires, then the touched nets routed again.
+proc eco_round {} {
+    global block reports
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before [$net getName] [net_state $net]
     }
-    incr touched
-}
-puts "figures: eco touched_nets $touched"
-global_route -end_incremental
 
-# DETAILED ROUTE
-# As in the routing stage: diodes and another round where markers or
-# antenna faults stay.
-set round 0
-while {1} {
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-    detailed_route -check_only -output_drc $reports/eco_drc_check.rpt
-    set channel [open $reports/eco_drc_check.rpt]
-    set text [read $channel]
-    close $channel
-    set markers [regexp -all -line {^\s*violation type} $text]
-    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-    puts "eco round $round: $markers markers, $antennas nets over the antenna rules"
-    if {($markers == 0 && $antennas == 0) || $round == $::env(DRT_ROUNDS)} break
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_placement
-
-    # The nets at the markers lose their wires and are routed afresh.
+    # REPAIR
+    # Sign-off's extraction puts up to 1% more load on a long output net than
+    # the router's estimate, so capacitance is repaired to 95% of the limit.
     global_route -start_incremental
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    repair_design -cap_margin 5
+    repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(GRT_HOLD_MARGIN)
+    restore_port_buffers
+    repair_timing -setup -sequence size -setup_margin $::env(ECO_SETUP_MARGIN)
+    detailed_placement
+    check_placement -verbose
+
+    # TOUCHED NETS
+    # A net whose pins changed cell, size or place loses its wires and is
+    # routed again; new nets have none yet.
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        incr touched
     }
+    puts "figures: eco touched_nets $touched"
     global_route -end_incremental
-    incr round
+
+    # DETAILED ROUTE
+    # As in the routing stage: diodes and another round where markers or
+    # antenna faults stay.
+    set round 0
+    while {1} {
+        detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+        detailed_route -check_only -output_drc $reports/eco_drc_check.rpt
+        set channel [open $reports/eco_drc_check.rpt]
+        set text [read $channel]
+        close $channel
+        set markers [regexp -all -line {^\s*violation type} $text]
+        set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+        puts "eco round $round: $markers markers, $antennas nets over the antenna rules"
+        if {($markers == 0 && $antennas == 0) || $round == $::env(DRT_ROUNDS)} break
+        repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+        detailed_placement
+
+        # The nets at the markers lose their wires and are routed afresh.
+        global_route -start_incremental
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        incr round
+    }
+    puts "figures: eco drc $markers antennas $antennas"
+    return $touched
 }
-puts "figures: eco drc $markers antennas $antennas"
+
+# ROUNDS
+# A net that a round moves or buffers can route longer than its
+# estimate: one round left a gate 0.24 ns slower on 20% more wire, and a
+# buffer 10% over its capacitance limit. Each further round repairs on
+# the wires of the one before, up to ECO_ROUNDS, and the last stops once
+# a round touches no net.
+set spef [file rootname $::env(DB_OUT)]
+for {set eco_pass 1} {$eco_pass <= $::env(ECO_ROUNDS)} {incr eco_pass} {
+    if {$eco_pass > 1} {
+        read_corner_parasitics $spef
+        report_figures eco_round$eco_pass $reports/eco_timing.txt
+    }
+    set touched [eco_round]
+    write_corner_parasitics $spef $::env(CORNERS)
+    if {$touched == 0} break
+}
+
 write_db $::env(DB_OUT)
 
 # REPORTS
-set spef [file rootname $::env(DB_OUT)]
-write_corner_parasitics $spef $::env(CORNERS)
 read_corner_parasitics $spef
 set timing $reports/eco_timing.txt
 report_figures eco $timing

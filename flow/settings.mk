@@ -235,6 +235,9 @@ FINISH_INPUT ?= 7_eco
 # The ECO aims above zero: at the chain outputs the flow's slack read
 # 0.07 ns better than sign-off's (+0.037 against -0.031 ns).
 ECO_SETUP_MARGIN := 0.1
+# Rounds of repair and routing, each on the extracted wires of the one
+# before, while a round still touches nets.
+ECO_ROUNDS := 2
 # An SRAM read register further than this from its pin overloads the pin,
 # and the ECO lets repair buffer its net.
 READ_REGISTER_REACH_UM := 150
