@@ -373,8 +373,8 @@ Half                       Contents
                            messages, reset synchronizers and scan ports
 ``dei_chan_engine``        block sequencing per field, window fetch with the
                            prev banks, two-back SRAM and current-block SRAM,
-                           the two SAD arrays of N positions with their
-                           running minima, the decision unit with candidates,
+                           the SAD array of N positions for both reference
+                           fields with their running minima, the decision unit with candidates,
                            penalties and statistics, the interpolator with
                            the vertical median, frame write beats, vector
                            reads and writes, FENCE, FIELD_START, FIELD_END
@@ -1843,7 +1843,8 @@ bursts in a block slot, which is never shorter than the 192 cycles of its
 eight passes. Within 900 cycles that is at most 58 lane bursts and 50
 frame bursts, with a vector row burst and a 4 KB split, so 128 is not
 reached, and the integration notes ask for write responses within 900
-cycles. With every write response L cycles late the bench's workload
-(W = 6, lines of 110 words) lost no pixel up to L = 1,300, held its
-writes at 1,500 (slot 620) and overflowed at 1,800; the full line lost
-no pixel at 900 and 1,100 and held its writes at 1,300 (slot 648).
+cycles. With every write response L cycles late on release 1.5's RTL
+(``runs/write_responses.rst``), the bench's workload (W = 6, lines of
+110 words) lost no pixel up to L = 1,300, held its writes at 1,500 (slot
+696) and overflowed at 1,800, and the full line lost no pixel at 900 and
+1,100 and overflowed at 1,300.
