@@ -1,6 +1,38 @@
 ChathamRise-DEI release notes
 =============================
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels, built by the normal flow from
+the commit named in the README. It corrects faults of release 1.4 that
+show at the ports with legal input, removes three pieces of logic that
+served no function, and adds no function (plan, Release 1.5: corrections
+of release 1.4).
+
+What changed for the chip team:
+
+* The block slot holds 290 cycles with four channels at the 1080i rate
+  and reads answered within 200 cycles, vector-plane reads included; the
+  separate bound of 190 cycles on vector-plane reads is gone. With every
+  read 200 cycles late the slot is 256 cycles at W = 6 and 289 at
+  W = 120, which leaves one cycle there.
+* Write responses must return within 900 core cycles of a burst's last W
+  beat. The top holds the writes of every channel once one channel has
+  128 bursts without a response, and the Lane interface counts that
+  hold in a write stall (integration notes, Port budgets).
+* Up to eight field starts wait for room during an overflow, each
+  numbered and reported with its own parity, and up to eight fields
+  received and not yet taken keep their own reports, those of an old
+  enable before a new enable's fields (interface specification, Lane
+  interface and Statistics and the finished field).
+* The vector store keeps up to four row loads in flight, and the top
+  issues a channel's previous-strip READ ahead of its parked READs, so
+  the AR order differs from release 1.4's. The R channel is unchanged:
+  RREADY stays high.
+* The pin map, the lane table and the views are made from release 1.5's
+  databases.
+
 Release 1.4
 -----------
 
