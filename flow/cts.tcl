@@ -153,7 +153,11 @@ if {[llength $partition_pins]} {
     set lane_pins [detach_lane_clocks]
     set region_root [create_region_root]
 }
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+set tree_buffers {}
+if {$::env(CTS_BUFFERS) ne ""} {
+    set tree_buffers [list -buf_list $::env(CTS_BUFFERS)]
+}
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$tree_buffers
 report_cts -out_file $reports/cts_tree.txt
 set_propagated_clock [all_clocks]
 foreach entry $lane_pins {

@@ -148,6 +148,12 @@ CTS_INPUT ?= 4_1_stitch
 # for routing. Leaves take eight sinks, the Liberty fanout limit.
 CTS_MAX_SKEW := 0.3
 CTS_CLUSTER_SIZE := 8
+# The top region's tree spans the die's width. With every buffer size it
+# was 13 to 15 levels deep and its registers came 5.25 ns after the clock
+# pin, over the 5.1 ns of insertion that the block may have; with only the
+# two largest buffers they came at 4.33 ns. The partitions keep every size.
+CTS_BUFFERS_dei_chan :=
+CTS_BUFFERS_dei_top := sg13g2_buf_8 sg13g2_buf_16
 # SRAMs are clocked ahead of their registers by the plan's offset, through
 # a tap buffer whose size sets the last part of it.
 EARLY_CLOCK_MASTERS := RM_IHPSG13_*
