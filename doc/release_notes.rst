@@ -117,6 +117,99 @@ Releases 1.1 and 1.2 are still built from their own commits: check out
 build folder and run ``make signoff`` there. Release 1.2's commit builds
 release 1.1's layouts byte for byte and its ECO on them.
 
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (``997db84``) built a new base layer of both levels. These are
+its figures, from ``runs/release_1_3.rst``, as the README gave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3
+   * - Block slot (FIGURE block_cycles)
+     - 290 cycles (261 kept)
+     - 250 cycles (lines of 88 words at W = 4)
+   * - Block slot, every read 200 cycles late
+     - 290 cycles
+     - 249 cycles (the same slower workload)
+   * - Passes per reference field (FIGURE passes)
+     - at least 8
+     - 8
+   * - Read-return buffer busy share
+     - 61% planned
+     - 37%
+   * - Setup / hold slack at sign-off, every mode and corner
+     - 0 ns
+     - dei_chan +0.123 / +0.055 ns; dei_top +0.221 / +0.082 ns
+   * - Flat timing, both levels, every mode and corner
+     - 0 ns
+     - setup +0.119 ns, hold +0.043 ns
+   * - Spare groups, spare flip-flops
+     - none given (plan: about 36 and 20)
+     - dei_chan 28 groups, 56 flip-flops; dei_top 29 groups, 58 flip-
+       flops
+   * - Largest distance from a core flip-flop to a spare group
+     - about 300 um, or listed with a reason
+     - dei_chan 285.1 um; dei_top 363.5 um, 17 SRAM read registers
+       listed beyond 300 um
+   * - Global routing when detailed routing starts
+     - no overflow
+     - no edge short of tracks; 4 (dei_chan) and 74 (dei_top) single
+       tracks over the adjusted capacity (open)
+   * - Outline, die
+     - about 5:1, at most 16.7 mm2
+     - 8,564.64 x 1,708.56 um, 5.01:1, 14.63 mm2
+   * - Outline, partition
+     - at most 3.35 mm2, 62% within one point
+     - 1,765.92 x 1,644.30 um, 2.90 mm2, 62.8% with the spares
+   * - Partition standard cells, routed
+     - 1.40 mm2 (release 1.1)
+     - 1.500 mm2, of which spares 0.012 mm2 (missed, pending)
+   * - Partition repair and port buffers, routed
+     - 0.10 mm2 (release 1.1)
+     - 0.085 mm2
+   * - Top region standard cells, routed
+     - 0.87 mm2 (release 1.1)
+     - 0.910 mm2, of which spares 0.012 mm2 (missed, pending)
+   * - Partition input wire before its buffer
+     - about 0.1 pF
+     - 0.007 pF
+   * - Channel widths
+     - 40 um
+     - 40.00 um (five channels)
+   * - Core insertion and skew, every core flip-flop (slow / fast)
+     - 5.1 ns / 0.8 ns
+     - 3.707 / 1.469 ns; skew 0.463 / 0.139 ns (spare flip-flops
+       counted)
+   * - Lane insertion and spread (each lane, slow / fast)
+     - 1.5 ns / 0.3 ns
+     - 0.843 / 0.347 ns; spread 0.006 / 0.003 ns
+   * - Lane capture against the window (2.2 ns before, 1.6 ns after)
+     - 0 ns
+     - lowest setup +0.296 ns (lane1, slow)
+   * - Scan chains, length (core 0 to 3, lane 4 to 7, APB 8)
+     - the plan's chains
+     - 14,391 / 14,390 / 14,390 / 14,390; 810 each; 92
+   * - Power (workload), block
+     - none given
+     - 471.1 mW, the partitions at 107.5 mW each
+   * - IR drop
+     - 3% per rail
+     - dei_top 0.863 mV; the ir check passes at both levels
+   * - Cells, all levels (synthesized, without buffers)
+     - about 137,000 planned, corrected to 90,000 a partition
+     - 4 x 70,463 + 26,270
+   * - Mutants caught (all / control)
+     - 26 of 30 / 14 of 20
+     - dei_chan 27 / 17; dei_top 30 / 18
+   * - Bench time, twelve runs
+     - 40 s
+     - 30.9 s (dei_top) and 34.3 s (dei_chan) in the release runs, 35.9
+       to 41.4 s in paired runs under load
+
 Release 1.2
 -----------
 
