@@ -521,8 +521,8 @@ with at least 200 cycles between stalls, loses no pixel. If a lane's storage ove
 lane's pixels until the next field start, sets LANE_STATUS bit 3, and
 aborts the field. That next field is still taken and numbered, and is
 aborted in the same way if its storage has no room by its first pixel.
-Up to eight field starts wait for room in this way, each with its own
-F. A field that starts while eight wait is not taken, and its pixels are
+Up to seven field starts wait for room in this way, each with its own
+F. A field that starts while seven wait is not taken, and its pixels are
 dropped with those of the field before it.
 
 A lane that delivers no pixel for 8192 core cycles while a field is

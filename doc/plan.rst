@@ -1792,13 +1792,14 @@ Fields that wait
 
 The lane decode kept one waiting field start, so a second field start
 during one overflow took the first one's place and its F. It now keeps up
-to eight, each with its own F, and a field that loses a pixel while its
+to seven, each with its own F, and a field that loses a pixel while its
 start waits is aborted. Within the write stalls of the fabric assumptions
 the up chain holds for at most 103 cycles, less than a line, so one start
 at most waits. Longer holds come only from write responses later than
-the fabric assumptions allow. Eight covers a hold of 128 bursts, the
-limit at which the top holds a channel's writes, over the 16 bursts of
-the smallest field (W = 1, H = 1).
+the fabric assumptions allow. Seven, with the count in three bits, covers
+most of a hold of 128 bursts, the limit at which the top holds a
+channel's writes, over the 16 bursts of the smallest field (W = 1,
+H = 1).
 
 The field control counted the lost fields of a backlog only while field
 numbers ran on, so a new enable dropped them, and it kept a closed

@@ -21,7 +21,7 @@ What changed for the chip team:
   beat. The top holds the writes of every channel once one channel has
   128 bursts without a response, and the Lane interface counts that
   hold in a write stall (integration notes, Port budgets).
-* Up to eight field starts wait for room during an overflow, each
+* Up to seven field starts wait for room during an overflow, each
   numbered and reported with its own parity, and up to eight fields
   received and not yet taken keep their own reports, those of an old
   enable before a new enable's fields (interface specification, Lane

@@ -97,24 +97,26 @@ module dei_chan_lane_decode (
   // F, and its field is aborted in turn if it loses a pixel meanwhile.
   // Starts leave oldest first. The abort of a field that lost a pixel goes
   // with the next start, or alone when no start waits.
-  localparam int WAIT_DEPTH = 8;
+  localparam int WAIT_DEPTH = 7;
 
-  logic       wait_parity [WAIT_DEPTH];
-  logic       wait_lost [WAIT_DEPTH];
-  logic [3:0] wait_count;
+  logic [WAIT_DEPTH-1:0] wait_parity;     // oldest in bit 0
+  logic [WAIT_DEPTH-1:0] wait_lost;
+  logic [WAIT_DEPTH-1:0] parity_next;
+  logic [WAIT_DEPTH-1:0] lost_next;
+  logic [2:0] wait_count;
   logic       waiting;
   logic       wait_leave;
   logic       wait_push;
   logic       wait_full;
-  logic [3:0] wait_newest;
+  logic [2:0] wait_newest;
   logic       leaving_lost;
 
-  assign waiting = wait_count != 4'd0;
-  assign wait_full = wait_count == 4'(WAIT_DEPTH);
+  assign waiting = wait_count != 3'd0;
+  assign wait_full = wait_count == 3'(WAIT_DEPTH);
   assign wait_leave = waiting && !fifo_full;
   assign wait_push = field_start && (fifo_full || waiting) && (!wait_full || wait_leave);
-  assign wait_newest = wait_count - 4'd1;
-  assign leaving_lost = wait_lost[0] || (wait_count == 4'd1 && pixel_valid);
+  assign wait_newest = wait_count - 3'd1;
+  assign leaving_lost = wait_lost[0] || (wait_count == 3'd1 && pixel_valid);
 
   always_comb begin
     event_flags = '0;
@@ -287,7 +289,7 @@ module dei_chan_lane_decode (
       dropping <= 1'b0;
     end else if (dropping) begin
       if (wait_leave) begin
-        dropping <= leaving_lost || wait_count != 4'd1 || wait_push;
+        dropping <= leaving_lost || wait_count != 3'd1 || wait_push;
         abort_pending <= leaving_lost;
       end else if (fifo_write) begin
         if (field_start) begin
@@ -307,30 +309,41 @@ module dei_chan_lane_decode (
     if (!rst_n) begin
       wait_count <= '0;
     end else if (wait_push && !wait_leave) begin
-      wait_count <= wait_count + 4'd1;
+      wait_count <= wait_count + 3'd1;
     end else if (wait_leave && !wait_push) begin
-      wait_count <= wait_count - 4'd1;
+      wait_count <= wait_count - 3'd1;
+    end
+  end
+
+  // The oldest start leaves from bit 0, a pixel marks the newest start's
+  // field as lost, and a new start goes in above the newest.
+  logic [2:0] newest_after;
+  logic [2:0] push_index;
+
+  assign newest_after = wait_leave ? wait_count - 3'd2 : wait_newest;
+  assign push_index = wait_leave ? wait_newest : wait_count;
+
+  always_comb begin
+    parity_next = wait_leave ? {1'b0, wait_parity[WAIT_DEPTH-1:1]} : wait_parity;
+    lost_next = wait_leave ? {1'b0, wait_lost[WAIT_DEPTH-1:1]} : wait_lost;
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      if (pixel_valid && newest_after == 3'(i) && wait_count > (wait_leave ? 3'd1 : 3'd0)) begin
+        lost_next[i] = 1'b1;
+      end
+      if (wait_push && push_index == 3'(i)) begin
+        parity_next[i] = xyz_f;
+        lost_next[i] = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < WAIT_DEPTH; i++) begin
-        wait_parity[i] <= 1'b0;
-        wait_lost[i] <= 1'b0;
-      end
+      wait_parity <= '0;
+      wait_lost <= '0;
     end else begin
-      for (int i = 0; i < WAIT_DEPTH; i++) begin
-        if (wait_push && 4'(i) == (wait_leave ? wait_newest : wait_count)) begin
-          wait_parity[i] <= xyz_f;
-          wait_lost[i] <= 1'b0;
-        end else if (wait_leave && i < WAIT_DEPTH - 1) begin
-          wait_parity[i] <= wait_parity[i + 1];
-          wait_lost[i] <= wait_lost[i + 1] || (4'(i + 1) == wait_newest && pixel_valid);
-        end else if (pixel_valid && 4'(i) == wait_newest) begin
-          wait_lost[i] <= 1'b1;
-        end
-      end
+      wait_parity <= parity_next;
+      wait_lost <= lost_next;
     end
   end
 
