@@ -55,6 +55,18 @@ proc size_tap {tap clock_pin reference} {
     return $best
 }
 
+# Nets as they stand before the ECO changes them
+proc net_snapshot {} {
+    global block
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before [$net getName] [net_state $net]
+    }
+    return $before
+}
+set first_before [net_snapshot]
+
 set slow [lindex $::env(CORNERS) 0]
 set macros [lmap inst [$block getInsts] {
     expr {[string match $::env(EARLY_CLOCK_MASTERS) [[$inst getMaster] getName]] ? $inst : [continue]}
@@ -85,6 +97,27 @@ foreach inst $macros {
     set held [$tap isDoNotTouch]
     $tap setDoNotTouch 0
     set best [size_tap $tap $clock_pin $reference]
+
+    # A clock late by more than the tolerance hangs its tap one tree level
+    # higher, from the input net of the buffer that drove it. On one
+    # partition the tree had tapped a window bank a level below the others,
+    # and no tap size brought its offset above 0.363 ns.
+    set tap_input [[$tap findITerm A] getNet]
+    set upper [$tap_input getFirstOutput]
+    if {[lindex $best 2] < $::env(SRAM_CLOCK_OFFSET) - $::env(SRAM_OFFSET_TOLERANCE) && $upper ne "NULL"
+        && [[$upper getInst] findITerm A] ne "NULL" && [[[$upper getInst] findITerm A] getNet] ne "NULL"} {
+        set upper_net [[[$upper getInst] findITerm A] getNet]
+        set input_held [$tap_input isDoNotTouch]
+        set upper_held [$upper_net isDoNotTouch]
+        $tap_input setDoNotTouch 0
+        $upper_net setDoNotTouch 0
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $upper_net
+        $tap_input setDoNotTouch $input_held
+        $upper_net setDoNotTouch $upper_held
+        puts "SRAM [$inst getName]: tap moved up to [$upper_net getName]"
+        set best [size_tap $tap $clock_pin $reference]
+    }
 
     # A clock still early by more than the tolerance takes tap stages of the
     # smallest cell behind the first. Sizing the tap moves its SRAM by
@@ -156,13 +189,8 @@ puts "SRAM read nets with a register beyond reach, left to repair: $released"
 
 # ROUND
 # Repair on the extracted wires, then the touched nets routed again.
-proc eco_round {} {
+proc eco_round {before} {
     global block reports
-    set before [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set before [$net getName] [net_state $net]
-    }
 
     # REPAIR
     # Sign-off's extraction puts up to 1% more load on a long output net than
@@ -235,7 +263,11 @@ for {set eco_pass 1} {$eco_pass <= $::env(ECO_ROUNDS)} {incr eco_pass} {
         read_corner_parasitics $spef
         report_figures eco_round$eco_pass $reports/eco_timing.txt
     }
-    set touched [eco_round]
+    if {$eco_pass == 1} {
+        set touched [eco_round $first_before]
+    } else {
+        set touched [eco_round [net_snapshot]]
+    }
     write_corner_parasitics $spef $::env(CORNERS)
     if {$touched == 0} break
 }
