@@ -831,7 +831,7 @@ Open items
 ----------
 
 The items below are open against the requirements' estimates, the area
-targets of release 1.1, the bench or the plan of release 1.4. The cell
+targets of release 1.1, the bench or the plan of release 1.5. The cell
 areas are those of the area account of each finished layout
 (``build/reports/area_account_<level>_final.txt``).
 
@@ -843,51 +843,48 @@ areas are those of the area account of each finished layout
      - Figure
      - Cause
    * - Partition standard cells, routed
-     - 1.561 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
-       1.500 mm2 at release 1.3
+     - 1.575 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
+       1.561 mm2 at release 1.4
      - the stores that the plan keeps, scan flip-flops
-       (Area recovery for release 1.1), the spare groups (0.012 mm2), and
-       release 1.4's third segment buffer and copies of the parameters
+       (Area recovery for release 1.1), the spare groups (0.012 mm2),
+       release 1.4's third segment buffer and copies of the parameters,
+       and release 1.5's records of waiting fields
    * - Top region standard cells, routed
-     - 0.931 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
-       0.910 mm2 at release 1.3
-     - the vector store's second row load, scan flip-flops and the spare
-       groups (0.012 mm2)
+     - 0.998 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
+       0.931 mm2 at release 1.4
+     - the vector store's four landing registers of release 1.5 (0.060
+       mm2), scan flip-flops and the spare groups (0.012 mm2)
    * - Global routing, tracks over the adjusted capacity
-     - 9 tracks on 7 gcell edges in the partition, six of them at the
-       window banks' east edges, and 12 on 12 at the top, nine of them
-       over the SRAMs. No gcell edge has more wires than free tracks.
+     - 30 tracks on 28 gcell edges in the partition and 85 on 74 at the
+       top. No gcell edge has more wires than free tracks.
      - see Global routing overflow at the window banks' channel
    * - Lane storage in a write stall
      - lasts 103 to 106 cycles of chain hold against the longest hold of
        a specified stall, 103 cycles, so the margin is 0 to 3 cycles
      - see Lane storage and write stalls
    * - Block slot at 200 cycles of read latency
-     - 285 cycles for the workload (W = 6) and 278 for the full 1080i
-       line (W = 120), against 290, so 5 and 12 cycles of margin
-     - see Release 1.4: corrections of release 1.3, Block slot at the
-       1080i rate
+     - 256 cycles for the workload (W = 6) and 289 for the full 1080i
+       line (W = 120), against 290, so 34 cycles and 1 cycle of margin
+     - the previous strip's round trip, about 250 cycles at that latency
+       (plan, Release 1.5: corrections of release 1.4)
    * - Surviving mutants
-     - dei_chan 25 of 30 caught, below the floor of 85%, and 18 of 20
-       control mutants. Survivors 5, 17, 19, 21 and 24, and 102 and 110
-       of the control set. dei_top 29 of 30 and 17 of 20, survivor 15,
-       and 91, 95 and 104 of the control set.
-     - In the partition's all draw, 5 changes an output only while its
-       valid is low, 17 clocks the back array's clock gate on the other
-       edge, which moves the array's data and valid together, 19 is a
-       write-through of a prev bank that both readers never see, 21
-       inverts the pixel toggle's synchronizer, which shows only as one
-       restart of the no-pixel timer after a reset, and 24 acts only when
-       the interpolation falls two blocks behind the passes, which no
-       traffic at the ports produced (``signoff/pending``). 102 loads the
-       enabled parameters in every cycle, which the sets that each field
-       keeps hide. 110, 91 and 95 are survivors of earlier releases; 15
-       and 104 at the top were not analysed.
+     - dei_chan 28 of 30 caught and 19 of 20 control mutants, survivors
+       21 and 24, and 103 of the control set. dei_top 28 of 30 and 15 of
+       20, survivors 7 and 11, and 91, 95, 96, 100 and 106 of the control
+       set.
+     - In the partition's draw, 21 inverts the pixel toggle's
+       synchronizer, which shows only as one restart of the no-pixel
+       timer after a reset, and 24 acts only when the interpolation falls
+       two blocks behind the passes, which no traffic at the ports
+       produced (``runs/mutants_dei_chan.rst``). 103 loads the enabled
+       parameters in every cycle, which the sets that each field keeps
+       hide. The top's survivors were not analysed.
    * - Bench time
-     - 43 s for the twelve runs in the sign-off runs of both levels,
+     - 47 s for the twelve runs in the sign-off runs of both levels,
        against 40 s
-     - the bench of release 1.4 runs the new tests of its corrections
+     - the benches of releases 1.4 and 1.5 run the new tests of their
+       corrections
    * - Block area
      - 15.28 mm2 against the requirements' estimate of about 6.5 mm2
-     - the partition synthesizes to 73,997 cells without buffers at
+     - the partition synthesizes to 74,764 cells without buffers at
        N = 2 (Area recovery for release 1.1)

@@ -67,3 +67,11 @@ signoff,dei_chan,0.145,0.00,0.050,9,0,1560120,79672,c994525,"release 1.4, whole 
 signoff,dei_top,0.154,0.00,0.092,12,0,922600,27746,c994525,"release 1.4, whole run with --record: 28 passed, levels fails on the partition's verdict; IR 2.59 mV; 506.8 mW; mutants 29 / 17"
 signoff,dei_chan,0.145,0.00,0.050,9,0,1560120,79672,01c646c,"release 1.4, make signoff in a clean clone: SIGNOFF OPEN, 28 passed, open: mutants 25 / 18; same DEF as c994525"
 signoff,dei_top,0.154,0.00,0.092,12,0,922600,27746,01c646c,"release 1.4, make signoff in a clean clone: SIGNOFF OPEN, 29 passed, open: levels; IR 2.59 mV; 506.8 mW; mutants 29 / 17; all 23 own checks passed"
+finish,dei_chan,-0.016,-0.02,0.350,,0,,,0ffe117,"release 1.5 RTL: one ECO round left an interpolator gate 0.24 ns slower on its rerouted net; the top read a minimum period 0.016 ns over the clock's from the view"
+finish,dei_top,0.099,0.00,0.307,,0,,,845bc74,"two ECO rounds; clock report: core insertion 5.254 ns against 5.1, region tree 13 to 15 levels"
+finish,dei_top,0.046,0.00,0.106,,0,,,f20cb16,"tree from sg13g2_buf_8 and sg13g2_buf_16: core insertion 4.331 ns, skew 0.385 ns"
+signoff,dei_chan,,,,,,,,f20cb16,"--record run: SIGNOFF FAIL on rtl, 50 registers of the lane decode and lane FIFO differ from the RTL; rewritten in packed vectors"
+finish,dei_chan,0.114,0.00,0.112,30,0,1573244,,2dcf238,"the ECO hangs a late SRAM tap one level higher: window bank 2 offset 0.363 -> 0.545 ns"
+finish,dei_top,0.024,0.00,0.105,85,0,,,2dcf238,"release 1.5's top layout"
+signoff,dei_chan,0.176,0.00,0.058,30,0,1573244,80410,2dcf238,"release 1.5, whole run with --record: SIGNOFF PASS, 29 passed; mutants 28 / 19; IR 0.80 mV; 117.5 mW"
+signoff,dei_top,0.040,0.00,0.099,85,0,991880,29544,2dcf238,"release 1.5, whole run with --record: SIGNOFF PASS, 30 passed; mutants 28 / 15; IR 1.01 mV; 517.8 mW"
