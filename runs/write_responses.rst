@@ -18,19 +18,27 @@ cycles after the last W beat (``b_latency_min`` and ``b_latency_max`` set
 to L in a copy of the bench outside the tree), reads 12 to 24 cycles,
 seed 1, release 1.5's RTL (the RTL of ``9162f74``):
 
-=========  ==========================  ===================================
-L          workload (W = 6, 110-word   full line (W = 120, 2,200-word
-           lines, four channels)       lines, four channels)
-=========  ==========================  ===================================
-900        pass, slot 264              pass, slot 259
-1,100                                  pass, slot 260
-1,300      pass, slot 260              fail: LANE_STATUS 00000008 on two
-                                       channels, slot 697
-1,500      fail: slot 696 (writes      
-           held), no pixel lost
-1,800      fail: LANE_STATUS 00000008
-           on three channels, slot 538
-=========  ==========================  ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - L (core cycles)
+     - Workload (W = 6, lines of 110 words, four channels)
+     - Full line (W = 120, lines of 2,200 words, four channels)
+   * - 900
+     - pass, slot 264
+     - pass, slot 259
+   * - 1,100
+     - not run
+     - pass, slot 260
+   * - 1,300
+     - pass, slot 260
+     - fail: LANE_STATUS 00000008 on two channels, slot 697
+   * - 1,500
+     - fail: slot 696 (writes held), no pixel lost
+     - not run
+   * - 1,800
+     - fail: LANE_STATUS 00000008 on three channels, slot 538
+     - not run
 
 The same runs on release 1.4's RTL gave the same limits for the workload
 (pass to 1,300, slot 620 at 1,500, overflow from 1,800) and held the full
