@@ -75,3 +75,5 @@ finish,dei_chan,0.114,0.00,0.112,30,0,1573244,,2dcf238,"the ECO hangs a late SRA
 finish,dei_top,0.024,0.00,0.105,85,0,,,2dcf238,"release 1.5's top layout"
 signoff,dei_chan,0.176,0.00,0.058,30,0,1573244,80410,2dcf238,"release 1.5, whole run with --record: SIGNOFF PASS, 29 passed; mutants 28 / 19; IR 0.80 mV; 117.5 mW"
 signoff,dei_top,0.040,0.00,0.099,85,0,991880,29544,2dcf238,"release 1.5, whole run with --record: SIGNOFF PASS, 30 passed; mutants 28 / 15; IR 1.01 mV; 517.8 mW"
+signoff,dei_chan,0.176,0.00,0.058,30,0,1573244,80410,0ea71ad,"release 1.5, make signoff in a clean clone: SIGNOFF PASS, 29 passed; same DEF as 2dcf238"
+signoff,dei_top,0.040,0.00,0.099,85,0,991880,29544,0ea71ad,"release 1.5, make signoff in a clean clone: SIGNOFF PASS, 30 passed; all 24 own checks passed; 75 min"
