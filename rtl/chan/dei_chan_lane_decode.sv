@@ -92,17 +92,24 @@ module dei_chan_lane_decode (
   assign event_valid = bad_trs || line_end || field_end || field_start;
 
   // WAITING FIELD STARTS
-  // After an overflow only the abort mark and the field starts are
-  // written. A field start that finds the FIFO full waits for room with its
-  // F, and its field is aborted in turn if it loses a pixel meanwhile.
-  // Starts leave oldest first. The abort of a field that lost a pixel goes
-  // with the next start, or alone when no start waits.
+  // After an overflow only the abort marks, the field ends and the field
+  // starts are written. A field start that finds the FIFO full waits for
+  // room with its F and with the end of the field before it, and its field
+  // is aborted in turn if it loses a pixel meanwhile. Starts leave oldest
+  // first. The abort of a field that lost a pixel goes with the next end or
+  // start, or alone when none waits. An aborted field still ends where the
+  // lane ends it, so the end of the newest field waits in tail_end.
   localparam int WAIT_DEPTH = 7;
 
   logic [WAIT_DEPTH-1:0] wait_parity;     // oldest in bit 0
   logic [WAIT_DEPTH-1:0] wait_lost;
+  logic [WAIT_DEPTH-1:0] wait_end;        // the field before the start ends with it
   logic [WAIT_DEPTH-1:0] parity_next;
   logic [WAIT_DEPTH-1:0] lost_next;
+  logic [WAIT_DEPTH-1:0] end_next;
+  logic       tail_end;
+  logic       tail_end_next;
+  logic       end_due;
   logic [2:0] wait_count;
   logic       waiting;
   logic       wait_leave;
@@ -117,26 +124,41 @@ module dei_chan_lane_decode (
   assign wait_push = field_start && (fifo_full || waiting) && (!wait_full || wait_leave);
   assign wait_newest = wait_count - 3'd1;
   assign leaving_lost = wait_lost[0] || (wait_count == 3'd1 && pixel_valid);
+  assign end_due = field_end || tail_end;
+
+  // The end goes with a start that waits, with an entry written while no
+  // start waits, or else waits itself.
+  always_comb begin
+    tail_end_next = tail_end;
+    if (wait_push) begin
+      tail_end_next = 1'b0;
+    end else if (fifo_write && !waiting) begin
+      tail_end_next = 1'b0;
+    end else if (field_end) begin
+      tail_end_next = 1'b1;
+    end
+  end
 
   always_comb begin
     event_flags = '0;
     event_flags[EV_ABORT] = abort_pending;
     if (waiting) begin
+      event_flags[EV_FIELD_END] = wait_end[0];
       event_flags[EV_FIELD_START] = 1'b1;
       event_flags[EV_PARITY] = wait_parity[0];
     end else begin
-      event_flags[EV_LINE_END] = line_end;
-      event_flags[EV_FIELD_END] = field_end;
+      event_flags[EV_LINE_END] = line_end && !dropping;
+      event_flags[EV_FIELD_END] = end_due;
       event_flags[EV_FIELD_START] = field_start;
       event_flags[EV_PARITY] = field_start ? xyz_f : current_f;
-      event_flags[EV_BAD_TRS] = bad_trs;
+      event_flags[EV_BAD_TRS] = bad_trs && !dropping;
     end
   end
 
   always_comb begin
     want_write = 1'b0;
     if (dropping) begin
-      want_write = abort_pending || field_start || waiting;
+      want_write = abort_pending || end_due || field_start || waiting;
     end else begin
       want_write = pixel_valid || event_valid;
     end
@@ -285,11 +307,11 @@ module dei_chan_lane_decode (
     if (!rst_n) begin
       dropping <= 1'b0;
       abort_pending <= 1'b0;
-    end else if (!listening && !abort_pending && !waiting) begin
+    end else if (!listening && !abort_pending && !waiting && !tail_end) begin
       dropping <= 1'b0;
     end else if (dropping) begin
       if (wait_leave) begin
-        dropping <= leaving_lost || wait_count != 3'd1 || wait_push;
+        dropping <= leaving_lost || wait_count != 3'd1 || wait_push || tail_end_next;
         abort_pending <= leaving_lost;
       end else if (fifo_write) begin
         if (field_start) begin
@@ -326,6 +348,7 @@ module dei_chan_lane_decode (
   always_comb begin
     parity_next = wait_leave ? {1'b0, wait_parity[WAIT_DEPTH-1:1]} : wait_parity;
     lost_next = wait_leave ? {1'b0, wait_lost[WAIT_DEPTH-1:1]} : wait_lost;
+    end_next = wait_leave ? {1'b0, wait_end[WAIT_DEPTH-1:1]} : wait_end;
     for (int i = 0; i < WAIT_DEPTH; i++) begin
       if (pixel_valid && newest_after == 3'(i) && wait_count > (wait_leave ? 3'd1 : 3'd0)) begin
         lost_next[i] = 1'b1;
@@ -333,6 +356,7 @@ module dei_chan_lane_decode (
       if (wait_push && push_index == 3'(i)) begin
         parity_next[i] = xyz_f;
         lost_next[i] = 1'b0;
+        end_next[i] = end_due;
       end
     end
   end
@@ -341,9 +365,13 @@ module dei_chan_lane_decode (
     if (!rst_n) begin
       wait_parity <= '0;
       wait_lost <= '0;
+      wait_end <= '0;
+      tail_end <= 1'b0;
     end else begin
       wait_parity <= parity_next;
       wait_lost <= lost_next;
+      wait_end <= end_next;
+      tail_end <= tail_end_next;
     end
   end
 

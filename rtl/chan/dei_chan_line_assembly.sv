@@ -136,11 +136,13 @@ module dei_chan_line_assembly (
 
   // Aborts
   // Disabling the channel is no abort: the lane side ends the active field
-  // as usual and starts no new one.
+  // as usual and starts no new one. An overflow marks the field aborted,
+  // and the field still ends at the end event that the lane sends for it.
+  // A stopped lane or a lane reset ends the field at once.
   assign overflow_abort = event_take && head_data[EV_ABORT];
   assign watchdog_expired = field_active && (watchdog == 13'h1FFF);
-  assign abort = overflow_abort || watchdog_expired || lane_reset;
-  assign flush = abort || field_start_now || flush_after_reset;
+  assign abort = watchdog_expired || lane_reset;
+  assign flush = abort || overflow_abort || field_start_now || flush_after_reset;
 
   assign release_segment = beat_valid && beat_ready && (beat_phase == 2'd2);
 
@@ -204,7 +206,7 @@ module dei_chan_line_assembly (
       line_yc_base <= '0;
       segment_yc_offset <= '0;
       segment_luma_offset <= '0;
-    end else if (abort) begin
+    end else if (abort || overflow_abort) begin
       pixel_index <= '0;
     end else if (line_advance) begin
       line <= line + 10'd1;
@@ -233,7 +235,7 @@ module dei_chan_line_assembly (
       flush_after_reset <= 1'b1;
     end else begin
       flush_after_reset <= 1'b0;
-      if (segment_complete && !abort) begin
+      if (segment_complete && !abort && !overflow_abort) begin
         buffer_full[write_index] <= 1'b1;
         write_index <= write_index_next;
       end
@@ -461,6 +463,10 @@ module dei_chan_line_assembly (
 
       if (enable && !enable_last) begin
         next_field_number <= '0;
+      end
+
+      if (overflow_abort && field_active) begin
+        in_abort <= 1'b1;
       end
 
       if (abort && field_active) begin
