@@ -24,7 +24,7 @@ help:
 	@echo "make equivalence-LEVEL [EQ_NETLIST_LEVEL=FILE] | equivalence-synth-LEVEL | test-equivalence"
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
-	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\"] | test-slot-cases"
+	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\" SLOT_FULL_SEEDS=\"1 2\"] | test-slot-cases"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 	@echo "make signoff [SIGNOFF_JOBS=N] | ci"
 
@@ -301,17 +301,20 @@ test-slot-latency:
 # Four channels at the 1080i line rate on cases made from content seeds,
 # each with its own read latencies: every read 200 cycles late (A),
 # vector-plane reads 178 to 190 cycles late and the rest 12 to 24 (B at
-# W = 6, 5 and 4), and the full line at 12 to 24 (C). Every run prints its
+# W = 6, 5 and 4), the full line at 12 to 24 (C) and the full line with
+# every read 200 cycles late (D). Every run prints its
 # longest block slot and fails over 290 cycles. The cases are made here,
 # since they are too large to keep.
 SLOT_CASE_SEEDS ?= 1 2 3 4 5 6 7 8
 SLOT_WIDE_SEEDS ?= 1 2 3
+SLOT_FULL_SEEDS ?= 1 2 3 4 5 6 7 8
 SLOT_CASE_DIR ?= build/slot_cases
 SLOT_READS_a := +read_latency_min=200 +read_latency_max=200
 SLOT_READS_b := +vector_latency=178 +vector_latency_max=190
 SLOT_READS_c :=
+SLOT_READS_d := +read_latency_min=200 +read_latency_max=200
 SLOT_CASE_RUNS := $(foreach seed,$(SLOT_CASE_SEEDS),slot_a_s$(seed) slot_b6_s$(seed) slot_b5_s$(seed) slot_b4_s$(seed)) \
-	$(SLOT_WIDE_SEEDS:%=slot_c_s%)
+	$(SLOT_WIDE_SEEDS:%=slot_c_s%) $(SLOT_FULL_SEEDS:%=slot_d_s%)
 
 $(SLOT_CASE_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -324,7 +327,7 @@ $(SLOT_CASE_DIR)/%/result.txt: $(SLOT_CASE_DIR)/files.f FORCE
 	start=$$(date +%s); \
 	if ! python3 model/gen_cases.py --slot-seeds $$seed --case $* --out $(SLOT_CASE_DIR)/cases --n 2 > $(@D)/cases.log 2>&1; then \
 		echo "$*: FAIL, the case could not be made" > $@; cat $@; exit 0; fi; \
-	case $$kind in a) reads="$(SLOT_READS_a)";; b) reads="$(SLOT_READS_b)";; *) reads="$(SLOT_READS_c)";; esac; \
+	case $$kind in a) reads="$(SLOT_READS_a)";; b) reads="$(SLOT_READS_b)";; d) reads="$(SLOT_READS_d)";; *) reads="$(SLOT_READS_c)";; esac; \
 	$(call run_simulation,$(SLOT_CASE_DIR)/files.f,dei_tb,$$seed) +test=slot +cases=$(SLOT_CASE_DIR)/cases +case=$* \
 		$$reads +period_ns=6.734 > $(@D)/sim.log 2>&1; \
 	status=$$?; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(@D)/sim.log); \

@@ -236,13 +236,15 @@ def cases():
 # on the rest. The narrow fields' lanes start up to two lines apart, so that
 # the channels' row starts meet at varied distances on the vector store. The
 # full line's lanes start together, which puts the most reads on the bus at
-# once. The slot runs set the read latencies.
+# once. The slot runs set the read latencies. The full line comes twice
+# with its own content, for reads at short latency (C) and for every read
+# at the latency bound (D).
 def slot_cases(seeds):
     result = []
     for seed in seeds:
         shapes = [("slot_a_s%d" % seed, 5, 3, 5, 4, 2), ("slot_b6_s%d" % seed, 6, 3, 5, 3, 2),
                   ("slot_b5_s%d" % seed, 5, 3, 5, 3, 2), ("slot_b4_s%d" % seed, 4, 3, 5, 3, 2),
-                  ("slot_c_s%d" % seed, 120, 2, 4, 3, 0)]
+                  ("slot_c_s%d" % seed, 120, 2, 4, 3, 0), ("slot_d_s%d" % seed, 120, 2, 4, 3, 0)]
         for index, (name, width_blocks, height_rows, fields, least, spread) in enumerate(shapes):
             rng = random.Random(1000 * seed + index)
             line_words = rate_line_words(width_blocks)
