@@ -4179,6 +4179,81 @@ module dei_tb;
       check_count(n, count, "with bad TRS and slow write responses");
       u_memory.quiet_settings();
     endtask
+
+    // REPORTS AROUND AN OVERFLOW
+    // Seven fields at the case's W and H with lines half as long again as at the 1080i rate.
+    // AXI writes and write addresses are refused from the middle of field 1 until field 3
+    // has two lines, so fields 2 and 3 start while the lane drops and find no room by their
+    // first pixel. Field 3 still ends only at its own TRS with V = 1, so no report of it may
+    // be read before the lane has sent that TRS, and field 2's report must wait behind
+    // field 1's until bit c is cleared. Every field is read once, in order, and fields 1 to
+    // 3 are aborted with LANE_STATUS bit 3.
+    task overflow_report_order();
+      int n, lines, rate_words, line_words, index, k, checked;
+      logic [31:0] want [0:6];
+      bit overflow_seen;
+      real held;
+      n = first_lane();
+      if (width > 3 || height > 2) begin
+        fail($sformatf("the overflow report episode needs W of 3 or less and H of 2 or less, the case has %0d and %0d",
+                       width, height));
+        return;
+      end
+      lines = 8 * height;
+      rate_words = (2200 * 16 * width + 1919) / 1920;
+      line_words = 3 * rate_words / 2;
+      disable_channels();
+      make_lanes(4'd1 << n, 7, 2, lines, line_words);
+      begin_lanes();
+      u_memory.b_latency_min = 4;
+      u_memory.b_latency_max = 16;
+
+      wait_lane_line(n, 1, lines / 2);
+      held = $realtime;
+      u_memory.hold_wready_low = 1;
+      u_memory.aw_low_percent = 100;
+      wait_lane_line(n, 3, 2);
+      u_memory.hold_wready_low = 0;
+      u_memory.aw_low_percent = 0;
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3 (%0d words a line), %0.1f ns",
+               lines / 2, line_words, $realtime - held);
+
+      // FIELD 3 ENDS AT ITS OWN TRS
+      checked = 0;
+      while (lane_position(n) < lane_field_end(n, 3) + 4) begin
+        @(posedge core_clk);
+        for (index = checked; index < got_stat[n].size(); index++)
+          if (got_stat[n][index][15:0] >= 3)
+            fail($sformatf("channel %0d: STAT_FIELD %h read at %0.1f ns, before the lane has sent the TRS with V = 1 %s",
+                           n, got_stat[n][index], $realtime, "that ends field 3"));
+        checked = got_stat[n].size();
+      end
+      $display("channel %0d: field 3 ended by the lane at %0.1f ns, %0d reports read by then", n, $realtime,
+               got_stat[n].size());
+
+      // EXPECTED REPORTS
+      want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
+               32'h8004_0006};
+      wait_reports(n, 7, 30_000, "after field 6");
+      end_lanes(1000);
+      overflow_seen = 0;
+      for (index = 0; index < got_stat[n].size() && index < 7; index++) begin
+        k = got_stat[n][index][15:0];
+        if (k != index) begin
+          fail($sformatf("channel %0d report %0d: STAT_FIELD %h, expected field %0d, so a report was lost", n, index,
+                         got_stat[n][index], index));
+          break;
+        end
+        check_gathered(n, index, want[k], 32'hFFFF_FFFF, 0, k >= 1 && k <= 3 ? 32'hFFFF_FFF7 : 32'hFFFF_FFFF,
+                       $sformatf("field %0d", k));
+        if (k >= 1 && k <= 3 && !overflow_seen && got_lane[n][index][3] !== 1'b1)
+          fail($sformatf("channel %0d report %0d: field %0d reported with LANE_STATUS %h before bit 3 was seen", n,
+                         index, k, got_lane[n][index]));
+        if (got_lane[n][index][3] === 1'b1) overflow_seen = 1;
+      end
+      check_count(n, 7, "around an overflow whose next two fields start while the lane drops");
+      if (total_errors() > 0) list_reports(n);
+    endtask
   endclass
 
   bench_sequences sequences = new;
@@ -4288,6 +4363,7 @@ module dei_tb;
         sequences.test_overflow();
         sequences.overflow_at_field_start();
         sequences.overflow_two_starts();
+        sequences.overflow_report_order();
       end
       "resets_alone": begin
         sequences.test_resets_alone();
