@@ -4234,7 +4234,7 @@ module dei_tb;
       // EXPECTED REPORTS
       want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
                32'h8004_0006};
-      wait_reports(n, 7, 30_000, "after field 6");
+      wait_reports(n, 7, 16_000, "after field 6");
       end_lanes(1000);
       overflow_seen = 0;
       for (index = 0; index < got_stat[n].size() && index < 7; index++) begin
