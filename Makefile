@@ -8,7 +8,7 @@ LATE_STAGES := cts grt route finish eco
 # The last stage that the checks and the partition views read.
 PLACED := 4_1_stitch
 
-.PHONY: slot-latency test-slot-latency slot-cases test-slot-cases FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
+.PHONY: slot-latency test-slot-latency slot-cases test-slot-cases slot-stalls FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) $(LEVELS:%=distribution-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
@@ -25,6 +25,7 @@ help:
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
 	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\" SLOT_FULL_SEEDS=\"1 2\"] | test-slot-cases"
+	@echo "make slot-stalls [SLOT_STALL_SEEDS=\"1 2\" SLOT_STALL_SHAPES=\"e6 e120\"]"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 	@echo "make signoff [SIGNOFF_JOBS=N] | ci"
 
@@ -351,6 +352,54 @@ test-slot-cases:
 	slot=$$(sed -n 's/^slot_a_s1: FAIL, longest block slot \([0-9]*\) .*/\1/p' build/tests/slot_cases/summary.txt); \
 	if [ -z "$$slot" ] || [ "$$slot" -le $(SLOT_LIMIT) ]; then echo "slot cases failed at 600 cycles, but not on the slot"; exit 1; fi; \
 	echo "slot cases failed at 600 cycles of read latency as expected, slot $$slot cycles"
+
+# SLOT UNDER WRITE STALLS
+# Four channels at the 1080i line rate with the picture on every channel,
+# at W = 6, 5 and 4 over two block rows and at the full line over one, with
+# WREADY low for 96 core cycles and then high for 200 (fixed) or for 200 to
+# 600 (random), all through the run. AWREADY, ARREADY, R and B never stall,
+# reads are answered 12 to 24 cycles after AR and write responses 4 to 16
+# after the last beat. A run fails on a block slot over 290 cycles and on
+# any field reported aborted, since every lane delivers its fields whole.
+# The design does not meet these runs yet, so they stay outside CI and the
+# release checks.
+SLOT_STALL_SEEDS ?= 1 2
+SLOT_STALL_SHAPES ?= e6 e5 e4 e120
+SLOT_STALL_DIR ?= build/slot_stalls
+SLOT_STALLS_fixed := +wready_stall=96 +wready_gap=200
+SLOT_STALLS_random := +wready_stall=96 +wready_gap=200 +wready_gap_max=600
+SLOT_STALL_RUNS := $(foreach seed,$(SLOT_STALL_SEEDS),$(foreach shape,$(SLOT_STALL_SHAPES),\
+	fixed-slot_$(shape)_s$(seed) random-slot_$(shape)_s$(seed)))
+
+$(SLOT_STALL_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SLOT_MODELS) $(SLOT_RTL) tb/dei_tb_memory.sv tb/dei_tb_lane.sv tb/dei_tb.sv > $@
+
+# Each run makes its own copy of the case and removes it afterwards, so that
+# two runs of one case can go side by side.
+$(SLOT_STALL_DIR)/%/result.txt: $(SLOT_STALL_DIR)/files.f FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@pattern=$$(echo $* | sed 's/-.*//'); name=$$(echo $* | sed 's/^[a-z]*-//'); seed=$$(echo $* | sed 's/.*_s//'); \
+	case $$pattern in fixed) stalls="$(SLOT_STALLS_fixed)";; random) stalls="$(SLOT_STALLS_random)";; \
+		*) echo "$*: FAIL, no stall pattern $$pattern" > $@; cat $@; exit 0;; esac; \
+	start=$$(date +%s); \
+	if ! python3 model/gen_cases.py --slot-seeds $$seed --case $$name --out $(@D)/cases --n 2 > $(@D)/cases.log 2>&1; then \
+		echo "$*: FAIL, the case could not be made" > $@; cat $@; exit 0; fi; \
+	$(call run_simulation,$(SLOT_STALL_DIR)/files.f,dei_tb,$$seed) +test=slot +cases=$(@D)/cases +case=$$name \
+		$$stalls +period_ns=6.734 > $(@D)/sim.log 2>&1; \
+	status=$$?; rm -rf $(@D)/cases; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(@D)/sim.log); \
+	where=$$(sed -n 's/^SLOT [^:]*: //p' $(@D)/sim.log); lost=$$(grep -c ' reported aborted' $(@D)/sim.log); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@D)/sim.log && ! grep -q '^BENCH FAIL' $(@D)/sim.log \
+		&& [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ] && [ $$lost -eq 0 ]; then \
+		verdict=PASS; else verdict=FAIL; fi; \
+	echo "$*: $$verdict, $${where:-no slot measured}, $$lost fields aborted, $$(( $$(date +%s) - start )) s" > $@; cat $@; \
+	[ $$verdict = PASS ] || grep -h '^ERROR\|^BENCH' $(@D)/sim.log | head -5
+
+slot-stalls: $(SLOT_STALL_RUNS:%=$(SLOT_STALL_DIR)/%/result.txt)
+	@cat $^ > $(SLOT_STALL_DIR)/summary.txt; \
+	echo "== block slot under write stalls"; cat $(SLOT_STALL_DIR)/summary.txt; \
+	failed=$$(grep -c ': FAIL' $(SLOT_STALL_DIR)/summary.txt); \
+	echo "$$failed of $(words $(SLOT_STALL_RUNS)) runs under write stalls failed"; [ $$failed -eq 0 ]
 
 # FOUR-STATE SIMULATION
 # Reset and a short idle run in which no control output may be unknown.

@@ -238,13 +238,17 @@ def cases():
 # full line's lanes start together, which puts the most reads on the bus at
 # once. The slot runs set the read latencies. The full line comes twice
 # with its own content, for reads at short latency (C) and for every read
-# at the latency bound (D).
+# at the latency bound (D). The write stall cases (E) carry the picture on
+# every channel, at W = 6, 5 and 4 over two block rows and at the full
+# line over one.
 def slot_cases(seeds):
     result = []
     for seed in seeds:
         shapes = [("slot_a_s%d" % seed, 5, 3, 5, 4, 2), ("slot_b6_s%d" % seed, 6, 3, 5, 3, 2),
                   ("slot_b5_s%d" % seed, 5, 3, 5, 3, 2), ("slot_b4_s%d" % seed, 4, 3, 5, 3, 2),
-                  ("slot_c_s%d" % seed, 120, 2, 4, 3, 0), ("slot_d_s%d" % seed, 120, 2, 4, 3, 0)]
+                  ("slot_c_s%d" % seed, 120, 2, 4, 3, 0), ("slot_d_s%d" % seed, 120, 2, 4, 3, 0),
+                  ("slot_e6_s%d" % seed, 6, 2, 5, 4, 2), ("slot_e5_s%d" % seed, 5, 2, 5, 4, 2),
+                  ("slot_e4_s%d" % seed, 4, 2, 5, 4, 2), ("slot_e120_s%d" % seed, 120, 1, 4, 4, 0)]
         for index, (name, width_blocks, height_rows, fields, least, spread) in enumerate(shapes):
             rng = random.Random(1000 * seed + index)
             line_words = rate_line_words(width_blocks)

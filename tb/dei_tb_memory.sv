@@ -188,6 +188,9 @@ module dei_tb_memory (
   bit          write_stalls;      // WREADY-low episodes of at most 96 cycles, 200 apart
   bit          hold_wready_low;
   bit          bound_stalls;      // WREADY and AWREADY low 96 cycles, then high 200, repeated
+  int          wready_stall;      // WREADY alone low this many cycles, repeated, when above 0
+  int          wready_gap;        // then high this many cycles
+  int          wready_gap_max;    // or a number drawn up to this, when above wready_gap
   int          r_gap_percent;
   int          read_latency_min;
   int          read_latency_max;
@@ -235,6 +238,8 @@ module dei_tb_memory (
   int          ar_hold_left;
   int          wready_low_run;
   int          bound_phase;
+  int          wready_phase;
+  int          wready_period;
   int          since_reset;
   bit          aw_waiting, w_waiting, ar_waiting;
   logic [47:0] aw_held;
@@ -412,6 +417,8 @@ module dei_tb_memory (
     ar_hold_left = 0;
     wready_low_run = 0;
     bound_phase = 0;
+    wready_phase = 0;
+    wready_period = wready_stall + wready_gap;
     since_reset = 0;
     aw_waiting = 0;
     w_waiting = 0;
@@ -437,6 +444,12 @@ module dei_tb_memory (
     else
       vector_latency = 0;
     if (!$value$plusargs("vector_latency_max=%d", vector_latency_max)) vector_latency_max = 0;
+    if (!$value$plusargs("wready_stall=%d", wready_stall)) wready_stall = 0;
+    if (!$value$plusargs("wready_gap=%d", wready_gap)) wready_gap = 200;
+    if (!$value$plusargs("wready_gap_max=%d", wready_gap_max)) wready_gap_max = 0;
+    if (wready_stall > 0)
+      $display("WREADY low for %0d cycles, then high for %0d to %0d, through the run", wready_stall, wready_gap,
+               wready_gap_max > wready_gap ? wready_gap_max : wready_gap);
     cycle = 0;
     errors = 0;
     reset_cycles = 0;
@@ -696,6 +709,17 @@ module dei_tb_memory (
         bound_phase = bound_phase == 295 ? 0 : bound_phase + 1;
       end else begin
         bound_phase = 0;
+      end
+
+      // Stalls of WREADY alone, from the reset on
+      if (wready_stall > 0) begin
+        if (wready_phase < wready_stall) axi_wready <= 0;
+        wready_phase++;
+        if (wready_phase >= wready_period) begin
+          wready_phase = 0;
+          wready_period = wready_stall + (wready_gap_max > wready_gap ? $urandom_range(wready_gap_max, wready_gap)
+                                                                      : wready_gap);
+        end
       end
 
       if (!axi_wready) wready_low_run++;
