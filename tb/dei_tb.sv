@@ -4181,25 +4181,26 @@ module dei_tb;
     endtask
 
     // REPORTS AROUND AN OVERFLOW
-    // Seven fields at the case's W and H with lines half as long again as at the 1080i rate.
-    // AXI writes and write addresses are refused from the middle of field 1 until field 3
-    // has two lines, so fields 2 and 3 start while the lane drops and find no room by their
-    // first pixel. Field 3 still ends only at its own TRS with V = 1, so no report of it may
+    // Seven fields of one block row at the case's W, with lines half as long again as at the
+    // 1080i rate. AXI writes and write addresses are refused from the middle of field 1 until
+    // field 3 has two lines, so fields 2 and 3 start while the lane drops and find no room by
+    // their first pixel. Field 3 still ends only at its own TRS with V = 1, so no report of it may
     // be read before the lane has sent that TRS, and field 2's report must wait behind
     // field 1's until bit c is cleared. Every field is read once, in order, and fields 1 to
     // 3 are aborted with LANE_STATUS bit 3.
     task overflow_report_order();
-      int n, lines, rate_words, line_words, index, k, checked;
+      int n, lines, rate_words, line_words, index, k, checked, case_height;
       logic [31:0] want [0:6];
       bit overflow_seen;
       real held;
       n = first_lane();
-      if (width > 3 || height > 2) begin
-        fail($sformatf("the overflow report episode needs W of 3 or less and H of 2 or less, the case has %0d and %0d",
-                       width, height));
+      if (width > 3) begin
+        fail($sformatf("the overflow report episode needs W of 3 or less, the case has %0d", width));
         return;
       end
-      lines = 8 * height;
+      case_height = height;
+      height = 1;
+      lines = 8;
       rate_words = (2200 * 16 * width + 1919) / 1920;
       line_words = 3 * rate_words / 2;
       disable_channels();
@@ -4234,7 +4235,7 @@ module dei_tb;
       // EXPECTED REPORTS
       want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
                32'h8004_0006};
-      wait_reports(n, 7, 16_000, "after field 6");
+      wait_reports(n, 7, 10_000, "after field 6");
       end_lanes(1000);
       overflow_seen = 0;
       for (index = 0; index < got_stat[n].size() && index < 7; index++) begin
@@ -4253,6 +4254,7 @@ module dei_tb;
       end
       check_count(n, 7, "around an overflow whose next two fields start while the lane drops");
       if (total_errors() > 0) list_reports(n);
+      height = case_height;
     endtask
   endclass
 
