@@ -811,12 +811,12 @@ The fabric must also meet three assumptions of the design:
   At 128 the top holds the writes, which the Lane interface counts as a
   write stall.
 * Read data returns within 200 core cycles (1.3 us) of the request.
-  With every read 200 cycles late the longest block slot is 256 cycles
-  at W = 6 and 289 at W = 120, four channels at the 1080i rate, and with
-  only the vector-plane reads 200 cycles late it is at most 267 at W = 4
-  to 6. A longer slot makes a channel fall behind its input and lose
-  fields (the ChathamRise-DEI interface specification, Frame
-  processing).
+  With every read 200 cycles late the longest block slot is 258 cycles
+  at W = 6 and 256 at W = 120 over eight contents, four channels at the
+  1080i rate, and with only the vector-plane reads 200 cycles late it is
+  at most 267 at W = 4 to 6. A longer slot makes a channel fall behind
+  its input and lose fields (the ChathamRise-DEI interface
+  specification, Frame processing).
 
 Lane timing
 -----------

@@ -523,7 +523,9 @@ aborts the field. That next field is still taken and numbered, and is
 aborted in the same way if its storage has no room by its first pixel.
 Up to seven field starts wait for room in this way, each with its own
 F. A field that starts while seven wait is not taken, and its pixels are
-dropped with those of the field before it.
+dropped with those of the field before it. An aborted field still ends
+where the lane ends it, at its TRS with V = 1 or at the next field
+start, and only then sends its FIELD_END.
 
 A lane that delivers no pixel for 8192 core cycles while a field is
 active sets bit 2 and aborts the field. The cycles run from the last
@@ -564,6 +566,20 @@ processed field is finished when all its frame writes have received
 their write responses and its vector rows are in memory. The channel
 then updates its statistics registers, STAT_FIELD bit 31, and IRQ_STATUS
 bit c.
+
+Besides its blocks, every field takes a fixed time for its FIELD_START,
+its first previous and two-back strips, its STAT messages and FIELD_END,
+and a FENCE round trip before each block row and after the field. A
+channel keeps pace with its input when its lines last at least 4,400
+core cycles (2,200 lane clocks, the 1080i line), at least one line with
+V = 1 comes between fields, and every block slot stays within 290 core
+cycles. This holds for every W and H: a block row takes at most
+34,800 cycles against the 35,200 of its eight lines, and the line with
+V = 1 leaves 4,400 cycles a field for the fixed time. Smaller or faster
+fields, for example fields of one block in lines of 16 pixels, can take
+longer to process than to arrive. The channel's reports then fall
+further behind with each field until a field is lost as described under
+Statistics and the finished field.
 
 Coordinates outside the field are clamped: a pixel x < 0 reads pixel 0
 and x > 16W-1 reads pixel 16W-1; a line l < 0 reads line 0 and l > Lf-1
@@ -892,13 +908,15 @@ A READ returns the beats that cover bytes (c * S + first) * B to
 (c * S + first + lines) * B - 1 of the plane (S = 544, B = 40 or 16), in
 order, all with the READ's stream. The partition sends READ for a
 parked stream only with room for its beats; the top issues it to AXI
-only with room in that channel's 64-beat share. The partition sends a
-previous-strip READ only when its eight-beat input FIFO can take the
-whole strip at one beat a cycle while it drains into the window banks.
-VREAD returns one VREPLY, which the top may delay as the vector store
-needs (below). A partition has at most four parked READs and one
-previous-strip READ waiting at the top, and at most four VREADs without
-reply. FIELD_START of a field is sent
+only with room in that channel's 64-beat share. The partition has at
+most two previous strips in flight, in a 16-beat input FIFO that holds a
+whole strip until its window slot is free. It sends a previous-strip
+READ with the FIFO empty, or while the one strip in flight drains into
+the window banks and its first beat has arrived, so that the FIFO can
+take both strips at one beat a cycle. VREAD returns one VREPLY, which
+the top may delay as the vector store needs (below). A partition has at most five
+parked READs and one previous-strip READ waiting at the top, and at most
+four VREADs without reply. FIELD_START of a field is sent
 only after FIELD_END of the field before it.
 
 The vector store keeps, for each channel, the current field's rows r-1
