@@ -802,7 +802,9 @@ The fabric must also meet three assumptions of the design:
 * WREADY stays low, or an AW waits with AWREADY low, for at most 96 core
   cycles together in active video, with at least 200 cycles between such
   stalls. Longer stalls lose lane pixels (the ChathamRise-DEI interface
-  specification, Lane interface).
+  specification, Lane interface). Such stalls all through a field keep
+  every pixel, but the block slot of four channels at the 1080i rate then
+  exceeds 290 cycles, which is open (Open items).
 * Every write response returns within 900 core cycles (6.1 us) of the
   last W beat of its burst. A channel issues at most one lane burst in
   16 core cycles and ten frame bursts in a block slot, which is never
@@ -811,12 +813,13 @@ The fabric must also meet three assumptions of the design:
   At 128 the top holds the writes, which the Lane interface counts as a
   write stall.
 * Read data returns within 200 core cycles (1.3 us) of the request.
-  With every read 200 cycles late the longest block slot is 258 cycles
-  at W = 6 and 256 at W = 120 over eight contents, four channels at the
-  1080i rate, and with only the vector-plane reads 200 cycles late it is
-  at most 267 at W = 4 to 6. A longer slot makes a channel fall behind
-  its input and lose fields (the ChathamRise-DEI interface
-  specification, Frame processing).
+  With every read 200 cycles late the longest block slot of four
+  channels at the 1080i rate is at most 256 cycles at W = 5 and 6, and
+  with only the vector-plane reads 200 cycles late at most 267 at W = 4
+  to 6. At the full line (W = 120) it reaches 308 cycles, which is
+  open (Open items). A longer slot makes a channel fall behind its input
+  and lose fields (the ChathamRise-DEI interface specification, Frame
+  processing).
 
 Lane timing
 -----------
@@ -831,7 +834,7 @@ Open items
 ----------
 
 The items below are open against the requirements' estimates, the area
-targets of release 1.1, the bench or the plan of release 1.5. The cell
+targets of release 1.1, the bench or the plan of release 1.6. The cell
 areas are those of the area account of each finished layout
 (``build/reports/area_account_<level>_final.txt``).
 
@@ -863,10 +866,21 @@ areas are those of the area account of each finished layout
        a specified stall, 103 cycles, so the margin is 0 to 3 cycles
      - see Lane storage and write stalls
    * - Block slot at 200 cycles of read latency
-     - 256 cycles for the workload (W = 6) and 289 for the full 1080i
-       line (W = 120), against 290, so 34 cycles and 1 cycle of margin
-     - the previous strip's round trip, about 250 cycles at that latency
-       (plan, Release 1.5: corrections of release 1.4)
+     - 287 to 308 cycles at the full 1080i line (W = 120) over eight
+       contents (``make slot-late-full``), against 290
+     - one previous strip in flight, whose round trip is about 245 core
+       cycles at that latency, more when the four channels' strips return
+       together; reading each strip a block earlier needs a 16-beat input
+       FIFO that holds it whole, which adds 0.20 mm2 to the partition and
+       takes its utilization to 70% against the requirements' 62%
+       (``runs/bench_release_1_6.rst``)
+   * - Block slot under the specified write stalls
+     - 379 to 567 cycles at W = 4 to 6 and 578 to 634 at the full line, four channels at
+       the 1080i rate, WREADY low 96 cycles and high 200 or more all
+       through the run (``make slot-stalls``), against 290
+     - the up chain holds while the top's skid store is full, and four
+       channels need about 230 of its cycles in every 296 against the
+       193 to 195 in which it moves (``runs/bench_release_1_6.rst``)
    * - Surviving mutants
      - dei_chan 28 of 30 caught and 19 of 20 control mutants, survivors
        21 and 24, and 103 of the control set. dei_top 28 of 30 and 15 of
