@@ -1,6 +1,32 @@
 ChathamRise-DEI release notes
 =============================
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of both levels, built by the normal flow from
+the commit named in the README. It corrects one fault of release 1.5 that
+shows at the ports with legal input and adds no function. Two others, the
+block slot under the specified write stalls and at the full 1080i line
+with every read 200 cycles late, are open.
+
+What changed for the chip team:
+
+* A field aborted by an overflow, or one that starts while the lane
+  drops pixels, ends where the lane ends it, at its TRS with V = 1 or at
+  the next field start, and only then sends its FIELD_END. A report that
+  waits for IRQ_STATUS bit c is no longer forced out by such a field
+  (interface specification, Lane interface).
+* The interface specification gives the input that a channel keeps pace
+  with (Frame processing) and five parked READs of a partition at the
+  top (Down chain).
+* Open: at the full 1080i line with every read 200 cycles late the block
+  slot reaches 308 cycles, and with WREADY low 96 cycles and high 200
+  all through a field, four channels at the 1080i rate keep every pixel
+  but the slot grows to 379 to 634 cycles (integration notes, Open items).
+* The pin map, the lane table and the views are made from release 1.6's
+  databases.
+
 Release 1.5
 -----------
 
