@@ -4,37 +4,37 @@ dei_chan,bench_buffer_busy_pct,46
 dei_chan,bench_bypass_pct,38
 dei_chan,bench_cycles,39649
 dei_chan,bench_passes,8
-dei_chan,cell_area_um2,1.57324e+06
+dei_chan,cell_area_um2,1.57183e+06
 dei_chan,core_area_um2,3.03105e+06
 dei_chan,die_area_um2,3.04797e+06
-dei_chan,excepted_endpoints,3228
+dei_chan,excepted_endpoints,3260
 dei_chan,exceptions,16
-dei_chan,hold_slack_ns,0.058418
+dei_chan,hold_slack_ns,0.071131
 dei_chan,max_delays_ns,46.734
 dei_chan,period_ns,6.734
-dei_chan,power_mw,117.464
-dei_chan,setup_slack_ns,0.175836
-dei_chan,synth_cells,80410
-dei_chan,timed_endpoints,59406
-dei_chan,wire_length_um,6.34207e+06
+dei_chan,power_mw,117.138
+dei_chan,setup_slack_ns,0.163503
+dei_chan,synth_cells,80400
+dei_chan,timed_endpoints,59454
+dei_chan,wire_length_um,6.36444e+06
 dei_top,bench_block_cycles,261
 dei_top,bench_buffer_busy_pct,46
 dei_top,bench_bypass_pct,38
 dei_top,bench_cycles,39649
 dei_top,bench_passes,8
-dei_top,cell_area_um2,991882
+dei_top,cell_area_um2,1.03545e+06
 dei_top,core_area_um2,1.52094e+07
 dei_top,die_area_um2,1.52788e+07
 dei_top,excepted_endpoints,7426
 dei_top,exceptions,24
-dei_top,hold_slack_ns,0.099389
+dei_top,hold_slack_ns,0.07935
 dei_top,max_delays_ns,60.202
 dei_top,period_ns,6.734
-dei_top,power_mw,517.771
-dei_top,setup_slack_ns,0.040113
-dei_top,synth_cells,29544
+dei_top,power_mw,517.614
+dei_top,setup_slack_ns,0.066488
+dei_top,synth_cells,29601
 dei_top,timed_endpoints,53386
-dei_top,wire_length_um,4.53862e+06
+dei_top,wire_length_um,4.64624e+06
 dei_top_eco,bench_block_cycles,250
 dei_top_eco,bench_buffer_busy_pct,37
 dei_top_eco,bench_bypass_pct,39
