@@ -846,19 +846,20 @@ areas are those of the area account of each finished layout
      - Figure
      - Cause
    * - Partition standard cells, routed
-     - 1.575 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
-       1.561 mm2 at release 1.4
+     - 1.573 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
+       1.575 mm2 at release 1.5
      - the stores that the plan keeps, scan flip-flops
        (Area recovery for release 1.1), the spare groups (0.012 mm2),
        release 1.4's third segment buffer and copies of the parameters,
        and release 1.5's records of waiting fields
    * - Top region standard cells, routed
-     - 0.998 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
-       0.931 mm2 at release 1.4
+     - 1.040 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
+       0.998 mm2 at release 1.5
      - the vector store's four landing registers of release 1.5 (0.060
-       mm2), scan flip-flops and the spare groups (0.012 mm2)
+       mm2), release 1.6's ECO buffers (buffers and repair 0.093 mm2
+       against 0.064), scan flip-flops and the spare groups (0.012 mm2)
    * - Global routing, tracks over the adjusted capacity
-     - 30 tracks on 28 gcell edges in the partition and 85 on 74 at the
+     - 4 tracks on 4 gcell edges in the partition and 97 on 77 at the
        top. No gcell edge has more wires than free tracks.
      - see Global routing overflow at the window banks' channel
    * - Lane storage in a write stall
@@ -875,16 +876,16 @@ areas are those of the area account of each finished layout
        takes its utilization to 70% against the requirements' 62%
        (``runs/bench_release_1_6.rst``)
    * - Block slot under the specified write stalls
-     - 379 to 567 cycles at W = 4 to 6 and 578 to 634 at the full line, four channels at
-       the 1080i rate, WREADY low 96 cycles and high 200 or more all
-       through the run (``make slot-stalls``), against 290
+     - 379 to 567 cycles at W = 4 to 6 and 578 to 634 at the full line,
+       four channels at the 1080i rate, WREADY low 96 cycles and high 200
+       or more all through the run (``make slot-stalls``), against 290
      - the up chain holds while the top's skid store is full, and four
        channels need about 230 of its cycles in every 296 against the
        193 to 195 in which it moves (``runs/bench_release_1_6.rst``)
    * - Surviving mutants
      - dei_chan 28 of 30 caught and 19 of 20 control mutants, survivors
        21 and 24, and 103 of the control set. dei_top 28 of 30 and 15 of
-       20, survivors 7 and 11, and 91, 95, 96, 100 and 106 of the control
+       20, survivors 7 and 8, and 91, 95, 96, 100 and 106 of the control
        set.
      - In the partition's draw, 21 inverts the pixel toggle's
        synchronizer, which shows only as one restart of the no-pixel
@@ -892,13 +893,18 @@ areas are those of the area account of each finished layout
        two blocks behind the passes, which no traffic at the ports
        produced (``runs/mutants_dei_chan.rst``). 103 loads the enabled
        parameters in every cycle, which the sets that each field keeps
-       hide. The top's survivors were not analysed.
+       hide. The top's 7 sets the field-end flag of every waiting field
+       start at a push. A start whose flag was clear follows a field whose
+       end was already written, so it then brings an end while no field is
+       open, which the line assembly ignores; by this reasoning no input
+       shows it, which was not proved. The top's other survivors were not
+       analysed.
    * - Bench time
-     - 47 s for the twelve runs in the sign-off runs of both levels,
-       against 40 s
-     - the benches of releases 1.4 and 1.5 run the new tests of their
+     - 47.2 s (partition) and 48.7 s (top) for the twelve runs in the
+       sign-off runs, against 40 s
+     - the benches of releases 1.4 to 1.6 run the new tests of their
        corrections
    * - Block area
      - 15.28 mm2 against the requirements' estimate of about 6.5 mm2
-     - the partition synthesizes to 74,764 cells without buffers at
+     - the partition synthesizes to 74,684 cells without buffers at
        N = 2 (Area recovery for release 1.1)
