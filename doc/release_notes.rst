@@ -101,6 +101,99 @@ What changed for the chip team:
   die, the partitions' places and the top's pins moved. The pin map,
   the lane table and the views are made from release 1.4's databases.
 
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (``01c646c``) laid out both levels again. These are its
+figures, from ``runs/release_1_4.rst``, as the README gave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4
+   * - Block slot (FIGURE block_cycles)
+     - 290 cycles (261 kept)
+     - 247 cycles (four channels, W = 6, lines of 110 words)
+   * - Block slot, every read 200 cycles late
+     - 290 cycles
+     - 285 cycles (W = 6), 278 cycles (W = 120, lines of 2,200 words)
+   * - Passes per reference field (FIGURE passes)
+     - at least 8
+     - 8
+   * - Read-return buffer busy share
+     - 61% planned
+     - 43%
+   * - Setup / hold slack at sign-off, every mode and corner
+     - 0 ns
+     - dei_chan +0.145 / +0.050 ns; dei_top +0.154 / +0.092 ns
+   * - Flat timing, both levels, every mode and corner
+     - 0 ns
+     - setup +0.143 ns, hold +0.086 ns
+   * - Spare groups, spare flip-flops
+     - none given (plan: about 36 and 20)
+     - the same
+   * - Largest distance from a core flip-flop to a spare group
+     - about 300 um, or listed with a reason
+     - dei_chan 290.8 um; dei_top 380.1 um, 23 SRAM read registers and 4
+       vector-store registers listed beyond 300 um
+   * - Global routing when detailed routing starts
+     - no overflow
+     - no edge short of tracks; 9 (dei_chan) and 12 (dei_top) single
+       tracks over the adjusted capacity (open)
+   * - Outline, die
+     - about 5:1, at most 16.7 mm2
+     - 8,748.96 x 1,746.36 um, 5.01:1, 15.28 mm2
+   * - Outline, partition
+     - at most 3.35 mm2, 62% within one point
+     - 1,812.00 x 1,682.10 um, 3.05 mm2, 61.7% with the spares
+   * - Partition standard cells, routed
+     - 1.40 mm2 (release 1.1)
+     - 1.561 mm2, of which spares 0.012 mm2 (missed, pending)
+   * - Partition repair and port buffers, routed
+     - 0.10 mm2 (release 1.1)
+     - 0.089 mm2
+   * - Top region standard cells, routed
+     - 0.87 mm2 (release 1.1)
+     - 0.931 mm2, of which spares 0.012 mm2 (missed, pending)
+   * - Partition input wire before its buffer
+     - about 0.1 pF
+     - 0.007 pF
+   * - Channel widths
+     - 40 um
+     - 40.00 um (five channels)
+   * - Core insertion and skew, every core flip-flop (slow / fast)
+     - 5.1 ns / 0.8 ns
+     - 4.739 / 1.854 ns; skew 0.551 / 0.099 ns (spare flip-flops
+       counted)
+   * - Lane insertion and spread (each lane, slow / fast)
+     - 1.5 ns / 0.3 ns
+     - 0.793 / 0.337 ns; spread 0.006 / 0.002 ns
+   * - Lane capture against the window (2.2 ns before, 1.6 ns after)
+     - 0 ns
+     - see ``doc/lane_timing.rst`` (lowest setup +0.200 ns, lane0, slow)
+   * - Scan chains, length (core 0 to 3, lane 4 to 7, APB 8)
+     - the plan's chains
+     - 14,989 each; 849 each; 92
+   * - Power (workload), block
+     - none given
+     - 506.8 mW, the partitions at 115.4 mW each
+   * - IR drop
+     - 3% per rail
+     - dei_chan 1.03 mV, dei_top 2.59 mV; the ir check passes at both
+       levels
+   * - Cells, all levels (synthesized, without buffers)
+     - about 137,000 planned, corrected to 90,000 a partition
+     - 4 x 73,997 + 26,755
+   * - Mutants caught (all / control)
+     - 26 of 30 / 14 of 20
+     - dei_chan 25 / 18 (all draw one short, pending); dei_top 29 / 17
+   * - Bench time, twelve runs
+     - 40 s
+     - 43 to 45 s in the sign-off runs of release 1.4's layouts, over
+       the 40 s
+
 Release 1.3
 -----------
 

@@ -77,3 +77,10 @@ signoff,dei_chan,0.176,0.00,0.058,30,0,1573244,80410,2dcf238,"release 1.5, whole
 signoff,dei_top,0.040,0.00,0.099,85,0,991880,29544,2dcf238,"release 1.5, whole run with --record: SIGNOFF PASS, 30 passed; mutants 28 / 15; IR 1.01 mV; 517.8 mW"
 signoff,dei_chan,0.176,0.00,0.058,30,0,1573244,80410,0ea71ad,"release 1.5, make signoff in a clean clone: SIGNOFF PASS, 29 passed; same DEF as 2dcf238"
 signoff,dei_top,0.040,0.00,0.099,85,0,991880,29544,0ea71ad,"release 1.5, make signoff in a clean clone: SIGNOFF PASS, 30 passed; all 24 own checks passed; 75 min"
+finish,dei_chan,0.102,0.00,0.114,,0,1779364,,a5e408b,"16-beat input FIFO, two previous strips in flight: full line at 200 cycles of read latency at most 281; utilization 70.3% routed against 61 to 63%, 68.8% placed against 68%; not kept"
+finish,dei_top,0.103,0.00,0.111,,0,,,a5e408b,"top on the 16-beat FIFO's partition"
+finish,dei_chan,0.109,0.00,0.104,4,0,1571829,,a52994e,"release 1.5's fetch with the lane-side correction; utilization 62.1% routed"
+finish,dei_top,-0.304,-9.46,0.106,97,0,,,a52994e,"two ECO rounds, the second repaired 4,535 nets; flat timing -0.137 ns at axi_wdata[12]; sign-off slack +0.083 ns"
+finish,dei_top,-0.177,-3.39,0.101,97,0,,,ae7b5ec,"one ECO round at the top; flat timing +0.002 / +0.101 ns; release 1.6's top layout"
+signoff,dei_chan,0.164,0.00,0.071,4,0,1571800,80400,ae7b5ec,"release 1.6, whole run with --record: SIGNOFF PASS, 29 passed; mutants 28 / 19; IR 0.74 mV; 117.1 mW"
+signoff,dei_top,0.066,0.00,0.079,97,0,1035400,29601,ae7b5ec,"release 1.6, whole run with --record: SIGNOFF PASS, 30 passed; mutants 28 / 15; IR 0.72 mV; 517.6 mW"
