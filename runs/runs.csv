@@ -84,3 +84,5 @@ finish,dei_top,-0.304,-9.46,0.106,97,0,,,a52994e,"two ECO rounds, the second rep
 finish,dei_top,-0.177,-3.39,0.101,97,0,,,ae7b5ec,"one ECO round at the top; flat timing +0.002 / +0.101 ns; release 1.6's top layout"
 signoff,dei_chan,0.164,0.00,0.071,4,0,1571800,80400,ae7b5ec,"release 1.6, whole run with --record: SIGNOFF PASS, 29 passed; mutants 28 / 19; IR 0.74 mV; 117.1 mW"
 signoff,dei_top,0.066,0.00,0.079,97,0,1035400,29601,ae7b5ec,"release 1.6, whole run with --record: SIGNOFF PASS, 30 passed; mutants 28 / 15; IR 0.72 mV; 517.6 mW"
+signoff,dei_chan,0.164,0.00,0.071,4,0,1571800,80400,913077c,"release 1.6, make signoff in a clean clone: SIGNOFF PASS, 30 passed; same DEF as ae7b5ec"
+signoff,dei_top,0.066,0.00,0.079,97,0,1035400,29601,913077c,"release 1.6, make signoff in a clean clone: SIGNOFF PASS, 31 passed; all 24 own checks passed; 75 min"
