@@ -908,13 +908,15 @@ A READ returns the beats that cover bytes (c * S + first) * B to
 (c * S + first + lines) * B - 1 of the plane (S = 544, B = 40 or 16), in
 order, all with the READ's stream. The partition sends READ for a
 parked stream only with room for its beats; the top issues it to AXI
-only with room in that channel's 64-beat share. The partition sends a
-previous-strip READ only when its eight-beat input FIFO can take the
-whole strip at one beat a cycle while it drains into the window banks.
-VREAD returns one VREPLY, which the top may delay as the vector store
-needs (below). A partition has at most five parked READs and one
-previous-strip READ waiting at the top, and at most four VREADs without
-reply. FIELD_START of a field is sent
+only with room in that channel's 64-beat share. The partition has at
+most two previous strips in flight, in a 16-beat input FIFO that holds a
+whole strip until its window slot is free. It sends a previous-strip
+READ with the FIFO empty, or while the one strip in flight drains into
+the window banks and its first beat has arrived, so that the FIFO can
+take both strips at one beat a cycle. VREAD returns one VREPLY, which
+the top may delay as the vector store needs (below). A partition has at most five
+parked READs and one previous-strip READ waiting at the top, and at most
+four VREADs without reply. FIELD_START of a field is sent
 only after FIELD_END of the field before it.
 
 The vector store keeps, for each channel, the current field's rows r-1

@@ -222,10 +222,10 @@ and a read cycle. Only the current-block and two-back streams park:
 
 Parking all 37 beats would need 296 cycles, more than the slot. The
 previous strip therefore goes straight from AXI R onto the down chain,
-and the partition takes it into an eight-beat input FIFO that drains into
+and the partition takes it into a 16-beat input FIFO that drains into
 the prev banks. The top never parks a previous-strip beat, and nothing
-stalls the bypass because the partition reserves room for the whole strip
-before it sends the READ.
+stalls the bypass because the partition reserves room for its strips
+before it sends a READ.
 
 The FIFO drains one 320-bit line every two cycles (four banks of 48 bits,
 seven or eight words a line) while the strip arrives at up to one beat a
@@ -247,15 +247,26 @@ Cycle  Beats arrived   Lines written  Beats held
 24     15              11             0
 =====  ==============  =============  ==========
 
-The FIFO holds at most 7 beats for every starting offset, so one strip in
-flight fits the eight beats with one to spare. The engine sends a previous
-READ only when the FIFO is empty (``pv_free`` of 8, no strip in flight)
-and no interpolation still to come can read the ring slot that the strip
-replaces (see Block slot at the 1080i rate). The fill has priority over
-every read of the banks, so the drain never waits. From the READ (about
-cycle 24 of the slot) to the end of the fill before the next slot, a strip
-tolerates about 200 cycles (1.3 us) of read latency before it lengthens
-the slot.
+The FIFO holds at most 7 beats of a draining strip for every starting
+offset. A strip drains only once no pass or interpolation still to come
+can read the ring slot that it replaces (see Block slot at the 1080i
+rate), and until then the FIFO holds it whole, at most 15 beats. Strip m
+replaces the slot of strip m - 12, which block m - 7's passes read last,
+so its READ may go from the start of block m - 7's passes and it drains
+from the start of block m - 6's. The engine keeps two strips in flight:
+
+* it sends a READ with the FIFO empty (``pv_free`` of 16), or
+* while the one strip in flight drains and has its first beat in, so
+  that the top has sent that strip's READ and holds at most one.
+
+The next strip's beats arrive after the last beat of the draining one,
+which then holds at most 7 beats and drains within 9 cycles. The two
+together hold at most 10 beats, and the next strip alone at most 15, so
+the 16 beats always take both. The fill has priority over every read of
+the banks, so a drain never waits. With two round trips overlapping, a
+strip has about two slots from its READ to the end of its fill, and at
+200 cycles (1.3 us) of read latency the full 1080i line's slot stays
+near 256 cycles.
 
 With a credit FIFO of only two beats in the partition, the third beat of
 every strip would find no credit and park. Every later beat of the strip
@@ -371,7 +382,7 @@ Half                       Contents
 ``dei_chan_transport``     lane capture and timing-reference decode (lane
                            domain), the Gray-coded lane FIFO, line assembly
                            into field store and luma bursts, the down-chain
-                           and up-chain stages, the eight-beat previous-strip
+                           and up-chain stages, the 16-beat previous-strip
                            FIFO, the five-beat parked-beat buffer, slot
                            sharing and insertion, parameters from PARAM
                            messages, reset synchronizers and scan ports
@@ -393,7 +404,7 @@ reset by ``core_rst_n_sync`` from the transport:
   ``in_lines_done``, ``in_field_done``, ``in_abort``, ``in_lane_status``,
   ``in_bad_trs_count``), which the engine latches at ``in_field_start``
   because the next field may start while it still processes the last
-* previous-strip beats ``pv_*`` from the eight-beat FIFO, with ``pv_free``
+* previous-strip beats ``pv_*`` from the 16-beat FIFO, with ``pv_free``
 * parked beats ``pk_*``, at most five pulled and unconsumed
 * side messages ``es_*`` to the up chain, and ``vreply_*`` and
   ``fence_done`` back
@@ -502,10 +513,11 @@ macros and their halos would leave 0.37 mm2, and the top's cells with
 their tree and repair would fill 90% of it. At 1,050 um the top region
 meets 62%.
 
-Storage in flip-flops is a risk to the partition's figure. The eight-beat
-FIFO (2,048 bits), the parked-beat buffer (512), the chain registers
+Storage in flip-flops is a risk to the partition's figure. The 16-beat
+input FIFO (4,096 bits), the parked-beat buffer (512), the chain registers
 (683), the lane FIFO (640) and three segment buffers (960) come to about
-4,800 bits, or 0.31 mm2 as scan flip-flops. That is most of the 0.488 mm2.
+6,900 bits, or 0.45 mm2 as scan flip-flops. That is almost all of the
+0.488 mm2.
 At RTL freeze the partition outline is set from the trial synthesis at
 62% utilization, and the die follows from it.
 
@@ -862,12 +874,13 @@ Stores that stay
 
 Three stores are bounds of this plan and keep their depth:
 
-* The input FIFO holds eight beats of 256 bits. One previous strip is in
-  flight at a time, and its beats arrive at up to one a cycle while the
-  FIFO drains a 320-bit line every two cycles. The table in Read-return
-  buffer shows at most seven beats held for every starting offset of a
-  15-beat strip, so eight beats keep one spare. With fewer, the top would
-  have to stall the bypass, which it never does.
+* The input FIFO holds 16 beats of 256 bits. Two previous strips are in
+  flight, one that drains and one that may wait whole for its ring slot.
+  The table in Read-return buffer shows at most seven beats held for
+  every starting offset of a draining 15-beat strip, and the second
+  strip's READ goes only once the first drains, so 16 beats take both.
+  With fewer, the top would have to stall the bypass, which it never
+  does.
 * The parked-beat buffer holds five beats. Chan3's PULL round trip is
   about 20 cycles in the workload, and a place frees only when its beat is
   written to the current SRAM, one write in three cycles during the
@@ -1034,10 +1047,9 @@ Bounds of the reduced stores
   Y/C lines of five qwords after a skip of three, ten two-back lines of
   two qwords, or eight luma lines. An assertion checks every issue.
 * READ queues, 5 entries a channel. A partition keeps at most five parked
-  READs open and sends a previous-strip READ only with its input FIFO
-  empty, and that READ waits at the top in a register of its own, so
-  the queue holds every parked READ of a channel. Assertions report an
-  overflow of either.
+  READs open, and its previous-strip READ waits in a register of its
+  own, which a second one reaches only after the first has been sent to
+  AXI. Assertions report an overflow of either.
 * Skid store, 9 beats. The stall now rises in the cycle after the store
   reaches five beats, the partitions and the chain head see it four
   cycles later, and the chain brings at most one beat a cycle, so the
@@ -1765,9 +1777,10 @@ the upper Y/C rows of f, so the luma waits only for rows that the
 interpolation of the block before has released. A block now has four
 parked READs, so the fetch keeps five open instead of four.
 
-The extra READ lengthened the previous strip's round trip, which sets the
-slot at 200 cycles of read latency: strip m goes when block m - 6 starts
-its passes and must be filled before block m - 5 starts. At the top each
+The extra READ lengthened the previous strip's round trip, which set the
+slot at 200 cycles of read latency: in release 1.5 strip m went when
+block m - 6 started its passes and had to be filled before block m - 5
+started. At the top each
 channel's previous-strip READ now waits in a register of its own, and
 read issue takes previous-strip READs of any channel ahead of parked
 ones. At 200 cycles of latency the round trip is about 250 cycles, 221

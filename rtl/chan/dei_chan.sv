@@ -82,7 +82,7 @@ module dei_chan #(
   logic         pv_valid;
   logic [255:0] pv_data;
   logic         pv_ready;
-  logic [3:0]   pv_free;
+  logic [4:0]   pv_free;
   logic         pk_valid;
   logic [1:0]   pk_stream;
   logic [255:0] pk_data;

@@ -30,7 +30,7 @@ module dei_chan_engine #(
   input  logic         pv_valid,
   input  logic [255:0] pv_data,
   output logic         pv_ready,
-  input  logic [3:0]   pv_free,
+  input  logic [4:0]   pv_free,
   input  logic         pk_valid,
   input  logic [1:0]   pk_stream,
   input  logic [255:0] pk_data,

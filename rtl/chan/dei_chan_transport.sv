@@ -73,7 +73,7 @@ module dei_chan_transport (
   output logic         pv_valid,
   output logic [255:0] pv_data,
   input  logic         pv_ready,
-  output logic [3:0]   pv_free,
+  output logic [4:0]   pv_free,
   output logic         pk_valid,
   output logic [1:0]   pk_stream,
   output logic [255:0] pk_data,
@@ -314,7 +314,7 @@ module dei_chan_transport (
 
   // Previous-strip beats and parked beats
   dei_chan_beat_fifo #(
-    .DEPTH (8),
+    .DEPTH (16),
     .WIDTH (256)
   ) u_input_fifo (
     .clk        (core_clk),

@@ -46,7 +46,7 @@ module dei_window_fetch (
   input  logic         pv_valid,
   input  logic [255:0] pv_data,
   output logic         pv_ready,
-  input  logic [3:0]   pv_free,
+  input  logic [4:0]   pv_free,
   input  logic         pk_valid,
   input  logic [1:0]   pk_stream,
   input  logic [255:0] pk_data,
@@ -94,30 +94,53 @@ module dei_window_fetch (
   assign prev_beats = 5'((7'(prev_first[1:0]) + 7'(prev_lines) * 7'd5 + 7'd3) >> 2);
   assign prev_read  = {prev_lines, prev_first, prev_col, buffer_prev, 2'd0, STREAM_PREV};
 
+  // Two strips can be in flight, so that the round trip of one overlaps
+  // the next. The READ of strip m goes from one block before the passes of
+  // block m - 6, with the input FIFO empty or while strip m - 1 drains and
+  // has its first beat in. That beat shows that the top has sent the READ
+  // before, which is all that it keeps. The FIFO of 16 beats then takes
+  // both: the strip that drains never holds more than seven, and the other
+  // at most 15 while it waits for its ring slot.
+  //
   // The strip m overwrites the ring slot of strip m - 12. The passes that
-  // read it are done, and the interpolation of block m - 7 reads it with a
-  // vx of -65 or less, m - 8 with -49 or less and m - 9 with -33 or less.
-  // Once prev_released is r, every block up to r - 2 is interpolated and
-  // block r - 1 reads no further left than -64, so the strip may go at r of
-  // m - 6. At r of m - 7 or m - 8 it may go too once the blocks still open
-  // tested no such position, which the pass control reports for its last
-  // four blocks. That early release is kept to strips that the next block
-  // needs, so that other strips keep their place behind the parked reads.
-  // The test is registered. A strip is sent only with the input FIFO
-  // empty, so prev_next never moves under it, and the facts it rests on
-  // never turn false within a field.
-  logic        prev_busy;
+  // read it are done once block m - 6 is in passes, and the interpolation
+  // of block m - 7 reads it with a vx of -65 or less, m - 8 with -49 or
+  // less and m - 9 with -33 or less. Once prev_released is r, every block
+  // up to r - 2 is interpolated and block r - 1 reads no further left than
+  // -64, so the strip may drain at r of m - 6. At r of m - 7 or m - 8 it may
+  // drain too once the blocks still open tested no such position, which the
+  // pass control reports for its last four blocks. The test is registered
+  // and is taken only a cycle after the draining strip changes. The facts
+  // it rests on never turn false within a field, so the drain of a strip is
+  // opened once. A stopped field reads the ring no more, and its strips
+  // drain at once so that the FIFO is empty for the next field.
+  logic [1:0]  prev_open;         // strips sent and not yet drained
+  logic [6:0]  drain_col;
+  logic        drain_open;
+  logic        drain_settled;
+  logic        drain_arrived;
+  logic        drain_load;
+  logic        drain_complete;
+  logic        prev_sent_now;
   logic [4:0]  prev_beats_due;
   logic        prev_clear;
   logic [13:0] pass_gap;
   logic        reach_clear_1;
   logic        reach_clear_2;
 
-  assign pass_gap      = 14'(pass_block) + 14'd6 - prev_next;
-  assign reach_clear_1 = (pass_gap == 14'd0 && prev_col >= 7'd5 && within_64[0] && within_48[1])
-                      || (pass_gap == 14'd1 && prev_col >= 7'd4 && within_64[1] && within_48[2]);
-  assign reach_clear_2 = (pass_gap == 14'd0 && prev_col >= 7'd5 && within_64[0] && within_48[1] && within_32[2])
-                      || (pass_gap == 14'd1 && prev_col >= 7'd4 && within_64[1] && within_48[2] && within_32[3]);
+  // Strip waiting behind the one that drains
+  logic [4:0]  queued_beats;
+  logic [4:0]  queued_lines;
+  logic [1:0]  queued_skip;
+  logic        queued_row_down;
+  logic [3:0]  queued_slot;
+  logic [6:0]  queued_col;
+
+  assign pass_gap      = 14'(pass_block) + 14'd6 - prev_done;
+  assign reach_clear_1 = (pass_gap == 14'd0 && drain_col >= 7'd5 && within_64[0] && within_48[1])
+                      || (pass_gap == 14'd1 && drain_col >= 7'd4 && within_64[1] && within_48[2]);
+  assign reach_clear_2 = (pass_gap == 14'd0 && drain_col >= 7'd5 && within_64[0] && within_48[1] && within_32[2])
+                      || (pass_gap == 14'd1 && drain_col >= 7'd4 && within_64[1] && within_48[2] && within_32[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,15 +148,39 @@ module dei_window_fetch (
     end else if (field_start) begin
       prev_clear <= 1'b0;
     end else begin
-      prev_clear <= prev_next < 14'd7 || 14'(prev_released) + 14'd7 > prev_next
-                 || (14'(prev_released) + 14'd7 == prev_next && reach_clear_1)
-                 || (14'(prev_released) + 14'd8 == prev_next && reach_clear_2);
+      prev_clear <= prev_done < 14'd7 || 14'(prev_released) + 14'd7 > prev_done
+                 || (14'(prev_released) + 14'd7 == prev_done && reach_clear_1)
+                 || (14'(prev_released) + 14'd8 == prev_done && reach_clear_2);
     end
   end
 
-  assign prev_issue_ok = field_run && !stop && !prev_busy && prev_next < 14'(block_total)
-                      && prev_next <= 14'(pass_block) + 14'd6 && prev_clear
-                      && pv_free == 4'd8;
+  assign prev_issue_ok = field_run && !stop && prev_next < 14'(block_total)
+                      && prev_next <= 14'(pass_block) + 14'd7
+                      && ((prev_open == 2'd0 && pv_free == 5'd16)
+                          || (prev_open == 2'd1 && drain_open && drain_arrived));
+  assign prev_sent_now = side_valid && side_ready && side_is_prev;
+  assign drain_load    = drain_complete || (prev_sent_now && prev_open == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_open    <= 1'b0;
+      drain_settled <= 1'b0;
+      drain_arrived <= 1'b0;
+    end else if (field_start) begin
+      drain_open    <= 1'b0;
+      drain_settled <= 1'b0;
+      drain_arrived <= 1'b0;
+    end else begin
+      drain_settled <= !drain_load;
+      drain_arrived <= !drain_load && (drain_arrived || pv_valid);
+      if (drain_load) begin
+        drain_open <= 1'b0;
+      end else if (drain_settled && prev_open != 2'd0
+                   && ((prev_done <= 14'(pass_block) + 14'd6 && prev_clear) || stop)) begin
+        drain_open <= 1'b1;
+      end
+    end
+  end
 
   // PARKED READS
   // Order per block f: two-back strip f + 6, luma of f + 1, the lower Y/C
@@ -707,9 +754,10 @@ module dei_window_fetch (
 
   assign pv_skip   = prev_first_beat ? prev_skip : 2'd0;
   assign pv_count  = (prev_qwords_left < 6'(3'd4 - 3'(pv_skip))) ? 3'(prev_qwords_left) : 3'd4 - 3'(pv_skip);
-  assign pv_take   = pv_valid && queue_count <= 4'd4 && (prev_beats_due != 5'd0);
+  assign pv_take   = pv_valid && drain_open && queue_count <= 4'd4 && (prev_beats_due != 5'd0);
   assign pv_ready  = pv_take;
   assign line_emit = queue_count >= 4'd5 && (!line_busy || line_half);
+  assign drain_complete = !line_emit && line_busy && line_half && prev_lines_left == 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -717,7 +765,7 @@ module dei_window_fetch (
       prev_row         <= '0;
       prev_col         <= '0;
       prev_slot        <= '0;
-      prev_busy        <= 1'b0;
+      prev_open        <= '0;
       prev_beats_due   <= '0;
       prev_qwords_left <= '0;
       prev_first_beat  <= 1'b0;
@@ -731,7 +779,7 @@ module dei_window_fetch (
       prev_row         <= '0;
       prev_col         <= '0;
       prev_slot        <= '0;
-      prev_busy        <= 1'b0;
+      prev_open        <= '0;
       prev_beats_due   <= '0;
       prev_qwords_left <= '0;
       prev_lines_left  <= '0;
@@ -740,8 +788,11 @@ module dei_window_fetch (
       line_busy        <= 1'b0;
       line_half        <= 1'b0;
     end else begin
-      if (side_valid && side_ready && side_is_prev) begin
-        prev_busy        <= 1'b1;
+      prev_open <= prev_open + {1'b0, prev_sent_now} - {1'b0, drain_complete};
+
+      // The strip sent now drains next if none is open or the open one
+      // completes in this cycle, else it waits behind it.
+      if (prev_sent_now && (prev_open == 2'd0 || drain_complete)) begin
         prev_beats_due   <= prev_beats;
         prev_qwords_left <= 6'(prev_lines * 5'd5);
         prev_first_beat  <= 1'b1;
@@ -749,6 +800,19 @@ module dei_window_fetch (
         prev_lines_left  <= prev_lines;
         prev_fill_slot   <= prev_slot;
         prev_fill_row    <= (prev_row == 7'd0) ? 4'd1 : 4'd0;
+        drain_col        <= prev_col;
+      end else if (drain_complete) begin
+        prev_beats_due   <= queued_beats;
+        prev_qwords_left <= 6'(queued_lines * 5'd5);
+        prev_first_beat  <= 1'b1;
+        prev_skip        <= queued_skip;
+        prev_lines_left  <= queued_lines;
+        prev_fill_slot   <= queued_slot;
+        prev_fill_row    <= {3'd0, queued_row_down};
+        drain_col        <= queued_col;
+      end
+
+      if (prev_sent_now) begin
         prev_next        <= prev_next + 14'd1;
         prev_slot        <= (prev_slot == 4'd11) ? 4'd0 : prev_slot + 4'd1;
         if (prev_col == width - 7'd1) begin
@@ -776,11 +840,21 @@ module dei_window_fetch (
         if (line_half) begin
           line_busy <= 1'b0;
           if (prev_lines_left == 5'd0) begin
-            prev_busy <= 1'b0;
             prev_done <= prev_done + 14'd1;
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prev_sent_now && prev_open == 2'd1 && !drain_complete) begin
+      queued_beats    <= prev_beats;
+      queued_lines    <= prev_lines;
+      queued_skip     <= prev_first[1:0];
+      queued_row_down <= prev_row == 7'd0;
+      queued_slot     <= prev_slot;
+      queued_col      <= prev_col;
     end
   end
 
@@ -873,7 +947,7 @@ module dei_window_fetch (
 
   // PROGRESS
   assign strips_ready = (prev_done < back_done) ? prev_done : back_done;
-  assign idle         = !prev_busy && queue_count == 4'd0 && desc_count == 4'd0 && !cur_full && !back_full;
+  assign idle         = prev_open == 2'd0 && queue_count == 4'd0 && desc_count == 4'd0 && !cur_full && !back_full;
 
   // A descriptor holds at most 12 beats: nine Y/C lines of five qwords after
   // a skip of three, ten two-back lines of two qwords, or eight luma lines.
