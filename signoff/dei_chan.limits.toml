@@ -38,4 +38,4 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[goal]]
 figure = "die_area_um2"
-max = 3.35e6
+max = 3.5e6

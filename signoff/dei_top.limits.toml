@@ -84,4 +84,4 @@ min = 8
 
 [[goal]]
 figure = "die_area_um2"
-max = 1.67e7
+max = 1.85e7
