@@ -32,6 +32,7 @@
     "rtl/top/dei_regs.sv",
     "rtl/top/dei_top.sv",
     "rtl/top/dei_vector_store.sv",
+    "rtl/top/dei_write_buffer.sv",
     "rtl/top/dei_write_path.sv"
   ],
   "inc": [],

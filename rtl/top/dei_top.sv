@@ -130,7 +130,7 @@ module dei_top (
   logic [1:0]   up_side_chan [5];
   logic [2:0]   up_side_kind [5];
   logic [47:0]  up_side_data [5];
-  logic         write_stall;     // from the write path
+  logic         write_stall;     // from the write buffer
   logic [3:0]   chan_stall;      // to each partition
   logic         head_stall;      // to the chain head
 
@@ -366,7 +366,7 @@ module dei_top (
   // The stall runs east along the south band through one register near
   // each partition, so that no wire spans more than one partition. The
   // nearer partitions and the chain head take extra registers, and every
-  // one of them sees the stall STALL_DELAY cycles after the write path.
+  // one of them sees the stall STALL_DELAY cycles after the write buffer.
   localparam int STALL_DELAY = 4;
 
   logic [3:0] stall_stage;         // stage k near u_chan<k>
@@ -580,18 +580,53 @@ module dei_top (
   logic [3:0]   field_done;
   logic [3:0]   write_error;
 
-  dei_write_path #(.STALL_DELAY(STALL_DELAY)) u_write_path (
+  logic         buffer_valid;
+  logic [1:0]   buffer_chan;
+  logic         buffer_first;
+  logic         buffer_last;
+  logic [31:0]  buffer_addr;
+  logic [31:0]  buffer_strb;
+  logic [255:0] buffer_data;
+  logic         skid_stall;
+
+  dei_write_buffer #(.STALL_DELAY(STALL_DELAY)) u_write_buffer (
+    .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
+    .in_valid  (beat_valid),
+    .in_chan   (beat_chan),
+    .in_first  (beat_first),
+    .in_last   (beat_last),
+    .in_addr   (beat_addr),
+    .in_strb   (beat_strb),
+    .in_data   (beat_data),
+    .up_stall  (write_stall),
+    .out_stall (skid_stall),
+    .out_valid (buffer_valid),
+    .out_chan  (buffer_chan),
+    .out_first (buffer_first),
+    .out_last  (buffer_last),
+    .out_addr  (buffer_addr),
+    .out_strb  (buffer_strb),
+    .out_data  (buffer_data)
+  );
+
+  dei_write_path u_write_path (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
-    .beat_valid        (beat_valid),
-    .beat_chan         (beat_chan),
-    .beat_first        (beat_first),
-    .beat_last         (beat_last),
-    .beat_addr         (beat_addr),
-    .beat_strb         (beat_strb),
-    .beat_data         (beat_data),
-    .up_stall          (write_stall),
+    .arrival_valid     (beat_valid),
+    .arrival_chan      (beat_chan),
+    .arrival_first     (beat_first),
+    .arrival_last      (beat_last),
+    .arrival_addr      (beat_addr[11:5]),
+    .beat_valid        (buffer_valid),
+    .beat_chan         (buffer_chan),
+    .beat_first        (buffer_first),
+    .beat_last         (buffer_last),
+    .beat_addr         (buffer_addr),
+    .beat_strb         (buffer_strb),
+    .beat_data         (buffer_data),
+    .up_stall          (skid_stall),
     .side_valid        (side_valid),
     .side_chan         (side_chan),
     .side_kind         (side_kind),

@@ -1,12 +1,19 @@
 // AXI write side: address translation, skid store, AW and W issue, write responses.
 module dei_write_path #(
-  parameter int STALL_DELAY = 4           // cycles from up_stall to the chain
+  parameter int STALL_DELAY = 2           // cycles from up_stall to the last beat
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // up-chain beats from the chain head
+  // up-chain bursts as they arrive from the chain head
+  input  logic              arrival_valid,
+  input  logic [1:0]        arrival_chan,
+  input  logic              arrival_first,
+  input  logic              arrival_last,
+  input  logic [11:5]       arrival_addr,
+
+  // up-chain beats from the write buffer
   input  logic              beat_valid,
   input  logic [1:0]        beat_chan,
   input  logic              beat_first,
@@ -83,6 +90,20 @@ module dei_write_path #(
       split_pending <= 1'b0;
     end else if (beat_valid) begin
       split_pending <= beat_first & ~beat_last & beat_crosses;
+    end
+  end
+
+  // The same bursts as they arrive, ahead of the write buffer
+  logic arrival_split_pending;
+  logic arrival_entry;
+
+  assign arrival_entry = arrival_valid & (arrival_first | arrival_split_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_split_pending <= 1'b0;
+    end else if (arrival_valid) begin
+      arrival_split_pending <= arrival_first & ~arrival_last & (arrival_addr == 7'h7F);
     end
   end
 
@@ -269,10 +290,9 @@ module dei_write_path #(
 
   // WRITE STALL
   // The register follows the store's next count, so it is high in exactly
-  // the cycles in which the store holds 5 beats or more. The chain head
-  // and the partitions see it STALL_DELAY cycles later, and the chain
-  // delivers at most one beat in each of those cycles, so the store never
-  // holds more than 5 + STALL_DELAY beats.
+  // the cycles in which the store holds 5 beats or more. The write buffer
+  // sees it a cycle later and delivers at most STALL_DELAY more beats, so
+  // the store never holds more than 5 + STALL_DELAY beats.
   assign w_count_next = w_count + W_BITS'(w_push) - W_BITS'(w_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,16 +304,16 @@ module dei_write_path #(
   end
 
   // PER-CHANNEL BURST COUNTS
-  // Counted where a burst enters, so that a message in the same cycle sees
-  // it. A channel stops issuing at 128 bursts without response, which
-  // keeps every difference of these counts below 256.
+  // Chain bursts are counted where they arrive from the chain head, in the
+  // cycle of their side messages, so that a message sees every burst sent
+  // ahead of it. A channel stops issuing at 128 bursts without response,
+  // which keeps every difference of these counts below 256.
   // The chain counts only meet each other. A chain burst waits in the
-  // translation register or the AW queue, which holds no more bursts than
-  // the skid store holds beats, so the pushed count with the entering
-  // burst runs at most W_DEPTH + 2 ahead of the issued one, and 4 bits
-  // tell them apart.
+  // write buffer (128 beats), the translation register or the AW queue,
+  // which holds no more bursts than the skid store holds beats, so the
+  // pushed count runs less than 160 ahead of the issued one.
   localparam int COUNT_BITS = 8;
-  localparam int CHAIN_BITS = 4;
+  localparam int CHAIN_BITS = 8;
 
   logic [3:0][CHAIN_BITS-1:0] chain_pushed;
   logic [3:0][CHAIN_BITS-1:0] chain_issued;
@@ -304,7 +324,7 @@ module dei_write_path #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      chain_pushed_next[c] = chain_pushed[c] + CHAIN_BITS'((entry_valid && beat_chan == 2'(c)) ? 1 : 0);
+      chain_pushed_next[c] = chain_pushed[c] + CHAIN_BITS'((arrival_entry && arrival_chan == 2'(c)) ? 1 : 0);
     end
   end
 
