@@ -76,10 +76,24 @@ module dei_pass_control #(
   logic [13:0] strips_needed;
   logic [6:0]  col_reach;
   logic        block_go;
+  logic [15:0] slot_cycles;
+  logic        slot_open;
+  logic        paced;
 
   assign col_reach     = (7'(block_col + 7'd5) > width - 7'd1) ? width - 7'd1 : block_col + 7'd5;
   assign strips_needed = 14'(row_base) + 14'(col_reach) + 14'd1;
-  assign block_go      = field_run && !stop && !pass_active && blocks_done < block_total && strips_ready >= strips_needed;
+  assign block_go      = field_run && !stop && !pass_active && blocks_done < block_total && strips_ready >= strips_needed
+                         && paced;
+
+  // BLOCK PACE
+  // A block starts no sooner than BLOCK_PACE cycles after the first read of
+  // the block before, so its slot is at least 270 cycles. Four channels
+  // deciding faster than that in active video write more frame beats than
+  // AXI W takes under the port budget's write stalls, and the write buffer
+  // at the top would fill and stall the up chain.
+  localparam logic [15:0] BLOCK_PACE = 16'd265;
+
+  assign paced = !slot_open || slot_cycles >= BLOCK_PACE;
 
   // PASS GROUPS
   // The passes of a block run as the groups {0}, {1, 2}, {3, 4}, {5} and
@@ -575,8 +589,6 @@ module dei_pass_control #(
   // SLOT MEASUREMENT
   // A slot runs from the first read of one block to the first read of the
   // next block in the same row.
-  logic [15:0] slot_cycles;
-  logic        slot_open;
   logic        first_read;
 
   assign first_read = req_valid && issue && req_first && pass_number_at_req == 3'd0;
