@@ -54,14 +54,13 @@ foreach name $partitions {
 }
 
 # SRAMS
-# Six SRAMs in facing pairs along the west edge of the top region, from
-# the north edge down, in name order so that the read-return buffer and the
-# vector store each keep their own pairs. The AXI datapath and the chain
-# head take the open east side.
+# The read-return buffer's and the vector store's SRAMs stand in facing
+# pairs along the west edge of the top region, from the north edge down,
+# in name order so that each unit keeps its own pairs. The AXI datapath
+# takes the open east side.
 set srams [concat \
     [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] \
-    [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist] \
-    [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]]
+    [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist]]
 if {[llength $srams] % 2} {
     error "floorplan: an odd number of SRAMs cannot stand in facing pairs: $srams"
 }
@@ -85,6 +84,62 @@ if {$y < $band + 100} {
     error "floorplan: the SRAMs leave [expr {$y - $band}] um above the south band"
 }
 
+# WRITE BUFFER SRAMS
+# The write buffer's two banks stand along the east edge of the top
+# region, next to u_chan0, with macro m of both banks in a facing pair so
+# that the pair shares its write data. The pairs leave the height of
+# u_chan0's chain pins open, where the chain head and the buffer's
+# control sit, and fill down from the north edge above it and from the
+# chain pins below it.
+set buffer_srams [lsort -dictionary [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist]]
+set buffer_pairs {}
+foreach name $buffer_srams {
+    if {![regexp {gen_bank.(\d+).\.gen_macro.(\d+).} $name -> bank macro]} {
+        error "floorplan: write buffer SRAM $name has no bank and macro index"
+    }
+    dict lappend buffer_pairs $macro [list $bank $name]
+}
+set chain_low 1e9
+set chain_high -1e9
+set first_origin [[$block findInst [lindex $partitions 0]] getOrigin]
+foreach mterm [$chan_master getMTerms] {
+    if {![regexp {^(up|dn)_} [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    if {[$box xMin] != 0} continue
+    set chain_low [expr {min($chain_low, [um [expr {[lindex $first_origin 1] + [$box yMin]}]])}]
+    set chain_high [expr {max($chain_high, [um [expr {[lindex $first_origin 1] + [$box yMax]}]])}]
+}
+if {$chain_low > $chain_high} {
+    error "floorplan: no chain pins on the west edge of [lindex $partitions 0]"
+}
+set buffer_channel $::env(TOP_BUFFER_CHANNEL_UM)
+set buffer_open $::env(TOP_BUFFER_OPEN_UM)
+set buffer_width [um [[[$block findInst [lindex $buffer_srams 0]] getMaster] getWidth]]
+set buffer_height [um [[[$block findInst [lindex $buffer_srams 0]] getMaster] getHeight]]
+set buffer_left [expr {floor(($region - $halo - $buffer_width) / $site) * $site}]
+set pair_height [expr {2 * $buffer_height + $buffer_channel}]
+set y [expr {[um [[$block getCoreArea] yMax]]}]
+set below 0
+foreach macro [lsort -integer [dict keys $buffer_pairs]] {
+    set banks [lsort -index 0 [dict get $buffer_pairs $macro]]
+    if {[llength $banks] != 2} {
+        error "floorplan: write buffer macro $macro has [llength $banks] banks"
+    }
+    if {!$below && $y - $pair_height < $chain_high + $buffer_open} {
+        set below 1
+        set y [expr {$chain_low - $buffer_open + $halo}]
+    }
+    set y [expr {$y - $buffer_height}]
+    place_macro -macro_name [lindex $banks 0 1] -location [list $buffer_left $y] -orientation R0 -exact
+    set y [expr {$y - $buffer_channel - $buffer_height}]
+    place_macro -macro_name [lindex $banks 1 1] -location [list $buffer_left $y] -orientation MX -exact
+    set y [expr {$y - $halo}]
+}
+if {$y < $band + 100} {
+    error "floorplan: the write buffer SRAMs leave [expr {$y - $band}] um above the south band"
+}
+puts [format "write buffer SRAMs: chain pins %.2f to %.2f um, lowest SRAM at %.2f um" $chain_low $chain_high [expr {$y + $halo}]]
+
 # KEEP-OUTS
 # As in the partition: rows cut and a blockage over each SRAM with its
 # halo. The partitions keep the halo as well, so the channels and the
@@ -103,10 +158,9 @@ foreach inst [$block getInsts] {
 }
 
 # West of the SRAM stack the strip to the core's edge is kept for wires.
-set stack [lmap inst [$block getInsts] {
-    set box [$inst getBBox]
-    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(PARTITION)
-        ? [list [um [$box xMin]] [um [$box yMin]]] : [continue]}
+set stack [lmap name $srams {
+    set box [[$block findInst $name] getBBox]
+    list [um [$box xMin]] [um [$box yMin]]
 }]
 set stack_low [tcl::mathfunc::min {*}[lmap box $stack {lindex $box 1}]]
 set stack_west [tcl::mathfunc::min {*}[lmap box $stack {lindex $box 0}]]
@@ -177,16 +231,18 @@ create_blockage -soft -region [list [um [$first_box xMin]] [um [$first_box yMax]
 # The channels between facing SRAMs get soft blockages, as in the
 # partition, so that global placement leaves them to the SRAMs' own
 # drivers and read registers.
-set sram_boxes [lsort -real -index 0 [lmap name $srams {
-    set box [[$block findInst $name] getBBox]
-    list [um [$box yMin]] [um [$box yMax]] [um [$box xMax]]
-}]]
-foreach lower $sram_boxes upper [lrange $sram_boxes 1 end] {
-    if {$upper eq ""} break
-    set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
-    if {$gap <= 2 * $halo} continue
-    create_blockage -soft -region [list [um [$core xMin]] [expr {[lindex $lower 1] + $halo}] \
-        [expr {min([lindex $lower 2], [lindex $upper 2])}] [expr {[lindex $upper 0] - $halo}]]
+foreach {column west} [list $srams [um [$core xMin]] $buffer_srams $buffer_left] {
+    set sram_boxes [lsort -real -index 0 [lmap name $column {
+        set box [[$block findInst $name] getBBox]
+        list [um [$box yMin]] [um [$box yMax]] [um [$box xMax]]
+    }]]
+    foreach lower $sram_boxes upper [lrange $sram_boxes 1 end] {
+        if {$upper eq ""} break
+        set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+        if {$gap <= 2 * $halo || $gap > $::env(TOP_VECTOR_CHANNEL_UM)} continue
+        create_blockage -soft -region [list $west [expr {[lindex $lower 1] + $halo}] \
+            [expr {min([lindex $lower 2], [lindex $upper 2])}] [expr {[lindex $upper 0] - $halo}]]
+    }
 }
 
 # LANE PINS

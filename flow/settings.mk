@@ -24,12 +24,12 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # FLOORPLAN
 PARTITION := dei_chan
-# The partition's core in whole sites and rows, 1,764.00 x 1,640.52 um:
-# the routed standard cells of release 1.1 (1.48 mm2) at 62% of the core
-# outside the macros and their halos, at a height that keeps the die a
-# strip of about 5:1.
-PARTITION_SITES := 3771
-PARTITION_ROWS := 444
+# The partition's core in whole sites and rows, 1,907.52 x 1,769.04 um:
+# the routed standard cells of the two-strip fetch (1.78 mm2) at 62% of
+# the core outside the macros and their halos, both sides grown by the
+# same factor so that the die stays a strip of about 5:1.
+PARTITION_SITES := 3974
+PARTITION_ROWS := 468
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a
@@ -52,7 +52,9 @@ ASPECT_MIN := 4.5
 ASPECT_MAX := 5.5
 # The requirement's widest channel beside a partition.
 CHANNEL_LIMIT_UM := 40
-TOP_REGION_UM := 1300
+# The write buffer's SRAMs take a column of 800 um east of the region's
+# logic, which keeps its width from before.
+TOP_REGION_UM := 2100
 TOP_CHANNEL_UM := 40
 # The top's SRAM pairs share channels with their read registers; at 50 um
 # global routing found 937 nets for 641 tracks across the vector store's,
@@ -64,6 +66,11 @@ TOP_SRAM_CHANNEL_UM := 80
 # 400 tracks over in all.
 TOP_SRAM_WEST_UM := 60
 TOP_VECTOR_CHANNEL_UM := 110
+# The write buffer's pairs along the east edge of the top region share a
+# channel of their write data and read registers, and leave the height of
+# u_chan0's chain pins open by this much on either side.
+TOP_BUFFER_CHANNEL_UM := 60
+TOP_BUFFER_OPEN_UM := 40
 SOUTH_BAND_UM := 40
 # The AXI outputs' budget is 2.7 ns against the registers' mean clock
 # arrival. The top's repair sees only the top region's registers, whose
@@ -75,7 +82,7 @@ SOUTH_BAND_UM := 40
 # repair holds the same outputs 0.2 ns past the top region's mean.
 OUTPUT_MARGIN_dei_top := axi_* core_clk 3.2 0.2
 # The core clock pin on the south edge, near the middle of the strip.
-CORE_CLOCK_PIN_UM := 4470
+CORE_CLOCK_PIN_UM := 5427
 # Rows above the partitions' north halo for the buffers and diodes of the
 # lane ports, whose pins stand right above the partitions' lane pins.
 NORTH_BAND_UM := 20
@@ -125,8 +132,9 @@ SPARE_GRID_dei_chan := 6 6
 SPARE_OMIT_dei_chan := 1_1 4_1 5_5 3_4 2_3 3_2 1_4 4_3
 # Rows 6 to 8 gather six groups within 150 um of the interrupt and control
 # registers at (800, 170) um, and row 9 serves the write path's stores.
-SPARE_COLUMNS_UM_dei_top := 130 390 650 910 1170 730 870 800 1040
-SPARE_ROWS_dei_top := 1 173.03 0/1/2/3/4 2 519.08 0/1/2/3/4 3 875.88 1/3/4 4 1218.44 1/3/4 5 1546.00 1/3/4 \
+SPARE_COLUMNS_UM_dei_top := 130 390 650 910 1170 730 870 800 1040 1450 1700 1950
+SPARE_ROWS_dei_top := 1 173.03 0/1/2/3/4/9/10/11 2 519.08 0/1/2/3/4/9/11 3 875.88 1/3/4 4 1218.44 1/3/4/9/10/11 \
+	5 1546.00 1/3/4/9/11 \
 	6 110 5/6 7 170 7 8 240 5/6 9 700 8
 SPARE_BAND_dei_top := 20 -100
 SETUP_MARGIN := 0.05
