@@ -8,7 +8,7 @@ LATE_STAGES := cts grt route finish eco
 # The last stage that the checks and the partition views read.
 PLACED := 4_1_stitch
 
-.PHONY: slot-latency test-slot-latency slot-cases test-slot-cases slot-late-full slot-stalls FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
+.PHONY: slot-latency test-slot-latency slot-cases test-slot-cases slot-late-full slot-stalls test-slot-stalls FORCE help $(foreach stage,synth $(LAYOUT_STAGES) $(LATE_STAGES),$(LEVELS:%=$(stage)-%)) \
 	$(LEVELS:%=clock-report-%) $(LEVELS:%=inspect-%) $(LEVELS:%=distribution-%) \
 	views-dei_chan check-floorplan $(LEVELS:%=check-floorplan-%) test-check-floorplan tool-versions \
 	$(LEVELS:%=scan-sim-%) $(LEVELS:%=scan-sim-fault-%) xprop-sim $(LEVELS:%=xprop-sim-%) \
@@ -25,7 +25,7 @@ help:
 	@echo "make input-wire-dei_chan | test-input-wire | distribution-LEVEL [DISTRIBUTION_STAGE=final]"
 	@echo "make utilization-dei_chan | channels-dei_top | lane-timing-LEVEL | flat-timing | test-flat-timing | test-utilization | test-channels"
 	@echo "make slot-latency [SLOT_LATENCY=CYCLES] | test-slot-latency | slot-cases [SLOT_CASE_SEEDS=\"1 2 3\"] | test-slot-cases"
-	@echo "make slot-late-full [SLOT_FULL_SEEDS=\"1 2\"] | slot-stalls [SLOT_STALL_SEEDS=\"1 2\" SLOT_STALL_SHAPES=\"e6 e120\"]"
+	@echo "make slot-late-full [SLOT_FULL_SEEDS=\"1 2\"] | slot-stalls [SLOT_STALL_SEEDS=\"1 2\" SLOT_STALL_SHAPES=\"e6 f120\" SLOT_STALL_FULL_SEEDS=\"1\"] | test-slot-stalls"
 	@echo "make xprop-sim | xprop-sim-LEVEL | xprop-sim-gate-dei_chan [XPROP_NETLIST=FILE] | test-xprop"
 	@echo "make signoff [SIGNOFF_JOBS=N] | ci"
 
@@ -356,32 +356,64 @@ test-slot-cases:
 
 # FULL LINE AT 200 CYCLES OF READ LATENCY
 # Case D of the slot cases: the full 1080i line with every read 200 cycles
-# late, content seeds 1 to 8. The design does not meet it yet, so it stays
-# outside CI and the release checks.
+# late, content seeds 1 to 8.
 slot-late-full:
 	@$(MAKE) --no-print-directory slot-cases SLOT_CASE_DIR=build/slot_late_full SLOT_CASE_RUNS="$(SLOT_FULL_SEEDS:%=slot_d_s%)"
 
 # SLOT UNDER WRITE STALLS
-# Four channels at the 1080i line rate with the picture on every channel,
-# at W = 6, 5 and 4 over two block rows and at the full line over one, with
-# WREADY low for 96 core cycles and then high for 200 (fixed) or for 200 to
-# 600 (random), all through the run. AWREADY, ARREADY, R and B never stall,
-# reads are answered 12 to 24 cycles after AR and write responses 4 to 16
-# after the last beat. A run fails on a block slot over 290 cycles and on
-# any field reported aborted, since every lane delivers its fields whole.
-# The design does not meet these runs yet, so they stay outside CI and the
-# release checks.
+# Four channels, each with the moving picture, in lines at the 1080i rate
+# with two V = 1 lines between fields. Case e has five fields at W = 6, 5
+# and 4 over two block rows and four fields at the full line (W = 120)
+# over one. Case f has seven fields at the same shapes, and at the full
+# line over two block rows as well (slot_f, run at SLOT_STALL_FULL_SEEDS).
+# WREADY is low for 96 core cycles and then high for 200 (fixed) or for
+# 200 to 600 (random), from reset to the end of the run. AWREADY, ARREADY,
+# R and B never stall, reads are answered 12 to 24 cycles after AR and
+# write responses 4 to 16 after the last beat. The stalls keep to the port
+# budget in the integration notes, so every channel must keep pace. A late
+# field is lost only when the second field after it arrives, so the
+# seven-field cases reach losses that five fields cannot show. A run fails
+# on a block slot over 290 cycles, on any field reported aborted, on fewer
+# fields reported than its lanes deliver, on BENCH FAIL or a non-zero
+# simulator status, and on a missing slot figure or field count.
 SLOT_STALL_SEEDS ?= 1 2
-SLOT_STALL_SHAPES ?= e6 e5 e4 e120
+SLOT_STALL_SHAPES ?= e6 e5 e4 e120 f6 f5 f4 f120
+SLOT_STALL_FULL_SEEDS ?= 1 2
 SLOT_STALL_DIR ?= build/slot_stalls
 SLOT_STALLS_fixed := +wready_stall=96 +wready_gap=200
 SLOT_STALLS_random := +wready_stall=96 +wready_gap=200 +wready_gap_max=600
-SLOT_STALL_RUNS := $(foreach seed,$(SLOT_STALL_SEEDS),$(foreach shape,$(SLOT_STALL_SHAPES),\
-	fixed-slot_$(shape)_s$(seed) random-slot_$(shape)_s$(seed)))
+SLOT_STALLS_none :=
+SLOT_STALL_CASES := $(SLOT_STALL_FULL_SEEDS:%=slot_f_s%) \
+	$(foreach seed,$(SLOT_STALL_SEEDS),$(SLOT_STALL_SHAPES:%=slot_%_s$(seed)))
+SLOT_STALL_RUNS := $(foreach name,$(SLOT_STALL_CASES),fixed-$(name) random-$(name))
 
 $(SLOT_STALL_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SLOT_MODELS) $(SLOT_RTL) tb/dei_tb_memory.sv tb/dei_tb_lane.sv tb/dei_tb.sv > $@
+
+# A field lost by falling behind is reported aborted, and a report that
+# never reached the bench leaves fewer fields reported than delivered, so
+# both count as lost. The 'reported aborted' lines are counted as well, in
+# case the bench stopped before its field count.
+# $(1) run folder holding sim.log, $(2) run name, $(3) simulator status,
+# $(4) start in seconds
+define slot_stall_verdict
+cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(1)/sim.log); \
+where=$$(sed -n 's/^SLOT [^:]*: //p' $(1)/sim.log); aborted=$$(grep -c ' reported aborted' $(1)/sim.log); \
+fields=$$(awk '/^FIELDS channel [0-9]+: / {delivered += $$4; reported += $$6; lost += $$8 + $$4 - $$6; lanes++} \
+	END {if (lanes) print lost + 0, delivered + 0, reported + 0}' $(1)/sim.log); \
+set -- $$fields; lost=$${1:-none}; delivered=$${2:-0}; reported=$${3:-0}; \
+[ "$$lost" = none ] || [ $$lost -ge $$aborted ] || lost=$$aborted; \
+if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q '^BENCH FAIL' $(1)/sim.log \
+	&& [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ] && [ $$aborted -eq 0 ] \
+	&& [ "$$lost" = 0 ] && [ $$delivered -gt 0 ] && [ $$reported -eq $$delivered ]; then \
+	verdict=PASS; else verdict=FAIL; fi; \
+if [ "$$lost" = none ]; then count="fields not counted, $$aborted reported aborted"; \
+	else count="$$lost of $$delivered fields lost"; fi; \
+echo "$(2): $$verdict, $${where:-no slot measured}, $$count, simulator status $(3), $$(( $$(date +%s) - $(4) )) s" \
+	> $(1)/result.txt; \
+cat $(1)/result.txt; [ $$verdict = PASS ] || grep -h '^ERROR\|^BENCH' $(1)/sim.log | head -5
+endef
 
 # Each run makes its own copy of the case and removes it afterwards, so that
 # two runs of one case can go side by side.
@@ -389,25 +421,33 @@ $(SLOT_STALL_DIR)/%/result.txt: $(SLOT_STALL_DIR)/files.f FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@pattern=$$(echo $* | sed 's/-.*//'); name=$$(echo $* | sed 's/^[a-z]*-//'); seed=$$(echo $* | sed 's/.*_s//'); \
 	case $$pattern in fixed) stalls="$(SLOT_STALLS_fixed)";; random) stalls="$(SLOT_STALLS_random)";; \
-		*) echo "$*: FAIL, no stall pattern $$pattern" > $@; cat $@; exit 0;; esac; \
+		none) stalls="$(SLOT_STALLS_none)";; long) stalls="$(SLOT_STALLS_long)";; *) echo "$*: FAIL, no stall pattern $$pattern" > $@; cat $@; exit 0;; esac; \
 	start=$$(date +%s); \
 	if ! python3 model/gen_cases.py --slot-seeds $$seed --case $$name --out $(@D)/cases --n 2 > $(@D)/cases.log 2>&1; then \
 		echo "$*: FAIL, the case could not be made" > $@; cat $@; exit 0; fi; \
 	$(call run_simulation,$(SLOT_STALL_DIR)/files.f,dei_tb,$$seed) +test=slot +cases=$(@D)/cases +case=$$name \
 		$$stalls +period_ns=6.734 > $(@D)/sim.log 2>&1; \
-	status=$$?; rm -rf $(@D)/cases; cycles=$$(sed -n 's/^FIGURE block_cycles //p' $(@D)/sim.log); \
-	where=$$(sed -n 's/^SLOT [^:]*: //p' $(@D)/sim.log); lost=$$(grep -c ' reported aborted' $(@D)/sim.log); \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(@D)/sim.log && ! grep -q '^BENCH FAIL' $(@D)/sim.log \
-		&& [ -n "$$cycles" ] && [ "$$cycles" -le $(SLOT_LIMIT) ] && [ $$lost -eq 0 ]; then \
-		verdict=PASS; else verdict=FAIL; fi; \
-	echo "$*: $$verdict, $${where:-no slot measured}, $$lost fields aborted, $$(( $$(date +%s) - start )) s" > $@; cat $@; \
-	[ $$verdict = PASS ] || grep -h '^ERROR\|^BENCH' $(@D)/sim.log | head -5
+	status=$$?; rm -rf $(@D)/cases; \
+	$(call slot_stall_verdict,$(@D),$*,$$status,$$start)
 
 slot-stalls: $(SLOT_STALL_RUNS:%=$(SLOT_STALL_DIR)/%/result.txt)
 	@cat $^ > $(SLOT_STALL_DIR)/summary.txt; \
 	echo "== block slot under write stalls"; cat $(SLOT_STALL_DIR)/summary.txt; \
 	failed=$$(grep -c ': FAIL' $(SLOT_STALL_DIR)/summary.txt); \
 	echo "$$failed of $(words $(SLOT_STALL_RUNS)) runs under write stalls failed"; [ $$failed -eq 0 ]
+
+# The fault run holds WREADY low for 600 core cycles in every 800, three
+# times longer than the port budget allows. The lanes then overflow, and
+# the run must fail with fields lost or reported aborted.
+SLOT_STALLS_long := +wready_stall=600 +wready_gap=200
+test-slot-stalls:
+	@if $(MAKE) --no-print-directory slot-stalls SLOT_STALL_DIR=build/tests/slot_stalls SLOT_STALL_RUNS=long-slot_f4_s1; then \
+		echo "the run passed with WREADY low 600 cycles in 800, where it must fail"; exit 1; fi; \
+	result=build/tests/slot_stalls/long-slot_f4_s1/result.txt; \
+	lost=$$(sed -n -e 's/.*, \([0-9]*\) of [0-9]* fields lost,.*/\1/p' -e 's/.*, \([0-9]*\) reported aborted,.*/\1/p' $$result); \
+	if [ -z "$$lost" ] || [ "$$lost" -eq 0 ]; then \
+		echo "the run failed with long write stalls, but lost no field"; exit 1; fi; \
+	echo "the run failed with long write stalls as expected: $$(cat $$result)"
 
 # FOUR-STATE SIMULATION
 # Reset and a short idle run in which no control output may be unknown.
@@ -801,6 +841,7 @@ SIGNOFF_JOBS ?= 8
 RELEASE_CHECKS := clock-report-dei_chan clock-report-dei_top utilization-dei_chan lane-timing-dei_chan lane-timing-dei_top \
 	scan-sim-dei_chan scan-sim-dei_top trace-chains-dei_chan trace-chains-dei_top input-wire-dei_chan \
 	check-floorplan-dei_chan check-floorplan-dei_top channels-dei_top flat-timing xprop-sim slot-latency slot-cases \
+	slot-late-full slot-stalls \
 	equivalence-dei_chan equivalence-dei_top area-account views check-views spare-report-dei_chan spare-report-dei_top
 
 # Settings that differ from a check's default
@@ -808,6 +849,8 @@ CHECK_SETTINGS_utilization-dei_chan := UTILIZATION_STAGE=final
 CHECK_SETTINGS_lane-timing-dei_top := FLAT_TOP_STAGE=final
 CHECK_SETTINGS_flat-timing := FLAT_TOP_STAGE=final
 CHECK_SETTINGS_slot-latency := SLOT_LATENCY=200
+CHECK_SETTINGS_slot-late-full := -j4
+CHECK_SETTINGS_slot-stalls := -j4
 
 .PHONY: signoff
 signoff:

@@ -238,9 +238,10 @@ def cases():
 # full line's lanes start together, which puts the most reads on the bus at
 # once. The slot runs set the read latencies. The full line comes twice
 # with its own content, for reads at short latency (C) and for every read
-# at the latency bound (D). The write stall cases (E) carry the picture on
+# at the latency bound (D). The write stall cases carry the picture on
 # every channel, at W = 6, 5 and 4 over two block rows and at the full
-# line over one.
+# line over one, in five fields (E, four at the full line) and in seven
+# (F, where the full line comes over two block rows as well).
 def slot_cases(seeds):
     result = []
     for seed in seeds:
@@ -248,7 +249,10 @@ def slot_cases(seeds):
                   ("slot_b5_s%d" % seed, 5, 3, 5, 3, 2), ("slot_b4_s%d" % seed, 4, 3, 5, 3, 2),
                   ("slot_c_s%d" % seed, 120, 2, 4, 3, 0), ("slot_d_s%d" % seed, 120, 2, 4, 3, 0),
                   ("slot_e6_s%d" % seed, 6, 2, 5, 4, 2), ("slot_e5_s%d" % seed, 5, 2, 5, 4, 2),
-                  ("slot_e4_s%d" % seed, 4, 2, 5, 4, 2), ("slot_e120_s%d" % seed, 120, 1, 4, 4, 0)]
+                  ("slot_e4_s%d" % seed, 4, 2, 5, 4, 2), ("slot_e120_s%d" % seed, 120, 1, 4, 4, 0),
+                  ("slot_f_s%d" % seed, 120, 2, 7, 4, 0), ("slot_f6_s%d" % seed, 6, 2, 7, 4, 2),
+                  ("slot_f5_s%d" % seed, 5, 2, 7, 4, 2), ("slot_f4_s%d" % seed, 4, 2, 7, 4, 2),
+                  ("slot_f120_s%d" % seed, 120, 1, 7, 4, 0)]
         for index, (name, width_blocks, height_rows, fields, least, spread) in enumerate(shapes):
             rng = random.Random(1000 * seed + index)
             line_words = rate_line_words(width_blocks)

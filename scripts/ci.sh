@@ -90,6 +90,11 @@ step slot_latency make slot-latency
 step slot_latency_fault make test-slot-latency
 step slot_cases make -j2 slot-cases
 step slot_cases_fault make test-slot-cases
+step slot_late_full make -j4 slot-late-full
+
+# SLOT UNDER WRITE STALLS
+step slot_stalls make -j4 slot-stalls
+step slot_stalls_fault make test-slot-stalls
 
 step signoff_lock signoff lock
 

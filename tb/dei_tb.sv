@@ -48,6 +48,17 @@ module dei_tb;
   // has sampled that end.
   localparam real FORCED_REPORT_TIME = 1000.0;
 
+  // The last report of made fields is read within this many core cycles after the lane has
+  // played its last word.
+  localparam int LAST_REPORT_CYCLES = 5000;
+
+  // WRITE HOLD ROOM
+  // In a write hold one lane's bursts fill the top's write buffer and skid store before its
+  // own storage starts to fill.
+  localparam int WRITE_BUFFER_BEATS = 128;
+  localparam int SKID_STORE_BEATS = 7;      // stall at 5, two more in flight
+  localparam int LANE_STORAGE_PIXELS = 80;
+
   localparam int MAX_FIELDS = 64;
   localparam int MAX_SEGMENTS = 120 * 1088;
   localparam int MAX_LUMA = 120 * 544;
@@ -3074,6 +3085,31 @@ module dei_tb;
                        what, count));
     endtask
 
+    // Lines that a write hold must span in one field to overflow a lane at the case's W, one
+    // more than the room takes. Every 16 pixels go up as three beats.
+    function int hold_lines();
+      int room;
+      room = (WRITE_BUFFER_BEATS + SKID_STORE_BEATS) * 16 / 3 + LANE_STORAGE_PIXELS;
+      return (room + 16 * width - 1) / (16 * width) + 1;
+    endfunction
+
+    // Block rows of fields with room for a write hold at the end of field 1 and two lines ahead
+    // of it, never fewer than the case's. Field 0 is reported in those two lines, so that its
+    // report cannot carry field 1's bit 3.
+    function int hold_height();
+      int rows;
+      rows = (hold_lines() + 2 + 7) / 8;
+      return rows > height ? rows : height;
+    endfunction
+
+    // First line of a write hold that runs to the end of field 1 in fields of the given lines.
+    function int hold_start(input int lines);
+      if (lines - hold_lines() < 2)
+        fail($sformatf("fields of %0d lines leave no room in field 1 for a write hold of %0d lines at W = %0d", lines,
+                       hold_lines(), width));
+      return lines - hold_lines();
+    endfunction
+
     // Report index of channel c, compared where the masks are set. IRQ_STATUS must have held
     // bit c, bit 12 + c exactly for an aborted field, and bit 4 + c exactly with a LANE_STATUS bit.
     function void check_report(input int c, input int index, input logic [31:0] stat, input logic [31:0] stat_mask,
@@ -3217,28 +3253,32 @@ module dei_tb;
     endtask
 
     // OVERFLOW AT A FIELD START
-    // AXI writes are refused from the middle of field 1 until field 2 has two lines, so the
-    // lane overflows in field 1 and is still dropping when field 2 starts. Field 1 must be
-    // aborted with LANE_STATUS bit 3, and field 2 must be taken, numbered 2 with the parity
-    // of its SAV, and reported, aborted or not. Field 3 must follow as field 3.
+    // AXI writes are refused for the last hold_lines() lines of field 1 until field 2 has two
+    // lines, so the lane overflows in field 1 and is still dropping when field 2 starts. Field
+    // 1 must be aborted with LANE_STATUS bit 3, and field 2 must be taken, numbered 2 with the
+    // parity of its SAV, and reported, aborted or not. Field 3 must follow as field 3. The
+    // fields have hold_height() block rows.
     task overflow_at_field_start();
-      int n, lines;
+      int n, lines, from, case_height;
       real held;
       n = first_lane();
+      case_height = height;
+      height = hold_height();
       lines = 8 * height > 540 ? 540 : 8 * height;
+      from = hold_start(lines);
       disable_channels();
       make_lanes(4'd1 << n, 4, 1, lines, 16 * width + 16);
       begin_lanes();
 
-      wait_lane_line(n, 1, lines / 2);
+      wait_lane_line(n, 1, from);
       held = $realtime;
       u_memory.hold_wready_low = 1;
       u_memory.aw_low_percent = 100;
       wait_lane_line(n, 2, 2);
       u_memory.hold_wready_low = 0;
       u_memory.aw_low_percent = 0;
-      $display("AXI writes refused from line %0d of field 1 to line 2 of field 2, %0.1f ns", lines / 2,
-               $realtime - held);
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 2 (%0d lines a field), %0.1f ns",
+               from, lines, $realtime - held);
 
       wait_reports(n, 4, 20_000, "after field 3");
       check_report(n, 0, 32'h8000_0000, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 0");
@@ -3247,6 +3287,7 @@ module dei_tb;
       check_report(n, 3, 32'h8001_0003, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, "field 3");
       end_lanes(1000);
       check_count(n, 4, "around an overflow at a field start");
+      height = case_height;
     endtask
 
     // RELEASE AT THE FIRST LANE EDGES
@@ -3920,7 +3961,7 @@ module dei_tb;
     // The workload's episode on a case of its own, with the read latencies given by
     // plusargs. Only the channel and field of the longest slot show at the ports.
     task test_slot();
-      int low, high;
+      int low, high, reported, aborted;
       if (!$value$plusargs("read_latency_min=%d", low)) low = 12;
       if (!$value$plusargs("read_latency_max=%d", high)) high = 24;
       u_memory.read_latency_min = low;
@@ -3940,9 +3981,24 @@ module dei_tb;
       slot_field = -1;
       workload_episode(0);
 
-      for (int c = 0; c < 4; c++)
+      // FIELDS AND SLOTS
+      // A field lost by falling behind is reported aborted, and a field never reported
+      // leaves fewer reported than delivered.
+      for (int c = 0; c < 4; c++) begin
+        if (!enable_mask[c]) continue;
         for (int k = 2; k < fields; k++)
-          if (enable_mask[c]) $display("channel %0d field %0d: longest block slot %0d core cycles", c, k, slot_cycles[c][k]);
+          if (field_aborted[c][k]) $display("channel %0d field %0d: aborted", c, k);
+          else if (slot_cycles[c][k] == 0) $display("channel %0d field %0d: no block slot measured", c, k);
+          else $display("channel %0d field %0d: longest block slot %0d core cycles", c, k, slot_cycles[c][k]);
+        reported = 0;
+        aborted = 0;
+        for (int k = 0; k < fields; k++) begin
+          if (report_moment[c][k] > 0.0) reported++;
+          if (field_aborted[c][k]) aborted++;
+        end
+        $display("FIELDS channel %0d: %0d delivered, %0d reported, %0d aborted", c, fields_expected[c], reported,
+                 aborted);
+      end
       $display("SLOT %s: longest block slot %0d core cycles, channel %0d field %0d", case_dir, block_cycles_max,
                slot_channel, slot_field);
       $display("FIGURE block_cycles %0d", block_cycles_max);
@@ -3951,38 +4007,40 @@ module dei_tb;
 
     // LOST AND DROPPED FIELDS
     // OVERFLOW OVER TWO FIELD STARTS
-    // Seven fields of one block row are played at the case's W. AXI writes are refused from
-    // the middle of field 1 until field 3 has two lines, so the lane is still dropping when
-    // fields 2 and 3 start. Both must be taken and numbered with the parity of their own SAV,
-    // and fields 1 to 3 must be reported aborted and fields 4 to 6 with their own numbers.
+    // Seven fields of hold_height() block rows are played at the case's W. AXI writes are
+    // refused for the last hold_lines() lines of field 1 until field 3 has two lines, so the
+    // lane overflows in field 1 and is still dropping when fields 2 and 3 start. Both must be
+    // taken and numbered with the parity of their own SAV, and fields 1 to 3 must be reported
+    // aborted and fields 4 to 6 with their own numbers.
     // Once the writes are accepted, fields 1, 2 and 3 end and abort within a few cycles, and
     // no write is pending between their FENCEs, so the third report can force out the second
     // before an APB read sees the first. Either field 1 or field 2 may therefore be missing
     // from the reports read, but not both. The overflows of fields 1 to 3 may reach
     // LANE_STATUS with any of their reports, so bit 3 is required by the first of them read.
     task overflow_two_starts();
-      int n, lines, case_height, index, k, previous;
+      int n, lines, from, case_height, index, k, previous;
       logic [31:0] want [0:6];
       bit seen [0:6];
       bit overflow_seen;
       real held;
       n = first_lane();
       case_height = height;
-      height = 1;
-      lines = 8;
+      height = hold_height();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      from = hold_start(lines);
       disable_channels();
       make_lanes(4'd1 << n, 7, 1, lines, 16 * width + 16);
       begin_lanes();
 
-      wait_lane_line(n, 1, lines / 2);
+      wait_lane_line(n, 1, from);
       held = $realtime;
       u_memory.hold_wready_low = 1;
       u_memory.aw_low_percent = 100;
       wait_lane_line(n, 3, 2);
       u_memory.hold_wready_low = 0;
       u_memory.aw_low_percent = 0;
-      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3, %0.1f ns", lines / 2,
-               $realtime - held);
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3 (%0d lines a field), %0.1f ns",
+               from, lines, $realtime - held);
 
       // EXPECTED REPORTS
       want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
@@ -3990,7 +4048,8 @@ module dei_tb;
       seen = '{default: 1'b0};
       overflow_seen = 0;
       previous = -1;
-      for (int i = 0; i < 20_000; i++) begin
+      while (!lanes_finished()) @(posedge apb_clk);
+      for (int i = 0; i < LAST_REPORT_CYCLES; i++) begin
         if (got_stat[n].size() > 0 && got_stat[n][got_stat[n].size() - 1][15:0] >= 6) break;
         @(posedge core_clk);
       end
@@ -4181,15 +4240,15 @@ module dei_tb;
     endtask
 
     // REPORTS AROUND AN OVERFLOW
-    // Seven fields of one block row at the case's W, with lines half as long again as at the
-    // 1080i rate. AXI writes and write addresses are refused from the middle of field 1 until
-    // field 3 has two lines, so fields 2 and 3 start while the lane drops and find no room by
-    // their first pixel. Field 3 still ends only at its own TRS with V = 1, so no report of it may
-    // be read before the lane has sent that TRS, and field 2's report must wait behind
-    // field 1's until bit c is cleared. Every field is read once, in order, and fields 1 to
-    // 3 are aborted with LANE_STATUS bit 3.
+    // Seven fields of hold_height() block rows at the case's W, with lines half as long again
+    // as at the 1080i rate. AXI writes and write addresses are refused for the last
+    // hold_lines() lines of field 1 until field 3 has two lines, so fields 2 and 3 start while
+    // the lane drops and find no room by their first pixel. Field 3 still ends only at its own
+    // TRS with V = 1, so no report of it may be read before the lane has sent that TRS, and
+    // field 2's report must wait behind field 1's until bit c is cleared. Every field is read
+    // once, in order, and fields 1 to 3 are aborted with LANE_STATUS bit 3.
     task overflow_report_order();
-      int n, lines, rate_words, line_words, index, k, checked, case_height;
+      int n, lines, from, rate_words, line_words, index, k, checked, case_height;
       logic [31:0] want [0:6];
       bit overflow_seen;
       real held;
@@ -4199,8 +4258,9 @@ module dei_tb;
         return;
       end
       case_height = height;
-      height = 1;
-      lines = 8;
+      height = hold_height();
+      lines = 8 * height > 540 ? 540 : 8 * height;
+      from = hold_start(lines);
       rate_words = (2200 * 16 * width + 1919) / 1920;
       line_words = 3 * rate_words / 2;
       disable_channels();
@@ -4209,15 +4269,15 @@ module dei_tb;
       u_memory.b_latency_min = 4;
       u_memory.b_latency_max = 16;
 
-      wait_lane_line(n, 1, lines / 2);
+      wait_lane_line(n, 1, from);
       held = $realtime;
       u_memory.hold_wready_low = 1;
       u_memory.aw_low_percent = 100;
       wait_lane_line(n, 3, 2);
       u_memory.hold_wready_low = 0;
       u_memory.aw_low_percent = 0;
-      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3 (%0d words a line), %0.1f ns",
-               lines / 2, line_words, $realtime - held);
+      $display("AXI writes refused from line %0d of field 1 to line 2 of field 3 (%0d lines of %0d words), %0.1f ns",
+               from, lines, line_words, $realtime - held);
 
       // FIELD 3 ENDS AT ITS OWN TRS
       checked = 0;
@@ -4235,7 +4295,8 @@ module dei_tb;
       // EXPECTED REPORTS
       want = '{32'h8000_0000, 32'h8003_0001, 32'h8002_0002, 32'h8003_0003, 32'h8000_0004, 32'h8001_0005,
                32'h8004_0006};
-      wait_reports(n, 7, 10_000, "after field 6");
+      while (!lanes_finished()) @(posedge apb_clk);
+      wait_reports(n, 7, LAST_REPORT_CYCLES, "after the lane's last word");
       end_lanes(1000);
       overflow_seen = 0;
       for (index = 0; index < got_stat[n].size() && index < 7; index++) begin
