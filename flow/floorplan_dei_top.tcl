@@ -270,16 +270,19 @@ foreach name $partitions {
 
 # SOUTH PINS
 # AXI4 and APB along the south edge of the top region, then the test
-# pins, alternating between Metal2 and Metal4. They are spread
-# over the whole region: packed one track apart at its west end, their
-# 983 nets could not leave the corner under the SRAMs (848 tracks).
+# pins, alternating between Metal2 and Metal4. They are spread over the
+# region's west part, under the write path and the read side: packed one
+# track apart at its west end, their 983 nets could not leave the corner
+# under the SRAMs (848 tracks), and spread over the whole region the
+# AXI W outputs missed their budget by 0.32 ns.
 set south [concat \
     [names_of [get_ports axi_*]] \
     [names_of [get_ports apb_*]] \
     scan_en scan_mode \
     [names_of [get_ports {scan_in* scan_out*}]]]
 set x 10.08
-set pitch [expr {max(0.48, floor(($region - 20.0) / [llength $south] / 0.48) * 0.48)}]
+set span $::env(TOP_SOUTH_PINS_UM)
+set pitch [expr {max(0.48, floor(($span - 20.0) / [llength $south] / 0.48) * 0.48)}]
 set slot 0
 foreach name $south {
     set layer [expr {$slot % 2 ? "Metal4" : "Metal2"}]
@@ -287,8 +290,8 @@ foreach name $south {
     set x [expr {$x + $pitch}]
     incr slot
 }
-if {$x > $region} {
-    error "floorplan: the south pins run to $x um, past the top region"
+if {$x > $span} {
+    error "floorplan: the south pins run to $x um, past their span of $span um"
 }
 
 # The core reset goes to the top's synchronizers and to every partition's

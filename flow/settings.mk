@@ -71,6 +71,8 @@ TOP_VECTOR_CHANNEL_UM := 110
 # u_chan0's chain pins open by this much on either side.
 TOP_BUFFER_CHANNEL_UM := 60
 TOP_BUFFER_OPEN_UM := 40
+# The south edge's AXI, APB and test pins keep to the region's west part.
+TOP_SOUTH_PINS_UM := 1300
 SOUTH_BAND_UM := 40
 # The AXI outputs' budget is 2.7 ns against the registers' mean clock
 # arrival. The top's repair sees only the top region's registers, whose
