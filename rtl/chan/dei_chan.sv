@@ -71,6 +71,7 @@ module dei_chan #(
   logic [11:0]  p_pen_spatial;
   logic [11:0]  p_pen_temporal;
   logic [11:0]  p_pen_update;
+  logic         p_pace;
   logic         in_field_start;
   logic [15:0]  in_field_number;
   logic         in_parity;
@@ -161,6 +162,7 @@ module dei_chan #(
     .p_pen_spatial     (p_pen_spatial),
     .p_pen_temporal    (p_pen_temporal),
     .p_pen_update      (p_pen_update),
+    .p_pace            (p_pace),
     .in_field_start    (in_field_start),
     .in_field_number   (in_field_number),
     .in_parity         (in_parity),
@@ -209,6 +211,7 @@ module dei_chan #(
     .p_pen_spatial     (p_pen_spatial),
     .p_pen_temporal    (p_pen_temporal),
     .p_pen_update      (p_pen_update),
+    .p_pace            (p_pace),
     .in_field_start    (in_field_start),
     .in_field_number   (in_field_number),
     .in_parity         (in_parity),

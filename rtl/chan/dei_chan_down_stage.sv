@@ -46,7 +46,8 @@ module dei_chan_down_stage (
   output logic [11:0]  p_pen_zero,
   output logic [11:0]  p_pen_spatial,
   output logic [11:0]  p_pen_temporal,
-  output logic [11:0]  p_pen_update
+  output logic [11:0]  p_pen_update,
+  output logic         p_pace
 );
 
   localparam logic [1:0] KIND_PARAM = 2'd0;
@@ -58,6 +59,7 @@ module dei_chan_down_stage (
   localparam logic [5:0] PARAM_GEOMETRY = 6'd2;
   localparam logic [5:0] PARAM_PENALTY_A = 6'd3;
   localparam logic [5:0] PARAM_PENALTY_B = 6'd4;
+  localparam logic [5:0] PARAM_PACE = 6'd5;
 
   // CHAIN REGISTERS
   // One register holds the beat for both the east output and the local
@@ -113,6 +115,7 @@ module dei_chan_down_stage (
       p_pen_spatial <= 12'h010;
       p_pen_temporal <= 12'h020;
       p_pen_update <= 12'h040;
+      p_pace <= 1'b0;
     end else if (param_write) begin
       case (dn_out_side_addr)
         PARAM_CHAN_INDEX: begin
@@ -132,6 +135,9 @@ module dei_chan_down_stage (
         PARAM_PENALTY_B: begin
           p_pen_temporal <= dn_out_side_data[11:0];
           p_pen_update <= dn_out_side_data[27:16];
+        end
+        PARAM_PACE: begin
+          p_pace <= dn_out_side_data[0];
         end
         default: begin
         end

@@ -15,6 +15,7 @@ module dei_chan_engine #(
   input  logic [11:0]  p_pen_spatial,
   input  logic [11:0]  p_pen_temporal,
   input  logic [11:0]  p_pen_update,
+  input  logic         p_pace,
 
   // INPUT PROGRESS
   input  logic         in_field_start,
@@ -289,6 +290,7 @@ module dei_chan_engine #(
     .luma_block    (luma_block),
     .luma_count    (luma_count),
     .decision_held (decision_held),
+    .pace          (p_pace),
     .block_start   (block_start),
     .cand_index    (cand_index),
     .cand_ready    (cand_ready),

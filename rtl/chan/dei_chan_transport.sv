@@ -62,6 +62,7 @@ module dei_chan_transport (
   output logic [11:0]  p_pen_spatial,
   output logic [11:0]  p_pen_temporal,
   output logic [11:0]  p_pen_update,
+  output logic         p_pace,
   output logic         in_field_start,
   output logic [15:0]  in_field_number,
   output logic         in_parity,
@@ -280,7 +281,8 @@ module dei_chan_transport (
     .p_pen_zero        (chain_pen_zero),
     .p_pen_spatial     (chain_pen_spatial),
     .p_pen_temporal    (chain_pen_temporal),
-    .p_pen_update      (chain_pen_update)
+    .p_pen_update      (chain_pen_update),
+    .p_pace            (p_pace)
   );
 
   // ENABLED PARAMETERS

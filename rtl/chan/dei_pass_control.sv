@@ -9,6 +9,7 @@ module dei_pass_control #(
   input  logic               field_start,
   input  logic               field_run,
   input  logic               stop,
+  input  logic               pace,
   input  logic [6:0]         width,
   input  logic [9:0]         last_line,
   input  logic               parity,
@@ -86,14 +87,16 @@ module dei_pass_control #(
                          && paced;
 
   // BLOCK PACE
-  // A block starts no sooner than BLOCK_PACE cycles after the first read of
-  // the block before, so its slot is at least 270 cycles. Four channels
+  // While the top asks for it, a block starts no sooner than BLOCK_PACE
+  // cycles after the first read of the block before, so its slot is at
+  // least 270 cycles. Under the port budget's write stalls, four channels
   // deciding faster than that in active video write more frame beats than
-  // AXI W takes under the port budget's write stalls, and the write buffer
-  // at the top would fill and stall the up chain.
+  // AXI W takes, and the write buffer at the top would fill and stall the
+  // up chain. Without the request the blocks keep their own pace, since a
+  // start held back meets the interpolation's window reads.
   localparam logic [15:0] BLOCK_PACE = 16'd265;
 
-  assign paced = !slot_open || slot_cycles >= BLOCK_PACE;
+  assign paced = !pace || !slot_open || slot_cycles >= BLOCK_PACE;
 
   // PASS GROUPS
   // The passes of a block run as the groups {0}, {1, 2}, {3, 4}, {5} and

@@ -42,6 +42,7 @@ module dei_regs (
   output logic [2:0]       param_number,
   output logic [31:0]      param_value,
   input  logic             param_grant,
+  input  logic             pace,
 
   output logic             irq_level
 );
@@ -603,9 +604,11 @@ module dei_regs (
 
   // PARAMETER SENDER
   // Every parameter goes to every partition after reset and again after
-  // each write of its register. CHAN_INDEX goes first and ENABLE last, so
-  // that a partition has its geometry and penalties when it is enabled.
-  logic [4:0][3:0] pending;
+  // each write of its register, and PACE whenever the write buffer's
+  // request changes. CHAN_INDEX goes first and ENABLE last, so that a
+  // partition has its geometry and penalties when it is enabled.
+  logic [5:0][3:0] pending;
+  logic            pace_sent;
   logic            pick_valid;
   logic [2:0]      pick_number;
   logic [1:0]      pick_chan;
@@ -623,7 +626,7 @@ module dei_regs (
         pick_chan = 2'(c);
       end
     end
-    for (int p = 4; p >= 2; p--) begin
+    for (int p = 5; p >= 2; p--) begin
       for (int c = 3; c >= 0; c--) begin
         if (pending[p][c]) begin
           pick_valid = 1'b1;
@@ -644,7 +647,8 @@ module dei_regs (
       3'd1: pick_value = {31'd0, ctrl[pick_chan]};
       3'd2: pick_value = geometry_value;
       3'd3: pick_value = penalty_a_value;
-      default: pick_value = penalty_b_value;
+      3'd4: pick_value = penalty_b_value;
+      default: pick_value = {31'd0, pace};
     endcase
   end
 
@@ -676,7 +680,9 @@ module dei_regs (
     if (!rst_n) begin
       pending <= '1;
       param_valid <= 1'b0;
+      pace_sent <= 1'b0;
     end else begin
+      pace_sent <= pace;
       if (param_load) begin
         param_valid <= 1'b1;
         pending[pick_number][pick_chan] <= 1'b0;
@@ -694,6 +700,9 @@ module dei_regs (
       end
       if (write_penalty_b) begin
         pending[4] <= 4'hF;
+      end
+      if (pace != pace_sent) begin
+        pending[5] <= 4'hF;
       end
     end
   end

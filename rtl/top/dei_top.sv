@@ -588,6 +588,7 @@ module dei_top (
   logic [31:0]  buffer_strb;
   logic [255:0] buffer_data;
   logic         skid_stall;
+  logic         write_pace;
 
   dei_write_buffer #(.STALL_DELAY(STALL_DELAY)) u_write_buffer (
     .clk       (core_clk),
@@ -600,6 +601,7 @@ module dei_top (
     .in_strb   (beat_strb),
     .in_data   (beat_data),
     .up_stall  (write_stall),
+    .pace      (write_pace),
     .out_stall (skid_stall),
     .out_valid (buffer_valid),
     .out_chan  (buffer_chan),
@@ -759,6 +761,7 @@ module dei_top (
     .param_number    (param_number),
     .param_value     (param_value),
     .param_grant     (param_grant),
+    .pace            (write_pace),
     .irq_level       (irq_level)
   );
 

@@ -14,6 +14,7 @@ module dei_write_buffer #(
   input  logic [31:0]       in_strb,
   input  logic [255:0]      in_data,
   output logic              up_stall,
+  output logic              pace,
 
   // beats to the write path
   input  logic              out_stall,
@@ -121,6 +122,32 @@ module dei_write_buffer #(
       up_stall <= 1'b0;
     end else begin
       up_stall <= (count_next >= COUNT_BITS'(DEPTH - STALL_DELAY));
+    end
+  end
+
+  // BLOCK PACE
+  // A write stall of the port budget leaves AXI W barely enough for four
+  // channels at one block per 270 cycles, and not for faster engines. The
+  // partitions are asked to pace their blocks from the first time the
+  // buffer holds PACE_LEVEL beats, which only a write stall brings about,
+  // until it has stayed below that for PACE_HOLD cycles.
+  localparam int PACE_LEVEL = 32;
+  localparam int PACE_HOLD = 4096;
+
+  logic [$clog2(PACE_HOLD)-1:0] pace_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pace <= 1'b0;
+      pace_count <= '0;
+    end else if (count >= COUNT_BITS'(PACE_LEVEL)) begin
+      pace <= 1'b1;
+      pace_count <= '0;
+    end else if (pace) begin
+      pace_count <= pace_count + 1'b1;
+      if (pace_count == '1) begin
+        pace <= 1'b0;
+      end
     end
   end
 
