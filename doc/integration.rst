@@ -9,8 +9,9 @@ a 256-bit AXI4 manager port. The memory fabric abuts the south edge of the
 block, and a control processor sets the block up over APB. Four copies of
 one hardened channel partition (``dei_chan``) stand in a row along a strip
 under the north pad row. The top region at the west end of the strip holds
-the AXI4 manager, the read-return buffer, the vector store and the
-registers. The core clock is 148.5 MHz at the slow corner (1.08 V, 125 C).
+the AXI4 manager with its write buffer, the read-return buffer, the
+vector store and the registers. The core clock is 148.5 MHz at the slow
+corner (1.08 V, 125 C).
 
 Release 1.4 is a new layout of both levels. It corrects faults of
 release 1.3 that show at the ports with legal input and adds no function
@@ -119,8 +120,9 @@ together.
        vector-row geometry from there
    * - Block slot
      - within 290 cycles with four channels at the 1080i rate and every
-       read 200 cycles late: 285 for the workload (W = 6) and 278 for the
-       full line (W = 120), against 318 to 348 at release 1.3
+       read 200 cycles late: 258 for the workload (W = 6) and 254 to 256
+       for the full line (W = 120), and under the port budget's write
+       stalls 269 to 285
    * - Outline
      - die 8,748.96 x 1,746.36 um (5.01:1), against 8,564.64 x 1,708.56 um
    * - Partition
@@ -277,9 +279,12 @@ At the top, rows 1 and 2 cross the top region, rows 3 to 5 stand in the
 SRAM channels (column 1) and east of the stack (columns 3 and 4), and
 rows 6 to 8 surround the interrupt and control registers, so that six
 groups (12 flip-flops and 12 MUX2) lie within 150 um of (800, 170) um.
-``spare_9_8`` stands by the write path's stores. Row 0 lies in the south
-band, one group 100 um west of each partition's ``up_stall`` pin, on the
-stall flip-flops' clock leaf. Every core flip-flop of the top lies
+``spare_9_8`` stands by the write path's stores. Columns 9 to 11 (x =
+1,450, 1,700 and 1,950 um) stand in the write buffer's SRAM column, all
+three in rows 1 and 4 and columns 9 and 11 in rows 2 and 5. Row 0 lies in
+the south band, one group 100 um west of each partition's ``up_stall``
+pin, on the stall flip-flops' clock leaf, and its columns are numbered
+on from the region's, 12 to 15. Every core flip-flop of the top lies
 within 300 um of a group except 27. Of these, 23 are SRAM read registers
 at the closed west ends of the channels (300.5 to 380.1 um), which take
 the SRAM's read data with no logic between, and four are vector-store
@@ -528,7 +533,7 @@ south to north, and come from the pin map below and the finished DEF.
    * - Die
      - 8,748.96 x 1,746.36 (5.01:1)
    * - core_clk pin
-     - south edge, x = 4,470.24, Metal4
+     - south edge, x = 5,426.88, Metal4
    * - AXI4 and APB pins
      - south edge, x = 10.08 to about 1,112, on Metal2 and Metal4 at a
        1.44 um pitch
@@ -538,9 +543,13 @@ south to north, and come from the pin map below and the finished DEF.
      - north edge on Metal4 at a 4.8 um pitch, each lane over its own
        partition
    * - Top region
-     - x = 0 to 1,300
+     - x = 0 to 2,100
    * - Top SRAM stack
      - six SRAMs at x = 60.96, y = 739.90 to 1,742.58
+   * - Write buffer SRAMs
+     - ten 64x64 macros at x = 1,305 to 2,090 along the top region's east
+       edge, in five facing pairs, two above and three below u_chan0's
+       chain pins (y = 927.78 to 1,217.78) and 40 um clear of them
    * - Partitions (1,812.00 x 1,682.10 each)
      - x = 1,340, 3,192, 5,044 and 6,896, y = 40, with 40 um channels
        between them and east of ``u_chan3``
@@ -695,7 +704,7 @@ divides a partition's width and one channel, so the top's straps and the
 partitions' lie on one grid. Neighbouring straps are at most 33.0 um
 apart (edge to edge):
 
-* Over the top region (x = 0 to 1,300) the block's own straps, 17 of VDD
+* Over the top region (x = 0 to 2,100) the block's own straps, 17 of VDD
   and 18 of VSS.
 * Over each partition the partition's own straps, 24 of VDD and 25 of
   VSS. The partition's LEF offers them as its supply pins, and the block
@@ -801,25 +810,30 @@ The fabric must also meet three assumptions of the design:
 
 * WREADY stays low, or an AW waits with AWREADY low, for at most 96 core
   cycles together in active video, with at least 200 cycles between such
-  stalls. Longer stalls lose lane pixels (the ChathamRise-DEI interface
-  specification, Lane interface). Such stalls all through a field keep
-  every pixel, but the block slot of four channels at the 1080i rate then
-  exceeds 290 cycles, which is open (Open items).
+  stalls. A write buffer of 128 beats at the top takes the up chain's
+  writes through each stall, so the chain keeps moving, and the
+  partitions then pace their blocks at 270 cycles or more. Such stalls
+  all through a field keep every pixel and every field, and the longest
+  block slot of four channels at the 1080i rate is 269 to 285 cycles at
+  W = 4 to 6 and at the full line (``make slot-stalls``, 36 runs of five
+  and seven fields). A longer stall, or a WREADY that lets fewer beats
+  through, can fill the buffer and then hold the up chain, and a hold of
+  more than 103 cycles can lose lane pixels (plan, Lane storage and write
+  stalls).
 * Every write response returns within 900 core cycles (6.1 us) of the
   last W beat of its burst. A channel issues at most one lane burst in
   16 core cycles and ten frame bursts in a block slot, which is never
-  shorter than the 192 cycles of its eight passes, so it then has fewer
-  than 128 bursts without a response at any geometry and line length.
-  At 128 the top holds the writes, which the Lane interface counts as a
-  write stall.
+  shorter than the 192 cycles of its passes, so it then has fewer than 128 bursts without
+  a response at any geometry and line length. At 128 the top holds the
+  writes, which the Lane interface counts as a write stall.
 * Read data returns within 200 core cycles (1.3 us) of the request.
   With every read 200 cycles late the longest block slot of four
-  channels at the 1080i rate is at most 256 cycles at W = 5 and 6, and
-  with only the vector-plane reads 200 cycles late at most 267 at W = 4
-  to 6. At the full line (W = 120) it reaches 308 cycles, which is
-  open (Open items). A longer slot makes a channel fall behind its input
-  and lose fields (the ChathamRise-DEI interface specification, Frame
-  processing).
+  channels at the 1080i rate is at most 263 cycles at W = 5, 258 at W = 6
+  and 256 at the full line (W = 120), and with only the vector-plane
+  reads 178 to 190 cycles late at most 252 at W = 4 to 6 (``make
+  slot-cases``, ``make slot-latency`` and ``make slot-late-full``). A longer slot makes
+  a channel fall behind its input and lose fields (the ChathamRise-DEI
+  interface specification, Frame processing).
 
 Lane timing
 -----------
@@ -862,26 +876,6 @@ areas are those of the area account of each finished layout
      - 4 tracks on 4 gcell edges in the partition and 97 on 77 at the
        top. No gcell edge has more wires than free tracks.
      - see Global routing overflow at the window banks' channel
-   * - Lane storage in a write stall
-     - lasts 103 to 106 cycles of chain hold against the longest hold of
-       a specified stall, 103 cycles, so the margin is 0 to 3 cycles
-     - see Lane storage and write stalls
-   * - Block slot at 200 cycles of read latency
-     - 287 to 308 cycles at the full 1080i line (W = 120) over eight
-       contents (``make slot-late-full``), against 290
-     - one previous strip in flight, whose round trip is about 245 core
-       cycles at that latency, more when the four channels' strips return
-       together; reading each strip a block earlier needs a 16-beat input
-       FIFO that holds it whole, which adds 0.20 mm2 to the partition and
-       takes its utilization to 70% against the requirements' 62%
-       (``runs/bench_release_1_6.rst``)
-   * - Block slot under the specified write stalls
-     - 379 to 567 cycles at W = 4 to 6 and 578 to 634 at the full line,
-       four channels at the 1080i rate, WREADY low 96 cycles and high 200
-       or more all through the run (``make slot-stalls``), against 290
-     - the up chain holds while the top's skid store is full, and four
-       channels need about 230 of its cycles in every 296 against the
-       193 to 195 in which it moves (``runs/bench_release_1_6.rst``)
    * - Surviving mutants
      - dei_chan 28 of 30 caught and 19 of 20 control mutants, survivors
        21 and 24, and 103 of the control set. dei_top 28 of 30 and 15 of

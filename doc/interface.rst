@@ -567,17 +567,22 @@ their write responses and its vector rows are in memory. The channel
 then updates its statistics registers, STAT_FIELD bit 31, and IRQ_STATUS
 bit c.
 
-Besides its blocks, every field takes a fixed time for its FIELD_START,
-its first previous and two-back strips, its STAT messages and FIELD_END,
-and a FENCE round trip before each block row and after the field. A
-channel keeps pace with its input when its lines last at least 4,400
-core cycles (2,200 lane clocks, the 1080i line), at least one line with
-V = 1 comes between fields, and every block slot stays within 290 core
-cycles. This holds for every W and H: a block row takes at most
-34,800 cycles against the 35,200 of its eight lines, and the line with
-V = 1 leaves 4,400 cycles a field for the fixed time. Smaller or faster
-fields, for example fields of one block in lines of 16 pixels, can take
-longer to process than to arrive. The channel's reports then fall
+While the top asks for a block pace (PACE, under Down chain), a block's
+first pass starts no sooner than 265 core cycles after the first read of
+the block before it in the same field, so every block slot is then at
+least 270 cycles. The top asks for it from the first cycle in which its
+write buffer holds 32 beats or more until the buffer has held fewer for
+4,096 cycles, which only write stalls bring about. Besides its blocks, every field
+takes a fixed time for its FIELD_START, its first previous and two-back
+strips, its STAT messages and FIELD_END, and a FENCE round trip before
+each block row and after the field. A channel keeps pace with its input
+when its lines last at least 4,400 core cycles (2,200 lane clocks, the
+1080i line), at least one line with V = 1 comes between fields, and
+every block slot stays within 290 core cycles. This holds for every W
+and H: a block row takes at most 34,800 cycles against the 35,200 of
+its eight lines, and the line with V = 1 leaves 4,400 cycles a field for
+the fixed time. Smaller or faster fields, for example fields of one
+block in lines of 16 pixels, can take longer to process than to arrive. The channel's reports then fall
 further behind with each field until a field is lost as described under
 Statistics and the finished field.
 
@@ -776,8 +781,8 @@ and its up-chain inputs are tied to 0.
    * - up_stall
      - in
      - 1
-     - the write stall, in the same cycle at every partition and at the
-       chain head
+     - the up-chain stall, in the same cycle at every partition and at
+       the chain head
    * - scan_en, scan_mode
      - in
      - 1
@@ -827,23 +832,33 @@ up-chain slot counter in the cycle in which the message is on chan0's
 dn_in; sent once after each core reset, before any other message to that
 partition); 1 ENABLE (bit 0); 2 GEOMETRY; 3
 PENALTY_A; 4 PENALTY_B. The top sends every parameter to every partition
-after a core reset and again on each write of the register.
+after a core reset and again on each write of the register. Parameter 5
+PACE (bit 0) asks for the block pace of Frame processing; the top sends
+it to every partition after a core reset and whenever its request
+changes.
 
 Up chain
 ~~~~~~~~
 
 Each partition registers the up chain once. It forwards every beat and
 side message from the east and inserts its own into cycles that arrive
-empty. The whole up chain, in every partition and at the top, holds its
-state in each cycle in which up_stall is high, and no partition inserts
-then.
+empty. The whole up chain, in every partition and in the chain head at
+the top, holds its state in each cycle in which up_stall is high, and no
+partition inserts then.
 
-The write path raises the stall in the cycles in which its skid store
-holds 5 beats or more. The stall runs east along the south band through
-a register beside each partition, and the nearer partitions and the
-chain head take extra registers, so that every one of them sees it 4
-cycles after the write path. The chain brings at most one beat in each
-of those cycles, so the skid store holds 9 beats. The partitions take
+The chain head writes every beat into a write buffer of 128 beats at the
+top, which feeds the AXI write path and goes on draining while the chain
+holds, and it passes every side message on at once. The write path
+counts a channel's write bursts as they leave the chain head, in the
+same cycle as the side messages beside them, so a FENCE or FIELD_END
+covers every burst inserted before it, also one that still waits in the
+buffer. The buffer raises the stall in the cycles in which it holds 124
+beats or more, counting a beat from its arrival until the buffer issues
+its read. The stall runs east along the south band through a register
+beside each partition, and the nearer partitions and the chain head take
+extra registers, so that every one of them sees it 4 cycles after the
+buffer. The chain brings at most one beat in each of those cycles, so
+the buffer never holds more than 128 beats. The partitions take
 core_rst_n from the pin, not from the top's synchronizer, and each
 releases it through its own.
 
@@ -1094,7 +1109,7 @@ Where requests meet
        set after the W1C clears, so a bit that a report sets while a
        write of 1 clears it ends set; in other registers the core update
        wins
-   * - write stall
+   * - up-chain stall
      - up_stall high while a burst is half inserted
      - the burst holds in place; its beats stay consecutive
    * - current-block SRAM

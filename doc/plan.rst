@@ -4,9 +4,9 @@ ChathamRise-DEI plan
 ChathamRise-DEI is one channel partition, ``dei_chan``, hardened once and
 placed four times in a row along a strip of about 5:1 under the north pad
 row. The top, ``dei_top``, sits at the west end of the strip and holds the
-256-bit AXI4 manager, the read-return buffer, the vector store and the APB
-registers. Each lane enters on the north edge straight into its own
-partition, and the memory fabric abuts the south edge.
+256-bit AXI4 manager, the read-return buffer, the write buffer, the vector
+store and the APB registers. Each lane enters on the north edge straight
+into its own partition, and the memory fabric abuts the south edge.
 
 No east-west route passes over a partition, so the memory traffic of a
 channel travels through the partitions west of it on two chains, each
@@ -32,9 +32,9 @@ row bring 120 blocks:
 
 The requirement asks for one block per 290 cycles, which we keep as the
 limit. At the 1/1.001 lane rate the lines are longer and the margin grows.
-A block row of 120 blocks at the slot derived below takes 30,840 cycles
-against the 35,200 of its eight lines, so the processing keeps pace with
-the input and stays two block rows behind it.
+A block row of 120 blocks at the block pace of 270 cycles (below) takes
+32,400 cycles against the 35,200 of its eight lines, so even paced the
+processing keeps pace with the input and stays two block rows behind it.
 
 Every pass reads three words per block line in each window. With
 m = vx mod 8, g = vx - m and s = g + min(m, 9 - N), the positions
@@ -67,13 +67,23 @@ two-back strip fill (20 words)                   0        two-back SRAM, in
                                                           the 46 stall cycles
 ===============================================  =======  =====================
 
-The slot closes at 257 cycles, which leaves 33 of 290 cycles (11.4%) free.
-If the previous strip lands during the drain and decision, the slot is
-shorter. The interpolation of block b-1 is interleaved with the passes of
-block b, three prev reads per missing line, so its prev data is held for
-one line at a time.
+The schedule closes at 257 cycles, and sooner if the previous strip lands
+during the drain and decision. The interpolation of block b-1 is
+interleaved with the passes of block b, three prev reads per missing
+line, so its prev data is held for one line at a time.
 
-The memories are busy as follows in a 257-cycle slot.
+Under write stalls the slot is set by the block pace. While the top asks
+for it (parameter PACE), the pass control starts a block's passes no
+sooner than 265 cycles (``BLOCK_PACE``) after the first read of the block
+before it in the field. With the few cycles from the start to the first
+read, every slot, measured from one block's first read to the next
+block's, is then at least 270 cycles, which leaves 20 of 290 cycles
+(6.9%) free. Faster blocks would write more frame beats than AXI W takes
+under the write stalls of the port budget (Release 1.7, Block pace).
+Without write stalls the top does not ask, and a block starts as soon as
+the one before has left the passes.
+
+The memories are busy as follows in the 257 cycles of the schedule.
 
 ==================  ==================================================  =======
 Memory              Accesses per block                                  Cycles
@@ -93,14 +103,14 @@ of drain and decision, after the last pass has read the words they
 replace.
 
 For N from 2 to 9 the pass stays three words a line and 24 reads long, so
-the schedule does not change. Only the minimum tree grows, by one stage
-for each doubling of N. N = 10 would need s = g - 1 and a fourth word,
-which is why N stops at 9. The cell figures below take about 1,000 cells
+the schedule does not change. Only the minimum tree grows, by one stage for each
+doubling of N. N = 10 would need s = g - 1 and a fourth word, which is
+why N stops at 9. The cell figures below take about 1,000 cells
 per position in each array, which is what separates the estimated 137,000
 cells at N = 8 from 89,000 at N = 2.
 
 ===  ==============  =====  ========  ============  ============
-N    s - g           Drain  Slot      Partition     Total
+N    s - g           Drain  Schedule  Partition     Total
                                       (estimate)    (estimate)
 ===  ==============  =====  ========  ============  ============
 2    m               7      255       18,000        89,000
@@ -156,8 +166,9 @@ Two overwrite rules keep the overlap safe, and both are checked by
 assertions in the engine. A Y/C word of block b is written only after the
 interpolation of block b-1 has read the word it replaces. The previous
 strip for block b+1 overwrites the slot of column b-6, which the
-interpolation of block b-1 reads when its vx is -65 or less, so the engine
-sends that READ only after the interpolation's prev reads are done.
+interpolation of block b-1 reads when its vx is -65 or less, so the input
+FIFO holds that strip until no interpolation still to come can read the
+slot (Read-return buffer).
 
 Traffic and chain loads
 -----------------------
@@ -265,8 +276,8 @@ together hold at most 10 beats, and the next strip alone at most 15, so
 the 16 beats always take both. The fill has priority over every read of
 the banks, so a drain never waits. With two round trips overlapping, a
 strip has about two slots from its READ to the end of its fill, and at
-200 cycles (1.3 us) of read latency the full 1080i line's slot stays
-near 256 cycles.
+200 cycles (1.3 us) of read latency the full 1080i line's slot stays at
+254 to 256 cycles over the eight contents of ``make slot-late-full``.
 
 With a credit FIFO of only two beats in the partition, the third beat of
 every strip would find no credit and park. Every later beat of the strip
@@ -301,13 +312,69 @@ of 6, a lower Y/C part of 5, a luma strip of 4), 36 beats of the 64-beat
 share. A READ that finds fewer than two of the channel's eight tags free
 waits at the top until the beats before it leave the buffer.
 
+Write buffer
+------------
+
+Under the port budget (the integration notes, Port budgets) AXI W may
+stand still for 96 cycles in every 296, with WREADY low or an AW waiting
+with AWREADY low and at least 200 cycles between stalls. Every
+partition's lane and frame writes travel on the up chain meanwhile. To
+keep the chain moving through such a stall, the chain head writes each
+beat into a write buffer of 128 entries, which feeds the write path's
+skid store. An entry holds the beat's channel, first and
+last marks, address bits 31:5, 32 strobe bits and 256 data bits, 319
+bits in a word of 320. Release 1.7 (Write buffer at the top) derives the
+size.
+
+The entries lie in two banks of five 64x64 SRAMs, entry n in bank n mod
+2. A phase bit toggles in every cycle, and bank b takes writes in the
+cycles in which the phase equals b and reads in the others. A read
+therefore never waits for a write, and a run of writes or of reads that
+is in step with the phase goes on at a beat a cycle. A beat that arrives
+out of step waits one cycle in a staging register, and each later beat of
+the same run takes the register as the one before leaves it. Reads are
+issued while the skid store's stall is low, and the read data leaves the
+wrapper's register two cycles after the read.
+
+The bounds of the buffer and the write path are these:
+
+* Chain stall. The buffer raises ``up_stall`` in the cycles in which its
+  fill count is 124 or more. The count takes a beat as it arrives, staged
+  beats included, and gives it up when its read is issued. The stall runs
+  east along the south band through a register beside each partition,
+  and the nearer partitions and the chain head take extra registers, so
+  that every one of them sees it 4 cycles later and no wire of the stall
+  spans more than one partition. The chain brings at most one beat in
+  each of those cycles, so the buffer never holds more than 128.
+* Skid store, 7 beats. The store stalls the buffer's reads in the cycles
+  in which it holds five beats or more, and at most two reads are then
+  in flight, so it holds at most 5 + 2 = 7 beats, and the AW queue as
+  many.
+* Chain burst counts, 8 bits. Side messages reach the write path straight
+  from the chain head, ahead of the beats that wait in the buffer, so the
+  write path counts each channel's chain bursts where they arrive, in the
+  cycle of their side messages. A FENCE or FIELD_END then covers every
+  burst sent before it. A burst between the pushed and issued counts
+  waits in the buffer, the translation register or the AW queue, so the
+  pushed count runs less than 160 ahead of the issued one.
+
+Assertions report an overflow of the buffer, the skid store and the AW
+queue, and a staged beat out of step with its bank.
+
 Lane storage and write stalls
 -----------------------------
 
 The lane side writes a field line as it arrives, one 16-pixel segment
 every 32 core cycles, each as a two-beat Y/C burst and a one-beat luma
-burst. During a write stall the whole up chain holds, and the lane's
-pixels collect in its storage:
+burst. A write stall counts every cycle in which WREADY is low or an AW
+waits with AWREADY low (the interface specification, Lane interface), so
+an AWREADY hold followed by a WREADY hold is one stall. The write buffer
+takes the chain's beats through the stalls of the port budget, and in
+the full-line runs of ``make slot-stalls`` it never reached its stall
+level, so the chain never held. A stall longer than the budget, or a
+fabric that takes fewer beats than the budget lets through, can fill the
+buffer and hold the whole up chain. The lane's pixels then collect in
+its storage:
 
 * the lane FIFO of 32 pixels
 * the segment being assembled
@@ -317,42 +384,29 @@ That is 80 pixels, in three segment buffers behind the FIFO. The pixels
 arrive at one per two cycles, so the storage is worked out in cycles of
 chain hold. The worst partition is chan3, which may insert only into its
 own pair, one burst in eight cycles, so a finished segment waits up to 16
-cycles for its two bursts. The top holds the chain while its skid store
-holds five beats or more, and after WREADY returns the store needs up to
-five pops to fall below that, so a write stall of 96 cycles holds the
-chain for at most 101 cycles. A write stall counts every cycle in which
-WREADY is low or an AW waits with AWREADY low (the interface
-specification, Lane interface), so an AWREADY hold followed by a WREADY
-hold is one stall. Vector rows are written as one-beat bursts, one at a
-time over all channels, so at most one row beat goes ahead of the store's
-beats when WREADY returns, and W waits a cycle for the registered count
-of accepted AWs after an AWREADY hold. The longest hold is therefore 103
-cycles.
+cycles for its two bursts.
 
 =========================================  ======
 Pixels in chan3's storage                  Pixels
 =========================================  ======
 held when the chain stops                  24
-arriving in a hold of 103 cycles           52
-in all, of 80                              76
+arriving in a hold of 112 cycles           56
+in all, of 80                              80
 =========================================  ======
 
 The 24 are a finished segment and 8 more. By this count the storage
-lasts a hold of 112 cycles. In simulation, with stalls made longer than
-the specification allows and the pointers' synchronizers and the pairs'
-phases as built, runs whose holds reached 104 and 106 cycles lost no
-pixel, and a run with holds of 103 to 105 cycles overflowed chan0's
-storage. The storage therefore lasts 103 to 106 cycles of hold by the
-phase at which the stall begins, and the margin over the longest hold of
-a specified stall is 0 to 3 cycles.
+lasts a hold of 112 cycles. In simulation, with the chain held by stalls
+longer than the specification allows and the pointers' synchronizers and
+the pairs' phases as built, runs whose holds reached 104 and 106 cycles
+lost no pixel, and a run with holds of 103 to 105 cycles overflowed
+chan0's storage. The storage therefore lasts 103 to 106 cycles of chain
+hold by the phase at which the hold begins.
 
 Once the chain moves again, chan3 sends a segment every 16 cycles while
 one arrives every 32, so the storage falls by 8 pixels in 16 cycles and
-is back to 24 pixels 102 cycles after the hold. A stall that follows
-200 cycles later holds the chain again after at least 195 free cycles,
-so each hold starts from the same 24 pixels. Lane bursts go ahead of
+is back to 24 pixels 102 cycles after the hold. Lane bursts go ahead of
 frame bursts in the partition's insertion, so frame bursts take the
-pairs that the lane leaves, most of them in the last 93 free cycles.
+pairs that the lane leaves.
 
 If the storage overflows all the same, the partition drops that lane's
 pixels until the next field start, sets LANE_STATUS bit 3 and aborts the
@@ -360,15 +414,6 @@ field, as the interface specification states under Lane interface. The
 lane decode still writes the field ends, and a field start that waits
 for room carries the end of the field before it, so an aborted field
 ends where the lane ends it.
-
-The top's skid store holds nine beats. The write path raises the stall
-in the cycles in which the store holds five beats or more. The stall
-runs east along the south band through a register beside each
-partition, and the nearer partitions and the chain head take extra
-registers, so that every one of them sees it four cycles later. The
-chain brings at most one beat in each of those cycles, so the store
-holds at most 5 + 4 = 9 beats, and no wire of the stall spans more than
-one partition.
 
 Inside the partition
 --------------------
@@ -470,9 +515,10 @@ macro pin. A_DIN and A_BM
 remain 0.08 ns short at the slow corner. One sg13g2_dlygate4sd1_1 per bit
 (0.34 ns slow, 0.16 ns fast) fixes that with 0.24 ns to spare and costs
 nothing that matters at the fast corner. There are 640 data and mask bits
-in a partition and 768 at the top, so up to 3,328 delay cells (0.048 mm2)
-are counted in the area. A_ADDR passes by 0.09 ns and gets the same
-repair where the derate takes it below zero.
+in a partition and 1,408 at the top, where the write buffer ties its
+masks high, so up to 3,968 delay cells (0.058 mm2) are counted in the
+area. A_ADDR passes by 0.09 ns and gets the same repair where the derate
+takes it below zero.
 
 A larger offset would remove the delay cells but cut into the enable
 paths and needs more delay difference built into the tree. The clock
@@ -499,7 +545,8 @@ mean cell area allowed            16 um2               20 um2
 
 The partition's outline is 289 rows of 3.78 um. Its macros are four
 256x48 (596.5 x 118.8 um), one 256x64 (784.5 x 118.8 um) and one 64x64
-(784.5 x 64.4 um), and the top's are six 256x64.
+(784.5 x 64.4 um), and the top's are six 256x64 and, in the write
+buffer, ten 64x64.
 
 The die is the top region, the four partitions and their channels:
 
@@ -568,8 +615,8 @@ a strip of 5.10:1 and 16.58 mm2, against the goal of at most 16.7 mm2.
 On a strip that long the stall and the core reset no longer reach chan3
 within a cycle (11.9 mm from the write path, -2.9 ns at placement). The
 stall therefore runs east through one register near each partition, and
-every partition and the chain head see it 4 cycles after the write path
-raises it, so that the skid store needs 4 more beats. Each partition
+every partition and the chain head see it 4 cycles after the top raises
+it, so that the store behind the chain needs 4 more places. Each partition
 takes core_rst_n from a pin halfway along the south edge and synchronizes
 it itself, which keeps every reset wire under 6.7 mm.
 
@@ -581,8 +628,9 @@ All figures are in um, with x from west to east and y from south to north.
 ==============  =================  ==========================================
 Region          x                  Contents
 ==============  =================  ==========================================
-top region      0 to 1,400         AXI and APB at the south-west, six SRAMs,
-                                   chain head at the east edge
+top region      0 to 2,100         AXI and APB at the south-west, six SRAMs
+                                   at the west edge, the write buffer's ten
+                                   SRAMs and the chain head at the east edge
 channel         1,400 to 1,440     chain wires, straight
 chan0           1,440 to 3,339     partition
 chan1           3,379 to 5,278     partition, after a 40 um channel
@@ -639,11 +687,18 @@ the west edge, from the north: read-return buffer 0 and 1, buffer 2 and
 3, and the vector store. The pairs take y 797 to 1,799. The AXI datapath,
 its skid store and the APB crossing sit below them at the south-west,
 next to the AXI and APB pins at the west end of the south edge. The
-column of about 600 um east of the SRAMs holds the chain head, at the
-partitions' chain-band height (y 911 to 1,201 in the die), with the buffer
-control and the register file. Over the top's SRAMs only TopMetal1 runs
-north to south, between the supply straps, so global routing keeps a
-fifth of that layer there and the other wires go round.
+column of about 450 um east of these SRAMs holds the read-return
+buffer's control and the register file.
+
+The write buffer's ten 64x64 macros stand along the region's east edge,
+x 1,305 to 2,090, in facing pairs: macro m of bank 0 (R0) over macro m
+of bank 1 (MX), across a 60 um channel for their shared write data and
+their read registers. Two pairs stand above u_chan0's chain pins (y
+927.78 to 1,217.78 in the die) and three below, and every pair keeps
+40 um clear of the pins. The chain head and the buffer's control sit in
+that opening, level with the chain pins. Over the top's SRAMs only
+TopMetal1 runs north to south, between the supply straps, so global
+routing keeps a fifth of that layer there and the other wires go round.
 
 Partitions route Metal1 to Metal5, and the top routes up to TopMetal1.
 TopMetal2 belongs to the chip.
@@ -679,7 +734,7 @@ Timing uses 5% OCV at both corners.
 Core tree
 ~~~~~~~~~
 
-The core clock pin stands on the south edge at x = 4.8 mm. Its trunk of
+The core clock pin stands on the south edge at x = 5,427 um. Its trunk of
 sg13g2_buf_8 repeaters, about 400 um apart in the south band, runs east
 to chan2 and chan3 and west to chan1, chan0 and a root buffer at the top
 region's south-east corner, which feeds the top's own tree. A branch
@@ -890,10 +945,11 @@ Three stores are bounds of this plan and keep their depth:
   never fire here, because the buffer fills only against pulls, so the
   bound rests on the slot.
 * The lane FIFO holds 32 pixels. With the segment in assembly and the two
-  staged segments, it covers the specified write stall of 96 cycles
-  (Lane storage and write stalls). Of its 748 flip-flops, 640 are pixels
-  and the rest are pointers, synchronizers, the head register and the
-  marks. An overflow assertion would fire in the overflow run, which
+  staged segments, it lasts a chain hold of 103 to 106 cycles (Lane
+  storage and write stalls), a hold that comes only once a write stall
+  beyond the port budget has filled the write buffer. Of its 748
+  flip-flops, 640 are pixels and the rest are pointers, synchronizers,
+  the head register and the marks. An overflow assertion would fire in the overflow run, which
   overflows the lane on purpose, so the bound rests on the stall figure.
 
 Where the area goes
@@ -1038,11 +1094,10 @@ Bounds of the reduced stores
   is taken. Pushes wait while more than six qwords are queued, so the
   count never passes eight, and the pair register lets the next pair's
   reads go ahead while the queue drains. Assertions check the count and
-  the second beat. The writer can be held back, so the cost is time: the
-  workload's slot goes from 247 to 248 cycles. Under back-to-back
-  specified stalls (WREADY low 96 cycles, high 200) the slot is 381
-  cycles, against 409 at release 1.0, so the 261-cycle figure holds
-  without write stalls, as it did before.
+  the second beat. The writer can be held back, so the cost is time. The
+  cut added one cycle to the workload's schedule (247 to 248). Under
+  back-to-back specified stalls (WREADY low 96 cycles, high 200) the slot
+  is 269 to 285 cycles (``make slot-stalls``).
 * Descriptor beats, 4 bits. A parked read holds at most 12 beats: nine
   Y/C lines of five qwords after a skip of three, ten two-back lines of
   two qwords, or eight luma lines. An assertion checks every issue.
@@ -1050,16 +1105,10 @@ Bounds of the reduced stores
   READs open, and its previous-strip READ waits in a register of its
   own, which a second one reaches only after the first has been sent to
   AXI. Assertions report an overflow of either.
-* Skid store, 9 beats. The stall now rises in the cycle after the store
-  reaches five beats, the partitions and the chain head see it four
-  cycles later, and the chain brings at most one beat a cycle, so the
-  store holds at most 5 + 4 = 9 beats, and the AW queue as many. The
-  stall also falls a cycle earlier, so the chain holds no longer than
-  before and the lane storage figures of Lane storage and write stalls
-  stand. Assertions report an overflow of the store and of the AW queue.
-* Chain burst counts, 4 bits. A burst between the pushed and issued
-  counts sits in the translation register or the AW queue, so the pushed
-  count runs at most 12 ahead.
+* Skid store, 7 beats, and chain burst counts, 8 bits. Both bounds
+  follow from the write buffer in front of the write path (Write
+  buffer), and assertions report an overflow of the store and of the AW
+  queue.
 * Statistics, 14 and 4 bits. A field has at most 127 x 127 = 16,129
   blocks, and the fewest passes lie between 0 and 8. Assertions report a
   STAT message out of range.
@@ -1867,3 +1916,155 @@ cycles. With every write response L cycles late on release 1.5's RTL
 110 words) lost no pixel up to L = 1,300, held its writes at 1,500 (slot
 696) and overflowed at 1,800, and the full line lost no pixel at 900 and
 1,100 and overflowed at 1,300.
+
+Release 1.7: write stalls and the full line at long read latency
+----------------------------------------------------------------
+
+Release 1.7 corrects the two faults that release 1.6 left open: the
+block slot under the write stalls of the port budget, and the block slot
+at the full 1080i line with every read 200 cycles late. The top gains a
+write buffer, the partition paces its blocks and keeps two previous
+strips in flight, and both levels are laid out again in a larger outline.
+
+Write buffer at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 held the whole up chain whenever the write path's skid store
+held five beats, so each WREADY or AWREADY stall of the port budget (96
+cycles low, at least 200 apart) stopped every partition's writes. The
+engines' last pass groups then waited on their frame beats, and ``make
+slot-stalls`` gave slots of 379 to 634 cycles. The chain now runs into a
+buffer at the top, sized from the beats that arrive while W stands
+still.
+
+At the full line, active video brings about 74 Y/C and 37 luma beats
+over four channels in every 296 cycles (a stall and the 200 cycles after
+it), and the frame beats come on top: about 88 at the block pace of 270
+cycles (Block pace, below). In 296 cycles under the budget AXI W takes at
+most about 198 beats. The buffer must therefore hold:
+
+* about 65 beats that arrive in a 96-cycle stall at the rate of active
+  video (199 beats in 296 cycles);
+* about 13 more that it can gain over the 1,920 active words of a line
+  (13 stall periods at a beat each), which it gives back in the 272 words
+  of blanking, when no lane beat arrives;
+* the 4 beats that the chain still brings after the stall is raised.
+
+That is about 82 beats. The buffer must take a beat and give one in the
+same cycle, and the macros that the design uses are single-port, so the
+entries alternate between two banks, and a write and a read in one cycle
+go to different banks. An entry has 319 bits, five 64-bit macros a bank.
+With the 64x64 macro, the shallowest of the design, two banks give 128
+entries, about 45 more than the 82. In scan flip-flops, at the 65 um2 a
+bit of Area and outlines, the 40,960 bits would take about 2.7 mm2,
+against 0.51 mm2 for the ten macros.
+
+The banks keep to a phase so that a read never waits for a write. A
+schedule in which writes won each bank clash and the read waited a cycle
+let AXI W take only 177 of the 200 beats that WREADY allowed in every
+296 cycles, because the skid store ran low and W then waited for AW.
+With the phase, W takes 198. A beat that arrives out of step costs one
+cycle in the staging register, which the chain never sees.
+
+Side messages do not pass through the buffer, so a FENCE or FIELD_END
+reaches the write path ahead of bursts that still wait in it. The write
+path therefore counts chain bursts where they arrive from the chain
+head, and its chain counts grow from 4 to 8 bits (Write buffer). The
+skid store shrinks from nine beats to seven, since only two reads of the
+buffer are in flight when its stall rises.
+
+Block pace
+~~~~~~~~~~
+
+With the write buffer alone, the full line under fixed write stalls
+still gave slots of 310 and 317 cycles. Four engines with a backlog
+decide a block in about 230 cycles and then bring about 100 frame beats
+in every 296 cycles, which with the 111 beats of active video is more
+than the 198 that W takes. The buffer filled, the chain stalled for up to
+83 cycles at a time, and the blocks that met those stalls ran long.
+
+While the top asks for it, a block's passes start no sooner than 265
+cycles after the first read of the block before, so a slot is at least
+270 cycles (Block slot). At that pace four channels write
+
+  20 beats x 4 x 296 / 270 = about 88 frame beats in 296 cycles
+
+which with active video comes to about 199 against the 198 that W takes.
+What the buffer gains in a line's active video drains in its blanking
+(272 of 2,200 words, 544 core cycles).
+
+A pace that always applied cost the cases without write stalls. A start
+held back meets the interpolation's window reads of the block before,
+which go ahead of the passes, so the next block's first read waited up
+to 23 more cycles, and the slot cases with late vector-plane reads rose
+from at most 267 cycles to 288. Holding the last pass group instead
+delays the decisions and their vector writes, and at W = 4 the upper
+candidates' reads then came late (322 cycles). The top therefore asks
+for the pace only under write stalls. The write buffer raises the
+request from the first cycle in which it holds 32 beats, which a stall
+of the budget brings within its first 50 cycles and which the bench's
+runs without write stalls never reach, and drops it once it has held
+fewer for 4,096 cycles (about 14 stall periods). The register block
+sends each change to every partition as parameter PACE on the down
+chain.
+
+In six runs of ``make slot-stalls`` with the buffer's fill counted (a
+copy of the RTL with counters, not part of the tests), the pace was
+asked for in 48% to 96% of the cycles, the buffer held at most 69 to 128
+beats, and the chain held in one run, fixed-slot_f_s1, for 1,008 of its
+627,119 cycles, where the slot still stayed at 270. Over the 36 runs
+the slot is 269 to 285 cycles with no field lost.
+
+Two previous strips in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 kept one previous strip in flight. At the full line with
+every read 200 cycles late, that strip's round trip (about 245 cycles,
+more when the four channels' strips return together) did not fit one
+slot, and ``make slot-late-full`` gave 287 to 308 cycles over eight
+contents. The fetch now sends each strip's READ one block earlier and
+keeps two strips in flight in a 16-beat input FIFO, as Read-return buffer
+and Stores that stay describe. The eight contents gave 250 to 282 cycles
+with the new fetch alone and 254 to 256 in release 1.7. The FIFO adds
+about 0.20 mm2 of routed cells to the partition. In release 1.6's
+outline the partition routed 1.779 mm2 of cells, 70.3%, so the outline
+grows (below).
+
+Outline and top region
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's core grows from 3,771 sites by 444 rows (1,810.08 x
+1,678.32 um) to 3,974 by 468 (1,907.52 x 1,769.04 um). Both sides grow by
+the same factor, so that the die stays a strip of about 5:1, and the
+partition routes at 62.6%, 1.793 mm2 of standard cells in 2.866 mm2 of
+free core.
+
+The top region widens from 1,300 to 2,100 um. Its west part keeps the
+six 256x64 SRAMs in their column with the logic east of it, and the
+write buffer's ten SRAMs take a column of 800 um along the east edge
+(Floorplan). The core clock pin moves to x = 5,427 um, at the same share
+of the trunk between the region's root and the last partition's clock
+pin, and the top's spare rows gain three columns over the new SRAM
+column (x = 1,450, 1,700 and 1,950 um), ten more groups.
+
+==================================================  ===============  ===============
+Figure                                              Release 1.6      Release 1.7
+==================================================  ===============  ===============
+Block slot, ``make slot-stalls``, 36 runs           373 to 658       269 to 285
+Fields lost, ``make slot-stalls``                   in 22 runs       none
+Block slot, ``make slot-late-full``                 287 to 308       254 to 256
+Block slot, ``make slot-cases``, 35 runs            up to 267        up to 263
+Block slot, ``make slot-latency``, W = 6 and 120    256, 289         258, 253
+Bench workload slot (FIGURE block_cycles)           261              247
+Up chain under the budget's write stalls            held at every    held in 1 of 6
+                                                    stall            counted runs
+Write buffer                                        none             128 beats,
+                                                                     ten 64x64
+Skid store                                          9 beats          7 beats
+Chain burst counts                                  4 bits           8 bits
+Previous strips in flight, input FIFO               one, 8 beats     two, 16 beats
+Partition core (um)                                 1,810.08 x       1,907.52 x
+                                                    1,678.32         1,769.04
+Top region width                                    1,300 um         2,100 um
+Core clock pin                                      x = 4,470 um     x = 5,427 um
+==================================================  ===============  ===============
