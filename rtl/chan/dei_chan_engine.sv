@@ -248,6 +248,7 @@ module dei_chan_engine #(
   // PASS CONTROL
   logic              block_start;
   logic              decision_held;
+  logic              interp_wait;
   logic [2:0]        cand_index;
   logic              cand_ready;
   logic signed [7:0] cand_vx;
@@ -292,6 +293,7 @@ module dei_chan_engine #(
     .decision_held (decision_held),
     .pace          (p_pace),
     .block_start   (block_start),
+    .interp_wait   (interp_wait),
     .cand_index    (cand_index),
     .cand_ready    (cand_ready),
     .cand_vx       (cand_vx),
@@ -581,6 +583,7 @@ module dei_chan_engine #(
     .parity         (parity),
     .frame_buffer   (frame_buffer),
     .stop           (stop),
+    .start_wait     (interp_wait),
     .decided        (decided),
     .decided_vector (decided_vector),
     .decided_cost   (decided_cost),

@@ -10,6 +10,7 @@ module dei_interpolator (
   input  logic         parity,
   input  logic         frame_buffer,
   input  logic         stop,
+  input  logic         start_wait,
 
   // DECIDED BLOCKS
   input  logic         decided,
@@ -116,7 +117,7 @@ module dei_interpolator (
     end
   end
 
-  assign start_ok = state == IDLE && pending && !stop && frames_empty && !push_busy;
+  assign start_ok = state == IDLE && pending && !stop && !start_wait && frames_empty && !push_busy;
 
   // The last Cb index is one below the last gather index in every case
   // (15 of 16, and 30 of 31 or 14 of 15 in a field one block wide or less).

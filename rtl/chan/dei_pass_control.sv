@@ -23,6 +23,7 @@ module dei_pass_control #(
 
   // CANDIDATES
   output logic               block_start,
+  output logic               interp_wait,
   output logic [2:0]         cand_index,
   input  logic               cand_ready,
   input  logic signed [7:0]  cand_vx,
@@ -80,6 +81,7 @@ module dei_pass_control #(
   logic [15:0] slot_cycles;
   logic        slot_open;
   logic        paced;
+  logic        first_read;
 
   assign col_reach     = (7'(block_col + 7'd5) > width - 7'd1) ? width - 7'd1 : block_col + 7'd5;
   assign strips_needed = 14'(row_base) + 14'(col_reach) + 14'd1;
@@ -97,6 +99,29 @@ module dei_pass_control #(
   localparam logic [15:0] BLOCK_PACE = 16'd265;
 
   assign paced = !pace || !slot_open || slot_cycles >= BLOCK_PACE;
+
+  // A block that starts late would meet the interpolation of the block
+  // before, whose window reads go ahead of the passes, and its first read
+  // could wait another 20 cycles. While the pace holds a block back, and
+  // for up to eight cycles after it starts, the interpolation therefore
+  // waits to begin, so that the first read goes first as it does without
+  // the pace.
+  logic [2:0] first_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_wait <= '0;
+    end else if (field_start || stop || first_read) begin
+      first_wait <= '0;
+    end else if (block_go) begin
+      first_wait <= 3'd7;
+    end else if (first_wait != '0) begin
+      first_wait <= first_wait - 3'd1;
+    end
+  end
+
+  assign interp_wait = pace && ((!pass_active && !paced && field_run && !stop && blocks_done < block_total
+                                 && strips_ready >= strips_needed) || first_wait != '0 || block_go);
 
   // PASS GROUPS
   // The passes of a block run as the groups {0}, {1, 2}, {3, 4}, {5} and
@@ -592,8 +617,6 @@ module dei_pass_control #(
   // SLOT MEASUREMENT
   // A slot runs from the first read of one block to the first read of the
   // next block in the same row.
-  logic        first_read;
-
   assign first_read = req_valid && issue && req_first && pass_number_at_req == 3'd0;
 
   logic [2:0] pass_number_at_req;
