@@ -385,7 +385,14 @@ SLOT_STALLS_random := +wready_stall=96 +wready_gap=200 +wready_gap_max=600
 SLOT_STALLS_none :=
 SLOT_STALL_CASES := $(SLOT_STALL_FULL_SEEDS:%=slot_f_s%) \
 	$(foreach seed,$(SLOT_STALL_SEEDS),$(SLOT_STALL_SHAPES:%=slot_%_s$(seed)))
-SLOT_STALL_RUNS := $(foreach name,$(SLOT_STALL_CASES),fixed-$(name) random-$(name))
+# The slot cases with late reads (A: every read 200 cycles late; B: the
+# vector-plane reads 178 to 190) run again under the fixed stalls, since
+# the block pace that the stalls bring about meets the late reads there.
+SLOT_STALL_LATE_SEEDS ?= 1 2 3 4
+SLOT_STALLS_late := $(SLOT_STALLS_fixed) $(SLOT_READS_a)
+SLOT_STALLS_vlate := $(SLOT_STALLS_fixed) $(SLOT_READS_b)
+SLOT_STALL_RUNS := $(foreach name,$(SLOT_STALL_CASES),fixed-$(name) random-$(name)) \
+	$(foreach seed,$(SLOT_STALL_LATE_SEEDS),late-slot_a_s$(seed) $(foreach shape,b6 b5 b4,vlate-slot_$(shape)_s$(seed)))
 
 $(SLOT_STALL_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -421,7 +428,8 @@ $(SLOT_STALL_DIR)/%/result.txt: $(SLOT_STALL_DIR)/files.f FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@pattern=$$(echo $* | sed 's/-.*//'); name=$$(echo $* | sed 's/^[a-z]*-//'); seed=$$(echo $* | sed 's/.*_s//'); \
 	case $$pattern in fixed) stalls="$(SLOT_STALLS_fixed)";; random) stalls="$(SLOT_STALLS_random)";; \
-		none) stalls="$(SLOT_STALLS_none)";; long) stalls="$(SLOT_STALLS_long)";; *) echo "$*: FAIL, no stall pattern $$pattern" > $@; cat $@; exit 0;; esac; \
+		none) stalls="$(SLOT_STALLS_none)";; long) stalls="$(SLOT_STALLS_long)";; \
+		late) stalls="$(SLOT_STALLS_late)";; vlate) stalls="$(SLOT_STALLS_vlate)";; *) echo "$*: FAIL, no stall pattern $$pattern" > $@; cat $@; exit 0;; esac; \
 	start=$$(date +%s); \
 	if ! python3 model/gen_cases.py --slot-seeds $$seed --case $$name --out $(@D)/cases --n 2 > $(@D)/cases.log 2>&1; then \
 		echo "$*: FAIL, the case could not be made" > $@; cat $@; exit 0; fi; \
