@@ -946,3 +946,116 @@ Cases worked and found safe:
        40 beats of the share. Read-return buffer states that the tag
        budget rests on the four open READs.
      - Reading only
+
+Review of release 1.7's changes
+-------------------------------
+
+The changes of release 1.7 (plan, Release 1.7: write stalls and the full
+line at long read latency, and the sections it names) were reviewed
+against the requirements and the plan alone, with the interface
+specification's Up chain, Down chain and Frame processing for reference.
+The reviewed text had the block pace counted from the block before's
+first read and always held at the block's start. The findings are R33 to
+R38; the covers name runs of release 1.7's RTL.
+
+Cases worked and found safe:
+
+* The buffer entry (319 of 320 bits, five 64x64 macros a bank, 128
+  entries) and the stall at 124 entries with the chain's four cycles of
+  delay, which keep the buffer at 128 or fewer with the staged beat
+  counted.
+* The bank phase. Entry n goes to bank n mod 2, a write stream that
+  starts out of step stays one cycle behind in the staging register, and
+  a read never meets a write in one bank.
+* The skid store after a stall: it drains from 7 to 4 beats before the
+  buffer's reads, two cycles long, refill it, so W keeps a beat a cycle.
+* FENCE and FIELD_END with bursts still in the buffer: the bursts are
+  counted at the chain head in the cycle of the side message, and at most
+  128 + 1 + 7 = 136 bursts lie between the pushed and issued counts,
+  under the 256 that 8 bits tell apart.
+* The pace request turning on late, with engines at their own pace: the
+  first stall brings about 71 beats and each later one gains about one
+  at mean rates, under 124. Turning off in blanking or after short stalls
+  only toggles PACE.
+* A block row at the pace of 270 cycles takes 32,400 cycles against the
+  35,200 of eight 1080i lines, and the strips' round trips with two in
+  flight fit about two slots.
+* The partition's routed utilization of 62.6% in the grown outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - R33
+     - A block that the pace holds back meets the interpolation of the
+       block before, whose window reads go ahead of the passes, so its
+       first read waits up to about 23 more cycles: the slot is 265 plus
+       up to 28, which passes 290. The plan's own figures showed it (288
+       with late vector-plane reads and the pace always on, 285 under
+       stalls), and no run had the pace on together with late reads.
+     - high
+     - The top asks for the pace only under write stalls, and while the
+       pace holds a block back, and for up to eight cycles after it
+       starts, the interpolation waits to begin, so the first read goes
+       first. Slot case runs with late reads under the fixed stalls had
+       given up to 290 cycles before this, three runs at 290.
+     - ``make slot-stalls``: its late and vlate runs (slot cases A and B
+       under the fixed stalls) give 268 to 276 cycles; 36 further runs
+       268 to 271
+   * - R34
+     - At the pace of 270 cycles, active video brings about 111 lane and
+       88 frame beats in every 296 cycles against the 198 that W takes,
+       so the buffer gains while lines are active and can fill. If it
+       holds 124 beats when a stall begins, the chain holds for about
+       103 cycles, the lane storage's measured reach.
+     - medium
+     - No change. In the full line of two block rows under the fixed
+       stalls (fixed-slot_f_s1 and s2) the buffer reached 128 and the
+       chain held for 800 and 720 of about 627,000 cycles, at most 38
+       cycles at a time, counted in a copy of the RTL with counters that
+       is not part of the tests. No field lost a pixel in any stall run.
+       The thin margin of W is listed as a weakness in the README.
+     - ``make slot-stalls`` (no field lost); the hold lengths from the
+       counted copy only
+   * - R35
+     - A strip that waited whole in the 16-beat input FIFO (up to 15
+       beats) starts to drain, the second strip's READ goes at once, and
+       its beats arrive within about 6 cycles: the FIFO would need up to
+       21 beats, and the top never stalls the bypass.
+     - medium
+     - No change. With every read answered one cycle after its AR (slot
+       cases A of seeds 1 and 2 and the full line of seed 1) no beat was
+       written into a full FIFO, which the FIFO's assertion reports. The
+       worst offset was not reached there, so the case stays a weakness
+       listed in the README.
+     - The three runs at one cycle of read latency (by hand)
+   * - R36
+     - A burst can now wait about 231 cycles between the chain head and
+       AXI (the buffer's 135 beats and one stall), so the write response
+       bound counts bursts of 1,131 cycles: 72 lane, 50 to 60 frame, 2
+       others and up to 10 after a chain hold, 124 to 134 against the
+       128 at which the top holds a channel's writes.
+     - low
+     - No change. At 128 the top holds the writes, which the Lane
+       interface counts as a write stall; the integration notes keep the
+       900-cycle response bound, and the case is listed as a weakness.
+     - None
+   * - R37
+     - The plan's floorplan table still placed the partitions as in
+       release 1.0, so chan0 overlapped the write buffer's column, and
+       the die figures were missing.
+     - low
+     - The table and the die figures follow the layout of release 1.7.
+     - ``make check-floorplan``
+   * - R38
+     - Two figures were wrong: a stall brings 32 beats within 50 cycles
+       only at full traffic (85 cycles with lane beats alone), and the
+       lane storage falls from 80 to 24 pixels in 112 cycles, not 102.
+     - low
+     - Both sentences are corrected.
+     - Reading only

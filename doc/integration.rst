@@ -122,7 +122,7 @@ together.
      - within 290 cycles with four channels at the 1080i rate and every
        read 200 cycles late: 258 for the workload (W = 6) and 254 to 256
        for the full line (W = 120), and under the port budget's write
-       stalls 269 to 285
+       stalls 268 to 276
    * - Outline
      - die 8,748.96 x 1,746.36 um (5.01:1), against 8,564.64 x 1,708.56 um
    * - Partition
@@ -814,9 +814,9 @@ The fabric must also meet three assumptions of the design:
   writes through each stall, so the chain keeps moving, and the
   partitions then pace their blocks at 270 cycles or more. Such stalls
   all through a field keep every pixel and every field, and the longest
-  block slot of four channels at the 1080i rate is 269 to 285 cycles at
+  block slot of four channels at the 1080i rate is 268 to 276 cycles at
   W = 4 to 6 and at the full line (``make slot-stalls``, 36 runs of five
-  and seven fields). A longer stall, or a WREADY that lets fewer beats
+  and seven fields and 16 runs of the slot cases with late reads). A longer stall, or a WREADY that lets fewer beats
   through, can fill the buffer and then hold the up chain, and a hold of
   more than 103 cycles can lose lane pixels (plan, Lane storage and write
   stalls).

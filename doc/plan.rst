@@ -369,12 +369,16 @@ every 32 core cycles, each as a two-beat Y/C burst and a one-beat luma
 burst. A write stall counts every cycle in which WREADY is low or an AW
 waits with AWREADY low (the interface specification, Lane interface), so
 an AWREADY hold followed by a WREADY hold is one stall. The write buffer
-takes the chain's beats through the stalls of the port budget, and in
-the full-line runs of ``make slot-stalls`` it never reached its stall
-level, so the chain never held. A stall longer than the budget, or a
-fabric that takes fewer beats than the budget lets through, can fill the
-buffer and hold the whole up chain. The lane's pixels then collect in
-its storage:
+takes the chain's beats through the stalls of the port budget. Under
+the budget's stalls W has only a few beats in 296 cycles to spare
+(Release 1.7, Block pace), so the buffer can fill while lines are active
+and then hold the whole up chain for a short time: in the full line of
+two block rows under the fixed stalls it held for 800 and 720 of about
+627,000 cycles, at most 38 cycles at a time (fixed-slot_f_s1 and s2,
+counted in a copy of the RTL with counters). A stall longer than the
+budget, or a fabric that takes fewer beats than the budget lets through,
+holds the chain for longer. The lane's pixels collect in its storage
+while the chain holds:
 
 * the lane FIFO of 32 pixels
 * the segment being assembled
@@ -404,7 +408,7 @@ hold by the phase at which the hold begins.
 
 Once the chain moves again, chan3 sends a segment every 16 cycles while
 one arrives every 32, so the storage falls by 8 pixels in 16 cycles and
-is back to 24 pixels 102 cycles after the hold. Lane bursts go ahead of
+is back to 24 pixels 112 cycles after the hold. Lane bursts go ahead of
 frame bursts in the partition's insertion, so frame bursts take the
 pairs that the lane leaves.
 
@@ -1097,7 +1101,7 @@ Bounds of the reduced stores
   the second beat. The writer can be held back, so the cost is time. The
   cut added one cycle to the workload's schedule (247 to 248). Under
   back-to-back specified stalls (WREADY low 96 cycles, high 200) the slot
-  is 269 to 285 cycles (``make slot-stalls``).
+  is 268 to 276 cycles (``make slot-stalls``).
 * Descriptor beats, 4 bits. A parked read holds at most 12 beats: nine
   Y/C lines of five qwords after a skip of three, ten two-back lines of
   two qwords, or eight luma lines. An assertion checks every issue.
@@ -2002,18 +2006,28 @@ delays the decisions and their vector writes, and at W = 4 the upper
 candidates' reads then came late (322 cycles). The top therefore asks
 for the pace only under write stalls. The write buffer raises the
 request from the first cycle in which it holds 32 beats, which a stall
-of the budget brings within its first 50 cycles and which the bench's
-runs without write stalls never reach, and drops it once it has held
+of the budget brings within its first 50 cycles at full traffic and
+within 85 with lane beats alone, and which the bench's runs without
+write stalls never reach, and drops it once it has held
 fewer for 4,096 cycles (about 14 stall periods). The register block
 sends each change to every partition as parameter PACE on the down
 chain.
 
-In six runs of ``make slot-stalls`` with the buffer's fill counted (a
+A block that the pace holds back would meet the interpolation of the
+block before, whose window reads go ahead of the passes, and its first
+read could wait another 20 cycles or so. While the pace holds a block
+back, and for up to eight cycles after it starts, the interpolation
+therefore waits to begin, so that the first read goes first as it does
+without the pace. Before this, the slot cases with late reads run under
+the fixed stalls reached 290 cycles.
+
+In eight runs of ``make slot-stalls`` with the buffer's fill counted (a
 copy of the RTL with counters, not part of the tests), the pace was
-asked for in 48% to 96% of the cycles, the buffer held at most 69 to 128
-beats, and the chain held in one run, fixed-slot_f_s1, for 1,008 of its
-627,119 cycles, where the slot still stayed at 270. Over the 36 runs
-the slot is 269 to 285 cycles with no field lost.
+asked for in 54% to 96% of the cycles and the buffer held at most 68 to
+128 beats. The chain held only in the full line of two block rows, for
+800 and 720 of about 627,000 cycles and at most 38 cycles at a time,
+well within the lane storage. Over the 52 runs of ``make slot-stalls``
+the slot is 268 to 276 cycles with no field lost.
 
 Two previous strips in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2050,14 +2064,15 @@ column (x = 1,450, 1,700 and 1,950 um), ten more groups.
 ==================================================  ===============  ===============
 Figure                                              Release 1.6      Release 1.7
 ==================================================  ===============  ===============
-Block slot, ``make slot-stalls``, 36 runs           373 to 658       269 to 285
+Block slot, ``make slot-stalls``, 36 runs           373 to 658       268 to 271
+Block slot, slot cases A and B under the stalls     not run          268 to 276
 Fields lost, ``make slot-stalls``                   in 22 runs       none
 Block slot, ``make slot-late-full``                 287 to 308       254 to 256
 Block slot, ``make slot-cases``, 35 runs            up to 267        up to 263
 Block slot, ``make slot-latency``, W = 6 and 120    256, 289         258, 253
 Bench workload slot (FIGURE block_cycles)           261              247
-Up chain under the budget's write stalls            held at every    held in 1 of 6
-                                                    stall            counted runs
+Up chain under the budget's write stalls            held at every    at most 38
+                                                    stall            cycles at a time
 Write buffer                                        none             128 beats,
                                                                      ten 64x64
 Skid store                                          9 beats          7 beats
