@@ -24,12 +24,13 @@ DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # FLOORPLAN
 PARTITION := dei_chan
-# The partition's core in whole sites and rows, 1,907.52 x 1,769.04 um:
+# The partition's core in whole sites and rows, 1,907.52 x 1,784.16 um:
 # the routed standard cells of the two-strip fetch (1.78 mm2) at 62% of
 # the core outside the macros and their halos, both sides grown by the
-# same factor so that the die stays a strip of about 5:1.
+# same factor so that the die stays a strip of about 5:1, and four rows
+# more for the spare groups of a finer grid.
 PARTITION_SITES := 3974
-PARTITION_ROWS := 468
+PARTITION_ROWS := 472
 HALO_UM := 10
 # Facing SRAMs share a channel of their pins. At 36 um, with signals on
 # Metal5 and below, global routing found 339 nets for 233 tracks across a
@@ -81,8 +82,10 @@ SOUTH_BAND_UM := 40
 # 3.0 ns, so repair takes 3.2 ns. With the partitions of release 1.4 the
 # block's mean at the fast corner came 0.2 ns after the write path's
 # registers, and flat timing found axi_awaddr 0.047 ns short of hold, so
-# repair holds the same outputs 0.2 ns past the top region's mean.
-OUTPUT_MARGIN_dei_top := axi_* core_clk 3.2 0.2
+# repair holds the same outputs 0.2 ns past the top region's mean. The
+# scan outputs take the same hold margin: with the write buffer's column,
+# flat timing in shift mode found scan_out[2] 0.036 ns short of hold.
+OUTPUT_MARGIN_dei_top := {axi_* scan_out*} core_clk 3.2 0.2
 # The core clock pin on the south edge, near the middle of the strip.
 CORE_CLOCK_PIN_UM := 5427
 # Rows above the partitions' north halo for the buffers and diodes of the
@@ -127,17 +130,18 @@ SPARE_GROUP := sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 
 SPARE_TIE_CELL := sg13g2_tielo
 SPARE_WIDTH_UM := 40
 SPARE_CLOCK_PORT := core_clk
-SPARE_GRID_dei_chan := 6 6
-# Grid points left out (row_column): the routed partition stood at 63.0%
-# with all 36 groups, and these eight in open rows leave the reach below
-# 300 um.
-SPARE_OMIT_dei_chan := 1_1 4_1 5_5 3_4 2_3 3_2 1_4 4_3
+# Seven columns by six rows: on a grid of six columns, cells of 318 um by
+# 296 um left 256 flip-flops up to 306 um from their group.
+SPARE_GRID_dei_chan := 7 6
+SPARE_OMIT_dei_chan :=
 # Rows 6 to 8 gather six groups within 150 um of the interrupt and control
-# registers at (800, 170) um, and row 9 serves the write path's stores.
+# registers at (800, 170) um, row 9 serves the write path's stores, and
+# row 10 the vector store's channel and the chain head between the write
+# buffer's SRAMs.
 SPARE_COLUMNS_UM_dei_top := 130 390 650 910 1170 730 870 800 1040 1450 1700 1950
 SPARE_ROWS_dei_top := 1 173.03 0/1/2/3/4/9/10/11 2 519.08 0/1/2/3/4/9/11 3 875.88 1/3/4 4 1218.44 1/3/4/9/10/11 \
 	5 1546.00 1/3/4/9/11 \
-	6 110 5/6 7 170 7 8 240 5/6 9 700 8
+	6 110 5/6 7 170 7 8 240 5/6 9 700 8 10 1004 0/1/2/9/10/11
 SPARE_BAND_dei_top := 20 -100
 SETUP_MARGIN := 0.05
 # Offset of every SRAM's clock ahead of the flip-flops (the plan, SRAM timing).
