@@ -1,6 +1,36 @@
 ChathamRise-DEI release notes
 =============================
 
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of both levels in a larger outline, built by
+the normal flow from the commit named in the README. It corrects the two
+faults that release 1.6 left open, the block slot under the write stalls
+of the port budget and at the full 1080i line with every read 200 cycles
+late, and adds no function (plan, Release 1.7: write stalls and the full
+line at long read latency).
+
+What changed for the chip team:
+
+* Under WREADY or AWREADY stalls of the port budget (96 cycles at most,
+  200 apart) four channels at the 1080i rate keep every field, and the
+  block slot stays at 268 to 276 cycles. Release 1.6 lost whole fields
+  there, reported lost as fallen behind although their lanes delivered
+  them, with slots up to 658 cycles.
+* With every read 200 cycles late the slot at the full line is 254 to 256
+  cycles (287 to 308 at release 1.6).
+* The top holds a write buffer of 128 beats in ten 64x64 SRAMs, so the
+  top region is 2,100 um wide, and the partition's outline grows to
+  1,907.52 x 1,784.16 um of core. The die, its pins and the partitions'
+  places move (integration notes, Floorplan and Pin map).
+* Under write stalls the top asks the partitions to pace their blocks at
+  270 cycles or more (interface specification, Frame processing and
+  parameter PACE); without stalls the slot is as before, 247 cycles in
+  the bench's workload.
+* The pin map, the lane table and the views are made from release 1.7's
+  databases.
+
 Release 1.6
 -----------
 
