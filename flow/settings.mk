@@ -256,12 +256,12 @@ FINISH_INPUT ?= 7_eco
 # 0.07 ns better than sign-off's (+0.037 against -0.031 ns).
 ECO_SETUP_MARGIN := 0.1
 # Rounds of repair and routing, each on the extracted wires of the one
-# before, while a round still touches nets. The top takes one: its second
-# round repaired 4,535 nets against the flow's reading of the AXI W
-# outputs (-0.177 ns, where sign-off read +0.066 and flat timing +0.002)
-# and left them at -0.137 ns in flat timing.
+# before, while a round still touches nets. With the write buffer's
+# column, one round at the top left a vector-store address path 0.031 ns
+# short in flat timing, and a second round brought flat timing to +0.092
+# ns of setup and +0.096 ns of hold.
 ECO_ROUNDS_dei_chan := 2
-ECO_ROUNDS_dei_top := 1
+ECO_ROUNDS_dei_top := 2
 # An SRAM read register further than this from its pin overloads the pin,
 # and the ECO lets repair buffer its net.
 READ_REGISTER_REACH_UM := 150
