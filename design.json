@@ -119,7 +119,7 @@
       "+test=overflow",
       "+test=resets_alone +seed=1 +vector_latency=400",
       "+test=resets_min +seed=2",
-      "+test=core_reset_axi +trap=yc +behind=workload",
+      "+test=core_reset_axi +trap=yc +behind=workload +trap_rotate=2",
       "+test=lane_errors +short=14",
       "+test=full_height +then=long_field +rotate=3 +then_rotate=0 +vector_latency=400",
       "+test=residues",

@@ -2465,11 +2465,12 @@ module dei_tb;
 
     // core_rst_n in each cycle of a write burst and of a read burst, then a field that
     // falls behind its input in its last block row and, with +behind=CASE, one that falls
-    // behind in a middle row of that case. A read is taken as the reference only when it
-    // has at least 12 beats, so that the reset points cover a long burst whichever read
-    // comes first.
+    // behind in a middle row of that case. With +trap_rotate=N the last-row trap is run a
+    // second time with the channels rotated by N, on another partition. A read is taken as
+    // the reference only when it has at least 12 beats, so that the reset points cover a long
+    // burst whichever read comes first.
     task test_core_reset_axi();
-      int points, offset;
+      int points, offset, saved_rotate, trap_rotate;
       longint target;
       string trap, other_case;
       points = 6;
@@ -2497,6 +2498,20 @@ module dei_tb;
       end
       if (!$value$plusargs("trap=%s", trap)) trap = "luma";
       fall_behind(2, height - 1, trap);
+
+      if ($value$plusargs("trap_rotate=%d", trap_rotate)) begin
+        if (trap_rotate < 0 || trap_rotate > 3) begin
+          fail("trap_rotate must be 0 to 3");
+          return;
+        end
+        saved_rotate = rotate;
+        rotate = (rotate + trap_rotate) % 4;
+        disable_channels();
+        if (!load_case()) fail($sformatf("case %s could not be read", case_dir));
+        $display("channels rotated by %0d for the trap", rotate);
+        fall_behind(2, height - 1, trap);
+        rotate = saved_rotate;
+      end
 
       // The middle row is held at its luma, because a Y/C read of the row above can start
       // inside the Y/C trap where it is split at a 4 KB boundary.
@@ -3674,6 +3689,49 @@ module dei_tb;
       enable_mask = mask;
     endtask
 
+    // CHANNEL ENABLED WHILE ANOTHER RUNS
+    // The case runs again one channel further along, which puts the penalties case on the
+    // two channels that sat disabled in the episode before. The second of them is held
+    // until the first has reported field 3, so that blocks with vector reads have been
+    // processed in between, and is then enabled with its lane started again from the first
+    // word. No register is written after the episode's start, so the late channel must
+    // process every field with the GEOMETRY and PENALTY values written then, exactly as the
+    // case gives it.
+    task late_enable();
+      int saved_rotate, first, late, sav;
+      saved_rotate = rotate;
+      rotate = (saved_rotate + 1) % 4;
+      disable_channels();
+      if (!load_case()) fail($sformatf("case %s could not be read", case_dir));
+      first = first_lane();
+      late = enabled_channel(1);
+      if (late == first || fields < 4) begin
+        fail("the late enable needs two channels and four fields");
+        rotate = saved_rotate;
+        return;
+      end
+      start_episode(4'd1 << late);
+      while (fields_done[first] < 4) @(posedge apb_clk);
+
+      // LATE CHANNEL FROM THE LANE'S START
+      lane_start(late);
+      wait_lane_cycles(late, 2);
+      next_field[late] = 0;
+      last_field[late] = 1 << 30;
+      fields_expected[late] = fields;
+      enable_moment[late] = $realtime;
+      apb_write(REG_CTRL, {28'd0, enable_mask});
+      sav = lane_line_start(late, 0, 0);
+      if (lane_position(late) > lane_vertical_before(late, sav) - 16)
+        fail($sformatf("channel %0d enabled at lane word %0d, too close to the reference before field 0", late,
+                       lane_position(late)));
+      $display("channels rotated by %0d, channel %0d enabled after channel %0d reported field 3", rotate, late,
+               first);
+      wait_fields(fields);
+      finish_episode();
+      rotate = saved_rotate;
+    endtask
+
     // BLOCKS OF A STOPPED FIELD
     // Channel 0 of the three_rows case runs alone. When the first frame burst of block (0, 0) of field 2, the first
     // processed field, is issued, WREADY is held low for 60 cycles, so that the block is
@@ -4440,6 +4498,7 @@ module dei_tb;
       "core_reset_axi": sequences.test_core_reset_axi();
       "penalties": begin
         sequences.test_axi_errors();
+        sequences.late_enable();
         sequences.slow_fabric();
       end
       "lane_errors": begin
