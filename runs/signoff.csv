@@ -1,22 +1,22 @@
 name,figure,value
-dei_chan,bench_block_cycles,261
+dei_chan,bench_block_cycles,247
 dei_chan,bench_buffer_busy_pct,46
 dei_chan,bench_bypass_pct,38
-dei_chan,bench_cycles,39649
+dei_chan,bench_cycles,39601
 dei_chan,bench_passes,8
-dei_chan,cell_area_um2,1.57183e+06
-dei_chan,core_area_um2,3.03105e+06
-dei_chan,die_area_um2,3.04797e+06
-dei_chan,excepted_endpoints,3260
+dei_chan,cell_area_um2,1.79833e+06
+dei_chan,core_area_um2,3.39611e+06
+dei_chan,die_area_um2,3.41396e+06
+dei_chan,excepted_endpoints,3352
 dei_chan,exceptions,16
-dei_chan,hold_slack_ns,0.071131
+dei_chan,hold_slack_ns,0.045067
 dei_chan,max_delays_ns,46.734
 dei_chan,period_ns,6.734
-dei_chan,power_mw,117.138
-dei_chan,setup_slack_ns,0.163503
-dei_chan,synth_cells,80400
-dei_chan,timed_endpoints,59454
-dei_chan,wire_length_um,6.36444e+06
+dei_chan,power_mw,134.001
+dei_chan,setup_slack_ns,0.167186
+dei_chan,synth_cells,90553
+dei_chan,timed_endpoints,67948
+dei_chan,wire_length_um,7.05505e+06
 dei_top,bench_block_cycles,261
 dei_top,bench_buffer_busy_pct,46
 dei_top,bench_bypass_pct,38
