@@ -80,6 +80,9 @@ from the top down, so a later and wider pattern takes only the rest.
    * - red
      - write path
      - ``u_write_path.*``
+   * - olive
+     - write buffer
+     - ``u_write_buffer.*``
    * - yellow
      - read issue
      - ``u_read_issue.*``

@@ -6,7 +6,7 @@
 array set colours {
     0 {green #00ff00} 1 {yellow #ffff00} 2 {cyan #00ffff} 3 {magenta #ff00ff}
     4 {red #ff0000} 5 {{dark green} #008000} 6 {{dark magenta} #800080}
-    7 {blue #0000ff} 8 {orange #ffa500} 11 {teal #008080} 12 {pink #ffc0cb}
+    7 {blue #0000ff} 8 {orange #ffa500} 9 {olive #808000} 11 {teal #008080} 12 {pink #ffc0cb}
     13 {brown #8b4513}
 }
 
@@ -31,6 +31,7 @@ set units(dei_top) {
     8 {read buffer} {u_read_buffer.*}
     2 {vector store} {u_vector_store.*}
     4 {write path} {u_write_path.*}
+    9 {write buffer} {u_write_buffer.*}
     1 {read issue} {u_read_issue.*}
     3 {chain head} {u_head.*}
     12 {APB port} {u_apb_port.*}
