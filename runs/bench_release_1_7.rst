@@ -69,7 +69,7 @@ On the way
   from at most 267 to 288, because a held block start met the
   interpolation's window reads. Holding the last pass group instead gave
   322 at slot_b4_s5, and a pace counted from start to start 287.
-* With the pace asked only under write stalls (``02e73e1``) the runs
+* With the pace asked only under write stalls (``f60beba``) the runs
   without stalls came back to their old slots. An independent review then
   found that a held start could still meet the interpolation (design
   review, R33); the slot cases with late reads under the fixed stalls
