@@ -135,13 +135,15 @@ SPARE_CLOCK_PORT := core_clk
 SPARE_GRID_dei_chan := 7 6
 SPARE_OMIT_dei_chan :=
 # Rows 6 to 8 gather six groups within 150 um of the interrupt and control
-# registers at (800, 170) um, row 9 serves the write path's stores, and
-# row 10 the vector store's channel and the chain head between the write
-# buffer's SRAMs.
+# registers at (800, 170) um, row 9 serves the write path's stores, row
+# 10 the chain head between the write buffer's SRAMs, and row 11 the
+# vector store's channel from below its SRAMs: groups in the channel
+# itself sent the SRAMs' read nets round them, up to 103 fF on a pin
+# whose limit is 64.
 SPARE_COLUMNS_UM_dei_top := 130 390 650 910 1170 730 870 800 1040 1450 1700 1950
 SPARE_ROWS_dei_top := 1 173.03 0/1/2/3/4/9/10/11 2 519.08 0/1/2/3/4/9/11 3 875.88 1/3/4 4 1218.44 1/3/4/9/10/11 \
 	5 1546.00 1/3/4/9/11 \
-	6 110 5/6 7 170 7 8 240 5/6 9 700 8 10 1004 0/1/2/9/10/11
+	6 110 5/6 7 170 7 8 240 5/6 9 700 8 10 1004 9/10/11 11 800 0/1/2
 SPARE_BAND_dei_top := 20 -100
 SETUP_MARGIN := 0.05
 # Offset of every SRAM's clock ahead of the flip-flops (the plan, SRAM timing).
@@ -262,6 +264,10 @@ ECO_SETUP_MARGIN := 0.1
 # ns of setup and +0.096 ns of hold.
 ECO_ROUNDS_dei_chan := 2
 ECO_ROUNDS_dei_top := 2
+# Extraction at the top takes the cut layers' resistance from the kit's
+# LEF, as sign-off does (flow/parasitics.tcl). The partition's short
+# routes keep the platform's value, on which its layout was signed off.
+CUT_RESISTANCE_dei_top := lef
 # An SRAM read register further than this from its pin overloads the pin,
 # and the ECO lets repair buffer its net.
 READ_REGISTER_REACH_UM := 150
