@@ -13,18 +13,24 @@ the AXI4 manager with its write buffer, the read-return buffer, the
 vector store and the registers. The core clock is 148.5 MHz at the slow
 corner (1.08 V, 125 C).
 
-Release 1.4 is a new layout of both levels. It corrects faults of
-release 1.3 that show at the ports with legal input and adds no function
-(plan, Release 1.4: corrections of release 1.3). The partition's outline
+Release 1.7 is a new layout of both levels in a larger outline. It
+corrects the block slot under the write stalls of the port budget and at
+the full 1080i line with every read 200 cycles late, and adds no function
+(plan, Release 1.7: write stalls and the full line at long read latency).
+The top region is wider for the write buffer's SRAMs and the partition
 is larger, so the die, the partitions' places and the lane pins moved.
-Both levels hold spare cells as at release 1.3. Every section from
-Changes of release 1.4 to the open items, except the two older Changes
-sections, describes release 1.4's finished layouts.
+Release 1.7 is not finished: the partition's layout is signed off, the
+top's is not (README, Status), and the last finished release is 1.6.
+Views, Changes of release 1.7, Floorplan, Clocks, Port budgets, Lane
+timing and Open items describe the layouts that the head builds. Spare cells and Scan chains give the places and chain positions
+of release 1.4's layouts; ``make spare-report-LEVEL`` and ``make
+trace-chains-LEVEL`` list release 1.7's. The other Changes sections are
+of the releases they name.
 
 Views
 -----
 
-``make views`` builds every view of release 1.4 into ``build/views/``
+``make views`` builds every view of release 1.7 into ``build/views/``
 from the finished top, and ``make check-views`` reads them back. Earlier
 releases are built from their own commits, as the release notes
 describe.
@@ -57,6 +63,51 @@ describe.
 
 There is no Liberty view of the shift mode. At the chip, the scan shift is
 timed with the block's netlist, SPEF and shift SDC.
+
+Changes of release 1.7
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - Block slot
+     - within 290 cycles with four channels at the 1080i rate under the
+       port budget's write stalls, with no field lost (268 to 276
+       cycles; release 1.6 lost fields and reached 658), and with every
+       read 200 cycles late, 258 for the workload and 254 to 256 at the
+       full line (release 1.6: 289 and up to 308)
+   * - Block pace
+     - under write stalls the top asks the partitions for a block pace
+       of 270 cycles (interface specification, Frame processing and
+       parameter PACE); without stalls the workload's slot is 247 cycles
+   * - Outline
+     - die 9,938.40 x 1,852.20 um (5.37:1, 18.41 mm2), against 8,748.96 x
+       1,746.36 um
+   * - Partition
+     - 1,909.44 x 1,787.94 um (3.41 mm2), against 1,812.00 x 1,682.10 um
+   * - Partition places
+     - x = 2,140.00, 4,089.44, 6,038.88 and 7,988.32 um, y = 40 um, with
+       40 um channels between them
+   * - Top region
+     - 2,100 um wide (1,300 before), with the write buffer's ten 64x64
+       SRAMs along its east edge
+   * - Signal pins
+     - all keep their names, layers and order. The lane pins move with
+       their partitions, core_clk to x = 5,426.88 um and core_rst_n to the
+       middle of the south edge; the AXI4, APB and test pins keep the west
+       1,300 um of the south edge (pin map)
+   * - Spare cells
+     - 42 groups in each partition on a grid of seven columns by six
+       rows, and 45 at the top
+   * - Scan chains
+     - top chains 0 to 3 of 17,576, 17,575, 17,575 and 17,575 flip-flops,
+       lane chains of 872, APB chain of 92
+   * - core_clk insertion
+     - 5.309 ns at the slow corner, over the 5.1 ns target, and 2.183 ns
+       at the fast corner, skew 0.699 and 0.277 ns
 
 Changes of release 1.4
 ----------------------
@@ -120,9 +171,8 @@ together.
        vector-row geometry from there
    * - Block slot
      - within 290 cycles with four channels at the 1080i rate and every
-       read 200 cycles late: 258 for the workload (W = 6) and 254 to 256
-       for the full line (W = 120), and under the port budget's write
-       stalls 268 to 276
+       read 200 cycles late: 285 for the workload (W = 6) and 278 for the
+       full line (W = 120), against 318 to 348 at release 1.3
    * - Outline
      - die 8,748.96 x 1,746.36 um (5.01:1), against 8,564.64 x 1,708.56 um
    * - Partition
@@ -531,27 +581,27 @@ south to north, and come from the pin map below and the finished DEF.
    * - Item
      - Position
    * - Die
-     - 8,748.96 x 1,746.36 (5.01:1)
+     - 9,938.40 x 1,852.20 (5.37:1)
    * - core_clk pin
      - south edge, x = 5,426.88, Metal4
    * - AXI4 and APB pins
      - south edge, x = 10.08 to about 1,112, on Metal2 and Metal4 at a
        1.44 um pitch
    * - core_rst_n pin
-     - south edge, x = 4,374.24 (halfway), Metal2
+     - south edge, x = 4,968.96 (halfway), Metal2
    * - Lane pins
      - north edge on Metal4 at a 4.8 um pitch, each lane over its own
        partition
    * - Top region
      - x = 0 to 2,100
    * - Top SRAM stack
-     - six SRAMs at x = 60.96, y = 739.90 to 1,742.58
+     - six SRAMs at x = 60.96, y = 845.74 to 1,848.42
    * - Write buffer SRAMs
      - ten 64x64 macros at x = 1,305 to 2,090 along the top region's east
        edge, in five facing pairs, two above and three below u_chan0's
-       chain pins (y = 927.78 to 1,217.78) and 40 um clear of them
-   * - Partitions (1,812.00 x 1,682.10 each)
-     - x = 1,340, 3,192, 5,044 and 6,896, y = 40, with 40 um channels
+       chain pins (y = 935.34 to 1,225.34) and 40 um clear of them
+   * - Partitions (1,909.44 x 1,787.94 each)
+     - x = 2,140.00, 4,089.44, 6,038.88 and 7,988.32, y = 40, with 40 um channels
        between them and east of ``u_chan3``
    * - Supply pins
      - TopMetal1 straps over the whole outline, each net at a pitch of
@@ -562,8 +612,8 @@ TopMetal2 is free for the chip over the whole outline.
 
 Every input of a partition is buffered in the row nearest its pin. On the
 partition's extracted wires at the slow corner, the largest wire that an
-input carries inside the partition before its buffer is 0.0071 pF
-(``dn_in_data[128]``), against a limit of 0.1 pF
+input carries inside the partition before its buffer is 0.0074 pF
+(``up_in_data[114]``), against a limit of 0.1 pF
 (``make input-wire-dei_chan``; 0.322 pF at release 1.0).
 
 .. include:: pin_map.rst
@@ -848,7 +898,7 @@ Open items
 ----------
 
 The items below are open against the requirements' estimates, the area
-targets of release 1.1, the bench or the plan of release 1.6. The cell
+targets of release 1.1, the bench or the plan of release 1.7. The cell
 areas are those of the area account of each finished layout
 (``build/reports/area_account_<level>_final.txt``).
 
@@ -860,45 +910,46 @@ areas are those of the area account of each finished layout
      - Figure
      - Cause
    * - Partition standard cells, routed
-     - 1.573 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
-       1.575 mm2 at release 1.5
-     - the stores that the plan keeps, scan flip-flops
-       (Area recovery for release 1.1), the spare groups (0.012 mm2),
-       release 1.4's third segment buffer and copies of the parameters,
-       and release 1.5's records of waiting fields
+     - 1.799 mm2 against the release's 1.40 mm2 (in ``signoff/pending``),
+       1.573 mm2 at release 1.6
+     - the stores that the plan keeps, among them release 1.7's 16-beat
+       input FIFO (about 0.20 mm2), scan flip-flops (Area recovery for
+       release 1.1), the spare groups (0.018 mm2), release 1.4's third
+       segment buffer and copies of the parameters, and release 1.5's
+       records of waiting fields
    * - Top region standard cells, routed
-     - 1.040 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
-       0.998 mm2 at release 1.5
-     - the vector store's four landing registers of release 1.5 (0.060
-       mm2), release 1.6's ECO buffers (buffers and repair 0.093 mm2
-       against 0.064), scan flip-flops and the spare groups (0.012 mm2)
+     - 1.323 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
+       1.040 mm2 at release 1.6
+     - the write buffer's logic of release 1.7 (0.076 mm2), buffers and
+       repair over the wider region (0.318 mm2 against 0.093), the vector
+       store's four landing registers of release 1.5 (0.060 mm2), scan
+       flip-flops and the spare groups (0.019 mm2)
    * - Global routing, tracks over the adjusted capacity
-     - 4 tracks on 4 gcell edges in the partition and 97 on 77 at the
+     - 3 tracks on 3 gcell edges in the partition and 113 on 113 at the
        top. No gcell edge has more wires than free tracks.
      - see Global routing overflow at the window banks' channel
    * - Surviving mutants
-     - dei_chan 28 of 30 caught and 19 of 20 control mutants, survivors
-       21 and 24, and 103 of the control set. dei_top 28 of 30 and 15 of
-       20, survivors 7 and 8, and 91, 95, 96, 100 and 106 of the control
-       set.
+     - dei_chan 29 of 30 caught and 19 of 20 control mutants, survivors
+       21 and 104 of the control set. dei_top 28 of 30 and 15 of 20,
+       survivors 7 and 8, and 91, 95, 96, 99 and 109 of the control set.
      - In the partition's draw, 21 inverts the pixel toggle's
        synchronizer, which shows only as one restart of the no-pixel
-       timer after a reset, and 24 acts only when the interpolation falls
-       two blocks behind the passes, which no traffic at the ports
-       produced (``runs/mutants_dei_chan.rst``). 103 loads the enabled
-       parameters in every cycle, which the sets that each field keeps
-       hide. The top's 7 sets the field-end flag of every waiting field
-       start at a push. A start whose flag was clear follows a field whose
-       end was already written, so it then brings an end while no field is
-       open, which the line assembly ignores; by this reasoning no input
-       shows it, which was not proved. The top's other survivors were not
-       analysed.
+       timer after a reset (``runs/mutants_dei_chan.rst``), and 104 loads
+       the enabled parameters in every cycle, which the sets that each
+       field keeps hide. The top's 7 sets the field-end flag of every
+       waiting field start at a push; by reasoning no input shows it,
+       which was not proved. 99 drops the block pace request after 2,048
+       instead of 4,096 calm cycles, and 109 captures the queued strip's
+       column out of turn, which only moves when a queued strip may
+       drain. The top's other survivors were not analysed.
    * - Bench time
-     - 47.2 s (partition) and 48.7 s (top) for the twelve runs in the
-       sign-off runs, against 40 s
-     - the benches of releases 1.4 to 1.6 run the new tests of their
+     - 41.3 s for the partition's twelve runs in its sign-off run, against
+       40 s
+     - the benches of releases 1.4 to 1.7 run the new tests of their
        corrections
    * - Block area
-     - 15.28 mm2 against the requirements' estimate of about 6.5 mm2
-     - the partition synthesizes to 74,684 cells without buffers at
-       N = 2 (Area recovery for release 1.1)
+     - 18.41 mm2 against the requirements' estimate of about 6.5 mm2,
+       within the specification's die limit of 18.5 mm2
+     - the partition synthesizes to 83,866 cells without buffers at
+       N = 2 (Area recovery for release 1.1), and the top holds the write
+       buffer's ten SRAMs

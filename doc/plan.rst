@@ -628,6 +628,9 @@ Floorplan
 ---------
 
 All figures are in um, with x from west to east and y from south to north.
+The die is 9,938.40 x 1,852.20 um, a strip of 5.37:1 and 18.41 mm2,
+against the specification's limit of 18.5 mm2, and each partition
+1,909.44 x 1,787.94 um (3.41 mm2, limit 3.5).
 
 ==============  =================  ==========================================
 Region          x                  Contents
@@ -635,15 +638,15 @@ Region          x                  Contents
 top region      0 to 2,100         AXI and APB at the south-west, six SRAMs
                                    at the west edge, the write buffer's ten
                                    SRAMs and the chain head at the east edge
-channel         1,400 to 1,440     chain wires, straight
-chan0           1,440 to 3,339     partition
-chan1           3,379 to 5,278     partition, after a 40 um channel
-chan2           5,318 to 7,217     partition, after a 40 um channel
-chan3           7,257 to 9,156     partition, after a 40 um channel
-south band      1,440 to 9,196,    core clock trunk, core_rst_n, up_stall,
+channel         2,100 to 2,140     chain wires, straight
+chan0           2,140 to 4,049     partition
+chan1           4,089 to 5,999     partition, after a 40 um channel
+chan2           6,039 to 7,948     partition, after a 40 um channel
+chan3           7,988 to 9,898     partition, after a 40 um channel
+south band      2,140 to 9,938,    core clock trunk, core_rst_n, up_stall,
                 y 0 to 40          scan_en, scan_mode, partition scan chains
-north band      1,440 to 9,196,    lane port buffers and diodes
-                y 1,779 to 1,799
+north band      2,140 to 9,938,    lane port buffers and diodes
+                y 1,828 to 1,848
 ==============  =================  ==========================================
 
 The partitions stand on the south band and reach the north edge, so each
@@ -654,7 +657,7 @@ Inside a partition the SRAMs are 596.5 um and 784.5 um long with all
 signal pins on one long edge, and no edge takes two of them end to end
 (1,193 um against 1,180 um). The six macros are stacked along the west
 edge, one to a row, with the pins of each pair facing a shared channel.
-The window-bank pairs take 56 um, which their nets need on Metal5 and
+The window-bank pairs take 80 um, which their nets need on Metal5 and
 below, and the south pair 100 um. The logic fills the open east side, the
 channels and the wide chain band between the two stacks.
 
@@ -663,11 +666,11 @@ Macro (from the south)    y               Orientation  Faces
 ========================  ==============  ===========  =======================
 current block, 64x64      4 to 68         MX           two-back, across 100 um
 two-back window, 256x64   168 to 287      R0           current block
-prev bank 0, 256x48       297 to 416      MX           bank 1, across 56 um
-prev bank 1, 256x48       472 to 590      R0           bank 0
-chain band                600 to 1,431    none         pins at 871 to 1,161
-prev bank 2, 256x48       1,441 to 1,560  MX           bank 3, across 56 um
-prev bank 3, 256x48       1,616 to 1,735  R0           bank 2
+prev bank 0, 256x48       297 to 416      MX           bank 1, across 80 um
+prev bank 1, 256x48       496 to 614      R0           bank 0
+chain band                624 to 1,457    none         pins at 895 to 1,185
+prev bank 2, 256x48       1,467 to 1,585  MX           bank 3, across 80 um
+prev bank 3, 256x48       1,665 to 1,784  R0           bank 2
 ========================  ==============  ===========  =======================
 
 * Every macro keeps the kit's orientation family (R0 and MX), so its
@@ -688,7 +691,7 @@ prev bank 3, 256x48       1,616 to 1,735  R0           bank 2
 
 In the top region the six 256x64 macros stand in three facing pairs along
 the west edge, from the north: read-return buffer 0 and 1, buffer 2 and
-3, and the vector store. The pairs take y 797 to 1,799. The AXI datapath,
+3, and the vector store. The pairs take y 846 to 1,848. The AXI datapath,
 its skid store and the APB crossing sit below them at the south-west,
 next to the AXI and APB pins at the west end of the south edge. The
 column of about 450 um east of these SRAMs holds the read-return
@@ -698,7 +701,7 @@ The write buffer's ten 64x64 macros stand along the region's east edge,
 x 1,305 to 2,090, in facing pairs: macro m of bank 0 (R0) over macro m
 of bank 1 (MX), across a 60 um channel for their shared write data and
 their read registers. Two pairs stand above u_chan0's chain pins (y
-927.78 to 1,217.78 in the die) and three below, and every pair keeps
+935.34 to 1,225.34 in the die) and three below, and every pair keeps
 40 um clear of the pins. The chain head and the buffer's control sit in
 that opening, level with the chain pins. Over the top's SRAMs only
 TopMetal1 runs north to south, between the supply straps, so global
@@ -708,7 +711,7 @@ Partitions route Metal1 to Metal5, and the top routes up to TopMetal1.
 TopMetal2 belongs to the chip.
 
 Each chain hop leaves a partition from its output registers and crosses
-the next partition to that one's output registers, 1.94 mm in all. The
+the next partition to that one's output registers, 1.95 mm in all. The
 partition's constraints keep 3.0 ns inside it on each side of those
 registers, so the 40 um channel, the skew between partitions and the
 uncertainty share the remaining 0.73 ns.
@@ -2060,6 +2063,35 @@ write buffer's ten SRAMs take a column of 800 um along the east edge
 of the trunk between the region's root and the last partition's clock
 pin, and the top's spare rows gain three columns over the new SRAM
 column (x = 1,450, 1,700 and 1,950 um), ten more groups.
+
+Extraction at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of the first layout of release 1.7's top found the write
+buffer's bank select 0.27 ns short on its way to the skid store, where
+the flow read 0.41 ns to spare. The flow's extraction took every via at
+the 2 ohm that the platform's RC script sets for placement estimates,
+and sign-off takes the kit's LEF values (20 ohm, 4 for TopVia1): on the
+path's 1,178 um Metal5 net sign-off found 2,939 ohm against the flow's
+750. The top's extraction now takes the cut layers' resistance from the
+LEF, so its ECO rounds repair what sign-off sees. The partition keeps
+the platform's value, on which it was signed off; its hand-off SPEF
+therefore understates via resistance.
+
+The same layout had three of the vector store's SRAM read nets at up to
+103 fF on pins whose limit is 64: spare groups placed in the store's SRAM
+channel sent the nets round them. The groups for that channel stand
+below the SRAMs instead.
+
+With both changes the top met sign-off's slack (+0.026 / +0.066 ns) but
+not its electrical check: eight SRAM read pins of the read-return buffer
+and the vector store carry up to 88.9 fF, and three SRAM clock pins reach
+a slew of 0.83 ns. Flat timing, now on the kit's via resistance, finds
+the AXI W outputs up to 0.529 ns short, which release 1.6's +0.002 ns had
+hidden, and the core insertion is 5.309 ns against 5.1. The top's layout
+is not signed off; the AXI W outputs need a register stage of their own
+or a write path placed at their pins, and the SRAM read and clock nets
+the routes that release 1.6 gave them.
 
 ==================================================  ===============  ===============
 Figure                                              Release 1.6      Release 1.7

@@ -1,17 +1,18 @@
 ChathamRise-DEI release notes
 =============================
 
-Release 1.7
------------
+Release 1.7 (not finished)
+--------------------------
 
-Release 1.7 is a new layout of both levels in a larger outline, built by
-the normal flow from the commit named in the README. It corrects the two
-faults that release 1.6 left open, the block slot under the write stalls
-of the port budget and at the full 1080i line with every read 200 cycles
-late, and adds no function (plan, Release 1.7: write stalls and the full
-line at long read latency).
+Release 1.7 is not released: its partition's layout is signed off, but
+the top's is not, and ``make signoff`` has not been run on it. The last
+finished release is 1.6. At the head, the RTL corrects the two faults
+that release 1.6 left open, the block slot under the write stalls of the
+port budget and at the full 1080i line with every read 200 cycles late,
+and adds no function (plan, Release 1.7: write stalls and the full line
+at long read latency).
 
-What changed for the chip team:
+What will change for the chip team:
 
 * Under WREADY or AWREADY stalls of the port budget (96 cycles at most,
   200 apart) four channels at the 1080i rate keep every field, and the
@@ -28,8 +29,10 @@ What changed for the chip team:
   270 cycles or more (interface specification, Frame processing and
   parameter PACE); without stalls the slot is as before, 247 cycles in
   the bench's workload.
-* The pin map, the lane table and the views are made from release 1.7's
-  databases.
+* Open before the release: the top's sign-off fails its electrical check
+  (SRAM read pins over 64 fF and SRAM clock pins over the slew limit),
+  and flat timing finds the AXI W outputs 0.53 ns short once extraction
+  takes the kit's via resistance (README, Status).
 
 Release 1.6
 -----------

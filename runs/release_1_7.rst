@@ -1,0 +1,94 @@
+Release 1.7 sign-off runs
+=========================
+
+These are the layouts and sign-off runs of release 1.7 on this machine.
+The bench's tests and their failures on release 1.6 are in
+``runs/bench_release_1_7.rst``.
+
+Layouts on the way
+------------------
+
+Each row is a layout of both levels from the RTL and flow of the commit
+named, with the check that found what the next one fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Result
+     - Fix that followed
+   * - ``64102c2`` (two-strip fetch, write buffer, block pace always on;
+       partition core 3,974 sites by 468 rows, top region 2,100 um)
+     - partition 62.6% routed, flow +0.106 / +0.114 ns; top flow -0.319
+       ns at ``axi_wdata[224]``, with the AXI pins spread over the whole
+       region
+     - the south pins keep the west 1,300 um (``ea44df0``)
+   * - ``ea44df0``
+     - top flow +0.001 / +0.103 ns
+     - the block pace changed twice before the RTL settled (``f60beba``,
+       ``500f110``)
+   * - ``500f110`` (final RTL)
+     - partition 62.8%, flow +0.124 / +0.109 ns; top flow -0.031 ns; the
+       partition's spare report found 256 flip-flops up to 306 um from a
+       group, the top's 300; flat timing in shift mode found
+       ``scan_out[2]`` 0.036 ns short of hold
+     - a spare grid of seven by six in a partition four rows taller, a
+       new spare row at the top and the write buffer's read registers
+       listed, and the scan outputs' hold margin (``b0cd9ca``); a second
+       ECO round at the top (``c6f778d``)
+   * - ``c6f778d``
+     - partition 62.1%, spare reach 283.0 um, flow +0.092 / +0.104 ns,
+       sign-off PASS (below); top flow +0.063 / +0.096 ns, flat timing
+       +0.092 / +0.096 ns; the top's sign-off failed slack (-0.266 ns at
+       ``u_write_buffer.read_bank[1]`` to the skid store) and electrical
+       (three vector-store SRAM read nets at up to 102.5 fF against 64)
+     - the top's extraction takes the cut layers' resistance from the
+       kit's LEF, and the vector store's channel loses its spare groups
+       (``43f7991``)
+   * - ``43f7991`` (the head's layouts; partition final DEF SHA-256
+       ``77f5b294d08f3e21`` as before, top ``b618ed10f2f15785``)
+     - top flow -0.670 / +0.060 ns on the kit's via resistance; sign-off
+       ``--only slack,electrical``: slack passed (+0.026 / +0.066 ns),
+       electrical failed (eight SRAM read pins up to 88.9 fF against 64,
+       three SRAM clock pins at a slew up to 0.83 ns against 0.60); flat
+       timing -0.529 ns at ``axi_wdata[29]``, 85 AXI W endpoints short;
+       core insertion 5.309 ns against 5.1; spare reports passed
+     - none yet; the top stays open
+   * - ``43f7991`` with one ECO round at the top (by hand, not kept)
+     - top flow -0.611 / -0.022 ns; sign-off ``--only slack,electrical``
+       failed both: -0.048 ns at ``axi_awready`` to
+       ``u_write_path.all_issued[23]``, hold -0.021 ns at the vector
+       store's SRAM input, and the same eight SRAM read pins
+     - none
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Notes
+   * - ``signoff run signoff/dei_chan.toml --record`` on the partition of
+       ``c6f778d`` (final DEF SHA-256 ``77f5b294d08f3e21``)
+     - SIGNOFF PASS, 29 passed
+     - setup +0.167 ns, hold +0.045 ns; IR 0.97 mV; 134 mW; coverage
+       99.2% and 97.8%; mutants 29 of 30 (survivor 21) and 19 of 20
+       (survivor 104); bench 41.3 s; wrote the partition's figures to
+       ``runs/signoff.csv``
+   * - ``signoff run signoff/dei_top.toml --record`` on the top of
+       ``c6f778d``
+     - SIGNOFF FAIL
+     - slack and electrical, as above; stopped before its end and not
+       recorded
+   * - ``signoff run signoff/dei_top.toml --only slack,electrical`` on the
+       top of ``43f7991``
+     - SIGNOFF FAIL
+     - slack passed, electrical failed, as above
+
+Not run on the head: a whole sign-off run of the top, ``make signoff``
+and ``signoff run --release``. The partition's record run read the
+bench of ``5c0d070`` for its bench and mutants checks partly while that
+bench was committed; the mutants run of the top on the head's RTL and
+bench (outside sign-off) caught 28 of 30 and 15 of 20.
