@@ -42,6 +42,21 @@ proc iterm_of {pin} {
     return [$inst findITerm [get_name [get_property $pin liberty_port]]]
 }
 
+# SOFT BLOCKAGES
+# The top's soft blockages steer global placement alone. Legalization
+# takes them as keep-outs, and would clear the SRAM channels of their read
+# registers, taps and repair buffers, so they go once placement is done.
+if {$::env(LEVEL) ne $::env(PARTITION)} {
+    set soft 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            odb::dbBlockage_destroy $blockage
+            incr soft
+        }
+    }
+    puts "soft blockages removed: $soft"
+}
+
 # SRAM READ REGISTERS
 # The read path has no time for wire, so the register behind each SRAM
 # output is pulled to its pin, and the buffers and inverter pairs that
