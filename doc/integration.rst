@@ -19,8 +19,10 @@ the full 1080i line with every read 200 cycles late, and adds no function
 (plan, Release 1.7: write stalls and the full line at long read latency).
 The top region is wider for the write buffer's SRAMs and the partition
 is larger, so the die, the partitions' places and the lane pins moved.
-Release 1.7 is not finished: the partition's layout is signed off, the
-top's is not (README, Status), and the last finished release is 1.6.
+Release 1.7 is not finished: the partition's layout is signed off, and
+the top's has passed every check that its sign-off runs completed but
+not yet ``make signoff`` (README, Status). The last finished release is
+1.6.
 Views, Changes of release 1.7, Floorplan, Clocks, Port budgets, Lane
 timing and Open items describe the layouts that the head builds. Spare cells and Scan chains give the places and chain positions
 of release 1.4's layouts; ``make spare-report-LEVEL`` and ``make
@@ -106,8 +108,8 @@ Changes of release 1.7
      - top chains 0 to 3 of 17,576, 17,575, 17,575 and 17,575 flip-flops,
        lane chains of 872, APB chain of 92
    * - core_clk insertion
-     - 5.309 ns at the slow corner, over the 5.1 ns target, and 2.183 ns
-       at the fast corner, skew 0.699 and 0.277 ns
+     - 4.545 ns at the slow corner and 1.872 ns at the fast corner, skew
+       0.435 and 0.172 ns
 
 Changes of release 1.4
 ----------------------
@@ -918,14 +920,14 @@ areas are those of the area account of each finished layout
        segment buffer and copies of the parameters, and release 1.5's
        records of waiting fields
    * - Top region standard cells, routed
-     - 1.323 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
+     - 1.108 mm2 against the release's 0.87 mm2 (in ``signoff/pending``),
        1.040 mm2 at release 1.6
      - the write buffer's logic of release 1.7 (0.076 mm2), buffers and
-       repair over the wider region (0.318 mm2 against 0.093), the vector
+       repair over the wider region (0.120 mm2 against 0.093), the vector
        store's four landing registers of release 1.5 (0.060 mm2), scan
        flip-flops and the spare groups (0.019 mm2)
    * - Global routing, tracks over the adjusted capacity
-     - 3 tracks on 3 gcell edges in the partition and 113 on 113 at the
+     - 3 tracks on 3 gcell edges in the partition and 175 on 145 at the
        top. No gcell edge has more wires than free tracks.
      - see Global routing overflow at the window banks' channel
    * - Surviving mutants

@@ -2083,16 +2083,6 @@ The same layout had three of the vector store's SRAM read nets at up to
 channel sent the nets round them. The groups for that channel stand
 below the SRAMs instead.
 
-With both changes the top met sign-off's slack (+0.026 / +0.066 ns) but
-not its electrical check: eight SRAM read pins of the read-return buffer
-and the vector store carry up to 88.9 fF, and three SRAM clock pins reach
-a slew of 0.83 ns. Flat timing, now on the kit's via resistance, finds
-the AXI W outputs up to 0.529 ns short, which release 1.6's +0.002 ns had
-hidden, and the core insertion is 5.309 ns against 5.1. The top's layout
-is not signed off; the AXI W outputs need a register stage of their own
-or a write path placed at their pins, and the SRAM read and clock nets
-the routes that release 1.6 gave them.
-
 ==================================================  ===============  ===============
 Figure                                              Release 1.6      Release 1.7
 ==================================================  ===============  ===============
@@ -2115,3 +2105,14 @@ Partition core (um)                                 1,810.08 x       1,907.52 x
 Top region width                                    1,300 um         2,100 um
 Core clock pin                                      x = 4,470 um     x = 5,427 um
 ==================================================  ===============  ===============
+
+Soft blockages at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's soft blockages keep global placement out of the SRAM channels,
+the lane band and the strip east of the partitions. Legalization takes a
+soft blockage as a keep-out, and would move the SRAM read registers, the
+SRAM clock taps and the repair buffers of a channel to its ends, hundreds
+of um from the pins that they serve. The clock tree stage therefore
+removes the top's soft blockages once placement is done. The partition
+keeps its own; there legalization moves no cell more than 35 um.

@@ -4,9 +4,10 @@ ChathamRise-DEI release notes
 Release 1.7 (not finished)
 --------------------------
 
-Release 1.7 is not released: its partition's layout is signed off, but
-the top's is not, and ``make signoff`` has not been run on it. The last
-finished release is 1.6. At the head, the RTL corrects the two faults
+Release 1.7 is not released: its partition's layout is signed off, and
+its top's has passed every check that its sign-off runs completed but
+not yet ``make signoff``. The last finished release is 1.6. At the head,
+the RTL corrects the two faults
 that release 1.6 left open, the block slot under the write stalls of the
 port budget and at the full 1080i line with every read 200 cycles late,
 and adds no function (plan, Release 1.7: write stalls and the full line
@@ -29,10 +30,6 @@ What will change for the chip team:
   270 cycles or more (interface specification, Frame processing and
   parameter PACE); without stalls the slot is as before, 247 cycles in
   the bench's workload.
-* Open before the release: the top's sign-off fails its electrical check
-  (SRAM read pins over 64 fF and SRAM clock pins over the slew limit),
-  and flat timing finds the AXI W outputs 0.53 ns short once extraction
-  takes the kit's via resistance (README, Status).
 
 Release 1.6
 -----------

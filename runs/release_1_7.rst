@@ -53,12 +53,23 @@ named, with the check that found what the next one fixed.
        three SRAM clock pins at a slew up to 0.83 ns against 0.60); flat
        timing -0.529 ns at ``axi_wdata[29]``, 85 AXI W endpoints short;
        core insertion 5.309 ns against 5.1; spare reports passed
-     - none yet; the top stays open
+     - the clock tree stage removes the top's soft blockages, which
+       legalization had taken as keep-outs, moving every cell out of the
+       SRAM channels (``27611e7``)
    * - ``43f7991`` with one ECO round at the top (by hand, not kept)
      - top flow -0.611 / -0.022 ns; sign-off ``--only slack,electrical``
        failed both: -0.048 ns at ``axi_awready`` to
        ``u_write_path.all_issued[23]``, hold -0.021 ns at the vector
        store's SRAM input, and the same eight SRAM read pins
+     - none
+   * - ``27611e7`` (the head's layouts; partition final DEF SHA-256
+       ``77f5b294d08f3e21`` as before, top ``dac4daeb5c098020``)
+     - top flow +0.080 / +0.105 ns; SRAM read pins at most about 10 fF;
+       flat timing +0.092 / +0.020 ns; core insertion 4.545 ns, skew
+       0.435 ns; the project's checks of the top's layout passed (clock
+       reports, lane timing, floorplan, channels, spare report, chain
+       trace, area account, scan shift, equivalence); sign-off runs
+       below
      - none
 
 Runs
@@ -86,9 +97,32 @@ Runs
        top of ``43f7991``
      - SIGNOFF FAIL
      - slack passed, electrical failed, as above
+   * - ``signoff run signoff/dei_top.toml --only slack,electrical,clocks``
+       on the top of ``27611e7``
+     - SIGNOFF PARTIAL, 3 passed
+     - setup +0.172 ns, hold +0.081 ns
+   * - ``signoff run signoff/dei_top.toml --record`` on the top of
+       ``27611e7`` (final DEF SHA-256 ``dac4daeb5c098020``), beside a CI
+       run
+     - SIGNOFF FAIL, 27 passed
+     - setup +0.172 ns, hold +0.081 ns; electrical 19 of 19, clocks 16 of
+       16; IR 0.92 mV; mutants 28 of 30 (survivors 7 and 8) and 15 of 20
+       (survivors 91, 95, 96, 99 and 109); bench 61.5 s with CI beside
+       it. The DRC run was ended by the out-of-memory killer (two KLayout
+       runs of 15 and 18 GB beside CI); LVS and levels found no run of
+       the partition's own under ``build/signoff``. Wrote the top's
+       figures to ``runs/signoff.csv``, its power without the
+       partitions' (83.0 mW)
+   * - ``signoff run signoff/dei_chan.toml`` on the partition of
+       ``27611e7`` (the same layout as above)
+     - SIGNOFF PASS, 30 passed
+     - the partition's own run for the top's levels check
+   * - ``signoff run signoff/dei_top.toml --only levels,power --record``
+       on the top of ``27611e7``
+     - SIGNOFF PARTIAL, 2 passed
+     - 619.0 mW for the block, the partitions' included; wrote the
+       power figure to ``runs/signoff.csv``
 
-Not run on the head: a whole sign-off run of the top, ``make signoff``
-and ``signoff run --release``. The partition's record run read the
-bench of ``5c0d070`` for its bench and mutants checks partly while that
-bench was committed; the mutants run of the top on the head's RTL and
-bench (outside sign-off) caught 28 of 30 and 15 of 20.
+Not run on the head: ``make signoff`` and ``signoff run --release``. The
+partition's record run read the bench of ``5c0d070`` for its bench and
+mutants checks partly while that bench was committed.

@@ -17,24 +17,24 @@ dei_chan,setup_slack_ns,0.167186
 dei_chan,synth_cells,90553
 dei_chan,timed_endpoints,67948
 dei_chan,wire_length_um,7.05505e+06
-dei_top,bench_block_cycles,261
+dei_top,bench_block_cycles,247
 dei_top,bench_buffer_busy_pct,46
 dei_top,bench_bypass_pct,38
-dei_top,bench_cycles,39649
+dei_top,bench_cycles,39601
 dei_top,bench_passes,8
-dei_top,cell_area_um2,1.03545e+06
-dei_top,core_area_um2,1.52094e+07
-dei_top,die_area_um2,1.52788e+07
-dei_top,excepted_endpoints,7426
+dei_top,cell_area_um2,1.10832e+06
+dei_top,core_area_um2,1.83292e+07
+dei_top,die_area_um2,1.84079e+07
+dei_top,excepted_endpoints,7730
 dei_top,exceptions,24
-dei_top,hold_slack_ns,0.07935
+dei_top,hold_slack_ns,0.080841
 dei_top,max_delays_ns,60.202
 dei_top,period_ns,6.734
-dei_top,power_mw,517.614
-dei_top,setup_slack_ns,0.066488
-dei_top,synth_cells,29601
-dei_top,timed_endpoints,53386
-dei_top,wire_length_um,4.64624e+06
+dei_top,power_mw,619.041
+dei_top,setup_slack_ns,0.171807
+dei_top,synth_cells,31885
+dei_top,timed_endpoints,56934
+dei_top,wire_length_um,5.90743e+06
 dei_top_eco,bench_block_cycles,250
 dei_top_eco,bench_buffer_busy_pct,37
 dei_top_eco,bench_bypass_pct,39
