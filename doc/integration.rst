@@ -19,10 +19,7 @@ the full 1080i line with every read 200 cycles late, and adds no function
 (plan, Release 1.7: write stalls and the full line at long read latency).
 The top region is wider for the write buffer's SRAMs and the partition
 is larger, so the die, the partitions' places and the lane pins moved.
-Release 1.7 is not finished: the partition's layout is signed off, and
-the top's has passed every check that its sign-off runs completed but
-not yet ``make signoff`` (README, Status). The last finished release is
-1.6.
+Release 1.7's layouts of both levels are signed off (README, Status).
 Views, Changes of release 1.7, Floorplan, Clocks, Port budgets, Lane
 timing and Open items describe the layouts that the head builds. Spare cells and Scan chains give the places and chain positions
 of release 1.4's layouts; ``make spare-report-LEVEL`` and ``make

@@ -1,13 +1,12 @@
 ChathamRise-DEI release notes
 =============================
 
-Release 1.7 (not finished)
---------------------------
+Release 1.7
+-----------
 
-Release 1.7 is not released: its partition's layout is signed off, and
-its top's has passed every check that its sign-off runs completed but
-not yet ``make signoff``. The last finished release is 1.6. At the head,
-the RTL corrects the two faults
+Release 1.7's layouts of both levels are signed off: ``make signoff`` on
+a clean checkout of ``48d2132`` passed (README, Status). Its RTL
+corrects the two faults
 that release 1.6 left open, the block slot under the write stalls of the
 port budget and at the full 1080i line with every read 200 cycles late,
 and adds no function (plan, Release 1.7: write stalls and the full line

@@ -123,6 +123,83 @@ Runs
      - 619.0 mW for the block, the partitions' included; wrote the
        power figure to ``runs/signoff.csv``
 
-Not run on the head: ``make signoff`` and ``signoff run --release``. The
+``make signoff`` on a clean checkout of ``48d2132`` (a new clone, empty
+build folder) built both levels to the final DEFs above, gave SIGNOFF
+PASS for ``dei_chan`` (30 passed) and ``dei_top`` (31 passed; its
+record check compared the figures of ``runs/signoff.csv``), and passed
+all 26 of the project's checks, in 107 minutes. Not run on the
+head: ``signoff run --release``. The
 partition's record run read the bench of ``5c0d070`` for its bench and
 mutants checks partly while that bench was committed.
+
+The check lines and verdicts of that ``make signoff`` run, as it printed
+them (an excerpt of its log):
+
+::
+
+   == signoff run signoff/dei_chan.toml
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 70 s
+   PASS  bench        16 of 16 items passed, 90 s
+   PASS  placement    3 of 3 items passed, 96 s
+   PASS  antenna      1 of 1 items passed, 134 s
+   PASS  grid         7 of 7 items passed, 138 s
+   PASS  crossings    8 of 8 items passed, 180 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  equiv        6 of 6 items passed, 229 s
+   PASS  parasitics   3 of 3 items passed, 332 s
+   PASS  electrical   19 of 19 items passed, 333 s
+   PASS  corners      12 of 12 items passed, 338 s
+   PASS  slack        39 of 39 items passed, 338 s
+   PASS  macros       15 of 15 items passed, 789 s
+   PASS  constrained  19 of 19 items passed, 818 s
+   PASS  clocks       16 of 16 items passed, 818 s
+   PASS  exceptions   3 of 3 items passed, 818 s
+   PASS  sdc          21 of 21 items passed, 819 s
+   PASS  routing      6 of 6 items passed, 1139 s
+   PASS  drc          3 of 3 items passed, 1307 s
+   PASS  lvs          12 of 12 items passed, 1310 s
+   PASS  power        4 of 4 items passed, 1318 s
+   PASS  gatesim      24 of 24 items passed, 1596 s
+   PASS  rtl          7 of 7 items passed, 1709 s
+   PASS  ir           2 of 2 items passed, 1731 s
+   PASS  mutants      2 of 2 items passed, 1819 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dei_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   == signoff run signoff/dei_top.toml
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  bench        20 of 20 items passed, 76 s
+   PASS  crossings    8 of 8 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 185 s
+   PASS  placement    3 of 3 items passed, 193 s
+   PASS  antenna      1 of 1 items passed, 197 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  electrical   19 of 19 items passed, 214 s
+   PASS  slack        45 of 45 items passed, 217 s
+   PASS  corners      12 of 12 items passed, 220 s
+   PASS  coverage     3 of 3 items passed, 225 s
+   PASS  grid         7 of 7 items passed, 235 s
+   PASS  rtl          6 of 6 items passed, 285 s
+   PASS  power        8 of 8 items passed, 401 s
+   PASS  clocks       16 of 16 items passed, 451 s
+   PASS  constrained  19 of 19 items passed, 451 s
+   PASS  exceptions   3 of 3 items passed, 452 s
+   PASS  sdc          25 of 25 items passed, 454 s
+   PASS  routing      6 of 6 items passed, 628 s
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  macros       15 of 15 items passed, 690 s
+   PASS  ir           2 of 2 items passed, 928 s
+   PASS  lvs          12 of 12 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 1226 s
+   PASS  mutants      2 of 2 items passed, 1744 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dei_top: 31 passed; not applicable: frozen, rebuilt, faults
+   release sign-off: both sign-off runs and all 26 checks passed
