@@ -977,7 +977,7 @@ Cases worked and found safe:
   first stall brings about 71 beats and each later one gains about one
   at mean rates, under 124. Turning off in blanking or after short stalls
   only toggles PACE.
-* A block row at the pace of 270 cycles takes 32,400 cycles against the
+* A block row at the pace of 268 cycles takes 32,160 cycles against the
   35,200 of eight 1080i lines, and the strips' round trips with two in
   flight fit about two slots.
 * The partition's routed utilization of 62.6% in the grown outline.
@@ -1008,7 +1008,7 @@ Cases worked and found safe:
        under the fixed stalls) give 268 to 276 cycles; 36 further runs
        268 to 271
    * - R34
-     - At the pace of 270 cycles, active video brings about 111 lane and
+     - At the pace of 268 cycles, active video brings about 111 lane and
        88 frame beats in every 296 cycles against the 198 that W takes,
        so the buffer gains while lines are active and can fill. If it
        holds 124 beats when a stall begins, the chain holds for about

@@ -80,7 +80,7 @@ Changes of release 1.7
        full line (release 1.6: 289 and up to 308)
    * - Block pace
      - under write stalls the top asks the partitions for a block pace
-       of 270 cycles (interface specification, Frame processing and
+       of 268 cycles (interface specification, Frame processing and
        parameter PACE); without stalls the workload's slot is 247 cycles
    * - Outline
      - die 9,938.40 x 1,852.20 um (5.37:1, 18.41 mm2), against 8,748.96 x
@@ -861,7 +861,7 @@ The fabric must also meet three assumptions of the design:
   cycles together in active video, with at least 200 cycles between such
   stalls. A write buffer of 128 beats at the top takes the up chain's
   writes through each stall, so the chain keeps moving, and the
-  partitions then pace their blocks at 270 cycles or more. Such stalls
+  partitions then pace their blocks at 268 cycles or more. Such stalls
   all through a field keep every pixel and every field, and the longest
   block slot of four channels at the 1080i rate is 268 to 276 cycles at
   W = 4 to 6 and at the full line (``make slot-stalls``, 36 runs of five

@@ -569,8 +569,9 @@ bit c.
 
 While the top asks for a block pace (PACE, under Down chain), a block's
 first pass starts no sooner than 265 core cycles after the first read of
-the block before it in the same field, so every block slot is then at
-least 270 cycles. The top asks for it from the first cycle in which its
+the block before it in the same field. A block's first read comes three
+cycles after its first pass starts, so every block slot is then at
+least 268 cycles. The top asks for it from the first cycle in which its
 write buffer holds 32 beats or more until the buffer has held fewer for
 4,096 cycles, which only write stalls bring about. Besides its blocks, every field
 takes a fixed time for its FIELD_START, its first previous and two-back
@@ -928,7 +929,9 @@ most two previous strips in flight, in a 16-beat input FIFO that holds a
 whole strip until its window slot is free. It sends a previous-strip
 READ with the FIFO empty, or while the one strip in flight drains into
 the window banks and its first beat has arrived, so that the FIFO can
-take both strips at one beat a cycle. VREAD returns one VREPLY, which
+take both strips at one beat a cycle. A previous strip's first beat
+reaches the partition no sooner than 7 core cycles after its READ
+leaves it; the top's path takes at least 14. VREAD returns one VREPLY, which
 the top may delay as the vector store needs (below). A partition has at most five
 parked READs and one previous-strip READ waiting at the top, and at most
 four VREADs without reply. FIELD_START of a field is sent

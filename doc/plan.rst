@@ -32,8 +32,8 @@ row bring 120 blocks:
 
 The requirement asks for one block per 290 cycles, which we keep as the
 limit. At the 1/1.001 lane rate the lines are longer and the margin grows.
-A block row of 120 blocks at the block pace of 270 cycles (below) takes
-32,400 cycles against the 35,200 of its eight lines, so even paced the
+A block row of 120 blocks at the block pace of 268 cycles (below) takes
+32,160 cycles against the 35,200 of its eight lines, so even paced the
 processing keeps pace with the input and stays two block rows behind it.
 
 Every pass reads three words per block line in each window. With
@@ -75,10 +75,11 @@ line, so its prev data is held for one line at a time.
 Under write stalls the slot is set by the block pace. While the top asks
 for it (parameter PACE), the pass control starts a block's passes no
 sooner than 265 cycles (``BLOCK_PACE``) after the first read of the block
-before it in the field. With the few cycles from the start to the first
-read, every slot, measured from one block's first read to the next
-block's, is then at least 270 cycles, which leaves 20 of 290 cycles
-(6.9%) free. Faster blocks would write more frame beats than AXI W takes
+before it in the field. A block's first read comes three cycles after
+its first pass starts, so every slot, measured as STAT_PASSES counts it
+from the start of one block's first pass to the start of the next
+block's, is then at least 268 cycles, which leaves 22 of 290 cycles
+(7.6%) free. Faster blocks would write more frame beats than AXI W takes
 under the write stalls of the port budget (Release 1.7, Block pace).
 Without write stalls the top does not ask, and a block starts as soon as
 the one before has left the passes.
@@ -1946,7 +1947,7 @@ still.
 
 At the full line, active video brings about 74 Y/C and 37 luma beats
 over four channels in every 296 cycles (a stall and the 200 cycles after
-it), and the frame beats come on top: about 88 at the block pace of 270
+it), and the frame beats come on top: about 88 at the block pace of 268
 cycles (Block pace, below). In 296 cycles under the budget AXI W takes at
 most about 198 beats. The buffer must therefore hold:
 
@@ -1992,9 +1993,9 @@ than the 198 that W takes. The buffer filled, the chain stalled for up to
 
 While the top asks for it, a block's passes start no sooner than 265
 cycles after the first read of the block before, so a slot is at least
-270 cycles (Block slot). At that pace four channels write
+268 cycles (Block slot). At that pace four channels write
 
-  20 beats x 4 x 296 / 270 = about 88 frame beats in 296 cycles
+  20 beats x 4 x 296 / 268 = about 88 frame beats in 296 cycles
 
 which with active video comes to about 199 against the 198 that W takes.
 What the buffer gains in a line's active video drains in its blanking

@@ -26,7 +26,7 @@ What will change for the chip team:
   1,907.52 x 1,784.16 um of core. The die, its pins and the partitions'
   places move (integration notes, Floorplan and Pin map).
 * Under write stalls the top asks the partitions to pace their blocks at
-  270 cycles or more (interface specification, Frame processing and
+  268 cycles or more (interface specification, Frame processing and
   parameter PACE); without stalls the slot is as before, 247 cycles in
   the bench's workload.
 

@@ -91,7 +91,7 @@ module dei_pass_control #(
   // BLOCK PACE
   // While the top asks for it, a block starts no sooner than BLOCK_PACE
   // cycles after the first read of the block before, so its slot is at
-  // least 270 cycles. Under the port budget's write stalls, four channels
+  // least 268 cycles. Under the port budget's write stalls, four channels
   // deciding faster than that in active video write more frame beats than
   // AXI W takes, and the write buffer at the top would fill and stall the
   // up chain. Without the request the blocks keep their own pace, since a

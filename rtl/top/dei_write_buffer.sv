@@ -127,7 +127,7 @@ module dei_write_buffer #(
 
   // BLOCK PACE
   // A write stall of the port budget leaves AXI W barely enough for four
-  // channels at one block per 270 cycles, and not for faster engines. The
+  // channels at one block per 268 cycles, and not for faster engines. The
   // partitions are asked to pace their blocks from the first time the
   // buffer holds PACE_LEVEL beats, which only a write stall brings about,
   // until it has stayed below that for PACE_HOLD cycles.
