@@ -203,3 +203,42 @@ them (an excerpt of its log):
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS dei_top: 31 passed; not applicable: frozen, rebuilt, faults
    release sign-off: both sign-off runs and all 26 checks passed
+
+Memory of make signoff
+----------------------
+
+``python3 scripts/memwatch.py --log LOG -- make signoff`` on a clean
+checkout of ``92803e2`` (a new clone, empty build folder), with the
+default ``SIGNOFF_JOBS=8``, on a machine of 15 cores and 48 GB. It built
+both levels to the same final DEFs as above (``77f5b294d08f3e21`` and
+``dac4daeb5c098020``) and gave SIGNOFF PASS for ``dei_chan`` (30 passed)
+and ``dei_top`` (31 passed), and passed all 26 of the project's checks,
+in 117 minutes. The script sums the resident sets of the
+run's processes every 5 seconds: shared pages count once for each
+process, which overstates, and a peak shorter than the interval can be
+missed. A CI run shared the machine from the 74th minute, after the top's
+DRC; the tree's figures leave it out, the machine's include it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the run
+     - Minutes
+     - Peak of its processes
+     - Largest processes
+   * - both levels to GDS, views
+     - 0 to 15
+     - 2.9 GB
+     - the router, under 3 GB
+   * - sign-off run of ``dei_chan``
+     - 15 to 49
+     - 23.8 GB (the machine 24.2 GB)
+     - the sign-off process 10.7 GB, runs of its routing check up to
+       6.9 GB each, several at once, DRC 5.2 GB
+   * - sign-off run of ``dei_top``
+     - 49 to 83
+     - 19.7 GB
+     - the sign-off process 9.1 GB, an equivalence proof 5.4 GB, runs of
+       its routing check up to 5.2 GB, DRC 4.0 GB
+
+The project's own checks that follow peaked at 2.0 GB (flat timing).
